@@ -1,0 +1,19 @@
+// -----------------------------------------------------------------------------
+// clock_gate.sv  Integrated clock gate cell wrapper
+// -----------------------------------------------------------------------------
+
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_R gate (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .GCLK (gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,64 @@
+# -----------------------------------------------------------------------------
+# canalo_sch.toml  Sign-off configuration of the flat block
+# -----------------------------------------------------------------------------
+include = "signoff/canalo_sch.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/canalo_sch/1_synth.v"
+odb   = "build/canalo_sch/7_final.odb"
+gds   = "build/canalo_sch/7_final.gds"
+
+# Macro models
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["rtl/macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["rtl/macros/fakeram7_2048x39.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/canalo_sch_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/canalo_sch_shift.sdc"]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.req"]
+reason = "Four-phase register request from the ring node into the core's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_csr.ack", "u_csr.core_busy"]
+reason = "Acknowledge and core in-reset indication into the ring node's two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.addr", "u_ring_node.write", "u_ring_node.wr_data"]
+reason = "Held stable while req is high, captured in the core under an enable from the synchronized req"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr.rd_data", "u_csr.rd_ok"]
+reason = "Held while ack is high, captured in the ring node when the synchronized ack is seen"
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "Scan flops and chains are stitched by the flow after placement; the RTL ties scan_out low"
