@@ -49,13 +49,26 @@
   "bench": {
     "top": "canalo_sch_tb",
     "files": [
+      "tb/canalo_sch_tb_pkg.sv",
       "tb/canalo_sch_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=limits",
+      "+test=wrap",
+      "+test=same_bucket",
+      "+test=collide",
+      "+test=sparse",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,1577 @@
+// -----------------------------------------------------------------------------
+// canalo_sch_tb.sv  Self-checking top-level testbench of canalo_sch
+// -----------------------------------------------------------------------------
+`timescale 1ns / 1ps
+
+module canalo_sch_tb;
+
+  import canalo_sch_tb_pkg::*;
+
+  // ===========================================================================
+  // Ports
+  // ===========================================================================
+  logic        core_clk = 1'b0;
+  logic        core_rst_n = 1'b0;
+  logic        ring_clk = 1'b0;
+  logic        ring_rst_n = 1'b0;
+
+  logic        ing_valid = 1'b0;
+  logic        ing_ready;
+  logic [12:0] ing_flow = '0;
+  logic [2:0]  ing_class = '0;
+  logic [10:0] ing_slot = '0;
+  logic [19:0] ing_handle = '0;
+
+  logic        rej_valid;
+  logic        rej_ready = 1'b1;
+  logic [12:0] rej_flow;
+  logic [19:0] rej_handle;
+  logic [10:0] rej_slot;
+  logic [1:0]  rej_cause;
+
+  logic        disp_req_valid = 1'b0;
+  logic        disp_req_ready;
+  logic [5:0]  disp_req_thread = '0;
+  logic        disp_rsp_valid;
+  logic [12:0] disp_rsp_flow;
+  logic [19:0] disp_rsp_handle;
+  logic [2:0]  disp_rsp_class;
+  logic [5:0]  disp_rsp_thread;
+
+  logic [10:0] now_slot = '0;
+
+  logic        ring_in_valid = 1'b0;
+  logic [3:0]  ring_in_hop = '0;
+  logic        ring_in_write = 1'b0;
+  logic [7:0]  ring_in_addr = '0;
+  logic [31:0] ring_in_data = '0;
+  logic [1:0]  ring_in_status = '0;
+  logic        ring_out_valid;
+  logic [3:0]  ring_out_hop;
+  logic        ring_out_write;
+  logic [7:0]  ring_out_addr;
+  logic [31:0] ring_out_data;
+  logic [1:0]  ring_out_status;
+
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  canalo_sch dut (.*);
+
+  // ===========================================================================
+  // Clocks
+  // ===========================================================================
+  real core_period_ns = 1.111;
+
+  // The ring clock starts at an odd offset so that its edges drift against
+  // the core clock instead of repeating one phase.
+  localparam real RING_PERIOD_NS = 4.0;
+  localparam real RING_PHASE_NS  = 0.293;
+
+  // Test sequences change inputs this long after an edge. The simulator lets
+  // the design see a non-blocking write made by a resumed task at the same
+  // edge, so tasks never drive ports right at the edge.
+  localparam real DRIVE_DELAY_NS = 0.1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #(RING_PHASE_NS);
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // ===========================================================================
+  // Bench state
+  // ===========================================================================
+  typedef struct {
+    int flow;
+    int class_number;
+    int slot;
+    int flow_handle;
+  } ingest_t;
+
+  typedef struct {
+    int     thread;
+    longint at_edge;
+  } request_t;
+
+  typedef struct packed {
+    int flow;
+    int flow_handle;
+    int slot;
+    int cause;
+  } reject_t;
+
+  calendar_model model = new();
+
+  longint   edge_count = 0;
+  int       now_value = 0;
+  int       now_step_period = 0;
+  int       horizon_model = HORIZON_DEFAULT;
+
+  // Flow pool and bucket reservations
+  int       free_flows[$];
+  bit       flow_in_use [FLOWS];
+  int       bucket_pending [BUCKETS];
+
+  // Ingest driver
+  ingest_t  ingest_queue[$];
+  ingest_t  ingest_current;
+  bit       ingest_active = 1'b0;
+  int       ingest_percent = 100;
+  bit       ingest_even_only = 1'b0;
+
+  // Request driver
+  request_t outstanding[$];
+  bit       thread_busy [THREADS];
+  bit       request_active = 1'b0;
+  int       request_thread = 0;
+  int       request_percent = 0;
+  int       request_credits = -1;
+  bit       request_matched = 1'b0;
+
+  // Responses
+  longint   responses = 0;
+  longint   response_edges[$];
+  int       last_latency = -1;
+  int       worst_latency = -1;
+
+  // Rejects
+  reject_t  expected_rejects[$];
+  int       reject_ready_percent = 100;
+  bit       reject_held = 1'b0;
+  reject_t  reject_seen;
+
+  // Counters as the registers should hold them
+  longint   count_ingest = 0;
+  longint   count_dispatch = 0;
+  longint   count_rej_horizon = 0;
+  longint   count_rej_full = 0;
+
+  // Core reset tracking
+  bit       core_reset_seen = 1'b0;
+  bit       core_in_reset = 1'b1;
+  realtime  core_reset_start = 0.0;
+  realtime  core_reset_end = 0.0;
+  longint   release_edge = -1;
+  longint   ingest_ready_edge = -1;
+  longint   request_ready_edge = -1;
+  bit       ingest_ready_with_valid = 1'b0;
+  bit       request_ready_with_valid = 1'b0;
+
+  initial begin
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      free_flows.push_back(flow);
+      flow_in_use[flow] = 1'b0;
+    end
+    foreach (bucket_pending[bucket]) bucket_pending[bucket] = 0;
+    foreach (thread_busy[thread]) thread_busy[thread] = 1'b0;
+  end
+
+  // ===========================================================================
+  // Run control
+  // ===========================================================================
+  string  test_name = "workload";
+  int     seed = 1;
+  longint watchdog_ns = 100000;
+
+  bit failed = 1'b0;
+
+  // $finish takes effect at the end of the time step, so later checks in
+  // that step stay quiet once a failure is printed.
+  function automatic void fail(string reason);
+    if (failed) return;
+    failed = 1'b1;
+    $display("BENCH FAIL %s: %s (core cycle %0d, %0.3f ns)", test_name, reason, edge_count, $realtime);
+    $finish;
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0d] %s", edge_count, text);
+  endfunction
+
+  initial begin
+    #(watchdog_ns * 1.0);
+    fail($sformatf("watchdog expired after %0d ns", watchdog_ns));
+  end
+
+  // ===========================================================================
+  // Flow pool
+  // ===========================================================================
+  function automatic int allocate_flow();
+    int flow;
+    if (free_flows.size() == 0) fail("bench ran out of free flow numbers");
+    flow = free_flows.pop_front();
+    flow_in_use[flow] = 1'b1;
+    return flow;
+  endfunction
+
+  function automatic void release_flow(int flow);
+    if (!flow_in_use[flow]) fail($sformatf("flow %0d released twice", flow));
+    flow_in_use[flow] = 1'b0;
+    free_flows.push_back(flow);
+  endfunction
+
+  function automatic int push_ingest(int class_number, int slot);
+    ingest_t item;
+    item.flow         = allocate_flow();
+    item.class_number = class_number;
+    item.slot         = wrap_slot(slot);
+    item.flow_handle  = int'($urandom_range(32'hF_FFFF, 0));
+    bucket_pending[model.bucket_index(class_number, item.slot)]++;
+    ingest_queue.push_back(item);
+    return item.flow;
+  endfunction
+
+  // ===========================================================================
+  // Core edge: sample, check, drive
+  // ===========================================================================
+  bit rst_previous = 1'b0;
+  bit core_reset_done_once = 1'b0;
+  bit ingest_taken;
+  bit request_taken;
+
+  always @(posedge core_clk) begin
+    edge_count++;
+    model.record_now(edge_count, int'(now_slot));
+    ingest_taken  = 1'b0;
+    request_taken = 1'b0;
+
+    check_quiet_outputs();
+
+    // Outputs mean nothing until the first reset has acted
+    if (release_edge >= 0 || core_reset_done_once) begin
+      take_response();
+      take_reject();
+    end
+    if (core_rst_n) begin
+      take_ingest();
+      take_request();
+      check_starvation();
+    end else begin
+      apply_core_reset();
+    end
+    rst_previous = !core_rst_n;
+
+    drive_ingest();
+    drive_request();
+    drive_reject_ready();
+    drive_now();
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reset behaviour at the ports
+  // ---------------------------------------------------------------------------
+  // The first few edges after power-up are not judged, because the reset
+  // may still be on its way through the design from an unknown state.
+  function automatic void check_quiet_outputs();
+    if (rst_previous && edge_count > 4) begin
+      if (ing_ready || disp_req_ready || rej_valid || disp_rsp_valid)
+        fail($sformatf("outputs active during core reset (ing_ready %0b disp_req_ready %0b rej_valid %0b disp_rsp_valid %0b)",
+                       ing_ready, disp_req_ready, rej_valid, disp_rsp_valid));
+    end
+    if (core_rst_n && rst_previous) begin
+      core_reset_done_once = 1'b1;
+      release_edge       = edge_count;
+      core_reset_end     = $realtime;
+      core_in_reset      = 1'b0;
+      ingest_ready_edge  = -1;
+      request_ready_edge = -1;
+    end
+    if (core_rst_n && release_edge >= 0) begin
+      if (ing_ready && ingest_ready_edge < 0) begin
+        ingest_ready_edge       = edge_count;
+        ingest_ready_with_valid = ing_valid;
+        if (edge_count < release_edge + longint'(SWEEP_CYCLES))
+          fail($sformatf("ing_ready rose %0d cycles after core reset, before the sweep could end",
+                         edge_count - release_edge));
+      end
+      if (disp_req_ready && request_ready_edge < 0) begin
+        request_ready_edge       = edge_count;
+        request_ready_with_valid = disp_req_valid;
+        if (edge_count < release_edge + longint'(SWEEP_CYCLES))
+          fail($sformatf("disp_req_ready rose %0d cycles after core reset, before the sweep could end",
+                         edge_count - release_edge));
+      end
+      if ((ingest_ready_edge < 0 || request_ready_edge < 0) && edge_count > release_edge + longint'(SWEEP_CYCLES) + 64)
+        fail("ports still not ready 320 cycles after core reset");
+    end
+  endfunction
+
+  function automatic void apply_core_reset();
+    int flow;
+    if (!core_in_reset || !core_reset_seen) begin
+      core_reset_start = $realtime;
+      core_reset_seen  = 1'b1;
+    end
+    core_in_reset = 1'b1;
+    release_edge  = -1;
+
+    // Calendar swept, requests and rejects dropped
+    for (flow = 0; flow < FLOWS; flow++)
+      if (model.bucket_of[flow] >= 0) release_flow(flow);
+    model.clear();
+    foreach (expected_rejects[index]) release_flow(expected_rejects[index].flow);
+    expected_rejects.delete();
+    foreach (outstanding[index]) thread_busy[outstanding[index].thread] = 1'b0;
+    outstanding.delete();
+    reject_held = 1'b0;
+
+    // Configuration and counters to defaults
+    horizon_model           = HORIZON_DEFAULT;
+    count_ingest            = 0;
+    count_dispatch          = 0;
+    count_rej_horizon       = 0;
+    count_rej_full          = 0;
+    model.overruns          = 0;
+    model.overruns_exact    = 1'b1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Ingest
+  // ---------------------------------------------------------------------------
+  function automatic void take_ingest();
+    slot_kind_e kind;
+    reject_t    reject;
+    int         now;
+    if (!(ing_valid && ing_ready)) return;
+    if (!ingest_active) fail("ingest taken while the bench offered none");
+    ingest_taken = 1'b1;
+    now = int'(now_slot);
+    bucket_pending[model.bucket_index(ingest_current.class_number, ingest_current.slot)]--;
+    kind = classify(ingest_current.slot, now, horizon_model);
+    reject.flow        = ingest_current.flow;
+    reject.flow_handle = ingest_current.flow_handle;
+    reject.slot        = ingest_current.slot;
+    if (kind == KIND_REJECT) begin
+      reject.cause = CAUSE_HORIZON;
+      expected_rejects.push_back(reject);
+    end else if (!model.append(ingest_current.class_number, ingest_current.slot,
+                               ingest_current.flow, ingest_current.flow_handle, edge_count)) begin
+      reject.cause = CAUSE_FULL;
+      expected_rejects.push_back(reject);
+    end else begin
+      count_ingest++;
+    end
+  endfunction
+
+  function automatic void drive_ingest();
+    bit offer;
+    if (ingest_taken) ingest_active = 1'b0;
+    offer = ingest_queue.size() > 0 && int'($urandom_range(99, 0)) < ingest_percent;
+    if (ingest_even_only && edge_count[0]) offer = 1'b0;
+    if (!ingest_active && offer) begin
+      ingest_current = ingest_queue.pop_front();
+      ingest_active  = 1'b1;
+    end
+    ing_valid  <= ingest_active;
+    ing_flow   <= 13'(ingest_current.flow);
+    ing_class  <= 3'(ingest_current.class_number);
+    ing_slot   <= 11'(ingest_current.slot);
+    ing_handle <= 20'(ingest_current.flow_handle);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Rejects
+  // ---------------------------------------------------------------------------
+  function automatic void take_reject();
+    reject_t seen;
+    reject_t expected;
+    seen.flow        = int'(rej_flow);
+    seen.flow_handle = int'(rej_handle);
+    seen.slot        = int'(rej_slot);
+    seen.cause       = int'(rej_cause);
+    if (reject_held && !rst_previous) begin
+      if (!rej_valid || seen != reject_seen)
+        fail("reject port changed while valid and not taken");
+    end
+    reject_held = 1'b0;
+    if (!rej_valid) return;
+    if (!rej_ready) begin
+      reject_held = 1'b1;
+      reject_seen = seen;
+      return;
+    end
+    if (expected_rejects.size() == 0)
+      fail($sformatf("unexpected reject: flow %0d slot %0d cause %0d", seen.flow, seen.slot, seen.cause));
+    expected = expected_rejects.pop_front();
+    if (seen != expected)
+      fail($sformatf("reject flow %0d handle 0x%05h slot %0d cause %0d, expected flow %0d handle 0x%05h slot %0d cause %0d",
+                     seen.flow, seen.flow_handle, seen.slot, seen.cause,
+                     expected.flow, expected.flow_handle, expected.slot, expected.cause));
+    if (seen.cause == CAUSE_HORIZON) count_rej_horizon++;
+    else count_rej_full++;
+    release_flow(seen.flow);
+  endfunction
+
+  function automatic void drive_reject_ready();
+    rej_ready <= int'($urandom_range(99, 0)) < reject_ready_percent;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Dispatch requests and responses
+  // ---------------------------------------------------------------------------
+  function automatic void take_request();
+    request_t request;
+    if (!(disp_req_valid && disp_req_ready)) return;
+    if (!request_active) fail("request taken while the bench offered none");
+    request_taken  = 1'b1;
+    request.thread = request_thread;
+    request.at_edge =  edge_count;
+    outstanding.push_back(request);
+  endfunction
+
+  function automatic void take_response();
+    request_t request;
+    string    problem;
+    if (!disp_rsp_valid) return;
+    if (outstanding.size() == 0)
+      fail($sformatf("response for thread %0d flow %0d with no request waiting", disp_rsp_thread, disp_rsp_flow));
+    request = outstanding.pop_front();
+    if (int'(disp_rsp_thread) != request.thread)
+      fail($sformatf("response for thread %0d, but the oldest request is from thread %0d", disp_rsp_thread, request.thread));
+    // The response left at the previous edge, which is the edge that the
+    // visibility bound counts to.
+    problem = model.take_response(int'(disp_rsp_flow), int'(disp_rsp_class), int'(disp_rsp_handle), edge_count - 1);
+    if (problem != "") fail(problem);
+    thread_busy[request.thread] = 1'b0;
+    release_flow(int'(disp_rsp_flow));
+    last_latency = int'(edge_count - request.at_edge - 1);
+    responses++;
+    count_dispatch++;
+    response_edges.push_back(edge_count);
+    if (response_edges.size() > 8192) void'(response_edges.pop_front());
+  endfunction
+
+  function automatic void drive_request();
+    int start;
+    int thread;
+    if (request_taken) request_active = 1'b0;
+    if (request_matched && outstanding.size() + int'(request_active) >= model.flows_held) begin
+      disp_req_valid  <= request_active;
+      disp_req_thread <= 6'(request_thread);
+      return;
+    end
+    if (!request_active && request_credits != 0 && int'($urandom_range(99, 0)) < request_percent) begin
+      start = int'($urandom_range(THREADS - 1, 0));
+      for (int step = 0; step < THREADS; step++) begin
+        thread = (start + step) % THREADS;
+        if (!thread_busy[thread]) begin
+          thread_busy[thread] = 1'b1;
+          request_thread      = thread;
+          request_active      = 1'b1;
+          if (request_credits > 0) request_credits--;
+          break;
+        end
+      end
+    end
+    disp_req_valid  <= request_active;
+    disp_req_thread <= 6'(request_thread);
+  endfunction
+
+  // A request may wait forever while nothing is due, but responses must keep
+  // coming while a due flow has been visible for the whole gap.
+  function automatic void check_starvation();
+    longint waiting_since;
+    if (outstanding.size() == 0 || edge_count % 16 != 0) return;
+    waiting_since = outstanding[0].at_edge;
+    if (response_edges.size() > 0 && response_edges[response_edges.size() - 1] > waiting_since)
+      waiting_since = response_edges[response_edges.size() - 1];
+    if (edge_count - waiting_since < 200) return;
+    if (!model.history_covers(edge_count - 160, 0)) return;
+    for (longint back = edge_count - 160; back <= edge_count; back += 40)
+      if (!model.any_visible(back)) return;
+    fail($sformatf("no response for %0d cycles with requests waiting and due flows visible", edge_count - waiting_since));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Current slot
+  // ---------------------------------------------------------------------------
+  function automatic void drive_now();
+    if (now_step_period > 0 && edge_count % longint'(now_step_period) == 0) now_value = wrap_slot(now_value + 1);
+    now_slot <= 11'(now_value);
+  endfunction
+
+  // ===========================================================================
+  // Register ring
+  // ===========================================================================
+  typedef struct packed {
+    logic        valid;
+    logic [3:0]  hop;
+    logic        write;
+    logic [7:0]  addr;
+    logic [31:0] data;
+    logic [1:0]  status;
+  } frame_t;
+
+  // Core reset can make the node answer error for a while after it ends: the
+  // indication is held 16 core cycles and then crosses two ring flops.
+  function automatic realtime error_tail_ns();
+    return 16.0 * core_period_ns + 8.0 * RING_PERIOD_NS;
+  endfunction
+
+  frame_t   ring_previous = '0;
+  bit       ring_previous_reset = 1'b1;
+  bit       ring_reset_acted = 1'b0;
+  bit       ring_error_required = 1'b0;
+  bit       ring_error_allowed = 1'b0;
+  bit       read_pending = 1'b0;
+  logic [7:0] read_pending_addr = '0;
+  bit       abort_allowed = 1'b0;
+  logic [7:0] abort_addr = '0;
+  int       calendar_banks = 0;
+
+  function automatic bit register_mapped(logic [7:0] addr);
+    return addr == REG_ID || addr == REG_HORIZON || addr == REG_STATUS
+           || (addr >= REG_CNT_INGEST && addr <= REG_CNT_SQUASH);
+  endfunction
+
+  always @(posedge ring_clk) begin
+    if (core_in_reset && read_pending) begin
+      abort_allowed = 1'b1;
+      abort_addr    = read_pending_addr;
+    end
+    if (ring_reset_acted) check_ring_output();
+    if (!ring_rst_n) ring_reset_acted = 1'b1;
+
+    // Frame captured at this edge, with the core reset state the node can know
+    ring_previous       = {ring_in_valid, ring_in_hop, ring_in_write, ring_in_addr, ring_in_data, ring_in_status};
+    ring_previous_reset = !ring_rst_n;
+    ring_error_required = core_in_reset && core_reset_seen && ($realtime - core_reset_start >= 4.0 * RING_PERIOD_NS);
+    ring_error_allowed  = core_reset_seen && (core_in_reset || $realtime <= core_reset_end + error_tail_ns());
+  end
+
+  function automatic void check_ring_output();
+    frame_t expected;
+    expected = ring_previous;
+    if (ring_previous_reset || !ring_previous.valid) begin
+      if (ring_out_valid) fail("ring_out_valid set for a frame that was not sent or arrived during ring reset");
+      return;
+    end
+    if (!ring_out_valid) fail("ring frame lost in the node");
+    if (ring_out_hop != 4'(ring_previous.hop - 1) || ring_out_write != ring_previous.write
+        || ring_out_addr != ring_previous.addr)
+      fail($sformatf("ring frame altered: hop %0d to %0d, addr 0x%02h to 0x%02h",
+                     ring_previous.hop, ring_out_hop, ring_previous.addr, ring_out_addr));
+    if (ring_previous.hop != 0 || ring_previous.status != RING_IDLE) begin
+      if (ring_out_status != ring_previous.status || ring_out_data != ring_previous.data)
+        fail("ring frame not addressed to the node was changed");
+      return;
+    end
+    check_ring_answer(ring_previous, ring_out_status, ring_out_data);
+  endfunction
+
+  function automatic void check_ring_answer(frame_t frame, logic [1:0] status, logic [31:0] data);
+    bit error_ok;
+    error_ok = !register_mapped(frame.addr) || ring_error_allowed
+               || (!frame.write && abort_allowed && frame.addr == abort_addr);
+    if (status == RING_IDLE)
+      fail($sformatf("ring answer left idle for addr 0x%02h", frame.addr));
+    if ((!register_mapped(frame.addr) || ring_error_required) && status != RING_ERROR)
+      fail($sformatf("ring %s of addr 0x%02h answered %0d, expected error",
+                     frame.write ? "write" : "read", frame.addr, status));
+    if (status == RING_ERROR && !error_ok)
+      fail($sformatf("ring %s of addr 0x%02h answered error outside a core reset",
+                     frame.write ? "write" : "read", frame.addr));
+    if (!(status == RING_DONE && !frame.write) && data != frame.data)
+      fail($sformatf("ring data changed on a %0d answer to addr 0x%02h", status, frame.addr));
+
+    if (status == RING_ERROR) begin
+      if (!frame.write && abort_allowed && frame.addr == abort_addr && !ring_error_allowed) abort_allowed = 1'b0;
+      return;
+    end
+
+    // Held read results
+    if (frame.write || frame.addr != read_pending_addr) abort_allowed = 1'b0;
+    if (frame.write) begin
+      if (status == RING_DONE) begin
+        read_pending = 1'b0;
+        register_written(frame.addr, frame.data);
+      end
+      return;
+    end
+    if (status == RING_BUSY) begin
+      read_pending      = 1'b1;
+      read_pending_addr = frame.addr;
+      return;
+    end
+    read_pending = 1'b0;
+    if (frame.addr == abort_addr) abort_allowed = 1'b0;
+    check_read_value(frame.addr, data);
+  endfunction
+
+  function automatic void register_written(logic [7:0] addr, logic [31:0] data);
+    case (addr)
+      REG_HORIZON:
+        if (data[9:0] != 0) horizon_model = int'(data[9:0]);
+      REG_CNT_INGEST:      count_ingest = 0;
+      REG_CNT_DISPATCH:    count_dispatch = 0;
+      REG_CNT_REJ_HORIZON: count_rej_horizon = 0;
+      REG_CNT_REJ_FULL:    count_rej_full = 0;
+      REG_CNT_OVERRUN: begin
+        model.overruns       = 0;
+        model.overruns_exact = 1'b1;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void check_read_value(logic [7:0] addr, logic [31:0] data);
+    if (addr == REG_ID) begin
+      if (data != ID_BASE + 4 && data != ID_BASE + 8)
+        fail($sformatf("ID reads 0x%08h", data));
+      if (calendar_banks != 0 && int'(data - ID_BASE) != calendar_banks)
+        fail($sformatf("ID changed from banks %0d to 0x%08h", calendar_banks, data));
+      calendar_banks = int'(data - ID_BASE);
+    end
+    if (addr == REG_HORIZON && data != 32'(horizon_model))
+      fail($sformatf("HORIZON reads %0d, expected %0d", data, horizon_model));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Ring access tasks
+  // ---------------------------------------------------------------------------
+  task automatic ring_frame(input logic write, input logic [7:0] addr, input logic [31:0] data,
+                            input logic [3:0] hop, input int status,
+                            output int answer, output logic [31:0] answer_data);
+    @(posedge ring_clk);
+    #(DRIVE_DELAY_NS);
+    ring_in_valid  = 1'b1;
+    ring_in_hop    = hop;
+    ring_in_write  = write;
+    ring_in_addr   = addr;
+    ring_in_data   = data;
+    ring_in_status = 2'(status);
+    @(posedge ring_clk);
+    #(DRIVE_DELAY_NS);
+    ring_in_valid  = 1'b0;
+    ring_in_data   = 32'($urandom);
+    @(posedge ring_clk);
+    answer = ring_out_valid ? int'(ring_out_status) : RING_NO_FRAME;
+    answer_data = ring_out_data;
+    #(DRIVE_DELAY_NS);
+  endtask
+
+  task automatic ring_read(input logic [7:0] addr, output int status, output logic [31:0] value);
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      ring_frame(1'b0, addr, 32'($urandom), 4'd0, RING_IDLE, status, value);
+      if (status == RING_DONE || status == RING_ERROR) return;
+    end
+    fail($sformatf("ring read of 0x%02h never completed", addr));
+  endtask
+
+  task automatic ring_write(input logic [7:0] addr, input logic [31:0] data, output int status);
+    logic [31:0] echo;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      ring_frame(1'b1, addr, data, 4'd0, RING_IDLE, status, echo);
+      if (status == RING_DONE || status == RING_ERROR) return;
+    end
+    fail($sformatf("ring write of 0x%02h never completed", addr));
+  endtask
+
+  task automatic ring_expect(input logic [7:0] addr, input logic [31:0] expected, input string what);
+    int          status;
+    logic [31:0] value;
+    ring_read(addr, status, value);
+    if (status != RING_DONE) fail($sformatf("%s: ring read of 0x%02h answered %0d", what, addr, status));
+    if (value != expected) fail($sformatf("%s: reads %0d (0x%08h), expected %0d", what, value, value, expected));
+  endtask
+
+  task automatic ring_write_done(input logic [7:0] addr, input logic [31:0] data);
+    int status;
+    ring_write(addr, data, status);
+    if (status != RING_DONE) fail($sformatf("ring write of 0x%02h answered %0d", addr, status));
+  endtask
+
+  task automatic ring_idle(input int cycles);
+    repeat (cycles) @(posedge ring_clk);
+  endtask
+
+  // ===========================================================================
+  // Test procedures
+  // ===========================================================================
+  task automatic cycles(input int count);
+    repeat (count) @(posedge core_clk);
+    #(DRIVE_DELAY_NS);
+  endtask
+
+  task automatic set_now(input int value);
+    cycles(1);
+    now_value = wrap_slot(value);
+    cycles(1);
+  endtask
+
+  task automatic wait_ready();
+    int waited;
+    waited = 0;
+    do begin
+      cycles(1);
+      waited++;
+      if (waited > SWEEP_CYCLES + 400) fail("ports never became ready after reset");
+    end while (!(core_rst_n && release_edge >= 0 && ingest_ready_edge >= 0 && request_ready_edge >= 0));
+  endtask
+
+  task automatic start_run();
+    int          status;
+    logic [31:0] id;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    fork
+      begin
+        repeat (6) @(posedge ring_clk);
+        #(DRIVE_DELAY_NS);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        repeat (24) @(posedge core_clk);
+        #(DRIVE_DELAY_NS);
+        core_rst_n = 1'b1;
+      end
+    join
+    wait_ready();
+    ring_read(REG_ID, status, id);
+    if (status != RING_DONE) fail($sformatf("ID read after start answered %0d", status));
+    calendar_banks = int'(id - ID_BASE);
+  endtask
+
+  // Moving now_slot by more than a group leaves the overrun count open, so
+  // the counter is cleared after the first placement.
+  task automatic begin_at(input int now);
+    set_now(now);
+    ring_write_done(REG_CNT_OVERRUN, 0);
+  endtask
+
+  task automatic wait_ingests(input int limit = 20000);
+    int waited;
+    waited = 0;
+    while (ingest_queue.size() > 0 || ingest_active) begin
+      cycles(1);
+      waited++;
+      if (waited > limit) fail($sformatf("ingests stalled with %0d waiting", ingest_queue.size()));
+    end
+  endtask
+
+  task automatic wait_rejects(input int limit = 4000);
+    int waited;
+    waited = 0;
+    while (expected_rejects.size() > 0) begin
+      cycles(1);
+      waited++;
+      if (waited > limit) fail($sformatf("%0d rejects never left the reject port", expected_rejects.size()));
+    end
+  endtask
+
+  task automatic settle();
+    wait_ingests();
+    cycles(VISIBILITY_CYCLES + 8);
+    wait_rejects();
+  endtask
+
+  task automatic wait_responses(input longint target, input int limit = 20000);
+    int waited;
+    waited = 0;
+    while (responses < target) begin
+      cycles(1);
+      waited++;
+      if (waited > limit) fail($sformatf("only %0d of %0d responses arrived", responses, target));
+    end
+  endtask
+
+  // Serve every due flow, then move now_slot one group at a time so that
+  // the rest come due, until the calendar is empty.
+  task automatic drain();
+    int waited;
+    settle();
+    request_credits = -1;
+    request_percent = 100;
+    request_matched = 1'b1;
+    now_step_period = 0;
+    for (int step = 0; step <= GROUPS + 1 && model.flows_held > 0; step++) begin
+      waited = 0;
+      while (model.due_flows(now_value) > 0) begin
+        cycles(8);
+        waited += 8;
+        if (waited > 20000) fail($sformatf("%0d due flows never dispatched", model.due_flows(now_value)));
+      end
+      if (model.flows_held > 0) begin
+        set_now(now_value + GROUP_SLOTS);
+        cycles(VISIBILITY_CYCLES);
+      end
+    end
+    if (model.flows_held > 0) fail($sformatf("%0d flows never dispatched", model.flows_held));
+
+    // Answer the requests still waiting, so the next step starts clean
+    for (int round = 0; round < 8 && (outstanding.size() > 0 || request_active); round++) begin
+      cycles(4);
+      for (int index = outstanding.size() + int'(request_active); index > 0; index--)
+        void'(push_ingest(index % CLASSES, now_value));
+      wait_ingests();
+      for (int waited = 0; outstanding.size() > 0; waited++) begin
+        if (waited > 2000) fail($sformatf("%0d requests never answered with flows due", outstanding.size()));
+        cycles(1);
+      end
+    end
+    if (outstanding.size() > 0 || request_active) fail("requests still waiting after the drain");
+    cycles(64);
+  endtask
+
+  task automatic check_counters(input bit overruns_too);
+    int          status;
+    logic [31:0] value;
+    ring_expect(REG_CNT_INGEST, 32'(count_ingest), "CNT_INGEST");
+    ring_expect(REG_CNT_DISPATCH, 32'(count_dispatch), "CNT_DISPATCH");
+    ring_expect(REG_CNT_REJ_HORIZON, 32'(count_rej_horizon), "CNT_REJ_HORIZON");
+    ring_expect(REG_CNT_REJ_FULL, 32'(count_rej_full), "CNT_REJ_FULL");
+    if (overruns_too) begin
+      if (!model.overruns_exact) fail("bench moved now_slot by more than a group while counting overruns");
+      ring_expect(REG_CNT_OVERRUN, 32'(model.overruns), "CNT_OVERRUN");
+    end
+    ring_read(REG_CNT_SQUASH, status, value);
+    if (status != RING_DONE) fail("CNT_SQUASH read failed");
+    note($sformatf("counters: ingest %0d dispatch %0d reject %0d/%0d overrun %0d squash %0d",
+                   count_ingest, count_dispatch, count_rej_horizon, count_rej_full, model.overruns, value));
+  endtask
+
+  task automatic finish_pass();
+    if (ingest_queue.size() > 0 || ingest_active) fail("ingests left over at the end");
+    if (expected_rejects.size() > 0) fail($sformatf("%0d rejects never arrived", expected_rejects.size()));
+    if (failed) return;
+    note($sformatf("%s passed", test_name));
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Random slot of the wanted kind at the current now_slot
+  function automatic int pick_slot(slot_kind_e kind);
+    int last_reject;
+    last_reject = SLOTS - due_span(now_value);
+    if (kind == KIND_REJECT && last_reject > horizon_model)
+      return wrap_slot(now_value + int'($urandom_range(last_reject, horizon_model + 1)));
+    if (kind == KIND_FUTURE)
+      return wrap_slot(now_value + int'($urandom_range(horizon_model, 1)));
+    return due_slot_at(now_value, int'($urandom_range(due_span(now_value) - 1, 0)));
+  endfunction
+
+  function automatic void flush_ingests();
+    foreach (ingest_queue[index]) begin
+      bucket_pending[model.bucket_index(ingest_queue[index].class_number, ingest_queue[index].slot)]--;
+      release_flow(ingest_queue[index].flow);
+    end
+    ingest_queue.delete();
+  endfunction
+
+  function automatic bit bucket_room(int class_number, int slot, int limit);
+    int bucket;
+    bucket = model.bucket_index(class_number, wrap_slot(slot));
+    return model.count[bucket] + bucket_pending[bucket] < limit;
+  endfunction
+
+  // Background traffic: due, future and past-horizon ingests. Buckets are kept
+  // well below 63 flows so that a full-bucket reject never depends on a pop
+  // still in flight.
+  localparam int TRAFFIC_BUCKET_LIMIT = 24;
+
+  bit traffic_on = 1'b0;
+  int traffic_classes = 32'hFF;
+
+  task automatic traffic();
+    int         class_number;
+    int         slot;
+    int         choice;
+    slot_kind_e kind;
+    forever begin
+      cycles(1);
+      if (!traffic_on || ingest_queue.size() >= 4 || free_flows.size() < 64) continue;
+      class_number = int'($urandom_range(CLASSES - 1, 0));
+      if (!traffic_classes[class_number]) continue;
+      choice = int'($urandom_range(99, 0));
+      kind   = choice < 60 ? KIND_LATE : (choice < 90 ? KIND_FUTURE : KIND_REJECT);
+      slot   = pick_slot(kind);
+      if (kind == KIND_LATE && $urandom_range(3, 0) == 0) slot = now_value;
+      if (bucket_room(class_number, slot, TRAFFIC_BUCKET_LIMIT)) void'(push_ingest(class_number, slot));
+    end
+  endtask
+
+  initial fork
+    traffic();
+  join_none
+
+  // ===========================================================================
+  // Tests
+  // ===========================================================================
+
+  // ---------------------------------------------------------------------------
+  // Workload: one due flow per bucket, requests always waiting
+  // ---------------------------------------------------------------------------
+  task automatic test_workload();
+    longint start_edge;
+    longint start_responses;
+    int     rate;
+    int     class_number;
+    int     rank;
+    localparam int PRELOAD = 384;
+    localparam int WINDOW = 2048;
+
+    start_run();
+    $display("FIGURE calendar_banks %0d", calendar_banks);
+    begin_at(20 * GROUP_SLOTS + 63);
+
+    // Preload due buckets across every class
+    for (int index = 0; index < PRELOAD; index++)
+      for (class_number = 0; class_number < CLASSES; class_number++)
+        void'(push_ingest(class_number, due_slot_at(now_value, (index * 5 + class_number * 3) % due_span(now_value))));
+    wait_ingests();
+    cycles(VISIBILITY_CYCLES + 8);
+
+    // Requests always waiting, ingests on half the cycles
+    ingest_even_only = 1'b1;
+    request_percent  = 100;
+    wait_responses(1);
+    cycles(64);
+    start_edge      = edge_count;
+    start_responses = responses;
+    $display("FIGURE steady_start_ns %0d", longint'($realtime));
+    for (int cycle = 0; cycle < WINDOW; cycle++) begin
+      if (ingest_queue.size() < 2) begin
+        for (int attempt = 0; attempt < 64; attempt++) begin
+          class_number = int'($urandom_range(CLASSES - 1, 0));
+          rank = int'($urandom_range(due_span(now_value) - 1, 0));
+          if (bucket_room(class_number, due_slot_at(now_value, rank), 1)) begin
+            void'(push_ingest(class_number, due_slot_at(now_value, rank)));
+            break;
+          end
+        end
+      end
+      cycles(1);
+    end
+    $display("FIGURE steady_end_ns %0d", longint'($realtime));
+    rate = int'((responses - start_responses) * 1000 / (edge_count - start_edge));
+    $display("FIGURE dispatch_rate_permille %0d", rate);
+
+    ingest_even_only = 1'b0;
+    drain();
+    check_counters(1'b1);
+    finish_pass();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Latency without contention
+  // ---------------------------------------------------------------------------
+  task automatic single_dispatch(input int class_number, input int slot, input string what);
+    longint start_count;
+    void'(push_ingest(class_number, slot));
+    settle();
+    start_count = responses;
+    request_credits = 1;
+    request_percent = 100;
+    wait_responses(start_count + 1, 200);
+    if (last_latency > worst_latency) worst_latency = last_latency;
+    note($sformatf("%s: latency %0d cycles", what, last_latency));
+    if (last_latency > LATENCY_BOUND)
+      fail($sformatf("%s: dispatch latency %0d cycles exceeds %0d", what, last_latency, LATENCY_BOUND));
+    cycles(16);
+  endtask
+
+  task automatic test_latency();
+    int future_flow;
+
+    start_run();
+    begin_at(5 * GROUP_SLOTS + 10);
+    single_dispatch(3, now_value, "due now");
+    single_dispatch(0, now_value - 700, "oldest group");
+    single_dispatch(7, now_value - 1, "class 7");
+
+    // Future flow in the current group of a higher class
+    future_flow = push_ingest(7, now_value + 20);
+    single_dispatch(2, now_value - 3, "future flow in class 7 current group");
+    for (int step = 0; step < 4; step++) begin
+      set_now(now_value + 1);
+      single_dispatch(1, now_value - 30, $sformatf("after now_slot step %0d", step + 1));
+    end
+
+    // Once due, the class 7 flow goes first
+    set_now(now_value + 20);
+    single_dispatch(1, now_value - 2, "class 7 flow due, class 1 behind it");
+    if (model.bucket_of[future_flow] >= 0) fail("class 7 flow was not served first once due");
+
+    $display("FIGURE dispatch_latency_cycles %0d", worst_latency);
+    drain();
+    check_counters(1'b1);
+    finish_pass();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core reset alone in mid-traffic
+  // ---------------------------------------------------------------------------
+  task automatic core_reset_pulse(input int length);
+    @(posedge core_clk);
+    #(DRIVE_DELAY_NS);
+    core_rst_n = 1'b0;
+    repeat (length) @(posedge core_clk);
+    #(DRIVE_DELAY_NS);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic test_core_reset();
+    int          status;
+    logic [31:0] value;
+    int          group_slot;
+    int          slot_a;
+    int          slot_b;
+    int          errors_after;
+    bit          read_done;
+
+    start_run();
+    begin_at(12 * GROUP_SLOTS + 40);
+    ring_write_done(REG_HORIZON, 600);
+    ring_expect(REG_HORIZON, 600, "HORIZON before reset");
+
+    // Buckets left with stale counts 5 and 63 in one future group
+    group_slot = (now_value + 320) & ~(GROUP_SLOTS - 1);
+    slot_a = group_slot + 3;
+    slot_b = group_slot + 10;
+    for (int index = 0; index < BUCKET_DEPTH; index++) void'(push_ingest(5, slot_b));
+    for (int index = 0; index < 5; index++) void'(push_ingest(5, slot_a));
+    settle();
+
+    // Traffic, then a core reset right behind a posted HORIZON write
+    traffic_classes      = 32'hDF;
+    traffic_on           = 1'b1;
+    request_percent      = 70;
+    reject_ready_percent = 80;
+    cycles(400);
+    ring_write_done(REG_HORIZON, 500);
+    fork
+      core_reset_pulse(60);
+      begin
+        ring_idle(5);
+        repeat (3) begin
+          ring_frame(1'b0, REG_HORIZON, 32'h0, 4'd0, RING_IDLE, status, value);
+          if (status != RING_ERROR) fail($sformatf("HORIZON read during core reset answered %0d", status));
+          ring_frame(1'b1, REG_HORIZON, 32'd77, 4'd0, RING_IDLE, status, value);
+          if (status != RING_ERROR) fail($sformatf("HORIZON write during core reset answered %0d", status));
+        end
+      end
+    join
+
+    // Every port busy in the first cycle after the sweep
+    traffic_on = 1'b0;
+    flush_ingests();
+    void'(push_ingest(5, slot_a));
+    void'(push_ingest(5, slot_b));
+    void'(push_ingest(5, slot_b));
+    void'(push_ingest(2, now_value + 1030));
+    void'(push_ingest(3, now_value + 1000));
+    void'(push_ingest(3, now_value + 1023));
+    void'(push_ingest(3, now_value + 1024));
+    request_percent      = 100;
+    request_credits      = 2;
+    reject_ready_percent = 100;
+    wait_ready();
+    if (!ingest_ready_with_valid || !request_ready_with_valid)
+      fail("first cycle after the sweep carried no ingest or request");
+    if (ingest_ready_edge != request_ready_edge)
+      fail($sformatf("ing_ready and disp_req_ready rose %0d cycles apart", ingest_ready_edge - request_ready_edge));
+    settle();
+    ring_expect(REG_HORIZON, HORIZON_DEFAULT, "HORIZON after a core reset that hit a posted write");
+
+    request_credits = -1;
+    request_percent = 60;
+    traffic_on      = 1'b1;
+    cycles(300);
+    traffic_on = 1'b0;
+    drain();
+
+    // Core reset with a counter read in flight
+    ring_read(REG_CNT_INGEST, status, value);
+    if (status != RING_DONE || value == 0) fail("CNT_INGEST should be non-zero before the second reset");
+    fork
+      begin
+        ring_frame(1'b0, REG_CNT_INGEST, 32'h0, 4'd0, RING_IDLE, status, value);
+        if (status != RING_BUSY) fail($sformatf("counter read before reset answered %0d, expected busy", status));
+      end
+      begin
+        @(posedge ring_clk);
+        #0.4;
+        core_reset_pulse(20);
+      end
+    join
+    read_done    = 1'b0;
+    errors_after = 0;
+    for (int attempt = 0; attempt < 300 && !read_done; attempt++) begin
+      ring_frame(1'b0, REG_CNT_INGEST, 32'h0, 4'd0, RING_IDLE, status, value);
+      if (status == RING_DONE) begin
+        if (value != 0) fail($sformatf("counter read across a core reset answered done with %0d, expected 0", value));
+        read_done = 1'b1;
+      end
+      if (status == RING_ERROR && !core_in_reset && $realtime > core_reset_end + error_tail_ns()) errors_after++;
+    end
+    if (!read_done) fail("counter read never completed after the core reset");
+    if (errors_after > 1) fail($sformatf("aborted read answered error %0d times after the reset", errors_after));
+    wait_ready();
+
+    traffic_on = 1'b1;
+    cycles(200);
+    traffic_on = 1'b0;
+    drain();
+    check_counters(1'b1);
+    finish_pass();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Ring reset alone in mid-traffic
+  // ---------------------------------------------------------------------------
+  task automatic test_ring_reset();
+    int          status;
+    logic [31:0] value;
+    longint      start_count;
+    longint      cleared;
+
+    start_run();
+    begin_at(25 * GROUP_SLOTS + 7);
+    ring_write_done(REG_HORIZON, 700);
+    ring_expect(REG_HORIZON, 700, "HORIZON before ring reset");
+    traffic_on      = 1'b1;
+    request_percent = 60;
+    cycles(300);
+
+    // Counter clear posted, then a ring reset while its handshake runs
+    traffic_on = 1'b0;
+    settle();
+    ring_read(REG_CNT_INGEST, status, value);
+    if (status != RING_DONE || value == 0) fail("CNT_INGEST should be non-zero before the ring reset");
+    cleared = longint'(value);
+    ring_write_done(REG_CNT_INGEST, 0);
+    #(DRIVE_DELAY_NS);
+    ring_rst_n = 1'b0;
+    traffic_on = 1'b1;
+    start_count     = count_ingest;
+    for (int index = 0; index < 3; index++) begin
+      ring_frame(1'b0, REG_ID, 32'h0, 4'd0, RING_IDLE, status, value);
+      if (status != RING_NO_FRAME) fail("frame answered during ring reset");
+      ring_frame(1'b1, REG_HORIZON, 32'd9, 4'd0, RING_IDLE, status, value);
+      if (status != RING_NO_FRAME) fail("frame answered during ring reset");
+    end
+
+    // Frame in the first ring cycle after the reset
+    @(posedge ring_clk);
+    #(DRIVE_DELAY_NS);
+    ring_rst_n     = 1'b1;
+    ring_in_valid  = 1'b1;
+    ring_in_hop    = 4'd0;
+    ring_in_write  = 1'b0;
+    ring_in_addr   = REG_ID;
+    ring_in_status = 2'(RING_IDLE);
+    @(posedge ring_clk);
+    #(DRIVE_DELAY_NS);
+    ring_in_valid = 1'b0;
+    @(posedge ring_clk);
+    if (!ring_out_valid) fail("frame in the first ring cycle after reset was lost");
+    ring_read(REG_ID, status, value);
+    if (status != RING_DONE) fail("ID read after ring reset failed");
+
+    cycles(300);
+    traffic_on = 1'b0;
+    settle();
+    if (count_ingest == start_count) fail("no ingest taken during the ring reset");
+    ring_expect(REG_HORIZON, 700, "HORIZON after ring reset");
+
+    // The posted clear may be lost to the ring reset, but never repeated
+    ring_read(REG_CNT_INGEST, status, value);
+    if (status != RING_DONE) fail("CNT_INGEST read after ring reset failed");
+    if (value == 32'(count_ingest + cleared)) begin
+      note("posted counter clear was lost to the ring reset");
+      count_ingest += cleared;
+    end else if (value != 32'(count_ingest)) begin
+      fail($sformatf("CNT_INGEST reads %0d after a ring reset during its clear, expected %0d, or %0d if the clear was lost",
+                     value, count_ingest, count_ingest + cleared));
+    end
+
+    drain();
+    check_counters(1'b1);
+    finish_pass();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Full bucket, horizon limits and register read after write
+  // ---------------------------------------------------------------------------
+  task automatic test_limits();
+    int          status;
+    logic [31:0] value;
+    int          full_slot;
+    int          held;
+
+    start_run();
+    begin_at(8 * GROUP_SLOTS + 20);
+
+    // Full bucket and past-horizon rejects against a stalled reject port
+    reject_ready_percent = 0;
+    full_slot = now_value - 200;
+    for (int index = 0; index < BUCKET_DEPTH + 6; index++) void'(push_ingest(2, full_slot));
+    for (int index = 0; index < 40; index++) void'(push_ingest(index % 8, now_value + 1024 + index % 20));
+    cycles(400);
+    held = expected_rejects.size();
+    note($sformatf("%0d rejects held with the reject port stalled", held));
+    if (held > REJECT_CAPACITY) fail($sformatf("%0d rejects decided, more than the queue holds", held));
+    if (ingest_queue.size() == 0) fail("ingest did not stall with the reject queue full");
+    if (ing_ready && held == REJECT_CAPACITY) fail("ing_ready high with the reject queue full");
+    ring_read(REG_STATUS, status, value);
+    if (status != RING_DONE) fail("STATUS read failed");
+    if (int'(value[21:16]) != held) fail($sformatf("STATUS reject occupancy %0d, expected %0d", value[21:16], held));
+    if (!value[0]) fail("STATUS sweep done bit clear");
+    reject_ready_percent = 30;
+    settle();
+    reject_ready_percent = 100;
+
+    // Horizons below one group
+    ring_write_done(REG_HORIZON, 10);
+    ring_expect(REG_HORIZON, 10, "HORIZON 10");
+    set_now(2 * GROUP_SLOTS);
+    for (int distance = -70; distance <= 40; distance++) void'(push_ingest(distance & 7, now_value + distance));
+    settle();
+    set_now(now_value + 5);
+    for (int distance = -70; distance <= 40; distance++) void'(push_ingest((distance + 3) & 7, now_value + distance));
+    settle();
+    ring_write_done(REG_HORIZON, 1);
+    ring_expect(REG_HORIZON, 1, "HORIZON 1");
+    for (int distance = 0; distance <= 3; distance++) void'(push_ingest(4, now_value + distance));
+    settle();
+    ring_write_done(REG_HORIZON, 0);
+    ring_expect(REG_HORIZON, 1, "HORIZON after a write of 0");
+    ring_write_done(REG_HORIZON, 32'hFFFF_FC00 | 32'd63);
+    ring_expect(REG_HORIZON, 63, "HORIZON after a write with upper bits set");
+    for (int distance = 60; distance <= 66; distance++) void'(push_ingest(6, now_value + distance));
+    settle();
+
+    // Read after write of one register
+    ring_frame(1'b0, REG_HORIZON, 32'h0, 4'd0, RING_IDLE, status, value);
+    if (status != RING_BUSY) fail($sformatf("first HORIZON read answered %0d, expected busy", status));
+    ring_idle(16);
+    ring_write_done(REG_HORIZON, 500);
+    ring_expect(REG_HORIZON, 500, "HORIZON read after write with a read result held");
+
+    // Read of another address discards a held result
+    ring_frame(1'b0, REG_CNT_INGEST, 32'h0, 4'd0, RING_IDLE, status, value);
+    if (status != RING_BUSY) fail($sformatf("CNT_INGEST read answered %0d, expected busy", status));
+    ring_idle(16);
+    for (int index = 0; index < 3; index++) void'(push_ingest(1, now_value - index));
+    settle();
+    ring_expect(REG_ID, ID_BASE + 32'(calendar_banks), "ID between counter reads");
+    ring_frame(1'b0, REG_CNT_INGEST, 32'h0, 4'd0, RING_IDLE, status, value);
+    if (status != RING_BUSY) fail($sformatf("CNT_INGEST read after another read answered %0d, expected busy", status));
+    ring_expect(REG_CNT_INGEST, 32'(count_ingest), "CNT_INGEST after the held result was discarded");
+
+    // A done answer consumes the result
+    void'(push_ingest(1, now_value - 9));
+    settle();
+    ring_frame(1'b0, REG_CNT_INGEST, 32'h0, 4'd0, RING_IDLE, status, value);
+    if (status != RING_BUSY) fail($sformatf("repeated CNT_INGEST read answered %0d, expected busy", status));
+    ring_expect(REG_CNT_INGEST, 32'(count_ingest), "CNT_INGEST read again");
+
+    // Unmapped addresses, frames for other nodes, back-to-back frames
+    for (int addr = 3; addr < 256; addr += 37) begin
+      ring_frame(1'b0, 8'(addr), 32'h1234_5678, 4'd0, RING_IDLE, status, value);
+      ring_frame(1'b1, 8'(addr), 32'h1234_5678, 4'd0, RING_IDLE, status, value);
+    end
+    ring_frame(1'b1, REG_HORIZON, 32'd5, 4'd3, RING_IDLE, status, value);
+    ring_frame(1'b0, REG_HORIZON, 32'hDEAD_BEEF, 4'd0, RING_DONE, status, value);
+    ring_frame(1'b1, REG_HORIZON, 32'd7, 4'd0, RING_ERROR, status, value);
+    ring_frame(1'b1, REG_HORIZON, 32'd9, 4'd15, RING_BUSY, status, value);
+    ring_expect(REG_HORIZON, 500, "HORIZON after frames for other nodes");
+    for (int index = 0; index < 6; index++) begin
+      @(posedge ring_clk);
+      #(DRIVE_DELAY_NS);
+      ring_in_valid  = 1'b1;
+      ring_in_hop    = 4'd0;
+      ring_in_write  = 1'b0;
+      ring_in_addr   = index[0] ? REG_ID : REG_CNT_DISPATCH;
+      ring_in_status = 2'(RING_IDLE);
+      ring_in_data   = 32'($urandom);
+    end
+    @(posedge ring_clk);
+    #(DRIVE_DELAY_NS);
+    ring_in_valid = 1'b0;
+    ring_idle(4);
+
+    drain();
+    check_counters(1'b0);
+    finish_pass();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Slot wrap and overrun
+  // ---------------------------------------------------------------------------
+  task automatic test_wrap();
+    int oldest_slot;
+    int overrun_flows[$];
+
+    start_run();
+    set_now(1980);
+    for (int index = 0; index < 64; index++) void'(push_ingest(index % 8, 1990 + index * 2));
+    for (int index = 0; index < 64; index++) void'(push_ingest(index % 8, 1900 + index * 3));
+    settle();
+
+    // Through 2047 to 0 with traffic
+    traffic_on      = 1'b1;
+    request_percent = 50;
+    now_step_period = 5;
+    while (!(now_value >= 80 && now_value < 1024)) cycles(1);
+    now_step_period = 0;
+    traffic_on      = 1'b0;
+    drain();
+
+    // Three classes leave the due window with flows queued
+    request_percent = 0;
+    begin_at(now_value | (GROUP_SLOTS - 1));
+    oldest_slot = window_start(now_value);
+    overrun_flows.push_back(push_ingest(1, oldest_slot + 5));
+    overrun_flows.push_back(push_ingest(4, oldest_slot + 17));
+    overrun_flows.push_back(push_ingest(4, oldest_slot + 17));
+    overrun_flows.push_back(push_ingest(6, oldest_slot + 63));
+    void'(push_ingest(3, now_value));
+    settle();
+    set_now(now_value + 1);
+    cycles(VISIBILITY_CYCLES);
+    if (model.overruns != 3) fail($sformatf("bench counted %0d overruns, setup expects 3", model.overruns));
+    ring_expect(REG_CNT_OVERRUN, 32'(model.overruns), "CNT_OVERRUN");
+
+    // They come back one revolution later
+    request_percent = 100;
+    request_matched = 1'b1;
+    cycles(200);
+    foreach (overrun_flows[index])
+      if (model.bucket_of[overrun_flows[index]] < 0) fail("overrun flow dispatched while out of the due window");
+    for (int step = 0; step < WINDOW_GROUPS; step++) begin
+      set_now(now_value + GROUP_SLOTS);
+      cycles(48);
+    end
+    set_now(now_value + GROUP_SLOTS - 1);
+    cycles(48);
+    foreach (overrun_flows[index])
+      if (model.bucket_of[overrun_flows[index]] >= 0)
+        fail($sformatf("overrun flow %0d not served one revolution later", overrun_flows[index]));
+
+    drain();
+    check_counters(1'b1);
+    finish_pass();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Pops from one bucket
+  // ---------------------------------------------------------------------------
+  task automatic test_same_bucket();
+    longint start_count;
+    longint first_edge;
+    int     slot;
+
+    start_run();
+    begin_at(17 * GROUP_SLOTS + 33);
+    slot = now_value - 100;
+
+    // Twenty back-to-back pops
+    for (int index = 0; index < 20; index++) void'(push_ingest(4, slot));
+    settle();
+    start_count = responses;
+    request_credits = 20;
+    request_percent = 100;
+    wait_responses(start_count + 20, 400);
+    first_edge = response_edges[response_edges.size() - 20];
+    note($sformatf("20 pops from one bucket in %0d cycles", edge_count - first_edge + 1));
+    if (model.count[model.bucket_index(4, slot)] != 0) fail("bucket not empty after 20 pops");
+
+    // Two pops from a bucket of three
+    for (int index = 0; index < 3; index++) void'(push_ingest(6, slot + 1));
+    settle();
+    start_count = responses;
+    request_credits = 2;
+    wait_responses(start_count + 2, 200);
+    cycles(40);
+    if (model.count[model.bucket_index(6, slot + 1)] != 1) fail("bucket of three should hold one flow");
+    for (int index = 0; index < 2; index++) void'(push_ingest(6, slot + 1));
+    settle();
+    request_credits = 3;
+    wait_responses(start_count + 5, 200);
+
+    // Appends to the bucket being popped
+    for (int index = 0; index < 8; index++) void'(push_ingest(3, slot + 2));
+    settle();
+    request_credits  = -1;
+    request_percent  = 100;
+    ingest_even_only = 1'b1;
+    for (int index = 0; index < 40; index++) void'(push_ingest(3, slot + 2));
+    wait_ingests();
+    ingest_even_only = 1'b0;
+
+    // Alternate classes of one slot
+    for (int index = 0; index < 30; index++) void'(push_ingest(index % 2 ? 5 : 0, slot + 8));
+    drain();
+    check_counters(1'b1);
+    finish_pass();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // One bank, one bitmap word, requests across an empty calendar
+  // ---------------------------------------------------------------------------
+  task automatic test_collide();
+    int          bank_slot;
+    int          group_slot;
+    int          status;
+    logic [31:0] value;
+    longint      start_count;
+    int          occupancy;
+
+    start_run();
+    begin_at(9 * GROUP_SLOTS + 50);
+
+    // Ingest and pop on one bank every cycle
+    bank_slot = due_slot_at(now_value, GROUP_SLOTS);
+    for (int index = 0; index < 120; index++) void'(push_ingest(index % 8, bank_slot + 8 * (index % 60)));
+    settle();
+    request_percent = 100;
+    for (int index = 0; index < 200; index++) void'(push_ingest(7 - index % 8, bank_slot + 8 * ((index * 7) % 60)));
+    wait_ingests();
+    drain();
+
+    // Set and clear in one bitmap word
+    request_percent = 0;
+    group_slot = due_slot_at(now_value, 5 * GROUP_SLOTS);
+    for (int index = 0; index < GROUP_SLOTS; index += 2) void'(push_ingest(6, group_slot + index));
+    settle();
+    request_matched = 1'b0;
+    request_percent = 100;
+    for (int round = 0; round < 4; round++)
+      for (int index = 1; index < GROUP_SLOTS; index += 2)
+        void'(push_ingest(6, group_slot + (index + round * 2) % GROUP_SLOTS));
+    wait_ingests();
+    drain();
+
+    // New flow in a group that the pops have already passed
+    request_percent = 0;
+    group_slot = window_start(now_value);
+    for (int index = 0; index < 4 * GROUP_SLOTS; index += 2) void'(push_ingest(7, group_slot + index));
+    settle();
+    start_count = responses;
+    request_matched = 1'b0;
+    request_percent = 100;
+    wait_responses(start_count + 70, 400);
+    void'(push_ingest(7, group_slot + 1));
+    wait_ingests();
+    request_percent = 0;
+    drain();
+
+    // Requests wait while the calendar empties, then one ingest
+    request_matched = 1'b0;
+    request_percent = 0;
+    for (int index = 0; index < 6; index++) void'(push_ingest(index % 3, now_value - 10 * index));
+    settle();
+    start_count = responses;
+    request_percent = 100;
+    request_credits = 16;
+    wait_responses(start_count + 6, 400);
+    cycles(100);
+    if (outstanding.size() != 10) fail($sformatf("%0d requests waiting, expected 10", outstanding.size()));
+    ring_read(REG_STATUS, status, value);
+    if (status != RING_DONE) fail("STATUS read failed");
+    occupancy = int'(value[14:8]);
+    void'(push_ingest(2, now_value));
+    wait_responses(start_count + 7, 200);
+    for (int index = 0; index < 9; index++) void'(push_ingest(index % 8, now_value - index * GROUP_SLOTS));
+    wait_responses(start_count + 16, 400);
+
+    drain();
+    check_counters(1'b1);
+    if (occupancy != 10) fail($sformatf("STATUS request occupancy %0d with 10 requests waiting", occupancy));
+    finish_pass();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sparse due traffic
+  // ---------------------------------------------------------------------------
+  task automatic test_sparse();
+    longint start_count;
+    longint first_edge;
+    int     rate_sum;
+    int     group_slot;
+    localparam int ROUNDS = 4;
+    localparam int PER_ROUND = CLASSES * WINDOW_GROUPS;
+
+    start_run();
+    begin_at(30 * GROUP_SLOTS + 63);
+    rate_sum = 0;
+    for (int round = 0; round < ROUNDS; round++) begin
+      for (int class_number = CLASSES - 1; class_number >= 0; class_number--)
+        for (int group = 0; group < WINDOW_GROUPS; group++) begin
+          group_slot = due_slot_at(now_value, group * GROUP_SLOTS);
+          void'(push_ingest(class_number, group_slot + ((group + round) % 8) * 9));
+        end
+      settle();
+      start_count = responses;
+      request_credits = PER_ROUND;
+      request_percent = 100;
+      wait_responses(start_count + PER_ROUND, 4000);
+      first_edge = response_edges[response_edges.size() - PER_ROUND];
+      rate_sum += int'((PER_ROUND - 1) * 1000 / (edge_count - first_edge));
+    end
+    $display("FIGURE sparse_dispatch_rate_permille %0d", rate_sum / ROUNDS);
+
+    drain();
+    check_counters(1'b1);
+    finish_pass();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Random mixed traffic
+  // ---------------------------------------------------------------------------
+  task automatic test_random();
+    start_run();
+    set_now(int'($urandom_range(SLOTS - 1, 0)));
+    ring_write_done(REG_HORIZON, 32'($urandom_range(HORIZON_DEFAULT, 40)));
+    ring_expect(REG_HORIZON, 32'(horizon_model), "HORIZON");
+    traffic_on = 1'b1;
+    for (int phase = 0; phase < 6; phase++) begin
+      request_percent      = int'($urandom_range(100, 20));
+      reject_ready_percent = int'($urandom_range(100, 30));
+      ingest_percent       = int'($urandom_range(100, 40));
+      now_step_period      = $urandom_range(3, 0) == 0 ? 0 : int'($urandom_range(40, 4));
+      cycles(500);
+      if ($urandom_range(3, 0) == 0) begin
+        now_step_period = 0;
+        set_now(now_value + int'($urandom_range(300, 1)));
+      end
+    end
+    traffic_on           = 1'b0;
+    now_step_period      = 0;
+    ingest_percent       = 100;
+    reject_ready_percent = 100;
+    drain();
+    check_counters(1'b0);
+    finish_pass();
+  endtask
+
+  // ===========================================================================
+  // Run selection
+  // ===========================================================================
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    case (test_name)
+      "workload":    test_workload();
+      "latency":     test_latency();
+      "core_reset":  test_core_reset();
+      "ring_reset":  test_ring_reset();
+      "limits":      test_limits();
+      "wrap":        test_wrap();
+      "same_bucket": test_same_bucket();
+      "collide":     test_collide();
+      "sparse":      test_sparse();
+      "random":      test_random();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+endmodule
