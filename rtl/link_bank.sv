@@ -1,0 +1,235 @@
+// -----------------------------------------------------------------------------
+// link_bank.sv  Link macro port with forwarding write buffer
+// -----------------------------------------------------------------------------
+module link_bank #(
+  parameter int BUFFER_ENTRIES = 4
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        read_valid,
+  input  logic [10:0] read_address,
+  output logic [12:0] read_next,
+  output logic [19:0] read_handle,
+
+  input  logic        new_valid,
+  input  logic [10:0] new_address,
+  input  logic [19:0] new_handle,
+
+  input  logic        tail_valid,
+  input  logic [10:0] tail_address,
+  input  logic [12:0] tail_next,
+
+  output logic [$clog2(BUFFER_ENTRIES+1)-1:0] free_count,
+  output logic        starved
+);
+
+  localparam int INDEX_BITS = $clog2(BUFFER_ENTRIES);
+
+  // ---------------------------------------------------------------------------
+  // Write buffer
+  // ---------------------------------------------------------------------------
+
+  // An entry without a known handle belongs to an old tail whose word must
+  // be read before it can be written with the new next pointer.
+  logic [BUFFER_ENTRIES-1:0]        entry_valid;
+  logic [BUFFER_ENTRIES-1:0]        entry_known;
+  logic [BUFFER_ENTRIES-1:0]        entry_reading;
+  logic [BUFFER_ENTRIES-1:0][10:0]  entry_address;
+  logic [BUFFER_ENTRIES-1:0][12:0]  entry_next;
+  logic [BUFFER_ENTRIES-1:0][19:0]  entry_handle;
+
+  logic [10:0]           read_pending_address;
+  logic                  fill_pending;
+  logic [INDEX_BITS-1:0] fill_entry;
+
+  logic [38:0] macro_read;
+
+  always_comb begin
+    free_count = '0;
+    for (int e = 0; e < BUFFER_ENTRIES; e++) begin
+      free_count = free_count + (entry_valid[e] ? 1'b0 : 1'b1);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Port schedule
+  // ---------------------------------------------------------------------------
+
+  logic                  need_read;
+  logic [INDEX_BITS-1:0] read_entry;
+  logic                  need_write;
+  logic [INDEX_BITS-1:0] write_entry;
+
+  always_comb begin
+    need_read  = 1'b0;
+    read_entry = '0;
+    need_write  = 1'b0;
+    write_entry = '0;
+    for (int e = BUFFER_ENTRIES - 1; e >= 0; e--) begin
+      if (entry_valid[e] && !entry_known[e] && !entry_reading[e]) begin
+        need_read  = 1'b1;
+        read_entry = INDEX_BITS'(e);
+      end
+      if (entry_valid[e] && entry_known[e]) begin
+        need_write  = 1'b1;
+        write_entry = INDEX_BITS'(e);
+      end
+    end
+  end
+
+  logic        macro_enable;
+  logic        macro_write;
+  logic [10:0] macro_address;
+  logic        issue_fill;
+  logic        issue_write;
+
+  // The pop read takes the port first, and its address can arrive late.
+  assign issue_fill  = !read_valid && need_read;
+  assign issue_write = !read_valid && !need_read && need_write;
+
+  always_comb begin
+    macro_enable  = read_valid || need_read || need_write;
+    macro_write   = issue_write;
+    macro_address = read_address;
+    if (issue_fill) begin
+      macro_address = entry_address[read_entry];
+    end else if (issue_write) begin
+      macro_address = entry_address[write_entry];
+    end
+  end
+
+  sram_link u_sram (
+    .clk          (clk),
+    .enable       (macro_enable),
+    .write_enable (macro_write),
+    .address      (macro_address),
+    .write_data   ({6'b0, entry_next[write_entry], entry_handle[write_entry]}),
+    .read_data    (macro_read)
+  );
+
+  // Pop reads always take the port. When they have kept the buffer waiting
+  // for three cycles in a row, the find pauses so that the port frees up.
+  logic [1:0] blocked_count;
+
+  assign starved = blocked_count == 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      blocked_count <= '0;
+    end else if (!(read_valid && (need_read || need_write))) begin
+      blocked_count <= '0;
+    end else if (!starved) begin
+      blocked_count <= blocked_count + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_pending <= 1'b0;
+    end else begin
+      fill_pending <= issue_fill;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_pending_address <= read_address;
+    fill_entry           <= read_entry;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Forwarding to the pop read
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    read_next   = macro_read[32:20];
+    read_handle = macro_read[19:0];
+    for (int e = 0; e < BUFFER_ENTRIES; e++) begin
+      if (entry_valid[e] && entry_address[e] == read_pending_address) begin
+        read_next = entry_next[e];
+        if (entry_known[e]) begin
+          read_handle = entry_handle[e];
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Buffer update
+  // ---------------------------------------------------------------------------
+
+  logic [BUFFER_ENTRIES-1:0] new_match;
+  logic [BUFFER_ENTRIES-1:0] tail_match;
+  logic [BUFFER_ENTRIES-1:0] new_allocate;
+  logic [BUFFER_ENTRIES-1:0] tail_allocate;
+
+  always_comb begin
+    logic new_found;
+    logic tail_found;
+    for (int e = 0; e < BUFFER_ENTRIES; e++) begin
+      new_match[e]  = new_valid && entry_valid[e] && entry_address[e] == new_address;
+      tail_match[e] = tail_valid && entry_valid[e] && entry_address[e] == tail_address;
+    end
+    new_found     = new_match != '0;
+    tail_found    = tail_match != '0;
+    new_allocate  = '0;
+    tail_allocate = '0;
+    for (int e = 0; e < BUFFER_ENTRIES; e++) begin
+      if (!entry_valid[e]) begin
+        if (new_valid && !new_found) begin
+          new_allocate[e] = 1'b1;
+          new_found       = 1'b1;
+        end else if (tail_valid && !tail_found) begin
+          tail_allocate[e] = 1'b1;
+          tail_found       = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid   <= '0;
+      entry_known   <= '0;
+      entry_reading <= '0;
+    end else begin
+      for (int e = 0; e < BUFFER_ENTRIES; e++) begin
+        logic written;
+        written = issue_write && write_entry == e;
+        entry_valid[e] <= (entry_valid[e] && !written) || new_match[e] || tail_match[e]
+                          || new_allocate[e] || tail_allocate[e];
+        if (new_match[e] || new_allocate[e]) begin
+          entry_known[e] <= 1'b1;
+        end else if (tail_allocate[e]) begin
+          entry_known[e] <= 1'b0;
+        end else if (fill_pending && fill_entry == e) begin
+          entry_known[e] <= 1'b1;
+        end
+        if (new_allocate[e] || tail_allocate[e]) begin
+          entry_reading[e] <= 1'b0;
+        end else if (issue_fill && read_entry == e) begin
+          entry_reading[e] <= 1'b1;
+        end else if (fill_pending && fill_entry == e) begin
+          entry_reading[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < BUFFER_ENTRIES; e++) begin
+      if (new_match[e] || new_allocate[e]) begin
+        entry_address[e] <= new_address;
+        entry_next[e]    <= '0;
+        entry_handle[e]  <= new_handle;
+      end else if (tail_match[e] || tail_allocate[e]) begin
+        entry_address[e] <= tail_address;
+        entry_next[e]    <= tail_next;
+      end
+      if (fill_pending && fill_entry == e && !entry_known[e] && !new_match[e]) begin
+        entry_handle[e] <= macro_read[19:0];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,629 @@
+// -----------------------------------------------------------------------------
+// summary_sel.sv  Summary select and candidate word table
+// -----------------------------------------------------------------------------
+module summary_sel #(
+  parameter  int TABLE_ENTRIES   = 4,
+  parameter  int INVERSION_LIMIT = 8,
+  localparam int INDEX_BITS    = $clog2(TABLE_ENTRIES)
+) (
+  input  logic                                        clk,
+  input  logic                                        rst_n,
+  input  logic                                        scan_en,
+
+  input  logic [10:0]                                 now_slot,
+  output logic [10:0]                                 now_q,
+  input  logic                                        sweep_active,
+
+  input  logic                                        set_valid,
+  input  logic [2:0]                                  set_class,
+  input  logic [10:0]                                 set_slot,
+  input  logic                                        clear_valid,
+  input  logic [2:0]                                  clear_class,
+  input  logic [10:0]                                 clear_slot,
+
+  output logic [3:0]                                  bitmap_read_valid,
+  output logic [3:0][5:0]                             bitmap_read_address,
+  input  logic [3:0][63:0]                            bitmap_read_data,
+  output logic [3:0]                                  bitmap_write_valid,
+  output logic [3:0][5:0]                             bitmap_write_address,
+  output logic [3:0][63:0]                            bitmap_write_data,
+  output logic                                        bitmap_hold,
+
+  output logic                                        find_enable,
+  output logic [TABLE_ENTRIES-1:0]                    entry_usable,
+  output logic [TABLE_ENTRIES-1:0][63:0]              entry_word,
+  output logic [TABLE_ENTRIES-1:0][2:0]               entry_class,
+  output logic [TABLE_ENTRIES-1:0][4:0]               entry_group,
+  output logic [TABLE_ENTRIES-1:0][TABLE_ENTRIES-1:0] entry_beats,
+  input  logic                                        p4_valid,
+  input  logic [INDEX_BITS-1:0]                       p4_entry,
+
+  output logic [3:0]                                  overrun_count
+);
+
+  // ---------------------------------------------------------------------------
+  // Current slot and window
+  // ---------------------------------------------------------------------------
+
+  typedef enum logic [2:0] {
+    SWEEP,
+    RELOAD_EVEN,
+    RELOAD_ODD,
+    RELOAD_DONE,
+    RUN,
+    FLUSH,
+    STEP
+  } state_t;
+
+  state_t      state;
+  logic [4:0]  window_group;
+  logic [4:0]  window_base;
+  logic [4:0]  now_group;
+  logic [31:0] window_mask;
+  logic [31:0] upper_mask;
+  logic [31:0] current_onehot;
+  logic [63:0] due_mask;
+
+  always_ff @(posedge clk) begin
+    now_q <= now_slot;
+  end
+
+  assign now_group      = now_q[10:6];
+  assign window_base    = window_group + 5'd17;
+  assign current_onehot = 32'd1 << window_group;
+
+  always_comb begin
+    for (int g = 0; g < 32; g++) begin
+      logic [4:0] position;
+      position       = 5'(g) - window_base;
+      window_mask[g] = position < 5'd16;
+      upper_mask[g]  = 5'(g) >= window_base;
+    end
+  end
+
+  // The due mask is registered one cycle behind now_q to keep it off the
+  // find path.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 64; i++) begin
+      due_mask[i] <= 6'(i) <= now_q[5:0];
+    end
+  end
+
+  assign find_enable = state == RUN && now_group == window_group;
+
+  // ---------------------------------------------------------------------------
+  // Update bus decode
+  // ---------------------------------------------------------------------------
+
+  logic [63:0] set_bit;
+  logic [63:0] clear_bit;
+  logic [7:0]  set_class_bit;
+  logic [31:0] set_group_bit;
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      set_bit[i]   = set_slot[5:0] == i;
+      clear_bit[i] = clear_slot[5:0] == i;
+    end
+    for (int c = 0; c < 8; c++) begin
+      set_class_bit[c] = set_valid && set_class == c;
+    end
+    for (int g = 0; g < 32; g++) begin
+      set_group_bit[g] = set_slot[10:6] == g;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Bitmap reads with forwarding of sets
+  // ---------------------------------------------------------------------------
+
+  // A set written in the cycle of a read may or may not be seen by the read,
+  // and the next one is not, so both are merged into the loaded word.
+  logic [3:0][5:0]   read_address_q;
+  logic              forward_valid;
+  logic [2:0]        forward_class;
+  logic [10:0]       forward_slot;
+  logic [3:0][63:0]  load_word;
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      load_word[m] = bitmap_read_data[m];
+      if (forward_valid && forward_class[2:1] == m && {forward_class[0], forward_slot[10:6]} == read_address_q[m]) begin
+        load_word[m] = load_word[m] | (64'd1 << forward_slot[5:0]);
+      end
+      if (set_valid && set_class[2:1] == m && {set_class[0], set_slot[10:6]} == read_address_q[m]) begin
+        load_word[m] = load_word[m] | set_bit;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_address_q <= bitmap_read_address;
+    forward_valid  <= set_valid;
+    forward_class  <= set_class;
+    forward_slot   <= set_slot;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Summary and current-group words
+  // ---------------------------------------------------------------------------
+
+  logic [7:0][31:0] summary;
+  logic [7:0][63:0] current_word;
+  logic [7:0]       current_due;
+  logic [7:0][31:0] summary_clear;
+  logic [7:0][31:0] fetched;
+  logic [7:0][31:0] fetch_bit;
+  logic [7:0][31:0] release_bit;
+
+  // The due flags of the current group are registered to keep the select
+  // short. A flag that is one cycle stale costs at most one fetch of a word
+  // with nothing due, or one cycle of visibility.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 8; c++) begin
+      current_due[c] <= (current_word[c] & due_mask) != '0;
+    end
+  end
+
+  logic summary_gclk;
+  logic summary_load;
+
+  assign summary_load = !rst_n || set_valid || summary_clear != '0;
+
+  clock_gate u_summary_gate (
+    .clk       (clk),
+    .enable    (summary_load),
+    .scan_en   (scan_en),
+    .gated_clk (summary_gclk)
+  );
+
+  always_ff @(posedge summary_gclk) begin
+    if (!rst_n) begin
+      summary <= '0;
+    end else begin
+      for (int c = 0; c < 8; c++) begin
+        summary[c] <= (summary[c] & ~summary_clear[c]) | (set_class_bit[c] ? set_group_bit : '0);
+      end
+    end
+  end
+
+  logic current_gclk;
+  logic current_load;
+  logic current_set;
+  logic current_clear;
+
+  assign current_set   = set_valid && set_slot[10:6] == window_group;
+  assign current_clear = clear_valid && clear_slot[10:6] == window_group;
+  assign current_load  = current_set || current_clear || state == RELOAD_ODD || state == RELOAD_DONE;
+
+  clock_gate u_current_gate (
+    .clk       (clk),
+    .enable    (current_load),
+    .scan_en   (scan_en),
+    .gated_clk (current_gclk)
+  );
+
+  always_ff @(posedge current_gclk) begin
+    for (int c = 0; c < 8; c++) begin
+      if (state == RELOAD_ODD && c % 2 == 0) begin
+        current_word[c] <= load_word[c / 2];
+      end else if (state == RELOAD_DONE && c % 2 == 1) begin
+        current_word[c] <= load_word[c / 2];
+      end else begin
+        current_word[c] <= (current_word[c] & ~(current_clear && clear_class == c ? clear_bit : '0))
+                           | (current_set && set_class == c ? set_bit : '0);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Candidate table
+  // ---------------------------------------------------------------------------
+
+  logic [TABLE_ENTRIES-1:0]           table_valid;
+  logic [TABLE_ENTRIES-1:0]           table_loading;
+  logic [TABLE_ENTRIES-1:0]           table_retiring;
+  logic [TABLE_ENTRIES-1:0][2:0]      table_class;
+  logic [TABLE_ENTRIES-1:0][4:0]      table_group;
+  logic [TABLE_ENTRIES-1:0][6:0]      table_key;
+  logic [63:0]                        table_word [TABLE_ENTRIES];
+  logic [TABLE_ENTRIES-1:0][63:0]     table_word_next;
+  logic [TABLE_ENTRIES-1:0][63:0]     table_due;
+  logic [TABLE_ENTRIES-1:0]           table_spent;
+  logic [TABLE_ENTRIES-1:0]           table_touch;
+
+  // Current-group flags of the entries, registered like the due mask
+  logic [TABLE_ENTRIES-1:0] table_current;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < TABLE_ENTRIES; e++) begin
+      table_current[e] <= table_group[e] == window_group;
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < TABLE_ENTRIES; e++) begin
+      table_touch[e]     = 1'b0;
+      table_word_next[e] = table_word[e];
+      if (clear_valid && clear_class == table_class[e] && clear_slot[10:6] == table_group[e]) begin
+        table_word_next[e] = table_word_next[e] & ~clear_bit;
+        table_touch[e]     = 1'b1;
+      end
+      if (set_valid && set_class == table_class[e] && set_slot[10:6] == table_group[e]) begin
+        table_word_next[e] = table_word_next[e] | set_bit;
+        table_touch[e]     = 1'b1;
+      end
+      table_due[e]   = table_current[e] ? due_mask : '1;
+      table_spent[e] = table_valid[e] && (table_word_next[e] & table_due[e]) == '0;
+    end
+  end
+
+  // When a group outside the table has outranked a usable entry for
+  // INVERSION_LIMIT cycles, every entry below that group is held back until
+  // it has been fetched. Short inversions are left alone because the
+  // visibility bound allows them and most end by themselves.
+  logic                                  outside_valid;
+  logic [6:0]                            outside_key;
+  logic [TABLE_ENTRIES-1:0]              below_outside;
+  logic [$clog2(INVERSION_LIMIT+1)-1:0] inversion_age;
+  logic                                  inversion_block;
+
+  always_comb begin
+    for (int e = 0; e < TABLE_ENTRIES; e++) begin
+      below_outside[e] = outside_valid && table_key[e] < outside_key;
+    end
+  end
+
+  assign inversion_block = inversion_age == INVERSION_LIMIT;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inversion_age <= '0;
+    end else if ((table_valid & ~table_retiring & below_outside) == '0) begin
+      inversion_age <= '0;
+    end else if (!inversion_block) begin
+      inversion_age <= inversion_age + 1'b1;
+    end
+  end
+
+  for (genvar e = 0; e < TABLE_ENTRIES; e++) begin : g_outputs
+    assign entry_usable[e] = table_valid[e] && !table_retiring[e]
+                             && !(inversion_block && below_outside[e]);
+    assign entry_word[e]   = table_word[e] & table_due[e];
+    assign entry_class[e]  = table_class[e];
+    assign entry_group[e]  = table_group[e];
+    for (genvar f = 0; f < TABLE_ENTRIES; f++) begin : g_beats
+      assign entry_beats[e][f] = table_key[e] > table_key[f];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Select
+  // ---------------------------------------------------------------------------
+
+  logic [7:0][31:0] candidate;
+  logic [7:0]       class_due;
+  logic             best_valid;
+  logic [2:0]       best_class;
+  logic [4:0]       best_group;
+  logic [31:0]      best_row;
+  logic [31:0]      best_upper;
+  logic [6:0]       best_key;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      candidate[c] = (summary[c] & window_mask & ~current_onehot) & ~fetched[c];
+      if (current_due[c] && !fetched[c][window_group]) begin
+        candidate[c] = candidate[c] | current_onehot;
+      end
+      class_due[c] = candidate[c] != '0;
+    end
+  end
+
+  always_comb begin
+    best_valid = 1'b0;
+    best_class = '0;
+    for (int c = 0; c < 8; c++) begin
+      if (class_due[c]) begin
+        best_valid = 1'b1;
+        best_class = 3'(c);
+      end
+    end
+    best_row   = candidate[best_class];
+    best_upper = best_row & upper_mask;
+    best_group = '0;
+    for (int g = 31; g >= 0; g--) begin
+      if (best_upper != '0 ? best_upper[g] : best_row[g]) begin
+        best_group = 5'(g);
+      end
+    end
+    best_key = {best_class, ~4'(best_group - window_base)};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outside_valid <= 1'b0;
+    end else begin
+      outside_valid <= best_valid && find_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    outside_key <= best_key;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Fetch, retire and write-back
+  // ---------------------------------------------------------------------------
+
+  logic                     have_free;
+  logic [INDEX_BITS-1:0]    free_index;
+  logic                     fetch;
+  logic                     replace;
+  logic [INDEX_BITS-1:0]    worst_index;
+  logic                     worst_valid;
+  logic [TABLE_ENTRIES-1:0] write_back;
+  logic                     hold_next;
+
+  always_comb begin
+    have_free  = 1'b0;
+    free_index = '0;
+    for (int e = TABLE_ENTRIES - 1; e >= 0; e--) begin
+      if (!table_valid[e] && !table_loading[e]) begin
+        have_free  = 1'b1;
+        free_index = INDEX_BITS'(e);
+      end
+    end
+  end
+
+  // A better group than the worst settled entry retires that entry, so a
+  // newly due bucket of a higher class never waits behind a full table.
+  always_comb begin
+    worst_valid = 1'b0;
+    worst_index = '0;
+    for (int e = 0; e < TABLE_ENTRIES; e++) begin
+      if (table_valid[e] && !table_retiring[e]
+          && (!worst_valid || table_key[e] < table_key[worst_index])) begin
+        worst_valid = 1'b1;
+        worst_index = INDEX_BITS'(e);
+      end
+    end
+    replace = find_enable && best_valid && !have_free && worst_valid
+              && table_retiring == '0 && table_loading == '0
+              && best_key > table_key[worst_index];
+  end
+
+  // While an entry that still holds due buckets is being written back, no
+  // other group is fetched, so that a worse group of the same class cannot
+  // slip in ahead of it.
+  logic evicting;
+
+  assign evicting = (table_valid & table_retiring & ~table_spent) != '0;
+  assign fetch    = find_enable && best_valid && have_free && !evicting;
+
+  logic [1:0]  fetch_macro;
+  logic [63:0] fetch_word;
+
+  always_ff @(posedge clk) begin
+    if (fetch) begin
+      fetch_macro <= best_class[2:1];
+    end
+  end
+
+  assign fetch_word = load_word[fetch_macro];
+
+  always_comb begin
+    bitmap_read_valid   = '0;
+    bitmap_read_address = '0;
+    if (state == RELOAD_EVEN || state == RELOAD_ODD) begin
+      bitmap_read_valid = '1;
+      for (int m = 0; m < 4; m++) begin
+        bitmap_read_address[m] = {state == RELOAD_ODD, window_group};
+      end
+    end else if (fetch) begin
+      bitmap_read_valid[best_class[2:1]] = 1'b1;
+      for (int m = 0; m < 4; m++) begin
+        bitmap_read_address[m] = {best_class[0], best_group};
+      end
+    end
+  end
+
+  // One write-back a cycle. A set to the same macro takes the port. A spent
+  // entry is written in the cycle it empties, which is safe because the find
+  // sees the same clear through its own masks and cannot choose it.
+  logic                  write_back_valid;
+  logic [INDEX_BITS-1:0] write_back_index;
+  logic [2:0]            write_back_class;
+  logic [4:0]            write_back_group;
+  logic [63:0]           write_back_word;
+
+  always_comb begin
+    write_back_valid = 1'b0;
+    write_back_index = '0;
+    hold_next        = 1'b0;
+    for (int e = TABLE_ENTRIES - 1; e >= 0; e--) begin
+      if (table_valid[e] && (table_retiring[e] || table_spent[e]) && !(p4_valid && p4_entry == e)) begin
+        if (set_valid && set_class[2:1] == table_class[e][2:1]) begin
+          hold_next = 1'b1;
+        end else begin
+          write_back_valid = 1'b1;
+          write_back_index = INDEX_BITS'(e);
+        end
+      end
+    end
+    write_back_class = table_class[write_back_index];
+    write_back_group = table_group[write_back_index];
+    write_back_word  = table_word_next[write_back_index];
+    for (int e = 0; e < TABLE_ENTRIES; e++) begin
+      write_back[e] = write_back_valid && write_back_index == e;
+    end
+    for (int m = 0; m < 4; m++) begin
+      bitmap_write_valid[m]   = write_back_valid && write_back_class[2:1] == m;
+      bitmap_write_address[m] = {write_back_class[0], write_back_group};
+      bitmap_write_data[m]    = write_back_word;
+    end
+  end
+
+  // A group leaves the fetched set one cycle after its write-back, and its
+  // summary bit is cleared then too when the word had emptied. A set in that
+  // cycle wins over the clear.
+  logic       release_valid;
+  logic       release_empty;
+  logic [2:0] release_class;
+  logic [4:0] release_group;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_valid <= 1'b0;
+    end else begin
+      release_valid <= write_back_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_empty <= write_back_word == '0;
+    release_class <= write_back_class;
+    release_group <= write_back_group;
+  end
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      for (int g = 0; g < 32; g++) begin
+        fetch_bit[c][g]     = fetch && best_class == c && best_group == g;
+        release_bit[c][g]   = release_valid && release_class == c && release_group == g;
+        summary_clear[c][g] = release_bit[c][g] && release_empty;
+      end
+    end
+  end
+
+  logic fetched_gclk;
+
+  clock_gate u_fetched_gate (
+    .clk       (clk),
+    .enable    (!rst_n || fetch || release_valid),
+    .scan_en   (scan_en),
+    .gated_clk (fetched_gclk)
+  );
+
+  always_ff @(posedge fetched_gclk) begin
+    if (!rst_n) begin
+      fetched <= '0;
+    end else begin
+      fetched <= (fetched & ~release_bit) | fetch_bit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bitmap_hold <= 1'b0;
+    end else begin
+      bitmap_hold <= hold_next;
+    end
+  end
+
+  for (genvar e = 0; e < TABLE_ENTRIES; e++) begin : g_entry
+    logic        word_gclk;
+    logic        word_load;
+    logic        loaded;
+    logic [63:0] word_q;
+
+    assign table_word[e] = word_q;
+
+    assign loaded    = table_loading[e];
+    assign word_load = loaded || table_touch[e];
+
+    clock_gate u_word_gate (
+      .clk       (clk),
+      .enable    (word_load),
+      .scan_en   (scan_en),
+      .gated_clk (word_gclk)
+    );
+
+    always_ff @(posedge word_gclk) begin
+      if (loaded) begin
+        word_q <= fetch_word;
+      end else begin
+        word_q <= table_word_next[e];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (fetch && free_index == e) begin
+        table_class[e] <= best_class;
+        table_group[e] <= best_group;
+        table_key[e]   <= best_key;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        table_valid[e]    <= 1'b0;
+        table_loading[e]  <= 1'b0;
+        table_retiring[e] <= 1'b0;
+      end else if (write_back[e]) begin
+        table_valid[e]    <= 1'b0;
+        table_retiring[e] <= 1'b0;
+      end else if (fetch && free_index == e) begin
+        table_loading[e] <= 1'b1;
+      end else if (table_loading[e]) begin
+        table_loading[e] <= 1'b0;
+        table_valid[e]   <= 1'b1;
+      end else if (table_valid[e]) begin
+        if (table_spent[e] || !find_enable || (replace && worst_index == e)) begin
+          table_retiring[e] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Window control
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    overrun_count = '0;
+    if (state == STEP && window_group != now_group) begin
+      for (int c = 0; c < 8; c++) begin
+        overrun_count = overrun_count + {3'b0, summary[c][window_base]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state        <= SWEEP;
+      window_group <= '0;
+    end else begin
+      case (state)
+        SWEEP: begin
+          if (!sweep_active) begin
+            window_group <= now_group;
+            state        <= RELOAD_EVEN;
+          end
+        end
+        RELOAD_EVEN: state <= RELOAD_ODD;
+        RELOAD_ODD:  state <= RELOAD_DONE;
+        RELOAD_DONE: state <= RUN;
+        RUN: begin
+          if (now_group != window_group) begin
+            state <= FLUSH;
+          end
+        end
+        FLUSH: begin
+          if (table_valid == '0 && table_loading == '0 && !release_valid) begin
+            state <= STEP;
+          end
+        end
+        STEP: begin
+          if (window_group == now_group) begin
+            state <= RELOAD_EVEN;
+          end else begin
+            window_group <= window_group + 5'd1;
+          end
+        end
+        default: state <= SWEEP;
+      endcase
+    end
+  end
+
+endmodule
