@@ -1,0 +1,43 @@
+# -----------------------------------------------------------------------------
+# Makefile  Build, test and sign-off targets of canalo_sch
+# -----------------------------------------------------------------------------
+SHELL          := /bin/bash
+DESIGN         := canalo_sch
+BUILD          := build/$(DESIGN)
+CALENDAR_BANKS ?= 8
+NUM_THREADS    ?= 8
+export CALENDAR_BANKS NUM_THREADS
+
+.PHONY: all bench mutants coverage ci signoff signoff-early model views clean
+
+all: final
+
+# Stage fragments
+include flow/synth.mk
+include flow/flow.mk
+-include model/model.mk
+
+# Function checks
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run signoff/$(DESIGN).toml --only mutants --out build/signoff/mutants
+
+coverage:
+	signoff run signoff/$(DESIGN).toml --only coverage --out build/signoff/coverage
+
+# Continuous integration
+ci:
+	scripts/ci_steps.sh
+
+# Sign-off
+signoff-early: $(BUILD)/4_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/4_place.odb --out build/signoff/early
+
+signoff: final
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
+	scripts/own_checks.sh
+
+clean:
+	rm -rf build/$(DESIGN) build/signoff

@@ -1,0 +1,85 @@
+# -----------------------------------------------------------------------------
+# flow.mk  Physical stages from floorplan to GDS
+# -----------------------------------------------------------------------------
+PHYS_THREADS   ?= $(NUM_THREADS)
+OPENROAD       := NUM_THREADS=$(PHYS_THREADS) openroad -no_init -exit
+KLAYOUT        := klayout -zz
+FLOW_COMMON    := flow/config.tcl flow/lib.tcl
+
+# Run a stage script into its log, and show the log's end when it fails
+define run_stage
+	mkdir -p $(BUILD)
+	$(OPENROAD) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+endef
+
+.PHONY: floorplan pdn place cts route final gds layout-image check-floorplan check-floorplan-test
+
+floorplan: $(BUILD)/2_floorplan.odb
+pdn:       $(BUILD)/3_pdn.odb
+place:     $(BUILD)/4_place.odb
+cts:       $(BUILD)/5_cts.odb
+route:     $(BUILD)/6_route.odb
+final:     $(BUILD)/7_final.gds
+gds:       $(BUILD)/7_final.gds
+
+# =============================================================================
+# Stages
+# =============================================================================
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/bus_plan.tcl flow/scan_swap.tcl $(FLOW_COMMON)
+	$(call run_stage,flow/floorplan.tcl,$(BUILD)/2_floorplan.log)
+
+$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
+	$(call run_stage,flow/pdn.tcl,$(BUILD)/3_pdn.log)
+
+$(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl constraints/$(DESIGN)_func.sdc $(FLOW_COMMON)
+	$(call run_stage,flow/place.tcl,$(BUILD)/4_place.log)
+
+$(BUILD)/5_cts.odb: $(BUILD)/4_place.odb flow/cts.tcl constraints/$(DESIGN)_func.sdc $(FLOW_COMMON)
+	$(call run_stage,flow/cts.tcl,$(BUILD)/5_cts.log)
+
+$(BUILD)/6_route.odb: $(BUILD)/5_cts.odb flow/route.tcl constraints/$(DESIGN)_func.sdc $(FLOW_COMMON)
+	$(call run_stage,flow/route.tcl,$(BUILD)/6_route.log)
+
+$(BUILD)/7_final.odb: $(BUILD)/6_route.odb flow/finish.tcl constraints/$(DESIGN)_func.sdc $(FLOW_COMMON)
+	$(call run_stage,flow/finish.tcl,$(BUILD)/7_final.log)
+
+# =============================================================================
+# Stream out
+# =============================================================================
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(foreach macro,fakeram7_256x256 fakeram7_2048x39 fakeregfile_64x64 fakeregfile_32x46,$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/7_final.gds: $(BUILD)/7_final.odb flow/stream.py
+	$(KLAYOUT) -r flow/stream.py \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd def_file=$(BUILD)/7_final.def \
+	    -rd design=$(DESIGN) \
+	    -rd lef_files="$(GDS_LEFS)" \
+	    -rd gds_files="$(GDS_CELLS)" \
+	    -rd allow_empty="fake.*" \
+	    -rd out_file=$@ > $(BUILD)/7_stream.log 2>&1 || { tail -20 $(BUILD)/7_stream.log; exit 1; }
+
+layout-image: $(BUILD)/7_final.gds flow/layout_image.py
+	$(KLAYOUT) -r flow/layout_image.py \
+	    -rd gds_file=$(BUILD)/7_final.gds \
+	    -rd layer_file=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+	    -rd out_file=runs/canalo_sch_layout.png
+
+# =============================================================================
+# Floorplan check
+# =============================================================================
+check-floorplan: $(BUILD)/4_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must reject a database with a dispatch pin moved to the east edge
+check-floorplan-test: $(BUILD)/4_place.odb
+	FLOORPLAN_DB=$(BUILD)/4_place.odb BAD_DB=$(BUILD)/check/pin_moved.odb \
+	    $(OPENROAD) tests/cases/floorplan_pin_moved.tcl
+	if FLOORPLAN_DB=$(BUILD)/check/pin_moved.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(BUILD)/check/pin_moved.log 2>&1; then \
+	    echo "check_floorplan passed a pin on the wrong edge"; exit 1; fi
+	grep -q "FAIL pins_dispatch_response" $(BUILD)/check/pin_moved.log
+	@echo "check_floorplan rejected the moved pin"

@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# -----------------------------------------------------------------------------
+# ci_steps.sh  Landing checks, each step counted
+# -----------------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+CI_THREADS=${CI_THREADS:-8}
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+run_step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    echo "=== $name"
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - started)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($((SECONDS - started)) s)"
+        tail -40 "$log_dir/$name.log"
+    fi
+}
+
+# Models and function
+run_step reference_model make model-reference
+run_step signoff_function signoff run signoff/canalo_sch.toml --only lock,design,bench,mutants -j "$CI_THREADS" --out build/signoff/ci-function
+
+# Flow through placement
+run_step synthesis make synth NUM_THREADS=4
+run_step placement make place NUM_THREADS="$CI_THREADS"
+run_step signoff_early signoff run signoff/canalo_sch.toml --early build/canalo_sch/4_place.odb -j "$CI_THREADS" --out build/signoff/ci-early
+run_step floorplan_check make check-floorplan NUM_THREADS="$CI_THREADS"
+run_step floorplan_check_rejects make check-floorplan-test NUM_THREADS="$CI_THREADS"
+
+echo "ci: $passed passed, $failed failed"
+if ((failed)); then
+    echo "failed steps: ${failures[*]}"
+    exit 1
+fi
