@@ -13,9 +13,10 @@ concrete cases through the plan and reported only faults shown by a failing
 case. The findings of the first review are R1 to R11 and those of the second
 S1 to S5. D1 to D9 were found while the specification, the cycle model and
 the two Murphi models were written, which are described in the Canalo-SCH
-Specification and Physical Plan, sections 4 and 5. Covering tests are runs of
-the testbench ``tb/canalo_sch_tb.sv`` (``+test=NAME``), and a run marked
-planned does not contain the case yet.
+Specification and Physical Plan, sections 4 and 5. The design was then built
+with a different scheduling core, and its changes are reviewed in section 2.
+Covering tests are runs of the testbench ``tb/canalo_sch_tb.sv``
+(``+test=NAME``), and a case marked planned is not yet in its run.
 
 The findings, their fixes and their coverage are listed below.
 
@@ -32,7 +33,7 @@ The findings, their fixes and their coverage are listed below.
      - After a core reset an ingest read a stale bucket count: a false cause-1 reject, or a flow appended behind a stale tail and lost
      - high
      - A sweep zeroes every calendar and bitmap word after a core reset, with the ports not ready for its 256 cycles. Count 0 means empty
-     - test=reset_sweep
+     - test=core_reset
    * - R2
      - A class whose current group held only future slots was selected, the find missed, and one request took 11 cycles
      - high
@@ -41,23 +42,23 @@ The findings, their fixes and their coverage are listed below.
    * - R3
      - The E2 bank grant could not see a pop granted the same bank on the same edge, so both latched one port
      - high
-     - Banks arbitrate in the find cycle with the pop as a late select. The pop wins and the ingest retries from E3
-     - test=bank_collide, test=workload
+     - Banks arbitrate in the find cycle with the pop as a late select. The pop wins and the ingest retries from E3. The design keeps the late select and takes turns (A7)
+     - test=collide, test=workload
    * - R4
      - A squash returned only the squashed pop to the queue, so later requests overtook earlier ones when the calendar emptied
      - medium
-     - Every younger pop is squashed too, entries retire at P5, and the queue rewinds to the oldest squashed entry
-     - test=drain_order
+     - Every younger pop is squashed too, entries retire at P5, and the queue rewinds to the oldest squashed entry. The design has no squash (A4)
+     - test=collide
    * - R5
      - Pops clear and ingests set bits in one bitmap macro, up to 1.4 writes a cycle on one write port
      - medium
-     - A write-combining register per bitmap macro, and a later set wins over an earlier clear
-     - cycle model, test=workload, test=bank_collide
+     - A write-combining register per bitmap macro, and a later set wins over an earlier clear. The design merges clears in the select table and writes sets through the bit mask (A2)
+     - test=workload, test=collide
    * - R6
      - A reset of one domain alone broke the toggle handshake, with replayed or lost writes and spurious accesses
      - high
      - Replaced by the four-phase handshake of S2
-     - test=resets, ring handshake model
+     - test=core_reset, test=ring_reset, ring handshake model
    * - R7
      - The kit's fakeram7 models OR each write into the word, so a count of 1 written over 2 reads back as 3
      - high
@@ -67,17 +68,17 @@ The findings, their fixes and their coverage are listed below.
      - A ring frame could not wait for the core, had no error code, and a second frame to a busy node was lost
      - medium
      - 2-bit status, one access in flight, posted writes, and reads answered busy and later done
-     - test=resets, test=rejects
+     - test=core_reset, test=ring_reset, test=limits
    * - R9
      - Back-to-back pops from one bucket needed a read and a write each on a single-port bank (0.5 a cycle), and a dropped write-back left a stale head
      - medium
-     - Held words, merged write-backs, and the find held when held words run out
+     - Held words, merged write-backs, and the find held when held words run out. The design has held buckets with write-through (A5) and same-bucket chaining (A6)
      - test=same_bucket, bank pipeline model
    * - R10
      - The size check passes up to 144,000 synthesized cells, three times the planned 48,000
      - medium
      - None. The ceiling guards against runaway synthesis, and the count is held to 48,000 by ``CALENDAR_BANKS``
-     - first synthesis count
+     - run record "Calendar bank count from the first synthesis"
    * - R11
      - The floorplan's x ranges filled the outline with no room for halos, and one channel held four bank pipelines and 1,068 hold buffers
      - medium
@@ -86,43 +87,43 @@ The findings, their fixes and their coverage are listed below.
    * - S1
      - Each group that empties squashes three pops, so one due bucket per group runs at 0.25 a cycle. Ingests to due buckets reopen drained groups, and the workload then falls to about 0.72
      - high
-     - The select skips groups already fetched and queues their bitmap words ahead of the find. The plan's pipeline lacks this, and the design's figure comes from the runs
-     - cycle model, test=sparse, test=workload
+     - Fixed by the select table (A1), which skips groups already fetched and keeps their words ahead of the find. The sparse run reaches 1000 per mille and the workload 944 per mille at 8 banks
+     - test=sparse, test=workload
    * - S2
      - A ring reset while the core finishes an access started a second access, and at power-up the toggles never got a defined value
      - high
      - Four-phase handshake with ``req`` and ``ack`` reset to 0, and no new access until ``ack`` has been low for 4 ring cycles
-     - test=resets, ring handshake model
+     - test=core_reset, test=ring_reset, ring handshake model
    * - S3
      - A read cut by a core reset later returned data that was never loaded, with status done
      - high
      - An outcome bit travels with ``ack``, and an aborted read is answered error once
-     - test=resets, ring handshake model
+     - test=core_reset, test=ring_reset, ring handshake model
    * - S4
      - A read after a write to the same register returned the value from before the write
      - medium
      - A write, or a read of another address, discards the held result
-     - test=rejects, reference model
+     - test=limits, reference model
    * - S5
      - With horizon 10 and ``now_slot`` 64, slot 100 was accepted as late
      - medium
      - Late only in the 15 older groups, or at or before ``now_slot`` in the current group
-     - test=rejects, reference model
+     - test=limits, reference model
    * - D1
      - A bit set by an ingest in the cycle before a group change is still in the write-combining register when the new current-group word is reloaded, so the bucket stays invisible until its group stops being current
      - medium
-     - The reload merges the write-combining register and the sets and clears of its own cycle
-     - test=wrap (planned)
+     - The reload merges the write-combining register and the sets and clears of its own cycle. The design has no such register and merges sets that land during any bitmap read into the loaded word
+     - test=wrap
    * - D2
      - A bitmap set that waits behind a link stall lands after a pop has emptied the bucket. The bit then stays set on an empty bucket, and every pop to that group is squashed for ever
      - high
-     - Sets and clears of one bucket are applied in pick order, and a set never waits for a link port
-     - cycle model, test=random (planned)
+     - Sets and clears of one bucket are applied in pick order, and a set never waits for a link port. In the design an ingest asks for its bank only when the link buffers have room, so its set is never delayed after the pick
+     - test=random
    * - D3
      - Pops to one bank on every cycle (one due flow in each slot of one bank) keep an ingest to that bank in E3 for over 100 cycles, past the 32-cycle visibility bound, and block the ingests behind it
      - medium
-     - An ingest that has lost its bank 4 times takes it ahead of the pop, whose find holds for one cycle
-     - test=bank_collide (planned)
+     - An ingest that has lost its bank 4 times takes it ahead of the pop, whose find holds for one cycle. The design takes turns after one loss (A7)
+     - test=collide
    * - D4
      - Pops on one bucket two cycles apart: the second pick reads the head on the edge on which the first pop's head update is written, takes the dispatched flow again and loses the next one
      - high
@@ -131,28 +132,162 @@ The findings, their fixes and their coverage are listed below.
    * - D5
      - With a write-back offset of 2, the held word is released before the pop's head update arrives from the link read, and the next pop takes the same flow again
      - high
-     - Offset at least 3, with the head update bypassed into the write data at 3. The design uses 4
+     - Offset at least 3, with the head update bypassed into the write data at 3. The design has no write-back offset, and a pending head keeps its bucket held until the link word returns (A5)
      - bank pipeline model, test=same_bucket (planned: bucket of two flows, two requests 6 cycles apart)
    * - D6
      - An append to a one-flow bucket on the edge of a request: the pop reads the old tail's link word while its new next pointer is still in E5 to E7, and the next pop takes a stale flow
      - high
      - Old-tail writes are forwarded to link reads from E5 until written at E7
-     - bank pipeline model, test=same_bucket (planned)
+     - bank pipeline model, test=same_bucket
    * - D7
      - A core reset of 13 core cycles or less ends before the ring node sees it. The node starts a read, aborts it on the late indication, starts another read and takes the first read's late ``ack`` as the answer, with the other read's data
      - high
      - The core holds its in-reset indication for at least 16 core cycles and until ``req`` is seen low. The model passes from 14
-     - ring handshake model, test=resets (planned: shortest core reset during a read, then reads of two addresses)
+     - ring handshake model, test=core_reset (planned: shortest core reset during a read, then reads of two addresses)
    * - D8
      - Horizon rejects decided at E2 and full rejects at E4 leave out of acceptance order when a full reject is followed by a horizon reject
      - low
-     - Both causes are pushed at E4 in ingest order
-     - test=rejects (planned)
+     - A horizon reject waits until no older ingest is between grant and pick (A11)
+     - test=limits
    * - D9
      - A jump of ``now_slot`` over several groups left the overrun count undefined, and the ring node's answer during its reset guard was not given
      - low
-     - The datasheet counts the groups of the old window that are not in the new one, and answers busy during the guard
-     - test=wrap, test=resets (planned), reference model
+     - The datasheet answers busy during the guard, and counts the groups that the window passes on its walk to the new group (A15)
+     - test=wrap, test=ring_reset, reference model
+
+Changes of the Built Design
+===========================
+
+The scheduling core was built with a different select and bank pipeline from
+the plan's. Each change is listed with the case that led to it or that was
+worked through against it. "None found" is given only where a concrete case
+was worked through, and a change without one says so.
+
+The changed design was reviewed once more by reading the RTL and running a
+port-level testbench that is not part of the repository, at 8 and at 4
+banks, with 20,000 to 30,000 cycles a run and a scoreboard of order,
+ownership, due state and the 32-cycle visibility bound. Its findings are C1
+and C2, and its stress runs are cited where they cover a change. The
+rows T1 to T4 are changes of the later timing work on the core, which the
+review did not see.
+
+The changes and their status are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 32 20 21
+
+   * - Id
+     - Change
+     - Case
+     - Result
+     - Covered by
+   * - A1
+     - The select fetches one bitmap word a cycle into a 6-entry table, skipping groups already fetched, and the find works on the table
+     - S1: one due bucket per group ran at 0.25 a cycle with the plan's select
+     - fixed, sparse 1000 per mille at 8 banks
+     - test=sparse, test=workload
+   * - A2
+     - Pop clears are merged in the table entry and written when it leaves the table. Ingest sets go straight to the macro through the bit mask
+     - An ingest sets a bit in a group whose entry is written back in the same cycle to the same macro. The set takes the port, the write-back waits one cycle, and the written word contains the set
+     - none found
+     - test=random, test=workload
+   * - A3
+     - When a group outside the table has outranked a usable entry for 8 cycles, entries below it are held back until it is fetched
+     - One or two due slots in each of 16 groups, with groups emptying and refilling and bitmap write-backs against sets. No order or visibility error at 8 or 4 banks
+     - none found
+     - test=random, visibility check of every run
+   * - A4
+     - No squash. A request waits at issue until the find has a bucket, and the queue head waits behind it. Replaced by T1 and T3
+     - The calendar empties with three requests in flight. The oldest waits at issue, the others stay in order behind it, and R4 cannot occur
+     - none found
+     - test=collide
+   * - A5
+     - Up to 4 single held buckets per bank instead of held words. A changed bucket is written through when the port is free, else held and written later by a read-modify-write. A pop that leaves flows keeps its head pending until the link word returns
+     - Two slots of one bank in every class, with ingests on 95% of cycles. Long same-bucket chains race appends, held buckets run out, heads are pending and read-modify-writes are cut by pops. No error at 8 or 4 banks
+     - none found
+     - test=same_bucket, test=collide, test=random
+   * - A6
+     - A pop behind a pop of the same bucket takes its head from the earlier pop's link read, from the macro output or from the P7 register. Removed by T2
+     - Twenty pops of one bucket on consecutive cycles
+     - 20 responses in 20 cycles before T2, 58 cycles after
+     - test=same_bucket
+   * - A7
+     - Pops and ingests take turns on a contended bank, after one lost grant instead of four
+     - D3: pops to one bank on every cycle kept an ingest out past the visibility bound
+     - fixed
+     - test=collide
+   * - A8
+     - The find pauses when pop reads have kept a link write buffer waiting for three cycles
+     - Heads that all lie on one link macro take its port on every cycle, the write buffer never drains, and ingests wait for buffer room without limit
+     - fixed
+     - no directed run
+   * - A9
+     - Link macro is the XOR fold of the flow number instead of ``flow[1:0]``
+     - A numbering in which every flow of one class shares ``flow[1:0]`` put all accesses of that class on one macro and starved its ingests. Flows 0, 5, 10 and 15 still share macro 0 under the fold
+     - fixed for strides, open for folded patterns (rate only, no fault of function)
+     - no directed run
+   * - A10
+     - Visibility rests on an estimate of 14 cycles to reach the calendar plus the 8-cycle hold-back
+     - No proof that a chain of bank conflicts cannot delay a grant beyond the bound of 32 cycles. The review's scoreboard never saw the bound broken
+     - open
+     - visibility check of every run
+   * - A11
+     - A horizon reject waits until no older ingest is between grant and pick, so rejects leave in ingest order
+     - D8: a full reject followed by a horizon reject left out of order
+     - fixed
+     - test=limits
+   * - A12
+     - Port ready and valid outputs and the port input registers see ``core_rst_n`` directly. The reject queue is cleared by the pin
+     - The plan let transfers in the two cycles after reset assertion be lost. The ports are now quiet from the first edge, and an ingest or request offered at that edge is not taken even with ready at 1 (datasheet section 7.1)
+     - fixed
+     - test=core_reset
+   * - A13
+     - ``STATUS`` bits 14:8 also count a request in the input register and one waiting at issue
+     - No fault. The count now covers every request that has not found a bucket, and the datasheet gives its range of 0 to 65
+     - visible change, in the datasheet
+     - no run reads these bits
+   * - A14
+     - Counter 0x15 counts stall cycles at issue in place of squashes
+     - Before the timing work the RTL tied the counter's event to 0, and every run printed ``squash 0``, including runs in which requests wait with nothing due. The event is now ``ev_issue_stall``, and the workload run counts 1,595
+     - fixed
+     - no run checks the value
+   * - A15
+     - After a change of group the window walks forward one group a cycle to the new group, counting overruns at each step
+     - A class 7 flow in group 3 and ``now_slot`` moved from group 0 to group 20. The walk passes group 3 out of the window and counts class 7 once, where the old datasheet rule counted nothing. The datasheet and the reference model now follow the walk
+     - settled in the datasheet (see C2)
+     - reference model (``test_overrun_on_jumps``), the testbench leaves the count open after jumps
+   * - C1
+     - Finding of the changed design, severity high
+     - A bank's held-bucket compare (``hit``) feeds ``full`` and ``pick_last`` in the same cycle, which select the find's pop, which is the last select of every bank's macro enable, write and address. The first placement failed by 411.7 ps on a path from one bank's ``op_address`` through 40 cells to the neighbouring bank's ``we_in``
+     - addressed by T1, where the find ends at the issue register and the count reaches only registers of the centre. Synthesis slack of the find path is +19.1 ps, and no placement of the new RTL has been run
+     - timing at placement, path from each bank's ``op_address`` and held entries to every other bank's macro pins
+   * - C2
+     - Finding of the changed design, severity medium
+     - The window walk of A15 counts future groups after a backward change or an advance of more than 16 groups (``now_slot`` from 700 to 636 counted 11 where the old rule gave 1, and to 1980 counted 5 where it gave 1). A backward change by one group stopped responses for 47 cycles
+     - settled by specifying the walk and a pause of about 50 cycles in the datasheet. Counting the old window without the new one and loading the window directly would restore the old rule and shorten the pause, and is not made in the RTL
+     - reference model (``test_overrun_walk_from_group_10`` gives the review's counts of 11, 5, 0 and 0)
+   * - T1
+     - Timing work. A pop leaves for its bank from an issue register R. The find leaves out the buckets of R and P4, a pop that depends on their counts is speculative, and a pop found wrong is cancelled at its bank by a registered ``pop_cancel``
+     - C1, the bank-to-bank path through the find. A cancelled pop has taken no request, so order is kept without a replay
+     - synthesis only, no placement yet
+     - test=random, test=collide, test=workload
+   * - T2
+     - Timing work. Pops of one bucket are at least three cycles apart, and the link-to-link forward is removed
+     - The same-bucket chain crossed the block from one link macro to another in one cycle. A single deep bucket is now served at one flow every three cycles, which the rate requirement allows because it asks for one dispatch a cycle only when banks differ
+     - 20 pops of one bucket in 58 cycles
+     - test=same_bucket
+   * - T3
+     - Timing work. A request is bound at P5, P3 and P8 are removed, and the latency falls from 8 to 6 cycles
+     - No case worked through beyond the testbench runs
+     - unreviewed
+     - test=latency
+   * - T4
+     - Timing work. The ingest grant is computed on both sides, a bank reports full one held bucket earlier, raises its pop hold when a forced read-modify-write starts, and the find sends no second pop in a row to a bank where an ingest waits
+     - Without the last rule a flow accepted 35 cycles before a response was not yet visible to the find, past the bound of 32
+     - fixed, workload rate 944 fell to 924 per mille
+     - test=collide, test=workload
+
 
 Cases Found Sound
 =================

@@ -165,9 +165,12 @@ Latency
 -------
 
 A request accepted at edge N, when a visible due flow is available and no
-other request is waiting or in flight, sets ``disp_rsp_valid`` at edge N+8,
-so it is sampled high at edge N+9. The latency is therefore 8 cycles. The
+other request is waiting or in flight, sets ``disp_rsp_valid`` at edge N+6,
+so it is sampled high at edge N+7. The latency is therefore 6 cycles. The
 specification's bound is 9 cycles.
+
+While requests wait and a due flow is visible (section 4.4), responses never
+stop for more than 200 cycles.
 
 Selection
 ---------
@@ -193,8 +196,10 @@ following cases.
   gives no flow to any response set at edge D+32 or later, until it is due
   again.
 
-The bound of 32 cycles is a safe figure for verification. The figure of the
-design is smaller and is measured by the testbench.
+The bound of 32 cycles is the figure for verification, and the testbench
+checks every response against it. The delay of the design is estimated in
+the Canalo-SCH Specification and Physical Plan, section 3.4, and is not
+guaranteed beyond the bound.
 
 Calendar Rules
 ==============
@@ -234,10 +239,20 @@ Jumps of now_slot
 -----------------
 
 ``now_slot`` may change by any amount in one cycle, forwards or backwards. The
-due window follows the definition above for the new value, no flow is lost or
-duplicated, and dispatch may pause for a few cycles after a group change. The
-groups that leave the window in a jump are those of the old window that are
-not in the new one, and ``CNT_OVERRUN`` counts them as in section 5.3.
+due window follows the definition above for the new value, and no flow is
+lost or duplicated. After every change of group the window is moved forward
+one group at a time from the old current group to the new one, also when
+``now_slot`` went backwards. Dispatch pauses meanwhile for one cycle per
+group passed, plus the cycles needed to put away the select state and reload
+the current group, so a backward change by one group stops responses for
+about 50 cycles.
+
+Every group that passes out of the window during this walk is counted as in
+section 5.3. For an advance of up to 16 groups these are exactly the groups
+of the old window that are not in the new one. A larger advance, or any
+backward change, also counts future groups that the walk passes through.
+For example, with a class 7 flow in group 3 and ``now_slot`` moved from group
+0 to group 20, class 7 is counted once for group 3.
 
 Register Ring
 =============
@@ -317,22 +332,28 @@ Address  Name                 Access  Reset                   Contents
 =======  ===================  ======  ======================  ===================================================
 0x00     ``ID``               RO      0xCA5C_0100 + banks     identification, banks = ``CALENDAR_BANKS``
 0x01     ``HORIZON``          RW      1023                    bits 9:0 horizon in slots
-0x02     ``STATUS``           RO      0                       bit 0 sweep done, bits 14:8 request queue entries,
+0x02     ``STATUS``           RO      0                       bit 0 sweep done, bits 14:8 requests without a bucket,
                                                               bits 21:16 reject queue entries
 0x10     ``CNT_INGEST``       RC      0                       ingests added to a bucket
 0x11     ``CNT_DISPATCH``     RC      0                       responses sent
 0x12     ``CNT_REJ_HORIZON``  RC      0                       rejects with cause 0
 0x13     ``CNT_REJ_FULL``     RC      0                       rejects with cause 1
 0x14     ``CNT_OVERRUN``      RC      0                       overrun events (section 5.3)
-0x15     ``CNT_SQUASH``       RC      0                       pops squashed and replayed
+0x15     ``CNT_STALL``        RC      0                       cycles in which requests wait for a bucket
 =======  ===================  ======  ======================  ===================================================
 
 RO registers ignore writes, which are answered done. RC registers are read
 only, and any write clears them to 0. Counters wrap at 2\ :sup:`32`. A write
 to ``HORIZON`` whose bits 9:0 are 0 is ignored, so the horizon stays between
-1 and 1023. ``STATUS`` counts the reject output register as a queue entry, so
-bits 21:16 reach 33. ``CNT_SQUASH`` counts an event of the implementation,
-and no model predicts its value.
+1 and 1023. ``STATUS`` bits 14:8 count every accepted request that has not yet been given
+a bucket, including one in the request input register, and reach at most 65.
+A request whose bucket has been chosen is no longer counted, although its
+response may not have left yet. ``STATUS`` counts the reject
+output register as a queue entry, so bits 21:16 reach 33.
+
+``CNT_STALL`` adds 1 for every cycle in which at least one request waits for
+a bucket and none is issued. It measures the implementation, and no model
+predicts its value.
 
 A write takes effect in the core a few cycles after the frame is answered
 done. An ingest accepted 16 or more core cycles after the done answer leaves
@@ -353,11 +374,16 @@ Core reset
 
 A core reset clears the calendar, the request queue and the reject queue,
 restores ``HORIZON`` to 1023 and clears every counter. Requests that were not
-answered are dropped, and flows that were scheduled are forgotten. No
-transfer is accepted while the core is in reset: from the third edge at which
-``core_rst_n`` is sampled low, ``ing_ready``, ``disp_req_ready``,
-``rej_valid`` and ``disp_rsp_valid`` are 0, and they stay 0 until the sweep
-ends. Transfers in the two cycles before that may be lost.
+answered are dropped, and flows that were scheduled are forgotten.
+
+No transfer is accepted while the core is in reset. At the first edge at
+which ``core_rst_n`` is sampled low, no ingest or request is taken even if
+its ready is 1 at that edge. From the same edge ``ing_ready``,
+``disp_req_ready``, ``rej_valid`` and ``disp_rsp_valid`` are 0, and they stay
+0 until the sweep ends. A response, or a reject with ``rej_ready`` at 1,
+that is valid at that edge was driven before the reset and is delivered.
+After power-up the port outputs are undefined until the first edge at which
+``core_rst_n`` is sampled low.
 
 Seen from the ring, the core is in reset from at most 4 ring cycles after
 ``core_rst_n`` is sampled low until at most 16 ring cycles after it is

@@ -15,10 +15,11 @@ Canalo-SCH schedules flows for one packet-engine cluster with a calendar
 queue. The calendar holds one bucket per slot and strict-priority class, and
 each bucket is a linked list of flows with a head, a tail and a count. A
 bitmap holds one bit per bucket, and a summary in flops holds one bit per
-class and 64-slot group. A request from an idle thread reads the summary to
-choose a class and a group, reads the bitmap word of that group to find the
-bucket, takes the head flow from the bucket and follows its link to the next
-flow. An ingest appends the flow behind the tail of its bucket.
+class and 64-slot group. The select reads the summary and keeps the bitmap
+words of the best due groups in a small table. A request from an idle thread
+finds its bucket in that table, takes the head flow from the bucket and
+follows its link to the next flow. An ingest appends the flow behind the tail
+of its bucket.
 
 The behaviour at the ports and registers is given in the Canalo-SCH Interface
 and Register Datasheet, which this document does not repeat. The block is one
@@ -59,7 +60,7 @@ macros and their organization are listed below.
 Function        Macro                  Count  Size (um)      Organization
 ==============  =====================  =====  =============  ====================================
 Calendar        ``fakeram7_256x256``   8      33.25 x 84.0   one slot per word, 8 buckets of 32 bits
-Link            ``fakeram7_2048x39``   4      20.33 x 166.6  macro ``flow[1:0]``, word ``flow[12:2]``
+Link            ``fakeram7_2048x39``   4      20.33 x 166.6  macro a fold of the flow, word ``flow[12:2]``
 Bitmap          ``fakeregfile_64x64``  4      8.36 x 28.0    macro ``class[2:1]``, word ``{class[0], group}``
 Reject queue    ``fakeregfile_32x46``  1      6.08 x 16.8    FIFO of ``{flow, handle, slot, cause}``
 ==============  =====================  =====  =============  ====================================
@@ -77,9 +78,10 @@ the two share one bank pipeline and one access per cycle.
 Link and bitmap
 ---------------
 
-A link word is ``{6'b0, next[12:0], handle[19:0]}``. The link macro has no
-write mask, so appending to a non-empty bucket reads the old tail's word and
-writes it back with the new next pointer. A bitmap word holds the 64 buckets
+A link word is ``{6'b0, next[12:0], handle[19:0]}``, and the macro of a flow
+is chosen by the fold of section 3.8. The link macro has no write mask, so
+appending to a non-empty bucket reads the old tail's word and writes it back
+with the new next pointer. A bitmap word holds the 64 buckets
 of one class and group, bit ``slot[5:0]``, and is written through its bit
 mask. The summary holds 8 x 32 = 256 flops, one per class and group, and each
 class also keeps the bitmap word of the current group in flops (8 x 64 = 512
@@ -102,228 +104,268 @@ Pipelines
 Dispatch
 --------
 
-The dispatch path is loaded at 9 consecutive edges, from the request input
+The dispatch path is loaded at 7 consecutive edges, from the request input
 register at the edge that takes the request (edge 0) to the response output
-register at edge 8. The latency is therefore 8 cycles, one under the bound of
-9, so one stage is left for a station on a long bus if a transit fails at
-placement. The stages are listed below.
+register at edge 6. The latency is therefore 6 cycles, three under the bound
+of 9, and the spare stages are kept for stations on long buses. The stages
+are listed below for a request that finds its bucket at once.
 
-====  ======  ==================================================================  ===============
-Edge  Stage   Work                                                                Place
-====  ======  ==================================================================  ===============
-0     P1      request input register                                              north-west row
-1     P2      request queue head, summary select, issue, bitmap address           centre
-2     P3      bitmap word registered                                              centre
-3     P4      find after in-flight corrections, bank granted, address latched     bank channel
-4     P5      pick the class's bucket, count and head registered                  bank channel
-5     P6      link address of the head latched                                    link strip
-6     P7      link word registered, handle and next flow                          link channel
-7     P8      response transit register                                           centre row
-8     output  response output register                                            north-west row
-====  ======  ==================================================================  ===============
+====  =======  ================================================================  ===============
+Edge  Stage    Work                                                              Place
+====  =======  ================================================================  ===============
+0     P1       request input register, find against the select table             north-west row
+1     R        pop issue register                                                centre
+2     P4       bank operation, address latched in the macro, cancel if needed    bank channel
+3     P5       bucket picked, count and head registered, request bound           bank channel
+4     P6       link address of the head latched                                  link strip
+5     P7       link word registered, handle and next flow                        link channel
+6     output   response output register, loaded from P7                          north-west row
+====  =======  ================================================================  ===============
 
-Select and find
----------------
+Every path that crosses the block starts and ends at a register. The find
+ends at R in the centre, the late count from the bank reaches only registers
+of the centre, and the response register is loaded from P7 with no logic
+between them.
 
-The summary select reads the 256 summary flops and the 8 current-group words,
-masks the due window, and picks the highest class with a due bucket and then
-its earliest group, all in one cycle. In the current group it uses the word
-masked to the slots at or before ``now_slot``, so it never picks a group that
-holds only future slots. The current-group words take every bitmap set and
-clear, and are reloaded from the bitmap when ``now_slot`` enters a new group.
-The reload merges the bitmap's write-combining register and the sets and
-clears of its own cycle, because a set made just before the group change may
-not have reached the macro yet. A set or clear in one cycle is seen by the
-select in the next.
+Select table
+------------
 
-The find of pop k+1 runs in the cycle of the pick of pop k. When both name the
-same bucket, the find computes both candidates (the same bucket and the next
-set bit after it), and the count of pop k, which arrives late from the bank,
-chooses between them. If the bucket keeps a flow, pop k+1 takes it again,
-uses the word that the bank holds, and its head is the next flow that pop k
-reads from the link macro in that cycle. That link output goes straight to
-the link address of pop k+1, so back-to-back pops from one bucket chain one
-link read into the next. The find also masks buckets that older pops in
-flight will empty and applies bitmap sets in flight.
+The select does not feed the request path directly. In every cycle it picks
+the best class and group from the 256 summary flops, leaving out groups that
+are already fetched, and reads that group's bitmap word into a free entry of
+a 6-entry table (``TABLE_ENTRIES``). In the current group it uses the word in
+flops masked to the slots at or before ``now_slot``, so a group holding only
+future slots is never fetched. A group that outranks the worst entry of a
+full table retires that entry. A newly due bucket of a higher class
+therefore does not wait for the table to drain.
 
-Squash and rewind
------------------
+Each entry tracks every bitmap set and clear of its group. Pop clears are
+merged into the entry and reach the bitmap macro only when the entry leaves
+the table, in one write-back of the whole word. Ingest sets are written
+straight to the macro through the bit mask, and a set that meets a write-back
+of the same macro takes the port, while the write-back waits one cycle and
+carries the set in its word. A set that lands while the word of its group is
+being read is merged into the loaded word. A group leaves the fetched set one
+cycle after its write-back, and its summary bit is cleared then if the word
+had emptied. A set in that cycle wins over the clear.
 
-A pop whose find has no candidate, because the summary still shows a group
-that is emptying, is squashed together with every younger pop in flight.
-Queue entries retire at P5, and the request queue rewinds to the oldest
-squashed entry, so requests keep their order. Each squash costs three issue
-slots (section 4.3).
+When ``now_slot`` enters a new group, the find stops, every entry is written
+back, and the window is moved forward one group per cycle to the new group,
+counting overruns at each step. The current-group words are then reloaded
+from the bitmap (two cycles, even and odd classes), and the find restarts.
+
+Find and issue
+--------------
+
+The find looks at every usable entry, takes the best entry by class and rank,
+and within it the first set bit. It leaves out the buckets of the pops in R
+and P4 as if both pops empty them, and masks a bucket that the pop at P5 has
+emptied. It issues a pop only while the request queue holds more requests
+than the pops in R and P4, and a request is bound to its pop only when the
+pop leaves P4.
+
+A new pop is speculative when the bucket of the pop in R or P4 would still
+rank first. The count that the bank returns in the P4 cycle confirms it when
+that bucket empties. Otherwise the speculative pop is cancelled at its bank
+in its operation cycle (``pop_cancel``, from a register), where only the
+bucket update and the write-through look at the cancel. A cancelled pop has
+taken no request, so requests keep their order and nothing is replayed.
+
+The best bucket is not passed over when its bank is busy. The find waits
+while the bank is full of held buckets or holds pops off for an ingest, and
+it sends no second pop in a row to a bank where an ingest waits. It also
+pauses while a link write buffer is starved (section 3.8). Every cycle in
+which a request waits and no pop is issued is a stall, counted by
+``CNT_STALL``.
+
+Visibility
+----------
+
+An entry can be outranked by a group outside the table that the select has
+not yet fetched, for example when a higher-ranked bucket of the same class
+becomes due while the table is full of settled entries. Short inversions are
+left alone, because most end within a few cycles. When an outside group has
+outranked a usable entry for 8 cycles (``INVERSION_LIMIT``), every entry below
+that group is held back until it is fetched.
+
+An ingest reaches the bitmap and summary about 14 cycles after acceptance
+under load (input register, skid buffer, bank grant, pick, bitmap set), and
+the hold-back can delay its first pop by up to 8 more cycles. The resulting
+figure of about 22 cycles stays under the specification's bound of 32, which
+every testbench run checks on every response. There is no proof of the
+figure, and a pattern of bank conflicts that delays a grant further has not
+been excluded.
+
+Same-bucket pops
+----------------
+
+Because the find leaves out the buckets of R and P4, two pops of one bucket
+are at least three cycles apart. A pop that leaves flows behind keeps its
+bucket head pending until the link word of the old head returns at P7 and is
+filled into the bank, which always happens before the next pick of that
+bucket. The same-bucket chain therefore runs from the link macro through P7
+to the bank's fill, with a register at every crossing, and a single deep
+bucket is served at one flow every three cycles. In the testbench run
+``same_bucket``, 20 pops from one bucket took 58 cycles. The rate
+requirement asks for one dispatch a cycle only when banks differ.
 
 Enqueue
 -------
 
-The enqueue stages are listed below.
+The enqueue stages are listed below for an ingest that wins its bank at once.
 
-====  =====  =======================================================================
-Edge  Stage  Work
-====  =====  =======================================================================
-0     E1     ingest input register, east row
-1     E2     horizon check against ``now_slot`` of the acceptance edge, bank and group
-2     E3     bank requested in the find cycle, address latched when no pop takes the bank
-3     E4     pick the bucket, full check
-4     E5     bitmap and summary set if the bucket was empty, link write of the new flow,
-             link read of the old tail
-6     E7     link write of the old tail with its next pointer set to the new flow
-====  =====  =======================================================================
+====  ======  ==========================================================================
+Edge  Stage   Work
+====  ======  ==========================================================================
+0     E1      ingest input register, horizon check against ``now_slot`` of this edge
+1     skid    head of the two-entry skid buffer, bank request
+2     E4      bank granted, address latched in the macro
+3     E5      bucket picked, full check, count and tail registered
+4     write   bitmap set if the bucket was empty, link words queued in the write buffers
+====  ======  ==========================================================================
 
-Each bank arbitrates in the find cycle with the pop's one-hot bank as a late
-select, and the pop wins. An ingest that loses holds in E3 and retries, and
-the skid buffer takes up the stall. After 4 lost cycles the ingest wins
-instead and the pop's find holds for one cycle, so that pops to one bank on
-every cycle cannot keep an ingest out beyond the visibility bound. Rejects of
-both causes are pushed at E4, in ingest order, so that they leave in
-acceptance order.
+An ingest requests its bank only when the link write buffers have room for its
+own flow and for its old tail. The free counts of the buffers are registered
+in the ingest unit, which adds the claims of the ingest that left E5 in the
+previous cycle. The grant is computed on both sides. The bank exports a block
+flag from its own state, and the ingest unit combines it with its request and
+the pop in R, so the request and the grant make no round trip. Every ingest
+also waits for one cycle after a bitmap set has delayed a table write-back, so
+that the write-back gets the port. A full-bucket reject is pushed at E5. A
+horizon reject is pushed from the skid head only when no older ingest is still
+in E4 or E5, so rejects of both causes leave in acceptance order.
 
-Bank ports, held words and write-back
--------------------------------------
+Bank ports and held buckets
+---------------------------
 
-Every calendar bank and link macro has one port, and every bitmap macro one
-read and one write port. A bank holds the words of its operations in flight
-(held words). An operation on a held word uses the held copy and skips the
-read. Write-backs to one word are merged, so only the last operation in
-flight writes it, and the write is issued a fixed number of cycles (the
-write-back offset) after the grant of that last operation. A pop's new head
-reaches the held word from the link read at P7, three edges after its grant,
-so the offset must be at least 3, and at 3 the head update must be bypassed
-into the write data. When a bank has no free held word, the find holds P2 to
-P4 for a cycle. Port priority at a bank is pop read, then write-back, then
-ingest read.
+Every calendar bank has one port. A pop and an ingest that want the same bank
+take turns. An ingest that lost the port to a pop, or found the held buckets
+full, turns urgent and the find leaves that bank alone for a cycle, and a pop
+that found the bank full or urgent holds off new ingests for a cycle. When
+both keep coming, each side therefore gets every other cycle. Because a pop
+found now reaches the port one cycle later, a bank reports full while two held
+buckets are still free, and raises its pop hold already in the cycle in which
+a forced read-modify-write starts.
 
-The design uses 4 held words per bank and a write-back offset of 4 (section
-4.2).
-
-Bitmap writes
--------------
-
-Each bitmap macro has a write-combining register, because in normal traffic
-nearly every pop clears a bit in the served class's macro. Sets and clears of
-one bucket must reach the bitmap in the order of that bucket's picks. A set
-must therefore never wait behind a stall of the link port: if it did, a pop
-could empty the bucket first, the late set would leave a bit for an empty
-bucket, and the select would pick that group forever while every pop to it
-is squashed. A later set of a bit wins over an earlier clear, and a set in
-the same cycle as a summary clear of its group keeps the group.
+A bucket changed by a pick is written straight back into the word it was
+read from when the port is free in the next cycle. When a new operation takes
+the port, the bucket is held instead, in one of 4 held buckets per bank
+(``HELD_BUCKETS``), and is written later by a read-modify-write of its word.
+A pop that leaves flows behind also holds its bucket until the head arrives
+from the link read, which happens while the entry is 2 cycles old, and the
+bucket is then written again. An operation on a held bucket uses the held
+copy. With one free held bucket left, a write-back goes ahead of a waiting
+ingest, and a read-modify-write started because the held buckets ran out is
+not broken off by a pop.
 
 Link ports
 ----------
 
-The pop's link read at P6 always wins its macro. The ingest's writes go
-through a two-entry write buffer per macro that drains on idle cycles. A
-link read, by a pop or for an old tail, of a word with a write pending in the
-buffer or in E5 to E7 takes the pending value.
+Every link macro has one port, and the pop's link read at P6 always wins it. Ingest writes wait in a 4-entry write buffer per
+macro (``LINK_ENTRIES``), and a pop read of a word with a write pending takes
+the pending value. An entry for an old tail has no handle yet, so its word is
+read and written back with the new next pointer. When pop reads have kept a
+buffer waiting for three cycles in a row, a registered starved flag pauses the
+find so that the port frees up.
+
+The link macro of a flow is the XOR fold of the flow number, ``flow[1:0]``
+xor ``flow[3:2]`` and so on up to ``flow[12]``, and the word address is
+``flow[12:2]``. With the plan's ``flow[1:0]`` a numbering in which every flow
+of one class shares its two low bits put every access of that class on one
+macro and starved its ingests. The fold spreads such strides over the four
+macros but cannot spread every pattern. Flows 0, 5, 10 and 15 still share
+macro 0. The mapping is internal and is not visible at the ports.
 
 Rate
 ====
 
+Testbench figures
+-----------------
+
+The dispatch rate is measured by the testbench. The workload preloads one
+flow into every due bucket, keeps requests waiting and offers an ingest on
+half of the cycles. The sparse run spreads one due flow over each of the 15
+older groups of every class, with requests always waiting. The figures below
+were printed by ``signoff run signoff/canalo_sch.toml --only design,bench``
+at 8 calendar banks.
+
+=======================  ===============  ===============
+Figure                   Value            Target
+=======================  ===============  ===============
+Workload dispatch rate   924 per mille    at least 900
+Sparse dispatch rate     1000 per mille   none set
+Dispatch latency         6 cycles         at most 9
+=======================  ===============  ===============
+
+The testbench runs at 8 banks only. At 4 banks the workload reached 863 per
+mille against a target of 800, on a copy of the RTL with the default bank
+count set to 4 (run record "Core timing loops in the RTL").
+
 Cycle model
 -----------
 
-``model/cycle_model.py`` models the ports of sections 3.5 to 3.7 cycle by
-cycle: single-port calendar banks with held words and merged write-backs,
-bitmap macros with one read and one write port and a write-combining
-register, single-port link macros with their write buffers, the squash of
-section 3.3, and an ideal select that never squashes, which bounds the fix
-of section 4.3. The workload preloads one flow into every due bucket of
-classes 4 to 7 (4,096 flows), keeps requests always waiting and offers an
-ingest every other cycle, with flows recycled after dispatch. The rate is
-counted over the last seven eighths of 4,000 cycles.
-
-The model was run as ``python3 model/cycle_model.py`` and printed the
-following (dispatches per cycle, plan select / ideal select).
+``model/cycle_model.py`` is a cycle model of the plan's pipeline, with held
+words, a write-combining register per bitmap macro, the squash and rewind,
+and an ideal select that never squashes. It was not brought up to date with
+the design, and its figures below are of the plan's pipeline only. They were
+printed by ``python3 model/cycle_model.py`` (dispatches per cycle, plan
+select / ideal select).
 
 .. code-block:: text
 
    Workload, ingests to random due buckets, dispatches per cycle (plan select / ideal select)
    banks held      offset 3      offset 4      offset 6
-       8    2 0.718 / 0.977 0.697 / 0.952 0.674 / 0.876
-       8    3 0.721 / 1.000 0.720 / 0.999 0.715 / 0.991
        8    4 0.721 / 1.000 0.719 / 1.000 0.725 / 1.000
-       4    2 0.721 / 0.955 0.675 / 0.869 0.595 / 0.662
-       4    3 0.724 / 1.000 0.708 / 0.965 0.662 / 0.834
        4    4 0.727 / 1.000 0.725 / 0.998 0.710 / 0.963
-
-   Workload, ingests to random future buckets, dispatches per cycle (plan select / ideal select)
-   banks held      offset 3      offset 4      offset 6
-       8    2 0.945 / 0.989 0.913 / 0.946 0.847 / 0.886
-       8    3 0.955 / 0.999 0.955 / 1.000 0.952 / 0.997
-       8    4 0.955 / 1.000 0.955 / 1.000 0.955 / 1.000
-       4    2 0.945 / 1.000 0.800 / 0.828 0.616 / 0.625
-       4    3 0.955 / 1.000 0.911 / 0.947 0.775 / 0.797
-       4    4 0.955 / 1.000 0.954 / 1.000 0.935 / 0.975
-
-   Port figures at 4 held words, offset 4, ingests to due buckets
-   banks select dispatch ingest squash freeze e3 wait bitmap
-       8   plan    0.719  0.500    344      0       5     48
-       8  ideal    1.000  0.500      0      0       5     50
-       4   plan    0.725  0.486    333      2       8     46
-       4  ideal    0.998  0.459      0      7      10     40
 
    Sparse due traffic, 8 classes by 15 groups, no ingest, 4 held words, offset 4
    banks per group   plan  ideal
        8         1  0.250  1.000
-       8         2  0.401  1.000
-       8         4  0.573  1.000
        8        16  0.843  1.000
-       4         1  0.250  1.000
-       4         2  0.401  1.000
-       4         4  0.573  1.000
-       4        16  0.843  1.000
 
-Held words and write-back offset
---------------------------------
-
-With ingests to future buckets, which do not refill served groups, the plan
-select reaches 0.955 at 8 banks from 3 held words, and 0.954 at 4 banks with
-4 held words and an offset of 4. Two held words, or an offset of 6, leave too
-little margin at 4 banks. The design uses 4 held words and an offset of 4,
-which keeps the rate at 8 banks over 0.9 and at 4 banks over 0.8 with a
-margin of at least 0.05, and at both sizes avoids the same-edge head bypass
-that an offset of 3 needs.
-
-Sparse due traffic
-------------------
-
-When a group empties, the pops issued in the three cycles before the summary
-clear is seen choose that group, find nothing and are squashed. With ``n``
-due buckets per group the plan select reaches at most ``n/(n+3)``: 0.25 for
-one bucket per group, as the model shows. The same cost appears in the
-workload when ingests land in due buckets of the class being served, because
-each such ingest reopens a group that was already drained. With ingests to
-random due buckets the plan select falls to about 0.72 at both sizes, which
-misses the 0.9 and 0.8 targets, while the ideal select stays at 1.0.
-
-The select must therefore skip groups whose remaining buckets are all taken
-by pops in flight, and queue the bitmap words it has fetched ahead of the
-find, so that the find moves to the next word without a squash. The
-testbench's workload and sparse runs show the figure of the design.
+The plan select lost three issue slots every time a group emptied, which gave
+``n/(n+3)`` with ``n`` due buckets per group and about 0.72 on the workload.
+The select table removes that loss, and the testbench figures above come close
+to the model's ideal select.
 
 Murphi Models
 =============
 
-Model
------
+Bank pipeline model
+-------------------
 
-``model/murphi/bank_pipeline.m`` is a Murphi model of the dispatch and
+``model/murphi/bank_pipeline.m`` is a Murphi model of the plan's dispatch and
 enqueue pipelines around the calendar banks, checked with Rumur. One rule
 firing is one core clock edge, with a free choice of an ingest (any idle flow,
-class and bank) and of a new request. It contains the stages P2 to P8 and E3
-to E7, the in-flight corrections of the find, the late count select, held
-words with merged write-back at the chosen offset, the head update at P7, the
-link chain, the old-tail read-modify-write with forwarding, the bitmap set
-and clear, the summary select, the squash with request rewind, and the bucket
-full check. It runs at the smallest size at which pops and ingests collide:
-2 banks of one word each, 2 classes, 3 flows, buckets of at most 2 flows and
-2 requests outstanding. A flow's handle alternates between two values on
-each of its ingests, so a handle left from the previous ingest is caught.
+class and bank) and of a new request. It runs at the smallest size at which
+pops and ingests collide: 2 banks of one word each, 2 classes, 3 flows,
+buckets of at most 2 flows and 2 requests outstanding. A reference FIFO per
+bucket is kept beside the pipeline, and a flow's handle alternates between
+two values on each of its ingests.
 
-A reference FIFO per bucket is kept beside the pipeline, and the model checks
-the following properties.
+The model follows the plan and not the design. It has held words with merged
+write-back at a fixed offset, the squash with request rewind and a bitmap
+read for every issue, where the design has the select table, single held
+buckets with write-through, speculative pops that are cancelled at the bank,
+and alternating bank priority. The model therefore still checks the ideas that the two share:
+
+* the late count of the pop at the bank, with buckets that older pops empty
+  masked from the find,
+* the old-tail read-modify-write, with the pending write forwarded to a link
+  read,
+* bucket order, the full check and handle integrity against the reference,
+* class priority, request order and bounded progress.
+
+It no longer covers the following, which rest on the testbench alone: the
+select table, its write-back and hold-back, the issue register with its
+speculative pops and their cancel at the bank, the binding of a request at
+P5, the held buckets with write-through and read-modify-write, the pending
+head and its fill at age 2, the three-cycle spacing of same-bucket pops, the
+bank arbitration, the link write buffers and the find's pause for them, and
+the XOR link mapping. The model's same-bucket chain, in which a pick takes
+its head from an earlier pop's link read, is no longer in the design.
+
+The properties are listed below.
 
 ==========  ==================================================================
 Property    Check
@@ -336,61 +378,22 @@ Order       each pop takes the head of its reference bucket, responses leave
             in request order, and no pop takes a lower class while a higher
             class has held flows for 5 cycles
 Progress    requests never wait 8 cycles beside a flow visible for 5 cycles
+Deadlock    from every state some rule firing changes the state
 ==========  ==================================================================
 
 Every idle field is undefined (empty buckets, free held words, idle stages,
 the link words of idle flows), so a read of stale data is reported as a read
 of an undefined value.
 
-Decisions
----------
+Deadlock is checked in two ways. Rumur's stuttering check reports a state in
+which no rule is enabled or every enabled rule leads back to the same state.
+Because the clock rule of the bank model is always enabled and a waiting
+request advances a counter, that check can only catch a total freeze. A
+pipeline that stops while requests wait is caught by the progress property
+instead.
 
-The pipeline description leaves the points below open. The model takes the
-choices listed, and the design follows them.
-
-* The bucket's head in the held word is updated at P7 from the link read. A
-  pick in the same cycle sees the updated head (bypass). A pick whose older
-  pop on the same bucket is still at P5 takes the chained head from that
-  pop's link read instead, and marks the older update as superseded.
-* A pop that empties its bucket schedules no head update.
-* An old-tail link write is forwarded to link reads from E5 until it is
-  written at E7.
-* Sets and clears of one bitmap bit are applied in pick order.
-* The find masks buckets emptied by pops in P5 and P6, and the late count
-  masks the bucket of the pop being picked.
-* One bank operation is granted per bank per cycle, and the pop wins.
-* The held word is written back at the offset after its last grant, with the
-  head update of the same edge included.
-
-Results
--------
-
-The bank pipeline model was run by ``make model`` (Rumur 2025.02.02, C
-compiled with ``gcc -O2 -mcx16``, 2 threads) at the write-back offset of 3,
-the tightest that section 3.5 allows. It explored 3,022,872 states in 97 s
-and found no error. At the offset of 4 that the design uses, the run was cut
-off at 300 s after about 9.7 million states without an error, so that
-configuration is checked only in part. A longer hold of a word can only merge
-more operations into one write-back, and the hazards of section 5.2 are all
-at the short end.
-
-To show that the properties catch the hazards, each choice of section 5.2 was
-undone in turn. The results are listed below, and each counterexample is a
-planned case of the testbench (Canalo-SCH Plan Review Record, D4 to D6).
-
-=======================================  ========================================  =====  ===========================================================
-Variant                                  Result                                    Edges  Case
-=======================================  ========================================  =====  ===========================================================
-head update not bypassed into a pick     pop took a flow out of bucket order       11     bucket of two flows, requests two cycles apart
-no old-tail forwarding                   read of an undefined next pointer         10     append to a one-flow bucket on the edge of a request
-no late count                            pick of an empty bucket                   9      one due flow, requests on two consecutive edges
-write-back offset 2                      head does not match the reference         10     bucket of two flows, one request, a second one later
-superseded head updates applied          no error in 300 s, 10 million states      \-     \-
-=======================================  ========================================  =====  ===========================================================
-
-The last line shows that the superseded mark is not needed while the head
-update is ordered ahead of a pick on the same edge. The mark is kept, because
-an implementation that orders them the other way needs it.
+Ring handshake model
+--------------------
 
 ``model/murphi/ring_handshake.m`` models the register crossing of section 6.2
 with each reset alone. A ring edge follows 3 or 4 core edges, each
@@ -399,9 +402,10 @@ be sampled either way when the core has already dropped ``ack``. It checks
 that no access is performed twice or without a request, that ``ack`` is never
 high for an access other than the current one, that a read answered done
 carries the data of its own access, and that the node always returns to idle
-once the resets stop (a liveness property). It found no error in 94,640
-states (17 s). The two waiting times of section 6.2 were varied as listed
-below.
+once the resets stop (a liveness property). The register crossing was built
+as the plan describes, and the model still applies to the design.
+
+The two waiting times of section 6.2 were varied with the results below.
 
 ============================================  =========================================
 Variant                                       Result
@@ -414,28 +418,54 @@ node never leaves the release state           liveness violated
 ============================================  =========================================
 
 The specified 16 core cycles and 4 ring cycles therefore keep a margin of 2
-core cycles and 1 ring cycle over the model's limits. With a shorter
-indication the core leaves reset before the node has seen it, performs a read
-that the node then aborts, and raises a late ``ack`` that the node takes as
-the answer to its next read.
+core cycles and 1 ring cycle over the model's limits.
 
-Limits of the model
--------------------
+Results
+-------
 
-The bank pipeline model leaves out the following, to keep the run under
-five minutes or because another check covers it.
+``make model`` builds both models with Rumur 2025.02.02 (stuttering deadlock
+detection, C compiled with ``gcc -O2 -mcx16``, 2 threads) and runs each with
+a limit of 300 s. The results are listed below.
 
-* One word per bank, so held-word exhaustion and the stall it causes are not
-  modelled. The stall only delays pops and cannot reorder them.
-* The bitmap write-combining register, the link ports and their write
-  buffers. Their rates are in the cycle model, and their ordering rule is
-  D2 of the review record.
+==================  ==========  ========  ===============
+Model               States      Time (s)  Result
+==================  ==========  ========  ===============
+bank_pipeline       3,022,872   100       no error found
+ring_handshake      94,640      16        no error found
+==================  ==========  ========  ===============
+
+Deadlock detection was shown to work on two variants that stop. With the
+bank model's clock rule disabled, the model freezes once every flow is
+listed, and Rumur reports a deadlock after 101 states, while the same variant
+with deadlock detection off finds no error. With the ring model's ring edge
+disabled, the deadlock is reported after 6 states.
+
+The bank model runs at a write-back offset of 3, the tightest that the plan's
+held words allow. Each hazard choice of the plan was undone in turn to show
+that the properties catch it, and the counterexamples are cases D4 to D6 of
+the Canalo-SCH Plan Review Record. These variants were run with deadlock
+detection off and are listed below.
+
+=======================================  ========================================  =====
+Variant                                  Result                                    Edges
+=======================================  ========================================  =====
+head update not bypassed into a pick     pop took a flow out of bucket order       11
+no old-tail forwarding                   read of an undefined next pointer         10
+no late count                            pick of an empty bucket                   9
+write-back offset 2                      head does not match the reference         10
+=======================================  ========================================  =====
+
+Limits of the models
+--------------------
+
+Besides the parts of the design listed in section 5.1, the bank model leaves
+out the following to keep the run under five minutes.
+
+* One word per bank. Running out of held storage is not modelled.
 * Several groups, ``now_slot`` and the current-group reload (every slot is
-  due). The reload is D1 of the review record.
-* The rank check within a class. Only class priority is checked, and a
-  class's age restarts whenever one of its buckets fills from empty.
-* E1, E2, the skid buffer and the reject port, which only delay ingests,
-  and the ingest's priority after 4 lost grants.
+  due).
+* The rank check within a class. Only class priority is checked.
+* E1, the skid buffer and the reject port, which only delay ingests.
 
 The ring handshake model covers one register address and holds no data
 beyond a mark of which access produced it.
@@ -450,8 +480,8 @@ The core clock reaches every register of the scheduler and all 17 macros,
 with both regfile clocks tied to it. The ring clock runs only the ring node
 and the ring side of the register crossing. There is no generated or divided
 clock. Clock gates are ICG cells of the kit behind ``clock_gate``, with SE
-tied to ``scan_en``, and gate the held words, the summary and the request
-queue storage.
+tied to ``scan_en``, and gate the held buckets, the summary, the
+current-group words and the request queue storage.
 
 Register crossing
 -----------------
@@ -630,23 +660,24 @@ the first run, with scan flops, clock gates, OCV and uncertainty in.
      - 155
      - 875
    * - Late count
-     - bank macro output, class pick, wire to the centre, candidate select, bank grant, wire to the bank, address setup (240 + 55)
-     - 295
-     - 735
-   * - Link chain
-     - link macro output, forward select, wire of up to 400 um, link address setup (240 + 55)
-     - 295
-     - 735
-   * - P7 to output transit
-     - link channel register, wire of up to 370 um with the P8 station, response register (100 + 20)
+     - bank macro output, class pick, wire to the centre, keep and issue selects, register setup in the centre (240 + 20)
+     - 260
+     - 770
+   * - Head fill
+     - link macro output, P7 register, then P7 to the bank's held bucket over up to 400 um (240 + 20, and 100 + 20)
+     - 260
+     - 770
+   * - P7 to output
+     - P7 register in the link channel, wire of up to 370 um, response register (100 + 20)
      - 120
      - 910
 
-A buffered 400 um M6 route is allowed 250 ps, which leaves the link chain
-about 485 ps for its forward select and the wire's buffers. The worst
-late-count route (west bank channel to the centre and on to the east bank
-channel) is about 250 um. Worst slack of each loop is to be measured at
-placement.
+A buffered 400 um M6 route is allowed 250 ps. The head fill splits into two
+cycles at P7, so neither half carries that route together with a macro output.
+The link macro fold of section 3.8 adds three XOR levels to the link enable
+only, because the word address is ``flow[12:2]``. The late count now ends in
+the centre, and its longest route (outer bank column to the centre) is about
+150 um. Worst slack of each loop is to be measured at placement.
 
 Port budgets
 ------------
@@ -670,28 +701,33 @@ Ring in and out     1,600 of 4,000       2,280 in, 2,180 out
 Area, cells and power
 ---------------------
 
-The synthesized count is held to about 48,000 cells by ``CALENDAR_BANKS``,
-and the size check's ceiling is twice that. At most 28% of the cells are
-SLVT. Static IR drop is at most 3% per rail, with each macro's power taken
-from the table in the Canalo-SCH Integration Notes, section 5.
+The plan holds the synthesized count near 48,000 cells through
+``CALENDAR_BANKS``, and the size check's ceiling is 144,000. The measured
+counts are in section 9. At most 28% of the cells are SLVT. Static IR drop is
+at most 3% per rail, with each macro's power taken from the table in the
+Canalo-SCH Integration Notes, section 5.
 
-Figures to Be Measured
-======================
+Measured Figures
+================
 
-The figures below come from runs that have not been made, and each is to be
-measured.
+The dispatch rate and latency measured by the testbench are given in section
+4.1. The other figures measured so far are listed below, each with the run
+that made it. The outline, the 4-bank rate, the channel density, the SLVT
+share at sign-off and the IR drop have not been measured on the design as
+built.
 
-========================================  ========================================  ===============
-Figure                                    Run                                       Value
-========================================  ========================================  ===============
-Synthesized cells at 8 and at 4 banks     first synthesis                           to be measured
-``CALENDAR_BANKS`` chosen                 first synthesis                           to be measured
-Outline                                   RTL freeze                                to be measured
-Dispatch rate, workload                   testbench run workload                    to be measured
-Dispatch rate, sparse                     testbench run sparse                      to be measured
-Dispatch latency                          testbench run latency                     to be measured
-Visibility delay of the design            testbench runs random and latency         to be measured
-Worst slack of each tight loop            first placement                           to be measured
-Bank channel density                      first placement                           to be measured
-SLVT share, IR drop                       sign-off                                  to be measured
-========================================  ========================================  ===============
+===============================  ==============================  =========================================================
+Figure                           Value                           Run
+===============================  ==============================  =========================================================
+Synthesized logic cells          50,512 at 8 banks, 43,922 at 4  run record "Core timing loops in the RTL"
+``CALENDAR_BANKS`` chosen        8                               run record "Calendar bank count from the first synthesis"
+Worst setup slack, placement     -411.7 ps                       run record "First placement of the full netlist"
+Worst setup slack, clock tree    -508.9 ps                       run record "Clock tree and the SRAM clock pins"
+Worst setup slack, global route  -576.1 ps                       run record "First route with the M7 reservation"
+===============================  ==============================  =========================================================
+
+The cell counts are of the RTL described here, after the timing work. The
+placement, clock tree and route runs started from the first netlist (73,162
+cells at 8 banks), which still had held words, and their slack predates the
+timing work on the bank and find paths. The visibility delay of the design is
+estimated in section 3.4 and has not been measured.

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# cycle_model.py  Port-level cycle model of the dispatch rate
+# cycle_model.py  Cycle model of the planned pipeline ports
 # -----------------------------------------------------------------------------
 import argparse
 import random

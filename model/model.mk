@@ -11,9 +11,12 @@ MURPHI_MODELS := bank_pipeline ring_handshake
 
 model: $(foreach name,$(MURPHI_MODELS),$(MODEL_BUILD)/$(name).log)
 
+# Stuttering detection also reports a state whose rules all lead back to it.
+# A clock rule that is always enabled hides slower stalls, which the models'
+# progress and liveness properties catch.
 $(MODEL_BUILD)/%.c: model/murphi/%.m
 	mkdir -p $(MODEL_BUILD)
-	rumur --threads $(MODEL_THREADS) --deadlock-detection off --output $@ $<
+	rumur --threads $(MODEL_THREADS) --deadlock-detection stuttering --output $@ $<
 
 $(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
 	gcc -O2 -mcx16 -o $@ $< -lpthread

@@ -86,12 +86,17 @@ class Scheduler:
     # Current slot
     def set_now(self, slot):
         slot %= SLOTS
-        leaving = window_groups(self.now) - window_groups(slot)
+
+        # The window moves forward one group at a time, also for a backward
+        # change, and each step counts the group that leaves it.
         overruns = 0
-        for group in leaving:
+        group = group_of(self.now)
+        while group != group_of(slot):
+            leaving = (group - (WINDOW_GROUPS - 1)) % GROUPS
             classes = {cls for (cls, bucket_slot), flows in self.buckets.items()
-                       if flows and group_of(bucket_slot) == group}
+                       if flows and group_of(bucket_slot) == leaving}
             overruns += len(classes)
+            group = (group + 1) % GROUPS
         self.now = slot
         self._count(ADDR_CNT_OVERRUN, overruns)
         return overruns

@@ -93,6 +93,35 @@ def test_overrun_and_return():
     assert [scheduler.dispatch()["flow"] for _ in range(3)] == [2, 3, 1]
 
 
+def test_overrun_on_jumps():
+    scheduler = ref.Scheduler()
+    scheduler.set_now(0)
+    scheduler.ingest(1, 7, 3 * 64, 1)
+    scheduler.ingest(2, 2, 3 * 64 + 5, 2)
+    scheduler.ingest(3, 5, 31 * 64, 3)
+    assert scheduler.set_now(10 * 64) == 0
+    assert scheduler.set_now(0) == 3
+    assert scheduler.set_now(20 * 64) == 3
+    assert scheduler.read_register(ref.ADDR_CNT_OVERRUN) == 6
+
+
+def test_overrun_walk_from_group_10():
+    for target, expected in ((636, 11), (1980, 5), (764, 0), (699, 0)):
+        scheduler = ref.Scheduler()
+        scheduler.set_now(700)
+        flow = 1
+        for slot in (10, 5 * 64 + 10, 9 * 64 + 10, 650):
+            assert scheduler.ingest(flow, 3, slot, flow) is None
+            flow += 1
+        for group in range(11, 21):
+            assert scheduler.ingest(flow, 5, group * 64 + 3, flow) is None
+            flow += 1
+        for thread in range(3):
+            scheduler.request(thread)
+        assert [scheduler.dispatch()["flow"] for _ in range(3)] == [1, 2, 3]
+        assert scheduler.set_now(target) == expected
+
+
 def test_registers():
     scheduler = ref.Scheduler(calendar_banks=4)
     assert scheduler.read_register(ref.ADDR_ID) == 0xCA5C0104

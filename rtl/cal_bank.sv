@@ -17,12 +17,13 @@ module cal_bank #(
   input  logic                    pop_valid,
   input  logic [ADDRESS_BITS-1:0] pop_address,
   input  logic [2:0]              pop_class,
+  input  logic                    pop_cancel,
 
   input  logic                    ingest_request,
   input  logic [ADDRESS_BITS-1:0] ingest_address,
   input  logic [2:0]              ingest_class,
   input  logic [12:0]             ingest_flow,
-  output logic                    ingest_grant,
+  output logic                    ingest_block,
   output logic                    pop_hold,
   input  logic                    pop_waiting,
 
@@ -36,7 +37,6 @@ module cal_bank #(
   output logic [5:0]              pick_count,
   output logic                    pick_last,
   output logic [12:0]             pick_head,
-  output logic [1:0]              pick_source,
   output logic [12:0]             pick_tail
 );
 
@@ -71,11 +71,14 @@ module cal_bank #(
   logic                    ingest_urgent;
   logic                    rmw_valid;
   logic                    rmw_first;
+  logic                    rmw_start;
   logic                    rmw_needed;
+  logic                    op_live;
 
-  // The pop arrives late in the cycle and is applied in the last mux of
-  // every port signal.
-  assign ingest_ready  = ingest_request && !full && !sweep_active && !rmw_first && !rmw_valid && !pop_waiting;
+  // The ingest side repeats this grant from the block flag and the pop
+  // issue register, so the request and its grant never make a round trip.
+  assign ingest_block = full || sweep_active || rmw_first || rmw_valid || pop_waiting;
+  assign ingest_ready = ingest_request && !ingest_block;
 
   // An ingest that lost the port to a pop, or found the held buckets full,
   // turns urgent, and the find leaves this bank alone for a cycle, which
@@ -92,10 +95,11 @@ module cal_bank #(
   end
 
   // A read-modify-write that was started because the held buckets ran out
-  // is not broken off by a pop. Others give way and are tried again.
-  assign pop_hold = ingest_urgent || (rmw_valid && rmw_needed);
+  // is not broken off by a pop. Others give way and are tried again. The
+  // hold is raised from the start of the read, because a pop found in the
+  // same cycle reaches the port one cycle later.
+  assign pop_hold = ingest_urgent || (rmw_valid && rmw_needed) || (rmw_start && rmw_first);
 
-  assign ingest_grant  = ingest_ready && !pop_valid;
   assign issue_valid   = pop_valid || ingest_ready;
   assign issue_address = pop_valid ? pop_address : ingest_address;
 
@@ -113,6 +117,11 @@ module cal_bank #(
       op_valid <= issue_valid;
     end
   end
+
+  // A pop that the find could not confirm is cancelled in its operation
+  // cycle. Only the bucket update and the write-through look at the cancel.
+  // Port use and the full flag count the operation as live, which is safe.
+  assign op_live = op_valid && !(op_pop && pop_cancel);
 
   always_ff @(posedge clk) begin
     op_pop     <= pop_valid;
@@ -152,8 +161,10 @@ module cal_bank #(
   end
 
   // The operation in flight may still need a held bucket at its pick,
-  // unless it meets one it already holds.
-  assign full = free_count == 0 || (free_count == 1 && op_valid && hit == '0);
+  // unless it meets one it already holds. One more entry is kept back for
+  // the operation that takes the port while a newly found pop is on its
+  // way from the issue register.
+  assign full = free_count <= 1 || (free_count == 2 && op_valid && hit == '0);
 
   // ---------------------------------------------------------------------------
   // Pick
@@ -203,12 +214,9 @@ module cal_bank #(
   always_comb begin
     bucket_head  = bucket[31:19];
     head_pending = pending_in;
-    pick_source  = 2'd0;
     if (pending_in && age_in == 2'd2 && fill_here) begin
       bucket_head  = fill_next;
       head_pending = 1'b0;
-    end else if (pending_in) begin
-      pick_source = age_in == 2'd0 ? 2'd1 : 2'd2;
     end
   end
 
@@ -236,7 +244,7 @@ module cal_bank #(
   always_comb begin
     bucket_new   = {bucket_head, bucket_tail, bucket_count};
     keep_pending = head_pending;
-    modify       = op_valid;
+    modify       = op_live;
     if (op_pop) begin
       bucket_new[5:0] = bucket_count - 6'd1;
       keep_pending    = bucket_count != 6'd1;
@@ -267,7 +275,6 @@ module cal_bank #(
 
   logic [HELD_BITS-1:0]  rmw_index;
   logic                  rmw_write;
-  logic                  rmw_start;
   logic [HELD_BITS-1:0]  rmw_candidate;
 
   logic through_ready;
@@ -277,7 +284,7 @@ module cal_bank #(
   // The write-through does not wait for the bucket data, so a word that did
   // not change, or whose head is still pending, is written as well. A
   // pending bucket stays held and is written again once its head is known.
-  assign through_ready = op_valid && !ingest_macro[macro_of(op_address)] && !sweep_active;
+  assign through_ready = op_live && !ingest_macro[macro_of(op_address)] && !sweep_active;
   assign through       = through_ready && !pop_macro[macro_of(op_address)];
 
   always_comb begin
@@ -472,8 +479,9 @@ module cal_bank #(
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (rst_n && op_valid && op_pop) begin
+    if (rst_n && op_live && op_pop) begin
       assert (bucket_count != 6'd0);
+      assert (!head_pending);
     end
   end
 

@@ -56,7 +56,6 @@ module canalo_sch #(
   localparam int BANK_BITS     = $clog2(CALENDAR_BANKS);
   localparam int ADDRESS_BITS  = 11 - BANK_BITS;
   localparam int TABLE_ENTRIES = 6;
-  localparam int TABLE_BITS    = $clog2(TABLE_ENTRIES);
   localparam int LINK_ENTRIES  = 4;
   localparam int LINK_BITS     = $clog2(LINK_ENTRIES + 1);
 
@@ -122,14 +121,12 @@ module canalo_sch #(
   logic [TABLE_ENTRIES-1:0][2:0]               entry_class;
   logic [TABLE_ENTRIES-1:0][4:0]               entry_group;
   logic [TABLE_ENTRIES-1:0][TABLE_ENTRIES-1:0] entry_beats;
-  logic                                        p4_valid;
-  logic [TABLE_BITS-1:0]                       p4_entry;
+  logic [TABLE_ENTRIES-1:0]                    entry_busy;
   logic [3:0]                                  overrun_count;
 
   logic       head_valid;
   logic [5:0] head_thread;
   logic       head_take;
-  logic       request_waiting;
   logic [6:0] req_count;
 
   logic [CALENDAR_BANKS-1:0]       bank_full;
@@ -138,11 +135,13 @@ module canalo_sch #(
   logic [CALENDAR_BANKS-1:0]       pop_valid;
   logic [ADDRESS_BITS-1:0]         pop_address;
   logic [2:0]                      pop_class;
+  logic [CALENDAR_BANKS-1:0]       pop_cancel;
   logic [CALENDAR_BANKS-1:0]       ingest_request;
+  logic [CALENDAR_BANKS-1:0]       ingest_waiting;
   logic [ADDRESS_BITS-1:0]         ingest_address;
   logic [2:0]                      ingest_class;
   logic [12:0]                     ingest_flow;
-  logic [CALENDAR_BANKS-1:0]       ingest_grant;
+  logic [CALENDAR_BANKS-1:0]       ingest_block;
   logic [CALENDAR_BANKS-1:0]       fill_valid;
   logic [ADDRESS_BITS-1:0]         fill_address;
   logic [2:0]                      fill_class;
@@ -150,7 +149,6 @@ module canalo_sch #(
   logic [CALENDAR_BANKS-1:0][5:0]  pick_count;
   logic [CALENDAR_BANKS-1:0]       pick_last;
   logic [CALENDAR_BANKS-1:0][12:0] pick_head;
-  logic [CALENDAR_BANKS-1:0][1:0]  pick_source;
   logic [CALENDAR_BANKS-1:0][12:0] pick_tail;
 
   logic [3:0]                 link_read_valid;
@@ -177,6 +175,7 @@ module canalo_sch #(
   logic ev_ingest;
   logic ev_rej_horizon;
   logic ev_rej_full;
+  logic ev_issue_stall;
 
   // ---------------------------------------------------------------------------
   // Select and dispatch
@@ -210,8 +209,7 @@ module canalo_sch #(
     .entry_class          (entry_class),
     .entry_group          (entry_group),
     .entry_beats          (entry_beats),
-    .p4_valid             (p4_valid),
-    .p4_entry             (p4_entry),
+    .entry_busy           (entry_busy),
     .overrun_count        (overrun_count)
   );
 
@@ -240,26 +238,25 @@ module canalo_sch #(
     .head_valid        (head_valid),
     .head_thread       (head_thread),
     .head_take         (head_take),
-    .waiting           (request_waiting),
+    .request_count     (req_count),
     .find_enable       (find_enable),
     .entry_usable      (entry_usable),
     .entry_word        (entry_word),
     .entry_class       (entry_class),
     .entry_group       (entry_group),
     .entry_beats       (entry_beats),
-    .p4_valid          (p4_valid),
-    .p4_entry          (p4_entry),
+    .entry_busy        (entry_busy),
     .bank_full         (bank_full),
-    .bank_hold       (bank_hold),
+    .bank_hold         (bank_hold),
     .bank_waiting      (bank_waiting),
+    .ingest_waiting    (ingest_waiting),
     .link_starved      (link_starved != '0),
     .pop_valid         (pop_valid),
     .pop_address       (pop_address),
     .pop_class         (pop_class),
-    .pick_count        (pick_count),
+    .pop_cancel        (pop_cancel),
     .pick_last         (pick_last),
     .pick_head         (pick_head),
-    .pick_source       (pick_source),
     .clear_valid       (clear_valid),
     .clear_class       (clear_class),
     .clear_slot        (clear_slot),
@@ -275,7 +272,8 @@ module canalo_sch #(
     .disp_rsp_flow     (disp_rsp_flow),
     .disp_rsp_handle   (disp_rsp_handle),
     .disp_rsp_class    (disp_rsp_class),
-    .disp_rsp_thread   (disp_rsp_thread)
+    .disp_rsp_thread   (disp_rsp_thread),
+    .ev_issue_stall    (ev_issue_stall)
   );
 
   // ---------------------------------------------------------------------------
@@ -306,10 +304,12 @@ module canalo_sch #(
     .push_cause        (push_cause),
     .reject_space      (reject_space),
     .ingest_request    (ingest_request),
+    .ingest_waiting    (ingest_waiting),
     .ingest_address    (ingest_address),
     .ingest_class      (ingest_class),
     .ingest_flow       (ingest_flow),
-    .ingest_grant      (ingest_grant),
+    .ingest_block      (ingest_block),
+    .pop_valid         (pop_valid),
     .pick_count        (pick_count),
     .pick_tail         (pick_tail),
     .bitmap_hold       (bitmap_hold),
@@ -361,11 +361,12 @@ module canalo_sch #(
       .pop_valid      (pop_valid[b]),
       .pop_address    (pop_address),
       .pop_class      (pop_class),
+      .pop_cancel     (pop_cancel[b]),
       .ingest_request (ingest_request[b]),
       .ingest_address (ingest_address),
       .ingest_class   (ingest_class),
       .ingest_flow    (ingest_flow),
-      .ingest_grant   (ingest_grant[b]),
+      .ingest_block   (ingest_block[b]),
       .pop_hold       (bank_hold[b]),
       .pop_waiting    (bank_waiting[b]),
       .fill_valid     (fill_valid[b]),
@@ -376,7 +377,6 @@ module canalo_sch #(
       .pick_count     (pick_count[b]),
       .pick_last      (pick_last[b]),
       .pick_head      (pick_head[b]),
-      .pick_source    (pick_source[b]),
       .pick_tail      (pick_tail[b])
     );
   end
@@ -444,13 +444,13 @@ module canalo_sch #(
     .scan_en         (scan_en),
     .cfg_horizon     (cfg_horizon),
     .stat_sweep_done (!sweep_active),
-    .stat_req_count  (req_count + {6'd0, request_waiting}),
+    .stat_req_count  (req_count),
     .stat_rej_count  (reject_count),
     .ev_ingest       (ev_ingest),
     .ev_dispatch     (disp_rsp_valid),
     .ev_rej_horizon  (ev_rej_horizon),
     .ev_rej_full     (ev_rej_full),
-    .ev_squash       (1'b0),
+    .ev_issue_stall  (ev_issue_stall),
     .ev_overrun      (overrun_count),
     .req_sync_in     (ring_req),
     .addr            (ring_addr),

@@ -9,7 +9,7 @@ module counters (
   input  logic        ev_dispatch,
   input  logic        ev_rej_horizon,
   input  logic        ev_rej_full,
-  input  logic        ev_squash,
+  input  logic        ev_issue_stall,
   input  logic [3:0]  ev_overrun,
   input  logic [5:0]  clear,
   input  logic [2:0]  select,
@@ -26,7 +26,7 @@ module counters (
       pulse   <= '0;
       overrun <= '0;
     end else begin
-      pulse   <= {ev_squash, ev_rej_full, ev_rej_horizon, ev_dispatch, ev_ingest};
+      pulse   <= {ev_issue_stall, ev_rej_full, ev_rej_horizon, ev_dispatch, ev_ingest};
       overrun <= ev_overrun;
     end
   end

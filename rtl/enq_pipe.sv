@@ -33,10 +33,12 @@ module enq_pipe #(
   input  logic [5:0]                      reject_space,
 
   output logic [CALENDAR_BANKS-1:0]       ingest_request,
+  output logic [CALENDAR_BANKS-1:0]       ingest_waiting,
   output logic [ADDRESS_BITS-1:0]         ingest_address,
   output logic [2:0]                      ingest_class,
   output logic [12:0]                     ingest_flow,
-  input  logic [CALENDAR_BANKS-1:0]       ingest_grant,
+  input  logic [CALENDAR_BANKS-1:0]       ingest_block,
+  input  logic [CALENDAR_BANKS-1:0]       pop_valid,
   input  logic [CALENDAR_BANKS-1:0][5:0]  pick_count,
   input  logic [CALENDAR_BANKS-1:0][12:0] pick_tail,
   input  logic                            bitmap_hold,
@@ -190,8 +192,27 @@ module enq_pipe #(
   logic        e5_full;
   logic        e5_accept;
 
+  logic        e6_accept;
+  logic        e6_append;
+  logic [12:0] e6_flow;
+  logic [12:0] e6_tail;
+
   assign e5_full   = e5_count == 6'd63;
   assign e5_accept = e5_valid && !e5_full;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      e6_accept <= 1'b0;
+    end else begin
+      e6_accept <= e5_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    e6_append <= e5_count != 6'd0;
+    e6_flow   <= e5_flow;
+    e6_tail   <= e5_tail;
+  end
 
   // ---------------------------------------------------------------------------
   // Bank request
@@ -199,9 +220,17 @@ module enq_pipe #(
 
   // Each ingest in flight may claim one link buffer entry for its own flow
   // and one for the old tail, whose bank is not known before the pick.
+  // The free counts are registered here because they come from both ends
+  // of the block. They are one cycle old, so the claims of the ingest that
+  // left E5 last cycle are counted as well.
+  logic [3:0][LINK_BITS-1:0]     link_free_q;
   logic                          link_ok;
   logic                          granted;
   logic                          head_horizon_push;
+
+  always_ff @(posedge clk) begin
+    link_free_q <= link_free;
+  end
 
   always_comb begin
     link_ok = 1'b1;
@@ -214,7 +243,10 @@ module enq_pipe #(
       if (e5_accept) begin
         need = need + {3'd0, link_macro(e5_flow) == m} + {3'd0, e5_count != 6'd0 && link_macro(e5_tail) == m};
       end
-      if ({1'b0, link_free[m]} < need) begin
+      if (e6_accept) begin
+        need = need + {3'd0, link_macro(e6_flow) == m} + {3'd0, e6_append && link_macro(e6_tail) == m};
+      end
+      if ({1'b0, link_free_q[m]} < need) begin
         link_ok = 1'b0;
       end
     end
@@ -227,10 +259,27 @@ module enq_pipe #(
     end
   end
 
+  // Bank of a head that has already waited a cycle, from registers only
+  logic head_waited;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_waited <= 1'b0;
+    end else begin
+      head_waited <= head_valid && !head_reject && !head_leave;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < CALENDAR_BANKS; b++) begin
+      ingest_waiting[b] = head_waited && head_slot[BANK_BITS-1:0] == b;
+    end
+  end
+
   assign ingest_address    = head_slot[10:BANK_BITS];
   assign ingest_class      = head_class;
   assign ingest_flow       = head_flow;
-  assign granted           = ingest_grant != '0;
+  assign granted           = (ingest_request & ~ingest_block & ~pop_valid) != '0;
   // A horizon reject waits for the older ingests still on their way to a
   // bank, so that rejects leave in ingest order.
   assign head_horizon_push = head_valid && head_reject && !e4_valid && !e5_valid;

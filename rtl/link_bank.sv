@@ -110,17 +110,27 @@ module link_bank #(
 
   // Pop reads always take the port. When they have kept the buffer waiting
   // for three cycles in a row, the find pauses so that the port frees up.
+  // The flag is a flop of its own because it travels to the centre of the
+  // block and straight on into the find.
   logic [1:0] blocked_count;
+  logic [1:0] blocked_next;
 
-  assign starved = blocked_count == 2'd3;
+  always_comb begin
+    blocked_next = blocked_count;
+    if (!(read_valid && (need_read || need_write))) begin
+      blocked_next = '0;
+    end else if (blocked_count != 2'd3) begin
+      blocked_next = blocked_count + 2'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       blocked_count <= '0;
-    end else if (!(read_valid && (need_read || need_write))) begin
-      blocked_count <= '0;
-    end else if (!starved) begin
-      blocked_count <= blocked_count + 2'd1;
+      starved       <= 1'b0;
+    end else begin
+      blocked_count <= blocked_next;
+      starved       <= blocked_next == 2'd3;
     end
   end
 

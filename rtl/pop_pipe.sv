@@ -15,7 +15,7 @@ module pop_pipe #(
   input  logic                                        head_valid,
   input  logic [5:0]                                  head_thread,
   output logic                                        head_take,
-  output logic                                        waiting,
+  input  logic [6:0]                                  request_count,
 
   input  logic                                        find_enable,
   input  logic [TABLE_ENTRIES-1:0]                    entry_usable,
@@ -23,20 +23,19 @@ module pop_pipe #(
   input  logic [TABLE_ENTRIES-1:0][2:0]               entry_class,
   input  logic [TABLE_ENTRIES-1:0][4:0]               entry_group,
   input  logic [TABLE_ENTRIES-1:0][TABLE_ENTRIES-1:0] entry_beats,
-  output logic                                        p4_valid,
-  output logic [INDEX_BITS-1:0]                       p4_entry,
+  output logic [TABLE_ENTRIES-1:0]                    entry_busy,
 
   input  logic [CALENDAR_BANKS-1:0]                   bank_full,
   input  logic [CALENDAR_BANKS-1:0]                   bank_hold,
   output logic [CALENDAR_BANKS-1:0]                   bank_waiting,
+  input  logic [CALENDAR_BANKS-1:0]                   ingest_waiting,
   input  logic                                        link_starved,
   output logic [CALENDAR_BANKS-1:0]                   pop_valid,
   output logic [ADDRESS_BITS-1:0]                     pop_address,
   output logic [2:0]                                  pop_class,
-  input  logic [CALENDAR_BANKS-1:0][5:0]              pick_count,
+  output logic [CALENDAR_BANKS-1:0]                   pop_cancel,
   input  logic [CALENDAR_BANKS-1:0]                   pick_last,
   input  logic [CALENDAR_BANKS-1:0][12:0]             pick_head,
-  input  logic [CALENDAR_BANKS-1:0][1:0]              pick_source,
 
   output logic                                        clear_valid,
   output logic [2:0]                                  clear_class,
@@ -56,7 +55,9 @@ module pop_pipe #(
   output logic [12:0]                                 disp_rsp_flow,
   output logic [19:0]                                 disp_rsp_handle,
   output logic [2:0]                                  disp_rsp_class,
-  output logic [5:0]                                  disp_rsp_thread
+  output logic [5:0]                                  disp_rsp_thread,
+
+  output logic                                        ev_issue_stall
 );
 
   // Link macro of a flow. The low bit pairs of the flow number are folded
@@ -67,46 +68,29 @@ module pop_pipe #(
   endfunction
 
   // ---------------------------------------------------------------------------
-  // P3 request register
-  // ---------------------------------------------------------------------------
-
-  logic       p3_valid;
-  logic [5:0] p3_thread;
-  logic       found;
-
-  assign head_take = head_valid && (!p3_valid || found);
-  assign waiting   = p3_valid;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      p3_valid <= 1'b0;
-    end else if (!p3_valid || found) begin
-      p3_valid <= head_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (head_take) begin
-      p3_thread <= head_thread;
-    end
-  end
-
-  // ---------------------------------------------------------------------------
   // Stage registers
   // ---------------------------------------------------------------------------
 
-  logic [10:0] p4_slot;
-  logic [2:0]  p4_class;
-  logic [5:0]  p4_thread;
+  logic                      r_valid;
+  logic                      r_after;
+  logic [INDEX_BITS-1:0]     r_entry;
+  logic [10:0]               r_slot;
+  logic [2:0]                r_class;
+  logic [CALENDAR_BANKS-1:0] r_bank;
+
+  logic                      p4_valid;
+  logic [INDEX_BITS-1:0]     p4_entry;
+  logic [10:0]               p4_slot;
+  logic [2:0]                p4_class;
+  logic [CALENDAR_BANKS-1:0] p4_bank;
 
   logic                  p5_valid;
   logic [INDEX_BITS-1:0] p5_entry;
   logic [10:0]           p5_slot;
   logic [2:0]            p5_class;
   logic [5:0]            p5_thread;
-  logic [5:0]            p5_count;
+  logic                  p5_empties;
   logic [12:0]           p5_head;
-  logic [1:0]            p5_source;
 
   logic        p6_valid;
   logic [10:0] p6_slot;
@@ -125,190 +109,206 @@ module pop_pipe #(
   logic [12:0] p7_next;
   logic [19:0] p7_handle;
 
-  logic        p8_valid;
-  logic [12:0] p8_flow;
-  logic [19:0] p8_handle;
-  logic [2:0]  p8_class;
-  logic [5:0]  p8_thread;
-
   // ---------------------------------------------------------------------------
   // Find
   // ---------------------------------------------------------------------------
 
-  // Two finds run side by side: one as if the pop now at the bank empties
-  // its bucket, one as if it keeps flows. The count from the bank arrives
-  // late in the cycle and chooses between them.
-  logic [TABLE_ENTRIES-1:0][63:0]        base_word;
-  logic [TABLE_ENTRIES-1:0][63:0]        empties_word;
-  logic [TABLE_ENTRIES-1:0]              empties_any;
-  logic [TABLE_ENTRIES-1:0]              keeps_any;
-  logic [TABLE_ENTRIES-1:0][5:0]         empties_first;
-  logic [TABLE_ENTRIES-1:0][5:0]         keeps_first;
-  logic [TABLE_ENTRIES-1:0]              empties_best;
-  logic [TABLE_ENTRIES-1:0]              keeps_best;
-  logic                                  p5_empties;
-  logic                                  p4_empties;
-
-  assign p5_empties = p5_count == 6'd1;
+  // The find leaves out the buckets of the pops in R and P4 as if both pops
+  // empty them. A pop found behind one of those buckets is kept only if the
+  // count read at the bank is one, and is otherwise cancelled at its bank.
+  logic [TABLE_ENTRIES-1:0][63:0] base_word;
+  logic [TABLE_ENTRIES-1:0][63:0] find_word;
+  logic [TABLE_ENTRIES-1:0]       find_any;
+  logic [TABLE_ENTRIES-1:0][5:0]  find_first;
+  logic [TABLE_ENTRIES-1:0]       find_best;
+  logic                           p4_empties;
 
   always_comb begin
     for (int e = 0; e < TABLE_ENTRIES; e++) begin
+      logic [63:0] r_bit;
       logic [63:0] p4_bit;
       logic [63:0] p5_bit;
+      r_bit  = (r_valid && r_entry == e) ? 64'd1 << r_slot[5:0] : '0;
       p4_bit = (p4_valid && p4_entry == e) ? 64'd1 << p4_slot[5:0] : '0;
       p5_bit = (p5_valid && p5_entry == e) ? 64'd1 << p5_slot[5:0] : '0;
       base_word[e] = entry_word[e] & ~(p5_empties ? p5_bit : '0);
       if (!entry_usable[e]) begin
         base_word[e] = '0;
       end
-      empties_word[e] = base_word[e] & ~p4_bit;
-      empties_any[e]  = empties_word[e] != '0;
-      keeps_any[e]    = base_word[e] != '0;
-      empties_first[e] = '0;
-      keeps_first[e]   = '0;
+      find_word[e]  = base_word[e] & ~r_bit & ~p4_bit;
+      find_any[e]   = find_word[e] != '0;
+      find_first[e] = '0;
       for (int i = 63; i >= 0; i--) begin
-        if (empties_word[e][i]) begin
-          empties_first[e] = 6'(i);
-        end
-        if (base_word[e][i]) begin
-          keeps_first[e] = 6'(i);
+        if (find_word[e][i]) begin
+          find_first[e] = 6'(i);
         end
       end
     end
     for (int e = 0; e < TABLE_ENTRIES; e++) begin
-      empties_best[e] = empties_any[e];
-      keeps_best[e]   = keeps_any[e];
+      find_best[e] = find_any[e];
       for (int f = 0; f < TABLE_ENTRIES; f++) begin
         if (f != e) begin
-          empties_best[e] = empties_best[e] && (!empties_any[f] || entry_beats[e][f]);
-          keeps_best[e]   = keeps_best[e] && (!keeps_any[f] || entry_beats[e][f]);
+          find_best[e] = find_best[e] && (!find_any[f] || entry_beats[e][f]);
         end
       end
     end
   end
 
-  logic                  empties_found;
-  logic [INDEX_BITS-1:0] empties_entry;
-  logic [10:0]           empties_slot;
-  logic [2:0]            empties_class;
-  logic                  keeps_found;
-  logic [INDEX_BITS-1:0] keeps_entry;
-  logic [10:0]           keeps_slot;
-  logic [2:0]            keeps_class;
+  logic                  find_found;
+  logic [INDEX_BITS-1:0] find_entry;
+  logic [10:0]           find_slot;
+  logic [2:0]            find_class;
 
   always_comb begin
-    empties_found = empties_best != '0;
-    keeps_found   = keeps_best != '0;
-    empties_entry = '0;
-    keeps_entry   = '0;
-    empties_slot  = '0;
-    keeps_slot    = '0;
-    empties_class = '0;
-    keeps_class   = '0;
+    find_found = find_best != '0;
+    find_entry = '0;
+    find_slot  = '0;
+    find_class = '0;
     for (int e = 0; e < TABLE_ENTRIES; e++) begin
-      if (empties_best[e]) begin
-        empties_entry = INDEX_BITS'(e);
-        empties_slot  = {entry_group[e], empties_first[e]};
-        empties_class = entry_class[e];
-      end
-      if (keeps_best[e]) begin
-        keeps_entry = INDEX_BITS'(e);
-        keeps_slot  = {entry_group[e], keeps_first[e]};
-        keeps_class = entry_class[e];
+      if (find_best[e]) begin
+        find_entry = INDEX_BITS'(e);
+        find_slot  = {entry_group[e], find_first[e]};
+        find_class = entry_class[e];
       end
     end
   end
+
+  // Buckets in flight that would still rank first
+  logic r_first;
+  logic p4_first;
+
+  always_comb begin
+    r_first  = r_valid && base_word[r_entry][r_slot[5:0]];
+    p4_first = p4_valid && base_word[p4_entry][p4_slot[5:0]];
+    if (find_found) begin
+      if (r_entry == find_entry) begin
+        r_first = r_first && r_slot[5:0] < find_first[find_entry];
+      end else begin
+        r_first = r_first && entry_beats[r_entry][find_entry];
+      end
+      if (p4_entry == find_entry) begin
+        p4_first = p4_first && p4_slot[5:0] < find_first[find_entry];
+      end else begin
+        p4_first = p4_first && entry_beats[p4_entry][find_entry];
+      end
+    end
+  end
+
+  // A request is bound to its pop only at P5, so the queue must hold one
+  // request more than the pops in R and P4.
+  logic request_ready;
+
+  assign request_ready = request_count > 7'(r_valid) + 7'(p4_valid);
 
   // The best bucket waits for a full bank rather than being passed over,
-  // unless a pop in flight already holds it. It also waits while its bank
-  // holds pops off. Both candidates are judged before the late count
-  // arrives, so the count drives only the final selects.
-  logic                      empties_issue;
-  logic                      keeps_issue;
-  logic [CALENDAR_BANKS-1:0] empties_bank;
-  logic [CALENDAR_BANKS-1:0] keeps_bank;
-  logic [INDEX_BITS-1:0]     find_entry;
-  logic [10:0]               find_slot;
-  logic [2:0]                find_class;
+  // unless the pop at P5 keeps it held there. It also waits while its bank
+  // holds pops off, and when the pop in R goes to the same bank while an
+  // ingest has waited there for a cycle, so that the ingest gets the port
+  // next.
+  logic                 issue;
+  logic                 found;
+  logic [BANK_BITS-1:0] find_bank;
+  logic                 bank_taken;
 
-  function automatic logic held_by_pop(input logic [10:0] slot, input logic [2:0] class_number);
-    return (p4_valid && slot == p4_slot && class_number == p4_class)
-           || (p5_valid && !p5_empties && slot == p5_slot && class_number == p5_class);
-  endfunction
+  assign find_bank  = find_slot[BANK_BITS-1:0];
+  assign bank_taken = r_valid && r_bank[find_bank] && ingest_waiting[find_bank];
 
   always_comb begin
-    logic [BANK_BITS-1:0] empties_index;
-    logic [BANK_BITS-1:0] keeps_index;
-    empties_index = empties_slot[BANK_BITS-1:0];
-    keeps_index   = keeps_slot[BANK_BITS-1:0];
-    empties_issue = find_enable && p3_valid && !link_starved && empties_found && !bank_hold[empties_index]
-                    && (!bank_full[empties_index] || held_by_pop(empties_slot, empties_class));
-    keeps_issue   = find_enable && p3_valid && !link_starved && keeps_found && !bank_hold[keeps_index]
-                    && (!bank_full[keeps_index] || held_by_pop(keeps_slot, keeps_class));
-    for (int b = 0; b < CALENDAR_BANKS; b++) begin
-      empties_bank[b] = empties_issue && empties_index == b;
-      keeps_bank[b]   = keeps_issue && keeps_index == b;
+    issue = find_enable && request_ready && !link_starved && find_found && !bank_hold[find_bank] && !bank_taken
+            && (!bank_full[find_bank]
+                || (p5_valid && !p5_empties && find_slot == p5_slot && find_class == p5_class));
+  end
+
+  assign p4_empties = (pick_last & p4_bank) != '0;
+  assign found      = issue && (!p4_first || p4_empties);
+
+  // Bank that held back the best bucket, and issue stalls
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_waiting   <= '0;
+      ev_issue_stall <= 1'b0;
+    end else begin
+      for (int b = 0; b < CALENDAR_BANKS; b++) begin
+        bank_waiting[b] <= find_enable && request_ready && !link_starved && find_found && !issue
+                           && !bank_taken && find_bank == b;
+      end
+      ev_issue_stall <= request_ready && !found;
     end
   end
 
-  // The bank of the pop in flight is kept one-hot, so the late count passes
-  // a single AND-OR level.
-  logic [CALENDAR_BANKS-1:0] p4_bank;
+  // ---------------------------------------------------------------------------
+  // R issue register
+  // ---------------------------------------------------------------------------
 
-  assign p4_empties = (pick_last & p4_bank) != '0;
+  // The pop leaves for its bank from this register. The late count of the
+  // pop at P4 decides whether the pop in R is kept.
+  logic r_keep;
 
-  // Bank that held back the chosen bucket
+  assign r_keep = !r_after || p4_empties;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bank_waiting <= '0;
+      r_valid    <= 1'b0;
+      p4_valid   <= 1'b0;
+      pop_cancel <= '0;
     end else begin
+      r_valid    <= found;
+      p4_valid   <= r_valid && r_keep;
+      pop_cancel <= r_valid && !r_keep ? r_bank : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      r_after <= r_first;
+      r_entry <= find_entry;
+      r_slot  <= find_slot;
+      r_class <= find_class;
       for (int b = 0; b < CALENDAR_BANKS; b++) begin
-        bank_waiting[b] <= find_enable && p3_valid && !link_starved
-                           && (p4_empties ? empties_found && !empties_issue && empties_slot[BANK_BITS-1:0] == b
-                                          : keeps_found && !keeps_issue && keeps_slot[BANK_BITS-1:0] == b);
+        r_bank[b] <= find_bank == b;
       end
     end
   end
-  assign found      = p4_empties ? empties_issue : keeps_issue;
-  assign pop_valid  = p4_empties ? empties_bank  : keeps_bank;
-  assign find_entry = p4_empties ? empties_entry : keeps_entry;
-  assign find_slot  = p4_empties ? empties_slot  : keeps_slot;
-  assign find_class = p4_empties ? empties_class : keeps_class;
 
-  assign pop_address = find_slot[10:BANK_BITS];
-  assign pop_class   = find_class;
+  assign pop_valid   = r_valid ? r_bank : '0;
+  assign pop_address = r_slot[10:BANK_BITS];
+  assign pop_class   = r_class;
+
+  // Entries with a pop before its clear
+  always_comb begin
+    for (int e = 0; e < TABLE_ENTRIES; e++) begin
+      entry_busy[e] = (r_valid && r_entry == e) || (p4_valid && p4_entry == e);
+    end
+  end
 
   // ---------------------------------------------------------------------------
-  // P4 issued, P5 picked
+  // P4 pick, P5 bound
   // ---------------------------------------------------------------------------
+
+  assign head_take = p4_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      p4_valid <= 1'b0;
-      p4_bank  <= '0;
       p5_valid <= 1'b0;
     end else begin
-      p4_valid <= found;
-      p4_bank  <= pop_valid;
       p5_valid <= p4_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (found) begin
-      p4_entry  <= find_entry;
-      p4_slot   <= find_slot;
-      p4_class  <= find_class;
-      p4_thread <= p3_thread;
+    if (r_valid) begin
+      p4_entry <= r_entry;
+      p4_slot  <= r_slot;
+      p4_class <= r_class;
+      p4_bank  <= r_bank;
     end
     if (p4_valid) begin
-      p5_entry  <= p4_entry;
-      p5_slot   <= p4_slot;
-      p5_class  <= p4_class;
-      p5_thread <= p4_thread;
-      p5_count  <= pick_count[p4_slot[BANK_BITS-1:0]];
-      p5_head   <= pick_head[p4_slot[BANK_BITS-1:0]];
-      p5_source <= pick_source[p4_slot[BANK_BITS-1:0]];
+      p5_entry   <= p4_entry;
+      p5_slot    <= p4_slot;
+      p5_class   <= p4_class;
+      p5_thread  <= head_thread;
+      p5_empties <= p4_empties;
+      p5_head    <= pick_head[p4_slot[BANK_BITS-1:0]];
     end
   end
 
@@ -317,24 +317,24 @@ module pop_pipe #(
   assign clear_slot  = p5_slot;
 
   // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst_n && p4_valid) begin
+      assert (head_valid);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // P6 link read
   // ---------------------------------------------------------------------------
 
-  // A pop behind another pop of the same bucket takes its head from the
-  // link word that the earlier pop is reading now (source 1) or has just
-  // registered (source 2).
-  logic [12:0] chain_next;
+  // Pops of one bucket are at least three cycles apart, so the head of a
+  // bucket that kept flows has been filled at its bank before the next pick.
   logic [12:0] read_flow;
 
-  assign chain_next = link_next[p6_macro];
-
-  always_comb begin
-    case (p5_source)
-      2'd1:    read_flow = chain_next;
-      2'd2:    read_flow = p7_next;
-      default: read_flow = p5_head;
-    endcase
-  end
+  assign read_flow = p5_head;
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
@@ -348,11 +348,9 @@ module pop_pipe #(
     if (!rst_n) begin
       p6_valid <= 1'b0;
       p7_valid <= 1'b0;
-      p8_valid <= 1'b0;
     end else begin
       p6_valid <= p5_valid;
       p7_valid <= p6_valid;
-      p8_valid <= p7_valid;
     end
   end
 
@@ -374,12 +372,6 @@ module pop_pipe #(
       p7_next   <= link_next[p6_macro];
       p7_handle <= link_handle[p6_macro];
     end
-    if (p7_valid) begin
-      p8_flow   <= p7_flow;
-      p8_handle <= p7_handle;
-      p8_class  <= p7_class;
-      p8_thread <= p7_thread;
-    end
   end
 
   // ---------------------------------------------------------------------------
@@ -400,20 +392,24 @@ module pop_pipe #(
   // Response register
   // ---------------------------------------------------------------------------
 
+  // The response register is loaded straight from P7. Both ends are
+  // registers, so the run from a link macro's column to the west edge
+  // carries no logic.
+
   always_ff @(posedge clk) begin
     if (!rst_n || !port_rst_n) begin
       disp_rsp_valid <= 1'b0;
     end else begin
-      disp_rsp_valid <= p8_valid;
+      disp_rsp_valid <= p7_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (p8_valid) begin
-      disp_rsp_flow   <= p8_flow;
-      disp_rsp_handle <= p8_handle;
-      disp_rsp_class  <= p8_class;
-      disp_rsp_thread <= p8_thread;
+    if (p7_valid) begin
+      disp_rsp_flow   <= p7_flow;
+      disp_rsp_handle <= p7_handle;
+      disp_rsp_class  <= p7_class;
+      disp_rsp_thread <= p7_thread;
     end
   end
 

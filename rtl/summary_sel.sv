@@ -35,8 +35,7 @@ module summary_sel #(
   output logic [TABLE_ENTRIES-1:0][2:0]               entry_class,
   output logic [TABLE_ENTRIES-1:0][4:0]               entry_group,
   output logic [TABLE_ENTRIES-1:0][TABLE_ENTRIES-1:0] entry_beats,
-  input  logic                                        p4_valid,
-  input  logic [INDEX_BITS-1:0]                       p4_entry,
+  input  logic [TABLE_ENTRIES-1:0]                    entry_busy,
 
   output logic [3:0]                                  overrun_count
 );
@@ -442,7 +441,7 @@ module summary_sel #(
     write_back_index = '0;
     hold_next        = 1'b0;
     for (int e = TABLE_ENTRIES - 1; e >= 0; e--) begin
-      if (table_valid[e] && (table_retiring[e] || table_spent[e]) && !(p4_valid && p4_entry == e)) begin
+      if (table_valid[e] && (table_retiring[e] || table_spent[e]) && !entry_busy[e]) begin
         if (set_valid && set_class[2:1] == table_class[e][2:1]) begin
           hold_next = 1'b1;
         end else begin

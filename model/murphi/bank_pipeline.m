@@ -1,5 +1,5 @@
 -- -----------------------------------------------------------------------------
--- bank_pipeline.m  Dispatch and enqueue pipeline around the calendar banks
+-- bank_pipeline.m  Planned bank pipeline with held words and squash
 -- -----------------------------------------------------------------------------
 
 const
