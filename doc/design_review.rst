@@ -152,7 +152,7 @@ The findings, their fixes and their coverage are listed below.
    * - D9
      - A jump of ``now_slot`` over several groups left the overrun count undefined, and the ring node's answer during its reset guard was not given
      - low
-     - The datasheet answers busy during the guard, and counts the groups that the window passes on its walk to the new group (A15)
+     - The datasheet answers busy during the guard, and counts the groups of the old window that are not in the new one (A15, C2)
      - test=wrap, test=ring_reset, reference model
 
 Changes of the Built Design
@@ -253,9 +253,9 @@ The changes and their status are listed below.
      - fixed
      - no run checks the value
    * - A15
-     - After a change of group the window walks forward one group a cycle to the new group, counting overruns at each step
-     - A class 7 flow in group 3 and ``now_slot`` moved from group 0 to group 20. The walk passes group 3 out of the window and counts class 7 once, where the old datasheet rule counted nothing. The datasheet and the reference model now follow the walk
-     - settled in the datasheet (see C2)
+     - After a change of group the window walked forward one group a cycle to the new group, counting overruns at each step
+     - A class 7 flow in group 3 and ``now_slot`` moved from group 0 to group 20. The walk passed group 3 out of the window and counted class 7 once although group 3 was never due in between
+     - fixed (see C2): the window now moves straight to the new group
      - reference model (``test_overrun_on_jumps``), the testbench leaves the count open after jumps
    * - C1
      - Finding of the changed design, severity high
@@ -265,8 +265,8 @@ The changes and their status are listed below.
    * - C2
      - Finding of the changed design, severity medium
      - The window walk of A15 counts future groups after a backward change or an advance of more than 16 groups (``now_slot`` from 700 to 636 counted 11 where the old rule gave 1, and to 1980 counted 5 where it gave 1). A backward change by one group stopped responses for 47 cycles
-     - settled by specifying the walk and a pause of about 50 cycles in the datasheet. Counting the old window without the new one and loading the window directly would restore the old rule and shorten the pause, and is not made in the RTL
-     - reference model (``test_overrun_walk_from_group_10`` gives the review's counts of 11, 5, 0 and 0)
+     - fixed in ``summary_sel``: at a change of group the groups of the old window that are not in the new one are latched, counted one a cycle, and the window is then loaded with the new group directly, so the pause is one cycle a leaving group plus the reload
+     - reference model (``test_overrun_leaving_groups_from_group_10`` expects 1, 1, 0 and 0); no bench run drives these jumps yet
    * - T1
      - Timing work. A pop leaves for its bank from an issue register R. The find leaves out the buckets of R and P4, a pop that depends on their counts is speculative, and a pop found wrong is cancelled at its bank by a registered ``pop_cancel``
      - C1, the bank-to-bank path through the find. A cancelled pop has taken no request, so order is kept without a replay

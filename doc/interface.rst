@@ -240,19 +240,15 @@ Jumps of now_slot
 
 ``now_slot`` may change by any amount in one cycle, forwards or backwards. The
 due window follows the definition above for the new value, and no flow is
-lost or duplicated. After every change of group the window is moved forward
-one group at a time from the old current group to the new one, also when
-``now_slot`` went backwards. Dispatch pauses meanwhile for one cycle per
-group passed, plus the cycles needed to put away the select state and reload
-the current group, so a backward change by one group stops responses for
-about 50 cycles.
+lost or duplicated. The groups that leave the window are the groups of the
+old window that are not in the new one, and each of them is counted as in
+section 5.3. For example, with flows of classes 2 and 7 in group 3 and
+``now_slot`` moved back from group 10 to group 0, groups 1 to 10 leave the
+window and ``CNT_OVERRUN`` rises by 2.
 
-Every group that passes out of the window during this walk is counted as in
-section 5.3. For an advance of up to 16 groups these are exactly the groups
-of the old window that are not in the new one. A larger advance, or any
-backward change, also counts future groups that the walk passes through.
-For example, with a class 7 flow in group 3 and ``now_slot`` moved from group
-0 to group 20, class 7 is counted once for group 3.
+After every change of group, dispatch pauses while the select table drains,
+then for one cycle for each group that leaves and three cycles to reload the
+current group's words.
 
 Register Ring
 =============

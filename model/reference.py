@@ -87,16 +87,15 @@ class Scheduler:
     def set_now(self, slot):
         slot %= SLOTS
 
-        # The window moves forward one group at a time, also for a backward
-        # change, and each step counts the group that leaves it.
+        # Groups of the old window that are not in the new one leave it,
+        # whichever way now_slot moved.
+        old_window = {(group_of(self.now) - back) % GROUPS for back in range(WINDOW_GROUPS)}
+        new_window = {(group_of(slot) - back) % GROUPS for back in range(WINDOW_GROUPS)}
         overruns = 0
-        group = group_of(self.now)
-        while group != group_of(slot):
-            leaving = (group - (WINDOW_GROUPS - 1)) % GROUPS
+        for leaving in old_window - new_window:
             classes = {cls for (cls, bucket_slot), flows in self.buckets.items()
                        if flows and group_of(bucket_slot) == leaving}
             overruns += len(classes)
-            group = (group + 1) % GROUPS
         self.now = slot
         self._count(ADDR_CNT_OVERRUN, overruns)
         return overruns

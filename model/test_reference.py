@@ -100,13 +100,13 @@ def test_overrun_on_jumps():
     scheduler.ingest(2, 2, 3 * 64 + 5, 2)
     scheduler.ingest(3, 5, 31 * 64, 3)
     assert scheduler.set_now(10 * 64) == 0
-    assert scheduler.set_now(0) == 3
-    assert scheduler.set_now(20 * 64) == 3
-    assert scheduler.read_register(ref.ADDR_CNT_OVERRUN) == 6
+    assert scheduler.set_now(0) == 2
+    assert scheduler.set_now(20 * 64) == 1
+    assert scheduler.read_register(ref.ADDR_CNT_OVERRUN) == 3
 
 
-def test_overrun_walk_from_group_10():
-    for target, expected in ((636, 11), (1980, 5), (764, 0), (699, 0)):
+def test_overrun_leaving_groups_from_group_10():
+    for target, expected in ((636, 1), (1980, 1), (764, 0), (699, 0)):
         scheduler = ref.Scheduler()
         scheduler.set_now(700)
         flow = 1

@@ -579,11 +579,36 @@ module summary_sel #(
   // Window control
   // ---------------------------------------------------------------------------
 
+  // A change of group, forward or back, moves the window straight to the new
+  // group. The groups of the old window that are not in the new one are
+  // counted one per cycle, lowest first, before the reload.
+  logic [31:0] target_mask;
+  logic [31:0] leaving;
+  logic [4:0]  leaving_group;
+  logic [4:0]  target_group;
+
+  always_comb begin
+    for (int g = 0; g < 32; g++) begin
+      logic [4:0] position;
+      position       = 5'(g) - (now_group + 5'd17);
+      target_mask[g] = position < 5'd16;
+    end
+  end
+
+  always_comb begin
+    leaving_group = '0;
+    for (int g = 31; g >= 0; g--) begin
+      if (leaving[g]) begin
+        leaving_group = 5'(g);
+      end
+    end
+  end
+
   always_comb begin
     overrun_count = '0;
-    if (state == STEP && window_group != now_group) begin
+    if (state == STEP && leaving != '0) begin
       for (int c = 0; c < 8; c++) begin
-        overrun_count = overrun_count + {3'b0, summary[c][window_base]};
+        overrun_count = overrun_count + {3'b0, summary[c][leaving_group]};
       end
     end
   end
@@ -610,14 +635,17 @@ module summary_sel #(
         end
         FLUSH: begin
           if (table_valid == '0 && table_loading == '0 && !release_valid) begin
-            state <= STEP;
+            leaving      <= window_mask & ~target_mask;
+            target_group <= now_group;
+            state        <= STEP;
           end
         end
         STEP: begin
-          if (window_group == now_group) begin
-            state <= RELOAD_EVEN;
+          if (leaving == '0) begin
+            window_group <= target_group;
+            state        <= RELOAD_EVEN;
           end else begin
-            window_group <= window_group + 5'd1;
+            leaving[leaving_group] <= 1'b0;
           end
         end
         default: state <= SWEEP;
