@@ -116,6 +116,7 @@ module canalo_sch_tb;
   // Flow pool and bucket reservations
   int       free_flows[$];
   bit       flow_in_use [FLOWS];
+  bit       reuse_recent = 1'b0;
   int       bucket_pending [BUCKETS];
 
   // Ingest driver
@@ -213,7 +214,8 @@ module canalo_sch_tb;
   function automatic void release_flow(int flow);
     if (!flow_in_use[flow]) fail($sformatf("flow %0d released twice", flow));
     flow_in_use[flow] = 1'b0;
-    free_flows.push_back(flow);
+    if (reuse_recent) free_flows.push_front(flow);
+    else free_flows.push_back(flow);
   endfunction
 
   function automatic int push_ingest(int class_number, int slot);
@@ -951,8 +953,13 @@ module canalo_sch_tb;
     $display("FIGURE steady_end_ns %0d", longint'($realtime));
     rate = int'((responses - start_responses) * 1000 / (edge_count - start_edge));
     $display("FIGURE dispatch_rate_permille %0d", rate);
+    if (calendar_banks == 8 && rate < RATE_MIN_PERMILLE)
+      fail($sformatf("dispatch rate %0d per mille, below %0d", rate, RATE_MIN_PERMILLE));
 
     ingest_even_only = 1'b0;
+    drain();
+
+    hot_buckets(24);
     drain();
     check_counters(1'b1);
     finish_pass();
@@ -999,6 +1006,9 @@ module canalo_sch_tb;
     if (model.bucket_of[future_flow] >= 0) fail("class 7 flow was not served first once due");
 
     $display("FIGURE dispatch_latency_cycles %0d", worst_latency);
+    drain();
+
+    hot_buckets(24);
     drain();
     check_counters(1'b1);
     finish_pass();
@@ -1298,6 +1308,9 @@ module canalo_sch_tb;
     ring_idle(4);
 
     drain();
+
+    hot_buckets(24);
+    drain();
     check_counters(1'b0);
     finish_pass();
   endtask
@@ -1356,6 +1369,9 @@ module canalo_sch_tb;
         fail($sformatf("overrun flow %0d not served one revolution later", overrun_flows[index]));
 
     drain();
+
+    hot_buckets(24);
+    drain();
     check_counters(1'b1);
     finish_pass();
   endtask
@@ -1408,6 +1424,9 @@ module canalo_sch_tb;
 
     // Alternate classes of one slot
     for (int index = 0; index < 30; index++) void'(push_ingest(index % 2 ? 5 : 0, slot + 8));
+    drain();
+
+    hot_buckets(24);
     drain();
     check_counters(1'b1);
     finish_pass();
@@ -1481,7 +1500,9 @@ module canalo_sch_tb;
     wait_responses(start_count + 7, 200);
     for (int index = 0; index < 9; index++) void'(push_ingest(index % 8, now_value - index * GROUP_SLOTS));
     wait_responses(start_count + 16, 400);
+    drain();
 
+    hot_buckets(24);
     drain();
     check_counters(1'b1);
     if (occupancy != 10) fail($sformatf("STATUS request occupancy %0d with 10 requests waiting", occupancy));
@@ -1517,10 +1538,60 @@ module canalo_sch_tb;
       rate_sum += int'((PER_ROUND - 1) * 1000 / (edge_count - first_edge));
     end
     $display("FIGURE sparse_dispatch_rate_permille %0d", rate_sum / ROUNDS);
+    drain();
 
+    hot_buckets(24);
     drain();
     check_counters(1'b1);
     finish_pass();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Hot buckets
+  // ---------------------------------------------------------------------------
+  // A released flow number is handed out again at once, so a flow that just
+  // left one bucket is often queued in another while the old bucket still
+  // names it as its last tail.
+  localparam int HOT_BUCKET_LIMIT = 12;
+
+  task automatic hot_buckets(input int rounds);
+    int hot_slots[$];
+    int hot_classes[$];
+    int rank;
+    int class_number;
+    int slot;
+
+    traffic_on      = 1'b0;
+    now_step_period = 0;
+    request_matched = 1'b0;
+    reuse_recent    = 1'b1;
+    for (int round = 0; round < rounds; round++) begin
+      hot_slots.delete();
+      hot_classes.delete();
+      rank = int'($urandom_range(due_span(now_value) - 41, 0));
+      for (int index = int'($urandom_range(5, 1)); index >= 0; index--)
+        hot_slots.push_back(due_slot_at(now_value, rank + 8 * index + int'($urandom_range(1, 0))));
+      hot_slots.push_back(now_value);
+      for (int index = int'($urandom_range(3, 1)); index > 0; index--)
+        hot_classes.push_back(int'($urandom_range(CLASSES - 1, 0)));
+      request_percent      = int'($urandom_range(100, 20));
+      ingest_percent       = int'($urandom_range(100, 50));
+      reject_ready_percent = 100;
+
+      // Requests in bursts on odd rounds
+      for (int cycle = 0; cycle < 400; cycle++) begin
+        if (cycle % 16 == 0 && round % 2 == 1) request_percent = $urandom_range(1, 0) ? 100 : 10;
+        if (ingest_queue.size() < 2) begin
+          class_number = hot_classes[$urandom_range(hot_classes.size() - 1, 0)];
+          slot         = hot_slots[$urandom_range(hot_slots.size() - 1, 0)];
+          if (bucket_room(class_number, slot, HOT_BUCKET_LIMIT)) void'(push_ingest(class_number, slot));
+        end
+        cycles(1);
+      end
+    end
+    wait_ingests();
+    ingest_percent = 100;
+    reuse_recent   = 1'b0;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1547,6 +1618,8 @@ module canalo_sch_tb;
     now_step_period      = 0;
     ingest_percent       = 100;
     reject_ready_percent = 100;
+
+    hot_buckets(48);
     drain();
     check_counters(1'b0);
     finish_pass();

@@ -19,6 +19,7 @@ package canalo_sch_tb_pkg;
   localparam int SWEEP_CYCLES      = 256;
   localparam int REJECT_CAPACITY   = 33;
   localparam int LATENCY_BOUND     = 9;
+  localparam int RATE_MIN_PERMILLE = 900;
 
   // A flow or a change of now_slot is seen by every response that leaves this
   // many edges later. Within that time a response may still carry a flow

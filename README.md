@@ -1,0 +1,86 @@
+# Canalo-SCH
+
+Canalo-SCH is a calendar-queue flow scheduler for one packet-engine cluster,
+implemented as one flat ASAP7 block (`canalo_sch`) at 900 MHz. Flows enter on
+the east ingest port and are appended to the bucket of their time slot and
+strict-priority class. Idle engine threads ask for work on the west port and
+receive the head flow of the highest-priority, earliest due bucket. The
+calendar (2,048 slots by 8 classes) lives in eight 256x256 SRAMs, the flow
+links in four 2048x39 SRAMs, the bucket bitmaps in four 64x64 register files
+with a 256-bit summary in flops above them, and rejected ingests leave east
+through a 32x46 register file. Configuration and counters are reached over a
+register ring on the south edge.
+
+![Placed layout](runs/canalo_sch_placed.png)
+
+The block is **not signed off**. The RTL, testbench, constraints and the flow
+through placement are in place and run in CI; clock tree, routing, GDS and
+the full sign-off run are open (see the status below and `signoff/pending`).
+
+## Targets and results
+
+Each figure names the run that made it. Figures that rest on the
+typical-only SRAM timing views are estimates.
+
+| Target (specification) | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock at SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | placement: see `runs/index.rst` (estimate) | `make place` |
+| Ring clock | 4 ns | not yet timed after placement | |
+| Dispatch latency, request to response pins | at most 9 cycles | 6 cycles | bench `test=latency` |
+| Workload dispatch rate, 8 banks | at least 900 per mille | 950 per mille | bench `test=workload` |
+| Workload dispatch rate, 4 banks | at least 800 per mille | 909 per mille | `runs/rtl_timing.rst` (copy with 4 banks) |
+| Sparse due traffic (one flow per group) | none stated | 1000 per mille | bench `test=sparse` |
+| Summary select and its update | one cycle | one cycle by construction | `rtl/summary_sel.sv` |
+| Cells | about 48,000 (ceiling 144,000) | 50,671 logic cells at 8 banks | `runs/rtl_timing.rst` |
+| SLVT share | at most 28% of cells | 12.3% after synthesis | `runs/sizing.rst` |
+| Outline | 3:2 from 48% utilization | 369.8 x 246.8 um (not yet frozen) | floorplan log |
+| Static IR drop | at most 3% per rail | not run | |
+| Hold at FF | no violation | not run | |
+
+## Status
+
+Closed:
+- RTL of every unit at full size, with the 17 macros and the project's own
+  overwrite models of the four macro types.
+- Self-checking testbench (12 runs) passing on the RTL.
+- Constraints for the `func` and `shift` modes with the specification's port
+  budgets, and an early sign-off run on the placed database.
+- Flow from synthesis through placement with scan stitched into eight chains,
+  and a floorplan check held in CI.
+
+Open:
+- Placed timing is short of the 1.111 ns clock (see `runs/`).
+- Mutant score of the testbench below the bar (`signoff/pending`).
+- Clock tree, routing, GDS and a full `signoff run` in both modes.
+- RTL freeze and the frozen outline.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds the SRAM simulation models |
+| `tb/` | Top-level testbench and its scoreboard |
+| `model/` | Reference model, port cycle model, Murphi models (`make model`) |
+| `constraints/` | SDC by mode |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and the bus plan |
+| `scripts/` | Own checks and the CI steps |
+| `signoff/` | Sign-off configuration, locked limits and the pending list |
+| `doc/` | Specification, interface datasheet, integration notes, review table |
+| `runs/` | Run table and records |
+
+## Tools
+
+The project needs the `signoff` command (the project's sign-off), Yosys with
+`read_slang`, OpenROAD, Verilator 5, Icarus Verilog, KLayout and the ASAP7
+platform of OpenROAD-flow-scripts under `$FLOW_HOME`, used in place. Rumur is
+needed only for `make model`.
+
+## Commands
+
+| Command | Purpose |
+|---|---|
+| `make ci` | The test command that `.ci/run` calls: reference model, `signoff run --only lock,design,bench,mutants`, synthesis, placement, early sign-off and the floorplan check |
+| `make bench` | Bench runs through `signoff` |
+| `make synth`, `make place`, `make cts`, `make route`, `make final` | Flow stages, each writing its own database under `build/canalo_sch/` |
+| `make signoff` | Full rebuild to GDS and the whole sign-off run |
+| `make model` | Murphi models (outside CI) |
