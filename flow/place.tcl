@@ -40,6 +40,16 @@ repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
 
 # =============================================================================
+# Setup repair
+# =============================================================================
+# Sizing and Vt swaps only. The failing paths of the centre fail by logic
+# depth with short wires, so buffering gains little here, and a trial pass
+# with buffering had not finished one iteration after ten minutes.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -skip_buffering -skip_gate_cloning -max_passes 3 -max_iterations 400
+
+# =============================================================================
 # Legalization
 # =============================================================================
 detailed_placement
