@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# cts.tcl  Clock tree with SRAM clocks on its leaves
+# cts.tcl  Clock tree, gate balancing and post-tree repair
 # -----------------------------------------------------------------------------
 set flow_dir [file dirname [info script]]
 source $flow_dir/config.tcl
@@ -13,9 +13,138 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # =============================================================================
-# SRAM clock pins off the tree
+# Procedures
+# =============================================================================
+# Clock nets below a net, through the buffers of the tree
+proc tree_nets {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+            set output [[$iterm getInst] findITerm Y]
+            if {[$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            }
+        }
+    }
+    return $found
+}
+
+# Register clock pins on a list of nets
+proc net_flops {nets} {
+    set found {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend found $iterm
+            }
+        }
+    }
+    return $found
+}
+
+proc net_driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getLocation]
+        }
+    }
+    return {}
+}
+
+# Late arrival of the rising edge at an instance pin in ps, worst over the
+# corners. The fall would count half a period as well.
+proc iterm_arrival_ps {iterm} {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL"} {
+        return ""
+    }
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+        return ""
+    }
+    return [expr {[$path arrival] * 1e12}]
+}
+
+# Arrival at the driver of a tree net. The clock port's net has no driving
+# instance and gets none, because its wire from the die edge is not in the
+# arrival and it must never be a tap.
+proc net_arrival_ps {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [iterm_arrival_ps $iterm]
+        }
+    }
+    return ""
+}
+
+proc mean {values} {
+    if {![llength $values]} {
+        return 0
+    }
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc mean_arrival_ps {iterms} {
+    set times {}
+    foreach iterm $iterms {
+        set time [iterm_arrival_ps $iterm]
+        if {$time ne ""} {
+            lappend times $time
+        }
+    }
+    return [mean $times]
+}
+
+proc refresh_timing {} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+}
+
+# Tree net nearest a target arrival, each micron from the net's driver
+# counting as 1 ps of error
+proc best_tap {tap_arrival x y target} {
+    set best ""
+    set best_cost 1e18
+    dict for {name arrival} $tap_arrival {
+        lassign [net_driver_location [[ord::get_db_block] findNet $name]] net_x net_y
+        set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($::dbu)}]
+        set cost [expr {abs($arrival - $target) + $distance}]
+        if {$cost < $best_cost} {
+            set best $name
+            set best_cost $cost
+        }
+    }
+    return $best
+}
+
+# =============================================================================
+# Clock gates
+# =============================================================================
+# Every ICGx1 is swapped for ICGx4 of the same flavour, which has the same
+# 2.06 fF clock pin. The x4 gate holds its delay if a gated net gets many
+# sinks without a root buffer (23 fF: 66 ps against 167 ps at SS).
+set gates {}
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![string match ICG* $master_name]} continue
+    lappend gates $inst
+    if {[regsub {^ICGx1_} $master_name ICGx4_ stronger]} {
+        $inst swapMaster [[ord::get_db] findMaster $stronger]
+    }
+}
+puts "cts: [llength $gates] clock gates, ICGx1 swapped for ICGx4"
+
+# =============================================================================
+# Macro clock pins off the tree
 # =============================================================================
 # The tree builder would put the 17 macros on a tree of their own, clocked
 # well ahead of the registers. Their clock pins are taken off the net here
@@ -36,93 +165,108 @@ puts "cts: [llength $macro_clock_pins] macro clock pins set aside"
 # =============================================================================
 # Tree
 # =============================================================================
-# Clock wires are estimated on M5, which has under half the resistance of the
-# platform's average clock layer.
+# The tree builder treats a clock gate like a macro and puts every gate of
+# core_clk on a separate sparse tree. To set the gated registers' arrival
+# directly, the gate clock pins are taken off core_clk, each gated net is
+# built as a root of its own, and the gates are hung on the register tree
+# afterwards at the depth that matches their subtree's latency.
+set gate_clock_pins {}
+set gated_names {}
+foreach inst $gates {
+    set iterm [$inst findITerm CLK]
+    lappend gate_clock_pins [list $iterm [[$iterm getNet] getName]]
+    lappend gated_names [[[$inst findITerm GCLK] getNet] getName]
+    $iterm disconnect
+}
+
+# The net names are joined into one string because the tree builder splits
+# its argument on spaces, and a list would add escapes to the bracketed names.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
+    -clk_nets [join [concat {core_clk ring_clk} $gated_names] " "] \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable \
-    -balance_levels \
     -dont_use_dummy_load
 
 # =============================================================================
-# SRAM clock pins back on the leaves
+# Clock gates on the register tree
 # =============================================================================
-# Each pin is driven by a buffer of its own from the nearest leaf net of the
-# tree that it came from, a leaf being a buffer output that clocks scan flops.
-# The macro then sees the registers' insertion delay plus one buffer, and its
-# 25 fF clock pin does not slow the leaf.
-proc leaf_nets {root_name} {
-    set found {}
-    set pending [list [[ord::get_db_block] findNet $root_name]]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        set clocks_flops 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set master_name [[[$iterm getInst] getMaster] getName]
-            if {[string match SDFH* $master_name]} {
-                set clocks_flops 1
-            } elseif {[string match BUF* $master_name]} {
-                set output [[$iterm getInst] findITerm Y]
-                if {[$output getNet] ne "NULL"} {
-                    lappend pending [$output getNet]
-                }
-            }
-        }
-        if {$clocks_flops} {
-            lappend found $net
+# Subtree latency is measured from a probe clock on the gate clock pins,
+# with a 30 ps edge like that of a tree net. Each gate then moves to the
+# tree net whose arrival plus that latency comes nearest the mean of the
+# ungated registers.
+set_propagated_clock [all_clocks]
+set probe_pins [lmap entry $gate_clock_pins {sta::find_pin "[[[lindex $entry 0] getInst] getName]/CLK"}]
+create_clock -name gate_probe -period 1111 $probe_pins
+set_clock_transition 30 [get_clocks gate_probe]
+set_propagated_clock [get_clocks gate_probe]
+refresh_timing
+
+set root_names [lsort -unique [lmap entry [concat $gate_clock_pins $macro_clock_pins] {lindex $entry 1}]]
+set register_latency [dict create]
+set tap_arrival [dict create]
+foreach root_name $root_names {
+    set nets [tree_nets [$block findNet $root_name]]
+    dict set register_latency $root_name [mean_arrival_ps [net_flops $nets]]
+    set arrivals [dict create]
+    foreach net $nets {
+        set arrival [net_arrival_ps $net]
+        if {$arrival ne ""} {
+            dict set arrivals [$net getName] $arrival
         }
     }
-    return $found
+    dict set tap_arrival $root_name $arrivals
 }
 
-proc net_driver_location {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [[$iterm getInst] getLocation]
-        }
-    }
-    return {}
+set subtree_latency [dict create]
+foreach entry $gate_clock_pins {
+    set gate [[lindex $entry 0] getInst]
+    set flops [net_flops [tree_nets [[$gate findITerm GCLK] getNet]]]
+    dict set subtree_latency [$gate getName] [mean_arrival_ps $flops]
+}
+delete_clock [get_clocks gate_probe]
+
+foreach entry $gate_clock_pins {
+    lassign $entry iterm root_name
+    set gate [$iterm getInst]
+    set target [expr {[dict get $register_latency $root_name] - [dict get $subtree_latency [$gate getName]]}]
+    lassign [$gate getLocation] x y
+    set best [best_tap [dict get $tap_arrival $root_name] $x $y $target]
+    $iterm connect [$block findNet $best]
+    puts [format "cts: gate  %-48s subtree %6.1f ps, target %6.1f ps, tap %s at %6.1f ps" \
+        [$gate getName] [dict get $subtree_latency [$gate getName]] $target $best \
+        [dict get $tap_arrival $root_name $best]]
 }
 
+# =============================================================================
+# Macro clock pins on the register tree
+# =============================================================================
+# Each macro clock pin gets a BUFx4 of its own, placed 3 um from the pin in
+# the channel, so that its 25 fF pin does not slow a tree net. The buffer is
+# fed from the tree net that brings the pin to the registers' mean arrival,
+# the buffer itself counting 30 ps.
 set macro_clock_buffer BUFx4_ASAP7_75t_L
-set dbu [$block getDbUnitsPerMicron]
-set leaves_of [dict create]
+set macro_buffer_ps 30
 foreach entry $macro_clock_pins {
     lassign $entry iterm root_name
-    if {![dict exists $leaves_of $root_name]} {
-        dict set leaves_of $root_name [leaf_nets $root_name]
-    }
     lassign [$iterm getAvgXY] found macro_x macro_y
-    set best ""
-    set best_distance 1e18
-    foreach net [dict get $leaves_of $root_name] {
-        set location [net_driver_location $net]
-        if {$location eq ""} continue
-        lassign $location x y
-        set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
-        if {$distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        set best [$block findNet $root_name]
-    }
+    set target [expr {[dict get $register_latency $root_name] - $macro_buffer_ps}]
+    set best [best_tap [dict get $tap_arrival $root_name] $macro_x $macro_y $target]
+
     set macro [$iterm getInst]
-    set name [string map {. _ [ _ ] _ / _} [$macro getName]]_[[$iterm getMTerm] getName]
+    set name [string map {. _ [ _ ] _ / _ \\ {}} [$macro getName]]_[[$iterm getMTerm] getName]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] ${name}_buffer]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $best
+    [$buffer findITerm A] connect [$block findNet $best]
     [$buffer findITerm Y] connect $net
     $iterm connect $net
     set side [expr {[$macro getOrient] eq "MY" ? 1 : -1}]
     $buffer setLocation [expr {round($macro_x + $side * 3 * $dbu)}] [expr {round($macro_y)}]
     $buffer setPlacementStatus PLACED
+    puts [format "cts: macro %-48s target %6.1f ps, tap %s at %6.1f ps" \
+        [$macro getName]/[[$iterm getMTerm] getName] $target $best [dict get $tap_arrival $root_name $best]]
 }
 
 # =============================================================================
@@ -134,22 +278,40 @@ set ::clock_tree_built 1
 read_sdc constraints/${design_name}_func.sdc
 estimate_parasitics -placement
 repair_clock_nets
+estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
+
+sta::worst_slack_cmd max
+set ungated [mean_arrival_ps [net_flops [tree_nets [$block findNet core_clk]]]]
+puts [format "cts: ungated core_clk registers %6.1f ps" $ungated]
+foreach inst $gates {
+    set flops [net_flops [tree_nets [[$inst findITerm GCLK] getNet]]]
+    puts [format "cts: gated  %-48s %4d registers %6.1f ps" [$inst getName] [llength $flops] [mean_arrival_ps $flops]]
+}
 
 # =============================================================================
 # Electrical repair
 # =============================================================================
-# Setup and hold repair are left out until the tree is balanced. The deepest
-# bank paths fail by logic depth that sizing cannot recover, and the gated
-# branches leave the macros up to 400 ps from the earliest flops. A setup pass
-# of 50 iterations moved WNS from -546 to -428 ps, and a hold pass over the
-# 5,000 failing endpoints had not finished after 6 minutes.
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
+detailed_placement
+write_db $build_dir/5_1_cts_tree.odb
+
+# =============================================================================
+# Hold repair
+# =============================================================================
+# Both corners are loaded, so hold is repaired at FF and SS together. The HB
+# delay cells are freed for this step only. Setup is not repaired here: with
+# 1,268 failing endpoints a 30-iteration pass had not finished its first
+# iteration after 10 minutes, and the worst paths fail by logic depth.
+set hold_margin_ps      10
+set hold_buffer_percent 15
+estimate_parasitics -placement
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent -allow_setup_violations
+set_dont_use $dont_use_cells
 
 # =============================================================================
 # Legalization

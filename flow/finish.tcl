@@ -14,7 +14,9 @@ load_parasitics
 # =============================================================================
 # Fill
 # =============================================================================
-filler_placement $fill_cells
+# Decap cells carry M1 shapes that can break spacing to wires already
+# routed, so only the plain fillers are placed at this stage.
+filler_placement [lsearch -all -inline $fill_cells FILLER*]
 global_connect
 check_placement -verbose
 
@@ -30,9 +32,15 @@ write_verilog -remove_cells [concat $fill_cells [list $tap_cell]] $build_dir/7_f
 # =============================================================================
 # Timing on extracted parasitics
 # =============================================================================
+# The SPEF is read for each corner, because a single read can leave the
+# fast corner's hold a few ps off sign-off's.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/7_final.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/7_final.spef
+}
 report_design_area
+report_clock_skew
 report_worst_slack -max
 report_tns
 report_worst_slack -min

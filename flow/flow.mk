@@ -2,7 +2,7 @@
 # flow.mk  Physical stages from floorplan to GDS
 # -----------------------------------------------------------------------------
 PHYS_THREADS   ?= $(NUM_THREADS)
-OPENROAD       := NUM_THREADS=$(PHYS_THREADS) openroad -no_init -exit
+OPENROAD       := BUILD_DIR=$(BUILD) NUM_THREADS=$(PHYS_THREADS) openroad -no_init -exit
 KLAYOUT        := klayout -zz
 FLOW_COMMON    := flow/config.tcl flow/lib.tcl
 
@@ -12,7 +12,7 @@ define run_stage
 	$(OPENROAD) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 endef
 
-.PHONY: floorplan pdn place cts route final gds layout-image check-floorplan check-floorplan-test
+.PHONY: floorplan pdn place cts route final gds placed-image layout-image check-floorplan check-floorplan-test
 
 floorplan: $(BUILD)/2_floorplan.odb
 pdn:       $(BUILD)/3_pdn.odb
@@ -62,10 +62,23 @@ $(BUILD)/7_final.gds: $(BUILD)/7_final.odb flow/stream.py
 	    -rd allow_empty="fake.*" \
 	    -rd out_file=$@ > $(BUILD)/7_stream.log 2>&1 || { tail -20 $(BUILD)/7_stream.log; exit 1; }
 
+# =============================================================================
+# Pictures
+# =============================================================================
+# The placed database has no DEF of its own, so one is written for the picture
+placed-image: $(BUILD)/4_place.odb flow/layout_image.py
+	printf 'read_db %s\nwrite_def %s\n' $(BUILD)/4_place.odb $(BUILD)/4_place.def | $(OPENROAD) /dev/stdin > $(BUILD)/4_place_def.log 2>&1
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -r flow/layout_image.py \
+	    -rd def_file=$(BUILD)/4_place.def \
+	    -rd lef_files="$(GDS_LEFS)" \
+	    -rd view=placed \
+	    -rd out_file=runs/canalo_sch_placed.png
+
 layout-image: $(BUILD)/7_final.gds flow/layout_image.py
-	$(KLAYOUT) -r flow/layout_image.py \
-	    -rd gds_file=$(BUILD)/7_final.gds \
-	    -rd layer_file=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -r flow/layout_image.py \
+	    -rd def_file=$(BUILD)/7_final.def \
+	    -rd lef_files="$(GDS_LEFS)" \
+	    -rd view=routed \
 	    -rd out_file=runs/canalo_sch_layout.png
 
 # =============================================================================

@@ -31,18 +31,30 @@ report_tns
 report_worst_slack -min
 
 # =============================================================================
-# Antennas
-# =============================================================================
-# The kit has no antenna rules and no diode cell, so this only confirms that
-# nothing is found.
-check_antennas
-
-# =============================================================================
 # Detailed route
 # =============================================================================
+# Iterations are capped at 12. On the earlier netlist the first pass took
+# 11 GB on 8 threads, and the last iterations of a long run mostly move a
+# few markers around.
 detailed_route \
     -output_drc $build_dir/6_route_drc.rpt \
-    -droute_end_iter 16 \
+    -droute_end_iter 12 \
     -verbose 1
 
+# =============================================================================
+# Antennas
+# =============================================================================
+# The kit has no antenna rules and no diode cell, so repair has nothing to
+# act on and the check must find no net.
+check_antennas -report_file $build_dir/6_antenna.rpt
+
 write_db $build_dir/6_route.odb
+
+# =============================================================================
+# Reports
+# =============================================================================
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min

@@ -1,16 +1,20 @@
 Runs
 ====
 
-Every run below starts from the synthesized netlist of 73,162 cells at eight
-calendar banks and uses 8 threads. Slack is at SS with 5% OCV and the SDC's
+Each run uses 8 threads. Slack is at SS with 5% OCV and the SDC's
 uncertainty, and hold is the worst over both corners. Area is the standard
 cell area from ``report_design_area``, macros excluded from the cell count
-but included in the utilization.
+but included in the utilization. The netlists are the first synthesis
+(73,162 cells), a working netlist of 61,438 cells, and commit 63ec7db
+(58,433 cells), all at eight calendar banks.
+
+The table lists every run that decided something.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
+     - Netlist
      - Stage reached
      - WNS (ps)
      - TNS (ns)
@@ -20,24 +24,27 @@ but included in the utilization.
      - Area (um2), utilization
      - Record
    * - place
+     - first
      - placement (ideal clocks)
      - -411.7
      - -1,115
      - -12.6
-     - 
-     - 
+     -
+     -
      - 47,601, 50%
      - place_first_netlist.rst
    * - cts
+     - first
      - clock tree, no timing repair
      - -508.9
      - -1,510
      - -156.7
-     - 
-     - 
+     -
+     -
      - 48,071, 51%
      - cts_macro_clocks.rst
    * - route
+     - first
      - global route, detailed route started
      - -576.1
      - -1,969
@@ -46,3 +53,43 @@ but included in the utilization.
      - not reached
      - 48,071, 51%
      - route_first.rst
+   * - cts, previous script
+     - 61,438 cells
+     - clock tree, no timing repair
+     - -499.0
+     - -450
+     - -63.8
+     -
+     -
+     - 45,275, 50%
+     - cts_balance.rst
+   * - place
+     - 63ec7db
+     - placement (ideal clocks)
+     - -330.6
+     - -253
+     - +3.0
+     -
+     -
+     - 44,885, 50%
+     - cts_balance.rst
+   * - cts
+     - 63ec7db
+     - clock tree, hold repair
+     - -426.6
+     - -271
+     - +8.3
+     -
+     -
+     - 45,139, 50%
+     - cts_balance.rst
+   * - route
+     - 63ec7db
+     - global route, detailed route running
+     - -471.4
+     - -318
+     - -28.5
+     - 0
+     - not reached
+     - 45,139, 50%
+     - route_g8.rst
