@@ -2,11 +2,11 @@ Runs
 ====
 
 Each run uses 8 threads. Slack is at SS with 5% OCV and the SDC's
-uncertainty, and hold is the worst over both corners. Area is the standard
-cell area from ``report_design_area``, macros excluded from the cell count
-but included in the utilization. The netlists are the first synthesis
-(73,162 cells), a working netlist of 61,438 cells, and commit 63ec7db
-(58,433 cells), all at eight calendar banks.
+uncertainty, and hold is the worst over both corners. Area is the figure of
+``report_design_area``, which includes the 36,930 um2 of the macros. The
+netlists are the first synthesis (73,162 cells), a working netlist of 61,438
+cells, commit 63ec7db (58,433 cells) and commit 33b980c (58,058 cells), all
+at eight calendar banks.
 
 The table lists every run that decided something.
 
@@ -93,3 +93,27 @@ The table lists every run that decided something.
      - not reached
      - 45,139, 50%
      - route_g8.rst
+   * - place
+     - 33b980c
+     - placement (ideal clocks), no setup repair
+     - -252.4
+     - -137
+     - +2.7
+     -
+     -
+     - 44,542, 50%
+     - place_repipelined.rst
+   * - place
+     - 33b980c (flow f1523dd)
+     - placement (ideal clocks), sizing and Vt repair
+     - -181.4
+     - -39
+     - +2.7
+     -
+     -
+     - 44,550, 50%
+     - place_repipelined.rst
+
+The sizing of the calendar banks is recorded in ``sizing.rst``, the
+re-pipelining of the core in ``rtl_timing.rst`` and the testbench's mutant
+and coverage figures in ``mutants.rst``.

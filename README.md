@@ -14,8 +14,9 @@ register ring on the south edge.
 ![Placed layout](runs/canalo_sch_placed.png)
 
 The block is **not signed off**. The RTL, testbench, constraints and the flow
-through placement are in place and run in CI; clock tree, routing, GDS and
-the full sign-off run are open (see the status below and `signoff/pending`).
+through placement are in place and run in CI. Placed timing misses the core
+clock, and the clock tree, routing, GDS and the full sign-off run are open
+(see the status below and `runs/index.rst`).
 
 ## Targets and results
 
@@ -24,18 +25,20 @@ typical-only SRAM timing views are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV | 1.111 ns, WNS >= 0 | placement: see `runs/index.rst` (estimate) | `make place` |
-| Ring clock | 4 ns | not yet timed after placement | |
-| Dispatch latency, request to response pins | at most 9 cycles | 6 cycles | bench `test=latency` |
-| Workload dispatch rate, 8 banks | at least 900 per mille | 950 per mille | bench `test=workload` |
-| Workload dispatch rate, 4 banks | at least 800 per mille | 909 per mille | `runs/rtl_timing.rst` (copy with 4 banks) |
-| Sparse due traffic (one flow per group) | none stated | 1000 per mille | bench `test=sparse` |
-| Summary select and its update | one cycle | one cycle by construction | `rtl/summary_sel.sv` |
-| Cells | about 48,000 (ceiling 144,000) | 50,671 logic cells at 8 banks | `runs/rtl_timing.rst` |
-| SLVT share | at most 28% of cells | 12.3% after synthesis | `runs/sizing.rst` |
-| Outline | 3:2 from 48% utilization | 369.8 x 246.8 um (not yet frozen) | floorplan log |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | -181.4 ps at placement, ideal clocks (estimate: typical-only SRAM views) | `make place`, commit f1523dd, `runs/place_repipelined.rst` |
+| Ring clock | 4 ns | worst ring path +1,712 ps at placement | same run |
+| Hold, SS and FF | no violation | +2.7 ps at placement, ideal clocks | same run |
+| Dispatch latency, request to response pins | at most 9 cycles | 6 cycles | bench `test=latency`, commit 31d8ad8 |
+| Workload dispatch rate, 8 banks | at least 900 per mille | 950 per mille | bench `test=workload`, commit 31d8ad8 |
+| Workload dispatch rate, 4 banks | at least 800 per mille | 909 per mille | `runs/rtl_timing.rst` (RTL copy with 4 banks) |
+| Sparse due traffic (one flow per group) | none stated | 1000 per mille | bench `test=sparse`, commit 31d8ad8 |
+| Summary select and its update | one cycle | one cycle in the RTL (`rtl/summary_sel.sv`) | |
+| Cells | about 48,000 (size ceiling 144,000) | 51,038 logic cells at 8 banks | `make synth`, commit 33b980c |
+| SLVT share | at most 28% of cells | 12.5% after synthesis | `make synth`, commit 33b980c |
+| Outline | 3:2 from 48% utilization | 369.4 x 246.2 um, not yet frozen | floorplan log, commit 33b980c |
 | Static IR drop | at most 3% per rail | not run | |
-| Hold at FF | no violation | not run | |
+| Testbench mutants | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | `runs/mutants.rst` |
+| Coverage | 90% of lines and branches | 99.8%, 99.2% | `runs/mutants.rst` |
 
 ## Status
 
@@ -49,10 +52,17 @@ Closed:
   and a floorplan check held in CI.
 
 Open:
-- Placed timing is short of the 1.111 ns clock (see `runs/`).
-- Mutant score of the testbench below the bar (`signoff/pending`).
-- Clock tree, routing, GDS and a full `signoff run` in both modes.
+- Placed timing is 181 ps short of the 1.111 ns clock. The worst paths run
+  through the find of the pop pipeline and fail by logic depth
+  (`runs/place_repipelined.rst`).
+- Clock tree and routing were run on the placed database of an earlier
+  commit only (`runs/cts_balance.rst`, `runs/route_g8.rst`); there is no
+  routed database, GDS or full `signoff run` of the current RTL.
+- The project's own scan-shift, four-state reset, SLVT, port-skew and bus
+  checks are not written yet; `scripts/own_checks.sh` counts them as failures.
 - RTL freeze and the frozen outline.
+- A single deep bucket is served at one flow every three cycles, and the
+  32-cycle visibility bound rests on simulation only (`doc/design_review.rst`).
 
 ## Layout of the repository
 
