@@ -78,7 +78,7 @@ class Model:
         self.combine = [None] * BITMAP_MACROS
         self.bitmap_conflicts = 0
 
-    # Calendar helpers
+    # Calendar lookups
     def bank_of(self, slot):
         return slot % self.banks
 

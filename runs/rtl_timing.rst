@@ -133,10 +133,10 @@ for the wire from the bank columns::
 
 The figures were made with these commands::
 
-   BUILD_DIR=/var/cache/canalo/build/timing/n8 CALENDAR_BANKS=8 NUM_THREADS=1 TMPDIR=/tmp yosys -q -c flow/synth.tcl -l build/timing/n8.log
-   BUILD_DIR=/var/cache/canalo/build/timing/n8 NUM_THREADS=1 SYNTH_TIMING_MODE=func openroad -no_init -exit flow/synth_timing.tcl
-   BUILD_DIR=/var/cache/canalo/build/timing/n4 CALENDAR_BANKS=4 NUM_THREADS=1 TMPDIR=/tmp yosys -q -c flow/synth.tcl -l build/timing/n4.log
-   BUILD_DIR=/var/cache/canalo/build/timing/n4 NUM_THREADS=1 SYNTH_TIMING_MODE=func openroad -no_init -exit flow/synth_timing.tcl
+   BUILD_DIR=build/timing/n8 CALENDAR_BANKS=8 NUM_THREADS=1 TMPDIR=/tmp yosys -q -c flow/synth.tcl -l build/timing/n8.log
+   BUILD_DIR=build/timing/n8 NUM_THREADS=1 SYNTH_TIMING_MODE=func openroad -no_init -exit flow/synth_timing.tcl
+   BUILD_DIR=build/timing/n4 CALENDAR_BANKS=4 NUM_THREADS=1 TMPDIR=/tmp yosys -q -c flow/synth.tcl -l build/timing/n4.log
+   BUILD_DIR=build/timing/n4 NUM_THREADS=1 SYNTH_TIMING_MODE=func openroad -no_init -exit flow/synth_timing.tcl
    signoff run signoff/canalo_sch.toml --only design,bench -j 2 --out build/timing/signoff-bench
 
 The endpoint slacks of the find and of the late count came from

@@ -30,7 +30,7 @@ run_step() {
 
 # Models and function
 run_step reference_model make model-reference
-run_step signoff_function signoff run signoff/canalo_sch.toml --only lock,design,bench,mutants -j "$CI_THREADS" --out build/signoff/ci-function
+run_step signoff_function signoff run signoff/canalo_sch.toml --only lock,design,bench,mutants,coverage -j "$CI_THREADS" --out build/signoff/ci-function
 
 # Flow through placement
 run_step synthesis make synth NUM_THREADS=4

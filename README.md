@@ -89,7 +89,7 @@ needed only for `make model`.
 
 | Command | Purpose |
 |---|---|
-| `make ci` | The test command that `.ci/run` calls: reference model, `signoff run --only lock,design,bench,mutants`, synthesis, placement, early sign-off and the floorplan check |
+| `make ci` | The test command that `.ci/run` calls: reference model, `signoff run --only lock,design,bench,mutants,coverage`, synthesis, placement, early sign-off and the floorplan check |
 | `make bench` | Bench runs through `signoff` |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | Flow stages, each writing its own database under `build/canalo_sch/` |
 | `make signoff` | Full rebuild to GDS and the whole sign-off run |
