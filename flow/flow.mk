@@ -12,7 +12,7 @@ define run_stage
 	$(OPENROAD) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 endef
 
-.PHONY: floorplan pdn place cts route final gds placed-image layout-image check-floorplan check-floorplan-test
+.PHONY: floorplan pdn place cts route final gds placed-image layout-image check-floorplan check-floorplan-test check-slvt check-slvt-test
 
 floorplan: $(BUILD)/2_floorplan.odb
 pdn:       $(BUILD)/3_pdn.odb
@@ -96,3 +96,20 @@ check-floorplan-test: $(BUILD)/4_place.odb
 	    echo "check_floorplan passed a pin on the wrong edge"; exit 1; fi
 	grep -q "FAIL pins_dispatch_response" $(BUILD)/check/pin_moved.log
 	@echo "check_floorplan rejected the moved pin"
+
+# =============================================================================
+# SLVT share check
+# =============================================================================
+check-slvt: $(BUILD)/4_place.odb
+	SLVT_DB=$(BUILD)/4_place.odb $(OPENROAD) scripts/check_slvt.tcl
+
+# The check must reject a database whose cells were all swapped to SLVT
+check-slvt-test: $(BUILD)/4_place.odb
+	mkdir -p $(BUILD)/check
+	SLVT_DB=$(BUILD)/4_place.odb BAD_DB=$(BUILD)/check/slvt_overuse.odb \
+	    $(OPENROAD) tests/cases/slvt_overuse.tcl
+	if SLVT_DB=$(BUILD)/check/slvt_overuse.odb $(OPENROAD) scripts/check_slvt.tcl \
+	    > $(BUILD)/check/slvt_overuse.log 2>&1; then \
+	    echo "check_slvt passed a database that is all SLVT"; exit 1; fi
+	grep -q "check_slvt: FAIL" $(BUILD)/check/slvt_overuse.log
+	@echo "check_slvt rejected the all-SLVT database"

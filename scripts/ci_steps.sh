@@ -38,6 +38,8 @@ run_step placement make place NUM_THREADS="$CI_THREADS"
 run_step signoff_early signoff run signoff/canalo_sch.toml --early build/canalo_sch/4_place.odb -j "$CI_THREADS" --out build/signoff/ci-early
 run_step floorplan_check make check-floorplan NUM_THREADS="$CI_THREADS"
 run_step floorplan_check_rejects make check-floorplan-test NUM_THREADS="$CI_THREADS"
+run_step slvt_check make check-slvt NUM_THREADS="$CI_THREADS"
+run_step slvt_check_rejects make check-slvt-test NUM_THREADS="$CI_THREADS"
 
 echo "ci: $passed passed, $failed failed"
 if ((failed)); then

@@ -23,9 +23,11 @@ run_check() {
 # Written checks
 run_check floorplan make check-floorplan
 run_check floorplan_rejects_bad_input make check-floorplan-test
+run_check slvt_share make check-slvt
+run_check slvt_rejects_bad_input make check-slvt-test
 
 # Checks not written yet count as failures
-for missing in scan_shift_simulation four_state_reset_simulation slvt_share port_register_skew bus_report; do
+for missing in scan_shift_simulation four_state_reset_simulation port_register_skew bus_report; do
     failed=$((failed + 1))
     echo "FAIL $missing (no script yet)"
 done

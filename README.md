@@ -34,7 +34,7 @@ typical-only SRAM timing views are estimates.
 | Sparse due traffic (one flow per group) | none stated | 1000 per mille | bench `test=sparse`, commit 31d8ad8 |
 | Summary select and its update | one cycle | one cycle in the RTL (`rtl/summary_sel.sv`) | |
 | Cells | about 48,000 (size ceiling 144,000) | 51,038 logic cells at 8 banks | `make synth`, commit 33b980c |
-| SLVT share | at most 28% of cells | 12.5% after synthesis | `make synth`, commit 33b980c |
+| SLVT share | at most 28% of cells | 12.5% after synthesis, 8.4% after placement | `make synth` and `make check-slvt`, flow f1523dd |
 | Outline | 3:2 from 48% utilization | 369.4 x 246.2 um, not yet frozen | floorplan log, commit 33b980c |
 | Static IR drop | at most 3% per rail | not run | |
 | Testbench mutants | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | `runs/mutants.rst` |
@@ -58,8 +58,10 @@ Open:
 - Clock tree and routing were run on the placed database of an earlier
   commit only (`runs/cts_balance.rst`, `runs/route_g8.rst`); there is no
   routed database, GDS or full `signoff run` of the current RTL.
-- The project's own scan-shift, four-state reset, SLVT, port-skew and bus
-  checks are not written yet; `scripts/own_checks.sh` counts them as failures.
+- The project's own scan-shift, four-state reset, port-skew and bus checks
+  are not written yet; `scripts/own_checks.sh` counts them as failures. The
+  floorplan and SLVT checks exist and run in CI, each with a bad input that
+  it must reject.
 - RTL freeze and the frozen outline.
 - A single deep bucket is served at one flow every three cycles, and the
   32-cycle visibility bound rests on simulation only (`doc/design_review.rst`).
@@ -89,7 +91,7 @@ needed only for `make model`.
 
 | Command | Purpose |
 |---|---|
-| `make ci` | The test command that `.ci/run` calls: reference model, `signoff run --only lock,design,bench,mutants,coverage`, synthesis, placement, early sign-off and the floorplan check |
+| `make ci` | The test command that `.ci/run` calls: reference model, `signoff run --only lock,design,bench,mutants,coverage`, synthesis, placement, early sign-off, the floorplan and SLVT checks |
 | `make bench` | Bench runs through `signoff` |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | Flow stages, each writing its own database under `build/canalo_sch/` |
 | `make signoff` | Full rebuild to GDS and the whole sign-off run |
