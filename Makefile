@@ -15,6 +15,7 @@ all: final
 # Stage fragments
 include flow/synth.mk
 include flow/flow.mk
+include scripts/checks.mk
 -include model/model.mk
 
 # Function checks

@@ -12,12 +12,13 @@ define run_stage
 	$(OPENROAD) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 endef
 
-.PHONY: floorplan pdn place cts route final gds placed-image layout-image check-floorplan check-floorplan-test check-slvt check-slvt-test
+.PHONY: floorplan pdn place cts groute route final gds placed-image layout-image check-floorplan check-floorplan-test check-slvt check-slvt-test
 
 floorplan: $(BUILD)/2_floorplan.odb
 pdn:       $(BUILD)/3_pdn.odb
 place:     $(BUILD)/4_place.odb
 cts:       $(BUILD)/5_cts.odb
+groute:    $(BUILD)/6_1_groute.odb
 route:     $(BUILD)/6_route.odb
 final:     $(BUILD)/7_final.gds
 gds:       $(BUILD)/7_final.gds
@@ -37,8 +38,11 @@ $(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl con
 $(BUILD)/5_cts.odb: $(BUILD)/4_place.odb flow/cts.tcl constraints/$(DESIGN)_func.sdc $(FLOW_COMMON)
 	$(call run_stage,flow/cts.tcl,$(BUILD)/5_cts.log)
 
-$(BUILD)/6_route.odb: $(BUILD)/5_cts.odb flow/route.tcl constraints/$(DESIGN)_func.sdc $(FLOW_COMMON)
-	$(call run_stage,flow/route.tcl,$(BUILD)/6_route.log)
+$(BUILD)/6_1_groute.odb: $(BUILD)/5_cts.odb flow/groute.tcl constraints/$(DESIGN)_func.sdc $(FLOW_COMMON)
+	$(call run_stage,flow/groute.tcl,$(BUILD)/6_1_groute.log)
+
+$(BUILD)/6_route.odb: $(BUILD)/6_1_groute.odb flow/droute.tcl constraints/$(DESIGN)_func.sdc $(FLOW_COMMON)
+	$(call run_stage,flow/droute.tcl,$(BUILD)/6_2_droute.log)
 
 $(BUILD)/7_final.odb: $(BUILD)/6_route.odb flow/finish.tcl constraints/$(DESIGN)_func.sdc $(FLOW_COMMON)
 	$(call run_stage,flow/finish.tcl,$(BUILD)/7_final.log)

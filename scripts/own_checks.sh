@@ -25,9 +25,13 @@ run_check floorplan make check-floorplan
 run_check floorplan_rejects_bad_input make check-floorplan-test
 run_check slvt_share make check-slvt
 run_check slvt_rejects_bad_input make check-slvt-test
+run_check scan_shift_simulation make check-scan
+run_check scan_shift_rejects_bad_input make check-scan-test
+run_check four_state_reset_simulation make check-reset
+run_check four_state_reset_rejects_bad_input make check-reset-test
 
 # Checks not written yet count as failures
-for missing in scan_shift_simulation four_state_reset_simulation port_register_skew bus_report; do
+for missing in port_register_skew bus_report; do
     failed=$((failed + 1))
     echo "FAIL $missing (no script yet)"
 done

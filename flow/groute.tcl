@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# route.tcl  Global and detailed routing on M1-M7
+# groute.tcl  Global route on M2-M7, repair on global-route parasitics
 # -----------------------------------------------------------------------------
 set flow_dir [file dirname [info script]]
 source $flow_dir/config.tcl
@@ -20,35 +20,48 @@ set_wire_rc -clock -layer M5
 # the same adjustment as the layers below it.
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
 set_global_routing_layer_adjustment $signal_layer_min-$signal_layer_max 0.25
+pin_access
 global_route \
-    -congestion_report_file $build_dir/6_congestion.rpt \
-    -allow_congestion \
+    -congestion_report_file $build_dir/6_1_congestion.rpt \
     -verbose
 
 estimate_parasitics -global_routing
+puts "groute: before repair"
 report_worst_slack -max
 report_tns
 report_worst_slack -min
 
 # =============================================================================
-# Detailed route
+# Repair on global-route parasitics
 # =============================================================================
-# Iterations are capped at 12. On the earlier netlist the first pass took
-# 11 GB on 8 threads, and the last iterations of a long run mostly move a
-# few markers around.
-detailed_route \
-    -output_drc $build_dir/6_route_drc.rpt \
-    -droute_end_iter 12 \
-    -verbose 1
+# Routed wires are longer than the placement estimates, which took 37 ps of
+# hold back on the 63ec7db netlist. Hold is repaired again at both corners
+# with the HB delay cells freed, then setup by sizing and Vt swap only. The
+# resizer's journal crashes inside an incremental global route (commitEco),
+# so the repair runs outside one and the whole design is routed again after
+# legalization.
+set hold_margin_ps      10
+set hold_buffer_percent 5
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent -allow_setup_violations
+set_dont_use $dont_use_cells
+repair_timing -setup -skip_buffering -skip_gate_cloning -max_passes 2 -max_iterations 200
+detailed_placement
+check_placement -verbose
+global_connect
 
 # =============================================================================
-# Antennas
+# Global route after repair
 # =============================================================================
-# The kit has no antenna rules and no diode cell, so repair has nothing to
-# act on and the check must find no net.
-check_antennas -report_file $build_dir/6_antenna.rpt
+grt::clear_route_guides
+global_route \
+    -congestion_report_file $build_dir/6_1_congestion_repair.rpt \
+    -verbose
 
-write_db $build_dir/6_route.odb
+write_db $build_dir/6_1_groute.odb
 
 # =============================================================================
 # Reports
@@ -58,3 +71,5 @@ report_design_area
 report_worst_slack -max
 report_tns
 report_worst_slack -min
+report_checks -path_delay max -corner slow -group_path_count 3
+report_checks -path_delay min -corner fast -group_path_count 3

@@ -1,0 +1,45 @@
+# -----------------------------------------------------------------------------
+# droute.tcl  Detailed route on the global routes, antenna check
+# -----------------------------------------------------------------------------
+set flow_dir [file dirname [info script]]
+source $flow_dir/config.tcl
+source $flow_dir/lib.tcl
+
+read_db $build_dir/6_1_groute.odb
+load_liberty
+set ::clock_tree_built 1
+read_sdc constraints/${design_name}_func.sdc
+load_parasitics
+
+# =============================================================================
+# Detailed route
+# =============================================================================
+# The marker report is written every fifth iteration, so a run that stops
+# converging can be read before it ends. Iterations are capped at 40: the
+# router ends early once no marker is left.
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
+detailed_route \
+    -output_drc $build_dir/6_2_route_drc.rpt \
+    -drc_report_iter_step 5 \
+    -bottom_routing_layer $signal_layer_min \
+    -top_routing_layer $signal_layer_max \
+    -droute_end_iter 40 \
+    -verbose 1
+
+# =============================================================================
+# Antennas
+# =============================================================================
+# The kit has no antenna rules and no diode cell, so repair has nothing to
+# act on and the check must find no net.
+check_antennas -report_file $build_dir/6_2_antenna.rpt
+
+write_db $build_dir/6_route.odb
+
+# =============================================================================
+# Reports
+# =============================================================================
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
