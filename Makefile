@@ -16,6 +16,7 @@ all: final
 include flow/synth.mk
 include flow/flow.mk
 include scripts/checks.mk
+include flow/views.mk
 -include model/model.mk
 
 # Function checks
@@ -36,7 +37,7 @@ ci:
 signoff-early: $(BUILD)/4_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/4_place.odb --out build/signoff/early
 
-signoff: final
+signoff: final views
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
 	scripts/own_checks.sh
 

@@ -116,20 +116,37 @@ run and is to be measured.
 Hand-off Views
 ==============
 
-``make`` builds the views below from the repository. Figures that rest on the
-typical-only SRAM views are estimates.
+``make views`` builds the views below from the final database into
+``build/canalo_sch/views/``, each timing view in an OpenROAD session of its
+own. Figures that rest on the typical-only SRAM views are estimates. The
+views have so far been built only from a routed database that still has
+routing violations and misses setup, so they show the form of the hand-off
+and not its final figures.
 
-==============  ==========================================================
-View            Contents
-==============  ==========================================================
-GDS             final layout with the macros' own layout merged
-LEF             abstract with pins, obstructions and the free M7 tracks
-Liberty         timing model of the block at the sign-off corners
-Netlist         final Verilog netlist with scan chains
-SPEF            extracted parasitics of the final routing
-SDC             constraints of the ``func`` and ``shift`` modes
-Bus plan        stations, layers and segment lengths of the long buses
-Run records     ``runs/``, one record per run that decided something
-==============  ==========================================================
+==============  ========================================  ==========================================================
+View            File                                      Contents
+==============  ========================================  ==========================================================
+GDS             ``canalo_sch.gds``                        final layout with the macros' own layout merged
+LEF             ``canalo_sch.lef``                        abstract with signal pins, M9 power pins and obstructions
+Liberty         ``canalo_sch_slow.lib``, ``_fast.lib``    timing model at SS and at FF
+Netlist         ``canalo_sch.v``                          final Verilog netlist with scan chains
+SPEF            ``canalo_sch.spef``                       extracted parasitics of the final routing
+SDC             ``canalo_sch_func.sdc``, ``_shift.sdc``   constraints of each mode as read on the final layout
+Bus plan        ``flow/bus_plan.tcl``                     stations, layers and segment lengths of the long buses
+Run records     ``runs/``                                 one record per run that decided something
+==============  ========================================  ==========================================================
 
-The views are not yet built, so this section lists what will be handed over.
+On M7 the abstract obstructs each of the block's own tracks over the full
+height and leaves every fabric track free, together with the minimum spacing
+on either side of it. The abstract step fails if the layout has lost the
+obstruction on any fabric track, and it checks the written file for every
+pin, every free fabric track and every obstructed own track.
+
+Each timing model is written with one corner loaded, because with both
+loaded the fast model takes the slow clock-to-output. The models are written
+from the ``func`` constraints without their driving cell on the inputs, since
+the model would otherwise count that cell on the clock port into every arc.
+The top level supplies its own drive and clock latency to the block's clock
+pins. Port delays in the SDC views are given against a reference register
+(``-reference_pin``), the one nearest the mean clock arrival, as the block was
+closed.

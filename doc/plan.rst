@@ -625,6 +625,34 @@ Link address and data    x 4   centre and banks to link strip  up to 160
 Link chain               13    any link macro to any other     up to 400
 =======================  ====  ==============================  ===========
 
+Bus lengths
+-----------
+
+Each segment of the bus plan is the Manhattan distance between the regions
+at its ends. ``scripts/check_bus_report.tcl`` follows every bit of a bus on
+the routed database along its longest way through logic cells to the next
+register or macro, or back to the previous one, and adds up the routed wire
+from each driver to the load on that way. Where the bus pins launch data,
+the first two segments of the plan are measured, from each pin to the
+register that ends its longest way and from those registers onwards. Where
+the pins receive data, the last two are measured in the same way backwards.
+The longest bit of each segment may exceed the plan by 25% plus 40 um.
+
+The 40 um covers the spread of one station across its region, since the rows
+beside the band are 38.5 um tall and a bit on the far side of a row travels
+that much further than the plan's figure. The 25% covers the router's detours
+around halos and onto free tracks. On the longest planned segment, 440 um
+from P7 to the response register, the margin admits 150 um of extra wire, or
+about 95 ps of buffered M6 route at the rate of section 8.2, against the
+910 ps that this path leaves for logic and wire.
+
+Every net on a measured way must be routed, and a net whose wire does not
+reach its load counts as unrouted. A database with global routes only is
+refused. The worst setup slack at SS through the bus pins, or through the
+station registers for the other segment, is reported beside each length from
+the SPEF of the database, or from an extraction of its wires where there is
+none. Slack is not judged by this check, because sign-off judges it.
+
 Budgets
 =======
 
@@ -697,6 +725,38 @@ Response out        600                  381
 Current slot in     550                  511
 Ring in and out     1,600 of 4,000       2,280 in, 2,180 out
 ==================  ===================  ===========================
+
+Port register clocks
+--------------------
+
+The port budgets count from the mean clock arrival at the registers, which
+the constraints take from the register nearest that mean. The specification
+sets no limit on how far a port register may be clocked from it, so the plan
+proposes the limits below from the budgets.
+
+A port register clocked d ps away from the assumed arrival moves the timing
+at its pins by d, and the neighbouring block sees one side of the port
+shortened by d. The budgets above set aside the clock's setup uncertainty for
+the clock difference between the two blocks, so a port register may be
+clocked at most that far from the assumed arrival. The registers of one
+interface are launched or captured together by one neighbour, and their
+spread is held to the same figure. The limits are listed below.
+
+============  ============  =========================  ======================
+Clock         Period (ps)   Offset from assumed (ps)   Skew within group (ps)
+============  ============  =========================  ======================
+``core_clk``  1,111         30                         30
+``ring_clk``  4,000         120                        120
+============  ============  =========================  ======================
+
+``scripts/check_port_clock.tcl`` judges them at SS and at FF, each corner in
+a session of its own, on a database after the clock tree with propagated
+clocks. A group holds every register or macro that captures an input or
+launches an output of its ports (``ing_*``, ``rej_*``, ``disp_req_*``,
+``disp_rsp_*``, ``now_slot``, ``ring_in_*``, ``ring_out_*``). The insertion
+delay of a register is the midpoint of its early and late arrival, and the
+assumed arrival is the mean of that figure over the clock's registers, with
+macros and clock gates left out.
 
 Area, cells and power
 ---------------------

@@ -91,6 +91,11 @@ set tap_cell        TAPCELL_ASAP7_75t_L
 set pin_layer_ew    M4
 set pin_layer_ns    M5
 
+# One free site on each side of a cell keeps M2 line ends apart where the
+# centre is dense. Without it the first routing pass left 28,000 markers,
+# most of them M2 end-of-line keep-outs under the centre logic.
+set place_padding_sites 1
+
 # =============================================================================
 # Clock tree and hold
 # =============================================================================
@@ -103,10 +108,13 @@ set signal_layer_min  M2
 set signal_layer_max  M7
 set clock_layer_min   M4
 set supply_layers     {M8 M9}
-set fill_cells      [list \
-                        FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
-                        DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L \
-                        DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L]
+# The detailed placer needs fillers of every flavour placed, one per implant.
+set fill_cells      {}
+foreach vt {L R SL} {
+    lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+lappend fill_cells DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L \
+                   DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
 
 # =============================================================================
 # Scan

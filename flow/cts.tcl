@@ -10,6 +10,7 @@ load_liberty
 read_sdc constraints/${design_name}_func.sdc
 load_parasitics
 set_dont_use $dont_use_cells
+set_placement_padding -global -left $place_padding_sites -right $place_padding_sites
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
 
 set block [ord::get_db_block]

@@ -21,8 +21,6 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_lay
 detailed_route \
     -output_drc $build_dir/6_2_route_drc.rpt \
     -drc_report_iter_step 5 \
-    -bottom_routing_layer $signal_layer_min \
-    -top_routing_layer $signal_layer_max \
     -droute_end_iter 40 \
     -verbose 1
 

@@ -11,6 +11,7 @@ set ::clock_tree_built 1
 read_sdc constraints/${design_name}_func.sdc
 load_parasitics
 set_dont_use $dont_use_cells
+set_placement_padding -global -left $place_padding_sites -right $place_padding_sites
 set_wire_rc -clock -layer M5
 
 # =============================================================================

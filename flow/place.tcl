@@ -18,7 +18,10 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_lay
 # The band leaves most rows beside the macros nearly empty, so a target well
 # above the average density keeps each unit together near its macros.
 set place_density 0.60
+set_placement_padding -global -left $place_padding_sites -right $place_padding_sites
 global_placement \
+    -pad_left $place_padding_sites \
+    -pad_right $place_padding_sites \
     -timing_driven \
     -routability_driven \
     -density $place_density

@@ -30,11 +30,11 @@ run_check scan_shift_rejects_bad_input make check-scan-test
 run_check four_state_reset_simulation make check-reset
 run_check four_state_reset_rejects_bad_input make check-reset-test
 
-# Checks not written yet count as failures
-for missing in port_register_skew bus_report; do
-    failed=$((failed + 1))
-    echo "FAIL $missing (no script yet)"
-done
+run_check port_register_clock make check-port-clock
+run_check port_register_clock_rejects_bad_input make check-port-clock-test
+run_check bus_report make check-bus
+run_check bus_report_rejects_bad_input make check-bus-test
+run_check abstract_rejects_open_fabric_track make views-test
 
 echo "own checks: $passed passed, $failed failed"
 ((failed == 0))
