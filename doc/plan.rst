@@ -186,12 +186,12 @@ not yet fetched, for example when a higher-ranked bucket of the same class
 becomes due while the table is full of settled entries. Short inversions are
 left alone, because most end within a few cycles. When an outside group has
 outranked a usable entry for 8 cycles (``INVERSION_LIMIT``), every entry below
-that group is held back until it is fetched.
+that group is held back from the next cycle until it is fetched.
 
 An ingest reaches the bitmap and summary about 14 cycles after acceptance
 under load (input register, skid buffer, bank grant, pick, bitmap set), and
-the hold-back can delay its first pop by up to 8 more cycles. The resulting
-figure of about 22 cycles stays under the specification's bound of 32, which
+the hold-back can delay its first pop by up to 9 more cycles. The resulting
+figure of about 23 cycles stays under the specification's bound of 32, which
 every testbench run checks on every response. There is no proof of the
 figure, and a pattern of bank conflicts that delays a grant further has not
 been excluded.
@@ -292,12 +292,12 @@ at 8 calendar banks.
 =======================  ===============  ===============
 Figure                   Value            Target
 =======================  ===============  ===============
-Workload dispatch rate   924 per mille    at least 900
+Workload dispatch rate   954 per mille    at least 900
 Sparse dispatch rate     1000 per mille   none set
 Dispatch latency         6 cycles         at most 9
 =======================  ===============  ===============
 
-The testbench runs at 8 banks only. At 4 banks the workload reached 863 per
+The testbench runs at 8 banks only. At 4 banks the workload reached 922 per
 mille against a target of 800, on a copy of the RTL with the default bank
 count set to 4 (run record "Core timing loops in the RTL").
 

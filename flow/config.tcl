@@ -91,6 +91,10 @@ set tap_cell        TAPCELL_ASAP7_75t_L
 set pin_layer_ew    M4
 set pin_layer_ns    M5
 
+# Outline frozen with the RTL: 48% starting utilization of the synthesized
+# area at 3:2, snapped to the placement and row grids
+set frozen_outline  {370.656 247.320}
+
 # One free site on each side of a cell keeps M2 line ends apart where the
 # centre is dense. Without it the first routing pass left 28,000 markers,
 # most of them M2 end-of-line keep-outs under the centre logic.
@@ -100,6 +104,10 @@ set place_padding_sites 1
 # Clock tree and hold
 # =============================================================================
 set hold_buffer     BUFx2_ASAP7_75t_L
+
+# Routed wires raised 36 pins past the 320 ps slew limit on the 63ec7db
+# netlist, so repair after placement keeps a fifth of it in hand.
+set slew_margin_pct 20
 
 # =============================================================================
 # Routing

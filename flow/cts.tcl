@@ -295,7 +295,7 @@ foreach inst $gates {
 # Electrical repair
 # =============================================================================
 unset_case_analysis [get_ports $scan_enable_port]
-repair_design
+repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
 set_case_analysis 0 [get_ports $scan_enable_port]
 detailed_placement
 write_db $build_dir/5_1_cts_tree.odb

@@ -15,13 +15,17 @@ load_parasitics
 # Detailed route
 # =============================================================================
 # The marker report is written every fifth iteration, so a run that stops
-# converging can be read before it ends. Iterations are capped at 40: the
-# router ends early once no marker is left.
+# converging can be read before it ends. The router ends early once no
+# marker is left, and DROUTE_ITERATIONS can cap a trial run.
+set droute_iterations 40
+if {[info exists ::env(DROUTE_ITERATIONS)]} {
+    set droute_iterations $::env(DROUTE_ITERATIONS)
+}
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
 detailed_route \
     -output_drc $build_dir/6_2_route_drc.rpt \
     -drc_report_iter_step 5 \
-    -droute_end_iter 40 \
+    -droute_end_iter $droute_iterations \
     -verbose 1
 
 # =============================================================================

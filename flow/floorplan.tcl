@@ -57,11 +57,10 @@ puts [format "floorplan: macros %.1f um2 + cells %.1f um2" $macro_area $cell_are
 puts [format "floorplan: (%.0f + %.0f) / %.2f = %.0f um2 -> %.3f x %.3f um at %.1f:1" \
     $macro_area $cell_area $start_utilization $outline_area $die_width $die_height $aspect_ratio]
 
-# The outline is frozen once the RTL is, so a fixed size overrides the arithmetic
-if {[info exists ::env(DIE_SIZE)]} {
-    lassign $::env(DIE_SIZE) die_width die_height
-    puts "floorplan: outline fixed at $die_width x $die_height um"
-}
+# The outline is frozen with the RTL, so the fixed size overrides the
+# arithmetic, which stays in the log for comparison.
+lassign $frozen_outline die_width die_height
+puts "floorplan: outline frozen at $die_width x $die_height um"
 puts [format "floorplan: starting utilization %.1f%%" \
     [expr {100.0 * ($macro_area + $cell_area) / ($die_width * $die_height)}]]
 

@@ -44,7 +44,7 @@ report_worst_slack -min
 set hold_margin_ps      10
 set hold_buffer_percent 5
 unset_case_analysis [get_ports $scan_enable_port]
-repair_design
+repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
 set_case_analysis 0 [get_ports $scan_enable_port]
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent -allow_setup_violations

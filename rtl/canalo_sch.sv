@@ -103,6 +103,8 @@ module canalo_sch #(
   logic        set_valid;
   logic [2:0]  set_class;
   logic [10:0] set_slot;
+  logic [2:0]  set_next_class;
+  logic [10:0] set_next_slot;
   logic        clear_valid;
   logic [2:0]  clear_class;
   logic [10:0] clear_slot;
@@ -122,6 +124,7 @@ module canalo_sch #(
   logic [TABLE_ENTRIES-1:0][4:0]               entry_group;
   logic [TABLE_ENTRIES-1:0][TABLE_ENTRIES-1:0] entry_beats;
   logic [TABLE_ENTRIES-1:0]                    entry_busy;
+  logic [TABLE_ENTRIES-1:0]                    clear_entry;
   logic [3:0]                                  overrun_count;
 
   logic       head_valid;
@@ -193,9 +196,12 @@ module canalo_sch #(
     .set_valid            (set_valid),
     .set_class            (set_class),
     .set_slot             (set_slot),
+    .set_next_class       (set_next_class),
+    .set_next_slot        (set_next_slot),
     .clear_valid          (clear_valid),
     .clear_class          (clear_class),
     .clear_slot           (clear_slot),
+    .clear_entry          (clear_entry),
     .bitmap_read_valid    (bitmap_read_valid),
     .bitmap_read_address  (bitmap_read_address),
     .bitmap_read_data     (bitmap_read_data),
@@ -260,6 +266,7 @@ module canalo_sch #(
     .clear_valid       (clear_valid),
     .clear_class       (clear_class),
     .clear_slot        (clear_slot),
+    .clear_entry       (clear_entry),
     .link_read_valid   (link_read_valid),
     .link_read_address (link_read_address),
     .link_next         (link_next),
@@ -323,6 +330,8 @@ module canalo_sch #(
     .set_valid         (set_valid),
     .set_class         (set_class),
     .set_slot          (set_slot),
+    .set_next_class    (set_next_class),
+    .set_next_slot     (set_next_slot),
     .ev_ingest         (ev_ingest),
     .ev_rej_horizon    (ev_rej_horizon),
     .ev_rej_full       (ev_rej_full)

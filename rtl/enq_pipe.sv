@@ -54,6 +54,8 @@ module enq_pipe #(
   output logic                            set_valid,
   output logic [2:0]                      set_class,
   output logic [10:0]                     set_slot,
+  output logic [2:0]                      set_next_class,
+  output logic [10:0]                     set_next_slot,
 
   output logic                            ev_ingest,
   output logic                            ev_rej_horizon,
@@ -130,6 +132,7 @@ module enq_pipe #(
   // ---------------------------------------------------------------------------
 
   logic [SKID_ENTRIES-1:0][47:0] skid_data;
+  logic [SKID_ENTRIES-1:0][1:0]  skid_macro;
   logic [SKID_BITS:0]            skid_write;
   logic [SKID_BITS:0]            skid_read;
   logic [SKID_BITS:0]            skid_count;
@@ -140,10 +143,12 @@ module enq_pipe #(
   logic [19:0]                   head_handle;
   logic                          head_reject;
   logic                          head_leave;
+  logic [1:0]                    head_macro;
 
   assign skid_count = skid_write - skid_read;
   assign head_valid = skid_count != '0;
   assign {head_reject, head_flow, head_class, head_slot, head_handle} = skid_data[skid_read[SKID_BITS-1:0]];
+  assign head_macro = skid_macro[skid_read[SKID_BITS-1:0]];
 
   logic skid_gclk;
 
@@ -154,8 +159,11 @@ module enq_pipe #(
     .gated_clk (skid_gclk)
   );
 
+  // The link macro of each flow is stored beside it, to keep the fold off
+  // the path from the skid head to the bank request.
   always_ff @(posedge skid_gclk) begin
-    skid_data[skid_write[SKID_BITS-1:0]] <= {e1_reject, e1_flow, e1_class, e1_slot, e1_handle};
+    skid_data[skid_write[SKID_BITS-1:0]]  <= {e1_reject, e1_flow, e1_class, e1_slot, e1_handle};
+    skid_macro[skid_write[SKID_BITS-1:0]] <= link_macro(e1_flow);
   end
 
   always_ff @(posedge clk) begin
@@ -189,6 +197,7 @@ module enq_pipe #(
   logic [19:0] e5_handle;
   logic [5:0]  e5_count;
   logic [12:0] e5_tail;
+  logic        e5_empty;
   logic        e5_full;
   logic        e5_accept;
 
@@ -197,7 +206,6 @@ module enq_pipe #(
   logic [12:0] e6_flow;
   logic [12:0] e6_tail;
 
-  assign e5_full   = e5_count == 6'd63;
   assign e5_accept = e5_valid && !e5_full;
 
   always_ff @(posedge clk) begin
@@ -236,7 +244,7 @@ module enq_pipe #(
     link_ok = 1'b1;
     for (int m = 0; m < 4; m++) begin
       logic [3:0] need;
-      need = 4'd1 + {3'd0, link_macro(head_flow) == m};
+      need = 4'd1 + {3'd0, head_macro == m};
       if (e4_valid) begin
         need = need + 4'd1 + {3'd0, link_macro(e4_flow) == m};
       end
@@ -259,20 +267,16 @@ module enq_pipe #(
     end
   end
 
-  // Bank of a head that has already waited a cycle, from registers only
-  logic head_waited;
-
+  // Bank of a head that has already waited a cycle. A head that stays is
+  // the same entry in the next cycle, so its bank is registered with the
+  // flag and the skid read stays off the find.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_waited <= 1'b0;
+      ingest_waiting <= '0;
     end else begin
-      head_waited <= head_valid && !head_reject && !head_leave;
-    end
-  end
-
-  always_comb begin
-    for (int b = 0; b < CALENDAR_BANKS; b++) begin
-      ingest_waiting[b] = head_waited && head_slot[BANK_BITS-1:0] == b;
+      for (int b = 0; b < CALENDAR_BANKS; b++) begin
+        ingest_waiting[b] <= head_valid && !head_reject && !head_leave && head_slot[BANK_BITS-1:0] == b;
+      end
     end
   end
 
@@ -307,6 +311,9 @@ module enq_pipe #(
       e5_handle <= e4_handle;
       e5_count  <= pick_count[e4_slot[BANK_BITS-1:0]];
       e5_tail   <= pick_tail[e4_slot[BANK_BITS-1:0]];
+      // Count flags, registered with the count for the bitmap set
+      e5_empty  <= pick_count[e4_slot[BANK_BITS-1:0]] == 6'd0;
+      e5_full   <= pick_count[e4_slot[BANK_BITS-1:0]] == 6'd63;
     end
   end
 
@@ -314,9 +321,11 @@ module enq_pipe #(
   // Append results
   // ---------------------------------------------------------------------------
 
-  assign set_valid = e5_accept && e5_count == 6'd0;
-  assign set_class = e5_class;
-  assign set_slot  = e5_slot;
+  assign set_valid      = e5_accept && e5_empty;
+  assign set_class      = e5_class;
+  assign set_slot       = e5_slot;
+  assign set_next_class = e4_class;
+  assign set_next_slot  = e4_slot;
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
@@ -359,19 +368,31 @@ module enq_pipe #(
   // Every ingest between the pins and its pick holds a place in the reject
   // queue, so a reject is never pushed into a full queue.
   logic [4:0]         in_flight;
+  logic [4:0]         in_flight_kept;
+  logic [4:0]         in_flight_taken;
   logic [4:0]         in_flight_next;
   logic [SKID_BITS:0] skid_count_next;
   logic               resolved;
+  logic               ready_idle;
+  logic               ready_taken;
   logic               ready_next;
 
   assign resolved        = head_horizon_push || e5_valid;
-  assign in_flight_next  = in_flight + {4'd0, handshake} - {4'd0, resolved};
+  assign in_flight_kept  = in_flight - {4'd0, resolved};
+  assign in_flight_taken = in_flight_kept + 5'd1;
+  assign in_flight_next  = handshake ? in_flight_taken : in_flight_kept;
   // The grant arrives late, so the ready flag counts the head as staying.
   assign skid_count_next = skid_count + {SKID_BITS'(0), e1_valid};
 
-  assign ready_next = port_enable
-                      && ({1'b0, skid_count_next} + {{SKID_BITS{1'b0}}, handshake} + 2 <= SKID_ENTRIES + 1)
-                      && ({1'b0, in_flight_next} + 6'd2 + {5'd0, push_valid} <= {1'b0, reject_space});
+  // The handshake comes last, from the pins, so the flag is prepared for
+  // both outcomes and the handshake only selects one.
+  assign ready_idle  = port_enable
+                       && ({1'b0, skid_count_next} + 2 <= SKID_ENTRIES + 1)
+                       && ({1'b0, in_flight_kept} + 6'd2 + {5'd0, push_valid} <= {1'b0, reject_space});
+  assign ready_taken = port_enable
+                       && ({1'b0, skid_count_next} + 3 <= SKID_ENTRIES + 1)
+                       && ({1'b0, in_flight_taken} + 6'd2 + {5'd0, push_valid} <= {1'b0, reject_space});
+  assign ready_next  = handshake ? ready_taken : ready_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -40,6 +40,7 @@ module pop_pipe #(
   output logic                                        clear_valid,
   output logic [2:0]                                  clear_class,
   output logic [10:0]                                 clear_slot,
+  output logic [TABLE_ENTRIES-1:0]                    clear_entry,
 
   output logic [3:0]                                  link_read_valid,
   output logic [10:0]                                 link_read_address,
@@ -77,20 +78,24 @@ module pop_pipe #(
   logic [10:0]               r_slot;
   logic [2:0]                r_class;
   logic [CALENDAR_BANKS-1:0] r_bank;
+  logic [TABLE_ENTRIES-1:0]  r_entry_hot;
+  logic [63:0]               r_slot_hot;
 
   logic                      p4_valid;
   logic [INDEX_BITS-1:0]     p4_entry;
   logic [10:0]               p4_slot;
   logic [2:0]                p4_class;
   logic [CALENDAR_BANKS-1:0] p4_bank;
+  logic [TABLE_ENTRIES-1:0]  p4_entry_hot;
+  logic [63:0]               p4_slot_hot;
 
-  logic                  p5_valid;
-  logic [INDEX_BITS-1:0] p5_entry;
-  logic [10:0]           p5_slot;
-  logic [2:0]            p5_class;
-  logic [5:0]            p5_thread;
-  logic                  p5_empties;
-  logic [12:0]           p5_head;
+  logic        p5_valid;
+  logic [10:0] p5_slot;
+  logic [2:0]  p5_class;
+  logic [5:0]  p5_thread;
+  logic        p5_empties;
+  logic [12:0] p5_head;
+  logic [63:0] p5_slot_hot;
 
   logic        p6_valid;
   logic [10:0] p6_slot;
@@ -116,22 +121,43 @@ module pop_pipe #(
   // The find leaves out the buckets of the pops in R and P4 as if both pops
   // empty them. A pop found behind one of those buckets is kept only if the
   // count read at the bank is one, and is otherwise cancelled at its bank.
+  //
+  // The rank and bank tests are made for every entry ahead of the choice of
+  // the best entry, which then only selects one result. The rank of a
+  // bucket in flight against an entry's first bucket is read from the word
+  // masked up to its slot.
   logic [TABLE_ENTRIES-1:0][63:0] base_word;
   logic [TABLE_ENTRIES-1:0][63:0] find_word;
   logic [TABLE_ENTRIES-1:0]       find_any;
   logic [TABLE_ENTRIES-1:0][5:0]  find_first;
   logic [TABLE_ENTRIES-1:0]       find_best;
+  logic [TABLE_ENTRIES-1:0]       r_before;
+  logic [TABLE_ENTRIES-1:0]       p4_before;
+  logic [TABLE_ENTRIES-1:0]       p5_held;
   logic                           p4_empties;
+
+  // Slot masks of the buckets in flight
+  logic [63:0] r_upto;
+  logic [63:0] p4_upto;
+  logic [63:0] p5_below;
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      r_upto[i]   = 6'(i) <= r_slot[5:0];
+      p4_upto[i]  = 6'(i) <= p4_slot[5:0];
+      p5_below[i] = 6'(i) < p5_slot[5:0];
+    end
+  end
 
   always_comb begin
     for (int e = 0; e < TABLE_ENTRIES; e++) begin
       logic [63:0] r_bit;
       logic [63:0] p4_bit;
       logic [63:0] p5_bit;
-      r_bit  = (r_valid && r_entry == e) ? 64'd1 << r_slot[5:0] : '0;
-      p4_bit = (p4_valid && p4_entry == e) ? 64'd1 << p4_slot[5:0] : '0;
-      p5_bit = (p5_valid && p5_entry == e) ? 64'd1 << p5_slot[5:0] : '0;
-      base_word[e] = entry_word[e] & ~(p5_empties ? p5_bit : '0);
+      r_bit  = r_entry_hot[e] ? r_slot_hot : '0;
+      p4_bit = p4_entry_hot[e] ? p4_slot_hot : '0;
+      p5_bit = clear_entry[e] ? p5_slot_hot : '0;
+      base_word[e] = entry_word[e] & ~p5_bit;
       if (!entry_usable[e]) begin
         base_word[e] = '0;
       end
@@ -143,6 +169,12 @@ module pop_pipe #(
           find_first[e] = 6'(i);
         end
       end
+      r_before[e]  = (find_word[e] & r_upto) == '0;
+      p4_before[e] = (find_word[e] & p4_upto) == '0;
+
+      // First bucket of this entry still held at its bank by the pop at P5
+      p5_held[e] = p5_valid && !p5_empties && entry_class[e] == p5_class && entry_group[e] == p5_slot[10:6]
+                   && find_word[e][p5_slot[5:0]] && (find_word[e] & p5_below) == '0;
     end
     for (int e = 0; e < TABLE_ENTRIES; e++) begin
       find_best[e] = find_any[e];
@@ -180,16 +212,18 @@ module pop_pipe #(
   always_comb begin
     r_first  = r_valid && base_word[r_entry][r_slot[5:0]];
     p4_first = p4_valid && base_word[p4_entry][p4_slot[5:0]];
-    if (find_found) begin
-      if (r_entry == find_entry) begin
-        r_first = r_first && r_slot[5:0] < find_first[find_entry];
-      end else begin
-        r_first = r_first && entry_beats[r_entry][find_entry];
-      end
-      if (p4_entry == find_entry) begin
-        p4_first = p4_first && p4_slot[5:0] < find_first[find_entry];
-      end else begin
-        p4_first = p4_first && entry_beats[p4_entry][find_entry];
+    for (int e = 0; e < TABLE_ENTRIES; e++) begin
+      if (find_best[e]) begin
+        if (r_entry == e) begin
+          r_first = r_first && r_before[e];
+        end else begin
+          r_first = r_first && entry_beats[r_entry][e];
+        end
+        if (p4_entry == e) begin
+          p4_first = p4_first && p4_before[e];
+        end else begin
+          p4_first = p4_first && entry_beats[p4_entry][e];
+        end
       end
     end
   end
@@ -205,32 +239,40 @@ module pop_pipe #(
   // holds pops off, and when the pop in R goes to the same bank while an
   // ingest has waited there for a cycle, so that the ingest gets the port
   // next.
-  logic                 issue;
-  logic                 found;
-  logic [BANK_BITS-1:0] find_bank;
-  logic                 bank_taken;
+  logic                     issue;
+  logic                     found;
+  logic [BANK_BITS-1:0]     find_bank;
+  logic                     bank_taken;
+  logic                     find_held;
+  logic [TABLE_ENTRIES-1:0] entry_issue;
 
   assign find_bank  = find_slot[BANK_BITS-1:0];
   assign bank_taken = r_valid && r_bank[find_bank] && ingest_waiting[find_bank];
+  assign find_held  = (find_best & p5_held) != '0;
 
   always_comb begin
-    issue = find_enable && request_ready && !link_starved && find_found && !bank_hold[find_bank] && !bank_taken
-            && (!bank_full[find_bank]
-                || (p5_valid && !p5_empties && find_slot == p5_slot && find_class == p5_class));
+    for (int e = 0; e < TABLE_ENTRIES; e++) begin
+      logic [BANK_BITS-1:0] bank;
+      bank           = find_first[e][BANK_BITS-1:0];
+      entry_issue[e] = find_best[e] && !bank_hold[bank] && (!bank_full[bank] || p5_held[e]);
+    end
+    issue = find_enable && request_ready && !link_starved && entry_issue != '0 && !bank_taken;
   end
 
   assign p4_empties = (pick_last & p4_bank) != '0;
   assign found      = issue && (!p4_first || p4_empties);
 
-  // Bank that held back the best bucket, and issue stalls
+  // Bank that held back the best bucket, and issue stalls. The bank flags
+  // arrive last, from the bank columns, so the reason is taken from them
+  // directly and not from the issue flag.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_waiting   <= '0;
       ev_issue_stall <= 1'b0;
     end else begin
       for (int b = 0; b < CALENDAR_BANKS; b++) begin
-        bank_waiting[b] <= find_enable && request_ready && !link_starved && find_found && !issue
-                           && !bank_taken && find_bank == b;
+        bank_waiting[b] <= find_enable && request_ready && !link_starved && find_found && !bank_taken
+                           && find_bank == b && (bank_hold[b] || (bank_full[b] && !find_held));
       end
       ev_issue_stall <= request_ready && !found;
     end
@@ -258,15 +300,24 @@ module pop_pipe #(
     end
   end
 
+  // These registers are loaded in every cycle and read only while r_valid
+  // is set, which keeps the issue flag off their enables.
+  //
+  // Each stage also carries its entry and slot one-hot, so that the find's
+  // masks need no decode. The one-hot entry is zero while the stage holds no
+  // bucket to leave out, and is clean one edge after a reset, while the find
+  // is still stopped.
   always_ff @(posedge clk) begin
-    if (issue) begin
-      r_after <= r_first;
-      r_entry <= find_entry;
-      r_slot  <= find_slot;
-      r_class <= find_class;
-      for (int b = 0; b < CALENDAR_BANKS; b++) begin
-        r_bank[b] <= find_bank == b;
-      end
+    r_after      <= r_first;
+    r_entry      <= find_entry;
+    r_slot       <= find_slot;
+    r_class      <= find_class;
+    r_entry_hot  <= found ? find_best : '0;
+    r_slot_hot   <= 64'd1 << find_slot[5:0];
+    p4_entry_hot <= r_keep ? r_entry_hot : '0;
+    clear_entry  <= p4_empties ? p4_entry_hot : '0;
+    for (int b = 0; b < CALENDAR_BANKS; b++) begin
+      r_bank[b] <= find_bank == b;
     end
   end
 
@@ -297,18 +348,19 @@ module pop_pipe #(
 
   always_ff @(posedge clk) begin
     if (r_valid) begin
-      p4_entry <= r_entry;
-      p4_slot  <= r_slot;
-      p4_class <= r_class;
-      p4_bank  <= r_bank;
+      p4_entry    <= r_entry;
+      p4_slot     <= r_slot;
+      p4_class    <= r_class;
+      p4_bank     <= r_bank;
+      p4_slot_hot <= r_slot_hot;
     end
     if (p4_valid) begin
-      p5_entry   <= p4_entry;
-      p5_slot    <= p4_slot;
-      p5_class   <= p4_class;
-      p5_thread  <= head_thread;
-      p5_empties <= p4_empties;
-      p5_head    <= pick_head[p4_slot[BANK_BITS-1:0]];
+      p5_slot     <= p4_slot;
+      p5_class    <= p4_class;
+      p5_thread   <= head_thread;
+      p5_empties  <= p4_empties;
+      p5_head     <= pick_head[p4_slot[BANK_BITS-1:0]];
+      p5_slot_hot <= p4_slot_hot;
     end
   end
 

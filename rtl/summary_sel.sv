@@ -17,9 +17,12 @@ module summary_sel #(
   input  logic                                        set_valid,
   input  logic [2:0]                                  set_class,
   input  logic [10:0]                                 set_slot,
+  input  logic [2:0]                                  set_next_class,
+  input  logic [10:0]                                 set_next_slot,
   input  logic                                        clear_valid,
   input  logic [2:0]                                  clear_class,
   input  logic [10:0]                                 clear_slot,
+  input  logic [TABLE_ENTRIES-1:0]                    clear_entry,
 
   output logic [3:0]                                  bitmap_read_valid,
   output logic [3:0][5:0]                             bitmap_read_address,
@@ -67,16 +70,18 @@ module summary_sel #(
     now_q <= now_slot;
   end
 
-  assign now_group      = now_q[10:6];
-  assign window_base    = window_group + 5'd17;
-  assign current_onehot = 32'd1 << window_group;
+  assign now_group = now_q[10:6];
 
-  always_comb begin
+  // The window decode is registered. The window group changes only on the
+  // way to a reload, three cycles before the select is used again.
+  always_ff @(posedge clk) begin
+    window_base    <= window_group + 5'd17;
+    current_onehot <= 32'd1 << window_group;
     for (int g = 0; g < 32; g++) begin
       logic [4:0] position;
-      position       = 5'(g) - window_base;
-      window_mask[g] = position < 5'd16;
-      upper_mask[g]  = 5'(g) >= window_base;
+      position       = 5'(g) - (window_group + 5'd17);
+      window_mask[g] <= position < 5'd16;
+      upper_mask[g]  <= 5'(g) >= window_group + 5'd17;
     end
   end
 
@@ -240,15 +245,27 @@ module summary_sel #(
     end
   end
 
+  // Entries hit by the set of the next cycle. The match is made a cycle
+  // early against the current keys, which is exact for every valid entry
+  // because a key changes only when its entry starts loading, and a loading
+  // entry takes its word from the bitmap read instead.
+  logic [TABLE_ENTRIES-1:0] set_match;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < TABLE_ENTRIES; e++) begin
+      set_match[e] <= set_next_class == table_class[e] && set_next_slot[10:6] == table_group[e];
+    end
+  end
+
   always_comb begin
     for (int e = 0; e < TABLE_ENTRIES; e++) begin
       table_touch[e]     = 1'b0;
       table_word_next[e] = table_word[e];
-      if (clear_valid && clear_class == table_class[e] && clear_slot[10:6] == table_group[e]) begin
+      if (clear_valid && clear_entry[e]) begin
         table_word_next[e] = table_word_next[e] & ~clear_bit;
         table_touch[e]     = 1'b1;
       end
-      if (set_valid && set_class == table_class[e] && set_slot[10:6] == table_group[e]) begin
+      if (set_valid && set_match[e]) begin
         table_word_next[e] = table_word_next[e] | set_bit;
         table_touch[e]     = 1'b1;
       end
@@ -285,14 +302,31 @@ module summary_sel #(
     end
   end
 
+  // The hold-back itself takes effect one cycle late, which keeps the key
+  // comparison off the find path.
+  logic [TABLE_ENTRIES-1:0] held_back;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < TABLE_ENTRIES; e++) begin
+      held_back[e] <= inversion_block && below_outside[e];
+    end
+  end
+
   for (genvar e = 0; e < TABLE_ENTRIES; e++) begin : g_outputs
-    assign entry_usable[e] = table_valid[e] && !table_retiring[e]
-                             && !(inversion_block && below_outside[e]);
+    assign entry_usable[e] = table_valid[e] && !table_retiring[e] && !held_back[e];
     assign entry_word[e]   = table_word[e] & table_due[e];
     assign entry_class[e]  = table_class[e];
     assign entry_group[e]  = table_group[e];
-    for (genvar f = 0; f < TABLE_ENTRIES; f++) begin : g_beats
-      assign entry_beats[e][f] = table_key[e] > table_key[f];
+  end
+
+  // The rank order of the entries is registered, one cycle behind the keys.
+  // A key is written when its entry starts loading, one cycle before the
+  // entry can be used, so the order is current for every usable entry.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < TABLE_ENTRIES; e++) begin
+      for (int f = 0; f < TABLE_ENTRIES; f++) begin
+        entry_beats[e][f] <= table_key[e] > table_key[f];
+      end
     end
   end
 
@@ -302,20 +336,34 @@ module summary_sel #(
 
   logic [7:0][31:0] candidate;
   logic [7:0]       class_due;
+  logic [7:0][4:0]  class_group;
   logic             best_valid;
   logic [2:0]       best_class;
   logic [4:0]       best_group;
-  logic [31:0]      best_row;
-  logic [31:0]      best_upper;
   logic [6:0]       best_key;
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
       candidate[c] = (summary[c] & window_mask & ~current_onehot) & ~fetched[c];
-      if (current_due[c] && !fetched[c][window_group]) begin
+      if (current_due[c] && (fetched[c] & current_onehot) == '0) begin
         candidate[c] = candidate[c] | current_onehot;
       end
       class_due[c] = candidate[c] != '0;
+    end
+  end
+
+  // First group of each class in window order, found for every class in
+  // parallel with the class priority, which then only selects one of them
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      logic [31:0] upper;
+      upper          = candidate[c] & upper_mask;
+      class_group[c] = '0;
+      for (int g = 31; g >= 0; g--) begin
+        if (upper != '0 ? upper[g] : candidate[c][g]) begin
+          class_group[c] = 5'(g);
+        end
+      end
     end
   end
 
@@ -328,15 +376,8 @@ module summary_sel #(
         best_class = 3'(c);
       end
     end
-    best_row   = candidate[best_class];
-    best_upper = best_row & upper_mask;
-    best_group = '0;
-    for (int g = 31; g >= 0; g--) begin
-      if (best_upper != '0 ? best_upper[g] : best_row[g]) begin
-        best_group = 5'(g);
-      end
-    end
-    best_key = {best_class, ~4'(best_group - window_base)};
+    best_group = class_group[best_class];
+    best_key   = {best_class, ~4'(best_group - window_base)};
   end
 
   always_ff @(posedge clk) begin
@@ -430,15 +471,20 @@ module summary_sel #(
   // One write-back a cycle. A set to the same macro takes the port. A spent
   // entry is written in the cycle it empties, which is safe because the find
   // sees the same clear through its own masks and cannot choose it.
-  logic                  write_back_valid;
-  logic [INDEX_BITS-1:0] write_back_index;
-  logic [2:0]            write_back_class;
-  logic [4:0]            write_back_group;
-  logic [63:0]           write_back_word;
+  logic                     write_back_valid;
+  logic [INDEX_BITS-1:0]    write_back_index;
+  logic [2:0]               write_back_class;
+  logic [4:0]               write_back_group;
+  logic [63:0]              write_back_word;
+  logic                     write_back_empty;
+  logic [TABLE_ENTRIES-1:0] word_empty;
 
+  // The word and its empty flag are selected one-hot, because the spent
+  // flags arrive late and the index would add a decode after them.
   always_comb begin
     write_back_valid = 1'b0;
     write_back_index = '0;
+    write_back       = '0;
     hold_next        = 1'b0;
     for (int e = TABLE_ENTRIES - 1; e >= 0; e--) begin
       if (table_valid[e] && (table_retiring[e] || table_spent[e]) && !entry_busy[e]) begin
@@ -447,14 +493,19 @@ module summary_sel #(
         end else begin
           write_back_valid = 1'b1;
           write_back_index = INDEX_BITS'(e);
+          write_back       = '0;
+          write_back[e]    = 1'b1;
         end
       end
     end
     write_back_class = table_class[write_back_index];
     write_back_group = table_group[write_back_index];
-    write_back_word  = table_word_next[write_back_index];
+    write_back_word  = '0;
+    write_back_empty = 1'b0;
     for (int e = 0; e < TABLE_ENTRIES; e++) begin
-      write_back[e] = write_back_valid && write_back_index == e;
+      word_empty[e]    = table_word_next[e] == '0;
+      write_back_word  = write_back_word | (write_back[e] ? table_word_next[e] : '0);
+      write_back_empty = write_back_empty || (write_back[e] && word_empty[e]);
     end
     for (int m = 0; m < 4; m++) begin
       bitmap_write_valid[m]   = write_back_valid && write_back_class[2:1] == m;
@@ -480,7 +531,7 @@ module summary_sel #(
   end
 
   always_ff @(posedge clk) begin
-    release_empty <= write_back_word == '0;
+    release_empty <= write_back_empty;
     release_class <= write_back_class;
     release_group <= write_back_group;
   end
@@ -604,12 +655,24 @@ module summary_sel #(
     end
   end
 
+  // Registered, so that the summary read and the run to the counters fall
+  // in different cycles. Each step is counted one cycle later.
+  logic [3:0] overrun_next;
+
   always_comb begin
-    overrun_count = '0;
+    overrun_next = '0;
     if (state == STEP && leaving != '0) begin
       for (int c = 0; c < 8; c++) begin
-        overrun_count = overrun_count + {3'b0, summary[c][leaving_group]};
+        overrun_next = overrun_next + {3'b0, summary[c][leaving_group]};
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      overrun_count <= '0;
+    end else begin
+      overrun_count <= overrun_next;
     end
   end
 

@@ -48,6 +48,9 @@ foreach inst [$block getInsts] {
 set aspect [expr {$die_width / $die_height}]
 verdict outline [expr {abs($aspect - 1.5) < 0.02}] \
     [format "%.3f x %.3f um, %.3f:1 (3:2, long east-west)" $die_width $die_height $aspect]
+lassign $frozen_outline frozen_width frozen_height
+verdict frozen_outline [expr {abs($die_width - $frozen_width) < 1e-3 && abs($die_height - $frozen_height) < 1e-3}] \
+    [format "%.3f x %.3f um against the frozen %.3f x %.3f um" $die_width $die_height $frozen_width $frozen_height]
 
 set used 0.0
 foreach inst [concat $macros $cells] {
