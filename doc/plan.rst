@@ -544,8 +544,27 @@ Total               17                   36,930.3
 With about 6,300 um2 of standard cells (48,000 cells at a mean of
 0.13 um2) and 48% utilization counted over macros and cells, the core area is
 (36,930 + 6,300) / 0.48 = 90,060 um2. A 3:2 rectangle of that area is
-sqrt(1.5 x 90,060) = 367.6 um wide and 245.0 um tall. The outline is fixed
-at RTL freeze from the synthesized area and is not declared here.
+sqrt(1.5 x 90,060) = 367.6 um wide and 245.0 um tall.
+
+The RTL is frozen at commit cb16d06, and the outline is fixed from that
+commit's synthesized netlist (60,687 standard cells, 53,723 of them logic).
+Its area, read by the floorplan script, is 36,930.4 um2 of macros and
+7,031.1 um2 of standard cells. The outline follows as below.
+
+==========================  ==============================================  ============
+Quantity                    Arithmetic                                      Value
+==========================  ==============================================  ============
+Area at 48% utilization     (36,930.4 + 7,031.1) / 0.48                     91,586 um2
+Width at 3:2                sqrt(1.5 x 91,586), rounded up to 0.432 um      370.656 um
+Height                      370.656 / 1.5, rounded up to one 0.54 um pair   247.320 um
+die_area_um2                370.656 x 247.320                               91,670.6
+Starting utilization        43,961.5 / 91,670.6                             48.0%
+==========================  ==============================================  ============
+
+The width grid is eight placement sites and the height grid two rows. The
+outline is set in ``flow/config.tcl`` and the floorplan check fails on any
+other die. Later RTL changes need a reason from a report, a review or a
+failing test.
 
 Macro band
 ----------

@@ -5,8 +5,8 @@ Each run uses 8 threads. Slack is at SS with 5% OCV and the SDC's
 uncertainty, and hold is the worst over both corners. Area is the figure of
 ``report_design_area``, which includes the 36,930 um2 of the macros. The
 netlists are the first synthesis (73,162 cells), a working netlist of 61,438
-cells, commit 63ec7db (58,433 cells) and commit 33b980c (58,058 cells), all
-at eight calendar banks.
+cells, commit 63ec7db (58,433 cells), commit 33b980c (58,058 cells) and the
+frozen RTL of commit cb16d06 (60,687 cells), all at eight calendar banks.
 
 The table lists every run that decided something.
 
@@ -113,6 +113,36 @@ The table lists every run that decided something.
      -
      - 44,550, 50%
      - place_repipelined.rst
+   * - global route with hold repair
+     - 63ec7db
+     - global route, hold repaired on routed parasitics
+     - -482.1
+     - -344
+     - +7.4
+     - 0
+     -
+     - not read
+     - route_r1.rst
+   * - detailed route, two passes
+     - 63ec7db
+     - final database, GDS, whole sign-off run (FAIL)
+     - -459.5
+     - -370
+     - +0.2
+     - 0
+     - 5,132 router markers, 246 in the GDS
+     - 45,174, 50%
+     - route_r1.rst
+   * - place
+     - cb16d06 (frozen)
+     - placement (ideal clocks), one free site each side
+     - -26.0
+     - -0.08
+     - -1.8
+     -
+     -
+     - 44,815, 50%
+     - place_frozen.rst
 
 The sizing of the calendar banks is recorded in ``sizing.rst``, the
 re-pipelining of the core in ``rtl_timing.rst`` and the testbench's mutant

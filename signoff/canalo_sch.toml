@@ -36,25 +36,26 @@ name = "shift"
 sdc  = ["constraints/canalo_sch_shift.sdc"]
 
 # Clock-domain crossings
+# The flat netlist names each register after the top-level net it drives.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring_node.req"]
+from   = ["ring_req"]
 reason = "Four-phase register request from the ring node into the core's two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_csr.ack", "u_csr.core_busy"]
+from   = ["core_ack", "core_busy"]
 reason = "Acknowledge and core in-reset indication into the ring node's two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring_node.addr", "u_ring_node.write", "u_ring_node.wr_data"]
-reason = "Held stable while req is high, captured in the core under an enable from the synchronized req"
+from   = ["ring_addr", "ring_write", "ring_wr_data"]
+reason = "Held stable while the request is high, captured in the core under an enable from the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_csr.rd_data", "u_csr.rd_ok"]
-reason = "Held while ack is high, captured in the ring node when the synchronized ack is seen"
+from   = ["core_rd_data", "core_rd_ok"]
+reason = "Held while the acknowledge is high, captured in the ring node when the synchronized acknowledge is seen"
 
 # Scan
 [[inserted]]

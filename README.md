@@ -13,10 +13,13 @@ register ring on the south edge.
 
 ![Placed layout](runs/canalo_sch_placed.png)
 
-The block is **not signed off**. The RTL, testbench, constraints and the flow
-through placement are in place and run in CI. Placed timing misses the core
-clock, and the clock tree, routing, GDS and the full sign-off run are open
-(see the status below and `runs/index.rst`).
+The block is **not signed off**. The RTL is frozen at commit cb16d06, with
+the outline fixed at 370.656 x 247.320 um (91,670.6 um2, 48% starting
+utilization, arithmetic in `doc/plan.rst`). The frozen netlist is placed
+within the timing target. A routed database, GDS and one whole `signoff
+run` in both modes exist only for the earlier netlist of commit 63ec7db,
+whose verdict was SIGNOFF FAIL (`runs/route_r1.rst`). The open items stand
+in `signoff/pending`.
 
 ## Targets and results
 
@@ -25,18 +28,18 @@ typical-only SRAM timing views are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | -181.4 ps at placement, ideal clocks (estimate: typical-only SRAM views) | `make place`, commit f1523dd, `runs/place_repipelined.rst` |
-| Ring clock | 4 ns | worst ring path +1,712 ps at placement | same run |
-| Hold, SS and FF | no violation | +2.7 ps at placement, ideal clocks | same run |
-| Dispatch latency, request to response pins | at most 9 cycles | 6 cycles | bench `test=latency`, commit 31d8ad8 |
-| Workload dispatch rate, 8 banks | at least 900 per mille | 950 per mille | bench `test=workload`, commit 31d8ad8 |
-| Workload dispatch rate, 4 banks | at least 800 per mille | 909 per mille | `runs/rtl_timing.rst` (RTL copy with 4 banks) |
-| Sparse due traffic (one flow per group) | none stated | 1000 per mille | bench `test=sparse`, commit 31d8ad8 |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | -26.0 ps at placement, ideal clocks (estimate: typical-only SRAM views) | placement of commit cb16d06, `runs/place_frozen.rst` |
+| Hold, SS and FF | no violation | -1.8 ps at placement before the tree; +0.2 ps routed on the 63ec7db netlist | same; `runs/route_r1.rst` |
+| Dispatch latency, request to response pins | at most 9 cycles | 6 cycles | bench `test=latency`, commit cb16d06 |
+| Workload dispatch rate, 8 banks | at least 900 per mille | 954 per mille | bench `test=workload`, commit cb16d06 |
+| Workload dispatch rate, 4 banks | at least 800 per mille | 922 per mille | `runs/rtl_timing.rst` (RTL copy with 4 banks) |
+| Sparse due traffic (one flow per group) | none stated | 1000 per mille | bench `test=sparse`, commit cb16d06 |
 | Summary select and its update | one cycle | one cycle in the RTL (`rtl/summary_sel.sv`) | |
-| Cells | about 48,000 (size ceiling 144,000) | 51,038 logic cells at 8 banks | `make synth`, commit 33b980c |
-| SLVT share | at most 28% of cells | 12.5% after synthesis, 8.4% after placement | `make synth` and `make check-slvt`, flow f1523dd |
-| Outline | 3:2 from 48% utilization | 369.4 x 246.2 um, not yet frozen | floorplan log, commit 33b980c |
-| Static IR drop | at most 3% per rail | not run | |
+| Cells | about 48,000 (size ceiling 96,000) | 53,723 logic cells at 8 banks | synthesis of commit cb16d06 |
+| SLVT share | at most 28% of cells | 12.6% after synthesis | synthesis of commit cb16d06 |
+| Outline | 3:2 from 48% utilization | 370.656 x 247.320 um, frozen | floorplan log, commit cb16d06 |
+| Static IR drop | at most 3% per rail | 4.30% VSS, 3.86% VDD | sign-off run on the 63ec7db netlist, `runs/route_r1.rst` |
+| DRC and LVS | no class beyond a stock block's | 246 DRC markers in 8 rules, 298 shorts after two routing passes | same run |
 | Testbench mutants | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | `runs/mutants.rst` |
 | Coverage | 90% of lines and branches | 99.8%, 99.2% | `runs/mutants.rst` |
 
@@ -44,25 +47,26 @@ typical-only SRAM timing views are estimates.
 
 Closed:
 - RTL of every unit at full size, with the 17 macros and the project's own
-  overwrite models of the four macro types.
-- Self-checking testbench (12 runs) passing on the RTL.
+  overwrite models of the four macro types, frozen at commit cb16d06.
+- Self-checking testbench (12 runs) passing on the RTL, with mutants and
+  coverage in CI.
 - Constraints for the `func` and `shift` modes with the specification's port
   budgets, and an early sign-off run on the placed database.
-- Flow from synthesis through placement with scan stitched into eight chains,
-  and a floorplan check held in CI.
+- Flow from synthesis to GDS, one script and one database per stage: scan
+  stitched into eight chains, a clock tree with the macro and gated clocks
+  hung by arrival, global route with hold repair, detailed route, fill and
+  streaming, and the hand-off views (`make views`).
+- Own checks, each seen to reject a bad input: floorplan and frozen outline,
+  SLVT share, scan shift through every chain (Verilator), four-state reset
+  (Icarus), port-register clocks, routed bus lengths, and the abstract's
+  fabric tracks.
 
 Open:
-- Placed timing is 181 ps short of the 1.111 ns clock. The worst paths run
-  through the find of the pop pipeline and fail by logic depth
-  (`runs/place_repipelined.rst`).
-- Clock tree and routing were run on the placed database of an earlier
-  commit only (`runs/cts_balance.rst`, `runs/route_g8.rst`); there is no
-  routed database, GDS or full `signoff run` of the current RTL.
-- The project's own scan-shift, four-state reset, port-skew and bus checks
-  are not written yet; `scripts/own_checks.sh` counts them as failures. The
-  floorplan and SLVT checks exist and run in CI, each with a bad input that
-  it must reject.
-- RTL freeze and the frozen outline.
+- The frozen netlist has not yet been routed to a final database, so there
+  is no sign-off run of it.
+- On the earlier netlist, detailed routing was cut at two passes and left
+  5,132 router markers, and the drop exceeds 3% over the centre
+  (`runs/route_r1.rst`). The port-register clock and bus checks fail there.
 - A single deep bucket is served at one flow every three cycles, and the
   32-cycle visibility bound rests on simulation only (`doc/design_review.rst`).
 
@@ -91,8 +95,9 @@ needed only for `make model`.
 
 | Command | Purpose |
 |---|---|
-| `make ci` | The test command that `.ci/run` calls: reference model, `signoff run --only lock,design,bench,mutants,coverage`, synthesis, placement, early sign-off, the floorplan and SLVT checks |
+| `make ci` | The test command that `.ci/run` calls: reference model, `signoff run --only lock,design,bench,mutants,coverage`, synthesis with the four-state reset simulation, placement, early sign-off, the floorplan and SLVT checks, and the scan shift simulation |
 | `make bench` | Bench runs through `signoff` |
-| `make synth`, `make place`, `make cts`, `make route`, `make final` | Flow stages, each writing its own database under `build/canalo_sch/` |
-| `make signoff` | Full rebuild to GDS and the whole sign-off run |
+| `make synth`, `make place`, `make cts`, `make groute`, `make route`, `make final` | Flow stages, each writing its own database under `build/canalo_sch/` |
+| `make views` | Hand-off views: abstract with the M7 reservation, Liberty per corner, SDC per mode, netlist, SPEF, GDS |
+| `make signoff` | Full rebuild to GDS, the views, the whole sign-off run and the own checks (`scripts/own_checks.sh`) |
 | `make model` | Murphi models (outside CI) |
