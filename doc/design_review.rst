@@ -193,7 +193,7 @@ The changes and their status are listed below.
      - none found
      - test=random, test=workload
    * - A3
-     - When a group outside the table has outranked a usable entry for 8 cycles, entries below it are held back until it is fetched
+     - When a group outside the table has outranked a usable entry for 8 cycles, entries below it are held back from the next cycle until it is fetched (9 cycles in all since the re-timing of commit cb16d06)
      - One or two due slots in each of 16 groups, with groups emptying and refilling and bitmap write-backs against sets. No order or visibility error at 8 or 4 banks
      - none found
      - test=random, visibility check of every run
@@ -228,7 +228,7 @@ The changes and their status are listed below.
      - fixed for strides, open for folded patterns (rate only, no fault of function)
      - no directed run
    * - A10
-     - Visibility rests on an estimate of 14 cycles to reach the calendar plus the 8-cycle hold-back
+     - Visibility rests on an estimate of 14 cycles to reach the calendar plus the 9-cycle hold-back
      - No proof that a chain of bank conflicts cannot delay a grant beyond the bound of 32 cycles. The review's scoreboard never saw the bound broken
      - open
      - visibility check of every run

@@ -30,7 +30,7 @@ select::
    u_summary_sel.table_retiring[1]$_SDFFE_PP0P_/D   1051.67  1055.49   -3.82 (VIOLATED)
    u_pop_pipe.r_slot_hot[19]$_SDFF_PP0_/D           1052.79  1050.05    2.75 (MET)
 
-The same netlist placed by the flow of commit cab5806, which has no
+The same netlist placed by the flow of commit 245aaad, which has no
 padding, gave -3.5 ps and -3.6 ps of TNS, so the free sites cost about 22 ps on the worst path. They stay,
 because routing is the larger risk (28,049 markers after the first routing
 pass without them).
@@ -52,12 +52,12 @@ The table below compares the placements of the re-pipelined core.
      - -39.1
      - +2.7
      - 44,550, 50%
-   * - cb16d06, no padding
+   * - cb16d06, no padding (flow 245aaad)
      - 53,723
      - -3.5
      - -0.004
-     - not read
-     - not read
+     - -8.1
+     - 44,734, 50%
    * - cb16d06, one site each side
      - 53,723
      - -26.0
