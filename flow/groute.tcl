@@ -37,30 +37,23 @@ report_worst_slack -min
 # =============================================================================
 # Routed wires are longer than the placement estimates, which took 37 ps of
 # hold back on the 63ec7db netlist. Hold is repaired again at both corners
-# with the HB delay cells freed, then setup by sizing and Vt swap only. The
-# resizer's journal crashes inside an incremental global route (commitEco),
-# so the repair runs outside one and the whole design is routed again after
-# legalization.
+# with the HB delay cells freed, and the moved cells are legalized and
+# rerouted incrementally. Setup is not repaired here: repair_timing -setup
+# stops on an assertion in the database journal (commitEco) once global
+# routes exist, inside an incremental route or not.
 set hold_margin_ps      10
 set hold_buffer_percent 5
+global_route -start_incremental
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
 set_case_analysis 0 [get_ports $scan_enable_port]
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent -allow_setup_violations
 set_dont_use $dont_use_cells
-repair_timing -setup -skip_buffering -skip_gate_cloning -max_passes 2 -max_iterations 200
 detailed_placement
 check_placement -verbose
+global_route -end_incremental -congestion_report_file $build_dir/6_1_congestion_repair.rpt
 global_connect
-
-# =============================================================================
-# Global route after repair
-# =============================================================================
-grt::clear_route_guides
-global_route \
-    -congestion_report_file $build_dir/6_1_congestion_repair.rpt \
-    -verbose
 
 write_db $build_dir/6_1_groute.odb
 
