@@ -143,6 +143,26 @@ The table lists every run that decided something.
      -
      - 44,815, 50%
      - place_frozen.rst
+   * - cts
+     - cb16d06 (frozen)
+     - clock tree, hold repair
+     - -193.1
+     - -76.5
+     - +6.5
+     -
+     -
+     - 45,107, 50%
+     - route_frozen.rst
+   * - global route with hold repair
+     - cb16d06 (frozen)
+     - global route, hold repaired on routed parasitics
+     - -216.1
+     - -126.6
+     - -14.8
+     - 0
+     -
+     - 45,158, 50%
+     - route_frozen.rst
 
 The sizing of the calendar banks is recorded in ``sizing.rst``, the
 re-pipelining of the core in ``rtl_timing.rst`` and the testbench's mutant

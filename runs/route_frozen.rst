@@ -1,0 +1,133 @@
+Clock tree and route of the frozen RTL
+======================================
+
+The placed database of commit cb16d06 (record "Placement of the frozen
+RTL") was taken through the clock tree, global route and detailed route with
+the flow of commit 4b9810a on 13 and 14 threads. Detailed routing was
+capped at two passes (``DROUTE_ITERATIONS=1``), as for the earlier netlist,
+so that a final database and a sign-off run existed in the time available.
+
+1. Clock tree
+-------------
+
+The tree stage ran in 11 minutes and inserted 1,050 hold buffers::
+
+   cts: ungated core_clk registers  369.4 ps
+   Design area 45107 um^2 50% utilization.
+   worst slack max -193.11
+   tns max -76493.87
+   worst slack min 6.46
+
+Setup fell from -26.0 ps at placement to -193.1 ps, and the cause is the
+tree, not the logic. Insertion delay at ``core_clk`` sinks spreads from
+170.7 ps to 486.7 ps::
+
+   170.70         network latency u_pop_pipe.p4_slot_hot[54]$_DFFE_PP_/CLK
+           486.68 network latency g_link[3].u_link_bank.u_sram.u_macro/clk
+           315.98 skew
+
+Two faults add up on the worst paths.
+
+* The macro clock pins arrive 110 to 150 ps after their target. The stage
+  hangs each macro's clock buffer on the tree net whose driver arrival is
+  nearest the register mean less 30 ps, but it reads the arrival at the
+  net's driver and counts 30 ps for the buffer. The wire from a distant leaf
+  driver and the buffer's own delay into the 25 fF pin come to about 110 ps
+  more, so bank macros are clocked at about 480 ps against 334 ps planned.
+  Paths from a macro output to the centre lose that difference.
+* The west and east bank channels hang on long branches from the centre.
+  ``clkbuf_6_33_0_core_clk`` at x = 177.6 um drives 11 leaf buffers about
+  65 um away in the west bank channel, and their delay grows to 109 ps
+  (against 19 to 25 ps for centre leaves). The worst path runs from a bank 0
+  register on such a leaf to the issue register of the centre::
+
+     Startpoint: g_bank[0].u_cal_bank.op_address[4]$_DFF_P_
+     Endpoint: u_pop_pipe.r_entry_hot[0]$_SDFF_PN0_
+        9  108.91  488.85 ^ clkbuf_leaf_63_core_clk/Y (BUFx8_ASAP7_75t_L)
+        8   25.10 1430.06 ^ clkbuf_leaf_398_core_clk/Y (BUFx8_ASAP7_75t_L)
+                 -250.54   slack (VIOLATED)
+
+A trial of the tree builder's level balancing with buffers every 40 um
+(``-balance_levels -distance_between_buffers 40`` and ``repair_clock_nets
+-max_wire_length 40``) on the same placement made it worse: the register
+mean rose to 385.7 ps and setup to -332.0 ps. It was not kept. The fix to
+try next measures each macro clock pin after it is hung and moves it to an
+earlier tap until it meets its target, and drives the side channels from
+their own branch buffers.
+
+2. Global route
+---------------
+
+Global route on M2 to M7 found no overflow (808,659 um of wire)::
+
+   Total          9187864       1182447           12.87%             0 /  0 /  0
+   groute: before repair
+   worst slack max -212.26
+   tns max -117279.22
+   worst slack min -32.97
+
+The first version of the stage repaired setup after a full global route,
+outside incremental mode, and stopped with the same journal assertion as on
+the earlier netlist, after hold repair had inserted 468 buffers::
+
+   [INFO RSZ-0094] Found 1616 endpoints with setup violations.
+   std::stack<...odb::dbJournal*...>::top(): Assertion '!this->empty()' failed.
+
+Setup repair was taken out of the stage, and hold repair runs inside an
+incremental route.
+
+With hold repaired inside the incremental route, the stage ended as
+below. Hold repair stopped at its limit of 5% of the instances (468 buffers),
+and the worst hold path left is the address of link macro 1, whose pins need
+50 ps of hold::
+
+   Design area 45158 um^2 50% utilization.
+   worst slack max -216.13
+   tns max -126640.27
+   worst slack min -14.80
+
+   Startpoint: g_link[1].u_link_bank.entry_address[31]$_DFFE_PP_
+   Endpoint: g_link[1].u_link_bank.u_sram.u_macro
+   Corner: fast
+            -14.80   slack (VIOLATED)
+
+The table below follows the frozen netlist through the stages so far.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - Area (um2), utilization
+   * - placement, ideal clocks
+     - -26.0
+     - -0.08
+     - -1.8
+     -
+     - 44,815, 50%
+   * - clock tree, hold repaired
+     - -193.1
+     - -76.5
+     - +6.5
+     -
+     - 45,107, 50%
+   * - global route, before repair
+     - -212.3
+     - -117.3
+     - -33.0
+     - 0
+     -
+   * - global route, hold repaired
+     - -216.1
+     - -126.6
+     - -14.8
+     - 0
+     - 45,158, 50%
+
+3. Detailed route
+-----------------
+
+Detailed routing started at 01:18 on 14 threads, capped at two passes.

@@ -16,10 +16,13 @@ register ring on the south edge.
 The block is **not signed off**. The RTL is frozen at commit cb16d06, with
 the outline fixed at 370.656 x 247.320 um (91,670.6 um2, 48% starting
 utilization, arithmetic in `doc/plan.rst`). The frozen netlist is placed
-within the timing target. A routed database, GDS and one whole `signoff
-run` in both modes exist only for the earlier netlist of commit 63ec7db,
-whose verdict was SIGNOFF FAIL (`runs/route_r1.rst`). The open items stand
-in `signoff/pending`.
+within the timing target (-26.0 ps), but its clock tree costs 170 ps of
+setup (-193.1 ps after the tree, -216.1 ps at global route), because the
+macro clock pins and the side bank channels are clocked late
+(`runs/route_frozen.rst`). A routed database, GDS and one whole `signoff
+run` in both modes exist for the earlier netlist of commit 63ec7db, whose
+verdict was SIGNOFF FAIL (`runs/route_r1.rst`). The open items stand in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -28,8 +31,8 @@ typical-only SRAM timing views are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | -26.0 ps at placement, ideal clocks (estimate: typical-only SRAM views) | placement of commit cb16d06, `runs/place_frozen.rst` |
-| Hold, SS and FF | no violation | -1.8 ps at placement before the tree; +0.2 ps routed on the 63ec7db netlist | same; `runs/route_r1.rst` |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | -26.0 ps at placement, ideal clocks; -216.1 ps at global route (estimates: typical-only SRAM views) | commit cb16d06, `runs/place_frozen.rst`, `runs/route_frozen.rst` |
+| Hold, SS and FF | no violation | -14.8 ps at global route (link macro address); +0.2 ps routed on the 63ec7db netlist | `runs/route_frozen.rst`; `runs/route_r1.rst` |
 | Dispatch latency, request to response pins | at most 9 cycles | 6 cycles | bench `test=latency`, commit cb16d06 |
 | Workload dispatch rate, 8 banks | at least 900 per mille | 954 per mille | bench `test=workload`, commit cb16d06 |
 | Workload dispatch rate, 4 banks | at least 800 per mille | 922 per mille | `runs/rtl_timing.rst` (RTL copy with 4 banks) |
@@ -63,7 +66,13 @@ Closed:
 
 Open:
 - The frozen netlist has not yet been routed to a final database, so there
-  is no sign-off run of it.
+  is no sign-off run of it. Its clock tree clocks the macros about 110 ps
+  late and the side bank channels through long branches, which costs
+  170 ps of setup; the clock-tree stage is the next change
+  (`runs/route_frozen.rst`).
+- Setup is not repaired after the tree: `repair_timing -setup` stops on a
+  database journal assertion once global routes exist, and took over ten
+  minutes a pass after the tree.
 - On the earlier netlist, detailed routing was cut at two passes and left
   5,132 router markers, and the drop exceeds 3% over the centre
   (`runs/route_r1.rst`). The port-register clock and bus checks fail there.
