@@ -11,8 +11,9 @@ WIDTH_PX = 800
 MACRO_MIN_UM = 5.0
 PIN_MARK_UM = 3.0
 SUPPLY_LAYERS = {"M8", "M9"}
+# M2 is left out, because its supply rails every 0.27 um would cover the
+# core at this scale.
 ROUTING_COLOURS = {
-    "M2": 0x9ecae1,
     "M3": 0xa1d99b,
     "M4": 0xfdae6b,
     "M5": 0xbcbddc,

@@ -163,6 +163,16 @@ The table lists every run that decided something.
      -
      - 45,158, 50%
      - route_frozen.rst
+   * - detailed route, two passes
+     - cb16d06 (frozen)
+     - final database, GDS
+     - -217.0
+     - -127.8
+     - -8.4
+     - 0
+     - 4,737 router markers
+     - 45,158, 50%
+     - route_frozen.rst
 
 The sizing of the calendar banks is recorded in ``sizing.rst``, the
 re-pipelining of the core in ``rtl_timing.rst`` and the testbench's mutant

@@ -130,4 +130,59 @@ The table below follows the frozen netlist through the stages so far.
 3. Detailed route
 -----------------
 
-Detailed routing started at 01:18 on 14 threads, capped at two passes.
+Detailed routing ran on 14 threads, capped at two passes, and took 65
+minutes with a peak of 28.4 GB::
+
+   [INFO DRT-0199]   Number of violations = 24732.
+   [INFO DRT-0199]   Number of violations = 4737.
+
+The padding cut the markers by 12% after the first pass and 8% after the
+second, against 28,049 and 5,132 on the earlier netlist. The mix is the
+same, led by M2 end-of-line keep-outs:
+
+==========================  =====  =====
+Type                        Layer  Count
+==========================  =====  =====
+Lef58EolKeepOut             M2     2,025
+Metal Spacing               M3     616
+Lef58SpacingEndOfLine       M2     492
+Lef58EolKeepOut             M3     292
+Short                       M2     264
+Lef58EolKeepOut             M4     149
+Short                       M3     128
+==========================  =====  =====
+
+They still gather in the centre (x = 160 to 200 um, y = 40 to 120 um holds
+1,234 of them). Many of the M3 and M4 markers name VDD or VSS, at the via
+stacks that join the M2 rails to the M5 straps every 5.4 um. Two passes are
+not enough at this size; the router must run to its end, and the centre
+needs a lower density or a sparser M2 to M5 stack pattern.
+
+4. Final database
+-----------------
+
+Fill, the final views and extraction took 5 minutes. Timing on the
+extracted parasitics::
+
+   Design area 45158 um^2 50% utilization.
+   worst slack max -216.96
+   tns max -127830.49
+   worst slack min -8.38
+
+The routed picture ``canalo_sch_layout.png`` is drawn from this database
+with M3 to M7. M2 is left out, because its supply rails cover the core at
+800 pixels.
+
+The port-register clock check failed on this database at SS in three groups
+and at FF in one, against 30 ps:
+
+==================  =========  ===========  ===========
+Group               Corner     Skew (ps)    Offset (ps)
+==================  =========  ===========  ===========
+reject              SS         58.1         36.5
+dispatch request    SS         30.7         23.4
+dispatch response   SS         44.0         23.6
+dispatch response   FF         36.1         19.4
+==================  =========  ===========  ===========
+
+The ingest, current slot and ring groups passed.
