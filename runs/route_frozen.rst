@@ -186,3 +186,32 @@ dispatch response   FF         36.1         19.4
 ==================  =========  ===========  ===========
 
 The ingest, current slot and ring groups passed.
+
+The bus check found every bus net routed and 34 of 46 segments over their
+limit (plan plus 25% plus 40 um). As on the earlier netlist, the port
+segments take in control fan-out, such as ``ing_valid`` to the
+``e1_valid`` register (406 um routed against 5 um planned). The bank
+command segments run 246 to 363 um against 100 um, with slack down to
+-217.0 ps at bank 0, and the bank response segments 286 to 458 um against
+40 um and 235 um.
+
+5. Sign-off run
+---------------
+
+``signoff run signoff/canalo_sch.toml -j 14 --record`` ran on the final
+database in both modes. When this record was written it had passed lock,
+size, structure, design, bench, coverage, equivalence, crossings,
+placement, gate simulation, mutants, RTL, grid, parasitics, corners, power,
+SDC, constrained, exceptions, clocks and macros, and had failed two:
+
+* slack: setup -217.0 ps at SS in ``func`` (1,593 of 15,056 endpoints, from
+  ``g_bank[0].u_cal_bank.op_address[4]`` to the bank 0 macro's ``wd_in``),
+  and hold -8.4 ps at FF in both modes (3 endpoints, link macro 0's
+  ``ce_in``). The setup figure equals the flow's own extracted timing.
+* electrical: 68 to 71 pins over the 320 ps slew limit at each corner,
+  worst 388 ps at SS.
+
+The crossings check passed with the entries named after the flat
+netlist's registers. The drop, routing, DRC and LVS checks were still
+running, and the run's verdict is given in the next section when it is
+known.

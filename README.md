@@ -11,18 +11,19 @@ with a 256-bit summary in flops above them, and rejected ingests leave east
 through a 32x46 register file. Configuration and counters are reached over a
 register ring on the south edge.
 
-![Placed layout](runs/canalo_sch_placed.png)
+![Routed layout](runs/canalo_sch_layout.png)
 
 The block is **not signed off**. The RTL is frozen at commit cb16d06, with
 the outline fixed at 370.656 x 247.320 um (91,670.6 um2, 48% starting
 utilization, arithmetic in `doc/plan.rst`). The frozen netlist is placed
-within the timing target (-26.0 ps), but its clock tree costs 170 ps of
-setup (-193.1 ps after the tree, -216.1 ps at global route), because the
-macro clock pins and the side bank channels are clocked late
-(`runs/route_frozen.rst`). A routed database, GDS and one whole `signoff
-run` in both modes exist for the earlier netlist of commit 63ec7db, whose
-verdict was SIGNOFF FAIL (`runs/route_r1.rst`). The open items stand in
-`signoff/pending`.
+within the timing target (-26.0 ps), routed with two detailed passes to a
+final database and GDS, and went through one whole `signoff run` in both
+modes. That run passed 21 checks, including bench, equivalence, crossings,
+gate simulation, mutants and the grid, and failed setup, hold and slew; its
+remaining layout checks are recorded in `runs/route_frozen.rst`. The clock
+tree costs 190 ps of setup, because it clocks
+the macros and the side bank channels late (`runs/route_frozen.rst`). The
+open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -31,8 +32,8 @@ typical-only SRAM timing views are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | -26.0 ps at placement, ideal clocks; -216.1 ps at global route (estimates: typical-only SRAM views) | commit cb16d06, `runs/place_frozen.rst`, `runs/route_frozen.rst` |
-| Hold, SS and FF | no violation | -14.8 ps at global route (link macro address); +0.2 ps routed on the 63ec7db netlist | `runs/route_frozen.rst`; `runs/route_r1.rst` |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | -26.0 ps at placement with ideal clocks; -217.0 ps routed and extracted (estimates: typical-only SRAM views) | commit cb16d06, `runs/place_frozen.rst`, `runs/route_frozen.rst` |
+| Hold, SS and FF | no violation | -8.4 ps routed and extracted (link macro address) | `runs/route_frozen.rst` |
 | Dispatch latency, request to response pins | at most 9 cycles | 6 cycles | bench `test=latency`, commit cb16d06 |
 | Workload dispatch rate, 8 banks | at least 900 per mille | 954 per mille | bench `test=workload`, commit cb16d06 |
 | Workload dispatch rate, 4 banks | at least 800 per mille | 922 per mille | `runs/rtl_timing.rst` (RTL copy with 4 banks) |
@@ -41,8 +42,10 @@ typical-only SRAM timing views are estimates.
 | Cells | about 48,000 (size ceiling 96,000) | 53,723 logic cells at 8 banks | synthesis of commit cb16d06 |
 | SLVT share | at most 28% of cells | 12.6% after synthesis | synthesis of commit cb16d06 |
 | Outline | 3:2 from 48% utilization | 370.656 x 247.320 um, frozen | floorplan log, commit cb16d06 |
-| Static IR drop | at most 3% per rail | 4.30% VSS, 3.86% VDD | sign-off run on the 63ec7db netlist, `runs/route_r1.rst` |
-| DRC and LVS | no class beyond a stock block's | 246 DRC markers in 8 rules, 298 shorts after two routing passes | same run |
+| Static IR drop | at most 3% per rail | 4.30% VSS, 3.86% VDD on the 63ec7db netlist; about 2.7% estimated with a denser grid | `runs/route_r1.rst`, `runs/ir_grid.rst` |
+| DRC and LVS | no class beyond a stock block's | 4,737 router markers after two passes, not clean | sign-off run of commit cb16d06's routed database, `runs/route_frozen.rst` |
+| Port-register clock skew (own limit, 30 ps) | at most 30 ps | 58.1 ps (reject group, SS) | `make check-port-clock`, same database |
+| Bus lengths against the bus plan (own limit) | plan + 25% + 40 um | 34 of 46 segments over | `make check-bus`, same database |
 | Testbench mutants | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | `runs/mutants.rst` |
 | Coverage | 90% of lines and branches | 99.8%, 99.2% | `runs/mutants.rst` |
 
@@ -65,17 +68,19 @@ Closed:
   fabric tracks.
 
 Open:
-- The frozen netlist has not yet been routed to a final database, so there
-  is no sign-off run of it. Its clock tree clocks the macros about 110 ps
-  late and the side bank channels through long branches, which costs
-  170 ps of setup; the clock-tree stage is the next change
+- Setup misses by 217 ps after routing. The clock tree clocks the macros
+  about 110 ps late and the side bank channels through long branches, which
+  costs 170 ps; the clock-tree stage is the next change
   (`runs/route_frozen.rst`).
+- Detailed routing was cut at two passes and left 4,737 router markers,
+  mostly M2 end-of-line keep-outs in the dense centre; the router must run
+  to its end.
+- The static drop exceeds 3%; a denser M7 and M8 grid is estimated at about
+  2.5% (`runs/ir_grid.rst`) and is not yet in the flow.
+- The port-register clock and bus checks fail (`runs/route_frozen.rst`).
 - Setup is not repaired after the tree: `repair_timing -setup` stops on a
   database journal assertion once global routes exist, and took over ten
   minutes a pass after the tree.
-- On the earlier netlist, detailed routing was cut at two passes and left
-  5,132 router markers, and the drop exceeds 3% over the centre
-  (`runs/route_r1.rst`). The port-register clock and bus checks fail there.
 - A single deep bucket is served at one flow every three cycles, and the
   32-cycle visibility bound rests on simulation only (`doc/design_review.rst`).
 
