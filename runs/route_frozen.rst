@@ -212,6 +212,45 @@ SDC, constrained, exceptions, clocks and macros, and had failed two:
   worst 388 ps at SS.
 
 The crossings check passed with the entries named after the flat
-netlist's registers. The drop, routing, DRC and LVS checks were still
-running, and the run's verdict is given in the next section when it is
-known.
+netlist's registers. That run stopped before its drop, routing, DRC and LVS
+checks reported.
+
+6. Whole sign-off run and its verdict
+-------------------------------------
+
+``signoff run signoff/canalo_sch.toml -j 6 --record`` ran again on the same
+final database, in both modes, and completed in 90 minutes (the DRC deck
+took 85 of them, beside other runs). Its figures are in ``signoff.csv``.
+The verdict::
+
+   SIGNOFF OPEN canalo_sch (not signed off): 22 passed; open: routing, ir,
+   drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt,
+   levels, faults, record
+
+Every failing check stands in ``signoff/pending``. The six open checks:
+
+=============  ==============================================================
+Check          Result
+=============  ==============================================================
+slack          setup -217.0 ps at SS in func, 1,593 of 15,056 endpoints,
+               127.8 ns in all; hold -8.4 ps at FF in func and shift, 3
+               endpoints (link macro 0 ``ce_in``)
+electrical     slew over 320 ps on 68 to 71 pins at each corner, worst
+               388 ps at SS (``_083967_/C``, a read-data multiplexer on a
+               129-pin net)
+ir             static drop 4.41% on VDD (30.9 mV) and 4.83% on VSS
+               (33.8 mV) against 3%, worst at ``u_rej_queue.storage``
+drc            8 rules broken in the 190 windows drawn (M4 bends and
+               spacing, V3 to V5 spacing), all in the marker areas of the
+               capped detailed route
+lvs            244 shorts, from the same router markers
+routing        27 of 31 rule items fail, led by 2,025 M2 end-of-line
+               keep-outs and 492 M2 end-of-line spacings; 94 V3 cut-spacing
+               markers name VDD at the M2 to M5 supply via stacks
+=============  ==============================================================
+
+Passed: lock, size, structure, design, bench, coverage, equivalence,
+crossings, placement, gate simulation, mutants, RTL, grid, power,
+parasitics, corners, macros, exceptions, constrained, clocks, SDC and
+goals. Figures from ``signoff.csv``: power 103.7 mW (an estimate: the SRAM
+views are typical only), wire length 695,827 um, 30,408 timed endpoints.
