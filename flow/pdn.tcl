@@ -30,7 +30,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # Every third M7 track is reserved, so each strap is one track wide and the
 # VSS and VDD straps take the two free tracks between reserved ones. The
 # first strap is centred on the offset, and the pitch is a whole number of
-# three-track groups, so the pattern repeats.
+# three-track groups, so the pattern repeats. One-track straps are thin, and
+# with a pair every 56 groups the frozen placement dropped 4.41% (VDD) and
+# 4.83% (VSS) at sign-off against 3%; the grid-density study in
+# runs/ir_grid.rst took a pair every 7 groups (21 tracks, 1.34 um) with M8
+# every 10.8 um, at a cost of about a seventh of the free M7 tracks.
 set block     [ord::get_db_block]
 set dbu       [$block getDbUnitsPerMicron]
 set core_x0   [[$block getCoreArea] xMin]
@@ -38,11 +42,12 @@ set m7_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M7]] getGridX
 set m7_pitch  [expr {[lindex $m7_tracks 1] - [lindex $m7_tracks 0]}]
 for {set index 1} {[lindex $m7_tracks $index] < $core_x0} {incr index 3} {}
 set m7_offset [expr {([lindex $m7_tracks $index] - $core_x0) / double($dbu)}]
+set m7_strap_groups 7
 add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -starts_with GROUND \
-    -pitch [expr {56 * 3 * $m7_pitch / double($dbu)}] -offset $m7_offset
+    -pitch [expr {$m7_strap_groups * 3 * $m7_pitch / double($dbu)}] -offset $m7_offset
 
 # Top straps
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0
 
 # Vias

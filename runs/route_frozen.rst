@@ -219,8 +219,8 @@ checks reported.
 -------------------------------------
 
 ``signoff run signoff/canalo_sch.toml -j 6 --record`` ran again on the same
-final database, in both modes, and completed in 90 minutes (the DRC deck
-took 85 of them, beside other runs). Its figures are in ``signoff.csv``.
+final database, in both modes, and completed in 90 minutes beside other
+runs; the DRC and routing checks reported last, at 85 and 89 minutes. Its figures are in ``signoff.csv``.
 The verdict::
 
    SIGNOFF OPEN canalo_sch (not signed off): 22 passed; open: routing, ir,
