@@ -109,6 +109,17 @@ set hold_buffer     BUFx2_ASAP7_75t_L
 # netlist, so repair after placement keeps a fifth of it in hand.
 set slew_margin_pct 20
 
+# Fanout at which repair after the tree splits a net. Neither Liberty nor the
+# constraints limit fanout; this is the flow's own bound.
+set repair_max_fanout 32
+
+# Post-route repair on extracted parasitics (eco.tcl): a smaller slew margin,
+# since the parasitics are the routed ones, and a hold margin for the
+# difference between the flow's extraction and sign-off's.
+set eco_slew_margin_pct   10
+set eco_hold_margin_ps    5
+set droute_iterations_eco 20
+
 # =============================================================================
 # Routing
 # =============================================================================

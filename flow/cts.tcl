@@ -52,6 +52,15 @@ proc net_flops {nets} {
     return $found
 }
 
+proc net_driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
 proc net_driver_location {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -111,14 +120,14 @@ proc refresh_timing {} {
 }
 
 # Tree net nearest a target arrival, each micron from the net's driver
-# counting as 1 ps of error
-proc best_tap {tap_arrival x y target} {
+# counting as ps_per_um of error
+proc best_tap {tap_arrival x y target {ps_per_um 1.0}} {
     set best ""
     set best_cost 1e18
     dict for {name arrival} $tap_arrival {
         lassign [net_driver_location [[ord::get_db_block] findNet $name]] net_x net_y
         set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($::dbu)}]
-        set cost [expr {abs($arrival - $target) + $distance}]
+        set cost [expr {abs($arrival - $target) + $ps_per_um * $distance}]
         if {$cost < $best_cost} {
             set best $name
             set best_cost $cost
@@ -227,6 +236,10 @@ foreach entry $gate_clock_pins {
     dict set subtree_latency [$gate getName] [mean_arrival_ps $flops]
 }
 delete_clock [get_clocks gate_probe]
+refresh_timing
+set register_arrivals [lsearch -all -inline -not [lmap iterm [net_flops [tree_nets [$block findNet core_clk]]] {iterm_arrival_ps $iterm}] {}]
+puts [format "cts: tree alone, ungated registers %6.1f to %6.1f ps" \
+    [tcl::mathfunc::min 1e9 {*}$register_arrivals] [tcl::mathfunc::max 0 {*}$register_arrivals]]
 
 foreach entry $gate_clock_pins {
     lassign $entry iterm root_name
@@ -243,31 +256,103 @@ foreach entry $gate_clock_pins {
 # =============================================================================
 # Macro clock pins on the register tree
 # =============================================================================
-# Each macro clock pin gets a BUFx4 of its own, placed 3 um from the pin in
-# the channel, so that its 25 fF pin does not slow a tree net. The buffer is
-# fed from the tree net that brings the pin to the registers' mean arrival,
-# the buffer itself counting 30 ps.
-set macro_clock_buffer BUFx4_ASAP7_75t_L
-set macro_buffer_ps 30
+# Each macro clock pin gets two buffers of its own: a head beside the driver
+# of the tree net it taps, so that the tree net carries only a short stub and
+# one buffer input, and a tail 3 um from the pin in the channel, so that the
+# long wire between them does not see the macro's 25 fF pin. The pins are
+# clocked macro_lead_ps ahead of the registers' mean: the macro inputs need
+# 50 ps of hold at every corner, and on the frozen netlist a tree that
+# clocked the macros 110 ps after the registers took 1,050 hold buffers,
+# many on the paths into the macros' write data, which then missed setup by
+# up to 217 ps at sign-off (runs/route_frozen.rst).
+#
+# The first tap counts macro_buffer_ps for the buffers and their wire. The
+# pin arrivals are then measured and each head moves to the tap that
+# corrects its error, for up to macro_tap_passes passes. Two trials showed
+# the pieces of this: reading only the tap driver's arrival left the pins
+# 110 to 150 ps late; one buffer beside the macro on a high tree net put the
+# pins on time but loaded that net, so that the registers below it were
+# clocked 40 to 70 ps late; and one buffer beside the tap driver, driving
+# the long wire and the pin, left the distant link macros 110 to 165 ps late
+# even from the root.
+set macro_head_buffer  BUFx8_ASAP7_75t_L
+set macro_tail_buffer  BUFx4_ASAP7_75t_L
+set macro_buffer_ps    100
+set macro_lead_ps      20
+set macro_tolerance_ps 8
+set macro_tap_passes   5
+set macro_ps_per_um    0.5
+set macro_buffer_offset_um 2
+
+proc place_beside_driver {buffer tap_net} {
+    lassign [net_driver_location $tap_net] x y
+    set offset [expr {round($::macro_buffer_offset_um * $::dbu)}]
+    $buffer setLocation [expr {$x + $offset}] [expr {$y + $offset}]
+    $buffer setPlacementStatus PLACED
+}
+
+set macro_buffers {}
 foreach entry $macro_clock_pins {
     lassign $entry iterm root_name
     lassign [$iterm getAvgXY] found macro_x macro_y
-    set target [expr {[dict get $register_latency $root_name] - $macro_buffer_ps}]
-    set best [best_tap [dict get $tap_arrival $root_name] $macro_x $macro_y $target]
+    set target [expr {[dict get $register_latency $root_name] - $macro_lead_ps - $macro_buffer_ps}]
+    set best [best_tap [dict get $tap_arrival $root_name] $macro_x $macro_y $target $macro_ps_per_um]
 
     set macro [$iterm getInst]
     set name [string map {. _ [ _ ] _ / _ \\ {}} [$macro getName]]_[[$iterm getMTerm] getName]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] ${name}_buffer]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [$block findNet $best]
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
+    set head [odb::dbInst_create $block [[ord::get_db] findMaster $macro_head_buffer] ${name}_head]
+    set tail [odb::dbInst_create $block [[ord::get_db] findMaster $macro_tail_buffer] ${name}_buffer]
+    set link_net [odb::dbNet_create $block ${name}_link]
+    set pin_net [odb::dbNet_create $block ${name}_net]
+    $link_net setSigType CLOCK
+    $pin_net setSigType CLOCK
+    [$head findITerm A] connect [$block findNet $best]
+    [$head findITerm Y] connect $link_net
+    [$tail findITerm A] connect $link_net
+    [$tail findITerm Y] connect $pin_net
+    $iterm connect $pin_net
+    place_beside_driver $head [$block findNet $best]
     set side [expr {[$macro getOrient] eq "MY" ? 1 : -1}]
-    $buffer setLocation [expr {round($macro_x + $side * 3 * $dbu)}] [expr {round($macro_y)}]
-    $buffer setPlacementStatus PLACED
-    puts [format "cts: macro %-48s target %6.1f ps, tap %s at %6.1f ps" \
-        [$macro getName]/[[$iterm getMTerm] getName] $target $best [dict get $tap_arrival $root_name $best]]
+    $tail setLocation [expr {round($macro_x + $side * 3 * $dbu)}] [expr {round($macro_y)}]
+    $tail setPlacementStatus PLACED
+    lappend macro_buffers [list $iterm $head $root_name $best]
+}
+
+for {set pass 1} {$pass <= $macro_tap_passes} {incr pass} {
+    refresh_timing
+    foreach root_name [lsort -unique [lmap entry $macro_buffers {lindex $entry 2}]] {
+        dict set register_latency $root_name [mean_arrival_ps [net_flops [tree_nets [$block findNet $root_name]]]]
+    }
+    set moved 0
+    set updated {}
+    foreach entry $macro_buffers {
+        lassign $entry iterm buffer root_name tap
+        set macro [$iterm getInst]
+        set pin_target [expr {[dict get $register_latency $root_name] - $macro_lead_ps}]
+        set arrival [iterm_arrival_ps $iterm]
+        set error [expr {$arrival - $pin_target}]
+        set tap_now [dict get $tap_arrival $root_name $tap]
+        puts [format "cts: macro pass %d %-48s target %6.1f ps, pin %6.1f ps, tap %s at %6.1f ps" \
+            $pass [$macro getName]/[[$iterm getMTerm] getName] $pin_target $arrival $tap $tap_now]
+        if {abs($error) > $macro_tolerance_ps && $pass < $macro_tap_passes} {
+            lassign [$iterm getAvgXY] found macro_x macro_y
+            set best [best_tap [dict get $tap_arrival $root_name] $macro_x $macro_y \
+                [expr {$tap_now - $error}] $macro_ps_per_um]
+            if {$best ne $tap} {
+                [$buffer findITerm A] disconnect
+                [$buffer findITerm A] connect [$block findNet $best]
+                place_beside_driver $buffer [$block findNet $best]
+                set tap $best
+                incr moved
+            }
+        }
+        lappend updated [list $iterm $buffer $root_name $tap]
+    }
+    set macro_buffers $updated
+    set register_arrivals [lsearch -all -inline -not [lmap iterm [net_flops [tree_nets [$block findNet core_clk]]] {iterm_arrival_ps $iterm}] {}]
+    puts [format "cts: macro pass %d moved %d buffers; ungated registers %6.1f to %6.1f ps" \
+        $pass $moved [tcl::mathfunc::min 1e9 {*}$register_arrivals] [tcl::mathfunc::max 0 {*}$register_arrivals]]
+    if {!$moved} break
 }
 
 # =============================================================================
@@ -294,6 +379,11 @@ foreach inst $gates {
 # =============================================================================
 # Electrical repair
 # =============================================================================
+# A fanout limit for repair only: on the frozen netlist a BUFx6f drove 129
+# read-data multiplexer pins, and the routed wire took them to 388 ps of slew
+# against 320 ps at sign-off, though global-route parasitics had kept them
+# inside the margin.
+set_max_fanout $repair_max_fanout [current_design]
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
 set_case_analysis 0 [get_ports $scan_enable_port]
@@ -312,6 +402,21 @@ set hold_buffer_percent 15
 estimate_parasitics -placement
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent -allow_setup_violations
+set_dont_use $dont_use_cells
+
+# =============================================================================
+# Setup repair
+# =============================================================================
+# Sizing, Vt swaps and pin swaps only, as at placement, after hold repair so
+# that paths slowed by hold buffers are sped up where they can be. Setup is
+# repaired here because repair_timing -setup stops on a database journal
+# assertion once global routes exist (runs/route_frozen.rst). A short hold
+# pass follows for the paths that sizing made faster.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -skip_buffering -skip_gate_cloning -max_passes 2 -max_iterations 200
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 2
 set_dont_use $dont_use_cells
 
 # =============================================================================
