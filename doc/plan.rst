@@ -623,6 +623,12 @@ tracks in the abstract, so signals have two thirds of M7. M8 and M9 carry the
 power grid, and its M7 straps avoid the reserved tracks. East-west buses
 cross the band on M6.
 
+The supply grid has M1 and M2 rails on every row, M5 and M6 strap pairs
+every 5.4 um, one-track M7 straps in pairs every 21 tracks (1.34 um) on the
+free tracks, and M8 and M9 straps 1.6 um wide every 10.8 um and 21.6 um. The
+M7 pitch and the M8 pitch were set from the static-drop study in run record
+"Power-grid study", which estimates about 2.6% and 2.7% at sign-off.
+
 Bus plan
 --------
 

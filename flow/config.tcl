@@ -113,10 +113,10 @@ set slew_margin_pct 20
 # constraints limit fanout; this is the flow's own bound.
 set repair_max_fanout 32
 
-# Post-route repair on extracted parasitics (eco.tcl): a smaller slew margin,
-# since the parasitics are the routed ones, and a hold margin for the
+# Post-route repair (eco.tcl): slew on placement estimates with the margin
+# of the earlier stages, hold on extracted parasitics with a margin for the
 # difference between the flow's extraction and sign-off's.
-set eco_slew_margin_pct   10
+set eco_slew_margin_pct   20
 set eco_hold_margin_ps    5
 set droute_iterations_eco 20
 

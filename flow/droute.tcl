@@ -16,8 +16,10 @@ load_parasitics
 # =============================================================================
 # The marker report is written every fifth iteration, so a run that stops
 # converging can be read before it ends. The router ends early once no
-# marker is left, and DROUTE_ITERATIONS can cap a trial run.
-set droute_iterations 40
+# marker is left, and DROUTE_ITERATIONS can cap a trial run. The first three
+# passes cover the whole die and take about half an hour each on 14 threads
+# here; the later ones work only around markers.
+set droute_iterations 20
 if {[info exists ::env(DROUTE_ITERATIONS)]} {
     set droute_iterations $::env(DROUTE_ITERATIONS)
 }

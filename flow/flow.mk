@@ -12,7 +12,7 @@ define run_stage
 	$(OPENROAD) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 endef
 
-.PHONY: floorplan pdn place cts groute route final gds placed-image layout-image check-floorplan check-floorplan-test check-slvt check-slvt-test
+.PHONY: floorplan pdn place cts groute route eco final gds placed-image layout-image check-floorplan check-floorplan-test check-slvt check-slvt-test
 
 floorplan: $(BUILD)/2_floorplan.odb
 pdn:       $(BUILD)/3_pdn.odb
@@ -20,6 +20,7 @@ place:     $(BUILD)/4_place.odb
 cts:       $(BUILD)/5_cts.odb
 groute:    $(BUILD)/6_1_groute.odb
 route:     $(BUILD)/6_route.odb
+eco:       $(BUILD)/6_3_eco.odb
 final:     $(BUILD)/7_final.gds
 gds:       $(BUILD)/7_final.gds
 
@@ -43,6 +44,9 @@ $(BUILD)/6_1_groute.odb: $(BUILD)/5_cts.odb flow/groute.tcl constraints/$(DESIGN
 
 $(BUILD)/6_route.odb: $(BUILD)/6_1_groute.odb flow/droute.tcl constraints/$(DESIGN)_func.sdc $(FLOW_COMMON)
 	$(call run_stage,flow/droute.tcl,$(BUILD)/6_2_droute.log)
+
+$(BUILD)/6_3_eco.odb: $(BUILD)/6_route.odb flow/eco.tcl constraints/$(DESIGN)_func.sdc $(FLOW_COMMON)
+	$(call run_stage,flow/eco.tcl,$(BUILD)/6_3_eco.log)
 
 $(BUILD)/7_final.odb: $(BUILD)/6_route.odb flow/finish.tcl constraints/$(DESIGN)_func.sdc $(FLOW_COMMON)
 	$(call run_stage,flow/finish.tcl,$(BUILD)/7_final.log)

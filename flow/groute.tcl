@@ -17,10 +17,17 @@ set_wire_rc -clock -layer M5
 # =============================================================================
 # Global route
 # =============================================================================
-# The fabric obstructions already take a third of the M7 tracks, so M7 keeps
-# the same adjustment as the layers below it.
+# With 0.25 on every layer the frozen netlist's global route used M2 19.6%,
+# M3 20.9% and M4 to M7 1 to 12%, and the first detailed-routing pass left
+# 24,732 markers, 14,000 of them on M2 (end-of-line keep-outs, shorts and
+# spacing beside the dense centre's pins). M2 and M3 are derated further so
+# that global route lifts more wire onto the nearly empty upper layers and
+# leaves M2 to pin access. The fabric obstructions already take a third of
+# the M7 tracks, so M7 keeps the same adjustment as M4 to M6.
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
-set_global_routing_layer_adjustment $signal_layer_min-$signal_layer_max 0.25
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4-$signal_layer_max 0.25
 pin_access
 global_route \
     -congestion_report_file $build_dir/6_1_congestion.rpt \

@@ -173,6 +173,26 @@ The table lists every run that decided something.
      - 4,737 router markers
      - 45,158, 50%
      - route_frozen.rst
+   * - cts, macro taps by measured arrival
+     - cb16d06 (frozen)
+     - clock tree, hold and setup repair
+     - -52.9
+     - -1.0
+     - +9.0
+     -
+     -
+     - 45,154, 50%
+     - route_retap.rst
+   * - global route, M2 and M3 derated
+     - cb16d06 (frozen)
+     - global route, hold repaired on routed parasitics
+     - -83.9
+     - -19.1
+     - +8.5
+     - 0
+     -
+     - 45,186, 50%
+     - route_retap.rst
 
 The sizing of the calendar banks is recorded in ``sizing.rst``, the
 re-pipelining of the core in ``rtl_timing.rst`` and the testbench's mutant
