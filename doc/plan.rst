@@ -797,9 +797,9 @@ Measured Figures
 
 The dispatch rate and latency measured by the testbench are given in section
 4.1. The other figures measured so far are listed below, each with the run
-that made it. The outline, the 4-bank rate, the channel density, the SLVT
-share at sign-off and the IR drop have not been measured on the design as
-built.
+that made it. The channel density and the IR drop of the grid now in the
+flow have not been measured on the design as built; the outline and the
+4-bank rate are under "Outline" and "Testbench figures" above.
 
 ===============================  ==============================  =========================================================
 Figure                           Value                           Run
@@ -809,6 +809,12 @@ Synthesized logic cells          50,512 at 8 banks, 43,922 at 4  run record "Cor
 Worst setup slack, placement     -411.7 ps                       run record "First placement of the full netlist"
 Worst setup slack, clock tree    -508.9 ps                       run record "Clock tree and the SRAM clock pins"
 Worst setup slack, global route  -576.1 ps                       run record "First route with the M7 reservation"
+Frozen netlist, placement        -26.0 ps                        run record "Placement of the frozen RTL"
+Frozen netlist, clock tree       -52.9 ps, hold +9.0 ps          run record "Second route of the frozen RTL"
+Frozen netlist, global route     -83.9 ps, hold +8.5 ps          run record "Second route of the frozen RTL"
+Frozen netlist, routed           -73.1 ps, hold +2.5 ps          run record "Second route of the frozen RTL", flow extraction
+Detailed-route markers           0 after eight passes            run record "Second route of the frozen RTL"
+SLVT share, final database       9.1% (5,745 of 63,376 cells)    ``check_slvt`` on the second route
 ===============================  ==============================  =========================================================
 
 The cell counts are of the RTL described here, after the timing work. The

@@ -193,6 +193,16 @@ The table lists every run that decided something.
      -
      - 45,186, 50%
      - route_retap.rst
+   * - detailed route to its end
+     - cb16d06 (frozen)
+     - final database, GDS
+     - -73.1
+     - -7.2
+     - +2.5
+     - 0
+     - 0 router markers
+     - 45,186, 50%
+     - route_retap.rst
 
 The sizing of the calendar banks is recorded in ``sizing.rst``, the
 re-pipelining of the core in ``rtl_timing.rst`` and the testbench's mutant

@@ -192,3 +192,32 @@ slew limit, which led to the placement estimates in the kept script. Its
 router began with a pass over the whole die, reached a tenth of it in 6
 minutes on 4 threads, and was stopped after 23. The final database above
 does not use the stage, since its extracted hold and slew have no miss.
+
+7. Own checks on the final database
+-----------------------------------
+
+``scripts/check_port_clock.tcl`` at SS and at FF, each in a session of its
+own: only the dispatch response group fails, against the first route's
+four failing groups::
+
+   group              clock       in  out  regs  min_ps mean_ps  max_ps skew_ps offset_ps  limit  status
+   ingest             core_clk    48    1    54   274.2   281.6   291.5   17.3    13.3     30  ok
+   reject             core_clk     1   47   114   269.2   274.4   279.0    9.8    18.3     30  ok
+   dispatch_request   core_clk     7    1     8   257.9   280.8   286.5   28.6    29.6     30  ok
+   dispatch_response  core_clk     0   43    43   257.3   289.0   299.5   42.2    30.2     30  FAIL
+   current_slot       core_clk    11    0    11   272.0   282.7   286.6   14.6    15.5     30  ok
+
+At FF the dispatch response group reads 36.9 ps of skew, and every other
+group passes. The earliest and latest registers of the failing group are
+``disp_rsp_flow[10]`` and ``disp_rsp_handle[14]``.
+
+``scripts/check_bus_report.tcl`` finds every bus net routed and 34 of 46
+segments over their limit, as on the first route. The bank command
+segments run 245 to 363 um against 100 um planned and the bank response
+segments 283 to 460 um against 40 and 235 um, because each segment takes in
+control fan-out to other banks (for instance ``g_bank[0]``'s
+``sweep_active`` to bank 1's macro); the worst bus slack is -34.8 ps, at
+bank 7's command.
+
+``scripts/check_slvt.tcl`` on the final database: 5,745 of 63,376 cells
+are SLVT, 9.1% against 28%.
