@@ -221,3 +221,39 @@ bank 7's command.
 
 ``scripts/check_slvt.tcl`` on the final database: 5,745 of 63,376 cells
 are SLVT, 9.1% against 28%.
+
+8. Trial: setup repair on global-route parasitics
+-------------------------------------------------
+
+The global-route database of this run was read into a new session, and
+``repair_timing -setup -skip_buffering -skip_gate_cloning -max_passes 2
+-max_iterations 200`` ran on global-route parasitics after ``global_route
+-start_incremental``. It ran to its end without the journal assertion seen
+on the first netlist, and took the estimate from -83.9 ps to -55.1 ps (856
+failing endpoints to 20; 658 cells resized, 17 pin swaps, 6 buffers
+removed) in about 20 minutes on 4 threads. The closing ``global_route
+-end_incremental`` then stopped with GRT-0116 (congestion), because that
+session had not routed globally itself, so no database was written. The
+same repair was then put into a copy of ``flow/groute.tcl``, inside its own
+incremental block after hold repair, and run on this run's tree database on
+4 threads. It ran to its end and the closing incremental route completed::
+
+   trial: before setup repair
+   worst slack max -83.82
+   tns max -15175.24
+   trial: after setup repair
+   worst slack max -58.24
+   tns max -392.43
+   worst slack min -7.16
+
+and after the incremental route::
+
+   Design area 45187 um^2 50% utilization.
+   worst slack max -62.61
+   tns max -1725.16
+   worst slack min -6.50
+
+The repair resized 489 cells (449 by Vt) and took 25 ps off the worst
+path and 13.5 ns off the total, but the faster paths lost hold (-6.5 ps), so
+the stage needs hold repair after setup repair, not before. The committed
+stage is unchanged; the trial's database was not routed further.
