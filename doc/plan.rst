@@ -797,9 +797,9 @@ Measured Figures
 
 The dispatch rate and latency measured by the testbench are given in section
 4.1. The other figures measured so far are listed below, each with the run
-that made it. The channel density and the IR drop of the grid now in the
-flow have not been measured on the design as built; the outline and the
-4-bank rate are under "Outline" and "Testbench figures" above.
+that made it. The channel density has not been measured on the design as
+built; the outline and the 4-bank rate are under "Outline" and "Testbench
+figures" above.
 
 ===============================  ==============================  =========================================================
 Figure                           Value                           Run
@@ -815,6 +815,8 @@ Frozen netlist, global route     -83.9 ps, hold +8.5 ps          run record "Sec
 Frozen netlist, routed           -73.1 ps, hold +2.5 ps          run record "Second route of the frozen RTL", flow extraction
 Detailed-route markers           0 after eight passes            run record "Second route of the frozen RTL"
 SLVT share, final database       9.1% (5,745 of 63,376 cells)    ``check_slvt`` on the second route
+Sign-off, second route           setup -73.1 ps, hold +2.5 ps    run record "Second route of the frozen RTL", SIGNOFF OPEN
+Static IR drop, second route     2.70% VDD, 2.81% VSS            same sign-off run (estimates: SRAM power from a table)
 ===============================  ==============================  =========================================================
 
 The cell counts are of the RTL described here, after the timing work. The

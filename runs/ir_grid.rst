@@ -52,3 +52,7 @@ use of 1.25% at global route. The placement on it is the same as on the old
 grid (WNS -26.03 ps, TNS -80.0 ps, area 44,815 um2 in both logs), because
 nothing below M7 changed. Wider M5 and M6 straps over the centre are the
 next step if the sign-off check still reads over 3%.
+
+The whole sign-off run of the second route on this grid (record "Second
+route of the frozen RTL", section 5) read 2.70% on VDD (18.9 mV) and 2.81%
+on VSS (19.7 mV), and its drop check passed.

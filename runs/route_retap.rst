@@ -180,6 +180,40 @@ Detailed-route time, 14 threads (min)  65 (2 passes) 83 (8 passes)
 Area (um2)                             45,158        45,186
 =====================================  ============  ============
 
+Whole sign-off run
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/canalo_sch.toml -j 10 --record`` ran on this final
+database in both modes and completed in about 74 minutes (the routing
+check reported last, at 71). Its figures are in ``signoff.csv``. The verdict::
+
+   SIGNOFF OPEN canalo_sch (not signed off): 27 passed; open: slack; not
+   applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=============  ================================================  ==================================
+Check          This route                                        First route
+=============  ================================================  ==================================
+slack          setup -73.1 ps at SS (506 of 15,056 endpoints,    setup -217.0 ps (1,593
+               7.2 ns in all); hold met at every corner and      endpoints, 127.8 ns); hold
+               mode (+2.5 ps)                                    -8.4 ps
+electrical     pass (13 of 13)                                   71 pins over the slew limit
+ir             pass: 2.70% on VDD (18.9 mV), 2.81% on VSS        4.41% and 4.83%
+               (19.7 mV)
+drc            pass (3 of 3)                                     8 rules broken
+lvs            pass (7 of 7)                                     244 shorts
+routing        pass (6 of 6)                                     27 of 31 items failed
+=============  ================================================  ==================================
+
+The setup figure equals the flow's own extracted timing. The worst path
+runs from ``u_summary_sel.current_onehot[12]`` to ``table_retiring[0]``.
+The drop figures are estimates, since the SRAM power is the
+specification's per-macro figure; they land within 0.1 point of the
+study's scaled estimate. Power reads 104.1 mW (an estimate: typical-only
+SRAM views). Before this run the pending list's rows for electrical, ir,
+drc, lvs and routing were removed, as the flow's reports showed no miss
+for them; a first start of the run with those rows still listed was
+stopped after its LVS check had passed and flagged its row.
+
 6. Post-route repair stage
 --------------------------
 

@@ -13,16 +13,16 @@ register ring on the south edge.
 
 ![Routed layout](runs/canalo_sch_layout.png)
 
-The block is **not signed off**. The RTL is frozen at commit cb16d06, with
-the outline fixed at 370.656 x 247.320 um (91,670.6 um2, 48% starting
-utilization, arithmetic in `doc/plan.rst`). The frozen netlist places within
-the timing target (-26.0 ps) and routes clean: the second route, with the
-clock tree's macro taps set by measured arrival, setup repair after the tree
-and a denser M7 and M8 grid, ended detailed routing with no marker and
-misses setup by 73.1 ps on the flow's extracted parasitics, with hold met
-(`runs/route_retap.rst`). The last whole `signoff run`, on the first route,
-ended SIGNOFF OPEN (`runs/route_frozen.rst`, section 6). The open items stand in
-`signoff/pending`.
+The block is **not signed off**: setup misses by 73.1 ps. The RTL is frozen
+at commit cb16d06, with the outline fixed at 370.656 x 247.320 um
+(91,670.6 um2, 48% starting utilization, arithmetic in `doc/plan.rst`). The
+frozen netlist places within the timing target (-26.0 ps) and its second
+route, with the clock tree's macro taps set by measured arrival, setup
+repair after the tree and a denser M7 and M8 grid, went through a whole
+`signoff run` in both modes: SIGNOFF OPEN, 27 checks passed (among them
+hold, slew, static drop, DRC, LVS and routing) and only slack open, at
+-73.1 ps on 506 endpoints (`runs/route_retap.rst`, figures in
+`runs/signoff.csv`). The open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -31,8 +31,8 @@ typical-only SRAM timing views are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | -26.0 ps at placement with ideal clocks; -73.1 ps routed, on the flow's extracted parasitics (estimates: typical-only SRAM views) | commit cb16d06, `runs/place_frozen.rst`, `runs/route_retap.rst` |
-| Hold, SS and FF | no violation | +2.5 ps routed, flow's extraction | `runs/route_retap.rst` |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | -26.0 ps at placement with ideal clocks; -73.1 ps routed (506 of 15,056 endpoints, 7.2 ns in all; estimates: typical-only SRAM views) | commit cb16d06, `runs/place_frozen.rst`; sign-off run of the second route, `runs/route_retap.rst` |
+| Hold, SS and FF | no violation | +2.5 ps, both modes | sign-off run of the second route |
 | Dispatch latency, request to response pins | at most 9 cycles | 6 cycles | bench `test=latency`, commit cb16d06 |
 | Workload dispatch rate, 8 banks | at least 900 per mille | 954 per mille | bench `test=workload`, commit cb16d06 |
 | Workload dispatch rate, 4 banks | at least 800 per mille | 922 per mille | `runs/rtl_timing.rst` (RTL copy with 4 banks) |
@@ -41,8 +41,8 @@ typical-only SRAM timing views are estimates.
 | Cells | about 48,000 (size ceiling 96,000) | 53,723 logic cells at 8 banks | synthesis of commit cb16d06 |
 | SLVT share | at most 28% of cells | 12.6% after synthesis; 9.1% on the final database (5,745 of 63,376 cells, taps and fill left out) | synthesis of commit cb16d06; `check_slvt` on the second route |
 | Outline | 3:2 from 48% utilization | 370.656 x 247.320 um, frozen | floorplan log, commit cb16d06 |
-| Static IR drop | at most 3% per rail | 4.41% VDD, 4.83% VSS on the first route's grid; about 2.6% and 2.7% estimated for the grid now in the flow | `runs/route_frozen.rst`, `runs/ir_grid.rst` |
-| DRC and LVS | no class beyond a stock block's | detailed route ended with 0 router markers | `runs/route_retap.rst` |
+| Static IR drop | at most 3% per rail | 2.70% VDD, 2.81% VSS (estimates: SRAM power from the specification's table) | sign-off run of the second route, `runs/ir_grid.rst` |
+| DRC and LVS | no class beyond a stock block's | DRC, LVS and routing checks pass; 0 router markers | sign-off run of the second route |
 | Port-register clock skew (own limit, 30 ps) | at most 30 ps | 42.2 ps (dispatch response group, SS); other groups pass | `check_port_clock` on the second route, `runs/route_retap.rst` |
 | Bus lengths against the bus plan (own limit) | plan + 25% + 40 um | 34 of 46 segments over | `check_bus_report` on the second route |
 | Testbench mutants | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | `runs/mutants.rst` |
@@ -62,25 +62,24 @@ Closed:
   arrival and the macro clock pins re-tapped by measured arrival, hold and
   setup repair after the tree, global route with hold repair, detailed route
   to its end, fill and streaming, and the hand-off views (`make views`).
-- A whole `signoff run` of the first routed database in both modes, with its
-  verdict (SIGNOFF OPEN) and figures recorded in `runs/signoff.csv`
-  (`runs/route_frozen.rst`, section 6).
+- Whole `signoff run`s in both modes of the first route (SIGNOFF OPEN, 22
+  passed, `runs/route_frozen.rst`) and of the second route (SIGNOFF OPEN,
+  27 passed, only slack open, `runs/route_retap.rst`), with the figures of
+  the latter in `runs/signoff.csv`.
 - Own checks, each seen to reject a bad input: floorplan and frozen outline,
   SLVT share, scan shift through every chain (Verilator), four-state reset
   (Icarus), port-register clocks, routed bus lengths, and the abstract's
   fabric tracks.
 
 Open:
-- Setup misses by 73.1 ps after routing (flow's extraction). The worst
-  paths are logic depth in the summary select and clock skew between the
-  bank channels and the centre: the west channel's leaf buffers take about
-  94 ps against 20 to 30 ps in the centre (`runs/route_retap.rst`).
-- Setup is repaired after the tree but not after global route:
-  `repair_timing -setup` stopped on a database journal assertion once
-  global routes existed (`runs/route_frozen.rst`), and global route costs
-  about 30 ps.
-- The static drop of the new grid is an estimate until the sign-off drop
-  check reads it (`runs/ir_grid.rst`).
+- Setup misses by 73.1 ps after routing. The worst paths are logic depth
+  in the summary select and clock skew between the bank channels and the
+  centre: the west channel's leaf buffers take about 94 ps against 20 to
+  30 ps in the centre (`runs/route_retap.rst`).
+- Setup is repaired after the tree but not after global route. A trial
+  showed that repair on global-route parasitics now runs inside the stage's
+  incremental route and gains about 20 ps, but needs hold repair after it
+  (`runs/route_retap.rst`, section 8).
 - The port-register clock check fails in the dispatch response group
   (42.2 ps against 30 ps) and the bus check on 34 of 46 segments
   (`runs/route_retap.rst`).
