@@ -52,15 +52,6 @@ proc net_flops {nets} {
     return $found
 }
 
-proc net_driver_inst {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return NULL
-}
-
 proc net_driver_location {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
