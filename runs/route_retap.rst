@@ -289,5 +289,17 @@ and after the incremental route::
 
 The repair resized 489 cells (449 by Vt) and took 25 ps off the worst
 path and 13.5 ns off the total, but the faster paths lost hold (-6.5 ps), so
-the stage needs hold repair after setup repair, not before. The committed
-stage is unchanged; the trial's database was not routed further.
+the stage needs hold repair after setup repair, not before.
+
+A third trial put setup repair first and hold repair after it, in the same
+incremental block. Hold repair then found 54 endpoints and inserted 54
+buffers, and the stage ended::
+
+   Design area 45187 um^2 50% utilization.
+   worst slack max -62.61
+   tns max -1768.56
+   worst slack min 8.28
+
+against -83.85 ps, -19.1 ns and +8.48 ps for the committed stage. The
+committed stage is unchanged, so that it still makes this run's final
+database; the trials' databases were not routed further.

@@ -76,10 +76,11 @@ Open:
   in the summary select and clock skew between the bank channels and the
   centre: the west channel's leaf buffers take about 94 ps against 20 to
   30 ps in the centre (`runs/route_retap.rst`).
-- Setup is repaired after the tree but not after global route. A trial
+- Setup is repaired after the tree but not after global route. Trials
   showed that repair on global-route parasitics now runs inside the stage's
-  incremental route and gains about 20 ps, but needs hold repair after it
-  (`runs/route_retap.rst`, section 8).
+  incremental route: with setup repair before hold repair the stage ended
+  at -62.6 ps, TNS -1.8 ns and hold +8.3 ps, against -83.9 ps, -19.1 ns and
+  +8.5 ps (`runs/route_retap.rst`, section 8). It is not yet in the flow.
 - The port-register clock check fails in the dispatch response group
   (42.2 ps against 30 ps) and the bus check on 34 of 46 segments
   (`runs/route_retap.rst`).
