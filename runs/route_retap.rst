@@ -256,6 +256,12 @@ bank 7's command.
 ``scripts/check_slvt.tcl`` on the final database: 5,745 of 63,376 cells
 are SLVT, 9.1% against 28%.
 
+``make views`` on the final database wrote the hand-off views: the abstract
+(278 pins, 1,931 fabric tracks free and 1,931 M7 obstructions), Liberty at
+SS and FF in sessions of their own, the SDC of each mode, the netlist, SPEF
+and GDS. ``make views-test`` rejected the database with an open fabric
+track.
+
 8. Trial: setup repair on global-route parasitics
 -------------------------------------------------
 
