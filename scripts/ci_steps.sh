@@ -28,9 +28,27 @@ run_step() {
     fi
 }
 
+# The sign-off command writes bench scripts and starts them in parallel, and
+# once, in a CI dry run at -j 8, one failed to start with "Text file busy"
+# (an error of the command's own, before any bench ran). The step is run
+# again once in that case only, and says so; any other failure stands.
+signoff_function() {
+    local log=$log_dir/signoff_function.first.log
+    if signoff run signoff/canalo_sch.toml --only lock,design,bench,mutants,coverage -j "$CI_THREADS" \
+        --out build/signoff/ci-function 2>&1 | tee "$log"; then
+        return 0
+    fi
+    if ! grep -q "Text file busy" "$log"; then
+        return 1
+    fi
+    echo "ci: the sign-off command failed to start a bench script (Text file busy); running the step again once"
+    signoff run signoff/canalo_sch.toml --only lock,design,bench,mutants,coverage -j "$CI_THREADS" \
+        --out build/signoff/ci-function
+}
+
 # Models and function
 run_step reference_model make model-reference
-run_step signoff_function signoff run signoff/canalo_sch.toml --only lock,design,bench,mutants,coverage -j "$CI_THREADS" --out build/signoff/ci-function
+run_step signoff_function signoff_function
 
 # Flow through placement
 run_step synthesis make synth NUM_THREADS=4

@@ -88,6 +88,11 @@ Open:
   chain to the final database.
 - `make signoff` has not been run end to end from a clean checkout; the
   stages were run one by one with the committed scripts.
+- In one CI dry run (commit 7bf4ff5, `-j 8`) the sign-off command failed to
+  start one of its own bench scripts ("Text file busy"), so its mutants
+  check ended in ERROR before any bench ran. `scripts/ci_steps.sh` runs that
+  step again once in that case only, and says so in its log; any other
+  failure stands.
 - A single deep bucket is served at one flow every three cycles, and the
   32-cycle visibility bound rests on simulation only (`doc/design_review.rst`).
 
