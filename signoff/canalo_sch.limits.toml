@@ -99,3 +99,10 @@ min = 0
 [[goal]]
 figure = "bench_dispatch_latency_cycles"
 max = 9
+
+# Outline fixed at RTL freeze: 370.656 x 247.320 um, 3:2, from 48% starting
+# utilization of the frozen netlist's macros and standard cells.
+[[goal]]
+figure = "die_area_um2"
+min = 91670
+max = 91671
