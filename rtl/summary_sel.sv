@@ -336,7 +336,9 @@ module summary_sel #(
 
   logic [7:0][31:0] candidate;
   logic [7:0]       class_due;
-  logic [7:0][4:0]  class_group;
+  logic [7:0][31:0] class_first;
+  logic [7:0]       best_onehot;
+  logic [31:0]      best_first;
   logic             best_valid;
   logic [2:0]       best_class;
   logic [4:0]       best_group;
@@ -352,32 +354,43 @@ module summary_sel #(
     end
   end
 
-  // First group of each class in window order, found for every class in
-  // parallel with the class priority, which then only selects one of them
+  // First group of each class in window order, one-hot. The groups from the
+  // window base up come first, then those below it. The prefix ORs are
+  // written in log form because ABC keeps a ripple chain as it is.
+  function automatic logic [31:0] lowest_set(input logic [31:0] bits);
+    logic [31:0] below;
+    below = bits << 1;
+    for (int step = 1; step < 32; step *= 2) begin
+      below = below | (below << step);
+    end
+    return bits & ~below;
+  endfunction
+
   always_comb begin
     for (int c = 0; c < 8; c++) begin
       logic [31:0] upper;
       upper          = candidate[c] & upper_mask;
-      class_group[c] = '0;
-      for (int g = 31; g >= 0; g--) begin
-        if (upper != '0 ? upper[g] : candidate[c][g]) begin
-          class_group[c] = 5'(g);
-        end
-      end
+      class_first[c] = upper != '0 ? lowest_set(upper) : lowest_set(candidate[c]);
     end
   end
 
+  // Class priority
   always_comb begin
-    best_valid = 1'b0;
-    best_class = '0;
+    best_valid = class_due != '0;
     for (int c = 0; c < 8; c++) begin
-      if (class_due[c]) begin
-        best_valid = 1'b1;
-        best_class = 3'(c);
-      end
+      best_onehot[c] = class_due[c] && (class_due >> (c + 1)) == '0;
     end
-    best_group = class_group[best_class];
-    best_key   = {best_class, ~4'(best_group - window_base)};
+    best_class = '0;
+    best_first = '0;
+    for (int c = 0; c < 8; c++) begin
+      best_class = best_class | (best_onehot[c] ? 3'(c) : 3'd0);
+      best_first = best_first | (best_onehot[c] ? class_first[c] : '0);
+    end
+    best_group = '0;
+    for (int g = 0; g < 32; g++) begin
+      best_group = best_group | (best_first[g] ? 5'(g) : 5'd0);
+    end
+    best_key = {best_class, ~4'(best_group - window_base)};
   end
 
   always_ff @(posedge clk) begin
@@ -400,8 +413,9 @@ module summary_sel #(
   logic [INDEX_BITS-1:0]    free_index;
   logic                     fetch;
   logic                     replace;
-  logic [INDEX_BITS-1:0]    worst_index;
-  logic                     worst_valid;
+  logic                     table_settled;
+  logic [TABLE_ENTRIES-1:0] worst;
+  logic [TABLE_ENTRIES-1:0] outranked;
   logic [TABLE_ENTRIES-1:0] write_back;
   logic                     hold_next;
 
@@ -418,20 +432,52 @@ module summary_sel #(
 
   // A better group than the worst settled entry retires that entry, so a
   // newly due bucket of a higher class never waits behind a full table.
+  // A replace needs every entry valid and none loading or retiring, so the
+  // worst entry is found among all of them by pairwise key compares, the
+  // lowest index winning a tie.
   always_comb begin
-    worst_valid = 1'b0;
-    worst_index = '0;
     for (int e = 0; e < TABLE_ENTRIES; e++) begin
-      if (table_valid[e] && !table_retiring[e]
-          && (!worst_valid || table_key[e] < table_key[worst_index])) begin
-        worst_valid = 1'b1;
-        worst_index = INDEX_BITS'(e);
+      worst[e] = 1'b1;
+      for (int f = 0; f < TABLE_ENTRIES; f++) begin
+        if (f < e && table_key[f] <= table_key[e]) begin
+          worst[e] = 1'b0;
+        end
+        if (f > e && table_key[f] < table_key[e]) begin
+          worst[e] = 1'b0;
+        end
       end
     end
-    replace = find_enable && best_valid && !have_free && worst_valid
-              && table_retiring == '0 && table_loading == '0
-              && best_key > table_key[worst_index];
   end
+
+  // Best key above an entry's key, decided without the best key itself. It
+  // is above when a higher class is due, or when the entry's own class has a
+  // candidate ahead of the entry's group in the window. The window masks
+  // are loaded together from the window group, so every candidate lies in
+  // the window and the earliest one gives the key.
+  always_comb begin
+    for (int e = 0; e < TABLE_ENTRIES; e++) begin
+      logic [2:0]  entry_class_key;
+      logic [3:0]  offset;
+      logic [5:0]  limit;
+      logic [31:0] ahead;
+      logic [7:0]  higher;
+      entry_class_key = table_key[e][6:4];
+      offset          = ~table_key[e][3:0];
+      limit           = 6'(window_base) + 6'(offset);
+      for (int g = 0; g < 32; g++) begin
+        ahead[g] = limit[5] ? upper_mask[g] || 5'(g) < limit[4:0]
+                            : upper_mask[g] && 5'(g) < limit[4:0];
+      end
+      for (int c = 0; c < 8; c++) begin
+        higher[c] = c > entry_class_key;
+      end
+      outranked[e] = (class_due & higher) != '0
+                     || (candidate[entry_class_key] & ahead) != '0;
+    end
+  end
+
+  assign table_settled = table_valid == '1 && table_retiring == '0 && table_loading == '0;
+  assign replace       = find_enable && table_settled && outranked != '0;
 
   // While an entry that still holds due buckets is being written back, no
   // other group is fetched, so that a worse group of the same class cannot
@@ -539,7 +585,7 @@ module summary_sel #(
   always_comb begin
     for (int c = 0; c < 8; c++) begin
       for (int g = 0; g < 32; g++) begin
-        fetch_bit[c][g]     = fetch && best_class == c && best_group == g;
+        fetch_bit[c][g]     = fetch && best_onehot[c] && class_first[c][g];
         release_bit[c][g]   = release_valid && release_class == c && release_group == g;
         summary_clear[c][g] = release_bit[c][g] && release_empty;
       end
@@ -619,7 +665,7 @@ module summary_sel #(
         table_loading[e] <= 1'b0;
         table_valid[e]   <= 1'b1;
       end else if (table_valid[e]) begin
-        if (table_spent[e] || !find_enable || (replace && worst_index == e)) begin
+        if (table_spent[e] || !find_enable || (replace && worst[e])) begin
           table_retiring[e] <= 1'b1;
         end
       end
