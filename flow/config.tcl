@@ -109,14 +109,37 @@ set hold_buffer     BUFx2_ASAP7_75t_L
 # netlist, so repair after placement keeps a fifth of it in hand.
 set slew_margin_pct 20
 
+# Port register groups placed together and clocked from a branch of their
+# own, so that their clock skew stays inside the port budget
+set port_register_groups {dispatch {disp_rsp_* disp_req_*}}
+set port_group_row_length 12
+
+# Regions whose ungated registers get a branch of core_clk of their own,
+# built alone and hung on the centre's tree by measured arrival (cts.tcl)
+set clock_branch_regions {west_link west_bank east_bank east_link north_rows south_rows}
+if {[info exists ::env(CLOCK_BRANCH_REGIONS)]} {
+    set clock_branch_regions $::env(CLOCK_BRANCH_REGIONS)
+}
+set clock_branch_buffer  BUFx12f_ASAP7_75t_L
+
 # Fanout at which repair after the tree splits a net. Neither Liberty nor the
 # constraints limit fanout; this is the flow's own bound.
 set repair_max_fanout 32
 
-# Post-route repair (eco.tcl): slew on placement estimates with the margin
-# of the earlier stages, hold on extracted parasitics with a margin for the
-# difference between the flow's extraction and sign-off's.
-set eco_slew_margin_pct   20
+# Setup repair on global-route parasitics (groute.tcl). Buffering is left
+# on: with sizing and Vt swap alone a trial on the second route's tree ended
+# at -62.6 ps, with buffers and four passes at -28.7 ps.
+set groute_setup_repair_args {-max_passes 4}
+if {[info exists ::env(GROUTE_SETUP_REPAIR_ARGS)]} {
+    set groute_setup_repair_args $::env(GROUTE_SETUP_REPAIR_ARGS)
+}
+
+# Post-route repair (eco.tcl): setup by Vt swap on extracted parasitics with
+# a margin for the difference between the flow's extraction and sign-off's,
+# then hold buffers only if hold is below its margin.
+set eco_setup_margin_ps   5
+set eco_setup_passes      4
+set eco_setup_iterations  400
 set eco_hold_margin_ps    5
 set droute_iterations_eco 20
 

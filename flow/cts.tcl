@@ -16,6 +16,14 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_lay
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Port group registers, found while every register is still clocked
+set port_group_of [dict create]
+foreach {group patterns} $port_register_groups {
+    foreach inst [port_group_registers $patterns] {
+        dict set port_group_of [$inst getName] ${group}_ports
+    }
+}
+
 # =============================================================================
 # Procedures
 # =============================================================================
@@ -50,6 +58,15 @@ proc net_flops {nets} {
         }
     }
     return $found
+}
+
+proc net_load_location {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            return [[$iterm getInst] getLocation]
+        }
+    }
+    return {}
 }
 
 proc net_driver_location {net} {
@@ -110,6 +127,14 @@ proc refresh_timing {} {
     sta::worst_slack_cmd max
 }
 
+# A new clock buffer 2 um up and right of a tree net's driver
+proc place_beside_driver {buffer tap_net} {
+    lassign [net_driver_location $tap_net] x y
+    set offset [expr {round(2 * $::dbu)}]
+    $buffer setLocation [expr {$x + $offset}] [expr {$y + $offset}]
+    $buffer setPlacementStatus PLACED
+}
+
 # Tree net nearest a target arrival, each micron from the net's driver
 # counting as ps_per_um of error
 proc best_tap {tap_arrival x y target {ps_per_um 1.0}} {
@@ -130,19 +155,20 @@ proc best_tap {tap_arrival x y target {ps_per_um 1.0}} {
 # =============================================================================
 # Clock gates
 # =============================================================================
-# Every ICGx1 is swapped for ICGx4 of the same flavour, which has the same
-# 2.06 fF clock pin. The x4 gate holds its delay if a gated net gets many
-# sinks without a root buffer (23 fF: 66 ps against 167 ps at SS).
+# Every gate becomes an SLVT ICGx4, which has the same 2.06 fF clock pin.
+# The x4 gate holds its delay if a gated net gets many sinks without a root
+# buffer (23 fF: 66 ps against 167 ps at SS). The gate is clocked ahead of
+# the registers by its subtree, so an enable path has that much less time,
+# and the RVT gate's 84 ps of setup made the fetched-set gate's enable the
+# worst path of the tree stage (-112.8 ps); the SLVT gate took 31 ps off it.
 set gates {}
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![string match ICG* $master_name]} continue
     lappend gates $inst
-    if {[regsub {^ICGx1_} $master_name ICGx4_ stronger]} {
-        $inst swapMaster [[ord::get_db] findMaster $stronger]
-    }
+    $inst swapMaster [[ord::get_db] findMaster [regsub {^ICGx[0-9]+_ASAP7_75t_[A-Z]+$} $master_name ICGx4_ASAP7_75t_SL]]
 }
-puts "cts: [llength $gates] clock gates, ICGx1 swapped for ICGx4"
+puts "cts: [llength $gates] clock gates, now ICGx4 SLVT"
 
 # =============================================================================
 # Macro clock pins off the tree
@@ -180,11 +206,63 @@ foreach inst $gates {
     $iterm disconnect
 }
 
+# =============================================================================
+# Regional branches
+# =============================================================================
+# Built as one tree, core_clk reached the bank channels' registers 50 to
+# 60 ps after the centre's, a third of it in the long leaf clusters of the
+# narrow channels (runs/route_retap.rst), and bank reads into the centre
+# lost that as skew. The ungated registers of each region outside the centre
+# are moved onto a branch net with a root buffer of its own at their
+# centroid. Each branch is built as a tree alone, over its region only, and
+# hung on the centre's tree like the gates, at the tap whose arrival plus the
+# branch's latency meets the centre registers' mean.
+#
+# A port register group gets a branch of its own in the same way, so that
+# its registers share one small subtree.
+set regions [floorplan_regions]
+set branch_sinks [dict create]
+foreach iterm [[$block findNet core_clk] getITerms] {
+    set inst [$iterm getInst]
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    set region [region_of $regions $x $y]
+    if {[dict exists $port_group_of [$inst getName]]} {
+        dict lappend branch_sinks [dict get $port_group_of [$inst getName]] $iterm
+    } elseif {$region in $clock_branch_regions} {
+        dict lappend branch_sinks $region $iterm
+    }
+}
+
+set branches {}
+dict for {region iterms} $branch_sinks {
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        set x_sum [expr {$x_sum + $x}]
+        set y_sum [expr {$y_sum + $y}]
+    }
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_branch_buffer] core_clk_${region}_root]
+    set net [odb::dbNet_create $block core_clk_${region}]
+    $net setSigType CLOCK
+    [$root findITerm Y] connect $net
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $root setLocation [expr {round($x_sum / [llength $iterms])}] [expr {round($y_sum / [llength $iterms])}]
+    $root setPlacementStatus PLACED
+    lappend branches [list $region $root [$net getName]]
+    puts "cts: branch $region, [llength $iterms] registers"
+}
+set branch_names [lmap entry $branches {lindex $entry 2}]
+
 # The net names are joined into one string because the tree builder splits
 # its argument on spaces, and a list would add escapes to the bracketed names.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
-    -clk_nets [join [concat {core_clk ring_clk} $gated_names] " "] \
+    -clk_nets [join [concat {core_clk ring_clk} $gated_names $branch_names] " "] \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable \
@@ -245,6 +323,133 @@ foreach entry $gate_clock_pins {
 }
 
 # =============================================================================
+# Regional branches on the centre tree
+# =============================================================================
+# After the tree is built, each branch's own root buffer is removed and a
+# head buffer beside the driver of the centre tree net it taps drives the
+# branch net, and with it the long wire out to the tree builder's root
+# buffer of the region. Tapped at the centre's root net, the branches still
+# came 60 to 70 ps after the centre's registers in a trial, so the centre is
+# delayed by whole buffer stages behind its root until it is no longer
+# earlier than the latest branch. The heads are then moved by measured
+# arrival, like the macro pins below, until each region's mean register
+# arrival is within the tolerance of the centre's.
+set branch_head_buffer  BUFx8_ASAP7_75t_L
+set centre_delay_buffer BUFx12f_ASAP7_75t_L
+set centre_delay_stages 3
+set branch_tolerance_ps 4
+set branch_tap_passes   6
+set branch_ps_per_um    0.2
+
+set centre_flops [net_flops [tree_nets [$block findNet core_clk]]]
+set root_net ""
+foreach iterm [[$block findNet core_clk] getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set root_net [[[$iterm getInst] findITerm Y] getNet]
+    }
+}
+
+set branch_heads {}
+foreach entry $branches {
+    lassign $entry region root net_name
+    odb::dbInst_destroy $root
+    set head [odb::dbInst_create $block [[ord::get_db] findMaster $branch_head_buffer] core_clk_${region}_head]
+    [$head findITerm A] connect $root_net
+    [$head findITerm Y] connect [$block findNet $net_name]
+    place_beside_driver $head $root_net
+    lappend branch_heads [list $region $head $net_name [$root_net getName]]
+}
+
+proc branch_means {} {
+    set means {}
+    foreach entry $::branch_heads {
+        lappend means [mean_arrival_ps [net_flops [tree_nets [[ord::get_db_block] findNet [lindex $entry 2]]]]]
+    }
+    return $means
+}
+
+# Centre delay stages between the root buffer and the centre's tree
+set head_names [lmap entry $branch_heads {[lindex $entry 1] getName}]
+for {set stage 1} {$stage <= $centre_delay_stages && [llength $branch_heads]} {incr stage} {
+    refresh_timing
+    set centre_mean [mean_arrival_ps $centre_flops]
+    set latest [tcl::mathfunc::max {*}[branch_means]]
+    puts [format "cts: centre delay %d stages, centre %6.1f ps, latest branch %6.1f ps" \
+        [expr {$stage - 1}] $centre_mean $latest]
+    if {$centre_mean >= $latest - $branch_tolerance_ps} break
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $centre_delay_buffer] core_clk_centre_delay_$stage]
+    set delayed_net [odb::dbNet_create $block core_clk_centre_delayed_$stage]
+    $delayed_net setSigType CLOCK
+    foreach iterm [$root_net getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getInst] getName] in $head_names} continue
+        $iterm disconnect
+        $iterm connect $delayed_net
+    }
+    [$delay findITerm A] connect $root_net
+    [$delay findITerm Y] connect $delayed_net
+    place_beside_driver $delay $root_net
+}
+
+# Taps for the branches: the centre's tree, the root net and the delay stages
+refresh_timing
+set branch_nets {}
+foreach entry $branch_heads {
+    foreach net [tree_nets [$block findNet [lindex $entry 2]]] {
+        lappend branch_nets [$net getName]
+    }
+}
+set centre_taps [dict create]
+foreach net [tree_nets $root_net] {
+    if {[$net getName] in $branch_nets} continue
+    set arrival [net_arrival_ps $net]
+    if {$arrival ne ""} {
+        dict set centre_taps [$net getName] $arrival
+    }
+}
+
+for {set pass 1} {$pass <= $branch_tap_passes && [llength $branch_heads]} {incr pass} {
+    refresh_timing
+    set centre_mean [mean_arrival_ps $centre_flops]
+    set moved 0
+    set updated {}
+    foreach entry $branch_heads branch_mean [branch_means] {
+        lassign $entry region head net_name tap
+        set error [expr {$branch_mean - $centre_mean}]
+        set tap_now [net_arrival_ps [$block findNet $tap]]
+        puts [format "cts: branch pass %d %-12s centre %6.1f ps, branch %6.1f ps, tap %s at %6.1f ps" \
+            $pass $region $centre_mean $branch_mean $tap $tap_now]
+        if {abs($error) > $branch_tolerance_ps && $pass < $branch_tap_passes} {
+            lassign [net_load_location [$block findNet $net_name]] x y
+            set best [best_tap $centre_taps $x $y [expr {$tap_now - $error}] $branch_ps_per_um]
+            if {$best ne $tap} {
+                [$head findITerm A] disconnect
+                [$head findITerm A] connect [$block findNet $best]
+                place_beside_driver $head [$block findNet $best]
+                set tap $best
+                incr moved
+            }
+        }
+        lappend updated [list $region $head $net_name $tap]
+    }
+    set branch_heads $updated
+    if {!$moved} break
+}
+
+# The macros may tap the branches too, but not the long wires out to them
+if {[llength $branch_heads]} {
+    refresh_timing
+    set arrivals [dict create]
+    foreach net [tree_nets [$block findNet core_clk]] {
+        if {[$net getName] in [lmap entry $branch_heads {lindex $entry 2}]} continue
+        set arrival [net_arrival_ps $net]
+        if {$arrival ne ""} {
+            dict set arrivals [$net getName] $arrival
+        }
+    }
+    dict set tap_arrival core_clk $arrivals
+}
+
+# =============================================================================
 # Macro clock pins on the register tree
 # =============================================================================
 # Each macro clock pin gets two buffers of its own: a head beside the driver
@@ -273,20 +478,27 @@ set macro_lead_ps      20
 set macro_tolerance_ps 8
 set macro_tap_passes   5
 set macro_ps_per_um    0.5
-set macro_buffer_offset_um 2
 
-proc place_beside_driver {buffer tap_net} {
-    lassign [net_driver_location $tap_net] x y
-    set offset [expr {round($::macro_buffer_offset_um * $::dbu)}]
-    $buffer setLocation [expr {$x + $offset}] [expr {$y + $offset}]
-    $buffer setPlacementStatus PLACED
+# The bitmap macros are clocked after the registers instead. The write data
+# is the end of the set and write-back merge (1,075 ps of data at
+# placement), and the read address comes from the select, while the read
+# data had 439 ps to spare at the tree stage. Both clock pins of the 64x64
+# macros are therefore aimed at the registers' mean plus the lag below, and
+# hold repair pays for it on the short paths into the write port.
+set macro_lag_ps {fakeregfile_64x64 60}
+proc macro_offset_ps {iterm} {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[dict exists $::macro_lag_ps $master]} {
+        return [expr {-[dict get $::macro_lag_ps $master]}]
+    }
+    return $::macro_lead_ps
 }
 
 set macro_buffers {}
 foreach entry $macro_clock_pins {
     lassign $entry iterm root_name
     lassign [$iterm getAvgXY] found macro_x macro_y
-    set target [expr {[dict get $register_latency $root_name] - $macro_lead_ps - $macro_buffer_ps}]
+    set target [expr {[dict get $register_latency $root_name] - [macro_offset_ps $iterm] - $macro_buffer_ps}]
     set best [best_tap [dict get $tap_arrival $root_name] $macro_x $macro_y $target $macro_ps_per_um]
 
     set macro [$iterm getInst]
@@ -319,7 +531,7 @@ for {set pass 1} {$pass <= $macro_tap_passes} {incr pass} {
     foreach entry $macro_buffers {
         lassign $entry iterm buffer root_name tap
         set macro [$iterm getInst]
-        set pin_target [expr {[dict get $register_latency $root_name] - $macro_lead_ps}]
+        set pin_target [expr {[dict get $register_latency $root_name] - [macro_offset_ps $iterm]}]
         set arrival [iterm_arrival_ps $iterm]
         set error [expr {$arrival - $pin_target}]
         set tap_now [dict get $tap_arrival $root_name $tap]
@@ -366,6 +578,7 @@ foreach inst $gates {
     set flops [net_flops [tree_nets [[$inst findITerm GCLK] getNet]]]
     puts [format "cts: gated  %-48s %4d registers %6.1f ps" [$inst getName] [llength $flops] [mean_arrival_ps $flops]]
 }
+report_clock_regions "tree before repair"
 
 # =============================================================================
 # Electrical repair
@@ -428,5 +641,6 @@ report_clock_skew
 report_worst_slack -max
 report_tns
 report_worst_slack -min
+report_clock_regions "end of stage"
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded
 report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded

@@ -5,7 +5,7 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/config.tcl
 source $flow_dir/lib.tcl
 
-read_db $build_dir/6_route.odb
+read_db $build_dir/6_3_eco.odb
 load_liberty
 set ::clock_tree_built 1
 read_sdc constraints/${design_name}_func.sdc

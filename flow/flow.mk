@@ -48,7 +48,7 @@ $(BUILD)/6_route.odb: $(BUILD)/6_1_groute.odb flow/droute.tcl constraints/$(DESI
 $(BUILD)/6_3_eco.odb: $(BUILD)/6_route.odb flow/eco.tcl constraints/$(DESIGN)_func.sdc $(FLOW_COMMON)
 	$(call run_stage,flow/eco.tcl,$(BUILD)/6_3_eco.log)
 
-$(BUILD)/7_final.odb: $(BUILD)/6_route.odb flow/finish.tcl constraints/$(DESIGN)_func.sdc $(FLOW_COMMON)
+$(BUILD)/7_final.odb: $(BUILD)/6_3_eco.odb flow/finish.tcl constraints/$(DESIGN)_func.sdc $(FLOW_COMMON)
 	$(call run_stage,flow/finish.tcl,$(BUILD)/7_final.log)
 
 # =============================================================================

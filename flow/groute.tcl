@@ -43,17 +43,29 @@ report_worst_slack -min
 # Repair on global-route parasitics
 # =============================================================================
 # Routed wires are longer than the placement estimates, which took 37 ps of
-# hold back on the 63ec7db netlist. Hold is repaired again at both corners
-# with the HB delay cells freed, and the moved cells are legalized and
-# rerouted incrementally. Setup is not repaired here: repair_timing -setup
-# stops on an assertion in the database journal (commitEco) once global
-# routes exist, inside an incremental route or not.
+# hold back on the 63ec7db netlist and 31 ps of setup on the second route
+# (tree stage -52.9 ps, global route -83.8 ps). Inside one incremental route:
+# slew and capacitance first, then setup by sizing on the global-route
+# parasitics, then hold at both corners with the HB delay cells freed, so
+# that hold repair sees the resized cells (the other order left hold at
+# -6.5 ps in a trial, runs/route_retap.rst). The moved cells are legalized
+# and rerouted incrementally. An earlier openroad stopped on a database
+# journal assertion (commitEco) in setup repair after global route; this one
+# does not, inside the incremental block.
 set hold_margin_ps      10
 set hold_buffer_percent 5
 global_route -start_incremental
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
 set_case_analysis 0 [get_ports $scan_enable_port]
+puts "groute: before setup repair"
+report_worst_slack -max
+report_tns
+repair_timing -setup {*}$groute_setup_repair_args
+puts "groute: after setup repair"
+report_worst_slack -max
+report_tns
+report_worst_slack -min
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent -allow_setup_violations
 set_dont_use $dont_use_cells

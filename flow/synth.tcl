@@ -34,6 +34,18 @@ setattr -unset init
 # Generic synthesis
 # =============================================================================
 hierarchy -check -top $design_name
+yosys proc
+
+# Bank registers
+# Every bank loads op_flow from the shared ingest_flow, and so does the ingest
+# pipeline's e4_flow. Left alone, opt_merge keeps one of these nine registers
+# to drive all eight banks' macros and the ingest pipeline across the block.
+# A keep attribute on the bank flops, and on any other flop loaded from the
+# same net, holds one copy in each bank and one in the pipeline.
+setattr -set keep 1 w:g_bank*.u_cal_bank.* {%ci1:+$dff[Q]} {t:$dff} %i
+opt_clean
+setattr -set keep 1 a:keep {t:$dff} %i {%ci1:+$dff[D]} {%co1:+$dff[D]} {t:$dff} %i
+
 synth -top $design_name -flatten -noabc -extra-map +/choices/kogge-stone.v
 opt -purge
 
