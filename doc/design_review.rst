@@ -168,7 +168,7 @@ port-level testbench that is not part of the repository, at 8 and at 4
 banks, with 20,000 to 30,000 cycles a run and a scoreboard of order,
 ownership, due state and the 32-cycle visibility bound. Its findings are C1
 and C2, and its stress runs are cited where they cover a change. The
-rows T1 to T4 are changes of the later timing work on the core, which the
+rows T1 to T5 are changes of the later timing work on the core, which the
 review did not see.
 
 The changes and their status are listed below.
@@ -287,6 +287,11 @@ The changes and their status are listed below.
      - Without the last rule a flow accepted 35 cycles before a response was not yet visible to the find, past the bound of 32
      - fixed, workload rate 944 fell to 924 per mille
      - test=collide, test=workload
+   * - T5
+     - Timing work. The summary select finds the first group of each class one-hot by a prefix OR and picks the class by a one-hot AND-OR. Each table entry decides from the candidates whether it is outranked, and the worst entry is found one-hot by pairwise key compares, so the replace no longer waits for the best key
+     - The worst setup path from placement on, ``u_summary_sel.current_onehot[12]`` to ``table_retiring`` with 1,108 ps of data path against the 1,111 ps period after route, ran through the best key into the replace compare. A first version widened an entry's 4-bit offset to 6 bits before inverting it, and the runs sparse and random with seed 3 failed on dispatch order
+     - fixed in the RTL and proved equivalent to the select of commit cb16d06. At placement the group moved from -26.0 ps to +29.4 ps
+     - equivalence proof (``make proof-summary-sel``), every testbench run
 
 
 Cases Found Sound
