@@ -8,97 +8,235 @@
    :local:
    :depth: 1
 
-Placement in the Cluster Row
-============================
+Design
+======
 
-``canalo_sch`` is one hard block per packet-engine cluster, sixteen in the
-processor. It is a 3:2 rectangle, long east-west, so that it fits the
-cluster row with the engine threads to the west and the ingest source to the
-east. The outline is fixed at RTL freeze and will be given here with the
-abstract. The planned figure is about 367.6 x 245.0 um.
+``canalo_sch`` is the flow scheduler of one packet-engine cluster and is
+placed as a hard block, once in each of the sixteen clusters. It is one flat
+ASAP7 level with 17 SRAM macros in a band across its middle, clocked at
+900 MHz. The outline is fixed with the RTL at 370.656 x 247.320 um
+(91,670.6 um2), a 3:2 rectangle, long east-west (Canalo-SCH Specification
+and Physical Plan, section 7.1). In R0 the pins face the engine threads on
+the west edge, the ingest source on the east, the timebase on the north and
+the register ring on the south.
 
-The block is placed in R0 or MY. MY swaps the east and west edges, so the
-thread interfaces then face east, and the cluster wiring must follow. Rotated
-orientations put the band of macros across the memory fabric's direction and
-are not supported.
+The behaviour at the ports is given in the Canalo-SCH Interface and Register
+Datasheet. These notes give what the cluster needs to place, connect, time
+and power the block. Every figure names the run that made it. The route in
+progress was started from the working tree after commit 966bec7 and had
+reached its clock-tree trials when these notes were written. Its figures are
+taken from its own stage databases, and those of earlier runs from the run
+records. Figures that rest on the typical-only SRAM timing views are
+estimates.
 
-Pins by Edge
-============
+Pins
+====
 
-Pins are placed by interface on the edge below. East and west pins are on
-M4 and lie beside the rows of logic north and south of the macro band, and
-north and south pins are on M5.
+Edges and layers
+----------------
 
-=====  =====================================================================  ============
-Edge   Interfaces                                                             Layer
-=====  =====================================================================  ============
-East   ingest (``ing_*``), reject (``rej_*``)                                 M4
-West   dispatch request (``disp_req_*``), dispatch response (``disp_rsp_*``)  M4
-North  current slot (``now_slot``)                                            M5
-South  register ring (``ring_in_*``, ``ring_out_*``), clocks, resets, scan    M5
-=====  =====================================================================  ============
+The pins are grouped by interface, and each group may use one stretch of one
+edge, set by the floorplan script from the pin groups of the bus plan. East
+and west pins are on M4 and lie beside the rows of logic north and south of
+the macro band. North and south pins are on M5. The stretches are listed
+below, in um from the south-west corner of the block in R0.
 
-Every input is registered near its pin and every output comes from a
-register near its pin. The external delays that the block is closed
-against are listed below, and the neighbouring blocks must meet the rest of
-each cycle.
+==================  =====  =====  ================================================  =====================
+Group               Edge   Layer  Ports                                             Stretch (um)
+==================  =====  =====  ================================================  =====================
+dispatch request    west   M4     ``disp_req_*``                                    y 209.900 to 245.320
+dispatch response   west   M4     ``disp_rsp_*``                                    y 209.900 to 245.320
+ingest              east   M4     ``ing_*``                                         y 209.900 to 245.320
+reject              east   M4     ``rej_*``                                         y 2.000 to 37.420
+current slot        north  M5     ``now_slot``                                      x 152.496 to 218.160
+ring                south  M5     ``ring_in_*``, ``ring_out_*``                     x 2.000 to 152.496
+clocks and resets   south  M5     ``core_clk``, ``core_rst_n``, ``ring_clk``,       x 152.496 to 218.160
+                                  ``ring_rst_n``
+scan                south  M5     ``scan_en``, ``scan_in``, ``scan_out``            x 218.160 to 368.656
+==================  =====  =====  ================================================  =====================
 
-==================  ======  =============  ==============
-Interface           Clock   Input (ps)     Output (ps)
-==================  ======  =============  ==============
-Ingest and reject   core    500            500
-Dispatch request    core    450            600
-Dispatch response   core                   600
-Current slot        core    550
-Register ring       ring    1,600          1,600
-==================  ======  =============  ==============
+Order and pitch
+---------------
 
-Inputs are characterized with a BUFx2 driver and outputs with a 5 fF load.
-The register ring is a daisy chain: ``ring_out_*`` of one block drives
-``ring_in_*`` of the next, and a node is addressed by the hop count of the
-frame (see the Canalo-SCH Interface and Register Datasheet, section 6).
+The pin placer chooses the order of the pins within each stretch and puts
+them at least two tracks apart (``place_pins -min_distance 2
+-min_distance_in_tracks``). The order follows the placer's wire estimate and
+not the bit order, and it can change whenever the floorplan stage is run
+again. The abstract of the final database is therefore the only source for
+pin positions, and the cluster must not assume bit order along an edge.
 
-Clocks and Resets
-=================
+Every pin is a rectangle of 0.084 x 0.024 um on M4 or 0.024 x 0.084 um on
+M5, touching the die edge. On the floorplan of the route in progress (stage
+database ``2_floorplan.odb``) each group was packed two tracks apart, as
+below.
 
-The block takes two clocks and two resets, listed below.
+==================  ====  =====================  ===========
+Group               Pins  Placed at (um)         Pitch (um)
+==================  ====  =====================  ===========
+dispatch, both      51    y 209.916 to 214.716   0.096
+ingest              49    y 209.916 to 214.524   0.096
+reject              48    y 32.892 to 37.404     0.096
+current slot        11    x 184.860 to 185.820   0.096
+ring                96    x 143.292 to 152.412   0.096
+clocks and resets   4     x 152.508 to 185.436   see below
+scan                17    x 218.172 to 219.708   0.096
+==================  ====  =====================  ===========
 
-==============  ========  ==========================================================
-Port            Period    Notes
-==============  ========  ==========================================================
-``core_clk``    1.111 ns  all scheduling logic and the 17 macros
-``ring_clk``    4.0 ns    ring node only, asynchronous to ``core_clk``
+The request and response pins of the dispatch port are interleaved in one
+run. ``core_clk`` sits alone at x = 152.508 um, and ``ring_rst_n``,
+``ring_clk`` and ``core_rst_n`` follow at x = 185.244, 185.340 and
+185.436 um.
+
+Port Timing
+===========
+
+Budgets
+-------
+
+Every input is captured by a register near its pin and every output is
+launched by a register near its pin. The block was closed against the
+external delays below, counted from the mean clock arrival at the block's
+registers. An input with an external delay of d ps leaves
+1,111 - d - 30 - 20 ps inside the block, and an output
+1,111 - d - 30 - 100 ps (Canalo-SCH Specification and Physical Plan,
+section 8.3).
+
+==================  ========  ==================  ===========================
+Interface           Clock     External (ps)       Left inside the block (ps)
+==================  ========  ==================  ===========================
+Ingest in           core      500                 561
+Reject out          core      500                 481
+Request in          core      450                 611
+Response out        core      600                 381
+Current slot in     core      550                 511
+Core reset, scan    core      556                 505 in, 425 out
+Ring in and out     ring      1,600 of 4,000      2,280 in, 2,180 out
+==================  ========  ==================  ===========================
+
+Every input is characterized with a BUFx2_ASAP7_75t_R driver and every
+output with a 5 fF load. The minimum external delay is 0 on every port, and
+the block meets hold at its inputs for data that changes at the clock edge.
+In the ``shift`` mode every port has an external delay of 4,000 ps on a
+10 ns clock.
+
+Clock latency
+-------------
+
+The port registers are clocked well after the clock pin, so a top-level
+tree that treats ``core_clk`` as a plain sink skews the block against its
+neighbours. The Liberty models carry the block's insertion inside every arc
+(section 9.2). The insertion at the port registers of the second route at SS
+is listed below (``check_port_clock``, record "Second route of the frozen
+RTL", section 7).
+
+==================  =============  ==============  =============
+Group               Earliest (ps)  Mean (ps)       Latest (ps)
+==================  =============  ==============  =============
+ingest              274.2          281.6           291.5
+reject              269.2          274.4           279.0
+dispatch request    257.9          280.8           286.5
+dispatch response   257.3          289.0           299.5
+current slot        272.0          282.7           286.6
+==================  =============  ==============  =============
+
+On the clock-tree trial of the route in progress (section 9.3, before
+repair after the tree), the clock tree paths of the models, which span every
+register and not only the port registers, read as below.
+
+==========  ========  ===============  ===============
+Clock       Corner    Earliest (ps)    Latest (ps)
+==========  ========  ===============  ===============
+core_clk    SS        287.6            447.4
+core_clk    FF        208.1            350.0
+ring_clk    SS        56.5             67.8
+ring_clk    FF        38.5             46.2
+==========  ========  ===============  ===============
+
+The latency of the hand-off will be given by ``make check-port-clock`` and
+``make check-views-timing`` on the final database of the route in progress,
+and is not yet known.
+
+Clocks, Resets and the Ring Crossing
+====================================
+
+Clocks and resets
+-----------------
+
+The block takes two clocks and two resets, listed below. There is no
+generated or divided clock inside the block.
+
+==============  ========  =========================================================
+Port            Period    Use
+==============  ========  =========================================================
+``core_clk``    1.111 ns  every scheduling register and the 17 macros
+``ring_clk``    4.0 ns    ring node and the ring side of the register crossing
 ``core_rst_n``            synchronous to ``core_clk``, active low, 4 cycles or more
 ``ring_rst_n``            synchronous to ``ring_clk``, active low, 4 cycles or more
-==============  ========  ==========================================================
+==============  ========  =========================================================
 
-The two clocks have no phase relation, and the only paths between them are
-the register crossing inside the block, which has its own synchronizers.
-Each reset can be applied alone while the other domain runs. The behaviour of
-each reset alone is given in the datasheet, section 7.
+Both resets are registered in their own domain before use, and each can be
+applied while the other domain runs. A core reset is followed by a sweep of
+256 to 272 core cycles, during which ``ing_ready`` and ``disp_req_ready``
+stay 0 (Canalo-SCH Interface and Register Datasheet, section 7).
 
-In scan shift both clock ports run at 100 MHz with ``scan_en`` at 1.
-``scan_en`` is also the test enable of every clock gate. There are 8 chains,
-from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 6 on ``core_clk`` and
-chain 7 on ``ring_clk``.
+Ring crossing
+-------------
 
-Memory Fabric Reservation
-=========================
+``core_clk`` and ``ring_clk`` have no phase relation, and the cluster must
+not time paths between them. Inside the block the only crossing is the
+register crossing between the ring node and the core, a four-phase
+handshake in which only ``req``, ``ack`` and the core's in-reset indication
+pass through two-flop synchronizers, while address, data and outcome are
+held stable (Canalo-SCH Specification and Physical Plan, section 6.2). The
+SDC views bound each crossing to one core period without clock latency and
+remove hold across it, and the cluster's constraints must keep these lines.
 
-The cluster's memory fabric crosses over the block on M7. Every third M7
-track is left free across the whole block: the layout carries routing
-blockages on those tracks, and the abstract shows them free, so the cluster
-router can use them without checking the block. The block's own signals use
-M1 to M7 on the other tracks. M8 and M9 carry the block's power grid, and
-its M7 straps avoid the reserved tracks.
+The ring is a daisy chain. ``ring_out_*`` of one block drives ``ring_in_*``
+of the next, and a node is addressed by the hop count of the frame
+(Canalo-SCH Interface and Register Datasheet, section 6). Every ring port is
+registered, so the link between two neighbours is one ``ring_clk`` cycle of
+4.0 ns from register to register, less 120 ps of setup uncertainty.
 
 Power
 =====
 
-The block is powered from the cluster's M8 and M9 grid. Static IR drop is
-held to 3% per rail inside the block. The cluster's own drop adds to it, so
-the cluster must keep its share of the processor's budget with the block's
-3% counted. The SRAM powers used for the block's IR analysis are listed below.
+Hook-up
+-------
+
+The block brings VDD and VSS as M9 pins, 17 of each, and keeps M8 and M9
+for its own grid. Each M9 pin is a strap 1.6 um wide that runs the full
+height of the core (y 1.071 to 246.249 um). The straps of one net are
+21.6 um apart, and they lie at the positions below in each orientation.
+Inside the block, M8 straps 1.6 um wide run east-west every 10.8 um for
+each net, and the M7 straps take only own tracks (section 6).
+
+===========  =====  =====  =====================  =====================
+Orientation  Net    Pins   First strap, x (um)    Last strap, x (um)
+===========  =====  =====  =====================  =====================
+R0           VSS    17     4.280 to 5.880         349.880 to 351.480
+R0           VDD    17     7.880 to 9.480         353.480 to 355.080
+MY           VDD    17     15.576 to 17.176       361.176 to 362.776
+MY           VSS    17     19.176 to 20.776       364.776 to 366.376
+===========  =====  =====  =====================  =====================
+
+The cluster must feed every M9 strap. The block's static drop was judged
+with each net fed over its M9 pins, so a cluster grid that reaches only a
+few of them leaves the block's figure below unproven. The cluster's own drop
+adds to the block's, and the cluster must keep its share of the processor's
+budget with the block's drop counted.
+
+Drop
+----
+
+The whole sign-off run of the second route (record "Second route of the
+frozen RTL", section 5) read a static drop of 2.70% on VDD (18.9 mV) and
+2.81% on VSS (19.7 mV) against 3% per rail, at a block power of 104.1 mW.
+Both figures are estimates, because the SRAM power is the per-macro figure
+below and not a measured one, and the power itself rests on the typical-only
+SRAM views. The grid came from the grid study of record "Static drop of the
+power grid".
+
+The SRAM power that the drop assumes is listed below.
 
 ===================  =====  ===============  ==============
 Macro                Count  Per macro (mW)   Total (mW)
@@ -110,18 +248,88 @@ fakeregfile_32x46    1      0.3              0.3
 Total                17                      34.7
 ===================  =====  ===============  ==============
 
-The standard-cell power comes from the activity of the testbench's workload
-run and is to be measured.
+Memory Fabric Tracks
+====================
+
+The cluster's memory fabric crosses the block north-south on M7. Every
+third M7 track, from the first, is left to it over the whole height of the
+die. The block's signals use M2 to M7 on the other tracks, and its M7
+supply straps take own tracks only. The figures below are of the floorplan
+of the route in progress and are fixed by the technology's M7 track grid and
+the outline.
+
+======================================  ==================================
+Item                                    Value
+======================================  ==================================
+M7 track pitch, width                   0.064 um, 0.032 um
+M7 tracks across the die                5,792, the first at x = 0.016 um
+Fabric tracks                           1,931, every third from the first
+Fabric pitch                            0.192 um
+First and last fabric track, R0         x = 0.016 and 370.576 um
+First and last fabric track, MY         x = 0.080 and 370.640 um
+======================================  ==================================
+
+In the layout each fabric track carries an M7 routing obstruction 0.030 um
+wide over the full die height, 2 nm narrower than a wire. In the abstract
+the fabric tracks are free, together with the minimum spacing on either
+side, and every run of own tracks between two fabric tracks is covered by
+one M7 obstruction over the full height. The cluster router can therefore
+use the fabric tracks over the block without reading the block's layout.
+The abstract step fails when a fabric track has lost its obstruction in the
+layout, when an M7 supply shape reaches within spacing of one, or when the
+written abstract blocks a fabric track, leaves an own track free or misses
+a pin.
+
+The placement of an instance must put its fabric tracks on the fabric's
+tracks. Because the outline is 5,791.5 M7 pitches wide, the fabric tracks
+keep the track grid under MY but move from 0.016 um to 0.080 um from the
+instance's west edge.
+
+Scan
+====
+
+The block has 8 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains
+0 to 6 hold the core flops in seven vertical strips of equal count, and
+chain 7 holds the ring flops, so no chain crosses a clock domain. Each chain
+starts and ends on the south edge. In ``shift`` both clocks run at 100 MHz
+with ``scan_en`` at 1, and ``scan_en`` is also the test enable of every
+clock gate. The scan flops (SDFH) have only an inverted output, so a chain
+of odd length gives out the complement of what was shifted in. The chain
+lengths of the route in progress are listed below (``scan_chains.rpt`` of
+its placement stage).
+
+======  ==========  ======  ========================
+Chain   Clock       Flops   Output inverted
+======  ==========  ======  ========================
+0       core_clk    863     yes
+1 to 6  core_clk    864     no
+7       ring_clk    110     no
+Total               6,157
+======  ==========  ======  ========================
+
+A full load of the core chains takes 864 shift cycles, or 8.64 us at
+100 MHz. The report and the order of the flops in each chain are copied
+with the views (section 9.1).
+
+Orientations
+============
+
+The block may be placed in R0 or MY. MY swaps the east and west edges, so
+the dispatch pins then face east and the ingest and reject pins west, and
+moves the fabric tracks and the M9 straps as given in sections 5 and 6.
+Rotated orientations turn the fabric tracks east-west and are not
+supported. MX and R180 keep the fabric tracks north-south, but they were
+never checked against the abstract and are not supported either.
 
 Hand-off Views
 ==============
 
-``make views`` builds the views below from the final database into
-``build/canalo_sch/views/``, each timing view in an OpenROAD session of its
-own. Figures that rest on the typical-only SRAM views are estimates. The
-views have so far been built only from a routed database that still has
-routing violations and misses setup, so they show the form of the hand-off
-and not its final figures.
+Contents
+--------
+
+``make views`` writes the views below from the final database into
+``build/canalo_sch/views/``, and copies the bus plan, the pending list and
+the run records beside them.
 
 ==============  ========================================  ==========================================================
 View            File                                      Contents
@@ -132,21 +340,121 @@ Liberty         ``canalo_sch_slow.lib``, ``_fast.lib``    timing model at SS and
 Netlist         ``canalo_sch.v``                          final Verilog netlist with scan chains
 SPEF            ``canalo_sch.spef``                       extracted parasitics of the final routing
 SDC             ``canalo_sch_func.sdc``, ``_shift.sdc``   constraints of each mode as read on the final layout
-Bus plan        ``flow/bus_plan.tcl``                     stations, layers and segment lengths of the long buses
+Scan chains     ``scan_chains.rpt``, ``.txt``             length and clock of each chain, and the order of its flops
+Bus plan        ``bus_plan.tcl``                          stations, layers and segment lengths of the long buses
+Open items      ``pending``                               what the block does not yet meet, one row each
 Run records     ``runs/``                                 one record per run that decided something
 ==============  ========================================  ==========================================================
 
-On M7 the abstract obstructs each of the block's own tracks over the full
-height and leaves every fabric track free, together with the minimum spacing
-on either side of it. The abstract step fails if the layout has lost the
-obstruction on any fabric track, and it checks the written file for every
-pin, every free fabric track and every obstructed own track.
+Port delays in the SDC views are given against a reference register
+(``-reference_pin``), the register nearest the mean clock arrival, as the
+block was closed.
 
-Each timing model is written with one corner loaded, because with both
-loaded the fast model takes the slow clock-to-output. The models are written
-from the ``func`` constraints without their driving cell on the inputs, since
-the model would otherwise count that cell on the clock port into every arc.
-The top level supplies its own drive and clock latency to the block's clock
-pins. Port delays in the SDC views are given against a reference register
-(``-reference_pin``), the one nearest the mean clock arrival, as the block was
-closed.
+Timing models
+-------------
+
+Each timing model is written in an OpenROAD session of its own with only
+that corner's libraries loaded. With both corners loaded, the fast model
+takes the slow clock-to-output and hides hold misses at the top. The models
+are written from the ``func`` constraints with ``set_driving_cell`` and
+``set_load`` turned off while they are read. On the trial database of
+section 9.3, a model written with the driving cell left on counted the
+clock port's BUFx2 into every arc (73.1 ps on the latest ``core_clk`` clock
+tree path). One written with the load left on had every clock-to-output
+arc 12 to 14 ps late, because the writer adds its own load index on top.
+
+The models hold the arcs below.
+
+======================  ==================================================================
+Arc                     Form
+======================  ==================================================================
+Input setup and hold    one scalar constraint per edge against the port's clock
+Clock-to-output         one late arc per edge, a table over 1.44 to 92.16 fF of load
+Clock tree paths        earliest and latest arrival over the registers of ``core_clk``
+                        and ``ring_clk``, per edge
+======================  ==================================================================
+
+The block's clock insertion is inside the setup, hold and clock-to-output
+arcs, measured from the clock pin, and the clock tree paths give the same
+insertion to the top's tree builder. The arcs carry no OCV derate and no
+clock uncertainty, so the top must apply its own to them. On the trial
+database the block's 5% derates would have added 5 to 41 ps to the arcs at
+SS. Only the late clock-to-output is held. The early paths to the outputs
+were 8 to 30 ps shorter at SS and 3 to 19 ps at FF on the same database, so
+hold at the top on the block's outputs reads optimistic by up to that much
+and must be met with at least that margin.
+
+Model check
+-----------
+
+``make check-views-timing`` compares each model with the flat block at the
+same corner, each corner in an OpenROAD session of its own, on the final
+database and its SPEF. The block is read with the ``func`` constraints
+without the driving cell, and every sampled port gets an external delay of 0
+against its own clock, as the writer sets them. The sample is a few ports
+of every pin group: ``ing_valid``, ``ing_flow[0]``, ``ing_slot[10]``,
+``rej_ready``, ``disp_req_valid``, ``disp_req_thread[5]``, ``now_slot[0]``,
+``now_slot[10]``, ``core_rst_n``, ``ring_in_valid``, ``ring_in_data[31]``,
+``ring_rst_n``, ``scan_in[0]`` and ``scan_in[7]`` for setup and hold, and
+``ing_ready``, ``rej_valid``, ``rej_handle[0]``, ``disp_req_ready``,
+``disp_rsp_valid``, ``disp_rsp_flow[10]``, ``disp_rsp_handle[14]``,
+``ring_out_valid``, ``ring_out_data[0]``, ``scan_out[0]`` and
+``scan_out[7]`` for clock-to-output at 5 fF, together with the four clock
+tree paths of each clock, 86 arcs in all. Each arc must agree within 5 ps,
+and a sampled arc that is missing from the model or has no path in the
+block fails.
+
+No final database of the route in progress existed when the check was
+written. It was run with ``make check-views-timing`` on a clock-tree trial
+of that route (``5_1_cts_tree.odb``, before repair after the tree, with
+placement parasitics written to SPEF), with the results below.
+
+======  =====  ==========================  ==========================  ======
+Corner  Arcs   Setup, hold and tree paths  Clock-to-output, model      Result
+               (model less block, ps)      less block (ps)
+======  =====  ==========================  ==========================  ======
+SS      86     0.00                        -2.27 to -0.84              pass
+FF      86     0.00                        -1.25 to -0.54              pass
+======  =====  ==========================  ==========================  ======
+
+``make check-views-timing-test`` runs the check on two bad models, and on
+the same trial database both were rejected. A copy of the slow model with
+the rising clock-to-output of ``disp_rsp_valid`` made 10 ps late failed on
+that arc alone (+8.69 ps). A slow model written with the driving cell left
+on failed on all 86 arcs. The check compares the writer with the same timer
+on the same parasitics, so it finds faults in how the model is written and
+not in the extraction or the libraries.
+
+Known Limits
+============
+
+The limits below apply to the hand-off as it stands.
+
+* The SRAM timing views are typical only and are derated by 10% in the
+  constraints. Every slack figure, and every figure that the macros' pin
+  loads enter, is therefore an estimate.
+* The second route misses setup by 73.1 ps at SS on 506 endpoints (record
+  "Second route of the frozen RTL"), and the block is not signed off. The
+  worst paths are internal, from the summary select to ``table_retiring``.
+* On the second route the dispatch response registers spread over 42.2 ps
+  at SS and 36.9 ps at FF against the project's limit of 30 ps, and the
+  latest lies 30.2 ps from the assumed arrival (limit 30 ps). The response
+  outputs therefore leave over a wider window than the port budgets assume.
+* On the second route 34 of 46 bus segments are longer than the bus plan
+  allows, which costs timing inside the block only.
+* A single deep bucket is served at one flow every three cycles (20 pops
+  in 58 cycles in the testbench run ``same_bucket``). The specification
+  asks for one dispatch a cycle only when the pops go to different banks.
+* The 32-cycle visibility bound is checked by the testbench on every
+  response but is not proven.
+* The models hold only the late clock-to-output, carry no derate and no
+  uncertainty, and take inputs at an ideal transition (section 9.2).
+* The abstract obstructs M8 and M9 only on the block's own straps. Cluster
+  wiring in the gaps between them is not in the block's extraction.
+* The port delays of the SDC views name a register inside the block as
+  ``-reference_pin``, so the SDC views apply only with the block's netlist
+  and not with the Liberty models.
+
+The open items of the block stand in ``signoff/pending``, which is copied
+with the views. When these notes were written it held rows for setup slack,
+the port-register clock and the bus report, each from the second route.

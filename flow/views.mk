@@ -1,17 +1,22 @@
 # -----------------------------------------------------------------------------
-# views.mk  Hand-off views, port clock and bus checks
+# views.mk  Hand-off views, their checks, port clocks and buses
 # -----------------------------------------------------------------------------
 VIEWS_DIR  := $(BUILD)/views
 CHECK_DIR  := $(BUILD)/check
 VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).lef \
               $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib \
               $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc \
-              $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/$(DESIGN).gds
+              $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/$(DESIGN).gds \
+              $(VIEWS_DIR)/scan_chains.rpt $(VIEWS_DIR)/scan_chains.txt \
+              $(VIEWS_DIR)/bus_plan.tcl $(VIEWS_DIR)/pending \
+              $(patsubst runs/%,$(VIEWS_DIR)/runs/%,$(wildcard runs/*.rst runs/*.csv))
 
-PORT_CLOCK_DB ?= $(BUILD)/7_final.odb
-BUS_DB        ?= $(BUILD)/7_final.odb
+VIEWS_TIMING_DB ?= $(BUILD)/7_final.odb
+PORT_CLOCK_DB   ?= $(BUILD)/7_final.odb
+BUS_DB          ?= $(BUILD)/7_final.odb
 
-.PHONY: views views-test check-port-clock check-port-clock-test check-bus check-bus-test
+.PHONY: views views-test check-views-timing check-views-timing-test \
+        check-port-clock check-port-clock-test check-bus check-bus-test
 
 # Run a view step of views.tcl into its log
 define run_view
@@ -27,13 +32,13 @@ views: $(VIEW_FILES)
 $(VIEWS_DIR)/$(DESIGN).lef: $(BUILD)/7_final.odb flow/views.tcl $(FLOW_COMMON)
 	$(call run_view,VIEW=abstract,$(VIEWS_DIR)/abstract.log)
 
-# The SPEF is written beside the final database by the same stage
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(BUILD)/7_final.odb flow/views.tcl constraints/$(DESIGN)_func.sdc $(FLOW_COMMON)
 	$(call run_view,VIEW=model VIEW_CORNER=$*,$(VIEWS_DIR)/model_$*.log)
 
 $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(BUILD)/7_final.odb flow/views.tcl constraints/$(DESIGN)_%.sdc $(FLOW_COMMON)
 	$(call run_view,VIEW=sdc VIEW_MODE=$*,$(VIEWS_DIR)/sdc_$*.log)
 
+# The netlist and SPEF are written beside the final database by its stage
 $(VIEWS_DIR)/$(DESIGN).v: $(BUILD)/7_final.odb
 	mkdir -p $(VIEWS_DIR)
 	cp $(BUILD)/7_final.v $@
@@ -46,7 +51,26 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(BUILD)/7_final.gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# The abstract must refuse a layout with a fabric track left open
+# Scan chain report and order, written by the placement stage
+$(VIEWS_DIR)/scan_chains.%: $(BUILD)/7_final.odb
+	mkdir -p $(VIEWS_DIR)
+	cp $(BUILD)/scan_chains.$* $@
+
+# Bus plan, pending list and run records
+$(VIEWS_DIR)/bus_plan.tcl: flow/bus_plan.tcl
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/pending: signoff/pending
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/runs/%: runs/%
+	mkdir -p $(VIEWS_DIR)/runs
+	cp $< $@
+
+# The abstract must refuse a layout with a fabric track left open, and one
+# with a supply strap on a fabric track
 views-test: $(BUILD)/7_final.odb
 	mkdir -p $(CHECK_DIR)
 	VIEWS_DB=$(BUILD)/7_final.odb BAD_DB=$(CHECK_DIR)/fabric_unblocked.odb \
@@ -55,7 +79,51 @@ views-test: $(BUILD)/7_final.odb
 	    $(OPENROAD) flow/views.tcl > $(CHECK_DIR)/fabric_unblocked.log 2>&1; then \
 	    echo "the abstract step passed an open fabric track"; exit 1; fi
 	grep -q "views: FAIL 1 of .* fabric tracks have no M7 obstruction" $(CHECK_DIR)/fabric_unblocked.log
-	@echo "the abstract step rejected the open fabric track"
+	VIEWS_DB=$(BUILD)/7_final.odb BAD_DB=$(CHECK_DIR)/strap_on_fabric.odb \
+	    $(OPENROAD) tests/cases/views_strap_on_fabric.tcl > $(CHECK_DIR)/strap_on_fabric_case.log 2>&1
+	if VIEW=abstract VIEWS_DB=$(CHECK_DIR)/strap_on_fabric.odb VIEWS_DIR=$(CHECK_DIR)/strap_on_fabric \
+	    $(OPENROAD) flow/views.tcl > $(CHECK_DIR)/strap_on_fabric.log 2>&1; then \
+	    echo "the abstract step passed a supply strap on a fabric track"; exit 1; fi
+	grep -q "views: FAIL 1 M7 supply shapes reach fabric tracks, the first VDD at x = " $(CHECK_DIR)/strap_on_fabric.log
+	@echo "the abstract step rejected the open fabric track and the strap on a fabric track"
+
+# =============================================================================
+# Timing model against the flat block
+# =============================================================================
+# Each corner is judged in a session of its own, and both always run
+check-views-timing: $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib
+	mkdir -p $(CHECK_DIR)
+	status=0; \
+	for corner in slow fast; do \
+	    log=$(CHECK_DIR)/views_timing_$$corner.log; \
+	    VIEWS_TIMING_DB=$(VIEWS_TIMING_DB) VIEWS_TIMING_LIB=$(VIEWS_DIR)/$(DESIGN)_$$corner.lib \
+	    VIEWS_TIMING_CORNER=$$corner $(OPENROAD) scripts/check_views_timing.tcl > $$log 2>&1 || status=1; \
+	    sed -n '/^database/,$$p' $$log; \
+	    grep -q '^check_views_timing:' $$log || tail -20 $$log; \
+	done; \
+	exit $$status
+
+# The check must reject a slow model whose disp_rsp_valid rise is 10 ps late,
+# and one written with the inputs' driving cell left on
+check-views-timing-test: $(VIEWS_DIR)/$(DESIGN)_slow.lib
+	mkdir -p $(CHECK_DIR)
+	VIEWS_LIB=$< BAD_LIB=$(CHECK_DIR)/arc_altered.lib \
+	    $(OPENROAD) tests/cases/views_arc_altered.tcl > $(CHECK_DIR)/arc_altered_case.log 2>&1 \
+	    || { cat $(CHECK_DIR)/arc_altered_case.log; exit 1; }
+	if VIEWS_TIMING_DB=$(VIEWS_TIMING_DB) VIEWS_TIMING_LIB=$(CHECK_DIR)/arc_altered.lib VIEWS_TIMING_CORNER=slow \
+	    $(OPENROAD) scripts/check_views_timing.tcl > $(CHECK_DIR)/arc_altered.log 2>&1; then \
+	    echo "check_views_timing passed a clock-to-output arc 10 ps late"; exit 1; fi
+	grep '^disp_rsp_valid .* output .* rise .* FAIL' $(CHECK_DIR)/arc_altered.log
+	grep -q '^check_views_timing: FAIL 1 of ' $(CHECK_DIR)/arc_altered.log
+	VIEWS_DB=$(VIEWS_TIMING_DB) BAD_LIB=$(CHECK_DIR)/driving_cell.lib \
+	    $(OPENROAD) tests/cases/views_driving_cell.tcl > $(CHECK_DIR)/driving_cell_case.log 2>&1 \
+	    || { tail -20 $(CHECK_DIR)/driving_cell_case.log; exit 1; }
+	if VIEWS_TIMING_DB=$(VIEWS_TIMING_DB) VIEWS_TIMING_LIB=$(CHECK_DIR)/driving_cell.lib VIEWS_TIMING_CORNER=slow \
+	    $(OPENROAD) scripts/check_views_timing.tcl > $(CHECK_DIR)/driving_cell.log 2>&1; then \
+	    echo "check_views_timing passed a model written with the driving cell"; exit 1; fi
+	grep '^core_clk .* tree_max rise .* FAIL' $(CHECK_DIR)/driving_cell.log
+	grep -q '^disp_rsp_valid .* output .* rise .* FAIL' $(CHECK_DIR)/driving_cell.log
+	@echo "check_views_timing rejected the altered arc and the driving cell"
 
 # =============================================================================
 # Port register clocks

@@ -65,6 +65,28 @@ if {$view eq "abstract"} {
             [llength $open_tracks] [llength $fabric] [expr {[lindex $open_tracks 0] / double($dbu)}]]
     }
 
+    # Supply straps at least the M7 spacing from every fabric wire
+    set fabric_pitch [expr {3 * $pitch}]
+    set keep_out [expr {$half_width + [$m7 getSpacing]}]
+    set first_fabric [lindex $fabric 0]
+    set crossing {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+                set index [expr {int(ceil(double([$box xMin] - $keep_out + 1 - $first_fabric) / $fabric_pitch))}]
+                set x [expr {$first_fabric + $index * $fabric_pitch}]
+                if {$index >= 0 && $x < [$box xMax] + $keep_out && $x <= [lindex $fabric end]} {
+                    lappend crossing [format "%s at x = %.3f um" [$net getName] [expr {$x / double($dbu)}]]
+                }
+            }
+        }
+    }
+    if {[llength $crossing]} {
+        fail "[llength $crossing] M7 supply shapes reach fabric tracks, the first [lindex $crossing 0]"
+    }
+
     # One M7 obstruction over each run of own tracks between fabric tracks
     set runs {}
     set run {}
@@ -158,6 +180,9 @@ if {$view eq "abstract"} {
     }
     puts [format "views: abstract with %d pins, %d fabric tracks free and %d M7 obstructions" \
         $pins [llength $fabric] [llength $runs]]
+    puts [format "views: fabric tracks from x = %.3f to %.3f um at a pitch of %.3f um" \
+        [expr {([lindex $fabric 0] - [$die xMin]) / double($dbu)}] \
+        [expr {([lindex $fabric end] - [$die xMin]) / double($dbu)}] [expr {$fabric_pitch / double($dbu)}]]
     exit 0
 }
 
@@ -180,14 +205,20 @@ if {$view eq "model"} {
     }
     read_spef $spef
 
-    # The model would count the clock port's driving cell into every arc,
-    # so set_driving_cell does nothing while the constraints are read.
+    # The model would count the clock port's driving cell into every arc and
+    # the output load on top of its own load index, so set_driving_cell and
+    # set_load do nothing while the constraints are read. The writer leaves
+    # the derates out of every arc in any case.
     set ::clock_tree_built 1
-    rename ::set_driving_cell ::views_set_driving_cell
-    proc ::set_driving_cell {args} {}
+    foreach command {set_driving_cell set_load} {
+        rename ::$command ::views_$command
+        proc ::$command {args} {}
+    }
     read_sdc constraints/${design_name}_func.sdc
-    rename ::set_driving_cell {}
-    rename ::views_set_driving_cell ::set_driving_cell
+    foreach command {set_driving_cell set_load} {
+        rename ::$command {}
+        rename ::views_$command ::$command
+    }
 
     write_timing_model -library_name ${design_name}_${corner} -cell_name $design_name \
         $views_dir/${design_name}_${corner}.lib
