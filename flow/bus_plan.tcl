@@ -34,21 +34,49 @@ set pin_groups {
 # =============================================================================
 # Buses
 # =============================================================================
-# Segments run from the source through each station to the sink, in um of
-# Manhattan distance at the 367 x 245 um outline. Pins name the bus ends that
-# the report follows: port patterns, or MASTER/PIN for macro pins. Where the
-# pins launch data the report measures the first two segments, and where they
-# receive it the last two.
+# Lengths are um of Manhattan distance between the points below, taken from
+# the floorplan of the 370.656 x 247.320 um outline. The centre point is the
+# middle of the centre region at the band's mid-height, and a channel point
+# is the middle of its channel at the same height. The north row is taken at
+# its mid-height.
+#
+#   point                    x (um)           y (um)
+#   centre                   185.3            123.6
+#   west, east bank channel  106.2, 264.4     123.6
+#   west, east link channel  29.4, 341.2      123.6
+#   north row                -                227.5
+#
+# A bus runs as a trunk from its source region to the point where it splits,
+# then as one branch to each group of pins. A group is the ports, or the
+# pins of one macro. Each segment of a bus is {trunk_um branches}, where
+# branches pairs group patterns with their branch in um, and a group that
+# matches no pattern has no branch. The plan of a group's segment is its
+# trunk plus its branch.
+#
+# Branches, from the trunk's end to the farthest pin
+#   calendar macro, lower row   13.0 across + (123.6 - 39.5) to pin     97
+#   calendar macro, upper row   13.0 across + (204.1 - 123.6) to pin    94
+#   link macro, band middle     8.0 across + (123.6 - 40.3) to pin      91
+#   link macro, north row       8.0 across + (227.5 - 40.3) to pin     195
+#
+# Stations are the pipeline stages whose registers end a segment, named as in
+# the pipeline tables. The centre stations of the bank command (R, sweep,
+# skid, E4 to E6 and the P7 fill) are single registers that serve all eight
+# banks, and P4 and the held buckets are the bank's own. Layers are the
+# trunk's and the branch's, and the router is not bound to them. Pins name
+# the bus ends that the report follows: port patterns, or MASTER/PIN for
+# macro pins. Where the pins launch data the report measures the first two
+# segments, and where they receive it the last two.
 
-#   bus            source          sink            stations    layers      segments_um   pins
+#   bus        source         sink           stations                    layers   segments                                                             pins
 set buses {
-    disp_req       west_pins       centre          {P1}        {M4 M6}     {5 200}       {disp_req_*}
-    disp_rsp       link_channels   west_pins       {P7 P8}     {M6 M4}     {440 5}       {disp_rsp_*}
-    ingest         east_pins       centre          {E1 E2}     {M4 M6}     {5 200}       {ing_*}
-    reject         centre_east     east_pins       {R1}        {M6 M4}     {185 5}       {rej_*}
-    now_slot       north_pins      centre          {S1}        {M5 M7}     {60 120}      {now_slot*}
-    bank_cmd       centre          bank_channels   {P4 E3}     {M6 M5}     {100}         {fakeram7_256x256/addr_in* fakeram7_256x256/wd_in* fakeram7_256x256/we_in fakeram7_256x256/ce_in}
-    bank_rsp       bank_channels   link_channels   {P5 P6}     {M6 M5}     {40 235}      {fakeram7_256x256/rd_out*}
-    link_addr      bank_channels   link_channels   {P6}        {M6 M7}     {320}         {fakeram7_2048x39/addr_in* fakeram7_2048x39/wd_in* fakeram7_2048x39/we_in fakeram7_2048x39/ce_in}
-    link_data      link_channels   west_pins       {P7 P8}     {M6 M7}     {20 440}      {fakeram7_2048x39/rd_out*}
+    disp_req   west_pins      centre         {P1 queue}                  {M4 M6}  {{5 {}} {200 {}}}                                                    {disp_req_*}
+    disp_rsp   centre         west_pins      {P7 output}                 {M6 M4}  {{180 {}} {5 {}}}                                                    {disp_rsp_*}
+    ingest     east_pins      centre         {E1 skid}                   {M4 M6}  {{5 {}} {200 {}}}                                                    {ing_*}
+    reject     centre_east    east_pins      {output}                    {M6 M4}  {{185 {}} {5 {}}}                                                    {rej_*}
+    now_slot   north_pins     centre         {now_q}                     {M5 M7}  {{60 {}} {120 {}}}                                                   {now_slot*}
+    bank_cmd   centre         bank_channels  {R sweep skid E4-E6 P7 P4}  {M6 M5}  {{79 {{g_bank\[[0246]\]*} 97 {g_bank\[[1357]\]*} 94}}}               {fakeram7_256x256/addr_in* fakeram7_256x256/wd_in* fakeram7_256x256/we_in fakeram7_256x256/ce_in}
+    bank_rsp   bank_channels  link_channels  {P4 P5 E5 P6}               {M6 M5}  {{79 {{g_bank\[[0246]\]*} 97 {g_bank\[[1357]\]*} 94}} {156 {* 91}}}  {fakeram7_256x256/rd_out*}
+    link_addr  centre         link_channels  {P5 P6}                     {M6 M5}  {{156 {* 91}}}                                                       {fakeram7_2048x39/addr_in* fakeram7_2048x39/wd_in* fakeram7_2048x39/we_in fakeram7_2048x39/ce_in}
+    link_data  link_channels  centre         {P7}                        {M6 M5}  {{156 {* 195}} {156 {* 195}}}                                        {fakeram7_2048x39/rd_out*}
 }

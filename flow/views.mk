@@ -180,4 +180,9 @@ check-bus-test: $(BUS_DB)
 	    $(OPENROAD) scripts/check_bus_report.tcl > $(CHECK_DIR)/bus_segment_short.log 2>&1; then \
 	    echo "check_bus_report passed a segment planned at 1 um"; exit 1; fi
 	grep -q '^now_slot .* first .* FAIL longer than the limit' $(CHECK_DIR)/bus_segment_short.log
-	@echo "check_bus_report rejected the unrouted net and the short segment"
+	if BUS_DB=$(BUS_DB) BUS_PLAN=tests/cases/bus_branch_short.tcl \
+	    $(OPENROAD) scripts/check_bus_report.tcl > $(CHECK_DIR)/bus_branch_short.log 2>&1; then \
+	    echo "check_bus_report passed a branch planned at 0 um"; exit 1; fi
+	grep '^link_addr ' $(CHECK_DIR)/bus_branch_short.log | grep -F 'g_link\[2\]' | grep -q 'FAIL longer than the limit'
+	! grep '^link_addr ' $(CHECK_DIR)/bus_branch_short.log | grep -vF 'g_link\[2\]' | grep -q FAIL
+	@echo "check_bus_report rejected the unrouted net, the short segment and the short branch"

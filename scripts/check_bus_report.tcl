@@ -15,6 +15,18 @@ if {[info exists ::env(BUS_PLAN)]} {
 }
 source $bus_plan
 
+# Length source
+# The guide and placement estimates serve a first look at a database before
+# its detailed route. They can fail a segment but never pass the check.
+set lengths routed
+if {[info exists ::env(BUS_LENGTHS)]} {
+    set lengths $::env(BUS_LENGTHS)
+}
+if {$lengths ni {routed guides placement}} {
+    puts "check_bus_report: FAIL unknown length source $lengths"
+    exit 1
+}
+
 # =============================================================================
 # Limits
 # =============================================================================
@@ -23,22 +35,30 @@ set margin_pct  25
 set margin_um   40
 
 # =============================================================================
-# Routed database
+# Database
 # =============================================================================
 # A database with global routes only has no wires, and every bus would read
-# as open, so it is refused outright.
+# as open, so the routed check refuses it outright.
 read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 set routed 0
+set guided 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
         incr routed
     }
+    if {[llength [$net getGuides]]} {
+        incr guided
+    }
 }
-if {!$routed} {
+if {$lengths eq "routed" && !$routed} {
     puts "check_bus_report: FAIL $database has no routed wires"
+    exit 1
+}
+if {$lengths eq "guides" && !$guided} {
+    puts "check_bus_report: FAIL $database has no global-route guides"
     exit 1
 }
 
@@ -49,21 +69,38 @@ define_corners slow
 foreach lib $slow_libs {
     read_liberty -corner slow $lib
 }
-set ::clock_tree_built 1
+
+# Without a clock tree the clock pin drives every register, and the clocks
+# are left ideal.
+set clock_fanout [[[$block findBTerm core_clk] getNet] getITermCount]
+set ::clock_tree_built [expr {$clock_fanout < 100}]
+set clocks [expr {$::clock_tree_built ? "propagated clocks" : "ideal clocks"}]
 read_sdc constraints/${design_name}_func.sdc
 load_parasitics
 
-# The extractor's result reaches the timer only through a SPEF file
 set spef [file rootname $database].spef
-if {[file exists $spef]} {
+if {$lengths eq "placement"} {
+    estimate_parasitics -placement
+    set parasitics "placement estimate"
+} elseif {$lengths eq "guides"} {
+    if {[catch {estimate_parasitics -global_routing} message]} {
+        puts "global-route parasitics not loaded: $message"
+        estimate_parasitics -placement
+        set parasitics "placement estimate, the guides gave none"
+    } else {
+        set parasitics "global-route estimate"
+    }
+} elseif {[file exists $spef]} {
+    read_spef $spef
     set parasitics "SPEF [file tail $spef]"
 } else {
+    # The extractor's result reaches the timer only through a SPEF file
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     set spef [file rootname $database]_buses.spef
     write_spef $spef
+    read_spef $spef
     set parasitics "extracted in this run"
 }
-read_spef $spef
 sta::worst_slack_cmd max
 
 # Registers and macros end a segment
@@ -230,10 +267,128 @@ proc net_driver {net} {
     return ""
 }
 
+# =============================================================================
+# Guide distance
+# =============================================================================
+# Guides are taken as the gcells they cover, keyed by routing level and gcell
+# index. A step to the next gcell on one level costs the distance between
+# their centres and a step between levels costs nothing, so a length is good
+# to about one gcell at each end.
+set grid [$block getGCellGrid]
+if {$grid ne "NULL"} {
+    set grid_x [$grid getGridX]
+    set grid_y [$grid getGridY]
+    set die [$block getDieArea]
+    foreach axis {x y} high [list [$die xMax] [$die yMax]] {
+        set lines [set grid_$axis]
+        set centres_$axis [lmap low $lines next [concat [lrange $lines 1 end] $high] {
+            expr {($low + $next) / 2.0}
+        }]
+    }
+}
+
+proc gcell {axis position} {
+    return [expr {max(0, [lsearch -sorted -integer -bisect [set ::grid_$axis] $position])}]
+}
+
+proc term_gcell {term} {
+    lassign [term_box $term] x1 y1 x2 y2
+    return [list [gcell x [expr {($x1 + $x2) / 2}]] [gcell y [expr {($y1 + $y2) / 2}]]]
+}
+
+proc guide_distances {net driver loads} {
+    set cells [dict create]
+    set levels {}
+    foreach guide [$net getGuides] {
+        set level [[$guide getLayer] getRoutingLevel]
+        lappend levels $level
+        set box [$guide getBox]
+        for {set x [gcell x [$box xMin]]} {$x <= [gcell x [expr {[$box xMax] - 1}]]} {incr x} {
+            for {set y [gcell y [$box yMin]]} {$y <= [gcell y [expr {[$box yMax] - 1}]]} {incr y} {
+                dict set cells [list $level $x $y] 1
+            }
+        }
+    }
+    set levels [lsort -unique -integer $levels]
+
+    # Nearest guided gcell to a pin, on any level
+    set stacks [dict create]
+    dict for {key unused} $cells {
+        dict lappend stacks [lrange $key 1 2] $key
+    }
+    set nearest {}
+    foreach term [concat [list $driver] $loads] {
+        lassign [term_gcell $term] x y
+        if {[dict exists $stacks [list $x $y]]} {
+            dict set nearest $term [dict get $stacks [list $x $y]]
+            continue
+        }
+        set best ""
+        dict for {key unused} $cells {
+            set span [expr {abs([lindex $key 1] - $x) + abs([lindex $key 2] - $y)}]
+            if {$best eq "" || $span < $best} {
+                set best $span
+            }
+        }
+        set at {}
+        dict for {key unused} $cells {
+            if {abs([lindex $key 1] - $x) + abs([lindex $key 2] - $y) == $best} {
+                lappend at $key
+            }
+        }
+        dict set nearest $term $at
+    }
+
+    set distance [dict create]
+    set queue [dict get $nearest $driver]
+    foreach key $queue {
+        dict set distance $key 0.0
+    }
+    for {set head 0} {$head < [llength $queue]} {incr head} {
+        set key [lindex $queue $head]
+        lassign $key level x y
+        set here [dict get $distance $key]
+        set steps {}
+        foreach other $levels {
+            if {$other != $level} {
+                lappend steps [list $other $x $y] 0.0
+            }
+        }
+        foreach {dx dy} {1 0 -1 0 0 1 0 -1} {
+            set next [list $level [expr {$x + $dx}] [expr {$y + $dy}]]
+            if {![dict exists $cells $next]} continue
+            set length [expr {abs([lindex $::centres_x [lindex $next 1]] - [lindex $::centres_x $x]) \
+                              + abs([lindex $::centres_y [lindex $next 2]] - [lindex $::centres_y $y])}]
+            lappend steps $next $length
+        }
+        foreach {next length} $steps {
+            if {![dict exists $cells $next]} continue
+            set candidate [expr {$here + $length}]
+            if {![dict exists $distance $next] || $candidate < [dict get $distance $next]} {
+                dict set distance $next $candidate
+                lappend queue $next
+            }
+        }
+    }
+
+    set result [dict create]
+    foreach load $loads {
+        set found ""
+        foreach key [dict get $nearest $load] {
+            if {[dict exists $distance $key] && ($found eq "" || [dict get $distance $key] < $found)} {
+                set found [dict get $distance $key]
+            }
+        }
+        dict set result $load [expr {$found eq "" ? "" : $found / double($::dbu)}]
+    }
+    return $result
+}
+
 # Routed um from the driver of a net to each load, "" for a load that the
-# wire does not reach. Every net is searched once, from its driver.
+# wire does not reach. Every net is searched once, from its driver. The
+# estimates take the guides instead, or the pin-to-pin distance.
 proc load_distances {net} {
-    global distances
+    global distances lengths
     set name [$net getName]
     if {[info exists distances($name)]} {
         return $distances($name)
@@ -241,7 +396,19 @@ proc load_distances {net} {
     set driver [net_driver $net]
     set loads [concat [$net getITerms] [$net getBTerms]]
     set result [dict create]
-    if {[$net getWire] eq "NULL" || $driver eq ""} {
+    if {$lengths eq "placement" && $driver ne ""} {
+        foreach load $loads {
+            dict set result $load [pin_distance $driver $load]
+        }
+        set distances($name) $result
+        return $result
+    }
+    if {$lengths eq "guides" && $driver ne "" && [llength [$net getGuides]]} {
+        set result [guide_distances $net $driver $loads]
+        set distances($name) $result
+        return $result
+    }
+    if {$lengths ne "routed" || [$net getWire] eq "NULL" || $driver eq ""} {
         foreach load $loads {
             dict set result $load ""
         }
@@ -297,11 +464,41 @@ proc pin_distance {from to} {
 # A segment is the longest routed way from a pin through logic cells to the
 # next register or macro, or back from a pin to the previous one. Scan pins
 # are left out, because chains are timed only in shift mode, and so are
-# clock pins behind a clock gate. Each result is {routed_um pins_um
-# unrouted_nets station}, where the station ends the longest way and the
-# unrouted nets are those of every way.
+# clock pins behind a clock gate and the reset and scan enable nets. Each
+# result is {routed_um pins_um unrouted_nets station}, where the station ends
+# the longest way and the unrouted nets are those of every way.
 proc skipped_pin {term} {
-    return [expr {[string match *dbITerm* $term] && [[$term getMTerm] getName] in {SI SE CLK clk rclk wclk}}]
+    if {[string match *dbITerm* $term] && [[$term getMTerm] getName] in {SI SE CLK clk rclk wclk}} {
+        return 1
+    }
+    set net [$term getNet]
+    return [expr {$net ne "NULL" && [dict exists $::static_nets [$net getName]]}]
+}
+
+# Resets and scan enable reach the port registers straight from their pins,
+# and a longest way would otherwise end on them. Their nets are left out up
+# to the first cell that is not a buffer or an inverter.
+set static_nets [dict create]
+set queue {}
+foreach port [list core_rst_n ring_rst_n $scan_enable_port] {
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend queue [$bterm getNet]
+    }
+}
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $static_nets [$net getName]]} continue
+    dict set static_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend queue [$output getNet]
+            }
+        }
+    }
 }
 
 proc forward {driver} {
@@ -467,7 +664,16 @@ proc bus_groups {patterns io_type} {
 # and the second onwards from those registers. Where they receive data, the
 # last segment runs into each pin from the register at the start of its
 # longest way, and the one before it into those registers.
-set report_file [file rootname $database]_buses.rpt
+# A trial plan or an estimate writes a report of its own beside the
+# database, so that the routed report is kept.
+set report_file [file rootname $database]_buses
+if {[info exists ::env(BUS_PLAN)]} {
+    append report_file _[file rootname [file tail $bus_plan]]
+}
+if {$lengths ne "routed"} {
+    append report_file _$lengths
+}
+append report_file .rpt
 set report [open $report_file w]
 fconfigure $report -buffering line
 proc report_line {line} {
@@ -477,15 +683,45 @@ proc report_line {line} {
 
 report_line "database    $database"
 report_line "bus plan    $bus_plan"
-report_line "parasitics  $parasitics, slow corner"
+report_line "lengths     [dict get {
+    routed    {routed wire along the longest way}
+    guides    {global-route guides, gcell to gcell, estimate}
+    placement {pin to pin Manhattan distance, estimate}} $lengths]"
+report_line "parasitics  $parasitics, $clocks, slow corner"
 report_line "limit       plan + $margin_pct% + $margin_um um"
 report_line ""
-report_line [format "%-10s %-44s %-7s %5s %7s %8s %8s %9s %9s %8s  %s" \
-    bus group segment pins plan_um limit_um pins_um routed_um slack_ps unrouted status]
+report_line [format "%-10s %-44s %-7s %5s %8s %9s %7s %8s %8s %9s %9s %8s  %s" \
+    bus group segment pins trunk_um branch_um plan_um limit_um pins_um length_um slack_ps unrouted status]
+
+# Branch of a group in a planned segment, 0 where no pattern matches
+proc branch_um {segment group} {
+    set name [string map {\\ {}} $group]
+    foreach {pattern length} [lindex $segment 1] {
+        if {[string match $pattern $name]} {
+            return $length
+        }
+    }
+    return 0
+}
+
+# Position of a pin or an instance in um
+proc place_of {object} {
+    if {[string match *dbInst* $object]} {
+        set box [$object getBBox]
+        set box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+        set box [term_box $object]
+    }
+    lassign $box x1 y1 x2 y2
+    return [format "(%.1f, %.1f)" [expr {($x1 + $x2) / 2.0 / $::dbu}] [expr {($y1 + $y2) / 2.0 / $::dbu}]]
+}
 
 # One report line for a segment, 1 if it fails
-proc judge {bus group label pins plan results} {
+proc judge {bus group label pins segment results} {
     global margin_pct margin_um
+    set trunk [lindex $segment 0]
+    set branch [branch_um $segment $group]
+    set plan [expr {$trunk + $branch}]
     set limit [expr {$plan * (1 + $margin_pct / 100.0) + $margin_um}]
     set routed 0.0
     set direct 0.0
@@ -508,19 +744,21 @@ proc judge {bus group label pins plan results} {
     } elseif {$routed > $limit} {
         set status "FAIL longer than the limit"
     }
-    report_line [format "%-10s %-44s %-7s %5d %7.0f %8.0f %8.1f %9.1f %9s %8d  %s" \
-        $bus $group $label [llength $pins] $plan $limit $direct $routed \
+    report_line [format "%-10s %-44s %-7s %5d %8.0f %9.0f %7.0f %8.0f %8.1f %9.1f %9s %8d  %s" \
+        $bus $group $label [llength $pins] $trunk $branch $plan $limit $direct $routed \
         [expr {$slack eq "" ? "-" : [format %.1f $slack]}] [llength $unrouted] $status]
     foreach net [lrange $unrouted 0 4] {
         report_line "    unrouted $net"
     }
-    if {$status eq "FAIL longer than the limit"} {
-        report_line "    longest between [term_name [lindex $longest 0]] and [term_name [lindex $longest 1]]"
+    if {$longest ne "" && [lindex $longest 1] ne ""} {
+        lassign $longest pin station
+        report_line "    longest between [term_name $pin] [place_of $pin] and [term_name $station] [place_of $station]"
     }
     return [expr {$status ne "ok"}]
 }
 
 set failures 0
+set segment_count 0
 foreach {bus source sink station_names layers segments patterns} $buses {
     if {[string match *_pins $source]} {
         set io_type INPUT
@@ -532,6 +770,7 @@ foreach {bus source sink station_names layers segments patterns} $buses {
     set groups [bus_groups $patterns $io_type]
     if {![dict size $groups]} {
         report_line [format "%-10s %-44s FAIL no pin matches" $bus $patterns]
+        incr segment_count
         incr failures
         continue
     }
@@ -564,14 +803,19 @@ foreach {bus source sink station_names layers segments patterns} $buses {
         }
 
         foreach {label plan pins results} $measured {
+            incr segment_count
             incr failures [judge $bus $group $label $pins $plan $results]
         }
     }
 }
 close $report
 
-if {$failures} {
-    puts "check_bus_report: FAIL $failures bus segments, see $report_file"
+if {$lengths ne "routed"} {
+    puts "check_bus_report: estimate from $lengths only, $failures of $segment_count bus segments fail, see $report_file"
     exit 1
 }
-puts "check_bus_report: ok every bus segment within its plan, see $report_file"
+if {$failures} {
+    puts "check_bus_report: FAIL $failures of $segment_count bus segments, see $report_file"
+    exit 1
+}
+puts "check_bus_report: ok all $segment_count bus segments within their plan, see $report_file"
