@@ -36,8 +36,11 @@ $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
 $(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl constraints/$(DESIGN)_func.sdc $(FLOW_COMMON)
 	$(call run_stage,flow/place.tcl,$(BUILD)/4_place.log)
 
-$(BUILD)/5_cts.odb: $(BUILD)/4_place.odb flow/cts.tcl constraints/$(DESIGN)_func.sdc $(FLOW_COMMON)
-	$(call run_stage,flow/cts.tcl,$(BUILD)/5_cts.log)
+$(BUILD)/5_1_cts_tree.odb: $(BUILD)/4_place.odb flow/cts.tcl constraints/$(DESIGN)_func.sdc $(FLOW_COMMON)
+	$(call run_stage,flow/cts.tcl,$(BUILD)/5_1_cts_tree.log)
+
+$(BUILD)/5_cts.odb: $(BUILD)/5_1_cts_tree.odb flow/cts_repair.tcl constraints/$(DESIGN)_func.sdc $(FLOW_COMMON)
+	$(call run_stage,flow/cts_repair.tcl,$(BUILD)/5_cts.log)
 
 $(BUILD)/6_1_groute.odb: $(BUILD)/5_cts.odb flow/groute.tcl constraints/$(DESIGN)_func.sdc $(FLOW_COMMON)
 	$(call run_stage,flow/groute.tcl,$(BUILD)/6_1_groute.log)
