@@ -18,6 +18,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include flow/views.mk
 -include model/model.mk
+include tb/bench.mk
 include formal/formal.mk
 
 # Function checks

@@ -57,7 +57,15 @@ module canalo_sch_tb;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
 
+  // The bank-count builds of tb/bench.mk define BENCH_BANKS. The sign-off
+  // bench leaves it undefined and runs the design as delivered.
+`ifdef BENCH_BANKS
+  canalo_sch #(
+    .CALENDAR_BANKS (`BENCH_BANKS)
+  ) dut (.*);
+`else
   canalo_sch dut (.*);
+`endif
 
   // ===========================================================================
   // Clocks
@@ -182,6 +190,51 @@ module canalo_sch_tb;
 
   bit failed = 1'b0;
 
+  // ---------------------------------------------------------------------------
+  // Timing signature
+  // ---------------------------------------------------------------------------
+  // Every ingest, response and reject handshake folds its edge into one
+  // value per run, which at 8 banks must match the table. The values are a
+  // regression golden taken from the RTL of commit 966bec7 and not an
+  // independent expectation, because the cycle model follows the plan's
+  // pipeline and cannot give this timing. They catch faults that only slow
+  // the design down. A deliberate change of the RTL's timing must take the
+  // new values that the runs print.
+  longint unsigned timing_signature = 0;
+  longint unsigned expected_signatures [string];
+
+  initial begin
+    expected_signatures["workload"]      = 64'h415f1b9953c46ae2;
+    expected_signatures["latency"]       = 64'h1a063f77210856d8;
+    expected_signatures["core_reset"]    = 64'h9e955b01b036856a;
+    expected_signatures["ring_reset"]    = 64'h2e3ace6cfb5a5f86;
+    expected_signatures["limits"]        = 64'h7e46b9756925fec2;
+    expected_signatures["wrap"]          = 64'hbb8ae5af710c2813;
+    expected_signatures["same_bucket"]   = 64'he31853bc2b1929e8;
+    expected_signatures["collide"]       = 64'h1d872504957689f4;
+    expected_signatures["sparse"]        = 64'h622c7872f3b37c61;
+    expected_signatures["random,seed=1"] = 64'h1c82e50162897cb6;
+    expected_signatures["random,seed=2"] = 64'h6e19ca81d8bd3ed5;
+    expected_signatures["random,seed=3"] = 64'hb2db57017185d868;
+  end
+
+  function automatic void sign(int code);
+    timing_signature = timing_signature * 64'd1_000_003 + longint'(edge_count) * 4 + longint'(code);
+  endfunction
+
+  function automatic void check_signature();
+    string run;
+    run = test_name == "random" ? $sformatf("random,seed=%0d", seed) : test_name;
+    note($sformatf("timing signature of %s at %0d banks: 64'h%016h", run, calendar_banks, timing_signature));
+    if (calendar_banks != 8 || !expected_signatures.exists(run)) begin
+      note($sformatf("no expected signature for %s at %0d banks, so it was not compared", run, calendar_banks));
+      return;
+    end
+    if (timing_signature != expected_signatures[run])
+      fail($sformatf("timing signature 64'h%016h, expected 64'h%016h: a handshake moved by at least one cycle",
+                     timing_signature, expected_signatures[run]));
+  endfunction
+
   // $finish takes effect at the end of the time step, so later checks in
   // that step stay quiet once a failure is printed.
   function automatic void fail(string reason);
@@ -194,11 +247,6 @@ module canalo_sch_tb;
   function automatic void note(string text);
     $display("[%0d] %s", edge_count, text);
   endfunction
-
-  initial begin
-    #(watchdog_ns * 1.0);
-    fail($sformatf("watchdog expired after %0d ns", watchdog_ns));
-  end
 
   // ===========================================================================
   // Flow pool
@@ -330,7 +378,6 @@ module canalo_sch_tb;
     count_rej_horizon       = 0;
     count_rej_full          = 0;
     model.overruns          = 0;
-    model.overruns_exact    = 1'b1;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -343,6 +390,7 @@ module canalo_sch_tb;
     if (!(ing_valid && ing_ready)) return;
     if (!ingest_active) fail("ingest taken while the bench offered none");
     ingest_taken = 1'b1;
+    sign(0);
     now = int'(now_slot);
     bucket_pending[model.bucket_index(ingest_current.class_number, ingest_current.slot)]--;
     kind = classify(ingest_current.slot, now, horizon_model);
@@ -398,6 +446,7 @@ module canalo_sch_tb;
       reject_seen = seen;
       return;
     end
+    sign(2);
     if (expected_rejects.size() == 0)
       fail($sformatf("unexpected reject: flow %0d slot %0d cause %0d", seen.flow, seen.slot, seen.cause));
     expected = expected_rejects.pop_front();
@@ -434,6 +483,7 @@ module canalo_sch_tb;
     if (outstanding.size() == 0)
       fail($sformatf("response for thread %0d flow %0d with no request waiting", disp_rsp_thread, disp_rsp_flow));
     request = outstanding.pop_front();
+    sign(1);
     if (int'(disp_rsp_thread) != request.thread)
       fail($sformatf("response for thread %0d, but the oldest request is from thread %0d", disp_rsp_thread, request.thread));
     // The response left at the previous edge, which is the edge that the
@@ -614,10 +664,7 @@ module canalo_sch_tb;
       REG_CNT_DISPATCH:    count_dispatch = 0;
       REG_CNT_REJ_HORIZON: count_rej_horizon = 0;
       REG_CNT_REJ_FULL:    count_rej_full = 0;
-      REG_CNT_OVERRUN: begin
-        model.overruns       = 0;
-        model.overruns_exact = 1'b1;
-      end
+      REG_CNT_OVERRUN:     model.overruns = 0;
       default: ;
     endcase
   endfunction
@@ -637,10 +684,21 @@ module canalo_sch_tb;
   // ---------------------------------------------------------------------------
   // Ring access tasks
   // ---------------------------------------------------------------------------
+  longint frame_edge_ps = 0;
+
+  // The simulator (Verilator 5.046) rounds $realtime to whole units when it
+  // is used straight in an expression, so it is copied first.
+  function automatic longint now_ps();
+    realtime now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
+  endfunction
+
   task automatic ring_frame(input logic write, input logic [7:0] addr, input logic [31:0] data,
                             input logic [3:0] hop, input int status,
                             output int answer, output logic [31:0] answer_data);
     @(posedge ring_clk);
+    frame_edge_ps = now_ps();
     #(DRIVE_DELAY_NS);
     ring_in_valid  = 1'b1;
     ring_in_hop    = hop;
@@ -734,14 +792,17 @@ module canalo_sch_tb;
         core_rst_n = 1'b1;
       end
     join
+    $asserton;
     wait_ready();
     ring_read(REG_ID, status, id);
     if (status != RING_DONE) fail($sformatf("ID read after start answered %0d", status));
     calendar_banks = int'(id - ID_BASE);
+`ifdef BENCH_BANKS
+    if (calendar_banks != `BENCH_BANKS)
+      fail($sformatf("ID reports %0d banks in a build for %0d", calendar_banks, `BENCH_BANKS));
+`endif
   endtask
 
-  // Moving now_slot by more than a group leaves the overrun count open, so
-  // the counter is cleared after the first placement.
   task automatic begin_at(input int now);
     set_now(now);
     ring_write_done(REG_CNT_OVERRUN, 0);
@@ -829,7 +890,6 @@ module canalo_sch_tb;
     ring_expect(REG_CNT_REJ_HORIZON, 32'(count_rej_horizon), "CNT_REJ_HORIZON");
     ring_expect(REG_CNT_REJ_FULL, 32'(count_rej_full), "CNT_REJ_FULL");
     if (overruns_too) begin
-      if (!model.overruns_exact) fail("bench moved now_slot by more than a group while counting overruns");
       ring_expect(REG_CNT_OVERRUN, 32'(model.overruns), "CNT_OVERRUN");
     end
     ring_read(REG_CNT_SQUASH, status, value);
@@ -841,6 +901,7 @@ module canalo_sch_tb;
   task automatic finish_pass();
     if (ingest_queue.size() > 0 || ingest_active) fail("ingests left over at the end");
     if (expected_rejects.size() > 0) fail($sformatf("%0d rejects never arrived", expected_rejects.size()));
+    check_signature();
     if (failed) return;
     note($sformatf("%s passed", test_name));
     $display("BENCH PASS");
@@ -955,6 +1016,8 @@ module canalo_sch_tb;
     $display("FIGURE dispatch_rate_permille %0d", rate);
     if (calendar_banks == 8 && rate < RATE_MIN_PERMILLE)
       fail($sformatf("dispatch rate %0d per mille, below %0d", rate, RATE_MIN_PERMILLE));
+    if (calendar_banks == 4 && rate < RATE_MIN_4BANKS)
+      fail($sformatf("dispatch rate %0d per mille at 4 banks, below %0d", rate, RATE_MIN_4BANKS));
 
     ingest_even_only = 1'b0;
     drain();
@@ -1308,11 +1371,111 @@ module canalo_sch_tb;
     ring_idle(4);
 
     drain();
+    counter_carry();
 
     hot_buckets(24);
     drain();
     check_counters(1'b0);
     finish_pass();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Counter carry
+  // ---------------------------------------------------------------------------
+  // The carry out of a counter's low half is added on the way out, so a read
+  // in the one cycle after that half wraps must still return the whole
+  // count. CNT_STALL rises once per cycle while one request waits and
+  // nothing is due, so it is counted from a request taken on a chosen edge.
+  // Both clocks return to the same phase after a common multiple of their
+  // periods, and a read sent whole multiples after a first read therefore
+  // samples exactly that many core cycles later. A read that misses the
+  // cycle by one returns 65,535 or 65,537 and fails as well.
+  localparam int CARRY_COUNT = 65536;
+
+  task automatic request_at(input longint at_edge);
+    int thread;
+    while (edge_count < at_edge - 1) cycles(1);
+    if (edge_count != at_edge - 1)
+      fail($sformatf("bench reached edge %0d too late for a request at %0d", edge_count, at_edge));
+    thread = 0;
+    while (thread_busy[thread]) thread++;
+    thread_busy[thread] = 1'b1;
+    request_thread      = thread;
+    request_active      = 1'b1;
+    disp_req_valid      = 1'b1;
+    disp_req_thread     = 6'(thread);
+    cycles(1);
+    if (outstanding.size() == 0 || outstanding[outstanding.size() - 1].at_edge != at_edge)
+      fail($sformatf("request for the carry read not taken at edge %0d", at_edge));
+  endtask
+
+  task automatic stall_read(input longint at_ps, output longint sent_ps, output logic [31:0] value);
+    int status;
+    while (now_ps() < at_ps - longint'(RING_PERIOD_NS * 1000.0)) @(posedge ring_clk);
+    ring_frame(1'b0, REG_CNT_SQUASH, 32'h0, 4'd0, RING_IDLE, status, value);
+    sent_ps = frame_edge_ps;
+    if (at_ps >= 0 && frame_edge_ps != at_ps)
+      fail($sformatf("carry read sent at %0d ps instead of %0d ps", frame_edge_ps, at_ps));
+    if (status != RING_BUSY) fail($sformatf("CNT_STALL read answered %0d, expected busy", status));
+    ring_read(REG_CNT_SQUASH, status, value);
+    if (status != RING_DONE) fail($sformatf("CNT_STALL read answered %0d, expected done", status));
+  endtask
+
+  task automatic counter_carry();
+    longint core_ps;
+    longint ring_ps;
+    longint common_ps;
+    longint divisor;
+    longint remainder;
+    longint first_edge;
+    longint first_ps;
+    longint base;
+    longint periods;
+    longint request_edge;
+    logic [31:0] value;
+
+    request_percent = 0;
+    request_matched = 1'b0;
+    ring_write_done(REG_CNT_SQUASH, 0);
+    cycles(64);
+
+    // Common period of the two clocks
+    first_ps = now_ps();
+    cycles(1);
+    core_ps   = now_ps() - first_ps;
+    ring_ps   = longint'(RING_PERIOD_NS * 1000.0);
+    divisor   = core_ps;
+    remainder = ring_ps;
+    while (remainder != 0) begin
+      longint next;
+      next      = divisor % remainder;
+      divisor   = remainder;
+      remainder = next;
+    end
+    common_ps = core_ps / divisor * ring_ps;
+
+    // First read sets the offset between request edge and count
+    first_edge = edge_count + 2;
+    request_at(first_edge);
+    cycles(64);
+    stall_read(-1, first_ps, value);
+    base     = longint'(value) + first_edge;
+    void'(push_ingest(0, now_value));
+    wait_responses(responses + 1, 400);
+    ring_write_done(REG_CNT_SQUASH, 0);
+    cycles(64);
+
+    // Second read on the cycle after the low half wraps
+    periods      = (edge_count + 64 + CARRY_COUNT - base) * core_ps / common_ps + 1;
+    request_edge = base + periods * (common_ps / core_ps) - CARRY_COUNT;
+    request_at(request_edge);
+    stall_read(first_ps + periods * common_ps, first_ps, value);
+    note($sformatf("CNT_STALL read %0d cycles after its request: %0d", edge_count - request_edge, value));
+    if (value != CARRY_COUNT)
+      fail($sformatf("CNT_STALL reads %0d in the cycle after its low half wrapped, expected %0d", value, CARRY_COUNT));
+    void'(push_ingest(0, now_value));
+    wait_responses(responses + 1, 400);
+    request_matched = 1'b1;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1369,11 +1532,111 @@ module canalo_sch_tb;
         fail($sformatf("overrun flow %0d not served one revolution later", overrun_flows[index]));
 
     drain();
+    now_jumps();
 
     hot_buckets(24);
     drain();
     check_counters(1'b1);
     finish_pass();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Jumps of now_slot
+  // ---------------------------------------------------------------------------
+  // No request waits while the overruns of a jump are counted, so no flow of
+  // a leaving group is in flight and the expected count is exact.
+  task automatic jump_and_count(input int now, input int expected);
+    int counted;
+    counted = model.overruns;
+    set_now(now);
+    cycles(VISIBILITY_CYCLES);
+    counted = model.overruns - counted;
+    if (counted != expected)
+      fail($sformatf("bench counted %0d overruns for the jump to now_slot %0d, setup expects %0d",
+                     counted, now, expected));
+    ring_expect(REG_CNT_OVERRUN, 32'(model.overruns), $sformatf("CNT_OVERRUN after the jump to now_slot %0d", now));
+  endtask
+
+  // Flows due in both windows must keep leaving across a jump. A flow is
+  // visible 32 cycles after the change at the latest and then answers
+  // within the latency bound, so no gap between responses may be longer.
+  localparam int JUMP_GAP_LIMIT = VISIBILITY_CYCLES + LATENCY_BOUND;
+
+  task automatic jump_under_load(input int now, inout int worst_gap);
+    longint jump_edge;
+    longint previous;
+    int     first;
+    cycles(20);
+    first = response_edges.size();
+    jump_edge = edge_count;
+    set_now(now);
+    cycles(JUMP_GAP_LIMIT + 10);
+    previous = jump_edge;
+    for (int index = first; index < response_edges.size(); index++) begin
+      if (response_edges[index] - previous > worst_gap) worst_gap = int'(response_edges[index] - previous);
+      previous = response_edges[index];
+    end
+    if (edge_count - previous > worst_gap) worst_gap = int'(edge_count - previous);
+    note($sformatf("jump to now_slot %0d: longest gap between responses so far %0d cycles", now, worst_gap));
+    if (worst_gap > JUMP_GAP_LIMIT)
+      fail($sformatf("no response for %0d cycles after the jump to now_slot %0d, with due flows waiting", worst_gap, now));
+  endtask
+
+  task automatic now_jumps();
+    longint start_count;
+    int     worst_gap;
+
+    request_percent = 0;
+    request_matched = 1'b1;
+    set_now(10 * GROUP_SLOTS + 20);
+    ring_write_done(REG_CNT_OVERRUN, 0);
+
+    // Classes 2 and 7 in group 3, class 5 in group 10
+    void'(push_ingest(2, 3 * GROUP_SLOTS + 7));
+    void'(push_ingest(7, 3 * GROUP_SLOTS + 40));
+    void'(push_ingest(7, 3 * GROUP_SLOTS + 41));
+    void'(push_ingest(5, 10 * GROUP_SLOTS + 3));
+    settle();
+
+    // Back to group 0, forward to 20 past the future group 3, back to 5
+    jump_and_count(30, 3);
+    jump_and_count(20 * GROUP_SLOTS + 9, 0);
+    jump_and_count(5 * GROUP_SLOTS + 60, 1);
+    start_count = responses;
+    request_credits = 3;
+    request_percent = 100;
+    wait_responses(start_count + 3, 400);
+    request_percent = 0;
+    if (model.flows_held != 1) fail("the group 3 flows were not served once due");
+
+    // One group back from 700 to 636, then on to 1980
+    void'(push_ingest(6, 31 * GROUP_SLOTS + 10));
+    settle();
+    jump_and_count(700, 0);
+    jump_and_count(636, 1);
+    jump_and_count(1980, 1);
+    request_credits = -1;
+    drain();
+
+    // Jumps with requests waiting and every flow in groups 0 to 7
+    request_percent = 0;
+    begin_at(12 * GROUP_SLOTS + 30);
+    for (int copy = 0; copy < 6; copy++)
+      for (int group = 0; group < 8; group++)
+        for (int class_number = 0; class_number < CLASSES; class_number++)
+          void'(push_ingest(class_number, group * GROUP_SLOTS + (copy * 17 + class_number * 5) % GROUP_SLOTS));
+    settle();
+    request_percent = 100;
+    request_matched = 1'b1;
+    worst_gap = 0;
+    wait_responses(responses + 1, 400);
+    jump_under_load(15 * GROUP_SLOTS + 2, worst_gap);
+    jump_under_load(12 * GROUP_SLOTS + 40, worst_gap);
+    jump_under_load(9 * GROUP_SLOTS + 63, worst_gap);
+    jump_under_load(8 * GROUP_SLOTS + 1, worst_gap);
+    jump_under_load(10 * GROUP_SLOTS + 5, worst_gap);
+    $display("FIGURE jump_response_gap_cycles %0d", worst_gap);
+    drain();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1412,24 +1675,66 @@ module canalo_sch_tb;
     request_credits = 3;
     wait_responses(start_count + 5, 200);
 
-    // Appends to the bucket being popped
-    for (int index = 0; index < 8; index++) void'(push_ingest(3, slot + 2));
-    settle();
-    request_credits  = -1;
-    request_percent  = 100;
-    ingest_even_only = 1'b1;
-    for (int index = 0; index < 40; index++) void'(push_ingest(3, slot + 2));
-    wait_ingests();
-    ingest_even_only = 1'b0;
+    // Appends to the bucket being popped, in every bank, so that an ingest
+    // meets a held bucket whose head is still on its way from the link macro
+    for (int bank = 0; bank < 8; bank++) begin
+      request_percent = 0;
+      for (int index = 0; index < 8; index++) void'(push_ingest(3, slot + 2 + bank));
+      settle();
+      request_credits  = -1;
+      request_percent  = 100;
+      ingest_even_only = 1'b1;
+      for (int index = 0; index < 40; index++) void'(push_ingest(3, slot + 2 + bank));
+      wait_ingests();
+      ingest_even_only = 1'b0;
+    end
 
     // Alternate classes of one slot
     for (int index = 0; index < 30; index++) void'(push_ingest(index % 2 ? 5 : 0, slot + 8));
     drain();
 
+    for (int bank = 0; bank < 8; bank++) deep_bucket(slot - 200 + bank);
+
     hot_buckets(24);
     drain();
     check_counters(1'b1);
     finish_pass();
+  endtask
+
+  // Short class 7 chains on three buckets of one bank are popped back to
+  // back while ingests to other buckets of that bank take the port in
+  // between. The held buckets run full, so a new chain often starts in the
+  // last free held bucket and meets its next head there.
+  localparam int DEEP_SLOTS  = 3;
+  localparam int DEEP_FLOWS  = 4;
+  localparam int DEEP_CYCLES = 300;
+  localparam int DEEP_LIMIT  = 8;
+
+  task automatic deep_bucket(input int deep_slot);
+    int class_number;
+    int slot;
+
+    request_percent = 0;
+    for (int index = 0; index < DEEP_SLOTS * DEEP_FLOWS; index++)
+      void'(push_ingest(7, deep_slot + 8 * (index % DEEP_SLOTS)));
+    settle();
+    request_credits = -1;
+    request_matched = 1'b1;
+    request_percent = 100;
+    for (int cycle = 0; cycle < DEEP_CYCLES; cycle++) begin
+      if (ingest_queue.size() < 2) begin
+        if ($urandom_range(1, 0)) begin
+          class_number = 7;
+          slot         = deep_slot + 8 * int'($urandom_range(DEEP_SLOTS - 1, 0));
+        end else begin
+          class_number = int'($urandom_range(6, 0));
+          slot         = deep_slot + 8 * int'($urandom_range(DEEP_SLOTS + 3, DEEP_SLOTS));
+        end
+        if (bucket_room(class_number, slot, DEEP_LIMIT)) void'(push_ingest(class_number, slot));
+      end
+      cycles(1);
+    end
+    drain();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1628,10 +1933,21 @@ module canalo_sch_tb;
   // ===========================================================================
   // Run selection
   // ===========================================================================
+  // The RTL's assertions are qualified by its registered reset, which is
+  // undefined at power-up until the first reset has passed its pipeline, so
+  // they are switched on only after that reset.
   initial begin
+    $assertoff;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    if (test_name == "limits") watchdog_ns = 200000;
+    fork
+      begin
+        #(watchdog_ns * 1.0);
+        fail($sformatf("watchdog expired after %0d ns", watchdog_ns));
+      end
+    join_none
     case (test_name)
       "workload":    test_workload();
       "latency":     test_latency();

@@ -20,6 +20,7 @@ package canalo_sch_tb_pkg;
   localparam int REJECT_CAPACITY   = 33;
   localparam int LATENCY_BOUND     = 9;
   localparam int RATE_MIN_PERMILLE = 900;
+  localparam int RATE_MIN_4BANKS    = 800;
 
   // A flow or a change of now_slot is seen by every response that leaves this
   // many edges later. Within that time a response may still carry a flow
@@ -113,13 +114,11 @@ package canalo_sch_tb_pkg;
     longint last_edge;
     int     flows_held;
     int     overruns;
-    bit     overruns_exact;
 
     function new();
       history_first  = -1;
       last_edge      = -1;
       overruns       = 0;
-      overruns_exact = 1'b1;
       clear();
     endfunction
 
@@ -147,6 +146,8 @@ package canalo_sch_tb_pkg;
       return history_first >= 0 && at_edge - longint'(depth) >= history_first && at_edge <= last_edge;
     endfunction
 
+    // Every group of the old window that is not in the new one leaves it,
+    // and each class with a flow in a leaving group counts once.
     function void record_now(longint at_edge, int now);
       int old_group;
       int new_group;
@@ -154,12 +155,13 @@ package canalo_sch_tb_pkg;
       if (last_edge >= 0) begin
         old_group = group_of(now_at(last_edge));
         new_group = group_of(now);
-        if (new_group == ((old_group + 1) & (GROUPS - 1))) begin
-          leaving = (old_group - (WINDOW_GROUPS - 1)) & (GROUPS - 1);
-          for (int class_number = 0; class_number < CLASSES; class_number++)
-            if (group_buckets[class_number * GROUPS + leaving] != 0) overruns++;
-        end else if (new_group != old_group) begin
-          overruns_exact = 1'b0;
+        if (new_group != old_group) begin
+          for (int offset = 0; offset < WINDOW_GROUPS; offset++) begin
+            leaving = (old_group - offset) & (GROUPS - 1);
+            if (((new_group - leaving) & (GROUPS - 1)) < WINDOW_GROUPS) continue;
+            for (int class_number = 0; class_number < CLASSES; class_number++)
+              if (group_buckets[class_number * GROUPS + leaving] != 0) overruns++;
+          end
         end
       end
       if (history_first < 0) history_first = at_edge;
