@@ -128,17 +128,17 @@ The findings, their fixes and their coverage are listed below.
      - Pops on one bucket two cycles apart: the second pick reads the head on the edge on which the first pop's head update is written, takes the dispatched flow again and loses the next one
      - high
      - The P7 head update is bypassed into a pick on the same edge
-     - bank pipeline model, test=same_bucket (planned: bucket of two flows, requests two cycles apart)
+     - bank pipeline model and its hazard run bank_no_fill_bypass, test=same_bucket
    * - D5
      - With a write-back offset of 2, the held word is released before the pop's head update arrives from the link read, and the next pop takes the same flow again
      - high
      - Offset at least 3, with the head update bypassed into the write data at 3. The design has no write-back offset, and a pending head keeps its bucket held until the link word returns (A5)
-     - bank pipeline model, test=same_bucket (planned: bucket of two flows, two requests 6 cycles apart)
+     - test=same_bucket. The bank model of the RTL has no write-back offset to model
    * - D6
      - An append to a one-flow bucket on the edge of a request: the pop reads the old tail's link word while its new next pointer is still in E5 to E7, and the next pop takes a stale flow
      - high
      - Old-tail writes are forwarded to link reads from E5 until written at E7
-     - bank pipeline model, test=same_bucket
+     - bank pipeline model and its hazard run bank_no_forward, test=same_bucket
    * - D7
      - A core reset of 13 core cycles or less ends before the ring node sees it. The node starts a read, aborts it on the late indication, starts another read and takes the first read's late ``ack`` as the answer, with the other read's data
      - high
@@ -230,8 +230,8 @@ The changes and their status are listed below.
    * - A10
      - Visibility rests on an estimate of 14 cycles to reach the calendar plus the 9-cycle hold-back
      - No proof that a chain of bank conflicts cannot delay a grant beyond the bound of 32 cycles. The review's scoreboard never saw the bound broken
-     - open
-     - visibility check of every run
+     - proven at the Murphi model's size only (2 banks in use, 2 classes, 3 flows, 2 requests, longest wait 15 cycles); at the design's size it rests on simulation
+     - visibility check of every run, Murphi bank_visibility runs
    * - A11
      - A horizon reject waits until no older ingest is between grant and pick, so rejects leave in ingest order
      - D8: a full reject followed by a horizon reject left out of order

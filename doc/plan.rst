@@ -139,6 +139,18 @@ future slots is never fetched. A group that outranks the worst entry of a
 full table retires that entry. A newly due bucket of a higher class
 therefore does not wait for the table to drain.
 
+The select and its update take one cycle. The first candidate group of each
+class is found one-hot by a prefix OR of logarithmic depth, in window order
+from the window base, and the class priority picks one of them with a
+one-hot AND-OR. The replace decision does not wait for the best key. Each
+entry is outranked when a higher class has a candidate, or when its own
+class has a candidate ahead of its group in the window, and the worst entry
+is found one-hot by pairwise key compares. This is exact because every
+window register is loaded from the window group in the same cycle, so every
+candidate lies in the 16-group window. The select is proved equivalent,
+cycle by cycle from reset, to the select of commit cb16d06 (run record
+"Summary select without the best key in the replace decision").
+
 Each entry tracks every bitmap set and clear of its group. Pop clears are
 merged into the entry and reach the bitmap macro only when the entry leaves
 the table, in one write-back of the whole word. Ingest sets are written
@@ -297,9 +309,10 @@ Sparse dispatch rate     1000 per mille   none set
 Dispatch latency         6 cycles         at most 9
 =======================  ===============  ===============
 
-The testbench runs at 8 banks only. At 4 banks the workload reached 922 per
-mille against a target of 800, on a copy of the RTL with the default bank
-count set to 4 (run record "Core timing loops in the RTL").
+The testbench also runs at 4 banks, set from the parameter, with the RTL's
+assertions enabled (``make bench-banks``). The workload reached 922 per mille
+against a target of 800 (run record "Top-level testbench at both bank
+counts").
 
 Cycle model
 -----------
@@ -334,36 +347,25 @@ Murphi Models
 Bank pipeline model
 -------------------
 
-``model/murphi/bank_pipeline.m`` is a Murphi model of the plan's dispatch and
+``model/murphi/bank_pipeline.m`` is a Murphi model of the RTL's dispatch and
 enqueue pipelines around the calendar banks, checked with Rumur. One rule
-firing is one core clock edge, with a free choice of an ingest (any idle flow,
-class and bank) and of a new request. It runs at the smallest size at which
-pops and ingests collide: 2 banks of one word each, 2 classes, 3 flows,
-buckets of at most 2 flows and 2 requests outstanding. A reference FIFO per
-bucket is kept beside the pipeline, and a flow's handle alternates between
-two values on each of its ingests.
+firing is one core clock edge, with a free choice of an ingest (any idle
+flow, class and slot) and of a new request. It is the 8-bank RTL with
+traffic confined to slots 0 and 1 of group 0, which lie in banks 0 and 1,
+with 2 classes, 3 flows, buckets of at most 2 flows and 2 requests
+outstanding. At this size the 6-entry select table behaves as its 2 entries,
+and the 4 held buckets of a bank never run out. Variants replace single
+constants, and the sizes, the parts modelled and the writer's decisions are
+given in run record "Bank pipeline model of the RTL as built".
 
-The model follows the plan and not the design. It has held words with merged
-write-back at a fixed offset, the squash with request rewind and a bitmap
-read for every issue, where the design has the select table, single held
-buckets with write-through, speculative pops that are cancelled at the bank,
-and alternating bank priority. The model therefore still checks the ideas that the two share:
-
-* the late count of the pop at the bank, with buckets that older pops empty
-  masked from the find,
-* the old-tail read-modify-write, with the pending write forwarded to a link
-  read,
-* bucket order, the full check and handle integrity against the reference,
-* class priority, request order and bounded progress.
-
-It no longer covers the following, which rest on the testbench alone: the
-select table, its write-back and hold-back, the issue register with its
-speculative pops and their cancel at the bank, the binding of a request at
-P5, the held buckets with write-through and read-modify-write, the pending
-head and its fill at age 2, the three-cycle spacing of same-bucket pops, the
-bank arbitration, the link write buffers and the find's pause for them, and
-the XOR link mapping. The model's same-bucket chain, in which a pick takes
-its head from an earlier pop's link read, is no longer in the design.
+The model follows the RTL cycle by cycle from the select table to the
+response register: the find with the buckets of R and P4 left out, the
+speculative pop and its cancel, the late count, the held buckets with
+write-through and read-modify-write, the pending head and its fill, the
+turns between pops and ingests, the link write buffer with its forwarding
+and the starved pause, and the table's fetch, retire, write-back and
+hold-back. Every idle field is undefined, so a read of stale data is
+reported as a read of an undefined value.
 
 The properties are listed below.
 
@@ -371,26 +373,16 @@ The properties are listed below.
 Property    Check
 ==========  ==================================================================
 Ownership   a flow is listed in at most one bucket, is popped only while
-            listed and is answered only while popped
-Data        the handle returned is the one given at the flow's last ingest,
-            and each bucket's count, head and tail match the reference
-Order       each pop takes the head of its reference bucket, responses leave
-            in request order, and no pop takes a lower class while a higher
-            class has held flows for 5 cycles
-Progress    requests never wait 8 cycles beside a flow visible for 5 cycles
+            listed and is in exactly one pop stage while popped
+Data        each bucket's count, head and tail match a reference, and a
+            response carries the handle written by the flow's last ingest
+Order       each pop takes the head of its bucket, and a pop is bound only
+            to a waiting request
+Visibility  no response comes from a bucket ranked below one whose head was
+            accepted 32 or more edges earlier (visibility variants only)
+Progress    a request never waits 24 edges beside a listed flow without a pop
 Deadlock    from every state some rule firing changes the state
 ==========  ==================================================================
-
-Every idle field is undefined (empty buckets, free held words, idle stages,
-the link words of idle flows), so a read of stale data is reported as a read
-of an undefined value.
-
-Deadlock is checked in two ways. Rumur's stuttering check reports a state in
-which no rule is enabled or every enabled rule leads back to the same state.
-Because the clock rule of the bank model is always enabled and a waiting
-request advances a counter, that check can only catch a total freeze. A
-pipeline that stops while requests wait is caught by the progress property
-instead.
 
 Ring handshake model
 --------------------
@@ -423,49 +415,61 @@ core cycles and 1 ring cycle over the model's limits.
 Results
 -------
 
-``make model`` builds both models with Rumur 2025.02.02 (stuttering deadlock
+``make model`` builds every model with Rumur 2025.02.02 (stuttering deadlock
 detection, C compiled with ``gcc -O2 -mcx16``, 2 threads) and runs each with
 a limit of 300 s. The results are listed below.
 
-==================  ==========  ========  ===============
-Model               States      Time (s)  Result
-==================  ==========  ========  ===============
-bank_pipeline       3,022,872   100       no error found
-ring_handshake      94,640      16        no error found
-==================  ==========  ========  ===============
+==================  ==================================  =========  ========  ===============
+Model               Change from the base model          States     Time (s)  Result
+==================  ==================================  =========  ========  ===============
+bank_pipeline       none                                337,735    42        no error found
+bank_table_one      1 table entry                       151,713    13        no error found
+bank_held_two       2 held buckets per bank             291,531    27        no error found
+bank_visibility     visibility check, 2 flows           230,445    15        no error found
+ring_handshake                                          94,640     19        no error found
+==================  ==================================  =========  ========  ===============
 
-Deadlock detection was shown to work on two variants that stop. With the
-bank model's clock rule disabled, the model freezes once every flow is
-listed, and Rumur reports a deadlock after 101 states, while the same variant
-with deadlock detection off finds no error. With the ring model's ring edge
-disabled, the deadlock is reported after 6 states.
+The visibility check with 3 flows runs past the limit and is made by ``make
+model-long`` (limit 900 s). At 3 flows it passes with the bound of 32
+(5,964,247 states, 483 s) and with a bound of 15 (2,838,601 states, 238 s),
+and it fails with a bound of 14, where a class 1 flow is passed over 14
+edges after its acceptance. The 32-cycle bound is therefore proven in the
+model, with a longest wait of 15 edges, but only at the model's size. The
+design's traffic (8 banks, 8 classes, groups, 64 requests) is not covered,
+and its estimate of about 23 cycles under load rests on the testbench.
 
-The bank model runs at a write-back offset of 3, the tightest that the plan's
-held words allow. Each hazard choice of the plan was undone in turn to show
-that the properties catch it, and the counterexamples are cases D4 to D6 of
-the Canalo-SCH Plan Review Record. These variants were run with deadlock
-detection off and are listed below.
+Deadlock detection of the ring model was shown to work on a variant that
+stops: with the ring edge disabled, the deadlock is reported after 6 states.
+Each hazard run of the bank model turns off one feature of the RTL and must
+fail. The results are listed below.
 
-=======================================  ========================================  =====
-Variant                                  Result                                    Edges
-=======================================  ========================================  =====
-head update not bypassed into a pick     pop took a flow out of bucket order       11
-no old-tail forwarding                   read of an undefined next pointer         10
-no late count                            pick of an empty bucket                   9
-write-back offset 2                      head does not match the reference         10
-=======================================  ========================================  =====
+==========================================  =======================================  =====
+Hazard run                                  Result                                   Edges
+==========================================  =======================================  =====
+head fill not bypassed into a pick          pop of a bucket whose head is pending    14
+no forwarding from the link write buffer    read of an undefined next pointer        13
+pop cancel ignored at the bank              popped flow in no pop stage              12
+no late count                               response from a lower bucket             17
+==========================================  =======================================  =====
+
+Only the visibility check sees the missing late count, so that run is made
+with 3 flows and a bound of 15 cycles, which the design meets. The base
+model finds no error without the late count.
 
 Limits of the models
 --------------------
 
-Besides the parts of the design listed in section 5.1, the bank model leaves
-out the following to keep the run under five minutes.
+The bank model leaves out the following to keep each run under five
+minutes.
 
-* One word per bank. Running out of held storage is not modelled.
-* Several groups, ``now_slot`` and the current-group reload (every slot is
-  due).
-* The rank check within a class. Only class priority is checked.
-* E1, the skid buffer and the reject port, which only delay ingests.
+* Several groups, ``now_slot`` changes, the reload and the overrun count
+  (every slot is due).
+* Horizon rejects and the reject queue.
+* More than one word per bank, and a bank with more buckets than held
+  buckets, where the reserve in the full flag matters.
+* The link macro fold. Every flow lies on one link macro.
+* A rank check in the base model. Rank is checked only by the visibility
+  variants.
 
 The ring handshake model covers one register address and holds no data
 beyond a mark of which access produced it.
@@ -632,51 +636,128 @@ M7 pitch and the M8 pitch were set from the static-drop study in run record
 Bus plan
 --------
 
-The bus plan file, read by the floorplan script, gives each long bus its
-stations, layers and segment lengths, and a report script compares each
-routed bus with it. The long buses and their planned lengths, taken from the
-region table above, are listed below.
+The bus plan file gives each long bus its stations, layers and segment
+lengths, and a report script compares each routed bus with it. The floorplan
+script takes only the band, channel and pin group sizes from the same file.
 
-=======================  ====  ==============================  ===========
-Bus                      Bits  From and to                     Length (um)
-=======================  ====  ==============================  ===========
-Request                  7     west pins, P1 to centre         about 180
-Response                 42    link channel P7 to west row     up to 370
-Ingest                   47    east pins, E1 to E3 at a bank   up to 260
-Reject                   46    bank E4 to east row             up to 260
-Current slot             11    north pins to centre            about 60
-Bank command and result  x 8   centre to each bank channel     about 80
-Link address and data    x 4   centre and banks to link strip  up to 160
-Link chain               13    any link macro to any other     up to 400
-=======================  ====  ==============================  ===========
+A bus runs as a trunk from its source region to the point where it splits,
+and then as one branch to each group of its pins. A group is one macro, or
+the ports of the bus. The plan of a segment for one group is the trunk plus
+the branch of that group. Lengths are Manhattan distances between the points
+below, taken from the floorplan of the 370.656 x 247.320 um outline. The band
+runs from y = 39.5 to 207.7 um, so its mid-height is 123.6 um.
+
+==========================  =========  =========  ==========================================
+Point                       x (um)     y (um)     Position
+==========================  =========  =========  ==========================================
+Centre                      185.3      123.6      middle of the centre region (152.5 to 218.2)
+West, east bank channel     106.2      123.6      middle of each channel, 264.4 in the east
+West, east link channel     29.4       123.6      middle of each channel, 341.2 in the east
+North row                   \-         227.5      mid-height of the row above the band
+==========================  =========  =========  ==========================================
+
+The branches run along a channel from the point where the trunk enters it to
+the farthest pin of the macro. Their lengths are listed below.
+
+==================================  ==========================================  ======
+Branch                              Arithmetic                                  um
+==================================  ==========================================  ======
+Calendar macro, lower row           13.0 across + (123.6 - 39.5) to pin          97
+Calendar macro, upper row           13.0 across + (204.1 - 123.6) to pin         94
+Link macro, from the band middle    8.0 across + (123.6 - 40.3) to pin           91
+Link macro, from the north row      8.0 across + (227.5 - 40.3) to pin           195
+==================================  ==========================================  ======
+
+The trunks are 79 um from the centre to either bank channel and 156 um from
+the centre to either link channel, or along the north row from above the
+centre to either link channel. The calendar banks 0, 2, 4 and 6 are in the
+lower row and banks 1, 3, 5 and 7 in the upper row.
+
+Stations are the pipeline registers that end a segment. The inputs of a
+calendar macro are loaded from two kinds of register. The P4 operation,
+cancel and held bucket registers are one set per bank and belong in its bank
+channel. R, the sweep counter, the skid head, E4 to E6 and the P7 fill are
+single registers that serve all eight banks (168 flops), so they belong in
+the centre, one trunk and one branch from the farthest bank. P5 and P7 are
+likewise one set for every bank or every link macro, so P5 is planned in the
+centre and P7 in the north row above the centre, where the two link channels
+are equally far. The port registers (P1, E1, ``now_q`` and the response and
+reject output registers) sit in the rows beside their pins. The buses are
+listed below with the plan of each segment, from source to sink.
+
+=============  ====  ===================================  ==========================  =========  ==========================
+Bus            Bits  Stations                             Segments (um)               Layers     Pins
+=============  ====  ===================================  ==========================  =========  ==========================
+Request        7     P1, request queue                    5, 200                      M4, M6     ``disp_req_*``
+Response       43    P7, output register                  180, 5                      M6, M4     ``disp_rsp_*``
+Ingest         48    E1, skid                             5, 200                      M4, M6     ``ing_*``
+Reject         47    output register                      185, 5                      M6, M4     ``rej_*``
+Current slot   11    ``now_q``                            60, 120                     M5, M7     ``now_slot*``
+Bank command   x 8   R, sweep, skid, E4 to E6, P7, P4     79 + 97 or 94               M6, M5     calendar macro inputs
+Bank result    x 8   P4, P5, E5, P6                       79 + 97 or 94, 156 + 91     M6, M5     calendar macro outputs
+Link address   x 4   P5, P6                               156 + 91                    M6, M5     link macro inputs
+Link data      x 4   P7                                   156 + 195, 156 + 195        M6, M5     link macro outputs
+=============  ====  ===================================  ==========================  =========  ==========================
+
+The port segments follow from the same points. The request and ingest
+registers are 5 um from their pins, and the way on to the centre is 180 um
+across and 20 um down to the band, or 200 um. The response register is 180 um
+west of P7 along the north row. The second link data segment runs from P7
+back to a link macro for the next flow of a chain, so it has the same length
+as the first.
+
+Trunks run east to west on M6 and branches north to south on M5. The router
+cannot be held to these layers. OpenROAD sets a layer range for all signal
+nets and one for clock nets, but none for a single net, and a non-default
+rule gives a net its own width, spacing and vias on the layers it names while
+leaving every other layer open. In a global-route trial after the clock
+tree, a rule on M5 and M6 for the 4,699 nets on bus pins lowered their share
+of guide length on those layers from 49% to 38% (run record "Bus plan
+against the placed netlist", section 4). The flow therefore routes every signal net on M2 to M7, and the
+report does not check layers. The flow does not constrain where stations are
+placed either, so the placer puts them by their connections.
 
 Bus lengths
 -----------
 
-Each segment of the bus plan is the Manhattan distance between the regions
-at its ends. ``scripts/check_bus_report.tcl`` follows every bit of a bus on
-the routed database along its longest way through logic cells to the next
-register or macro, or back to the previous one, and adds up the routed wire
-from each driver to the load on that way. Where the bus pins launch data,
-the first two segments of the plan are measured, from each pin to the
-register that ends its longest way and from those registers onwards. Where
-the pins receive data, the last two are measured in the same way backwards.
+``scripts/check_bus_report.tcl`` follows every bit of a bus on the routed
+database along its longest way through logic cells to the next register or
+macro, or back to the previous one, and adds up the routed wire from each
+driver to the load on that way. Where the bus pins launch data, the first two
+segments of the plan are measured, from each pin to the register that ends
+its longest way and from those registers onwards. Where the pins receive
+data, the last two are measured in the same way backwards. The reset and
+scan enable nets are left out of the ways, because they reach the port
+registers straight from their pins. Each group is judged on its own, so
+every bank and link macro gets one line per segment with its trunk, branch
+and plan, followed by the two ends of its longest way and their positions.
 The longest bit of each segment may exceed the plan by 25% plus 40 um.
 
 The 40 um covers the spread of one station across its region, since the rows
 beside the band are 38.5 um tall and a bit on the far side of a row travels
 that much further than the plan's figure. The 25% covers the router's detours
-around halos and onto free tracks. On the longest planned segment, 440 um
-from P7 to the response register, the margin admits 150 um of extra wire, or
-about 95 ps of buffered M6 route at the rate of section 8.2, against the
-910 ps that this path leaves for logic and wire.
+around halos and onto free tracks. On the longest planned segment, 351 um
+from a link macro to P7, the margin admits 128 um of extra wire, or about
+80 ps of buffered M6 route at the rate of section 8.2, against the 770 ps
+that the head fill leaves for logic and wire.
 
 Every net on a measured way must be routed, and a net whose wire does not
-reach its load counts as unrouted. A database with global routes only is
-refused. The worst setup slack at SS through the bus pins, or through the
+reach its load counts as unrouted. The routed check refuses a database with
+global routes only. The worst setup slack at SS through the bus pins, or through the
 station registers for the other segment, is reported beside each length from
 the SPEF of the database, or from an extraction of its wires where there is
 none. Slack is not judged by this check, because sign-off judges it.
+
+A placed or globally routed database can be judged on estimates before its
+detailed route. With ``BUS_LENGTHS=placement`` every net counts the
+Manhattan distance from its driver to each load, and slack comes from
+placement parasitics, with ideal clocks where there is no clock tree. With ``BUS_LENGTHS=guides`` a net
+counts the way through its global-route guides from gcell to gcell, which
+is good to about one gcell at each end, and a net without guides counts as
+unrouted. Slack then comes from global-route parasitics. An estimate can
+fail a segment but never passes the check. Estimates and runs on another
+plan write their reports beside the database under names of their own, so
+that the routed report is kept.
 
 Budgets
 =======
