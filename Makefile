@@ -5,7 +5,7 @@ SHELL          := /bin/bash
 DESIGN         := canalo_sch
 BUILD          := build/$(DESIGN)
 CALENDAR_BANKS ?= 8
-NUM_THREADS    ?= 8
+NUM_THREADS    ?= 12
 export CALENDAR_BANKS NUM_THREADS
 
 .PHONY: all bench mutants coverage ci signoff signoff-early model views clean
