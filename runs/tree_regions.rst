@@ -1,13 +1,23 @@
 Placement and clock tree of the restructured select
 ===================================================
 
-The RTL of commit 937c4db (summary select without the best key in the
-replace decision, record "Summary select without the best key in the
-replace decision") was synthesized with the per-bank command registers kept
-(commit 32a18a4) and placed on 8 threads with the frozen outline. The clock
-tree was then built three ways from the same placement on 6 threads. All
-slack below is at SS with 5% OCV and 30 ps of setup uncertainty, from the
-stage logs.
+The summary select without the best key in the replace decision (record
+"Summary select without the best key in the replace decision") was
+synthesized with the per-bank command registers kept (commit 32a18a4) and
+placed on 8 threads with the frozen outline. The clock tree was then built
+three ways from the same placement on 6 threads. All slack below is at SS
+with 5% OCV and 30 ps of setup uncertainty, from the stage logs.
+
+The netlist of these trials is not that of commit 937c4db. A synthesis of
+the first version of the select, the one with the widened cast, had been
+started before the fault was found, was not stopped, and wrote its netlist
+a minute before the synthesis of the fixed RTL, so the placement read it
+(64,849 instances at the floorplan, against 65,309 in the netlist of the
+fixed RTL). The two differ only in the replace decision of the select
+table. The trials below therefore compare flows on a netlist that is
+functionally wrong, and their figures are not results of the design. The
+flow was run again from synthesis of the committed RTL (record "Route of
+the restructured select").
 
 1. Placement
 ------------
