@@ -72,6 +72,26 @@ set_dont_use $dont_use_cells
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/6_1_congestion_repair.rpt
+
+# Second round on the new routes
+# Inside the incremental block the nets that repair touched are estimated
+# from placement, and once routed they took the restructured select's trial
+# from -37.9 ps back to -114.6 ps (hold repair allowed to cost setup there).
+# A second round on the routed parasitics, with hold repair that keeps
+# setup, ended that trial at -55.7 ps, TNS -0.37 ns and hold +10.0 ps.
+estimate_parasitics -global_routing
+puts "groute: second round"
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+global_route -start_incremental
+repair_timing -setup -max_passes 2
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+set_dont_use $dont_use_cells
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build_dir/6_1_congestion_second.rpt
 global_connect
 
 write_db $build_dir/6_1_groute.odb
