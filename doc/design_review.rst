@@ -290,7 +290,7 @@ The changes and their status are listed below.
    * - T5
      - Timing work. The summary select finds the first group of each class one-hot by a prefix OR and picks the class by a one-hot AND-OR. Each table entry decides from the candidates whether it is outranked, and the worst entry is found one-hot by pairwise key compares, so the replace no longer waits for the best key
      - The worst setup path from placement on, ``u_summary_sel.current_onehot[12]`` to ``table_retiring`` with 1,108 ps of data path against the 1,111 ps period after route, ran through the best key into the replace compare. A first version widened an entry's 4-bit offset to 6 bits before inverting it, and the runs sparse and random with seed 3 failed on dispatch order
-     - fixed in the RTL and proved equivalent to the select of commit cb16d06. At placement the group moved from -26.0 ps to +29.4 ps
+     - fixed in the RTL and proved equivalent to the select of commit cb16d06. Placed, the group has +5.9 ps against -26.0 ps (runs/route_select.rst)
      - equivalence proof (``make proof-summary-sel``), every testbench run
 
 

@@ -1,12 +1,16 @@
 Runs
 ====
 
-Each run uses 8 threads. Slack is at SS with 5% OCV and the SDC's
+Runs up to the frozen RTL used 8 threads, those of commit 937c4db 12.
+Slack is at SS with 5% OCV and the SDC's
 uncertainty, and hold is the worst over both corners. Area is the figure of
 ``report_design_area``, which includes the 36,930 um2 of the macros. The
 netlists are the first synthesis (73,162 cells), a working netlist of 61,438
 cells, commit 63ec7db (58,433 cells), commit 33b980c (58,058 cells) and the
-frozen RTL of commit cb16d06 (60,687 cells), all at eight calendar banks.
+frozen RTL of commit cb16d06 (60,687 cells), and the restructured select of
+commit 937c4db (65,292 cells), all at eight calendar banks. The trial
+netlist of ``tree_regions.rst`` came from a faulty first revision of the
+select and is listed for its flow comparisons only.
 
 The table lists every run that decided something.
 
@@ -203,7 +207,50 @@ The table lists every run that decided something.
      - 0 router markers
      - 45,186, 50%
      - route_retap.rst
+   * - place, trial netlist
+     - first select revision (faulty)
+     - placement (ideal clocks)
+     - -44.1
+     - -2.85
+     - -0.7
+     -
+     -
+     - 45,337, 50%
+     - tree_regions.rst
+   * - cts, branches, bitmap lag, SLVT gates
+     - first select revision (faulty)
+     - clock tree, hold and setup repair in a new session
+     - -45.6
+     - -0.39
+     - +4.2
+     -
+     -
+     - 45,639, 51%
+     - tree_regions.rst
+   * - place
+     - 937c4db
+     - placement (ideal clocks)
+     - +5.9
+     - 0
+     - +2.9
+     -
+     -
+     - 45,296, 50%
+     - route_select.rst
+   * - cts
+     - 937c4db
+     - clock tree, hold and setup repair
+     - -10.7
+     - -0.02
+     - +7.4
+     -
+     -
+     - 45,587, 50%
+     - route_select.rst
 
 The sizing of the calendar banks is recorded in ``sizing.rst``, the
-re-pipelining of the core in ``rtl_timing.rst`` and the testbench's mutant
-and coverage figures in ``mutants.rst``.
+re-pipelining of the core in ``rtl_timing.rst``, the testbench's mutant
+and coverage figures in ``mutants.rst`` and its runs at both bank counts in
+``bench.rst``. The summary select's proof is in ``summary_sel.rst``, the
+Murphi models in ``murphi.rst`` and the bus plan against the placed netlist
+in ``bus_plan.rst``.

@@ -112,13 +112,15 @@ uncommitted testbench changes of other work::
    PASS  bench        16 of 16 items passed, 101 s
    figures: ... bench_dispatch_rate_permille=954 bench_dispatch_latency_cycles=6 ... bench_sparse_dispatch_rate_permille=1000
 
-The mutant and coverage checks were not run on the revised select.
+The mutant and coverage checks were run on the revised select with the bench of commit a2e824b (record "Top-level testbench at both bank counts").
 
 5. Not covered
 --------------
 
-* The timing of the revised select has not been measured. Synthesis and
-  placement of this RTL are running in the integration build.
+* Timing was measured at placement only here: the ``table_retiring`` group
+  has +5.9 ps with 1,052.2 ps of data path, against -26.0 ps and 1,078.7 ps
+  for the frozen select (record "Route of the restructured select"). The
+  later stages are in that record.
 * The proof covers 6 table entries and an ``INVERSION_LIMIT`` of 8, the
   design's values, and no other parameters.
 * The clock gates are the latch model of the netlist simulations, not the

@@ -1,0 +1,108 @@
+Route of the restructured select
+================================
+
+This run takes the RTL of commit 937c4db (summary select without the best
+key in the replace decision) through the flow of commit e87abfc with
+``make final NUM_THREADS=12``, from synthesis to the final database and GDS.
+Slack is at SS with 5% OCV and 30 ps of setup uncertainty, hold the worst
+of SS and FF, from the stage logs.
+
+1. Synthesis and placement
+--------------------------
+
+Synthesis kept one copy of each bank's command registers. The netlist has
+65,309 instances, 57,845 of them logic cells, and an SLVT share of 16.0%.
+The floorplan read it at the frozen outline (starting utilization 48.5%).
+The 51 dispatch port registers were gathered into rows at their median
+before the scan chains were stitched::
+
+   place: dispatch group, 51 registers gathered at (99.7, 207.2) um
+   Design area 45296 um^2 50% utilization.
+   worst slack max 5.91
+   tns max 0.00
+   worst slack min 2.89
+
+With ideal clocks every endpoint passes. The ``table_retiring`` group, the
+worst of the frozen placement at -26.0 ps with 1,078.7 ps of data path, has
++5.9 ps with 1,052.2 ps, and the bitmap write data +14.7 ps.
+
+2. Clock tree
+-------------
+
+The tree has the regional branches, SLVT clock gates and the bitmap clock
+lag of commit 32a18a4, built by ``flow/cts.tcl`` and repaired from the saved
+tree by ``flow/cts_repair.tcl``. Two centre delay stages were inserted::
+
+   cts: centre delay 0 stages, centre  317.9 ps, latest branch  375.0 ps
+   cts: centre delay 1 stages, centre  335.9 ps, latest branch  362.1 ps
+   cts: centre delay 2 stages, centre  352.8 ps, latest branch  362.1 ps
+
+The arrivals per region at the end of the stage are listed below (ps at
+SS, latest arrival, placement parasitics). South rows include the ring
+clock's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Clock pins
+     - Min
+     - Mean
+     - Max
+   * - Centre
+     - 1,904
+     - 335.0
+     - 357.9
+     - 400.5
+   * - West bank channel
+     - 1,081
+     - 318.9
+     - 350.9
+     - 358.7
+   * - East bank channel
+     - 1,087
+     - 358.0
+     - 363.5
+     - 369.7
+   * - North rows
+     - 1,011
+     - 334.1
+     - 389.1
+     - 404.7
+   * - South rows
+     - 1,074
+     - 105.0
+     - 349.3
+     - 396.8
+   * - Calendar macros
+     - 8
+     - 320.6
+     - 337.6
+     - 351.8
+   * - Link macros
+     - 4
+     - 350.9
+     - 354.2
+     - 357.6
+   * - Reject macro
+     - 2
+     - 332.9
+     - 333.2
+     - 333.5
+   * - Bitmap macros
+     - 8
+     - 396.5
+     - 401.9
+     - 407.7
+
+Before repair, 113 of the 126 failing setup paths would have passed without
+their clock skew. The stage ended as follows::
+
+   Design area 45587 um^2 50% utilization.
+   worst slack max -10.69
+   tns max -21.00
+   worst slack min 7.43
+   clock regions (end of stage): 5 of the worst 5 failing setup paths pass without their clock skew
+
+The frozen netlist's second route ended this stage at -52.9 ps, with 1,279
+of its 1,500 worst paths failing by skew alone.

@@ -35,9 +35,9 @@ typical-only SRAM timing views are estimates.
 | Hold, SS and FF | no violation | +2.5 ps, both modes | sign-off run of the second route |
 | Dispatch latency, request to response pins | at most 9 cycles | 6 cycles | bench `test=latency`, commit cb16d06 |
 | Workload dispatch rate, 8 banks | at least 900 per mille | 954 per mille | bench `test=workload`, commit cb16d06 |
-| Workload dispatch rate, 4 banks | at least 800 per mille | 922 per mille | `runs/rtl_timing.rst` (RTL copy with 4 banks) |
+| Workload dispatch rate, 4 banks | at least 800 per mille | 922 per mille | `make bench-banks` (bench built at 4 banks from the parameter, assertions on), `runs/bench.rst`, commit a2e824b |
 | Sparse due traffic (one flow per group) | none stated | 1000 per mille | bench `test=sparse`, commit cb16d06 |
-| Summary select and its update | one cycle | one cycle in the RTL (`rtl/summary_sel.sv`) | |
+| Summary select and its update | one cycle | one cycle in the RTL, proved equivalent to the select of commit cb16d06 | `make proof-summary-sel`, `runs/summary_sel.rst`, commit 1c5a86c |
 | Cells | about 48,000 (size ceiling 96,000) | 53,723 logic cells at 8 banks | synthesis of commit cb16d06 |
 | SLVT share | at most 28% of cells | 12.6% after synthesis; 9.1% on the final database (5,745 of 63,376 cells, taps and fill left out) | synthesis of commit cb16d06; `check_slvt` on the second route |
 | Outline | 3:2 from 48% utilization | 370.656 x 247.320 um, frozen | floorplan log, commit cb16d06 |
@@ -45,8 +45,8 @@ typical-only SRAM timing views are estimates.
 | DRC and LVS | no class beyond a stock block's | DRC, LVS and routing checks pass; 0 router markers | sign-off run of the second route |
 | Port-register clock skew (own limit, 30 ps) | at most 30 ps | 42.2 ps (dispatch response group, SS); other groups pass | `check_port_clock` on the second route, `runs/route_retap.rst` |
 | Bus lengths against the bus plan (own limit) | plan + 25% + 40 um | 34 of 46 segments over | `check_bus_report` on the second route |
-| Testbench mutants | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | `runs/mutants.rst` |
-| Coverage | 90% of lines and branches | 99.8%, 99.2% | `runs/mutants.rst` |
+| Testbench mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | `runs/mutants.rst`, commit a2e824b |
+| Coverage | 90% of lines and branches | 99.8%, 99.2% | `runs/mutants.rst`, commit a2e824b |
 
 ## Status
 
@@ -121,10 +121,13 @@ needed only for `make model`.
 
 | Command | Purpose |
 |---|---|
-| `make ci` | The test command that `.ci/run` calls: reference model, `signoff run --only lock,design,bench,mutants,coverage`, synthesis with the four-state reset simulation, placement, early sign-off, the floorplan and SLVT checks, and the scan shift simulation |
+| `make ci` | The test command that `.ci/run` calls: reference model, `signoff run --only lock,design,bench,mutants,coverage`, the bench at 4 and 8 banks with assertions, synthesis with the four-state reset simulation, placement, early sign-off, the floorplan and SLVT checks, and the scan shift simulation |
 | `make bench` | Bench runs through `signoff` |
 | `make synth`, `make place`, `make cts`, `make groute`, `make route`, `make final` | Flow stages, each writing its own database under `build/canalo_sch/` |
-| `make eco` | Trial post-route repair of slew and hold with a rerouting of the changed nets (not used by `make final`) |
+| `make eco` | Post-route repair on extracted parasitics: setup by Vt swap, hold buffers and rerouting only if hold fails (part of `make final`) |
+| `make bench-banks` | Bench built with assertions at 4 and 8 banks from the parameter, with the dispatch rate of each |
+| `make proof-summary-sel`, `make proof-summary-sel-test` | Equivalence proof of the summary select against commit cb16d06, and its two bad inputs |
+| `make check-views-timing`, `make check-views-timing-test` | Liberty models against the block's own timing at SS and FF, and two bad models |
 | `make views` | Hand-off views: abstract with the M7 reservation, Liberty per corner, SDC per mode, netlist, SPEF, GDS |
 | `make signoff` | Full rebuild to GDS, the views, the whole sign-off run and the own checks (`scripts/own_checks.sh`) |
-| `make model` | Murphi models (outside CI) |
+| `make model`, `make model-long` | Murphi models (outside CI); the long target holds the two 3-flow visibility runs |
