@@ -61,7 +61,7 @@ set_case_analysis 0 [get_ports $scan_enable_port]
 puts "groute: before setup repair"
 report_worst_slack -max
 report_tns
-repair_timing -setup {*}$groute_setup_repair_args
+repair_timing -setup -skip_buffer_removal {*}$groute_setup_repair_args
 puts "groute: after setup repair"
 report_worst_slack -max
 report_tns
@@ -72,6 +72,11 @@ set_dont_use $dont_use_cells
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/6_1_congestion_repair.rpt
+
+# Buffer removal is left out of setup repair here. With it, on this
+# netlist, the incremental router stopped in the first pass with
+# GRT-0228 (edge usage 65535 against a limit of 3300), an underflow of its
+# usage count.
 
 # Second round on the new routes
 # Inside the incremental block the nets that repair touched are estimated
@@ -85,7 +90,7 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 global_route -start_incremental
-repair_timing -setup -max_passes 2
+repair_timing -setup -skip_buffer_removal -max_passes 2
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 set_dont_use $dont_use_cells
