@@ -106,3 +106,53 @@ their clock skew. The stage ended as follows::
 
 The frozen netlist's second route ended this stage at -52.9 ps, with 1,279
 of its 1,500 worst paths failing by skew alone.
+
+3. Global route
+---------------
+
+Global route left no overflow (916,640 um of wire, M2 26.7%, M3 25.9%, M4
+to M7 5.5 to 18.3%). Repair then ran in two rounds inside incremental
+routes. The first run of the stage stopped in its first setup pass::
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (183, 214) usage=65535 limit=3300
+
+A usage of 65535 is an underflow of the router's count, and the stage was
+run again with buffer removal left out of setup repair (commit eea8ae5).
+The stage log then reads as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point in the stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+   * - Global routes, before repair
+     - -59.8
+     - -6.12
+     - -14.8
+   * - After slew and capacitance repair
+     - -56.3
+     - -5.21
+     -
+   * - After setup repair (changed nets on placement estimates)
+     - +0.2
+     - 0
+     - -14.8
+   * - After hold repair and rerouting
+     - -227.6
+     - -87.1
+     - -3.6
+   * - After the second round and rerouting
+     - -15.2
+     - -0.03
+     - +10.0
+
+The first round inserted 207 buffers, resized 257 cells and added 181
+hold buffers; the second 54 buffers, 505 resized cells and 69 hold buffers.
+The fall to -227.6 ps after the first round's rerouting was not traced to
+its paths. The first round's hold repair may cost setup
+(``-allow_setup_violations``), and the nets it touched are routed only at
+the end of the round. The second round on the routed parasitics recovered
+it, and the stage ended at -15.2 ps against -83.9 ps on the frozen
+netlist's second route.
