@@ -2,6 +2,7 @@ name,figure,value
 canalo_sch,bench_calendar_banks,8
 canalo_sch,bench_dispatch_latency_cycles,6
 canalo_sch,bench_dispatch_rate_permille,954
+canalo_sch,bench_jump_response_gap_cycles,19
 canalo_sch,bench_sparse_dispatch_rate_permille,1000
 canalo_sch,bench_steady_end_ns,9608
 canalo_sch,bench_steady_start_ns,7331
@@ -16,6 +17,6 @@ canalo_sch,max_delays_ns,1.111
 canalo_sch,period_ns,1.111
 canalo_sch,power_mw,104.053
 canalo_sch,setup_slack_ns,-0.073074
-canalo_sch,synth_cells,60687
+canalo_sch,synth_cells,65292
 canalo_sch,timed_endpoints,30408
 canalo_sch,wire_length_um,709206
