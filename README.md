@@ -13,16 +13,18 @@ register ring on the south edge.
 
 ![Routed layout](runs/canalo_sch_layout.png)
 
-The block is **not signed off**: setup misses by 73.1 ps. The RTL is frozen
-at commit cb16d06, with the outline fixed at 370.656 x 247.320 um
-(91,670.6 um2, 48% starting utilization, arithmetic in `doc/plan.rst`). The
-frozen netlist places within the timing target (-26.0 ps) and its second
-route, with the clock tree's macro taps set by measured arrival, setup
-repair after the tree and a denser M7 and M8 grid, went through a whole
-`signoff run` in both modes: SIGNOFF OPEN, 27 checks passed (among them
-hold, slew, static drop, DRC, LVS and routing) and only slack open, at
--73.1 ps on 506 endpoints (`runs/route_retap.rst`, figures in
-`runs/signoff.csv`). The open items stand in `signoff/pending`.
+The block is **not signed off**. Its RTL was changed after freeze in one
+module, the summary select, whose replace decision no longer waits for the
+best key (commit 937c4db, proved cycle-equivalent to the frozen select of
+commit cb16d06, `runs/summary_sel.rst`). The outline stays fixed at
+370.656 x 247.320 um (91,670.6 um2, 48% starting utilization, arithmetic in
+`doc/plan.rst`). On that RTL the flow of commit eea8ae5 meets timing at
+placement (+5.9 ps with ideal clocks), ends the clock tree stage at
+-10.7 ps and global route at -15.2 ps with hold +10.0 ps and no overflow
+(`runs/route_select.rst`). The last whole `signoff run` is that of the
+frozen netlist's second route: SIGNOFF OPEN, 27 checks passed and only
+slack open, at -73.1 ps (`runs/route_retap.rst`). The open items stand in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -31,20 +33,20 @@ typical-only SRAM timing views are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | -26.0 ps at placement with ideal clocks; -73.1 ps routed (506 of 15,056 endpoints, 7.2 ns in all; estimates: typical-only SRAM views) | commit cb16d06, `runs/place_frozen.rst`; sign-off run of the second route, `runs/route_retap.rst` |
-| Hold, SS and FF | no violation | +2.5 ps, both modes | sign-off run of the second route |
-| Dispatch latency, request to response pins | at most 9 cycles | 6 cycles | bench `test=latency`, commit cb16d06 |
-| Workload dispatch rate, 8 banks | at least 900 per mille | 954 per mille | bench `test=workload`, commit cb16d06 |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | Commit 937c4db: +5.9 ps at placement with ideal clocks, -10.7 ps after the tree, -15.2 ps (TNS 0.03 ns) at global route (flow estimates). Frozen RTL: -73.1 ps routed at sign-off (estimates: typical-only SRAM views) | `runs/route_select.rst` (flow of commit eea8ae5); sign-off run of the second route, `runs/route_retap.rst` |
+| Hold, SS and FF | no violation | +10.0 ps at global route (commit 937c4db, flow estimate); +2.5 ps at sign-off of the second route | `runs/route_select.rst`; `runs/route_retap.rst` |
+| Dispatch latency, request to response pins | at most 9 cycles | 6 cycles | sign-off bench `test=latency` on commit 937c4db (`runs/signoff.csv`) |
+| Workload dispatch rate, 8 banks | at least 900 per mille | 954 per mille | sign-off bench `test=workload` on commit 937c4db (`runs/signoff.csv`) |
 | Workload dispatch rate, 4 banks | at least 800 per mille | 922 per mille | `make bench-banks` (bench built at 4 banks from the parameter, assertions on), `runs/bench.rst`, commit a2e824b |
-| Sparse due traffic (one flow per group) | none stated | 1000 per mille | bench `test=sparse`, commit cb16d06 |
+| Sparse due traffic (one flow per group) | none stated | 1000 per mille | sign-off bench `test=sparse` on commit 937c4db |
 | Summary select and its update | one cycle | one cycle in the RTL, proved equivalent to the select of commit cb16d06 | `make proof-summary-sel`, `runs/summary_sel.rst`, commit 1c5a86c |
-| Cells | about 48,000 (size ceiling 96,000) | 53,723 logic cells at 8 banks | synthesis of commit cb16d06 |
-| SLVT share | at most 28% of cells | 12.6% after synthesis; 9.1% on the final database (5,745 of 63,376 cells, taps and fill left out) | synthesis of commit cb16d06; `check_slvt` on the second route |
+| Cells | about 48,000 (size ceiling 96,000) | 57,845 logic cells at 8 banks (65,292 standard cells) | synthesis of commit 937c4db with the flow of commit eea8ae5 |
+| SLVT share | at most 28% of cells | 16.0% after synthesis (commit 937c4db); 9.1% on the final database of the second route | synthesis log, `runs/route_select.rst`; `check_slvt` on the second route |
 | Outline | 3:2 from 48% utilization | 370.656 x 247.320 um, frozen | floorplan log, commit cb16d06 |
 | Static IR drop | at most 3% per rail | 2.70% VDD, 2.81% VSS (estimates: SRAM power from the specification's table) | sign-off run of the second route, `runs/ir_grid.rst` |
 | DRC and LVS | no class beyond a stock block's | DRC, LVS and routing checks pass; 0 router markers | sign-off run of the second route |
 | Port-register clock skew (own limit, 30 ps) | at most 30 ps | 42.2 ps (dispatch response group, SS); other groups pass | `check_port_clock` on the second route, `runs/route_retap.rst` |
-| Bus lengths against the bus plan (own limit) | plan + 25% + 40 um | 34 of 46 segments over | `check_bus_report` on the second route |
+| Bus lengths against the bus plan (own limit) | plan + 25% + 40 um | 34 of 46 segments over, routed (second route, earlier plan); 33 of 46 over on placement and guide estimates with the trunk-and-branch plan | `check_bus_report` on the second route; `runs/bus_plan.rst` |
 | Testbench mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | `runs/mutants.rst`, commit a2e824b |
 | Coverage | 90% of lines and branches | 99.8%, 99.2% | `runs/mutants.rst`, commit a2e824b |
 
@@ -52,49 +54,64 @@ typical-only SRAM timing views are estimates.
 
 Closed:
 - RTL of every unit at full size, with the 17 macros and the project's own
-  overwrite models of the four macro types, frozen at commit cb16d06.
-- Self-checking testbench (12 runs) passing on the RTL, with mutants and
-  coverage in CI.
+  overwrite models of the four macro types, frozen at commit cb16d06 and
+  changed since in the summary select only (commit 937c4db), with a
+  SymbiYosys proof of cycle equivalence to the frozen select
+  (`make proof-summary-sel`, both tasks pass in about 18 minutes).
+- Self-checking testbench (12 runs) passing on the RTL, with per-run timing
+  signatures, mutants (29 of 30, 19 of 20) and coverage in CI, and builds at
+  4 and 8 banks with the RTL's assertions on (`make bench-banks`).
+- Murphi models of the ring handshake and of the bank pipeline as built
+  (`make model`); the 32-cycle visibility bound is proven at the model's
+  size only (`runs/murphi.rst`).
 - Constraints for the `func` and `shift` modes with the specification's port
   budgets, and an early sign-off run on the placed database.
 - Flow from synthesis to GDS, one script and one database per stage: scan
-  stitched into eight chains, a clock tree with the gated clocks hung by
-  arrival and the macro clock pins re-tapped by measured arrival, hold and
-  setup repair after the tree, global route with hold repair, detailed route
-  to its end, fill and streaming, and the hand-off views (`make views`).
-- Whole `signoff run`s in both modes of the first route (SIGNOFF OPEN, 22
-  passed, `runs/route_frozen.rst`) and of the second route (SIGNOFF OPEN,
-  27 passed, only slack open, `runs/route_retap.rst`), with the figures of
-  the latter in `runs/signoff.csv`.
+  stitched into eight chains, the dispatch port registers gathered in
+  rows, a clock tree with regional branches for the bank channels and the
+  rows, the gated clocks and macro clock pins hung by measured arrival, the
+  bitmap macros clocked 60 ps after the registers, repair on the saved
+  tree, two rounds of setup and hold repair at global route, detailed
+  route, a Vt-swap ECO on extracted parasitics, fill and streaming, and the
+  hand-off views (`make views`).
+- Whole `signoff run`s in both modes of the frozen netlist's first route
+  (SIGNOFF OPEN, 22 passed, `runs/route_frozen.rst`) and second route
+  (SIGNOFF OPEN, 27 passed, only slack open, `runs/route_retap.rst`); on
+  commit 937c4db the lock, design, bench, coverage, mutants and size checks
+  pass (`runs/signoff.csv`).
 - Own checks, each seen to reject a bad input: floorplan and frozen outline,
   SLVT share, scan shift through every chain (Verilator), four-state reset
-  (Icarus), port-register clocks, routed bus lengths, and the abstract's
-  fabric tracks.
+  (Icarus), port-register clocks, routed bus lengths by trunk and branch,
+  the abstract's fabric tracks and supply straps, the Liberty models against
+  the block's own timing (`make check-views-timing`), and the summary
+  select proof.
 
 Open:
-- Setup misses by 73.1 ps after routing. The worst paths are logic depth
-  in the summary select and clock skew between the bank channels and the
-  centre: the west channel's leaf buffers take about 94 ps against 20 to
-  30 ps in the centre (`runs/route_retap.rst`).
-- Setup is repaired after the tree but not after global route. Trials
-  showed that repair on global-route parasitics now runs inside the stage's
-  incremental route: with setup repair before hold repair the stage ended
-  at -62.6 ps, TNS -1.8 ns and hold +8.3 ps, against -83.9 ps, -19.1 ns and
-  +8.5 ps (`runs/route_retap.rst`, section 8). It is not yet in the flow.
-- The port-register clock check fails in the dispatch response group
-  (42.2 ps against 30 ps) and the bus check on 34 of 46 segments
-  (`runs/route_retap.rst`).
-- The post-route repair stage (`flow/eco.tcl`) is a trial and not in the
-  chain to the final database.
+- The route of commit 937c4db, its post-route ECO and its whole sign-off
+  run were not finished when this was written; the last sign-off of a
+  routed database is that of the frozen netlist (-73.1 ps).
+- The bus plan's segments are over plan on 33 of 46 segments by estimate,
+  for three causes in `runs/bus_plan.rst` (port registers placed away from
+  their pins, registers shared by all banks placed off the centre, shared
+  logic split between the centre and single banks). OpenROAD has no per-net
+  layer range, so the plan's layers are not applied to the bus nets.
+- The port-register clock check has not been run on commit 937c4db; the
+  dispatch group now has a branch of its own and is gathered in rows.
 - `make signoff` has not been run end to end from a clean checkout; the
-  stages were run one by one with the committed scripts.
+  stages were run one by one, or by `make final`, with the committed
+  scripts.
 - In one CI dry run (commit 7bf4ff5, `-j 8`) the sign-off command failed to
-  start one of its own bench scripts ("Text file busy"), so its mutants
-  check ended in ERROR before any bench ran. `scripts/ci_steps.sh` runs that
-  step again once in that case only, and says so in its log; any other
-  failure stands.
-- A single deep bucket is served at one flow every three cycles, and the
-  32-cycle visibility bound rests on simulation only (`doc/design_review.rst`).
+  start one of its own bench programs ("Text file busy"). No project step
+  ran beside it and it executes no project file, so the cause lies inside
+  the command; `scripts/ci_steps.sh` runs that step again once in that case
+  only, and `signoff/pending` lists it as a tool item.
+- Tool faults met in the flow: `repair_timing -setup` stopped on a database
+  journal assertion in the session that built the tree (the repair now runs
+  on the saved tree), and the incremental global router stopped with an
+  edge usage underflow (GRT-0228) when setup repair removed buffers (buffer
+  removal is left out there).
+- A single deep bucket is served at one flow every three cycles
+  (`doc/design_review.rst`).
 
 ## Layout of the repository
 
