@@ -95,41 +95,14 @@ report_eco "after Vt swap"
 # =============================================================================
 # Hold
 # =============================================================================
-# Hold buffers need new wires, so they are added only when extracted hold
-# fails at either corner, and then up to the margin. The new cells are
-# legalized, the wires of every net whose pins changed or moved are removed,
-# and the router passes over the whole die again.
-set hold_slack_ps [expr {[sta::worst_slack_cmd min] * 1e12}]
-puts [format "eco: worst hold slack %.2f ps, margin %.1f ps" $hold_slack_ps $eco_hold_margin_ps]
-if {$hold_slack_ps < 0} {
-    unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-    repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent 1
-    set_dont_use $dont_use_cells
-    detailed_placement
-    check_placement -verbose
-
-    set dirty 0
-    dict for {name pins} [net_signatures] {
-        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        incr dirty
-    }
-    puts "eco: $dirty nets to route again"
-    global_route -end_incremental -congestion_report_file $build_dir/6_3_congestion.rpt
-    detailed_route \
-        -output_drc $build_dir/6_3_route_drc.rpt \
-        -drc_report_iter_step 5 \
-        -droute_end_iter $droute_iterations_eco \
-        -verbose 1
-    check_antennas -report_file $build_dir/6_3_antenna.rpt
-    global_connect
-} else {
-    global_route -end_incremental -congestion_report_file $build_dir/6_3_congestion.rpt
-    puts "eco: hold met, no buffers and no routing"
-}
+# Hold buffers are not added on the routed database. In the route of commit
+# 937c4db, 96 hold buffers touched 427 nets, and the router's first pass
+# over their removed wires climbed past 1.7 million markers (record "Route
+# of the restructured select"), so the remaining hold misses are only
+# reported here.
+global_route -end_incremental -congestion_report_file $build_dir/6_3_congestion.rpt
+puts [format "eco: worst hold slack %.2f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1
 write_db $build_dir/6_3_eco.odb
 
 # =============================================================================
