@@ -156,3 +156,57 @@ its paths. The first round's hold repair may cost setup
 the end of the round. The second round on the routed parasitics recovered
 it, and the stage ended at -15.2 ps against -83.9 ps on the frozen
 netlist's second route.
+
+4. Detailed route
+-----------------
+
+The router ran seven passes on 12 threads in 92 minutes, with a peak of
+29.6 GB, and ended with no marker. The markers after each pass were
+18,410, 2,412, 1,664, 22, 2, 2 and 0. The antenna check found no net.
+
+5. Post-route ECO
+-----------------
+
+``flow/eco.tcl`` extracted the routed database and read the SPEF at both
+corners::
+
+   eco: before repair
+   worst slack max -21.20
+   tns max -105.40
+   worst slack min -9.33
+   eco: 63 cells swapped to a faster Vt
+   eco: after Vt swap
+   worst slack max -6.24
+   tns max -6.24
+   worst slack min -9.33
+
+Extracted parasitics cost 6 ps of setup against the global-route estimate
+(-15.2 ps) and took hold to -9.3 ps on 59 endpoints. The Vt swap, which
+changes no wire, took setup to -6.2 ps on one endpoint. Hold then needed
+96 buffers, and the wires of 427 nets were removed and routed again. The
+router's first pass over them climbed past 1.7 million markers at 60%
+(most of them on one M2 net, ``net17224``, that it could not mark), and it
+was stopped after 9 minutes. The stage was changed to add no hold buffers
+on the routed database (commit 27ea24d) and run again. Read back after the
+swap and a fresh extraction, the database reads::
+
+   eco: after repair
+   worst slack max 5.86
+   tns max 0.00
+   worst slack min -9.33
+
+The hold misses are the write data of link macro 2 at FF, from the link
+write buffer's entries (``entry_next``, ``entry_handle``), against the
+macro's 50 ps hold requirement. The global-route stage had left them
++10.0 ps on its estimate, so extraction took about 19 ps there. They need
+repair before routing with a larger margin on macro inputs, which is the
+next change to the flow.
+
+6. Final database
+-----------------
+
+Fill and the final views took about 5 minutes, the GDS about 3 (``make
+final`` from the ECO on: 9 minutes). The final database reads the same
+slack as the ECO (design area 45,673 um2, 51%).
+
+.. image:: canalo_sch_layout.png
