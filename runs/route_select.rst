@@ -202,11 +202,31 @@ macro's 50 ps hold requirement. The global-route stage had left them
 repair before routing with a larger margin on macro inputs, which is the
 next change to the flow.
 
-6. Final database
------------------
+6. Vt swap withdrawn
+--------------------
 
-Fill and the final views took about 5 minutes, the GDS about 3 (``make
-final`` from the ECO on: 9 minutes). The final database reads the same
-slack as the ECO (design area 45,673 um2, 51%).
+The final database of that ECO passed the structure, equivalence,
+placement, grid, crossings, macros, gatesim and power checks of sign-off
+(partial runs), but LVS failed::
+
+   fail opens: 200 of 70810 nets open: net12663 (place12661/A on M1 at 178.237 52.182 um does not reach place12660/A), ...
+   fail gds/wires: 3 wires, vias or pins of the database are missing from the GDS
+
+The swap runs inside an incremental global route, because a swap on the
+routed database outside one stopped openroad with a segmentation fault in
+an earlier trial, and the closing ``global_route -end_incremental`` is the
+likely cause: the open nets are about as many as the nets of the 63 swapped
+cells. This was not confirmed. The ECO stage was reduced to extraction and
+reports (commit of this record), and ``make final`` was run again from it,
+so the final database is the detailed route unchanged: setup -21.2 ps, TNS
+0.11 ns and hold -9.3 ps by the flow's extraction.
+
+The port-register clock check on the withdrawn database, whose clock tree
+is the same, read a skew of 1.3 ps and 2.0 ps inside the dispatch request
+and response groups, but both groups 34 ps earlier than the register mean
+(limit 30 ps) at SS; every group passed at FF. In the tree stage the
+dispatch branch ended 10 ps ahead of the centre's mean, with no nearer tap
+found, and the routed wires of the other regions moved the register mean
+further.
 
 .. image:: canalo_sch_layout.png

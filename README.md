@@ -18,12 +18,15 @@ module, the summary select, whose replace decision no longer waits for the
 best key (commit 937c4db, proved cycle-equivalent to the frozen select of
 commit cb16d06, `runs/summary_sel.rst`). The outline stays fixed at
 370.656 x 247.320 um (91,670.6 um2, 48% starting utilization, arithmetic in
-`doc/plan.rst`). On that RTL the flow of commit eea8ae5 meets timing at
-placement (+5.9 ps with ideal clocks), ends the clock tree stage at
--10.7 ps and global route at -15.2 ps with hold +10.0 ps and no overflow
-(`runs/route_select.rst`). The last whole `signoff run` is that of the
-frozen netlist's second route: SIGNOFF OPEN, 27 checks passed and only
-slack open, at -73.1 ps (`runs/route_retap.rst`). The open items stand in
+`doc/plan.rst`). On that RTL the flow meets timing at placement (+5.9 ps
+with ideal clocks), ends the clock tree stage at -10.7 ps and global route
+at -15.2 ps, and routes in detail with no marker. By the flow's extraction
+the routed database has -21.2 ps of setup (TNS 0.11 ns) and -9.3 ps of
+hold at the write data of one link macro (`runs/route_select.rst`). A
+Vt-swap ECO that took setup to +5.9 ps was withdrawn because it left 200
+nets open in the GDS. The last whole `signoff run` is that of the frozen
+netlist's second route: SIGNOFF OPEN, 27 checks passed and only slack open,
+at -73.1 ps (`runs/route_retap.rst`). The open items stand in
 `signoff/pending`.
 
 ## Targets and results
@@ -33,8 +36,8 @@ typical-only SRAM timing views are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | Commit 937c4db: +5.9 ps at placement with ideal clocks, -10.7 ps after the tree, -15.2 ps (TNS 0.03 ns) at global route (flow estimates). Frozen RTL: -73.1 ps routed at sign-off (estimates: typical-only SRAM views) | `runs/route_select.rst` (flow of commit eea8ae5); sign-off run of the second route, `runs/route_retap.rst` |
-| Hold, SS and FF | no violation | +10.0 ps at global route (commit 937c4db, flow estimate); +2.5 ps at sign-off of the second route | `runs/route_select.rst`; `runs/route_retap.rst` |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | Commit 937c4db: +5.9 ps at placement with ideal clocks, -10.7 ps after the tree, -15.2 ps at global route, -21.2 ps (TNS 0.11 ns) routed, by the flow's extraction. Frozen RTL: -73.1 ps routed at sign-off. Estimates: typical-only SRAM views | `runs/route_select.rst` (`make final`, flow of this commit); sign-off run of the second route, `runs/route_retap.rst` |
+| Hold, SS and FF | no violation | -9.3 ps routed at FF (commit 937c4db, flow extraction, link macro 2 write data); +2.5 ps at sign-off of the second route | `runs/route_select.rst`; `runs/route_retap.rst` |
 | Dispatch latency, request to response pins | at most 9 cycles | 6 cycles | sign-off bench `test=latency` on commit 937c4db (`runs/signoff.csv`) |
 | Workload dispatch rate, 8 banks | at least 900 per mille | 954 per mille | sign-off bench `test=workload` on commit 937c4db (`runs/signoff.csv`) |
 | Workload dispatch rate, 4 banks | at least 800 per mille | 922 per mille | `make bench-banks` (bench built at 4 banks from the parameter, assertions on), `runs/bench.rst`, commit a2e824b |
@@ -45,7 +48,7 @@ typical-only SRAM timing views are estimates.
 | Outline | 3:2 from 48% utilization | 370.656 x 247.320 um, frozen | floorplan log, commit cb16d06 |
 | Static IR drop | at most 3% per rail | 2.70% VDD, 2.81% VSS (estimates: SRAM power from the specification's table) | sign-off run of the second route, `runs/ir_grid.rst` |
 | DRC and LVS | no class beyond a stock block's | DRC, LVS and routing checks pass; 0 router markers | sign-off run of the second route |
-| Port-register clock skew (own limit, 30 ps) | at most 30 ps | 42.2 ps (dispatch response group, SS); other groups pass | `check_port_clock` on the second route, `runs/route_retap.rst` |
+| Port-register clock skew (own limit, 30 ps) | at most 30 ps from the mean | Dispatch groups 1.3 and 2.0 ps of skew but 34.2 and 34.6 ps ahead of the register mean at SS; the other groups pass, and all at FF | `check_port_clock` on the withdrawn ECO database of commit 937c4db (same tree), `runs/route_select.rst` |
 | Bus lengths against the bus plan (own limit) | plan + 25% + 40 um | 34 of 46 segments over, routed (second route, earlier plan); 33 of 46 over on placement and guide estimates with the trunk-and-branch plan | `check_bus_report` on the second route; `runs/bus_plan.rst` |
 | Testbench mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | `runs/mutants.rst`, commit a2e824b |
 | Coverage | 90% of lines and branches | 99.8%, 99.2% | `runs/mutants.rst`, commit a2e824b |
@@ -87,16 +90,19 @@ Closed:
   select proof.
 
 Open:
-- The route of commit 937c4db, its post-route ECO and its whole sign-off
-  run were not finished when this was written; the last sign-off of a
-  routed database is that of the frozen netlist (-73.1 ps).
+- Setup (-21.2 ps) and hold (-9.3 ps at FF, link macro 2's write data) of
+  the routed commit 937c4db, by the flow's extraction. The post-route Vt
+  swap, which met setup, left 200 nets open at its closing incremental
+  global route and was withdrawn; hold needs repair before routing with a
+  larger margin at macro inputs. No whole `signoff run` was made of this
+  route; partial runs are listed in `runs/route_select.rst`.
+- The dispatch port groups are 34 ps ahead of the register mean at SS
+  (limit 30 ps), though each group spans only 2 ps.
 - The bus plan's segments are over plan on 33 of 46 segments by estimate,
   for three causes in `runs/bus_plan.rst` (port registers placed away from
   their pins, registers shared by all banks placed off the centre, shared
   logic split between the centre and single banks). OpenROAD has no per-net
   layer range, so the plan's layers are not applied to the bus nets.
-- The port-register clock check has not been run on commit 937c4db; the
-  dispatch group now has a branch of its own and is gathered in rows.
 - `make signoff` has not been run end to end from a clean checkout; the
   stages were run one by one, or by `make final`, with the committed
   scripts.
