@@ -247,6 +247,26 @@ The table lists every run that decided something.
      -
      - 45,587, 50%
      - route_select.rst
+   * - global route, two repair rounds
+     - 937c4db
+     - global route, setup and hold repaired twice
+     - -15.2
+     - -0.03
+     - +10.0
+     - 0
+     -
+     - 45,672, 51%
+     - route_select.rst
+   * - detailed route, final database
+     - 937c4db
+     - final database, GDS (flow extraction)
+     - -21.2
+     - -0.11
+     - -9.3
+     - 0
+     - 0 router markers
+     - 45,673, 51%
+     - route_select.rst
 
 The sizing of the calendar banks is recorded in ``sizing.rst``, the
 re-pipelining of the core in ``rtl_timing.rst``, the testbench's mutant
