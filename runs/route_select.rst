@@ -230,3 +230,28 @@ found, and the routed wires of the other regions moved the register mean
 further.
 
 .. image:: canalo_sch_layout.png
+
+7. Final database and partial sign-off
+--------------------------------------
+
+``make final`` from the reduced ECO stage took 7.7 minutes. Sign-off was
+run in parts on the databases of this record; no whole run was made.
+
+==============================  ==========================  =========================================
+Checks                          Database                    Result
+==============================  ==========================  =========================================
+lock, design, bench, coverage,  RTL and synthesized         pass (runs/signoff.csv)
+mutants, size                   netlist of 937c4db
+structure, equiv, placement,    withdrawn ECO database      pass; antenna not applicable
+grid, crossings, macros
+gatesim, power                  withdrawn ECO database      pass
+lvs                             withdrawn ECO database      fail: 200 nets open, 3 GDS pieces missing
+lvs                             final database              fail: 3 GDS pieces missing, no open
+timing, drc, routing, ir, rtl   final database              not finished in this session
+==============================  ==========================  =========================================
+
+The 3 missing pieces are short M2 wires at the points where the stream log
+warns that KLayout's DEF reader joined paths with short-edged end
+segments; the stream step needs a fix for them. The partial runs of the
+withdrawn database judge its netlist, placement and power, which it shares
+with the final database except for 63 cells' Vt.
