@@ -98,6 +98,10 @@ Open:
   route; partial runs are listed in `runs/route_select.rst`.
 - The dispatch port groups are 34 ps ahead of the register mean at SS
   (limit 30 ps), though each group spans only 2 ps.
+- Sign-off LVS of the final database finds 3 short M2 pieces missing from
+  the GDS, where the stream's DEF reader joined short-edged path segments;
+  every net is connected. DRC, routing, IR and the timing checks of
+  sign-off were not completed on this database.
 - The bus plan's segments are over plan on 33 of 46 segments by estimate,
   for three causes in `runs/bus_plan.rst` (port registers placed away from
   their pins, registers shared by all banks placed off the centre, shared
