@@ -22,7 +22,10 @@ before the scan chains were stitched::
    tns max 0.00
    worst slack min 2.89
 
-With ideal clocks every endpoint passes. The ``table_retiring`` group, the
+With ideal clocks every endpoint passes. On this placement the floorplan
+check, the SLVT check (6,312 of 65,554 cells, 9.6%), the scan shift
+simulation (8 chains, 6,157 flops) and the early sign-off run (5 passed)
+pass. The ``table_retiring`` group, the
 worst of the frozen placement at -26.0 ps with 1,078.7 ps of data path, has
 +5.9 ps with 1,052.2 ps, and the bitmap write data +14.7 ps.
 
