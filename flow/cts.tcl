@@ -341,6 +341,15 @@ set branch_tolerance_ps 4
 set branch_tap_passes   6
 set branch_ps_per_um    0.2
 
+# Target offset of a branch's mean arrival from the centre's, in ps. On the
+# route of commit 937c4db the dispatch branch met the centre within 10 ps at
+# this stage, but with routed parasitics at SS its registers came 34.2 and
+# 34.6 ps ahead of the mean register arrival, past the port groups' 30 ps
+# (scripts/check_port_clock.tcl), while at FF they were 16.4 ps ahead. The
+# branch is the smallest of the tree (51 registers) and is shortened least
+# by routed wire, so it is aimed 25 ps behind the centre here.
+set branch_offset_ps [dict create dispatch_ports 25]
+
 set centre_flops [net_flops [tree_nets [$block findNet core_clk]]]
 set root_net ""
 foreach iterm [[$block findNet core_clk] getITerms] {
@@ -414,10 +423,14 @@ for {set pass 1} {$pass <= $branch_tap_passes && [llength $branch_heads]} {incr 
     set updated {}
     foreach entry $branch_heads branch_mean [branch_means] {
         lassign $entry region head net_name tap
-        set error [expr {$branch_mean - $centre_mean}]
+        set offset 0.0
+        if {[dict exists $branch_offset_ps $region]} {
+            set offset [dict get $branch_offset_ps $region]
+        }
+        set error [expr {$branch_mean - $centre_mean - $offset}]
         set tap_now [net_arrival_ps [$block findNet $tap]]
-        puts [format "cts: branch pass %d %-12s centre %6.1f ps, branch %6.1f ps, tap %s at %6.1f ps" \
-            $pass $region $centre_mean $branch_mean $tap $tap_now]
+        puts [format "cts: branch pass %d %-12s centre %6.1f ps, branch %6.1f ps (offset %4.1f), tap %s at %6.1f ps" \
+            $pass $region $centre_mean $branch_mean $offset $tap $tap_now]
         if {abs($error) > $branch_tolerance_ps && $pass < $branch_tap_passes} {
             lassign [net_load_location [$block findNet $net_name]] x y
             set best [best_tap $centre_taps $x $y [expr {$tap_now - $error}] $branch_ps_per_um]

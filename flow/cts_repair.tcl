@@ -18,6 +18,8 @@ set_dont_use $dont_use_cells
 set_placement_padding -global -left $place_padding_sites -right $place_padding_sites
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
 set_wire_rc -clock -layer M5
+source $flow_dir/macro_hold.tcl
+set_macro_hold_margin
 
 # =============================================================================
 # Hold repair

@@ -39,10 +39,10 @@ $(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl con
 $(BUILD)/5_1_cts_tree.odb: $(BUILD)/4_place.odb flow/cts.tcl constraints/$(DESIGN)_func.sdc $(FLOW_COMMON)
 	$(call run_stage,flow/cts.tcl,$(BUILD)/5_1_cts_tree.log)
 
-$(BUILD)/5_cts.odb: $(BUILD)/5_1_cts_tree.odb flow/cts_repair.tcl constraints/$(DESIGN)_func.sdc $(FLOW_COMMON)
+$(BUILD)/5_cts.odb: $(BUILD)/5_1_cts_tree.odb flow/cts_repair.tcl flow/macro_hold.tcl constraints/$(DESIGN)_func.sdc $(FLOW_COMMON)
 	$(call run_stage,flow/cts_repair.tcl,$(BUILD)/5_cts.log)
 
-$(BUILD)/6_1_groute.odb: $(BUILD)/5_cts.odb flow/groute.tcl constraints/$(DESIGN)_func.sdc $(FLOW_COMMON)
+$(BUILD)/6_1_groute.odb: $(BUILD)/5_cts.odb flow/groute.tcl flow/macro_hold.tcl constraints/$(DESIGN)_func.sdc $(FLOW_COMMON)
 	$(call run_stage,flow/groute.tcl,$(BUILD)/6_1_groute.log)
 
 $(BUILD)/6_route.odb: $(BUILD)/6_1_groute.odb flow/droute.tcl constraints/$(DESIGN)_func.sdc $(FLOW_COMMON)
@@ -124,3 +124,30 @@ check-slvt-test: $(BUILD)/4_place.odb
 	    echo "check_slvt passed a database that is all SLVT"; exit 1; fi
 	grep -q "check_slvt: FAIL" $(BUILD)/check/slvt_overuse.log
 	@echo "check_slvt rejected the all-SLVT database"
+
+# =============================================================================
+# Database wires in the GDS
+# =============================================================================
+# Stands in for sign-off's gds/wires item, which reads a path's end
+# extension on the wrong side of a short segment (signoff/pending)
+WIRE_SHAPES := $(BUILD)/check/wire_shapes.txt
+
+$(WIRE_SHAPES): $(BUILD)/7_final.odb scripts/dump_wire_shapes.py
+	mkdir -p $(BUILD)/check
+	openroad -python -no_init scripts/dump_wire_shapes.py $(BUILD)/7_final.odb $@ > $(BUILD)/check/wire_shapes.log 2>&1 \
+	    || { tail -5 $(BUILD)/check/wire_shapes.log; exit 1; }
+
+.PHONY: check-gds-wires check-gds-wires-test
+check-gds-wires: $(BUILD)/7_final.gds $(WIRE_SHAPES)
+	$(KLAYOUT) -r scripts/check_gds_wires.py -rd gds_file=$(BUILD)/7_final.gds \
+	    -rd shapes_file=$(WIRE_SHAPES) -rd design=$(DESIGN)
+
+# The check must reject a GDS with a window cut out of one M2 wire
+check-gds-wires-test: $(BUILD)/7_final.gds $(WIRE_SHAPES)
+	$(KLAYOUT) -r tests/cases/gds_wire_removed.py -rd gds_file=$(BUILD)/7_final.gds \
+	    -rd shapes_file=$(WIRE_SHAPES) -rd design=$(DESIGN) -rd out_file=$(BUILD)/check/wire_removed.gds
+	if $(KLAYOUT) -r scripts/check_gds_wires.py -rd gds_file=$(BUILD)/check/wire_removed.gds \
+	    -rd shapes_file=$(WIRE_SHAPES) -rd design=$(DESIGN) > $(BUILD)/check/wire_removed.log 2>&1; then \
+	    echo "check_gds_wires passed a GDS with a wire cut"; exit 1; fi
+	grep -q "FAIL 1 pieces of database wires missing" $(BUILD)/check/wire_removed.log
+	@echo "check_gds_wires rejected the cut wire"

@@ -13,6 +13,8 @@ load_parasitics
 set_dont_use $dont_use_cells
 set_placement_padding -global -left $place_padding_sites -right $place_padding_sites
 set_wire_rc -clock -layer M5
+source $flow_dir/macro_hold.tcl
+set_macro_hold_margin
 
 # =============================================================================
 # Global route
@@ -97,6 +99,21 @@ set_dont_use $dont_use_cells
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/6_1_congestion_second.rpt
+
+# Third round: slew and capacitance on the final global routes
+# The route of commit 937c4db left this stage with 115 slew misses on its
+# own global-route parasitics (up to 726 ps against 320 ps, a BUFx2 driving
+# 13 loads 60 um away, place13792), and 103 of them stayed at extraction:
+# the first round's repair_design came before setup and hold repair and the
+# rerouting of their nets, and nothing checked the design rules after them.
+estimate_parasitics -global_routing
+global_route -start_incremental
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
+set_case_analysis 0 [get_ports $scan_enable_port]
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build_dir/6_1_congestion_drv.rpt
 global_connect
 
 write_db $build_dir/6_1_groute.odb
@@ -109,5 +126,6 @@ report_design_area
 report_worst_slack -max
 report_tns
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
 report_checks -path_delay max -corner slow -group_path_count 3
 report_checks -path_delay min -corner fast -group_path_count 3

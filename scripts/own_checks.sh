@@ -37,6 +37,8 @@ run_check bus_report_rejects_bad_input make check-bus-test
 run_check abstract_rejects_open_fabric_track make views-test
 run_check timing_model make check-views-timing
 run_check timing_model_rejects_bad_input make check-views-timing-test
+run_check gds_wires make check-gds-wires
+run_check gds_wires_rejects_bad_input make check-gds-wires-test
 run_check summary_select_equivalence make proof-summary-sel
 run_check summary_select_equivalence_rejects_bad_input make proof-summary-sel-test
 
