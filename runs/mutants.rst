@@ -64,6 +64,11 @@ The figures are listed below.
      - 29 of 30
      - 19 of 20
      - 99.8%, 99.2%
+   * - with the resets at the read acknowledge
+     - working tree on b601c43
+     - 29 of 30
+     - 19 of 20
+     - 99.8%, 99.2%
 
 The commands were ``signoff run signoff/canalo_sch.toml --only mutants -j 3``
 and ``--only coverage``. The working tree holds the restructured summary
@@ -119,3 +124,156 @@ because the re-pipelined core spaces pops of one bucket three cycles apart
 (58 cycles for 20 pops). The datasheet specifies that spacing, so the bound
 is not in the bench. The slower same-bucket chain is listed in the review
 table (T2).
+
+Resets at the read acknowledge and the write-back hold
+======================================================
+
+Both survivors were taken up again on the working tree of commit b601c43,
+with the RTL of commit 937c4db unchanged. The mutant check still leaves the
+same two survivors, and every other mutant of its draw is caught or set
+aside::
+
+   PASS  mutants      2 of 2 items passed, 372 s
+           note: survivor 25 (all): rtl/cal_bank.sv:335: g_bank[0].u_cal_bank.rmw_needed stuck at 0
+           note: survivor 103 (control): rtl/ring_node.sv:119: '!busy_sync' stuck at 1, in the logic of u_ring_node.complete
+
+The command was ``signoff run signoff/canalo_sch.toml --only mutants -j 2``.
+Run ``core_reset`` of the sign-off bench passes with its timing signature
+unchanged (``--only lock,design,bench``, 16 of 16 items). Coverage
+(``--only coverage``, 99.8% of lines and 99.2% of branches, as before) ran
+on the working tree of commit 9144c07, which changed no RTL or bench file.
+
+1. Core reset at the read acknowledge
+-------------------------------------
+
+Run ``core_reset`` now ends with 15 core resets placed against a HORIZON
+read. Each try writes one value, reads it back, writes a second value and
+sends the read. One low phase of ``ring_clk`` is then stretched, so that the
+core edge at which the reset clears ``ack`` and raises the in-reset
+indication lies on the ring edge 1 to 5 ring cycles after the edge that took
+the read, or 200 ps to either side of it. That core edge is the second after
+``core_rst_n`` is sampled low, because the reset passes two registers first.
+At 2 ring cycles it is the ring edge that first samples ``ack`` high. Once
+the indication has ended, the next read of HORIZON must be answered error
+once (an access cut by the reset) or done with the second value (a result
+that the core completed before the reset is kept), as section 7.1 of the
+Canalo-SCH Interface and Register Datasheet allows. Any other answer fails
+the run, and so does a sweep in which every try has the same outcome. The
+value read back before the try differs from the one fetched, so a replayed
+result cannot pass as kept. The tries add 3,929 core cycles to the run
+(7,848 in all), and none of them makes an ingest, response or reject
+handshake, so the timing signature stays as it was. The stretched phases
+move the mean ring period of this run, as the sign-off bench measures it,
+from 4.000 to 4.002 ns, and the other runs keep 4.000 ns. The outcomes at 8
+banks are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ring cycles from the read to the reset
+     - Core edge 200 ps before the ring edge
+     - On the ring edge
+     - Core edge 200 ps after the ring edge
+   * - 1 to 3
+     - cut
+     - cut
+     - cut
+   * - 4
+     - cut
+     - kept
+     - kept
+   * - 5
+     - kept
+     - kept
+     - kept
+
+The bench's ring monitor now also accepts, once, a HORIZON read answered
+done with the value from before a core reset, when that read was answered
+busy and not collected when the reset began. ``make bench-race-test``
+builds the bench with ``tests/cases/ring_node_abort_forgotten.patch``, a
+node that drops an aborted read instead of holding it as aborted, and the
+run fails in the first try::
+
+   BENCH FAIL core_reset: core reset acting 1 ring cycles after the read, -200 ps from the ring edge:
+   next HORIZON read answered 2 with 0, expected error, or done with 300
+
+The older part of run ``core_reset``, a counter read across a reset, passes
+with that patch, since it accepts a read answered done with 0 that no error
+came before.
+
+The ring node mutant still survives, for two reasons.
+
+* In zero-delay simulation ``ack`` falls and the indication rises at one
+  core edge and are sampled at one ring edge through synchronizers of equal
+  depth. The node sees both old values or both new ones, never the raised
+  ``ack`` with the raised indication, which is the only state in which the
+  mutant differs. On coincident edges the node took the old values, as it
+  does when the core edge comes 200 ps after the ring edge (row 4 above).
+* Where the synchronizers resolve on different edges in silicon, the mutant
+  takes ``rd_ok`` as the outcome where the RTL marks the access aborted.
+  The core clears ``rd_ok`` at the same edge as ``ack``, at least two ring
+  edges before the node samples it, so the read is answered error in both
+  cases.
+  Only the held read data differs, and it is not sent while the outcome is
+  0. This is an argument from the RTL and was not proved.
+
+Section 6.2 of the Canalo-SCH Specification and Physical Plan says that the
+node marks its access aborted while the synchronized indication is 1, which
+the RTL does. The datasheet does not say at the pins whether a read whose
+``ack`` meets the reset on one ring edge counts as cut or as completed
+before the reset, and the bench accepts both answers.
+
+2. Write-back hold
+------------------
+
+No stimulus was tried, because the hold term was shown to have no effect.
+``make proof-pop-hold`` runs three SymbiYosys tasks on the pop pipe and
+calendar bank 0 as in ``rtl/canalo_sch.sv``, with the yices solver. The
+other banks, the ingest side, the request queue, the summary select and the
+link macros are free inputs, and the calendar macro is cut, so its read data
+is free as well. The RTL's own assertions are not proof goals here,
+because the free inputs break what they rely on (a request at the head of
+the queue whenever P4 picks, for example).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Claim
+     - Result
+   * - ``reach``
+     - While ``rmw_valid && rmw_needed``, bank 0 is full and the pop at P5
+       is not in bank 0; the R and P4 entry numbers stay in range
+     - PASS, k-induction of depth 10, 6 s
+   * - ``reach_cover``
+     - The term is set while the best bucket of the find lies in bank 0
+     - reached at step 6, 7 s
+   * - ``effect``
+     - Two pop pipes in one state, whose hold of bank 0 differs only while
+       the term is set, give the same outputs and the same next state,
+       given the facts of ``reach``
+     - PASS, k-induction of depth 2, 24 s
+
+Together these show that the mutant changes no output of the pop pipe or of
+bank 0 but ``pop_hold``, which only the pop pipe reads, so the mutant is
+equivalent at the pins of the block. The ``effect`` task assumes that no two
+table entries beat each other. The summary select loads ``entry_beats`` at
+every edge from a strict compare of two keys, so this holds from the first
+edge, but it was not proved here. The proof wires bank 0, where the mutant
+was drawn, and the other banks are the same module. The sign-off check
+keeps the mutant as a survivor, since it replaces only mutants that its own
+proof settles.
+
+``make proof-pop-hold-test`` applies two bad inputs. With
+``tests/cases/cal_bank_full_late.patch``, a full flag that waits for the last
+free entry, ``reach`` fails on ``full_while_held`` at step 6. With
+``tests/cases/pop_pipe_waiting_inverted.patch``, a wait flag that needs the
+bucket at P5, ``effect`` fails on ``outputs_match``.
+
+3. Not run
+----------
+
+``make bench-race-test`` is a step of ``make ci`` (2.5 minutes on two
+threads). ``make proof-pop-hold`` and ``make proof-pop-hold-test`` are run
+by ``scripts/own_checks.sh`` and not in CI, which installs no SymbiYosys.
+The gate-level runs of the bench were not repeated with the new tries.

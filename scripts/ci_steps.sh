@@ -52,6 +52,7 @@ run_step signoff_function signoff_function
 run_step bench_banks make -j 2 bench-banks BENCH_BUILD=build/ci/bench BENCH_THREADS=$((CI_THREADS / 2))
 grep -h "^FIGURE" "$log_dir/bench_banks.log"
 run_step bench_banks_rejects make bench-banks-test BENCH_BUILD=build/ci/bench
+run_step bench_race_rejects make bench-race-test BENCH_BUILD=build/ci/bench BENCH_THREADS=$((CI_THREADS / 2))
 
 # Flow through placement
 run_step synthesis make synth NUM_THREADS=4

@@ -41,6 +41,8 @@ run_check gds_wires make check-gds-wires
 run_check gds_wires_rejects_bad_input make check-gds-wires-test
 run_check summary_select_equivalence make proof-summary-sel
 run_check summary_select_equivalence_rejects_bad_input make proof-summary-sel-test
+run_check bank_hold_proof make proof-pop-hold
+run_check bank_hold_proof_rejects_bad_input make proof-pop-hold-test
 
 echo "own checks: $passed passed, $failed failed"
 ((failed == 0))

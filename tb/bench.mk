@@ -43,3 +43,27 @@ bench-banks-test:
 	    echo "not rejected: a missing build"; exit 1; \
 	fi
 	echo "rejected: a missing build"
+
+# The reset case at the end of run core_reset must reject a ring node that
+# forgets an aborted read, so that the next read starts a new access.
+RACE_BUILD := $(BENCH_BUILD)/race
+
+.PHONY: bench-race-test
+
+bench-race-test:
+	rm -rf $(RACE_BUILD) && mkdir -p $(RACE_BUILD)/rtl $(RACE_BUILD)/banks8
+	patch -s -o - rtl/ring_node.sv tests/cases/ring_node_abort_forgotten.patch > $(RACE_BUILD)/rtl/ring_node.sv
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	    --x-initial unique --x-assign unique --top-module canalo_sch_tb -DBENCH_BANKS=8 \
+	    --Mdir $(RACE_BUILD)/obj -j $(BENCH_THREADS) --output-groups 4 -o ../banks8/bench \
+	    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	    $(BENCH_MODELS) $(filter-out rtl/ring_node.sv,$(BENCH_RTL)) $(RACE_BUILD)/rtl/ring_node.sv $(BENCH_TB) \
+	    > $(RACE_BUILD)/build.log 2>&1 || { tail -30 $(RACE_BUILD)/build.log; exit 1; }
+	if python3 tb/run_bench.py --build $(RACE_BUILD) --banks 8 --only +test=core_reset; then \
+	    echo "not rejected: ring_node_abort_forgotten"; exit 1; \
+	fi
+	grep -q "BENCH FAIL core_reset: core reset acting .* next HORIZON read answered" \
+	    "$(RACE_BUILD)/banks8/test=core_reset.log" \
+	    || { echo "ring_node_abort_forgotten rejected, but not by the reset case"; exit 1; }
+	echo "rejected: ring_node_abort_forgotten"

@@ -87,9 +87,19 @@ module canalo_sch_tb;
     forever #(core_period_ns / 2.0) core_clk = ~core_clk;
   end
 
+  // A test may stretch one low phase of the ring clock to move the later
+  // ring edges against the core clock.
+  longint ring_stretch_ps = 0;
+
   initial begin
     #(RING_PHASE_NS);
-    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+    forever begin
+      #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+      if (!ring_clk && ring_stretch_ps > 0) begin
+        #(real'(ring_stretch_ps) / 1000.0);
+        ring_stretch_ps = 0;
+      end
+    end
   end
 
   // ===========================================================================
@@ -169,6 +179,7 @@ module canalo_sch_tb;
   longint   release_edge = -1;
   longint   ingest_ready_edge = -1;
   longint   request_ready_edge = -1;
+  int       horizon_before_reset = HORIZON_DEFAULT;
   bit       ingest_ready_with_valid = 1'b0;
   bit       request_ready_with_valid = 1'b0;
 
@@ -355,8 +366,9 @@ module canalo_sch_tb;
   function automatic void apply_core_reset();
     int flow;
     if (!core_in_reset || !core_reset_seen) begin
-      core_reset_start = $realtime;
-      core_reset_seen  = 1'b1;
+      core_reset_start     = $realtime;
+      core_reset_seen      = 1'b1;
+      horizon_before_reset = horizon_model;
     end
     core_in_reset = 1'b1;
     release_edge  = -1;
@@ -575,6 +587,7 @@ module canalo_sch_tb;
   logic [7:0] read_pending_addr = '0;
   bit       abort_allowed = 1'b0;
   logic [7:0] abort_addr = '0;
+  int       kept_horizon = HORIZON_DEFAULT;
   int       calendar_banks = 0;
 
   function automatic bit register_mapped(logic [7:0] addr);
@@ -586,6 +599,7 @@ module canalo_sch_tb;
     if (core_in_reset && read_pending) begin
       abort_allowed = 1'b1;
       abort_addr    = read_pending_addr;
+      kept_horizon  = horizon_before_reset;
     end
     if (ring_reset_acted) check_ring_output();
     if (!ring_rst_n) ring_reset_acted = 1'b1;
@@ -652,6 +666,13 @@ module canalo_sch_tb;
       return;
     end
     read_pending = 1'b0;
+
+    // A HORIZON read that the core finished before its reset may keep the
+    // value from before the reset, once.
+    if (abort_allowed && frame.addr == abort_addr && frame.addr == REG_HORIZON && data == 32'(kept_horizon)) begin
+      abort_allowed = 1'b0;
+      return;
+    end
     if (frame.addr == abort_addr) abort_allowed = 1'b0;
     check_read_value(frame.addr, data);
   endfunction
@@ -1192,7 +1213,127 @@ module canalo_sch_tb;
     traffic_on = 1'b0;
     drain();
     check_counters(1'b1);
+
+    reset_races();
     finish_pass();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core reset on the ring edge of a read's acknowledge
+  // ---------------------------------------------------------------------------
+  // Each try starts a HORIZON read and re-phases the ring clock so that the
+  // core edge at which the reset clears ack and raises the in-reset
+  // indication lies on a ring edge, or 200 ps before or after it, 1 to 5
+  // ring cycles after the edge that took the read. The core acts on a reset
+  // two edges after sampling core_rst_n, through its reset registers. At 2
+  // ring cycles the indication and the end of ack meet the ring edge that
+  // first samples ack high. The next read after the reset must be answered error
+  // once, for an access cut by the reset, or done with the value from before
+  // the reset, for a result that was kept.
+  localparam int CORE_RESET_STAGES = 2;
+
+  int kept_results = 0;
+  int cut_results  = 0;
+
+  task automatic reset_on_ring_edge(input int gap, input longint offset_ps, input logic [31:0] value);
+    longint      core_ps;
+    longint      core_period_ps;
+    longint      frame_ps;
+    longint      edge_ps;
+    longint      act_ps;
+    longint      reset_ps;
+    longint      stretch_ps;
+    int          status;
+    logic [31:0] data;
+    string       what;
+
+    // The node's last result differs from the value that the read fetches,
+    // so a result replayed from before the read cannot pass as kept.
+    what = $sformatf("core reset acting %0d ring cycles after the read, %0d ps from the ring edge", gap, offset_ps);
+    ring_write_done(REG_HORIZON, value + 1);
+    ring_expect(REG_HORIZON, value + 1, "HORIZON before the reset");
+    ring_write_done(REG_HORIZON, value);
+    ring_idle(8);
+
+    @(posedge core_clk);
+    core_ps = now_ps();
+    @(posedge core_clk);
+    core_period_ps = now_ps() - core_ps;
+    core_ps        = now_ps();
+
+    // Stretch the coming low phase of the ring clock to place the core edge
+    // that acts on the reset offset_ps after the chosen ring edge
+    @(posedge ring_clk);
+    frame_ps   = now_ps() + longint'(RING_PERIOD_NS * 1000.0);
+    edge_ps    = frame_ps + longint'(gap) * longint'(RING_PERIOD_NS * 1000.0);
+    act_ps     = core_ps + core_period_ps * ((edge_ps + offset_ps - core_ps + core_period_ps - 1) / core_period_ps);
+    stretch_ps = act_ps - offset_ps - edge_ps;
+    reset_ps   = act_ps - longint'(CORE_RESET_STAGES) * core_period_ps;
+    ring_stretch_ps = stretch_ps;
+    frame_ps += stretch_ps;
+    edge_ps  += stretch_ps;
+
+    fork
+      begin
+        #(DRIVE_DELAY_NS);
+        ring_in_valid  = 1'b1;
+        ring_in_hop    = 4'd0;
+        ring_in_write  = 1'b0;
+        ring_in_addr   = REG_HORIZON;
+        ring_in_data   = 32'($urandom);
+        ring_in_status = 2'(RING_IDLE);
+        @(posedge ring_clk);
+        if (now_ps() != frame_ps) fail($sformatf("%s: read taken at %0d ps, planned %0d ps", what, now_ps(), frame_ps));
+        #(DRIVE_DELAY_NS);
+        ring_in_valid = 1'b0;
+        ring_in_data  = 32'($urandom);
+        @(posedge ring_clk);
+        if (!ring_out_valid || ring_out_status != 2'(RING_BUSY))
+          fail($sformatf("%s: read answered %0d, expected busy", what, ring_out_status));
+        repeat (gap - 1) @(posedge ring_clk);
+        if (now_ps() != edge_ps) fail($sformatf("%s: ring edge at %0d ps, planned %0d ps", what, now_ps(), edge_ps));
+      end
+      begin
+        do @(posedge core_clk); while (now_ps() < reset_ps - core_period_ps);
+        #(DRIVE_DELAY_NS);
+        core_rst_n = 1'b0;
+        @(posedge core_clk);
+        if (now_ps() != reset_ps) fail($sformatf("%s: reset sampled at %0d ps, planned %0d ps", what, now_ps(), reset_ps));
+        repeat (5) @(posedge core_clk);
+        #(DRIVE_DELAY_NS);
+        core_rst_n = 1'b1;
+      end
+    join
+
+    // The in-reset indication ends at most 16 ring cycles after the release
+    ring_idle(18);
+    ring_frame(1'b0, REG_HORIZON, 32'h0, 4'd0, RING_IDLE, status, data);
+    if (status == RING_DONE && data == value) begin
+      kept_results++;
+      note($sformatf("%s: result kept", what));
+    end else if (status == RING_ERROR) begin
+      cut_results++;
+      note($sformatf("%s: access cut", what));
+    end else begin
+      fail($sformatf("%s: next HORIZON read answered %0d with %0d, expected error, or done with %0d",
+                     what, status, data, value));
+    end
+    ring_expect(REG_HORIZON, HORIZON_DEFAULT, $sformatf("%s: HORIZON", what));
+  endtask
+
+  task automatic reset_races();
+    int value;
+    value = 300;
+    for (int gap = 1; gap <= 5; gap++) begin
+      for (longint offset_ps = -200; offset_ps <= 200; offset_ps += 200) begin
+        reset_on_ring_edge(gap, offset_ps, 32'(value));
+        value += 7;
+      end
+    end
+    note($sformatf("resets on the acknowledge: %0d results kept, %0d cut", kept_results, cut_results));
+    if (kept_results == 0 || cut_results == 0)
+      fail("the resets did not fall on both sides of the read's acknowledge");
+    wait_ready();
   endtask
 
   // ---------------------------------------------------------------------------
