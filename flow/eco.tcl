@@ -157,6 +157,45 @@ proc swap_round {min_max target_ps} {
 # worst slack (worst_slack_cmd) read -2148.89 ps in a trial, the negated
 # arrival of a scan input path whose flop had been swapped, while the path
 # search read that path at +1,761 ps.
+# Drivers of the nets over the slew limit, made SLVT where hold allows. The
+# pins in the report are mapped to the database, whose names escape
+# brackets.
+proc slew_swaps {report} {
+    report_check_types -max_slew -violators > $report
+    set file [open $report]
+    set lines [split [read $file] "\n"]
+    close $file
+    set drivers {}
+    foreach line $lines {
+        if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+        set inst [[ord::get_db_block] findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "eco: no instance for slew pin $inst_name/$pin_name"
+        }
+        set net [[$inst findITerm $pin_name] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers [$iterm getInst]
+            }
+        }
+    }
+    set swapped 0
+    foreach inst [lsort -unique $drivers] {
+        set flavour [flavour_of [$inst getMaster]]
+        if {$flavour ni {R L}} continue
+        if {[output_slack_ps $inst min] < $::eco_swap_hold_guard_ps} continue
+        set other [flavour_master [$inst getMaster] SL]
+        if {$other eq "" || $other eq "NULL"} continue
+        $inst swapMaster $other
+        dict incr ::eco_swaps "$flavour>SL (slew)"
+        incr swapped
+    }
+    return $swapped
+}
+
 proc worst_ps {min_max} {
     set path_ends [find_timing_paths -path_delay $min_max -sort_by_slack -group_path_count 1]
     set worst 1e9
@@ -189,6 +228,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         $round $setup_swaps $hold_swaps [worst_ps max] [worst_ps min]]
     if {$setup_swaps + $hold_swaps == 0} break
 }
+# A slew miss that the wire dominates needs a buffer and a reroute, which
+# this stage does not make
+puts "eco: [slew_swaps $build_dir/6_3_eco_slew.rpt] slew drivers to SLVT"
 dict for {swap count} $eco_swaps {
     puts "eco: swaps $swap $count"
 }
