@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # eco.tcl  Post-route Vt swap on extracted parasitics
 # -----------------------------------------------------------------------------
-# The routed database is extracted and read at both corners. Setup misses
+# The routed database is read with its extracted SPEF at both corners. Setup misses
 # are then mended by swapping cells on the failing paths to the SLVT flavour,
 # and hold misses by swapping cells on the failing hold paths to a slower
 # flavour. The three flavours of an ASAP7 cell share one footprint and the
@@ -208,7 +208,13 @@ proc worst_ps {min_max} {
 # =============================================================================
 # Timing before the swaps
 # =============================================================================
-load_extracted $build_dir/6_3_eco_before.spef
+# The SPEF comes from a session of its own (flow/extract.tcl). Extracted in
+# this session, the database lost the router's 136,402 patches before it was
+# written, and sign-off's DRC found 47,430 V1 enclosure and 3,654 M2 and M3
+# corner-spacing misses at stacked vias and notches in the final GDS.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/6_route.spef
+}
 report_eco "before swaps"
 
 # =============================================================================

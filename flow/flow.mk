@@ -48,7 +48,10 @@ $(BUILD)/6_1_groute.odb: $(BUILD)/5_cts.odb flow/groute.tcl flow/macro_hold.tcl 
 $(BUILD)/6_route.odb: $(BUILD)/6_1_groute.odb flow/droute.tcl constraints/$(DESIGN)_func.sdc $(FLOW_COMMON)
 	$(call run_stage,flow/droute.tcl,$(BUILD)/6_2_droute.log)
 
-$(BUILD)/6_3_eco.odb: $(BUILD)/6_route.odb flow/eco.tcl constraints/$(DESIGN)_func.sdc $(FLOW_COMMON)
+$(BUILD)/6_route.spef: $(BUILD)/6_route.odb flow/extract.tcl $(FLOW_COMMON)
+	$(call run_stage,flow/extract.tcl,$(BUILD)/6_2_extract.log)
+
+$(BUILD)/6_3_eco.odb: $(BUILD)/6_route.odb $(BUILD)/6_route.spef flow/eco.tcl constraints/$(DESIGN)_func.sdc $(FLOW_COMMON)
 	$(call run_stage,flow/eco.tcl,$(BUILD)/6_3_eco.log)
 
 $(BUILD)/7_final.odb: $(BUILD)/6_3_eco.odb flow/finish.tcl constraints/$(DESIGN)_func.sdc $(FLOW_COMMON)
