@@ -131,8 +131,9 @@ check-slvt-test: $(BUILD)/4_place.odb
 # =============================================================================
 # Database wires in the GDS
 # =============================================================================
-# Stands in for sign-off's gds/wires item, which reads a path's end
-# extension on the wrong side of a short segment (signoff/pending)
+# Every wire shape of the database, as its own path iterator draws it, must
+# lie inside the GDS. Sign-off's gds/wires item once disagreed with the
+# stream on three short segments (record "Route with the post-route Vt swap")
 WIRE_SHAPES := $(BUILD)/check/wire_shapes.txt
 
 $(WIRE_SHAPES): $(BUILD)/7_final.odb scripts/dump_wire_shapes.py

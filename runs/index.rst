@@ -267,6 +267,46 @@ The table lists every run that decided something.
      - 0 router markers
      - 45,673, 51%
      - route_select.rst
+   * - Vt swap on the detailed route of 937c4db (trial)
+     - 937c4db
+     - final database, GDS (sign-off timing)
+     - +6.1
+     - 0
+     - +1.0
+     - 0
+     - not run
+     - 45,673, 51%
+     - route_vtswap.rst
+   * - tree, dispatch branch offset, macro hold margin
+     - 937c4db
+     - clock tree, hold and setup repaired
+     - -10.9
+     - -0.02
+     - +7.4
+     -
+     -
+     - 45,605, 50%
+     - route_vtswap.rst
+   * - global route, three repair rounds
+     - 937c4db
+     - global route, setup, hold and slew repaired
+     - -34.2
+     - -0.50
+     - +10.0
+     - 0
+     -
+     - 45,720, 51%
+     - route_vtswap.rst
+   * - detailed route and Vt-swap ECO
+     - 937c4db
+     - final database, GDS (flow extraction)
+     - +5.6
+     - 0
+     - +6.3
+     - 0
+     - 0 router markers
+     - 45,720, 51%
+     - route_vtswap.rst
 
 The sizing of the calendar banks is recorded in ``sizing.rst``, the
 re-pipelining of the core in ``rtl_timing.rst``, the testbench's mutant

@@ -1,0 +1,232 @@
+Route with the post-route Vt swap
+=================================
+
+This run takes the placement of commit 937c4db's RTL (record "Route of the
+restructured select") through the flow of commit 9144c07 from the clock tree
+on, with ``make route NUM_THREADS=12`` and then ``make final``. The flow
+changed in five places, each for a fault that the earlier route showed. Slack
+is at SS with 5% OCV and 30 ps of setup uncertainty, hold the worst of SS and
+FF.
+
+1. Changes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Change
+     - Reason on the route of 937c4db
+   * - post-route ECO
+     - Vt swap by ``dbInst swapMaster`` on the extracted database, with no
+       resizer and no router; SLVT for setup, a slower flavour for hold
+     - the swap inside an incremental global route left 200 nets open at
+       sign-off LVS
+   * - tree repair, global route
+     - hold uncertainty of 28 ps (8 ps of the SDC plus 20 ps) at the clock
+       pins of the four link macros and the reject queue, in the repair
+       sessions only
+     - 33 write-data and address pins of those macros failed hold at FF
+       once extracted, worst -9.33 ps, after +10.0 ps at global route
+   * - clock tree
+     - dispatch port branch aimed 25 ps behind the centre's mean
+     - the dispatch groups came 34.2 and 34.6 ps ahead of the register mean
+       at SS, against 30 ps
+   * - global route
+     - third round of slew and capacitance repair after the two rounds of
+       setup and hold repair
+     - the stage's database held 115 slew misses on its own global-route
+       parasitics (up to 726 ps against 320 ps), and 103 remained at
+       extraction
+   * - checks
+     - own check that every wire shape of the database is in the GDS
+     - sign-off's ``gds/wires`` item reported 3 M2 pieces missing, see
+       section 3
+
+The macro margin was first set on all 22 SRAM clock pins. The tree stage's
+hold repair then also delayed the bitmap write data, whose macros are
+clocked 60 ps late on purpose, and setup fell to -238.7 ps at
+``g_bitmap[1]`` before setup repair. That run was stopped, and the margin was
+kept to the six clock pins of the link and reject macros, none of which had
+a bitmap or calendar pin among the 400 worst hold endpoints of the earlier
+route.
+
+2. Vt swap on the earlier route
+-------------------------------
+
+The new ECO stage was first run on the detailed route of commit 937c4db. It
+reads the SPEF of the flow's extraction at both corners, collects the cells
+on the data part of every path below the target (400 endpoints a round),
+and swaps those whose outputs keep the guard of the other check. Every
+guard of a round is read before its first swap::
+
+   eco: before swaps
+   worst slack max -21.20
+   tns max -105.40
+   worst slack min -9.33
+   eco: round 1, 169 cells to SLVT for setup, 105 slower for hold; setup 1.74 ps, hold -3.90 ps
+   eco: round 2, 15 cells to SLVT for setup, 20 slower for hold; setup 2.16 ps, hold -2.75 ps
+   eco: round 3, 8 cells to SLVT for setup, 18 slower for hold; setup 6.14 ps, hold 1.03 ps
+   eco: round 4, 0 cells to SLVT for setup, 0 slower for hold; setup 6.14 ps, hold 1.03 ps
+
+In one trial the timer's cached worst slack (``sta::worst_slack_cmd``) read
+-2148.89 ps after the swaps, the negated arrival of a scan input path whose
+flop had been swapped, while the path search read that path at +1,761 ps.
+The stage therefore takes its worst slack from the path search. The final
+stage, extracted again after fill in a new session, read setup +6.14 ps and
+hold -1.36 ps.
+
+Sign-off was run in parts on the final database of this ECO.
+
+==========  ============================================================
+Check       Result
+==========  ============================================================
+lvs         pass, 7 of 7 items (344 s); no open net, no GDS piece missing
+slack       pass, 36 of 36 items; setup +6.1 ps at SS, hold +1.0 ps at FF
+parasitics  pass
+corners     pass
+electrical  fail: 103 pins over the 320 ps slew limit at SS, worst 596.7 ps
+==========  ============================================================
+
+The slew misses lie on 19 nets, most of them buffers from placement repair
+(``place12843`` and the like, BUFx2 to BUFx5) that drive loads 50 to 90 um
+away. They were already on the global-route database and are the reason
+for the third repair round of section 1. A swap cannot mend them, since the
+wire dominates.
+
+3. The GDS wire item
+--------------------
+
+On the final database of commit 937c4db, sign-off's LVS reported three M2
+pieces missing from the GDS, at 190.374 52.803, 266.196 90.837 and
+262.194 117.297 um. Each lies on a DEF path that ends in a 3 nm segment
+with an explicit end extension of 0, for example
+``VIA23 ( 190380 * ) ( 190377 * 0 )``. The database's own path iterator
+(``dbWirePathItr``, read in ``openroad -python``) draws that segment from
+190.377 to 190.389 um, the start extended by half the wire width and the end
+not at all, as the DEF standard defines it, and the GDS holds exactly that
+shape. The centres that sign-off gives are those of the same 12 nm piece
+with its two extensions exchanged (190.368 to 190.380 um), so the item is
+taken for a fault of the sign-off command's reading.
+
+``make check-gds-wires`` was written to check the stream on its own. It writes every wire shape of
+the final database from the path iterator and asks that each lies inside
+the GDS's shapes of its layer. On the final database of commit 937c4db it
+read 684,887 shapes on M2 to M7 with no piece missing, and with a 0.1 um
+window cut out of one M2 wire (``make check-gds-wires-test``) it failed
+with exactly that piece.
+
+With the router's patches restored (section 6), the same kind of segment
+stands as a path of its own in the DEF (``ROUTED M2 ( 204630 64377 )
+( 204633 * 0 )``), the stream log reports no joined path, and sign-off's
+LVS passes all 7 items on the final database, with a note that nothing
+fails under the pending row. The row was removed, and the own check stays.
+
+4. Tree and global route
+------------------------
+
+The tree stage hung the dispatch branch at 389.7 ps against a centre mean
+of 370.8 ps (18.9 ps behind, aim 25 ps, no nearer tap). Its hold repair
+added 522 and 11 buffers, and the stage ended as the earlier one did::
+
+   Design area 45605 um^2 50% utilization.
+   worst slack max -10.85
+   tns max -20.63
+   worst slack min 7.43
+
+Global route left no overflow (920,180 um, M2 26.8%, M3 26.2%, M4 to M7
+5.4 to 18.5%). The stage log reads as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point in the stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+   * - Global routes, before repair
+     - -86.2
+     - -11.99
+     - -5.2
+   * - After setup repair (changed nets on placement estimates)
+     - -8.7
+     - -0.05
+     - -5.2
+   * - After hold repair and rerouting
+     - -217.3
+     - -158.9
+     - +5.8
+   * - After the slew round, end of stage
+     - -34.2
+     - -0.50
+     - +10.0
+
+As on the earlier route, the first round's rerouting took setup far down
+(1,751 failing endpoints) and the second round brought most of it back;
+the cause was not traced. The slew round found 34 misses and inserted 53
+buffers, and the stage's report then listed no slew or capacitance miss.
+The worst path at the end of the stage runs from ``table_valid[4]`` of the
+summary select to ``r_slot_hot[33]`` of the pop pipe, nearly all SLVT
+already, launched 48 ps after its capture clock.
+
+5. Detailed route and ECO
+-------------------------
+
+The router ran seven passes on 12 threads in 73 minutes, with a peak of
+29.4 GB, and ended with no marker (18,869, 2,600, 1,794, 27, 3, 3 and 0
+markers after the passes). The antenna check found no net.
+
+The ECO stage read the extraction at both corners::
+
+   eco: before swaps
+   worst slack max -28.84
+   tns max -247.93
+   worst slack min -0.97
+   eco: round 1, 137 cells to SLVT for setup, 4 slower for hold; setup -7.29 ps, hold 6.27 ps
+   eco: round 2, 27 cells to SLVT for setup, 0 slower for hold; setup 0.54 ps, hold 6.27 ps
+   ...
+   eco: round 6, 7 cells to SLVT for setup, 0 slower for hold; setup 5.55 ps, hold 6.27 ps
+
+The hold margin at the link and reject macros held: the worst hold before
+the swaps was -0.97 ps, against -9.33 ps on the earlier route. One slew
+miss remained, the input of the output buffer of ``rej_slot[7]``
+(329.6 ps), driven by an RVT INVx2 over 115 um of wire. A trial swap of that
+driver read 284.1 ps with SLVT and 300.6 ps with LVT, so the stage now also
+makes the drivers of slew misses SLVT where their hold allows.
+
+A routing ECO for slew misses was tried on the earlier route's swapped
+database: 19 nets over the limit took 39 buffers by wire length in
+``repair_design`` with every other net dont_touch, 58 nets lost their wires,
+and the detailed router then began track assignment and a first pass over
+all 70,000 nets, as a full route would. It was stopped, and no routing ECO
+is part of the flow.
+
+.. image:: canalo_sch_layout.png
+
+6. Router patches lost before the final database
+------------------------------------------------
+
+The first whole sign-off run of the final database (commit dd04262) was
+stopped after its DRC check failed::
+
+   fail rule/M2.S.6: 534 of 'Min. corner-to-corner spacing between two M2 : 20nm'
+   fail rule/M3.S.6: 3120 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+   fail rule/M4.S.2: 4 of 'Min. horizontal spacing between M4 : 40nm'
+   fail rule/V1.M2.EN.2: 47430 of 'enclosure of V1 by M2 on one side : 5nm'
+   fail rule/V1.S.3: 19 of 'Min. corner-to-corner spacing between two V1 instances'
+
+A marker read in the GDS (193.284 84.078 um) was a stacked VIA12 and VIA23
+with no M2 beyond the via's own pad. The routed database written by the
+detailed router holds 136,402 patches (``RECT`` shapes in the DEF's nets),
+but the final DEF held none: the ECO stage extracted the database in its
+own session before writing it, and extraction drops the patches. The same
+was true of the ECO stage of commit 937c4db's route, whose DRC was never
+run. Extraction now has a stage of its own (``flow/extract.tcl``, writing
+``6_route.spef``), and the ECO stage reads that SPEF beside the routed
+database. Run again from the routed database, the stage made the same 198
+swaps with the same figures, the final DEF holds all 136,402 patches, and
+the stream log reports no joined path.
+
+Before it was stopped, that run passed lock, size, design, structure,
+bench, coverage, equiv, mutants, gatesim, crossings, grid, placement and
+rtl, and LVS failed only on the three GDS pieces of section 3.
