@@ -230,3 +230,54 @@ the stream log reports no joined path.
 Before it was stopped, that run passed lock, size, design, structure,
 bench, coverage, equiv, mutants, gatesim, crossings, grid, placement and
 rtl, and LVS failed only on the three GDS pieces of section 3.
+
+7. Sign-off of the final database
+---------------------------------
+
+``make final`` from the routed database (extraction, ECO, fill, GDS) took
+about 17 minutes. A whole ``signoff run signoff/canalo_sch.toml --record
+-j 13`` was started on its final database with the pending rows of slack,
+port clocks and LVS removed; an earlier whole run had failed its slack check
+only because the slack row no longer had anything under it. The timing
+figures of the run are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS (ps)
+     - Setup TT (ps)
+     - Setup FF (ps)
+     - Hold SS (ps)
+     - Hold TT (ps)
+     - Hold FF (ps)
+   * - func
+     - +5.5
+     - +146.6
+     - +219.8
+     - +24.8
+     - +14.6
+     - +6.8
+   * - shift
+     - +912.7
+     - +978.4
+     - +1,012.7
+     - +24.8
+     - +14.6
+     - +6.8
+
+By 71 minutes the run had passed lock, size, design, structure, bench,
+coverage, equiv, gatesim, mutants, lvs (7 items), rtl, placement, drc
+(3 items), grid, electrical (13 items), parasitics, slack (36 items),
+corners, crossings, constrained, clocks, exceptions, sdc and power. The
+routing, IR and macro checks and the project checks were still running at
+the time of this record, so its verdict is not given here.
+
+On the same database the own checks read: port-register clocks pass at SS
+and FF (dispatch groups 7.2 and 7.6 ps from the register mean at SS),
+``check_slvt`` 8,048 of 68,390 cells SLVT (11.8%), ``check-gds-wires``
+no piece missing and its bad input rejected, ``check-views-timing`` 86
+arcs within 5 ps at SS and FF, ``views-test`` passes, and
+``check_bus_report`` fails with 38 of 46 segments over the plan, every one
+with positive slack (worst +6.1 ps). The scan and reset simulations and the
+two proofs were not run again on this database.

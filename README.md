@@ -13,21 +13,19 @@ register ring on the south edge.
 
 ![Routed layout](runs/canalo_sch_layout.png)
 
-The block is **not signed off**. Its RTL was changed after freeze in one
-module, the summary select, whose replace decision no longer waits for the
-best key (commit 937c4db, proved cycle-equivalent to the frozen select of
+The block is **not yet signed off**: the whole `signoff run` of its final
+database (flow of commit 5f3d9a0 on the RTL of commit 937c4db) had passed
+every check that it had reported, timing included, but had not ended when
+this was written (`runs/route_vtswap.rst`). The RTL was changed after
+freeze in one module, the summary select, whose replace decision no longer
+waits for the best key (proved cycle-equivalent to the frozen select of
 commit cb16d06, `runs/summary_sel.rst`). The outline stays fixed at
 370.656 x 247.320 um (91,670.6 um2, 48% starting utilization, arithmetic in
-`doc/plan.rst`). On that RTL the flow meets timing at placement (+5.9 ps
-with ideal clocks), ends the clock tree stage at -10.7 ps and global route
-at -15.2 ps, and routes in detail with no marker. By the flow's extraction
-the routed database has -21.2 ps of setup (TNS 0.11 ns) and -9.3 ps of
-hold at the write data of one link macro (`runs/route_select.rst`). A
-Vt-swap ECO that took setup to +5.9 ps was withdrawn because it left 200
-nets open in the GDS. The last whole `signoff run` is that of the frozen
-netlist's second route: SIGNOFF OPEN, 27 checks passed and only slack open,
-at -73.1 ps (`runs/route_retap.rst`). The open items stand in
-`signoff/pending`.
+`doc/plan.rst`). The routed database ends at -28.8 ps of setup and -1.0 ps
+of hold by the flow's extraction, and a post-route Vt swap that moves no
+wire (198 cells) takes it to +5.6 ps and +6.3 ps, with no slew,
+capacitance or fanout miss. The items still open stand in `signoff/pending`
+and under Status below.
 
 ## Targets and results
 
@@ -36,21 +34,21 @@ typical-only SRAM timing views are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | Commit 937c4db: +5.9 ps at placement with ideal clocks, -10.7 ps after the tree, -15.2 ps at global route, -21.2 ps (TNS 0.11 ns) routed, by the flow's extraction. Frozen RTL: -73.1 ps routed at sign-off. Estimates: typical-only SRAM views | `runs/route_select.rst` (`make final`, flow of this commit); sign-off run of the second route, `runs/route_retap.rst` |
-| Hold, SS and FF | no violation | -9.3 ps routed at FF (commit 937c4db, flow extraction, link macro 2 write data); +2.5 ps at sign-off of the second route | `runs/route_select.rst`; `runs/route_retap.rst` |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | +5.5 ps at sign-off (func, SS; shift +912.7 ps); +5.6 ps by the flow's extraction after the Vt swap, -28.8 ps before it. Estimates: typical-only SRAM views | `make final`, flow of commit 5f3d9a0 on RTL 937c4db, `runs/route_vtswap.rst`; sign-off run of that database |
+| Hold, SS and FF | no violation | +6.8 ps at sign-off (FF, both modes); +6.3 ps by the flow's extraction | `runs/route_vtswap.rst` (flow of commit 5f3d9a0) |
 | Dispatch latency, request to response pins | at most 9 cycles | 6 cycles | sign-off bench `test=latency` on commit 937c4db (`runs/signoff.csv`) |
 | Workload dispatch rate, 8 banks | at least 900 per mille | 954 per mille | sign-off bench `test=workload` on commit 937c4db (`runs/signoff.csv`) |
 | Workload dispatch rate, 4 banks | at least 800 per mille | 922 per mille | `make bench-banks` (bench built at 4 banks from the parameter, assertions on), `runs/bench.rst`, commit a2e824b |
 | Sparse due traffic (one flow per group) | none stated | 1000 per mille | sign-off bench `test=sparse` on commit 937c4db |
 | Summary select and its update | one cycle | one cycle in the RTL, proved equivalent to the select of commit cb16d06 | `make proof-summary-sel`, `runs/summary_sel.rst`, commit 1c5a86c |
 | Cells | about 48,000 (size ceiling 96,000) | 57,845 logic cells at 8 banks (65,292 standard cells) | synthesis of commit 937c4db with the flow of commit eea8ae5 |
-| SLVT share | at most 28% of cells | 16.0% after synthesis (commit 937c4db); 9.1% on the final database of the second route | synthesis log, `runs/route_select.rst`; `check_slvt` on the second route |
+| SLVT share | at most 28% of cells | 16.0% after synthesis (commit 937c4db); 11.8% on the final database (8,048 of 68,390 cells) | synthesis log; `check_slvt` on the final database of `runs/route_vtswap.rst` |
 | Outline | 3:2 from 48% utilization | 370.656 x 247.320 um, frozen | floorplan log, commit cb16d06 |
-| Static IR drop | at most 3% per rail | 2.70% VDD, 2.81% VSS (estimates: SRAM power from the specification's table) | sign-off run of the second route, `runs/ir_grid.rst` |
-| DRC and LVS | no class beyond a stock block's | DRC, LVS and routing checks pass; 0 router markers | sign-off run of the second route |
-| Port-register clock skew (own limit, 30 ps) | at most 30 ps from the mean | Dispatch groups 1.3 and 2.0 ps of skew but 34.2 and 34.6 ps ahead of the register mean at SS; the other groups pass, and all at FF | `check_port_clock` on the withdrawn ECO database of commit 937c4db (same tree), `runs/route_select.rst` |
-| Bus lengths against the bus plan (own limit) | plan + 25% + 40 um | 34 of 46 segments over, routed (second route, earlier plan); 33 of 46 over on placement and guide estimates with the trunk-and-branch plan | `check_bus_report` on the second route; `runs/bus_plan.rst` |
-| Testbench mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | `runs/mutants.rst`, commit a2e824b |
+| Static IR drop | at most 3% per rail | not yet read on this database; 2.70% VDD and 2.81% VSS on the frozen netlist's second route (estimates: SRAM power from the specification's table) | sign-off run of the final database of `runs/route_vtswap.rst` |
+| DRC and LVS | no class beyond a stock block's | DRC 3 of 3 items and LVS 7 of 7 items pass; 0 router markers | sign-off run of the final database of `runs/route_vtswap.rst` |
+| Port-register clock skew (own limit, 30 ps) | at most 30 ps from the mean | Every group passes at SS and FF; dispatch groups 7.2 and 7.6 ps from the register mean at SS (34.2 and 34.6 ps on the earlier route) | `check_port_clock` on the final database of `runs/route_vtswap.rst` |
+| Bus lengths against the bus plan (own limit) | plan + 25% + 40 um | 38 of 46 segments over, routed; every segment with positive slack (worst +6.1 ps) | `check_bus_report` on the final database of `runs/route_vtswap.rst`; causes in `runs/bus_plan.rst` |
+| Testbench mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20; one survivor proved to change no output (`make proof-pop-hold`) | `runs/mutants.rst`, commit 127322b |
 | Coverage | 90% of lines and branches | 99.8%, 99.2% | `runs/mutants.rst`, commit a2e824b |
 
 ## Status
@@ -74,9 +72,10 @@ Closed:
   rows, a clock tree with regional branches for the bank channels and the
   rows, the gated clocks and macro clock pins hung by measured arrival, the
   bitmap macros clocked 60 ps after the registers, repair on the saved
-  tree, two rounds of setup and hold repair at global route, detailed
-  route, a Vt-swap ECO on extracted parasitics, fill and streaming, and the
-  hand-off views (`make views`).
+  tree, three rounds of repair at global route (setup, hold with extra
+  margin at the link and reject macros, then slew and capacitance),
+  detailed route, extraction in its own session, a Vt-swap ECO that moves
+  no wire, fill and streaming, and the hand-off views (`make views`).
 - Whole `signoff run`s in both modes of the frozen netlist's first route
   (SIGNOFF OPEN, 22 passed, `runs/route_frozen.rst`) and second route
   (SIGNOFF OPEN, 27 passed, only slack open, `runs/route_retap.rst`); on
@@ -86,30 +85,32 @@ Closed:
   SLVT share, scan shift through every chain (Verilator), four-state reset
   (Icarus), port-register clocks, routed bus lengths by trunk and branch,
   the abstract's fabric tracks and supply straps, the Liberty models against
-  the block's own timing (`make check-views-timing`), and the summary
-  select proof.
+  the block's own timing (`make check-views-timing`), the database's wires
+  in the GDS (`make check-gds-wires`), the summary select proof and the
+  proof that the bank write-back hold term changes no output
+  (`make proof-pop-hold`).
 
 Open:
-- Setup (-21.2 ps) and hold (-9.3 ps at FF, link macro 2's write data) of
-  the routed commit 937c4db, by the flow's extraction. The post-route Vt
-  swap, which met setup, left 200 nets open at its closing incremental
-  global route and was withdrawn; hold needs repair before routing with a
-  larger margin at macro inputs. No whole `signoff run` was made of this
-  route; partial runs are listed in `runs/route_select.rst`.
-- The dispatch port groups are 34 ps ahead of the register mean at SS
-  (limit 30 ps), though each group spans only 2 ps.
-- Sign-off LVS of the final database finds 3 short M2 pieces missing from
-  the GDS, where the stream's DEF reader joined short-edged path segments;
-  every net is connected. DRC, routing, IR and the timing checks of
-  sign-off were not completed on this database.
-- The bus plan's segments are over plan on 33 of 46 segments by estimate,
-  for three causes in `runs/bus_plan.rst` (port registers placed away from
-  their pins, registers shared by all banks placed off the centre, shared
-  logic split between the centre and single banks). OpenROAD has no per-net
-  layer range, so the plan's layers are not applied to the bus nets.
+- The whole `signoff run` of the final database (flow of commit 5f3d9a0)
+  had passed every check it had reported when this was written: lock,
+  size, design, structure, bench, coverage, equiv, gatesim, mutants, lvs,
+  rtl, placement, drc, grid, electrical, parasitics, slack, corners,
+  crossings, constrained, clocks, exceptions, sdc and power. Its routing,
+  IR, macros and project checks and its verdict were still running, and
+  `runs/signoff.csv` still holds the figures of the earlier partial run.
+- The bus plan's segments are over plan on 38 of 46 routed segments, for
+  the causes in `runs/bus_plan.rst` (port registers placed away from their
+  pins, registers shared by all banks placed off the centre, shared logic
+  split between the centre and single banks), though every bus segment has
+  positive slack. OpenROAD has no per-net layer range, so the plan's layers
+  are not applied to the bus nets.
 - `make signoff` has not been run end to end from a clean checkout; the
-  stages were run one by one, or by `make final`, with the committed
-  scripts.
+  stages were run one by one, or by `make route` and `make final`, with the
+  committed scripts.
+- No post-route change that needs new wires is part of the flow. A routing
+  ECO for 19 slew misses on the earlier route (39 buffers, 58 nets without
+  wires) made the detailed router start a pass over all nets, and it was
+  stopped (`runs/route_vtswap.rst`).
 - In one CI dry run (commit 7bf4ff5, `-j 8`) the sign-off command failed to
   start one of its own bench programs ("Text file busy"). No project step
   ran beside it and it executes no project file, so the cause lies inside
@@ -117,9 +118,14 @@ Open:
   only, and `signoff/pending` lists it as a tool item.
 - Tool faults met in the flow: `repair_timing -setup` stopped on a database
   journal assertion in the session that built the tree (the repair now runs
-  on the saved tree), and the incremental global router stopped with an
-  edge usage underflow (GRT-0228) when setup repair removed buffers (buffer
-  removal is left out there).
+  on the saved tree); the incremental global router stopped with an edge
+  usage underflow (GRT-0228) when setup repair removed buffers (buffer
+  removal is left out there); and after `swapMaster` the timer's cached
+  worst slack read -2,148.9 ps where the path search read +1,761 ps (the
+  ECO stage uses the path search).
+- The mutant check keeps two survivors: a ring node term that matters only
+  when two synchronizers resolve on different edges, and a bank hold term
+  proved to change no output (`runs/mutants.rst`).
 - A single deep bucket is served at one flow every three cycles
   (`doc/design_review.rst`).
 
@@ -151,8 +157,10 @@ needed only for `make model`.
 | `make ci` | The test command that `.ci/run` calls: reference model, `signoff run --only lock,design,bench,mutants,coverage`, the bench at 4 and 8 banks with assertions, synthesis with the four-state reset simulation, placement, early sign-off, the floorplan and SLVT checks, and the scan shift simulation |
 | `make bench` | Bench runs through `signoff` |
 | `make synth`, `make place`, `make cts`, `make groute`, `make route`, `make final` | Flow stages, each writing its own database under `build/canalo_sch/` |
-| `make eco` | Post-route repair on extracted parasitics: setup by Vt swap, hold buffers and rerouting only if hold fails (part of `make final`) |
+| `make eco` | Post-route Vt swap on the routed database and its SPEF: SLVT for setup and slew, a slower flavour for hold, no wire changed (part of `make final`) |
 | `make bench-banks` | Bench built with assertions at 4 and 8 banks from the parameter, with the dispatch rate of each |
+| `make check-gds-wires`, `make check-gds-wires-test` | Every wire shape of the final database inside the GDS, and a GDS with one wire cut |
+| `make proof-pop-hold`, `make proof-pop-hold-test` | Proof that the bank write-back hold term changes no output, and its two bad inputs |
 | `make proof-summary-sel`, `make proof-summary-sel-test` | Equivalence proof of the summary select against commit cb16d06, and its two bad inputs |
 | `make check-views-timing`, `make check-views-timing-test` | Liberty models against the block's own timing at SS and FF, and two bad models |
 | `make views` | Hand-off views: abstract with the M7 reservation, Liberty per corner, SDC per mode, netlist, SPEF, GDS |
