@@ -266,12 +266,13 @@ figures of the run are listed below.
      - +14.6
      - +6.8
 
-By 71 minutes the run had passed lock, size, design, structure, bench,
-coverage, equiv, gatesim, mutants, lvs (7 items), rtl, placement, drc
-(3 items), grid, electrical (13 items), parasitics, slack (36 items),
-corners, crossings, constrained, clocks, exceptions, sdc and power. The
-routing, IR and macro checks and the project checks were still running at
-the time of this record, so its verdict is not given here.
+The run ended after 90 minutes::
+
+   SIGNOFF PASS canalo_sch: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Static drop reads 2.81% (19.6 mV) on the worst rail, an estimate resting
+on the SRAM power of the specification's table, and power 103.7 mW. The
+figures were written to ``runs/signoff.csv`` with ``--record``.
 
 On the same database the own checks read: port-register clocks pass at SS
 and FF (dispatch groups 7.2 and 7.6 ps from the register mean at SS),

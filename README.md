@@ -13,10 +13,10 @@ register ring on the south edge.
 
 ![Routed layout](runs/canalo_sch_layout.png)
 
-The block is **not yet signed off**: the whole `signoff run` of its final
-database (flow of commit 5f3d9a0 on the RTL of commit 937c4db) had passed
-every check that it had reported, timing included, but had not ended when
-this was written (`runs/route_vtswap.rst`). The RTL was changed after
+The block is **signed off**: the whole `signoff run` of its final database
+(flow of commit 5f3d9a0 on the RTL of commit 937c4db) reads SIGNOFF PASS in
+both modes, 28 checks passed and 6 not applicable (`runs/route_vtswap.rst`,
+`runs/signoff.csv`). No release has been made. The RTL was changed after
 freeze in one module, the summary select, whose replace decision no longer
 waits for the best key (proved cycle-equivalent to the frozen select of
 commit cb16d06, `runs/summary_sel.rst`). The outline stays fixed at
@@ -44,7 +44,7 @@ typical-only SRAM timing views are estimates.
 | Cells | about 48,000 (size ceiling 96,000) | 57,845 logic cells at 8 banks (65,292 standard cells) | synthesis of commit 937c4db with the flow of commit eea8ae5 |
 | SLVT share | at most 28% of cells | 16.0% after synthesis (commit 937c4db); 11.8% on the final database (8,048 of 68,390 cells) | synthesis log; `check_slvt` on the final database of `runs/route_vtswap.rst` |
 | Outline | 3:2 from 48% utilization | 370.656 x 247.320 um, frozen | floorplan log, commit cb16d06 |
-| Static IR drop | at most 3% per rail | not yet read on this database; 2.70% VDD and 2.81% VSS on the frozen netlist's second route (estimates: SRAM power from the specification's table) | sign-off run of the final database of `runs/route_vtswap.rst` |
+| Static IR drop | at most 3% per rail | 2.81% (19.6 mV), worst rail (estimate: SRAM power from the specification's table) | sign-off run of the final database of `runs/route_vtswap.rst` |
 | DRC and LVS | no class beyond a stock block's | DRC 3 of 3 items and LVS 7 of 7 items pass; 0 router markers | sign-off run of the final database of `runs/route_vtswap.rst` |
 | Port-register clock skew (own limit, 30 ps) | at most 30 ps from the mean | Every group passes at SS and FF; dispatch groups 7.2 and 7.6 ps from the register mean at SS (34.2 and 34.6 ps on the earlier route) | `check_port_clock` on the final database of `runs/route_vtswap.rst` |
 | Bus lengths against the bus plan (own limit) | plan + 25% + 40 um | 38 of 46 segments over, routed; every segment with positive slack (worst +6.1 ps) | `check_bus_report` on the final database of `runs/route_vtswap.rst`; causes in `runs/bus_plan.rst` |
@@ -76,6 +76,8 @@ Closed:
   margin at the link and reject macros, then slew and capacitance),
   detailed route, extraction in its own session, a Vt-swap ECO that moves
   no wire, fill and streaming, and the hand-off views (`make views`).
+- Whole `signoff run` of the final database of `runs/route_vtswap.rst`:
+  SIGNOFF PASS (setup +5.5 ps, hold +6.8 ps, DRC, LVS, routing, IR 2.81%).
 - Whole `signoff run`s in both modes of the frozen netlist's first route
   (SIGNOFF OPEN, 22 passed, `runs/route_frozen.rst`) and second route
   (SIGNOFF OPEN, 27 passed, only slack open, `runs/route_retap.rst`); on
@@ -91,13 +93,6 @@ Closed:
   (`make proof-pop-hold`).
 
 Open:
-- The whole `signoff run` of the final database (flow of commit 5f3d9a0)
-  had passed every check it had reported when this was written: lock,
-  size, design, structure, bench, coverage, equiv, gatesim, mutants, lvs,
-  rtl, placement, drc, grid, electrical, parasitics, slack, corners,
-  crossings, constrained, clocks, exceptions, sdc and power. Its routing,
-  IR, macros and project checks and its verdict were still running, and
-  `runs/signoff.csv` still holds the figures of the earlier partial run.
 - The bus plan's segments are over plan on 38 of 46 routed segments, for
   the causes in `runs/bus_plan.rst` (port registers placed away from their
   pins, registers shared by all banks placed off the centre, shared logic
