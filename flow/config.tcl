@@ -134,15 +134,6 @@ if {[info exists ::env(GROUTE_SETUP_REPAIR_ARGS)]} {
     set groute_setup_repair_args $::env(GROUTE_SETUP_REPAIR_ARGS)
 }
 
-# Post-route repair (eco.tcl): setup by Vt swap on extracted parasitics with
-# a margin for the difference between the flow's extraction and sign-off's,
-# then hold buffers only if hold is below its margin.
-set eco_setup_margin_ps   5
-set eco_setup_passes      4
-set eco_setup_iterations  400
-set eco_hold_margin_ps    5
-set droute_iterations_eco 20
-
 # =============================================================================
 # Routing
 # =============================================================================
