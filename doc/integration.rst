@@ -22,12 +22,13 @@ the register ring on the south.
 
 The behaviour at the ports is given in the Canalo-SCH Interface and Register
 Datasheet. These notes give what the cluster needs to place, connect, time
-and power the block. Every figure names the run that made it. The route in
-progress was started from the working tree after commit 966bec7 and had
-reached its clock-tree trials when these notes were written. Its figures are
-taken from its own stage databases, and those of earlier runs from the run
-records. Figures that rest on the typical-only SRAM timing views are
-estimates.
+and power the block. Every figure names the run that made it. Unless a
+figure says otherwise, it is of the signed-off database: the final database
+of the route of the RTL of commit 937c4db with the flow of commit 5f3d9a0
+(record "Route with the post-route Vt swap"), whose whole sign-off run reads
+SIGNOFF PASS in both modes (section 7 of that record, ``runs/signoff.csv``),
+and of the views that ``make views`` wrote from it. Figures that rest on the
+typical-only SRAM timing views are estimates.
 
 Pins
 ====
@@ -66,9 +67,9 @@ again. The abstract of the final database is therefore the only source for
 pin positions, and the cluster must not assume bit order along an edge.
 
 Every pin is a rectangle of 0.084 x 0.024 um on M4 or 0.024 x 0.084 um on
-M5, touching the die edge. On the floorplan of the route in progress (stage
-database ``2_floorplan.odb``) each group was packed two tracks apart, as
-below.
+M5, touching the die edge. In the abstract of the signed-off database
+(``canalo_sch.lef`` of ``make views``) each group is packed two tracks
+apart, as below.
 
 ==================  ====  =====================  ===========
 Group               Pins  Placed at (um)         Pitch (um)
@@ -93,8 +94,9 @@ Port Timing
 Budgets
 -------
 
-Every input is captured by a register near its pin and every output is
-launched by a register near its pin. The block was closed against the
+Every input is captured by a register and every output is launched by a
+register, though several of these registers are placed far from their pins
+(section 10). The block was closed against the
 external delays below, counted from the mean clock arrival at the block's
 registers. An input with an external delay of d ps leaves
 1,111 - d - 30 - 20 ps inside the block, and an output
@@ -125,36 +127,48 @@ Clock latency
 The port registers are clocked well after the clock pin, so a top-level
 tree that treats ``core_clk`` as a plain sink skews the block against its
 neighbours. The Liberty models carry the block's insertion inside every arc
-(section 9.2). The insertion at the port registers of the second route at SS
-is listed below (``check_port_clock``, record "Second route of the frozen
-RTL", section 7).
+(section 9.2). The insertion at the port registers of the signed-off
+database is listed below (``make check-port-clock``, with the final SPEF,
+each corner in a session of its own). The port budgets count from the mean
+arrival over all registers of the clock, 301.1 ps for ``core_clk`` and
+80.2 ps for ``ring_clk`` at SS, and 184.9 and 44.8 ps at FF.
 
-==================  =============  ==============  =============
-Group               Earliest (ps)  Mean (ps)       Latest (ps)
-==================  =============  ==============  =============
-ingest              274.2          281.6           291.5
-reject              269.2          274.4           279.0
-dispatch request    257.9          280.8           286.5
-dispatch response   257.3          289.0           299.5
-current slot        272.0          282.7           286.6
-==================  =============  ==============  =============
+==================  ======  =============  ==============  =============
+Group               Corner  Earliest (ps)  Mean (ps)       Latest (ps)
+==================  ======  =============  ==============  =============
+ingest              SS      277.0          286.1           295.6
+reject              SS      277.7          290.9           300.5
+dispatch request    SS      293.9          294.5           295.3
+dispatch response   SS      293.5          294.7           295.6
+current slot        SS      283.1          288.5           294.7
+ring in             SS      78.7           80.4            82.3
+ring out            SS      78.7           80.1            82.3
+ingest              FF      167.6          175.0           182.7
+reject              FF      167.9          180.5           186.4
+dispatch request    FF      185.0          185.4           186.3
+dispatch response   FF      184.5          185.6           186.6
+current slot        FF      174.7          179.0           182.8
+ring in             FF      43.6           45.0            46.8
+ring out            FF      43.6           44.8            46.8
+==================  ======  =============  ==============  =============
 
-On the clock-tree trial of the route in progress (section 9.3, before
-repair after the tree), the clock tree paths of the models, which span every
-register and not only the port registers, read as below.
+Every group lies within 30 ps of the mean arrival (120 ps for the ring),
+the widest being the ingest group at 24.1 ps from it at SS. The clock tree
+paths of the models, which span every register and not only the port
+registers, read as below (``make check-views-timing``, section 9.3; the
+model and the block agree to 0.00 ps on each).
 
 ==========  ========  ===============  ===============
 Clock       Corner    Earliest (ps)    Latest (ps)
 ==========  ========  ===============  ===============
-core_clk    SS        287.6            447.4
-core_clk    FF        208.1            350.0
-ring_clk    SS        56.5             67.8
-ring_clk    FF        38.5             46.2
+core_clk    SS        185.5            318.5
+core_clk    FF        127.0            217.7
+ring_clk    SS        48.0             58.3
+ring_clk    FF        31.3             37.9
 ==========  ========  ===============  ===============
 
-The latency of the hand-off will be given by ``make check-port-clock`` and
-``make check-views-timing`` on the final database of the route in progress,
-and is not yet known.
+The earliest and latest figures are the smaller and larger of the rising
+and falling edges' tree paths.
 
 Clocks, Resets and the Ring Crossing
 ====================================
@@ -228,13 +242,16 @@ budget with the block's drop counted.
 Drop
 ----
 
-The whole sign-off run of the second route (record "Second route of the
-frozen RTL", section 5) read a static drop of 2.70% on VDD (18.9 mV) and
-2.81% on VSS (19.7 mV) against 3% per rail, at a block power of 104.1 mW.
-Both figures are estimates, because the SRAM power is the per-macro figure
-below and not a measured one, and the power itself rests on the typical-only
-SRAM views. The grid came from the grid study of record "Static drop of the
-power grid".
+The whole sign-off run of the signed-off database read a static drop of
+2.69% on VDD (18.9 mV) and 2.81% on VSS (19.6 mV) against 3% per rail, both
+worst at the reject queue's register file, at a block power of 103.7 mW at
+TT on the testbench workload (``test=workload``), of which the run gives
+90.3 mW to the 17 macros. Each rail was fed over its 17 M9 pins as ideal
+sources. Both figures are estimates, because the SRAM power is only what the
+macros' Liberty and the per-macro figures below state, and not a measured
+one, and the power itself rests on the typical-only SRAM views. The grid
+came from the grid study of record "Static drop of the power grid". The
+margin to the limit is 0.19 points on VSS.
 
 The SRAM power that the drop assumes is listed below.
 
@@ -254,8 +271,9 @@ Memory Fabric Tracks
 The cluster's memory fabric crosses the block north-south on M7. Every
 third M7 track, from the first, is left to it over the whole height of the
 die. The block's signals use M2 to M7 on the other tracks, and its M7
-supply straps take own tracks only. The figures below are of the floorplan
-of the route in progress and are fixed by the technology's M7 track grid and
+supply straps take own tracks only. The figures below are of the abstract
+of the signed-off database (``make views``: 1,931 fabric tracks free and
+1,931 M7 obstructions) and are fixed by the technology's M7 track grid and
 the outline.
 
 ======================================  ==================================
@@ -295,8 +313,8 @@ starts and ends on the south edge. In ``shift`` both clocks run at 100 MHz
 with ``scan_en`` at 1, and ``scan_en`` is also the test enable of every
 clock gate. The scan flops (SDFH) have only an inverted output, so a chain
 of odd length gives out the complement of what was shifted in. The chain
-lengths of the route in progress are listed below (``scan_chains.rpt`` of
-its placement stage).
+lengths of the signed-off database are listed below (``scan_chains.rpt`` of
+its placement stage, copied with the views).
 
 ======  ==========  ======  ========================
 Chain   Clock       Flops   Output inverted
@@ -357,8 +375,8 @@ Each timing model is written in an OpenROAD session of its own with only
 that corner's libraries loaded. With both corners loaded, the fast model
 takes the slow clock-to-output and hides hold misses at the top. The models
 are written from the ``func`` constraints with ``set_driving_cell`` and
-``set_load`` turned off while they are read. On the trial database of
-section 9.3, a model written with the driving cell left on counted the
+``set_load`` turned off while they are read. On a clock-tree trial database
+(section 9.3), a model written with the driving cell left on counted the
 clock port's BUFx2 into every arc (73.1 ps on the latest ``core_clk`` clock
 tree path). One written with the load left on had every clock-to-output
 arc 12 to 14 ps late, because the writer adds its own load index on top.
@@ -377,10 +395,12 @@ Clock tree paths        earliest and latest arrival over the registers of ``core
 The block's clock insertion is inside the setup, hold and clock-to-output
 arcs, measured from the clock pin, and the clock tree paths give the same
 insertion to the top's tree builder. The arcs carry no OCV derate and no
-clock uncertainty, so the top must apply its own to them. On the trial
-database the block's 5% derates would have added 5 to 41 ps to the arcs at
-SS. Only the late clock-to-output is held. The early paths to the outputs
-were 8 to 30 ps shorter at SS and 3 to 19 ps at FF on the same database, so
+clock uncertainty, so the top must apply its own to them. On the
+signed-off database the block's 5% derates would add 4.9 to 33.0 ps to the
+sampled arcs at SS and 2.9 to 20.7 ps at FF (the ``ocv_ps`` column of the
+check's log). Only the late clock-to-output is held. The early paths to the
+sampled outputs are 5.5 to 21.5 ps shorter at SS and 2.3 to 13.7 ps at
+FF on the same database, so
 hold at the top on the block's outputs reads optimistic by up to that much
 and must be met with at least that margin.
 
@@ -404,26 +424,48 @@ tree paths of each clock, 86 arcs in all. Each arc must agree within 5 ps,
 and a sampled arc that is missing from the model or has no path in the
 block fails.
 
-No final database of the route in progress existed when the check was
-written. It was run with ``make check-views-timing`` on a clock-tree trial
-of that route (``5_1_cts_tree.odb``, before repair after the tree, with
-placement parasitics written to SPEF), with the results below.
+The check was first run on a clock-tree trial database (``5_1_cts_tree.odb``
+before repair after the tree, with placement parasitics written to SPEF),
+where both corners passed, and then with ``make check-views-timing`` on the
+signed-off database and the models that ``make views`` wrote from it, with
+the results below.
 
 ======  =====  ==========================  ==========================  ======
 Corner  Arcs   Setup, hold and tree paths  Clock-to-output, model      Result
                (model less block, ps)      less block (ps)
 ======  =====  ==========================  ==========================  ======
-SS      86     0.00                        -2.27 to -0.84              pass
-FF      86     0.00                        -1.25 to -0.54              pass
+SS      86     0.00                        -4.56 to -0.66              pass
+FF      86     0.00                        -2.44 to -0.45              pass
 ======  =====  ==========================  ==========================  ======
 
-``make check-views-timing-test`` runs the check on two bad models, and on
-the same trial database both were rejected. A copy of the slow model with
-the rising clock-to-output of ``disp_rsp_valid`` made 10 ps late failed on
-that arc alone (+8.69 ps). A slow model written with the driving cell left
-on failed on all 86 arcs. The check compares the writer with the same timer
+The largest difference is on ``ring_out_data[0]`` at SS, the output with
+the longest wire to its pin. ``make check-views-timing-test`` runs the
+check on two bad models, and on the trial database both were rejected. A
+copy of the slow model with the rising clock-to-output of
+``disp_rsp_valid`` made 10 ps late failed on that arc alone (+8.69 ps). A
+slow model written with the driving cell left on failed on all 86 arcs. The check compares the writer with the same timer
 on the same parasitics, so it finds faults in how the model is written and
 not in the extraction or the libraries.
+
+Internal Buses
+==============
+
+The bus plan (``bus_plan.tcl`` among the views) gives each long bus inside
+the block its stations, a trunk and one branch per bank or macro, and a
+planned length per segment. ``make check-bus`` measured the routed buses of
+the signed-off database against it (record "Bus report of the signed-off
+database"): 38 of 46 segments are longer than plan plus 25% plus 40 um,
+every segment is routed, and every one has positive slack at SS, the worst
++6.1 ps on bank 0's command segment. The segments over plan are the port
+segments between pins and their registers (up to 497 um on the ingest
+port's first segment, planned at 5 um), the bank command and result
+segments (314 to 510 um against 173 to 247 um) and the link address and
+second link data segments (356 to 562 um against 247 and 351 um). The
+causes are port registers placed away from their pins, stations shared by
+all banks placed away from the centre, and logic shared by all banks; the
+plan's layers are not applied, because the router has no per-net layer
+range. The buses are internal, so the cluster sees their cost only in the
+block's port timing, which the Liberty models hold.
 
 Known Limits
 ============
@@ -433,20 +475,18 @@ The limits below apply to the hand-off as it stands.
 * The SRAM timing views are typical only and are derated by 10% in the
   constraints. Every slack figure, and every figure that the macros' pin
   loads enter, is therefore an estimate.
-* The second route misses setup by 73.1 ps at SS on 506 endpoints (record
-  "Second route of the frozen RTL"), and the block is not signed off. The
-  worst paths are internal, from the summary select to ``table_retiring``.
-* On the second route the dispatch response registers spread over 42.2 ps
-  at SS and 36.9 ps at FF against the project's limit of 30 ps, and the
-  latest lies 30.2 ps from the assumed arrival (limit 30 ps). The response
-  outputs therefore leave over a wider window than the port budgets assume.
-* On the second route 34 of 46 bus segments are longer than the bus plan
-  allows, which costs timing inside the block only.
+* Setup at SS is met with +5.5 ps and hold at FF with +6.8 ps at sign-off,
+  after a Vt swap of 198 cells on the routed database. The margin is small
+  against the estimates above.
+* The bus plan is not met: 38 of 46 routed bus segments are longer than
+  the plan allows (section 10), which costs timing inside the block only.
 * A single deep bucket is served at one flow every three cycles (20 pops
   in 58 cycles in the testbench run ``same_bucket``). The specification
   asks for one dispatch a cycle only when the pops go to different banks.
 * The 32-cycle visibility bound is checked by the testbench on every
-  response but is not proven.
+  response, and proven in the Murphi model of the bank pipeline at the
+  model's size only, two and three flows (record "Bank pipeline model of
+  the RTL as built"); it is not proven at full size.
 * The models hold only the late clock-to-output, carry no derate and no
   uncertainty, and take inputs at an ideal transition (section 9.2).
 * The abstract obstructs M8 and M9 only on the block's own straps. Cluster
@@ -456,5 +496,6 @@ The limits below apply to the hand-off as it stands.
   and not with the Liberty models.
 
 The open items of the block stand in ``signoff/pending``, which is copied
-with the views. When these notes were written it held rows for setup slack,
-the port-register clock and the bus report, each from the second route.
+with the views. For the signed-off database it holds the bus report row and
+one row on the sign-off command itself (a CI retry), and no row on timing,
+layout or function.

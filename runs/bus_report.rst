@@ -1,0 +1,104 @@
+Bus report of the signed-off database
+=====================================
+
+``make check-bus`` (``scripts/check_bus_report.tcl``) was run on the final
+database of the route in ``route_vtswap.rst`` (RTL of commit 937c4db, flow of
+commit 5f3d9a0), the database whose whole sign-off run reads SIGNOFF PASS
+(``runs/signoff.csv``). The plan is ``flow/bus_plan.tcl`` as last changed in
+commit 9fb4aa5. Lengths are routed wire along the longest way from a
+segment's start to its end, and slack is that of the worst path through the
+segment's pins with the final SPEF, propagated clocks, at SS. The limit of
+each segment is its plan plus 25% plus 40 um.
+
+Result: ``check_bus_report: FAIL 38 of 46 bus segments``. Every segment is
+routed (no unrouted net), and every segment has positive slack; the worst
+is +6.1 ps, on bank 0's command segment.
+
+Excerpt
+-------
+
+The table is the report's segment lines, with the macro instance names
+shortened to bank and link numbers and the trunk, branch and pin-distance
+columns left out. The full report, with the two ends of each segment's
+longest way, is written to ``build/canalo_sch/7_final_buses.rpt``; it is
+built, not committed.
+
+::
+
+   bus        group    segment  pins  plan_um  limit_um   routed_um  slack_ps  status
+   disp_req   ports    first       7        5        46       170.4     186.8  over
+   disp_req   ports    second      7      200       290       148.9     235.2  ok
+   disp_rsp   ports    before     43      180       265       305.2     155.0  over
+   disp_rsp   ports    last       43        5        46       275.6      14.8  over
+   ingest     ports    first      48        5        46       497.0      65.1  over
+   ingest     ports    second     48      200       290       188.4     153.6  ok
+   reject     ports    before     47      185       271       182.7      83.0  ok
+   reject     ports    last       47        5        46       133.7     271.0  over
+   now_slot   ports    first      11       60       115        89.5     192.9  ok
+   now_slot   ports    second     11      120       190       400.9     212.7  over
+   bank_cmd   bank 0   last      266      176       260       375.4       6.1  over
+   bank_cmd   bank 1   last      266      173       256       427.7      34.7  over
+   bank_cmd   bank 2   last      266      176       260       367.4       6.2  over
+   bank_cmd   bank 3   last      266      173       256       429.5      36.8  over
+   bank_cmd   bank 4   last      266      176       260       446.3      24.0  over
+   bank_cmd   bank 5   last      266      173       256       421.2      30.9  over
+   bank_cmd   bank 6   last      266      176       260       369.3      20.7  over
+   bank_cmd   bank 7   last      266      173       256       457.3      27.5  over
+   bank_rsp   bank 0   first     256      176       260       354.4      60.6  over
+   bank_rsp   bank 0   second     27      247       349       499.9      29.8  over
+   bank_rsp   bank 1   first     256      173       256       377.7     107.9  over
+   bank_rsp   bank 1   second     27      247       349       499.9      29.8  over
+   bank_rsp   bank 2   first     256      176       260       328.9     126.1  over
+   bank_rsp   bank 2   second     27      247       349       499.9      29.8  over
+   bank_rsp   bank 3   first     256      173       256       399.6      38.1  over
+   bank_rsp   bank 3   second    271      247       349       510.4      29.8  over
+   bank_rsp   bank 4   first     256      176       260       356.7      84.5  over
+   bank_rsp   bank 4   second     27      247       349       499.9      29.8  over
+   bank_rsp   bank 5   first     256      173       256       422.5      68.6  over
+   bank_rsp   bank 5   second     27      247       349       499.9      29.8  over
+   bank_rsp   bank 6   first     256      176       260       367.2      94.3  over
+   bank_rsp   bank 6   second     27      247       349       499.9      29.8  over
+   bank_rsp   bank 7   first     256      173       256       314.5      99.3  over
+   bank_rsp   bank 7   second     27      247       349       499.9      29.8  over
+   link_addr  link 0   last       52      247       349       369.1     124.2  over
+   link_addr  link 1   last       52      247       349       358.8      76.6  over
+   link_addr  link 2   last       52      247       349       356.4     206.4  over
+   link_addr  link 3   last       52      247       349       367.0     178.5  over
+   link_data  link 0   first      39      351       479       340.3     361.2  ok
+   link_data  link 0   second     33      351       479       561.7     208.5  over
+   link_data  link 1   first      39      351       479       325.0     350.9  ok
+   link_data  link 1   second     33      351       479       561.7     208.5  over
+   link_data  link 2   first      39      351       479       438.5     207.2  ok
+   link_data  link 2   second     33      351       479       561.7     208.5  over
+   link_data  link 3   first      39      351       479       453.6     233.5  ok
+   link_data  link 3   second     33      351       479       561.7     208.5  over
+
+Reading
+-------
+
+The longest ways that the report prints show the three causes of
+``bus_plan.rst``, section 3, on the routed database:
+
+* Port registers away from their pins. The request's first segment ends on
+  ``disp_req_ready`` at x = 97.4 um, the response's last on
+  ``disp_rsp_flow[9]`` at 91.6 um, the reject's last on ``rej_valid`` at
+  238.4 um against the east edge at 370.6 um, and the ingest's first on E1's
+  valid register in the centre at (200.4, 171.6).
+* Shared stations off the centre. Six of the eight bank command segments end
+  on E6's accept register at (182.3, 64.1) in the south row, bank 7's on
+  bank 0's sweep register at (177.6, 162.7) and bank 2's on a fill register
+  at (181.2, 160.0); seven of the eight bank result first segments end on
+  bank 1's cancel register at (114.2, 192.4).
+* Shared logic between banks. Seven of the eight bank result second
+  segments read the same way, 499.9 um from link 0's tail address register
+  to the ingest pipeline's skid register, because the segment's stations
+  are shared by all banks; bank 3's runs 510.4 um to the summary select's
+  fetch register. The four link data second segments read one way of
+  561.7 um, from a fill register at (111.6, 139.2) to link 0's read address
+  register, for the same reason.
+
+The first two causes would need port registers and shared stations held at
+their planned points in placement, and the third an RTL change; neither was
+made, so the segments stay over plan. The plan's layers are not applied to
+the bus nets, because OpenROAD has no per-net layer range
+(``bus_plan.rst``, section 4). The item stays in ``signoff/pending``.
