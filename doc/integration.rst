@@ -83,8 +83,10 @@ clocks and resets   4     x 152.508 to 185.436   see below
 scan                17    x 218.172 to 219.708   0.096
 ==================  ====  =====================  ===========
 
-The request and response pins of the dispatch port are interleaved in one
-run. ``core_clk`` sits alone at x = 152.508 um, and ``ring_rst_n``,
+The request and response pins of the dispatch port share one run. On the
+signed-off database the seven request inputs come first from the south,
+then the 43 response pins, and ``disp_req_ready`` last at y = 214.716 um.
+``core_clk`` sits alone at x = 152.508 um, and ``ring_rst_n``,
 ``ring_clk`` and ``core_rst_n`` follow at x = 185.244, 185.340 and
 185.436 um.
 
@@ -101,7 +103,9 @@ external delays below, counted from the mean clock arrival at the block's
 registers. An input with an external delay of d ps leaves
 1,111 - d - 30 - 20 ps inside the block, and an output
 1,111 - d - 30 - 100 ps (Canalo-SCH Specification and Physical Plan,
-section 8.3).
+section 8.3). On ``ring_clk`` the period is 4,000 ps and the setup
+uncertainty 120 ps. The ring scan chain (``scan_in[7]``, ``scan_out[7]``)
+is timed against ``ring_clk``, the other chains against ``core_clk``.
 
 ==================  ========  ==================  ===========================
 Interface           Clock     External (ps)       Left inside the block (ps)
@@ -112,7 +116,8 @@ Request in          core      450                 611
 Response out        core      600                 381
 Current slot in     core      550                 511
 Core reset, scan    core      556                 505 in, 425 out
-Ring in and out     ring      1,600 of 4,000      2,280 in, 2,180 out
+Ring in and out     ring      1,600 of 4,000      2,260 in, 2,180 out
+Ring scan chain     ring      2,000 of 4,000      1,860 in, 1,780 out
 ==================  ========  ==================  ===========================
 
 Every input is characterized with a BUFx2_ASAP7_75t_R driver and every
@@ -249,11 +254,16 @@ TT on the testbench workload (``test=workload``), of which the run gives
 90.3 mW to the 17 macros. Each rail was fed over its 17 M9 pins as ideal
 sources. Both figures are estimates, because the SRAM power is only what the
 macros' Liberty and the per-macro figures below state, and not a measured
-one, and the power itself rests on the typical-only SRAM views. The grid
+one, and the power itself rests on the typical-only SRAM views.
+The macro power of the drop run is the sum of the two: 55.6 mW of internal
+and leakage power from the macros' Liberty on the workload, and 34.7 mW
+from the per-macro figures below, so each calendar and register-file macro
+carries 5.3 to 5.6 mW and each link macro 4.6 mW. The grid
 came from the grid study of record "Static drop of the power grid". The
 margin to the limit is 0.19 points on VSS.
 
-The SRAM power that the drop assumes is listed below.
+The per-macro SRAM figures that the drop adds to the Liberty power are
+listed below.
 
 ===================  =====  ===============  ==============
 Macro                Count  Per macro (mW)   Total (mW)
@@ -352,7 +362,7 @@ the run records beside them.
 ==============  ========================================  ==========================================================
 View            File                                      Contents
 ==============  ========================================  ==========================================================
-GDS             ``canalo_sch.gds``                        final layout with the macros' own layout merged
+GDS             ``canalo_sch.gds``                        final layout with the cells' layout merged; the 17 macros are references without layout
 LEF             ``canalo_sch.lef``                        abstract with signal pins, M9 power pins and obstructions
 Liberty         ``canalo_sch_slow.lib``, ``_fast.lib``    timing model at SS and at FF
 Netlist         ``canalo_sch.v``                          final Verilog netlist with scan chains
@@ -377,9 +387,10 @@ takes the slow clock-to-output and hides hold misses at the top. The models
 are written from the ``func`` constraints with ``set_driving_cell`` and
 ``set_load`` turned off while they are read. On a clock-tree trial database
 (section 9.3), a model written with the driving cell left on counted the
-clock port's BUFx2 into every arc (73.1 ps on the latest ``core_clk`` clock
-tree path). One written with the load left on had every clock-to-output
-arc 12 to 14 ps late, because the writer adds its own load index on top.
+clock port's BUFx2 into every arc (73.1 ps on the rising latest
+``core_clk`` clock tree path). One written with the load left on had every
+clock-to-output arc late, because the writer adds its own load index on top
+of the load.
 
 The models hold the arcs below.
 
@@ -399,7 +410,7 @@ clock uncertainty, so the top must apply its own to them. On the
 signed-off database the block's 5% derates would add 4.9 to 33.0 ps to the
 sampled arcs at SS and 2.9 to 20.7 ps at FF (the ``ocv_ps`` column of the
 check's log). Only the late clock-to-output is held. The early paths to the
-sampled outputs are 5.5 to 21.5 ps shorter at SS and 2.3 to 13.7 ps at
+sampled outputs are 5.5 to 21.5 ps shorter at SS and 2.3 to 11.0 ps at
 FF on the same database, so
 hold at the top on the block's outputs reads optimistic by up to that much
 and must be met with at least that margin.
@@ -456,11 +467,13 @@ planned length per segment. ``make check-bus`` measured the routed buses of
 the signed-off database against it (record "Bus report of the signed-off
 database"): 38 of 46 segments are longer than plan plus 25% plus 40 um,
 every segment is routed, and every one has positive slack at SS, the worst
-+6.1 ps on bank 0's command segment. The segments over plan are the port
++6.1 ps on bank 0's command segment. The segments over plan are four port
 segments between pins and their registers (up to 497 um on the ingest
-port's first segment, planned at 5 um), the bank command and result
-segments (314 to 510 um against 173 to 247 um) and the link address and
-second link data segments (356 to 562 um against 247 and 351 um). The
+port's first segment, planned at 5 um), the response's segment before its
+output registers (305 um against 180 um), the current slot's second
+segment (401 um against 120 um), the bank command and result segments
+(314 to 510 um against 173 to 247 um) and the link address and second link
+data segments (356 to 562 um against 247 and 351 um). The
 causes are port registers placed away from their pins, stations shared by
 all banks placed away from the centre, and logic shared by all banks; the
 plan's layers are not applied, because the router has no per-net layer

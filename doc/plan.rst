@@ -829,7 +829,7 @@ Reject out          500                  481
 Request in          450                  611
 Response out        600                  381
 Current slot in     550                  511
-Ring in and out     1,600 of 4,000       2,280 in, 2,180 out
+Ring in and out     1,600 of 4,000       2,260 in, 2,180 out
 ==================  ===================  ===========================
 
 Port register clocks

@@ -271,8 +271,13 @@ The run ended after 90 minutes::
    SIGNOFF PASS canalo_sch: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Static drop reads 2.81% (19.6 mV) on the worst rail, an estimate resting
-on the SRAM power of the specification's table, and power 103.7 mW. The
-figures were written to ``runs/signoff.csv`` with ``--record``.
+on the macros' Liberty power and the per-macro figures of the limits
+(90.3 mW for the 17 macros), and power 103.7 mW. The figures were written
+to ``runs/signoff.csv`` with ``--record``. The run's report notes that
+nothing failed under a pending row ``canalo_sch:lvs``, so that row was
+still in the list when the LVS check read it; the list was edited while the
+run went on. The verdict does not rest on the row, and the release run of
+``release.rst`` read the list without it.
 
 On the same database the own checks read: port-register clocks pass at SS
 and FF (dispatch groups 7.2 and 7.6 ps from the register mean at SS),

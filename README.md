@@ -23,8 +23,8 @@ commit cb16d06, `runs/summary_sel.rst`). The outline stays fixed at
 370.656 x 247.320 um (91,670.6 um2, 48% starting utilization, arithmetic in
 `doc/plan.rst`). The routed database ends at -28.8 ps of setup and -1.0 ps
 of hold by the flow's extraction, and a post-route Vt swap that moves no
-wire (198 cells) takes it to +5.6 ps and +6.3 ps, with no slew,
-capacitance or fanout miss. The items still open stand in `signoff/pending`
+wire (198 cells) takes it to +5.6 ps and +6.3 ps, with no slew or
+capacitance miss. The items still open stand in `signoff/pending`
 and under Status below.
 
 ## Targets and results
@@ -41,15 +41,15 @@ typical-only SRAM timing views are estimates.
 | Workload dispatch rate, 4 banks | at least 800 per mille | 922 per mille | `make bench-banks` (bench built at 4 banks from the parameter, assertions on), `runs/bench.rst`, commit a2e824b |
 | Sparse due traffic (one flow per group) | none stated | 1000 per mille | sign-off bench `test=sparse` on commit 937c4db |
 | Summary select and its update | one cycle | one cycle in the RTL, proved equivalent to the select of commit cb16d06 | `make proof-summary-sel`, `runs/summary_sel.rst`, commit 1c5a86c |
-| Cells | about 48,000 (size ceiling 96,000) | 57,845 logic cells at 8 banks (65,292 standard cells) | synthesis of commit 937c4db with the flow of commit eea8ae5 |
-| SLVT share | at most 28% of cells | 16.0% after synthesis (commit 937c4db); 11.8% on the final database (8,048 of 68,390 cells) | synthesis log; `check_slvt` on the final database of `runs/route_vtswap.rst` |
+| Cells | about 48,000 | 57,845 logic cells at 8 banks (65,292 standard cells); sign-off's size check bars at 144,000, 1.5 times the locked 96,000 (see Open) | synthesis of the RTL of commit 937c4db; size check of the sign-off run |
+| SLVT share | at most 28% of cells | 16.0% after synthesis (commit 937c4db); 11.8% on the final database (8,048 of 68,390 cells) | synthesis log; `scripts/check_slvt.tcl` with `SLVT_DB` set to the final database of `runs/route_vtswap.rst` (`runs/release.rst`) |
 | Outline | 3:2 from 48% utilization | 370.656 x 247.320 um, frozen | floorplan log, commit cb16d06 |
-| Static IR drop | at most 3% per rail | 2.81% (19.6 mV), worst rail (estimate: SRAM power from the specification's table) | sign-off run of the final database of `runs/route_vtswap.rst` |
-| DRC and LVS | no class beyond a stock block's | DRC 3 of 3 items and LVS 7 of 7 items pass; 0 router markers | sign-off run of the final database of `runs/route_vtswap.rst` |
+| Static IR drop | at most 3% per rail | 2.81% (19.6 mV) on VSS, 2.69% on VDD (estimate: macro power from the macros' Liberty plus the per-macro figures of the limits, 90.3 mW in all) | sign-off run of the final database of `runs/route_vtswap.rst` |
+| DRC and LVS | no class beyond a stock block's | DRC 3 of 3 items and LVS 7 of 7 items pass; 0 router markers. The deck ran on 190 of the die's 950 windows, and 110,064 markers in 14 rules that stock blocks also break were not judged (sign-off notes) | sign-off run of the final database of `runs/route_vtswap.rst` |
 | Port-register clock skew (own limit, 30 ps) | at most 30 ps from the mean | Every group passes at SS and FF; dispatch groups 7.2 and 7.6 ps from the register mean at SS (34.2 and 34.6 ps on the earlier route) | `check_port_clock` on the final database of `runs/route_vtswap.rst` |
 | Bus lengths against the bus plan (own limit) | plan + 25% + 40 um | 38 of 46 segments over, routed; every segment with positive slack (worst +6.1 ps) | `check_bus_report` on the final database of `runs/route_vtswap.rst`; causes in `runs/bus_plan.rst` |
 | Testbench mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20; one survivor proved to change no output (`make proof-pop-hold`) | `runs/mutants.rst`, commit 127322b |
-| Coverage | 90% of lines and branches | 99.8%, 99.2% | `runs/mutants.rst`, commit a2e824b |
+| Coverage | 90% of lines and branches | 99.8%, 99.2% | sign-off run of the final database (`runs/signoff.csv`) |
 
 ## Status
 
@@ -103,7 +103,7 @@ Open:
   stages were run one by one, or by `make route` and `make final`, with the
   committed scripts.
 - No post-route change that needs new wires is part of the flow. A routing
-  ECO for 19 slew misses on the earlier route (39 buffers, 58 nets without
+  ECO for slew misses on 19 nets of the earlier route (39 buffers, 58 nets without
   wires) made the detailed router start a pass over all nets, and it was
   stopped (`runs/route_vtswap.rst`).
 - In one CI dry run (commit 7bf4ff5, `-j 8`) the sign-off command failed to
@@ -149,7 +149,7 @@ needed only for `make model`.
 
 | Command | Purpose |
 |---|---|
-| `make ci` | The test command that `.ci/run` calls: reference model, `signoff run --only lock,design,bench,mutants,coverage`, the bench at 4 and 8 banks with assertions, synthesis with the four-state reset simulation, placement, early sign-off, the floorplan and SLVT checks, and the scan shift simulation |
+| `make ci` | The test command that `.ci/run` calls: reference model, `signoff run --only lock,design,bench,mutants,coverage`, the bench at 4 and 8 banks with assertions and its bad input, the core-reset race bench and its bad input, synthesis with the four-state reset simulation, placement, early sign-off, the floorplan and SLVT checks, and the scan shift simulation, each check with its bad input |
 | `make bench` | Bench runs through `signoff` |
 | `make synth`, `make place`, `make cts`, `make groute`, `make route`, `make final` | Flow stages, each writing its own database under `build/canalo_sch/` |
 | `make eco` | Post-route Vt swap on the routed database and its SPEF: SLVT for setup and slew, a slower flavour for hold, no wire changed (part of `make final`) |
