@@ -106,11 +106,19 @@ Open:
   ECO for slew misses on 19 nets of the earlier route (39 buffers, 58 nets without
   wires) made the detailed router start a pass over all nets, and it was
   stopped (`runs/route_vtswap.rst`).
+- The locked limits give `cells = 96000` as the size ceiling, twice the
+  planned 48,000 cells, but the sign-off command reads `cells` as the
+  planned count and bars at 1.5 times it (144,000). Its size check is
+  therefore looser than the specification's ceiling. The design's 57,845
+  cells are within both, and the item stands in `signoff/pending`.
 - In one CI dry run (commit 7bf4ff5, `-j 8`) the sign-off command failed to
   start one of its own bench programs ("Text file busy"). No project step
   ran beside it and it executes no project file, so the cause lies inside
   the command; `scripts/ci_steps.sh` runs that step again once in that case
-  only, and `signoff/pending` lists it as a tool item.
+  only, and `signoff/pending` lists it as a tool item. With signoff 1.6d
+  the step was run four times at `-j 8` and once inside the release run,
+  and the error did not appear (`runs/release.rst`), which does not show
+  its cause is gone, so the retry stays.
 - Tool faults met in the flow: `repair_timing -setup` stopped on a database
   journal assertion in the session that built the tree (the repair now runs
   on the saved tree); the incremental global router stopped with an edge
