@@ -314,3 +314,6 @@ and coverage figures in ``mutants.rst`` and its runs at both bank counts in
 ``bench.rst``. The summary select's proof is in ``summary_sel.rst``, the
 Murphi models in ``murphi.rst`` and the bus plan against the placed netlist
 in ``bus_plan.rst``.
+The bus report of the signed-off database is in ``bus_report.rst``, and the
+release run, the own checks on the final database and the clean rebuilds
+in ``release.rst``.

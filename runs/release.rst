@@ -65,3 +65,48 @@ five minutes, beside the two runs above, and the release run ran the same
 checks at ``-j 3``. None printed "Text file busy". The failure was seen once
 in the earlier dry run, and five clean runs do not show that its cause is
 gone, so the retry and its tool row stay.
+
+4. Clean rebuild of commit 118e469
+----------------------------------
+
+``make signoff`` was run from a clean clone of commit 118e469 (the flow of
+the signed-off database with five unread settings removed), with an empty
+build folder and 12 threads. The stages started at these times (UTC, one
+session):
+
+==============  ========  =======
+Stage           Start     Minutes
+==============  ========  =======
+synthesis       03:29:19  3.7
+floorplan       03:32:59  0.4
+power grid      03:33:22  2.6
+placement       03:36:00  28.6
+clock tree      04:04:36  12.1
+tree repair     04:16:42  7.9
+global route    04:24:38  43.7
+detailed route  05:08:19  84.8
+extraction      06:33:09  1.5
+ECO             06:34:39  5.5
+finish          06:40:11  3.9
+stream          06:44:07  0.6
+views           06:44:43  about 6
+sign-off run    about 06:50
+==============  ========  =======
+
+The global and detailed routes ran beside the release run of section 1,
+which held three cores. What was compared with the signed-off database:
+
+- The netlist of synthesis, the floorplan, power grid, placement and tree
+  databases are byte-identical.
+- The repaired tree differs: the detailed placer's log reads "Mirrored
+  27032" where the signed-off build read 27031. The global-route log is
+  identical, the detailed route ended with 0 violations, and the ECO stage
+  read the same figures (setup +5.55 ps, hold +6.27 ps).
+- ``7_final.def`` and ``7_final.v`` are byte-identical to those of the
+  signed-off database; ``7_final.gds`` differs only in the dates of its 208
+  library and structure records.
+
+The whole sign-off run had passed drc, lvs, electrical, slack and corners
+when the machine was shut down, before the run ended. Its verdict and the
+own checks after it were not read, and its logs were lost with the machine.
+Section 5 holds the clean rebuild of the release commit.

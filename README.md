@@ -13,10 +13,11 @@ register ring on the south edge.
 
 ![Routed layout](runs/canalo_sch_layout.png)
 
-The block is **signed off**: the whole `signoff run` of its final database
+The block is **signed off and released as 1.0**: the whole `signoff run` of its final database
 (flow of commit 5f3d9a0 on the RTL of commit 937c4db) reads SIGNOFF PASS in
 both modes, 28 checks passed and 6 not applicable (`runs/route_vtswap.rst`,
-`runs/signoff.csv`). No release has been made. The RTL was changed after
+`runs/signoff.csv`), and Release 1.0 is made of it (see Release 1.0
+below). The RTL was changed after
 freeze in one module, the summary select, whose replace decision no longer
 waits for the best key (proved cycle-equivalent to the frozen select of
 commit cb16d06, `runs/summary_sel.rst`). The outline stays fixed at
@@ -99,9 +100,11 @@ Open:
   split between the centre and single banks), though every bus segment has
   positive slack. OpenROAD has no per-net layer range, so the plan's layers
   are not applied to the bus nets.
-- `make signoff` has not been run end to end from a clean checkout; the
-  stages were run one by one, or by `make route` and `make final`, with the
-  committed scripts.
+- `make signoff` from a clean clone of the release commit is recorded in
+  `runs/release.rst` once it has ended. A clean rebuild of commit 118e469
+  (same flow inputs) gave a final DEF and netlist byte-identical to the
+  signed-off database's, but the machine was shut down during its sign-off
+  run, so its verdict and own checks were not read (`runs/release.rst`).
 - No post-route change that needs new wires is part of the flow. A routing
   ECO for slew misses on 19 nets of the earlier route (39 buffers, 58 nets without
   wires) made the detailed router start a pass over all nets, and it was
@@ -131,6 +134,50 @@ Open:
   proved to change no output (`runs/mutants.rst`).
 - A single deep bucket is served at one flow every three cycles
   (`doc/design_review.rst`).
+
+## Release 1.0
+
+Release 1.0 is the final database of `runs/route_vtswap.rst`: RTL of
+commit 937c4db, flow of commit 5f3d9a0, built by `make final`. Every figure
+in the targets table above is of that database or of its RTL, as the table's
+last column says.
+
+- Recorded sign-off run: whole `signoff run signoff/canalo_sch.toml` in
+  both modes, SIGNOFF PASS, 28 passed, 6 not applicable
+  (`runs/signoff.csv`, `runs/route_vtswap.rst`).
+- Release run: `signoff run signoff/canalo_sch.toml --release` on the same
+  database, SIGNOFF PASS, 29 passed, every figure equal to the recorded
+  run's (`runs/release.rst`).
+- Own checks: all pass on that database except the bus report (38 of 46
+  segments over plan, every one with positive slack), which stands in
+  `signoff/pending`.
+- The release commit changes only `README.md`, `doc/`, `runs/` and the
+  project's rows of `signoff/pending` against commit 118e469, whose clean
+  rebuild reproduced the final DEF and netlist byte for byte. `make
+  signoff` from a clean clone of the release commit is recorded in
+  `runs/release.rst`.
+
+## Hand-off views
+
+`make views` writes, from the final database under `build/canalo_sch/`, the
+views a chip team needs into `build/canalo_sch/views/`:
+
+| View | File |
+|---|---|
+| Abstract, every third M7 track left open for the memory fabric (the rest obstructed) | `canalo_sch.lef` |
+| Timing model at SS and at FF, each written in a session of its own, from an SDC without driving cells or loads | `canalo_sch_slow.lib`, `canalo_sch_fast.lib` |
+| Constraints per mode | `canalo_sch_func.sdc`, `canalo_sch_shift.sdc` |
+| Netlist, parasitics, layout | `canalo_sch.v`, `canalo_sch.spef`, `canalo_sch.gds` |
+| Scan chains (order and report) | `scan_chains.txt`, `scan_chains.rpt` |
+| Bus plan, pending list and run records | `bus_plan.tcl`, `pending`, `runs/` |
+
+`make views-test` shows the abstract step refusing an open fabric track and
+a strap on a fabric track; `make check-views-timing` compares the port arcs
+of both models with the block's own timing at the same corner, and
+`make check-views-timing-test` shows it refusing an arc made 10 ps late and
+a model written with the driving cell. The integration notes
+(`doc/integration.rst`) give the views' figures for the signed-off
+database. None of the views is committed.
 
 ## Layout of the repository
 
