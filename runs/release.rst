@@ -110,3 +110,59 @@ The whole sign-off run had passed drc, lvs, electrical, slack and corners
 when the machine was shut down, before the run ended. Its verdict and the
 own checks after it were not read, and its logs were lost with the machine.
 Section 5 holds the clean rebuild of the release commit.
+
+5. Clean rebuild of the release commit
+--------------------------------------
+
+``make signoff`` was run from a clean clone of commit 394e09f ("Release
+1.0"), with an empty build folder on a new machine, at 12 threads and
+nothing else running until the sign-off run. Stage start times (UTC) and
+wall minutes, from the timestamped make log:
+
+==============  ========  =======
+Stage           Start     Minutes
+==============  ========  =======
+synthesis       09:44:48  1.9
+floorplan       09:46:42  0.3
+power grid      09:46:57  1.4
+placement       09:48:23  15.3
+clock tree      10:03:38  4.6
+tree repair     10:08:11  3.2
+global route    10:11:24  21.2
+detailed route  10:32:34  33.6
+extraction      11:06:08  0.7
+ECO             11:06:47  2.5
+finish          11:09:16  1.9
+stream          11:11:12  0.3
+views           11:11:31  3.4
+sign-off run    11:14:52  42.4
+own checks      11:57:17  24.8
+==============  ========  =======
+
+The whole make took 157 minutes (09:44:48 to 12:22:02). The detailed
+route ended with 0 violations; the tree repair's placer read "Mirrored
+27031", as the signed-off build did; the ECO stage read setup +5.55 ps and
+hold +6.27 ps after the same seven rounds (198 swaps), as in
+``route_vtswap.rst``.
+
+The sign-off run read::
+
+   SIGNOFF PASS canalo_sch: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``lock`` was not applicable because the clone has no locked limits beside
+it to compare. All 21 figures of ``runs/signoff.csv`` equal this run's at
+their recorded precision (setup +5.548 ps, hold +6.83 ps, 103.67 mW,
+65,292 synthesized cells, 91,670.6 um2).
+
+The own checks (``scripts/own_checks.sh``): 20 passed, 1 failed. The one
+that failed is the bus report, ``check_bus_report: FAIL 38 of 46 bus
+segments``, as in ``bus_report.rst`` and ``signoff/pending``, so ``make
+signoff`` exits with status 2. Every check's bad-input case was rejected.
+
+6. The CI retry, again
+----------------------
+
+The function step (``--only lock,design,bench,mutants,coverage -j 8``) was
+run once more with signoff 1.6d, beside the sign-off run of section 5,
+in 2 minutes 37 seconds: 5 passed, no "Text file busy". Six clean runs in
+all; the retry and its tool row stay.

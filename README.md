@@ -100,11 +100,10 @@ Open:
   split between the centre and single banks), though every bus segment has
   positive slack. OpenROAD has no per-net layer range, so the plan's layers
   are not applied to the bus nets.
-- `make signoff` from a clean clone of the release commit is recorded in
-  `runs/release.rst` once it has ended. A clean rebuild of commit 118e469
-  (same flow inputs) gave a final DEF and netlist byte-identical to the
-  signed-off database's, but the machine was shut down during its sign-off
-  run, so its verdict and own checks were not read (`runs/release.rst`).
+- `make signoff` from a clean clone of the release commit (394e09f) took
+  157 minutes: SIGNOFF PASS with all 21 recorded figures equal, and 20 of
+  21 own checks passed; the bus report fails as listed above, so the make
+  exits with status 2 (`runs/release.rst`, section 5).
 - No post-route change that needs new wires is part of the flow. A routing
   ECO for slew misses on 19 nets of the earlier route (39 buffers, 58 nets without
   wires) made the detailed router start a pass over all nets, and it was
@@ -154,8 +153,9 @@ last column says.
 - The release commit changes only `README.md`, `doc/`, `runs/` and the
   project's rows of `signoff/pending` against commit 118e469, whose clean
   rebuild reproduced the final DEF and netlist byte for byte. `make
-  signoff` from a clean clone of the release commit is recorded in
-  `runs/release.rst`.
+  signoff` from a clean clone of the release commit read SIGNOFF PASS with
+  every recorded figure equal, and the own checks as above
+  (`runs/release.rst`, section 5).
 
 ## Hand-off views
 
