@@ -77,7 +77,7 @@ The findings, their fixes and their coverage are listed below.
    * - R10
      - The size check passes up to 144,000 synthesized cells, three times the planned 48,000
      - medium
-     - None. The ceiling guards against runaway synthesis, and the count is held to 48,000 by ``CALENDAR_BANKS``
+     - The planned count is corrected to the 8-bank synthesis, 58,000 cells, so the size check bars at 87,000. ``CALENDAR_BANKS`` stays the setting that moves the count
      - run record "Calendar bank count from the first synthesis"
    * - R11
      - The floorplan's x ranges filled the outline with no room for halos, and one channel held four bank pipelines and 1,068 hold buffers

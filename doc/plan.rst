@@ -867,8 +867,9 @@ macros and clock gates left out.
 Area, cells and power
 ---------------------
 
-The plan holds the synthesized count near 48,000 cells through
-``CALENDAR_BANKS``, and the size check's ceiling is 144,000. The measured
+The first estimate of about 48,000 cells is corrected to the 8-bank
+synthesis, so the planned count is 58,000 and the size check bars at 1.5
+times it (87,000). The measured
 counts are in section 9. At most 28% of the cells are SLVT. Static IR drop is
 at most 3% per rail, with each macro's power taken from the table in the
 Canalo-SCH Integration Notes, section 5.

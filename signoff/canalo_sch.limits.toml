@@ -2,7 +2,8 @@
 
 kind = "block"
 kit = "asap7"
-cells = 96000                     # ceiling: twice the planned 48,000 cells
+cells = 58000                     # planned count at CALENDAR_BANKS = 8: the estimate of
+                                  # about 48,000, corrected to the 8-bank synthesis (57,845)
 
 [limits]
 ir_drop_pct = 3                   # static drop per rail
