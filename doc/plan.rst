@@ -636,9 +636,10 @@ M7 pitch and the M8 pitch were set from the static-drop study in run record
 Bus plan
 --------
 
-The bus plan file gives each long bus its stations, layers and segment
-lengths, and a report script compares each routed bus with it. The floorplan
-script takes only the band, channel and pin group sizes from the same file.
+The bus plan file (``flow/bus_plan.tcl``) holds two tables, the stations and
+the bus segments, and a report script compares each routed segment with its
+plan. The floorplan script takes only the band, channel and pin group sizes
+from the same file.
 
 A bus runs as a trunk from its source region to the point where it splits,
 and then as one branch to each group of its pins. A group is one macro, or
@@ -673,38 +674,114 @@ the centre to either link channel, or along the north row from above the
 centre to either link channel. The calendar banks 0, 2, 4 and 6 are in the
 lower row and banks 1, 3, 5 and 7 in the upper row.
 
-Stations are the pipeline registers that end a segment. The inputs of a
-calendar macro are loaded from two kinds of register. The P4 operation,
-cancel and held bucket registers are one set per bank and belong in its bank
-channel. R, the sweep counter, the skid head, E4 to E6 and the P7 fill are
-single registers that serve all eight banks (168 flops), so they belong in
-the centre, one trunk and one branch from the farthest bank. P5 and P7 are
-likewise one set for every bank or every link macro, so P5 is planned in the
-centre and P7 in the north row above the centre, where the two link channels
-are equally far. The port registers (P1, E1, ``now_q`` and the response and
-reject output registers) sit in the rows beside their pins. The buses are
-listed below with the plan of each segment, from source to sink.
+Stations are the pipeline registers that end a segment. A station is named
+as in the pipeline tables and is matched by instance patterns on the netlist
+name without backslashes, cell suffix (``$_DFFE_PP_``) and bit index. Brackets
+are literal, and ``%`` stands for the index of the macro of the segment's
+group (3 for ``g_bank[3]``). Flattening names a register that serves every
+bank or link macro after the first one, so ``g_bank[*]`` matches single
+registers.
 
-=============  ====  ===================================  ==========================  =========  ==========================
-Bus            Bits  Stations                             Segments (um)               Layers     Pins
-=============  ====  ===================================  ==========================  =========  ==========================
-Request        7     P1, request queue                    5, 200                      M4, M6     ``disp_req_*``
-Response       43    P7, output register                  180, 5                      M6, M4     ``disp_rsp_*``
-Ingest         48    E1, skid                             5, 200                      M4, M6     ``ing_*``
-Reject         47    output register                      185, 5                      M6, M4     ``rej_*``
-Current slot   11    ``now_q``                            60, 120                     M5, M7     ``now_slot*``
-Bank command   x 8   R, sweep, skid, E4 to E6, P7, P4     79 + 97 or 94               M6, M5     calendar macro inputs
-Bank result    x 8   P4, P5, E5, P6                       79 + 97 or 94, 156 + 91     M6, M5     calendar macro outputs
-Link address   x 4   P5, P6                               156 + 91                    M6, M5     link macro inputs
-Link data      x 4   P7                                   156 + 195, 156 + 195        M6, M5     link macro outputs
-=============  ====  ===================================  ==========================  =========  ==========================
+The inputs of a calendar macro are loaded from two kinds of register. The
+P4 operation and held bucket registers are one set per bank and belong in
+its bank channel. R, the sweep counter, the skid head, E4 to E6, the P7 fill
+and the link free counts and addresses are single registers that serve all
+eight banks, so they belong in the centre, one trunk and one branch from the
+farthest bank. The cancel and waiting flags are one per bank, but they are
+the pop pipeline's registers, loaded from the find and from the result of
+every bank, so they belong in the centre as well. P5 is planned in the
+centre. P7 sits in the centre above the bitmaps, where it is one trunk from
+the response register in the north-west row and one trunk and branch from
+the farthest calendar pin. The port registers (P1, E1, ``now_q`` and the
+response and reject output registers) sit beside their pins, together with
+the other registers of their handshake (the ingest count in flight and the
+reject queue skid). The place of each station is given in the table below.
+
+=============  ============  =====================================================
+Station        Place         Registers
+=============  ============  =====================================================
+P1             west pins     request input registers, ``disp_req_ready``
+response_out   west pins     response output registers
+E1             east pins     ingest input registers, count in flight, ``ing_ready``
+reject_out     east pins     reject output registers, reject queue skid
+now_q          north pins    current slot register
+R              centre        R stage, bank pop address and class
+sweep          centre        sweep counter
+skid           centre        skid head
+E4-E6          centre        E4 to E6
+link_space     centre        link free counts, new and tail addresses, bitmap hold
+P5             centre        P4 and P5 of the pop pipeline, clear, head take, issue stall
+P6             centre        link read addresses
+P7             upper centre  P7
+fill           centre        P7 fill
+P4             bank          bank operation, read-modify-write, ingest urgency
+held           bank          held buckets
+waiting        centre        every bank's pop waiting flag
+cancel         centre        every bank's pop cancel flag
+fetch          centre area   summary select fetch, read address and due mask
+link_write     free          link entries, fill, blocked count, starved flag
+=============  ============  =====================================================
+
+Eight further stations are free, because they only complete the cone of a
+segment and have no planned place. They are the request queue (``queue``)
+and its head (``queue_head``), the ring read data (``csr_read``), the skid
+clock gate (``skid_gate``), the reject queue's pointers (``reject_queue``),
+the other summary select registers and table entries that the current slot
+loads (``select``, ``select_entry``), and ``link_write``.
+
+The placement script holds the stations at their places
+(``flow/station_place.tcl``). Before global placement, each port register is
+fixed in the free slot nearest to the pin that it captures or drives, and the
+centre and upper centre stations are fixed on a grid of points in their boxes,
+filled from the middle outward. The centre box spans the centre channel and
+35 um either side of the band's mid-height. After global placement the
+registers are freed for repair and legalization, and four kinds of cell are
+pulled to the nearest point of their box: the bank's own registers that lie
+outside its channel, the logic between a port and its registers (into a box
+10 um around those registers), the ``centre area`` stations, and the logic
+cells that feed every calendar macro or take the result of every one (into
+the centre box).
+
+A segment runs from the ends in its from list to those in its to list. An
+end is a station, a port pattern (``port disp_req_*``) or macro pins
+(``macro fakeram7_256x256/addr_in*``). A segment passes through buffers and
+inverters only, or through any logic. A segment whose ways start at macro
+pins has one group for each macro, and the others have one group. The
+segments are listed below with their plans, from source to sink.
+
+=============  =======  ====  =========================================  =========================================  =======  ==============  ======
+Bus            Segment  Bits  From                                       To                                         Through  Plan (um)       Layers
+=============  =======  ====  =========================================  =========================================  =======  ==============  ======
+Request        first    7     ``disp_req_*`` inputs                      P1                                         logic    5               M4
+Request        second   7     P1                                         queue, queue_head, R, P5, waiting,         logic    200             M6
+                                                                         csr_read, ``disp_req_ready``
+Response       before   43    P7, P5, fill                               response_out                               logic    180             M6
+Response       last     43    response_out                               ``disp_rsp_*``                             buffers  5               M4
+Ingest         first    48    ``ing_*`` inputs                           E1                                         logic    5               M4
+Ingest         second   48    E1                                         skid, skid_gate, ``ing_ready``             logic    200             M6
+Reject         before   47    reject_queue, queue macro, ``rej_ready``   reject_out                                 logic    185             M6
+Reject         last     47    reject_out                                 ``rej_*``                                  buffers  5               M4
+Current slot   first    11    ``now_slot*``                              now_q                                      buffers  60              M5
+Current slot   second   11    now_q                                      select, select_entry, R, P5, waiting,      logic    120             M7
+                                                                         skid, fetch, bitmap macro read address
+Bank command   last     x 8   R, sweep, skid, E4-E6, link_space, P7,     calendar macro inputs                      logic    79 + 97 or 94   M6, M5
+                              fill, P4, held, waiting, cancel, own
+                              macro outputs
+Bank result    first    x 8   calendar macro outputs                     P4, held, P5, E4-E6, P6, R, link_space,    logic    79 + 97 or 94   M6, M5
+                                                                         waiting, cancel, own macro write data
+Link address   last     x 4   P5, P6, link_write                         link macro inputs                          logic    156 + 91        M6, M5
+Link data      first    x 4   link macro outputs                         P7, fill, link_write                       logic    156 + 195       M6, M5
+=============  =======  ====  =========================================  =========================================  =======  ==============  ======
 
 The port segments follow from the same points. The request and ingest
 registers are 5 um from their pins, and the way on to the centre is 180 um
 across and 20 um down to the band, or 200 um. The response register is 180 um
-west of P7 along the north row. The second link data segment runs from P7
-back to a link macro for the next flow of a chain, so it has the same length
-as the first.
+west of P7 along the north row. The bank result's way on from P5 and P6 to
+the link macros is measured as the link address, and the link data's way on
+from P7 as the response and the head fill of the bank command, so each way
+is measured once under its own bus. The read-modify-write way from a calendar
+macro's read data to its own write data belongs to both the bank result and
+the bank command and is measured in both.
 
 Trunks run east to west on M6 and branches north to south on M5. The router
 cannot be held to these layers. OpenROAD sets a layer range for all signal
@@ -713,25 +790,36 @@ rule gives a net its own width, spacing and vias on the layers it names while
 leaving every other layer open. In a global-route trial after the clock
 tree, a rule on M5 and M6 for the 4,699 nets on bus pins lowered their share
 of guide length on those layers from 49% to 38% (run record "Bus plan
-against the placed netlist", section 4). The flow therefore routes every signal net on M2 to M7, and the
-report does not check layers. The flow does not constrain where stations are
-placed either, so the placer puts them by their connections.
+against the placed netlist", section 4). The flow therefore routes every
+signal net on M2 to M7. The report prints the share of each segment's wire
+on its planned layers but does not judge it.
 
 Bus lengths
 -----------
 
-``scripts/check_bus_report.tcl`` follows every bit of a bus on the routed
-database along its longest way through logic cells to the next register or
-macro, or back to the previous one, and adds up the routed wire from each
-driver to the load on that way. Where the bus pins launch data, the first two
-segments of the plan are measured, from each pin to the register that ends
-its longest way and from those registers onwards. Where the pins receive
-data, the last two are measured in the same way backwards. The reset and
-scan enable nets are left out of the ways, because they reach the port
-registers straight from their pins. Each group is judged on its own, so
-every bank and link macro gets one line per segment with its trunk, branch
-and plan, followed by the two ends of its longest way and their positions.
-The longest bit of each segment may exceed the plan by 25% plus 40 um.
+``scripts/check_bus_report.tcl`` follows the ways of each segment on the
+routed database and adds up the routed wire from each driver to the load on
+the way. First and second segments are followed forward from the pins of
+their from ends (input ports, macro outputs or the station registers'
+outputs) to the loads. Before and last segments are followed backward from
+the pins of their to ends (output ports, macro inputs or the station
+registers' data inputs) to the drivers, so every way starts at the end nearer
+the bus pins. A way ends at a register, clock gate, macro or port. Every one
+that it meets must belong to the far end of the segment, and a way back into
+the near end's own station (its hold or enable logic) is dropped. A buffers
+segment also fails on a way through any cell but a buffer, an inverter or a
+hold buffer. A segment that meets anything else fails with one line for
+each, for example ``way through register inserted_register outside the
+stations``.
+
+The reset and scan enable nets are left out of the ways up to the first cell
+that is not a buffer or an inverter, because they reach the port registers
+straight from their pins. The reset synchronizer stages only retime the
+reset, so the nets behind them are left out as well. Scan inputs and clock
+pins are never followed. Each group is judged on its own, so every bank and
+link macro gets one line per segment with its trunk, branch and plan,
+followed by the two ends of its longest way and their positions. The longest
+way of each group may exceed the plan by 25% plus 40 um.
 
 The 40 um covers the spread of one station across its region, since the rows
 beside the band are 38.5 um tall and a bit on the far side of a row travels
@@ -741,12 +829,15 @@ from a link macro to P7, the margin admits 128 um of extra wire, or about
 80 ps of buffered M6 route at the rate of section 8.2, against the 770 ps
 that the head fill leaves for logic and wire.
 
-Every net on a measured way must be routed, and a net whose wire does not
-reach its load counts as unrouted. The routed check refuses a database with
-global routes only. The worst setup slack at SS through the bus pins, or through the
-station registers for the other segment, is reported beside each length from
-the SPEF of the database, or from an extraction of its wires where there is
-none. Slack is not judged by this check, because sign-off judges it.
+Every net on a way must be routed, and a net whose wire does not reach its
+load counts as unrouted. The routed check refuses a database with global
+routes only. The worst setup slack at SS through the start pins and the far
+end pins that the ways reach is reported beside each length, from the SPEF
+of the database or from an extraction of its wires where there is none. The
+share of routed wire on the segment's planned layers is reported over the
+whole wire of the nets of the longest way. Neither slack nor layers is judged
+by this check, because sign-off judges slack and the router cannot be held
+to the layers.
 
 A placed or globally routed database can be judged on estimates before its
 detailed route. With ``BUS_LENGTHS=placement`` every net counts the

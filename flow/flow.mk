@@ -33,7 +33,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/bus_plan.tc
 $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
 	$(call run_stage,flow/pdn.tcl,$(BUILD)/3_pdn.log)
 
-$(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl constraints/$(DESIGN)_func.sdc $(FLOW_COMMON)
+$(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb flow/place.tcl flow/station_place.tcl flow/bus_plan.tcl flow/scan_stitch.tcl constraints/$(DESIGN)_func.sdc $(FLOW_COMMON)
 	$(call run_stage,flow/place.tcl,$(BUILD)/4_place.log)
 
 $(BUILD)/5_1_cts_tree.odb: $(BUILD)/4_place.odb flow/cts.tcl constraints/$(DESIGN)_func.sdc $(FLOW_COMMON)
@@ -114,13 +114,17 @@ check-floorplan-test: $(BUILD)/4_place.odb
 # =============================================================================
 # SLVT share check
 # =============================================================================
-check-slvt: $(BUILD)/4_place.odb
-	SLVT_DB=$(BUILD)/4_place.odb $(OPENROAD) scripts/check_slvt.tcl
+# The ECO stage swaps cells to SLVT after the route, so the share is taken on
+# the final database. CI, which stops at placement, names the placed one.
+SLVT_DB ?= $(BUILD)/7_final.odb
+
+check-slvt: $(SLVT_DB)
+	SLVT_DB=$(SLVT_DB) $(OPENROAD) scripts/check_slvt.tcl
 
 # The check must reject a database whose cells were all swapped to SLVT
-check-slvt-test: $(BUILD)/4_place.odb
+check-slvt-test: $(SLVT_DB)
 	mkdir -p $(BUILD)/check
-	SLVT_DB=$(BUILD)/4_place.odb BAD_DB=$(BUILD)/check/slvt_overuse.odb \
+	SLVT_DB=$(SLVT_DB) BAD_DB=$(BUILD)/check/slvt_overuse.odb \
 	    $(OPENROAD) tests/cases/slvt_overuse.tcl
 	if SLVT_DB=$(BUILD)/check/slvt_overuse.odb $(OPENROAD) scripts/check_slvt.tcl \
 	    > $(BUILD)/check/slvt_overuse.log 2>&1; then \

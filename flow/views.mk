@@ -165,10 +165,26 @@ check-bus: $(BUS_DB)
 	    grep -q '^check_bus_report:' $(CHECK_DIR)/bus_report.log || tail -20 $(CHECK_DIR)/bus_report.log; \
 	    exit $$status
 
-# The check must reject a bus net without wires and a segment planned far
-# too short
+# The check must reject a register cut into a bus way, a segment and a
+# branch planned far too short, and a bus net without wires
 check-bus-test: $(BUS_DB)
 	mkdir -p $(CHECK_DIR)
+	BUS_DB=$(BUS_DB) BAD_DB=$(CHECK_DIR)/bus_register_inserted.odb \
+	    $(OPENROAD) tests/cases/bus_register_inserted.tcl > $(CHECK_DIR)/bus_register_inserted_case.log 2>&1
+	if BUS_DB=$(CHECK_DIR)/bus_register_inserted.odb \
+	    $(OPENROAD) scripts/check_bus_report.tcl > $(CHECK_DIR)/bus_register_inserted.log 2>&1; then \
+	    echo "check_bus_report passed a register inside a bus way"; exit 1; fi
+	grep -A12 '^bank_cmd   g_bank\[2\]' $(CHECK_DIR)/bus_register_inserted.log \
+	    | grep -qF '    way through register inserted_register outside the stations'
+	if BUS_DB=$(BUS_DB) BUS_PLAN=tests/cases/bus_segment_short.tcl \
+	    $(OPENROAD) scripts/check_bus_report.tcl > $(CHECK_DIR)/bus_segment_short.log 2>&1; then \
+	    echo "check_bus_report passed a segment planned at 1 um"; exit 1; fi
+	test $$(grep -c '^link_data .* first .* FAIL longer than the limit' $(CHECK_DIR)/bus_segment_short.log) -eq 4
+	if BUS_DB=$(BUS_DB) BUS_PLAN=tests/cases/bus_branch_short.tcl \
+	    $(OPENROAD) scripts/check_bus_report.tcl > $(CHECK_DIR)/bus_branch_short.log 2>&1; then \
+	    echo "check_bus_report passed a branch planned at 0 um"; exit 1; fi
+	grep '^link_addr ' $(CHECK_DIR)/bus_branch_short.log | grep -F 'g_link[2]' | grep -q 'FAIL longer than the limit'
+	! grep '^link_addr ' $(CHECK_DIR)/bus_branch_short.log | grep -vF 'g_link[2]' | grep -q FAIL
 	BUS_DB=$(BUS_DB) BAD_DB=$(CHECK_DIR)/bus_wire_removed.odb \
 	    $(OPENROAD) tests/cases/bus_wire_removed.tcl > $(CHECK_DIR)/bus_wire_removed_case.log 2>&1
 	if BUS_DB=$(CHECK_DIR)/bus_wire_removed.odb \
@@ -176,13 +192,4 @@ check-bus-test: $(BUS_DB)
 	    echo "check_bus_report passed an unrouted bus net"; exit 1; fi
 	net=$$(sed -n 's/^bus_wire_removed: //p' $(CHECK_DIR)/bus_wire_removed_case.log); \
 	grep -qF "    unrouted $$net" $(CHECK_DIR)/bus_wire_removed.log
-	if BUS_DB=$(BUS_DB) BUS_PLAN=tests/cases/bus_segment_short.tcl \
-	    $(OPENROAD) scripts/check_bus_report.tcl > $(CHECK_DIR)/bus_segment_short.log 2>&1; then \
-	    echo "check_bus_report passed a segment planned at 1 um"; exit 1; fi
-	grep -q '^now_slot .* first .* FAIL longer than the limit' $(CHECK_DIR)/bus_segment_short.log
-	if BUS_DB=$(BUS_DB) BUS_PLAN=tests/cases/bus_branch_short.tcl \
-	    $(OPENROAD) scripts/check_bus_report.tcl > $(CHECK_DIR)/bus_branch_short.log 2>&1; then \
-	    echo "check_bus_report passed a branch planned at 0 um"; exit 1; fi
-	grep '^link_addr ' $(CHECK_DIR)/bus_branch_short.log | grep -F 'g_link\[2\]' | grep -q 'FAIL longer than the limit'
-	! grep '^link_addr ' $(CHECK_DIR)/bus_branch_short.log | grep -vF 'g_link\[2\]' | grep -q FAIL
-	@echo "check_bus_report rejected the unrouted net, the short segment and the short branch"
+	@echo "check_bus_report rejected the inserted register, the short segment, the short branch and the unrouted net"

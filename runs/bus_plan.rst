@@ -190,3 +190,96 @@ branch under test can fail. The unrouted-net case needs a routed database
 and was not run, and the routed mode of the changed script has not run on a
 routed database. ``make check-bus-test`` runs the first case and the
 unrouted-net case only.
+
+6. Segments by their own nets
+-----------------------------
+
+The bus plan now holds a stations table and a bus segments table, and
+``scripts/check_bus_report.tcl`` follows each segment's own ways from its
+from ends to its to ends. Every register, clock gate, macro or port that a
+way meets must belong to the far end, otherwise the segment fails with a
+``way through register ... outside the stations`` line. Before this change,
+any register ended a way, so seven bank result second segments read one
+499.9 um way from a link tail address register to the skid register.
+
+The stations of the plan did not cover the cones of several segments. The
+cones were traced on the placed database with the report itself, and the
+missing registers were added as stations, listed below with their place and
+the segments that load them. The waiting and cancel flags left P4 for
+stations of their own in the centre, the ingest count in flight joined E1
+and the reject queue's skid joined the reject output.
+
+==============  ======  ====================================================  ==================================
+Station         Place   Registers                                             Segments
+==============  ======  ====================================================  ==================================
+queue           free    request queue storage, write pointer, clock gate      request, second
+queue_head      free    ``head_thread``, ``head_valid``                       request, second
+csr_read        free    ``core_rd_data``                                      request, second
+skid_gate       free    skid clock gate                                       ingest, second
+reject_queue    free    reject queue pointers, macro write address            reject, before
+select          free    summary select registers loaded from ``now_q``        current slot, second
+select_entry    free    ``entry_class``, ``entry_group``                      current slot, second
+waiting         centre  every bank's ``pop_waiting``                          request, current slot, bank command
+cancel          centre  every bank's ``pop_cancel``                           bank command, bank result
+==============  ======  ====================================================  ==================================
+
+The ends of existing stations were added where the cones reached them: fill
+before the response output, link space and the calendar macro's own write
+data after the bank result, the calendar macro's own read data before the
+bank command, R, P5 and the skid after the request and the current slot, the
+ready ports after P1 and E1, the reject macro's read data and
+``rej_ready`` before the reject output, and the bitmap macros' read address
+and enable after ``now_q``. The read-modify-write way from a calendar
+macro's read data to its own write data is therefore measured under both
+the bank result and the bank command.
+
+The report was run with ``BUS_LENGTHS=placement`` on a copy of
+``build/base/canalo_sch/4_place.odb``, the placed database of the flow of
+commit 308d0e8, with the bus plan and report script of the working tree on
+that commit and two threads. Lengths are pin-to-pin estimates and slack is
+from placement parasitics with ideal clocks. The result was
+``estimate from placement only, 23 of 34 bus segments fail``. The segments
+are listed below, lengths in um and slack in ps.
+
+==================  =====  ======  ===========  =======  =======  ==================================================
+Segment             Plan   Limit   Placement    Slack    Status   Far end of the longest way
+==================  =====  ======  ===========  =======  =======  ==================================================
+Request, first      5      46      \-           +192.8   fails    eight logic cells before P1 (AND3, AO21, NAND2)
+Request, second     200    290     303.2        +9.8     over     ``ev_issue_stall`` at (146.0, 36.6)
+Response, before    180    265     249.0        +12.4    ok       P7 valid at (176.8, 175.4)
+Response, last      5      46      273.3        +39.9    over     ``disp_rsp_flow[5]`` register at x = 94.5
+Ingest, first       5      46      483.0        +23.1    over     E1 valid at (200.4, 171.6)
+Ingest, second      200    290     336.8        +132.9   over     ``ing_ready`` register at (219.3, 35.0) to its pin
+Reject, before      185    271     172.2        +25.2    ok       ``rej_ready`` pin
+Reject, last        5      46      133.8        +282.4   over     ``rej_valid`` register at x = 238.4
+Slot, first         60     115     89.2         +406.6   ok       ``now_q[1]`` at (202.1, 175.9)
+Slot, second        120    190     364.5        +5.9     over     select fetch register at (184.4, 41.2)
+Bank command        176    260     332.0-444.4  +12.4    8 over   E6 accept at (182.3, 64.1) for six banks
+Bank result         176    260     305.2-407.4  +9.8     8 over   ``ev_issue_stall`` for every bank
+Link address        247    349     319.3-344.1  +44.1    4 ok     P5 valid at (155.7, 62.0)
+Link data           351    479     274.7-421.9  +43.5    4 ok     fill and P7 registers
+==================  =====  ======  ===========  =======  =======  ==================================================
+
+Banks in the upper row are planned at 173 um, with a limit of 256 um. The
+request's first segment fails on its own terms, because P1 captures through
+enable and reset gates, so its ``buffers`` passage does not hold for the
+netlist. The other failures are the three causes of section
+3. Every segment but the request's first now ends on a station of its own
+row, and no way met a register outside its stations.
+
+The cases of ``make check-bus-test`` were run on the same copy with the
+placement estimate. The results are listed below.
+
+================================================  ==============================================  =======================================================
+Case                                              Expected                                        Seen
+================================================  ==============================================  =======================================================
+Register cut into bank 2's net to ``addr_in[3]``  bank 2's command fails and names the register   fails, ``inserted_register`` named outside the stations
+Link data planned at 1 um                         all four link data segments fail                four fail
+L2's branch at 0 um                               link address fails at L2 only                   L2 fails, L0, L1, L3 pass
+Bus net without wires                             the routed check names the unrouted net         not run, no routed database
+================================================  ==============================================  =======================================================
+
+No globally routed or routed database of this flow was at hand, so the
+guide estimate, the routed mode and the share of wire on the planned layers
+were not run. The wire-removed case needs a routed database, and on the
+placed one the make target stops at it.

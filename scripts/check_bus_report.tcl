@@ -103,17 +103,30 @@ if {$lengths eq "placement"} {
 }
 sta::worst_slack_cmd max
 
-# Registers and macros end a segment
-set registers [dict create]
-foreach pin [all_registers -clock_pins] {
-    dict set registers [get_full_name [$pin instance]] 1
+# =============================================================================
+# Registers
+# =============================================================================
+# Registers are keyed by the name that station patterns match: backslashes
+# out, then the cell suffix and the bit index. Clock gates count as
+# registers, because their enable pin ends a timed path.
+proc station_name {inst} {
+    set name [string map {\\ {}} [$inst getName]]
+    regsub {\$_.*$} $name {} name
+    regsub {\[[0-9]+\]$} $name {} name
+    return $name
 }
 
-proc is_station {inst} {
-    if {[[$inst getMaster] isBlock]} {
-        return 1
+set register_names [dict create]
+foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+        dict set register_names $inst [station_name $inst]
     }
-    return [dict exists $::registers [string map {\\ {}} [$inst getName]]]
+}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        dict set register_names $inst [station_name $inst]
+    }
 }
 
 # =============================================================================
@@ -458,17 +471,55 @@ proc pin_distance {from to} {
     return [expr {(abs($x1 + $x2 - $x3 - $x4) + abs($y1 + $y2 - $y3 - $y4)) / 2.0 / $::dbu}]
 }
 
+# Routed um of a net on each layer
+proc layer_lengths {net} {
+    global layer_memo
+    if {[info exists layer_memo($net)]} {
+        return $layer_memo($net)
+    }
+    set result [dict create]
+    if {[$net getWire] ne "NULL"} {
+        set decoder [odb::dbWireDecoder]
+        $decoder begin [$net getWire]
+        set previous ""
+        while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+            if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                                $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+                set previous ""
+            } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+                set layer [[$decoder getLayer] getName]
+                lassign [$decoder getPoint] x y
+                if {$previous ne "" && [lindex $previous 0] eq $layer} {
+                    set length [expr {(abs($x - [lindex $previous 1]) + abs($y - [lindex $previous 2])) / double($::dbu)}]
+                    if {![dict exists $result $layer]} {
+                        dict set result $layer 0.0
+                    }
+                    dict set result $layer [expr {[dict get $result $layer] + $length}]
+                }
+                set previous [list $layer $x $y]
+            } elseif {$opcode in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+                if {$previous ne ""} {
+                    set previous [list [[$decoder getLayer] getName] {*}[lrange $previous 1 2]]
+                }
+            }
+        }
+    }
+    set layer_memo($net) $result
+    return $result
+}
+
 # =============================================================================
-# Segments
+# Ways
 # =============================================================================
-# A segment is the longest routed way from a pin through logic cells to the
-# next register or macro, or back from a pin to the previous one. Scan pins
-# are left out, because chains are timed only in shift mode, and so are
-# clock pins behind a clock gate and the reset and scan enable nets. Each
-# result is {routed_um pins_um unrouted_nets station}, where the station ends
-# the longest way and the unrouted nets are those of every way.
+# A way runs from a pin of one end of a segment through cells to the other
+# end. Scan pins and ports are left out, because chains are timed only in
+# shift mode, and so are clock pins behind a clock gate and the reset and
+# scan enable nets.
 proc skipped_pin {term} {
     if {[string match *dbITerm* $term] && [[$term getMTerm] getName] in {SI SE CLK clk rclk wclk}} {
+        return 1
+    }
+    if {[string match *dbBTerm* $term] && [string match $::scan_out_port* [$term getName]]} {
         return 1
     }
     set net [$term getNet]
@@ -477,7 +528,9 @@ proc skipped_pin {term} {
 
 # Resets and scan enable reach the port registers straight from their pins,
 # and a longest way would otherwise end on them. Their nets are left out up
-# to the first cell that is not a buffer or an inverter.
+# to the first cell that is not a buffer or an inverter. The reset
+# synchronizer stages only retime the reset, so the nets behind them are
+# left out as well.
 set static_nets [dict create]
 set queue {}
 foreach port [list core_rst_n ring_rst_n $scan_enable_port] {
@@ -492,7 +545,10 @@ while {[llength $queue]} {
     dict set static_nets [$net getName] 1
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        if {![$iterm isInputSignal]} continue
+        set buffer [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+        set stage [expr {[dict exists $register_names $inst] && [[$iterm getMTerm] getName] eq "D"}]
+        if {!$buffer && !$stage} continue
         foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                 lappend queue [$output getNet]
@@ -501,89 +557,152 @@ while {[llength $queue]} {
     }
 }
 
-proc forward {driver} {
-    global forward_memo
-    if {[info exists forward_memo($driver)]} {
-        return $forward_memo($driver)
-    }
-    set forward_memo($driver) {0 0 {} {}}
-    set best {0 0 {} {}}
-    set unrouted {}
-    set net [$driver getNet]
-    if {$net ne "NULL"} {
-        dict for {load routed} [load_distances $net] {
-            if {$load eq $driver || [skipped_pin $load]} continue
-            if {[string match *dbITerm* $load] && [$load isOutputSignal]} continue
-            set direct [pin_distance $driver $load]
-            if {$routed eq ""} {
-                lappend unrouted [$net getName]
-                set routed $direct
-            }
-            set beyond [list 0 0 {} $load]
-            if {[string match *dbITerm* $load]} {
-                set inst [$load getInst]
-                set beyond [list 0 0 {} $inst]
-                if {![is_station $inst]} {
-                    set beyond {0 0 {} {}}
-                    foreach output [$inst getITerms] {
-                        if {![$output isOutputSignal]} continue
-                        set candidate [forward $output]
-                        lappend unrouted {*}[lindex $candidate 2]
-                        if {[lindex $candidate 0] >= [lindex $beyond 0]} {
-                            set beyond $candidate
-                        }
-                    }
-                }
-            }
-            set total [expr {$routed + [lindex $beyond 0]}]
-            if {$total >= [lindex $best 0]} {
-                set best [list $total [expr {$direct + [lindex $beyond 1]}] {} [lindex $beyond 3]]
-            }
-        }
-    }
-    set result [lreplace $best 2 2 [lsort -unique $unrouted]]
-    set forward_memo($driver) $result
-    return $result
+# Station patterns to glob patterns. Brackets are literal, and doubled
+# brackets hold a set of indices, so g_bank[[0246]]* becomes g_bank\[[0246]\]*.
+proc glob_pattern {pattern} {
+    return [string map {[[ {\[[} ]] {]\]} [ {\[} ] {\]}} $pattern]
 }
 
-proc backward {load} {
-    global backward_memo
-    if {[info exists backward_memo($load)]} {
-        return $backward_memo($load)
+proc in_stations {inst patterns} {
+    set name [dict get $::register_names $inst]
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
     }
-    set backward_memo($load) {0 0 {} {}}
-    set result {0 0 {} {}}
-    set net [$load getNet]
-    set driver [expr {$net eq "NULL" ? "" : [net_driver $net]}]
-    if {$driver ne ""} {
-        set routed [dict get [load_distances $net] $load]
-        set direct [pin_distance $driver $load]
-        set unrouted {}
+    return 0
+}
+
+# The near end of a macro group is its own macro only
+proc macro_end {inst pin specs {own 0}} {
+    if {$own && $inst ne $::group_macro} {
+        return 0
+    }
+    foreach spec $specs {
+        lassign $spec master_name pattern
+        if {[[$inst getMaster] getName] eq $master_name && [string match $pattern $pin]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# What a way meets at a pin: the far end, the near end, something outside
+# the ends, or a cell to pass through. A way back into the near end is that
+# station's own hold or enable logic and is dropped.
+proc meet {pin} {
+    if {[string match *dbBTerm* $pin]} {
+        foreach pattern $::far(ports) {
+            if {[string match $pattern [$pin getName]]} {
+                return [list far $pin]
+            }
+        }
+        return [list outside [list port [$pin getName]]]
+    }
+    set inst [$pin getInst]
+    set master [$inst getMaster]
+    set name [string map {\\ {}} [$inst getName]]
+    if {[$master isBlock]} {
+        set pin_name [[$pin getMTerm] getName]
+        if {[macro_end $inst $pin_name $::far(macros)]} {
+            return [list far $inst]
+        }
+        if {[macro_end $inst $pin_name $::near(macros) 1]} {
+            return [list near $inst]
+        }
+        return [list outside [list macro $name/$pin_name]]
+    }
+    if {[dict exists $::register_names $inst]} {
+        if {[in_stations $inst $::far(patterns)]} {
+            return [list far $inst]
+        }
+        if {[in_stations $inst $::near(patterns)]} {
+            return [list near $inst]
+        }
+        return [list outside [list register $name]]
+    }
+    if {$::through eq "buffers" && ![regexp {^(BUF|INV|HB)} [$master getName]]} {
+        return [list outside [list cell "$name ([$master getName])"]]
+    }
+    return [list cell $inst]
+}
+
+proc cell_pins {inst direction} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        if {$direction eq "forward" ? [$iterm isOutputSignal] : [$iterm isInputSignal] && ![skipped_pin $iterm]} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+# Longest way from a pin, forward to the loads or backward to the driver.
+# The result is {routed_um pins_um unrouted far_end nets outside}, where the
+# far end and the nets are those of the longest way, and the unrouted nets
+# and the things outside the ends are those of every way.
+proc way {term direction} {
+    global way_memo
+    set key [list $term $direction]
+    if {[info exists way_memo($key)]} {
+        return $way_memo($key)
+    }
+    set way_memo($key) {0 0 {} {} {} {}}
+    set net [$term getNet]
+    set steps {}
+    if {$net ne "NULL" && $direction eq "forward"} {
+        dict for {load routed} [load_distances $net] {
+            if {$load eq $term || [skipped_pin $load]} continue
+            if {[string match *dbITerm* $load] && [$load isOutputSignal]} continue
+            lappend steps $load $routed [pin_distance $term $load]
+        }
+    } elseif {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver ne ""} {
+            lappend steps $driver [dict get [load_distances $net] $term] [pin_distance $driver $term]
+        }
+    }
+
+    set best {0 0 {} {} {} {}}
+    set unrouted {}
+    set outside {}
+    foreach {pin routed direct} $steps {
         if {$routed eq ""} {
             lappend unrouted [$net getName]
             set routed $direct
         }
-        set before [list 0 0 {} $driver]
-        if {[string match *dbITerm* $driver]} {
-            set inst [$driver getInst]
-            set before [list 0 0 {} $inst]
-            if {![is_station $inst]} {
-                set before {0 0 {} {}}
-                foreach input [$inst getITerms] {
-                    if {![$input isInputSignal] || [skipped_pin $input]} continue
-                    set candidate [backward $input]
-                    lappend unrouted {*}[lindex $candidate 2]
-                    if {[lindex $candidate 0] >= [lindex $before 0]} {
-                        set before $candidate
-                    }
+        lassign [meet $pin] kind object
+        if {$kind eq "near"} continue
+        if {$kind eq "outside"} {
+            lappend outside $object
+            continue
+        }
+        if {$kind eq "far"} {
+            dict set ::far_pins $pin 1
+            set beyond [list 0 0 {} $object {} {}]
+        } else {
+            set beyond {0 0 {} {} {} {}}
+            foreach next [cell_pins $object $direction] {
+                set candidate [way $next $direction]
+                lappend unrouted {*}[lindex $candidate 2]
+                lappend outside {*}[lindex $candidate 5]
+                if {[lindex $candidate 3] ne "" && [lindex $candidate 0] >= [lindex $beyond 0]} {
+                    set beyond $candidate
                 }
             }
+            if {[lindex $beyond 3] eq ""} continue
         }
-        set result [list [expr {$routed + [lindex $before 0]}] [expr {$direct + [lindex $before 1]}] \
-                        [lsort -unique $unrouted] [lindex $before 3]]
+        set total [expr {$routed + [lindex $beyond 0]}]
+        if {[lindex $best 3] eq "" || $total >= [lindex $best 0]} {
+            set best [list $total [expr {$direct + [lindex $beyond 1]}] {} [lindex $beyond 3] \
+                          [concat [list $net] [lindex $beyond 4]] {}]
+        }
     }
-    set backward_memo($load) $result
-    return $result
+    lset best 2 [lsort -unique $unrouted]
+    lset best 5 [lsort -unique $outside]
+    set way_memo($key) $best
+    return $best
 }
 
 # Worst setup slack in ps through some database pins, "" where none is timed
@@ -611,59 +730,101 @@ proc term_name {term} {
         return "-"
     }
     if {[string match *dbITerm* $term]} {
-        return [[$term getInst] getName]/[[$term getMTerm] getName]
+        return [string map {\\ {}} [[$term getInst] getName]]/[[$term getMTerm] getName]
     }
-    return [$term getName]
+    return [string map {\\ {}} [$term getName]]
 }
 
-# Output or data input pins of the stations
-proc station_pins {stations side} {
+# Position of a pin or an instance in um
+proc place_of {object} {
+    if {[string match *dbInst* $object]} {
+        set box [$object getBBox]
+        set box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+        set box [term_box $object]
+    }
+    lassign $box x1 y1 x2 y2
+    return [format "(%.1f, %.1f)" [expr {($x1 + $x2) / 2.0 / $::dbu}] [expr {($y1 + $y2) / 2.0 / $::dbu}]]
+}
+
+# =============================================================================
+# Ends
+# =============================================================================
+# An end list splits into station names, port patterns and macro
+# {master pin} pairs.
+proc split_ends {words} {
+    set names {}
+    set ports {}
+    set macros {}
+    for {set index 0} {$index < [llength $words]} {incr index} {
+        set word [lindex $words $index]
+        if {$word eq "port"} {
+            lappend ports [lindex $words [incr index]]
+        } elseif {$word eq "macro"} {
+            lappend macros [split [lindex $words [incr index]] /]
+        } else {
+            lappend names $word
+        }
+    }
+    return [list $names $ports $macros]
+}
+
+# Glob patterns of some stations for a group's macro index, with an error
+# for a station not in the table or one that needs an index the group lacks
+proc station_patterns {names index} {
+    set patterns {}
+    foreach name $names {
+        if {![dict exists $::station_table $name]} {
+            error "station $name is not in the stations table"
+        }
+        foreach pattern [lindex [dict get $::station_table $name] 1] {
+            if {[string first % $pattern] >= 0} {
+                if {$index eq ""} {
+                    error "station $name needs a macro index"
+                }
+                set pattern [string map [list % $index] $pattern]
+            }
+            lappend patterns [glob_pattern $pattern]
+        }
+    }
+    return $patterns
+}
+
+# Pins where the ways of one end start: input ports and outputs going
+# forward, output ports and inputs going backward
+proc start_pins {side direction} {
     set found {}
-    foreach inst $stations {
-        foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getSigType] in {POWER GROUND CLOCK} || [skipped_pin $iterm]} continue
-            if {$side eq "output" ? [$iterm isOutputSignal] : [$iterm isInputSignal]} {
+    set io_type [expr {$direction eq "forward" ? "INPUT" : "OUTPUT"}]
+    foreach bterm [$::block getBTerms] {
+        if {[$bterm getIoType] ne $io_type} continue
+        foreach pattern [dict get $side ports] {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend found $bterm
+                break
+            }
+        }
+    }
+    if {$::group_macro ne ""} {
+        foreach iterm [$::group_macro getITerms] {
+            set output [$iterm isOutputSignal]
+            if {$direction eq "forward" ? !$output : !([$iterm isInputSignal])} continue
+            if {[macro_end $::group_macro [[$iterm getMTerm] getName] [dict get $side macros] 1]} {
                 lappend found $iterm
             }
+        }
+    }
+    dict for {inst name} $::register_names {
+        if {![in_stations $inst [dict get $side patterns]]} continue
+        foreach iterm [cell_pins $inst $direction] {
+            lappend found $iterm
         }
     }
     return $found
 }
 
-# Bus ends: ports, or one group of macro pins for each instance
-proc bus_groups {patterns io_type} {
-    global block
-    set groups [dict create]
-    foreach pattern $patterns {
-        if {[string first / $pattern] < 0} {
-            foreach bterm [$block getBTerms] {
-                if {[string match $pattern [$bterm getName]] && ($io_type eq "" || [$bterm getIoType] eq $io_type)} {
-                    dict lappend groups ports $bterm
-                }
-            }
-            continue
-        }
-        lassign [split $pattern /] master_name pin_pattern
-        foreach inst [$block getInsts] {
-            if {[[$inst getMaster] getName] ne $master_name} continue
-            foreach iterm [$inst getITerms] {
-                if {[string match $pin_pattern [[$iterm getMTerm] getName]]} {
-                    dict lappend groups [$inst getName] $iterm
-                }
-            }
-        }
-    }
-    return $groups
-}
-
 # =============================================================================
-# Buses
+# Report
 # =============================================================================
-# Where the bus pins launch data (input ports, macro outputs), the first
-# segment runs from each pin to the register at the end of its longest way,
-# and the second onwards from those registers. Where they receive data, the
-# last segment runs into each pin from the register at the start of its
-# longest way, and the one before it into those registers.
 # A trial plan or an estimate writes a report of its own beside the
 # database, so that the routed report is kept.
 set report_file [file rootname $database]_buses
@@ -689,123 +850,168 @@ report_line "lengths     [dict get {
     placement {pin to pin Manhattan distance, estimate}} $lengths]"
 report_line "parasitics  $parasitics, $clocks, slow corner"
 report_line "limit       plan + $margin_pct% + $margin_um um"
+report_line "layers      share of routed wire on the planned layers, nets of the longest way"
 report_line ""
-report_line [format "%-10s %-44s %-7s %5s %8s %9s %7s %8s %8s %9s %9s %8s  %s" \
-    bus group segment pins trunk_um branch_um plan_um limit_um pins_um length_um slack_ps unrouted status]
+set line_format "%-10s %-46s %-7s %-8s %-9s %5s %6s %7s %6s %6s %8s %9s %9s %7s %6s  %s"
+report_line [format $line_format bus group segment follow through pins trunk branch plan limit \
+    pins_um length_um slack_ps layers unrouted status]
 
-# Branch of a group in a planned segment, 0 where no pattern matches
-proc branch_um {segment group} {
-    set name [string map {\\ {}} $group]
-    foreach {pattern length} [lindex $segment 1] {
-        if {[string match $pattern $name]} {
-            return $length
-        }
-    }
-    return 0
+set station_table [dict create]
+foreach {name place patterns} $stations {
+    dict set station_table $name [list $place $patterns]
 }
 
-# Position of a pin or an instance in um
-proc place_of {object} {
-    if {[string match *dbInst* $object]} {
-        set box [$object getBBox]
-        set box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    } else {
-        set box [term_box $object]
-    }
-    lassign $box x1 y1 x2 y2
-    return [format "(%.1f, %.1f)" [expr {($x1 + $x2) / 2.0 / $::dbu}] [expr {($y1 + $y2) / 2.0 / $::dbu}]]
-}
-
-# One report line for a segment, 1 if it fails
-proc judge {bus group label pins segment results} {
-    global margin_pct margin_um
-    set trunk [lindex $segment 0]
-    set branch [branch_um $segment $group]
-    set plan [expr {$trunk + $branch}]
-    set limit [expr {$plan * (1 + $margin_pct / 100.0) + $margin_um}]
-    set routed 0.0
-    set direct 0.0
-    set longest ""
-    set unrouted {}
-    foreach result $results pin $pins {
-        if {[lindex $result 0] > $routed} {
-            lassign $result routed direct
-            set longest [list $pin [lindex $result 3]]
-        }
-        lappend unrouted {*}[lindex $result 2]
-    }
-    set unrouted [lsort -unique $unrouted]
-    set slack [worst_slack_ps $pins]
-    set status ok
-    if {![llength $pins]} {
-        set status "FAIL no pins"
-    } elseif {[llength $unrouted]} {
-        set status "FAIL unrouted nets"
-    } elseif {$routed > $limit} {
-        set status "FAIL longer than the limit"
-    }
-    report_line [format "%-10s %-44s %-7s %5d %8.0f %9.0f %7.0f %8.0f %8.1f %9.1f %9s %8d  %s" \
-        $bus $group $label [llength $pins] $trunk $branch $plan $limit $direct $routed \
-        [expr {$slack eq "" ? "-" : [format %.1f $slack]}] [llength $unrouted] $status]
-    foreach net [lrange $unrouted 0 4] {
-        report_line "    unrouted $net"
-    }
-    if {$longest ne "" && [lindex $longest 1] ne ""} {
-        lassign $longest pin station
-        report_line "    longest between [term_name $pin] [place_of $pin] and [term_name $station] [place_of $station]"
-    }
-    return [expr {$status ne "ok"}]
-}
+# First and second segments are followed forward from their from ends, and
+# before and last segments backward from their to ends, so that every way
+# starts at the end nearer the bus pins.
+set directions {first forward second forward before backward last backward}
 
 set failures 0
 set segment_count 0
-foreach {bus source sink station_names layers segments patterns} $buses {
-    if {[string match *_pins $source]} {
-        set io_type INPUT
-    } elseif {[string match *_pins $sink]} {
-        set io_type OUTPUT
-    } else {
-        set io_type ""
+foreach {bus segment from to through trunk branches layers} $bus_segments {
+    if {![dict exists $directions $segment]} {
+        report_line [format "%-10s %-46s %-7s FAIL unknown segment" $bus - $segment]
+        incr segment_count
+        incr failures
+        continue
     }
-    set groups [bus_groups $patterns $io_type]
-    if {![dict size $groups]} {
-        report_line [format "%-10s %-44s FAIL no pin matches" $bus $patterns]
+    set direction [dict get $directions $segment]
+    set ends_from [split_ends $from]
+    set ends_to [split_ends $to]
+
+    # One group for each macro where the ways start
+    set groups {}
+    set start_ends [expr {$direction eq "forward" ? $ends_from : $ends_to}]
+    set masters [lsort -unique [lmap spec [lindex $start_ends 2] {lindex $spec 0}]]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $masters} {
+            lappend groups $inst
+        }
+    }
+    if {![llength $masters]} {
+        set groups [list ""]
+    }
+    if {![llength $groups]} {
+        report_line [format "%-10s %-46s %-7s FAIL no macro of $masters" $bus - $segment]
         incr segment_count
         incr failures
         continue
     }
 
-    dict for {group terms} $groups {
-        set term [lindex $terms 0]
-        if {[string match *dbBTerm* $term]} {
-            set launches [expr {[$term getIoType] eq "INPUT"}]
+    foreach group_macro $groups {
+        incr segment_count
+        set group_name all
+        set index ""
+        if {$group_macro ne ""} {
+            set group_name [string map {\\ {}} [$group_macro getName]]
+            regexp {\[([0-9]+)\]} $group_name unused index
+        }
+        if {[catch {
+            set side_from [dict create patterns [station_patterns [lindex $ends_from 0] $index] \
+                               ports [lindex $ends_from 1] macros [lindex $ends_from 2]]
+            set side_to [dict create patterns [station_patterns [lindex $ends_to 0] $index] \
+                             ports [lindex $ends_to 1] macros [lindex $ends_to 2]]
+        } message]} {
+            report_line [format "%-10s %-46s %-7s FAIL %s" $bus $group_name $segment $message]
+            incr failures
+            continue
+        }
+        if {$direction eq "forward"} {
+            array set near $side_from
+            array set far $side_to
         } else {
-            set launches [$term isOutputSignal]
+            array set near $side_to
+            array set far $side_from
+        }
+        array unset way_memo
+        set far_pins [dict create]
+        set pins [start_pins [array get near] $direction]
+        set results [lmap pin $pins {way $pin $direction}]
+
+        # Longest way and what every way met
+        set routed 0.0
+        set direct 0.0
+        set longest ""
+        set nets {}
+        set unrouted {}
+        set outside {}
+        foreach result $results pin $pins {
+            if {[lindex $result 3] ne "" && ($longest eq "" || [lindex $result 0] > $routed)} {
+                lassign $result routed direct
+                set longest [list $pin [lindex $result 3]]
+                set nets [lindex $result 4]
+            }
+            lappend unrouted {*}[lindex $result 2]
+            lappend outside {*}[lindex $result 5]
+        }
+        set unrouted [lsort -unique $unrouted]
+        set outside [lsort -unique $outside]
+
+        set branch 0
+        foreach {pattern length} $branches {
+            if {[string match [glob_pattern $pattern] $group_name]} {
+                set branch $length
+                break
+            }
+        }
+        set plan [expr {$trunk + $branch}]
+        set limit [expr {$plan * (1 + $margin_pct / 100.0) + $margin_um}]
+        set slack [worst_slack_ps [concat $pins [dict keys $far_pins]]]
+
+        set share -
+        if {$lengths eq "routed" && [llength $nets]} {
+            set total 0.0
+            set planned 0.0
+            foreach net $nets {
+                dict for {layer length} [layer_lengths $net] {
+                    set total [expr {$total + $length}]
+                    if {$layer in $layers} {
+                        set planned [expr {$planned + $length}]
+                    }
+                }
+            }
+            if {$total > 0} {
+                set share [format %.0f%% [expr {100.0 * $planned / $total}]]
+            }
         }
 
-        set measured {}
-        if {$launches} {
-            set results [lmap term $terms {forward $term}]
-            lappend measured first [lindex $segments 0] $terms $results
-            if {[llength $segments] > 1} {
-                set stations [lsearch -all -inline -not -exact [lsort -unique [lmap result $results {lindex $result 3}]] {}]
-                set outputs [station_pins [lsearch -all -inline -glob $stations *dbInst*] output]
-                lappend measured second [lindex $segments 1] $outputs [lmap term $outputs {forward $term}]
-            }
-        } else {
-            set results [lmap term $terms {backward $term}]
-            if {[llength $segments] > 1} {
-                set stations [lsearch -all -inline -not -exact [lsort -unique [lmap result $results {lindex $result 3}]] {}]
-                set inputs [station_pins [lsearch -all -inline -glob $stations *dbInst*] input]
-                lappend measured before [lindex $segments end-1] $inputs [lmap term $inputs {backward $term}]
-            }
-            lappend measured last [lindex $segments end] $terms $results
+        set status ok
+        if {![llength $pins]} {
+            set status "FAIL no pins"
+        } elseif {[llength $outside]} {
+            set status "FAIL way outside the stations"
+        } elseif {$longest eq ""} {
+            set status "FAIL no way between the ends"
+        } elseif {[llength $unrouted]} {
+            set status "FAIL unrouted nets"
+        } elseif {$routed > $limit} {
+            set status "FAIL longer than the limit"
         }
-
-        foreach {label plan pins results} $measured {
-            incr segment_count
-            incr failures [judge $bus $group $label $pins $plan $results]
+        report_line [format $line_format $bus $group_name $segment \
+            $direction $through [llength $pins] $trunk $branch \
+            [format %.0f $plan] [format %.0f $limit] [format %.1f $direct] [format %.1f $routed] \
+            [expr {$slack eq "" ? "-" : [format %.1f $slack]}] $share [llength $unrouted] $status]
+        foreach item [lrange $outside 0 9] {
+            lassign $item kind name
+            if {$kind eq "cell"} {
+                report_line "    way through cell $name, not a buffer"
+            } elseif {$kind eq "port"} {
+                report_line "    way to port $name outside the ends"
+            } else {
+                report_line "    way through $kind $name outside the stations"
+            }
         }
+        if {[llength $outside] > 10} {
+            report_line "    and [expr {[llength $outside] - 10}] more outside the ends"
+        }
+        foreach net [lrange $unrouted 0 4] {
+            report_line "    unrouted $net"
+        }
+        if {$longest ne ""} {
+            lassign $longest pin station
+            report_line "    longest between [term_name $pin] [place_of $pin] and [term_name $station] [place_of $station]"
+        }
+        incr failures [expr {$status ne "ok"}]
     }
 }
 close $report

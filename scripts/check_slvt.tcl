@@ -4,7 +4,7 @@
 set flow_dir [file join [file dirname [info script]] .. flow]
 source $flow_dir/config.tcl
 
-set database $build_dir/4_place.odb
+set database $build_dir/7_final.odb
 if {[info exists ::env(SLVT_DB)]} {
     set database $::env(SLVT_DB)
 }

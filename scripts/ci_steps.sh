@@ -62,8 +62,8 @@ run_step placement make place NUM_THREADS="$CI_THREADS"
 run_step signoff_early signoff run signoff/canalo_sch.toml --early build/canalo_sch/4_place.odb -j "$CI_THREADS" --out build/signoff/ci-early
 run_step floorplan_check make check-floorplan NUM_THREADS="$CI_THREADS"
 run_step floorplan_check_rejects make check-floorplan-test NUM_THREADS="$CI_THREADS"
-run_step slvt_check make check-slvt NUM_THREADS="$CI_THREADS"
-run_step slvt_check_rejects make check-slvt-test NUM_THREADS="$CI_THREADS"
+run_step slvt_check make check-slvt SLVT_DB=build/canalo_sch/4_place.odb NUM_THREADS="$CI_THREADS"
+run_step slvt_check_rejects make check-slvt-test SLVT_DB=build/canalo_sch/4_place.odb NUM_THREADS="$CI_THREADS"
 run_step scan_simulation make check-scan NUM_THREADS=3
 run_step scan_simulation_rejects make check-scan-test NUM_THREADS=3
 

@@ -4,5 +4,9 @@
 source [file join [file dirname [info script]] .. .. flow bus_plan.tcl]
 
 # Link address planned at 1 um to L2 and at 1,000 um to the other link macros
-set index [lsearch -exact $buses link_addr]
-lset buses [expr {$index + 5}] 0 [list 1 [list {g_link\[2\]*} 0 * 999]]
+for {set index 0} {$index < [llength $bus_segments]} {incr index 8} {
+    if {[lrange $bus_segments $index [expr {$index + 1}]] eq {link_addr last}} {
+        lset bus_segments [expr {$index + 5}] 1
+        lset bus_segments [expr {$index + 6}] {g_link[2]* 0 * 999}
+    }
+}

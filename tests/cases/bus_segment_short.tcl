@@ -3,6 +3,10 @@
 # -----------------------------------------------------------------------------
 source [file join [file dirname [info script]] .. .. flow bus_plan.tcl]
 
-# First segment of the current slot bus planned at 1 um
-set index [lsearch -exact $buses now_slot]
-lset buses [expr {$index + 5}] 0 {1 {}}
+# Link data planned at 1 um, trunk and branch together
+for {set index 0} {$index < [llength $bus_segments]} {incr index 8} {
+    if {[lrange $bus_segments $index [expr {$index + 1}]] eq {link_data first}} {
+        lset bus_segments [expr {$index + 5}] 1
+        lset bus_segments [expr {$index + 6}] {}
+    }
+}
