@@ -694,8 +694,8 @@ centre. P7 sits in the centre above the bitmaps, where it is one trunk from
 the response register in the north-west row and one trunk and branch from
 the farthest calendar pin. The port registers (P1, E1, ``now_q`` and the
 response and reject output registers) sit beside their pins, together with
-the other registers of their handshake (the ingest count in flight and the
-reject queue skid). The place of each station is given in the table below.
+the other registers that capture their inputs (the ingest count in flight,
+and the reject queue skid, read pointer, space and count behind ``rej_ready``). The place of each station is given in the table below.
 
 =============  ============  =====================================================
 Station        Place         Registers
@@ -703,7 +703,7 @@ Station        Place         Registers
 P1             west pins     request input registers, ``disp_req_ready``
 response_out   west pins     response output registers
 E1             east pins     ingest input registers, count in flight, ``ing_ready``
-reject_out     east pins     reject output registers, reject queue skid
+reject_out     east pins     reject output registers, reject queue skid and read pointer, reject space and count
 now_q          north pins    current slot register
 R              centre        R stage, bank pop address and class
 sweep          centre        sweep counter
@@ -729,8 +729,11 @@ clock gate (``skid_gate``), the reject queue's pointers (``reject_queue``),
 the other summary select registers and table entries that the current slot
 loads (``select``, ``select_entry``), and ``link_write``.
 
-The placement script holds the stations at their places
-(``flow/station_place.tcl``). Before global placement, each port register is
+With ``STATION_HOLDS=1`` the placement script holds the stations at their
+places (``flow/station_place.tcl``). The holds stay off by default until a
+route with them closes (run record "Bus stations held in placement"), and
+without them the placer puts the stations by their connections. Before
+global placement, each port register is
 fixed in the free slot nearest to the pin that it captures or drives, and the
 centre and upper centre stations are fixed on a grid of points in their boxes,
 filled from the middle outward. The centre box spans the centre channel and

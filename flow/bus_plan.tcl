@@ -51,8 +51,8 @@ set pin_groups {
 set stations {
     P1            west_pins      {u_req_queue.p1_* disp_req_ready}
     response_out  west_pins      {disp_rsp_*}
-    E1            east_pins      {u_enq_pipe.e1_* u_enq_pipe.in_flight ing_ready}
-    reject_out    east_pins      {rej_* u_rej_queue.skid_* u_rej_queue.reading}
+    E1            east_pins      {u_enq_pipe.e1_* ing_ready}
+    reject_out    east_pins      {rej_*}
     now_q         north_pins     {now_q}
     R             centre         {u_pop_pipe.r_* g_bank[*].u_cal_bank.pop_address g_bank[*].u_cal_bank.pop_class}
     sweep         centre         {g_bank[*].u_cal_bank.sweep_*}
@@ -72,7 +72,8 @@ set stations {
     cancel        centre         {g_bank[*].u_cal_bank.pop_cancel}
     csr_read      free           {core_rd_data}
     skid_gate     free           {u_enq_pipe.u_skid_gate.*}
-    reject_queue  free           {u_rej_queue.read_pointer u_rej_queue.write_pointer u_rej_queue.storage.write_address}
+    reject_queue  free           {u_rej_queue.read_pointer u_rej_queue.write_pointer u_rej_queue.storage.write_address u_rej_queue.skid_* u_rej_queue.reading}
+    in_flight     free           {u_enq_pipe.in_flight}
     select        free           {u_summary_sel.fetched u_summary_sel.g_entry[*].loaded u_summary_sel.leaving u_summary_sel.outside_valid u_summary_sel.state u_summary_sel.table_key u_summary_sel.table_retiring u_summary_sel.target_group u_summary_sel.u_fetched_gate.* u_summary_sel.window_group}
     fetch         centre_area    {u_summary_sel.due_mask u_summary_sel.fetch_macro u_summary_sel.read_address_q}
     select_entry  free           {entry_class entry_group}
@@ -130,8 +131,8 @@ set bus_segments {
     disp_req   second   {P1}                                      {queue queue_head R P5 waiting csr_read port disp_req_ready} logic    200    {}                                                 {M6}
     disp_rsp   before   {P7 P5 fill}                              {response_out}                            logic    180    {}                                                 {M6}
     disp_rsp   last     {response_out}                            {port disp_rsp_*}                         buffers  5      {}                                                 {M4}
-    ingest     first    {port ing_*}                              {E1}                                      logic    5      {}                                                 {M4}
-    ingest     second   {E1}                                      {skid skid_gate port ing_ready}           logic    200    {}                                                 {M6}
+    ingest     first    {port ing_*}                              {E1 in_flight}                            logic    5      {}                                                 {M4}
+    ingest     second   {E1}                                      {skid skid_gate in_flight port ing_ready} logic    200    {}                                                 {M6}
     reject     before   {reject_queue macro fakeregfile_32x46/rdata_out* port rej_ready} {reject_out}                              logic    185    {}                                                 {M6}
     reject     last     {reject_out}                              {port rej_*}                              buffers  5      {}                                                 {M4}
     now_slot   first    {port now_slot*}                          {now_q}                                   buffers  60     {}                                                 {M5}

@@ -109,6 +109,12 @@ set hold_buffer     BUFx2_ASAP7_75t_L
 # netlist, so repair after placement keeps a fifth of it in hand.
 set slew_margin_pct 20
 
+# Bus stations held at their planned places in placement (station_place.tcl)
+set station_holds 0
+if {[info exists ::env(STATION_HOLDS)]} {
+    set station_holds $::env(STATION_HOLDS)
+}
+
 # Port register groups placed together and clocked from a branch of their
 # own, so that their clock skew stays inside the port budget
 set port_register_groups {dispatch {disp_rsp_* disp_req_*}}

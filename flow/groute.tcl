@@ -71,9 +71,19 @@ report_worst_slack -min
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent -allow_setup_violations
 set_dont_use $dont_use_cells
+
+# Legalization and reroute
+# detailed_placement puts back the row orientation of the 27,031 cells that
+# tree repair mirrored, which moves their pins, and the incremental router
+# then reroutes every net on them alone and without negotiation (23,512 nets
+# after the first round). In the dense centre some took long detours, 104 to
+# 324 um for one net behind u_enq_pipe.e5_valid, and setup fell from -80 ps
+# to -217 ps. Mirroring again restores the orientations, so that only the
+# nets of new, resized or moved cells are rerouted (1,345).
 detailed_placement
+optimize_mirroring
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $build_dir/6_1_congestion_repair.rpt
+global_route -end_incremental -verbose -congestion_report_file $build_dir/6_1_congestion_repair.rpt
 
 # Buffer removal is left out of setup repair here. With it, on this
 # netlist, the incremental router stopped in the first pass with
@@ -97,8 +107,9 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 set_dont_use $dont_use_cells
 detailed_placement
+optimize_mirroring
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $build_dir/6_1_congestion_second.rpt
+global_route -end_incremental -verbose -congestion_report_file $build_dir/6_1_congestion_second.rpt
 
 # Third round: slew and capacitance on the final global routes
 # The route of commit 937c4db left this stage with 115 slew misses on its
@@ -112,8 +123,9 @@ unset_case_analysis [get_ports $scan_enable_port]
 repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
 set_case_analysis 0 [get_ports $scan_enable_port]
 detailed_placement
+optimize_mirroring
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $build_dir/6_1_congestion_drv.rpt
+global_route -end_incremental -verbose -congestion_report_file $build_dir/6_1_congestion_drv.rpt
 global_connect
 
 write_db $build_dir/6_1_groute.odb

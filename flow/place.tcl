@@ -15,8 +15,12 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_lay
 # =============================================================================
 # Bus stations
 # =============================================================================
-set station_step anchor
-source $flow_dir/station_place.tcl
+# Holding the bus stations at their planned places is a trial until a route
+# of it closes (runs/bus_stations.rst), so it runs only with STATION_HOLDS=1.
+if {$station_holds} {
+    set station_step anchor
+    source $flow_dir/station_place.tcl
+}
 
 # =============================================================================
 # Global placement
@@ -32,8 +36,45 @@ global_placement \
     -routability_driven \
     -density $place_density
 
-set station_step release
-source $flow_dir/station_place.tcl
+if {$station_holds} {
+    set station_step release
+    source $flow_dir/station_place.tcl
+}
+
+# =============================================================================
+# Port register groups
+# =============================================================================
+# Placed freely, the 43 dispatch response registers spread over 95 um of the
+# north rows and 16 leaf clusters of the tree, and their clock arrivals over
+# 42 ps against the port skew limit of 30 ps (runs/route_retap.rst). Each
+# group is gathered into a block of rows at the median of its placed
+# registers, which keeps the data wires from the centre as long as before
+# on average. Legalization follows in the repair below. Held stations put
+# these registers beside their pins instead.
+if {!$station_holds} {
+    estimate_parasitics -placement
+    set block [ord::get_db_block]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    foreach {group patterns} $port_register_groups {
+        set registers [port_group_registers $patterns]
+        set xs [lsort -integer [lmap inst $registers {lindex [$inst getLocation] 0}]]
+        set ys [lsort -integer [lmap inst $registers {lindex [$inst getLocation] 1}]]
+        set x0 [lindex $xs [expr {[llength $xs] / 2}]]
+        set y0 [lindex $ys [expr {[llength $ys] / 2}]]
+        set pitch [expr {[[[lindex $registers 0] getMaster] getWidth] + 2 * $site_width}]
+        set x_start [expr {$x0 - $pitch * $port_group_row_length / 2}]
+        set index 0
+        foreach inst [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $registers] {
+            set column [expr {$index % $port_group_row_length}]
+            set row [expr {$index / $port_group_row_length}]
+            $inst setLocation [expr {$x_start + $column * $pitch}] [expr {$y0 + $row * $row_height}]
+            incr index
+        }
+        puts [format "place: %s group, %d registers gathered at (%.1f, %.1f) um" $group [llength $registers] \
+            [expr {$x0 / double([$block getDbUnitsPerMicron])}] [expr {$y0 / double([$block getDbUnitsPerMicron])}]]
+    }
+}
 
 # =============================================================================
 # Scan chains
