@@ -283,3 +283,57 @@ No globally routed or routed database of this flow was at hand, so the
 guide estimate, the routed mode and the share of wire on the planned layers
 were not run. The wire-removed case needs a routed database, and on the
 placed one the make target stops at it.
+
+7. Binding bus nets to their layers
+-----------------------------------
+
+Three more ways to hold the bus nets to the plan's layers were tried with
+OpenROAD 26Q2, each with the global route of the stage alone (layer ranges,
+adjustments, pin access and the constraints, no repair) on a copy of the
+tree database of the flow of commit 308d0e8, on 2 threads. The bus nets are
+the 4,540 nets on the signal pins of the twelve calendar and link macros
+and the 159 nets on the ports of the request, response, ingest, reject and
+current slot buses, 4,699 in all. The port nets run from the pins to the
+port buffers and hold 1.1 mm of guides in all.
+
+Routing the bus nets apart from the rest needs a way to route one set of
+nets after another. ``set_nets_to_route`` with every net but the bus nets
+routed 65,764 nets (765,792 um). The bus nets were then to be routed in an
+incremental route with the signal range set to M4-M6, marked through the
+Python API (``GlobalRouter.addDirtyNet``), but the tool stopped at the
+first of them with a segmentation fault in ``grt::GlobalRouter::addDirtyNet``,
+because the router holds no data for a net it has not routed. The same call
+would be needed for the other nets in the opposite order.
+
+With every net routed first, the same incremental route with the bus nets
+marked read ``[INFO GRT-0009] rerouting 0 nets.`` The router reroutes only
+marked nets whose pins have moved, so every guide stayed where it was.
+
+The one per-net handle left is the clock layer range, which the router
+applies to nets of type CLOCK. It does not hold the whole tree, because the
+leaf nets keep 10.1 mm of guides on M2 and 9.0 mm on M3 against the range
+of M4 to M7. The bus nets were given type CLOCK for the route, with the
+clock range set to M4-M6, and type SIGNAL again before the parasitics were
+estimated. Guide lengths of the
+macro nets are listed below in mm, measured as the long side of every guide
+box. The port nets' share is taken on M4 to M6.
+
+===========  ===  ====  ====  ====  ====  ====  ===  =====  =====  =====  ==========  ========  ========
+Run          M1   M2    M3    M4    M5    M6    M7   Total  M5/M6  Ports  Wire (um)   WNS (ps)  TNS (ns)
+===========  ===  ====  ====  ====  ====  ====  ===  =====  =====  =====  ==========  ========  ========
+Stage route  4.1  10.7  32.0  31.6  56.6  27.6  5.9  168.5  50.0%  40.4%  920,180     -86.2     -11.99
+CLOCK type   4.1  4.1   22.5  42.7  71.9  27.8  1.8  174.9  57.0%  76.0%  924,597     -173.8    -17.11
+===========  ===  ====  ====  ====  ====  ====  ===  =====  =====  =====  ==========  ========  ========
+
+Both routes ended with no overflow. The type moved over a third of the
+macro nets' M2 and M3 wire up, but M3 still held 22.5 mm, and the nets grew
+by 6.4 mm. Setup fell by 88 ps on a path with no bus net on it, from
+``u_pop_pipe.p4_entry_hot[5]`` through ``fanout16763`` (BUFx2, 32 loads,
+47.8 fF, 314 ps slew) to ``g_bank[5]`` ``pop_waiting``. The tree's upper
+nets lost their 0.20 mm of M7, and the reported setup skew moved by 4.3 ps. Hold was not
+compared, because these sessions set no hold margin at the macro clocks.
+
+The router therefore cannot be bound to the plan's layers with this
+version. The type binds only part of the bus wire and costs setup
+elsewhere, so no change to the global-route stage is proposed. Detailed
+route was not run on either global route.

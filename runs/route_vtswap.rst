@@ -162,8 +162,8 @@ Global route left no overflow (920,180 um, M2 26.8%, M3 26.2%, M4 to M7
      - +10.0
 
 As on the earlier route, the first round's rerouting took setup far down
-(1,751 failing endpoints) and the second round brought most of it back;
-the cause was not traced. The slew round found 34 misses and inserted 53
+(1,751 failing endpoints) and the second round brought most of it back.
+The cause was traced later (section 8). The slew round found 34 misses and inserted 53
 buffers, and the stage's report then listed no slew or capacitance miss.
 The worst path at the end of the stage runs from ``table_valid[4]`` of the
 summary select to ``r_slot_hot[33]`` of the pop pipe, nearly all SLVT
@@ -287,3 +287,105 @@ arcs within 5 ps at SS and FF, ``views-test`` passes, and
 ``check_bus_report`` fails with 38 of 46 segments over the plan, every one
 with positive slack (worst +6.1 ps). The scan and reset simulations and the
 two proofs were not run again on this database.
+
+8. Setup fall after the first repair round
+------------------------------------------
+
+The fall of section 4 was traced on a rebuild of the same tree. Placement,
+tree and tree repair were run with the flow of commit 308d0e8 on 4 threads
+into ``build/base/canalo_sch`` (tree repair again ended at -10.85 ps,
+-20.63 ns and +7.43 ps), and the global-route stage of that commit on the
+same tree read the figures of section 4 step for step (-86.2, -8.7, -217.3 and
+-34.2 ps). A copy of the stage's first round, with a report of every
+endpoint, clock pin and cell position after each step, was run on a copy of
+that tree database. Hold is the worst of each corner.
+
+==============================  ========  ========  =======  =======  =======
+Step of the first round         WNS (ps)  TNS (ns)  Failing  Hold SS  Hold FF
+==============================  ========  ========  =======  =======  =======
+Global routes, before repair    -86.2     -11.99    608      +11.7    -5.2
+Slew and capacitance repair     -85.2     -9.78     452      +11.7    -5.2
+Setup repair                    -8.7      -0.05     6        +11.7    -5.2
+Hold repair (130 HB4 cells)     -80.0     -8.03     321      +20.2    +10.0
+Legalization, reroute           -80.0     -8.03     321      +20.2    +10.0
+Parasitics of the new routes    -217.3    -158.85   1,751    +20.2    +5.8
+==============================  ========  ========  =======  =======  =======
+
+Hold repair, which may cost setup in this round, put a 122 ps delay cell
+(``hold17645``) at the output of ``g_bitmap[0]`` ``set_bit[5]``, whose other
+loads lead to the bitmap write data, and took setup to -80.0 ps. The second
+round is there to win this back. The fall to -217.3 ps came with the
+reroute. Legalization and the incremental route leave the timing untouched
+until parasitics are estimated again, and only then does the fall show.
+
+``detailed_placement`` puts every cell back into the orientation of its
+row, so it undid the mirroring of tree repair (``optimize_mirroring``) on
+27,189 cells, although it moved only 580. Run alone on the tree database,
+it changed the orientation of 27,031 cells and moved none. The pins of
+those cells moved, and the incremental router rerouted every net on them,
+one at a time and without negotiation::
+
+   [INFO DPL-0020] Mirrored 27031 instances        (tree repair, 5_cts.log)
+   [INFO GRT-0009] rerouting 23512 nets.           (first round, with -verbose)
+   [INFO GRT-0018] Total wirelength: 937302 um     (920180 um before)
+
+Through the dense centre some nets took long detours. Of the 1,751
+failing endpoints, 1,645 start at ``u_enq_pipe.e5_valid``, and the worst
+path of every one of them passes net ``_011073_``, whose four cells neither
+moved nor changed. Its guides grew from 104 to 324 um between pins 80 um
+apart, and its wire from 14.6 to 36.5 fF. The worst path before and after
+the reroute::
+
+        3   16.84   65.64   25.53  499.20 ^ _062020_/Y (INVx3_ASAP7_75t_SL)
+                    78.69   15.94  515.14 ^ _063436_/A (NAND2x1_ASAP7_75t_SL)
+        2    1.33   40.57    9.16  524.30 v _063436_/Y (NAND2x1_ASAP7_75t_SL)
+
+        3   38.71   85.76   18.81  497.37 v _062020_/Y (INVx3_ASAP7_75t_SL)
+                   418.27  139.91  637.28 v _063436_/A (NAND2x1_ASAP7_75t_SL)
+        2    1.29  126.98   88.34  725.62 ^ _063436_/Y (NAND2x1_ASAP7_75t_SL)
+
+Sixty-three nets grew by more than 50 um. The clock tree was rerouted too,
+608 of its 799 nets. The west bank's trunk (``core_clk_west_bank``) shrank
+from 165 to 98 um, and 1,059 clock pins moved by more than 10 ps (-31 to
++10 ps), so captures in banks 0 and 2 came up to 30 ps early. Nine of the
+new failures come from the clock alone.
+
+The fix calls ``optimize_mirroring`` after ``detailed_placement`` in each
+of the three rounds, and the closing incremental routes now log their
+counts (``flow/groute.tcl`` of commit 892c62a). The orientations return,
+and only the nets of new, resized or moved cells are rerouted (1,345 nets
+in the first round, 16 in the second, none in the third). The stage's figures on the same tree
+database, with its end read again in a session of its own, are listed
+below. Failing counts are endpoints, and overflow is that of every global
+route that the stage logged.
+
+==============================  ==================  ==================
+Figure                          Commit 308d0e8      Commit 892c62a
+==============================  ==================  ==================
+After the first round           -217.3 ps, -158.85  -81.2 ps, -8.46 ns,
+                                ns, hold +5.8 ps    hold +9.9 ps
+WNS at the end (ps)             -34.2               +0.3
+TNS at the end (ns)             -0.50               0
+Failing setup endpoints         28                  0
+Hold SS, FF (ps)                +20.2, +10.0        +20.2, +10.1
+Slew or capacitance misses      0                   0
+Wire after the first round      937,302 um          919,972 um
+Overflow                        0 (first route)     0 after every route
+Design area                     45,720 um2          45,669 um2
+==============================  ==================  ==================
+
+The stage of commit 308d0e8 does not log its incremental routes, so the
+wire and overflow of its first round come from a trial with ``-verbose``
+that ran the same first round. Its second and third rounds were not logged.
+
+Three other repairs were tried and dropped. A full ``global_route`` after
+each incremental block read -129.8 ps after the first round, but the stage
+ended at -74.7 ps, -2.65 ns and hold -18.4 ps, as every full route moves
+clock and data wires again after the repair made for them. ``-allow_congestion`` on
+the closing incremental route changed nothing (-217.3 ps), so the router's
+congestion handling is not the cause. ``detailed_placement -incremental``
+kept every orientation but left 35 cells inside the placement padding
+(``DPL-0033``, padding check failed).
+
+The detailed route, extraction, ECO and sign-off were not run on the new
+global route, and port-register clock skew was not checked on it.
