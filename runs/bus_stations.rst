@@ -75,6 +75,66 @@ listed below.
        its own; the count and space feed the ingest ready in the centre
    * - flow
      - trial 4 with the ingest count in flight and the reject queue left
-       free, as the port registers of trial 2
-     - see section 2
-     - see section 2
+       free, as the port registers of trial 2 (commit 892c62a with
+       ``STATION_HOLDS=1``, 12 threads)
+     - -63.5
+     - TNS -2.53 ns; see section 2
+
+2. The held flow at the clock tree
+----------------------------------
+
+The last placement ended with its worst path from ``core_rst_n`` to the
+enable of the E1 registers beside the east pins, through an AND3 that also
+takes the count in flight, now placed away from E1::
+
+   core_rst_n (in)                               576.39
+   place16821/Y (BUFx16f_ASAP7_75t_SL)           808.93
+   _104890_/Y (AND3x4_ASAP7_75t_SL)             1014.40
+   u_enq_pipe.e1_handle[9]$_DFFE_PP_/D          1116.04
+   worst slack max -63.51
+   tns max -2534.74
+
+The tree stage built the regional branches as before (dispatch port branch
+401.8 ps against a centre of 371.4 ps). With propagated clocks and placement
+parasitics its database read -178.7 ps and TNS -45.0 ns, the worst path
+running from ``clear_slot[1]`` of P5 to ``u_pop_pipe.r_valid`` of R. Both are
+centre stations fixed on the grid before global placement, where R takes the
+middle rows and P5 the rows beyond, so the find loop between them, which
+must close in one cycle, was stretched between fixed points. Tree repair
+started from -276.2 ps (1,589 failing endpoints, worst at a P1 register)
+and stopped at its first move on the resizer's journal assertion
+(``commitEco``)::
+
+   0* | ... | -276.198 | -17435.7 | -47283.6 | 1589 | u_req_queue.p1_thread\[3\]$_DFFE_PP_/D
+   std::stack<...odb::dbJournal*...>::top(): Assertion '!this->empty()' failed.
+
+The held flow was stopped there. Global route, detailed route and the
+routed bus report were not run with the holds.
+
+3. Reading
+----------
+
+Holding the stations moved the port registers to their pins and the
+shared registers to the centre, and on the placement estimate the link
+address and link data segments came within plan. It did not bring the bank
+command and bank result segments within plan. Their longest ways now cross
+the trunk once, but wander inside the centre and inside the bank channel
+through 15 to 20 levels of logic, for example bank 4's command way from
+``p7_valid`` through a buffer chain at (169.8, 181.8) and (260.8, 134.3),
+four cells between y = 51 and 63 in its channel and back up to its pin at
+y = 114 (500.7 um in all). The port ways that are still long run from the
+pin into the centre and back to a register beside the pin, because the
+ready logic of each handshake also takes state from the centre (the request
+queue count, the skid count, the reject space).
+
+Fixing the centre stations on a grid broke the one-cycle loops between them,
+and holding the registers that capture ``rej_ready`` at the east edge
+stretched the ingest ready logic. The holds are therefore a trial behind
+``STATION_HOLDS=1`` and stay off by default, so the default flow places as
+the released one. Three attempts are recorded: the port and shared
+registers held (trials 1 and 2), the logic between ports and their
+registers and the logic shared by every bank pulled after them (trials 3
+and 4), and the registers behind each port handshake held with their port
+(trial 5). The remaining way to shorten the bank segments, registering the
+shared logic's outputs per bank in the RTL, was not tried, and neither was
+placing the centre stations by region instead of by fixed points.

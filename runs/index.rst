@@ -307,6 +307,36 @@ The table lists every run that decided something.
      - 0 router markers
      - 45,720, 51%
      - route_vtswap.rst
+   * - place, stations held (trial 4)
+     - 937c4db
+     - placement (ideal clocks)
+     - +6.1
+     - 0
+     - +0.5
+     -
+     -
+     - 45,329, 50%
+     - bus_stations.rst
+   * - place and tree, stations held
+     - 937c4db
+     - clock tree; repair stopped on a tool assertion
+     - -63.5 placed, -178.7 tree
+     - 2.53 placed, 45.0 tree
+     - +0.6 placed
+     -
+     -
+     -
+     - bus_stations.rst
+   * - global route with mirroring restored (released tree, 4 threads)
+     - 937c4db
+     - global route, three repair rounds
+     - +0.3
+     - 0
+     - +10.1
+     - 0
+     -
+     - 45,669, 51%
+     - route_vtswap.rst
 
 The sizing of the calendar banks is recorded in ``sizing.rst``, the
 re-pipelining of the core in ``rtl_timing.rst``, the testbench's mutant
@@ -314,6 +344,7 @@ and coverage figures in ``mutants.rst`` and its runs at both bank counts in
 ``bench.rst``. The summary select's proof is in ``summary_sel.rst``, the
 Murphi models in ``murphi.rst`` and the bus plan against the placed netlist
 in ``bus_plan.rst``.
-The bus report of the signed-off database is in ``bus_report.rst``, and the
+The bus report of the signed-off database is in ``bus_report.rst``, the
+station holds in placement in ``bus_stations.rst``, and the
 release run, the own checks on the final database and the clean rebuilds
 in ``release.rst``.

@@ -48,7 +48,7 @@ typical-only SRAM timing views are estimates.
 | Static IR drop | at most 3% per rail | 2.81% (19.6 mV) on VSS, 2.69% on VDD (estimate: macro power from the macros' Liberty plus the per-macro figures of the limits, 90.3 mW in all) | sign-off run of the final database of `runs/route_vtswap.rst` |
 | DRC and LVS | no class beyond a stock block's | DRC 3 of 3 items and LVS 7 of 7 items pass; 0 router markers. The deck ran on 190 of the die's 950 windows, and 110,064 markers in 14 rules that stock blocks also break were not judged (sign-off notes) | sign-off run of the final database of `runs/route_vtswap.rst` |
 | Port-register clock skew (own limit, 30 ps) | at most 30 ps from the mean | Every group passes at SS and FF; dispatch groups 7.2 and 7.6 ps from the register mean at SS (34.2 and 34.6 ps on the earlier route) | `check_port_clock` on the final database of `runs/route_vtswap.rst` |
-| Bus lengths against the bus plan (own limit) | plan + 25% + 40 um | 38 of 46 segments over, routed; every segment with positive slack (worst +6.1 ps) | `check_bus_report` on the final database of `runs/route_vtswap.rst`; causes in `runs/bus_plan.rst` |
+| Bus lengths against the bus plan (own limit) | plan + 25% + 40 um | 38 of 46 segments over, routed, every one with positive slack (worst +6.1 ps), by the earlier report; 23 of 34 over by the segment-by-segment report on the placement estimate | `check_bus_report` on the final database of `runs/route_vtswap.rst`; on the placed database of commit 308d0e8's flow (`runs/bus_plan.rst`, section 6) |
 | Testbench mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20; one survivor proved to change no output (`make proof-pop-hold`) | `runs/mutants.rst`, commit 127322b |
 | Coverage | 90% of lines and branches | 99.8%, 99.2% | sign-off run of the final database (`runs/signoff.csv`) |
 
@@ -86,7 +86,7 @@ Closed:
   pass (`runs/signoff.csv`).
 - Own checks, each seen to reject a bad input: floorplan and frozen outline,
   SLVT share, scan shift through every chain (Verilator), four-state reset
-  (Icarus), port-register clocks, routed bus lengths by trunk and branch,
+  (Icarus), port-register clocks, routed bus lengths by segment (a register cut into a bus way is rejected),
   the abstract's fabric tracks and supply straps, the Liberty models against
   the block's own timing (`make check-views-timing`), the database's wires
   in the GDS (`make check-gds-wires`), the summary select proof and the
@@ -94,12 +94,28 @@ Closed:
   (`make proof-pop-hold`).
 
 Open:
-- The bus plan's segments are over plan on 38 of 46 routed segments, for
-  the causes in `runs/bus_plan.rst` (port registers placed away from their
-  pins, registers shared by all banks placed off the centre, shared logic
-  split between the centre and single banks), though every bus segment has
-  positive slack. OpenROAD has no per-net layer range, so the plan's layers
-  are not applied to the bus nets.
+- The bus plan is not met. The bus report now follows each segment's own
+  ways from its from stations to its to stations (34 segments, the bank
+  result and link data second segments being measured under the link
+  address, response and bank command buses). On the placement of the
+  default flow 23 of 34 segments are over plan plus margin
+  (`runs/bus_plan.rst`, section 6), and the routed report of the 1.0
+  database, made with the earlier report, read 38 of 46
+  (`runs/bus_report.rst`). Holding the stations at their planned places in
+  placement (`STATION_HOLDS=1`, `runs/bus_stations.rst`) brought the link
+  segments and the port registers' last hops within plan but left the bank
+  segments over, and its placement ended at -63.5 ps with the tree repair
+  stopped on the resizer's journal assertion, so the holds are off by
+  default. Registering the shared logic per bank in the RTL was not tried.
+  OpenROAD cannot hold the bus nets to their planned layers: in a trial
+  that gave them the clock layer range, 57% of their guide length lay on
+  M5 and M6 against 50%, at -173.8 ps (`runs/bus_plan.rst`, section 7).
+- Since Release 1.0 the global-route stage mirrors the cells again after
+  each legalization, which ends the setup fall of its first repair round
+  (on the released tree the stage ends at +0.3 ps against -34.2 ps,
+  `runs/route_vtswap.rst`, section 8). The flow at the head of the
+  repository therefore no longer rebuilds the 1.0 database, and its whole
+  sign-off has not been run.
 - `make signoff` from a clean clone of the release commit (394e09f) took
   157 minutes: SIGNOFF PASS with all 21 recorded figures equal, and 20 of
   21 own checks passed; the bus report fails as listed above, so the make
@@ -114,11 +130,13 @@ Open:
   the command; `scripts/ci_steps.sh` runs that step again once in that case
   only, and `signoff/pending` lists it as a tool item. With signoff 1.6d
   the step was run four times at `-j 8` and once inside the release run,
-  and the error did not appear (`runs/release.rst`), which does not show
-  its cause is gone, so the retry stays.
+  and once more at `-j 8` on commit 9ed9dd0 (5 passed in the step), and the
+  error did not appear (`runs/release.rst`), which does not show its cause
+  is gone, so the retry stays.
 - Tool faults met in the flow: `repair_timing -setup` stopped on a database
   journal assertion in the session that built the tree (the repair now runs
-  on the saved tree); the incremental global router stopped with an edge
+  on the saved tree), and again after placement and at tree repair with the
+  stations held; the incremental global router stopped with an edge
   usage underflow (GRT-0228) when setup repair removed buffers (buffer
   removal is left out there); and after `swapMaster` the timer's cached
   worst slack read -2,148.9 ps where the path search read +1,761 ps (the
