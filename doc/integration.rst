@@ -477,8 +477,12 @@ data segments (356 to 562 um against 247 and 351 um). The
 causes are port registers placed away from their pins, stations shared by
 all banks placed away from the centre, and logic shared by all banks; the
 plan's layers are not applied, because the router has no per-net layer
-range. The buses are internal, so the cluster sees their cost only in the
-block's port timing, which the Liberty models hold.
+range. The report has since been changed to follow each segment's own
+ways from the stations that the plan names for it, with 34 segments, and
+on the placement of the current flow 23 of them are over plan (record "Bus
+plan against the placed netlist", section 6). It has not been run on a
+routed database. The buses are internal, so the cluster sees their cost
+only in the block's port timing, which the Liberty models hold.
 
 Known Limits
 ============
