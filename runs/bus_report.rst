@@ -102,3 +102,40 @@ their planned points in placement, and the third an RTL change; neither was
 made, so the segments stay over plan. The plan's layers are not applied to
 the bus nets, because OpenROAD has no per-net layer range
 (``bus_plan.rst``, section 4). The item stays in ``signoff/pending``.
+
+Routed report of the flow after the global-route fix
+----------------------------------------------------
+
+The segment-by-segment report (``bus_plan.rst``, section 6) ran in routed
+mode for the first time on the final database of the flow of commit
+9ed9dd0 without station holds (placement and tree as in
+``route_vtswap.rst`` section 8, on 4 threads, then ``make final`` on 12
+threads), with its SPEF, on 3 threads. It read
+``check_bus_report: FAIL 29 of 34 bus segments``, with no unrouted net. The
+layer column is the share of the longest way's routed wire on the planned
+layers of the segment. The lines are listed below, lengths in um and slack
+in ps.
+
+::
+
+   bus        group      segment  plan  limit  routed  slack  layers  status
+   disp_req   all        first       5     46   170.1   73.0     91%  over
+   disp_req   all        second    200    290   304.1    9.0     20%  over
+   disp_rsp   all        before    180    265   256.5   24.8     22%  ok
+   disp_rsp   all        last        5     46   273.4   55.1     79%  over
+   ingest     all        first       5     46   492.2   79.3     16%  over
+   ingest     all        second    200    290   338.9   86.5      0%  over
+   reject     all        before    185    271   178.7   37.3      0%  ok
+   reject     all        last        5     46   134.1  263.7     18%  over
+   now_slot   all        first      60    115    89.1  201.2     78%  ok
+   now_slot   all        second    120    190   402.4    8.6     11%  over
+   bank_cmd   banks 0-7  last   173-176  256-260  358.7-455.8  7.6  46-69%  8 over
+   bank_rsp   banks 0-7  first  173-176  256-260  323.2-433.5  14.0  55-76%  8 over
+   link_addr  links 0-3  last      247    349   362.6-378.1   17.8  49-53%  4 over
+   link_data  links 0-1  first     351    479   302.1-317.2   31.6  83-86%  ok
+   link_data  links 2-3  first     351    479   484.7-509.9   31.6  70-75%  2 over
+
+The port segments fail for the first cause of ``bus_plan.rst``, section 3,
+because this flow does not hold the port registers at their pins
+(``bus_stations.rst``). The bank and link segments fail for the second and
+third causes.

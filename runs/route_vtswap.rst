@@ -389,3 +389,31 @@ kept every orientation but left 35 cells inside the placement padding
 
 The detailed route, extraction, ECO and sign-off were not run on the new
 global route, and port-register clock skew was not checked on it.
+
+9. Route of the mended stage
+----------------------------
+
+The global-route database of section 8 was routed and finished with the
+flow of commit 9ed9dd0 on 12 threads (``make final`` from the tree of
+``build/base/canalo_sch``). Slack is by the flow's extraction at SS, hold
+the worst of SS and FF.
+
+==============================  ==================  ==================
+Figure                          Before the Vt swap  Final database
+==============================  ==================  ==================
+Setup WNS (ps)                  -16.1               +7.6
+Setup TNS (ns)                  -0.10               0
+Hold (ps)                       -2.8                +4.6
+Router markers                  0                   0
+Design area                     45,669 um2          45,669 um2
+==============================  ==================  ==================
+
+The ECO swapped 163 cells to SLVT for setup, 8 to a slower flavour for hold
+and 1 slew driver to SLVT in seven rounds. The port-register clock check passed
+every group at SS (worst offset 23.3 ps, ingest). The 100 worst core clock
+paths of the final database, with its SPEF at SS, run from +7.6 to +28.7 ps.
+By unit of start and end, 26 lie inside the summary select, 11 inside the
+calendar banks, 10 inside the pop pipeline, 10 from the enqueue pipeline to
+the bitmaps, 7 from the P7 fill to a bank, 7 inside the bitmap banks, 6
+inside the link banks, 5 from the pop pipeline to a bank, and 18 elsewhere
+between the units.

@@ -114,8 +114,12 @@ Open:
   each legalization, which ends the setup fall of its first repair round
   (on the released tree the stage ends at +0.3 ps against -34.2 ps,
   `runs/route_vtswap.rst`, section 8). The flow at the head of the
-  repository therefore no longer rebuilds the 1.0 database, and its whole
-  sign-off has not been run.
+  repository therefore no longer rebuilds the 1.0 database. Its final
+  database, routed from the released tree, reads +7.6 ps of setup and
+  +4.6 ps of hold by the flow's extraction with 0 router markers, the
+  port-register clocks pass at SS, and the routed bus report finds 29 of 34
+  segments over (`runs/route_vtswap.rst`, section 9, `runs/bus_report.rst`).
+  The layout picture above is of that database.
 - `make signoff` from a clean clone of the release commit (394e09f) took
   157 minutes: SIGNOFF PASS with all 21 recorded figures equal, and 20 of
   21 own checks passed; the bus report fails as listed above, so the make
