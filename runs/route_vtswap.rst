@@ -417,3 +417,10 @@ calendar banks, 10 inside the pop pipeline, 10 from the enqueue pipeline to
 the bitmaps, 7 from the P7 fill to a bank, 7 inside the bitmap banks, 6
 inside the link banks, 5 from the pop pipeline to a bank, and 18 elsewhere
 between the units.
+
+A whole ``signoff run signoff/canalo_sch.toml`` (without ``--record``) was
+started on this database. When the session had to end, 26 checks had
+passed, slack (36 of 36), corners, parasitics, electrical, clocks, IR drop,
+DRC and LVS among them, and frozen, rebuilt and antenna read not
+applicable. The routing, levels, goals, faults and record checks had not
+reported, so the run gave no verdict.

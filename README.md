@@ -119,7 +119,9 @@ Open:
   +4.6 ps of hold by the flow's extraction with 0 router markers, the
   port-register clocks pass at SS, and the routed bus report finds 29 of 34
   segments over (`runs/route_vtswap.rst`, section 9, `runs/bus_report.rst`).
-  The layout picture above is of that database.
+  The layout picture above is of that database. A whole sign-off run of it
+  had passed 26 checks, slack and IR drop among them, when the session
+  ended, without a verdict (`runs/route_vtswap.rst`, section 9).
 - `make signoff` from a clean clone of the release commit (394e09f) took
   157 minutes: SIGNOFF PASS with all 21 recorded figures equal, and 20 of
   21 own checks passed; the bus report fails as listed above, so the make
