@@ -109,7 +109,9 @@ set hold_buffer     BUFx2_ASAP7_75t_L
 # netlist, so repair after placement keeps a fifth of it in hand.
 set slew_margin_pct 20
 
-# Bus stations held at their planned places in placement (station_place.tcl)
+# Bus stations held at their planned places in placement (station_place.tcl):
+# 1 fixes the centre stations on a grid before global placement, 2 keeps
+# them inside their boxes after it. Both are trials (runs/bus_stations.rst).
 set station_holds 0
 if {[info exists ::env(STATION_HOLDS)]} {
     set station_holds $::env(STATION_HOLDS)

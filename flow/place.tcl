@@ -100,6 +100,11 @@ set_case_analysis 0 [get_ports $scan_enable_port]
 # with buffering had not finished one iteration after ten minutes.
 detailed_placement
 estimate_parasitics -placement
+if {$station_holds == 2} {
+    write_db $build_dir/4_place_prerepair.odb
+    report_worst_slack -max
+    report_checks -path_delay max -corner slow -group_path_count 3 -fields {fanout}
+}
 repair_timing -setup -skip_buffering -skip_gate_cloning -max_passes 3 -max_iterations 400
 
 # =============================================================================

@@ -289,8 +289,10 @@ if {$station_step eq "anchor"} {
 
     # Centre stations
     # Each station fills the next points of one grid, so that its registers
-    # stay together. The grid is filled from the middle row outward.
-    foreach {box_name place} {centre_box centre upper_centre_box upper_centre} {
+    # stay together. The grid is filled from the middle row outward. With
+    # STATION_HOLDS=2 they are placed freely and kept inside their boxes
+    # after global placement instead (the release step below).
+    foreach {box_name place} [expr {$station_holds == 2 ? {} : {centre_box centre upper_centre_box upper_centre}}] {
         set members {}
         foreach {station station_place patterns} $stations {
             if {$station_place ne $place} continue
@@ -423,14 +425,20 @@ if {$station_step eq "release"} {
     }
 
     # Centre area
-    # Stations placed freely but kept inside the centre box
+    # Stations placed freely but kept inside the centre box, and with
+    # STATION_HOLDS=2 the centre and upper centre stations inside theirs
+    set area_boxes [dict create centre_area $centre_box]
+    if {$station_holds == 2} {
+        dict set area_boxes centre $centre_box
+        dict set area_boxes upper_centre $upper_centre_box
+    }
     foreach {station place patterns} $stations {
-        if {$place ne "centre_area"} continue
+        if {![dict exists $area_boxes $place]} continue
         set moved 0
         set registers [station_members $patterns 0]
         foreach inst $registers {
             lassign [$inst getLocation] x y
-            lassign [clamp_to $centre_box $x $y] new_x new_y
+            lassign [clamp_to [dict get $area_boxes $place] $x $y] new_x new_y
             if {$new_x != $x || $new_y != $y} {
                 $inst setLocation $new_x $new_y
                 incr moved

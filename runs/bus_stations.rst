@@ -136,5 +136,95 @@ registers held (trials 1 and 2), the logic between ports and their
 registers and the logic shared by every bank pulled after them (trials 3
 and 4), and the registers behind each port handshake held with their port
 (trial 5). The remaining way to shorten the bank segments, registering the
-shared logic's outputs per bank in the RTL, was not tried, and neither was
-placing the centre stations by region instead of by fixed points.
+shared logic's outputs per bank in the RTL, was not tried. Placing the
+centre stations by region instead of by fixed points is section 4.
+
+4. Centre stations kept in their boxes instead of fixed points
+--------------------------------------------------------------
+
+The held flow of section 2 broke the one-cycle loops between centre
+stations, because it fixed them on a grid before global placement. This
+attempt (``STATION_HOLDS=2``, added to ``flow/station_place.tcl`` with this
+section) leaves the port
+registers anchored at their pins as before, places the centre and upper
+centre stations freely, and after global placement pulls each of their
+registers that lies outside its box to the nearest point of the box, as the
+``centre_area`` stations already were. Bank registers, port logic and the
+logic shared by all banks are pulled after it as in the held flow. It was
+placed with ``make place`` on 4 threads in a worktree of its own, from the
+floorplan and grid of the released flow (RTL of commit 937c4db).
+
+The placer left most centre registers outside the centre box, and the pull
+moved them to its edge: all 104 skid registers, 167 of 191 of P5, all 71 of
+the fetch station, 61 of 97 of R, 33 of 44 of P7 into the upper box, and
+122 of the 427 logic cells shared by all eight banks. The stage then stopped
+at its first setup move on the resizer's journal assertion (``commitEco``),
+as trial 5 and the held tree repair had, from -214.0 ps and 850 failing
+endpoints. The same repair and legalization run in a session of its own on
+the database written before the repair, with buffer removal left out
+(``scripts/trials/station_regions_repair.tcl``), did not stop, and ended at
+-88.8 ps with one failing endpoint, 45,312 um2 of cells. The path runs from
+``core_rst_n`` (556 ps of external delay) through five cells and five
+buffers to ``ing_ready``, now held at the east pins.
+
+The bus report's placement estimate, on the database before repair, read
+24 of 34 segments over, against 23 of 34 for the released flow:
+
+=====================  ==============  ==============  =================
+Segments               Plan (um)       Limit (um)      Estimate (um)
+=====================  ==============  ==============  =================
+request first, second  5, 200          46, 290         241.1, 352.2
+response before, last  180, 5          265, 46         268.2, 11.8
+ingest first, second   5, 200          46, 290         739.5, 376.9
+reject before, last    185, 5          271, 46         169.2, 26.7
+current slot           60, 120         115, 190        4.7, 440.5
+bank command, 8        173 to 176      256 to 260      363.9 to 548.9
+bank result, 8         173 to 176      256 to 260      274.5 to 451.9
+link address, 4        247             349             323.9 to 335.9
+link data, 4           351             479             351.6 to 520.6
+=====================  ==============  ==============  =================
+
+The output segments' last hops and the link address segments came within
+plan, as in the held flow. The ingest first segment got longer: its longest
+way runs from ``ing_valid`` at (370.6, 212.7) into the centre and back to
+``ing_ready`` 3.7 um from the pin, because the ready register's next state also
+takes state kept in the centre (section 3). The request
+second segment runs from P1 at the west pins to the ring's read data
+register on the south edge. The bank command and result segments got no
+shorter: their longest ways end on P7, the fill registers and the cancel
+flags at the edges of the centre box, and wander through the shared logic
+as before. Holding stations by region therefore neither shortens the bank
+segments nor keeps the ingest ready within its cycle, and the attempt was
+not taken further than placement.
+
+The separate-session repair also shows that leaving buffer removal out of
+``repair_timing`` avoids the journal assertion on these databases; the
+default flow, which does not meet the assertion, is unchanged.
+
+5. Attempts and their best figures
+----------------------------------
+
+==============================  ===============================  ===================================
+Attempt                         Best figure                      Cause of what stays over
+==============================  ===============================  ===================================
+Port and shared registers       22 of 34 over at placement,      bank ways wander through the shared
+fixed at pins and on a centre   -0.3 ps (trial 2)                logic between centre and channel
+grid (trials 1, 2)
+Port logic and shared logic     23 of 34 over at placement,      ready logic of each handshake takes
+pulled after placement          +6.05 ps; tree -71.6 ps          centre state (trial 4)
+(trials 3, 4)
+Handshake registers held with   -376.1 ps before repair,         count and space feed the ingest
+their port (trial 5)            repair stopped                   ready in the centre
+Held flow (section 2)           placement -63.5 ps, tree         one-cycle find loop stretched
+                                -178.7 ps                        between fixed centre points
+Centre stations by region       24 of 34 over at placement,      as trials 2 and 4; reset and count
+(section 4)                     -88.8 ps                         to the east-held ingest ready
+==============================  ===============================  ===================================
+
+Every attempt changed placement only. What the ways show is a property of
+the RTL: the bank segments pass through logic that serves all banks, and
+each port's ready register takes state from the centre, so no placement of
+registers makes their longest ways as short as the plan. The change that
+would act on that cause, registering the shared logic's outputs per bank,
+would add a cycle to every bank access, and each port's ready would have to
+be computed from state kept at the port. Neither was made.
