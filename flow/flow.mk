@@ -150,12 +150,18 @@ check-gds-wires: $(BUILD)/7_final.gds $(WIRE_SHAPES)
 	$(KLAYOUT) -r scripts/check_gds_wires.py -rd gds_file=$(BUILD)/7_final.gds \
 	    -rd shapes_file=$(WIRE_SHAPES) -rd design=$(DESIGN)
 
-# The check must reject a GDS with a window cut out of one M2 wire
+# The check must reject a GDS with a window cut out of one M2 wire, and
+# count as missing each piece of database wire that the window covers
 check-gds-wires-test: $(BUILD)/7_final.gds $(WIRE_SHAPES)
 	$(KLAYOUT) -r tests/cases/gds_wire_removed.py -rd gds_file=$(BUILD)/7_final.gds \
-	    -rd shapes_file=$(WIRE_SHAPES) -rd design=$(DESIGN) -rd out_file=$(BUILD)/check/wire_removed.gds
+	    -rd shapes_file=$(WIRE_SHAPES) -rd design=$(DESIGN) -rd out_file=$(BUILD)/check/wire_removed.gds \
+	    > $(BUILD)/check/wire_removed_case.log 2>&1 || { cat $(BUILD)/check/wire_removed_case.log; exit 1; }
+	cat $(BUILD)/check/wire_removed_case.log
 	if $(KLAYOUT) -r scripts/check_gds_wires.py -rd gds_file=$(BUILD)/check/wire_removed.gds \
 	    -rd shapes_file=$(WIRE_SHAPES) -rd design=$(DESIGN) > $(BUILD)/check/wire_removed.log 2>&1; then \
 	    echo "check_gds_wires passed a GDS with a wire cut"; exit 1; fi
-	grep -q "FAIL 1 pieces of database wires missing" $(BUILD)/check/wire_removed.log
+	pieces=$$(sed -n 's/^gds_wire_removed: M2 cut at .*, \([0-9][0-9]*\) pieces of database wires$$/\1/p' \
+	    $(BUILD)/check/wire_removed_case.log); \
+	test -n "$$pieces" && test "$$pieces" -ge 1 && \
+	grep -q "FAIL $$pieces pieces of database wires missing" $(BUILD)/check/wire_removed.log
 	@echo "check_gds_wires rejected the cut wire"
