@@ -23,10 +23,11 @@ the register ring on the south.
 The behaviour at the ports is given in the Canalo-SCH Interface and Register
 Datasheet. These notes give what the cluster needs to place, connect, time
 and power the block. Every figure names the run that made it. Unless a
-figure says otherwise, it is of the signed-off database: the final database
-of the route of the RTL of commit 937c4db with the flow of commit 5f3d9a0
-(record "Route with the post-route Vt swap"), whose whole sign-off run reads
-SIGNOFF PASS in both modes (section 7 of that record, ``runs/signoff.csv``),
+figure says otherwise, it is of the signed-off database of Release 1.1:
+the final database of the flow of commit 0d010d8 on the RTL of commit
+937c4db, built by ``make signoff`` from an empty build folder (record
+"Release run and clean rebuild", section 8), whose whole sign-off run reads
+SIGNOFF PASS in both modes (section 9 of that record, ``runs/signoff.csv``),
 and of the views that ``make views`` wrote from it. Figures that rest on the
 typical-only SRAM timing views are estimates.
 
@@ -135,30 +136,30 @@ neighbours. The Liberty models carry the block's insertion inside every arc
 (section 9.2). The insertion at the port registers of the signed-off
 database is listed below (``make check-port-clock``, with the final SPEF,
 each corner in a session of its own). The port budgets count from the mean
-arrival over all registers of the clock, 301.1 ps for ``core_clk`` and
-80.2 ps for ``ring_clk`` at SS, and 184.9 and 44.8 ps at FF.
+arrival over all registers of the clock, 301.6 ps for ``core_clk`` and
+79.1 ps for ``ring_clk`` at SS, and 185.2 and 44.4 ps at FF.
 
 ==================  ======  =============  ==============  =============
 Group               Corner  Earliest (ps)  Mean (ps)       Latest (ps)
 ==================  ======  =============  ==============  =============
-ingest              SS      277.0          286.1           295.6
-reject              SS      277.7          290.9           300.5
-dispatch request    SS      293.9          294.5           295.3
-dispatch response   SS      293.5          294.7           295.6
-current slot        SS      283.1          288.5           294.7
-ring in             SS      78.7           80.4            82.3
-ring out            SS      78.7           80.1            82.3
-ingest              FF      167.6          175.0           182.7
-reject              FF      167.9          180.5           186.4
-dispatch request    FF      185.0          185.4           186.3
-dispatch response   FF      184.5          185.6           186.6
-current slot        FF      174.7          179.0           182.8
-ring in             FF      43.6           45.0            46.8
-ring out            FF      43.6           44.8            46.8
+ingest              SS      278.4          285.7           294.8
+reject              SS      278.9          292.6           299.7
+dispatch request    SS      289.5          290.5           291.1
+dispatch response   SS      289.5          290.6           291.6
+current slot        SS      284.2          288.2           290.7
+ring in             SS      77.5           79.2            81.0
+ring out            SS      77.5           79.1            81.0
+ingest              FF      169.2          174.5           179.7
+reject              FF      169.5          182.0           186.3
+dispatch request    FF      181.2          181.9           182.6
+dispatch response   FF      181.1          182.1           183.1
+current slot        FF      175.8          178.6           181.2
+ring in             FF      42.8           44.5            46.2
+ring out            FF      42.8           44.3            46.2
 ==================  ======  =============  ==============  =============
 
 Every group lies within 30 ps of the mean arrival (120 ps for the ring),
-the widest being the ingest group at 24.1 ps from it at SS. The clock tree
+the widest being the ingest group at 23.3 ps from it at SS. The clock tree
 paths of the models, which span every register and not only the port
 registers, read as below (``make check-views-timing``, section 9.3; the
 model and the block agree to 0.00 ps on each).
@@ -166,10 +167,10 @@ model and the block agree to 0.00 ps on each).
 ==========  ========  ===============  ===============
 Clock       Corner    Earliest (ps)    Latest (ps)
 ==========  ========  ===============  ===============
-core_clk    SS        185.5            318.5
-core_clk    FF        127.0            217.7
-ring_clk    SS        48.0             58.3
-ring_clk    FF        31.3             37.9
+core_clk    SS        200.3            310.1
+core_clk    FF        137.5            214.6
+ring_clk    SS        47.5             57.8
+ring_clk    FF        30.9             37.5
 ==========  ========  ===============  ===============
 
 The earliest and latest figures are the smaller and larger of the rising
@@ -249,7 +250,7 @@ Drop
 
 The whole sign-off run of the signed-off database read a static drop of
 2.69% on VDD (18.9 mV) and 2.81% on VSS (19.6 mV) against 3% per rail, both
-worst at the reject queue's register file, at a block power of 103.7 mW at
+worst at the reject queue's register file, at a block power of 103.5 mW at
 TT on the testbench workload (``test=workload``), of which the run gives
 90.3 mW to the 17 macros. Each rail was fed over its 17 M9 pins as ideal
 sources. Both figures are estimates, because the SRAM power is only what the
@@ -407,10 +408,10 @@ The block's clock insertion is inside the setup, hold and clock-to-output
 arcs, measured from the clock pin, and the clock tree paths give the same
 insertion to the top's tree builder. The arcs carry no OCV derate and no
 clock uncertainty, so the top must apply its own to them. On the
-signed-off database the block's 5% derates would add 4.9 to 33.0 ps to the
-sampled arcs at SS and 2.9 to 20.7 ps at FF (the ``ocv_ps`` column of the
+signed-off database the block's 5% derates would add 4.9 to 33.3 ps to the
+sampled arcs at SS and 2.9 to 19.5 ps at FF (the ``ocv_ps`` column of the
 check's log). Only the late clock-to-output is held. The early paths to the
-sampled outputs are 5.5 to 21.5 ps shorter at SS and 2.3 to 11.0 ps at
+sampled outputs are 5.8 to 21.3 ps shorter at SS and 2.4 to 11.0 ps at
 FF on the same database, so
 hold at the top on the block's outputs reads optimistic by up to that much
 and must be met with at least that margin.
@@ -445,16 +446,17 @@ the results below.
 Corner  Arcs   Setup, hold and tree paths  Clock-to-output, model      Result
                (model less block, ps)      less block (ps)
 ======  =====  ==========================  ==========================  ======
-SS      86     0.00                        -4.56 to -0.66              pass
-FF      86     0.00                        -2.44 to -0.45              pass
+SS      86     0.00                        -4.14 to -0.59              pass
+FF      86     0.00                        -2.22 to -0.41              pass
 ======  =====  ==========================  ==========================  ======
 
 The largest difference is on ``ring_out_data[0]`` at SS, the output with
 the longest wire to its pin. ``make check-views-timing-test`` runs the
-check on two bad models, and on the trial database both were rejected. A
-copy of the slow model with the rising clock-to-output of
-``disp_rsp_valid`` made 10 ps late failed on that arc alone (+8.69 ps). A
-slow model written with the driving cell left on failed on all 86 arcs. The check compares the writer with the same timer
+check on two bad models, and on the trial database and again on the
+signed-off database both were rejected. On the signed-off database a copy
+of the slow model with the rising clock-to-output of ``disp_rsp_valid``
+made 10 ps late failed on that arc alone (+8.98 ps), and a slow model
+written with the driving cell left on failed on all 86 arcs. The check compares the writer with the same timer
 on the same parasitics, so it finds faults in how the model is written and
 not in the extraction or the libraries.
 
@@ -463,26 +465,42 @@ Internal Buses
 
 The bus plan (``bus_plan.tcl`` among the views) gives each long bus inside
 the block its stations, a trunk and one branch per bank or macro, and a
-planned length per segment. ``make check-bus`` measured the routed buses of
-the signed-off database against it (record "Bus report of the signed-off
-database"): 38 of 46 segments are longer than plan plus 25% plus 40 um,
-every segment is routed, and every one has positive slack at SS, the worst
-+6.1 ps on bank 0's command segment. The segments over plan are four port
-segments between pins and their registers (up to 497 um on the ingest
-port's first segment, planned at 5 um), the response's segment before its
-output registers (305 um against 180 um), the current slot's second
-segment (401 um against 120 um), the bank command and result segments
-(314 to 510 um against 173 to 247 um) and the link address and second link
-data segments (356 to 562 um against 247 and 351 um). The
-causes are port registers placed away from their pins, stations shared by
-all banks placed away from the centre, and logic shared by all banks; the
-plan's layers are not applied, because the router has no per-net layer
-range. The report has since been changed to follow each segment's own
-ways from the stations that the plan names for it, with 34 segments, and
-on the placement of the current flow 23 of them are over plan (record "Bus
-plan against the placed netlist", section 6). It has not been run on a
-routed database. The buses are internal, so the cluster sees their cost
-only in the block's port timing, which the Liberty models hold.
+planned length per segment. ``make check-bus`` follows each segment's own
+nets from the registers or macro pins that the plan names as its start to
+those it names as its end, and measures the longest way in routed wire.
+On the signed-off database it reads 29 of 34 segments longer than plan
+plus 25% plus 40 um, with every net routed and positive slack on every
+segment at SS, the worst +7.6 ps on the bank command segments (record "Bus
+report of the signed-off database"). The segments over plan are the port
+segments at the pins (below), the request's and the ingest's second
+segments (304.1 and 338.9 um against 200 um), the current slot's second
+segment (402.4 um against 120 um), all eight bank command and eight bank
+result segments (323.2 to 455.8 um against 173 to 176 um), the four link
+address segments (362.6 to 378.1 um against 247 um) and two of the four
+link data segments (484.7 and 509.9 um against 351 um). The causes are
+port registers placed away from their pins, stations shared by all banks
+placed away from the centre, and logic shared by all banks, whose outputs
+are not registered per bank. The plan's layers are not applied, because the
+router has no per-net layer range; the report gives each segment's share
+of routed wire on its planned layers, 0% to 91%.
+
+Port registers lie away from their pins. The longest way of each port
+segment at the pins runs as below on the signed-off database (routed wire,
+and the straight distance in x plus y between the pin and the register).
+
+================================  ========================  ===========  ==========
+Port segment                      Register                  Routed (um)  Span (um)
+================================  ========================  ===========  ==========
+request in, ``disp_req_valid``    ``disp_req_ready``        170.1        99.9
+response out, ``disp_rsp_flow``   response output register  273.4        95.6
+ingest in, ``ing_valid``          E1 valid, in the centre   492.2        211.3
+reject out, ``rej_valid``         reject output register    134.1        133.9
+current slot in, ``now_slot``     ``now_q``                 89.1         88.6
+================================  ========================  ===========  ==========
+
+The buses are internal, so the cluster sees their cost only in the block's
+port timing, which the Liberty models hold, and in the insertion of the
+port registers (section 3.2).
 
 Known Limits
 ============
@@ -492,10 +510,10 @@ The limits below apply to the hand-off as it stands.
 * The SRAM timing views are typical only and are derated by 10% in the
   constraints. Every slack figure, and every figure that the macros' pin
   loads enter, is therefore an estimate.
-* Setup at SS is met with +5.5 ps and hold at FF with +6.8 ps at sign-off,
-  after a Vt swap of 198 cells on the routed database. The margin is small
+* Setup at SS is met with +7.6 ps and hold at FF with +6.2 ps at sign-off,
+  after a Vt swap of 172 cells on the routed database. The margin is small
   against the estimates above.
-* The bus plan is not met: 38 of 46 routed bus segments are longer than
+* The bus plan is not met: 29 of 34 routed bus segments are longer than
   the plan allows (section 10), which costs timing inside the block only.
 * A single deep bucket is served at one flow every three cycles (20 pops
   in 58 cycles in the testbench run ``same_bucket``). The specification

@@ -1,6 +1,74 @@
 Bus report of the signed-off database
 =====================================
 
+1. Release 1.1
+--------------
+
+``make check-bus`` (``scripts/check_bus_report.tcl``) ran in the own checks
+of ``release.rst``, section 9, on the final database of Release 1.1 (flow
+of commit 0d010d8 on the RTL of commit 937c4db, built from an empty build
+folder, ``release.rst`` section 8), with its SPEF, on 4 threads. The plan
+is ``flow/bus_plan.tcl`` of that commit. Each segment is followed along its
+own nets from the registers or macro pins that the plan names as its start
+to those named as its end, through what the plan lets it pass; the length
+is the routed wire of the longest way, the slack that of the worst path
+through the segment's pins at SS with propagated clocks, and the layer
+column the share of the longest way's routed wire on the segment's planned
+layers. The limit is the plan plus 25% plus 40 um.
+
+Result: ``check_bus_report: FAIL 29 of 34 bus segments``, no unrouted net,
+positive slack on every segment (worst +7.6 ps, the bank command
+segments). Every line equals that of the earlier build of the same flow in
+section 3. The lines, lengths in um and slack in ps, with the eight bank
+and four link lines of each bus gathered into one:
+
+::
+
+   bus        group      segment  plan     limit    routed       slack  layers  status
+   disp_req   all        first       5       46     170.1        73.0     91%  over
+   disp_req   all        second    200      290     304.1         9.0     20%  over
+   disp_rsp   all        before    180      265     256.5        24.8     22%  ok
+   disp_rsp   all        last        5       46     273.4        55.1     79%  over
+   ingest     all        first       5       46     492.2        79.3     16%  over
+   ingest     all        second    200      290     338.9        86.5      0%  over
+   reject     all        before    185      271     178.7        37.3      0%  ok
+   reject     all        last        5       46     134.1       263.7     18%  over
+   now_slot   all        first      60      115      89.1       201.2     78%  ok
+   now_slot   all        second    120      190     402.4         8.6     11%  over
+   bank_cmd   banks 0-7  last   173-176  256-260  358.7-455.8     7.6  46-69%  8 over
+   bank_rsp   banks 0-7  first  173-176  256-260  323.2-433.5    14.0  55-76%  8 over
+   link_addr  links 0-3  last      247      349  362.6-378.1    17.8  49-53%  4 over
+   link_data  links 0-1  first     351      479  302.1-317.2    31.6  83-86%  ok
+   link_data  links 2-3  first     351      479  484.7-509.9    31.6  70-75%  2 over
+
+The longest ways show the three causes of ``bus_plan.rst``, section 3:
+
+* Port registers away from their pins: the request's first segment ends
+  on the ``disp_req_ready`` register at (97.4, 208.0), the response's last
+  starts at an output register at (94.5, 210.5), the reject's last at
+  (238.4, 34.7) against the east edge at 370.6 um, and the ingest's first
+  ends on E1's valid register in the centre at (200.4, 171.6). The ingest's
+  second segment ends at the ``ing_ready`` pin from its register at
+  (219.3, 35.0).
+* Shared stations off the centre: six of the eight bank command segments
+  end on E6's accept register at (182.3, 64.1) in the south row, bank 2's
+  on a fill register and bank 7's on bank 0's sweep register; seven of the
+  eight bank result segments end on bank 1's cancel register at
+  (114.2, 192.4). The four link address segments end on P5's valid register
+  at (155.7, 62.0).
+* Shared logic between banks: the bank ways pass through logic that serves
+  all eight banks, between the centre and the bank channels.
+
+Five attempts at holding the stations in placement are in
+``bus_stations.rst``, section 5; none shortened the bank segments, and none
+was taken into the default flow. The item stays in ``signoff/pending``.
+
+2. The database of Release 1.0
+------------------------------
+
+The report of this section is the earlier one, which measured ways
+between station sets (46 segments).
+
 ``make check-bus`` (``scripts/check_bus_report.tcl``) was run on the final
 database of the route in ``route_vtswap.rst`` (RTL of commit 937c4db, flow of
 commit 5f3d9a0), the database whose whole sign-off run reads SIGNOFF PASS
@@ -14,8 +82,7 @@ Result: ``check_bus_report: FAIL 38 of 46 bus segments``. Every segment is
 routed (no unrouted net), and every segment has positive slack; the worst
 is +6.1 ps, on bank 0's command segment.
 
-Excerpt
--------
+Excerpt:
 
 The table is the report's segment lines, with the macro instance names
 shortened to bank and link numbers and the trunk, branch and pin-distance
@@ -73,8 +140,7 @@ built, not committed.
    link_data  link 3   first      39      351       479       453.6     233.5  ok
    link_data  link 3   second     33      351       479       561.7     208.5  over
 
-Reading
--------
+Reading:
 
 The longest ways that the report prints show the three causes of
 ``bus_plan.rst``, section 3, on the routed database:
@@ -103,8 +169,8 @@ made, so the segments stay over plan. The plan's layers are not applied to
 the bus nets, because OpenROAD has no per-net layer range
 (``bus_plan.rst``, section 4). The item stays in ``signoff/pending``.
 
-Routed report of the flow after the global-route fix
-----------------------------------------------------
+3. Routed report of the flow after the global-route fix
+-------------------------------------------------------
 
 The segment-by-segment report (``bus_plan.rst``, section 6) ran in routed
 mode for the first time on the final database of the flow of commit

@@ -337,6 +337,26 @@ The table lists every run that decided something.
      -
      - 45,669, 51%
      - route_vtswap.rst
+   * - place, centre stations kept in their boxes (4 threads)
+     - 937c4db
+     - placement; in-flow repair stopped on a tool assertion, repaired in a session of its own
+     - -214.0 before repair, -88.8 after
+     -
+     -
+     -
+     -
+     - 45,312 after repair
+     - bus_stations.rst
+   * - Release 1.1: ``make signoff`` of commit 0d010d8 from an empty build folder (12 threads)
+     - 937c4db
+     - final database, GDS, views, recorded sign-off run
+     - +7.6 (flow extraction), +7.6 (sign-off)
+     - 0
+     - +4.6 (flow extraction), +6.2 (sign-off)
+     - 0
+     - 0 router markers
+     - 45,669, 51%
+     - release.rst
 
 The sizing of the calendar banks is recorded in ``sizing.rst``, the
 re-pipelining of the core in ``rtl_timing.rst``, the testbench's mutant
@@ -344,7 +364,7 @@ and coverage figures in ``mutants.rst`` and its runs at both bank counts in
 ``bench.rst``. The summary select's proof is in ``summary_sel.rst``, the
 Murphi models in ``murphi.rst`` and the bus plan against the placed netlist
 in ``bus_plan.rst``.
-The bus report of the signed-off database is in ``bus_report.rst``, the
+The bus report of the signed-off database of each release is in ``bus_report.rst``, the
 station holds in placement in ``bus_stations.rst``, and the
-release run, the own checks on the final database and the clean rebuilds
-in ``release.rst``.
+release runs, the own checks on the final databases and the rebuilds in
+``release.rst``.

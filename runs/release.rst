@@ -74,24 +74,24 @@ the signed-off database with five unread settings removed), with an empty
 build folder and 12 threads. The stages started at these times (UTC, one
 session):
 
-==============  ========  =======
-Stage           Start     Minutes
-==============  ========  =======
-synthesis       03:29:19  3.7
-floorplan       03:32:59  0.4
-power grid      03:33:22  2.6
-placement       03:36:00  28.6
-clock tree      04:04:36  12.1
-tree repair     04:16:42  7.9
-global route    04:24:38  43.7
-detailed route  05:08:19  84.8
-extraction      06:33:09  1.5
-ECO             06:34:39  5.5
-finish          06:40:11  3.9
-stream          06:44:07  0.6
-views           06:44:43  about 6
+==============  ===========  =======
+Stage           Start        Minutes
+==============  ===========  =======
+synthesis       03:29:19     3.7
+floorplan       03:32:59     0.4
+power grid      03:33:22     2.6
+placement       03:36:00     28.6
+clock tree      04:04:36     12.1
+tree repair     04:16:42     7.9
+global route    04:24:38     43.7
+detailed route  05:08:19     84.8
+extraction      06:33:09     1.5
+ECO             06:34:39     5.5
+finish          06:40:11     3.9
+stream          06:44:07     0.6
+views           06:44:43     about 6
 sign-off run    about 06:50
-==============  ========  =======
+==============  ===========  =======
 
 The global and detailed routes ran beside the release run of section 1,
 which held three cores. What was compared with the signed-off database:
@@ -166,3 +166,145 @@ The function step (``--only lock,design,bench,mutants,coverage -j 8``) was
 run once more with signoff 1.6d, beside the sign-off run of section 5,
 in 2 minutes 37 seconds: 5 passed, no "Text file busy". Six clean runs in
 all; the retry and its tool row stay.
+
+7. The CI retry, on a new machine
+---------------------------------
+
+On 2026-12-23, on a new machine, the function step was run twice more
+exactly as CI runs it but without the retry (``signoff run
+signoff/canalo_sch.toml --only lock,design,bench,mutants,coverage -j 8``,
+signoff 1.6d, commit 0d010d8), while the synthesis, floorplan and power
+grid stages of section 8 ran beside it. Both ended with 5 passed, in 146 and
+152 seconds, and neither printed "Text file busy". Eight clean runs in
+all; the retry and its tool row stay.
+
+8. Rebuild of the flow at commit 0d010d8 on a new machine
+---------------------------------------------------------
+
+Release 1.1 is made of this build. On 2026-12-23 the machine had been
+replaced and the build folder was empty. ``make signoff`` was started in
+the repository at commit 0d010d8 with a clean work tree and 12 threads, so
+every stage ran from the committed files. Stage start times (UTC, the
+birth time of each stage's log) and wall minutes:
+
+==============  ========  =======
+Stage           Start     Minutes
+==============  ========  =======
+synthesis       01:24:28  1.9
+floorplan       01:26:24  0.2
+power grid      01:26:38  1.3
+placement       01:28:01  14.0
+clock tree      01:42:07  4.4
+tree repair     01:46:33  3.1
+global route    01:49:39  11.0
+detailed route  02:00:46  31.6
+extraction      02:32:30  0.6
+ECO             02:33:08  2.6
+finish          02:35:46  1.7
+stream          02:37:33  0.2
+views           02:37:50  3.4
+==============  ========  =======
+
+The function step of section 7 ran beside synthesis and the first stages.
+When the make reached its own ``signoff run`` (without ``--record``, at
+02:41:12) it was stopped, since the record check of that run compares
+with the figures of the 1.0 database in ``runs/signoff.csv``; the run of
+section 9 was started on the same database in its place.
+
+The stages read the figures of ``route_vtswap.rst``, sections 8 and 9,
+which were built in two parts (placement and tree at 4 threads with the
+flow of commit 308d0e8, the rest at 12 threads with the flow of commit
+9ed9dd0):
+
+- placement ``worst slack max 5.91``, tree repair ``Mirrored 27032`` (27031
+  in the earlier build, as in section 4) and -10.85 ps setup, +7.43 ps hold;
+- global route +0.30 ps setup, +10.05 ps hold, ``Mirrored 27270``;
+- detailed route 0 violations, 0 antenna violations;
+- before the ECO, by the flow's extraction: setup -16.10 ps, TNS
+  -0.10 ns, hold -2.83 ps;
+- ECO: 163 cells to SLVT for setup, 8 to a slower flavour for hold and 1
+  slew driver to SLVT, then setup +7.62 ps, TNS 0, hold +4.64 ps,
+  45,669 um2 (51%).
+
+The final database reads as the one of ``route_vtswap.rst``, section 9, by
+every figure compared above; the databases themselves were not compared,
+since the earlier one was lost with the machine.
+
+9. Recorded sign-off run and own checks of Release 1.1
+------------------------------------------------------
+
+``signoff run signoff/canalo_sch.toml --record --out
+build/signoff/canalo_sch`` (signoff 1.6d, default jobs) ran on the
+database of section 8 from 02:41 to 03:25, with the own checks
+(``NUM_THREADS=4 scripts/own_checks.sh``) and a CI dry run of
+commit 0d010d8 beside it::
+
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  routing      6 of 6 items passed
+   SIGNOFF PASS canalo_sch: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==========================  =======================================================
+Figure                      Value
+==========================  =======================================================
+Setup, func, SS             +7.615 ps, ``u_pop_pipe.r_entry_hot[3]`` to
+                            ``u_pop_pipe.r_slot_hot[33]``
+Setup, shift, SS            +913.1 ps
+Hold, FF, both modes        +6.237 ps, ``g_bank[6].u_cal_bank.held_bucket[53]`` to
+                            the scan input of ``u_pop_pipe.p4_slot[3]``
+Hold, SS                    +28.1 ps
+Output setup, func, SS      +74.9 ps (``disp_rsp_flow[3]``)
+Power, TT, workload         103.52 mW on ``test=workload``, 90.26 mW of it in the macros
+Static drop                 VSS 2.81% (19.6 mV), VDD 2.69% (18.9 mV), both at the
+                            reject queue's register file
+DRC                         0 deck violations on 190 of 950 windows; 108,842 markers
+                            in 15 stock rules not judged
+Coverage                    lines 99.8%, branches 99.2%
+Cells                       65,292 synthesized; cell area 8,542.5 um2 without macros
+==========================  =======================================================
+
+Against the 1.0 database the setup margin grew from +5.5 to +7.6 ps and
+the hold margin fell from +6.8 to +6.2 ps; the drop is unchanged at two
+decimals. Setup and the paths through the macros are estimates, because the
+SRAM timing views are typical only, and so are power and drop. The run
+wrote its 21 figures to ``runs/signoff.csv``.
+
+The own checks read 19 passed and 2 failed:
+
+- ``bus_report``: ``check_bus_report: FAIL 29 of 34 bus segments``
+  (``bus_report.rst``, section 1), listed in ``signoff/pending``.
+- ``gds_wires_rejects_bad_input``: the check rejected the cut GDS, but
+  with ``FAIL 2 pieces of database wires missing`` where the test expected
+  1. The 0.1 um window of the case, centred on the first M2 wire longer
+  than 1 um, also cut the wire on the next M2 track (y 101.628 to 101.646
+  under the chosen wire at 101.664 to 101.682); on the 1.0 database that
+  track was empty there. The case was changed in commit 0838018 to print
+  how many pieces of the database's M2 wires its window covers, and the
+  test to expect exactly that count; run again on this database it read
+  ``2 pieces`` and passed, and the same test with a case log claiming 1
+  piece failed. The miss of the first run stands here.
+
+Every other check passed and rejected its bad input: floorplan, SLVT
+share (``check_slvt: ok 7365 of 68151 cells are SLVT, 10.8%``), scan
+shift, four-state reset, port-register clocks (every group within 30 ps at
+SS and FF; widest the ingest group, 23.3 ps from the register mean at SS),
+the abstract's fabric tracks, the timing models (86 arcs at each corner
+within 5 ps; the altered arc failed at +8.98 ps and the driving-cell model
+on 86 arcs), GDS wires, the summary select proof (equivalence 331 s,
+lemmas 537 s) and the bank hold proof.
+
+The CI dry run (``.ci/run`` in a clean clone of commit 0d010d8, empty
+``HOME``) read ``ci: 16 passed, 0 failed`` in 26 minutes 52 seconds.
+
+10. Release run and clean rebuild of Release 1.1
+------------------------------------------------
+
+The release run of the database of section 8 (``signoff run
+signoff/canalo_sch.toml --release -j 3 --out build/signoff/release``) was
+started at 03:25, and ``make signoff`` from a clean clone of the release
+commit after that commit was made. Their results are added here when they
+end.

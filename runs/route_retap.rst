@@ -168,17 +168,17 @@ logic depth in the summary select (``u_summary_sel.current_onehot[12]`` to
 The routed picture ``canalo_sch_layout.png`` is drawn from this database
 with M3 to M7; the grey mesh is the M7 supply pairs.
 
-=====================================  ============  ============
-Figure                                 First route   This route
-=====================================  ============  ============
-WNS at SS, extracted (ps)              -217.0        -73.1
-TNS at SS, extracted (ns)              -127.8        -7.2
-Hold, worst corner, extracted (ps)     -8.4          +2.5
-Hold buffers (tree, global route)      1,050 + 468   435 + 53
-Detailed-route markers                 4,737 (cap)   0
-Detailed-route time, 14 threads (min)  65 (2 passes) 83 (8 passes)
-Area (um2)                             45,158        45,186
-=====================================  ============  ============
+=====================================  ==============  ==============
+Figure                                 First route     This route
+=====================================  ==============  ==============
+WNS at SS, extracted (ps)              -217.0          -73.1
+TNS at SS, extracted (ns)              -127.8          -7.2
+Hold, worst corner, extracted (ps)     -8.4            +2.5
+Hold buffers (tree, global route)      1,050 + 468     435 + 53
+Detailed-route markers                 4,737 (cap)     0
+Detailed-route time, 14 threads (min)  65 (2 passes)   83 (8 passes)
+Area (um2)                             45,158          45,186
+=====================================  ==============  ==============
 
 Whole sign-off run
 ~~~~~~~~~~~~~~~~~~

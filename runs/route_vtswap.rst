@@ -424,3 +424,9 @@ passed, slack (36 of 36), corners, parasitics, electrical, clocks, IR drop,
 DRC and LVS among them, and frozen, rebuilt and antenna read not
 applicable. The routing, levels, goals, faults and record checks had not
 reported, so the run gave no verdict.
+
+The machine was then replaced. The same flow, rebuilt from an empty build
+folder at commit 0d010d8 on 12 threads, read the same figures at every
+stage, and its whole sign-off run, recorded, read SIGNOFF PASS: setup
++7.6 ps, hold +6.2 ps, drop 2.81% (``release.rst``, sections 8 and 9).
+That database is Release 1.1.

@@ -13,20 +13,23 @@ register ring on the south edge.
 
 ![Routed layout](runs/canalo_sch_layout.png)
 
-The block is **signed off and released as 1.0**: the whole `signoff run` of its final database
-(flow of commit 5f3d9a0 on the RTL of commit 937c4db) reads SIGNOFF PASS in
-both modes, 28 checks passed and 6 not applicable (`runs/route_vtswap.rst`,
-`runs/signoff.csv`), and Release 1.0 is made of it (see Release 1.0
-below). The RTL was changed after
-freeze in one module, the summary select, whose replace decision no longer
-waits for the best key (proved cycle-equivalent to the frozen select of
-commit cb16d06, `runs/summary_sel.rst`). The outline stays fixed at
-370.656 x 247.320 um (91,670.6 um2, 48% starting utilization, arithmetic in
-`doc/plan.rst`). The routed database ends at -28.8 ps of setup and -1.0 ps
-of hold by the flow's extraction, and a post-route Vt swap that moves no
-wire (198 cells) takes it to +5.6 ps and +6.3 ps, with no slew or
-capacitance miss. The items still open stand in `signoff/pending`
-and under Status below.
+The block is **signed off and released as 1.1**: the whole `signoff run` of
+its final database (flow of commit 0d010d8 on the RTL of commit 937c4db,
+built by `make signoff` from an empty build folder) reads SIGNOFF PASS in
+both modes, 28 checks passed and 6 not applicable (`runs/release.rst`, sections 8 to 10,
+`runs/signoff.csv`), and Release 1.1 is made of it (see Release 1.1
+below). Release 1.0 is commit 394e09f. The RTL is that of Release 1.0. It
+was changed after freeze in one module, the summary select, whose replace
+decision no longer waits for the best key (proved cycle-equivalent to the
+frozen select of commit cb16d06, `runs/summary_sel.rst`). The outline stays
+fixed at 370.656 x 247.320 um (91,670.6 um2, 48% starting utilization,
+arithmetic in `doc/plan.rst`). The routed database ends at -16.1 ps of
+setup and -2.8 ps of hold by the flow's extraction, and a post-route Vt
+swap that moves no wire (172 cells) takes it to +7.6 ps and +4.6 ps, with
+no slew or capacitance miss. The bus plan is not met: 29 of its 34 routed
+segments are longer than plan plus margin, after the attempts listed under
+Open. The items still open stand in `signoff/pending` and under Status
+below.
 
 ## Targets and results
 
@@ -35,22 +38,22 @@ typical-only SRAM timing views are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | +5.5 ps at sign-off (func, SS; shift +912.7 ps); +5.6 ps by the flow's extraction after the Vt swap, -28.8 ps before it. Estimates: typical-only SRAM views | `make final`, flow of commit 5f3d9a0 on RTL 937c4db, `runs/route_vtswap.rst`; sign-off run of that database |
-| Hold, SS and FF | no violation | +6.8 ps at sign-off (FF, both modes); +6.3 ps by the flow's extraction | `runs/route_vtswap.rst` (flow of commit 5f3d9a0) |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | +7.6 ps at sign-off (func, SS; shift +913.1 ps); +7.6 ps by the flow's extraction after the Vt swap, -16.1 ps before it. Estimates: typical-only SRAM views | `make signoff` at commit 0d010d8 (`runs/release.rst`, section 8); recorded sign-off run of that database (section 9) |
+| Hold, SS and FF | no violation | +6.2 ps at sign-off (FF, both modes); +4.6 ps by the flow's extraction | recorded sign-off run of the database of `make signoff` at commit 0d010d8 (`runs/release.rst`, section 8) |
 | Dispatch latency, request to response pins | at most 9 cycles | 6 cycles | sign-off bench `test=latency` on commit 937c4db (`runs/signoff.csv`) |
 | Workload dispatch rate, 8 banks | at least 900 per mille | 954 per mille | sign-off bench `test=workload` on commit 937c4db (`runs/signoff.csv`) |
 | Workload dispatch rate, 4 banks | at least 800 per mille | 922 per mille | `make bench-banks` (bench built at 4 banks from the parameter, assertions on), `runs/bench.rst`, commit a2e824b |
 | Sparse due traffic (one flow per group) | none stated | 1000 per mille | sign-off bench `test=sparse` on commit 937c4db |
 | Summary select and its update | one cycle | one cycle in the RTL, proved equivalent to the select of commit cb16d06 | `make proof-summary-sel`, `runs/summary_sel.rst`, commit 1c5a86c |
 | Cells | 58,000 planned (first estimate about 48,000) | 57,845 logic cells at 8 banks (65,292 standard cells) against the planned 58,000; sign-off's size check bars at 87,000, 1.5 times the planned count | synthesis of the RTL of commit 937c4db; size check of the sign-off run |
-| SLVT share | at most 28% of cells | 16.0% after synthesis (commit 937c4db); 11.8% on the final database (8,048 of 68,390 cells) | synthesis log; `scripts/check_slvt.tcl` with `SLVT_DB` set to the final database of `runs/route_vtswap.rst` (`runs/release.rst`) |
+| SLVT share | at most 28% of cells | 16.0% after synthesis (commit 937c4db); 10.8% on the final database (7,365 of 68,151 cells) | synthesis log; `make check-slvt` (final database) in the own checks of `runs/release.rst`, section 9 |
 | Outline | 3:2 from 48% utilization | 370.656 x 247.320 um, frozen | floorplan log, commit cb16d06 |
-| Static IR drop | at most 3% per rail | 2.81% (19.6 mV) on VSS, 2.69% on VDD (estimate: macro power from the macros' Liberty plus the per-macro figures of the limits, 90.3 mW in all) | sign-off run of the final database of `runs/route_vtswap.rst` |
-| DRC and LVS | no class beyond a stock block's | DRC 3 of 3 items and LVS 7 of 7 items pass; 0 router markers. The deck ran on 190 of the die's 950 windows, and 110,064 markers in 14 rules that stock blocks also break were not judged (sign-off notes) | sign-off run of the final database of `runs/route_vtswap.rst` |
-| Port-register clock skew (own limit, 30 ps) | at most 30 ps from the mean | Every group passes at SS and FF; dispatch groups 7.2 and 7.6 ps from the register mean at SS (34.2 and 34.6 ps on the earlier route) | `check_port_clock` on the final database of `runs/route_vtswap.rst` |
-| Bus lengths against the bus plan (own limit) | plan + 25% + 40 um | 38 of 46 segments over, routed, every one with positive slack (worst +6.1 ps), by the earlier report; 23 of 34 over by the segment-by-segment report on the placement estimate | `check_bus_report` on the final database of `runs/route_vtswap.rst`; on the placed database of commit 308d0e8's flow (`runs/bus_plan.rst`, section 6) |
+| Static IR drop | at most 3% per rail | 2.81% (19.6 mV) on VSS, 2.69% (18.9 mV) on VDD, both at the reject queue's register file (estimate: macro power from the macros' Liberty plus the per-macro figures of the limits, 90.3 mW in all) | recorded sign-off run (`runs/release.rst`, section 9) |
+| DRC and LVS | no class beyond a stock block's | DRC 3 of 3 items and LVS 7 of 7 items pass, 0 deck violations; 0 router markers. The deck ran on 190 of the die's 950 windows, and 108,842 markers in 15 rules that stock blocks also break were not judged (sign-off notes) | recorded sign-off run (`runs/release.rst`, section 9) |
+| Port-register clock skew (own limit, 30 ps) | at most 30 ps from the mean | Every group passes at SS and FF; the widest is the ingest group, 23.3 ps from the register mean at SS; dispatch groups 12.1 ps | `make check-port-clock` in the own checks of `runs/release.rst`, section 9 |
+| Bus lengths against the bus plan (own limit) | plan + 25% + 40 um | 29 of 34 segments over, routed, every one with positive slack (worst +7.6 ps, bank command); five attempts in placement listed under Open | `make check-bus` in the own checks of `runs/release.rst`, section 9 (`runs/bus_report.rst`); attempts in `runs/bus_stations.rst`, section 5 |
 | Testbench mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20; one survivor proved to change no output (`make proof-pop-hold`) | `runs/mutants.rst`, commit 127322b |
-| Coverage | 90% of lines and branches | 99.8%, 99.2% | sign-off run of the final database (`runs/signoff.csv`) |
+| Coverage | 90% of lines and branches | 99.8%, 99.2% | recorded sign-off run (`runs/signoff.csv`) |
 
 ## Status
 
@@ -77,8 +80,11 @@ Closed:
   margin at the link and reject macros, then slew and capacitance),
   detailed route, extraction in its own session, a Vt-swap ECO that moves
   no wire, fill and streaming, and the hand-off views (`make views`).
-- Whole `signoff run` of the final database of `runs/route_vtswap.rst`:
-  SIGNOFF PASS (setup +5.5 ps, hold +6.8 ps, DRC, LVS, routing, IR 2.81%).
+- Whole `signoff run` of the final database of the flow of commit 0d010d8
+  (Release 1.1): SIGNOFF PASS (setup +7.6 ps, hold +6.2 ps, DRC, LVS,
+  routing, IR 2.81%), recorded (`runs/release.rst`, section 9). The
+  database of Release 1.0 read SIGNOFF PASS in both modes as well
+  (setup +5.5 ps, hold +6.8 ps, `runs/route_vtswap.rst`, section 7).
 - Whole `signoff run`s in both modes of the frozen netlist's first route
   (SIGNOFF OPEN, 22 passed, `runs/route_frozen.rst`) and second route
   (SIGNOFF OPEN, 27 passed, only slack open, `runs/route_retap.rst`); on
@@ -94,38 +100,32 @@ Closed:
   (`make proof-pop-hold`).
 
 Open:
-- The bus plan is not met. The bus report now follows each segment's own
-  ways from its from stations to its to stations (34 segments, the bank
-  result and link data second segments being measured under the link
-  address, response and bank command buses). On the placement of the
-  default flow 23 of 34 segments are over plan plus margin
-  (`runs/bus_plan.rst`, section 6), and the routed report of the 1.0
-  database, made with the earlier report, read 38 of 46
-  (`runs/bus_report.rst`). Holding the stations at their planned places in
-  placement (`STATION_HOLDS=1`, `runs/bus_stations.rst`) brought the link
-  segments and the port registers' last hops within plan but left the bank
-  segments over, and its placement ended at -63.5 ps with the tree repair
-  stopped on the resizer's journal assertion, so the holds are off by
-  default. Registering the shared logic per bank in the RTL was not tried.
-  OpenROAD cannot hold the bus nets to their planned layers: in a trial
-  that gave them the clock layer range, 57% of their guide length lay on
-  M5 and M6 against 50%, at -173.8 ps (`runs/bus_plan.rst`, section 7).
-- Since Release 1.0 the global-route stage mirrors the cells again after
-  each legalization, which ends the setup fall of its first repair round
-  (on the released tree the stage ends at +0.3 ps against -34.2 ps,
-  `runs/route_vtswap.rst`, section 8). The flow at the head of the
-  repository therefore no longer rebuilds the 1.0 database. Its final
-  database, routed from the released tree, reads +7.6 ps of setup and
-  +4.6 ps of hold by the flow's extraction with 0 router markers, the
-  port-register clocks pass at SS, and the routed bus report finds 29 of 34
-  segments over (`runs/route_vtswap.rst`, section 9, `runs/bus_report.rst`).
-  The layout picture above is of that database. A whole sign-off run of it
-  had passed 26 checks, slack and IR drop among them, when the session
-  ended, without a verdict (`runs/route_vtswap.rst`, section 9).
-- `make signoff` from a clean clone of the release commit (394e09f) took
-  157 minutes: SIGNOFF PASS with all 21 recorded figures equal, and 20 of
-  21 own checks passed; the bus report fails as listed above, so the make
-  exits with status 2 (`runs/release.rst`, section 5).
+- The bus plan is not met. The bus report follows each segment's own ways
+  from its from stations to its to stations (34 segments). On the
+  database of Release 1.1, 29 of 34 routed segments are over plan plus
+  margin, every one with positive slack (`runs/bus_report.rst`). Five
+  attempts changed placement only, and each was judged at placement or at
+  the tree (`runs/bus_stations.rst`, section 5): port and shared registers
+  fixed at their pins and on a centre grid (22 of 34 over at placement,
+  -0.3 ps); port logic and shared logic pulled after placement (23 of 34,
+  +6.05 ps, tree -71.6 ps); handshake registers held with their port
+  (-376.1 ps, repair stopped); the held flow (`STATION_HOLDS=1`,
+  placement -63.5 ps, tree -178.7 ps); and centre stations kept in their
+  boxes (`STATION_HOLDS=2`, 24 of 34 over, -88.8 ps after a repair in a
+  session of its own). None shortened the bank segments, whose longest
+  ways pass through logic that serves all eight banks, and each port's
+  ready register takes state kept in the centre. Registering the shared
+  logic per bank in the RTL, the change that acts on that cause, was not
+  made; it adds a cycle to every bank access. The holds stay off by
+  default. OpenROAD cannot hold the bus nets to their planned layers: in a
+  trial that gave them the clock layer range, 57% of their guide length
+  lay on M5 and M6 against 50%, at -173.8 ps (`runs/bus_plan.rst`,
+  section 7); the report prints each segment's share on its planned
+  layers (0% to 91%).
+- `make signoff` exits with status 2 while the bus report fails. Run from an
+  empty build folder at commit 0d010d8 it rebuilt the database of Release
+  1.1 (`runs/release.rst`, section 8); its run from a clean clone of the
+  release commit is recorded in `runs/release.rst`, section 10.
 - No post-route change that needs new wires is part of the flow. A routing
   ECO for slew misses on 19 nets of the earlier route (39 buffers, 58 nets without
   wires) made the detailed router start a pass over all nets, and it was
@@ -135,14 +135,15 @@ Open:
   ran beside it and it executes no project file, so the cause lies inside
   the command; `scripts/ci_steps.sh` runs that step again once in that case
   only, and `signoff/pending` lists it as a tool item. With signoff 1.6d
-  the step was run four times at `-j 8` and once inside the release run,
-  and once more at `-j 8` on commit 9ed9dd0 (5 passed in the step), and the
-  error did not appear (`runs/release.rst`), which does not show its cause
-  is gone, so the retry stays.
+  the same checks have since run eight times without the error, the last two at
+  `-j 8` on commit 0d010d8 on a new machine (`runs/release.rst`,
+  section 7), which does not show its cause is gone, so the retry stays.
 - Tool faults met in the flow: `repair_timing -setup` stopped on a database
   journal assertion in the session that built the tree (the repair now runs
   on the saved tree), and again after placement and at tree repair with the
-  stations held; the incremental global router stopped with an edge
+  stations held, and in the station trial of `runs/bus_stations.rst`,
+  section 4, where the same repair run without buffer removal in a session
+  of its own did not meet it; the incremental global router stopped with an edge
   usage underflow (GRT-0228) when setup repair removed buffers (buffer
   removal is left out there); and after `swapMaster` the timer's cached
   worst slack read -2,148.9 ps where the path search read +1,761 ps (the
@@ -153,28 +154,63 @@ Open:
 - A single deep bucket is served at one flow every three cycles
   (`doc/design_review.rst`).
 
+## Release 1.1
+
+Release 1.1 is the final database of the flow of commit 0d010d8 on the RTL
+of commit 937c4db, built by `make signoff` from an empty build folder at 12
+threads (`runs/release.rst`, section 8). Every figure in the targets table
+above is of that database or of its RTL, as the table's last column says.
+Against Release 1.0 it changes the flow, not the RTL:
+
+- The global-route stage mirrors the cells again after each legalization.
+  Without that, the detailed placer undid the tree repair's mirroring of
+  27,031 cells and the incremental router rerouted 23,512 nets alone, and
+  setup fell from -8.7 to -217.3 ps in the first repair round; on the
+  released tree the stage now ends at +0.3 ps against -34.2 ps
+  (`runs/route_vtswap.rst`, section 8).
+- The bus report follows each segment's own nets from the registers or
+  macro pins that the plan names for it, through the cells that the plan
+  allows, and prints each segment's share of routed length on its planned
+  layers; a way through a register outside the stations is rejected
+  (`runs/bus_plan.rst`, section 6).
+- The SLVT check of `make signoff` reads the final database, which the ECO
+  stage changes, and no longer the placed one.
+- Station holds in placement (`STATION_HOLDS=1` and `2`) are in the flow as
+  trials, off by default (`runs/bus_stations.rst`).
+- The locked limits give the planned cell count at eight banks, 58,000
+  (the specification's first estimate of about 48,000 corrected to the
+  8-bank synthesis), and the size check bars at 1.5 times it.
+
+What the release holds:
+
+- Recorded sign-off run: whole `signoff run signoff/canalo_sch.toml
+  --record` in both modes, SIGNOFF PASS, 28 passed, 6 not applicable: setup +7.6 ps (func, SS), hold +6.2 ps (FF), 103.5 mW at TT on the workload, drop 2.81% on VSS (`runs/signoff.csv`,
+  `runs/release.rst`, section 9).
+- Release run: `signoff run signoff/canalo_sch.toml --release -j 3` on the
+  same database, started at 03:25 on 2026-12-23; its verdict is recorded in
+  `runs/release.rst`, section 10.
+- Own checks: 19 of 21 passed on that database. The bus report fails (29
+  of 34 segments over, listed in `signoff/pending`), and the GDS wire
+  check's bad-input test failed: the check rejected the cut GDS with two
+  pieces missing, since the cut also covered the wire on the next M2 track,
+  where the test expected one. The test now expects the count that its cut
+  covers (commit 0838018) and passes on the database; the miss is recorded
+  (`runs/release.rst`, section 9).
+- The release commit changes only `README.md`, `doc/`, `runs/` and the
+  project's rows of `signoff/pending` against commit 0838018, which
+  differs from commit 0d010d8, whose rebuild is the database above, only
+  in that bad-input test.
+
 ## Release 1.0
 
-Release 1.0 is the final database of `runs/route_vtswap.rst`: RTL of
-commit 937c4db, flow of commit 5f3d9a0, built by `make final`. Every figure
-in the targets table above is of that database or of its RTL, as the table's
-last column says.
-
-- Recorded sign-off run: whole `signoff run signoff/canalo_sch.toml` in
-  both modes, SIGNOFF PASS, 28 passed, 6 not applicable
-  (`runs/signoff.csv`, `runs/route_vtswap.rst`).
-- Release run: `signoff run signoff/canalo_sch.toml --release` on the same
-  database, SIGNOFF PASS, 29 passed, every figure equal to the recorded
-  run's (`runs/release.rst`).
-- Own checks: all pass on that database except the bus report (38 of 46
-  segments over plan, every one with positive slack), which stands in
-  `signoff/pending`.
-- The release commit changes only `README.md`, `doc/`, `runs/` and the
-  project's rows of `signoff/pending` against commit 118e469, whose clean
-  rebuild reproduced the final DEF and netlist byte for byte. `make
-  signoff` from a clean clone of the release commit read SIGNOFF PASS with
-  every recorded figure equal, and the own checks as above
-  (`runs/release.rst`, section 5).
+Release 1.0 is commit 394e09f: the final database of the flow of commit
+5f3d9a0 on the same RTL. Its whole sign-off run read SIGNOFF PASS in both
+modes (setup +5.5 ps, hold +6.8 ps, IR 2.81%), its release run SIGNOFF
+PASS with 29 passed, and `make signoff` from a clean clone of it matched
+its figures, with the bus report failing 38 of 46 segments by the earlier
+report (`runs/route_vtswap.rst`, section 7, `runs/release.rst`, sections
+1 to 6). The flow at the head of the repository no longer rebuilds that
+database, since its global-route stage has changed.
 
 ## Hand-off views
 
