@@ -357,6 +357,16 @@ The table lists every run that decided something.
      - 0 router markers
      - 45,669, 51%
      - release.rst
+   * - ``make signoff`` from a clean clone of the release commit aaab174 (12 threads)
+     - 937c4db
+     - final database (DEF and netlist identical), sign-off run, own checks
+     - +7.6 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - 0
+     - 0 router markers
+     - 45,669, 51%
+     - release.rst
 
 The sizing of the calendar banks is recorded in ``sizing.rst``, the
 re-pipelining of the core in ``rtl_timing.rst``, the testbench's mutant

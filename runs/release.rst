@@ -303,8 +303,89 @@ The CI dry run (``.ci/run`` in a clean clone of commit 0d010d8, empty
 10. Release run and clean rebuild of Release 1.1
 ------------------------------------------------
 
-The release run of the database of section 8 (``signoff run
-signoff/canalo_sch.toml --release -j 3 --out build/signoff/release``) was
-started at 03:25, and ``make signoff`` from a clean clone of the release
-commit after that commit was made. Their results are added here when they
-end.
+Release run
+~~~~~~~~~~~
+
+``signoff run signoff/canalo_sch.toml --release -j 3 --out
+build/signoff/release`` (signoff 1.6d) ran on the database of section 8
+from 03:25 to 04:25, beside the clean rebuild below::
+
+   PASS  slack        36 of 36 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  record       23 of 23 items passed
+   SIGNOFF PASS canalo_sch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its 21 figures equal those that the recorded run of section 9 wrote to
+``runs/signoff.csv`` (setup +7.615 ps, hold +6.237 ps, 103.52 mW, 65,292
+cells), and the record check passed on all 23 items. Its notes are those of
+section 9: the DRC deck on 190 of 950 windows with 108,842 markers in 15
+stock rules not judged, the macros as black boxes in DRC and LVS, no device
+extraction, and power and the paths through the macros as estimates.
+
+Clean rebuild of the release commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff NUM_THREADS=12`` was run from a clean clone of commit
+aaab174 ("Release 1.1") with an empty build folder, beside the release run
+(3 jobs) until 04:25. Stage start times (UTC) and wall minutes:
+
+==============  ========  =======
+Stage           Start     Minutes
+==============  ========  =======
+synthesis       03:26:16  1.9
+floorplan       03:28:11  0.2
+power grid      03:28:25  1.5
+placement       03:29:59  13.6
+clock tree      03:43:42  5.5
+tree repair     03:49:18  3.2
+global route    03:52:35  12.4
+detailed route  04:05:05  35.6
+extraction      04:40:47  0.8
+ECO             04:41:38  2.7
+finish          04:44:26  2.2
+stream          04:46:43  0.2
+views           04:47:03  about 3
+==============  ========  =======
+
+The synthesis netlist, the tree database, ``7_final.def`` and
+``7_final.v`` are byte-identical to those of section 8; the placed
+database differs in its bytes, while the tree built on it is identical.
+The tree repair read ``Mirrored 27032``, the ECO setup +7.62 ps, TNS 0 and
+hold +4.64 ps, as in section 8.
+
+The views were written by 04:50:29, when the make's sign-off run started.
+It ended at 05:38:51::
+
+   PASS  record       23 of 23 items passed
+   SIGNOFF PASS canalo_sch: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``lock`` was not applicable because the clone has no locked limits beside
+it to compare. All 21 figures equal those of ``runs/signoff.csv`` (setup
++7.615 ps, hold +6.237 ps, 103.52 mW, 65,292 cells), which the record
+check compared.
+
+The own checks (``scripts/own_checks.sh``) then ran from 05:38:51 to
+06:14:30: 20 passed, 1 failed. The one that failed is the bus report,
+``check_bus_report: FAIL 29 of 34 bus segments``, whose lines equal those
+of section 9, so ``make signoff`` exited with status 2 after 168 minutes
+(03:26:16 to 06:14:30). The GDS wire check's bad-input test, mended in
+commit 0838018, passed (its cut covered 2 pieces of database wires, and the
+check found 2 missing), and every other check passed and rejected its bad
+input, with the figures of section 9 (SLVT 10.8%, port groups within
+30 ps, 86 model arcs at each corner within 5 ps).
+
+Two more DRC draws
+~~~~~~~~~~~~~~~~~~
+
+The DRC deck of the sign-off command runs on a sample of 190 of the die's
+950 windows. Two further draws were run on the database of section 8
+(``signoff run signoff/canalo_sch.toml --only drc --seed 2`` and ``--seed
+3``, ``-j 4`` each, 04:51 to about 05:21, beside the clean rebuild). Both
+passed 3 of 3 items with no deck violation; 109,467 markers in 16 stock
+rules (seed 2) and 109,713 in 15 (seed 3) were not judged, as in the
+recorded run. How far the three draws overlap was not read, so they cover
+between 190 and 570 of the 950 windows. These are partial runs, no
+sign-off.

@@ -122,10 +122,12 @@ Open:
   lay on M5 and M6 against 50%, at -173.8 ps (`runs/bus_plan.rst`,
   section 7); the report prints each segment's share on its planned
   layers (0% to 91%).
-- `make signoff` exits with status 2 while the bus report fails. Run from an
-  empty build folder at commit 0d010d8 it rebuilt the database of Release
-  1.1 (`runs/release.rst`, section 8); its run from a clean clone of the
-  release commit is recorded in `runs/release.rst`, section 10.
+- `make signoff` exits with status 2 while the bus report fails. From a
+  clean clone of the release commit (aaab174) it took 168 minutes at 12
+  threads: the final DEF and netlist byte-identical to those of the
+  released database, SIGNOFF PASS with all 21 recorded figures equal, and
+  20 of 21 own checks passed, the bus report failing as above
+  (`runs/release.rst`, section 10).
 - No post-route change that needs new wires is part of the flow. A routing
   ECO for slew misses on 19 nets of the earlier route (39 buffers, 58 nets without
   wires) made the detailed router start a pass over all nets, and it was
@@ -187,8 +189,8 @@ What the release holds:
   --record` in both modes, SIGNOFF PASS, 28 passed, 6 not applicable: setup +7.6 ps (func, SS), hold +6.2 ps (FF), 103.5 mW at TT on the workload, drop 2.81% on VSS (`runs/signoff.csv`,
   `runs/release.rst`, section 9).
 - Release run: `signoff run signoff/canalo_sch.toml --release -j 3` on the
-  same database, started at 03:25 on 2026-12-23; its verdict is recorded in
-  `runs/release.rst`, section 10.
+  same database, SIGNOFF PASS, 29 passed, every figure equal to the
+  recorded run's (`runs/release.rst`, section 10).
 - Own checks: 19 of 21 passed on that database. The bus report fails (29
   of 34 segments over, listed in `signoff/pending`), and the GDS wire
   check's bad-input test failed: the check rejected the cut GDS with two
@@ -199,7 +201,12 @@ What the release holds:
 - The release commit changes only `README.md`, `doc/`, `runs/` and the
   project's rows of `signoff/pending` against commit 0838018, which
   differs from commit 0d010d8, whose rebuild is the database above, only
-  in that bad-input test.
+  in that bad-input test. `make signoff` from a clean clone of the release
+  commit rebuilt the same final DEF and netlist, read SIGNOFF PASS with
+  every recorded figure equal and passed 20 of 21 own checks, the bus
+  report failing (`runs/release.rst`, section 10).
+- DRC: two more draws of the deck's windows (`--seed 2` and `3`) passed
+  with no violation (`runs/release.rst`, section 10).
 
 ## Release 1.0
 
