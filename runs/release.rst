@@ -389,3 +389,10 @@ rules (seed 2) and 109,713 in 15 (seed 3) were not judged, as in the
 recorded run. How far the three draws overlap was not read, so they cover
 between 190 and 570 of the 950 windows. These are partial runs, no
 sign-off.
+
+CI dry run of the records
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``.ci/run`` in a clean clone of commit cd8618b (the release commit with
+these records), with an empty ``HOME`` and nothing else running, read
+``ci: 16 passed, 0 failed`` in 28 minutes 20 seconds.
