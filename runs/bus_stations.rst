@@ -228,3 +228,78 @@ registers makes their longest ways as short as the plan. The change that
 would act on that cause, registering the shared logic's outputs per bank,
 would add a cycle to every bank access, and each port's ready would have to
 be computed from state kept at the port. Neither was made.
+
+6. Ways of the bank segments on the released database
+-----------------------------------------------------
+
+Section 3 of the bus plan record names registering the shared logic's
+outputs per bank as the change left to make. Before making it, the longest
+ways of the 16 bank segments were listed cell by cell on the final database
+of Release 1.1 (``release.rst``, section 8). The bus report gained an
+option for this, ``BUS_WAY_CELLS=1``, which prints the driver of every net
+on each longest way and writes ``7_final_buses_ways.rpt`` beside the
+database; without it the report is unchanged. Its segment lines on this
+database equal those of ``7_final_buses.rpt`` (compared with ``diff``), and
+the run took 2.5 minutes on 2 threads. ``scripts/trials/bus_way_split.py``
+then sums each way's pin-to-pin hops inside the bank's channel (x from 93 to
+120 um or 251 to 278 um) and beyond it.
+
+The split is given below, lengths in um. The channel part runs from the
+macro pin to the last cell of the way inside the channel, and the part
+beyond runs from there to the station at the far end.
+
+=========  ====  =====  ======  ====  =======  ======  ==================
+Segment    Bank  Limit  Routed  Hops  Channel  Beyond  Far end
+=========  ====  =====  ======  ====  =======  ======  ==================
+command    0     260    367.5   354   44       310     E6 accept
+command    1     256    426.7   417   36       381     E6 accept
+command    2     260    358.7   307   230      77      fill, (174.3, 169.2)
+command    3     256    423.5   392   0        392     E6 accept
+command    4     260    444.2   435   124      312     E6 accept
+command    5     256    419.6   387   20       367     E6 accept
+command    6     260    366.6   353   56       297     E6 accept
+command    7     256    455.8   454   89       364     bank 0 sweep
+result     0     260    365.1   330   85       245     bank 1 cancel
+result     1     256    389.4   338   104      234     bank 1 cancel
+result     2     260    340.1   322   50       272     bank 1 cancel
+result     3     256    403.3   261   46       215     R, (184.4, 119.2)
+result     4     260    366.7   340   91       248     bank 1 cancel
+result     5     256    433.5   407   159      248     bank 1 cancel
+result     6     260    364.7   344   95       248     bank 1 cancel
+result     7     256    323.2   302   54       248     bank 1 cancel
+=========  ====  =====  ======  ====  =======  ======  ==================
+
+The routed length follows the cell hops within 17% on 15 of the 16 ways
+(bank 3's result way 54%), so the length comes from where the cells are,
+not from router detours. On 15 ways the part beyond the channel alone is
+215 to 392 um. A register per bank at the channel's entrance would end
+the centre part of each way there. That part's plan would be the 79 um
+trunk, a limit of 139 um, and it would stay over on those 15 ways unless
+the centre placement changed as well. On six of the eight command ways the
+part beyond is longer than the whole segment's limit.
+
+The part beyond wanders inside the centre. Bank 4's command way, backward
+from the macro's ``ce_in`` at (251.4, 123.0), runs through two OR5 cells at
+y = 112, down the channel to an AND3 at (263.2, 66.3) and back, across the
+trunk to the find logic at (185 to 192, 119 to 129), then through a buffer
+at (156.5, 37.7) and an inverter at (156.0, 19.6) by the south edge to
+E6's accept register at (182.3, 64.1). The register's output feeds a
+cluster of three cells at (156, 16 to 20), and the inverter there also
+drives the buffer back up to six cells of the find at y = 128. The stations
+at the far ends are spread over the centre region and beyond it: E6's
+accept in its lower part, bank 0's sweep and a fill register in its upper
+part, and bank 1's cancel register in the west bank channel at
+(114.2, 192.4), which seven of the eight result ways reach from their own
+bank.
+
+The change was therefore not made. On this placement it would split each
+way at the channel and leave the centre part over its share of the plan,
+and it would add a cycle between the find and the bank. The plan's P4 has
+the macro latch the word address in the cycle of the find, and the pick's
+count of pop k, read from the macro in the next cycle, is the late select
+of the find of pop k + 1 in that same cycle. With a register per bank, the
+count arrives a cycle later, in the find of pop k + 2, so the find would
+need a second candidate level or a stall between pops of one bucket. That is a change of the pipeline's architecture, which would need
+its own review and the Murphi model of the bank pipeline again, and not a
+repair of the bus plan. The table of section 5 stands, with this section as
+its last line of evidence.

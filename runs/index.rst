@@ -374,7 +374,8 @@ and coverage figures in ``mutants.rst`` and its runs at both bank counts in
 ``bench.rst``. The summary select's proof is in ``summary_sel.rst``, the
 Murphi models in ``murphi.rst`` and the bus plan against the placed netlist
 in ``bus_plan.rst``.
-The bus report of the signed-off database of each release is in ``bus_report.rst``, the
-station holds in placement in ``bus_stations.rst``, and the
+The bus report of the released database of each release is in ``bus_report.rst``, the
+station holds in placement and the bank ways listed cell by cell in
+``bus_stations.rst``, and the
 release runs, the own checks on the final databases and the rebuilds in
 ``release.rst``.

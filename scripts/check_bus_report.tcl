@@ -834,6 +834,10 @@ if {[info exists ::env(BUS_PLAN)]} {
 if {$lengths ne "routed"} {
     append report_file _$lengths
 }
+set way_cells [expr {[info exists ::env(BUS_WAY_CELLS)] && $::env(BUS_WAY_CELLS) ne "0"}]
+if {$way_cells} {
+    append report_file _ways
+}
 append report_file .rpt
 set report [open $report_file w]
 fconfigure $report -buffering line
@@ -1010,6 +1014,20 @@ foreach {bus segment from to through trunk branches layers} $bus_segments {
         if {$longest ne ""} {
             lassign $longest pin station
             report_line "    longest between [term_name $pin] [place_of $pin] and [term_name $station] [place_of $station]"
+        }
+
+        # Driver of each net on the longest way, in way order
+        if {$way_cells} {
+            foreach net $nets {
+                set driver [net_driver $net]
+                if {$driver eq ""} {
+                    report_line "      net [$net getName] without a driver"
+                } elseif {[string match *dbBTerm* $driver]} {
+                    report_line "      port [$driver getName] [place_of $driver]"
+                } else {
+                    report_line "      [term_name $driver] [[[$driver getInst] getMaster] getName] [place_of $driver]"
+                }
+            }
         }
         incr failures [expr {$status ne "ok"}]
     }
