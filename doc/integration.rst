@@ -23,13 +23,15 @@ the register ring on the south.
 The behaviour at the ports is given in the Canalo-SCH Interface and Register
 Datasheet. These notes give what the cluster needs to place, connect, time
 and power the block. Every figure names the run that made it. Unless a
-figure says otherwise, it is of the signed-off database of Release 1.1:
+figure says otherwise, it is of the database of Release 1.1:
 the final database of the flow of commit 0d010d8 on the RTL of commit
 937c4db, built by ``make signoff`` from an empty build folder (record
 "Release run and clean rebuild", section 8), whose whole sign-off run reads
 SIGNOFF PASS in both modes (section 9 of that record, ``runs/signoff.csv``),
-and of the views that ``make views`` wrote from it. Figures that rest on the
-typical-only SRAM timing views are estimates.
+and of the views that ``make views`` wrote from it. The block is not signed
+off, because the project's bus report fails on that database (Internal
+Buses below). Figures that rest on the typical-only SRAM timing views are
+estimates.
 
 Pins
 ====
@@ -68,7 +70,7 @@ again. The abstract of the final database is therefore the only source for
 pin positions, and the cluster must not assume bit order along an edge.
 
 Every pin is a rectangle of 0.084 x 0.024 um on M4 or 0.024 x 0.084 um on
-M5, touching the die edge. In the abstract of the signed-off database
+M5, touching the die edge. In the abstract of the released database
 (``canalo_sch.lef`` of ``make views``) each group is packed two tracks
 apart, as below.
 
@@ -85,7 +87,7 @@ scan                17    x 218.172 to 219.708   0.096
 ==================  ====  =====================  ===========
 
 The request and response pins of the dispatch port share one run. On the
-signed-off database the seven request inputs come first from the south,
+released database the seven request inputs come first from the south,
 then the 43 response pins, and ``disp_req_ready`` last at y = 214.716 um.
 ``core_clk`` sits alone at x = 152.508 um, and ``ring_rst_n``,
 ``ring_clk`` and ``core_rst_n`` follow at x = 185.244, 185.340 and
@@ -248,7 +250,7 @@ budget with the block's drop counted.
 Drop
 ----
 
-The whole sign-off run of the signed-off database read a static drop of
+The whole sign-off run of the released database read a static drop of
 2.69% on VDD (18.9 mV) and 2.81% on VSS (19.6 mV) against 3% per rail, both
 worst at the reject queue's register file, at a block power of 103.5 mW at
 TT on the testbench workload (``test=workload``), of which the run gives
@@ -283,7 +285,7 @@ The cluster's memory fabric crosses the block north-south on M7. Every
 third M7 track, from the first, is left to it over the whole height of the
 die. The block's signals use M2 to M7 on the other tracks, and its M7
 supply straps take own tracks only. The figures below are of the abstract
-of the signed-off database (``make views``: 1,931 fabric tracks free and
+of the released database (``make views``: 1,931 fabric tracks free and
 1,931 M7 obstructions) and are fixed by the technology's M7 track grid and
 the outline.
 
@@ -324,7 +326,7 @@ starts and ends on the south edge. In ``shift`` both clocks run at 100 MHz
 with ``scan_en`` at 1, and ``scan_en`` is also the test enable of every
 clock gate. The scan flops (SDFH) have only an inverted output, so a chain
 of odd length gives out the complement of what was shifted in. The chain
-lengths of the signed-off database are listed below (``scan_chains.rpt`` of
+lengths of the released database are listed below (``scan_chains.rpt`` of
 its placement stage, copied with the views).
 
 ======  ==========  ======  ========================
@@ -408,7 +410,7 @@ The block's clock insertion is inside the setup, hold and clock-to-output
 arcs, measured from the clock pin, and the clock tree paths give the same
 insertion to the top's tree builder. The arcs carry no OCV derate and no
 clock uncertainty, so the top must apply its own to them. On the
-signed-off database the block's 5% derates would add 4.9 to 33.3 ps to the
+released database the block's 5% derates would add 4.9 to 33.3 ps to the
 sampled arcs at SS and 2.9 to 19.5 ps at FF (the ``ocv_ps`` column of the
 check's log). Only the late clock-to-output is held. The early paths to the
 sampled outputs are 5.8 to 21.3 ps shorter at SS and 2.4 to 11.0 ps at
@@ -439,7 +441,7 @@ block fails.
 The check was first run on a clock-tree trial database (``5_1_cts_tree.odb``
 before repair after the tree, with placement parasitics written to SPEF),
 where both corners passed, and then with ``make check-views-timing`` on the
-signed-off database and the models that ``make views`` wrote from it, with
+released database and the models that ``make views`` wrote from it, with
 the results below.
 
 ======  =====  ==========================  ==========================  ======
@@ -453,7 +455,7 @@ FF      86     0.00                        -2.22 to -0.41              pass
 The largest difference is on ``ring_out_data[0]`` at SS, the output with
 the longest wire to its pin. ``make check-views-timing-test`` runs the
 check on two bad models, and on the trial database and again on the
-signed-off database both were rejected. On the signed-off database a copy
+released database both were rejected. On the released database a copy
 of the slow model with the rising clock-to-output of ``disp_rsp_valid``
 made 10 ps late failed on that arc alone (+8.98 ps), and a slow model
 written with the driving cell left on failed on all 86 arcs. The check compares the writer with the same timer
@@ -468,10 +470,10 @@ the block its stations, a trunk and one branch per bank or macro, and a
 planned length per segment. ``make check-bus`` follows each segment's own
 nets from the registers or macro pins that the plan names as its start to
 those it names as its end, and measures the longest way in routed wire.
-On the signed-off database it reads 29 of 34 segments longer than plan
+On the released database it reads 29 of 34 segments longer than plan
 plus 25% plus 40 um, with every net routed and positive slack on every
 segment at SS, the worst +7.6 ps on the bank command segments (record "Bus
-report of the signed-off database"). The segments over plan are the port
+report of the released database"). The segments over plan are the port
 segments at the pins (below), the request's and the ingest's second
 segments (304.1 and 338.9 um against 200 um), the current slot's second
 segment (402.4 um against 120 um), all eight bank command and eight bank
@@ -485,7 +487,7 @@ router has no per-net layer range; the report gives each segment's share
 of routed wire on its planned layers, 0% to 91%.
 
 Port registers lie away from their pins. The longest way of each port
-segment at the pins runs as below on the signed-off database (routed wire,
+segment at the pins runs as below on the released database (routed wire,
 and the straight distance in x plus y between the pin and the register).
 
 ================================  ========================  ===========  ==========
@@ -531,6 +533,6 @@ The limits below apply to the hand-off as it stands.
   and not with the Liberty models.
 
 The open items of the block stand in ``signoff/pending``, which is copied
-with the views. For the signed-off database it holds the bus report row and
+with the views. For the released database it holds the bus report row and
 one row on the sign-off command itself (a CI retry), and no row on timing,
 layout or function.

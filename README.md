@@ -13,12 +13,16 @@ register ring on the south edge.
 
 ![Routed layout](runs/canalo_sch_layout.png)
 
-The block is **signed off and released as 1.1**: the whole `signoff run` of
-its final database (flow of commit 0d010d8 on the RTL of commit 937c4db,
-built by `make signoff` from an empty build folder) reads SIGNOFF PASS in
-both modes, 28 checks passed and 6 not applicable (`runs/release.rst`, sections 8 to 10,
-`runs/signoff.csv`), and Release 1.1 is made of it (see Release 1.1
-below). Release 1.0 is commit 394e09f. The RTL is that of Release 1.0. It
+The block is **released as 1.1 and not signed off**: the whole `signoff
+run` of its final database (flow of commit 0d010d8 on the RTL of commit
+937c4db, built by `make signoff` from an empty build folder) reads SIGNOFF
+PASS in both modes, 28 checks passed and 6 not applicable
+(`runs/release.rst`, sections 8 to 10, `runs/signoff.csv`), but one of the
+project's own checks, the bus report, fails, so `make signoff` ends with
+status 2. Sign-off needs both. The bus plan has been missed by five
+placement attempts and stays listed with its best figure and cause (see
+Open), and Release 1.1 is made of the best routed database (see Release
+1.1 below). Release 1.0 is commit 394e09f. The RTL is that of Release 1.0. It
 was changed after freeze in one module, the summary select, whose replace
 decision no longer waits for the best key (proved cycle-equivalent to the
 frozen select of commit cb16d06, `runs/summary_sel.rst`). The outline stays
@@ -115,8 +119,12 @@ Open:
   session of its own). None shortened the bank segments, whose longest
   ways pass through logic that serves all eight banks, and each port's
   ready register takes state kept in the centre. Registering the shared
-  logic per bank in the RTL, the change that acts on that cause, was not
-  made; it adds a cycle to every bank access. The holds stay off by
+  logic per bank in the RTL was not made. Listed cell by cell on the
+  released database, 15 of the 16 bank ways run 215 to 392 um beyond
+  their bank channel, inside the centre, so a register at the channel
+  would leave that part over its 79 um trunk plus margin, and it would add
+  a cycle between the find and the bank, which changes the pipeline's
+  architecture (`runs/bus_stations.rst`, section 6). The holds stay off by
   default. OpenROAD cannot hold the bus nets to their planned layers: in a
   trial that gave them the clock layer range, 57% of their guide length
   lay on M5 and M6 against 50%, at -173.8 ps (`runs/bus_plan.rst`,
@@ -238,7 +246,7 @@ a strap on a fabric track; `make check-views-timing` compares the port arcs
 of both models with the block's own timing at the same corner, and
 `make check-views-timing-test` shows it refusing an arc made 10 ps late and
 a model written with the driving cell. The integration notes
-(`doc/integration.rst`) give the views' figures for the signed-off
+(`doc/integration.rst`) give the views' figures for the released
 database. None of the views is committed.
 
 ## Layout of the repository
