@@ -481,8 +481,10 @@ result segments (323.2 to 455.8 um against 173 to 176 um), the four link
 address segments (362.6 to 378.1 um against 247 um) and two of the four
 link data segments (484.7 and 509.9 um against 351 um). The causes are
 port registers placed away from their pins, stations shared by all banks
-placed away from the centre, and logic shared by all banks, whose outputs
-are not registered per bank. The plan's layers are not applied, because the
+placed away from the centre, and logic shared by all banks. Listed cell by
+cell, 15 of the 16 bank ways run 215 to 392 um inside the centre before
+they reach their bank channel (record "Bus stations held in placement",
+section 6). The plan's layers are not applied, because the
 router has no per-net layer range; the report gives each segment's share
 of routed wire on its planned layers, 0% to 91%.
 

@@ -275,7 +275,7 @@ not from router detours. On 15 ways the part beyond the channel alone is
 215 to 392 um. A register per bank at the channel's entrance would end
 the centre part of each way there. That part's plan would be the 79 um
 trunk, a limit of 139 um, and it would stay over on those 15 ways unless
-the centre placement changed as well. On six of the eight command ways the
+the centre placement changed as well. On seven of the eight command ways the
 part beyond is longer than the whole segment's limit.
 
 The part beyond wanders inside the centre. Bank 4's command way, backward

@@ -145,9 +145,9 @@ Open:
   ran beside it and it executes no project file, so the cause lies inside
   the command; `scripts/ci_steps.sh` runs that step again once in that case
   only, and `signoff/pending` lists it as a tool item. With signoff 1.6d
-  the same checks have since run eight times without the error, the last two at
-  `-j 8` on commit 0d010d8 on a new machine (`runs/release.rst`,
-  section 7), which does not show its cause is gone, so the retry stays.
+  the same checks have since run ten times without the error, the last two at
+  `-j 8` on commit 171b533 (`runs/release.rst`, section 11), which does not
+  show its cause is gone, so the retry stays.
 - Tool faults met in the flow: `repair_timing -setup` stopped on a database
   journal assertion in the session that built the tree (the repair now runs
   on the saved tree), and again after placement and at tree repair with the
