@@ -396,3 +396,67 @@ CI dry run of the records
 ``.ci/run`` in a clean clone of commit cd8618b (the release commit with
 these records), with an empty ``HOME`` and nothing else running, read
 ``ci: 16 passed, 0 failed`` in 28 minutes 20 seconds.
+
+11. Checks on the Release 1.1 database, second session
+------------------------------------------------------
+
+On 2026-12-23, later on the same machine, with the build folder of
+sections 8 to 10 kept, the following were run against the database of
+section 8. No flow stage was run again.
+
+The CI retry
+~~~~~~~~~~~~
+
+The function step of CI was run twice more as CI ran it at commit 171b533,
+without the retry (``signoff run signoff/canalo_sch.toml --only
+lock,design,bench,mutants,coverage -j 8``, signoff 1.6d), beside one DRC
+draw at ``-j 4``. Both read 5 passed, in 188 and 196 seconds, with the same
+bench figures and the same two mutant survivors, and neither printed "Text
+file busy". Ten clean runs in all; the retry and its tool row stay.
+
+More DRC draws
+~~~~~~~~~~~~~~
+
+The sign-off command's DRC deck runs on a draw of 190 of the die's 950
+windows of 10 um. Four more draws were run (``--only drc --seed N`` for N
+from 4 to 7, ``-j 4`` each, three side by side, about 24 minutes each), and
+every one passed 3 of 3 items with no deck violation; 109,134 to 111,911
+markers in 15 or 16 stock rules were not judged, as before. These are
+partial runs, not sign-off.
+
+``scripts/trials/drc_window_union.py`` locates each draw's windows from the
+vias in its clips and counts the windows that the draws cover together.
+The draws are not uniform: they favour the bank channels and the centre,
+74 windows lie in each of the first four draws, and the draws after the
+third added 20 to 25 windows each.
+
+===============================  ======  ===========  =======
+Draw                             Passed  New windows  Covered
+===============================  ======  ===========  =======
+recorded run (default seed)      yes     190          190
+seed 2                           yes     72           262
+seed 3                           yes     39           301
+seed 4                           yes     23           324
+seed 5                           yes     21           345
+seed 6                           yes     25           370
+seed 7                           yes     20           390
+===============================  ======  ===========  =======
+
+The seven draws together cover 390 of the 950 windows (41%). Of the 560
+windows that no draw reached, 290 lie more than half over a macro, where
+only the wiring over the macros and the power grid are drawn, and 270 over
+rows of standard cells, which hold 550 windows in all. The 560 windows were
+not checked by the deck.
+
+CI with the groups side by side
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/ci_steps.sh`` now runs the function checks (reference model,
+sign-off function step at ``-j 6``, the bench at both bank counts and the
+race bench) beside synthesis and placement, the reset simulations beside
+placement, and the scan simulations beside the early sign-off and the
+placement checks. Placement keeps 8 threads. ``.ci/run`` in a clean clone
+of commit d8e4f9c, with an empty ``HOME`` and nothing else running, read
+``ci: 16 passed, 0 failed`` in 1,025 seconds (17 minutes), against 28
+minutes 20 seconds for commit cd8618b in section 10. The function group
+ended after 318 seconds, and placement took 810 seconds of the rest.
