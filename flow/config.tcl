@@ -117,6 +117,18 @@ if {[info exists ::env(STATION_HOLDS)]} {
     set station_holds $::env(STATION_HOLDS)
 }
 
+# Paths into and out of the calendar and link macros tightened by this much
+# (ps) during global placement only, so that the timing-driven placer
+# weights the bank and link ways. A trial, off at 0 (runs/bus_stations.rst).
+set bus_budget_ps 0
+if {[info exists ::env(BUS_BUDGET_PS)]} {
+    set bus_budget_ps $::env(BUS_BUDGET_PS)
+}
+set bus_budget_weight 1.9
+if {[info exists ::env(BUS_BUDGET_WEIGHT)]} {
+    set bus_budget_weight $::env(BUS_BUDGET_WEIGHT)
+}
+
 # Port register groups placed together and clocked from a branch of their
 # own, so that their clock skew stays inside the port budget
 set port_register_groups {dispatch {disp_rsp_* disp_req_*}}

@@ -29,12 +29,51 @@ if {$station_holds} {
 # above the average density keeps each unit together near its macros.
 set place_density 0.60
 set_placement_padding -global -left $place_padding_sites -right $place_padding_sites
+
+# Bus budgets (trial)
+# The bank ways wander through the centre with slack to spare, so the
+# timing-driven placer leaves them alone. A tighter delay on every path into
+# and out of the calendar and link macros puts their nets among the ones it
+# weights. The budget is lifted again before repair.
+set budget_into {}
+set budget_from {}
+if {$bus_budget_ps > 0} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni {fakeram7_256x256 fakeram7_2048x39}} continue
+        foreach iterm [$inst getITerms] {
+            set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+            if {[[$iterm getMTerm] getName] eq "clk"} {
+                lappend budget_from $pin
+            } elseif {[$iterm isInputSignal]} {
+                lappend budget_into $pin
+            }
+        }
+    }
+    set budget_delay [expr {[get_property [get_clocks core_clk] period] - $bus_budget_ps}]
+    set_max_delay $budget_delay -to $budget_into
+    set_max_delay $budget_delay -from $budget_from
+    puts [format "place: bus budget %d ps, %d macro inputs, %d macro clocks" \
+        $bus_budget_ps [llength $budget_into] [llength $budget_from]]
+    report_worst_slack -max
+}
+
+set budget_options {}
+if {$bus_budget_ps > 0} {
+    set budget_options [list -timing_driven_net_weight_max $bus_budget_weight]
+}
 global_placement \
     -pad_left $place_padding_sites \
     -pad_right $place_padding_sites \
     -timing_driven \
+    {*}$budget_options \
     -routability_driven \
     -density $place_density
+
+if {$bus_budget_ps > 0} {
+    unset_path_exceptions -to $budget_into
+    unset_path_exceptions -from $budget_from
+    report_worst_slack -max
+}
 
 if {$station_holds} {
     set station_step release

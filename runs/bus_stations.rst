@@ -219,6 +219,8 @@ Held flow (section 2)           placement -63.5 ps, tree         one-cycle find 
                                 -178.7 ps                        between fixed centre points
 Centre stations by region       24 of 34 over at placement,      as trials 2 and 4; reset and count
 (section 4)                     -88.8 ps                         to the east-held ingest ready
+Budgets on the macro paths      24 of 34 over at placement,      command ways shorter, result ways
+during global placement         +5.5 ps (section 7)              longer; cells of the find shared
 ==============================  ===============================  ===================================
 
 Every attempt changed placement only. What the ways show is a property of
@@ -301,5 +303,46 @@ of the find of pop k + 1 in that same cycle. With a register per bank, the
 count arrives a cycle later, in the find of pop k + 2, so the find would
 need a second candidate level or a stall between pops of one bucket. That is a change of the pipeline's architecture, which would need
 its own review and the Murphi model of the bank pipeline again, and not a
-repair of the bus plan. The table of section 5 stands, with this section as
-its last line of evidence.
+repair of the bus plan. Section 7 adds one more placement attempt to the
+table of section 5.
+
+7. Budgets on the macro paths during global placement
+-----------------------------------------------------
+
+Section 6 shows that the bank ways are long because their cells lie far
+apart, and the ways have slack to spare, so the timing-driven placer has
+no reason to pull them together. This attempt gives it one. With
+``BUS_BUDGET_PS`` set (``flow/place.tcl``, off by default), every path into
+an input of the 12 calendar and link macros (2,336 pins) and every path
+from their clock pins gets a maximum delay of the clock period less the
+budget, during global placement only. The budget is lifted before the
+placement repair, and ``BUS_BUDGET_WEIGHT`` sets the placer's largest net
+weight (``-timing_driven_net_weight_max``, 1.9 by default). Two runs of
+``flow/place.tcl`` from the released floorplan and grid were made side by
+side on 7 threads each, both with a budget of 200 ps: A at the default
+weight and B at a weight of 5. The reference is the released flow's
+placement (12 threads). Lengths are the bus report's placement estimate
+(``BUS_LENGTHS=placement``), in um.
+
+================================  ========  =========  =========
+Figure                            Released  A (1.9)    B (5)
+================================  ========  =========  =========
+Placement WNS (ps)                +5.9      +7.3       +5.5
+Design area (um2)                 45,296    45,428     45,430
+Segments over at placement        23 of 34  24 of 34   24 of 34
+Bank command, shortest to longest 332-444   281-445    286-394
+Bank command, mean                389       354        331
+Bank result, shortest to longest  305-407   299-480    290-464
+Bank result, mean                 342       378        362
+Link data 2 and 3                 398, 422  388, 404   402, 419
+================================  ========  =========  =========
+
+The budget shortened the bank command ways by 9% (A) and 15% (B) on
+average and lengthened the bank result ways by 11% and 6%, and none of the
+16 came within its limit of 256 to 260 um. The other segments moved by up
+to 36 um either way, and one more segment (the response's before segment,
+277.0 and 287.6 um against 265) went over. The command cones moved towards
+their macros and the result cones spread, probably because both share
+cells of the find. The trials ran on 7 threads against the reference's 12,
+so part of each difference may come from the thread count. The attempt
+stopped at placement, and the knob stays off by default.

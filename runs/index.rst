@@ -367,6 +367,16 @@ The table lists every run that decided something.
      - 0 router markers
      - 45,669, 51%
      - release.rst
+   * - place, budgets on the macro paths, 200 ps, weights 1.9 and 5 (7 threads each)
+     - 937c4db
+     - placement (ideal clocks)
+     - +7.3, +5.5
+     - 0
+     - +3.0, +2.6
+     -
+     -
+     - 45,428 and 45,430, 50%
+     - bus_stations.rst
 
 The sizing of the calendar banks is recorded in ``sizing.rst``, the
 re-pipelining of the core in ``rtl_timing.rst``, the testbench's mutant
