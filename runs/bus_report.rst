@@ -60,8 +60,11 @@ The longest ways show the three causes of ``bus_plan.rst``, section 3:
   all eight banks, between the centre and the bank channels.
 
 Five attempts at holding the stations in placement are in
-``bus_stations.rst``, section 5; none shortened the bank segments, and none
-was taken into the default flow. The item stays in ``signoff/pending``.
+``bus_stations.rst``, section 5, and a sixth, with budgets on the macro
+paths during global placement, in section 7. None brought a bank segment
+within its limit, and none was taken into the default flow. The bank ways
+are listed cell by cell in section 6 of that record. The item stays in
+``signoff/pending``.
 
 2. The database of Release 1.0
 ------------------------------

@@ -19,7 +19,7 @@ run` of its final database (flow of commit 0d010d8 on the RTL of commit
 PASS in both modes, 28 checks passed and 6 not applicable
 (`runs/release.rst`, sections 8 to 10, `runs/signoff.csv`), but one of the
 project's own checks, the bus report, fails, so `make signoff` ends with
-status 2. Sign-off needs both. The bus plan has been missed by five
+status 2. Sign-off needs both. The bus plan has been missed by six
 placement attempts and stays listed with its best figure and cause (see
 Open), and Release 1.1 is made of the best routed database (see Release
 1.1 below). Release 1.0 is commit 394e09f. The RTL is that of Release 1.0. It
@@ -55,7 +55,7 @@ typical-only SRAM timing views are estimates.
 | Static IR drop | at most 3% per rail | 2.81% (19.6 mV) on VSS, 2.69% (18.9 mV) on VDD, both at the reject queue's register file (estimate: macro power from the macros' Liberty plus the per-macro figures of the limits, 90.3 mW in all) | recorded sign-off run (`runs/release.rst`, section 9) |
 | DRC and LVS | no class beyond a stock block's | DRC 3 of 3 items and LVS 7 of 7 items pass, 0 deck violations; 0 router markers. The deck ran on 190 of the die's 950 windows, and 108,842 markers in 15 rules that stock blocks also break were not judged (sign-off notes); six more draws passed too, and the seven cover 390 of the 950 windows | recorded sign-off run (`runs/release.rst`, section 9); draws in sections 10 and 11 |
 | Port-register clock skew (own limit, 30 ps) | at most 30 ps from the mean | Every group passes at SS and FF; the widest is the ingest group, 23.3 ps from the register mean at SS; dispatch groups 12.1 ps | `make check-port-clock` in the own checks of `runs/release.rst`, section 9 |
-| Bus lengths against the bus plan (own limit) | plan + 25% + 40 um | 29 of 34 segments over, routed, every one with positive slack (worst +7.6 ps, bank command); five attempts in placement listed under Open | `make check-bus` in the own checks of `runs/release.rst`, section 9 (`runs/bus_report.rst`); attempts in `runs/bus_stations.rst`, section 5 |
+| Bus lengths against the bus plan (own limit) | plan + 25% + 40 um | 29 of 34 segments over, routed, every one with positive slack (worst +7.6 ps, bank command); six attempts in placement listed under Open | `make check-bus` in the own checks of `runs/release.rst`, section 9 (`runs/bus_report.rst`); attempts in `runs/bus_stations.rst`, sections 5 to 7 |
 | Testbench mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20; one survivor proved to change no output (`make proof-pop-hold`) | `runs/mutants.rst`, commit 127322b |
 | Coverage | 90% of lines and branches | 99.8%, 99.2% | recorded sign-off run (`runs/signoff.csv`) |
 
@@ -107,16 +107,18 @@ Open:
 - The bus plan is not met. The bus report follows each segment's own ways
   from its from stations to its to stations (34 segments). On the
   database of Release 1.1, 29 of 34 routed segments are over plan plus
-  margin, every one with positive slack (`runs/bus_report.rst`). Five
+  margin, every one with positive slack (`runs/bus_report.rst`). Six
   attempts changed placement only, and each was judged at placement or at
-  the tree (`runs/bus_stations.rst`, section 5): port and shared registers
+  the tree (`runs/bus_stations.rst`, sections 5 and 7): port and shared registers
   fixed at their pins and on a centre grid (22 of 34 over at placement,
   -0.3 ps); port logic and shared logic pulled after placement (23 of 34,
   +6.05 ps, tree -71.6 ps); handshake registers held with their port
   (-376.1 ps, repair stopped); the held flow (`STATION_HOLDS=1`,
   placement -63.5 ps, tree -178.7 ps); and centre stations kept in their
   boxes (`STATION_HOLDS=2`, 24 of 34 over, -88.8 ps after a repair in a
-  session of its own). None shortened the bank segments, whose longest
+  session of its own); and budgets on the macro paths during global
+  placement (`BUS_BUDGET_PS=200`, 24 of 34 over, +5.5 ps). None brought a
+  bank segment within its limit, whose longest
   ways pass through logic that serves all eight banks, and each port's
   ready register takes state kept in the centre. Registering the shared
   logic per bank in the RTL was not made. Listed cell by cell on the
