@@ -114,13 +114,13 @@ Open:
   -0.3 ps); port logic and shared logic pulled after placement (23 of 34,
   +6.05 ps, tree -71.6 ps); handshake registers held with their port
   (-376.1 ps, repair stopped); the held flow (`STATION_HOLDS=1`,
-  placement -63.5 ps, tree -178.7 ps); and centre stations kept in their
+  placement -63.5 ps, tree -178.7 ps); centre stations kept in their
   boxes (`STATION_HOLDS=2`, 24 of 34 over, -88.8 ps after a repair in a
   session of its own); and budgets on the macro paths during global
   placement (`BUS_BUDGET_PS=200`, 24 of 34 over, +5.5 ps). None brought a
-  bank segment within its limit, whose longest
-  ways pass through logic that serves all eight banks, and each port's
-  ready register takes state kept in the centre. Registering the shared
+  bank segment within its limit. The longest bank ways pass through logic
+  that serves all eight banks, and each port's ready register takes state
+  kept in the centre. Registering the shared
   logic per bank in the RTL was not made. Listed cell by cell on the
   released database, 15 of the 16 bank ways run 215 to 392 um beyond
   their bank channel, inside the centre, so a register at the channel
