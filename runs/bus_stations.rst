@@ -345,4 +345,7 @@ to 36 um either way, and one more segment (the response's before segment,
 their macros and the result cones spread, probably because both share
 cells of the find. The trials ran on 7 threads against the reference's 12,
 so part of each difference may come from the thread count. The attempt
-stopped at placement, and the knob stays off by default.
+stopped at placement, and the knob stays off by default. With it off,
+``flow/place.tcl`` of commit 251f057 placed the released floorplan and grid
+on 12 threads into a database whose DEF is byte-identical to that of the
+released placement.
