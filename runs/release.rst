@@ -459,4 +459,7 @@ placement checks. Placement keeps 8 threads. ``.ci/run`` in a clean clone
 of commit d8e4f9c, with an empty ``HOME`` and nothing else running, read
 ``ci: 16 passed, 0 failed`` in 1,025 seconds (17 minutes), against 28
 minutes 20 seconds for commit cd8618b in section 10. The function group
-ended after 318 seconds, and placement took 810 seconds of the rest.
+ended after 318 seconds, and placement took 810 seconds of the rest. The
+same run on commit 000d8a5, whose placement script holds the budget trial
+of ``bus_stations.rst`` section 7 (off), read 16 passed in 1,118 seconds
+(19 minutes), placement 909 seconds.
