@@ -418,7 +418,7 @@ More DRC draws
 ~~~~~~~~~~~~~~
 
 The sign-off command's DRC deck runs on a draw of 190 of the die's 950
-windows of 10 um. Four more draws were run (``--only drc --seed N`` for N
+windows of 10 um. Four more draws were run first (``--only drc --seed N`` for N
 from 4 to 7, ``-j 4`` each, three side by side, about 24 minutes each), and
 every one passed 3 of 3 items with no deck violation; 109,134 to 111,911
 markers in 15 or 16 stock rules were not judged, as before. These are
@@ -445,8 +445,26 @@ seed 7                           yes     20           390
 The seven draws together cover 390 of the 950 windows (41%). Of the 560
 windows that no draw reached, 290 lie more than half over a macro, where
 only the wiring over the macros and the power grid are drawn, and 270 over
-rows of standard cells, which hold 550 windows in all. The 560 windows were
-not checked by the deck.
+rows of standard cells, which hold 550 windows in all.
+
+Six more draws (seeds 8 to 13, three side by side at ``-j 4``, about 24
+minutes each) passed 3 of 3 items with no deck violation, with 108,778 to
+112,982 stock markers in 15 or 16 rules. They added 12 to 22 windows each:
+
+===============================  ======  ===========  =======
+Draw                             Passed  New windows  Covered
+===============================  ======  ===========  =======
+seed 8                           yes     14           404
+seed 9                           yes     16           420
+seed 10                          yes     22           442
+seed 11                          yes     21           463
+seed 12                          yes     16           479
+seed 13                          yes     12           491
+===============================  ======  ===========  =======
+
+The 13 draws cover 491 of the 950 windows (52%). Of the 459 that no draw
+reached, 238 lie more than half over a macro and 221 over rows of standard
+cells. These 459 windows were not checked by the deck.
 
 CI with the groups side by side
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -53,7 +53,7 @@ typical-only SRAM timing views are estimates.
 | SLVT share | at most 28% of cells | 16.0% after synthesis (commit 937c4db); 10.8% on the final database (7,365 of 68,151 cells) | synthesis log; `make check-slvt` (final database) in the own checks of `runs/release.rst`, section 9 |
 | Outline | 3:2 from 48% utilization | 370.656 x 247.320 um, frozen | floorplan log, commit cb16d06 |
 | Static IR drop | at most 3% per rail | 2.81% (19.6 mV) on VSS, 2.69% (18.9 mV) on VDD, both at the reject queue's register file (estimate: macro power from the macros' Liberty plus the per-macro figures of the limits, 90.3 mW in all) | recorded sign-off run (`runs/release.rst`, section 9) |
-| DRC and LVS | no class beyond a stock block's | DRC 3 of 3 items and LVS 7 of 7 items pass, 0 deck violations; 0 router markers. The deck ran on 190 of the die's 950 windows, and 108,842 markers in 15 rules that stock blocks also break were not judged (sign-off notes); six more draws passed too, and the seven cover 390 of the 950 windows | recorded sign-off run (`runs/release.rst`, section 9); draws in sections 10 and 11 |
+| DRC and LVS | no class beyond a stock block's | DRC 3 of 3 items and LVS 7 of 7 items pass, 0 deck violations; 0 router markers. The deck ran on 190 of the die's 950 windows, and 108,842 markers in 15 rules that stock blocks also break were not judged (sign-off notes); 12 more draws passed too, and the 13 cover 491 of the 950 windows | recorded sign-off run (`runs/release.rst`, section 9); draws in sections 10 and 11 |
 | Port-register clock skew (own limit, 30 ps) | at most 30 ps from the mean | Every group passes at SS and FF; the widest is the ingest group, 23.3 ps from the register mean at SS; dispatch groups 12.1 ps | `make check-port-clock` in the own checks of `runs/release.rst`, section 9 |
 | Bus lengths against the bus plan (own limit) | plan + 25% + 40 um | 29 of 34 segments over, routed, every one with positive slack (worst +7.6 ps, bank command); six attempts in placement listed under Open | `make check-bus` in the own checks of `runs/release.rst`, section 9 (`runs/bus_report.rst`); attempts in `runs/bus_stations.rst`, sections 5 to 7 |
 | Testbench mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20; one survivor proved to change no output (`make proof-pop-hold`) | `runs/mutants.rst`, commit 127322b |
@@ -215,9 +215,9 @@ What the release holds:
   commit rebuilt the same final DEF and netlist, read SIGNOFF PASS with
   every recorded figure equal and passed 20 of 21 own checks, the bus
   report failing (`runs/release.rst`, section 10).
-- DRC: six more draws of the deck's windows (`--seed 2` to `7`) passed
-  with no violation. The seven draws cover 390 of the die's 950 windows,
-  and the other 560 were not checked (`runs/release.rst`, sections 10 and
+- DRC: 12 more draws of the deck's windows (`--seed 2` to `13`) passed
+  with no violation. The 13 draws cover 491 of the die's 950 windows,
+  and the other 459 were not checked (`runs/release.rst`, sections 10 and
   11).
 
 ## Release 1.0
