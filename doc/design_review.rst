@@ -13,7 +13,7 @@ concrete cases through the plan and reported only faults shown by a failing
 case. The findings of the first review are R1 to R11 and those of the second
 S1 to S5. D1 to D9 were found while the specification, the cycle model and
 the two Murphi models were written, which are described in the Canalo-SCH
-Specification and Physical Plan, sections 4 and 5. The design was then built
+Specification and Physical Plan, sections 5 and 6. The design was then built
 with a different scheduling core, and its changes are reviewed in section 2.
 Covering tests are runs of the testbench ``tb/canalo_sch_tb.sv``
 (``+test=NAME``), and a case marked planned is not yet in its run.
@@ -293,6 +293,91 @@ The changes and their status are listed below.
      - fixed in the RTL and proved equivalent to the select of commit cb16d06. Placed, the group has +5.9 ps against -26.0 ps (runs/route_select.rst)
      - equivalence proof (``make proof-summary-sel``), every testbench run
 
+
+Registered Crossings
+====================
+
+The pipeline was changed so that every long bus is wire between registers
+held in their regions (Canalo-SCH Specification and Physical Plan, section
+3). The change was reviewed before design work by independent reads of the
+requirements, the plan and the pipeline as built, on ordinary operation, on
+limits and mode changes, and on the budgets. Its findings are R12 to R17.
+The rows X1 to X6 are decisions taken while the specification, the cycle
+model, the bank pipeline model and the RTL were written. A covering case
+named ``case`` in a run is a case inside that testbench run, shown to fail
+on a copy of the RTL with the fault put in.
+
+The findings and their coverage are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 32 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R12
+     - Bucket B holds F1 and F2, and C, D, E one flow each. Pops of C, D and E issued on the guess that B empties picked their buckets before B's count reached the centre, and a cancel then lost the flows of C and D
+     - high
+     - A pop found while older pops are in flight is provisional. Its bank keeps the popped head as an undo copy for three edges after the pick and holds the bucket from write-back and clear. A live pop whose bucket kept flows squashes every younger pop in flight, the squash reaches every bank, and a request is bound only in F
+     - case ``kept_bucket_order`` in test=latency, Murphi bank model (hazard runs without the undo and without the squash)
+   * - R13
+     - With the head fill sent from the centre, the head reached the bank one cycle after the next pick of the same bucket, which took the old head again: F1 dispatched twice, F2 lost
+     - high
+     - P7 is registered in its link channel after the select of its two macros and the write merge, and drives a fill register in every bank channel at t+7, bypassed into the pick. A held bucket takes a fill only four edges after its pick
+     - test=same_bucket, case ``pops_meet_ingest`` in test=same_bucket, Murphi hazard run with the fill taken at any age
+   * - R14
+     - The response register could not be fed from the link macro pins under the crossing rule
+     - medium
+     - The response is loaded from P7 and from the confirm register W, with a two-way west and east select inside its station. Latency 9 cycles, at the bound
+     - test=latency, bus report segment ``link_word``
+   * - R15
+     - A class 7 ingest to bank b while class 7 pops run back to back on b, with the table full of settled groups, reached the select too late for the 32-cycle bound
+     - medium
+     - Pops and ingests take turns on a bank, the skid is short (8 ingest credits), horizon rejects do not hold it, and the find waits for the bucket of the skid head. The delay is derived in section 4.10 of the plan
+     - case ``turns_on_one_bank`` in test=collide, visibility check of every run, Murphi visibility model
+   * - R16
+     - Two full-bucket rejects to different banks left out of acceptance order when the first lost its port to a pop
+     - medium
+     - No ingest waits at its bank. An ingest issues only when its bank takes it at once, takes four edges from I to G, and horizon rejects pass through the same stages, so rejects leave in acceptance order without a reorder buffer (X2)
+     - case ``rejects_across_banks`` in test=limits
+   * - R17
+     - Entries written back at a group change or a retire kept the bits of buckets whose pops had not yet reported, and a later pop read count 0
+     - high
+     - An entry is written back only while no pop of its group is in flight, and the find drains at a group change
+     - case ``pops_across_changes`` in test=wrap
+   * - X1
+     - The squash of R12 marks no pop with the pop it depends on. Every younger pop in flight is squashed when a live pop's bucket keeps flows
+     - low
+     - Decision. Marking needs a rank compare against four pops in flight on the find's path, and in the workload no pop is squashed. A bucket that keeps flows costs four cycles
+     - test=latency, test=random
+   * - X2
+     - The plan's reorder buffer for rejects (R16)
+     - low
+     - Not built, see R16. Order follows from the fixed ingest latency
+     - case ``rejects_across_banks`` in test=limits
+   * - X3
+     - An ingest to a deep bucket that is popped every few cycles found a pop of its bucket in flight at every try and held the skid until the bucket emptied
+     - medium
+     - The find waits rather than issue a pop to the skid head's bucket
+     - case ``pops_meet_ingest`` in test=same_bucket
+   * - X4
+     - With the link claims counted only from I to G, the free counts that the centre sees, two edges old, missed the writes of two ingests, and a buffer overflowed with every flow on one link macro
+     - high
+     - The claims are counted until the writes show in the free counts the centre holds
+     - cycle model, link buffer table
+   * - X5
+     - A horizon reject that waited for the ingests ahead of it to resolve held the skid, and one ingest in four past the horizon cut ingests to 0.444 a cycle
+     - medium
+     - A horizon reject passes through I to G without a bank command and is pushed at G
+     - cycle model, case ``rejects_across_banks`` in test=limits
+   * - X6
+     - A bank that receives a command every other cycle writes no bucket back, because a write-through needs the pick cycle free. Pops alternating between two banks run at 0.540 a cycle in the cycle model
+     - low
+     - Open. The workload reaches its targets, and the requirement's rate is judged by it. A register for the lost write-through word would remove the loss at the cost of 256 flops a bank
+     - cycle model, two-bank case
 
 Cases Found Sound
 =================

@@ -209,7 +209,7 @@ not time paths between them. Inside the block the only crossing is the
 register crossing between the ring node and the core, a four-phase
 handshake in which only ``req``, ``ack`` and the core's in-reset indication
 pass through two-flop synchronizers, while address, data and outcome are
-held stable (Canalo-SCH Specification and Physical Plan, section 6.2). The
+held stable (Canalo-SCH Specification and Physical Plan, section 7.2). The
 SDC views bound each crossing to one core period without clock latency and
 remove hold across it, and the cluster's constraints must keep these lines.
 

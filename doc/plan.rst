@@ -79,7 +79,7 @@ Link and bitmap
 ---------------
 
 A link word is ``{6'b0, next[12:0], handle[19:0]}``, and the macro of a flow
-is chosen by the fold of section 3.8. The link macro has no write mask, so
+is chosen by the fold of section 4.7. The link macro has no write mask, so
 appending to a non-empty bucket reads the old tail's word and writes it back
 with the new next pointer. A bitmap word holds the 64 buckets
 of one class and group, bit ``slot[5:0]``, and is written through its bit
@@ -98,34 +98,106 @@ into the word, and the regfile models have other ports), so the project keeps
 an overwrite model of each macro in ``rtl/macros/``. Synthesis reads the
 Liberty and LEF views instead.
 
+Regions and Crossings
+=====================
+
+Regions
+-------
+
+The block is divided into regions, and every long bus is wire between
+registers that are held in their regions. Release 1.1 closed the find and the
+bank pick in one cycle between the centre and a bank channel, through 15 to
+20 levels of logic that served all eight banks, and took each port's ready
+from state kept in the centre. Its routed bus report had 29 of 34 segments
+over plan, because the length of such a way follows wherever the placer puts
+that logic (run record "Bus stations held in placement"). The latency of 6
+cycles left three stages under the bound of 9, and they are spent here on
+registered crossings.
+
+The regions and their contents are listed below. Each region is a box
+written by the floorplan script from the bus plan (section 8.5), and the top
+level instantiates one unit for each region, or several units that belong to
+one region.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - Region
+     - Contents
+     - Instances
+   * - West port box
+     - request input register and credit counter, confirm register, response output register with its select
+     - ``u_west_port``
+   * - East port box
+     - ingest input register and credit counter, reject output FIFO
+     - ``u_east_port``
+   * - North slot box
+     - current slot input register
+     - ``u_slot_port``
+   * - Centre
+     - summary, select table, find, request queue, skid, horizon check, bitmaps, reject queue, counters
+     - ``u_summary_sel``, ``u_req_queue``, ``u_pop_pipe``, ``u_enq_pipe``, ``u_rej_queue``, ``g_bitmap``, ``u_csr``
+   * - West and east bank channels
+     - four bank pipelines each (two at 4 banks), with their command, result and fill registers
+     - ``u_west_banks``, ``u_east_banks``
+   * - West and east link channels
+     - two link ports each, with their command registers, write buffers and P7
+     - ``u_west_links``, ``u_east_links``
+   * - South ring box
+     - ring node, core reset synchronizer
+     - ``u_ring_node``, ``u_core_reset``
+
+Bank ``b`` belongs to the west channel when ``b`` is below
+``CALENDAR_BANKS / 2``, and link macro ``m`` to the west channel when ``m``
+is below 2, as the floorplan places the macros.
+
+Crossing rule
+-------------
+
+Logic sits inside one region. A signal that leaves a region leaves from a
+station and reaches a station in the other region through buffers and
+inverters only, so no one-cycle path runs through logic in two regions. A
+station is a register or a macro pin together with its own enable, scan and
+input select cells. Where a register takes the same signal from the two
+channels of one kind (west and east), its two-way select by the valid bits of
+the sources is counted in the station. The reset and the scan enable are
+distributed by buffer trees and are outside the rule.
+
+A station is placed in a station box a few microns across inside its region,
+on the side that faces the crossing. It then has a whole cycle of wire on
+that side and its region's logic on the other. Holding it there stretches no
+one-cycle loop, which is what broke the earlier holds.
+
 Pipelines
 =========
 
 Dispatch
 --------
 
-The dispatch path is loaded at 7 consecutive edges, from the request input
-register at the edge that takes the request (edge 0) to the response output
-register at edge 6. The latency is therefore 6 cycles, three under the bound
-of 9, and the spare stages are kept for stations on long buses. The stages
-are listed below for a request that finds its bucket at once.
+A request is answered in 9 cycles, at the bound. The stages are listed below
+for a request that finds its bucket at once, from the request input register
+at the edge that takes the request (edge 0) to the response output register.
 
-====  =======  ================================================================  ===============
-Edge  Stage    Work                                                              Place
-====  =======  ================================================================  ===============
-0     P1       request input register, find against the select table             north-west row
-1     R        pop issue register                                                centre
-2     P4       bank operation, address latched in the macro, cancel if needed    bank channel
-3     P5       bucket picked, count and head registered, request bound           bank channel
-4     P6       link address of the head latched                                  link strip
-5     P7       link word registered, handle and next flow                        link channel
-6     output   response output register, loaded from P7                          north-west row
-====  =======  ================================================================  ===============
+====  ========  ============  ===============================================================
+Edge  Stage     Region        Work
+====  ========  ============  ===============================================================
+0     P1        west box      request input register
+1     Q         centre        request queue input register, bypass to the queue head
+2     R         centre        pop issue register, after the find
+3     C         bank channel  bank command register of the pop's bank
+4     O         bank channel  operation register, calendar macro latches the word address
+5     P5        bank channel  bucket picked, head and emptied flag in the channel's result register
+6     F, L      centre, link  F: emptied flag in the centre. L: link command register
+7     K         centre        confirm register (thread and class), link macro latches the address
+8     W, P7     west, link    W: confirm register in the west box. P7: link word registered
+9     response  west box      response output register, from W and one channel's P7
+====  ========  ============  ===============================================================
 
-Every path that crosses the block starts and ends at a register. The find
-ends at R in the centre, the late count from the bank reaches only registers
-of the centre, and the response register is loaded from P7 with no logic
-between them.
+The find ends at R. R drives the command registers of every bank, and P5
+drives the link command registers of both link channels and the F register.
+P7 drives the response register and the fill register of both bank channels.
+For a pop in R at edge t, the stages follow at t+1 (C) to t+7 (response).
 
 Select table
 ------------
@@ -134,10 +206,10 @@ The select does not feed the request path directly. In every cycle it picks
 the best class and group from the 256 summary flops, leaving out groups that
 are already fetched, and reads that group's bitmap word into a free entry of
 a 6-entry table (``TABLE_ENTRIES``). In the current group it uses the word in
-flops masked to the slots at or before ``now_slot``, so a group holding only
-future slots is never fetched. A group that outranks the worst entry of a
-full table retires that entry. A newly due bucket of a higher class
-therefore does not wait for the table to drain.
+flops masked to the slots at or before ``now_c`` (section 4.9), so a group
+holding only future slots is never fetched. A group that outranks the worst
+entry of a full table retires that entry. A newly due bucket of a higher
+class therefore does not wait for the table to drain.
 
 The select and its update take one cycle. The first candidate group of each
 class is found one-hot by a prefix OR of logarithmic depth, in window order
@@ -147,9 +219,7 @@ entry is outranked when a higher class has a candidate, or when its own
 class has a candidate ahead of its group in the window, and the worst entry
 is found one-hot by pairwise key compares. This is exact because every
 window register is loaded from the window group in the same cycle, so every
-candidate lies in the 16-group window. The select is proved equivalent,
-cycle by cycle from reset, to the select of commit cb16d06 (run record
-"Summary select without the best key in the replace decision").
+candidate lies in the 16-group window.
 
 Each entry tracks every bitmap set and clear of its group. Pop clears are
 merged into the entry and reach the bitmap macro only when the entry leaves
@@ -161,124 +231,163 @@ being read is merged into the loaded word. A group leaves the fetched set one
 cycle after its write-back, and its summary bit is cleared then if the word
 had emptied. A set in that cycle wins over the clear.
 
-When ``now_slot`` enters a new group, the find stops, every entry is written
-back, and the window is moved forward one group per cycle to the new group,
-counting overruns at each step. The current-group words are then reloaded
-from the bitmap (two cycles, even and odd classes), and the find restarts.
+An entry is written back, at a retire or at a group change, only while no
+pop of its group is in R to F. The emptied flag of a pop reaches the centre
+four cycles after R, and an entry written back before it would keep the bit
+of a bucket that is now empty. At a group change the find stops, the entries
+drain for up to five cycles and are written back, and the window is moved
+forward one group per cycle to the new group, counting overruns at each step.
+The current-group words are then reloaded from the bitmap (two cycles, even
+and odd classes), and the find restarts.
 
 Find and issue
 --------------
 
 The find looks at every usable entry, takes the best entry by class and rank,
-and within it the first set bit. It leaves out the buckets of the pops in R
-and P4 as if both pops empty them, and masks a bucket that the pop at P5 has
-emptied. It issues a pop only while the request queue holds more requests
-than the pops in R and P4, and a request is bound to its pop only when the
-pop leaves P4.
+and within it the first set bit. The emptied flag of a pop reaches the centre
+in F, four edges after R, so in the cycle that loads R at edge n+1 the pops
+in R at edges n, n-1, n-2 and n-3 are in flight with no count known. The find
+leaves out their buckets as if they emptied them. The pop in F at edge n has
+its flag, and its bucket is masked in that cycle if it emptied.
 
-A new pop is speculative when the bucket of the pop in R or P4 would still
-rank first. The count that the bank returns in the P4 cycle confirms it when
-that bucket empties. Otherwise the speculative pop is cancelled at its bank
-in its operation cycle (``pop_cancel``, from a register), where only the
-bucket update and the write-through look at the cancel. A cancelled pop has
-taken no request, so requests keep their order and nothing is replayed.
+A pop found while an older pop is in flight is provisional. When the flag of
+a live pop in F shows that its bucket kept flows, every younger pop in flight
+is squashed, because any of them may have been found below that bucket. The
+squash clears their live bits in the centre at the next edge, and a
+``squash`` register broadcast to every bank reaches the bank channels one
+edge later. In the squash cycle the find uses no in-flight masks, since every
+pop in flight is being squashed, and may issue at once. In the workload every
+pop empties its bucket and nothing is squashed.
 
-The best bucket is not passed over when its bank is busy. The find waits
-while the bank is full of held buckets or holds pops off for an ingest, and
-it sends no second pop in a row to a bank where an ingest waits. It also
-pauses while a link write buffer is starved (section 3.8). Every cycle in
-which a request waits and no pop is issued is a stall, counted by
-``CNT_STALL``.
+A pop is bound to a request in F. If it is still live there, the queue head
+is taken, and K is loaded with the thread and the class. K crosses to W in the
+west box, and W gates the response register. A squashed pop has taken no
+request, so requests keep their order and nothing is replayed. A pop in F
+that emptied its bucket clears the bit in its table entry at the same time.
 
-Visibility
-----------
-
-An entry can be outranked by a group outside the table that the select has
-not yet fetched, for example when a higher-ranked bucket of the same class
-becomes due while the table is full of settled entries. Short inversions are
-left alone, because most end within a few cycles. When an outside group has
-outranked a usable entry for 8 cycles (``INVERSION_LIMIT``), every entry below
-that group is held back from the next cycle until it is fetched.
-
-An ingest reaches the bitmap and summary about 14 cycles after acceptance
-under load (input register, skid buffer, bank grant, pick, bitmap set), and
-the hold-back can delay its first pop by up to 9 more cycles. The resulting
-figure of about 23 cycles stays under the specification's bound of 32, which
-every testbench run checks on every response. There is no proof of the
-figure, and a pattern of bank conflicts that delays a grant further has not
-been excluded.
+A pop is issued only while the request queue holds more requests than the
+live pops in R to F, so every live pop finds a request at its F. The best
+bucket waits rather than being passed over when its bank's full flag is set,
+when a link channel is starved (section 4.7), when an ingest lost its bank to
+the pop in R in the previous cycle (section 4.5), and when the skid head's
+ingest targets that bucket. The last rule keeps a deep bucket that is popped
+every few cycles from holding an ingest at the skid head until it empties.
+Every cycle in which a request waits and no pop is issued is a stall, counted
+by ``CNT_STALL``.
 
 Same-bucket pops
 ----------------
 
-Because the find leaves out the buckets of R and P4, two pops of one bucket
-are at least three cycles apart. A pop that leaves flows behind keeps its
-bucket head pending until the link word of the old head returns at P7 and is
-filled into the bank, which always happens before the next pick of that
-bucket. The same-bucket chain therefore runs from the link macro through P7
-to the bank's fill, with a register at every crossing, and a single deep
-bucket is served at one flow every three cycles. In the testbench run
-``same_bucket``, 20 pops from one bucket took 58 cycles. The rate
-requirement asks for one dispatch a cycle only when banks differ.
+The find leaves a bucket out until the flag of its pop arrives in F, so two
+pops of one bucket are at least five cycles apart. A pop that leaves flows
+behind keeps the bucket's head pending until the link word of the old head
+returns in P7 and is registered in the fill register of each bank channel at
+t+7. The next pop of that bucket is in R at t+5 at the earliest and picks in
+the cycle after t+7, where the fill register is bypassed into the pick. The
+same-bucket chain therefore runs from the link macro through P7 to the fill
+register, with a register at every crossing, and a single deep bucket is
+served at one flow every five cycles. The rate requirement asks for one
+dispatch a cycle only when banks differ.
 
 Enqueue
 -------
 
-The enqueue stages are listed below for an ingest that wins its bank at once.
+An ingest is added to its bucket at edge 5 and made visible at edge 7. The
+stages are listed below for an ingest that issues at once.
 
-====  ======  ==========================================================================
-Edge  Stage   Work
-====  ======  ==========================================================================
-0     E1      ingest input register, horizon check against ``now_slot`` of this edge
-1     skid    head of the two-entry skid buffer, bank request
-2     E4      bank granted, address latched in the macro
-3     E5      bucket picked, full check, count and tail registered
-4     write   bitmap set if the bucket was empty, link words queued in the write buffers
-====  ======  ==========================================================================
+====  =====  ============  ===================================================================
+Edge  Stage  Region        Work
+====  =====  ============  ===================================================================
+0     E1     east box      ingest input register
+1     X      centre        ingest input register of the centre, horizon check against ``now_c``
+2     I      centre        skid entry or bypass, issue register to one bank
+3     C      bank channel  bank command register
+4     O      bank channel  operation register, calendar macro latches the word address
+5     P5     bank channel  bucket picked, full check, count flags in the channel's result register
+6     G, L   centre, link  G: ingest result in the centre. L: link writes of the new flow and the old tail
+7     set    centre        bitmap set, summary set and table entry set if the bucket was empty
+====  =====  ============  ===================================================================
 
-An ingest requests its bank only when the link write buffers have room for its
-own flow and for its old tail. The free counts of the buffers are registered
-in the ingest unit, which adds the claims of the ingest that left E5 in the
-previous cycle. The grant is computed on both sides. The bank exports a block
-flag from its own state, and the ingest unit combines it with its request and
-the pop in R, so the request and the grant make no round trip. Every ingest
-also waits for one cycle after a bitmap set has delayed a table write-back, so
-that the write-back gets the port. A full-bucket reject is pushed at E5. A
-horizon reject is pushed from the skid head only when no older ingest is still
-in E4 or E5, so rejects of both causes leave in acceptance order.
+``now_c`` at edge 1 holds ``now_slot`` as sampled at the acceptance edge, so
+the classification of the datasheet is unchanged. The skid holds ingests in
+acceptance order, and its head issues to its bank when the bank's full flag
+is clear, the link write buffers have room for its claims, and no pop of its
+bucket is in R to F, and when the find does not issue a pop to the same bank
+in that cycle. The pop's one-hot bank is a late select there, and the pop
+goes first. An ingest that lost its bank to a pop marks the bank waiting, and
+the find leaves that bank alone in the next cycle if the pop in R went there,
+so the two take turns when both keep coming.
+
+Because a pop's bucket is held out of the enqueue until its flag arrives,
+and the provisional edges of a pop at its bank end before any later command
+to that bucket picks, no ingest ever picks a bucket with a provisional pop.
+Every ingest therefore takes a fixed 4 edges from I to G, and ingests resolve
+in issue order, which is acceptance order. A full-bucket reject is pushed at
+G. A horizon reject leaves the skid head like any other ingest, but goes
+down the stages from I to G as a slot without a bank command and is pushed
+at G. Rejects of both causes therefore leave in acceptance order without a
+reorder buffer, and a horizon reject does not hold the skid.
+
+The ingest keeps its flow, handle, class and slot in a delay line of the
+centre from I to G for the set and the reject. Its flow and handle also
+travel with the command to the bank, which forwards them with the old tail to
+the link channels, so every link write of an ingest enters a link command
+register at G, before any later pop's read.
 
 Bank ports and held buckets
 ---------------------------
 
-Every calendar bank has one port. A pop and an ingest that want the same bank
-take turns. An ingest that lost the port to a pop, or found the held buckets
-full, turns urgent and the find leaves that bank alone for a cycle, and a pop
-that found the bank full or urgent holds off new ingests for a cycle. When
-both keep coming, each side therefore gets every other cycle. Because a pop
-found now reaches the port one cycle later, a bank reports full while two held
-buckets are still free, and raises its pop hold already in the cycle in which
-a forced read-modify-write starts.
+Every calendar bank has one port, and the command in C always takes it.
+Write-throughs, read-modify-writes and the sweep use the port only in cycles
+without a command. A bucket changed by a pick is written straight back into
+the word it was read from when C is empty at the pick, and is otherwise held
+in one of ``HELD_BUCKETS`` held buckets of the bank and written later by a
+read-modify-write of its word. An operation on a held bucket uses the held
+copy.
 
-A bucket changed by a pick is written straight back into the word it was
-read from when the port is free in the next cycle. When a new operation takes
-the port, the bucket is held instead, in one of 4 held buckets per bank
-(``HELD_BUCKETS``), and is written later by a read-modify-write of its word.
-A pop that leaves flows behind also holds its bucket until the head arrives
-from the link read, which happens while the entry is 2 cycles old, and the
-bucket is then written again. An operation on a held bucket uses the held
-copy. With one free held bucket left, a write-back goes ahead of a waiting
-ingest, and a read-modify-write started because the held buckets ran out is
-not broken off by a pop.
+A pop is provisional at its bank for three edges after its pick (t+3 to
+t+5), because a squash caused by the flags of the four older pops reaches
+the bank at t+2 to t+5. Its held bucket keeps the popped head as an undo
+copy, stays valid until the pop is final even when it was written through,
+and is neither written back nor cleared in that time. A squash drops a pop
+that is still in O and restores every provisional bucket (count plus one,
+head from the undo copy, head not pending). A restored bucket is written back
+later. From t+6 the pop is final. The centre keeps every later command to
+that bucket out of the bank until then, so a restore never meets another
+change of the same bucket.
+
+A pop that leaves flows behind keeps its bucket's head pending. The fill
+register receives the next flow exactly four edges after the pick, and a held
+bucket takes a fill only at that age. A fill of a squashed pop therefore
+finds its bucket restored or already taken by a younger pop of another age,
+and is ignored.
+
+A bank raises its full flag while its free held buckets, less the commands in
+C and O, are at most ``HELD_MARGIN``, because the centre sees the flag one
+edge late and may issue that many more commands to the bank. Each bank runs
+its own sweep counter after a core reset, on the same schedule as the
+centre's, so no sweep signal crosses.
 
 Link ports
 ----------
 
-Every link macro has one port, and the pop's link read at P6 always wins it. Ingest writes wait in a 4-entry write buffer per
-macro (``LINK_ENTRIES``), and a pop read of a word with a write pending takes
-the pending value. An entry for an old tail has no handle yet, so its word is
-read and written back with the new next pointer. When pop reads have kept a
-buffer waiting for three cycles in a row, a registered starved flag pauses the
-find so that the port frees up.
+Every link macro has one port. The link command register L of each link
+channel takes the pop read and the two ingest writes from the result
+registers of both bank channels, and only those whose macro is in its
+channel. The pop read takes the port first. Ingest writes wait in a write
+buffer of ``LINK_ENTRIES`` entries per macro, and a pop read of a word with a
+write pending takes the pending value. An entry for an old tail has no handle
+yet, so its word is read and written back with the new next pointer. When pop
+reads have kept a buffer waiting for three cycles in a row, a registered
+starved flag, which the centre registers again, pauses the find so that the
+port frees up.
+
+P7 registers the link word in its link channel, after the select between the
+channel's two macros and the merge of a pending write, and drives the
+response register and both fill registers directly. An ingest's writes enter
+L one cycle after its pick and reach the write buffer one cycle later. A pop
+that picks after the ingest reads its word two cycles after its own pick, so
+the merge sees every write of an earlier ingest.
 
 The link macro of a flow is the XOR fold of the flow number, ``flow[1:0]``
 xor ``flow[3:2]`` and so on up to ``flow[12]``, and the word address is
@@ -287,6 +396,57 @@ of one class shares its two low bits put every access of that class on one
 macro and starved its ingests. The fold spreads such strides over the four
 macros but cannot spread every pattern. Flows 0, 5, 10 and 15 still share
 macro 0. The mapping is internal and is not visible at the ports.
+
+The centre reserves link buffer entries before an ingest issues. Each ingest
+from I until its writes enter a buffer may claim one entry in its new flow's
+macro and one in any macro for its old tail, whose macro is not known before
+the pick. An ingest's writes show in the free counts that the centre sees
+two edges after G, so the centre adds the claims of every ingest from I to
+two edges after G and of the one being issued.
+
+Ports and credits
+-----------------
+
+Each ready is computed at its port from a credit counter kept there. A
+counter starts at zero after a core reset, and the centre returns credits
+one per cycle through a registered crossing, so every ready stays 0 through
+the sweep. The port register and the ready flag also see ``core_rst_n``
+directly, so no transfer is taken at the first edge of a reset. The credit
+loops are listed below.
+
+==========  ============  ================================================  ===========================================
+Port        Pool          Credit returned                                   Round trip (edges)
+==========  ============  ================================================  ===========================================
+Request     64            when a request leaves the queue at its F          P1, Q, head, F, credit, port, ready
+Ingest      8             when an ingest leaves the skid                    E1, X, I, credit, port, ready
+Reject      4 (FIFO)      when a reject leaves the east FIFO                read, FIFO, transfer, credit, centre
+==========  ============  ================================================  ===========================================
+
+The request pool equals the queue depth, so the queue never overflows. The
+centre withholds ingest credits while the reject queue's free places are
+fewer than the ingest credits in circulation plus the ingests in I to G, so
+a reject never meets a full queue. The reject queue holds 32 entries in its
+macro in the centre, and its read data crosses from the macro pins to a
+4-entry FIFO in the east box that drives ``rej_*``. The centre reads only
+while it holds a FIFO credit.
+
+Current slot
+------------
+
+``now_slot`` is registered at the north pins (``now_q``) and crosses to one
+register in the centre (``now_c``), which alone fans out there. The centre
+therefore sees the slot one cycle later than the pins. The classification of
+an ingest uses ``now_c`` at edge 1, which is the value at the acceptance
+edge. Due state and group changes follow one cycle later, inside the
+visibility delay of the datasheet.
+
+Visibility
+----------
+
+An entry can be outranked by a group outside the table that the select has
+not yet fetched. When an outside group has outranked a usable entry for
+``INVERSION_LIMIT`` cycles, every entry below that group is held back from the
+next cycle until it is fetched.
 
 Rate
 ====
@@ -317,29 +477,258 @@ counts").
 Cycle model
 -----------
 
-``model/cycle_model.py`` is a cycle model of the plan's pipeline, with held
-words, a write-combining register per bitmap macro, the squash and rewind,
-and an ideal select that never squashes. It was not brought up to date with
-the design, and its figures below are of the plan's pipeline only. They were
-printed by ``python3 model/cycle_model.py`` (dispatches per cycle, plan
-select / ideal select).
+``model/cycle_model.py`` steps the registered-crossing pipeline one edge at a
+time at 8 and at 4 calendar banks. It holds the find with its four in-flight
+masks and the F mask, the squash with its drop in O and its restore at the
+bank, the command, pick and result registers of every bank with its held
+buckets, write-throughs, read-modify-writes and full flag, the fill of a
+pending head four edges after the pick, and the link channels with their write
+buffers, starved flags and the centre's link claims. The request, ingest and
+reject credit loops are modelled edge by edge, together with the reject queue
+and the east output FIFO. At 4 banks each bank has two macros, each with its
+own port. The model prints every figure below in about 13 seconds
+(``python3 model/cycle_model.py``).
+
+The find sees every due bucket whose bit is set and takes the best one. The
+select table, its fetches, the group change and the inversion hold-back are
+not modelled, and a bucket set by an ingest is seen by the find one cycle
+after the set. The sweep, the bitmap port and the link word data are also
+left out. The rates are therefore upper bounds for any loss in the select,
+and the testbench remains the measure of the design.
+
+The cases are listed below. Requests are always waiting unless a count is
+given.
+
+============  ====================================================================================
+Case          Traffic
+============  ====================================================================================
+workload      384 flows of every class, one per due bucket, an ingest offered at every even edge
+              to a random empty due bucket, rate over 2048 cycles after 200
+same 20       20 flows in one bucket and 20 requests, cycles from the first to the last response
+sparse        one flow in each of the 16 groups of every class, in four rounds, as the testbench
+two-flow      512 buckets of class 7, every eighth of them with two flows
+one bank      128 buckets of class 7, all in bank 0 and macro 0
+two banks     256 buckets of class 7 whose pops alternate between banks 0 and 1
+three banks   384 buckets of class 7 whose pops go to banks 0, 1 and 2 in turn
+full rate     pops from the lower half of the banks, an ingest at every edge to an empty bucket
+              in the upper half, rate over 800 cycles after 100
+appends       as full rate, with every ingest appended to a class 0 bucket of the upper half
+============  ====================================================================================
+
+Rates are in dispatches per cycle, and the ingest columns in ingests per
+cycle. The first two tables below were printed at the starting sizes and at the
+sizes chosen here, with the ingest credit returned at G and the word
+register rule of the last table.
 
 .. code-block:: text
 
-   Workload, ingests to random due buckets, dispatches per cycle (plan select / ideal select)
-   banks held      offset 3      offset 4      offset 6
-       8    4 0.721 / 1.000 0.719 / 1.000 0.725 / 1.000
-       4    4 0.727 / 1.000 0.725 / 0.998 0.710 / 0.963
+   Cases at the starting sizes (held 8, margin 3, link 8 claimed over I..G, ingest credits 10, reject FIFO 4, request credits 64)
+   banks  workload ingest  same 20  sparse  two-flow  one bank  two banks  full rate ingest  appends ingest
+       8     0.981  0.500       96   1.000     0.692     0.388      0.540      1.000  0.948    1.000  0.784
+       4     0.911  0.500       96   1.000     0.692     0.388      0.540      1.000  0.877    1.000  0.769
 
-   Sparse due traffic, 8 classes by 15 groups, no ingest, 4 held words, offset 4
-   banks per group   plan  ideal
-       8         1  0.250  1.000
-       8        16  0.843  1.000
+   Cases at the chosen sizes (held 8, margin 3, link 12 claimed over I..G+2, ingest credits 12, reject FIFO 6, request credits 64)
+   banks  workload ingest  same 20  sparse  two-flow  one bank  two banks  full rate ingest  appends ingest
+       8     0.981  0.500       96   1.000     0.692     0.388      0.540      1.000  0.950    1.000  0.920
+       4     0.911  0.500       96   1.000     0.692     0.388      0.540      1.000  0.879    1.000  0.871
 
-The plan select lost three issue slots every time a group emptied, which gave
-``n/(n+3)`` with ``n`` due buckets per group and about 0.72 on the workload.
-The select table removes that loss, and the testbench figures above come close
-to the model's ideal select.
+   Workload over seeds 1 to 8, dispatches per cycle
+   banks  lowest    mean  highest
+       8   0.974   0.978    0.986
+       4   0.906   0.919    0.930
+
+The workload meets both targets at every seed, by at least 0.074 at 8 banks
+and 0.106 at 4 banks. A pop stall is a cycle in which a request waits and no
+pop issues. An ingest wait is a cycle in which the skid head does not issue.
+In the workload they have the causes below.
+
+==========================  ========  ========
+Cause (workload)            8 banks   4 banks
+==========================  ========  ========
+Pop stall, bank full        27        98
+Pop stall, alternation      7         78
+Pop stall, link starved     5         5
+Ingest wait, pop's bank     124       278
+Ingest wait, bank full      9         53
+==========================  ========  ========
+
+Sizes
+~~~~~
+
+The sizes below are chosen from the tables that follow. Each margin is the
+distance from the chosen value to the point where the model first loses rate
+or overflows. The design returns an ingest credit when the ingest leaves the
+skid, which shortens the loop that the pool must cover, and writes a bucket
+through from the macro's read pins in the pick cycle, the rule "read pins" of
+the last table, which gives 0.961 and 0.868 on the workload.
+
+=====================  ======  =============  ====================================================================
+Parameter              Value   Was            Reason and margin
+=====================  ======  =============  ====================================================================
+``HELD_BUCKETS``       8       8              workload 0.981 and 0.911, while 6 gives 0.700 at 4 banks
+``HELD_MARGIN``        3       3              least safe value, since 2 overflows the held buckets
+``LINK_ENTRIES``       12      8              appends 0.920 and 0.871 against 0.740 and 0.735 at 8
+Link claim window      I..G+2  I..G           I..G overflows a buffer at every size
+Ingest credits         8       10             returned at the skid, round trip 6 edges, no loss up to 8
+Reject FIFO            6       4              round trip 4 edges, no loss up to a round trip of 6
+Request credits        64      64             round trip needs 11, so 53 spare
+=====================  ======  =============  ====================================================================
+
+A bank's full flag is registered from the state at edge n-1 and copied in the
+centre at n+1, so the find in the cycle that loads R at n+2 works from the
+state at n-1. The commands loaded into R at n-1 to n+2 are not counted in
+that state. A flag that is low leaves ``HELD_MARGIN`` + 1 free held buckets
+beyond the commands in C and O, which is exactly enough for those four, and
+at a margin of 2 the model found 20 commands without a free held bucket in
+the four cases of the table below. Its full stalls add the pop stalls and
+ingest waits on a full flag over those cases.
+
+.. code-block:: text
+
+   Held buckets and margin: dispatches per cycle (ingests per cycle for full rate)
+   banks held margin  workload  two-flow  one bank  full rate  full stalls  peak  overflow
+       8    6      3     0.876     0.692     0.377      0.836          679     6         0
+       8    8      3     0.981     0.692     0.388      0.950          279     8         0
+       8   12      3     0.994     0.692     0.388      1.000          200    12         0
+       8    8      2     0.989     0.692     0.388      0.971          245     9        20
+       8    8      4     0.953     0.692     0.377      0.909          397     7         0
+       4    6      3     0.700     0.643     0.377      0.731         1591     6         0
+       4    8      3     0.911     0.692     0.388      0.879          447     8         0
+       4   12      3     0.960     0.692     0.388      0.983          221    12         0
+       4    8      2     0.947     0.692     0.388      0.922          319     9        20
+       4    8      4     0.834     0.692     0.377      0.829          833     7         0
+
+A link buffer's free count is registered in its link channel and again in the
+centre, so the count that the centre holds at edge n describes the buffer at
+n-2. An ingest in I at edge e writes L at e+4 and its buffer at e+5, which
+the centre sees at e+7. Its claim must therefore be counted for seven issues
+(I to G and two more), not five. Before G the tail's macro is not known and
+one entry is claimed in every macro. The last three columns below are from a
+run with every flow on link macro 0, where claims over I to G let the buffer
+go past its size at every size tried. Appends need three port cycles of their link macros (the
+new word, and the old tail's read and write) besides the pop's read, so one
+append and one pop per cycle fill the four link ports, and the buffer depth
+decides how much of that rate is kept.
+
+.. code-block:: text
+
+   Link write buffers: appends at one ingest per cycle, and all flows on link macro 0
+   banks entries claims  appends  space waits  peak  macro 0 peak  overflow
+       8       8   I..G    0.784          166     6            10        20
+       8       8 I..G+2    0.740          200     6             8         0
+       8      10   I..G    0.881           65     9            12        19
+       8      10 I..G+2    0.858           87     7            10         0
+       8      12   I..G    0.925           30    10            13         9
+       8      12 I..G+2    0.920           31     9            12         0
+       8      16   I..G    0.941           10    15            18        25
+       8      16 I..G+2    0.941           10    14            16         0
+       4       8   I..G    0.769          164     6            10        20
+       4       8 I..G+2    0.735          184     6             8         0
+       4      10   I..G    0.861           44     8            12        19
+       4      10 I..G+2    0.835           70     7            10         0
+       4      12   I..G    0.879           22    10            13         9
+       4      12 I..G+2    0.871           25    10            12         0
+       4      16   I..G    0.889            7    14            18        25
+       4      16 I..G+2    0.892            7    13            16         0
+
+The three credit loops have the round trips below, in edges, when nothing
+waits. A credit that leaves the centre at one edge is counted at its port two
+edges later, and the port's ready is loaded with the counter. The needed
+column is the pool that keeps one transfer per cycle.
+
+==========  =====================================================================  ==========  ======  ====
+Loop        Edges                                                                  Round trip  Needed  Pool
+==========  =====================================================================  ==========  ======  ====
+Request     K k, credit k+1, west box k+2, counter and ready k+3, P1 k+4, Q k+5    5           11      64
+Ingest      E1 0, I 2, G 6, credit 7, east box 8, counter and ready 9, E1 10       10          10      12
+Reject      read r, FIFO r+1, taken r+2, centre r+3, next read r+4                 4           4       6
+==========  =====================================================================  ==========  ======  ====
+
+The request loop needs a request for each live pop in R to F and one for the
+issue, plus the five edges of the return, so 11 credits keep one dispatch per
+cycle and 10 give 0.894. An ingest credit that returns when the ingest leaves
+the skid at I has a round trip of 6 edges, and 8 credits then keep the full
+rate up to a round trip of 8. The round trips were varied as listed below.
+
+.. code-block:: text
+
+   Ingest credits: ingests per cycle in the full rate case, by credit round trip in edges
+   banks credits  trip 10  trip 11  trip 12  no credit, trip 10
+       8       8    0.797    0.728    0.665                 163
+       8      10    0.950    0.885    0.828                  40
+       8      12    0.950    0.950    0.950                  40
+       8      14    0.950    0.950    0.950                  40
+       4       8    0.771    0.725    0.665                 181
+       4      10    0.879    0.851    0.809                  97
+       4      12    0.879    0.879    0.879                  97
+       4      14    0.879    0.879    0.879                  97
+
+   Ingest credits returned when the ingest leaves the skid at I
+   banks credits   trip 6   trip 7   trip 8  workload
+       8       6    0.950    0.855    0.746     0.981
+       8       8    0.950    0.950    0.950     0.981
+       4       6    0.879    0.816    0.743     0.910
+       4       8    0.879    0.879    0.879     0.911
+
+   Request credits: workload dispatches per cycle
+   banks      8     10     11     12     16     64
+       8  0.727  0.894  0.981  0.981  0.981  0.981
+       4  0.717  0.867  0.911  0.911  0.911  0.911
+
+   Reject output FIFO: rejects per cycle, every ingest to a full bucket
+   depth  trip 4  trip 5  trip 6  trip 5, ready 50%
+       3   0.750   0.600   0.500              0.434
+       4   1.000   0.800   0.666              0.496
+       5   1.000   1.000   0.833              0.509
+       6   1.000   1.000   1.000              0.509
+
+Rate limits
+~~~~~~~~~~~
+
+A bucket that keeps flows costs four cycles at its pop. Its flag squashes
+the four younger pops, and its next flow cannot be picked before the fill
+register holds it, so the next pop of the bucket issues five cycles after
+the first. With a fraction q of buckets holding two flows the rate is
+(1 + q)/(1 + 5q), which is 0.692 at one bucket in eight, and 20 pops from one
+bucket take 96 cycles. The workload has one flow in every bucket and is not
+affected.
+
+A bank that receives a command every other cycle cannot write a bucket back.
+The write-through of a pick needs the port free in the cycle after the pick,
+where the next command of that bank sits, and a read-modify-write needs two
+free cycles in a row, which never come. Two banks taken in turn therefore
+give 0.540 dispatches per cycle, while three banks give 1.000. Keeping the
+word of a write-through that lost the port in one more register per bank,
+and writing it at the bank's next free cycle unless the word was written in
+between, removes the loss, as listed below. It does not allow fewer held
+buckets, since 6 then give 0.738 at 4 banks. A write-through from the
+macro's read pins, which needs the pick cycle free as well, loses more.
+
+.. code-block:: text
+
+   Write-back rules: dispatches per cycle (ingests per cycle for full rate)
+   banks rule                   held  workload  one bank  two banks  three banks  full rate  rmw writes  late writes
+       8 read pins                 8     0.961     0.346      0.540        1.000      0.866        1440            0
+       8 word register             8     0.981     0.388      0.540        1.000      0.950         843            0
+       8 word register + 1         6     0.924     0.402      0.892        1.000      0.904         132          767
+       8 word register + 1         8     0.989     0.414      1.000        1.000      0.996         142          884
+       8 word register + 2         8     0.989     0.443      1.000        1.000      0.999          77          952
+       4 read pins                 8     0.868     0.346      0.540        1.000      0.786        1357            0
+       4 word register             8     0.911     0.388      0.540        1.000      0.879         861            0
+       4 word register + 1         6     0.738     0.402      0.892        1.000      0.776         135          634
+       4 word register + 1         8     0.945     0.414      1.000        1.000      0.955         154          859
+       4 word register + 2         8     0.945     0.443      1.000        1.000      0.963          73          922
+
+A write-through from a word register writes a word that was read two edges
+earlier. When the previous command of the bank picked another bucket of the
+same word and wrote it through in between, that change is lost unless the
+pick merges the result register into its word. The workload met this 2 times
+at 8 banks and 3 times at 4 banks.
+
+A horizon reject waits at the skid head until no older ingest is in I to G.
+With one ingest in four past the horizon, ingests resolve at 0.444 per cycle.
+A horizon reject that passes through I to G in its place, without a bank
+command, leaves in order at G with the others and gives 0.991 and 0.976.
 
 Murphi Models
 =============
@@ -387,7 +776,7 @@ Deadlock    from every state some rule firing changes the state
 Ring handshake model
 --------------------
 
-``model/murphi/ring_handshake.m`` models the register crossing of section 6.2
+``model/murphi/ring_handshake.m`` models the register crossing of section 7.2
 with each reset alone. A ring edge follows 3 or 4 core edges, each
 synchronizer's first stage may resolve one edge late, and the outcome bit may
 be sampled either way when the core has already dropped ``ack``. It checks
@@ -397,7 +786,7 @@ carries the data of its own access, and that the node always returns to idle
 once the resets stop (a liveness property). The register crossing was built
 as the plan describes, and the model still applies to the design.
 
-The two waiting times of section 6.2 were varied with the results below.
+The two waiting times of section 7.2 were varied with the results below.
 
 ============================================  =========================================
 Variant                                       Result
@@ -829,7 +1218,7 @@ beside the band are 38.5 um tall and a bit on the far side of a row travels
 that much further than the plan's figure. The 25% covers the router's detours
 around halos and onto free tracks. On the longest planned segment, 351 um
 from a link macro to P7, the margin admits 128 um of extra wire, or about
-80 ps of buffered M6 route at the rate of section 8.2, against the 770 ps
+80 ps of buffered M6 route at the rate of section 9.2, against the 770 ps
 that the head fill leaves for logic and wire.
 
 Every net on a way must be routed, and a net whose wire does not reach its
@@ -902,7 +1291,7 @@ the first run, with scan flops, clock gates, OCV and uncertainty in.
 
 A buffered 400 um M6 route is allowed 250 ps. The head fill splits into two
 cycles at P7, so neither half carries that route together with a macro output.
-The link macro fold of section 3.8 adds three XOR levels to the link enable
+The link macro fold of section 4.7 adds three XOR levels to the link enable
 only, because the word address is ``flow[12:2]``. The late count now ends in
 the centre, and its longest route (outer bank column to the centre) is about
 150 um. Worst slack of each loop is to be measured at placement.
@@ -964,7 +1353,7 @@ Area, cells and power
 The first estimate of about 48,000 cells is corrected to the 8-bank
 synthesis, so the planned count is 58,000 and the size check bars at 1.5
 times it (87,000). The measured
-counts are in section 9. At most 28% of the cells are SLVT. Static IR drop is
+counts are in section 10. At most 28% of the cells are SLVT. Static IR drop is
 at most 3% per rail, with each macro's power taken from the table in the
 Canalo-SCH Integration Notes, section 5.
 
@@ -999,4 +1388,4 @@ The cell counts are of the RTL described here, after the timing work. The
 placement, clock tree and route runs started from the first netlist (73,162
 cells at 8 banks), which still had held words, and their slack predates the
 timing work on the bank and find paths. The visibility delay of the design is
-estimated in section 3.4 and has not been measured.
+derived in section 4.10.
