@@ -448,6 +448,41 @@ not yet fetched. When an outside group has outranked a usable entry for
 ``INVERSION_LIMIT`` cycles, every entry below that group is held back from the
 next cycle until it is fetched.
 
+The visibility delay of an ingest follows from the stage counts. An ingest
+accepted at edge 0 is in X at 1, in I at 2, in G at 6, and set in the
+bitmap, the summary and its table entry at 7. When its group is in the table
+the find sees it in the cycle after, and the last pop of a lower bucket is
+found in cycle (6, 7) and answers at 14. With w cycles of waiting before I,
+the last lower response is at 14 + w.
+
+When the group is outside a full table of settled groups, the select counts
+``INVERSION_LIMIT`` cycles from the set before it holds the lower entries
+back, so the last lower pop is found at 8 + w + ``INVERSION_LIMIT`` and
+answers 7 edges later. The bound of 32 cycles of the datasheet therefore
+holds while w + ``INVERSION_LIMIT`` is at most 17, which leaves 9 cycles of
+waiting at the limit of 8.
+
+The waits are listed below, each with its longest value.
+
+==========================================================  =========================
+Wait before I                                               Cycles
+==========================================================  =========================
+skid head loses its bank to a pop found in the same cycle   1, then the turn rule
+pop of its bucket in R to F                                 5
+bank full flag                                              until a write-back drains
+link buffer claims                                          until the writes show
+each older ingest ahead in the skid                         at least 1, up to 7 ahead
+==========================================================  =========================
+
+The first two were found in the bank pipeline model, which at its size
+(section 6.1) serves no lower bucket 24 edges after an acceptance with 3
+flows and 18 with 2. The waits in the skid behind other ingests, at a full
+bank and for link space are not bounded by this derivation. Seven ingests
+ahead of the one accepted, each waiting at least once, already take w past
+9, so the bound at the design's size rests on the testbench, which checks
+every response against it, and the inversion limit is cut if those runs
+need it.
+
 Rate
 ====
 
@@ -736,42 +771,307 @@ Murphi Models
 Bank pipeline model
 -------------------
 
-``model/murphi/bank_pipeline.m`` is a Murphi model of the RTL's dispatch and
-enqueue pipelines around the calendar banks, checked with Rumur. One rule
-firing is one core clock edge, with a free choice of an ingest (any idle
-flow, class and slot) and of a new request. It is the 8-bank RTL with
-traffic confined to slots 0 and 1 of group 0, which lie in banks 0 and 1,
-with 2 classes, 3 flows, buckets of at most 2 flows and 2 requests
-outstanding. At this size the 6-entry select table behaves as its 2 entries,
-and the 4 held buckets of a bank never run out. Variants replace single
-constants, and the sizes, the parts modelled and the writer's decisions are
-given in run record "Bank pipeline model of the RTL as built".
+``model/murphi/bank_pipeline.m`` is a Murphi model of the registered-crossing
+pipeline around the calendar banks, checked with Rumur. One rule firing is
+one core clock edge, with a free choice of an ingest (any idle flow, class
+and slot) and of a new request. The model is the 8-bank block with traffic
+confined to slots 0 and 1 of group 0. These lie in banks 0 and 1 at word 0,
+so both banks sit in the west bank channel, and every flow lies on one link
+macro. The sizes are listed below.
 
-The model follows the RTL cycle by cycle from the select table to the
-response register: the find with the buckets of R and P4 left out, the
-speculative pop and its cancel, the late count, the held buckets with
-write-through and read-modify-write, the pending head and its fill, the
-turns between pops and ingests, the link write buffer with its forwarding
-and the starved pause, and the table's fetch, retire, write-back and
-hold-back. Every idle field is undefined, so a read of stale data is
-reported as a read of an undefined value.
+====================  ======================  ==================================
+Item                  Base model              Design
+====================  ======================  ==================================
+Banks in use          2, one word each        8, 256 words each
+Classes               2                       8
+Flows                 3                       8,192
+Bucket limit          2                       63
+Requests outstanding  2                       64 (request credits)
+Held buckets          8 per bank              ``HELD_BUCKETS`` = 8
+Held margin           3                       ``HELD_MARGIN`` = 3
+Select table          2 entries               6 entries
+Link write buffer     8 entries, 1 macro      ``LINK_ENTRIES`` = 8 per macro
+Skid                  3 entries               sized by ``ING_CREDITS``
+====================  ======================  ==================================
 
-The properties are listed below.
+This is the smallest traffic at which pops and ingests collide on one bank
+port while the find can still choose another bank, and at which a pop that
+keeps flows squashes a younger pop. A squashed pop carries a head fill only
+when both buckets hold two flows, which needs 4 flows. The runs with 4 flows
+use one class to stay within the time limit.
 
-==========  ==================================================================
+The model follows the pipeline edge by edge as follows.
+
+* Centre, pop side: P1, Q with its bypass to the queue head, the find over
+  the select table with the buckets of the live pops in R, C, O and P5 left
+  out, the F-stage mask of an emptied bucket, the issue condition (request
+  count above the live pops in R to F, registered full flag, starved flag,
+  bank reserved for a waiting ingest), the live bits of R to F, the squash
+  register, the confirm at F with ``head_take`` and the table clear, and K
+  and W.
+* Centre, ingest side: E1, X, the skid with the bypass from X, the issue
+  rule (full flag, pop to the same bank in the same cycle, bucket of any pop
+  in R to F, link space, ``bitmap_hold``), the delay line from I to G, the
+  full reject at G and the set at G+1.
+* Bank channel: the command register C per bank, the operation register O,
+  the pick from a held bucket or the macro lane, the drop of a pop in O
+  under the squash register, the undo of a provisional pop at each of its
+  three provisional edges, the held buckets with the undo head, the
+  write-through one cycle after the pick, the read-modify-write, the
+  registered full flag and its centre copy, the channel P5 registers, and
+  the fill register taken only at age 4 with its bypass into a pick.
+* Link channel: L, the port schedule, the write buffer with forwarding and
+  old-tail fill, the latched read, P7, the starved flag and the registered
+  free count with its centre copy.
+* Select table: fetch, retire, replace, write-back, hold-back and the bitmap
+  set forwarding, as built.
+
+Every idle field is undefined, so a read of stale data is reported as a read
+of an undefined value. The pop result, L, the latched read and P7 carry
+marks of the model's own (live, slot and class), which only the properties
+read.
+
+Properties
+----------
+
+The properties of the bank model are listed below.
+
+==========  ====================================================================
 Property    Check
-==========  ==================================================================
-Ownership   a flow is listed in at most one bucket, is popped only while
-            listed and is in exactly one pop stage while popped
-Data        each bucket's count, head and tail match a reference, and a
-            response carries the handle written by the flow's last ingest
-Order       each pop takes the head of its bucket, and a pop is bound only
-            to a waiting request
+==========  ====================================================================
+Ownership   a flow is listed in at most one reference bucket and is picked
+            only while listed. A picked flow is in exactly one live stage
+            from P5 to P7, and it leaves either in the response of its
+            confirmed pop or back at the head of its bucket by an undo.
+            W and P7 always hold the same pop. No operation picks a bucket
+            with a provisional pop.
+Data        each bucket's count, head and tail match the reference, a
+            response carries the handle written by the flow's last ingest,
+            every link word, head and tail that is read is defined, and every
+            fill of a live pop reaches its pending head
+Order       each pop takes the head of its bucket, a pop is bound only to a
+            waiting request, and a pop is confirmed only if every better
+            bucket that its find left out for an older pop was emptied by
+            that pop
+Capacity    a changed bucket always finds a free held bucket, and an ingest
+            always finds room in the link write buffer and the skid
 Visibility  no response comes from a bucket ranked below one whose head was
-            accepted 32 or more edges earlier (visibility variants only)
-Progress    a request never waits 24 edges beside a listed flow without a pop
+            accepted at least the bound's number of edges earlier, or whose
+            flow is still on its way to an empty bucket (visibility variants)
+Progress    a request never waits 24 edges beside a listed flow without a
+            pop being bound
 Deadlock    from every state some rule firing changes the state
-==========  ==================================================================
+==========  ====================================================================
+
+The limit of 24 edges is kept from the earlier model. In the base model the
+progress check fails with a limit of 10 and 11 edges and passes with 12, 16
+and 24, so a request waits at most 11 edges beside a listed flow without a
+binding at that size.
+
+Results
+-------
+
+``make model`` builds every model with Rumur 2025.02.02 (stuttering deadlock
+detection, C compiled with ``gcc -O2 -mcx16``, 2 threads each, ``make -j2``)
+and runs each with a limit of 300 s. The whole target took 600 s. The
+results are listed below.
+
+========================  ==========================================  =========  ========  ==============
+Model                     Change from the base model                  States     Time (s)  Result
+========================  ==========================================  =========  ========  ==============
+bank_pipeline             none                                        1,865,356  153       no error found
+bank_four_flows           4 flows, 1 class                            568,390    45        no error found
+bank_table_one            1 table entry                               949,582    68        no error found
+bank_held_four            4 held buckets per bank                     1,749,769  117       no error found
+bank_link_two             2 link buffer entries                       1,117,340  77        no error found
+bank_visibility           visibility check, 2 flows, bound 32         738,242    44        no error found
+bank_visibility_eighteen  visibility check, 2 flows, bound 18         352,414    21        no error found
+ring_handshake                                                        94,640     9         no error found
+========================  ==========================================  =========  ========  ==============
+
+``make model-long`` runs the models that take longer than 300 s, one at a
+time with 4 threads and a limit of 2,400 s each. The target took 2,704 s,
+and its results are listed below.
+
+===========================  ====================================  ==========  ========  ==============
+Model                        Change from the base model            States      Time (s)  Result
+===========================  ====================================  ==========  ========  ==============
+bank_visibility_three        visibility check, 3 flows, bound 32   35,512,984  1,398     no error found
+bank_visibility_twenty_four  visibility check, 3 flows, bound 24   27,161,358  1,032     no error found
+bank_requests_three          3 requests outstanding                3,925,320   189       no error found
+===========================  ====================================  ==========  ========  ==============
+
+Reach was probed outside the make targets by adding one assertion that a
+condition never holds. The undo at each of the three provisional edges, the
+drop of a pop in O, the fill bypass into a pick, a pop issued in the cycle of
+a squash, the hold of an ingest behind a pop in flight, the alternation, a
+lost write-through and the read-modify-write are all reached in the base
+model within 20 edges. The fill of a squashed pop is reached only with 4
+flows (21 edges). The full flag is reached with 4 held buckets, the link
+space stall with 2 buffer entries, and the replace with 1 table entry. The
+starved pause is never reached, not even with 3 or 4 requests, the
+hold-back is reached neither in the base model nor with 1 table entry, and
+an ingest never meets a pending head. With 4 flows and 2
+classes the search was stopped after 712 s with 9,680,000 states explored
+and the queue still growing.
+
+Visibility
+----------
+
+The bound follows from the stage counts. An ingest accepted at edge 0 is in
+X at 1, in I at 2, in G at 6 and set in the bitmap and the table at 7. The
+find in cycle (7, 8) sees the bucket when its class group is in the table,
+and the response of that pop leaves at 15. A pop of a lower bucket found in
+cycle (6, 7) answers at 14, so with no waits no lower response follows the
+acceptance by 15 edges or more. The waits found in the model are listed
+below.
+
+==========================================================  =====
+Wait                                                        Edges
+==========================================================  =====
+ingest loses its bank to a pop found in the same cycle      1
+ingest held while a pop of its bucket is in R, C, O, P5, F  5
+class group fetched again after its entry was retired       2
+==========================================================  =====
+
+The hold lasts one cycle for each of the five stages compared. The three
+waits add up to 23 edges, the longest wait found with 3 flows. The runs are
+listed below.
+
+=====  =====  ==========  ========  ======================================
+Flows  Bound  States      Time (s)  Result
+=====  =====  ==========  ========  ======================================
+2      32     738,242     44        no error found (``bank_visibility``)
+2      18     352,414     21        no error found
+2      17     32,564      2         lower bucket served, trace of 19 edges
+3      32     35,512,984  1,398     no error found
+3      24     27,161,358  1,032     no error found
+3      23     11,905,511  385       lower bucket served, trace of 34 edges
+=====  =====  ==========  ========  ======================================
+
+The runs at bounds 17 and 23 were made from the same model with the
+constants replaced outside the make targets, the 3-flow runs with 4 threads.
+With 2 flows the class 1 group is fetched into the table only after the set,
+and a class 0 pop found in that time answers 17 edges after the acceptance.
+In the trace at 23 edges a class 1 ingest loses bank 0 to a pop of its own
+bucket, waits 5 more cycles behind that pop, and is set after the pop has
+emptied the bucket and the table has retired the class 1 entry, so a class 0
+pop found during the fetch answers 23 edges after the acceptance.
+
+At the model's size a bucket head is therefore never passed over once it has
+waited 24 edges with 3 flows, or 18 edges with 2, against the bound of 32.
+Waits in the skid behind other ingests, at a full bank, for link space, at
+the starved pause and at the hold-back are not covered, and they must fit in
+the remaining 8 edges.
+
+Hazard runs
+-----------
+
+Each hazard run turns off one feature of the design and must fail, which
+shows that the properties see the hazard that the feature removes. The
+results of the ``make model`` run are listed below. Edges count the rule
+firings of the error trace, and the state count at an error depends on the
+order in which the threads explore.
+
+===================  ===========================================  =============================================================  =======  =====
+Run                  Feature turned off                           Error reported                                                 States   Edges
+===================  ===========================================  =============================================================  =======  =====
+bank_no_squash       squash                                       pop confirmed after passing over a bucket that kept its flows  304,412  18
+bank_no_undo         undo of a squashed pop                       picked pop neither answered nor undone                         360,222  20
+bank_no_drop         drop of a pop in O                           pop picked a bucket with a provisional pop                     403,121  21
+bank_fill_any_age    fill taken only at age 4 (4 flows, 1 class)  head fill of a live pop lost                                   542,524  26
+bank_no_fill_bypass  fill bypass into a pick                      pop of a bucket whose head is pending                          321,117  20
+bank_no_flag_mask    F-stage mask of an emptied bucket            pop of an empty bucket                                         304,543  20
+bank_no_ingest_hold  ingest hold behind a pop in R to F           ingest picked a bucket with a provisional pop                  241,476  16
+bank_no_forward      forwarding from the link write buffer        read of undefined value in ``forwarded.next``                  297,310  18
+bank_no_margin       held margin (1 held bucket, margin 0)        changed bucket with no free held bucket                        4,460    7
+===================  ===========================================  =============================================================  =======  =====
+
+Without the drop, the pop in O is picked, and either the pop found in the
+squash cycle meets its provisional bucket or the pop is never undone. Which
+error is found first depends on the thread order, so the run accepts both.
+Without the age check, the fill of a squashed pop is taken by the pending
+head of the next pop of the same bucket three edges early, and the fill of
+that pop then finds no pending head. At this size the two fills carry the
+same next flow, so only the lost fill shows the hazard.
+
+The squash path has no spare edge. The undo of the oldest squashed pop is
+made at f+3, and a pop found in the cycle of the squash picks the same
+bucket in cycle (f+3, f+4). The pop found then may also take the bucket of
+the pop in F, whose fill arrives at its pick, so the fill bypass is needed.
+
+Fault found in the pipeline
+---------------------------
+
+The base model assumes one change to the write-through, and
+``bank_through_read`` keeps the pipeline as described and must fail. The
+write-through in cycle (t+3, t+4) writes the whole word, with the other
+lanes taken from the read of the pick at t+2. A write-through of the
+previous pick to the same word in cycle (t+2, t+3) is then overwritten with
+the lane it replaced. The trace of 8 edges is listed below, with edges
+counted from the first acceptance.
+
+====  ==========================================================================
+Edge  Event
+====  ==========================================================================
+0     ingest A (slot 0, class 0) in E1
+1     ingest B (slot 0, class 1) in E1
+2, 3  A and B in I, one cycle apart
+4     A in O, its pick in cycle (4, 5) uses word 0 of bank 0 as read in
+      cycle (3, 4)
+5     A in P5 (count 1). B in O, its pick uses the word read in cycle (4, 5),
+      before A's write
+6     A written through in cycle (5, 6) and its held bucket released. B in P5
+7     B written through in cycle (6, 7) with the class 0 lane from its read,
+      so bucket (0, 0) holds count 0 while the reference holds A
+====  ==========================================================================
+
+The bucket count check fails at edge 7 (15,111 states, under 1 s). Any two picks of different classes
+of one slot in consecutive cycles, each followed by a free port, lose the
+first bucket. The base model adds a bypass in the bank: the write data of
+the write-through takes every lane written in the cycle after its read. A
+write-through that is skipped when the previous cycle wrote the same word,
+leaving the bucket held for a read-modify-write, also removes the fault.
+
+Writer's decisions
+------------------
+
+The following choices were made where the pipeline description leaves the
+detail open.
+
+* The write-through writes the word of its pick's read with its own lane
+  replaced, as the current bank does in the pick cycle. The base model adds
+  the bypass described above.
+* The squash register is set for every live pop in F that did not empty its
+  bucket, whether or not a younger pop is live. No bank then holds a
+  provisional pop, so both readings behave alike.
+* The undo of a pop that emptied its bucket sets the tail to the undo head,
+  which equals the tail field that the bank keeps.
+* A held bucket is released once it is written, its head is known and its
+  pop is final. A write-through of a provisional pop leaves it valid, and an
+  undo or a fill marks it unwritten again. A read-modify-write may take any
+  held bucket that is unwritten and not pending, and it is given up when the
+  port is taken in its write cycle, as today.
+* The alternation keeps the current rule. The ingest side registers the
+  bank of a skid head that did not issue, and the find leaves that bank alone
+  while the pop in R goes to it.
+* ``bitmap_hold`` still stops the ingest issue, because the select table is
+  kept as built.
+* The request count of the issue condition includes Q. Requests are bound at
+  F, and a request stays outstanding until its response register is loaded
+  from W.
+* The link free count is a register in the link channel copied into the
+  centre one edge later, so the issue in cycle (n, n+1) uses the buffer at
+  edge n-2. Each ingest in I to G and the one being issued claim 2 entries.
+* The fill register carries no address, so a held bucket takes a fill only by
+  its age. At most one pop is picked in a cycle, so at most one pending head
+  has age 4.
+* The request and ingest credits and the reject queue are not modelled. Any
+  idle flow may arrive at any edge, which covers every credit count of at
+  least the flow count, and a full reject frees its flow at G.
+* The order check marks, at the find, every better bucket left out for a pop
+  in flight. When that pop reaches F without emptying its bucket, the younger
+  pops that left it out are marked, and a marked pop must never be confirmed.
 
 Ring handshake model
 --------------------
@@ -801,64 +1101,35 @@ node never leaves the release state           liveness violated
 The specified 16 core cycles and 4 ring cycles therefore keep a margin of 2
 core cycles and 1 ring cycle over the model's limits.
 
-Results
--------
-
-``make model`` builds every model with Rumur 2025.02.02 (stuttering deadlock
-detection, C compiled with ``gcc -O2 -mcx16``, 2 threads) and runs each with
-a limit of 300 s. The results are listed below.
-
-==================  ==================================  =========  ========  ===============
-Model               Change from the base model          States     Time (s)  Result
-==================  ==================================  =========  ========  ===============
-bank_pipeline       none                                337,735    42        no error found
-bank_table_one      1 table entry                       151,713    13        no error found
-bank_held_two       2 held buckets per bank             291,531    27        no error found
-bank_visibility     visibility check, 2 flows           230,445    15        no error found
-ring_handshake                                          94,640     19        no error found
-==================  ==================================  =========  ========  ===============
-
-The visibility check with 3 flows runs past the limit and is made by ``make
-model-long`` (limit 900 s). At 3 flows it passes with the bound of 32
-(5,964,247 states, 483 s) and with a bound of 15 (2,838,601 states, 238 s),
-and it fails with a bound of 14, where a class 1 flow is passed over 14
-edges after its acceptance. The 32-cycle bound is therefore proven in the
-model, with a longest wait of 15 edges, but only at the model's size. The
-design's traffic (8 banks, 8 classes, groups, 64 requests) is not covered,
-and its estimate of about 23 cycles under load rests on the testbench.
-
 Deadlock detection of the ring model was shown to work on a variant that
 stops: with the ring edge disabled, the deadlock is reported after 6 states.
 Each hazard run of the bank model turns off one feature of the RTL and must
 fail. The results are listed below.
 
-==========================================  =======================================  =====
-Hazard run                                  Result                                   Edges
-==========================================  =======================================  =====
-head fill not bypassed into a pick          pop of a bucket whose head is pending    14
-no forwarding from the link write buffer    read of an undefined next pointer        13
-pop cancel ignored at the bank              popped flow in no pop stage              12
-no late count                               response from a lower bucket             17
-==========================================  =======================================  =====
-
-Only the visibility check sees the missing late count, so that run is made
-with 3 flows and a bound of 15 cycles, which the design meets. The base
-model finds no error without the late count.
-
 Limits of the models
 --------------------
 
-The bank model leaves out the following to keep each run under five
-minutes.
+The bank model leaves out the following to keep each run within its limit.
 
 * Several groups, ``now_slot`` changes, the reload and the overrun count
   (every slot is due).
-* Horizon rejects and the reject queue.
-* More than one word per bank, and a bank with more buckets than held
-  buckets, where the reserve in the full flag matters.
-* The link macro fold. Every flow lies on one link macro.
-* A rank check in the base model. Rank is checked only by the visibility
-  variants.
+* Horizon rejects, the reject queue, its FIFO and every credit loop.
+* More than one word per bank, and more buckets in a bank than the held
+  margin covers. The model shows only that a margin of 0 fails at 1 held
+  bucket, and ``HELD_MARGIN`` = 3 is not checked.
+* The east bank channel, the second link channel and the 2-way selects
+  between them, and the link macro fold.
+* Link space with more than one ingest in flight. With 3 flows the buffer
+  never holds more than 3 words, so only the run with 2 entries reaches the
+  stall, where one ingest is in flight at a time. Runs with 4 flows, 1 class,
+  3 requests and 2 or 3 entries (366,262 and 352,318 states, 16 s each with
+  4 threads) found no overflow, but the free count seen by the centre is two
+  edges old and leaves out the writes of the two ingests that left G in
+  those edges, which no claim covers.
+* The starved pause and the table hold-back, which are never reached.
+* A squashed pop with a head fill is reached only with one class, and the
+  run with 4 flows and 2 classes does not finish.
+* The core reset, the sweep and the register ring.
 
 The ring handshake model covers one register address and holds no data
 beyond a mark of which access produced it.

@@ -1,9 +1,10 @@
 -- -----------------------------------------------------------------------------
--- bank_pipeline.m  Calendar bank pipeline of the RTL as built
+-- bank_pipeline.m  Calendar bank pipeline with registered crossings
 -- -----------------------------------------------------------------------------
 
 -- Traffic is confined to slots 0 to BANK_COUNT-1 of group 0, so slot s lies in
--- bank s at word 0 and every slot is due. The make target derives variants by
+-- bank s at word 0, both banks sit in the west channel and every slot is due.
+-- Every flow lies on one link macro. The make target derives variants by
 -- replacing the constants below.
 
 const
@@ -12,20 +13,32 @@ const
   FLOW_COUNT      : 3;
   BUCKET_LIMIT    : 2;
   REQUEST_LIMIT   : 2;
-  HELD_BUCKETS    : 4;
+  HELD_BUCKETS    : 8;
+  HELD_MARGIN     : 3;
   TABLE_ENTRIES   : 2;
-  LINK_ENTRIES    : 4;
-  SKID_ENTRIES    : 2;
+  LINK_ENTRIES    : 8;
   INVERSION_LIMIT : 8;
   VISIBILITY      : 32;
   PROGRESS_LIMIT  : 24;
   WATCHING        : false;
 
   -- Design features, each turned off by one hazard run
+  SQUASH          : true;
+  UNDO            : true;
+  DROP            : true;
+  FILL_AGE        : true;
   FILL_BYPASS     : true;
+  FLAG_MASK       : true;
+  INGEST_HOLD     : true;
   LINK_FORWARD    : true;
-  LATE_COUNT      : true;
-  POP_CANCEL      : true;
+
+  -- The write-through takes the other lanes of its word from the pick's read
+  -- when false. True adds the bypass of a write made since that read.
+  THROUGH_BYPASS  : true;
+
+  -- Write-through in the pick cycle, merged into the word on the read pins,
+  -- in place of the cycle after the pick
+  THROUGH_AT_PICK : false;
 
 type
   flow_t      : scalarset(FLOW_COUNT);
@@ -37,11 +50,11 @@ type
   entry_t     : 0..TABLE_ENTRIES-1;
   buffer_t    : 0..LINK_ENTRIES-1;
   space_t     : 0..LINK_ENTRIES;
-  need_t      : 0..4*LINK_ENTRIES;
-  skid_t      : 0..SKID_ENTRIES-1;
-  queue_t     : 0..SKID_ENTRIES;
+  skid_t      : 0..FLOW_COUNT-1;
+  queue_t     : 0..FLOW_COUNT;
   request_t   : 0..REQUEST_LIMIT;
-  age_t       : 0..3;
+  stage_t     : 0..4;
+  age_t       : 0..4;
   blocked_t   : 0..3;
   inversion_t : 0..INVERSION_LIMIT;
   watch_t     : 0..VISIBILITY;
@@ -55,6 +68,8 @@ type
     count : count_t;
   end;
 
+  word_t : array [class_t] of bucket_t;
+
   -- Calendar bank
   held_entry_t : record
     valid   : boolean;
@@ -62,79 +77,99 @@ type
     bucket  : bucket_t;
     pending : boolean;
     age     : age_t;
+    undo    : flow_t;
+    written : boolean;
   end;
 
-  operation_t : record
+  command_t : record
     valid : boolean;
     pop   : boolean;
     class : class_t;
     flow  : flow_t;
   end;
 
-  bank_t : record
-    word           : array [class_t] of bucket_t;
-    operation      : operation_t;
-    held           : array [held_t] of held_entry_t;
-    urgent         : boolean;
-    rmw_valid      : boolean;
-    rmw_index      : held_t;
-    rmw_needed     : boolean;
-    pop_waiting    : boolean;
-    pop_cancel     : boolean;
-    ingest_waiting : boolean;
+  through_t : record
+    valid : boolean;
+    index : held_t;
+    class : class_t;
+    word  : word_t;
   end;
 
-  -- Pop stages
-  issue_t : record
+  bank_t : record
+    word      : word_t;
+    command   : command_t;
+    operation : command_t;
+    held      : array [held_t] of held_entry_t;
+    through   : through_t;
+    rmw_valid : boolean;
+    rmw_index : held_t;
+    full      : boolean;
+  end;
+
+  -- Centre pop stages R, C, O, P5 and F
+  bucket_bits_t : array [slot_t] of array [class_t] of boolean;
+
+  flight_t : record
+    valid   : boolean;
+    live    : boolean;
+    entry   : entry_t;
+    slot    : slot_t;
+    class   : class_t;
+    emptied : boolean;
+    skipped : bucket_bits_t;
+    passed  : boolean;
+  end;
+
+  confirm_t : record
     valid : boolean;
-    after : boolean;
-    entry : entry_t;
     slot  : slot_t;
     class : class_t;
   end;
 
-  bound_t : record
+  -- Pop result, link command, latched read and P7. Live, slot and class are
+  -- the model's own marks of the pop.
+  popped_t : record
     valid   : boolean;
+    emptied : boolean;
+    chain   : boolean;
+    flow    : flow_t;
+    next    : flow_t;
+    handle  : boolean;
+    live    : boolean;
     slot    : slot_t;
     class   : class_t;
-    empties : boolean;
-    head    : flow_t;
   end;
 
-  linked_t : record
-    valid  : boolean;
-    slot   : slot_t;
-    class  : class_t;
-    chain  : boolean;
-    flow   : flow_t;
-    next   : flow_t;
-    handle : boolean;
-  end;
-
-  -- Ingest stages
+  -- Ingest stages E1, X, skid, and I, C, O, P5, G in the centre
   ingest_t : record
-    valid  : boolean;
-    flow   : flow_t;
-    class  : class_t;
-    slot   : slot_t;
-    handle : boolean;
-  end;
-
-  picked_t : record
-    valid  : boolean;
-    flow   : flow_t;
-    class  : class_t;
-    slot   : slot_t;
-    handle : boolean;
-    count  : count_t;
-    tail   : flow_t;
+    valid : boolean;
+    flow  : flow_t;
+    class : class_t;
+    slot  : slot_t;
+    set   : boolean;
+    full  : boolean;
   end;
 
   appended_t : record
-    accept : boolean;
-    append : boolean;
-    flow   : flow_t;
-    tail   : flow_t;
+    valid      : boolean;
+    set        : boolean;
+    full       : boolean;
+    flow       : flow_t;
+    tail_valid : boolean;
+    tail       : flow_t;
+  end;
+
+  link_write_t : record
+    new_valid  : boolean;
+    flow       : flow_t;
+    tail_valid : boolean;
+    tail       : flow_t;
+  end;
+
+  fill_t : record
+    valid : boolean;
+    next  : flow_t;
+    live  : boolean;
   end;
 
   -- Link macro and write buffer
@@ -177,40 +212,47 @@ type
 
 var
   -- Request queue
-  p1_valid    : boolean;
-  queued      : request_t;
+  p1_valid : boolean;
+  q_valid  : boolean;
+  queued   : request_t;
 
-  -- Pop pipeline
-  r           : issue_t;
-  p4          : issue_t;
-  p4_bank     : slot_t;
-  p5          : bound_t;
-  p6          : linked_t;
-  p7          : linked_t;
-  clear_entry : array [entry_t] of boolean;
+  -- Centre pop stages
+  flight         : array [stage_t] of flight_t;
+  confirm        : confirm_t;
+  west           : confirm_t;
+  squash         : boolean;
+  ingest_waiting : array [slot_t] of boolean;
+  full_copy      : array [slot_t] of boolean;
+  starved_copy   : boolean;
+  free_copy      : space_t;
 
-  -- Ingest pipeline
-  ing_ready   : boolean;
-  e1          : ingest_t;
-  skid        : array [skid_t] of ingest_t;
-  skid_count  : queue_t;
-  e4          : ingest_t;
-  e5          : picked_t;
-  e6          : appended_t;
-  link_free_q : space_t;
+  -- Centre ingest stages
+  e1         : ingest_t;
+  x          : ingest_t;
+  skid       : array [skid_t] of ingest_t;
+  skid_count : queue_t;
+  issue      : array [stage_t] of ingest_t;
 
-  -- Calendar banks
+  -- Bank channel
   bank        : array [slot_t] of bank_t;
+  bank_squash : boolean;
+  p5_pop      : popped_t;
+  p5_ingest   : appended_t;
+  fill        : fill_t;
 
-  -- Link macro
+  -- Link channel
+  l_pop        : popped_t;
+  l_write      : link_write_t;
+  latched      : popped_t;
+  p7           : popped_t;
   link_memory  : array [flow_t] of link_word_t;
   link_read    : link_word_t;
-  link_pending : flow_t;
   buffer       : array [buffer_t] of buffer_entry_t;
   fill_pending : boolean;
   fill_entry   : buffer_t;
   blocked      : blocked_t;
   starved      : boolean;
+  free_count   : space_t;
 
   -- Select
   bitmap        : array [class_t] of slot_bits_t;
@@ -230,14 +272,14 @@ var
   inversion_age : inversion_t;
 
   -- Reference
-  where     : array [flow_t] of where_t;
-  reference : array [class_t] of array [slot_t] of reference_t;
-  watching  : boolean;
-  watch     : flow_t;
+  where       : array [flow_t] of where_t;
+  reference   : array [class_t] of array [slot_t] of reference_t;
+  watching    : boolean;
+  watch       : flow_t;
   watch_class : class_t;
   watch_slot  : slot_t;
-  watch_age : watch_t;
-  stalled   : progress_t;
+  watch_age   : watch_t;
+  stalled     : progress_t;
 
 -- -----------------------------------------------------------------------------
 -- Functions
@@ -290,15 +332,15 @@ begin
   return c / 2;
 end;
 
-function outstanding(): 0..REQUEST_LIMIT+3;
+function outstanding(): 0..REQUEST_LIMIT+4;
 var
-  total : 0..REQUEST_LIMIT+3;
+  total : 0..REQUEST_LIMIT+4;
 begin
   total := queued;
   if p1_valid then total := total + 1; end;
-  if p5.valid then total := total + 1; end;
-  if p6.valid then total := total + 1; end;
-  if p7.valid then total := total + 1; end;
+  if q_valid then total := total + 1; end;
+  if confirm.valid then total := total + 1; end;
+  if west.valid then total := total + 1; end;
   return total;
 end;
 
@@ -308,83 +350,125 @@ begin
   return c > d | (c = d & s < t);
 end;
 
+-- Live copies of a popped flow between the pick and the response
+function copies(f: flow_t): 0..4;
+var
+  total : 0..4;
+begin
+  total := 0;
+  if p5_pop.valid & p5_pop.live & p5_pop.flow = f then total := total + 1; end;
+  if l_pop.valid & l_pop.live & l_pop.flow = f then total := total + 1; end;
+  if latched.valid & latched.live & latched.flow = f then total := total + 1; end;
+  if p7.valid & p7.live & p7.flow = f then total := total + 1; end;
+  return total;
+end;
+
+function bucket_in_pipe(c: class_t; s: slot_t): boolean;
+begin
+  return (p5_pop.valid & p5_pop.live & p5_pop.class = c & p5_pop.slot = s)
+       | (l_pop.valid & l_pop.live & l_pop.class = c & l_pop.slot = s)
+       | (latched.valid & latched.live & latched.class = c & latched.slot = s)
+       | (p7.valid & p7.live & p7.class = c & p7.slot = s);
+end;
+
+-- An empty bucket keeps no head or tail in the macro
+procedure store(var lane: bucket_t; value: bucket_t);
+begin
+  lane := value;
+  if value.count = 0 then
+    undefine lane.head;
+    undefine lane.tail;
+  end;
+end;
+
+procedure forget(f: flow_t);
+begin
+  if watching & watch = f then
+    watching := false;
+    undefine watch;
+    undefine watch_class;
+    undefine watch_slot;
+    watch_age := 0;
+  end;
+end;
+
 -- -----------------------------------------------------------------------------
 -- One core clock edge
 -- -----------------------------------------------------------------------------
 
 procedure edge(request: boolean; offered: boolean);
 var
-  -- request queue
+  -- request queue and F stage
   request_count : 0..REQUEST_LIMIT+1;
+  live_count    : 0..5;
   request_ready : boolean;
-  in_flight     : 0..2;
-  take          : boolean;
+  confirm_now   : boolean;
+  squash_now    : boolean;
+  clear_valid   : boolean;
+  clear_class   : class_t;
+  clear_slot    : slot_t;
 
-  -- ingest request
-  head_valid  : boolean;
-  need        : need_t;
-  link_ok     : boolean;
-  requested   : array [slot_t] of boolean;
-  granted     : boolean;
-  e5_accept   : boolean;
+  -- find
+  usable      : array [entry_t] of boolean;
+  busy        : array [entry_t] of boolean;
+  base        : array [entry_t] of slot_bits_t;
+  masked      : array [entry_t] of slot_bits_t;
+  find_word   : array [entry_t] of slot_bits_t;
+  find_any    : array [entry_t] of boolean;
+  find_first  : array [entry_t] of slot_t;
+  find_best   : array [entry_t] of boolean;
+  find_found  : boolean;
+  find_entry  : entry_t;
+  find_slot   : slot_t;
+  find_class  : class_t;
+  skipped     : bucket_bits_t;
+  bank_taken  : boolean;
+  found       : boolean;
 
-  -- bank signals
-  pop_valid     : array [slot_t] of boolean;
-  free_count    : array [slot_t] of free_t;
+  -- ingest issue
+  head_valid : boolean;
+  head       : ingest_t;
+  head_from_x : boolean;
+  held_up    : boolean;
+  claims     : 0..6;
+  granted    : boolean;
+
+  -- bank
+  op_live       : array [slot_t] of boolean;
+  free_held     : array [slot_t] of free_t;
   hit           : array [slot_t] of array [held_t] of boolean;
   any_hit       : array [slot_t] of boolean;
   hit_index     : array [slot_t] of held_t;
-  full          : array [slot_t] of boolean;
-  rmw_found     : array [slot_t] of boolean;
-  rmw_candidate : array [slot_t] of held_t;
-  rmw_first     : array [slot_t] of boolean;
-  ingest_ready  : array [slot_t] of boolean;
-  rmw_start     : array [slot_t] of boolean;
-  pop_hold      : array [slot_t] of boolean;
   picked        : array [slot_t] of bucket_t;
   pick_pending  : array [slot_t] of boolean;
-  pick_last     : array [slot_t] of boolean;
-  fill_valid    : boolean;
-  fill_slot     : slot_t;
-  fill_class    : class_t;
-  fill_next     : flow_t;
-
-  -- bank update
-  op_live   : boolean;
-  modify    : boolean;
-  changed   : bucket_t;
-  keep      : boolean;
-  through   : boolean;
-  hold_new  : boolean;
-  hold_index : held_t;
-  free_found : boolean;
-  rmw_write : boolean;
-  taken     : boolean;
-  filled    : boolean;
-
-  -- find
-  usable     : array [entry_t] of boolean;
-  base       : array [entry_t] of slot_bits_t;
-  find_word  : array [entry_t] of slot_bits_t;
-  find_any   : array [entry_t] of boolean;
-  find_first : array [entry_t] of slot_t;
-  find_best  : array [entry_t] of boolean;
-  p5_held    : array [entry_t] of boolean;
-  lower      : boolean;
-  find_found : boolean;
-  find_entry : entry_t;
-  find_slot  : slot_t;
-  find_class : class_t;
-  find_held  : boolean;
-  r_first    : boolean;
-  p4_first   : boolean;
-  bank_taken : boolean;
-  entry_issue : boolean;
-  issue      : boolean;
-  p4_empties : boolean;
-  found      : boolean;
-  r_keep     : boolean;
-  waiting_next : array [slot_t] of boolean;
+  bypassed      : array [slot_t] of boolean;
+  full_next     : array [slot_t] of boolean;
+  through_now   : array [slot_t] of boolean;
+  rmw_write     : array [slot_t] of boolean;
+  rmw_found     : array [slot_t] of boolean;
+  rmw_candidate : array [slot_t] of held_t;
+  rmw_start     : array [slot_t] of boolean;
+  modify        : boolean;
+  keep          : boolean;
+  changed       : bucket_t;
+  hold_new      : boolean;
+  hold_index    : held_t;
+  free_found    : boolean;
+  taken         : boolean;
+  writing       : boolean;
+  touched       : boolean;
+  filled        : boolean;
+  age           : age_t;
+  undo_flow     : flow_t;
+  undo_class    : class_t;
+  length        : count_t;
+  place         : 0..BUCKET_LIMIT;
+  restored      : array [flow_t] of boolean;
+  fill_taken    : boolean;
+  read_word     : word_t;
+  p5_pop_next    : popped_t;
+  p5_ingest_next : appended_t;
+  popped_class  : class_t;
 
   -- link
   read_valid  : boolean;
@@ -407,17 +491,14 @@ var
   written     : boolean;
   old_buffer  : array [buffer_t] of buffer_entry_t;
   next_read   : link_word_t;
+  cleared     : 0..3;
 
   -- select
   set_valid    : boolean;
   set_class    : class_t;
   set_slot     : slot_t;
-  clear_valid  : boolean;
-  clear_class  : class_t;
-  clear_slot   : slot_t;
   word_next    : array [entry_t] of slot_bits_t;
   spent        : array [entry_t] of boolean;
-  busy         : array [entry_t] of boolean;
   below        : array [entry_t] of boolean;
   best_valid   : boolean;
   best_class   : class_t;
@@ -437,114 +518,49 @@ var
   inverted     : boolean;
   block        : boolean;
   old_table    : array [entry_t] of table_entry_t;
+  old_flight   : array [stage_t] of flight_t;
 
   -- response
   answered   : boolean;
-  rsp_flow   : flow_t;
   rsp_class  : class_t;
   rsp_slot   : slot_t;
   in_bucket  : boolean;
-  popped     : boolean;
 begin
   -- ===========================================================================
-  -- Combinational signals from the registers
+  -- Centre: F stage, confirm and squash
   -- ===========================================================================
 
-  -- Request queue
   request_count := queued;
-  if p1_valid then request_count := request_count + 1; end;
-  in_flight := 0;
-  if r.valid then in_flight := in_flight + 1; end;
-  if p4.valid then in_flight := in_flight + 1; end;
-  request_ready := request_count > in_flight;
-  take := p4.valid;
-  if take then
-    assert queued > 0 "pop bound with no request at the queue head";
+  if q_valid then request_count := request_count + 1; end;
+  live_count := 0;
+  for i: stage_t do
+    if flight[i].valid & flight[i].live then live_count := live_count + 1; end;
+  end;
+  request_ready := request_count > live_count;
+
+  confirm_now := flight[4].valid & flight[4].live;
+  squash_now := false;
+  clear_valid := false;
+  if confirm_now then
+    assert request_count > 0 "pop bound with no request at the queue head";
+    assert !flight[4].passed "pop confirmed after passing over a bucket that kept its flows";
+    squash_now := SQUASH & !flight[4].emptied;
+    clear_valid := flight[4].emptied;
+    clear_class := flight[4].class;
+    clear_slot := flight[4].slot;
   end;
 
-  -- Pop issue to the banks
-  for b: slot_t do
-    pop_valid[b] := r.valid & r.slot = b;
+  -- The pick results in the channel must match the centre's stages.
+  if p5_pop.valid then
+    assert flight[3].valid & flight[3].slot = p5_pop.slot & flight[3].class = p5_pop.class
+           "pick result with no pop in the centre";
   end;
-
-  -- Head fill from P7
-  fill_valid := p7.valid & p7.chain;
-  if fill_valid then
-    fill_slot := p7.slot;
-    fill_class := p7.class;
-    fill_next := p7.next;
+  if flight[3].valid & flight[3].live then
+    assert p5_pop.valid "live pop with no pick result";
   end;
-
-  -- Ingest request from the skid head
-  head_valid := skid_count > 0;
-  e5_accept := e5.valid & e5.count < BUCKET_LIMIT;
-  need := 2;
-  if e4.valid then need := need + 2; end;
-  if e5_accept then
-    need := need + 1;
-    if e5.count != 0 then need := need + 1; end;
-  end;
-  if e6.accept then
-    need := need + 1;
-    if e6.append then need := need + 1; end;
-  end;
-  link_ok := link_free_q >= need;
-  for b: slot_t do
-    requested[b] := head_valid & link_ok & !bitmap_hold & skid[0].slot = b;
-  end;
-
-  -- Bank state, pick and port
-  for b: slot_t do
-    free_count[b] := 0;
-    any_hit[b] := false;
-    rmw_found[b] := false;
-    for k: held_t do
-      hit[b][k] := false;
-      if !bank[b].held[k].valid then
-        free_count[b] := free_count[b] + 1;
-      else
-        if bank[b].operation.valid & bank[b].held[k].class = bank[b].operation.class then
-          assert !any_hit[b] "two held buckets for one bucket";
-          hit[b][k] := true;
-          any_hit[b] := true;
-          hit_index[b] := k;
-        end;
-        if !bank[b].held[k].pending & !rmw_found[b] then
-          rmw_found[b] := true;
-          rmw_candidate[b] := k;
-        end;
-      end;
-    end;
-
-    full[b] := free_count[b] <= 1 | (free_count[b] = 2 & bank[b].operation.valid & !any_hit[b]);
-    rmw_first[b] := rmw_found[b] & free_count[b] <= 1 & !bank[b].rmw_valid & !bank[b].operation.valid;
-    ingest_ready[b] := requested[b] & !(full[b] | rmw_first[b] | bank[b].rmw_valid | bank[b].pop_waiting);
-    rmw_start[b] := rmw_found[b] & !bank[b].rmw_valid & !bank[b].operation.valid & !ingest_ready[b] & !pop_valid[b];
-    pop_hold[b] := bank[b].urgent | (bank[b].rmw_valid & bank[b].rmw_needed) | (rmw_start[b] & rmw_first[b]);
-
-    -- bucket of the operation, with the head fill bypassed into it
-    undefine picked[b];
-    pick_pending[b] := false;
-    pick_last[b] := false;
-    if bank[b].operation.valid then
-      if any_hit[b] then
-        picked[b] := bank[b].held[hit_index[b]].bucket;
-        pick_pending[b] := bank[b].held[hit_index[b]].pending;
-        if FILL_BYPASS & pick_pending[b] & bank[b].held[hit_index[b]].age = 2 & fill_valid
-           & fill_slot = b & fill_class = bank[b].operation.class then
-          picked[b].head := fill_next;
-          pick_pending[b] := false;
-        end;
-      else
-        picked[b] := bank[b].word[bank[b].operation.class];
-      end;
-      pick_last[b] := picked[b].count = 1;
-    end;
-  end;
-
-  if e4.valid then
-    assert bank[e4.slot].operation.valid & !bank[e4.slot].operation.pop
-           & bank[e4.slot].operation.flow = e4.flow "granted ingest not at its bank";
+  assert p5_ingest.valid = issue[3].valid "ingest result out of step with the centre";
+  if p5_ingest.valid then
+    assert p5_ingest.flow = issue[3].flow "ingest result for another flow";
   end;
 
   -- ===========================================================================
@@ -553,34 +569,39 @@ begin
 
   for e: entry_t do
     usable[e] := table[e].valid & !table[e].retiring & !table[e].held_back;
-    busy[e] := (r.valid & r.entry = e) | (p4.valid & p4.entry = e);
+    busy[e] := false;
+    for i: stage_t do
+      if flight[i].valid & flight[i].entry = e then busy[e] := true; end;
+    end;
   end;
 
+  -- Buckets of the live pops in R to P5 are left out, except in the cycle of
+  -- a squash. An emptied bucket in F is left out until its clear arrives.
   for e: entry_t do
     find_any[e] := false;
     for s: slot_t do
-      base[e][s] := usable[e] & table[e].word[s] & !(clear_entry[e] & p5.slot = s);
-      find_word[e][s] := base[e][s] & !(r.valid & r.entry = e & r.slot = s)
-                         & !(p4.valid & p4.entry = e & p4.slot = s);
+      base[e][s] := usable[e] & table[e].word[s];
+      if FLAG_MASK & clear_valid & flight[4].entry = e & clear_slot = s then
+        base[e][s] := false;
+      end;
+      masked[e][s] := false;
+      if !squash_now then
+        for i: 0..3 do
+          if flight[i].valid & flight[i].live & flight[i].entry = e & flight[i].slot = s then
+            masked[e][s] := true;
+          end;
+        end;
+      end;
+      find_word[e][s] := base[e][s] & !masked[e][s];
       if find_word[e][s] & !find_any[e] then
         find_any[e] := true;
         find_first[e] := s;
       end;
     end;
-    p5_held[e] := false;
-    if p5.valid & !p5.empties then
-      if find_word[e][p5.slot] & table[e].class = p5.class then
-        lower := false;
-        for s: slot_t do
-          if s < p5.slot & find_word[e][s] then lower := true; end;
-        end;
-        p5_held[e] := !lower;
-      end;
-    end;
   end;
 
   find_found := false;
-  find_held := false;
+  find_slot := 0;
   for e: entry_t do
     find_best[e] := find_any[e];
     for f: entry_t do
@@ -593,94 +614,176 @@ begin
       find_entry := e;
       find_slot := find_first[e];
       find_class := table[e].class;
-      if p5_held[e] then find_held := true; end;
     end;
-  end;
-  if !find_found then
-    find_slot := 0;
   end;
 
-  -- buckets in flight that would still rank first
-  r_first := false;
-  if r.valid then
-    r_first := base[r.entry][r.slot];
-    for e: entry_t do
-      if find_best[e] then
-        if r.entry = e then
-          for s: slot_t do
-            if s <= r.slot & find_word[e][s] then r_first := false; end;
-          end;
-        elsif !beats[r.entry][e] then
-          r_first := false;
-        end;
-      end;
+  -- better buckets left out for pops in flight, for the order check
+  for s: slot_t do
+    for c: class_t do
+      skipped[s][c] := false;
     end;
   end;
-  p4_first := false;
-  if p4.valid then
-    p4_first := base[p4.entry][p4.slot];
+  if find_found then
     for e: entry_t do
-      if find_best[e] then
-        if p4.entry = e then
-          for s: slot_t do
-            if s <= p4.slot & find_word[e][s] then p4_first := false; end;
-          end;
-        elsif !beats[p4.entry][e] then
-          p4_first := false;
+      for s: slot_t do
+        if base[e][s] & masked[e][s] & ranks_above(table[e].class, s, find_class, find_slot) then
+          skipped[s][table[e].class] := true;
         end;
       end;
     end;
   end;
 
-  -- issue
-  bank_taken := r.valid & r.slot = find_slot & bank[find_slot].ingest_waiting;
-  entry_issue := false;
-  for e: entry_t do
-    if find_best[e] & !pop_hold[find_first[e]] & (!full[find_first[e]] | p5_held[e]) then
-      entry_issue := true;
-    end;
-  end;
-  issue := request_ready & !starved & entry_issue & !bank_taken;
-
-  -- late count of the pop at P4, or of the pop cancelled there
-  p4_empties := false;
-  if p4.valid | (r.valid & r.after) then
-    assert bank[p4_bank].operation.valid & bank[p4_bank].operation.pop "late count without a pop at its bank";
-    p4_empties := pick_last[p4_bank];
-  end;
-  found := issue & (!LATE_COUNT | !p4_first | p4_empties);
-  r_keep := true;
-  if r.valid then
-    r_keep := !r.after | p4_empties;
-  end;
-
-  for b: slot_t do
-    waiting_next[b] := request_ready & !starved & find_found & !bank_taken & find_slot = b
-                       & (pop_hold[b] | (full[b] & !find_held));
-  end;
+  bank_taken := find_found & flight[0].valid & flight[0].slot = find_slot & ingest_waiting[find_slot];
+  found := find_found & request_ready & !starved_copy & !full_copy[find_slot] & !bank_taken;
 
   -- ===========================================================================
-  -- Ingest grant
+  -- Ingest issue from the skid head, or from X when the skid is empty
   -- ===========================================================================
 
+  head_valid := skid_count > 0 | x.valid;
+  head_from_x := skid_count = 0 & x.valid;
+  undefine head;
+  if skid_count > 0 then
+    head := skid[0];
+  elsif x.valid then
+    head := x;
+  end;
   granted := false;
   if head_valid then
-    granted := requested[skid[0].slot] & ingest_ready[skid[0].slot] & !pop_valid[skid[0].slot];
+    held_up := false;
+    for i: stage_t do
+      if INGEST_HOLD & flight[i].valid & flight[i].slot = head.slot & flight[i].class = head.class then
+        held_up := true;
+      end;
+    end;
+    claims := 1;
+    for i: stage_t do
+      if issue[i].valid then claims := claims + 1; end;
+    end;
+    granted := !full_copy[head.slot] & !(found & find_slot = head.slot) & !held_up
+               & free_copy >= 2 * claims & !bitmap_hold;
+  end;
+
+  -- ===========================================================================
+  -- Banks: pick, port and full flag
+  -- ===========================================================================
+
+  for b: slot_t do
+    op_live[b] := bank[b].operation.valid & !(DROP & bank[b].operation.pop & bank_squash);
+    free_held[b] := 0;
+    any_hit[b] := false;
+    rmw_found[b] := false;
+    for k: held_t do
+      hit[b][k] := false;
+      if !bank[b].held[k].valid then
+        free_held[b] := free_held[b] + 1;
+      else
+        if bank[b].operation.valid & bank[b].held[k].class = bank[b].operation.class then
+          assert !any_hit[b] "two held buckets for one bucket";
+          hit[b][k] := true;
+          any_hit[b] := true;
+          hit_index[b] := k;
+        end;
+        if !bank[b].held[k].pending & !bank[b].held[k].written & !rmw_found[b] then
+          rmw_found[b] := true;
+          rmw_candidate[b] := k;
+        end;
+      end;
+    end;
+
+    full_next[b] := free_held[b] <= HELD_MARGIN + (bank[b].command.valid ? 1 : 0)
+                                   + (bank[b].operation.valid ? 1 : 0);
+
+    -- bucket of the operation, with the head fill bypassed into it
+    undefine picked[b];
+    pick_pending[b] := false;
+    bypassed[b] := false;
+    if op_live[b] then
+      if any_hit[b] then
+        picked[b] := bank[b].held[hit_index[b]].bucket;
+        pick_pending[b] := bank[b].held[hit_index[b]].pending;
+        if bank[b].operation.pop then
+          assert isundefined(bank[b].held[hit_index[b]].undo) "pop picked a bucket with a provisional pop";
+        else
+          assert isundefined(bank[b].held[hit_index[b]].undo) "ingest picked a bucket with a provisional pop";
+        end;
+        if FILL_BYPASS & pick_pending[b] & fill.valid
+           & (!FILL_AGE | bank[b].held[hit_index[b]].age = 4) then
+          picked[b].head := fill.next;
+          pick_pending[b] := false;
+          bypassed[b] := true;
+        end;
+      else
+        picked[b] := bank[b].word[bank[b].operation.class];
+      end;
+    end;
+
+    -- The command in C owns the port, then the write-through of the last
+    -- pick, then a read-modify-write.
+    if THROUGH_AT_PICK then
+      through_now[b] := op_live[b] & !bank[b].command.valid;
+    else
+      through_now[b] := bank[b].through.valid & !bank[b].command.valid;
+    end;
+    rmw_write[b] := bank[b].rmw_valid & !bank[b].command.valid & !through_now[b];
+    rmw_start[b] := rmw_found[b] & !bank[b].rmw_valid & !bank[b].command.valid & !through_now[b];
+  end;
+
+  -- ===========================================================================
+  -- Link port and forwarding
+  -- ===========================================================================
+
+  read_valid := l_pop.valid;
+  need_read := false;
+  need_write := false;
+  link_free := 0;
+  for i: buffer_t do
+    if !buffer[i].valid then
+      link_free := link_free + 1;
+    else
+      if !buffer[i].known & !buffer[i].reading & !need_read then
+        need_read := true;
+        read_entry := i;
+      end;
+      if buffer[i].known & !need_write then
+        need_write := true;
+        write_entry := i;
+      end;
+    end;
+  end;
+  issue_fill := !read_valid & need_read;
+  issue_write := !read_valid & !need_read & need_write;
+
+  -- pop read latched last edge, with pending writes forwarded
+  undefine forwarded;
+  if latched.valid then
+    forwarded := link_read;
+    for i: buffer_t do
+      if LINK_FORWARD & buffer[i].valid & buffer[i].flow = latched.flow then
+        if isundefined(buffer[i].next) then
+          undefine forwarded.next;
+        else
+          forwarded.next := buffer[i].next;
+        end;
+        if buffer[i].known then
+          if isundefined(buffer[i].handle) then
+            undefine forwarded.handle;
+          else
+            forwarded.handle := buffer[i].handle;
+          end;
+        end;
+      end;
+    end;
   end;
 
   -- ===========================================================================
   -- Select table
   -- ===========================================================================
 
-  set_valid := e5_accept & e5.count = 0;
+  set_valid := issue[4].valid & issue[4].set;
   if set_valid then
-    set_class := e5.class;
-    set_slot := e5.slot;
-  end;
-  clear_valid := p5.valid & p5.empties;
-  if clear_valid then
-    clear_class := p5.class;
-    clear_slot := p5.slot;
+    set_class := issue[4].class;
+    set_slot := issue[4].slot;
   end;
 
   for e: entry_t do
@@ -688,7 +791,7 @@ begin
     undefine word_next[e];
     if table[e].valid then
       word_next[e] := table[e].word;
-      if clear_valid & clear_entry[e] then
+      if clear_valid & flight[4].entry = e then
         word_next[e][clear_slot] := false;
       end;
       if set_valid & set_class = table[e].class then
@@ -778,129 +881,111 @@ begin
   end;
 
   -- ===========================================================================
-  -- Link port and forwarding
-  -- ===========================================================================
-
-  read_valid := p5.valid;
-  need_read := false;
-  need_write := false;
-  link_free := 0;
-  for i: buffer_t do
-    if !buffer[i].valid then
-      link_free := link_free + 1;
-    else
-      if !buffer[i].known & !buffer[i].reading & !need_read then
-        need_read := true;
-        read_entry := i;
-      end;
-      if buffer[i].known & !need_write then
-        need_write := true;
-        write_entry := i;
-      end;
-    end;
-  end;
-  issue_fill := !read_valid & need_read;
-  issue_write := !read_valid & !need_read & need_write;
-
-  -- pop read of the previous cycle, with pending writes forwarded
-  undefine forwarded;
-  if p6.valid then
-    forwarded := link_read;
-    for i: buffer_t do
-      if LINK_FORWARD & buffer[i].valid & buffer[i].flow = link_pending then
-        if isundefined(buffer[i].next) then
-          undefine forwarded.next;
-        else
-          forwarded.next := buffer[i].next;
-        end;
-        if buffer[i].known then
-          if isundefined(buffer[i].handle) then
-            undefine forwarded.handle;
-          else
-            forwarded.handle := buffer[i].handle;
-          end;
-        end;
-      end;
-    end;
-  end;
-
-  -- ===========================================================================
   -- Register updates
   -- ===========================================================================
 
-  -- Response
-  answered := p7.valid;
+  -- Response from W and P7
+  answered := west.valid;
   if answered then
-    rsp_flow := p7.flow;
-    rsp_class := p7.class;
-    rsp_slot := p7.slot;
-    assert where[rsp_flow] = POPPING "response for a flow not being popped";
+    assert p7.valid & p7.live "confirmed pop with no live link word at the response";
+    assert p7.slot = west.slot & p7.class = west.class "response from another bucket than the one confirmed";
+    assert where[p7.flow] = POPPING "response for a flow not being popped";
     assert !isundefined(p7.handle) "response with a handle from an older ingest";
-    where[rsp_flow] := IDLE;
+    rsp_class := west.class;
+    rsp_slot := west.slot;
+    where[p7.flow] := IDLE;
     -- A read of the word of a flow that has left is reported until an
     -- ingest writes it again.
-    undefine link_memory[rsp_flow];
-    if watching & watch = rsp_flow then
-      watching := false;
-      undefine watch;
-      undefine watch_class;
-      undefine watch_slot;
-      watch_age := 0;
-    end;
+    undefine link_memory[p7.flow];
+    forget(p7.flow);
+  elsif p7.valid then
+    assert !p7.live "picked pop neither answered nor undone";
   end;
 
   -- Calendar banks
-  popped := false;
+  for f: flow_t do
+    restored[f] := false;
+  end;
+  fill_taken := false;
+  undefine p5_pop_next;
+  p5_pop_next.valid := false;
+  undefine p5_ingest_next;
+  p5_ingest_next.valid := false;
+
   for b: slot_t do
-    op_live := bank[b].operation.valid & !(POP_CANCEL & bank[b].operation.pop & bank[b].pop_cancel);
-    modify := op_live;
-    keep := pick_pending[b];
+    modify := false;
+    keep := false;
     undefine changed;
-    if op_live then
+    if op_live[b] then
       changed := picked[b];
       if bank[b].operation.pop then
         assert picked[b].count > 0 "pop of an empty bucket";
         assert !pick_pending[b] "pop of a bucket whose head is pending";
+        modify := true;
         changed.count := picked[b].count - 1;
         keep := picked[b].count != 1;
+        undefine changed.head;
         if picked[b].count = 1 then
-          undefine changed.head;
           undefine changed.tail;
         end;
 
+        assert !p5_pop_next.valid "two pops picked in one cycle";
+        p5_pop_next.valid := true;
+        p5_pop_next.emptied := picked[b].count = 1;
+        p5_pop_next.chain := picked[b].count != 1;
+        p5_pop_next.flow := picked[b].head;
+        p5_pop_next.live := true;
+        p5_pop_next.slot := b;
+        p5_pop_next.class := bank[b].operation.class;
+
         -- reference pop
-        popped := true;
-        assert reference[bank[b].operation.class][b].length > 0 "pop of an empty reference bucket";
-        assert picked[b].head = reference[bank[b].operation.class][b].item[0] "pop took a flow out of bucket order";
+        popped_class := bank[b].operation.class;
+        length := reference[popped_class][b].length;
+        assert length > 0 "pop of an empty reference bucket";
+        assert picked[b].head = reference[popped_class][b].item[0] "pop took a flow out of bucket order";
         assert where[picked[b].head] = LISTED "popped flow not listed";
         where[picked[b].head] := POPPING;
         for i: index_t do
-          if i + 1 < reference[bank[b].operation.class][b].length then
-            reference[bank[b].operation.class][b].item[i] := reference[bank[b].operation.class][b].item[i + 1];
+          if i + 1 < length then
+            reference[popped_class][b].item[i] := reference[popped_class][b].item[i + 1];
           end;
         end;
-        reference[bank[b].operation.class][b].length := reference[bank[b].operation.class][b].length - 1;
-        undefine reference[bank[b].operation.class][b].item[reference[bank[b].operation.class][b].length];
-      elsif picked[b].count = BUCKET_LIMIT then
-        modify := false;
-        assert reference[bank[b].operation.class][b].length = BUCKET_LIMIT "full check differs from the reference";
+        reference[popped_class][b].length := length - 1;
+        undefine reference[popped_class][b].item[length - 1];
       else
-        changed.count := picked[b].count + 1;
-        changed.tail := bank[b].operation.flow;
-        if picked[b].count = 0 then
-          changed.head := bank[b].operation.flow;
-          keep := false;
+        assert !p5_ingest_next.valid "two ingests picked in one cycle";
+        p5_ingest_next.valid := true;
+        p5_ingest_next.set := picked[b].count = 0;
+        p5_ingest_next.full := picked[b].count = BUCKET_LIMIT;
+        p5_ingest_next.flow := bank[b].operation.flow;
+        p5_ingest_next.tail_valid := picked[b].count != 0 & picked[b].count != BUCKET_LIMIT;
+        if p5_ingest_next.tail_valid then
+          p5_ingest_next.tail := picked[b].tail;
         end;
 
-        -- reference append
-        assert reference[bank[b].operation.class][b].length = picked[b].count "ingest count differs from the reference";
-        reference[bank[b].operation.class][b].item[picked[b].count] := bank[b].operation.flow;
-        reference[bank[b].operation.class][b].length := picked[b].count + 1;
-        where[bank[b].operation.flow] := LISTED;
+        if picked[b].count = BUCKET_LIMIT then
+          assert reference[bank[b].operation.class][b].length = BUCKET_LIMIT "full check differs from the reference";
+        else
+          modify := true;
+          keep := pick_pending[b];
+          changed.count := picked[b].count + 1;
+          changed.tail := bank[b].operation.flow;
+          if picked[b].count = 0 then
+            changed.head := bank[b].operation.flow;
+          end;
+
+          -- reference append
+          assert reference[bank[b].operation.class][b].length = picked[b].count "ingest count differs from the reference";
+          reference[bank[b].operation.class][b].item[picked[b].count] := bank[b].operation.flow;
+          reference[bank[b].operation.class][b].length := picked[b].count + 1;
+          where[bank[b].operation.flow] := LISTED;
+        end;
       end;
     end;
+    if bypassed[b] then
+      fill_taken := true;
+    end;
 
-    through := op_live & !ingest_ready[b] & !pop_valid[b];
     hold_new := modify & !any_hit[b];
     free_found := false;
     for k: held_t do
@@ -912,42 +997,106 @@ begin
     if hold_new then
       assert free_found "changed bucket with no free held bucket";
     end;
-    rmw_write := bank[b].rmw_valid & !ingest_ready[b] & !pop_valid[b];
+
+    -- word as read for this pick, before this cycle's write
+    read_word := bank[b].word;
 
     -- write-through or read-modify-write
-    if through then
-      bank[b].word[bank[b].operation.class] := changed;
-    elsif rmw_write then
+    if through_now[b] then
+      if THROUGH_AT_PICK then
+        if modify then
+          store(bank[b].word[bank[b].operation.class], changed);
+        end;
+      elsif THROUGH_BYPASS then
+        bank[b].word[bank[b].through.class] := bank[b].through.word[bank[b].through.class];
+      else
+        bank[b].word := bank[b].through.word;
+      end;
+    elsif rmw_write[b] then
       assert bank[b].held[bank[b].rmw_index].valid "read-modify-write of a free held bucket";
-      bank[b].word[bank[b].held[bank[b].rmw_index].class] := bank[b].held[bank[b].rmw_index].bucket;
+      store(bank[b].word[bank[b].held[bank[b].rmw_index].class], bank[b].held[bank[b].rmw_index].bucket);
     end;
 
     -- held buckets
     for k: held_t do
       taken := (hit[b][k] & modify) | (hold_new & hold_index = k);
+      writing := (through_now[b] & !THROUGH_AT_PICK & bank[b].through.index = k)
+                 | (rmw_write[b] & bank[b].rmw_index = k);
       if taken then
         if hold_new & hold_index = k then
+          undefine bank[b].held[k];
+          bank[b].held[k].valid := true;
           bank[b].held[k].class := bank[b].operation.class;
-          undefine bank[b].held[k].age;
         end;
         bank[b].held[k].bucket := changed;
         bank[b].held[k].pending := keep;
+        bank[b].held[k].written := THROUGH_AT_PICK & through_now[b];
         if bank[b].operation.pop then
           bank[b].held[k].age := 0;
-        elsif keep then
-          bank[b].held[k].age := (bank[b].held[k].age + 1) % 4;
+          bank[b].held[k].undo := picked[b].head;
         end;
-        bank[b].held[k].valid := keep | !through;
+        if bank[b].held[k].written & !keep & isundefined(bank[b].held[k].undo) then
+          bank[b].held[k].valid := false;
+        end;
       elsif bank[b].held[k].valid then
-        filled := fill_valid & bank[b].held[k].pending & bank[b].held[k].age = 2
-                  & fill_slot = b & fill_class = bank[b].held[k].class;
-        if filled then
+        touched := false;
+        if UNDO & bank_squash & !isundefined(bank[b].held[k].undo) then
+          -- undo of a provisional pop
+          touched := true;
+          undo_flow := bank[b].held[k].undo;
+          undo_class := bank[b].held[k].class;
+          if bank[b].held[k].bucket.count = 0 then
+            bank[b].held[k].bucket.tail := undo_flow;
+          end;
+          bank[b].held[k].bucket.count := bank[b].held[k].bucket.count + 1;
+          bank[b].held[k].bucket.head := undo_flow;
           bank[b].held[k].pending := false;
-          bank[b].held[k].bucket.head := fill_next;
-        elsif bank[b].held[k].pending then
-          bank[b].held[k].age := (bank[b].held[k].age + 1) % 4;
+          undefine bank[b].held[k].age;
+          undefine bank[b].held[k].undo;
+
+          -- reference undo
+          assert where[undo_flow] = POPPING "undo of a flow not being popped";
+          length := reference[undo_class][b].length;
+          for i: index_t do
+            place := BUCKET_LIMIT - 1 - i;
+            if place >= 1 & place <= length then
+              reference[undo_class][b].item[place] := reference[undo_class][b].item[place - 1];
+            end;
+          end;
+          reference[undo_class][b].item[0] := undo_flow;
+          reference[undo_class][b].length := length + 1;
+          where[undo_flow] := LISTED;
+          restored[undo_flow] := true;
+        else
+          filled := fill.valid & bank[b].held[k].pending & (!FILL_AGE | bank[b].held[k].age = 4);
+          if filled then
+            touched := true;
+            fill_taken := true;
+            bank[b].held[k].bucket.head := fill.next;
+            bank[b].held[k].pending := false;
+          end;
+          if !isundefined(bank[b].held[k].age) then
+            age := bank[b].held[k].age;
+            if age >= 2 then
+              undefine bank[b].held[k].undo;
+            end;
+            if bank[b].held[k].pending then
+              assert age < 4 "pending head not filled at age 4";
+              bank[b].held[k].age := age + 1;
+            elsif age < 2 then
+              bank[b].held[k].age := age + 1;
+            else
+              undefine bank[b].held[k].age;
+            end;
+          end;
         end;
-        if rmw_write & bank[b].rmw_index = k then
+        if touched then
+          bank[b].held[k].written := false;
+        elsif writing then
+          bank[b].held[k].written := true;
+        end;
+        -- A pop's bucket stays held until the pop is final.
+        if bank[b].held[k].written & !bank[b].held[k].pending & isundefined(bank[b].held[k].undo) then
           bank[b].held[k].valid := false;
         end;
       end;
@@ -957,36 +1106,64 @@ begin
       end;
     end;
 
-    -- turns, read-modify-write and the next operation
-    bank[b].urgent := requested[b] & (pop_valid[b] | full[b]);
+    -- write-through of this pick in the next cycle
+    undefine bank[b].through;
+    bank[b].through.valid := modify & !THROUGH_AT_PICK;
+    if bank[b].through.valid then
+      if hold_new then
+        bank[b].through.index := hold_index;
+      else
+        bank[b].through.index := hit_index[b];
+      end;
+      bank[b].through.class := bank[b].operation.class;
+      if !THROUGH_BYPASS then
+        bank[b].through.word := read_word;
+      end;
+      store(bank[b].through.word[bank[b].operation.class], changed);
+    end;
+
+    -- read-modify-write
+    bank[b].rmw_valid := rmw_start[b];
     if rmw_start[b] then
       bank[b].rmw_index := rmw_candidate[b];
-      bank[b].rmw_needed := rmw_first[b];
     else
       undefine bank[b].rmw_index;
-      undefine bank[b].rmw_needed;
     end;
-    bank[b].rmw_valid := rmw_start[b];
-    undefine bank[b].operation;
-    bank[b].operation.valid := pop_valid[b] | ingest_ready[b];
-    if pop_valid[b] then
-      bank[b].operation.pop := true;
-      bank[b].operation.class := r.class;
-    elsif ingest_ready[b] then
-      bank[b].operation.pop := false;
-      bank[b].operation.class := skid[0].class;
-      bank[b].operation.flow := skid[0].flow;
+
+    -- full flag, copied into the centre one edge later
+    full_copy[b] := bank[b].full;
+    bank[b].full := full_next[b];
+
+    -- operation and command registers
+    bank[b].operation := bank[b].command;
+    undefine bank[b].command;
+    bank[b].command.valid := false;
+    if flight[0].valid & flight[0].slot = b then
+      bank[b].command.valid := true;
+      bank[b].command.pop := true;
+      bank[b].command.class := flight[0].class;
     end;
-    bank[b].pop_waiting := waiting_next[b];
-    bank[b].pop_cancel := r.valid & !r_keep & r.slot = b;
-    bank[b].ingest_waiting := head_valid & !granted & skid[0].slot = b;
+    if issue[0].valid & issue[0].slot = b then
+      assert !bank[b].command.valid "pop and ingest sent to one bank in one cycle";
+      bank[b].command.valid := true;
+      bank[b].command.pop := false;
+      bank[b].command.class := issue[0].class;
+      bank[b].command.flow := issue[0].flow;
+    end;
   end;
+
+  if fill.valid & fill.live then
+    assert fill_taken "head fill of a live pop lost";
+  end;
+
+  bank_squash := squash;
+  squash := squash_now;
 
   -- Link macro and write buffer
   old_buffer := buffer;
   undefine next_read;
   if read_valid then
-    next_read := link_memory[p5.head];
+    next_read := link_memory[l_pop.flow];
   elsif issue_fill then
     next_read := link_memory[old_buffer[read_entry].flow];
   elsif issue_write & (where[old_buffer[write_entry].flow] = IDLE | where[old_buffer[write_entry].flow] = ARRIVING) then
@@ -1004,13 +1181,13 @@ begin
     end;
   end;
 
-  new_valid := e5_accept;
-  tail_valid := e5_accept & e5.count != 0;
+  new_valid := l_write.new_valid;
+  tail_valid := l_write.tail_valid;
   new_found := false;
   tail_found := false;
   for i: buffer_t do
-    new_match[i] := new_valid & old_buffer[i].valid & old_buffer[i].flow = e5.flow;
-    tail_match[i] := tail_valid & old_buffer[i].valid & old_buffer[i].flow = e5.tail;
+    new_match[i] := new_valid & old_buffer[i].valid & old_buffer[i].flow = l_write.flow;
+    tail_match[i] := tail_valid & old_buffer[i].valid & old_buffer[i].flow = l_write.tail;
     if new_match[i] then new_found := true; end;
     if tail_match[i] then tail_found := true; end;
   end;
@@ -1048,12 +1225,12 @@ begin
       buffer[i].reading := false;
     end;
     if new_match[i] | new_alloc[i] then
-      buffer[i].flow := e5.flow;
+      buffer[i].flow := l_write.flow;
       undefine buffer[i].next;
-      buffer[i].handle := e5.handle;
+      buffer[i].handle := true;
     elsif tail_match[i] | tail_alloc[i] then
-      buffer[i].flow := e5.tail;
-      buffer[i].next := e5.flow;
+      buffer[i].flow := l_write.tail;
+      buffer[i].next := l_write.flow;
       if tail_alloc[i] then
         undefine buffer[i].handle;
       end;
@@ -1076,7 +1253,10 @@ begin
   elsif blocked != 3 then
     blocked := blocked + 1;
   end;
+  starved_copy := starved;
   starved := blocked = 3;
+  free_copy := free_count;
+  free_count := link_free;
   fill_pending := issue_fill;
   if issue_fill then
     fill_entry := read_entry;
@@ -1084,70 +1264,110 @@ begin
     undefine fill_entry;
   end;
   link_read := next_read;
-  if read_valid then
-    link_pending := p5.head;
-  else
-    undefine link_pending;
+
+  -- Fill register from P7
+  undefine fill;
+  fill.valid := p7.valid & p7.chain;
+  if fill.valid then
+    fill.live := p7.live;
+    fill.next := p7.next;
   end;
 
-  -- Pop stages
+  -- P7, latched read, L and P5
   undefine p7;
-  p7.valid := p6.valid;
-  if p6.valid then
-    p7.slot := p6.slot;
-    p7.class := p6.class;
-    p7.chain := p6.chain;
-    p7.flow := p6.flow;
+  p7.valid := latched.valid;
+  if latched.valid then
+    p7.chain := latched.chain;
+    p7.flow := latched.flow;
+    p7.live := latched.live;
+    p7.slot := latched.slot;
+    p7.class := latched.class;
     if !isundefined(forwarded.handle) then
       p7.handle := forwarded.handle;
     end;
-    if p6.chain then
+    if latched.chain then
       p7.next := forwarded.next;
     end;
   end;
 
-  undefine p6;
-  p6.valid := p5.valid;
-  if p5.valid then
-    p6.slot := p5.slot;
-    p6.class := p5.class;
-    p6.chain := !p5.empties;
-    p6.flow := p5.head;
+  latched := l_pop;
+  undefine l_pop;
+  l_pop := p5_pop;
+  undefine l_pop.emptied;
+
+  undefine l_write;
+  l_write.new_valid := p5_ingest.valid & !p5_ingest.full;
+  if l_write.new_valid then
+    l_write.flow := p5_ingest.flow;
+  end;
+  l_write.tail_valid := p5_ingest.valid & p5_ingest.tail_valid;
+  if l_write.tail_valid then
+    l_write.tail := p5_ingest.tail;
   end;
 
-  undefine p5;
-  p5.valid := p4.valid;
-  if p4.valid then
-    p5.slot := p4.slot;
-    p5.class := p4.class;
-    p5.empties := p4_empties;
-    p5.head := picked[p4.slot].head;
+  -- squashed pops leave the link channel marked as undone
+  for f: flow_t do
+    if restored[f] then
+      cleared := 0;
+      if l_pop.valid & l_pop.live & l_pop.flow = f then
+        l_pop.live := false;
+        cleared := cleared + 1;
+      end;
+      if latched.valid & latched.live & latched.flow = f then
+        latched.live := false;
+        cleared := cleared + 1;
+      end;
+      if p7.valid & p7.live & p7.flow = f then
+        p7.live := false;
+        cleared := cleared + 1;
+      end;
+      assert cleared = 1 "undo of a pop not in the link channel";
+    end;
   end;
 
-  for e: entry_t do
-    clear_entry[e] := p4.valid & p4_empties & p4.entry = e;
+  -- Centre pop stages
+  if confirm_now & !flight[4].emptied then
+    for i: 0..3 do
+      if flight[i].valid & flight[i].live & flight[i].skipped[flight[4].slot][flight[4].class] then
+        flight[i].passed := true;
+      end;
+    end;
   end;
 
-  if r.valid then
-    p4_bank := r.slot;
-  else
-    undefine p4_bank;
-  end;
-  undefine p4;
-  p4.valid := r.valid & r_keep;
-  if p4.valid then
-    p4.entry := r.entry;
-    p4.slot := r.slot;
-    p4.class := r.class;
+  west := confirm;
+  undefine confirm;
+  confirm.valid := confirm_now;
+  if confirm_now then
+    confirm.slot := flight[4].slot;
+    confirm.class := flight[4].class;
   end;
 
-  undefine r;
-  r.valid := found;
+  old_flight := flight;
+  for i: 1..4 do
+    flight[i] := old_flight[i - 1];
+    if flight[i].valid & squash_now then
+      flight[i].live := false;
+    end;
+    if flight[i].valid & !flight[i].live then
+      undefine flight[i].skipped;
+      undefine flight[i].passed;
+    end;
+  end;
+  if flight[4].valid then
+    undefine flight[4].skipped;
+    if flight[4].live then
+      flight[4].emptied := p5_pop.emptied;
+    end;
+  end;
+  undefine flight[0];
+  flight[0].valid := found;
   if found then
-    r.after := r_first;
-    r.entry := find_entry;
-    r.slot := find_slot;
-    r.class := find_class;
+    flight[0].live := true;
+    flight[0].entry := find_entry;
+    flight[0].slot := find_slot;
+    flight[0].class := find_class;
+    flight[0].skipped := skipped;
+    flight[0].passed := false;
   end;
 
   -- Select table
@@ -1244,57 +1464,38 @@ begin
     undefine outside_class;
   end;
 
-  -- Ingest stages
-  undefine e6;
-  e6.accept := e5_accept;
-  if e5_accept then
-    e6.append := e5.count != 0;
-    e6.flow := e5.flow;
-    if e5.count != 0 then
-      e6.tail := e5.tail;
-    end;
-  end;
-  if e5.valid & !e5_accept then
+  -- Centre ingest stages
+  if issue[4].valid & issue[4].full then
     -- full-bucket reject leaves through the reject queue
-    where[e5.flow] := IDLE;
-    if watching & watch = e5.flow then
-      watching := false;
-      undefine watch;
-      undefine watch_class;
-      undefine watch_slot;
-      watch_age := 0;
-    end;
+    where[issue[4].flow] := IDLE;
+    forget(issue[4].flow);
   end;
-
-  undefine e5;
-  e5.valid := e4.valid;
-  if e4.valid then
-    e5.flow := e4.flow;
-    e5.class := e4.class;
-    e5.slot := e4.slot;
-    e5.handle := e4.handle;
-    e5.count := picked[e4.slot].count;
-    if picked[e4.slot].count != 0 then
-      e5.tail := picked[e4.slot].tail;
-    end;
+  issue[4] := issue[3];
+  if issue[4].valid then
+    issue[4].set := p5_ingest.set;
+    issue[4].full := p5_ingest.full;
   end;
+  for i: 1..3 do
+    issue[4 - i] := issue[3 - i];
+  end;
+  p5_pop := p5_pop_next;
+  p5_ingest := p5_ingest_next;
 
-  undefine e4;
-  e4.valid := granted;
+  undefine issue[0];
+  issue[0].valid := granted;
   if granted then
-    e4.flow := skid[0].flow;
-    e4.class := skid[0].class;
-    e4.slot := skid[0].slot;
-    e4.handle := skid[0].handle;
+    issue[0].flow := head.flow;
+    issue[0].class := head.class;
+    issue[0].slot := head.slot;
   end;
 
-  if offered & ing_ready then
-    ing_ready := skid_count = 0 & !e1.valid;
-  else
-    ing_ready := skid_count + (e1.valid ? 1 : 0) <= 1;
+  -- Alternation: the find leaves a bank alone for a cycle after a pop took it
+  -- from a waiting ingest.
+  for b: slot_t do
+    ingest_waiting[b] := head_valid & !granted & head.slot = b;
   end;
 
-  if granted then
+  if granted & skid_count > 0 then
     for i: skid_t do
       if i + 1 < skid_count then
         skid[i] := skid[i + 1];
@@ -1303,22 +1504,18 @@ begin
     skid_count := skid_count - 1;
     undefine skid[skid_count];
   end;
-  if e1.valid then
-    assert skid_count < SKID_ENTRIES "skid buffer overflow";
-    skid[skid_count] := e1;
+  if x.valid & !(granted & head_from_x) then
+    assert skid_count < FLOW_COUNT "skid buffer overflow";
+    skid[skid_count] := x;
     skid_count := skid_count + 1;
   end;
+  x := e1;
   undefine e1;
   e1.valid := false;
-  link_free_q := link_free;
 
   -- Request queue
-  if take then
-    queued := queued - 1;
-  end;
-  if p1_valid then
-    queued := queued + 1;
-  end;
+  queued := request_count - (confirm_now ? 1 : 0);
+  q_valid := p1_valid;
   p1_valid := request;
 
   -- ===========================================================================
@@ -1331,21 +1528,23 @@ begin
   if answered & watching & watch_age >= VISIBILITY
      & ranks_above(watch_class, watch_slot, rsp_class, rsp_slot) then
     -- The watched flow heads its bucket in the testbench's reference when no
-    -- earlier flow of that bucket is still between its pick and response.
+    -- earlier flow of that bucket is still between its pick and response. A
+    -- flow still on its way to its bank counts while its bucket is empty.
     in_bucket := where[watch] = POPPING;
     if where[watch] = LISTED then
       in_bucket := reference[watch_class][watch_slot].item[0] = watch
-                   & !(p5.valid & p5.class = watch_class & p5.slot = watch_slot)
-                   & !(p6.valid & p6.class = watch_class & p6.slot = watch_slot)
-                   & !(p7.valid & p7.class = watch_class & p7.slot = watch_slot);
+                   & !bucket_in_pipe(watch_class, watch_slot);
+    elsif where[watch] = ARRIVING then
+      in_bucket := reference[watch_class][watch_slot].length = 0
+                   & !bucket_in_pipe(watch_class, watch_slot);
     end;
     assert !in_bucket "response from a lower bucket after the visibility bound";
   end;
 
-  if popped then
+  if confirm_now then
     stalled := 0;
-  elsif queued + (p1_valid ? 1 : 0) > 0 & exists f: flow_t do where[f] = LISTED end then
-    assert stalled + 1 < PROGRESS_LIMIT "no pop while a request waits beside a listed flow";
+  elsif queued + (q_valid ? 1 : 0) + (p1_valid ? 1 : 0) > 0 & exists f: flow_t do where[f] = LISTED end then
+    assert stalled + 1 < PROGRESS_LIMIT "no pop bound while a request waits beside a listed flow";
     stalled := stalled + 1;
   else
     stalled := 0;
@@ -1359,49 +1558,60 @@ end;
 startstate
 begin
   p1_valid := false;
+  q_valid := false;
   queued := 0;
-  undefine r;     r.valid := false;
-  undefine p4;    p4.valid := false;
-  undefine p4_bank;
-  undefine p5;    p5.valid := false;
-  undefine p6;    p6.valid := false;
-  undefine p7;    p7.valid := false;
-  for e: entry_t do clear_entry[e] := false; end;
 
-  ing_ready := true;
+  undefine flight;
+  for i: stage_t do flight[i].valid := false; end;
+  undefine confirm; confirm.valid := false;
+  undefine west;    west.valid := false;
+  squash := false;
+  for b: slot_t do
+    ingest_waiting[b] := false;
+    full_copy[b] := false;
+  end;
+  starved_copy := false;
+  free_copy := LINK_ENTRIES;
+
   undefine e1;    e1.valid := false;
+  undefine x;     x.valid := false;
   undefine skid;
   skid_count := 0;
-  undefine e4;    e4.valid := false;
-  undefine e5;    e5.valid := false;
-  undefine e6;    e6.accept := false;
-  link_free_q := LINK_ENTRIES;
+  undefine issue;
+  for i: stage_t do issue[i].valid := false; end;
 
   undefine bank;
   for b: slot_t do
     for c: class_t do
       bank[b].word[c].count := 0;
     end;
+    bank[b].command.valid := false;
     bank[b].operation.valid := false;
     for k: held_t do
       bank[b].held[k].valid := false;
     end;
-    bank[b].urgent := false;
+    bank[b].through.valid := false;
     bank[b].rmw_valid := false;
-    bank[b].pop_waiting := false;
-    bank[b].pop_cancel := false;
-    bank[b].ingest_waiting := false;
+    bank[b].full := false;
   end;
+  bank_squash := false;
+  undefine p5_pop;    p5_pop.valid := false;
+  undefine p5_ingest; p5_ingest.valid := false;
+  undefine fill;      fill.valid := false;
 
+  undefine l_pop;   l_pop.valid := false;
+  undefine l_write; l_write.new_valid := false; l_write.tail_valid := false;
+  undefine latched; latched.valid := false;
+  undefine p7;      p7.valid := false;
   undefine link_memory;
   undefine link_read;
-  undefine link_pending;
   undefine buffer;
   for i: buffer_t do buffer[i].valid := false; end;
   fill_pending := false;
   undefine fill_entry;
   blocked := 0;
   starved := false;
+  free_count := LINK_ENTRIES;
 
   undefine table;
   for e: entry_t do
@@ -1462,7 +1672,7 @@ end;
 
 ruleset request: boolean; flow: flow_t; class: class_t; slot: slot_t; watched: boolean do
   rule "edge with ingest"
-    where[flow] = IDLE & ing_ready & (!request | outstanding() < REQUEST_LIMIT) & (!watched | WATCHING & !watching)
+    where[flow] = IDLE & (!request | outstanding() < REQUEST_LIMIT) & (!watched | WATCHING & !watching)
   ==>
   begin
     edge(request, true);
@@ -1470,7 +1680,6 @@ ruleset request: boolean; flow: flow_t; class: class_t; slot: slot_t; watched: b
     e1.flow := flow;
     e1.class := class;
     e1.slot := slot;
-    e1.handle := true;
     where[flow] := ARRIVING;
     if watched then
       watching := true;
@@ -1511,10 +1720,9 @@ invariant "listed flows are in exactly one reference bucket"
       end end end
   end;
 
-invariant "popped flows are in exactly one pop stage"
+invariant "popped flows are in exactly one live pop stage"
   forall f: flow_t do
-    (where[f] = POPPING) =
-      ((p5.valid & p5.head = f) | (p6.valid & p6.flow = f) | (p7.valid & p7.flow = f))
+    (where[f] = POPPING -> copies(f) = 1) & (where[f] != POPPING -> copies(f) = 0)
   end;
 
 invariant "one write buffer entry per link word"

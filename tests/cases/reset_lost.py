@@ -43,21 +43,48 @@ gate_master, gate_pins, body_start, body_end = instances[gate]
 
 
 # Follows buffers and inverters back to a reset net
+# A net is a reset source when its cone reaches only the reset pins and
+# synchronizer stages through simple gates. Its value with every reset
+# inactive (1) is the level to tie it to.
+GATES = {
+    "BUF": lambda values: values[0],
+    "INV": lambda values: 1 - values[0],
+    "AND": lambda values: int(all(values)),
+    "NAND": lambda values: 1 - int(all(values)),
+    "OR": lambda values: int(any(values)),
+    "NOR": lambda values: 1 - int(any(values)),
+}
+
+
+def inactive_value(net, depth=0):
+    if RESET_NET.fullmatch(net):
+        return 1
+    name = driver.get(net)
+    if name is None or depth > 40:
+        return None
+    master, pins, _, _ = instances[name]
+    if master.startswith("DFF") and RESET_NET.fullmatch(name.lstrip("\\").split("$")[0]):
+        return 0 if pins.get("QN") == net else 1
+    function = next((GATES[prefix] for prefix in sorted(GATES, key=len, reverse=True)
+                     if master.startswith(prefix)), None)
+    if function is None:
+        return None
+    values = []
+    for pin, input_net in sorted(pins.items()):
+        if pin in OUTPUT_PINS:
+            continue
+        value = inactive_value(input_net, depth + 1)
+        if value is None:
+            return None
+        values.append(value)
+    return function(values)
+
+
 def reset_source(net):
-    inversions = 0
-    while not RESET_NET.fullmatch(net):
-        name = driver.get(net)
-        if name is None:
-            return None
-        master, pins, _, _ = instances[name]
-        if master.startswith("BUF"):
-            net = pins["A"]
-        elif master.startswith("INV"):
-            net = pins["A"]
-            inversions += 1
-        else:
-            return None
-    return net, inversions
+    value = inactive_value(net)
+    if value is None:
+        return None
+    return net, value
 
 
 found = []
@@ -71,8 +98,8 @@ if len(found) != 1:
     sys.exit(f"reset_lost: {gate} ({gate_master}) before {flop} has {len(found)} reset inputs")
 
 # Tie the reset input to its inactive level
-pin, net, source, inversions = found[0]
-level = "1'b0" if inversions % 2 else "1'b1"
+pin, net, source, value = found[0]
+level = f"1'b{value}"
 body = text[body_start:body_end]
 body = re.sub(rf"\.{pin}\({re.escape(net)}\s*\)", f".{pin}({level})", body, count=1)
 arguments.copy.write_text(text[:body_start] + body + text[body_end:])
