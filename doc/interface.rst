@@ -80,14 +80,10 @@ Transfer
 
 An ingest is taken on a rising edge of ``core_clk`` at which ``ing_valid``
 and ``ing_ready`` are both 1. This edge is called the acceptance edge below.
-``ing_ready`` is 0 while the core is in reset or sweeping (section 7), and
-otherwise follows a pool of 8 credits kept at the port. Each accepted ingest
-takes a credit, which comes back once the ingest has left the block's skid
-buffer, so ``ing_ready`` falls after eight ingests in a row that the block has
-not yet started on. Credits are also held back while the reject queue could
-not take every reject that may still be in flight. The block makes no other
-use of ``ing_ready``, so a source that holds ``ing_valid`` at 1 is served in
-order.
+``ing_ready`` is 0 while the core is in reset or sweeping (section 7), while
+the ingest skid buffer is full, and while the reject queue could not take
+every reject that may still be in flight. The block makes no other use of
+``ing_ready``, so a source that holds ``ing_valid`` at 1 is served in order.
 
 Every accepted ingest ends in exactly one of two ways: the flow is added to
 its bucket, or a reject carrying the ingest's flow, handle and slot leaves on
@@ -135,8 +131,8 @@ Reject port
 
 Rejects leave on ``rej_*`` with a valid/ready transfer, in the order in which
 their ingests were accepted. No reject is dropped except by a core reset,
-which empties the reject queue. The queue holds 32 entries plus a 4-entry
-output FIFO beside the pins.
+which empties the reject queue. The queue holds 32 entries plus the output
+register.
 
 The reject causes are listed below.
 
@@ -155,12 +151,10 @@ Requests and responses
 ----------------------
 
 A request is taken on a rising edge at which ``disp_req_valid`` and
-``disp_req_ready`` are both 1. ``disp_req_ready`` is 0 while the core is in
-reset or sweeping, and otherwise follows a pool of 64 credits kept at the
-port, one for each place of the request queue. Each accepted request takes a
-credit, which comes back when the request is bound to its flow, three cycles
-before its response. A thread keeps at most one request outstanding, so the
-pool never runs out in normal use, but ready falls when it does.
+``disp_req_ready`` are both 1. ``disp_req_ready`` is 1 when the 64-entry
+request queue has space and the core is neither in reset nor sweeping. A
+thread keeps at most one request outstanding, so the queue never fills in
+normal use, but ready falls when it is full.
 
 Every request is answered by exactly one response, unless a core reset drops
 it first. Responses leave in request order, each with the thread number of
@@ -171,9 +165,9 @@ Latency
 -------
 
 A request accepted at edge N, when a visible due flow is available and no
-other request is waiting or in flight, sets ``disp_rsp_valid`` at edge N+9,
-so it is sampled high at edge N+10. The latency is therefore 9 cycles, which
-is the specification's bound.
+other request is waiting or in flight, sets ``disp_rsp_valid`` at edge N+6,
+so it is sampled high at edge N+7. The latency is therefore 6 cycles. The
+specification's bound is 9 cycles.
 
 While requests wait and a due flow is visible (section 4.4), responses never
 stop for more than 200 cycles.
@@ -204,8 +198,8 @@ following cases.
 
 The bound of 32 cycles is the figure for verification, and the testbench
 checks every response against it. The delay of the design is estimated in
-the Canalo-SCH Specification and Physical Plan, section 4.10, and is not
-guaranteed beyond the bound.
+the Canalo-SCH Specification and Physical Plan of commit b277a64, section
+3.4, and is not guaranteed beyond the bound.
 
 Calendar Rules
 ==============

@@ -22,7 +22,12 @@ follows its link to the next flow. An ingest appends the flow behind the tail
 of its bucket.
 
 The behaviour at the ports and registers is given in the Canalo-SCH Interface
-and Register Datasheet, which this document does not repeat. The block is one
+and Register Datasheet, which this document does not repeat. Sections 3 and 4,
+the cycle model of section 5.2 and the bank pipeline model of section 6.1
+specify the registered-crossing pipeline of Release 2.0, which is written
+ahead of its RTL. The RTL and the datasheet in this repository are still
+those of Release 1.1, whose pipeline is specified in this document as of
+commit b277a64, sections 3 to 5. The block is one
 flat level, ``canalo_sch``, in the ASAP7 kit at 900 MHz, with about 48,000
 standard cells and 17 SRAM macros. The reference model
 (``model/reference.py``) follows the datasheet at transaction level.

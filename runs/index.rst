@@ -377,13 +377,24 @@ The table lists every run that decided something.
      -
      - 45,428 and 45,430, 50%
      - bus_stations.rst
+   * - place, registered-crossing pipeline with regions held (working tree, not a commit, 8 threads)
+     - working tree, 90,723 cells
+     - global placement, not finished after 40 minutes
+     - about -2,000 (timing-driven placement)
+     -
+     -
+     -
+     -
+     -
+     - registered_crossings.rst
 
 The sizing of the calendar banks is recorded in ``sizing.rst``, the
 re-pipelining of the core in ``rtl_timing.rst``, the testbench's mutant
 and coverage figures in ``mutants.rst`` and its runs at both bank counts in
 ``bench.rst``. The summary select's proof is in ``summary_sel.rst``, the
 Murphi models in ``murphi.rst`` and the bus plan against the placed netlist
-in ``bus_plan.rst``.
+in ``bus_plan.rst``. The specification, models and working-tree runs of
+the registered-crossing pipeline are in ``registered_crossings.rst``.
 The bus report of the released database of each release is in ``bus_report.rst``, the
 station holds in placement and the bank ways listed cell by cell in
 ``bus_stations.rst``, and the

@@ -70,9 +70,10 @@ Closed:
 - Self-checking testbench (12 runs) passing on the RTL, with per-run timing
   signatures, mutants (29 of 30, 19 of 20) and coverage in CI, and builds at
   4 and 8 banks with the RTL's assertions on (`make bench-banks`).
-- Murphi models of the ring handshake and of the bank pipeline as built
-  (`make model`); the 32-cycle visibility bound is proven at the model's
-  size only (`runs/murphi.rst`).
+- Murphi model of the ring handshake (`make model`). The bank pipeline
+  model now follows the registered-crossing pipeline of Release 2.0
+  (see Open), not the RTL here; the model of the Release 1.1 bank pipeline
+  as built is that of commit b277a64 (`runs/murphi.rst`).
 - Constraints for the `func` and `shift` modes with the specification's port
   budgets, and an early sign-off run on the placed database.
 - Flow from synthesis to GDS, one script and one database per stage: scan
@@ -104,6 +105,21 @@ Closed:
   (`make proof-pop-hold`).
 
 Open:
+- Release 2.0, registered crossings. The plan's sections 3 and 4 specify a
+  pipeline in which every long bus is wire between registers held in their
+  regions (latency 9 cycles, credit readies at the ports, provisional pops
+  with squash and undo), with review rows R12 to R17 and X1 to X6 in
+  `doc/design_review.rst`. The cycle model (workload 0.961 at 8 banks and
+  0.868 at 4) and the bank pipeline model (no error in `make model`, nine
+  hazard runs failing as they must, visibility at model size 24 edges)
+  were run on it (`runs/registered_crossings.rst`). Its RTL, testbench
+  changes, bus plan and region holds were written but have not landed: in
+  the last runs of that RTL the visibility bound of 32 cycles failed once
+  the ingest credit pool covered its loop, the 4-bank workload gave 773 per
+  mille against 800, the first synthesis counted 90,723 cells against the
+  planned 58,000 and the size bar of 87,000, and placement with the
+  regions held was at about -2 ns. The RTL, the datasheet and the flow in
+  this repository remain those of Release 1.1.
 - The bus plan is not met. The bus report follows each segment's own ways
   from its from stations to its to stations (34 segments). On the
   database of Release 1.1, 29 of 34 routed segments are over plan plus
@@ -147,9 +163,9 @@ Open:
   ran beside it and it executes no project file, so the cause lies inside
   the command; `scripts/ci_steps.sh` runs that step again once in that case
   only, and `signoff/pending` lists it as a tool item. With signoff 1.6d
-  the same checks have since run ten times without the error, the last two at
-  `-j 8` on commit 171b533 (`runs/release.rst`, section 11), which does not
-  show its cause is gone, so the retry stays.
+  the same checks have since run eleven times without the error, the last
+  at `-j 8` on commit b277a64 (`runs/registered_crossings.rst`), which does
+  not show its cause is gone, so the retry stays.
 - Tool faults met in the flow: `repair_timing -setup` stopped on a database
   journal assertion in the session that built the tree (the repair now runs
   on the saved tree), and again after placement and at tree repair with the
