@@ -86,6 +86,22 @@ A CI dry run of the working tree passed synthesis and reached placement,
 where timing-driven global placement reported a worst slack of -2 ns with
 the regions held, and the run had not finished after 40 minutes.
 
+The region holds were tried in three ways on that netlist (91,854 cells in
+that synthesis). Global placement with a group for each region stopped on
+divergence (GPL-0307) in five of six runs, and the detailed placer with
+fences stopped with DPL-0017. The working flow packs the stations into
+their boxes, places globally without groups, moves every other cell to the
+nearest point of its region and legalizes without fences. After
+legalization 20,826 cells (about 22%) lay outside their region and 33
+station cells outside their boxes. At placement the setup WNS was -235.6 ps
+(TNS -150.1 ns, ideal clocks), the utilization 55%, and the bus report at
+placement failed 56 of its 155 lines. Every bank command and link line was
+over, the port, credit, command-register and flag crossings were within
+their limits. The bad inputs of the new report (a logic cell cut into a
+crossing, a station register moved out of its box) were both rejected.
+Synthesis had merged the two channels' fill registers and the eight banks'
+squash copies, because its keep rule still named the old hierarchy.
+
 Open
 ====
 
