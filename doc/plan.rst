@@ -878,7 +878,7 @@ Results
 
 ``make model`` builds every model with Rumur 2025.02.02 (stuttering deadlock
 detection, C compiled with ``gcc -O2 -mcx16``, 2 threads each, ``make -j2``)
-and runs each with a limit of 300 s. The whole target took 600 s. The
+and runs each with a limit of 300 s. The whole target took 664 s. The
 results are listed below.
 
 ========================  ==========================================  =========  ========  ==============
@@ -889,6 +889,7 @@ bank_four_flows           4 flows, 1 class                            568,390   
 bank_table_one            1 table entry                               949,582    68        no error found
 bank_held_four            4 held buckets per bank                     1,749,769  117       no error found
 bank_link_two             2 link buffer entries                       1,117,340  77        no error found
+bank_through_at_pick      write-through in the pick cycle             1,619,026  133       no error found
 bank_visibility           visibility check, 2 flows, bound 32         738,242    44        no error found
 bank_visibility_eighteen  visibility check, 2 flows, bound 18         352,414    21        no error found
 ring_handshake                                                        94,640     9         no error found
@@ -1036,7 +1037,9 @@ of one slot in consecutive cycles, each followed by a free port, lose the
 first bucket. The base model adds a bypass in the bank: the write data of
 the write-through takes every lane written in the cycle after its read. A
 write-through that is skipped when the previous cycle wrote the same word,
-leaving the bucket held for a read-modify-write, also removes the fault.
+leaving the bucket held for a read-modify-write, also removes the fault. So
+does a write-through in the pick cycle into the word on the read pins, the
+rule of the bank as built, which ``bank_through_at_pick`` checks.
 
 Writer's decisions
 ------------------

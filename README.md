@@ -305,4 +305,4 @@ needed only for `make model`.
 | `make check-views-timing`, `make check-views-timing-test` | Liberty models against the block's own timing at SS and FF, and two bad models |
 | `make views` | Hand-off views: abstract with the M7 reservation, Liberty per corner, SDC per mode, netlist, SPEF, GDS |
 | `make signoff` | Full rebuild to GDS, the views, the whole sign-off run and the own checks (`scripts/own_checks.sh`) |
-| `make model`, `make model-long` | Murphi models (outside CI); the long target holds the two 3-flow visibility runs |
+| `make model`, `make model-long` | Murphi models (outside CI); the long target holds the two 3-flow visibility runs and the 3-request run |
