@@ -1,25 +1,30 @@
 {
   "top": "canalo_sch",
   "files": [
+    "rtl/bank_channel.sv",
     "rtl/bitmap_bank.sv",
     "rtl/cal_bank.sv",
     "rtl/canalo_sch.sv",
     "rtl/clock_gate.sv",
     "rtl/counters.sv",
     "rtl/csr.sv",
+    "rtl/east_port.sv",
     "rtl/enq_pipe.sv",
     "rtl/link_bank.sv",
+    "rtl/link_channel.sv",
     "rtl/pop_pipe.sv",
     "rtl/rej_queue.sv",
     "rtl/req_queue.sv",
     "rtl/reset_pipe.sv",
     "rtl/ring_node.sv",
+    "rtl/slot_port.sv",
     "rtl/sram_bitmap.sv",
     "rtl/sram_cal.sv",
     "rtl/sram_link.sv",
     "rtl/sram_reject.sv",
     "rtl/summary_sel.sv",
-    "rtl/sync_2ff.sv"
+    "rtl/sync_2ff.sv",
+    "rtl/west_port.sv"
   ],
   "inc": [],
   "clocks": [

@@ -15,6 +15,7 @@ S1 to S5. D1 to D9 were found while the specification, the cycle model and
 the two Murphi models were written, which are described in the Canalo-SCH
 Specification and Physical Plan, sections 5 and 6. The design was then built
 with a different scheduling core, and its changes are reviewed in section 2.
+The registered-crossing pipeline of Release 2.0 is reviewed in section 3.
 Covering tests are runs of the testbench ``tb/canalo_sch_tb.sv``
 (``+test=NAME``), and a case marked planned is not yet in its run.
 
@@ -169,7 +170,8 @@ banks, with 20,000 to 30,000 cycles a run and a scoreboard of order,
 ownership, due state and the 32-cycle visibility bound. Its findings are C1
 and C2, and its stress runs are cited where they cover a change. The
 rows T1 to T5 are changes of the later timing work on the core, which the
-review did not see.
+review did not see. The rows of this section describe the design of
+Release 1.1, which section 3 changes in part.
 
 The changes and their status are listed below.
 
@@ -245,7 +247,7 @@ The changes and their status are listed below.
    * - A13
      - ``STATUS`` bits 14:8 also count a request in the input register and one waiting at issue
      - No fault. The count now covers every request that has not found a bucket, and the datasheet gives its range of 0 to 65
-     - visible change, in the datasheet
+     - visible change, in the datasheet of Release 1.1. In Release 2.0 the count leaves out the request input register and reaches 64
      - no run reads these bits
    * - A14
      - Counter 0x15 counts stall cycles at issue in place of squashes
@@ -303,11 +305,9 @@ held in their regions (Canalo-SCH Specification and Physical Plan, section
 requirements, the plan and the pipeline as built, on ordinary operation, on
 limits and mode changes, and on the budgets. Its findings are R12 to R17.
 The rows X1 to X6 are decisions taken while the specification, the cycle
-model, the bank pipeline model and the RTL were written. A covering case
-named ``case`` in a run is a case inside that testbench run. The cases
-marked planned run on the RTL of the registered-crossing pipeline, which is
-not yet the RTL of this repository, and were shown there to fail on a copy
-with the fault put in.
+model, the bank pipeline model and the RTL were written. The pipeline is the
+RTL of this repository, and a covering case named ``case`` in a run is a
+case inside that testbench run.
 
 The findings and their coverage are listed below.
 
@@ -324,12 +324,12 @@ The findings and their coverage are listed below.
      - Bucket B holds F1 and F2, and C, D, E one flow each. Pops of C, D and E issued on the guess that B empties picked their buckets before B's count reached the centre, and a cancel then lost the flows of C and D
      - high
      - A pop found while older pops are in flight is provisional. Its bank keeps the popped head as an undo copy for three edges after the pick and holds the bucket from write-back and clear. A live pop whose bucket kept flows squashes every younger pop in flight, the squash reaches every bank, and a request is bound only in F
-     - case ``kept_bucket_order`` in test=latency (planned), Murphi bank model (hazard runs ``bank_no_undo`` and ``bank_no_squash``)
+     - case ``kept_bucket_order`` in test=latency, Murphi bank model (hazard runs ``bank_no_undo`` and ``bank_no_squash``)
    * - R13
      - With the head fill sent from the centre, the head reached the bank one cycle after the next pick of the same bucket, which took the old head again: F1 dispatched twice, F2 lost
      - high
      - P7 is registered in its link channel after the select of its two macros and the write merge, and drives a fill register in every bank channel at t+7, bypassed into the pick. A held bucket takes a fill only four edges after its pick
-     - test=same_bucket, case ``pops_meet_ingest`` in test=same_bucket (planned), Murphi hazard run ``bank_fill_any_age``
+     - test=same_bucket, case ``pops_meet_ingest`` in test=same_bucket, Murphi hazard run ``bank_fill_any_age``
    * - R14
      - The response register could not be fed from the link macro pins under the crossing rule
      - medium
@@ -338,18 +338,18 @@ The findings and their coverage are listed below.
    * - R15
      - A class 7 ingest to bank b while class 7 pops run back to back on b, with the table full of settled groups, reached the select too late for the 32-cycle bound
      - medium
-     - Pops and ingests take turns on a bank, the skid is short (8 ingest credits), horizon rejects do not hold it, and the find waits for the bucket of the skid head. The delay is derived in section 4.10 of the plan
-     - case ``turns_on_one_bank`` in test=collide (planned), visibility check of every run, Murphi visibility model
+     - A skid head that has waited goes ahead of the pops on its bank and leaves them one turn after 7. A skid head that has waited 7 cycles stops the find until its set, and 10 cycles more after a set into an empty bucket. Ingest credits (8) are held back while 5 ingests wait, horizon rejects do not hold the skid, and the find waits for the bucket of the skid head. The delay is derived in section 4.10 of the plan
+     - case ``turns_on_one_bank`` in test=collide, visibility check of every run, Murphi visibility model
    * - R16
      - Two full-bucket rejects to different banks left out of acceptance order when the first lost its port to a pop
      - medium
      - No ingest waits at its bank. An ingest issues only when its bank takes it at once, takes four edges from I to G, and horizon rejects pass through the same stages, so rejects leave in acceptance order without a reorder buffer (X2)
-     - case ``rejects_across_banks`` in test=limits (planned)
+     - case ``rejects_across_banks`` in test=limits
    * - R17
      - Entries written back at a group change or a retire kept the bits of buckets whose pops had not yet reported, and a later pop read count 0
      - high
-     - An entry is written back only while no pop of its group is in flight, and the find drains at a group change
-     - case ``pops_across_changes`` in test=wrap (planned)
+     - An entry is written back only while no pop of it is in R to P5, the clear of a pop in F is merged into the word written back in that cycle, and the find drains at a group change
+     - case ``pops_across_changes`` in test=wrap
    * - X1
      - The squash of R12 marks no pop with the pop it depends on. Every younger pop in flight is squashed when a live pop's bucket keeps flows
      - low
@@ -359,12 +359,12 @@ The findings and their coverage are listed below.
      - The plan's reorder buffer for rejects (R16)
      - low
      - Not built, see R16. Order follows from the fixed ingest latency
-     - case ``rejects_across_banks`` in test=limits (planned)
+     - case ``rejects_across_banks`` in test=limits
    * - X3
      - An ingest to a deep bucket that is popped every few cycles found a pop of its bucket in flight at every try and held the skid until the bucket emptied
      - medium
      - The find waits rather than issue a pop to the skid head's bucket
-     - case ``pops_meet_ingest`` in test=same_bucket (planned)
+     - case ``pops_meet_ingest`` in test=same_bucket
    * - X4
      - With the link claims counted only from I to G, the free counts that the centre sees, two edges old, missed the writes of two ingests, and a buffer overflowed with every flow on one link macro
      - high
@@ -374,11 +374,11 @@ The findings and their coverage are listed below.
      - A horizon reject that waited for the ingests ahead of it to resolve held the skid, and one ingest in four past the horizon cut ingests to 0.444 a cycle
      - medium
      - A horizon reject passes through I to G without a bank command and is pushed at G
-     - cycle model, case ``rejects_across_banks`` in test=limits (planned)
+     - cycle model, case ``rejects_across_banks`` in test=limits
    * - X6
-     - A bank that receives a command every other cycle writes no bucket back, because a write-through needs the pick cycle free. Pops alternating between two banks run at 0.540 a cycle in the cycle model
+     - In the cycle model a bank that receives a command every other cycle writes no bucket back, because its write-through rules need the cycle after the pick free. Pops alternating between two banks run at 0.540 a cycle there
      - low
-     - Open. The workload reaches its targets, and the requirement's rate is judged by it. A register for the lost write-through word would remove the loss at the cost of 256 flops a bank
+     - The RTL writes through in the pick cycle, which needs only that cycle free of a command to the same macro, and a bank with a command every other cycle has it free. The rate of the RTL on two banks taken in turn has not been measured
      - cycle model, two-bank case
 
 Cases Found Sound

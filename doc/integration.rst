@@ -16,13 +16,16 @@ placed as a hard block, once in each of the sixteen clusters. It is one flat
 ASAP7 level with 17 SRAM macros in a band across its middle, clocked at
 900 MHz. The outline is fixed with the RTL at 370.656 x 247.320 um
 (91,670.6 um2), a 3:2 rectangle, long east-west (Canalo-SCH Specification
-and Physical Plan, section 7.1). In R0 the pins face the engine threads on
+and Physical Plan, section 8.1). In R0 the pins face the engine threads on
 the west edge, the ingest source on the east, the timebase on the north and
 the register ring on the south.
 
 The behaviour at the ports is given in the Canalo-SCH Interface and Register
-Datasheet. These notes give what the cluster needs to place, connect, time
-and power the block. Every figure names the run that made it. Unless a
+Datasheet. That datasheet now describes Release 2.0, whose RTL has not yet
+been through the flow, while the database of these notes is of Release 1.1,
+whose port behaviour is given in the datasheet as of commit 0d99013. These
+notes give what the cluster needs to place, connect, time and power the
+block. Every figure names the run that made it. Unless a
 figure says otherwise, it is of the database of Release 1.1:
 the final database of the flow of commit 0d010d8 on the RTL of commit
 937c4db, built by ``make signoff`` from an empty build folder (record
@@ -106,7 +109,7 @@ external delays below, counted from the mean clock arrival at the block's
 registers. An input with an external delay of d ps leaves
 1,111 - d - 30 - 20 ps inside the block, and an output
 1,111 - d - 30 - 100 ps (Canalo-SCH Specification and Physical Plan,
-section 8.3). On ``ring_clk`` the period is 4,000 ps and the setup
+section 9.3). On ``ring_clk`` the period is 4,000 ps and the setup
 uncertainty 120 ps. The ring scan chain (``scan_in[7]``, ``scan_out[7]``)
 is timed against ``ring_clk``, the other chains against ``core_clk``.
 
@@ -199,7 +202,10 @@ Port            Period    Use
 Both resets are registered in their own domain before use, and each can be
 applied while the other domain runs. A core reset is followed by a sweep of
 256 to 272 core cycles, during which ``ing_ready`` and ``disp_req_ready``
-stay 0 (Canalo-SCH Interface and Register Datasheet, section 7).
+stay 0 (Canalo-SCH Interface and Register Datasheet of commit 0d99013,
+section 7). In Release 2.0 both readies are first sampled at 1 at the 260th
+edge after the first edge that samples ``core_rst_n`` high (datasheet,
+section 7.3).
 
 Ring crossing
 -------------

@@ -23,6 +23,7 @@ ring.
 
 The block has one parameter, ``CALENDAR_BANKS`` (8, or 4), which changes the
 rate but no behaviour described here except the identification register.
+This datasheet describes Release 2.0 of the block.
 
 Ports
 =====
@@ -72,6 +73,18 @@ South  ``scan_out``         out  8      scan chain outputs, no functional meanin
 The data outputs of the valid/ready ports hold their values while valid is 1
 and ready is 0. Outside a valid cycle their values carry no meaning.
 
+The ready of each input port comes from a credit counter beside its pins.
+The counter is 0 after a core reset, the block pays credits into it at most
+one per cycle, and ready is 1 exactly while the counter is above 0. Every
+accepted transfer takes one credit. The two pools are listed below.
+
+==============  =====  =====================================================================
+Port            Pool   Credit paid back
+==============  =====  =====================================================================
+ingest          8      after the ingest has been issued to its bank or found past the horizon
+dispatch        64     at the edge that sets the response to the request
+==============  =====  =====================================================================
+
 Ingest and Reject
 =================
 
@@ -80,10 +93,23 @@ Transfer
 
 An ingest is taken on a rising edge of ``core_clk`` at which ``ing_valid``
 and ``ing_ready`` are both 1. This edge is called the acceptance edge below.
-``ing_ready`` is 0 while the core is in reset or sweeping (section 7), while
-the ingest skid buffer is full, and while the reject queue could not take
-every reject that may still be in flight. The block makes no other use of
-``ing_ready``, so a source that holds ``ing_valid`` at 1 is served in order.
+``ing_ready`` is 0 while the core is in reset or sweeping (section 7), and is
+then 1 exactly while the port holds at least one of its 8 ingest credits.
+An accepted ingest waits in the block until it is issued to its bank or
+found past the horizon, and its credit is paid back after that. The block
+holds a payment back in the following cases:
+
+* while the reject queue could not take a reject from every ingest that
+  holds a credit or is on its way to its bank, so that no reject is lost,
+* while 5 or more ingests wait to be issued, counting the credits paid in
+  the last three cycles as waiting ingests,
+* while an ingest that has waited 7 cycles pauses the selection
+  (section 4.4).
+
+The block makes no other use of ``ing_ready``, so a source that holds
+``ing_valid`` at 1 is served in order. When no ingest has been accepted for
+64 cycles and every reject has been taken from the reject port,
+``ing_ready`` is 1.
 
 Every accepted ingest ends in exactly one of two ways: the flow is added to
 its bucket, or a reject carrying the ingest's flow, handle and slot leaves on
@@ -130,9 +156,10 @@ Reject port
 -----------
 
 Rejects leave on ``rej_*`` with a valid/ready transfer, in the order in which
-their ingests were accepted. No reject is dropped except by a core reset,
-which empties the reject queue. The queue holds 32 entries plus the output
-register.
+their ingests were accepted, whatever their causes and buckets. No reject is
+dropped except by a core reset, which empties the reject queue. The queue
+holds 36 rejects, 32 inside the block and 4 in an output FIFO beside the
+pins, whose first place is the output register.
 
 The reject causes are listed below.
 
@@ -151,10 +178,15 @@ Requests and responses
 ----------------------
 
 A request is taken on a rising edge at which ``disp_req_valid`` and
-``disp_req_ready`` are both 1. ``disp_req_ready`` is 1 when the 64-entry
-request queue has space and the core is neither in reset nor sweeping. A
-thread keeps at most one request outstanding, so the queue never fills in
-normal use, but ready falls when it is full.
+``disp_req_ready`` are both 1. ``disp_req_ready`` is 0 while the core is in
+reset or sweeping, and is then 1 exactly while the port holds at least one of
+its 64 request credits, one for each place of the request queue. A request holds
+its credit from its acceptance edge to the edge that sets its response,
+where the credit is counted at the port again. Outside the 64 cycles in
+which the pool is paid after the sweep (section 7.3), ``disp_req_ready`` is
+therefore 0 only while 64 requests are accepted and not answered. A thread
+keeps at most one request outstanding, so the pool does not run out in
+normal use.
 
 Every request is answered by exactly one response, unless a core reset drops
 it first. Responses leave in request order, each with the thread number of
@@ -165,12 +197,13 @@ Latency
 -------
 
 A request accepted at edge N, when a visible due flow is available and no
-other request is waiting or in flight, sets ``disp_rsp_valid`` at edge N+6,
-so it is sampled high at edge N+7. The latency is therefore 6 cycles. The
-specification's bound is 9 cycles.
+other request is waiting or in flight, sets ``disp_rsp_valid`` at edge N+9,
+so it is sampled high at edge N+10. The latency is therefore 9 cycles, which
+is the specification's bound.
 
-While requests wait and a due flow is visible (section 4.4), responses never
-stop for more than 200 cycles.
+Two responses that take their flows from one bucket are at least 5 cycles
+apart. While requests wait and a due flow is visible (section 4.4),
+responses never stop for more than 200 cycles.
 
 Selection
 ---------
@@ -196,10 +229,20 @@ following cases.
   gives no flow to any response set at edge D+32 or later, until it is due
   again.
 
+The block registers ``now_slot`` at the pins and once more before it acts on
+it, so a value sampled at edge D governs the due window from edge D+1 on.
+This delay lies inside the bound. The classification of an ingest
+(section 3.2) still uses the value sampled at its acceptance edge.
+
+An ingest that has waited 7 cycles to be issued to its bank pauses the
+selection of new responses until it has been added to its bucket or
+rejected, and for 10 cycles more when it was added to an empty bucket. This
+keeps lower flows from passing it when its wait approaches the bound.
+
 The bound of 32 cycles is the figure for verification, and the testbench
-checks every response against it. The delay of the design is estimated in
-the Canalo-SCH Specification and Physical Plan of commit b277a64, section
-3.4, and is not guaranteed beyond the bound.
+checks every response against it. The delay of the design is derived in the
+Canalo-SCH Specification and Physical Plan, section 4.10, and is not
+guaranteed beyond the bound.
 
 Calendar Rules
 ==============
@@ -328,8 +371,8 @@ Address  Name                 Access  Reset                   Contents
 =======  ===================  ======  ======================  ===================================================
 0x00     ``ID``               RO      0xCA5C_0100 + banks     identification, banks = ``CALENDAR_BANKS``
 0x01     ``HORIZON``          RW      1023                    bits 9:0 horizon in slots
-0x02     ``STATUS``           RO      0                       bit 0 sweep done, bits 14:8 requests without a bucket,
-                                                              bits 21:16 reject queue entries
+0x02     ``STATUS``           RO      0                       bit 0 sweep done, bits 14:8 requests not yet bound,
+                                                              bits 21:16 rejects held
 0x10     ``CNT_INGEST``       RC      0                       ingests added to a bucket
 0x11     ``CNT_DISPATCH``     RC      0                       responses sent
 0x12     ``CNT_REJ_HORIZON``  RC      0                       rejects with cause 0
@@ -341,11 +384,13 @@ Address  Name                 Access  Reset                   Contents
 RO registers ignore writes, which are answered done. RC registers are read
 only, and any write clears them to 0. Counters wrap at 2\ :sup:`32`. A write
 to ``HORIZON`` whose bits 9:0 are 0 is ignored, so the horizon stays between
-1 and 1023. ``STATUS`` bits 14:8 count every accepted request that has not yet been given
-a bucket, including one in the request input register, and reach at most 65.
-A request whose bucket has been chosen is no longer counted, although its
-response may not have left yet. ``STATUS`` counts the reject
-output register as a queue entry, so bits 21:16 reach 33.
+1 and 1023. ``STATUS`` bits 14:8 count the accepted requests that are not yet
+bound to a flow. A request enters the count at the edge after its acceptance
+edge and leaves it two edges before the edge that sets its response, so the
+count reaches at most 64. ``STATUS`` bits 21:16 count the rejects that have
+been decided and not yet taken, the 4 places of the output FIFO included, so
+they reach 36. A reject leaves the count two edges after the edge that takes
+it.
 
 ``CNT_STALL`` adds 1 for every cycle in which at least one request waits for
 a bucket and none is issued. It measures the implementation, and no model
@@ -376,8 +421,9 @@ No transfer is accepted while the core is in reset. At the first edge at
 which ``core_rst_n`` is sampled low, no ingest or request is taken even if
 its ready is 1 at that edge. From the same edge ``ing_ready``,
 ``disp_req_ready``, ``rej_valid`` and ``disp_rsp_valid`` are 0, and they stay
-0 until the sweep ends. A response, or a reject with ``rej_ready`` at 1,
-that is valid at that edge was driven before the reset and is delivered.
+0 until the credits are paid after the sweep (section 7.3). A response, or a
+reject with ``rej_ready`` at 1, that is valid at that edge was driven before
+the reset and is delivered. The credits held at the ports are cleared.
 After power-up the port outputs are undefined until the first edge at which
 ``core_rst_n`` is sampled low.
 
@@ -406,11 +452,15 @@ Sweep
 -----
 
 After ``core_rst_n`` rises, the block writes every calendar word and every
-bitmap word to zero in 256 cycles. ``ing_ready`` and ``disp_req_ready`` rise
-when the sweep ends, between 256 and 272 core cycles after the first edge at
-which ``core_rst_n`` is sampled high, and ``STATUS`` bit 0 reads 1 from
-then on. A transfer in the first cycle in which ready is 1 is served like any
-other. The register ring serves the core during the sweep.
+bitmap word to zero in 256 cycles, and then pays the credits of both input
+ports. With R the first edge at which ``core_rst_n`` is sampled high,
+``ing_ready`` and ``disp_req_ready`` are set at edge R+259, so a transfer can
+first be taken at edge R+260. The request pool is paid one credit per cycle
+for 64 cycles and the ingest pool one per cycle for 8 cycles, subject to the
+hold-backs of section 3.1, and a credit paid back meanwhile is paid after
+them. ``STATUS`` bit 0 reads 1 once the sweep has ended. A transfer in the
+first cycle in which ready is 1 is served like any other. The register ring
+serves the core during the sweep.
 
 Requests That Meet
 ==================
@@ -423,16 +473,20 @@ Case                                            Outcome
 ==============================================  ===================================================================
 Two ingests to one bucket                       flows leave in acceptance order
 Ingest and response on one bucket               the response takes the head, the ingest is appended behind it
+Two responses from one bucket                   flows in acceptance order, responses at least 5 cycles apart
+Ingests to one bank                             issued to the bank in acceptance order, each as if alone
+Ingest and response on one bank                 free within the delays of section 4.4
+Ingests and responses on one link memory        no effect on any outcome
 Ingest and a ``now_slot`` change                classified against ``now_slot`` at the acceptance edge
 Ingest to a full bucket that is being drained   see below
 Ingest and a ``HORIZON`` write                  see section 6.4
 Two requests                                    answered in request order, each with the best bucket when served
 Request and a newly visible flow                free within the delays of section 4.4
-Flows of one class in one bucket and later      rank decides, then acceptance order
+Flows of one class in several buckets           rank decides, then acceptance order within a bucket
 Responses and a group change                    free within the delays of section 4.4
 Overrun and the last flows of a leaving group   free for classes whose last flows there leave within 32 cycles
 Counter event and a clearing write              the event may be counted or lost
-Horizon reject and bucket-full reject           rejects leave in acceptance order
+Rejects of any causes, buckets and banks        rejects leave in acceptance order
 Ring frame and core reset                       see section 7.1
 ==============================================  ===================================================================
 

@@ -22,15 +22,16 @@ follows its link to the next flow. An ingest appends the flow behind the tail
 of its bucket.
 
 The behaviour at the ports and registers is given in the Canalo-SCH Interface
-and Register Datasheet, which this document does not repeat. Sections 3 and 4,
-the cycle model of section 5.2 and the bank pipeline model of section 6.1
-specify the registered-crossing pipeline of Release 2.0, which is written
-ahead of its RTL. The RTL and the datasheet in this repository are still
-those of Release 1.1, whose pipeline is specified in this document as of
-commit b277a64, sections 3 to 5. The block is one
-flat level, ``canalo_sch``, in the ASAP7 kit at 900 MHz, with about 48,000
-standard cells and 17 SRAM macros. The reference model
-(``model/reference.py``) follows the datasheet at transaction level.
+and Register Datasheet, which this document does not repeat. Sections 3 and 4
+specify the registered-crossing pipeline of Release 2.0, which is the RTL in
+this repository and the design that the datasheet describes. The cycle model
+of section 5.2 and the bank pipeline model of section 6.1 were written ahead
+of that RTL, and the rules in which they differ from it are listed in
+sections 5.2 and 6.9. Release 1.1 is specified in this document as of commit
+b277a64, sections 3 to 5. The block is one flat level, ``canalo_sch``, in
+the ASAP7 kit at 900 MHz, with about 48,000 standard cells and 17 SRAM
+macros. The reference model (``model/reference.py``) follows the datasheet
+at transaction level.
 
 The calendar organization (buckets by slot and class, due once the slot is at
 or before the current slot, rejection at a full bucket) follows "Advanced
@@ -77,8 +78,9 @@ A bucket is ``{head[12:0], tail[12:0], count[5:0]}`` with the head in the top
 bits, and class ``c`` occupies bits ``32c+31`` to ``32c`` of its slot's word.
 A count of 0 means empty, and head and tail are then meaningless. At 8 banks
 the bank is ``slot[2:0]`` and the word ``slot[10:3]``. At 4 banks the bank is
-``slot[1:0]``, the bank is a stack of two macros selected by ``slot[2]``, and
-the two share one bank pipeline and one access per cycle.
+``slot[1:0]``, and the bank is a stack of two macros selected by ``slot[2]``.
+The two macros share one bank pipeline, which takes one command a cycle, but
+each macro has its own port (section 4.6).
 
 Link and bitmap
 ---------------
@@ -237,13 +239,16 @@ cycle after its write-back, and its summary bit is cleared then if the word
 had emptied. A set in that cycle wins over the clear.
 
 An entry is written back, at a retire or at a group change, only while no
-pop of its group is in R to F. The emptied flag of a pop reaches the centre
-four cycles after R, and an entry written back before it would keep the bit
-of a bucket that is now empty. At a group change the find stops, the entries
-drain for up to five cycles and are written back, and the window is moved
-forward one group per cycle to the new group, counting overruns at each step.
-The current-group words are then reloaded from the bitmap (two cycles, even
-and odd classes), and the find restarts.
+pop of it is in R to P5. The emptied flag of a pop reaches the centre four
+cycles after R, and an entry written back before it would keep the bit of a
+bucket that is now empty. The clear of a pop in F is merged into the word
+that a write-back in the same cycle carries. At a group change the find
+stops, and the entries drain for up to five cycles and are written back.
+The groups of the old window that are not in the new one are then counted
+for overruns, one group per cycle, and the window is loaded with the new
+group. The current-group words are reloaded from the bitmap (read in two
+cycles, even and odd classes, and loaded by the third), and the find
+restarts.
 
 Find and issue
 --------------
@@ -273,12 +278,13 @@ that emptied its bucket clears the bit in its table entry at the same time.
 A pop is issued only while the request queue holds more requests than the
 live pops in R to F, so every live pop finds a request at its F. The best
 bucket waits rather than being passed over when its bank's full flag is set,
-when a link channel is starved (section 4.7), when an ingest lost its bank to
-the pop in R in the previous cycle (section 4.5), and when the skid head's
-ingest targets that bucket. The last rule keeps a deep bucket that is popped
-every few cycles from holding an ingest at the skid head until it empties.
-Every cycle in which a request waits and no pop is issued is a stall, counted
-by ``CNT_STALL``.
+when a waiting skid head takes its turn on that bank (section 4.5), and when
+the ingest at the skid head, or in X while the skid is empty, targets that
+bucket. The last rule keeps a deep bucket that is popped every few cycles
+from holding an ingest at the skid head until it empties. No pop is issued
+at all while a link channel is starved (section 4.7) or a late ingest stops
+the find (section 4.5). Every cycle in which a request waits and no pop is
+issued is a stall, counted by ``CNT_STALL``.
 
 Same-bucket pops
 ----------------
@@ -314,18 +320,39 @@ Edge  Stage  Region        Work
 ====  =====  ============  ===================================================================
 
 ``now_c`` at edge 1 holds ``now_slot`` as sampled at the acceptance edge, so
-the classification of the datasheet is unchanged. The skid holds ingests in
-acceptance order, and its head issues to its bank when the bank's full flag
-is clear, the link write buffers have room for its claims, and no pop of its
-bucket is in R to F, and when the find does not issue a pop to the same bank
-in that cycle. The pop's one-hot bank is a late select there, and the pop
-goes first. An ingest that lost its bank to a pop marks the bank waiting, and
-the find leaves that bank alone in the next cycle if the pop in R went there,
-so the two take turns when both keep coming.
+the classification of the datasheet is unchanged. The skid holds
+``ING_CREDITS`` (8) ingests in acceptance order, and X bypasses it while it
+is empty. The head is ready to issue to its bank when the bank's full flag
+is clear, the link write buffers have room for its claims (section 4.7), no
+pop of its bucket is in R, C or O, and the select has not set
+``bitmap_hold``, which gives a waiting write-back the bitmap port for one
+cycle. A ready head issues unless the find sends a pop to the same bank in
+that cycle.
 
-Because a pop's bucket is held out of the enqueue until its flag arrives,
-and the provisional edges of a pop at its bank end before any later command
-to that bucket picks, no ingest ever picks a bucket with a provisional pop.
+The find and the skid head take turns on a bank as follows. A head that
+comes straight from X yields its bank to the pop found in the same cycle,
+whose one-hot bank is a late select there. A ready head that has waited in
+the skid goes first, because the find leaves its bank alone
+(``ingest_first``). Without that rule the pops could take every cycle in
+which a busy bank has room and keep the ingest out past the visibility
+bound. Such turns are counted, and after ``YIELD_AFTER`` (7) of them the
+next cycle with a ready skid head leaves the bank to the find and clears the
+count, so a bank that keeps receiving ingests still serves its pops. The
+count is not cleared by cycles without a turn.
+
+A skid head that has waited ``AGE_LIMIT`` (7) cycles since X is late, and a
+late ingest stops the find, so that no pop issues to any bank. The stop
+lasts until the ingest reaches G, and for ``LATE_TAIL`` (10) cycles more when
+its set went into an empty bucket. The tail is meant to cover the fetch of
+its group into the select table until the inversion hold-back of section
+4.10 takes over. Without the stop a response could pass over the bucket after the
+visibility bound.
+
+A pop in R, C or O may still be undone at its bank when an ingest issued in
+the same cycle picks, three edges later, so the ingest waits for it. A pop
+further on is final before such an ingest picks. Together with the find's
+masks this means that no ingest ever picks a bucket with a provisional
+pop.
 Every ingest therefore takes a fixed 4 edges from I to G, and ingests resolve
 in issue order, which is acceptance order. A full-bucket reject is pushed at
 G. A horizon reject leaves the skid head like any other ingest, but goes
@@ -334,21 +361,35 @@ at G. Rejects of both causes therefore leave in acceptance order without a
 reorder buffer, and a horizon reject does not hold the skid.
 
 The ingest keeps its flow, handle, class and slot in a delay line of the
-centre from I to G for the set and the reject. Its flow and handle also
-travel with the command to the bank, which forwards them with the old tail to
-the link channels, so every link write of an ingest enters a link command
+centre from I to G for the set and the reject. Its flow travels with the
+command to the bank, and its handle in one delay line beside C and O of the
+bank channel, which serves every bank of the channel because at most one
+ingest picks in a cycle. The channel forwards both with the old tail to the
+link channels, so every link write of an ingest enters a link command
 register at G, before any later pop's read.
 
 Bank ports and held buckets
 ---------------------------
 
-Every calendar bank has one port, and the command in C always takes it.
-Write-throughs, read-modify-writes and the sweep use the port only in cycles
-without a command. A bucket changed by a pick is written straight back into
-the word it was read from when C is empty at the pick, and is otherwise held
-in one of ``HELD_BUCKETS`` held buckets of the bank and written later by a
-read-modify-write of its word. An operation on a held bucket uses the held
-copy.
+Every calendar macro has one port, and the command in C always takes the
+port of its macro. Write-throughs, read-modify-writes and the sweep use a
+port only in cycles without a command to that macro. At 8 banks a bank has
+one macro. At 4 banks a command to one macro leaves the other free, and the
+bank makes at most one access besides its command in a cycle.
+
+Every bucket changed by a pick takes one of the ``HELD_BUCKETS`` (8) held
+buckets of the bank in the pick cycle. In the same cycle the new bucket is
+written through, merged into the word on the macro's read pins, when C holds
+no command to that macro. The read data is the only copy of the other
+buckets of the word, and any later access replaces it, so the write-through
+cannot wait a cycle. It is made even while the head is pending. A held
+bucket is released at the next edge when it was written through, its head
+is not pending and no pop of it is provisional. Otherwise it stays and is
+written later by a read-modify-write, which reads the word in one cycle and
+writes it in the next, each with the macro's port free. The write-through
+goes first, then the write of a loaded word, then a read. A loaded word is
+given up when its macro is accessed in between. An operation on a held
+bucket uses the held copy.
 
 A pop is provisional at its bank for three edges after its pick (t+3 to
 t+5), because a squash caused by the flags of the four older pops reaches
@@ -368,10 +409,11 @@ finds its bucket restored or already taken by a younger pop of another age,
 and is ignored.
 
 A bank raises its full flag while its free held buckets, less the commands in
-C and O, are at most ``HELD_MARGIN``, because the centre sees the flag one
-edge late and may issue that many more commands to the bank. Each bank runs
-its own sweep counter after a core reset, on the same schedule as the
-centre's, so no sweep signal crosses.
+C and O, are at most ``HELD_MARGIN`` (3), because the centre sees the flag
+one edge late and may issue that many more commands to the bank
+(section 5.2). The flag is also high through the sweep. Each bank runs its
+own sweep counter after a core reset, on the same schedule as the centre's,
+so no sweep signal crosses.
 
 Link ports
 ----------
@@ -379,13 +421,14 @@ Link ports
 Every link macro has one port. The link command register L of each link
 channel takes the pop read and the two ingest writes from the result
 registers of both bank channels, and only those whose macro is in its
-channel. The pop read takes the port first. Ingest writes wait in a write
-buffer of ``LINK_ENTRIES`` entries per macro, and a pop read of a word with a
-write pending takes the pending value. An entry for an old tail has no handle
-yet, so its word is read and written back with the new next pointer. When pop
-reads have kept a buffer waiting for three cycles in a row, a registered
-starved flag, which the centre registers again, pauses the find so that the
-port frees up.
+channel. Ingest writes wait in a write buffer of ``LINK_ENTRIES`` (8)
+entries per macro, and a write to a word that already has an entry is merged
+into it. A pop read of a word with a write pending takes the pending value.
+An entry for an old tail has no handle yet, so its word is read and written
+back with the new next pointer. The pop read takes the port first, then the
+read of an old tail's word, then a write. When pop reads have kept a buffer
+waiting for three cycles in a row, a registered starved flag, which the
+centre registers again, pauses the find so that the port frees up.
 
 P7 registers the link word in its link channel, after the select between the
 channel's two macros and the merge of a pending write, and drives the
@@ -405,35 +448,55 @@ macro 0. The mapping is internal and is not visible at the ports.
 The centre reserves link buffer entries before an ingest issues. Each ingest
 from I until its writes enter a buffer may claim one entry in its new flow's
 macro and one in any macro for its old tail, whose macro is not known before
-the pick. An ingest's writes show in the free counts that the centre sees
-two edges after G, so the centre adds the claims of every ingest from I to
-two edges after G and of the one being issued.
+the pick. From G on, the claims are the macros reported by the pick. Each
+buffer's free count is registered in its link channel from the buffer's
+next state and registered again in the centre, so the count that the centre
+holds at edge n describes the buffer at edge n-1. An ingest's writes enter
+the buffer one edge after G and show in the centre's count one edge later,
+so the centre adds the claims of every ingest from I to one edge after G and
+of the one being issued.
 
 Ports and credits
 -----------------
 
-Each ready is computed at its port from a credit counter kept there. A
-counter starts at zero after a core reset, and the centre returns credits
-one per cycle through a registered crossing, so every ready stays 0 through
-the sweep. The port register and the ready flag also see ``core_rst_n``
-directly, so no transfer is taken at the first edge of a reset. The credit
-loops are listed below.
+Each ready is computed at its port from a credit counter kept there, and is
+1 exactly while the counter is above 0. A counter starts at zero after a
+core reset. The centre owes the whole pool from the reset and pays it one
+credit per cycle once the sweep has ended, through a register that drives
+the port's counter directly, so every ready stays 0 through the sweep and is
+first set 259 edges after ``core_rst_n`` is sampled high. The port register
+and the ready flag also see ``core_rst_n`` directly, so no transfer is taken
+at the first edge of a reset. The credit loops are listed below.
 
 ==========  ============  ================================================  ===========================================
 Port        Pool          Credit returned                                   Round trip (edges)
 ==========  ============  ================================================  ===========================================
-Request     64            when a request leaves the queue at its F          P1, Q, head, F, credit, port, ready
-Ingest      8             when an ingest leaves the skid                    E1, X, I, credit, port, ready
+Request     64            when a request leaves the queue at its F          P1, Q, head, F, credit, port counter and ready
+Ingest      8             when an ingest leaves the skid                    E1, X, I, credit, port counter and ready
 Reject      4 (FIFO)      when a reject leaves the east FIFO                read, FIFO, transfer, credit, centre
 ==========  ============  ================================================  ===========================================
 
 The request pool equals the queue depth, so the queue never overflows. The
-centre withholds ingest credits while the reject queue's free places are
-fewer than the ingest credits in circulation plus the ingests in I to G, so
-a reject never meets a full queue. The reject queue holds 32 entries in its
-macro in the centre, and its read data crosses from the macro pins to a
-4-entry FIFO in the east box that drives ``rej_*``. The centre reads only
-while it holds a FIFO credit.
+reject queue holds 32 entries in its macro in the centre, and its read data
+crosses from the macro pins to a 4-entry FIFO in the east box that drives
+``rej_*``. The centre reads only while it holds a FIFO credit, and a
+returned FIFO credit is registered in the centre and may be spent in the
+cycle it arrives. The centre counts 36 places, the macro's and the FIFO's,
+and a reject leaves that count when its FIFO credit is registered.
+
+An ingest credit is paid only when all of the following hold:
+
+* the reject queue has a place for every credit in circulation, every
+  ingest in I to G and the credit being paid, so a reject never meets a full
+  queue,
+* fewer than ``QUEUE_LIMIT`` (5) ingests wait in X and the skid, counting
+  the credits paid in the last three cycles, which may still come back as
+  ingests,
+* no late ingest stops the find (section 4.5).
+
+The second and third rules keep a busy bank from collecting a queue of
+ingests that outlasts the visibility bound, while an idle skid still passes
+one ingest per cycle.
 
 Current slot
 ------------
@@ -469,24 +532,33 @@ waiting at the limit of 8.
 
 The waits are listed below, each with its longest value.
 
-==========================================================  =========================
+==========================================================  ==========================
 Wait before I                                               Cycles
-==========================================================  =========================
-skid head loses its bank to a pop found in the same cycle   1, then the turn rule
-pop of its bucket in R to F                                 5
+==========================================================  ==========================
+ingest from X loses its bank to a pop found in that cycle   1, then it goes first
+skid head leaves its turn to the find                       1 in every 8 turns
+pop of its bucket in R, C or O                              3
+``bitmap_hold`` for a waiting write-back                    1
 bank full flag                                              until a write-back drains
 link buffer claims                                          until the writes show
 each older ingest ahead in the skid                         at least 1, up to 7 ahead
-==========================================================  =========================
+==========================================================  ==========================
 
-The first two were found in the bank pipeline model, which at its size
-(section 6.1) serves no lower bucket 24 edges after an acceptance with 3
-flows and 18 with 2. The waits in the skid behind other ingests, at a full
-bank and for link space are not bounded by this derivation. Seven ingests
-ahead of the one accepted, each waiting at least once, already take w past
-9, so the bound at the design's size rests on the testbench, which checks
-every response against it, and the inversion limit is cut if those runs
-need it.
+The waits at a full bank, for link space and behind other ingests are not
+bounded by the stage counts, and the late-ingest stop of section 4.5 takes
+their place. With w at most 6 the last lower response is at 20 with the
+group in the table and at 29 outside it. When w reaches ``AGE_LIMIT`` (7),
+the ingest turns late in cycle (8, 9) and the find stops there, so the last
+lower pop found before the stop answers at 15. The stop lasts until the
+ingest reaches G, and for ``LATE_TAIL`` (10) cycles after a set into an
+empty bucket, which is meant to cover the fetch of its group until the
+select has counted ``INVERSION_LIMIT`` cycles and holds the lower entries
+back. An ingest behind a late head is itself at least as old, so the stop
+passes from one late head to the next. This is a derivation from the stage
+counts and not a proof, and the bound at the design's size rests on the
+testbench, which checks every response against it. Its case
+``turns_on_one_bank`` in run ``collide`` sends class 7 ingests to a bank
+that class 7 pops take back to back, with the table full of settled groups.
 
 Rate
 ====
@@ -498,21 +570,31 @@ The dispatch rate is measured by the testbench. The workload preloads one
 flow into every due bucket, keeps requests waiting and offers an ingest on
 half of the cycles. The sparse run spreads one due flow over each of the 15
 older groups of every class, with requests always waiting. The figures below
-were printed by ``signoff run signoff/canalo_sch.toml --only design,bench``
-at 8 calendar banks.
+were printed by the sign-off bench (``signoff run signoff/canalo_sch.toml
+--only design,bench``) at 8 calendar banks on the working tree of this
+release.
 
-=======================  ===============  ===============
-Figure                   Value            Target
-=======================  ===============  ===============
-Workload dispatch rate   954 per mille    at least 900
-Sparse dispatch rate     1000 per mille   none set
-Dispatch latency         6 cycles         at most 9
-=======================  ===============  ===============
+=========================  ===============  ===============
+Figure                     Value            Target
+=========================  ===============  ===============
+Workload dispatch rate     943 per mille    at least 900
+Sparse dispatch rate       751 per mille    none set
+Dispatch latency           9 cycles         at most 9
+Same bucket, 20 pops       96 cycles        none set
+Ready rise after reset     260 cycles       256 to 272
+=========================  ===============  ===============
 
 The testbench also runs at 4 banks, set from the parameter, with the RTL's
-assertions enabled (``make bench-banks``). The workload reached 922 per mille
-against a target of 800 (run record "Top-level testbench at both bank
-counts").
+assertions enabled (``make bench-banks``), on the same working tree. The
+workload reached 917 per mille against a target of 800, and the other
+figures were those of the table. ``make bench-banks`` at 8 banks printed the
+values of the table as well, and all 24 runs of both bank counts passed.
+
+The same-bucket figure is the five-cycle spacing of section 4.4. The sparse
+run reaches 751 per mille against 1.000 in the cycle model, which does not
+model the select table (section 5.2). The ready rise counts the edges from
+the first edge that samples ``core_rst_n`` high to the first that samples
+the readies at 1.
 
 Cycle model
 -----------
@@ -535,6 +617,39 @@ not modelled, and a bucket set by an ingest is seen by the find one cycle
 after the set. The sweep, the bitmap port and the link word data are also
 left out. The rates are therefore upper bounds for any loss in the select,
 and the testbench remains the measure of the design.
+
+The model was written ahead of the RTL, and the RTL differs from it in the
+rules below. The model's figures for these rules are not those of the
+design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Rule
+     - Cycle model
+     - RTL (section 4)
+   * - Turns at a bank
+     - an ingest that lost its bank to a pop marks the bank waiting, and the find leaves it alone in the next cycle
+     - a waiting skid head goes first, and leaves one turn to the find after 7 turns
+   * - Ingest behind a pop of its bucket
+     - pop in R to F
+     - pop in R, C or O
+   * - Late ingests
+     - none
+     - a skid head that has waited 7 cycles stops the find until its set, plus 10 cycles after a set into an empty bucket
+   * - Ingest credits
+     - held back for reject space only
+     - also held back while 5 ingests wait in X and the skid, and while a late ingest stops the find
+   * - Link free count in the centre
+     - two edges old, claims over I to G+2
+     - one edge old, claims over I to G+1
+   * - Write-through
+     - from a word register one cycle after the pick (rule "word register"), or from the read pins one cycle after the pick with both cycles free (rule "read pins")
+     - from the read pins in the pick cycle, with that cycle free of a command to the same macro
+   * - Credit return to a port
+     - counted at the port two edges after it leaves the centre
+     - counted at the port one edge after it leaves the centre
 
 The cases are listed below. Requests are always waiting unless a count is
 given.
@@ -595,24 +710,24 @@ Ingest wait, bank full      9         53
 Sizes
 ~~~~~
 
-The sizes below are chosen from the tables that follow. Each margin is the
-distance from the chosen value to the point where the model first loses rate
-or overflows. The design returns an ingest credit when the ingest leaves the
-skid, which shortens the loop that the pool must cover, and writes a bucket
-through from the macro's read pins in the pick cycle, the rule "read pins" of
-the last table, which gives 0.961 and 0.868 on the workload.
+The sizes of the RTL are listed below with the size that the model chose
+from the tables that follow, and the figures of the model for each. Each
+margin is the distance from the value to the point where the model first
+loses rate or overflows. The design returns an ingest credit when the ingest
+leaves the skid, which shortens the loop that the pool must cover.
 
-=====================  ======  =============  ====================================================================
-Parameter              Value   Was            Reason and margin
-=====================  ======  =============  ====================================================================
-``HELD_BUCKETS``       8       8              workload 0.981 and 0.911, while 6 gives 0.700 at 4 banks
-``HELD_MARGIN``        3       3              least safe value, since 2 overflows the held buckets
-``LINK_ENTRIES``       12      8              appends 0.920 and 0.871 against 0.740 and 0.735 at 8
-Link claim window      I..G+2  I..G           I..G overflows a buffer at every size
-Ingest credits         8       10             returned at the skid, round trip 6 edges, no loss up to 8
-Reject FIFO            6       4              round trip 4 edges, no loss up to a round trip of 6
-Request credits        64      64             round trip needs 11, so 53 spare
-=====================  ======  =============  ====================================================================
+=====================  ======  ======  ==============================================================================
+Parameter              RTL     Model   Reason and margin
+=====================  ======  ======  ==============================================================================
+``HELD_BUCKETS``       8       8       workload 0.981 and 0.911, while 6 gives 0.700 at 4 banks
+``HELD_MARGIN``        3       3       least safe value, since 2 overflows the held buckets (proof in section 6.10)
+``LINK_ENTRIES``       8       12      appends 0.740 and 0.735 at 8 against 0.920 and 0.871 at 12, no appends in the
+                                       workload
+Link claim window      I..G+1  I..G+2  until the writes show in the free count of the centre, one edge old in the RTL
+Ingest credits         8       8       returned at the skid, round trip 5 edges in the RTL, no loss up to 8
+Reject FIFO            4       6       round trip 4 edges, which 4 places cover at one reject per cycle
+Request credits        64      64      round trip needs 11 in the model, so 53 spare
+=====================  ======  ======  ==============================================================================
 
 A bank's full flag is registered from the state at edge n-1 and copied in the
 centre at n+1, so the find in the cycle that loads R at n+2 works from the
@@ -638,12 +753,15 @@ ingest waits on a full flag over those cases.
        4    8      2     0.947     0.692     0.388      0.922          319     9        20
        4    8      4     0.834     0.692     0.377      0.829          833     7         0
 
-A link buffer's free count is registered in its link channel and again in the
-centre, so the count that the centre holds at edge n describes the buffer at
-n-2. An ingest in I at edge e writes L at e+4 and its buffer at e+5, which
-the centre sees at e+7. Its claim must therefore be counted for seven issues
-(I to G and two more), not five. Before G the tail's macro is not known and
-one entry is claimed in every macro. The last three columns below are from a
+In the model a link buffer's free count is registered in its link channel
+and again in the centre, so the count that the centre holds at edge n
+describes the buffer at n-2. An ingest in I at edge e writes L at e+4 and its
+buffer at e+5, which the centre sees at e+7. Its claim must therefore be
+counted for seven issues (I to G and two more), not five. The RTL registers
+the count from the buffer's next state, so the centre sees the buffer of
+edge e+5 at e+6 and counts the claim for six issues (I to G and one more).
+Before G the tail's macro is not known and one entry is claimed in every
+macro. The last three columns below are from a
 run with every flow on link macro 0, where claims over I to G let the buffer
 go past its size at every size tried. Appends need three port cycles of their link macros (the
 new word, and the old tail's read and write) besides the pop's read, so one
@@ -688,7 +806,12 @@ The request loop needs a request for each live pop in R to F and one for the
 issue, plus the five edges of the return, so 11 credits keep one dispatch per
 cycle and 10 give 0.894. An ingest credit that returns when the ingest leaves
 the skid at I has a round trip of 6 edges, and 8 credits then keep the full
-rate up to a round trip of 8. The round trips were varied as listed below.
+rate up to a round trip of 8. In the RTL the credit register drives the
+port's counter directly, so the request loop takes 4 edges and the ingest
+loop 5 (E1 0, I 2, credit 3, counter and ready 4, E1 5). The reject loop
+takes 4 edges as listed, because the centre may spend a returned FIFO credit
+in the cycle in which it registers it. The round trips were varied as
+listed below.
 
 .. code-block:: text
 
@@ -744,6 +867,12 @@ between, removes the loss, as listed below. It does not allow fewer held
 buckets, since 6 then give 0.738 at 4 banks. A write-through from the
 macro's read pins, which needs the pick cycle free as well, loses more.
 
+These are rules of the model. The RTL writes a changed bucket through from
+the read pins in the pick cycle itself (section 4.6), which needs only that
+cycle free of a command to the same macro. A bank that receives a command
+every other cycle therefore has its port free in every pick cycle. The rate
+of the RTL on two banks taken in turn has not been measured.
+
 .. code-block:: text
 
    Write-back rules: dispatches per cycle (ingests per cycle for full rate)
@@ -770,8 +899,8 @@ With one ingest in four past the horizon, ingests resolve at 0.444 per cycle.
 A horizon reject that passes through I to G in its place, without a bank
 command, leaves in order at G with the others and gives 0.991 and 0.976.
 
-Murphi Models
-=============
+Models and Proofs
+=================
 
 Bank pipeline model
 -------------------
@@ -1124,7 +1253,7 @@ The bank model leaves out the following to keep each run within its limit.
 * Horizon rejects, the reject queue, its FIFO and every credit loop.
 * More than one word per bank, and more buckets in a bank than the held
   margin covers. The model shows only that a margin of 0 fails at 1 held
-  bucket, and ``HELD_MARGIN`` = 3 is not checked.
+  bucket. ``HELD_MARGIN`` = 3 is the subject of the proof of section 6.10.
 * The east bank channel, the second link channel and the 2-way selects
   between them, and the link macro fold.
 * Link space with more than one ingest in flight. With 3 flows the buffer
@@ -1139,8 +1268,51 @@ The bank model leaves out the following to keep each run within its limit.
   run with 4 flows and 2 classes does not finish.
 * The core reset, the sweep and the register ring.
 
+The bank model was written ahead of the RTL and keeps the rules of the cycle
+model's column in section 5.2 for the turns at a bank, for the ingest hold
+(a pop of its bucket in R to F) and for the link free count (two edges old).
+It has no late-ingest stop, and its
+base model writes through one cycle after the pick with a bypass, while
+``bank_through_at_pick`` has the RTL's write-through in the pick cycle. The
+RTL's shorter ingest hold (a pop in R, C or O) is in no model. The RTL
+asserts that no operation picks a bucket with a provisional pop, and
+``make bench-banks`` runs the testbench with its assertions on.
+
 The ring handshake model covers one register address and holds no data
 beyond a mark of which access produced it.
+
+Held margin proof
+-----------------
+
+``formal/held_margin.sv`` places one calendar bank (``cal_bank``) behind a
+centre of its own, which registers the bank's full flag once more and loads
+a pop or an ingest command from a decision taken on that copy, as the find
+and the skid head do. The centre issues at most one command a cycle and only
+on a low copy of the flag. Addresses, classes, flows, the squash, the fill
+and the calendar macro's read data are left free. The bank's own
+assertions, which rest on other rules of the centre, are removed for the
+proof.
+
+The proof (``make proof-held-margin``, SymbiYosys with the yices engine)
+starts from the core reset and shows by induction of depth 8 that the
+properties below hold.
+
+* The sweep keeps the bank idle with its full flag high, and leaves it idle
+  with the flag low.
+* Every pick finds its own held bucket or a free one.
+* The held buckets in use, together with the commands in R or I, C and O,
+  never exceed ``HELD_BUCKETS``.
+
+It runs at 8 and at 4 banks, each with ``HELD_BUCKETS`` = 8 and
+``HELD_MARGIN`` = 3, and the target fails when these differ from the sizes
+set in the top level. A cover task from the state after the sweep must reach
+a raised flag and the pick of the last free held bucket.
+``make proof-held-margin-test`` must see a margin of 2, and a flag raised one
+entry late, each break the rule that every pick finds a held bucket, in a
+bounded check of depth 24.
+On the RTL of this release both proofs and the cover passed in about 2 s
+(3 threads), the cover reaching the raised flag at step 8 and the last free
+held bucket at step 11, and both bad inputs failed the pick rule at step 12.
 
 Clocks, Resets and Test
 =======================
@@ -1265,8 +1437,8 @@ when the outline is fixed.
 Each bank channel holds four bank pipelines of about 2,600 cells, near
 1,400 um2 in its 26 x 168 = 4,368 um2, or about 31% before the hold buffers
 of the 4 x 267 = 1,068 macro inputs that it serves. The banks sit next to the
-centre because the find and the late count run between them in one cycle,
-and the link pairs sit outside them. The longest same-bucket chain runs from
+centre, which sends them their commands and takes their results, and the
+link pairs sit outside them. The longest same-bucket chain runs from
 L0 to L3, about 400 um pin to pin.
 
 Pins
@@ -1303,6 +1475,12 @@ M7 pitch and the M8 pitch were set from the static-drop study in run record
 
 Bus plan
 --------
+
+The stations and segments of this section are those of the Release 1.1
+pipeline, and several of them (E4 to E6, P4, P6, the waiting and cancel
+flags) have no register in the RTL of this release. The regions and
+crossings of the registered-crossing pipeline are specified in section 3,
+and this section does not yet describe its bus plan.
 
 The bus plan file (``flow/bus_plan.tcl``) holds two tables, the stations and
 the bus segments, and a report script compares each routed segment with its
@@ -1556,11 +1734,11 @@ the first run, with scan flops, clock gates, OCV and uncertainty in.
      - 155
      - 875
    * - Late count
-     - bank macro output, class pick, wire to the centre, keep and issue selects, register setup in the centre (240 + 20)
+     - bank macro output, lane select and count decode, result register P5 in the bank channel (240 + 20)
      - 260
      - 770
    * - Head fill
-     - link macro output, P7 register, then P7 to the bank's held bucket over up to 400 um (240 + 20, and 100 + 20)
+     - link macro output, P7 register, then P7 to the fill register of a bank channel over up to 400 um (240 + 20, and 100 + 20)
      - 260
      - 770
    * - P7 to output
@@ -1572,8 +1750,9 @@ A buffered 400 um M6 route is allowed 250 ps. The head fill splits into two
 cycles at P7, so neither half carries that route together with a macro output.
 The link macro fold of section 4.7 adds three XOR levels to the link enable
 only, because the word address is ``flow[12:2]``. The late count now ends in
-the centre, and its longest route (outer bank column to the centre) is about
-150 um. Worst slack of each loop is to be measured at placement.
+the result register of its bank channel, and the centre receives the count
+only as the registered emptied flag in F. Worst slack of each loop is to be
+measured at placement.
 
 Port budgets
 ------------
@@ -1639,11 +1818,14 @@ Canalo-SCH Integration Notes, section 5.
 Measured Figures
 ================
 
-The dispatch rate and latency measured by the testbench are given in section
-4.1. The other figures measured so far are listed below, each with the run
-that made it. The channel density has not been measured on the design as
-built; the outline and the 4-bank rate are under "Outline" and "Testbench
-figures" above.
+The dispatch rate and latency measured by the testbench on the RTL of this
+release are given in section 5.1. The other figures measured so far are
+listed below, each with the run that made it. They are figures of Release
+1.1 (RTL of commit 937c4db) and of the builds that led to it, because
+synthesis, placement and routing have not been run on the RTL of this
+release. The channel
+density has not been measured on the design as built, and the outline is
+given under "Outline" above.
 
 ===============================  ==============================  =========================================================
 Figure                           Value                           Run
@@ -1663,7 +1845,7 @@ Sign-off, second route           setup -73.1 ps, hold +2.5 ps    run record "Sec
 Static IR drop, second route     2.70% VDD, 2.81% VSS            same sign-off run (estimates: SRAM power from a table)
 ===============================  ==============================  =========================================================
 
-The cell counts are of the RTL described here, after the timing work. The
+The cell counts are of the Release 1.1 RTL, after the timing work. The
 placement, clock tree and route runs started from the first netlist (73,162
 cells at 8 banks), which still had held words, and their slack predates the
 timing work on the bank and find paths. The visibility delay of the design is

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# formal.mk  Proofs of the summary select and the bank hold
+# formal.mk  Proofs of the summary select and the held margin
 # -----------------------------------------------------------------------------
 # The frozen select is taken from the history at run time. FORMAL_THREADS
 # caps the solver processes, of which the proof starts three.
@@ -61,44 +61,102 @@ proof-summary-sel-test:
 	$(call proof_rejects,summary_sel_evict_ignored,equivalence,outputs_match)
 
 # =============================================================================
-# Write-back hold of a calendar bank
+# Held bucket margin of a calendar bank
 # =============================================================================
-POP_HOLD_FILES := formal/pop_hold.sby formal/pop_hold.sv formal/sram_cal_cut.v rtl/cal_bank.sv rtl/pop_pipe.sv
+HELD_MARGIN_FILES := formal/held_margin.sby formal/held_margin.sv formal/sram_cal_cut.v rtl/cal_bank.sv
 
-.PHONY: proof-pop-hold proof-pop-hold-test
+.PHONY: proof-held-margin proof-held-margin-test
 
-# The three tasks must end in PASS, and the cover must show the hold raised
-# while the best bucket lies in its bank.
-proof-pop-hold:
-	rm -rf $(FORMAL_BUILD)/pop_hold && mkdir -p $(FORMAL_BUILD)/pop_hold
-	cp $(POP_HOLD_FILES) $(FORMAL_BUILD)/pop_hold/
-	cd $(FORMAL_BUILD)/pop_hold && sby -f -j $(FORMAL_THREADS) pop_hold.sby reach reach_cover effect \
+# The proof takes its held sizes from its own defaults, so they must match
+# the sizes set in the top.
+define held_sizes
+	sed -n 's/^ *localparam int \(HELD_[A-Z]*\) *= *\([0-9]*\);.*/\1=\2/p' rtl/canalo_sch.sv > $(1)/sizes_top
+	sed -n 's/^ *parameter *int \(HELD_[A-Z]*\) *= *\([0-9]*\),.*/\1=\2/p' formal/held_margin.sv > $(1)/sizes_proof
+	test -s $(1)/sizes_top && cmp -s $(1)/sizes_top $(1)/sizes_proof \
+	    || { echo "proof: held sizes of the top and the proof differ"; exit 1; }
+endef
+
+# The proofs at 8 and 4 banks and the cover must end in PASS, and the cover
+# must reach the raised flag and the last free entry.
+proof-held-margin:
+	rm -rf $(FORMAL_BUILD)/held_margin && mkdir -p $(FORMAL_BUILD)/held_margin
+	$(call held_sizes,$(FORMAL_BUILD)/held_margin)
+	cp $(HELD_MARGIN_FILES) $(FORMAL_BUILD)/held_margin/
+	cd $(FORMAL_BUILD)/held_margin && sby -f -j $(FORMAL_THREADS) held_margin.sby prove four cover \
 	    > sby.log 2>&1 || { grep "summary:\|DONE" sby.log; echo "proof: FAIL"; exit 1; }
-	for task in reach reach_cover effect; do \
-	    grep -q "^PASS" $(FORMAL_BUILD)/pop_hold/pop_hold_$$task/status \
+	for task in prove four cover; do \
+	    grep -q "^PASS" $(FORMAL_BUILD)/held_margin/held_margin_$$task/status \
 	        || { echo "proof: FAIL $$task"; exit 1; }; \
 	    echo "proof: PASS $$task"; \
 	done
-	grep -q "reached cover statement pop_hold_reach.held_reached" $(FORMAL_BUILD)/pop_hold/sby.log \
-	    || { echo "proof: the write-back hold was never reached"; exit 1; }
-	grep "Elapsed clock time" $(FORMAL_BUILD)/pop_hold/sby.log
+	for point in full_raised last_entry; do \
+	    grep -q "reached cover statement held_margin.$$point " $(FORMAL_BUILD)/held_margin/sby.log \
+	        || { echo "proof: cover $$point not reached"; exit 1; }; \
+	done
+	grep "Elapsed clock time" $(FORMAL_BUILD)/held_margin/sby.log
 
-# Case $(1) under tests/cases applied to rtl/$(2) must fail task $(3) on
-# assertion $(4) with a counterexample.
-define pop_hold_rejects
+# Case $(1) under tests/cases applied to $(2) must fail the bmc task on
+# assertion $(3) with a counterexample.
+define held_margin_rejects
 	rm -rf $(FORMAL_BUILD)/$(1) && mkdir -p $(FORMAL_BUILD)/$(1)
-	cp $(POP_HOLD_FILES) $(FORMAL_BUILD)/$(1)/
-	patch -s -o - rtl/$(2) tests/cases/$(1).patch > $(FORMAL_BUILD)/$(1)/$(2)
-	cd $(FORMAL_BUILD)/$(1) && if sby -f -j $(FORMAL_THREADS) pop_hold.sby $(3) > sby.log 2>&1; then \
+	cp $(HELD_MARGIN_FILES) $(FORMAL_BUILD)/$(1)/
+	patch -s -o - $(2) tests/cases/$(1).patch > $(FORMAL_BUILD)/$(1)/$(notdir $(2))
+	cd $(FORMAL_BUILD)/$(1) && if sby -f -j $(FORMAL_THREADS) held_margin.sby bmc > sby.log 2>&1; then \
 	    echo "proof: $(1) passed"; exit 1; fi
-	grep -q "^FAIL" $(FORMAL_BUILD)/$(1)/pop_hold_$(3)/status
-	grep "failed assertion pop_hold_$(3).$(4) " $(FORMAL_BUILD)/$(1)/sby.log \
-	    || { echo "proof: no counterexample to $(4) for $(1)"; exit 1; }
-	@echo "proof: $(1) rejected by $(4)"
+	grep -q "^FAIL" $(FORMAL_BUILD)/$(1)/held_margin_bmc/status
+	grep "failed assertion held_margin.$(3) " $(FORMAL_BUILD)/$(1)/sby.log \
+	    || { echo "proof: no counterexample to $(3) for $(1)"; exit 1; }
+	@echo "proof: $(1) rejected by $(3)"
 endef
 
-# A full flag that waits for the last free entry breaks the reach task. A
-# wait flag that needs the bucket at P5 makes the hold visible to the find.
-proof-pop-hold-test:
-	$(call pop_hold_rejects,cal_bank_full_late,cal_bank.sv,reach,full_while_held)
-	$(call pop_hold_rejects,pop_pipe_waiting_inverted,pop_pipe.sv,effect,outputs_match)
+# A margin of 2 and a flag raised one entry late each leave a pick without
+# a free held entry.
+proof-held-margin-test:
+	$(call held_margin_rejects,held_margin_two,formal/held_margin.sv,pick_finds_entry)
+	$(call held_margin_rejects,cal_bank_full_one_late,rtl/cal_bank.sv,pick_finds_entry)
+
+# =============================================================================
+# Enqueue result register
+# =============================================================================
+# The mutant loads g_slot at every edge, not only behind a valid D3. The
+# proof shows that no output of the pipe, and no state that a valid G reads,
+# tells the two apart, and the cover shows that set_slot does differ while
+# G is empty.
+ENQ_RESULT_FILES := formal/enq_result.sby formal/enq_result_miter.sv formal/formal_clock.v \
+                    tb/netlist/icg_cell.v rtl/clock_gate.sv rtl/enq_pipe.sv
+
+.PHONY: proof-enq-result proof-enq-result-test
+
+define enq_result_folder
+	rm -rf $(1) && mkdir -p $(1)
+	cp $(ENQ_RESULT_FILES) $(1)/
+	sed 's/^module enq_pipe #(/module enq_pipe_mutant #(/' rtl/enq_pipe.sv > $(1)/enq_pipe_renamed.sv
+	grep -q '^module enq_pipe_mutant #(' $(1)/enq_pipe_renamed.sv \
+	    || { echo "proof: no module header to rename in the enqueue pipe"; exit 1; }
+	patch -s -o - $(1)/enq_pipe_renamed.sv tests/cases/enq_pipe_g_slot_always.patch > $(1)/enq_pipe_mutant.sv
+endef
+
+proof-enq-result:
+	$(call enq_result_folder,$(FORMAL_BUILD)/enq_result)
+	cd $(FORMAL_BUILD)/enq_result && sby -f -j $(FORMAL_THREADS) enq_result.sby prove cover \
+	    > sby.log 2>&1 || { grep "summary:\|DONE" sby.log; echo "proof: FAIL"; exit 1; }
+	for task in prove cover; do \
+	    grep -q "^PASS" $(FORMAL_BUILD)/enq_result/enq_result_$$task/status \
+	        || { echo "proof: FAIL $$task"; exit 1; }; \
+	    echo "proof: PASS $$task"; \
+	done
+	grep -q "reached cover statement enq_result_miter.slot_differs " $(FORMAL_BUILD)/enq_result/sby.log \
+	    || { echo "proof: cover slot_differs not reached"; exit 1; }
+	grep "Elapsed clock time" $(FORMAL_BUILD)/enq_result/sby.log
+
+# A mutant copy that never loads g_slot must fail slots_match.
+proof-enq-result-test:
+	$(call enq_result_folder,$(FORMAL_BUILD)/enq_pipe_g_slot_frozen)
+	patch -s -o - $(FORMAL_BUILD)/enq_pipe_g_slot_frozen/enq_pipe_mutant.sv tests/cases/enq_pipe_g_slot_frozen.patch > $(FORMAL_BUILD)/enq_pipe_g_slot_frozen/enq_pipe_frozen.sv
+	mv $(FORMAL_BUILD)/enq_pipe_g_slot_frozen/enq_pipe_frozen.sv $(FORMAL_BUILD)/enq_pipe_g_slot_frozen/enq_pipe_mutant.sv
+	cd $(FORMAL_BUILD)/enq_pipe_g_slot_frozen && if sby -f -j $(FORMAL_THREADS) enq_result.sby bmc > sby.log 2>&1; then \
+	    echo "proof: enq_pipe_g_slot_frozen passed"; exit 1; fi
+	grep -q "^FAIL" $(FORMAL_BUILD)/enq_pipe_g_slot_frozen/enq_result_bmc/status
+	grep "failed assertion enq_result_miter.slots_match " $(FORMAL_BUILD)/enq_pipe_g_slot_frozen/sby.log \
+	    || { echo "proof: no counterexample to slots_match for enq_pipe_g_slot_frozen"; exit 1; }
+	@echo "proof: enq_pipe_g_slot_frozen rejected by slots_match"

@@ -1,261 +1,356 @@
 // -----------------------------------------------------------------------------
-// cal_bank.sv  Calendar bank pipeline beside its macros
+// cal_bank.sv  Calendar bank beside its macros
 // -----------------------------------------------------------------------------
 module cal_bank #(
   parameter  int CALENDAR_BANKS = 8,
-  parameter  int HELD_BUCKETS   = 4,
+  parameter  int HELD_BUCKETS   = 8,
+  parameter  int HELD_MARGIN    = 3,
   localparam int ADDRESS_BITS   = 11 - $clog2(CALENDAR_BANKS),
   localparam int MACROS         = 8 / CALENDAR_BANKS,
+  localparam int LANES          = 8 * MACROS,
   localparam int HELD_BITS      = $clog2(HELD_BUCKETS)
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
 
-  input  logic                    sweep_active,
-  input  logic [7:0]              sweep_index,
-
   input  logic                    pop_valid,
   input  logic [ADDRESS_BITS-1:0] pop_address,
   input  logic [2:0]              pop_class,
-  input  logic                    pop_cancel,
-
-  input  logic                    ingest_request,
+  input  logic                    ingest_valid,
   input  logic [ADDRESS_BITS-1:0] ingest_address,
   input  logic [2:0]              ingest_class,
   input  logic [12:0]             ingest_flow,
-  output logic                    ingest_block,
-  output logic                    pop_hold,
-  input  logic                    pop_waiting,
 
+  input  logic                    squash,
   input  logic                    fill_valid,
-  input  logic [ADDRESS_BITS-1:0] fill_address,
-  input  logic [2:0]              fill_class,
   input  logic [12:0]             fill_next,
 
   output logic                    full,
 
-  output logic [5:0]              pick_count,
-  output logic                    pick_last,
+  output logic                    pick_pop,
+  output logic                    pick_emptied,
+  output logic                    pick_chain,
   output logic [12:0]             pick_head,
-  output logic [12:0]             pick_tail
+  output logic [1:0]              pick_head_macro,
+  output logic                    pick_ingest,
+  output logic                    pick_set,
+  output logic                    pick_full,
+  output logic                    pick_append,
+  output logic [12:0]             pick_flow,
+  output logic [12:0]             pick_tail,
+  output logic [1:0]              pick_tail_macro
 );
 
-  function automatic int macro_of(input logic [ADDRESS_BITS-1:0] address);
-    if (MACROS == 2) begin
-      return int'(address[0]);
-    end
-    return 0;
+  function automatic logic [1:0] link_macro(input logic [12:0] flow);
+    return flow[1:0] ^ flow[3:2] ^ flow[5:4] ^ flow[7:6] ^ flow[9:8] ^ flow[11:10] ^ {1'b0, flow[12]};
   endfunction
 
-  function automatic logic [7:0] word_of(input logic [ADDRESS_BITS-1:0] address);
-    return address[ADDRESS_BITS-1 -: 8];
+  // At 4 banks the low address bit picks one of the two macros
+  function automatic int macro_of(input logic low_bit);
+    return int'(low_bit && MACROS == 2);
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Issue and operation register
+  // Sweep
   // ---------------------------------------------------------------------------
 
-  logic                    issue_valid;
-  logic [ADDRESS_BITS-1:0] issue_address;
-  logic                    ingest_ready;
-  logic [MACROS-1:0]       pop_macro;
-  logic [MACROS-1:0]       ingest_macro;
-
-  logic                    op_valid;
-  logic                    op_pop;
-  logic [ADDRESS_BITS-1:0] op_address;
-  logic [2:0]              op_class;
-  logic [7:0]              op_lane;
-  logic [12:0]             op_flow;
-
-  logic                    ingest_urgent;
-  logic                    rmw_valid;
-  logic                    rmw_first;
-  logic                    rmw_start;
-  logic                    rmw_needed;
-  logic                    op_live;
-
-  // The ingest side repeats this grant from the block flag and the pop
-  // issue register, so the request and its grant never make a round trip.
-  assign ingest_block = full || sweep_active || rmw_first || rmw_valid || pop_waiting;
-  assign ingest_ready = ingest_request && !ingest_block;
-
-  // An ingest that lost the port to a pop, or found the held buckets full,
-  // turns urgent, and the find leaves this bank alone for a cycle, which
-  // also gives the write-backs a quiet port. A pop that found the bank full
-  // or urgent holds off new ingests for a cycle, so both sides take turns
-  // when both keep coming.
+  logic       sweep_active;
+  logic [7:0] sweep_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ingest_urgent <= 1'b0;
-    end else begin
-      ingest_urgent <= ingest_request && (pop_valid || full);
+      sweep_active <= 1'b1;
+      sweep_index  <= '0;
+    end else if (sweep_active) begin
+      sweep_index  <= sweep_index + 8'd1;
+      sweep_active <= sweep_index != 8'd255;
     end
   end
 
-  // A read-modify-write that was started because the held buckets ran out
-  // is not broken off by a pop. Others give way and are tried again. The
-  // hold is raised from the start of the read, because a pop found in the
-  // same cycle reaches the port one cycle later.
-  assign pop_hold = ingest_urgent || (rmw_valid && rmw_needed) || (rmw_start && rmw_first);
+  // ---------------------------------------------------------------------------
+  // Command register C
+  // ---------------------------------------------------------------------------
 
-  assign issue_valid   = pop_valid || ingest_ready;
-  assign issue_address = pop_valid ? pop_address : ingest_address;
-
-  always_comb begin
-    for (int m = 0; m < MACROS; m++) begin
-      pop_macro[m]    = pop_valid && macro_of(pop_address) == m;
-      ingest_macro[m] = ingest_ready && macro_of(ingest_address) == m;
-    end
-  end
+  logic                    c_pop;
+  logic                    c_ingest;
+  logic                    c_valid;
+  logic [ADDRESS_BITS-1:0] c_address;
+  logic [2:0]              c_class;
+  logic [12:0]             c_flow;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      op_valid <= 1'b0;
+      c_pop    <= 1'b0;
+      c_ingest <= 1'b0;
     end else begin
-      op_valid <= issue_valid;
+      c_pop    <= pop_valid;
+      c_ingest <= ingest_valid;
     end
   end
 
-  // A pop that the find could not confirm is cancelled in its operation
-  // cycle. Only the bucket update and the write-through look at the cancel.
-  // Port use and the full flag count the operation as live, which is safe.
-  assign op_live = op_valid && !(op_pop && pop_cancel);
+  always_ff @(posedge clk) begin
+    if (pop_valid) begin
+      c_address <= pop_address;
+      c_class   <= pop_class;
+    end else if (ingest_valid) begin
+      c_address <= ingest_address;
+      c_class   <= ingest_class;
+    end
+    if (ingest_valid) begin
+      c_flow <= ingest_flow;
+    end
+  end
+
+  assign c_valid = c_pop || c_ingest;
+
+  // ---------------------------------------------------------------------------
+  // Operation register O
+  // ---------------------------------------------------------------------------
+
+  logic                    o_pop;
+  logic                    o_ingest;
+  logic [ADDRESS_BITS-1:0] o_address;
+  logic [2:0]              o_class;
+  logic [LANES-1:0]        o_lane;
+  logic [12:0]             o_flow;
+  logic                    o_live;
 
   always_ff @(posedge clk) begin
-    op_pop     <= pop_valid;
-    op_address <= issue_address;
-    op_class   <= pop_valid ? pop_class : ingest_class;
-    op_lane    <= 8'd1 << (pop_valid ? pop_class : ingest_class);
-    op_flow    <= ingest_flow;
+    if (!rst_n) begin
+      o_pop    <= 1'b0;
+      o_ingest <= 1'b0;
+    end else begin
+      o_pop    <= c_pop;
+      o_ingest <= c_ingest;
+    end
   end
+
+  always_ff @(posedge clk) begin
+    if (c_valid) begin
+      o_address <= c_address;
+      o_class   <= c_class;
+      o_flow    <= c_flow;
+      for (int l = 0; l < LANES; l++) begin
+        o_lane[l] <= l == 8 * macro_of(c_address[0]) + int'(c_class);
+      end
+    end
+  end
+
+  // A squash in the pop's O cycle drops it before it changes anything.
+  assign pick_pop    = o_pop && !squash;
+  assign pick_ingest = o_ingest;
+  assign o_live      = pick_pop || pick_ingest;
 
   // ---------------------------------------------------------------------------
   // Held buckets
   // ---------------------------------------------------------------------------
 
-  // A bucket is held when its pop waits for the next head from the link
-  // macro, or when the port was taken at its pick. The age counts the
-  // cycles since a pop left the head pending, and the fill always arrives
-  // while the age is 2.
+  // Every changed bucket is left in a held entry. An entry stays while it
+  // differs from the macro (dirty), while its head waits for the fill
+  // (pending) and while its pop can still be squashed (window). A pop keeps
+  // the popped head in the head field as its undo copy, because the field is
+  // not needed again before the fill.
   logic [HELD_BUCKETS-1:0]                   held_valid;
+  logic [HELD_BUCKETS-1:0]                   held_dirty;
+  logic [HELD_BUCKETS-1:0]                   held_pending;
+  logic [HELD_BUCKETS-1:0][1:0]              held_window;
+  logic [HELD_BUCKETS-1:0][2:0]              held_age;
   logic [HELD_BUCKETS-1:0][ADDRESS_BITS-1:0] held_address;
   logic [HELD_BUCKETS-1:0][2:0]              held_class;
   logic [HELD_BUCKETS-1:0][31:0]             held_bucket;
-  logic [HELD_BUCKETS-1:0]                   held_pending;
-  logic [HELD_BUCKETS-1:0][1:0]              held_age;
 
-  logic [HELD_BUCKETS-1:0]    hit;
-  logic [HELD_BUCKETS-1:0]    filled;
+  logic [HELD_BUCKETS-1:0]           hit;
+  logic [HELD_BUCKETS-1:0]           at_fill;
+  logic [HELD_BUCKETS-1:0]           provisional;
+  logic                              hit_any;
+  logic                              fill_select;
+  logic [HELD_BITS-1:0]              hit_index;
+  logic [HELD_BITS-1:0]              hold_index;
+  logic                              free_any;
   logic [$clog2(HELD_BUCKETS+1)-1:0] free_count;
 
   always_comb begin
     free_count = '0;
+    free_any   = 1'b0;
+    hold_index = '0;
+    hit_index  = '0;
     for (int k = 0; k < HELD_BUCKETS; k++) begin
-      hit[k]     = held_valid[k] && held_address[k] == op_address && held_class[k] == op_class;
-      filled[k]  = fill_valid && held_valid[k] && held_pending[k] && held_age[k] == 2'd2
-                   && held_address[k] == fill_address && held_class[k] == fill_class;
-      free_count = free_count + (held_valid[k] ? 1'b0 : 1'b1);
+      hit[k]         = held_valid[k] && held_address[k] == o_address && held_class[k] == o_class;
+      at_fill[k]     = held_valid[k] && held_pending[k] && held_age[k] == 3'd4 && fill_valid;
+      provisional[k] = held_valid[k] && held_window[k] != '0;
+      free_count     = free_count + $bits(free_count)'(!held_valid[k]);
+      if (hit[k]) begin
+        hit_index = HELD_BITS'(k);
+      end
     end
+    for (int k = HELD_BUCKETS - 1; k >= 0; k--) begin
+      if (!held_valid[k]) begin
+        hold_index = HELD_BITS'(k);
+        free_any   = 1'b1;
+      end
+    end
+    hit_any     = hit != '0;
+    fill_select = (hit & at_fill) != '0;
   end
-
-  // The operation in flight may still need a held bucket at its pick,
-  // unless it meets one it already holds. One more entry is kept back for
-  // the operation that takes the port while a newly found pop is on its
-  // way from the issue register.
-  assign full = free_count <= 1 || (free_count == 2 && op_valid && hit == '0);
 
   // ---------------------------------------------------------------------------
   // Pick
   // ---------------------------------------------------------------------------
 
+  // The bucket comes from the macro lane, or from the held entry on a hit,
+  // and a head at its fill comes from the fill register. The held side is
+  // known from registers early in the cycle. On the macro side the count
+  // decodes and link macro folds are made per lane ahead of the select, so
+  // only an AND-OR lies between the macro pins and the results.
   logic [MACROS-1:0][255:0] macro_read;
-  logic [7:0][31:0]         macro_word;
-  logic [31:0]              bucket;
-  logic                     pending_in;
-  logic [1:0]               age_in;
-  logic [12:0]              bucket_head;
-  logic [12:0]              bucket_tail;
-  logic [5:0]               bucket_count;
-  logic                     fill_here;
-  logic                     head_pending;
-  logic [31:0]              bucket_new;
-  logic                     keep_pending;
-  logic                     modify;
+  logic [LANES-1:0][31:0]   lane_word;
+  logic [LANES-1:0]         lane_select;
 
-  assign macro_word = macro_read[macro_of(op_address)];
+  assign lane_word   = macro_read;
+  assign lane_select = hit_any ? '0 : o_lane;
 
-  // Bucket of the operation. The held copy and the lane select are both
-  // one-hot AND-OR trees, and only the macro data arrives late.
-  logic [31:0] macro_bucket;
+  // Held side
   logic [31:0] held_copy;
+  logic        held_pending_hit;
+  logic [12:0] held_head;
+  logic [1:0]  held_head_macro;
+  logic [1:0]  held_tail_macro;
+  logic        held_zero;
+  logic        held_one;
+  logic        held_top;
 
   always_comb begin
-    macro_bucket = '0;
-    for (int c = 0; c < 8; c++) begin
-      macro_bucket = macro_bucket | (op_lane[c] ? macro_word[c] : '0);
-    end
-    held_copy  = '0;
-    pending_in = 1'b0;
-    age_in     = '0;
+    held_copy        = '0;
+    held_pending_hit = 1'b0;
     for (int k = 0; k < HELD_BUCKETS; k++) begin
-      held_copy  = held_copy | (hit[k] ? held_bucket[k] : '0);
-      pending_in = pending_in | (hit[k] && held_pending[k]);
-      age_in     = age_in | (hit[k] ? held_age[k] : '0);
+      held_copy        = held_copy | (hit[k] ? held_bucket[k] : '0);
+      held_pending_hit = held_pending_hit | (hit[k] && held_pending[k]);
     end
-    bucket = hit != '0 ? held_copy : macro_bucket;
   end
 
-  assign bucket_count = bucket[5:0];
-  assign bucket_tail  = bucket[18:6];
-  assign fill_here    = fill_valid && fill_address == op_address && fill_class == op_class;
+  assign held_head       = fill_select ? fill_next : held_copy[31:19];
+  assign held_head_macro = link_macro(held_head);
+  assign held_tail_macro = link_macro(held_copy[18:6]);
+  assign held_zero       = hit_any && held_copy[5:0] == 6'd0;
+  assign held_one        = hit_any && held_copy[5:0] == 6'd1;
+  assign held_top        = hit_any && held_copy[5:0] == 6'd63;
+
+  // Macro lane decodes
+  logic [LANES-1:0]      lane_zero;
+  logic [LANES-1:0]      lane_one;
+  logic [LANES-1:0]      lane_top;
+  logic [LANES-1:0][1:0] lane_head_macro;
+  logic [LANES-1:0][1:0] lane_tail_macro;
 
   always_comb begin
-    bucket_head  = bucket[31:19];
-    head_pending = pending_in;
-    if (pending_in && age_in == 2'd2 && fill_here) begin
-      bucket_head  = fill_next;
-      head_pending = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      lane_zero[l]       = lane_word[l][5:0] == 6'd0;
+      lane_one[l]        = lane_word[l][5:0] == 6'd1;
+      lane_top[l]        = lane_word[l][5:0] == 6'd63;
+      lane_head_macro[l] = link_macro(lane_word[l][31:19]);
+      lane_tail_macro[l] = link_macro(lane_word[l][18:6]);
     end
   end
 
-  assign pick_count = bucket_count;
-
-  // Count of one for the find's late select. Each lane is decoded before
-  // the class select to shorten the path from the macro.
-  logic [7:0] lane_last;
-
-  logic held_last;
+  // Bucket for the held entry
+  logic [12:0] bucket_head;
+  logic [12:0] bucket_tail;
+  logic [5:0]  bucket_count;
+  logic        bucket_zero;
+  logic        bucket_one;
+  logic        bucket_top;
+  logic        bucket_pending;
 
   always_comb begin
-    held_last = 1'b0;
-    for (int k = 0; k < HELD_BUCKETS; k++) begin
-      held_last = held_last || (hit[k] && held_bucket[k][5:0] == 6'd1);
+    bucket_head  = hit_any ? held_head : '0;
+    bucket_tail  = held_copy[18:6];
+    bucket_count = held_copy[5:0];
+    bucket_zero  = held_zero;
+    bucket_one   = held_one;
+    bucket_top   = held_top;
+    for (int l = 0; l < LANES; l++) begin
+      bucket_head  = bucket_head  | (lane_select[l] ? lane_word[l][31:19] : '0);
+      bucket_tail  = bucket_tail  | (lane_select[l] ? lane_word[l][18:6] : '0);
+      bucket_count = bucket_count | (lane_select[l] ? lane_word[l][5:0] : '0);
+      bucket_zero  = bucket_zero  | (lane_select[l] && lane_zero[l]);
+      bucket_one   = bucket_one   | (lane_select[l] && lane_one[l]);
+      bucket_top   = bucket_top   | (lane_select[l] && lane_top[l]);
     end
-    for (int c = 0; c < 8; c++) begin
-      lane_last[c] = macro_word[c][5:0] == 6'd1;
-    end
-    pick_last = hit != '0 ? held_last : (lane_last & op_lane) != '0;
   end
-  assign pick_head  = bucket_head;
-  assign pick_tail  = bucket_tail;
+
+  assign bucket_pending = held_pending_hit && !fill_select;
+
+  // Pop results
+  logic [LANES-1:0] pop_lane;
+  logic             pop_held;
+  logic             pop_zero;
+  logic             pop_one;
+
+  assign pop_lane = pick_pop ? lane_select : '0;
+  assign pop_held = pick_pop && hit_any;
+
+  always_comb begin
+    pick_head       = pop_held ? held_head : '0;
+    pick_head_macro = pop_held ? held_head_macro : '0;
+    pop_zero        = pop_held && held_zero;
+    pop_one         = pop_held && held_one;
+    for (int l = 0; l < LANES; l++) begin
+      pick_head       = pick_head       | (pop_lane[l] ? lane_word[l][31:19] : '0);
+      pick_head_macro = pick_head_macro | (pop_lane[l] ? lane_head_macro[l] : '0);
+      pop_zero        = pop_zero        | (pop_lane[l] && lane_zero[l]);
+      pop_one         = pop_one         | (pop_lane[l] && lane_one[l]);
+    end
+  end
+
+  assign pick_emptied = pop_one;
+  assign pick_chain   = pick_pop && !pop_one && !pop_zero;
+
+  // Ingest results
+  logic [LANES-1:0] ingest_lane;
+  logic             ingest_held;
+  logic             ingest_zero;
+  logic             ingest_top;
+
+  assign ingest_lane = pick_ingest ? lane_select : '0;
+  assign ingest_held = pick_ingest && hit_any;
+
+  always_comb begin
+    pick_tail       = ingest_held ? held_copy[18:6] : '0;
+    pick_tail_macro = ingest_held ? held_tail_macro : '0;
+    ingest_zero     = ingest_held && held_zero;
+    ingest_top      = ingest_held && held_top;
+    for (int l = 0; l < LANES; l++) begin
+      pick_tail       = pick_tail       | (ingest_lane[l] ? lane_word[l][18:6] : '0);
+      pick_tail_macro = pick_tail_macro | (ingest_lane[l] ? lane_tail_macro[l] : '0);
+      ingest_zero     = ingest_zero     | (ingest_lane[l] && lane_zero[l]);
+      ingest_top      = ingest_top      | (ingest_lane[l] && lane_top[l]);
+    end
+  end
+
+  assign pick_set    = ingest_zero;
+  assign pick_full   = ingest_top;
+  assign pick_append = pick_ingest && !ingest_top && !ingest_zero;
+  assign pick_flow   = pick_ingest ? o_flow : '0;
+
+  // New bucket
+  logic [31:0] bucket_new;
+  logic        keep_pending;
+  logic        modify;
 
   always_comb begin
     bucket_new   = {bucket_head, bucket_tail, bucket_count};
-    keep_pending = head_pending;
-    modify       = op_live;
-    if (op_pop) begin
+    keep_pending = bucket_pending;
+    modify       = 1'b1;
+    if (o_pop) begin
       bucket_new[5:0] = bucket_count - 6'd1;
-      keep_pending    = bucket_count != 6'd1;
-    end else if (bucket_count == 6'd63) begin
+      keep_pending    = !bucket_one && !bucket_zero;
+    end else if (bucket_top) begin
       modify = 1'b0;
     end else begin
       bucket_new[5:0]  = bucket_count + 6'd1;
-      bucket_new[18:6] = op_flow;
-      if (bucket_count == 6'd0) begin
-        bucket_new[31:19] = op_flow;
-        keep_pending      = 1'b0;
+      bucket_new[18:6] = o_flow;
+      if (bucket_zero) begin
+        bucket_new[31:19] = o_flow;
       end
     end
   end
@@ -264,78 +359,78 @@ module cal_bank #(
   // Port schedule
   // ---------------------------------------------------------------------------
 
-  // A finished bucket is written straight back into the word it was read
-  // from. When a new operation takes the port in that cycle, the bucket is
-  // held and later written by a read-modify-write of its word. Every changed
-  // bucket is captured in a free entry, and the late write-through decides
-  // only whether that entry stays valid.
-  logic                  through;
-  logic                  hold_new;
-  logic [HELD_BITS-1:0]  hold_index;
-
-  logic [HELD_BITS-1:0]  rmw_index;
-  logic                  rmw_write;
-  logic [HELD_BITS-1:0]  rmw_candidate;
-
-  logic through_ready;
-  logic rmw_write_ready;
-  logic rmw_start_ready;
-
-  // The write-through does not wait for the bucket data, so a word that did
-  // not change, or whose head is still pending, is written as well. A
-  // pending bucket stays held and is written again once its head is known.
-  assign through_ready = op_live && !ingest_macro[macro_of(op_address)] && !sweep_active;
-  assign through       = through_ready && !pop_macro[macro_of(op_address)];
+  // The macro's read data is the only copy of the other buckets of a word,
+  // and any access replaces it. A changed bucket is therefore written
+  // through in its pick cycle, merged into the word on the read pins, when
+  // its macro has no command in that cycle. It is written even when its head
+  // is pending, because the decision would otherwise wait for the count. A
+  // held entry is written one cycle after a read of its word (loaded). At 4
+  // banks each macro has its own port, and a command to one macro leaves the
+  // other free for one write-through, read or write per cycle.
+  logic [MACROS-1:0]                command_on;
+  logic [MACROS-1:0]                port_free;
+  logic [MACROS-1:0]                o_on;
+  logic [MACROS-1:0]                load_on;
+  logic [MACROS-1:0]                rmw_found;
+  logic [MACROS-1:0][HELD_BITS-1:0] rmw_index;
+  logic                             through;
+  logic                             load_valid;
+  logic [HELD_BITS-1:0]             load_index;
+  logic                             write_ready;
+  logic                             write_go;
+  logic                             read_go;
+  logic [HELD_BITS-1:0]             read_index;
+  logic [HELD_BITS-1:0]             pick_index;
 
   always_comb begin
-    logic found;
-    found      = 1'b0;
-    hold_new   = modify && hit == '0;
-    hold_index = '0;
-    for (int k = 0; k < HELD_BUCKETS; k++) begin
-      if (!held_valid[k] && !found) begin
-        hold_index = HELD_BITS'(k);
-        found      = 1'b1;
+    for (int m = 0; m < MACROS; m++) begin
+      command_on[m] = c_valid && macro_of(c_address[0]) == m;
+      port_free[m]  = !sweep_active && !command_on[m];
+      o_on[m]       = macro_of(o_address[0]) == m;
+      load_on[m]    = macro_of(held_address[load_index][0]) == m;
+      rmw_found[m]  = 1'b0;
+      rmw_index[m]  = '0;
+      for (int k = HELD_BUCKETS - 1; k >= 0; k--) begin
+        if (held_valid[k] && held_dirty[k] && !held_pending[k] && held_window[k] == '0
+            && macro_of(held_address[k][0]) == m) begin
+          rmw_found[m] = 1'b1;
+          rmw_index[m] = HELD_BITS'(k);
+        end
       end
     end
   end
 
-  assign rmw_write_ready = rmw_valid && !ingest_macro[macro_of(held_address[rmw_index])] && !sweep_active;
-  assign rmw_write       = rmw_write_ready && !pop_macro[macro_of(held_address[rmw_index])];
-
-  // With one free entry left, a write-back goes ahead of a waiting ingest.
-  logic rmw_found;
-
   always_comb begin
-    rmw_found     = 1'b0;
-    rmw_candidate = '0;
-    for (int k = 0; k < HELD_BUCKETS; k++) begin
-      if (held_valid[k] && !held_pending[k] && !rmw_found) begin
-        rmw_candidate = HELD_BITS'(k);
-        rmw_found     = 1'b1;
+    read_go    = 1'b0;
+    read_index = '0;
+    for (int m = MACROS - 1; m >= 0; m--) begin
+      if (port_free[m] && rmw_found[m]) begin
+        read_go    = 1'b1;
+        read_index = rmw_index[m];
       end
     end
+    through     = o_live && (port_free & o_on) != '0;
+    write_ready = load_valid && held_valid[load_index] && held_dirty[load_index] && !held_pending[load_index];
+    write_go    = !through && write_ready && (port_free & load_on) != '0;
+    read_go     = read_go && !through && !write_go;
   end
 
-  assign rmw_first = rmw_found && free_count <= 1 && !rmw_valid && !op_valid && !sweep_active;
+  assign pick_index = hit_any ? hit_index : hold_index;
 
-  always_comb begin
-    rmw_start_ready = rmw_found && !rmw_valid && !op_valid && !ingest_ready && !sweep_active;
-    rmw_start       = rmw_start_ready && !pop_valid;
-  end
-
+  // The loaded word stays on the read pins until its macro is accessed again
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rmw_valid <= 1'b0;
-    end else begin
-      rmw_valid <= rmw_start;
+      load_valid <= 1'b0;
+    end else if (read_go) begin
+      load_valid <= 1'b1;
+    end else if (sweep_active || write_go || (load_on & (command_on | (through ? o_on : '0))) != '0) begin
+      load_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rmw_start) begin
-      rmw_index  <= rmw_candidate;
-      rmw_needed <= rmw_first;
+    if (read_go) begin
+      load_index <= read_index;
     end
   end
 
@@ -343,67 +438,61 @@ module cal_bank #(
   // Macros
   // ---------------------------------------------------------------------------
 
+  logic [ADDRESS_BITS-1:0] port_address;
+  logic [LANES-1:0]        write_lane;
+  logic [31:0]             write_bucket;
+
+  always_comb begin
+    port_address = held_address[read_index];
+    if (through) begin
+      port_address = o_address;
+    end else if (write_go) begin
+      port_address = held_address[load_index];
+    end
+    for (int l = 0; l < LANES; l++) begin
+      write_lane[l] = through ? o_lane[l] : l % 8 == int'(held_class[load_index]);
+    end
+  end
+
+  // Only the write-through's bucket arrives late
+  assign write_bucket = through ? bucket_new : held_bucket[load_index];
+
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
     logic         enable;
     logic         write;
     logic [7:0]   address;
     logic [255:0] write_data;
-    logic [7:0]   lane_select;
-    logic [31:0]  lane_data;
 
-    // Merge one bucket into the word just read. A read-modify-write never
-    // meets an operation at its pick, so the choice needs no late signal.
+    assign enable = sweep_active || command_on[m]
+                    || ((through || write_go || read_go) && macro_of(port_address[0]) == m);
+    assign write  = sweep_active || ((through || write_go) && macro_of(port_address[0]) == m);
+
     always_comb begin
-      lane_select = op_lane;
-      lane_data   = bucket_new;
-      if (!op_valid) begin
-        lane_select = 8'd1 << held_class[rmw_index];
-        lane_data   = held_bucket[rmw_index];
-      end
-      for (int c = 0; c < 8; c++) begin
-        write_data[32*c +: 32] = lane_select[c] ? lane_data : macro_read[m][32*c +: 32];
-      end
-    end
-
-    logic       quiet_enable;
-    logic       quiet_write;
-    logic [7:0] quiet_address;
-
-    // Port use when no pop arrives
-    always_comb begin
-      quiet_enable  = 1'b0;
-      quiet_write   = 1'b0;
-      quiet_address = word_of(ingest_address);
       if (sweep_active) begin
-        quiet_enable  = 1'b1;
-        quiet_write   = 1'b1;
-        quiet_address = sweep_index;
-      end else if (ingest_macro[m]) begin
-        quiet_enable = 1'b1;
-      end else if (through_ready && macro_of(op_address) == m) begin
-        quiet_enable  = 1'b1;
-        quiet_write   = 1'b1;
-        quiet_address = word_of(op_address);
-      end else if (rmw_write_ready && macro_of(held_address[rmw_index]) == m) begin
-        quiet_enable  = 1'b1;
-        quiet_write   = 1'b1;
-        quiet_address = word_of(held_address[rmw_index]);
-      end else if (rmw_start_ready && macro_of(held_address[rmw_candidate]) == m) begin
-        quiet_enable  = 1'b1;
-        quiet_address = word_of(held_address[rmw_candidate]);
+        address = sweep_index;
+      end else if (command_on[m]) begin
+        address = c_address[ADDRESS_BITS-1 -: 8];
+      end else begin
+        address = port_address[ADDRESS_BITS-1 -: 8];
       end
     end
 
-    assign enable  = pop_macro[m] || quiet_enable;
-    assign write   = !pop_macro[m] && quiet_write;
-    assign address = pop_macro[m] ? word_of(pop_address) : quiet_address;
+    // Merge into the loaded word
+    always_comb begin
+      for (int c = 0; c < 8; c++) begin
+        write_data[32*c +: 32] = write_lane[8*m+c] ? write_bucket : macro_read[m][32*c +: 32];
+      end
+      if (sweep_active) begin
+        write_data = '0;
+      end
+    end
 
     sram_cal u_sram (
       .clk          (clk),
       .enable       (enable),
       .write_enable (write),
       .address      (address),
-      .write_data   (sweep_active ? '0 : write_data),
+      .write_data   (write_data),
       .read_data    (macro_read[m])
     );
   end
@@ -412,65 +501,92 @@ module cal_bank #(
   // Held bucket update
   // ---------------------------------------------------------------------------
 
-  // Only the valid bits depend on the late pop, through the write-through
-  // and the write-back.
+  // A squash register high while a pop's window is open restores its
+  // bucket. The centre keeps every other command off that bucket until the
+  // window closes, so a restore never meets a pick of the same entry.
   logic [HELD_BUCKETS-1:0] taken;
+  logic [HELD_BUCKETS-1:0] filled;
+  logic [HELD_BUCKETS-1:0] restore;
+  logic [HELD_BUCKETS-1:0] written;
 
   always_comb begin
     for (int k = 0; k < HELD_BUCKETS; k++) begin
-      taken[k] = (hit[k] && modify) || (hold_new && hold_index == k);
+      taken[k]   = o_live && pick_index == HELD_BITS'(k) && (hit_any || free_any);
+      filled[k]  = at_fill[k] && !taken[k];
+      restore[k] = provisional[k] && squash;
+      written[k] = write_go && load_index == HELD_BITS'(k);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held_valid <= '0;
-    end else begin
-      for (int k = 0; k < HELD_BUCKETS; k++) begin
-        if (taken[k]) begin
-          held_valid[k] <= keep_pending || !through;
-        end else if (rmw_write && rmw_index == k) begin
-          held_valid[k] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+      held_valid   <= '0;
+      held_dirty   <= '0;
       held_pending <= '0;
-      held_age     <= '0;
+      held_window  <= '0;
     end else begin
       for (int k = 0; k < HELD_BUCKETS; k++) begin
+        logic       dirty;
+        logic       pending;
+        logic [1:0] window;
+        dirty   = held_dirty[k];
+        pending = held_pending[k];
+        window  = held_window[k] - (held_window[k] != '0 ? 2'd1 : 2'd0);
         if (taken[k]) begin
-          held_pending[k] <= keep_pending;
-          if (op_pop) begin
-            held_age[k] <= 2'd0;
-          end else if (keep_pending) begin
-            held_age[k] <= held_age[k] + 2'd1;
-          end
-        end else begin
-          if (filled[k]) begin
-            held_pending[k] <= 1'b0;
-          end else if (held_pending[k]) begin
-            held_age[k] <= held_age[k] + 2'd1;
-          end
+          dirty   = !through && (modify || (hit[k] && held_dirty[k]));
+          pending = keep_pending;
+          window  = o_pop ? 2'd3 : 2'd0;
+        end else if (restore[k]) begin
+          dirty   = 1'b1;
+          pending = 1'b0;
+          window  = '0;
+        end else if (filled[k]) begin
+          dirty   = 1'b1;
+          pending = 1'b0;
+        end else if (written[k]) begin
+          dirty = 1'b0;
         end
+        held_valid[k]   <= (taken[k] || held_valid[k]) && (dirty || pending || window != '0);
+        held_dirty[k]   <= dirty;
+        held_pending[k] <= pending;
+        held_window[k]  <= window;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < HELD_BUCKETS; k++) begin
+      if (taken[k] && o_pop) begin
+        held_age[k] <= '0;
+      end else if (held_age[k] != 3'd7) begin
+        held_age[k] <= held_age[k] + 3'd1;
+      end
       if (taken[k]) begin
         held_bucket[k] <= bucket_new;
+      end else if (restore[k]) begin
+        held_bucket[k][5:0] <= held_bucket[k][5:0] + 6'd1;
       end else if (filled[k]) begin
         held_bucket[k][31:19] <= fill_next;
       end
-      if (hold_new && hold_index == k) begin
-        held_address[k] <= op_address;
-        held_class[k]   <= op_class;
+      if (taken[k] && !hit_any) begin
+        held_address[k] <= o_address;
+        held_class[k]   <= o_class;
       end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Full flag
+  // ---------------------------------------------------------------------------
+
+  // Counted from registers, so the commands in C and O and the ones the
+  // centre may still send before it sees the flag each find a free entry.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full <= 1'b1;
+    end else begin
+      full <= (sweep_active && sweep_index != 8'd255)
+              || int'(free_count) <= HELD_MARGIN + int'(c_valid) + int'(o_pop || o_ingest);
     end
   end
 
@@ -479,9 +595,27 @@ module cal_bank #(
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (rst_n && op_live && op_pop) begin
-      assert (bucket_count != 6'd0);
-      assert (!head_pending);
+    if (rst_n) begin
+      assert (!(pop_valid && ingest_valid))
+        else $error("pop and ingest command in one cycle");
+      assert (!(sweep_active && (pop_valid || ingest_valid)))
+        else $error("command during the sweep");
+      if (o_live) begin
+        assert ((hit & provisional) == '0)
+          else $error("pick of a bucket with a provisional pop");
+        assert (hit_any || free_any)
+          else $error("no free held bucket");
+      end
+      if (pick_pop) begin
+        assert ((hit & held_pending & ~at_fill) == '0)
+          else $error("pop of a pending head not at its fill");
+        assert (!pop_zero)
+          else $error("pop of an empty bucket");
+      end
+      for (int k = 0; k < HELD_BUCKETS; k++) begin
+        assert (!(held_valid[k] && held_pending[k] && held_age[k] == 3'd4 && !fill_valid))
+          else $error("pending head without its fill");
+      end
     end
   end
 

@@ -55,9 +55,17 @@ module canalo_sch #(
 
   localparam int BANK_BITS     = $clog2(CALENDAR_BANKS);
   localparam int ADDRESS_BITS  = 11 - BANK_BITS;
+  localparam int HALF          = CALENDAR_BANKS / 2;
   localparam int TABLE_ENTRIES = 6;
-  localparam int LINK_ENTRIES  = 4;
+  localparam int HELD_BUCKETS  = 8;
+  localparam int HELD_MARGIN   = 3;
+  localparam int LINK_ENTRIES  = 8;
   localparam int LINK_BITS     = $clog2(LINK_ENTRIES + 1);
+  // Eight ingest credits cover the credit round trip of six edges, so the
+  // port takes one ingest per cycle. The centre holds credits back while
+  // ingests queue for a busy bank.
+  localparam int ING_CREDITS   = 8;
+  localparam int REJECT_FIFO   = 4;
 
   // Chains are stitched by the flow
   assign scan_out = '0;
@@ -77,6 +85,8 @@ module canalo_sch #(
     .rst_n_out (rst_n)
   );
 
+  // Centre sweep of the bitmaps. Each bank channel runs its own counter on
+  // the same schedule.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       sweep_active <= 1'b1;
@@ -97,7 +107,28 @@ module canalo_sch #(
   // Unit connections
   // ---------------------------------------------------------------------------
 
+  // North and ports
   logic [10:0] now_q;
+  logic [10:0] now_c;
+
+  logic        p1_valid;
+  logic [5:0]  p1_thread;
+  logic        req_credit;
+  logic        confirm_valid;
+  logic [5:0]  confirm_thread;
+  logic [2:0]  confirm_class;
+
+  logic        e1_valid;
+  logic [12:0] e1_flow;
+  logic [2:0]  e1_class;
+  logic [10:0] e1_slot;
+  logic [19:0] e1_handle;
+  logic        ing_credit;
+  logic        reject_valid;
+  logic [45:0] reject_word;
+  logic        reject_credit;
+
+  // Select table
   logic [9:0]  cfg_horizon;
 
   logic        set_valid;
@@ -127,46 +158,62 @@ module canalo_sch #(
   logic [TABLE_ENTRIES-1:0]                    clear_entry;
   logic [3:0]                                  overrun_count;
 
+  // Request queue
   logic       head_valid;
   logic [5:0] head_thread;
   logic       head_take;
   logic [6:0] req_count;
 
-  logic [CALENDAR_BANKS-1:0]       bank_full;
-  logic [CALENDAR_BANKS-1:0]       bank_hold;
-  logic [CALENDAR_BANKS-1:0]       bank_waiting;
-  logic [CALENDAR_BANKS-1:0]       pop_valid;
-  logic [ADDRESS_BITS-1:0]         pop_address;
-  logic [2:0]                      pop_class;
-  logic [CALENDAR_BANKS-1:0]       pop_cancel;
-  logic [CALENDAR_BANKS-1:0]       ingest_request;
-  logic [CALENDAR_BANKS-1:0]       ingest_waiting;
-  logic [ADDRESS_BITS-1:0]         ingest_address;
-  logic [2:0]                      ingest_class;
-  logic [12:0]                     ingest_flow;
-  logic [CALENDAR_BANKS-1:0]       ingest_block;
-  logic [CALENDAR_BANKS-1:0]       fill_valid;
-  logic [ADDRESS_BITS-1:0]         fill_address;
-  logic [2:0]                      fill_class;
-  logic [12:0]                     fill_next;
-  logic [CALENDAR_BANKS-1:0][5:0]  pick_count;
-  logic [CALENDAR_BANKS-1:0]       pick_last;
-  logic [CALENDAR_BANKS-1:0][12:0] pick_head;
-  logic [CALENDAR_BANKS-1:0][12:0] pick_tail;
+  // Find and ingest issue
+  logic [CALENDAR_BANKS-1:0]  bank_full_c;
+  logic [CALENDAR_BANKS-1:0]  pop_issue;
+  logic [2:0]                 pop_bucket_valid;
+  logic [2:0][10:0]           pop_bucket_slot;
+  logic [2:0][2:0]            pop_bucket_class;
+  logic [CALENDAR_BANKS-1:0]  ingest_first;
+  logic                       hold_valid;
+  logic [2:0]                 hold_class;
+  logic [10:0]                hold_slot;
 
-  logic [3:0]                 link_read_valid;
-  logic [10:0]                link_read_address;
-  logic [3:0][12:0]           link_next;
-  logic [3:0][19:0]           link_handle;
-  logic [3:0]                 link_new_valid;
-  logic [10:0]                link_new_address;
-  logic [19:0]                link_new_handle;
-  logic [3:0]                 link_tail_valid;
-  logic [10:0]                link_tail_address;
-  logic [12:0]                link_tail_next;
+  // Commands to the bank channels
+  logic [CALENDAR_BANKS-1:0]  pop_valid;
+  logic [ADDRESS_BITS-1:0]    pop_address;
+  logic [2:0]                 pop_class;
+  logic                       squash;
+  logic [CALENDAR_BANKS-1:0]  ingest_valid;
+  logic [ADDRESS_BITS-1:0]    ingest_address;
+  logic [2:0]                 ingest_class;
+  logic [12:0]                ingest_flow;
+  logic [19:0]                ingest_handle;
+
+  // Bank channel results, [0] west and [1] east
+  logic [CALENDAR_BANKS-1:0]  bank_full;
+  logic [1:0]                 p5_pop_valid;
+  logic [1:0]                 p5_emptied;
+  logic [1:0]                 p5_chain;
+  logic [1:0][12:0]           p5_head;
+  logic [1:0][1:0]            p5_link_macro;
+  logic [1:0]                 p5_ing_valid;
+  logic [1:0]                 p5_ing_set;
+  logic [1:0]                 p5_ing_full;
+  logic [1:0]                 p5_new_valid;
+  logic [1:0][12:0]           p5_flow;
+  logic [1:0][19:0]           p5_handle;
+  logic [1:0][1:0]            p5_new_macro;
+  logic [1:0]                 p5_tail_valid;
+  logic [1:0][12:0]           p5_tail;
+  logic [1:0][1:0]            p5_tail_macro;
+
+  // Link channel results, [0] west and [1] east
+  logic [1:0]                 p7_valid;
+  logic [1:0]                 p7_chain;
+  logic [1:0][12:0]           p7_flow;
+  logic [1:0][12:0]           p7_next;
+  logic [1:0][19:0]           p7_handle;
   logic [3:0][LINK_BITS-1:0]  link_free;
-  logic [3:0]                 link_starved;
+  logic [1:0]                 link_starved;
 
+  // Reject queue and counters
   logic        push_valid;
   logic [12:0] push_flow;
   logic [19:0] push_handle;
@@ -181,17 +228,83 @@ module canalo_sch #(
   logic ev_issue_stall;
 
   // ---------------------------------------------------------------------------
-  // Select and dispatch
+  // Port boxes
   // ---------------------------------------------------------------------------
 
+  west_port u_west_port (
+    .clk             (core_clk),
+    .rst_n           (rst_n),
+    .port_rst_n      (core_rst_n),
+    .disp_req_valid  (disp_req_valid),
+    .disp_req_ready  (disp_req_ready),
+    .disp_req_thread (disp_req_thread),
+    .disp_rsp_valid  (disp_rsp_valid),
+    .disp_rsp_flow   (disp_rsp_flow),
+    .disp_rsp_handle (disp_rsp_handle),
+    .disp_rsp_class  (disp_rsp_class),
+    .disp_rsp_thread (disp_rsp_thread),
+    .p1_valid        (p1_valid),
+    .p1_thread       (p1_thread),
+    .req_credit      (req_credit),
+    .confirm_valid   (confirm_valid),
+    .confirm_thread  (confirm_thread),
+    .confirm_class   (confirm_class),
+    .p7_valid        (p7_valid),
+    .p7_flow         (p7_flow),
+    .p7_handle       (p7_handle)
+  );
+
+  east_port #(
+    .ING_CREDITS (ING_CREDITS),
+    .REJECT_FIFO (REJECT_FIFO)
+  ) u_east_port (
+    .clk           (core_clk),
+    .rst_n         (rst_n),
+    .port_rst_n    (core_rst_n),
+    .scan_en       (scan_en),
+    .ing_valid     (ing_valid),
+    .ing_ready     (ing_ready),
+    .ing_flow      (ing_flow),
+    .ing_class     (ing_class),
+    .ing_slot      (ing_slot),
+    .ing_handle    (ing_handle),
+    .rej_valid     (rej_valid),
+    .rej_ready     (rej_ready),
+    .rej_flow      (rej_flow),
+    .rej_handle    (rej_handle),
+    .rej_slot      (rej_slot),
+    .rej_cause     (rej_cause),
+    .e1_valid      (e1_valid),
+    .e1_flow       (e1_flow),
+    .e1_class      (e1_class),
+    .e1_slot       (e1_slot),
+    .e1_handle     (e1_handle),
+    .ing_credit    (ing_credit),
+    .reject_valid  (reject_valid),
+    .reject_word   (reject_word),
+    .reject_credit (reject_credit)
+  );
+
+  slot_port u_slot_port (
+    .clk      (core_clk),
+    .now_slot (now_slot),
+    .now_q    (now_q)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Centre: select and dispatch
+  // ---------------------------------------------------------------------------
+
+  // The select registers the north copy once more, and that register (now_c)
+  // is the only slot value used in the centre.
   summary_sel #(
     .TABLE_ENTRIES (TABLE_ENTRIES)
   ) u_summary_sel (
     .clk                  (core_clk),
     .rst_n                (rst_n),
     .scan_en              (scan_en),
-    .now_slot             (now_slot),
-    .now_q                (now_q),
+    .now_slot             (now_q),
+    .now_q                (now_c),
     .sweep_active         (sweep_active),
     .set_valid            (set_valid),
     .set_class            (set_class),
@@ -220,200 +333,139 @@ module canalo_sch #(
   );
 
   req_queue u_req_queue (
-    .clk             (core_clk),
-    .rst_n           (rst_n),
-    .port_rst_n      (core_rst_n),
-    .scan_en         (scan_en),
-    .port_enable     (port_enable),
-    .disp_req_valid  (disp_req_valid),
-    .disp_req_ready  (disp_req_ready),
-    .disp_req_thread (disp_req_thread),
-    .head_valid      (head_valid),
-    .head_thread     (head_thread),
-    .head_take       (head_take),
-    .count           (req_count)
+    .clk         (core_clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .port_enable (port_enable),
+    .p1_valid    (p1_valid),
+    .p1_thread   (p1_thread),
+    .req_credit  (req_credit),
+    .head_valid  (head_valid),
+    .head_thread (head_thread),
+    .head_take   (head_take),
+    .count       (req_count)
   );
 
   pop_pipe #(
     .CALENDAR_BANKS (CALENDAR_BANKS),
     .TABLE_ENTRIES  (TABLE_ENTRIES)
   ) u_pop_pipe (
-    .clk               (core_clk),
-    .rst_n             (rst_n),
-    .port_rst_n        (core_rst_n),
-    .head_valid        (head_valid),
-    .head_thread       (head_thread),
-    .head_take         (head_take),
-    .request_count     (req_count),
-    .find_enable       (find_enable),
-    .entry_usable      (entry_usable),
-    .entry_word        (entry_word),
-    .entry_class       (entry_class),
-    .entry_group       (entry_group),
-    .entry_beats       (entry_beats),
-    .entry_busy        (entry_busy),
-    .bank_full         (bank_full),
-    .bank_hold         (bank_hold),
-    .bank_waiting      (bank_waiting),
-    .ingest_waiting    (ingest_waiting),
-    .link_starved      (link_starved != '0),
-    .pop_valid         (pop_valid),
-    .pop_address       (pop_address),
-    .pop_class         (pop_class),
-    .pop_cancel        (pop_cancel),
-    .pick_last         (pick_last),
-    .pick_head         (pick_head),
-    .clear_valid       (clear_valid),
-    .clear_class       (clear_class),
-    .clear_slot        (clear_slot),
-    .clear_entry       (clear_entry),
-    .link_read_valid   (link_read_valid),
-    .link_read_address (link_read_address),
-    .link_next         (link_next),
-    .link_handle       (link_handle),
-    .fill_valid        (fill_valid),
-    .fill_address      (fill_address),
-    .fill_class        (fill_class),
-    .fill_next         (fill_next),
-    .disp_rsp_valid    (disp_rsp_valid),
-    .disp_rsp_flow     (disp_rsp_flow),
-    .disp_rsp_handle   (disp_rsp_handle),
-    .disp_rsp_class    (disp_rsp_class),
-    .disp_rsp_thread   (disp_rsp_thread),
-    .ev_issue_stall    (ev_issue_stall)
+    .clk              (core_clk),
+    .rst_n            (rst_n),
+    .head_valid       (head_valid),
+    .head_thread      (head_thread),
+    .head_take        (head_take),
+    .request_count    (req_count),
+    .find_enable      (find_enable),
+    .entry_usable     (entry_usable),
+    .entry_word       (entry_word),
+    .entry_class      (entry_class),
+    .entry_group      (entry_group),
+    .entry_beats      (entry_beats),
+    .entry_busy       (entry_busy),
+    .clear_valid      (clear_valid),
+    .clear_class      (clear_class),
+    .clear_slot       (clear_slot),
+    .clear_entry      (clear_entry),
+    .bank_full        (bank_full),
+    .bank_full_c      (bank_full_c),
+    .link_starved     (link_starved),
+    .ingest_first     (ingest_first),
+    .hold_valid       (hold_valid),
+    .hold_class       (hold_class),
+    .hold_slot        (hold_slot),
+    .pop_issue        (pop_issue),
+    .pop_bucket_valid (pop_bucket_valid),
+    .pop_bucket_slot  (pop_bucket_slot),
+    .pop_bucket_class (pop_bucket_class),
+    .pop_valid        (pop_valid),
+    .pop_address      (pop_address),
+    .pop_class        (pop_class),
+    .squash           (squash),
+    .p5_pop_valid     (p5_pop_valid),
+    .p5_emptied       (p5_emptied),
+    .confirm_valid    (confirm_valid),
+    .confirm_thread   (confirm_thread),
+    .confirm_class    (confirm_class),
+    .ev_issue_stall   (ev_issue_stall)
   );
 
   // ---------------------------------------------------------------------------
-  // Ingest
+  // Centre: ingest and rejects
   // ---------------------------------------------------------------------------
 
   enq_pipe #(
     .CALENDAR_BANKS (CALENDAR_BANKS),
-    .LINK_ENTRIES   (LINK_ENTRIES)
+    .LINK_ENTRIES   (LINK_ENTRIES),
+    .ING_CREDITS    (ING_CREDITS)
   ) u_enq_pipe (
-    .clk               (core_clk),
-    .rst_n             (rst_n),
-    .port_rst_n        (core_rst_n),
-    .scan_en           (scan_en),
-    .port_enable       (port_enable),
-    .ing_valid         (ing_valid),
-    .ing_ready         (ing_ready),
-    .ing_flow          (ing_flow),
-    .ing_class         (ing_class),
-    .ing_slot          (ing_slot),
-    .ing_handle        (ing_handle),
-    .now_q             (now_q),
-    .horizon           (cfg_horizon),
-    .push_valid        (push_valid),
-    .push_flow         (push_flow),
-    .push_handle       (push_handle),
-    .push_slot         (push_slot),
-    .push_cause        (push_cause),
-    .reject_space      (reject_space),
-    .ingest_request    (ingest_request),
-    .ingest_waiting    (ingest_waiting),
-    .ingest_address    (ingest_address),
-    .ingest_class      (ingest_class),
-    .ingest_flow       (ingest_flow),
-    .ingest_block      (ingest_block),
-    .pop_valid         (pop_valid),
-    .pick_count        (pick_count),
-    .pick_tail         (pick_tail),
-    .bitmap_hold       (bitmap_hold),
-    .link_new_valid    (link_new_valid),
-    .link_new_address  (link_new_address),
-    .link_new_handle   (link_new_handle),
-    .link_tail_valid   (link_tail_valid),
-    .link_tail_address (link_tail_address),
-    .link_tail_next    (link_tail_next),
-    .link_free         (link_free),
-    .set_valid         (set_valid),
-    .set_class         (set_class),
-    .set_slot          (set_slot),
-    .set_next_class    (set_next_class),
-    .set_next_slot     (set_next_slot),
-    .ev_ingest         (ev_ingest),
-    .ev_rej_horizon    (ev_rej_horizon),
-    .ev_rej_full       (ev_rej_full)
+    .clk              (core_clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .port_enable      (port_enable),
+    .e1_valid         (e1_valid),
+    .e1_flow          (e1_flow),
+    .e1_class         (e1_class),
+    .e1_slot          (e1_slot),
+    .e1_handle        (e1_handle),
+    .ing_credit       (ing_credit),
+    .now_c            (now_c),
+    .horizon          (cfg_horizon),
+    .push_valid       (push_valid),
+    .push_flow        (push_flow),
+    .push_handle      (push_handle),
+    .push_slot        (push_slot),
+    .push_cause       (push_cause),
+    .reject_space     (reject_space),
+    .ingest_valid     (ingest_valid),
+    .ingest_address   (ingest_address),
+    .ingest_class     (ingest_class),
+    .ingest_flow      (ingest_flow),
+    .ingest_handle    (ingest_handle),
+    .bank_full_c      (bank_full_c),
+    .pop_issue        (pop_issue),
+    .pop_bucket_valid (pop_bucket_valid),
+    .pop_bucket_slot  (pop_bucket_slot),
+    .pop_bucket_class (pop_bucket_class),
+    .ingest_first     (ingest_first),
+    .hold_valid       (hold_valid),
+    .hold_class       (hold_class),
+    .hold_slot        (hold_slot),
+    .bitmap_hold      (bitmap_hold),
+    .p5_ing_valid     (p5_ing_valid),
+    .p5_ing_set       (p5_ing_set),
+    .p5_ing_full      (p5_ing_full),
+    .p5_new_valid     (p5_new_valid),
+    .p5_new_macro     (p5_new_macro),
+    .p5_tail_valid    (p5_tail_valid),
+    .p5_tail_macro    (p5_tail_macro),
+    .link_free        (link_free),
+    .set_valid        (set_valid),
+    .set_class        (set_class),
+    .set_slot         (set_slot),
+    .set_next_class   (set_next_class),
+    .set_next_slot    (set_next_slot),
+    .ev_ingest        (ev_ingest),
+    .ev_rej_horizon   (ev_rej_horizon),
+    .ev_rej_full      (ev_rej_full)
   );
 
-  rej_queue u_rej_queue (
-    .core_clk    (core_clk),
-    .core_rst_n  (core_rst_n),
-    .push_valid  (push_valid),
-    .push_flow   (push_flow),
-    .push_handle (push_handle),
-    .push_slot   (push_slot),
-    .push_cause  (push_cause),
-    .space       (reject_space),
-    .count       (reject_count),
-    .rej_valid   (rej_valid),
-    .rej_ready   (rej_ready),
-    .rej_flow    (rej_flow),
-    .rej_handle  (rej_handle),
-    .rej_slot    (rej_slot),
-    .rej_cause   (rej_cause)
+  rej_queue #(
+    .FIFO_CREDITS (REJECT_FIFO)
+  ) u_rej_queue (
+    .core_clk      (core_clk),
+    .core_rst_n    (rst_n),
+    .push_valid    (push_valid),
+    .push_flow     (push_flow),
+    .push_handle   (push_handle),
+    .push_slot     (push_slot),
+    .push_cause    (push_cause),
+    .space         (reject_space),
+    .count         (reject_count),
+    .reject_valid  (reject_valid),
+    .reject_word   (reject_word),
+    .reject_credit (reject_credit)
   );
-
-  // ---------------------------------------------------------------------------
-  // Calendar banks
-  // ---------------------------------------------------------------------------
-
-  for (genvar b = 0; b < CALENDAR_BANKS; b++) begin : g_bank
-    cal_bank #(
-      .CALENDAR_BANKS (CALENDAR_BANKS)
-    ) u_cal_bank (
-      .clk            (core_clk),
-      .rst_n          (rst_n),
-      .sweep_active   (sweep_active),
-      .sweep_index    (sweep_index),
-      .pop_valid      (pop_valid[b]),
-      .pop_address    (pop_address),
-      .pop_class      (pop_class),
-      .pop_cancel     (pop_cancel[b]),
-      .ingest_request (ingest_request[b]),
-      .ingest_address (ingest_address),
-      .ingest_class   (ingest_class),
-      .ingest_flow    (ingest_flow),
-      .ingest_block   (ingest_block[b]),
-      .pop_hold       (bank_hold[b]),
-      .pop_waiting    (bank_waiting[b]),
-      .fill_valid     (fill_valid[b]),
-      .fill_address   (fill_address),
-      .fill_class     (fill_class),
-      .fill_next      (fill_next),
-      .full           (bank_full[b]),
-      .pick_count     (pick_count[b]),
-      .pick_last      (pick_last[b]),
-      .pick_head      (pick_head[b]),
-      .pick_tail      (pick_tail[b])
-    );
-  end
-
-  // ---------------------------------------------------------------------------
-  // Link and bitmap banks
-  // ---------------------------------------------------------------------------
-
-  for (genvar m = 0; m < 4; m++) begin : g_link
-    link_bank #(
-      .BUFFER_ENTRIES (LINK_ENTRIES)
-    ) u_link_bank (
-      .clk          (core_clk),
-      .rst_n        (rst_n),
-      .read_valid   (link_read_valid[m]),
-      .read_address (link_read_address),
-      .read_next    (link_next[m]),
-      .read_handle  (link_handle[m]),
-      .new_valid    (link_new_valid[m]),
-      .new_address  (link_new_address),
-      .new_handle   (link_new_handle),
-      .tail_valid   (link_tail_valid[m]),
-      .tail_address (link_tail_address),
-      .tail_next    (link_tail_next),
-      .free_count   (link_free[m]),
-      .starved      (link_starved[m])
-    );
-  end
 
   for (genvar m = 0; m < 4; m++) begin : g_bitmap
     bitmap_bank u_bitmap_bank (
@@ -431,6 +483,142 @@ module canalo_sch #(
       .write_back_data    (bitmap_write_data[m])
     );
   end
+
+  // ---------------------------------------------------------------------------
+  // Bank channels
+  // ---------------------------------------------------------------------------
+
+  bank_channel #(
+    .CALENDAR_BANKS (CALENDAR_BANKS),
+    .FIRST_BANK     (0),
+    .HELD_BUCKETS   (HELD_BUCKETS),
+    .HELD_MARGIN    (HELD_MARGIN)
+  ) u_west_banks (
+    .clk            (core_clk),
+    .rst_n          (rst_n),
+    .pop_valid      (pop_valid[HALF-1:0]),
+    .pop_address    (pop_address),
+    .pop_class      (pop_class),
+    .ingest_valid   (ingest_valid[HALF-1:0]),
+    .ingest_address (ingest_address),
+    .ingest_class   (ingest_class),
+    .ingest_flow    (ingest_flow),
+    .ingest_handle  (ingest_handle),
+    .squash         (squash),
+    .full           (bank_full[HALF-1:0]),
+    .p5_pop_valid   (p5_pop_valid[0]),
+    .p5_emptied     (p5_emptied[0]),
+    .p5_chain       (p5_chain[0]),
+    .p5_head        (p5_head[0]),
+    .p5_link_macro  (p5_link_macro[0]),
+    .p5_ing_valid   (p5_ing_valid[0]),
+    .p5_ing_set     (p5_ing_set[0]),
+    .p5_ing_full    (p5_ing_full[0]),
+    .p5_new_valid   (p5_new_valid[0]),
+    .p5_flow        (p5_flow[0]),
+    .p5_handle      (p5_handle[0]),
+    .p5_new_macro   (p5_new_macro[0]),
+    .p5_tail_valid  (p5_tail_valid[0]),
+    .p5_tail        (p5_tail[0]),
+    .p5_tail_macro  (p5_tail_macro[0]),
+    .p7_valid       (p7_valid),
+    .p7_chain       (p7_chain),
+    .p7_next        (p7_next)
+  );
+
+  bank_channel #(
+    .CALENDAR_BANKS (CALENDAR_BANKS),
+    .FIRST_BANK     (HALF),
+    .HELD_BUCKETS   (HELD_BUCKETS),
+    .HELD_MARGIN    (HELD_MARGIN)
+  ) u_east_banks (
+    .clk            (core_clk),
+    .rst_n          (rst_n),
+    .pop_valid      (pop_valid[CALENDAR_BANKS-1:HALF]),
+    .pop_address    (pop_address),
+    .pop_class      (pop_class),
+    .ingest_valid   (ingest_valid[CALENDAR_BANKS-1:HALF]),
+    .ingest_address (ingest_address),
+    .ingest_class   (ingest_class),
+    .ingest_flow    (ingest_flow),
+    .ingest_handle  (ingest_handle),
+    .squash         (squash),
+    .full           (bank_full[CALENDAR_BANKS-1:HALF]),
+    .p5_pop_valid   (p5_pop_valid[1]),
+    .p5_emptied     (p5_emptied[1]),
+    .p5_chain       (p5_chain[1]),
+    .p5_head        (p5_head[1]),
+    .p5_link_macro  (p5_link_macro[1]),
+    .p5_ing_valid   (p5_ing_valid[1]),
+    .p5_ing_set     (p5_ing_set[1]),
+    .p5_ing_full    (p5_ing_full[1]),
+    .p5_new_valid   (p5_new_valid[1]),
+    .p5_flow        (p5_flow[1]),
+    .p5_handle      (p5_handle[1]),
+    .p5_new_macro   (p5_new_macro[1]),
+    .p5_tail_valid  (p5_tail_valid[1]),
+    .p5_tail        (p5_tail[1]),
+    .p5_tail_macro  (p5_tail_macro[1]),
+    .p7_valid       (p7_valid),
+    .p7_chain       (p7_chain),
+    .p7_next        (p7_next)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Link channels
+  // ---------------------------------------------------------------------------
+
+  link_channel #(
+    .FIRST_MACRO  (0),
+    .LINK_ENTRIES (LINK_ENTRIES)
+  ) u_west_links (
+    .clk            (core_clk),
+    .rst_n          (rst_n),
+    .pop_valid      (p5_pop_valid),
+    .pop_link_macro (p5_link_macro),
+    .pop_head       (p5_head),
+    .pop_chain      (p5_chain),
+    .new_valid      (p5_new_valid),
+    .new_flow       (p5_flow),
+    .new_handle     (p5_handle),
+    .new_macro      (p5_new_macro),
+    .tail_valid     (p5_tail_valid),
+    .tail_flow      (p5_tail),
+    .tail_macro     (p5_tail_macro),
+    .p7_valid       (p7_valid[0]),
+    .p7_chain       (p7_chain[0]),
+    .p7_flow        (p7_flow[0]),
+    .p7_next        (p7_next[0]),
+    .p7_handle      (p7_handle[0]),
+    .free_count     (link_free[1:0]),
+    .starved        (link_starved[0])
+  );
+
+  link_channel #(
+    .FIRST_MACRO  (2),
+    .LINK_ENTRIES (LINK_ENTRIES)
+  ) u_east_links (
+    .clk            (core_clk),
+    .rst_n          (rst_n),
+    .pop_valid      (p5_pop_valid),
+    .pop_link_macro (p5_link_macro),
+    .pop_head       (p5_head),
+    .pop_chain      (p5_chain),
+    .new_valid      (p5_new_valid),
+    .new_flow       (p5_flow),
+    .new_handle     (p5_handle),
+    .new_macro      (p5_new_macro),
+    .tail_valid     (p5_tail_valid),
+    .tail_flow      (p5_tail),
+    .tail_macro     (p5_tail_macro),
+    .p7_valid       (p7_valid[1]),
+    .p7_chain       (p7_chain[1]),
+    .p7_flow        (p7_flow[1]),
+    .p7_next        (p7_next[1]),
+    .p7_handle      (p7_handle[1]),
+    .free_count     (link_free[3:2]),
+    .starved        (link_starved[1])
+  );
 
   // ---------------------------------------------------------------------------
   // Register ring
@@ -456,7 +644,7 @@ module canalo_sch #(
     .stat_req_count  (req_count),
     .stat_rej_count  (reject_count),
     .ev_ingest       (ev_ingest),
-    .ev_dispatch     (disp_rsp_valid),
+    .ev_dispatch     (confirm_valid),
     .ev_rej_horizon  (ev_rej_horizon),
     .ev_rej_full     (ev_rej_full),
     .ev_issue_stall  (ev_issue_stall),

@@ -1,68 +1,81 @@
 // -----------------------------------------------------------------------------
-// enq_pipe.sv  Ingest port, horizon check and bucket append
+// enq_pipe.sv  Ingest horizon check, skid, issue and append result
 // -----------------------------------------------------------------------------
 module enq_pipe #(
   parameter  int CALENDAR_BANKS = 8,
-  parameter  int SKID_ENTRIES   = 2,
-  parameter  int LINK_ENTRIES   = 4,
+  parameter  int LINK_ENTRIES   = 8,
+  parameter  int ING_CREDITS    = 3,
+  parameter  int SKID_ENTRIES   = ING_CREDITS,
+  parameter  int QUEUE_LIMIT    = 5,
+  parameter  int AGE_LIMIT      = 7,
+  parameter  int LATE_TAIL      = 10,
+  parameter  int YIELD_AFTER    = 7,
   localparam int BANK_BITS      = $clog2(CALENDAR_BANKS),
   localparam int ADDRESS_BITS   = 11 - BANK_BITS,
-  localparam int LINK_BITS      = $clog2(LINK_ENTRIES + 1)
+  localparam int LINK_BITS      = $clog2(LINK_ENTRIES + 1),
+  localparam int POP_STAGES     = 3
 ) (
-  input  logic                            clk,
-  input  logic                            rst_n,
-  input  logic                            port_rst_n,
-  input  logic                            scan_en,
-  input  logic                            port_enable,
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  scan_en,
+  input  logic                                  port_enable,
 
-  input  logic                            ing_valid,
-  output logic                            ing_ready,
-  input  logic [12:0]                     ing_flow,
-  input  logic [2:0]                      ing_class,
-  input  logic [10:0]                     ing_slot,
-  input  logic [19:0]                     ing_handle,
+  input  logic                                  e1_valid,
+  input  logic [12:0]                           e1_flow,
+  input  logic [2:0]                            e1_class,
+  input  logic [10:0]                           e1_slot,
+  input  logic [19:0]                           e1_handle,
+  output logic                                  ing_credit,
 
-  input  logic [10:0]                     now_q,
-  input  logic [9:0]                      horizon,
+  input  logic [10:0]                           now_c,
+  input  logic [9:0]                            horizon,
 
-  output logic                            push_valid,
-  output logic [12:0]                     push_flow,
-  output logic [19:0]                     push_handle,
-  output logic [10:0]                     push_slot,
-  output logic [1:0]                      push_cause,
-  input  logic [5:0]                      reject_space,
+  output logic                                  push_valid,
+  output logic [12:0]                           push_flow,
+  output logic [19:0]                           push_handle,
+  output logic [10:0]                           push_slot,
+  output logic [1:0]                            push_cause,
+  input  logic [5:0]                            reject_space,
 
-  output logic [CALENDAR_BANKS-1:0]       ingest_request,
-  output logic [CALENDAR_BANKS-1:0]       ingest_waiting,
-  output logic [ADDRESS_BITS-1:0]         ingest_address,
-  output logic [2:0]                      ingest_class,
-  output logic [12:0]                     ingest_flow,
-  input  logic [CALENDAR_BANKS-1:0]       ingest_block,
-  input  logic [CALENDAR_BANKS-1:0]       pop_valid,
-  input  logic [CALENDAR_BANKS-1:0][5:0]  pick_count,
-  input  logic [CALENDAR_BANKS-1:0][12:0] pick_tail,
-  input  logic                            bitmap_hold,
+  output logic [CALENDAR_BANKS-1:0]             ingest_valid,
+  output logic [ADDRESS_BITS-1:0]               ingest_address,
+  output logic [2:0]                            ingest_class,
+  output logic [12:0]                           ingest_flow,
+  output logic [19:0]                           ingest_handle,
 
-  output logic [3:0]                      link_new_valid,
-  output logic [10:0]                     link_new_address,
-  output logic [19:0]                     link_new_handle,
-  output logic [3:0]                      link_tail_valid,
-  output logic [10:0]                     link_tail_address,
-  output logic [12:0]                     link_tail_next,
-  input  logic [3:0][LINK_BITS-1:0]       link_free,
+  input  logic [CALENDAR_BANKS-1:0]             bank_full_c,
+  input  logic [CALENDAR_BANKS-1:0]             pop_issue,
+  input  logic [POP_STAGES-1:0]                 pop_bucket_valid,
+  input  logic [POP_STAGES-1:0][10:0]           pop_bucket_slot,
+  input  logic [POP_STAGES-1:0][2:0]            pop_bucket_class,
+  output logic [CALENDAR_BANKS-1:0]             ingest_first,
+  output logic                                  hold_valid,
+  output logic [2:0]                            hold_class,
+  output logic [10:0]                           hold_slot,
+  input  logic                                  bitmap_hold,
 
-  output logic                            set_valid,
-  output logic [2:0]                      set_class,
-  output logic [10:0]                     set_slot,
-  output logic [2:0]                      set_next_class,
-  output logic [10:0]                     set_next_slot,
+  input  logic [1:0]                            p5_ing_valid,
+  input  logic [1:0]                            p5_ing_set,
+  input  logic [1:0]                            p5_ing_full,
+  input  logic [1:0]                            p5_new_valid,
+  input  logic [1:0][1:0]                       p5_new_macro,
+  input  logic [1:0]                            p5_tail_valid,
+  input  logic [1:0][1:0]                       p5_tail_macro,
+  input  logic [3:0][LINK_BITS-1:0]             link_free,
 
-  output logic                            ev_ingest,
-  output logic                            ev_rej_horizon,
-  output logic                            ev_rej_full
+  output logic                                  set_valid,
+  output logic [2:0]                            set_class,
+  output logic [10:0]                           set_slot,
+  output logic [2:0]                            set_next_class,
+  output logic [10:0]                           set_next_slot,
+
+  output logic                                  ev_ingest,
+  output logic                                  ev_rej_horizon,
+  output logic                                  ev_rej_full
 );
 
-  localparam int SKID_BITS = $clog2(SKID_ENTRIES);
+  localparam int SKID_BITS   = $clog2(SKID_ENTRIES);
+  localparam int CREDIT_BITS = $clog2(ING_CREDITS + 1);
 
   // Link macro of a flow. The low bit pairs of the flow number are folded
   // together, so flows numbered at a regular stride still spread over the
@@ -72,39 +85,29 @@ module enq_pipe #(
   endfunction
 
   // ---------------------------------------------------------------------------
-  // E1 input register
+  // X input register
   // ---------------------------------------------------------------------------
 
-  logic        transfer;
-  logic        handshake;
-  logic        e1_valid;
-  logic [12:0] e1_flow;
-  logic [2:0]  e1_class;
-  logic [10:0] e1_slot;
-  logic [19:0] e1_handle;
-
-  // The port register and the ready flag see the reset pin directly, so
-  // the port is quiet from the first edge of a reset. The counts behind the
-  // ready flag use the handshake without the pin, which keeps the pin off
-  // their paths. An extra count at the first edge of a reset is cleared by
-  // the reset itself.
-  assign handshake = ing_valid && ing_ready;
-  assign transfer  = handshake && port_rst_n;
+  logic        x_valid;
+  logic [12:0] x_flow;
+  logic [2:0]  x_class;
+  logic [10:0] x_slot;
+  logic [19:0] x_handle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      e1_valid <= 1'b0;
+      x_valid <= 1'b0;
     end else begin
-      e1_valid <= transfer;
+      x_valid <= e1_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (transfer) begin
-      e1_flow   <= ing_flow;
-      e1_class  <= ing_class;
-      e1_slot   <= ing_slot;
-      e1_handle <= ing_handle;
+    if (e1_valid) begin
+      x_flow   <= e1_flow;
+      x_class  <= e1_class;
+      x_slot   <= e1_slot;
+      x_handle <= e1_handle;
     end
   end
 
@@ -112,301 +115,440 @@ module enq_pipe #(
   // Horizon check
   // ---------------------------------------------------------------------------
 
-  // Late means in one of the 15 older groups of the window, or in the
-  // current group at or before now. Later slots of the current group are
-  // future and must pass the horizon.
+  // now_c holds the slot sampled at the acceptance edge. Late means in one
+  // of the 15 older groups of the window, or in the current group at or
+  // before now. Later slots of the current group are future and must pass
+  // the horizon.
   logic [10:0] distance;
   logic [10:0] behind;
   logic        future;
   logic        late;
-  logic        e1_reject;
+  logic        x_reject;
+  logic [1:0]  x_macro;
 
-  assign distance  = e1_slot - now_q;
-  assign behind    = now_q - e1_slot;
-  assign future    = distance != 11'd0 && distance <= {1'b0, horizon};
-  assign late      = behind <= 11'd960 + {5'd0, now_q[5:0]};
-  assign e1_reject = !future && !late;
+  assign distance = x_slot - now_c;
+  assign behind   = now_c - x_slot;
+  assign future   = distance != 11'd0 && distance <= {1'b0, horizon};
+  assign late     = behind <= 11'd960 + {5'd0, now_c[5:0]};
+  assign x_reject = !future && !late;
+  assign x_macro  = link_macro(x_flow);
 
   // ---------------------------------------------------------------------------
   // Skid queue
   // ---------------------------------------------------------------------------
 
-  logic [SKID_ENTRIES-1:0][47:0] skid_data;
-  logic [SKID_ENTRIES-1:0][1:0]  skid_macro;
-  logic [SKID_BITS:0]            skid_write;
-  logic [SKID_BITS:0]            skid_read;
+  // The ingest that may issue is the skid head, or X itself while the skid
+  // is empty. The skid keeps acceptance order, and so does every later
+  // stage. A horizon reject takes its place in the delay line like an
+  // ingest but sends no bank command, so rejects of both causes are pushed
+  // at G in acceptance order and neither waits for the other.
+  logic [SKID_ENTRIES-1:0][55:0] skid_data;
+  logic [SKID_BITS-1:0]          skid_write;
+  logic [SKID_BITS-1:0]          skid_read;
   logic [SKID_BITS:0]            skid_count;
-  logic                          head_valid;
-  logic [12:0]                   head_flow;
-  logic [2:0]                    head_class;
-  logic [10:0]                   head_slot;
-  logic [19:0]                   head_handle;
-  logic                          head_reject;
-  logic                          head_leave;
-  logic [1:0]                    head_macro;
+  logic                          skid_empty;
+  logic                          skid_push;
+  logic                          leave;
 
-  assign skid_count = skid_write - skid_read;
-  assign head_valid = skid_count != '0;
-  assign {head_reject, head_flow, head_class, head_slot, head_handle} = skid_data[skid_read[SKID_BITS-1:0]];
-  assign head_macro = skid_macro[skid_read[SKID_BITS-1:0]];
+  logic        head_valid;
+  logic        head_reject;
+  logic [1:0]  head_macro;
+  logic [12:0] head_flow;
+  logic [2:0]  head_class;
+  logic [10:0] head_slot;
+  logic [19:0] head_handle;
+  logic [5:0]  head_stamp;
+  logic [5:0]  stamp;
+
+  assign skid_empty = skid_count == '0;
+  assign skid_push  = x_valid && !(skid_empty && leave);
+
+  always_comb begin
+    if (skid_empty) begin
+      head_valid  = x_valid;
+      head_reject = x_reject;
+      head_macro  = x_macro;
+      head_flow   = x_flow;
+      head_class  = x_class;
+      head_slot   = x_slot;
+      head_handle = x_handle;
+      head_stamp  = stamp;
+    end else begin
+      head_valid = 1'b1;
+      {head_stamp, head_reject, head_macro, head_flow, head_class, head_slot, head_handle} = skid_data[skid_read];
+    end
+  end
 
   logic skid_gclk;
 
   clock_gate u_skid_gate (
     .clk       (clk),
-    .enable    (e1_valid),
+    .enable    (skid_push),
     .scan_en   (scan_en),
     .gated_clk (skid_gclk)
   );
 
-  // The link macro of each flow is stored beside it, to keep the fold off
-  // the path from the skid head to the bank request.
   always_ff @(posedge skid_gclk) begin
-    skid_data[skid_write[SKID_BITS-1:0]]  <= {e1_reject, e1_flow, e1_class, e1_slot, e1_handle};
-    skid_macro[skid_write[SKID_BITS-1:0]] <= link_macro(e1_flow);
+    skid_data[skid_write] <= {stamp, x_reject, x_macro, x_flow, x_class, x_slot, x_handle};
   end
+
+  function automatic logic [SKID_BITS-1:0] skid_next(input logic [SKID_BITS-1:0] index);
+    return index == SKID_BITS'(SKID_ENTRIES - 1) ? '0 : index + 1'b1;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skid_write <= '0;
       skid_read  <= '0;
+      skid_count <= '0;
     end else begin
-      if (e1_valid) begin
-        skid_write <= skid_write + 1'b1;
+      if (skid_push) begin
+        skid_write <= skid_next(skid_write);
       end
-      if (head_leave) begin
-        skid_read <= skid_read + 1'b1;
+      if (!skid_empty && leave) begin
+        skid_read <= skid_next(skid_read);
       end
+      skid_count <= skid_count + (SKID_BITS+1)'(skid_push) - (SKID_BITS+1)'(!skid_empty && leave);
     end
   end
 
   // ---------------------------------------------------------------------------
-  // E4 granted, E5 picked
+  // Issue to a bank
   // ---------------------------------------------------------------------------
 
-  logic        e4_valid;
-  logic [12:0] e4_flow;
-  logic [2:0]  e4_class;
-  logic [10:0] e4_slot;
-  logic [19:0] e4_handle;
+  // Delay line from I to one stage past G. The stage past G is still counted
+  // against the link buffers, because the free counts reach this unit one
+  // edge after the buffer that they describe.
+  logic        i_valid,  d1_valid, d2_valid, d3_valid, g_valid, h_valid;
+  logic        i_reject, d1_reject, d2_reject, d3_reject, g_reject;
+  logic [1:0]  i_macro,  d1_macro, d2_macro, d3_macro;
+  logic [12:0] i_flow,   d1_flow,  d2_flow,  d3_flow,  g_flow;
+  logic [2:0]  i_class,  d1_class, d2_class, d3_class, g_class;
+  logic [10:0] i_slot,   d1_slot,  d2_slot,  d3_slot,  g_slot;
+  logic [19:0] i_handle, d1_handle, d2_handle, d3_handle, g_handle;
 
-  logic        e5_valid;
-  logic [12:0] e5_flow;
-  logic [2:0]  e5_class;
-  logic [10:0] e5_slot;
-  logic [19:0] e5_handle;
-  logic [5:0]  e5_count;
-  logic [12:0] e5_tail;
-  logic        e5_empty;
-  logic        e5_full;
-  logic        e5_accept;
+  logic       g_set;
+  logic       g_full;
+  logic       g_new_valid, h_new_valid;
+  logic [1:0] g_new_macro, h_new_macro;
+  logic       g_tail_valid, h_tail_valid;
+  logic [1:0] g_tail_macro, h_tail_macro;
 
-  logic        e6_accept;
-  logic        e6_append;
-  logic [12:0] e6_flow;
-  logic [12:0] e6_tail;
-
-  assign e5_accept = e5_valid && !e5_full;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      e6_accept <= 1'b0;
-    end else begin
-      e6_accept <= e5_accept;
-    end
-  end
+  // Link buffer room. An ingest before its pick claims an entry in its new
+  // flow's macro and one in every macro for the old tail, whose macro is
+  // known only from the pick.
+  logic [3:0][LINK_BITS-1:0] free_c;
+  logic [3:0]                room_one;
+  logic [3:0]                room_two;
+  logic                      link_ok;
 
   always_ff @(posedge clk) begin
-    e6_append <= e5_count != 6'd0;
-    e6_flow   <= e5_flow;
-    e6_tail   <= e5_tail;
-  end
-
-  // ---------------------------------------------------------------------------
-  // Bank request
-  // ---------------------------------------------------------------------------
-
-  // Each ingest in flight may claim one link buffer entry for its own flow
-  // and one for the old tail, whose bank is not known before the pick.
-  // The free counts are registered here because they come from both ends
-  // of the block. They are one cycle old, so the claims of the ingest that
-  // left E5 last cycle are counted as well.
-  logic [3:0][LINK_BITS-1:0]     link_free_q;
-  logic                          link_ok;
-  logic                          granted;
-  logic                          head_horizon_push;
-
-  always_ff @(posedge clk) begin
-    link_free_q <= link_free;
+    free_c <= link_free;
   end
 
   always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      logic [4:0] claim;
+      claim = '0;
+      claim = claim + (i_valid  && !i_reject  ? 5'd1 + 5'(i_macro  == 2'(m)) : 5'd0);
+      claim = claim + (d1_valid && !d1_reject ? 5'd1 + 5'(d1_macro == 2'(m)) : 5'd0);
+      claim = claim + (d2_valid && !d2_reject ? 5'd1 + 5'(d2_macro == 2'(m)) : 5'd0);
+      claim = claim + (d3_valid && !d3_reject ? 5'd1 + 5'(d3_macro == 2'(m)) : 5'd0);
+      claim = claim + 5'(g_valid && g_new_valid && g_new_macro == 2'(m)) + 5'(g_valid && g_tail_valid && g_tail_macro == 2'(m));
+      claim = claim + 5'(h_valid && h_new_valid && h_new_macro == 2'(m)) + 5'(h_valid && h_tail_valid && h_tail_macro == 2'(m));
+      room_one[m] = 5'(free_c[m]) >= claim + 5'd1;
+      room_two[m] = 5'(free_c[m]) >= claim + 5'd2;
+    end
     link_ok = 1'b1;
     for (int m = 0; m < 4; m++) begin
-      logic [3:0] need;
-      need = 4'd1 + {3'd0, head_macro == m};
-      if (e4_valid) begin
-        need = need + 4'd1 + {3'd0, link_macro(e4_flow) == m};
-      end
-      if (e5_accept) begin
-        need = need + {3'd0, link_macro(e5_flow) == m} + {3'd0, e5_count != 6'd0 && link_macro(e5_tail) == m};
-      end
-      if (e6_accept) begin
-        need = need + {3'd0, link_macro(e6_flow) == m} + {3'd0, e6_append && link_macro(e6_tail) == m};
-      end
-      if ({1'b0, link_free_q[m]} < need) begin
+      if (!(head_macro == 2'(m) ? room_two[m] : room_one[m])) begin
         link_ok = 1'b0;
       end
     end
   end
 
-  always_comb begin
-    for (int b = 0; b < CALENDAR_BANKS; b++) begin
-      ingest_request[b] = head_valid && !head_reject && link_ok && !bitmap_hold
-                          && head_slot[BANK_BITS-1:0] == b;
-    end
-  end
+  // A pop of the same bucket in R to O may still be undone at the bank when
+  // this ingest would pick, so the ingest waits for it.
+  logic                 bucket_busy;
+  logic [BANK_BITS-1:0] head_bank;
+  logic                 head_ready;
+  logic                 granted;
+  logic                 reject_issue;
 
-  // Bank of a head that has already waited a cycle. A head that stays is
-  // the same entry in the next cycle, so its bank is registered with the
-  // flag and the skid read stays off the find.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ingest_waiting <= '0;
-    end else begin
-      for (int b = 0; b < CALENDAR_BANKS; b++) begin
-        ingest_waiting[b] <= head_valid && !head_reject && !head_leave && head_slot[BANK_BITS-1:0] == b;
+  always_comb begin
+    bucket_busy = 1'b0;
+    for (int k = 0; k < POP_STAGES; k++) begin
+      if (pop_bucket_valid[k] && pop_bucket_slot[k] == head_slot && pop_bucket_class[k] == head_class) begin
+        bucket_busy = 1'b1;
       end
     end
   end
 
-  assign ingest_address    = head_slot[10:BANK_BITS];
-  assign ingest_class      = head_class;
-  assign ingest_flow       = head_flow;
-  assign granted           = (ingest_request & ~ingest_block & ~pop_valid) != '0;
-  // A horizon reject waits for the older ingests still on their way to a
-  // bank, so that rejects leave in ingest order.
-  assign head_horizon_push = head_valid && head_reject && !e4_valid && !e5_valid;
-  assign head_leave        = granted || head_horizon_push;
+  assign head_bank       = head_slot[BANK_BITS-1:0];
+  assign head_ready      = head_valid && !head_reject && !bank_full_c[head_bank] && !bucket_busy
+                           && link_ok && !bitmap_hold;
+  assign granted         = head_ready && !pop_issue[head_bank];
+  assign reject_issue    = head_valid && head_reject;
+  assign leave           = granted || reject_issue;
+
+  // Ingest age, from a stamp taken in X
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stamp <= '0;
+    end else begin
+      stamp <= stamp + 6'd1;
+    end
+  end
+
+  // Late ingests. A skid head that has waited AGE_LIMIT cycles stops the
+  // find until its set has been made, and for LATE_TAIL cycles after a set
+  // into an empty bucket, which covers the fetch of its group until the
+  // inversion hold-back of the select takes over. Without the stop a
+  // response could pass over the bucket after the visibility bound.
+  logic                           head_late;
+  logic                           head_stays_late;
+  logic                           i_late;
+  logic                           d1_late;
+  logic                           d2_late;
+  logic                           d3_late;
+  logic                           g_late;
+  logic [$clog2(LATE_TAIL+1)-1:0] tail_count;
+  logic                           hold_find;
+
+  // The late mark stays on the head until it leaves, because the age wraps
+  // after 64 cycles.
+  assign head_late = head_valid && !head_reject && (head_stays_late || 6'(stamp - head_stamp) >= 6'(AGE_LIMIT));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      e4_valid <= 1'b0;
-      e5_valid <= 1'b0;
+      head_stays_late <= 1'b0;
+      i_late          <= 1'b0;
+      d1_late         <= 1'b0;
+      d2_late         <= 1'b0;
+      d3_late         <= 1'b0;
+      g_late          <= 1'b0;
+      tail_count      <= '0;
     end else begin
-      e4_valid <= granted;
-      e5_valid <= e4_valid;
+      head_stays_late <= head_late && !leave;
+      i_late          <= granted && head_late;
+      d1_late         <= i_late;
+      d2_late         <= d1_late;
+      d3_late         <= d2_late;
+      g_late          <= d3_late;
+      if (g_late && g_set && !g_full) begin
+        tail_count <= ($bits(tail_count))'(LATE_TAIL);
+      end else if (tail_count != '0) begin
+        tail_count <= tail_count - 1'b1;
+      end
+    end
+  end
+
+  assign hold_find = head_late || i_late || d1_late || d2_late || d3_late || g_late || tail_count != '0;
+
+  // Turns with the find. A new ingest straight from X yields its bank to
+  // the pop found in the same cycle, whose one-hot bank arrives late. An
+  // ingest that has waited in the skid goes first, so pops cannot take every
+  // cycle in which a busy bank has room, which would break the visibility
+  // bound. After YIELD_AFTER such turns in a row the ingest yields one, so a
+  // bank that keeps receiving ingests still serves its pops.
+  logic [$clog2(YIELD_AFTER+1)-1:0] first_count;
+  logic                             yield_turn;
+
+  assign yield_turn = first_count == ($bits(first_count))'(YIELD_AFTER);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_count <= '0;
+    end else if (head_ready && !skid_empty) begin
+      if (yield_turn) begin
+        first_count <= '0;
+      end else if (granted) begin
+        first_count <= first_count + 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    ingest_first = '0;
+    ingest_first[head_bank] = head_ready && !skid_empty && !yield_turn;
+    if (hold_find) begin
+      ingest_first = '1;
+    end
+  end
+
+  // Bucket the find leaves alone in this cycle
+  assign hold_valid = head_valid && !head_reject;
+  assign hold_class = head_class;
+  assign hold_slot  = head_slot;
+
+  // ---------------------------------------------------------------------------
+  // I issue register and delay line
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      i_valid      <= 1'b0;
+      d1_valid     <= 1'b0;
+      d2_valid     <= 1'b0;
+      d3_valid     <= 1'b0;
+      g_valid      <= 1'b0;
+      h_valid      <= 1'b0;
+      ingest_valid <= '0;
+    end else begin
+      i_valid  <= leave;
+      d1_valid <= i_valid;
+      d2_valid <= d1_valid;
+      d3_valid <= d2_valid;
+      g_valid  <= d3_valid;
+      h_valid  <= g_valid;
+      for (int b = 0; b < CALENDAR_BANKS; b++) begin
+        ingest_valid[b] <= granted && head_bank == BANK_BITS'(b);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    e4_flow   <= head_flow;
-    e4_class  <= head_class;
-    e4_slot   <= head_slot;
-    e4_handle <= head_handle;
-    if (e4_valid) begin
-      e5_flow   <= e4_flow;
-      e5_class  <= e4_class;
-      e5_slot   <= e4_slot;
-      e5_handle <= e4_handle;
-      e5_count  <= pick_count[e4_slot[BANK_BITS-1:0]];
-      e5_tail   <= pick_tail[e4_slot[BANK_BITS-1:0]];
-      // Count flags, registered with the count for the bitmap set
-      e5_empty  <= pick_count[e4_slot[BANK_BITS-1:0]] == 6'd0;
-      e5_full   <= pick_count[e4_slot[BANK_BITS-1:0]] == 6'd63;
+    if (leave) begin
+      i_reject <= head_reject;
+      i_macro  <= head_macro;
+      i_flow   <= head_flow;
+      i_class  <= head_class;
+      i_slot   <= head_slot;
+      i_handle <= head_handle;
     end
+    if (i_valid) begin
+      d1_reject <= i_reject;
+      d1_macro  <= i_macro;
+      d1_flow   <= i_flow;
+      d1_class  <= i_class;
+      d1_slot   <= i_slot;
+      d1_handle <= i_handle;
+    end
+    if (d1_valid) begin
+      d2_reject <= d1_reject;
+      d2_macro  <= d1_macro;
+      d2_flow   <= d1_flow;
+      d2_class  <= d1_class;
+      d2_slot   <= d1_slot;
+      d2_handle <= d1_handle;
+    end
+    if (d2_valid) begin
+      d3_reject <= d2_reject;
+      d3_macro  <= d2_macro;
+      d3_flow   <= d2_flow;
+      d3_class  <= d2_class;
+      d3_slot   <= d2_slot;
+      d3_handle <= d2_handle;
+    end
+    if (d3_valid) begin
+      g_reject <= d3_reject;
+      g_flow   <= d3_flow;
+      g_class  <= d3_class;
+      g_slot   <= d3_slot;
+      g_handle <= d3_handle;
+    end
+  end
+
+  assign ingest_address = i_slot[10:BANK_BITS];
+  assign ingest_class   = i_class;
+  assign ingest_flow    = i_flow;
+  assign ingest_handle  = i_handle;
+
+  // ---------------------------------------------------------------------------
+  // G result register
+  // ---------------------------------------------------------------------------
+
+  // Two-way select of the channel results by their valid bits
+  always_ff @(posedge clk) begin
+    g_set        <= (p5_ing_valid[0] && p5_ing_set[0])    || (p5_ing_valid[1] && p5_ing_set[1]);
+    g_full       <= (p5_ing_valid[0] && p5_ing_full[0])   || (p5_ing_valid[1] && p5_ing_full[1]);
+    g_new_valid  <= (p5_ing_valid[0] && p5_new_valid[0])  || (p5_ing_valid[1] && p5_new_valid[1]);
+    g_tail_valid <= (p5_ing_valid[0] && p5_tail_valid[0]) || (p5_ing_valid[1] && p5_tail_valid[1]);
+    g_new_macro  <= p5_ing_valid[1] ? p5_new_macro[1] : p5_new_macro[0];
+    g_tail_macro <= p5_ing_valid[1] ? p5_tail_macro[1] : p5_tail_macro[0];
+  end
+
+  always_ff @(posedge clk) begin
+    h_new_valid  <= g_new_valid;
+    h_new_macro  <= g_new_macro;
+    h_tail_valid <= g_tail_valid;
+    h_tail_macro <= g_tail_macro;
   end
 
   // ---------------------------------------------------------------------------
   // Append results
   // ---------------------------------------------------------------------------
 
-  assign set_valid      = e5_accept && e5_empty;
-  assign set_class      = e5_class;
-  assign set_slot       = e5_slot;
-  assign set_next_class = e4_class;
-  assign set_next_slot  = e4_slot;
+  assign set_valid      = g_valid && !g_reject && g_set && !g_full;
+  assign set_class      = g_class;
+  assign set_slot       = g_slot;
+  assign set_next_class = d3_class;
+  assign set_next_slot  = d3_slot;
 
-  always_comb begin
-    for (int m = 0; m < 4; m++) begin
-      link_new_valid[m]  = e5_accept && link_macro(e5_flow) == m;
-      link_tail_valid[m] = e5_accept && e5_count != 6'd0 && link_macro(e5_tail) == m;
-    end
-  end
+  // Reject push, past the horizon or bucket full
+  assign push_valid  = g_valid && (g_reject || g_full);
+  assign push_flow   = g_flow;
+  assign push_handle = g_handle;
+  assign push_slot   = g_slot;
+  assign push_cause  = g_reject ? 2'd0 : 2'd1;
 
-  assign link_new_address  = e5_flow[12:2];
-  assign link_new_handle   = e5_handle;
-  assign link_tail_address = e5_tail[12:2];
-  assign link_tail_next    = e5_flow;
-
-  // Reject push
-  always_comb begin
-    push_valid  = 1'b0;
-    push_flow   = head_flow;
-    push_handle = head_handle;
-    push_slot   = head_slot;
-    push_cause  = 2'd0;
-    if (e5_valid && e5_full) begin
-      push_valid  = 1'b1;
-      push_flow   = e5_flow;
-      push_handle = e5_handle;
-      push_slot   = e5_slot;
-      push_cause  = 2'd1;
-    end else if (head_horizon_push) begin
-      push_valid = 1'b1;
-    end
-  end
-
-  assign ev_ingest      = e5_accept;
-  assign ev_rej_horizon = head_horizon_push;
-  assign ev_rej_full    = e5_valid && e5_full;
+  assign ev_ingest      = g_valid && !g_reject && !g_full;
+  assign ev_rej_horizon = g_valid && g_reject;
+  assign ev_rej_full    = g_valid && !g_reject && g_full;
 
   // ---------------------------------------------------------------------------
-  // Ready
+  // Ingest credits
   // ---------------------------------------------------------------------------
 
-  // Every ingest between the pins and its pick holds a place in the reject
-  // queue, so a reject is never pushed into a full queue.
-  logic [4:0]         in_flight;
-  logic [4:0]         in_flight_kept;
-  logic [4:0]         in_flight_taken;
-  logic [4:0]         in_flight_next;
-  logic [SKID_BITS:0] skid_count_next;
-  logic               resolved;
-  logic               ready_idle;
-  logic               ready_taken;
-  logic               ready_next;
+  // A credit is owed back as soon as its ingest leaves the skid, which keeps
+  // the ingests accepted but not yet issued to the pool size. Every credit in
+  // circulation and every entry of the delay line may still end as a reject,
+  // so a credit is paid only while the reject queue has a place for all of
+  // them and one more. An entry that leaves G without a push frees its place
+  // in that count.
+  //
+  // Credits are also held back while the skid backs up. The waiting
+  // ingests in X and the skid, together with the credits paid in the last
+  // three cycles, which can still arrive, are kept below QUEUE_LIMIT, and no
+  // credit is paid while a late ingest stops the find. A busy bank then
+  // cannot collect a queue that outlasts the visibility bound, while an
+  // idle skid still passes one ingest per cycle.
+  logic                   accept;
+  logic [2:0]             line_count;
+  logic [CREDIT_BITS-1:0] owed;
+  logic                   pay;
+  logic [7:0]             places;
+  logic [2:0]             paid;
+  logic [3:0]             queued;
 
-  assign resolved        = head_horizon_push || e5_valid;
-  assign in_flight_kept  = in_flight - {4'd0, resolved};
-  assign in_flight_taken = in_flight_kept + 5'd1;
-  assign in_flight_next  = handshake ? in_flight_taken : in_flight_kept;
-  // The grant arrives late, so the ready flag counts the head as staying.
-  assign skid_count_next = skid_count + {SKID_BITS'(0), e1_valid};
-
-  // The handshake comes last, from the pins, so the flag is prepared for
-  // both outcomes and the handshake only selects one.
-  assign ready_idle  = port_enable
-                       && ({1'b0, skid_count_next} + 2 <= SKID_ENTRIES + 1)
-                       && ({1'b0, in_flight_kept} + 6'd2 + {5'd0, push_valid} <= {1'b0, reject_space});
-  assign ready_taken = port_enable
-                       && ({1'b0, skid_count_next} + 3 <= SKID_ENTRIES + 1)
-                       && ({1'b0, in_flight_taken} + 6'd2 + {5'd0, push_valid} <= {1'b0, reject_space});
-  assign ready_next  = handshake ? ready_taken : ready_idle;
+  assign accept     = g_valid && !push_valid;
+  assign line_count = 3'(i_valid) + 3'(d1_valid) + 3'(d2_valid) + 3'(d3_valid) + 3'(g_valid);
+  assign places     = 8'(reject_space) + 8'(owed) + 8'(accept);
+  assign queued     = 4'(skid_count) + 4'(x_valid) + 4'($countones(paid));
+  assign pay        = port_enable && owed != '0 && places > 8'(ING_CREDITS) + 8'(line_count)
+                      && int'(queued) < QUEUE_LIMIT && !hold_find;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_flight <= '0;
+      owed       <= CREDIT_BITS'(ING_CREDITS);
+      ing_credit <= 1'b0;
+      paid       <= '0;
     end else begin
-      in_flight <= in_flight_next;
+      owed       <= owed + CREDIT_BITS'(leave) - CREDIT_BITS'(pay);
+      ing_credit <= pay;
+      paid       <= {paid[1:0], pay};
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
   always_ff @(posedge clk) begin
-    if (!rst_n || !port_rst_n) begin
-      ing_ready <= 1'b0;
-    end else begin
-      ing_ready <= ready_next;
+    if (rst_n) begin
+      assert (!(skid_push && !(!skid_empty && leave) && skid_count == (SKID_BITS+1)'(SKID_ENTRIES)));
+      assert ((d3_valid && !d3_reject) == (p5_ing_valid != '0));
+      assert (!(push_valid && reject_space == '0));
     end
   end
 

@@ -2,7 +2,7 @@
 // link_bank.sv  Link macro port with forwarding write buffer
 // -----------------------------------------------------------------------------
 module link_bank #(
-  parameter int BUFFER_ENTRIES = 4
+  parameter int BUFFER_ENTRIES = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -21,10 +21,11 @@ module link_bank #(
   input  logic [12:0] tail_next,
 
   output logic [$clog2(BUFFER_ENTRIES+1)-1:0] free_count,
-  output logic        starved
+  output logic        starving
 );
 
   localparam int INDEX_BITS = $clog2(BUFFER_ENTRIES);
+  localparam int COUNT_BITS = $clog2(BUFFER_ENTRIES + 1);
 
   // ---------------------------------------------------------------------------
   // Write buffer
@@ -38,19 +39,13 @@ module link_bank #(
   logic [BUFFER_ENTRIES-1:0][10:0]  entry_address;
   logic [BUFFER_ENTRIES-1:0][12:0]  entry_next;
   logic [BUFFER_ENTRIES-1:0][19:0]  entry_handle;
+  logic [BUFFER_ENTRIES-1:0]        entry_valid_next;
 
   logic [10:0]           read_pending_address;
   logic                  fill_pending;
   logic [INDEX_BITS-1:0] fill_entry;
 
   logic [38:0] macro_read;
-
-  always_comb begin
-    free_count = '0;
-    for (int e = 0; e < BUFFER_ENTRIES; e++) begin
-      free_count = free_count + (entry_valid[e] ? 1'b0 : 1'b1);
-    end
-  end
 
   // ---------------------------------------------------------------------------
   // Port schedule
@@ -62,8 +57,8 @@ module link_bank #(
   logic [INDEX_BITS-1:0] write_entry;
 
   always_comb begin
-    need_read  = 1'b0;
-    read_entry = '0;
+    need_read   = 1'b0;
+    read_entry  = '0;
     need_write  = 1'b0;
     write_entry = '0;
     for (int e = BUFFER_ENTRIES - 1; e >= 0; e--) begin
@@ -84,7 +79,7 @@ module link_bank #(
   logic        issue_fill;
   logic        issue_write;
 
-  // The pop read takes the port first, and its address can arrive late.
+  // Pop read first
   assign issue_fill  = !read_valid && need_read;
   assign issue_write = !read_valid && !need_read && need_write;
 
@@ -108,10 +103,9 @@ module link_bank #(
     .read_data    (macro_read)
   );
 
-  // Pop reads always take the port. When they have kept the buffer waiting
-  // for three cycles in a row, the find pauses so that the port frees up.
-  // The flag is a flop of its own because it travels to the centre of the
-  // block and straight on into the find.
+  // Starvation count
+  // The flag itself is registered by the channel, together with the flag
+  // of the other macro, so that a single flop drives the centre.
   logic [1:0] blocked_count;
   logic [1:0] blocked_next;
 
@@ -124,21 +118,15 @@ module link_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      blocked_count <= '0;
-      starved       <= 1'b0;
-    end else begin
-      blocked_count <= blocked_next;
-      starved       <= blocked_next == 2'd3;
-    end
-  end
+  assign starving = blocked_next == 2'd3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_pending <= 1'b0;
+      blocked_count <= '0;
+      fill_pending  <= 1'b0;
     end else begin
-      fill_pending <= issue_fill;
+      blocked_count <= blocked_next;
+      fill_pending  <= issue_fill;
     end
   end
 
@@ -151,6 +139,8 @@ module link_bank #(
   // Forwarding to the pop read
   // ---------------------------------------------------------------------------
 
+  // The compare runs one cycle after the read was latched, so it sees every
+  // write that was in the command register with the pop or before it.
   always_comb begin
     read_next   = macro_read[32:20];
     read_handle = macro_read[19:0];
@@ -197,29 +187,35 @@ module link_bank #(
     end
   end
 
+  always_comb begin
+    for (int e = 0; e < BUFFER_ENTRIES; e++) begin
+      logic written;
+      written = issue_write && write_entry == INDEX_BITS'(e);
+      entry_valid_next[e] = (entry_valid[e] && !written) || new_match[e] || tail_match[e]
+                            || new_allocate[e] || tail_allocate[e];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid   <= '0;
       entry_known   <= '0;
       entry_reading <= '0;
     end else begin
+      entry_valid <= entry_valid_next;
       for (int e = 0; e < BUFFER_ENTRIES; e++) begin
-        logic written;
-        written = issue_write && write_entry == e;
-        entry_valid[e] <= (entry_valid[e] && !written) || new_match[e] || tail_match[e]
-                          || new_allocate[e] || tail_allocate[e];
         if (new_match[e] || new_allocate[e]) begin
           entry_known[e] <= 1'b1;
         end else if (tail_allocate[e]) begin
           entry_known[e] <= 1'b0;
-        end else if (fill_pending && fill_entry == e) begin
+        end else if (fill_pending && fill_entry == INDEX_BITS'(e)) begin
           entry_known[e] <= 1'b1;
         end
         if (new_allocate[e] || tail_allocate[e]) begin
           entry_reading[e] <= 1'b0;
-        end else if (issue_fill && read_entry == e) begin
+        end else if (issue_fill && read_entry == INDEX_BITS'(e)) begin
           entry_reading[e] <= 1'b1;
-        end else if (fill_pending && fill_entry == e) begin
+        end else if (fill_pending && fill_entry == INDEX_BITS'(e)) begin
           entry_reading[e] <= 1'b0;
         end
       end
@@ -236,9 +232,23 @@ module link_bank #(
         entry_address[e] <= tail_address;
         entry_next[e]    <= tail_next;
       end
-      if (fill_pending && fill_entry == e && !entry_known[e] && !new_match[e]) begin
+      if (fill_pending && fill_entry == INDEX_BITS'(e) && !entry_known[e] && !new_match[e]) begin
         entry_handle[e] <= macro_read[19:0];
       end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Free entries
+  // ---------------------------------------------------------------------------
+
+  // Counted from the next state, so the flop matches the buffer at the
+  // same edge and the centre sees it one edge sooner.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_count <= COUNT_BITS'(BUFFER_ENTRIES);
+    end else begin
+      free_count <= COUNT_BITS'(BUFFER_ENTRIES - $countones(entry_valid_next));
     end
   end
 

@@ -1,16 +1,16 @@
 // -----------------------------------------------------------------------------
-// pop_pipe.sv  Find, pick, link chain and dispatch response
+// pop_pipe.sv  Find, pop issue, squash and confirm
 // -----------------------------------------------------------------------------
 module pop_pipe #(
   parameter  int CALENDAR_BANKS = 8,
-  parameter  int TABLE_ENTRIES  = 4,
+  parameter  int TABLE_ENTRIES  = 6,
   localparam int BANK_BITS      = $clog2(CALENDAR_BANKS),
   localparam int ADDRESS_BITS   = 11 - BANK_BITS,
-  localparam int INDEX_BITS     = $clog2(TABLE_ENTRIES)
+  localparam int INDEX_BITS     = $clog2(TABLE_ENTRIES),
+  localparam int FLIGHT         = 4
 ) (
   input  logic                                        clk,
   input  logic                                        rst_n,
-  input  logic                                        port_rst_n,
 
   input  logic                                        head_valid,
   input  logic [5:0]                                  head_thread,
@@ -25,143 +25,123 @@ module pop_pipe #(
   input  logic [TABLE_ENTRIES-1:0][TABLE_ENTRIES-1:0] entry_beats,
   output logic [TABLE_ENTRIES-1:0]                    entry_busy,
 
-  input  logic [CALENDAR_BANKS-1:0]                   bank_full,
-  input  logic [CALENDAR_BANKS-1:0]                   bank_hold,
-  output logic [CALENDAR_BANKS-1:0]                   bank_waiting,
-  input  logic [CALENDAR_BANKS-1:0]                   ingest_waiting,
-  input  logic                                        link_starved,
-  output logic [CALENDAR_BANKS-1:0]                   pop_valid,
-  output logic [ADDRESS_BITS-1:0]                     pop_address,
-  output logic [2:0]                                  pop_class,
-  output logic [CALENDAR_BANKS-1:0]                   pop_cancel,
-  input  logic [CALENDAR_BANKS-1:0]                   pick_last,
-  input  logic [CALENDAR_BANKS-1:0][12:0]             pick_head,
-
   output logic                                        clear_valid,
   output logic [2:0]                                  clear_class,
   output logic [10:0]                                 clear_slot,
   output logic [TABLE_ENTRIES-1:0]                    clear_entry,
 
-  output logic [3:0]                                  link_read_valid,
-  output logic [10:0]                                 link_read_address,
-  input  logic [3:0][12:0]                            link_next,
-  input  logic [3:0][19:0]                            link_handle,
+  input  logic [CALENDAR_BANKS-1:0]                   bank_full,
+  output logic [CALENDAR_BANKS-1:0]                   bank_full_c,
+  input  logic [1:0]                                  link_starved,
+  input  logic [CALENDAR_BANKS-1:0]                   ingest_first,
+  input  logic                                        hold_valid,
+  input  logic [2:0]                                  hold_class,
+  input  logic [10:0]                                 hold_slot,
 
-  output logic [CALENDAR_BANKS-1:0]                   fill_valid,
-  output logic [ADDRESS_BITS-1:0]                     fill_address,
-  output logic [2:0]                                  fill_class,
-  output logic [12:0]                                 fill_next,
+  output logic [CALENDAR_BANKS-1:0]                   pop_issue,
+  output logic [FLIGHT-2:0]                           pop_bucket_valid,
+  output logic [FLIGHT-2:0][10:0]                     pop_bucket_slot,
+  output logic [FLIGHT-2:0][2:0]                      pop_bucket_class,
 
-  output logic                                        disp_rsp_valid,
-  output logic [12:0]                                 disp_rsp_flow,
-  output logic [19:0]                                 disp_rsp_handle,
-  output logic [2:0]                                  disp_rsp_class,
-  output logic [5:0]                                  disp_rsp_thread,
+  output logic [CALENDAR_BANKS-1:0]                   pop_valid,
+  output logic [ADDRESS_BITS-1:0]                     pop_address,
+  output logic [2:0]                                  pop_class,
+  output logic                                        squash,
+  input  logic [1:0]                                  p5_pop_valid,
+  input  logic [1:0]                                  p5_emptied,
+
+  output logic                                        confirm_valid,
+  output logic [5:0]                                  confirm_thread,
+  output logic [2:0]                                  confirm_class,
 
   output logic                                        ev_issue_stall
 );
-
-  // Link macro of a flow. The low bit pairs of the flow number are folded
-  // together, so flows numbered at a regular stride still spread over the
-  // four macros. The word address in the macro stays flow[12:2].
-  function automatic logic [1:0] link_macro(input logic [12:0] flow);
-    return flow[1:0] ^ flow[3:2] ^ flow[5:4] ^ flow[7:6] ^ flow[9:8] ^ flow[11:10] ^ {1'b0, flow[12]};
-  endfunction
 
   // ---------------------------------------------------------------------------
   // Stage registers
   // ---------------------------------------------------------------------------
 
-  logic                      r_valid;
-  logic                      r_after;
-  logic [INDEX_BITS-1:0]     r_entry;
-  logic [10:0]               r_slot;
-  logic [2:0]                r_class;
-  logic [CALENDAR_BANKS-1:0] r_bank;
-  logic [TABLE_ENTRIES-1:0]  r_entry_hot;
-  logic [63:0]               r_slot_hot;
+  // Index 0 is R, and 1 to 3 follow the pop through the bank's C, O and P5
+  // edges. F holds the pop whose emptied flag has just arrived. A squashed
+  // pop keeps its valid bit to the end of F but loses its live bit, and its
+  // one-hot entry is zeroed so that the find no longer leaves it out.
+  logic [FLIGHT-1:0]                         flight_valid;
+  logic [FLIGHT-1:0]                         flight_live;
+  logic [FLIGHT-1:0][INDEX_BITS-1:0]         flight_entry;
+  logic [FLIGHT-1:0][TABLE_ENTRIES-1:0]      flight_hot;
+  logic [FLIGHT-1:0][10:0]                   flight_slot;
+  logic [FLIGHT-1:0][63:0]                   flight_slot_hot;
+  logic [FLIGHT-1:0][2:0]                    flight_class;
 
-  logic                      p4_valid;
-  logic [INDEX_BITS-1:0]     p4_entry;
-  logic [10:0]               p4_slot;
-  logic [2:0]                p4_class;
-  logic [CALENDAR_BANKS-1:0] p4_bank;
-  logic [TABLE_ENTRIES-1:0]  p4_entry_hot;
-  logic [63:0]               p4_slot_hot;
+  logic                                      f_live;
+  logic [TABLE_ENTRIES-1:0]                  f_hot;
+  logic [10:0]                               f_slot;
+  logic [63:0]                               f_slot_hot;
+  logic [2:0]                                f_class;
+  logic                                      f_emptied;
+  logic                                      f_picked;
 
-  logic        p5_valid;
-  logic [10:0] p5_slot;
-  logic [2:0]  p5_class;
-  logic [5:0]  p5_thread;
-  logic        p5_empties;
-  logic [12:0] p5_head;
-  logic [63:0] p5_slot_hot;
+  // ---------------------------------------------------------------------------
+  // Centre copies of the channel flags
+  // ---------------------------------------------------------------------------
 
-  logic        p6_valid;
-  logic [10:0] p6_slot;
-  logic [2:0]  p6_class;
-  logic [5:0]  p6_thread;
-  logic        p6_chain;
-  logic [12:0] p6_flow;
-  logic [1:0]  p6_macro;
+  logic [1:0] starved_c;
+  logic       link_starved_c;
 
-  logic        p7_valid;
-  logic [10:0] p7_slot;
-  logic [2:0]  p7_class;
-  logic [5:0]  p7_thread;
-  logic        p7_chain;
-  logic [12:0] p7_flow;
-  logic [12:0] p7_next;
-  logic [19:0] p7_handle;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_full_c <= '1;
+      starved_c   <= '0;
+    end else begin
+      bank_full_c <= bank_full;
+      starved_c   <= link_starved;
+    end
+  end
+
+  assign link_starved_c = starved_c != '0;
+
+  // ---------------------------------------------------------------------------
+  // Squash
+  // ---------------------------------------------------------------------------
+
+  // A live pop in F that kept flows may rank above every younger pop, which
+  // was found with its bucket left out. All of them are squashed, and the
+  // find of this cycle uses no in-flight masks.
+  logic squash_now;
+  logic f_clear;
+
+  assign squash_now = f_live && !f_emptied;
+  assign f_clear    = f_live && f_emptied;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      squash <= 1'b0;
+    end else begin
+      squash <= squash_now && flight_live != '0;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Find
   // ---------------------------------------------------------------------------
 
-  // The find leaves out the buckets of the pops in R and P4 as if both pops
-  // empty them. A pop found behind one of those buckets is kept only if the
-  // count read at the bank is one, and is otherwise cancelled at its bank.
-  //
-  // The rank and bank tests are made for every entry ahead of the choice of
-  // the best entry, which then only selects one result. The rank of a
-  // bucket in flight against an entry's first bucket is read from the word
-  // masked up to its slot.
-  logic [TABLE_ENTRIES-1:0][63:0] base_word;
+  logic [TABLE_ENTRIES-1:0][63:0] flight_mask;
   logic [TABLE_ENTRIES-1:0][63:0] find_word;
   logic [TABLE_ENTRIES-1:0]       find_any;
   logic [TABLE_ENTRIES-1:0][5:0]  find_first;
   logic [TABLE_ENTRIES-1:0]       find_best;
-  logic [TABLE_ENTRIES-1:0]       r_before;
-  logic [TABLE_ENTRIES-1:0]       p4_before;
-  logic [TABLE_ENTRIES-1:0]       p5_held;
-  logic                           p4_empties;
-
-  // Slot masks of the buckets in flight
-  logic [63:0] r_upto;
-  logic [63:0] p4_upto;
-  logic [63:0] p5_below;
-
-  always_comb begin
-    for (int i = 0; i < 64; i++) begin
-      r_upto[i]   = 6'(i) <= r_slot[5:0];
-      p4_upto[i]  = 6'(i) <= p4_slot[5:0];
-      p5_below[i] = 6'(i) < p5_slot[5:0];
-    end
-  end
 
   always_comb begin
     for (int e = 0; e < TABLE_ENTRIES; e++) begin
-      logic [63:0] r_bit;
-      logic [63:0] p4_bit;
-      logic [63:0] p5_bit;
-      r_bit  = r_entry_hot[e] ? r_slot_hot : '0;
-      p4_bit = p4_entry_hot[e] ? p4_slot_hot : '0;
-      p5_bit = clear_entry[e] ? p5_slot_hot : '0;
-      base_word[e] = entry_word[e] & ~p5_bit;
-      if (!entry_usable[e]) begin
-        base_word[e] = '0;
+      flight_mask[e] = '0;
+      for (int k = 0; k < FLIGHT; k++) begin
+        flight_mask[e] = flight_mask[e] | (flight_hot[k][e] ? flight_slot_hot[k] : '0);
       end
-      find_word[e]  = base_word[e] & ~r_bit & ~p4_bit;
+      find_word[e] = entry_word[e] & ~(f_clear && f_hot[e] ? f_slot_hot : '0)
+                                   & ~(squash_now ? '0 : flight_mask[e]);
+      if (!entry_usable[e]) begin
+        find_word[e] = '0;
+      end
       find_any[e]   = find_word[e] != '0;
       find_first[e] = '0;
       for (int i = 63; i >= 0; i--) begin
@@ -169,12 +149,6 @@ module pop_pipe #(
           find_first[e] = 6'(i);
         end
       end
-      r_before[e]  = (find_word[e] & r_upto) == '0;
-      p4_before[e] = (find_word[e] & p4_upto) == '0;
-
-      // First bucket of this entry still held at its bank by the pop at P5
-      p5_held[e] = p5_valid && !p5_empties && entry_class[e] == p5_class && entry_group[e] == p5_slot[10:6]
-                   && find_word[e][p5_slot[5:0]] && (find_word[e] & p5_below) == '0;
     end
     for (int e = 0; e < TABLE_ENTRIES; e++) begin
       find_best[e] = find_any[e];
@@ -186,13 +160,11 @@ module pop_pipe #(
     end
   end
 
-  logic                  find_found;
   logic [INDEX_BITS-1:0] find_entry;
   logic [10:0]           find_slot;
   logic [2:0]            find_class;
 
   always_comb begin
-    find_found = find_best != '0;
     find_entry = '0;
     find_slot  = '0;
     find_class = '0;
@@ -205,263 +177,186 @@ module pop_pipe #(
     end
   end
 
-  // Buckets in flight that would still rank first
-  logic r_first;
-  logic p4_first;
+  // ---------------------------------------------------------------------------
+  // Issue
+  // ---------------------------------------------------------------------------
+
+  // Every live pop in R to F takes a request at its F, so a new pop needs
+  // one more. In the squash cycle only the pop in F is left.
+  logic [2:0] live_count;
+  logic       request_ready;
 
   always_comb begin
-    r_first  = r_valid && base_word[r_entry][r_slot[5:0]];
-    p4_first = p4_valid && base_word[p4_entry][p4_slot[5:0]];
-    for (int e = 0; e < TABLE_ENTRIES; e++) begin
-      if (find_best[e]) begin
-        if (r_entry == e) begin
-          r_first = r_first && r_before[e];
-        end else begin
-          r_first = r_first && entry_beats[r_entry][e];
-        end
-        if (p4_entry == e) begin
-          p4_first = p4_first && p4_before[e];
-        end else begin
-          p4_first = p4_first && entry_beats[p4_entry][e];
-        end
-      end
+    live_count = {2'd0, f_live};
+    for (int k = 0; k < FLIGHT; k++) begin
+      live_count = live_count + {2'd0, flight_live[k]};
+    end
+    if (squash_now) begin
+      live_count = 3'd1;
     end
   end
 
-  // A request is bound to its pop only at P5, so the queue must hold one
-  // request more than the pops in R and P4.
-  logic request_ready;
+  assign request_ready = request_count > {4'd0, live_count};
 
-  assign request_ready = request_count > 7'(r_valid) + 7'(p4_valid);
-
-  // The best bucket waits for a full bank rather than being passed over,
-  // unless the pop at P5 keeps it held there. It also waits while its bank
-  // holds pops off, and when the pop in R goes to the same bank while an
-  // ingest has waited there for a cycle, so that the ingest gets the port
-  // next.
-  logic                     issue;
-  logic                     found;
-  logic [BANK_BITS-1:0]     find_bank;
-  logic                     bank_taken;
-  logic                     find_held;
-  logic [TABLE_ENTRIES-1:0] entry_issue;
-
-  assign find_bank  = find_slot[BANK_BITS-1:0];
-  assign bank_taken = r_valid && r_bank[find_bank] && ingest_waiting[find_bank];
-  assign find_held  = (find_best & p5_held) != '0;
+  // The best bucket waits instead of being passed over: for a full bank, for
+  // a bank that a waiting ingest goes to first, and while the ingest at the
+  // skid head wants that bucket. The last rule stops a deep bucket that is
+  // popped every few cycles from holding the ingest until it empties.
+  logic [TABLE_ENTRIES-1:0]                      entry_issue;
+  logic [TABLE_ENTRIES-1:0][CALENDAR_BANKS-1:0]  entry_bank;
+  logic                                          issue;
 
   always_comb begin
     for (int e = 0; e < TABLE_ENTRIES; e++) begin
       logic [BANK_BITS-1:0] bank;
-      bank           = find_first[e][BANK_BITS-1:0];
-      entry_issue[e] = find_best[e] && !bank_hold[bank] && (!bank_full[bank] || p5_held[e]);
+      logic                 held;
+      bank          = find_first[e][BANK_BITS-1:0];
+      held          = hold_valid && hold_class == entry_class[e] && hold_slot[10:6] == entry_group[e]
+                      && hold_slot[5:0] == find_first[e];
+      entry_bank[e] = '0;
+      entry_bank[e][bank] = 1'b1;
+      entry_issue[e] = find_best[e] && !bank_full_c[bank] && !ingest_first[bank] && !held;
     end
-    issue = find_enable && request_ready && !link_starved && entry_issue != '0 && !bank_taken;
+    issue = find_enable && request_ready && !link_starved_c && entry_issue != '0;
   end
 
-  assign p4_empties = (pick_last & p4_bank) != '0;
-  assign found      = issue && (!p4_first || p4_empties);
+  // One-hot bank of the pop found now, the late select of the ingest issue
+  always_comb begin
+    pop_issue = '0;
+    for (int e = 0; e < TABLE_ENTRIES; e++) begin
+      pop_issue = pop_issue | (entry_issue[e] ? entry_bank[e] : '0);
+    end
+    if (!(find_enable && request_ready && !link_starved_c)) begin
+      pop_issue = '0;
+    end
+  end
 
-  // Bank that held back the best bucket, and issue stalls. The bank flags
-  // arrive last, from the bank columns, so the reason is taken from them
-  // directly and not from the issue flag.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bank_waiting   <= '0;
       ev_issue_stall <= 1'b0;
     end else begin
-      for (int b = 0; b < CALENDAR_BANKS; b++) begin
-        bank_waiting[b] <= find_enable && request_ready && !link_starved && find_found && !bank_taken
-                           && find_bank == b && (bank_hold[b] || (bank_full[b] && !find_held));
-      end
-      ev_issue_stall <= request_ready && !found;
+      ev_issue_stall <= request_ready && !issue;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // R issue register
+  // R and the stages in flight
   // ---------------------------------------------------------------------------
-
-  // The pop leaves for its bank from this register. The late count of the
-  // pop at P4 decides whether the pop in R is kept.
-  logic r_keep;
-
-  assign r_keep = !r_after || p4_empties;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      r_valid    <= 1'b0;
-      p4_valid   <= 1'b0;
-      pop_cancel <= '0;
+      flight_valid <= '0;
+      flight_live  <= '0;
+      flight_hot   <= '0;
+      pop_valid    <= '0;
+      f_live       <= 1'b0;
+      f_hot        <= '0;
     end else begin
-      r_valid    <= found;
-      p4_valid   <= r_valid && r_keep;
-      pop_cancel <= r_valid && !r_keep ? r_bank : '0;
+      flight_valid[0] <= issue;
+      flight_live[0]  <= issue;
+      flight_hot[0]   <= issue ? find_best : '0;
+      pop_valid       <= pop_issue;
+      for (int k = 1; k < FLIGHT; k++) begin
+        flight_valid[k] <= flight_valid[k-1];
+        flight_live[k]  <= flight_live[k-1] && !squash_now;
+        flight_hot[k]   <= squash_now ? '0 : flight_hot[k-1];
+      end
+      f_live  <= flight_live[FLIGHT-1] && !squash_now;
+      f_hot   <= squash_now ? '0 : flight_hot[FLIGHT-1];
     end
   end
 
-  // These registers are loaded in every cycle and read only while r_valid
-  // is set, which keeps the issue flag off their enables.
-  //
-  // Each stage also carries its entry and slot one-hot, so that the find's
-  // masks need no decode. The one-hot entry is zero while the stage holds no
-  // bucket to leave out, and is clean one edge after a reset, while the find
-  // is still stopped.
+  // Loaded in every cycle and read only under the valid bits
   always_ff @(posedge clk) begin
-    r_after      <= r_first;
-    r_entry      <= find_entry;
-    r_slot       <= find_slot;
-    r_class      <= find_class;
-    r_entry_hot  <= found ? find_best : '0;
-    r_slot_hot   <= 64'd1 << find_slot[5:0];
-    p4_entry_hot <= r_keep ? r_entry_hot : '0;
-    clear_entry  <= p4_empties ? p4_entry_hot : '0;
-    for (int b = 0; b < CALENDAR_BANKS; b++) begin
-      r_bank[b] <= find_bank == b;
+    flight_entry[0]    <= find_entry;
+    flight_slot[0]     <= find_slot;
+    flight_slot_hot[0] <= 64'd1 << find_slot[5:0];
+    flight_class[0]    <= find_class;
+    for (int k = 1; k < FLIGHT; k++) begin
+      if (flight_valid[k-1]) begin
+        flight_entry[k]    <= flight_entry[k-1];
+        flight_slot[k]     <= flight_slot[k-1];
+        flight_slot_hot[k] <= flight_slot_hot[k-1];
+        flight_class[k]    <= flight_class[k-1];
+      end
+    end
+    if (flight_valid[FLIGHT-1]) begin
+      f_slot     <= flight_slot[FLIGHT-1];
+      f_slot_hot <= flight_slot_hot[FLIGHT-1];
+      f_class    <= flight_class[FLIGHT-1];
     end
   end
 
-  assign pop_valid   = r_valid ? r_bank : '0;
-  assign pop_address = r_slot[10:BANK_BITS];
-  assign pop_class   = r_class;
+  assign pop_address = flight_slot[0][10:BANK_BITS];
+  assign pop_class   = flight_class[0];
 
-  // Entries with a pop before its clear
+  // Buckets of the pops in R to the O edge, live or squashed. A pop's bank
+  // can restore its bucket up to the edge after its P5 (t+6), and an ingest
+  // issued now picks three edges on, so older pops no longer matter to it.
+  always_comb begin
+    for (int k = 0; k < FLIGHT - 1; k++) begin
+      pop_bucket_valid[k] = flight_valid[k];
+      pop_bucket_slot[k]  = flight_slot[k];
+      pop_bucket_class[k] = flight_class[k];
+    end
+  end
+
+  // An entry is busy while any pop of it, squashed or not, waits for its
+  // flag. The clear of the pop in F is merged into the word that a
+  // write-back in the same cycle carries, so F needs no turn of its own.
   always_comb begin
     for (int e = 0; e < TABLE_ENTRIES; e++) begin
-      entry_busy[e] = (r_valid && r_entry == e) || (p4_valid && p4_entry == e);
+      entry_busy[e] = 1'b0;
+      for (int k = 0; k < FLIGHT; k++) begin
+        entry_busy[e] = entry_busy[e] || (flight_valid[k] && flight_entry[k] == INDEX_BITS'(e));
+      end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // P4 pick, P5 bound
+  // F flag register
   // ---------------------------------------------------------------------------
 
-  assign head_take = p4_valid;
+  always_ff @(posedge clk) begin
+    f_emptied <= (p5_pop_valid[0] && p5_emptied[0]) || (p5_pop_valid[1] && p5_emptied[1]);
+    f_picked  <= p5_pop_valid != '0;
+  end
+
+  assign clear_valid = f_clear;
+  assign clear_class = f_class;
+  assign clear_slot  = f_slot;
+  assign clear_entry = f_hot;
+
+  // ---------------------------------------------------------------------------
+  // Confirm
+  // ---------------------------------------------------------------------------
+
+  assign head_take = f_live;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      p5_valid <= 1'b0;
+      confirm_valid <= 1'b0;
     end else begin
-      p5_valid <= p4_valid;
+      confirm_valid <= f_live;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (r_valid) begin
-      p4_entry    <= r_entry;
-      p4_slot     <= r_slot;
-      p4_class    <= r_class;
-      p4_bank     <= r_bank;
-      p4_slot_hot <= r_slot_hot;
-    end
-    if (p4_valid) begin
-      p5_slot     <= p4_slot;
-      p5_class    <= p4_class;
-      p5_thread   <= head_thread;
-      p5_empties  <= p4_empties;
-      p5_head     <= pick_head[p4_slot[BANK_BITS-1:0]];
-      p5_slot_hot <= p4_slot_hot;
+    if (f_live) begin
+      confirm_thread <= head_thread;
+      confirm_class  <= f_class;
     end
   end
-
-  assign clear_valid = p5_valid && p5_empties;
-  assign clear_class = p5_class;
-  assign clear_slot  = p5_slot;
 
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (rst_n && p4_valid) begin
-      assert (head_valid);
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // P6 link read
-  // ---------------------------------------------------------------------------
-
-  // Pops of one bucket are at least three cycles apart, so the head of a
-  // bucket that kept flows has been filled at its bank before the next pick.
-  logic [12:0] read_flow;
-
-  assign read_flow = p5_head;
-
-  always_comb begin
-    for (int m = 0; m < 4; m++) begin
-      link_read_valid[m] = p5_valid && link_macro(read_flow) == m;
-    end
-  end
-
-  assign link_read_address = read_flow[12:2];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      p6_valid <= 1'b0;
-      p7_valid <= 1'b0;
-    end else begin
-      p6_valid <= p5_valid;
-      p7_valid <= p6_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (p5_valid) begin
-      p6_slot   <= p5_slot;
-      p6_class  <= p5_class;
-      p6_thread <= p5_thread;
-      p6_chain  <= !p5_empties;
-      p6_flow   <= read_flow;
-      p6_macro  <= link_macro(read_flow);
-    end
-    if (p6_valid) begin
-      p7_slot   <= p6_slot;
-      p7_class  <= p6_class;
-      p7_thread <= p6_thread;
-      p7_chain  <= p6_chain;
-      p7_flow   <= p6_flow;
-      p7_next   <= link_next[p6_macro];
-      p7_handle <= link_handle[p6_macro];
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Head fill
-  // ---------------------------------------------------------------------------
-
-  always_comb begin
-    for (int b = 0; b < CALENDAR_BANKS; b++) begin
-      fill_valid[b] = p7_valid && p7_chain && p7_slot[BANK_BITS-1:0] == b;
-    end
-  end
-
-  assign fill_address = p7_slot[10:BANK_BITS];
-  assign fill_class   = p7_class;
-  assign fill_next    = p7_next;
-
-  // ---------------------------------------------------------------------------
-  // Response register
-  // ---------------------------------------------------------------------------
-
-  // The response register is loaded straight from P7. Both ends are
-  // registers, so the run from a link macro's column to the west edge
-  // carries no logic.
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || !port_rst_n) begin
-      disp_rsp_valid <= 1'b0;
-    end else begin
-      disp_rsp_valid <= p7_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (p7_valid) begin
-      disp_rsp_flow   <= p7_flow;
-      disp_rsp_handle <= p7_handle;
-      disp_rsp_class  <= p7_class;
-      disp_rsp_thread <= p7_thread;
+    if (rst_n) begin
+      assert (!(f_live && !head_valid));
+      assert (!(f_live && !f_picked));
+      assert ($countones(pop_issue) <= 1);
     end
   end
 

@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// req_queue.sv  Dispatch request port and thread queue
+// req_queue.sv  Centre request queue and request credits
 // -----------------------------------------------------------------------------
 module req_queue #(
   parameter  int DEPTH      = 64,
@@ -7,13 +7,12 @@ module req_queue #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
-  input  logic                port_rst_n,
   input  logic                scan_en,
   input  logic                port_enable,
 
-  input  logic                disp_req_valid,
-  output logic                disp_req_ready,
-  input  logic [5:0]          disp_req_thread,
+  input  logic                p1_valid,
+  input  logic [5:0]          p1_thread,
+  output logic                req_credit,
 
   output logic                head_valid,
   output logic [5:0]          head_thread,
@@ -23,28 +22,23 @@ module req_queue #(
 );
 
   // ---------------------------------------------------------------------------
-  // P1 input register
+  // Q input register
   // ---------------------------------------------------------------------------
 
-  logic       transfer;
-  logic       handshake;
-  logic       p1_valid;
-  logic [5:0] p1_thread;
-
-  assign handshake = disp_req_valid && disp_req_ready;
-  assign transfer  = handshake && port_rst_n;
+  logic       q_valid;
+  logic [5:0] q_thread;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      p1_valid <= 1'b0;
+      q_valid <= 1'b0;
     end else begin
-      p1_valid <= transfer;
+      q_valid <= p1_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (transfer) begin
-      p1_thread <= disp_req_thread;
+    if (p1_valid) begin
+      q_thread <= p1_thread;
     end
   end
 
@@ -62,8 +56,8 @@ module req_queue #(
 
   assign stored    = write_pointer - read_pointer;
   assign head_load = !head_valid || head_take;
-  assign bypass    = head_load && stored == '0 && p1_valid;
-  assign store     = p1_valid && !bypass;
+  assign bypass    = head_load && stored == '0 && q_valid;
+  assign store     = q_valid && !bypass;
 
   logic storage_gclk;
 
@@ -75,7 +69,7 @@ module req_queue #(
   );
 
   always_ff @(posedge storage_gclk) begin
-    storage[write_pointer[INDEX_BITS-1:0]] <= p1_thread;
+    storage[write_pointer[INDEX_BITS-1:0]] <= q_thread;
   end
 
   always_ff @(posedge clk) begin
@@ -92,7 +86,7 @@ module req_queue #(
           read_pointer <= read_pointer + 1'b1;
           head_valid   <= 1'b1;
         end else begin
-          head_valid <= p1_valid;
+          head_valid <= q_valid;
         end
       end
     end
@@ -100,28 +94,43 @@ module req_queue #(
 
   always_ff @(posedge clk) begin
     if (head_load) begin
-      head_thread <= stored != '0 ? storage[read_pointer[INDEX_BITS-1:0]] : p1_thread;
+      head_thread <= stored != '0 ? storage[read_pointer[INDEX_BITS-1:0]] : q_thread;
     end
   end
 
+  assign count = 7'(stored) + {6'd0, head_valid} + {6'd0, q_valid};
+
   // ---------------------------------------------------------------------------
-  // Ready and occupancy
+  // Request credits
   // ---------------------------------------------------------------------------
 
-  logic [7:0] total_next;
+  // The west port starts without credits. The whole pool is owed from the
+  // core reset and paid out one a cycle once the sweep is over, and every
+  // request that leaves the queue adds one more.
+  logic [6:0] owed;
+  logic       pay;
 
-  // The count leaves out the late head take and the reset pin, and so
-  // errs on the full side.
-  assign total_next = 8'(stored) + {7'd0, p1_valid} + {7'd0, handshake};
+  assign pay = port_enable && owed != '0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !port_rst_n) begin
-      disp_req_ready <= 1'b0;
+    if (!rst_n) begin
+      owed       <= 7'(DEPTH);
+      req_credit <= 1'b0;
     end else begin
-      disp_req_ready <= port_enable && total_next + 8'd2 <= 8'(DEPTH);
+      owed       <= owed - {6'd0, pay} + {6'd0, head_take};
+      req_credit <= pay;
     end
   end
 
-  assign count = 7'(stored) + {6'd0, head_valid} + {6'd0, p1_valid};
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(store && stored == (INDEX_BITS+1)'(DEPTH)));
+      assert (!(head_take && !head_valid));
+    end
+  end
 
 endmodule

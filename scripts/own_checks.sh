@@ -41,8 +41,10 @@ run_check gds_wires make check-gds-wires
 run_check gds_wires_rejects_bad_input make check-gds-wires-test
 run_check summary_select_equivalence make proof-summary-sel
 run_check summary_select_equivalence_rejects_bad_input make proof-summary-sel-test
-run_check bank_hold_proof make proof-pop-hold
-run_check bank_hold_proof_rejects_bad_input make proof-pop-hold-test
+run_check held_margin_proof make proof-held-margin
+run_check held_margin_proof_rejects_bad_input make proof-held-margin-test
+run_check enqueue_result_proof make proof-enq-result
+run_check enqueue_result_proof_rejects_bad_input make proof-enq-result-test
 
 echo "own checks: $passed passed, $failed failed"
 ((failed == 0))

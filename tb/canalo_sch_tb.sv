@@ -182,6 +182,14 @@ module canalo_sch_tb;
   int       horizon_before_reset = HORIZON_DEFAULT;
   bit       ingest_ready_with_valid = 1'b0;
   bit       request_ready_with_valid = 1'b0;
+  int       ready_rise_first = -1;
+  int       ready_rise_worst = -1;
+
+  // Handshake history for the directed cases
+  longint   last_ingest_edge = -1;
+  longint   ingest_edges[$];
+  longint   request_edges[$];
+  int       response_flows[$];
 
   initial begin
     for (int flow = 0; flow < FLOWS; flow++) begin
@@ -200,33 +208,34 @@ module canalo_sch_tb;
   longint watchdog_ns = 100000;
 
   bit failed = 1'b0;
+  bit trace  = 1'b0;
 
   // ---------------------------------------------------------------------------
   // Timing signature
   // ---------------------------------------------------------------------------
   // Every ingest, response and reject handshake folds its edge into one
   // value per run, which at 8 banks must match the table. The values are a
-  // regression golden taken from the RTL of commit 966bec7 and not an
-  // independent expectation, because the cycle model follows the plan's
-  // pipeline and cannot give this timing. They catch faults that only slow
-  // the design down. A deliberate change of the RTL's timing must take the
-  // new values that the runs print.
+  // regression golden taken from the RTL with registered crossings (9-cycle
+  // latency) and not an independent expectation, because the cycle model
+  // cannot give this timing. They catch faults that only slow the design
+  // down. A deliberate change of the RTL's timing must take the new values
+  // that the runs print.
   longint unsigned timing_signature = 0;
   longint unsigned expected_signatures [string];
 
   initial begin
-    expected_signatures["workload"]      = 64'h415f1b9953c46ae2;
-    expected_signatures["latency"]       = 64'h1a063f77210856d8;
-    expected_signatures["core_reset"]    = 64'h9e955b01b036856a;
-    expected_signatures["ring_reset"]    = 64'h2e3ace6cfb5a5f86;
-    expected_signatures["limits"]        = 64'h7e46b9756925fec2;
-    expected_signatures["wrap"]          = 64'hbb8ae5af710c2813;
-    expected_signatures["same_bucket"]   = 64'he31853bc2b1929e8;
-    expected_signatures["collide"]       = 64'h1d872504957689f4;
-    expected_signatures["sparse"]        = 64'h622c7872f3b37c61;
-    expected_signatures["random,seed=1"] = 64'h1c82e50162897cb6;
-    expected_signatures["random,seed=2"] = 64'h6e19ca81d8bd3ed5;
-    expected_signatures["random,seed=3"] = 64'hb2db57017185d868;
+    expected_signatures["workload"]      = 64'hfa60620c64486949;
+    expected_signatures["latency"]       = 64'h55e747642389eab3;
+    expected_signatures["core_reset"]    = 64'h4a7f9c6664dfbc3c;
+    expected_signatures["ring_reset"]    = 64'h28f5a6ee1fa6182c;
+    expected_signatures["limits"]        = 64'h4d4cd54faff6930a;
+    expected_signatures["wrap"]          = 64'h02a7e108b39d00fd;
+    expected_signatures["same_bucket"]   = 64'hbae559418138fd14;
+    expected_signatures["collide"]       = 64'hed5f2c4c4b5cfb2c;
+    expected_signatures["sparse"]        = 64'h3279128b3bab0327;
+    expected_signatures["random,seed=1"] = 64'h4a8583bada2fcd00;
+    expected_signatures["random,seed=2"] = 64'he8801202938be5cb;
+    expected_signatures["random,seed=3"] = 64'hf0284128be275726;
   end
 
   function automatic void sign(int code);
@@ -313,6 +322,7 @@ module canalo_sch_tb;
       take_ingest();
       take_request();
       check_starvation();
+      check_ready_flags();
     end else begin
       apply_core_reset();
     end
@@ -343,24 +353,61 @@ module canalo_sch_tb;
       ingest_ready_edge  = -1;
       request_ready_edge = -1;
     end
+    // Each ready is counted from the release edge to the first edge that
+    // samples it at 1, which is the first edge that can take a transfer.
     if (core_rst_n && release_edge >= 0) begin
       if (ing_ready && ingest_ready_edge < 0) begin
         ingest_ready_edge       = edge_count;
         ingest_ready_with_valid = ing_valid;
-        if (edge_count < release_edge + longint'(SWEEP_CYCLES))
-          fail($sformatf("ing_ready rose %0d cycles after core reset, before the sweep could end",
-                         edge_count - release_edge));
+        ready_rise_seen(edge_count - release_edge, "ing_ready");
       end
       if (disp_req_ready && request_ready_edge < 0) begin
         request_ready_edge       = edge_count;
         request_ready_with_valid = disp_req_valid;
-        if (edge_count < release_edge + longint'(SWEEP_CYCLES))
-          fail($sformatf("disp_req_ready rose %0d cycles after core reset, before the sweep could end",
-                         edge_count - release_edge));
+        ready_rise_seen(edge_count - release_edge, "disp_req_ready");
       end
-      if ((ingest_ready_edge < 0 || request_ready_edge < 0) && edge_count > release_edge + longint'(SWEEP_CYCLES) + 64)
-        fail("ports still not ready 320 cycles after core reset");
+      if ((ingest_ready_edge < 0 || request_ready_edge < 0) && edge_count > release_edge + longint'(READY_RISE_LAST))
+        fail($sformatf("%s still 0 %0d cycles after core reset", ingest_ready_edge < 0 ? "ing_ready" : "disp_req_ready",
+                       edge_count - release_edge));
     end
+  endfunction
+
+  function automatic void ready_rise_seen(longint rise, string port);
+    if (rise < longint'(SWEEP_CYCLES))
+      fail($sformatf("%s rose %0d cycles after core reset, before the sweep could end", port, rise));
+    if (rise > longint'(ready_rise_worst)) ready_rise_worst = int'(rise);
+    if (ready_rise_first < 0 || rise < longint'(ready_rise_first)) ready_rise_first = int'(rise);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Ready flags between resets
+  // ---------------------------------------------------------------------------
+  // A request credit comes back when its request is bound, before the
+  // response leaves, so a request answered in the last few edges may still
+  // hold one. Once the whole pool has come back after the sweep, ready may
+  // be 0 only while that many requests are held.
+  localparam int CREDIT_LAG = 4;
+
+  // An ingest resolves well within the visibility bound, so a port that has
+  // taken no ingest for this long and has every reject delivered holds all
+  // its credits.
+  localparam int INGEST_IDLE = 64;
+
+  function automatic void check_ready_flags();
+    int held;
+    if (!core_rst_n || rst_previous || release_edge < 0) return;
+    if (request_ready_edge >= 0 && edge_count > request_ready_edge + longint'(REQUEST_CREDITS + 16) && !disp_req_ready) begin
+      held = outstanding.size();
+      for (int index = response_edges.size() - 1; index >= 0; index--) begin
+        if (response_edges[index] <= edge_count - longint'(CREDIT_LAG)) break;
+        held++;
+      end
+      if (held < REQUEST_CREDITS)
+        fail($sformatf("disp_req_ready 0 with %0d requests held, fewer than the %0d credits", held, REQUEST_CREDITS));
+    end
+    if (ingest_ready_edge >= 0 && edge_count > ingest_ready_edge + longint'(INGEST_IDLE) && !ing_ready
+        && edge_count > last_ingest_edge + longint'(INGEST_IDLE) && expected_rejects.size() == 0 && !reject_held)
+      fail($sformatf("ing_ready 0 with no ingest taken for %0d cycles and no reject waiting", edge_count - last_ingest_edge));
   endfunction
 
   function automatic void apply_core_reset();
@@ -403,9 +450,15 @@ module canalo_sch_tb;
     if (!ingest_active) fail("ingest taken while the bench offered none");
     ingest_taken = 1'b1;
     sign(0);
+    last_ingest_edge = edge_count;
+    ingest_edges.push_back(edge_count);
+    if (ingest_edges.size() > 1024) void'(ingest_edges.pop_front());
     now = int'(now_slot);
     bucket_pending[model.bucket_index(ingest_current.class_number, ingest_current.slot)]--;
     kind = classify(ingest_current.slot, now, horizon_model);
+    if (trace)
+      note($sformatf("ingest flow %0d class %0d slot %0d at now_slot %0d", ingest_current.flow,
+                     ingest_current.class_number, ingest_current.slot, now));
     reject.flow        = ingest_current.flow;
     reject.flow_handle = ingest_current.flow_handle;
     reject.slot        = ingest_current.slot;
@@ -459,6 +512,7 @@ module canalo_sch_tb;
       return;
     end
     sign(2);
+    if (trace) note($sformatf("reject flow %0d cause %0d", seen.flow, seen.cause));
     if (expected_rejects.size() == 0)
       fail($sformatf("unexpected reject: flow %0d slot %0d cause %0d", seen.flow, seen.slot, seen.cause));
     expected = expected_rejects.pop_front();
@@ -483,9 +537,12 @@ module canalo_sch_tb;
     if (!(disp_req_valid && disp_req_ready)) return;
     if (!request_active) fail("request taken while the bench offered none");
     request_taken  = 1'b1;
+    if (trace) note($sformatf("request thread %0d", request_thread));
     request.thread = request_thread;
-    request.at_edge =  edge_count;
+    request.at_edge = edge_count;
     outstanding.push_back(request);
+    request_edges.push_back(edge_count);
+    if (request_edges.size() > 1024) void'(request_edges.pop_front());
   endfunction
 
   function automatic void take_response();
@@ -496,6 +553,9 @@ module canalo_sch_tb;
       fail($sformatf("response for thread %0d flow %0d with no request waiting", disp_rsp_thread, disp_rsp_flow));
     request = outstanding.pop_front();
     sign(1);
+    if (trace)
+      note($sformatf("response thread %0d flow %0d class %0d, request taken at %0d", disp_rsp_thread, disp_rsp_flow,
+                     disp_rsp_class, request.at_edge));
     if (int'(disp_rsp_thread) != request.thread)
       fail($sformatf("response for thread %0d, but the oldest request is from thread %0d", disp_rsp_thread, request.thread));
     // The response left at the previous edge, which is the edge that the
@@ -509,6 +569,8 @@ module canalo_sch_tb;
     count_dispatch++;
     response_edges.push_back(edge_count);
     if (response_edges.size() > 8192) void'(response_edges.pop_front());
+    response_flows.push_back(int'(disp_rsp_flow));
+    if (response_flows.size() > 1024) void'(response_flows.pop_front());
   endfunction
 
   function automatic void drive_request();
@@ -940,6 +1002,12 @@ module canalo_sch_tb;
     return due_slot_at(now_value, int'($urandom_range(due_span(now_value) - 1, 0)));
   endfunction
 
+  // At both bank counts the bank is the low slot bits, and a window starts
+  // on a group boundary, so a rank keeps the bank of its slot.
+  function automatic int due_slot_in_bank(int rank, int bank);
+    return due_slot_at(now_value, (rank & ~(calendar_banks - 1)) | bank);
+  endfunction
+
   function automatic void flush_ingests();
     foreach (ingest_queue[index]) begin
       bucket_pending[model.bucket_index(ingest_queue[index].class_number, ingest_queue[index].slot)]--;
@@ -1091,6 +1159,7 @@ module canalo_sch_tb;
 
     $display("FIGURE dispatch_latency_cycles %0d", worst_latency);
     drain();
+    kept_bucket_order();
 
     hot_buckets(24);
     drain();
@@ -1168,8 +1237,8 @@ module canalo_sch_tb;
     wait_ready();
     if (!ingest_ready_with_valid || !request_ready_with_valid)
       fail("first cycle after the sweep carried no ingest or request");
-    if (ingest_ready_edge != request_ready_edge)
-      fail($sformatf("ing_ready and disp_req_ready rose %0d cycles apart", ingest_ready_edge - request_ready_edge));
+    note($sformatf("after the sweep ing_ready rose at %0d cycles and disp_req_ready at %0d",
+                   ingest_ready_edge - release_edge, request_ready_edge - release_edge));
     settle();
     ring_expect(REG_HORIZON, HORIZON_DEFAULT, "HORIZON after a core reset that hit a posted write");
 
@@ -1215,6 +1284,9 @@ module canalo_sch_tb;
     check_counters(1'b1);
 
     reset_races();
+    $display("FIGURE ready_rise_cycles %0d", ready_rise_worst);
+    note($sformatf("ready flags rose between %0d and %0d cycles after the core resets of this run",
+                   ready_rise_first, ready_rise_worst));
     finish_pass();
   endtask
 
@@ -1513,11 +1585,47 @@ module canalo_sch_tb;
 
     drain();
     counter_carry();
+    request_pool();
+    rejects_across_banks();
 
     hot_buckets(24);
     drain();
     check_counters(1'b0);
     finish_pass();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Request pool
+  // ---------------------------------------------------------------------------
+  // With nothing due every thread asks, so all 64 credits are held and
+  // ready must be 0. One answer returns one credit.
+  task automatic request_pool();
+    int     waited;
+    longint start_count;
+
+    request_matched = 1'b0;
+    request_credits = -1;
+    request_percent = 100;
+    waited = 0;
+    while (outstanding.size() < REQUEST_CREDITS) begin
+      cycles(1);
+      waited++;
+      if (waited > 400) fail($sformatf("only %0d requests taken with nothing due", outstanding.size()));
+    end
+    request_percent = 0;
+    cycles(8);
+    if (disp_req_ready) fail("disp_req_ready 1 with all 64 credits held by waiting requests");
+
+    start_count = responses;
+    void'(push_ingest(3, now_value));
+    wait_responses(start_count + 1, 200);
+    cycles(CREDIT_LAG);
+    if (!disp_req_ready) fail("disp_req_ready still 0 after one of 64 waiting requests was answered");
+    request_percent = 100;
+    cycles(8);
+    if (outstanding.size() != REQUEST_CREDITS) fail("the returned credit did not take a request");
+    request_percent = 0;
+    drain();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1673,6 +1781,7 @@ module canalo_sch_tb;
         fail($sformatf("overrun flow %0d not served one revolution later", overrun_flows[index]));
 
     drain();
+    pops_across_changes();
     now_jumps();
 
     hot_buckets(24);
@@ -1800,7 +1909,7 @@ module canalo_sch_tb;
     request_percent = 100;
     wait_responses(start_count + 20, 400);
     first_edge = response_edges[response_edges.size() - 20];
-    note($sformatf("20 pops from one bucket in %0d cycles", edge_count - first_edge + 1));
+    $display("FIGURE same_bucket_cycles %0d", edge_count - first_edge + 1);
     if (model.count[model.bucket_index(4, slot)] != 0) fail("bucket not empty after 20 pops");
 
     // Two pops from a bucket of three
@@ -1834,12 +1943,69 @@ module canalo_sch_tb;
     for (int index = 0; index < 30; index++) void'(push_ingest(index % 2 ? 5 : 0, slot + 8));
     drain();
 
+    pops_meet_ingest();
+
     for (int bank = 0; bank < 8; bank++) deep_bucket(slot - 200 + bank);
 
     hot_buckets(24);
     drain();
     check_counters(1'b1);
     finish_pass();
+  endtask
+
+  // Pops of one bucket meet an ingest to it. The ingest is accepted from
+  // four edges before the first request to twelve after, so that it lands
+  // on every stage of the first pops. Every second try puts two flows in a
+  // better bucket of another bank ahead, so the first pops of the bucket are
+  // found behind a bucket that keeps flows and must be undone while the
+  // ingest waits.
+  task automatic pops_meet_ingest();
+    int     bank;
+    int     slot;
+    int     ahead_slot;
+    int     flows;
+    int     bucket;
+    int     last;
+    longint start_count;
+
+    request_matched = 1'b0;
+    for (int offset = -4; offset <= 12; offset++) begin
+      for (int depth = 1; depth <= 3; depth++) begin
+        bank       = (offset + 4 + depth) % calendar_banks;
+        slot       = due_slot_in_bank(300 + 8 * depth, bank);
+        ahead_slot = due_slot_in_bank(100, (bank + 1) % calendar_banks);
+        bucket     = model.bucket_index(4, slot);
+        request_percent = 0;
+        for (int index = 0; index < depth; index++) void'(push_ingest(4, slot));
+        flows = depth + 1;
+        if ((offset + depth) % 2 == 0) begin
+          void'(push_ingest(4, ahead_slot));
+          void'(push_ingest(4, ahead_slot));
+          flows += 2;
+        end
+        settle();
+        start_count = responses;
+        if (offset < 0) begin
+          last = push_ingest(4, slot);
+          cycles(-offset);
+        end
+        request_credits = flows;
+        request_percent = 100;
+        if (offset >= 0) begin
+          cycles(offset);
+          last = push_ingest(4, slot);
+        end
+        wait_responses(start_count + flows, 400);
+        if (response_flows[response_flows.size() - 1] != last)
+          fail($sformatf("ingest at offset %0d from the first request: flow %0d should leave last, flow %0d did",
+                         offset, last, response_flows[response_flows.size() - 1]));
+        if (model.count[bucket] != 0) fail("bucket met by an ingest not empty after its pops");
+        request_credits = -1;
+        request_percent = 0;
+        cycles(8);
+      end
+    end
+    request_matched = 1'b1;
   endtask
 
   // Short class 7 chains on three buckets of one bank are popped back to
@@ -1947,6 +2113,7 @@ module canalo_sch_tb;
     for (int index = 0; index < 9; index++) void'(push_ingest(index % 8, now_value - index * GROUP_SLOTS));
     wait_responses(start_count + 16, 400);
     drain();
+    turns_on_one_bank();
 
     hot_buckets(24);
     drain();
@@ -2041,6 +2208,288 @@ module canalo_sch_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Selection order behind a bucket that keeps flows
+  // ---------------------------------------------------------------------------
+  // Bucket B holds two or three flows and three buckets in the other banks,
+  // ranked below it, hold one flow each. Back-to-back requests find the
+  // lower buckets while B's first pop is on its way, and those finds are
+  // wrong once B turns out to keep flows. The responses must still give B's
+  // flows first and then the others in selection order.
+  typedef struct {
+    int flow;
+    int class_number;
+    int rank;
+  } placed_t;
+
+  task automatic kept_bucket_order();
+    placed_t placed[$];
+    placed_t item;
+    int      order[$];
+    int      depth;
+    int      base_class;
+    int      base_rank;
+    int      bank;
+    int      total;
+    longint  start_count;
+
+    begin_at(14 * GROUP_SLOTS + 40);
+    request_matched = 1'b0;
+    for (int round = 0; round < 32; round++) begin
+      placed.delete();
+      depth      = round % 4 == 3 ? 3 : 2;
+      base_class = int'($urandom_range(CLASSES - 1, 1));
+      base_rank  = int'($urandom_range(due_span(now_value) - 4 * GROUP_SLOTS, 0));
+      bank       = round % calendar_banks;
+      request_percent = 0;
+
+      for (int index = 0; index < depth; index++) begin
+        item.flow         = push_ingest(base_class, due_slot_in_bank(base_rank, bank));
+        item.class_number = base_class;
+        item.rank         = (base_rank & ~(calendar_banks - 1)) | bank;
+        placed.push_back(item);
+      end
+
+      // C, D and E: the next slots of the same group, later groups, or lower classes
+      for (int other = 1; other <= 3; other++) begin
+        case (round % 3)
+          0: begin
+            item.class_number = base_class;
+            item.rank         = base_rank + 8 * other;
+          end
+          1: begin
+            item.class_number = base_class;
+            item.rank         = base_rank + GROUP_SLOTS * other + int'($urandom_range(GROUP_SLOTS - 1, 0));
+          end
+          default: begin
+            item.class_number = int'($urandom_range(base_class - 1, 0));
+            item.rank         = int'($urandom_range(due_span(now_value) - 1, 0));
+          end
+        endcase
+        item.rank = (item.rank & ~(calendar_banks - 1)) | ((bank + other) % calendar_banks);
+        if (item.rank >= due_span(now_value)) item.rank -= calendar_banks;
+        item.flow = push_ingest(item.class_number, due_slot_at(now_value, item.rank));
+        placed.push_back(item);
+      end
+      settle();
+
+      // Expected order: class first, then rank, then acceptance
+      order.delete();
+      for (int pass = 0; pass < placed.size(); pass++) begin
+        int best;
+        best = -1;
+        foreach (placed[index]) begin
+          if (placed[index].flow < 0) continue;
+          if (best < 0 || placed[index].class_number > placed[best].class_number
+              || (placed[index].class_number == placed[best].class_number && placed[index].rank < placed[best].rank))
+            best = index;
+        end
+        order.push_back(placed[best].flow);
+        placed[best].flow = -1;
+      end
+
+      total = order.size();
+      start_count = responses;
+      request_credits = total;
+      request_percent = 100;
+      wait_responses(start_count + total, 400);
+      for (int index = 1; index < total; index++)
+        if (request_edges[request_edges.size() - total + index] != request_edges[request_edges.size() - total + index - 1] + 1)
+          fail($sformatf("round %0d: requests not taken on consecutive edges", round));
+      for (int index = 0; index < total; index++)
+        if (response_flows[response_flows.size() - total + index] != order[index])
+          fail($sformatf("round %0d: response %0d carries flow %0d, expected flow %0d", round, index,
+                         response_flows[response_flows.size() - total + index], order[index]));
+      request_credits = -1;
+      request_percent = 0;
+      cycles(12);
+    end
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Ingest against back-to-back pops on its bank
+  // ---------------------------------------------------------------------------
+  // Every bank-b slot of ten window groups holds a class 7 flow, so with
+  // requests always waiting the pops go to bank b on every cycle they can,
+  // and the select table is full of settled groups. Class 7 ingests to bank
+  // b, one into an empty group ahead of every entry and one into the group
+  // being popped, must win the bank in time for the visibility bound.
+  localparam int TURN_GROUPS = 10;
+  localparam int TURN_SLOTS  = 8;
+
+  task automatic turns_on_one_bank();
+    int     bank;
+    int     rank;
+    int     waited;
+
+    begin_at(6 * GROUP_SLOTS + 63);
+    for (int round = 0; round < 2 * calendar_banks; round++) begin
+      bank = round % calendar_banks;
+      request_percent = 0;
+      for (int group = 2; group < 2 + TURN_GROUPS; group++)
+        for (int index = 0; index < TURN_SLOTS; index++)
+          void'(push_ingest(7, due_slot_in_bank(group * GROUP_SLOTS + index * calendar_banks, bank)));
+      settle();
+
+      request_credits = -1;
+      request_matched = 1'b1;
+      request_percent = 100;
+      cycles(4 + round * 2);
+      rank = (round / calendar_banks) * GROUP_SLOTS + int'($urandom_range(GROUP_SLOTS - 1, 0));
+      void'(push_ingest(7, due_slot_in_bank(rank, bank)));
+      void'(push_ingest(7, due_slot_in_bank(2 * GROUP_SLOTS + int'($urandom_range(GROUP_SLOTS - 1, 0)), bank)));
+      wait_ingests();
+      waited = 0;
+      while (model.flows_held > 0) begin
+        cycles(8);
+        waited += 8;
+        if (waited > 4000) fail($sformatf("round %0d: %0d flows never dispatched", round, model.flows_held));
+      end
+      request_percent = 0;
+      cycles(16);
+    end
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Reject order across banks
+  // ---------------------------------------------------------------------------
+  // Two full buckets in different banks take ingests on consecutive edges,
+  // while back-to-back pops go to the first one's bank. The first ingest
+  // loses its bank to the pops and the second finds its bank free, yet the
+  // rejects must leave in acceptance order. Some rounds add a horizon reject
+  // behind or between them.
+  localparam int REJECT_POPS = 24;
+
+  task automatic rejects_across_banks();
+    int     full_slot [];
+    int     first_bank;
+    int     second_bank;
+    longint start_count;
+
+    request_percent = 0;
+    begin_at(11 * GROUP_SLOTS + 63);
+    full_slot = new[calendar_banks];
+    for (int bank = 0; bank < calendar_banks; bank++) begin
+      full_slot[bank] = due_slot_in_bank(5 * GROUP_SLOTS + 8 * bank, bank);
+      for (int index = 0; index < BUCKET_DEPTH; index++) void'(push_ingest(0, full_slot[bank]));
+    end
+    settle();
+
+    for (int round = 0; round < 4 * calendar_banks; round++) begin
+      first_bank  = round % calendar_banks;
+      second_bank = (first_bank + 1 + round / calendar_banks) % calendar_banks;
+      if (second_bank == first_bank) second_bank = (first_bank + 1) % calendar_banks;
+      request_percent = 0;
+      for (int index = 0; index < REJECT_POPS; index++)
+        void'(push_ingest(7, due_slot_in_bank(index * calendar_banks, first_bank)));
+      settle();
+
+      // Class 0 never outranks the class 7 flows, so the full buckets stay full
+      start_count = responses;
+      request_credits = REJECT_POPS;
+      request_matched = 1'b0;
+      request_percent = 100;
+      cycles(round % 8);
+      void'(push_ingest(0, full_slot[first_bank]));
+      if (round % 3 == 2) void'(push_ingest(1, pick_slot(KIND_REJECT)));
+      void'(push_ingest(0, full_slot[second_bank]));
+      if (round % 3 == 1) void'(push_ingest(2, pick_slot(KIND_REJECT)));
+      wait_ingests();
+      for (int index = round % 3 == 0 ? 1 : 2; index > 0; index--)
+        if (ingest_edges[ingest_edges.size() - index] != ingest_edges[ingest_edges.size() - index - 1] + 1)
+          fail($sformatf("round %0d: ingests not taken on consecutive edges", round));
+      wait_rejects();
+      wait_responses(start_count + REJECT_POPS, 400);
+      request_credits = -1;
+      request_percent = 0;
+      cycles(8);
+    end
+    request_matched = 1'b1;
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Pops across a group change and across table retires
+  // ---------------------------------------------------------------------------
+  // Back-to-back pops are in flight when now_slot enters the next group, so
+  // the oldest group, with pops of its own still on their way, leaves the
+  // window while its entry waits for their flags. Then more due groups than
+  // the six table entries are served while new groups that outrank every
+  // entry keep arriving, so entries with pops in flight are due for retire.
+  // CNT_OVERRUN is left open, because the last flows of a leaving group may
+  // be in flight at the change, and is cleared afterwards.
+  localparam int RETIRE_GROUPS = 10;
+
+  task automatic pops_across_changes();
+    int     slot;
+    int     class_number;
+    int     waited;
+
+    begin_at(20 * GROUP_SLOTS + 60);
+
+    // Group changes
+    for (int round = 0; round < 12; round++) begin
+      request_percent = 0;
+      for (int index = 0; index < 6; index++) begin
+        class_number = index % 2 == 0 ? 7 : 2 + round % 4;
+        void'(push_ingest(class_number, due_slot_in_bank(index * 8 + round % 8, index % calendar_banks)));
+      end
+      void'(push_ingest(7, due_slot_at(now_value, 9)));
+      for (int group = 1; group < WINDOW_GROUPS; group++)
+        void'(push_ingest(5, due_slot_in_bank(group * GROUP_SLOTS + 3 * group, group % calendar_banks)));
+      void'(push_ingest(6, now_value));
+      settle();
+
+      request_credits = -1;
+      request_matched = 1'b1;
+      request_percent = 100;
+      cycles(round % 10);
+      set_now((now_value | (GROUP_SLOTS - 1)) + 1 + round % 3);
+      cycles(VISIBILITY_CYCLES + 40);
+      request_percent = 0;
+      drain();
+      set_now(now_value | (GROUP_SLOTS - 4));
+    end
+
+    // Retires of a full table
+    for (int round = 0; round < 16; round++) begin
+      request_percent = 0;
+      class_number = 2 + round % 3;
+      for (int group = 4; group < 4 + RETIRE_GROUPS; group++) begin
+        slot = due_slot_in_bank(group * GROUP_SLOTS + (group * 13 + round) % GROUP_SLOTS, group % calendar_banks);
+        void'(push_ingest(class_number, slot));
+        if ((group + round) % 3 == 0) void'(push_ingest(class_number, slot));
+      end
+      settle();
+
+      request_credits = -1;
+      request_matched = 1'b1;
+      request_percent = 100;
+      for (int step = 0; step < 4; step++) begin
+        cycles(round % 4 + 1);
+        if (round % 2 == 0)
+          void'(push_ingest(class_number, due_slot_at(now_value, step * GROUP_SLOTS + int'($urandom_range(GROUP_SLOTS - 1, 0)))));
+        else
+          void'(push_ingest(7, due_slot_at(now_value, int'($urandom_range(due_span(now_value) - 1, 0)))));
+      end
+      wait_ingests();
+      waited = 0;
+      while (model.flows_held > 0) begin
+        cycles(8);
+        waited += 8;
+        if (waited > 2000) fail($sformatf("round %0d: %0d flows never dispatched", round, model.flows_held));
+      end
+      request_percent = 0;
+      cycles(16);
+    end
+    drain();
+
+    // Overruns of the changes above are free, so the count starts again
+    ring_write_done(REG_CNT_OVERRUN, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Random mixed traffic
   // ---------------------------------------------------------------------------
   task automatic test_random();
@@ -2081,6 +2530,7 @@ module canalo_sch_tb;
     $assertoff;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
     void'($urandom(seed));
     if (test_name == "limits") watchdog_ns = 200000;
     fork

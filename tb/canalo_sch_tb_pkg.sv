@@ -17,10 +17,12 @@ package canalo_sch_tb_pkg;
   localparam int BUCKET_DEPTH      = 63;
   localparam int HORIZON_DEFAULT   = 1023;
   localparam int SWEEP_CYCLES      = 256;
-  localparam int REJECT_CAPACITY   = 33;
+  localparam int READY_RISE_LAST   = 272;
+  localparam int REQUEST_CREDITS   = 64;
+  localparam int REJECT_CAPACITY   = 32 + 4;
   localparam int LATENCY_BOUND     = 9;
   localparam int RATE_MIN_PERMILLE = 900;
-  localparam int RATE_MIN_4BANKS    = 800;
+  localparam int RATE_MIN_4BANKS   = 800;
 
   // A flow or a change of now_slot is seen by every response that leaves this
   // many edges later. Within that time a response may still carry a flow

@@ -12,7 +12,7 @@ from pathlib import Path
 
 UNITS = ("_permille", "_cycles", "_ns")
 REPORTED = ("dispatch_rate_permille", "dispatch_latency_cycles", "sparse_dispatch_rate_permille",
-            "jump_response_gap_cycles")
+            "jump_response_gap_cycles", "same_bucket_cycles", "ready_rise_cycles")
 FAILURES = re.compile(r"BENCH FAIL|%Error|Assertion failed|\$error|%Fatal")
 
 # Flops, memories and unset bench variables start random, as in the sign-off's
