@@ -119,6 +119,7 @@ module enq_pipe #(
   // of the 15 older groups of the window, or in the current group at or
   // before now. Later slots of the current group are future and must pass
   // the horizon.
+  logic [9:0]  horizon_c;
   logic [10:0] distance;
   logic [10:0] behind;
   logic        future;
@@ -126,9 +127,15 @@ module enq_pipe #(
   logic        x_reject;
   logic [1:0]  x_macro;
 
+  // Local copy of the ring register, which lies far from the centre. A
+  // write takes effect one cycle later, well inside the datasheet's window.
+  always_ff @(posedge clk) begin
+    horizon_c <= horizon;
+  end
+
   assign distance = x_slot - now_c;
   assign behind   = now_c - x_slot;
-  assign future   = distance != 11'd0 && distance <= {1'b0, horizon};
+  assign future   = distance != 11'd0 && distance <= {1'b0, horizon_c};
   assign late     = behind <= 11'd960 + {5'd0, now_c[5:0]};
   assign x_reject = !future && !late;
   assign x_macro  = link_macro(x_flow);
@@ -407,8 +414,11 @@ module enq_pipe #(
     end
   end
 
+  // I loads whatever head is present, whether or not it leaves, because
+  // leave settles late in the cycle. Every reader of I is qualified by
+  // i_valid or by the bank's ingest_valid.
   always_ff @(posedge clk) begin
-    if (leave) begin
+    if (head_valid) begin
       i_reject <= head_reject;
       i_macro  <= head_macro;
       i_flow   <= head_flow;
