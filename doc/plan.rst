@@ -309,8 +309,9 @@ stages are listed below for an ingest that issues at once.
 ====  =====  ============  ===================================================================
 Edge  Stage  Region        Work
 ====  =====  ============  ===================================================================
-0     E1     east box      ingest input register
+0     E1     east box      ingest input register, link macro of the flow
 1     X      centre        ingest input register of the centre, horizon check against ``now_c``
+                           and a local copy of ``HORIZON``
 2     I      centre        skid entry or bypass, issue register to one bank
 3     C      bank channel  bank command register
 4     O      bank channel  operation register, calendar macro latches the word address

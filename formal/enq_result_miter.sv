@@ -13,6 +13,7 @@ module enq_result_miter #(
   input logic                          port_enable,
   input logic                          e1_valid,
   input logic [12:0]                   e1_flow,
+  input logic [1:0]                    e1_macro,
   input logic [2:0]                    e1_class,
   input logic [10:0]                   e1_slot,
   input logic [19:0]                   e1_handle,
@@ -86,6 +87,7 @@ module enq_result_miter #(
     .port_enable      (port_enable),
     .e1_valid         (e1_valid),
     .e1_flow          (e1_flow),
+    .e1_macro         (e1_macro),
     .e1_class         (e1_class),
     .e1_slot          (e1_slot),
     .e1_handle        (e1_handle),
@@ -142,6 +144,7 @@ module enq_result_miter #(
     .port_enable      (port_enable),
     .e1_valid         (e1_valid),
     .e1_flow          (e1_flow),
+    .e1_macro         (e1_macro),
     .e1_class         (e1_class),
     .e1_slot          (e1_slot),
     .e1_handle        (e1_handle),
@@ -221,6 +224,8 @@ module enq_result_miter #(
     if (!first) begin
       state_x_valid: assert (u_original.x_valid == u_mutant.x_valid);
       state_x_flow: assert (u_original.x_flow == u_mutant.x_flow);
+      state_x_macro: assert (u_original.x_macro == u_mutant.x_macro);
+      state_horizon_c: assert (u_original.horizon_c == u_mutant.horizon_c);
       state_x_class: assert (u_original.x_class == u_mutant.x_class);
       state_x_slot: assert (u_original.x_slot == u_mutant.x_slot);
       state_x_handle: assert (u_original.x_handle == u_mutant.x_handle);

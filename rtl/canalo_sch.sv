@@ -120,6 +120,7 @@ module canalo_sch #(
 
   logic        e1_valid;
   logic [12:0] e1_flow;
+  logic [1:0]  e1_macro;
   logic [2:0]  e1_class;
   logic [10:0] e1_slot;
   logic [19:0] e1_handle;
@@ -276,6 +277,7 @@ module canalo_sch #(
     .rej_cause     (rej_cause),
     .e1_valid      (e1_valid),
     .e1_flow       (e1_flow),
+    .e1_macro      (e1_macro),
     .e1_class      (e1_class),
     .e1_slot       (e1_slot),
     .e1_handle     (e1_handle),
@@ -405,6 +407,7 @@ module canalo_sch #(
     .port_enable      (port_enable),
     .e1_valid         (e1_valid),
     .e1_flow          (e1_flow),
+    .e1_macro         (e1_macro),
     .e1_class         (e1_class),
     .e1_slot          (e1_slot),
     .e1_handle        (e1_handle),

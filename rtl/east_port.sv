@@ -26,6 +26,7 @@ module east_port #(
 
   output logic        e1_valid,
   output logic [12:0] e1_flow,
+  output logic [1:0]  e1_macro,
   output logic [2:0]  e1_class,
   output logic [10:0] e1_slot,
   output logic [19:0] e1_handle,
@@ -40,6 +41,14 @@ module east_port #(
   localparam int STORE_ENTRIES = REJECT_FIFO - 1;
   localparam int INDEX_BITS    = STORE_ENTRIES > 1 ? $clog2(STORE_ENTRIES) : 1;
   localparam int COUNT_BITS    = $clog2(STORE_ENTRIES + 1);
+
+  // Link macro of a flow. The low bit pairs of the flow number are folded
+  // together, so flows numbered at a regular stride still spread over the
+  // four macros. It is taken here, ahead of E1, because the skid head's
+  // link check in the centre cannot wait for it.
+  function automatic logic [1:0] link_macro(input logic [12:0] flow);
+    return flow[1:0] ^ flow[3:2] ^ flow[5:4] ^ flow[7:6] ^ flow[9:8] ^ flow[11:10] ^ {1'b0, flow[12]};
+  endfunction
 
   // ---------------------------------------------------------------------------
   // E1 ingest register
@@ -66,6 +75,7 @@ module east_port #(
   always_ff @(posedge clk) begin
     if (transfer) begin
       e1_flow   <= ing_flow;
+      e1_macro  <= link_macro(ing_flow);
       e1_class  <= ing_class;
       e1_slot   <= ing_slot;
       e1_handle <= ing_handle;

@@ -22,6 +22,7 @@ module enq_pipe #(
 
   input  logic                                  e1_valid,
   input  logic [12:0]                           e1_flow,
+  input  logic [1:0]                            e1_macro,
   input  logic [2:0]                            e1_class,
   input  logic [10:0]                           e1_slot,
   input  logic [19:0]                           e1_handle,
@@ -77,19 +78,13 @@ module enq_pipe #(
   localparam int SKID_BITS   = $clog2(SKID_ENTRIES);
   localparam int CREDIT_BITS = $clog2(ING_CREDITS + 1);
 
-  // Link macro of a flow. The low bit pairs of the flow number are folded
-  // together, so flows numbered at a regular stride still spread over the
-  // four macros. The word address in the macro stays flow[12:2].
-  function automatic logic [1:0] link_macro(input logic [12:0] flow);
-    return flow[1:0] ^ flow[3:2] ^ flow[5:4] ^ flow[7:6] ^ flow[9:8] ^ flow[11:10] ^ {1'b0, flow[12]};
-  endfunction
-
   // ---------------------------------------------------------------------------
   // X input register
   // ---------------------------------------------------------------------------
 
   logic        x_valid;
   logic [12:0] x_flow;
+  logic [1:0]  x_macro;
   logic [2:0]  x_class;
   logic [10:0] x_slot;
   logic [19:0] x_handle;
@@ -105,6 +100,7 @@ module enq_pipe #(
   always_ff @(posedge clk) begin
     if (e1_valid) begin
       x_flow   <= e1_flow;
+      x_macro  <= e1_macro;
       x_class  <= e1_class;
       x_slot   <= e1_slot;
       x_handle <= e1_handle;
@@ -125,7 +121,6 @@ module enq_pipe #(
   logic        future;
   logic        late;
   logic        x_reject;
-  logic [1:0]  x_macro;
 
   // Local copy of the ring register, which lies far from the centre. A
   // write takes effect one cycle later, well inside the datasheet's window.
@@ -138,7 +133,6 @@ module enq_pipe #(
   assign future   = distance != 11'd0 && distance <= {1'b0, horizon_c};
   assign late     = behind <= 11'd960 + {5'd0, now_c[5:0]};
   assign x_reject = !future && !late;
-  assign x_macro  = link_macro(x_flow);
 
   // ---------------------------------------------------------------------------
   // Skid queue
