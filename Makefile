@@ -6,8 +6,8 @@ DESIGN         := canalo_sch
 BUILD          := build/$(DESIGN)
 CALENDAR_BANKS ?= 8
 NUM_THREADS    ?= 12
-STATION_HOLDS  ?= 0
-export CALENDAR_BANKS NUM_THREADS STATION_HOLDS
+PLACE_REGIONS  ?= 0
+export CALENDAR_BANKS NUM_THREADS PLACE_REGIONS
 
 .PHONY: all bench mutants coverage ci signoff signoff-early model views clean
 

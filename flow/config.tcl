@@ -109,24 +109,24 @@ set hold_buffer     BUFx2_ASAP7_75t_L
 # netlist, so repair after placement keeps a fifth of it in hand.
 set slew_margin_pct 20
 
-# Bus stations held at their planned places in placement (station_place.tcl):
-# 1 fixes the centre stations on a grid before global placement, 2 keeps
-# them inside their boxes after it. Both are trials (runs/bus_stations.rst).
-set station_holds 0
-if {[info exists ::env(STATION_HOLDS)]} {
-    set station_holds $::env(STATION_HOLDS)
+# Cells held in their regions and station boxes during placement
+# (station_place.tcl). The holds leave the placement 280 ps further from
+# timing than free timing-driven placement (runs/registered_crossings.rst),
+# so they are off by default until a placement with them closes.
+set place_regions 0
+if {[info exists ::env(PLACE_REGIONS)]} {
+    set place_regions $::env(PLACE_REGIONS)
 }
 
-# Paths into and out of the calendar and link macros tightened by this much
-# (ps) during global placement only, so that the timing-driven placer
-# weights the bank and link ways. A trial, off at 0 (runs/bus_stations.rst).
-set bus_budget_ps 0
-if {[info exists ::env(BUS_BUDGET_PS)]} {
-    set bus_budget_ps $::env(BUS_BUDGET_PS)
-}
-set bus_budget_weight 1.9
-if {[info exists ::env(BUS_BUDGET_WEIGHT)]} {
-    set bus_budget_weight $::env(BUS_BUDGET_WEIGHT)
+# Regions that stay groups of the global placer, which keeps a group's
+# cells inside its boxes. With groups the placer stopped on divergence
+# (GPL-0307) in five of six runs, so by default none is kept, and every
+# cell is pulled into its region after global placement (station_place.tcl).
+# Note that the placer spreads a group over the bounding box of its boxes
+# (19,142 um2 for a bank region of 7,127 um2), macros included.
+set place_region_groups {}
+if {[info exists ::env(PLACE_REGION_GROUPS)]} {
+    set place_region_groups $::env(PLACE_REGION_GROUPS)
 }
 
 # Port register groups placed together and clocked from a branch of their

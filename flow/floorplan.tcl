@@ -83,18 +83,10 @@ set core_y1 [microns [$core yMax]]
 # Every macro has its pins on the left edge in R0. A macro on the west side of
 # its channel is mirrored (MY), so that both face the channel.
 
+# Macros in order of their global bank or link index, which the channel
+# names of the plan give (u_east_banks.g_bank[0] is bank 4 at eight banks)
 proc macros_of {master_name} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $master_name} {
-            lappend found [list [$inst getName] $inst]
-        }
-    }
-    set sorted {}
-    foreach entry [lsort -dictionary -index 0 $found] {
-        lappend sorted [lindex $entry 1]
-    }
-    return $sorted
+    return [lmap entry [plan_macros $master_name] {lindex $entry 2}]
 }
 
 proc master_size {master_name} {
@@ -248,6 +240,29 @@ place_pins \
     -ver_layers $pin_layer_ns \
     -min_distance 2 \
     -min_distance_in_tracks
+
+# =============================================================================
+# Regions and station boxes
+# =============================================================================
+# Each region of the plan and each station box becomes a region of the
+# database. Placement fills them with the plan's cells.
+foreach {name boxes} [plan_region_boxes] {
+    set region [odb::dbRegion_create $block region_$name]
+    foreach box $boxes {
+        odb::dbBox_create $region {*}$box
+    }
+    puts [format "floorplan: region %-12s %s" $name [join [lmap box $boxes {
+        format "(%.3f %.3f %.3f %.3f)" {*}[lmap value $box {microns $value}]
+    }] " "]]
+}
+dict for {name box} [plan_station_boxes] {
+    lassign $box x0 y0 x1 y1 region_name
+    set region [odb::dbRegion_create $block station_$name]
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    puts [format "floorplan: station box %-18s (%.3f %.3f %.3f %.3f) in %s, middle (%.1f, %.1f)" $name \
+        [microns $x0] [microns $y0] [microns $x1] [microns $y1] $region_name \
+        [microns [expr {($x0 + $x1) / 2}]] [microns [expr {($y0 + $y1) / 2}]]]
+}
 
 # =============================================================================
 # Fabric tracks on M7

@@ -1,493 +1,778 @@
 # -----------------------------------------------------------------------------
-# station_place.tcl  Bus stations held at their planned places
+# station_place.tcl  Cells held in their regions and station boxes
 # -----------------------------------------------------------------------------
-# Sourced by place.tcl twice: with station_step set to "anchor" before global
-# placement and to "release" after it.
 source $flow_dir/bus_plan.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-lassign [floorplan_regions] band_y0 band_y1 channels
-set core [$block getCoreArea]
 
-# =============================================================================
-# Station members
-# =============================================================================
-# Netlist names lose their cell suffix and bit index before matching, and
-# brackets in a pattern are literal.
-proc station_base_name {inst} {
-    set name [string map {\\ {}} [$inst getName]]
-    regsub {\$_.*$} $name {} name
-    regsub {\[[0-9]+\]$} $name {} name
-    return $name
+proc is_register {inst} {
+    return [regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]
 }
 
-proc station_members {patterns index} {
-    set found {}
-    set globs [lmap pattern $patterns {
-        string map {[ \\[ ] \\]} [string map [list % $index] $pattern]
-    }]
-    foreach inst [[ord::get_db_block] getInsts] {
+proc is_buffer {inst} {
+    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+# Signal pins that carry data (clock, scan and supply pins are left out)
+proc data_pin {iterm} {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL" || [$mterm getName] in {CLK SE SI clk rclk wclk}} {
+        return 0
+    }
+    set net [$iterm getNet]
+    return [expr {$net ne "NULL" && ![regexp {rst|scan_en} [$net getName]]}]
+}
+
+# =============================================================================
+# Groups before global placement
+# =============================================================================
+if {$station_step eq "groups"} {
+    interp recursionlimit {} 20000
+
+    # Groups of the regions written by the floorplan
+    set region_names [lmap {name boxes} $regions {set name}]
+    set group_of_region [dict create]
+    foreach name $region_names {
+        set region [$block findRegion region_$name]
+        if {$region eq "NULL"} {
+            error "station_place: the floorplan has no region $name"
+        }
+        dict set group_of_region $name [odb::dbGroup_create $region $name]
+    }
+    set group_of [dict create]
+    set home [dict create]
+
+    # Station cells
+    set station_count 0
+    foreach {station region box patterns} $stations {
+        if {$box eq "region"} continue
+        set indices [expr {[string first % $box] >= 0 ? [plan_indices $patterns] : [list ""]}]
+        foreach index $indices {
+            set key [string map [list % $index] $box]
+            set region [$block findRegion station_$key]
+            if {$region eq "NULL"} {
+                error "station_place: the floorplan has no station box $key"
+            }
+            set group [$block findGroup station_$key]
+            if {$group eq "NULL"} {
+                set group [odb::dbGroup_create $region station_$key]
+            }
+            set registers [plan_members $patterns $index]
+            if {![llength $registers]} {
+                puts "station_place: warning, station $station $index has no registers"
+            }
+            set cells [plan_station_cells $registers]
+            foreach inst $cells {
+                if {[dict exists $group_of $inst]} continue
+                $group addInst $inst
+                dict set group_of $inst $group
+                dict set home $inst [lindex [dict get [plan_station_boxes] $key] 4]
+                incr station_count
+            }
+        }
+    }
+    puts "station_place: $station_count cells in [llength [$block getGroups]] groups before the regions"
+
+    # Registers and macros by name
+    set register_regions [plan_register_regions]
+    set unplaced {}
+    foreach entry [plan_registers] {
+        set inst [lindex $entry 0]
+        if {[dict exists $group_of $inst]} continue
+        if {![dict exists $register_regions $inst]} {
+            lappend unplaced [lindex $entry 1 2]
+            continue
+        }
+        set region [dict get $register_regions $inst]
+        [dict get $group_of_region $region] addInst $inst
+        dict set group_of $inst [dict get $group_of_region $region]
+        dict set home $inst $region
+    }
+    if {[llength $unplaced]} {
+        puts "station_place: warning, [llength $unplaced] registers in no region, such as [lrange [lsort -unique $unplaced] 0 9]"
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [string map {\\ {}} [$inst getName]]
+        foreach {region patterns} $region_registers {
+            foreach pattern $patterns {
+                if {[string match [string map {[ \\[ ] \\]} [lindex [split $pattern @] 0]] $name]} {
+                    dict set home $inst $region
+                    break
+                }
+            }
+            if {[dict exists $home $inst]} break
+        }
+    }
+
+    # Ports by their pin group
+    set port_region [dict create]
+    foreach bterm [$block getBTerms] {
+        foreach {group region} $pin_regions {
+            foreach {name edge span patterns} $pin_groups {
+                if {$name ne $group} continue
+                foreach pattern $patterns {
+                    if {[string match $pattern [$bterm getName]]} {
+                        dict set port_region [$bterm getName] $region
+                    }
+                }
+            }
+        }
+    }
+
+    # Logic cells by the regions that their loads reach, through logic
+    set bit_of [dict create]
+    set bit 1
+    foreach name $region_names {
+        dict set bit_of $name $bit
+        set bit [expr {$bit << 1}]
+    }
+    proc end_bits {inst direction} {
+        upvar #0 reach_memo_$direction memo
+        if {[info exists memo($inst)]} {
+            return $memo($inst)
+        }
+        set memo($inst) 0
+        set bits 0
+        foreach iterm [$inst getITerms] {
+            if {![data_pin $iterm]} continue
+            if {$direction eq "forward" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            foreach bterm [$net getBTerms] {
+                if {[dict exists $::port_region [$bterm getName]]} {
+                    set bits [expr {$bits | [dict get $::bit_of [dict get $::port_region [$bterm getName]]]}]
+                }
+            }
+            foreach other [$net getITerms] {
+                if {$direction eq "forward" ? ![$other isInputSignal] : ![$other isOutputSignal]} continue
+                if {![data_pin $other]} continue
+                set cell [$other getInst]
+                if {$cell eq $inst} continue
+                if {[dict exists $::home $cell]} {
+                    set bits [expr {$bits | [dict get $::bit_of [dict get $::home $cell]]}]
+                } elseif {![is_register $cell] && ![[$cell getMaster] isBlock]} {
+                    set bits [expr {$bits | [end_bits $cell $direction]}]
+                }
+            }
+        }
+        set memo($inst) $bits
+        return $bits
+    }
+    proc single_region {bits} {
+        foreach {name bit} $::bit_of {
+            if {$bits == $bit} {
+                return $name
+            }
+        }
+        return ""
+    }
+
+    # A cell whose loads lie in several regions goes to the region of its
+    # drivers. Global placement diverged with such cells left free, so the
+    # few that remain (logic shared by regions) go to the first region that
+    # they reach.
+    set counts [dict create loads 0 drivers 0 shared_buffers 0 shared_logic 0]
+    set shared_by [dict create]
+    foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || ![regexp {^(DFF|SDF)} [$master getName]]} continue
-        set name [station_base_name $inst]
-        foreach glob $globs {
-            if {[string match $glob $name]} {
-                lappend found $inst
+        if {[dict exists $group_of $inst] || [$master isBlock] || [is_register $inst]
+            || [$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} continue
+        set forward [end_bits $inst forward]
+        set region [single_region $forward]
+        set reason loads
+        if {$region eq ""} {
+            set region [single_region [end_bits $inst backward]]
+            set reason drivers
+        }
+        if {$region eq ""} {
+            set bits [expr {$forward ? $forward : [end_bits $inst backward]}]
+            foreach name $region_names {
+                if {$bits & [dict get $bit_of $name]} {
+                    set region $name
+                    break
+                }
+            }
+            set reason [expr {[is_buffer $inst] ? "shared_buffers" : "shared_logic"}]
+            set reached [lmap name $region_names {expr {$bits & [dict get $bit_of $name] ? $name : [continue]}}]
+            dict incr shared_by [join $reached +]
+        }
+        if {$region eq ""} {
+            set region centre
+        }
+        dict incr counts $reason
+        [dict get $group_of_region $region] addInst $inst
+        dict set group_of $inst [dict get $group_of_region $region]
+    }
+    puts "station_place: logic cells placed by the region of their loads [dict get $counts loads],\
+of their drivers [dict get $counts drivers], shared by regions [dict get $counts shared_logic] and\
+[dict get $counts shared_buffers] buffers"
+    dict for {regions count} $shared_by {
+        puts "station_place: $count cells reach $regions"
+    }
+
+    set held_by [dict create]
+    set held_names [dict create]
+    dict for {inst group} $group_of {
+        dict set held_by $inst [$group getName]
+        dict set held_names [$inst getName] [$group getName]
+    }
+
+    # Global placement fails on a group without cells
+    foreach group [$block getGroups] {
+        if {![llength [$group getInsts]]} {
+            puts "station_place: [$group getName] has no cells"
+            odb::dbGroup_destroy $group
+        }
+    }
+
+    # Load of each region against its area
+    foreach group [$block getGroups] {
+        set area 0.0
+        foreach inst [$group getInsts] {
+            set master [$inst getMaster]
+            set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        }
+        set space 0.0
+        foreach box [[$group getRegion] getBoundaries] {
+            set space [expr {$space + [$box getDX] * [$box getDY] / double($dbu * $dbu)}]
+        }
+        puts [format "station_place: %-24s %6d cells %8.1f um2 in %8.1f um2 (%.0f%%)" [$group getName] \
+            [llength [$group getInsts]] $area $space [expr {100.0 * $area / max($space, 1.0)}]]
+    }
+}
+
+# =============================================================================
+# Boxes of each holder
+# =============================================================================
+# The groups step records the holder of every cell, a region or a station
+# box, which stays after the groups are removed.
+proc holder_boxes {name} {
+    set region [[ord::get_db_block] findRegion [expr {[string match station_* $name] ? $name : "region_$name"}]]
+    return [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+}
+
+proc holders {} {
+    set result [dict create]
+    dict for {inst name} $::held_by {
+        dict lappend result $name $inst
+    }
+    return $result
+}
+
+# Nearest place of a cell inside some boxes, or "" where it is inside
+proc nearest_inside {inst boxes} {
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set new_x [expr {min(max($x, $x0), $x1 - [$master getWidth])}]
+        set new_y [expr {min(max($y, $y0), $y1 - [$master getHeight])}]
+        set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $new_x $new_y]
+        }
+    }
+    return [expr {[lindex $best 0] > 0 ? [lrange $best 1 2] : ""}]
+}
+
+# Region of a holder, the enclosing region for a station box
+proc holder_region {name} {
+    if {![string match station_* $name]} {
+        return $name
+    }
+    return [lindex [dict get [plan_station_boxes] [string range $name 8 end]] 4]
+}
+
+# =============================================================================
+# Parts of split regions
+# =============================================================================
+# A link region and the east port region are two boxes, above and below the
+# band. Pulled to the nearer box, the link logic was split between them, and
+# a path from a write buffer entry to P7 crossed the band six times
+# (-2.39 ns). Registers and fixed station cells therefore take the part
+# nearest to them, and each logic cell the part of most of the registers
+# that it feeds, so that a path crosses the band at most once.
+if {$station_step eq "hold" && ![info exists part_of]} {
+    set parts_of_region [dict create]
+    foreach name [lsort -unique [lmap {inst name} $held_by {holder_region $name}]] {
+        set parts {}
+        foreach box [holder_boxes $name] {
+            lassign $box x0 y0 x1 y1
+            set joined -1
+            for {set index 0} {$index < [llength $parts]} {incr index} {
+                foreach other [lindex $parts $index] {
+                    lassign $other other_x0 other_y0 other_x1 other_y1
+                    if {$x0 <= $other_x1 && $other_x0 <= $x1 && $y0 <= $other_y1 && $other_y0 <= $y1} {
+                        set joined $index
+                    }
+                }
+            }
+            if {$joined < 0} {
+                lappend parts [list $box]
+            } else {
+                lset parts $joined [concat [lindex $parts $joined] [list $box]]
+            }
+        }
+        if {[llength $parts] > 1} {
+            dict set parts_of_region $name $parts
+        }
+    }
+
+    # Nearest part to start from
+    set part_of [dict create]
+    set fixed [dict create]
+    dict for {inst name} $held_by {
+        set region [holder_region $name]
+        if {![dict exists $parts_of_region $region]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest ""
+        set index 0
+        foreach part [dict get $parts_of_region $region] {
+            foreach box $part {
+                lassign $box x0 y0 x1 y1
+                set distance [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+                if {$nearest eq "" || $distance < $nearest} {
+                    set nearest $distance
+                    dict set part_of $inst $index
+                }
+            }
+            incr index
+        }
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+            dict set fixed $inst 1
+        }
+    }
+
+    # Registers reached forward through logic of the same region
+    proc load_registers {inst} {
+        upvar #0 load_register_memo memo
+        if {[info exists memo($inst)]} {
+            return $memo($inst)
+        }
+        set memo($inst) {}
+        set found [dict create]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || ![data_pin $iterm]} continue
+            foreach other [[$iterm getNet] getITerms] {
+                if {![$other isInputSignal] || ![data_pin $other]} continue
+                set cell [$other getInst]
+                if {![dict exists $::part_of $cell]} continue
+                if {[is_register $cell] || [dict exists $::fixed $cell]} {
+                    dict set found $cell [dict get $::part_of $cell]
+                } else {
+                    set found [dict merge $found [load_registers $cell]]
+                }
+            }
+        }
+        set memo($inst) $found
+        return $found
+    }
+    array unset load_register_memo
+    set changed 0
+    set logic 0
+    dict for {inst index} $part_of {
+        if {[dict exists $fixed $inst] || [is_register $inst]} continue
+        incr logic
+        set votes [dict create]
+        foreach part [dict values [load_registers $inst]] {
+            dict incr votes $part
+        }
+        if {![dict size $votes]} continue
+        set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+        if {$best != $index} {
+            dict set part_of $inst $best
+            incr changed
+        }
+    }
+    array unset load_register_memo
+    puts "station_place: $changed of $logic logic cells of split regions moved to the part of their registers"
+}
+
+# =============================================================================
+# Count of cells outside their boxes
+# =============================================================================
+# Hold also lists the movable ones, nearest first, for the pull below, and
+# counts a cell of a split region outside the part given to it.
+if {$station_step in {hold count}} {
+    set outside [dict create]
+    set region_total 0
+    set station_total 0
+    set movers {}
+    dict for {name cells} [holders] {
+        set boxes [holder_boxes $name]
+        foreach inst $cells {
+            if {$station_step eq "hold" && [dict exists $part_of $inst]} {
+                set place [nearest_inside $inst [lindex [dict get $parts_of_region [holder_region $name]] [dict get $part_of $inst]]]
+            } else {
+                set place [nearest_inside $inst $boxes]
+            }
+            if {$place eq ""} continue
+            dict incr outside $name
+            if {[string match station_* $name]} {
+                incr station_total
+            } else {
+                incr region_total
+            }
+            if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+                lassign [$inst getLocation] x y
+                lassign $place near_x near_y
+                lappend movers [list [expr {abs($near_x - $x) + abs($near_y - $y)}] $inst $name $near_x $near_y]
+            }
+        }
+    }
+    puts "station_place: $region_total region cells and $station_total station cells outside their boxes\
+[expr {[dict size $outside] ? "($outside)" : ""}]"
+}
+
+# =============================================================================
+# Pull into the regions after global placement
+# =============================================================================
+# Pulled to the nearest point of its region, each cell would land on the
+# region's edge, and the piles there stopped the fenced detailed placer
+# (DPL-0017). The core is therefore cut into bins of 16 rows square, each
+# filled to the placement density, and a cell goes to a random spot of the
+# first bin of its region with room, walking inward in the direction of its
+# pull. Cells nearest their region go first, so the order across an edge is
+# kept. A cell whose walk finds no room takes the nearest bin with room,
+# looked for ring by ring up to 12 bins away and then over the whole region.
+# The bins are filled to 80% with the padding counted. At 85% the repair
+# that follows left a bank channel too full for the fenced detailed placer
+# (DPL-0017), and at 70% more cells went far from where they were placed
+# and repair added 6,755 buffers instead of 4,117.
+if {$station_step eq "hold"} {
+    set row [lindex [$block getRows] 0]
+    set pad [expr {$place_padding_sites * [[$row getSite] getWidth]}]
+    set bin_size [expr {16 * [[$row getSite] getHeight]}]
+    set pull_density 0.80
+    set core [$block getCoreArea]
+    set core_x0 [$core xMin]
+    set core_y0 [$core yMin]
+    set columns [expr {int(ceil(([$core xMax] - $core_x0) / double($bin_size)))}]
+    set rows [expr {int(ceil(([$core yMax] - $core_y0) / double($bin_size)))}]
+    expr {srand(7)}
+
+    # Room of each region in each bin, less the cells that stay
+    array unset room
+    array unset spot
+    array unset region_bins
+    set region_boxes {}
+    foreach name [lsort -unique [lmap {inst name} $held_by {holder_region $name}]] {
+        foreach box [holder_boxes $name] {
+            lappend region_boxes [list $name {*}$box]
+            lassign $box x0 y0 x1 y1
+            for {set column [expr {($x0 - $core_x0) / $bin_size}]} {$column <= ($x1 - 1 - $core_x0) / $bin_size} {incr column} {
+                for {set line [expr {($y0 - $core_y0) / $bin_size}]} {$line <= ($y1 - 1 - $core_y0) / $bin_size} {incr line} {
+                    set bx0 [expr {max($x0, $core_x0 + $column * $bin_size)}]
+                    set by0 [expr {max($y0, $core_y0 + $line * $bin_size)}]
+                    set bx1 [expr {min($x1, $core_x0 + ($column + 1) * $bin_size)}]
+                    set by1 [expr {min($y1, $core_y0 + ($line + 1) * $bin_size)}]
+                    set area [expr {double($bx1 - $bx0) * ($by1 - $by0)}]
+                    set key $column,$line,$name
+                    if {![info exists room($key)]} {
+                        set room($key) 0.0
+                        lappend region_bins($name) $key
+                    }
+                    set room($key) [expr {$room($key) + $pull_density * $area}]
+                    if {![info exists spot($key)] || $area > [lindex $spot($key) 4]} {
+                        set spot($key) [list $bx0 $by0 $bx1 $by1 $area]
+                    }
+                }
+            }
+        }
+    }
+    set moving [dict create]
+    foreach entry $movers {
+        dict set moving [lindex $entry 1] 1
+    }
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [dict exists $moving $inst] || ![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[dict exists $held_by $inst]} {
+            set name [holder_region [dict get $held_by $inst]]
+        } else {
+            set name ""
+            foreach entry $region_boxes {
+                lassign $entry region x0 y0 x1 y1
+                if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                    set name $region
+                    break
+                }
+            }
+        }
+        set key [expr {($x - $core_x0) / $bin_size}],[expr {($y - $core_y0) / $bin_size}],$name
+        if {[info exists room($key)]} {
+            set room($key) [expr {$room($key) - double([$master getWidth] + 2 * $pad) * [$master getHeight]}]
+        }
+    }
+
+    # Bin with room, first along the pull and then ring by ring
+    set pulled 0
+    set stranded 0
+    foreach entry [lsort -real -index 0 $movers] {
+        lassign $entry distance inst name near_x near_y
+        set master [$inst getMaster]
+        set width [$master getWidth]
+        set height [$master getHeight]
+        set area [expr {double($width + 2 * $pad) * $height}]
+        lassign [$inst getLocation] x y
+        set step_x [expr {$near_x > $x ? 1 : ($near_x < $x ? -1 : 0)}]
+        set step_y [expr {$near_y > $y ? 1 : ($near_y < $y ? -1 : 0)}]
+        set column [expr {($near_x + $width / 2 - $core_x0) / $bin_size}]
+        set line [expr {($near_y + $height / 2 - $core_y0) / $bin_size}]
+        set found ""
+        while {[info exists room($column,$line,$name)]} {
+            if {$room($column,$line,$name) >= $area} {
+                set found $column,$line,$name
                 break
             }
+            incr column $step_x
+            incr line $step_y
+            if {$step_x == 0 && $step_y == 0} break
         }
+        set column [expr {($near_x + $width / 2 - $core_x0) / $bin_size}]
+        set line [expr {($near_y + $height / 2 - $core_y0) / $bin_size}]
+        for {set ring 1} {$ring <= 12 && $found eq ""} {incr ring} {
+            for {set dx -$ring} {$dx <= $ring && $found eq ""} {incr dx} {
+                set step [expr {abs($dx) == $ring ? 1 : 2 * $ring}]
+                for {set dy -$ring} {$dy <= $ring} {incr dy $step} {
+                    set key [expr {$column + $dx}],[expr {$line + $dy}],$name
+                    if {[info exists room($key)] && $room($key) >= $area} {
+                        set found $key
+                        break
+                    }
+                }
+            }
+        }
+        if {$found eq ""} {
+            set target_x [expr {$near_x + $width / 2}]
+            set target_y [expr {$near_y + $height / 2}]
+            set best ""
+            foreach key $region_bins($name) {
+                if {$room($key) < $area} continue
+                lassign $spot($key) bx0 by0 bx1 by1
+                set gap [expr {abs(($bx0 + $bx1) / 2 - $target_x) + abs(($by0 + $by1) / 2 - $target_y)}]
+                if {$best eq "" || $gap < $best} {
+                    set best $gap
+                    set found $key
+                }
+            }
+        }
+        if {$found eq ""} {
+            $inst setLocation $near_x $near_y
+            incr stranded
+            continue
+        }
+        lassign $spot($found) bx0 by0 bx1 by1
+        set x [expr {$bx0 + round(rand() * max(0, $bx1 - $bx0 - $width))}]
+        set y [expr {$by0 + round(rand() * max(0, $by1 - $by0 - $height))}]
+        $inst setLocation $x $y
+        set room($found) [expr {$room($found) - $area}]
+        incr pulled
     }
-    return $found
+    puts "station_place: $pulled cells pulled into their regions, $stranded left on the edge for want of room"
 }
 
-# Macros of one kind in index order, with their pin-side channel box
-proc macro_channel_boxes {master_name channel_um} {
-    set boxes {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ne $master_name} continue
-        regexp {\[([0-9]+)\]} [string map {\\ {}} [$inst getName]] -> index
+# =============================================================================
+# Groups kept for global placement
+# =============================================================================
+# Global placement diverged (GPL-0307) with the station boxes and the
+# regions as groups of their own. The station cells are therefore packed
+# into their boxes and fixed before it, and only the regions named in
+# place_region_groups stay groups. The other cells are placed around the
+# fixed stations and pulled into their region after it.
+if {$station_step eq "loosen"} {
+    foreach group [$block getGroups] {
+        if {[string match station_* [$group getName]] || [$group getName] ni $place_region_groups} {
+            odb::dbGroup_destroy $group
+        }
+    }
+    puts "station_place: [llength [$block getGroups]] regions kept as groups for global placement"
+}
+
+# =============================================================================
+# Station boxes packed
+# =============================================================================
+# The cells of each station box are laid in its rows in the order of their
+# global placement, with the padding of the placer, and fixed there. Taps
+# and other fixed cells in the box are stepped over.
+if {$station_step eq "pack"} {
+    set padding [expr {$place_padding_sites * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+    set unpacked 0
+    set station_cells [dict create]
+    dict for {name cells} [holders] {
+        if {![string match station_* $name]} continue
+        foreach inst $cells {
+            dict set station_cells $inst 1
+            if {[$inst getPlacementStatus] eq "FIRM"} {
+                $inst setPlacementStatus PLACED
+            }
+        }
+    }
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER} || [dict exists $station_cells $inst]} continue
         set box [$inst getBBox]
-        set channel [expr {round($channel_um * $::dbu)}]
-        if {[$inst getOrient] eq "MY"} {
-            set x0 [$box xMax]
-            set x1 [expr {[$box xMax] + $channel}]
-        } else {
-            set x0 [expr {[$box xMin] - $channel}]
-            set x1 [$box xMin]
-        }
-        lappend boxes $index [list $x0 [$box yMin] $x1 [$box yMax]]
+        lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
-    return $boxes
+    dict for {name cells} [holders] {
+        if {![string match station_* $name]} continue
+        lassign [lindex [holder_boxes $name] 0] x0 y0 x1 y1
+
+        # Fixed cells in the box
+        set blocked {}
+        foreach box $fixed {
+            lassign $box bx0 by0 bx1 by1
+            if {$bx1 <= $x0 || $bx0 >= $x1 || $by1 <= $y0 || $by0 >= $y1} continue
+            lappend blocked $box
+        }
+
+        set queue [lsort -command {apply {{a b} {
+            lassign [$a getLocation] ax ay
+            lassign [$b getLocation] bx by
+            expr {$ay != $by ? ($ay < $by ? -1 : 1) : ($ax < $bx ? -1 : ($ax > $bx ? 1 : 0))}
+        }}} $cells]
+        foreach row [$block getRows] {
+            if {![llength $queue]} break
+            set row_box [$row getBBox]
+            if {[$row_box yMin] < $y0 || [$row_box yMax] > $y1 || [$row_box xMax] <= $x0 || [$row_box xMin] >= $x1} continue
+            set site_width [[$row getSite] getWidth]
+            set origin [$row_box xMin]
+            set cursor [expr {$origin + int(ceil(double(max($x0, $origin) - $origin) / $site_width)) * $site_width}]
+            set limit [expr {min($x1, [$row_box xMax])}]
+            set row_blocked {}
+            foreach box $blocked {
+                lassign $box bx0 by0 bx1 by1
+                if {$by1 > [$row_box yMin] && $by0 < [$row_box yMax]} {
+                    lappend row_blocked [list $bx0 $bx1]
+                }
+            }
+            while {[llength $queue]} {
+                set inst [lindex $queue 0]
+                set width [[$inst getMaster] getWidth]
+                set start [expr {$cursor + $padding}]
+                set end [expr {$start + $width + $padding}]
+                set clash ""
+                foreach span $row_blocked {
+                    lassign $span bx0 bx1
+                    if {$bx0 < $end && $bx1 > $cursor} {
+                        set clash $bx1
+                    }
+                }
+                if {$clash ne ""} {
+                    set cursor [expr {$origin + int(ceil(double($clash - $origin) / $site_width)) * $site_width}]
+                    continue
+                }
+                if {$end > $limit} break
+                $inst setOrient [$row getOrient]
+                $inst setLocation $start [$row_box yMin]
+                $inst setPlacementStatus FIRM
+                set cursor $end
+                set queue [lrange $queue 1 end]
+            }
+        }
+        if {[llength $queue]} {
+            puts "station_place: warning, [llength $queue] cells of $name do not fit its box"
+            incr unpacked [llength $queue]
+        }
+    }
+    puts "station_place: station boxes packed, $unpacked cells left to the placer"
 }
 
 # =============================================================================
-# Regions
+# New cells after repair
 # =============================================================================
-# The centre box spans the centre channel and 35 um either side of the band's
-# mid-height, where a register is at most one trunk and one branch from every
-# bank. The upper centre box is the rest of the channel above it, nearer the
-# response pins in the north-west row.
-foreach channel $channels {
-    if {[lindex $channel 0] eq "centre"} {
-        lassign $channel - centre_x0 centre_x1
-    }
-}
-set margin [expr {round(2.0 * $dbu)}]
-set band_mid [expr {($band_y0 + $band_y1) / 2}]
-set centre_box [list [expr {$centre_x0 + $margin}] [expr {$band_mid - round(35 * $dbu)}] \
-                     [expr {$centre_x1 - $margin}] [expr {$band_mid + round(35 * $dbu)}]]
-set upper_centre_box [list [expr {$centre_x0 + $margin}] [expr {[lindex $centre_box 3] + $row_height}] \
-                           [expr {$centre_x1 - $margin}] [expr {$band_y1 - $margin}]]
-
-# Points on a grid inside a box, clear of every macro and its halo
-proc free_points {box pitch_x pitch_y} {
-    lassign $box x0 y0 x1 y1
-    set halo [expr {round(2.5 * $::dbu)}]
-    set macros {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            set b [$inst getBBox]
-            lappend macros [list [expr {[$b xMin] - $halo}] [expr {[$b yMin] - $halo}] \
-                                 [expr {[$b xMax] + $halo}] [expr {[$b yMax] + $halo}]]
+# Scan stitching removes a few tie cells, so the holders are looked up again
+# by instance name. A cell added by stitching or repair joins the nearest
+# region, and the pull is then run again for those that stand outside it.
+# Most of them stand over a macro, on a long wire from its pins, where the
+# fenced detailed placer would find no free row within its reach.
+if {$station_step eq "adopt"} {
+    set region_boxes {}
+    foreach name [lsort -unique [lmap {inst name} $held_names {holder_region $name}]] {
+        foreach box [holder_boxes $name] {
+            lappend region_boxes [list $name {*}$box]
         }
     }
-    set points {}
-    for {set y $y0} {$y < $y1} {incr y $pitch_y} {
-        for {set x $x0} {$x < $x1} {incr x $pitch_x} {
-            set clear 1
-            foreach m $macros {
-                lassign $m mx0 my0 mx1 my1
-                if {$x >= $mx0 && $x <= $mx1 && $y >= $my0 && $y <= $my1} {
-                    set clear 0
-                    break
-                }
-            }
-            if {$clear} {
-                lappend points [list $x $y]
+    set held_by [dict create]
+    set adopted 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} continue
+        if {[dict exists $held_names [$inst getName]]} {
+            dict set held_by $inst [dict get $held_names [$inst getName]]
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest ""
+        foreach entry $region_boxes {
+            lassign $entry name x0 y0 x1 y1
+            set distance [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+                set found $name
             }
         }
+        dict set held_by $inst $found
+        dict set held_names [$inst getName] $found
+        incr adopted
     }
-    return $points
-}
-
-# Ports on the data nets of a register, directly or through one logic cell
-# (the flops have inverted outputs, and enables are muxes)
-proc ports_near {inst place} {
-    set die [[ord::get_db_block] getDieArea]
-    set edge [expr {round(1.0 * $::dbu)}]
-    set pins {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {CLOCK POWER GROUND}} continue
-        lappend pins {*}[$net getBTerms]
-        foreach other [$net getITerms] {
-            set cell [$other getInst]
-            set cell_name [[$cell getMaster] getName]
-            if {$cell eq $inst || [[$cell getMaster] isBlock] || [regexp {^(DFF|SDF|ICG)} $cell_name]} continue
-            foreach far [$cell getITerms] {
-                set far_net [$far getNet]
-                if {$far_net ne "NULL" && $far_net ne $net && [[$far getMTerm] getSigType] eq "SIGNAL"} {
-                    lappend pins {*}[$far_net getBTerms]
-                }
-            }
-        }
-    }
-    # Resets, clocks and scan come in on other edges
-    set on_edge {}
-    foreach bterm $pins {
-        set box [$bterm getBBox]
-        switch $place {
-            west_pins  { set near [expr {[$box xMin] <= [$die xMin] + $edge}] }
-            east_pins  { set near [expr {[$box xMax] >= [$die xMax] - $edge}] }
-            north_pins { set near [expr {[$box yMax] >= [$die yMax] - $edge}] }
-        }
-        if {$near} {
-            lappend on_edge $bterm
-        }
-    }
-    return $on_edge
-}
-
-# Logic cells between some pins and the registers, macros or ports before
-# (backward) or after (forward) them. Reset and scan enable nets are left out.
-proc logic_cone {terms direction} {
-    set seen [dict create]
-    set cells [dict create]
-    set queue $terms
-    for {set head 0} {$head < [llength $queue]} {incr head} {
-        set net [[lindex $queue $head] getNet]
-        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
-        if {[$net getSigType] ne "SIGNAL" || [regexp {rst|scan_en} [$net getName]]} continue
-        foreach iterm [$net getITerms] {
-            set wanted [expr {$direction eq "backward" ? [$iterm isOutputSignal] : [$iterm isInputSignal]}]
-            if {!$wanted} continue
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[$master isBlock] || [regexp {^(DFF|SDF|ICG)} [$master getName]]} continue
-            if {[dict exists $cells [$inst getName]]} continue
-            dict set cells [$inst getName] 1
-            foreach next [$inst getITerms] {
-                if {[[$next getMTerm] getSigType] ne "SIGNAL"} continue
-                if {$direction eq "backward" ? [$next isInputSignal] : [$next isOutputSignal]} {
-                    lappend queue $next
-                }
-            }
-        }
-    }
-    return [dict keys $cells]
-}
-
-# Registers and macros that the outputs of a logic cell reach through logic
-proc cone_ends {inst} {
-    set ends [dict create]
-    set seen [dict create $inst 1]
-    set queue [list $inst]
-    for {set head 0} {$head < [llength $queue]} {incr head} {
-        foreach output [[lindex $queue $head] getITerms] {
-            if {![$output isOutputSignal] || [set net [$output getNet]] eq "NULL"} continue
-            foreach load [$net getITerms] {
-                if {![$load isInputSignal]} continue
-                set cell [$load getInst]
-                set master [$cell getMaster]
-                if {[$master isBlock] || [regexp {^(DFF|SDF|ICG)} [$master getName]]} {
-                    dict set ends $cell 1
-                } elseif {![dict exists $seen $cell]} {
-                    dict set seen $cell 1
-                    lappend queue $cell
-                }
-            }
-        }
-    }
-    return [dict keys $ends]
-}
-
-# Nearest point of a box
-proc clamp_to {box x y} {
-    lassign $box x0 y0 x1 y1
-    return [list [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}]]
+    puts "station_place: $adopted new cells joined the nearest region"
 }
 
 # =============================================================================
-# Anchor before global placement
+# Fences for legalization
 # =============================================================================
-# Port registers go beside their pins and the shared stations into the
-# centre, fixed while the global placer spreads the rest around them.
-if {$station_step eq "anchor"} {
-    set anchored {}
-
-    # Port registers
-    # Each register takes the free slot nearest to the pin that it captures
-    # or drives, in a grid of register widths and rows that starts at the
-    # edge. A register behind logic aims at the middle of its station's pins.
-    set register_pitch [expr {26 * $site_width}]
-    set taken [dict create]
-    set slot_offsets {}
-    for {set inward 0} {$inward < 8} {incr inward} {
-        for {set along -12} {$along <= 12} {incr along} {
-            lappend slot_offsets [list $inward $along]
-        }
+# Each region gets a group of its held cells again, and the detailed placer
+# keeps every group inside its boxes and other cells out of them. Station
+# cells join the group of their box's region, and stay in the box because
+# they are packed and fixed before each legalization. With the boxes as
+# groups of their own inside the regions' groups, the detailed placer
+# spent six minutes and still stopped with DPL-0017.
+if {$station_step eq "fence"} {
+    foreach group [$block getGroups] {
+        odb::dbGroup_destroy $group
     }
-    set slot_offsets [concat {*}[lsort -command [list apply {{pitch row a b} {
-        set da [expr {[lindex $a 0] * $pitch + abs([lindex $a 1]) * $row}]
-        set db [expr {[lindex $b 0] * $pitch + abs([lindex $b 1]) * $row}]
-        expr {$da < $db ? -1 : ($da > $db ? 1 : 0)}
-    }} $register_pitch $row_height] $slot_offsets]]
-    foreach {station place patterns} $stations {
-        if {![string match *_pins $place]} continue
-        set registers [station_members $patterns 0]
-        foreach inst $registers {
-            set pins [ports_near $inst $place]
-            if {![llength $pins]} {
-                foreach other $registers {
-                    lappend pins {*}[ports_near $other $place]
-                }
-            }
-            set xs {}
-            set ys {}
-            foreach bterm $pins {
-                set box [$bterm getBBox]
-                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-            }
-            set xs [lsort -integer $xs]
-            set ys [lsort -integer $ys]
-            set pin_x [lindex $xs [expr {[llength $xs] / 2}]]
-            set pin_y [lindex $ys [expr {[llength $ys] / 2}]]
-            switch $place {
-                west_pins  { set x0 [expr {[$core xMin] + $margin}]; set step $register_pitch; set y0 $pin_y }
-                east_pins  { set x0 [expr {[$core xMax] - $margin - $register_pitch}]; set step [expr {-$register_pitch}]; set y0 $pin_y }
-                north_pins { set y0 [expr {[$core yMax] - $margin - $row_height}]; set step [expr {-$row_height}]; set x0 $pin_x }
-            }
-            set y0 [expr {[$core yMin] + (($y0 - [$core yMin]) / $row_height) * $row_height}]
-
-            # Nearest free slot inside the core, counting both steps in um
-            foreach {inward along} $slot_offsets {
-                if {$place eq "north_pins"} {
-                    set x [expr {$x0 + $along * $register_pitch}]
-                    set y [expr {$y0 + $inward * $step}]
-                } else {
-                    set x [expr {$x0 + $inward * $step}]
-                    set y [expr {$y0 + $along * $row_height}]
-                }
-                set inside [expr {$y >= [$core yMin] && $y + $row_height <= [$core yMax]
-                                  && $x >= [$core xMin] && $x + $register_pitch <= [$core xMax]}]
-                if {$inside && ![dict exists $taken [list $x $y]]} {
-                    break
-                }
-            }
-            dict set taken [list $x $y] 1
-            $inst setLocation $x $y
-            $inst setPlacementStatus FIRM
-            lappend anchored $inst
+    set group_of_name [dict create]
+    dict for {inst name} $held_by {
+        set region_name [holder_region $name]
+        if {![dict exists $group_of_name $region_name]} {
+            dict set group_of_name $region_name [odb::dbGroup_create [$block findRegion region_$region_name] $region_name]
         }
-        puts "station_place: $station, [llength $registers] registers beside the $place"
+        [dict get $group_of_name $region_name] addInst $inst
     }
-
-    # Centre stations
-    # Each station fills the next points of one grid, so that its registers
-    # stay together. The grid is filled from the middle row outward. With
-    # STATION_HOLDS=2 they are placed freely and kept inside their boxes
-    # after global placement instead (the release step below).
-    foreach {box_name place} [expr {$station_holds == 2 ? {} : {centre_box centre upper_centre_box upper_centre}}] {
-        set members {}
-        foreach {station station_place patterns} $stations {
-            if {$station_place ne $place} continue
-            set registers [station_members $patterns 0]
-            lappend members {*}$registers
-            puts "station_place: $station, [llength $registers] registers in the $place"
-        }
-        set box [set $box_name]
-        set points [free_points $box [expr {40 * $site_width}] [expr {4 * $row_height}]]
-        set middle [expr {([lindex $box 1] + [lindex $box 3]) / 2}]
-        set points [lsort -command [list apply {{middle a b} {
-            set da [expr {abs([lindex $a 1] - $middle)}]
-            set db [expr {abs([lindex $b 1] - $middle)}]
-            if {$da != $db} { return [expr {$da < $db ? -1 : 1}] }
-            return [expr {[lindex $a 0] - [lindex $b 0]}]
-        }} $middle] $points]
-        if {[llength $points] < [llength $members]} {
-            error "station_place: [llength $members] registers for [llength $points] points in the $place"
-        }
-        foreach inst $members point [lrange $points 0 [expr {[llength $members] - 1}]] {
-            $inst setLocation {*}$point
-            $inst setPlacementStatus FIRM
-            lappend anchored $inst
-        }
-    }
-    puts "station_place: [llength $anchored] registers anchored"
+    puts "station_place: [dict size $group_of_name] region groups hold [dict size $held_by] cells for legalization"
 }
 
 # =============================================================================
-# Release after global placement
+# Station cells freed
 # =============================================================================
-# The anchors are freed for repair and legalization, and a bank's or link
-# macro's own registers that the placer left outside its channel are pulled
-# to the nearest point of it.
-if {$station_step eq "release"} {
+# Later stages resize cells and legalize again, which they cannot do around
+# fixed cells.
+if {$station_step eq "free"} {
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]
-            && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+            && ![string match TAPCELL* [[$inst getMaster] getName]]} {
             $inst setPlacementStatus PLACED
         }
     }
-    set channel_boxes [dict create \
-        bank [macro_channel_boxes fakeram7_256x256 $bank_channel_um] \
-        link [macro_channel_boxes fakeram7_2048x39 $link_channel_um]]
-    foreach {station place patterns} $stations {
-        if {$place ni {bank link}} continue
-        set moved 0
-        set count 0
-        foreach {index box} [dict get $channel_boxes $place] {
-            foreach inst [station_members $patterns $index] {
-                incr count
-                lassign [$inst getLocation] x y
-                lassign [clamp_to $box $x $y] new_x new_y
-                if {$new_x != $x || $new_y != $y} {
-                    $inst setLocation $new_x $new_y
-                    incr moved
-                }
-            }
-        }
-        puts "station_place: $station, $moved of $count registers pulled into their $place channel"
-    }
+}
 
-    # Port logic
-    # Logic between a port and its registers is pulled into a box 10 um
-    # around those registers. The placer otherwise puts the ready and enable
-    # logic of a handshake in the centre, and the way from a pin to its
-    # register beside it crosses the block twice.
-    set reach [expr {round(10.0 * $dbu)}]
-    foreach {station place patterns} $stations {
-        if {![string match *_pins $place]} continue
-        set registers [station_members $patterns 0]
-        set ports {}
-        foreach inst $registers {
-            lappend ports {*}[ports_near $inst $place]
-        }
-        set ports [lsort -unique $ports]
-        set inputs {}
-        set outputs {}
-        foreach bterm $ports {
-            if {[$bterm getIoType] eq "INPUT"} {
-                lappend inputs $bterm
-            } else {
-                lappend outputs $bterm
-            }
-        }
-        set x0 1e12
-        set y0 1e12
-        set x1 -1e12
-        set y1 -1e12
-        foreach inst $registers {
-            set box [$inst getBBox]
-            set x0 [expr {min($x0, [$box xMin] - $reach)}]
-            set y0 [expr {min($y0, [$box yMin] - $reach)}]
-            set x1 [expr {max($x1, [$box xMax] + $reach)}]
-            set y1 [expr {max($y1, [$box yMax] + $reach)}]
-        }
-        set box [list [expr {max($x0, [$core xMin])}] [expr {max($y0, [$core yMin])}] \
-                      [expr {min($x1, [$core xMax])}] [expr {min($y1, [$core yMax])}]]
-        # A cell that also feeds registers elsewhere stays where it is
-        set members [dict create]
-        foreach inst $registers {
-            dict set members $inst 1
-        }
-        set cells {}
-        foreach name [logic_cone $inputs forward] {
-            set inst [$block findInst $name]
-            set own 1
-            foreach end [cone_ends $inst] {
-                if {![dict exists $members $end]} {
-                    set own 0
-                    break
-                }
-            }
-            if {$own} {
-                lappend cells $name
-            }
-        }
-        lappend cells {*}[logic_cone $outputs backward]
-        set moved 0
-        foreach name [lsort -unique $cells] {
-            set inst [$block findInst $name]
-            lassign [$inst getLocation] x y
-            lassign [clamp_to $box $x $y] new_x new_y
-            if {$new_x != $x || $new_y != $y} {
-                $inst setLocation $new_x $new_y
-                incr moved
-            }
-        }
-        puts "station_place: $station, $moved of [llength [lsort -unique $cells]] port logic cells pulled beside the registers"
+# =============================================================================
+# Groups removed
+# =============================================================================
+# Later stages add clock and repair buffers that belong to no group, so the
+# database is written without groups. The regions stay for the checks.
+if {$station_step eq "release"} {
+    foreach group [$block getGroups] {
+        odb::dbGroup_destroy $group
     }
-
-    # Centre area
-    # Stations placed freely but kept inside the centre box, and with
-    # STATION_HOLDS=2 the centre and upper centre stations inside theirs
-    set area_boxes [dict create centre_area $centre_box]
-    if {$station_holds == 2} {
-        dict set area_boxes centre $centre_box
-        dict set area_boxes upper_centre $upper_centre_box
-    }
-    foreach {station place patterns} $stations {
-        if {![dict exists $area_boxes $place]} continue
-        set moved 0
-        set registers [station_members $patterns 0]
-        foreach inst $registers {
-            lassign [$inst getLocation] x y
-            lassign [clamp_to [dict get $area_boxes $place] $x $y] new_x new_y
-            if {$new_x != $x || $new_y != $y} {
-                $inst setLocation $new_x $new_y
-                incr moved
-            }
-        }
-        puts "station_place: $station, $moved of [llength $registers] registers pulled into the centre"
-    }
-
-    # Shared logic
-    # Logic cells that feed every calendar macro, or take the result of every
-    # one, are pulled into the centre box. Left beside one bank, such a cell
-    # makes the ways to the other banks cross the trunk two more times.
-    set bank_cones [dict create backward {} forward {}]
-    set bank_seen [dict create]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue
-        regexp {\[([0-9]+)\]} [string map {\\ {}} [$inst getName]] -> index
-        dict set bank_seen $index 1
-        set inputs {}
-        set outputs {}
-        foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
-            if {[$iterm isOutputSignal]} {
-                lappend outputs $iterm
-            } else {
-                lappend inputs $iterm
-            }
-        }
-        foreach direction {backward forward} terms [list $inputs $outputs] {
-            foreach name [logic_cone $terms $direction] {
-                dict set bank_cones $direction $name $index 1
-            }
-        }
-    }
-    set banks_total [dict size $bank_seen]
-    set shared 0
-    set moved 0
-    foreach direction {backward forward} {
-        dict for {name indices} [dict get $bank_cones $direction] {
-            if {[dict size $indices] < $banks_total} continue
-            set inst [$block findInst $name]
-            incr shared
-            lassign [$inst getLocation] x y
-            lassign [clamp_to $centre_box $x $y] new_x new_y
-            if {$new_x != $x || $new_y != $y} {
-                $inst setLocation $new_x $new_y
-                incr moved
-            }
-        }
-    }
-    puts "station_place: $moved of $shared logic cells shared by all $banks_total banks pulled into the centre"
 }

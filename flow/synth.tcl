@@ -36,13 +36,21 @@ setattr -unset init
 hierarchy -check -top $design_name
 yosys proc
 
-# Bank registers
-# Every bank loads op_flow from the shared ingest_flow, and so does the ingest
-# pipeline's e4_flow. Left alone, opt_merge keeps one of these nine registers
-# to drive all eight banks' macros and the ingest pipeline across the block.
-# A keep attribute on the bank flops, and on any other flop loaded from the
-# same net, holds one copy in each bank and one in the pipeline.
-setattr -set keep 1 w:g_bank*.u_cal_bank.* {%ci1:+$dff[Q]} {t:$dff} %i
+# Station registers
+# Every bank captures the pop and ingest commands from the same centre
+# registers, and both channels capture the same P5 and P7 words. Left alone,
+# opt_merge keeps one of these registers to drive every region. A keep
+# attribute on the flops of the channel and port units, and on any other flop
+# loaded from the same net, holds one copy in each region.
+set region_units {u_west_banks u_east_banks u_west_links u_east_links u_west_port u_east_port u_slot_port}
+set region_wires {}
+foreach unit $region_units {
+    lappend region_wires "w:${unit}.*"
+    if {[llength $region_wires] > 1} {
+        lappend region_wires %u
+    }
+}
+setattr -set keep 1 {*}$region_wires {%ci1:+$dff[Q]} {t:$dff} %i
 opt_clean
 setattr -set keep 1 a:keep {t:$dff} %i {%ci1:+$dff[D]} {%co1:+$dff[D]} {t:$dff} %i
 

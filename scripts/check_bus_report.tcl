@@ -106,26 +106,19 @@ sta::worst_slack_cmd max
 # =============================================================================
 # Registers
 # =============================================================================
-# Registers are keyed by the name that station patterns match: backslashes
-# out, then the cell suffix and the bit index. Clock gates count as
-# registers, because their enable pin ends a timed path.
-proc station_name {inst} {
-    set name [string map {\\ {}} [$inst getName]]
-    regsub {\$_.*$} $name {} name
-    regsub {\[[0-9]+\]$} $name {} name
-    return $name
-}
-
+# Registers are keyed by the name that station patterns match (the plan's
+# netlist name with channel indices) and their bit index. Clock gates count
+# as registers, because their enable pin ends a timed path.
 set register_names [dict create]
 foreach pin [all_registers -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
-        dict set register_names $inst [station_name $inst]
+        dict set register_names $inst [plan_instance_name $inst]
     }
 }
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
-        dict set register_names $inst [station_name $inst]
+        dict set register_names $inst [plan_instance_name $inst]
     }
 }
 
@@ -531,6 +524,19 @@ proc skipped_pin {term} {
 # to the first cell that is not a buffer or an inverter. The reset
 # synchronizer stages only retime the reset, so the nets behind them are
 # left out as well.
+# A cell that only combines such nets (the core reset with the port reset
+# pin) is left out as well.
+proc all_inputs_static {inst current} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && $net ne $current && ![dict exists $::static_nets [$net getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set static_nets [dict create]
 set queue {}
 foreach port [list core_rst_n ring_rst_n $scan_enable_port] {
@@ -548,7 +554,9 @@ while {[llength $queue]} {
         if {![$iterm isInputSignal]} continue
         set buffer [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
         set stage [expr {[dict exists $register_names $inst] && [[$iterm getMTerm] getName] eq "D"}]
-        if {!$buffer && !$stage} continue
+        set combined [expr {!$buffer && !$stage && ![dict exists $register_names $inst]
+                            && ![[$inst getMaster] isBlock] && [all_inputs_static $inst $net]}]
+        if {!$buffer && !$stage && !$combined} continue
         foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                 lappend queue [$output getNet]
@@ -557,23 +565,179 @@ while {[llength $queue]} {
     }
 }
 
-# Station patterns to glob patterns. Brackets are literal, and doubled
-# brackets hold a set of indices, so g_bank[[0246]]* becomes g_bank\[[0246]\]*.
-proc glob_pattern {pattern} {
-    return [string map {[[ {\[[} ]] {]\]} [ {\[} ] {\]}} $pattern]
+# =============================================================================
+# Ends
+# =============================================================================
+# An end list splits into station names, port patterns, macro {master pin}
+# pairs and local stations, whose ways are dropped as the near end's own.
+proc split_ends {words} {
+    set names {}
+    set ports {}
+    set macros {}
+    set locals {}
+    for {set index 0} {$index < [llength $words]} {incr index} {
+        set word [lindex $words $index]
+        if {$word eq "port"} {
+            lappend ports [lindex $words [incr index]]
+        } elseif {$word eq "macro"} {
+            lappend macros [split [lindex $words [incr index]] /]
+        } elseif {$word eq "local"} {
+            lappend locals [lindex $words [incr index]]
+        } else {
+            lappend names $word
+        }
+    }
+    return [list $names $ports $macros $locals]
 }
 
-proc in_stations {inst patterns} {
-    set name [dict get $::register_names $inst]
-    foreach pattern $patterns {
-        if {[string match $pattern $name]} {
-            return 1
+# Stations of some names as {name patterns}, with an error for a name that
+# is not in the stations table
+proc station_specs {names} {
+    set specs {}
+    foreach name $names {
+        if {![dict exists $::station_table $name]} {
+            error "station $name is not in the stations table"
+        }
+        lappend specs [list $name [lindex [dict get $::station_table $name] 2]]
+    }
+    return $specs
+}
+
+# Index that a % pattern gives a register, "" where it does not match
+proc pattern_index {pattern name bit} {
+    set range ""
+    regexp {^(.*)@([^@]+)$} $pattern -> pattern range
+    if {$range eq "%"} {
+        return [expr {[plan_match $pattern $name $bit ""] ? $bit : ""}]
+    }
+    set expression [string map {[ \\[ ] \\] . \\. * .* % ([0-9]+)} $pattern]
+    if {![regexp "^$expression\$" $name -> index]} {
+        return ""
+    }
+    if {$range ne "" && ![plan_match $pattern@$range $name $bit $index]} {
+        return ""
+    }
+    return $index
+}
+
+# Station of a register among some stations: its name, with the index where
+# the matching pattern has a %, or "". With a group index only that index
+# matches.
+proc station_key {inst specs {index ""}} {
+    if {![dict exists $::register_names $inst]} {
+        return ""
+    }
+    set names [dict get $::register_names $inst]
+    lassign $names name bit
+    foreach spec $specs {
+        lassign $spec station patterns
+        foreach pattern $patterns {
+            if {[string first % $pattern] < 0} {
+                if {[plan_match_names $pattern $names ""]} {
+                    return $station
+                }
+            } elseif {$index ne ""} {
+                if {[plan_match_names $pattern $names $index]} {
+                    return "$station\[$index\]"
+                }
+            } else {
+                set found [pattern_index $pattern $name $bit]
+                if {$found ne ""} {
+                    return "$station\[$found\]"
+                }
+            }
+        }
+    }
+    return ""
+}
+
+# Every item that a plan end names, as station:NAME, port:PATTERN or
+# macro:MASTER/PIN, and the pairs of a from item and a to item that some
+# segment plans
+proc end_items_of {words} {
+    lassign [split_ends $words] names ports macros locals
+    set items {}
+    foreach name [concat $names $locals] {
+        lappend items station:$name
+    }
+    foreach pattern $ports {
+        lappend items port:$pattern
+    }
+    foreach spec $macros {
+        lappend items macro:[join $spec /]
+    }
+    return $items
+}
+
+set planned_pairs [dict create]
+set plan_ports {}
+set plan_macros {}
+foreach {bus segment from to plan_list layers} $bus_segments {
+    foreach a [end_items_of $from] {
+        foreach b [end_items_of $to] {
+            dict set planned_pairs $a|$b 1
+        }
+    }
+    foreach item [concat [end_items_of $from] [end_items_of $to]] {
+        if {[string match port:* $item]} {
+            lappend plan_ports [string range $item 5 end]
+        } elseif {[string match macro:* $item]} {
+            lappend plan_macros [split [string range $item 6 end] /]
+        }
+    }
+}
+set plan_ports [lsort -unique $plan_ports]
+set plan_macros [lsort -unique $plan_macros]
+
+# Plan items of a register, port or macro pin
+proc object_items {pin} {
+    set items {}
+    if {[string match *dbBTerm* $pin]} {
+        foreach pattern $::plan_ports {
+            if {[string match $pattern [$pin getName]]} {
+                lappend items port:$pattern
+            }
+        }
+        return $items
+    }
+    set inst [$pin getInst]
+    if {[[$inst getMaster] isBlock]} {
+        foreach spec $::plan_macros {
+            if {[macro_end $inst [[$pin getMTerm] getName] [list $spec]]} {
+                lappend items macro:[join $spec /]
+            }
+        }
+        return $items
+    }
+    foreach {name entry} $::station_table {
+        if {[station_key $inst [list [list $name [lindex $entry 2]]]] ne ""} {
+            lappend items station:$name
+        }
+    }
+    return $items
+}
+
+# Is a register, port or macro pin met on a way another planned end of the
+# near end, a source of it (backward) or a destination (forward)?
+proc planned_elsewhere {pin direction} {
+    foreach item [object_items $pin] {
+        foreach near $::near_items {
+            set pair [expr {$direction eq "backward" ? "$item|$near" : "$near|$item"}]
+            if {[dict exists $::planned_pairs $pair]} {
+                return 1
+            }
         }
     }
     return 0
 }
 
-# The near end of a macro group is its own macro only
+# Doubled brackets hold a set of indices, single ones are literal
+proc glob_pattern {pattern} {
+    return [string map {[[ {\[[} ]] {]\]} [ {\[} ] {\]}} $pattern]
+}
+
+# Is a macro pin one of some {master pin} specs? With own set, only the
+# group's macro counts.
 proc macro_end {inst pin specs {own 0}} {
     if {$own && $inst ne $::group_macro} {
         return 0
@@ -587,15 +751,96 @@ proc macro_end {inst pin specs {own 0}} {
     return 0
 }
 
-# What a way meets at a pin: the far end, the near end, something outside
-# the ends, or a cell to pass through. A way back into the near end is that
+proc is_buffer {inst} {
+    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+# A logic cell belongs to the receiving station when every load that its
+# outputs reach through logic is in the to list of the segment, and to the
+# sending station when every one is in the from list. Within one region a
+# cell may serve both, as the port schedule of a macro does. Returns to,
+# from or "".
+proc own_cell {inst} {
+    if {[cone_within $inst receiving]} {
+        return to
+    }
+    if {[cone_within $inst sending]} {
+        return from
+    }
+    return [expr {$::one_region && [cone_within $inst both] ? "to" : ""}]
+}
+
+# Region of a plan item, with west and east taken as one
+proc item_region {item} {
+    lassign [split $item :] kind name
+    switch -- $kind {
+        station {
+            set region [lindex [dict get $::station_table $name] 0]
+        }
+        macro {
+            set region [dict get {fakeram7_256x256 bank fakeram7_2048x39 link fakeregfile_64x64 centre
+                                  fakeregfile_32x46 centre} [lindex [split $name /] 0]]
+        }
+        default {
+            set region port
+        }
+    }
+    regsub {^(west|east)_} $region {} region
+    return $region
+}
+
+proc cone_within {inst side} {
+    upvar #0 $side ends
+    upvar #0 own_memo_$side memo
+    if {[info exists memo($inst)]} {
+        return $memo($inst)
+    }
+    set memo($inst) 1
+    set own 1
+    foreach output [$inst getITerms] {
+        if {!$own} break
+        if {![$output isOutputSignal] || [set net [$output getNet]] eq "NULL"} continue
+        foreach bterm [$net getBTerms] {
+            set matched 0
+            foreach pattern $ends(ports) {
+                if {[string match $pattern [$bterm getName]]} {
+                    set matched 1
+                }
+            }
+            if {!$matched} {
+                set own 0
+            }
+        }
+        foreach load [$net getITerms] {
+            if {!$own} break
+            if {![$load isInputSignal] || [skipped_pin $load]} continue
+            set cell [$load getInst]
+            if {[[$cell getMaster] isBlock]} {
+                set own [macro_end $cell [[$load getMTerm] getName] $ends(macros)]
+            } elseif {[dict exists $::register_names $cell]} {
+                set own [expr {[station_key $cell $ends(specs)] ne ""}]
+            } else {
+                set own [cone_within $cell $side]
+            }
+        }
+    }
+    set memo($inst) $own
+    return $own
+}
+
+# What a way meets at a pin: {far object key}, {near}, {outside item}, or
+# {cell inst} and {logic inst} for a buffer and for a receiving station's
+# own logic cell to pass through. A way back into the near end is that
 # station's own hold or enable logic and is dropped.
-proc meet {pin} {
+proc meet {pin direction} {
     if {[string match *dbBTerm* $pin]} {
         foreach pattern $::far(ports) {
             if {[string match $pattern [$pin getName]]} {
-                return [list far $pin]
+                return [list far $pin port]
             }
+        }
+        if {[planned_elsewhere $pin $direction]} {
+            return [list near]
         }
         return [list outside [list port [$pin getName]]]
     }
@@ -605,26 +850,32 @@ proc meet {pin} {
     if {[$master isBlock]} {
         set pin_name [[$pin getMTerm] getName]
         if {[macro_end $inst $pin_name $::far(macros)]} {
-            return [list far $inst]
+            return [list far $inst macro]
         }
-        if {[macro_end $inst $pin_name $::near(macros) 1]} {
-            return [list near $inst]
+        if {[macro_end $inst $pin_name $::near(macros) 1] || [planned_elsewhere $pin $direction]} {
+            return [list near]
         }
         return [list outside [list macro $name/$pin_name]]
     }
     if {[dict exists $::register_names $inst]} {
-        if {[in_stations $inst $::far(patterns)]} {
-            return [list far $inst]
+        set key [station_key $inst $::far(specs) $::group_index]
+        if {$key ne ""} {
+            return [list far $inst $key]
         }
-        if {[in_stations $inst $::near(patterns)]} {
-            return [list near $inst]
+        if {[station_key $inst $::near(specs)] ne "" || [station_key $inst $::local_specs] ne ""
+            || [planned_elsewhere $pin $direction]} {
+            return [list near]
         }
         return [list outside [list register $name]]
     }
-    if {$::through eq "buffers" && ![regexp {^(BUF|INV|HB)} [$master getName]]} {
-        return [list outside [list cell "$name ([$master getName])"]]
+    if {[is_buffer $inst]} {
+        return [list cell $inst]
     }
-    return [list cell $inst]
+    switch -- [own_cell $inst] {
+        to   { return [list logic $inst] }
+        from { return [list near] }
+    }
+    return [list outside [list cell "$name ([$master getName])"]]
 }
 
 proc cell_pins {inst direction} {
@@ -638,17 +889,18 @@ proc cell_pins {inst direction} {
     return $found
 }
 
-# Longest way from a pin, forward to the loads or backward to the driver.
-# The result is {routed_um pins_um unrouted far_end nets outside}, where the
-# far end and the nets are those of the longest way, and the unrouted nets
-# and the things outside the ends are those of every way.
+# Longest way from a pin to each far end that it reaches, forward to the
+# loads or backward to the driver. The result is {ends unrouted outside},
+# where ends maps a far end's key to {routed_um pins_um far_object nets
+# logic_cells far_pins}, and the unrouted nets and the things outside the
+# ends are those of every way.
 proc way {term direction} {
     global way_memo
-    set key [list $term $direction]
-    if {[info exists way_memo($key)]} {
-        return $way_memo($key)
+    set memo_key [list $term $direction]
+    if {[info exists way_memo($memo_key)]} {
+        return $way_memo($memo_key)
     }
-    set way_memo($key) {0 0 {} {} {} {}}
+    set way_memo($memo_key) [list [dict create] {} {}]
     set net [$term getNet]
     set steps {}
     if {$net ne "NULL" && $direction eq "forward"} {
@@ -664,7 +916,7 @@ proc way {term direction} {
         }
     }
 
-    set best {0 0 {} {} {} {}}
+    set ends [dict create]
     set unrouted {}
     set outside {}
     foreach {pin routed direct} $steps {
@@ -672,37 +924,51 @@ proc way {term direction} {
             lappend unrouted [$net getName]
             set routed $direct
         }
-        lassign [meet $pin] kind object
+        set met [meet $pin $direction]
+        set kind [lindex $met 0]
         if {$kind eq "near"} continue
         if {$kind eq "outside"} {
-            lappend outside $object
+            lappend outside [lindex $met 1]
             continue
         }
         if {$kind eq "far"} {
-            dict set ::far_pins $pin 1
-            set beyond [list 0 0 {} $object {} {}]
+            lassign $met - object key
+            set beyond [dict create $key [list 0 0 $object {} 0 [list $pin]]]
         } else {
-            set beyond {0 0 {} {} {} {}}
+            set object [lindex $met 1]
+            set beyond [dict create]
             foreach next [cell_pins $object $direction] {
-                set candidate [way $next $direction]
-                lappend unrouted {*}[lindex $candidate 2]
-                lappend outside {*}[lindex $candidate 5]
-                if {[lindex $candidate 3] ne "" && [lindex $candidate 0] >= [lindex $beyond 0]} {
-                    set beyond $candidate
+                lassign [way $next $direction] next_ends next_unrouted next_outside
+                lappend unrouted {*}$next_unrouted
+                lappend outside {*}$next_outside
+                dict for {key entry} $next_ends {
+                    if {$kind eq "logic"} {
+                        lset entry 4 [expr {[lindex $entry 4] + 1}]
+                    }
+                    if {![dict exists $beyond $key] || [lindex $entry 0] >= [lindex [dict get $beyond $key] 0]} {
+                        dict set beyond $key $entry
+                    }
                 }
             }
-            if {[lindex $beyond 3] eq ""} continue
         }
-        set total [expr {$routed + [lindex $beyond 0]}]
-        if {[lindex $best 3] eq "" || $total >= [lindex $best 0]} {
-            set best [list $total [expr {$direct + [lindex $beyond 1]}] {} [lindex $beyond 3] \
-                          [concat [list $net] [lindex $beyond 4]] {}]
+        dict for {key entry} $beyond {
+            lassign $entry far_routed far_direct far_object far_nets levels far_pins
+            set total [expr {$routed + $far_routed}]
+            if {[dict exists $ends $key]} {
+                set pins [concat [lindex [dict get $ends $key] 5] $far_pins]
+                if {$total < [lindex [dict get $ends $key] 0]} {
+                    dict set ends $key [lreplace [dict get $ends $key] 5 5 $pins]
+                    continue
+                }
+                set far_pins $pins
+            }
+            dict set ends $key [list $total [expr {$direct + $far_direct}] $far_object \
+                                    [concat [list $net] $far_nets] $levels [lsort -unique $far_pins]]
         }
     }
-    lset best 2 [lsort -unique $unrouted]
-    lset best 5 [lsort -unique $outside]
-    set way_memo($key) $best
-    return $best
+    set result [list $ends [lsort -unique $unrouted] [lsort -unique $outside]]
+    set way_memo($memo_key) $result
+    return $result
 }
 
 # Worst setup slack in ps through some database pins, "" where none is timed
@@ -747,57 +1013,15 @@ proc place_of {object} {
     return [format "(%.1f, %.1f)" [expr {($x1 + $x2) / 2.0 / $::dbu}] [expr {($y1 + $y2) / 2.0 / $::dbu}]]
 }
 
-# =============================================================================
-# Ends
-# =============================================================================
-# An end list splits into station names, port patterns and macro
-# {master pin} pairs.
-proc split_ends {words} {
-    set names {}
-    set ports {}
-    set macros {}
-    for {set index 0} {$index < [llength $words]} {incr index} {
-        set word [lindex $words $index]
-        if {$word eq "port"} {
-            lappend ports [lindex $words [incr index]]
-        } elseif {$word eq "macro"} {
-            lappend macros [split [lindex $words [incr index]] /]
-        } else {
-            lappend names $word
-        }
-    }
-    return [list $names $ports $macros]
-}
-
-# Glob patterns of some stations for a group's macro index, with an error
-# for a station not in the table or one that needs an index the group lacks
-proc station_patterns {names index} {
-    set patterns {}
-    foreach name $names {
-        if {![dict exists $::station_table $name]} {
-            error "station $name is not in the stations table"
-        }
-        foreach pattern [lindex [dict get $::station_table $name] 1] {
-            if {[string first % $pattern] >= 0} {
-                if {$index eq ""} {
-                    error "station $name needs a macro index"
-                }
-                set pattern [string map [list % $index] $pattern]
-            }
-            lappend patterns [glob_pattern $pattern]
-        }
-    }
-    return $patterns
-}
 
 # Pins where the ways of one end start: input ports and outputs going
 # forward, output ports and inputs going backward
-proc start_pins {side direction} {
+proc start_pins {ports macros specs index direction} {
     set found {}
     set io_type [expr {$direction eq "forward" ? "INPUT" : "OUTPUT"}]
     foreach bterm [$::block getBTerms] {
         if {[$bterm getIoType] ne $io_type} continue
-        foreach pattern [dict get $side ports] {
+        foreach pattern $ports {
             if {[string match $pattern [$bterm getName]]} {
                 lappend found $bterm
                 break
@@ -808,18 +1032,37 @@ proc start_pins {side direction} {
         foreach iterm [$::group_macro getITerms] {
             set output [$iterm isOutputSignal]
             if {$direction eq "forward" ? !$output : !([$iterm isInputSignal])} continue
-            if {[macro_end $::group_macro [[$iterm getMTerm] getName] [dict get $side macros] 1]} {
+            if {[macro_end $::group_macro [[$iterm getMTerm] getName] $macros 1]} {
                 lappend found $iterm
             }
         }
     }
     dict for {inst name} $::register_names {
-        if {![in_stations $inst [dict get $side patterns]]} continue
+        if {[station_key $inst $specs $index] eq ""} continue
         foreach iterm [cell_pins $inst $direction] {
             lappend found $iterm
         }
     }
     return $found
+}
+
+# Boxes in database units that hold a station, and what they are
+proc station_holder {station index} {
+    lassign [dict get $::station_table $station] region box
+    if {$box ne "region"} {
+        set found [plan_station_box $station $index]
+        return [list [list [lrange $found 0 3]] "box [string map [list % $index] $box]"]
+    }
+    if {$region in {bank link} && $index ne ""} {
+        set west [expr {$index < ($region eq "bank" ? $::calendar_banks / 2 : 2)}]
+        set region [expr {$west ? "west_$region" : "east_$region"}]
+    }
+    set regions [expr {$region in {bank link} ? [list west_$region east_$region] : [list $region]}]
+    set boxes {}
+    foreach name $regions {
+        lappend boxes {*}[dict get [plan_region_boxes] $name]
+    }
+    return [list $boxes "region [join $regions {, }]"]
 }
 
 # =============================================================================
@@ -854,192 +1097,298 @@ report_line "lengths     [dict get {
     placement {pin to pin Manhattan distance, estimate}} $lengths]"
 report_line "parasitics  $parasitics, $clocks, slow corner"
 report_line "limit       plan + $margin_pct% + $margin_um um"
+report_line "through     buffers and inverters, and the receiving station's own logic (counted in logic)"
 report_line "layers      share of routed wire on the planned layers, nets of the longest way"
 report_line ""
-set line_format "%-10s %-46s %-7s %-8s %-9s %5s %6s %7s %6s %6s %8s %9s %9s %7s %6s  %s"
-report_line [format $line_format bus group segment follow through pins trunk branch plan limit \
-    pins_um length_um slack_ps layers unrouted status]
+set line_format "%-10s %-46s %-8s %-8s %5s %6s %6s %8s %9s %5s %9s %7s %6s  %s"
+report_line [format $line_format bus group segment follow pins plan limit \
+    pins_um length_um logic slack_ps layers unrouted status]
 
 set station_table [dict create]
-foreach {name place patterns} $stations {
-    dict set station_table $name [list $place $patterns]
+foreach {name region box patterns} $stations {
+    dict set station_table $name [list $region $box $patterns]
 }
 
-# First and second segments are followed forward from their from ends, and
-# before and last segments backward from their to ends, so that every way
-# starts at the end nearer the bus pins.
-set directions {first forward second forward before backward last backward}
+# One line of the report for a group: its ways' results against the plan
+proc group_line {bus group_name segment direction pins plan_list layers results} {
+    global margin_pct margin_um lengths failures segment_count way_cells line_format
+    incr segment_count
+    lassign $results routed direct longest nets levels unrouted outside far_pins
+
+    set plan ""
+    foreach {pattern length} $plan_list {
+        if {[string match [glob_pattern $pattern] $group_name]} {
+            set plan $length
+            break
+        }
+    }
+    set limit [expr {$plan eq "" ? "" : $plan * (1 + $margin_pct / 100.0) + $margin_um}]
+    set slack [worst_slack_ps [concat $pins $far_pins]]
+
+    set share -
+    if {$lengths eq "routed" && [llength $nets]} {
+        set total 0.0
+        set planned 0.0
+        foreach net $nets {
+            dict for {layer length} [layer_lengths $net] {
+                set total [expr {$total + $length}]
+                if {$layer in $layers} {
+                    set planned [expr {$planned + $length}]
+                }
+            }
+        }
+        if {$total > 0} {
+            set share [format %.0f%% [expr {100.0 * $planned / $total}]]
+        }
+    }
+
+    # Every cause is named, the length first
+    set causes {}
+    if {![llength $pins]} {
+        lappend causes "no pins"
+    } elseif {$longest eq ""} {
+        lappend causes "no way between the ends"
+    } elseif {$plan eq ""} {
+        lappend causes "no plan for the group"
+    } elseif {$routed > $limit} {
+        lappend causes "longer than the limit"
+    }
+    if {[llength $outside]} {
+        lappend causes "way outside the stations"
+    }
+    if {[llength $unrouted]} {
+        lappend causes "unrouted nets"
+    }
+    set status [expr {[llength $causes] ? "FAIL [join $causes {, }]" : "ok"}]
+    report_line [format $line_format $bus $group_name $segment $direction [llength $pins] \
+        [expr {$plan eq "" ? "-" : $plan}] [expr {$limit eq "" ? "-" : [format %.0f $limit]}] \
+        [format %.1f $direct] [format %.1f $routed] $levels \
+        [expr {$slack eq "" ? "-" : [format %.1f $slack]}] $share [llength $unrouted] $status]
+    foreach item [lrange $outside 0 9] {
+        lassign $item kind name
+        if {$kind eq "cell"} {
+            report_line "    way through cell $name, not a buffer"
+        } elseif {$kind eq "port"} {
+            report_line "    way to port $name outside the ends"
+        } else {
+            report_line "    way through $kind $name outside the stations"
+        }
+    }
+    if {[llength $outside] > 10} {
+        report_line "    and [expr {[llength $outside] - 10}] more outside the ends"
+    }
+    foreach net [lrange $unrouted 0 4] {
+        report_line "    unrouted $net"
+    }
+    if {$longest ne ""} {
+        lassign $longest pin station
+        report_line "    longest between [term_name $pin] [place_of $pin] and [term_name $station] [place_of $station]"
+    }
+
+    # Driver of each net on the longest way, in way order
+    if {$way_cells} {
+        foreach net $nets {
+            set driver [net_driver $net]
+            if {$driver eq ""} {
+                report_line "      net [$net getName] without a driver"
+            } elseif {[string match *dbBTerm* $driver]} {
+                report_line "      port [$driver getName] [place_of $driver]"
+            } else {
+                report_line "      [term_name $driver] [[[$driver getInst] getMaster] getName] [place_of $driver]"
+            }
+        }
+    }
+    incr failures [expr {$status ne "ok"}]
+}
+
+# Longest of a set of way results, by far end key ("" for all keys)
+proc longest_of {pins results {wanted_key *}} {
+    set routed 0.0
+    set direct 0.0
+    set longest ""
+    set nets {}
+    set levels 0
+    set unrouted {}
+    set outside {}
+    set far_pins {}
+    foreach result $results pin $pins {
+        lassign $result ends way_unrouted way_outside
+        lappend unrouted {*}$way_unrouted
+        lappend outside {*}$way_outside
+        dict for {key entry} $ends {
+            if {$wanted_key ne "*" && $wanted_key ne $key} continue
+            lappend far_pins {*}[lindex $entry 5]
+            if {$longest eq "" || [lindex $entry 0] > $routed} {
+                lassign $entry routed direct object nets levels
+                set longest [list $pin $object]
+            }
+        }
+    }
+    return [list $routed $direct $longest $nets $levels [lsort -unique $unrouted] [lsort -unique $outside] \
+                [lsort -unique $far_pins]]
+}
 
 set failures 0
 set segment_count 0
-foreach {bus segment from to through trunk branches layers} $bus_segments {
-    if {![dict exists $directions $segment]} {
-        report_line [format "%-10s %-46s %-7s FAIL unknown segment" $bus - $segment]
-        incr segment_count
-        incr failures
-        continue
-    }
-    set direction [dict get $directions $segment]
+foreach {bus segment from to plan_list layers} $bus_segments {
     set ends_from [split_ends $from]
     set ends_to [split_ends $to]
 
-    # One group for each macro where the ways start
-    set groups {}
-    set start_ends [expr {$direction eq "forward" ? $ends_from : $ends_to}]
-    set masters [lsort -unique [lmap spec [lindex $start_ends 2] {lindex $spec 0}]]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] in $masters} {
-            lappend groups $inst
-        }
-    }
-    if {![llength $masters]} {
-        set groups [list ""]
-    }
-    if {![llength $groups]} {
-        report_line [format "%-10s %-46s %-7s FAIL no macro of $masters" $bus - $segment]
+    # Ways start at the pins of the end that has them, or at the to list's
+    # registers, from where they follow only what loads the receiving
+    # station
+    set from_pins [expr {[llength [lindex $ends_from 1]] || [llength [lindex $ends_from 2]]}]
+    set direction [expr {$from_pins ? "forward" : "backward"}]
+    set near_items [end_items_of [expr {$direction eq "forward" ? $from : $to}]]
+    lassign [expr {$direction eq "forward" ? [list $ends_from $ends_to] : [list $ends_to $ends_from]}] near_ends far_ends
+
+    if {[catch {
+        set near_specs [station_specs [lindex $near_ends 0]]
+        set far_specs [station_specs [lindex $far_ends 0]]
+        set from_specs [station_specs [lindex $ends_from 0]]
+        set to_specs [station_specs [lindex $ends_to 0]]
+        set local_specs [station_specs [concat [lindex $ends_from 3] [lindex $ends_to 3]]]
+    } message]} {
+        report_line [format "%-10s %-46s %-8s FAIL %s" $bus - $segment $message]
         incr segment_count
         incr failures
         continue
     }
+    foreach side {near far receiving sending both own_memo_receiving own_memo_sending own_memo_both} {
+        array unset $side
+    }
+    array set near [list specs $near_specs ports [lindex $near_ends 1] macros [lindex $near_ends 2]]
+    array set far [list specs $far_specs ports [lindex $far_ends 1] macros [lindex $far_ends 2]]
+    array set receiving [list specs [concat $to_specs $local_specs] ports [lindex $ends_to 1] macros [lindex $ends_to 2]]
+    array set sending [list specs $from_specs ports [lindex $ends_from 1] macros [lindex $ends_from 2]]
+    array set both [list specs [concat $to_specs $from_specs $local_specs] \
+                         ports [concat [lindex $ends_to 1] [lindex $ends_from 1]] \
+                         macros [concat [lindex $ends_to 2] [lindex $ends_from 2]]]
+    set one_region [expr {[llength [lsort -unique [lmap item [end_items_of [concat $from $to]] {item_region $item}]]] == 1}]
 
-    foreach group_macro $groups {
-        incr segment_count
-        set group_name all
-        set index ""
-        if {$group_macro ne ""} {
-            set group_name [string map {\\ {}} [$group_macro getName]]
-            regexp {\[([0-9]+)\]} $group_name unused index
+    # One group for each macro where the ways start
+    set masters [lsort -unique [lmap spec $near(macros) {lindex $spec 0}]]
+    if {[llength $masters]} {
+        set groups {}
+        foreach master_name $masters {
+            foreach entry [plan_macros $master_name] {
+                lappend groups [lindex $entry 2]
+            }
         }
-        if {[catch {
-            set side_from [dict create patterns [station_patterns [lindex $ends_from 0] $index] \
-                               ports [lindex $ends_from 1] macros [lindex $ends_from 2]]
-            set side_to [dict create patterns [station_patterns [lindex $ends_to 0] $index] \
-                             ports [lindex $ends_to 1] macros [lindex $ends_to 2]]
-        } message]} {
-            report_line [format "%-10s %-46s %-7s FAIL %s" $bus $group_name $segment $message]
+        if {![llength $groups]} {
+            report_line [format "%-10s %-46s %-8s FAIL no macro of $masters" $bus - $segment]
+            incr segment_count
             incr failures
             continue
         }
-        if {$direction eq "forward"} {
-            array set near $side_from
-            array set far $side_to
-        } else {
-            array set near $side_to
-            array set far $side_from
+        foreach group_macro $groups {
+            set group_name [plan_canonical [string map {\\ {}} [$group_macro getName]]]
+            set group_index ""
+            regexp {\[([0-9]+)\]} $group_name -> group_index
+            array unset way_memo
+            set pins [start_pins $near(ports) $near(macros) $near_specs $group_index $direction]
+            set results [lmap pin $pins {way $pin $direction}]
+            group_line $bus $group_name $segment $direction $pins $plan_list $layers [longest_of $pins $results]
         }
+        continue
+    }
+
+    # One group for the ports
+    set group_macro ""
+    set group_index ""
+    if {[llength $near(ports)]} {
         array unset way_memo
-        set far_pins [dict create]
-        set pins [start_pins [array get near] $direction]
+        set pins [start_pins $near(ports) {} $near_specs "" $direction]
         set results [lmap pin $pins {way $pin $direction}]
+        group_line $bus all $segment $direction $pins $plan_list $layers [longest_of $pins $results]
+        continue
+    }
 
-        # Longest way and what every way met
-        set routed 0.0
-        set direct 0.0
-        set longest ""
-        set nets {}
-        set unrouted {}
-        set outside {}
-        foreach result $results pin $pins {
-            if {[lindex $result 3] ne "" && ($longest eq "" || [lindex $result 0] > $routed)} {
-                lassign $result routed direct
-                set longest [list $pin [lindex $result 3]]
-                set nets [lindex $result 4]
+    # One group for each pair of stations
+    array unset way_memo
+    foreach spec $near_specs {
+        lassign $spec station patterns
+        set indices [expr {[string first % $patterns] >= 0 ? [plan_indices $patterns] : [list ""]}]
+        foreach index $indices {
+            set near_key [expr {$index eq "" ? $station : "$station\[$index\]"}]
+            set pins [start_pins {} {} [list $spec] $index $direction]
+            set results [lmap pin $pins {way $pin $direction}]
+            set keys {}
+            foreach result $results {
+                lappend keys {*}[dict keys [lindex $result 0]]
             }
-            lappend unrouted {*}[lindex $result 2]
-            lappend outside {*}[lindex $result 5]
-        }
-        set unrouted [lsort -unique $unrouted]
-        set outside [lsort -unique $outside]
-
-        set branch 0
-        foreach {pattern length} $branches {
-            if {[string match [glob_pattern $pattern] $group_name]} {
-                set branch $length
-                break
+            set keys [lsort -unique $keys]
+            if {![llength $keys]} {
+                group_line $bus $near_key $segment $direction $pins $plan_list $layers [longest_of $pins $results]
+            }
+            foreach key $keys {
+                set pair [expr {$direction eq "forward" ? "$near_key>$key" : "$key>$near_key"}]
+                group_line $bus $pair $segment $direction $pins $plan_list $layers \
+                    [longest_of $pins $results $key]
             }
         }
-        set plan [expr {$trunk + $branch}]
-        set limit [expr {$plan * (1 + $margin_pct / 100.0) + $margin_um}]
-        set slack [worst_slack_ps [concat $pins [dict keys $far_pins]]]
+    }
+}
 
-        set share -
-        if {$lengths eq "routed" && [llength $nets]} {
-            set total 0.0
-            set planned 0.0
-            foreach net $nets {
-                dict for {layer length} [layer_lengths $net] {
-                    set total [expr {$total + $length}]
-                    if {$layer in $layers} {
-                        set planned [expr {$planned + $length}]
-                    }
+# =============================================================================
+# Stations against their boxes
+# =============================================================================
+# Each station's registers and own enable and select cells must lie inside
+# its box, and a station held by region inside its region.
+report_line ""
+set station_format "%-10s %-24s %-24s %6s %7s  %s"
+report_line [format $station_format station name held cells outside status]
+foreach {station region box patterns} $stations {
+    set indices [expr {[string first % $patterns] >= 0 ? [plan_indices $patterns] : [list ""]}]
+    foreach index $indices {
+        set key [expr {$index eq "" ? $station : "$station\[$index\]"}]
+        if {[catch {station_holder $station $index} holder]} {
+            report_line [format $station_format station $key - - - "FAIL $holder"]
+            incr failures
+            continue
+        }
+        lassign $holder boxes held
+        set registers [plan_members $patterns $index]
+        set cells [expr {$box eq "region" ? $registers : [plan_station_cells $registers]}]
+        set away {}
+        foreach inst $cells {
+            set cell_box [$inst getBBox]
+            set inside 0
+            foreach holder_box $boxes {
+                lassign $holder_box x0 y0 x1 y1
+                if {[$cell_box xMin] >= $x0 && [$cell_box xMax] <= $x1 && [$cell_box yMin] >= $y0 && [$cell_box yMax] <= $y1} {
+                    set inside 1
+                    break
                 }
             }
-            if {$total > 0} {
-                set share [format %.0f%% [expr {100.0 * $planned / $total}]]
+            if {!$inside} {
+                lappend away $inst
             }
         }
-
         set status ok
-        if {![llength $pins]} {
-            set status "FAIL no pins"
-        } elseif {[llength $outside]} {
-            set status "FAIL way outside the stations"
-        } elseif {$longest eq ""} {
-            set status "FAIL no way between the ends"
-        } elseif {[llength $unrouted]} {
-            set status "FAIL unrouted nets"
-        } elseif {$routed > $limit} {
-            set status "FAIL longer than the limit"
+        if {![llength $registers]} {
+            set status "FAIL no registers"
+        } elseif {[llength $away]} {
+            set status [expr {$box eq "region" ? "FAIL outside its region" : "FAIL outside its box"}]
         }
-        report_line [format $line_format $bus $group_name $segment \
-            $direction $through [llength $pins] $trunk $branch \
-            [format %.0f $plan] [format %.0f $limit] [format %.1f $direct] [format %.1f $routed] \
-            [expr {$slack eq "" ? "-" : [format %.1f $slack]}] $share [llength $unrouted] $status]
-        foreach item [lrange $outside 0 9] {
-            lassign $item kind name
-            if {$kind eq "cell"} {
-                report_line "    way through cell $name, not a buffer"
-            } elseif {$kind eq "port"} {
-                report_line "    way to port $name outside the ends"
-            } else {
-                report_line "    way through $kind $name outside the stations"
-            }
-        }
-        if {[llength $outside] > 10} {
-            report_line "    and [expr {[llength $outside] - 10}] more outside the ends"
-        }
-        foreach net [lrange $unrouted 0 4] {
-            report_line "    unrouted $net"
-        }
-        if {$longest ne ""} {
-            lassign $longest pin station
-            report_line "    longest between [term_name $pin] [place_of $pin] and [term_name $station] [place_of $station]"
-        }
-
-        # Driver of each net on the longest way, in way order
-        if {$way_cells} {
-            foreach net $nets {
-                set driver [net_driver $net]
-                if {$driver eq ""} {
-                    report_line "      net [$net getName] without a driver"
-                } elseif {[string match *dbBTerm* $driver]} {
-                    report_line "      port [$driver getName] [place_of $driver]"
-                } else {
-                    report_line "      [term_name $driver] [[[$driver getInst] getMaster] getName] [place_of $driver]"
-                }
-            }
+        report_line [format $station_format station $key $held [llength $cells] [llength $away] $status]
+        foreach inst [lrange $away 0 2] {
+            report_line "    [string map {\\ {}} [$inst getName]] [place_of $inst] outside [join [lmap holder_box $boxes {
+                format "(%.1f %.1f %.1f %.1f)" {*}[lmap value $holder_box {expr {$value / double($dbu)}}]
+            }] { }]"
         }
         incr failures [expr {$status ne "ok"}]
+        incr segment_count
     }
 }
 close $report
 
 if {$lengths ne "routed"} {
-    puts "check_bus_report: estimate from $lengths only, $failures of $segment_count bus segments fail, see $report_file"
+    puts "check_bus_report: estimate from $lengths only, $failures of $segment_count bus segments and stations fail, see $report_file"
     exit 1
 }
 if {$failures} {
-    puts "check_bus_report: FAIL $failures of $segment_count bus segments, see $report_file"
+    puts "check_bus_report: FAIL $failures of $segment_count bus segments and stations, see $report_file"
     exit 1
 }
-puts "check_bus_report: ok all $segment_count bus segments within their plan, see $report_file"
+puts "check_bus_report: ok all $segment_count bus segments and stations within their plan, see $report_file"

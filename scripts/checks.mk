@@ -3,10 +3,10 @@
 # -----------------------------------------------------------------------------
 # BUILD is the flow output folder under test, and RESET_NETLIST the netlist
 # of the reset check. NUM_THREADS sets the Verilator build jobs, at most 3.
-# Both simulations run on one thread.
+# Both simulations run on one thread, in the sims folder of BUILD.
 BUILD         ?= build/canalo_sch
 NUM_THREADS   ?= 3
-SIM_DIR       := build/sims
+SIM_DIR       := $(BUILD)/sims
 SIM_THREADS   := $(shell echo $$(( $(NUM_THREADS) < 3 ? $(NUM_THREADS) : 3 )))
 RESET_NETLIST ?= $(BUILD)/1_synth.v
 OPENROAD_ONE  := openroad -no_init -exit -threads 1
@@ -72,3 +72,39 @@ check-reset-test: $(RESET_NETLIST) $(SIM_DIR)/cell_models.v
 	grep "reset_sim: FAIL" $(SIM_DIR)/reset_lost.log
 	grep -q "reset_sim: FAIL rej_valid is unknown" $(SIM_DIR)/reset_lost.log
 	@echo "reset_sim rejected the netlist without the rej_valid reset"
+
+# =============================================================================
+# Bus crossings and station boxes
+# =============================================================================
+# The bus report must reject a logic cell on a crossing that the receiving
+# station does not own, and a station register outside its box. Both cases
+# run on BUS_DB, and BUS_LENGTHS=placement lets them run on a placed
+# database. The routed cases of the bus report follow in check-bus-test.
+BUS_DB      ?= $(BUILD)/7_final.odb
+BUS_LENGTHS ?= routed
+BUS_CHECKS  := $(BUILD)/check
+
+.PHONY: check-bus-stations-test
+check-bus-test: check-bus-stations-test
+
+check-bus-stations-test: $(BUS_DB)
+	mkdir -p $(BUS_CHECKS)
+	BUS_DB=$(BUS_DB) BAD_DB=$(BUS_CHECKS)/bus_logic_inserted.odb \
+	    openroad -no_init -exit tests/cases/bus_logic_inserted.tcl > $(BUS_CHECKS)/bus_logic_inserted_case.log 2>&1 \
+	    || { tail -20 $(BUS_CHECKS)/bus_logic_inserted_case.log; exit 1; }
+	if BUS_DB=$(BUS_CHECKS)/bus_logic_inserted.odb BUS_LENGTHS=$(BUS_LENGTHS) \
+	    openroad -no_init -exit scripts/check_bus_report.tcl > $(BUS_CHECKS)/bus_logic_inserted.log 2>&1; then \
+	    echo "check_bus_report passed a logic cell on a crossing"; exit 1; fi
+	grep -A12 '^confirm .* confirm>confirm_port ' $(BUS_CHECKS)/bus_logic_inserted.log \
+	    | grep -qF '    way through cell inserted_logic (AND2x2_ASAP7_75t_L), not a buffer'
+	grep '^confirm .* confirm>confirm_port ' $(BUS_CHECKS)/bus_logic_inserted.log | grep -q 'FAIL.* way outside the stations'
+	BUS_DB=$(BUS_DB) BAD_DB=$(BUS_CHECKS)/bus_station_moved.odb \
+	    openroad -no_init -exit tests/cases/bus_station_moved.tcl > $(BUS_CHECKS)/bus_station_moved_case.log 2>&1 \
+	    || { tail -20 $(BUS_CHECKS)/bus_station_moved_case.log; exit 1; }
+	if BUS_DB=$(BUS_CHECKS)/bus_station_moved.odb BUS_LENGTHS=$(BUS_LENGTHS) \
+	    openroad -no_init -exit scripts/check_bus_report.tcl > $(BUS_CHECKS)/bus_station_moved.log 2>&1; then \
+	    echo "check_bus_report passed a station register outside its box"; exit 1; fi
+	register=$$(sed -n 's/^bus_station_moved: //p' $(BUS_CHECKS)/bus_station_moved_case.log); \
+	grep -q '^station  *request  *box west_pins .* FAIL outside its box' $(BUS_CHECKS)/bus_station_moved.log && \
+	grep -qF "    $$register " $(BUS_CHECKS)/bus_station_moved.log
+	@echo "check_bus_report rejected the logic cell on the crossing and the station outside its box"

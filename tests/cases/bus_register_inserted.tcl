@@ -1,11 +1,21 @@
 # -----------------------------------------------------------------------------
 # bus_register_inserted.tcl  Database with a register cut into a bus way
 # -----------------------------------------------------------------------------
+source [file join [file dirname [info script]] .. .. flow config.tcl]
+source [file join [file dirname [info script]] .. .. flow bus_plan.tcl]
 read_db $::env(BUS_DB)
 set block [ord::get_db_block]
 
 # Bank 2's command pin addr_in[3] and the net that loads it
-set macro [$block findInst {g_bank\[2\].u_cal_bank.g_macro\[0\].u_sram.u_macro}]
+set macro ""
+foreach entry [plan_macros fakeram7_256x256] {
+    if {[string match {g_bank\[2\].*} [lindex $entry 0]] && $macro eq ""} {
+        set macro [lindex $entry 2]
+    }
+}
+if {$macro eq ""} {
+    error "no calendar macro of bank 2 in $::env(BUS_DB)"
+}
 set pin [$macro findITerm {addr_in[3]}]
 set net [$pin getNet]
 if {$net eq "NULL"} {
