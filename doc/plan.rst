@@ -1477,184 +1477,585 @@ M7 pitch and the M8 pitch were set from the static-drop study in run record
 Bus plan
 --------
 
-The stations and segments of this section are those of the Release 1.1
-pipeline, and several of them (E4 to E6, P4, P6, the waiting and cancel
-flags) have no register in the RTL of this release. The regions and
-crossings of the registered-crossing pipeline are specified in section 3,
-and this section does not yet describe its bus plan.
+The bus plan (``flow/bus_plan.tcl``) divides the block into regions, names
+the stations that end every long bus, and gives each segment of wire between
+two stations a planned length and planned layers. The floorplan script
+takes the band and channel sizes and the pin groups from it, and writes each
+region and station box into the floorplan database.
+``scripts/check_bus_report.tcl`` judges a placed or routed database against
+the same file.
 
-The bus plan file (``flow/bus_plan.tcl``) holds two tables, the stations and
-the bus segments, and a report script compares each routed segment with its
-plan. The floorplan script takes only the band, channel and pin group sizes
-from the same file.
+The boxes and points in this section are computed by the procedures of the
+bus plan from the floorplan database of the 370.656 x 247.320 um outline.
+They were printed with ``openroad`` from the floorplan stage's database and
+agree with the floorplan log. The plan lengths are the values written in the
+bus plan file, and they were checked against these points.
 
-A bus runs as a trunk from its source region to the point where it splits,
-and then as one branch to each group of its pins. A group is one macro, or
-the ports of the bus. The plan of a segment for one group is the trunk plus
-the branch of that group. Lengths are Manhattan distances between the points
-below, taken from the floorplan of the 370.656 x 247.320 um outline. The band
-runs from y = 39.5 to 207.7 um, so its mid-height is 123.6 um.
+Regions
+~~~~~~~
 
-==========================  =========  =========  ==========================================
-Point                       x (um)     y (um)     Position
-==========================  =========  =========  ==========================================
-Centre                      185.3      123.6      middle of the centre region (152.5 to 218.2)
-West, east bank channel     106.2      123.6      middle of each channel, 264.4 in the east
-West, east link channel     29.4       123.6      middle of each channel, 341.2 in the east
-North row                   \-         227.5      mid-height of the row above the band
-==========================  =========  =========  ==========================================
+Every region is one or more boxes whose edges are read from the floorplan.
+The band spans the calendar and link macros, and the channels are the five
+gaps between their columns. The edges are listed below.
 
-The branches run along a channel from the point where the trunk enters it to
-the farthest pin of the macro. Their lengths are listed below.
+====================  ==================================  =========  =========
+Edge                  Read from                           Low (um)   High (um)
+====================  ==================================  =========  =========
+``core_x``            core area                           1.080      369.576
+``core_y``            core area                           1.080      246.240
+``band_y``            calendar and link macros            39.456     207.696
+``west_link_x``       gap between L0 and L1               21.410     37.422
+``west_bank_x``       gap in the west calendar pair       93.190     119.232
+``centre_x``          gap between the calendar pairs      152.482    218.160
+``east_bank_x``       gap in the east calendar pair       251.410    277.452
+``east_link_x``       gap between L2 and L3               333.206    349.218
+``west_pair_x``       outer edges of banks 0 to 3         59.940     152.482
+``east_pair_x``       outer edges of banks 4 to 7         218.160    310.702
+====================  ==================================  =========  =========
 
-==================================  ==========================================  ======
-Branch                              Arithmetic                                  um
-==================================  ==========================================  ======
-Calendar macro, lower row           13.0 across + (123.6 - 39.5) to pin          97
-Calendar macro, upper row           13.0 across + (204.1 - 123.6) to pin         94
-Link macro, from the band middle    8.0 across + (123.6 - 40.3) to pin           91
-Link macro, from the north row      8.0 across + (227.5 - 40.3) to pin           195
-==================================  ==========================================  ======
+In the box edges below, ``_x0`` and ``_y0`` are the low value of an edge and
+``_x1`` and ``_y1`` the high one. The halo is the macro halo of 2.0 um, and
+the slot box is 10.8 um tall. Every box is snapped to the nearest row and
+site lines, so that boxes with a common edge meet. The regions are listed
+below.
 
-The trunks are 79 um from the centre to either bank channel and 156 um from
-the centre to either link channel, or along the north row from above the
-centre to either link channel. The calendar banks 0, 2, 4 and 6 are in the
-lower row and banks 1, 3, 5 and 7 in the upper row.
+==================  ==============================================================  ====================================
+Region box          Edges x0, y0, x1, y1                                            Box (um)
+==================  ==============================================================  ====================================
+west_port           core_x0, band_y1+halo, west_link_x0, core_y1                    1.080, 209.790, 21.384, 246.240
+east_port north     east_link_x1, band_y1+halo, core_x1, core_y1                    349.218, 209.790, 369.576, 246.240
+east_port south     east_link_x1, core_y0, core_x1, band_y0-halo                    349.218, 1.080, 369.576, 37.530
+north_slot          centre_x0+halo, core_y1-slot, centre_x1-halo, core_y1           154.494, 235.440, 216.162, 246.240
+centre              centre_x0+halo, core_y0, centre_x1-halo, core_y1-slot           154.494, 1.080, 216.162, 235.440
+west_bank channel   west_bank_x0+halo, band_y0, west_bank_x1-halo, band_y1+halo     95.202, 39.420, 117.234, 209.790
+west_bank row       west_pair_x0, band_y1+halo, west_pair_x1, core_y1               59.940, 209.790, 152.496, 246.240
+east_bank channel   east_bank_x0+halo, band_y0, east_bank_x1-halo, band_y1+halo     253.422, 39.420, 275.454, 209.790
+east_bank row       east_pair_x0, band_y1+halo, east_pair_x1, core_y1               218.160, 209.790, 310.716, 246.240
+west_link north     west_link_x0, band_y1+halo, west_pair_x0, core_y1               21.384, 209.790, 59.940, 246.240
+west_link south     core_x0, core_y0, west_pair_x0, band_y0-halo                    1.080, 1.080, 59.940, 37.530
+east_link north     east_pair_x1, band_y1+halo, east_link_x1, core_y1               310.716, 209.790, 349.218, 246.240
+east_link south     east_pair_x1, core_y0, east_link_x1, band_y0-halo               310.716, 1.080, 349.218, 37.530
+south_ring          west_pair_x0, core_y0, centre_x0-halo, band_y0-halo             59.940, 1.080, 150.498, 37.530
+==================  ==============================================================  ====================================
 
-Stations are the pipeline registers that end a segment. A station is named
-as in the pipeline tables and is matched by instance patterns on the netlist
-name without backslashes, cell suffix (``$_DFFE_PP_``) and bit index. Brackets
-are literal, and ``%`` stands for the index of the macro of the segment's
-group (3 for ``g_bank[3]``). Flattening names a register that serves every
-bank or link macro after the first one, so ``g_bank[*]`` matches single
-registers.
+A channel region keeps the macro halo on both sides. A bank region also
+takes the row above its calendar pair, because its banks fill three
+quarters of the channel alone. The link channels are narrower than the
+shortest row that the tap cells allow, so they hold no rows, and each link
+region is made of the rows above and below its link pair beside the port
+box. The centre runs from the south edge up to the slot box.
 
-The inputs of a calendar macro are loaded from two kinds of register. The
-P4 operation and held bucket registers are one set per bank and belong in
-its bank channel. R, the sweep counter, the skid head, E4 to E6, the P7 fill
-and the link free counts and addresses are single registers that serve all
-eight banks, so they belong in the centre, one trunk and one branch from the
-farthest bank. The cancel and waiting flags are one per bank, but they are
-the pop pipeline's registers, loaded from the find and from the result of
-every bank, so they belong in the centre as well. P5 is planned in the
-centre. P7 sits in the centre above the bitmaps, where it is one trunk from
-the response register in the north-west row and one trunk and branch from
-the farthest calendar pin. The port registers (P1, E1, ``now_q`` and the
-response and reject output registers) sit beside their pins, together with
-the other registers that capture their inputs (the ingest count in flight,
-and the reject queue skid, read pointer, space and count behind ``rej_ready``). The place of each station is given in the table below.
+Registers are given to regions by netlist name, and the first region whose
+pattern matches takes the register. The centre takes every register that no
+other region claims. Synthesis names a register after the net that it
+drives, so a register that drives a top-level vector from one channel is
+matched by its bit range (``p5_*@west`` is the west half of ``p5_*``). Note
+that the pop and ingest valid registers of the centre's R and I stages carry
+the names of the bank inputs (``g_bank[*].u_cal_bank.pop_valid``), so the
+centre claims them before the bank regions. Ports belong to the region of
+their pin group, as follows:
 
-=============  ============  =====================================================
-Station        Place         Registers
-=============  ============  =====================================================
-P1             west pins     request input registers, ``disp_req_ready``
-response_out   west pins     response output registers
-E1             east pins     ingest input registers, count in flight, ``ing_ready``
-reject_out     east pins     reject output registers, reject queue skid and read pointer, reject space and count
-now_q          north pins    current slot register
-R              centre        R stage, bank pop address and class
-sweep          centre        sweep counter
-skid           centre        skid head
-E4-E6          centre        E4 to E6
-link_space     centre        link free counts, new and tail addresses, bitmap hold
-P5             centre        P4 and P5 of the pop pipeline, clear, head take, issue stall
-P6             centre        link read addresses
-P7             upper centre  P7
-fill           centre        P7 fill
-P4             bank          bank operation, read-modify-write, ingest urgency
-held           bank          held buckets
-waiting        centre        every bank's pop waiting flag
-cancel         centre        every bank's pop cancel flag
-fetch          centre area   summary select fetch, read address and due mask
-link_write     free          link entries, fill, blocked count, starved flag
-=============  ============  =====================================================
+* the request and response pins to west_port,
+* the ingest and reject pins to east_port,
+* the current slot pins to north_slot,
+* the ring pins to south_ring.
 
-Eight further stations are free, because they only complete the cone of a
-segment and have no planned place. They are the request queue (``queue``)
-and its head (``queue_head``), the ring read data (``csr_read``), the skid
-clock gate (``skid_gate``), the reject queue's pointers (``reject_queue``),
-the other summary select registers and table entries that the current slot
-loads (``select``, ``select_entry``), and ``link_write``.
+The clock, reset and scan pins belong to no region.
 
-With ``STATION_HOLDS=1`` the placement script holds the stations at their
-places (``flow/station_place.tcl``). The holds stay off by default until a
-route with them closes (run record "Bus stations held in placement"), and
-without them the placer puts the stations by their connections. Before
-global placement, each port register is
-fixed in the free slot nearest to the pin that it captures or drives, and the
-centre and upper centre stations are fixed on a grid of points in their boxes,
-filled from the middle outward. The centre box spans the centre channel and
-35 um either side of the band's mid-height. After global placement the
-registers are freed for repair and legalization, and four kinds of cell are
-pulled to the nearest point of their box: the bank's own registers that lie
-outside its channel, the logic between a port and its registers (into a box
-10 um around those registers), the ``centre area`` stations, and the logic
-cells that feed every calendar macro or take the result of every one (into
-the centre box).
+Station boxes
+~~~~~~~~~~~~~
 
-A segment runs from the ends in its from list to those in its to list. An
-end is a station, a port pattern (``port disp_req_*``) or macro pins
-(``macro fakeram7_256x256/addr_in*``). A segment passes through buffers and
-inverters only, or through any logic. A segment whose ways start at macro
-pins has one group for each macro, and the others have one group. The
-segments are listed below with their plans, from source to sink.
+A station box is a square placed at an anchor read from the floorplan. It is
+then moved just far enough to lie inside the nearest box of its region, and
+its sides are rounded up to whole sites and rows. There are four kinds of
+anchor:
 
-=============  =======  ====  =========================================  =========================================  =======  ==============  ======
-Bus            Segment  Bits  From                                       To                                         Through  Plan (um)       Layers
-=============  =======  ====  =========================================  =========================================  =======  ==============  ======
-Request        first    7     ``disp_req_*`` inputs                      P1                                         logic    5               M4
-Request        second   7     P1                                         queue, queue_head, R, P5, waiting,         logic    200             M6
-                                                                         csr_read, ``disp_req_ready``
-Response       before   43    P7, P5, fill                               response_out                               logic    180             M6
-Response       last     43    response_out                               ``disp_rsp_*``                             buffers  5               M4
-Ingest         first    48    ``ing_*`` inputs                           E1                                         logic    5               M4
-Ingest         second   48    E1                                         skid, skid_gate, ``ing_ready``             logic    200             M6
-Reject         before   47    reject_queue, queue macro, ``rej_ready``   reject_out                                 logic    185             M6
-Reject         last     47    reject_out                                 ``rej_*``                                  buffers  5               M4
-Current slot   first    11    ``now_slot*``                              now_q                                      buffers  60              M5
-Current slot   second   11    now_q                                      select, select_entry, R, P5, waiting,      logic    120             M7
-                                                                         skid, fetch, bitmap macro read address
-Bank command   last     x 8   R, sweep, skid, E4-E6, link_space, P7,     calendar macro inputs                      logic    79 + 97 or 94   M6, M5
-                              fill, P4, held, waiting, cancel, own
-                              macro outputs
-Bank result    first    x 8   calendar macro outputs                     P4, held, P5, E4-E6, P6, R, link_space,    logic    79 + 97 or 94   M6, M5
-                                                                         waiting, cancel, own macro write data
-Link address   last     x 4   P5, P6, link_write                         link macro inputs                          logic    156 + 91        M6, M5
-Link data      first    x 4   link macro outputs                         P7, fill, link_write                       logic    156 + 195       M6, M5
-=============  =======  ====  =========================================  =========================================  =======  ==============  ======
+* ``pins`` places the box at the core edge, at the middle of the span of its
+  pin groups,
+* ``macro`` places it beside the named pins of the named macros, the halo
+  and half a side off their pin edge and at the mean height of their pin
+  spans,
+* ``corner`` places it at a corner or side of the first box of a region,
+* ``point`` places it at a point given by floorplan edges.
 
-The port segments follow from the same points. The request and ingest
-registers are 5 um from their pins, and the way on to the centre is 180 um
-across and 20 um down to the band, or 200 um. The response register is 180 um
-west of P7 along the north row. The bank result's way on from P5 and P6 to
-the link macros is measured as the link address, and the link data's way on
-from P7 as the response and the head fill of the bank command, so each way
-is measured once under its own bus. The read-modify-write way from a calendar
-macro's read data to its own write data belongs to both the bank result and
-the bank command and is measured in both.
+The box ``command[%]`` is repeated for every calendar bank in the bank's own
+channel. The boxes are listed below with their middles, which are the
+points that the plan lengths are measured from.
 
-Trunks run east to west on M6 and branches north to south on M5. The router
-cannot be held to these layers. OpenROAD sets a layer range for all signal
-nets and one for clock nets, but none for a single net, and a non-default
-rule gives a net its own width, spacing and vias on the layers it names while
-leaving every other layer open. In a global-route trial after the clock
-tree, a rule on M5 and M6 for the 4,699 nets on bus pins lowered their share
-of guide length on those layers from 49% to 38% (run record "Bus plan
-against the placed netlist", section 4). The flow therefore routes every
-signal net on M2 to M7. The report prints the share of each segment's wire
-on its planned layers but does not judge it.
+==================  ==========  =========  ======================================================  ==============
+Box                 Region      Side (um)  Anchor                                                  Middle (um)
+==================  ==========  =========  ======================================================  ==============
+west_pins           west_port   10         pins of dispatch_request and dispatch_response          6.1, 227.6
+east_ingest         east_port   10         pins of ingest                                          364.6, 227.6
+east_reject         east_port   14         pins of reject                                          362.6, 19.7
+slot_pins           north_slot  5          pins of current_slot                                    185.4, 243.7
+ring_pins           south_ring  14         pins of ring                                            77.3, 8.1
+centre_west         centre      10         north-west corner of the centre                         159.5, 230.4
+centre_north        centre      5          north side of the centre                                185.4, 232.9
+centre_east         centre      10         north-east corner of the centre                         211.2, 230.4
+centre_reject       centre      5          ``rdata_out*`` of the reject queue macro                205.4, 41.7
+centre_band         centre      14         point ``centre_mid``, ``band_mid``                      185.3, 123.7
+command[0]          west_bank   8          ``addr_in*``, ``we_in``, ``ce_in`` of bank 0            99.2, 121.0
+command[1]          west_bank   8          ``addr_in*``, ``we_in``, ``ce_in`` of bank 1            99.2, 205.2
+command[2]          west_bank   8          ``addr_in*``, ``we_in``, ``ce_in`` of bank 2            113.2, 121.0
+command[3]          west_bank   8          ``addr_in*``, ``we_in``, ``ce_in`` of bank 3            113.2, 205.2
+command[4]          east_bank   8          ``addr_in*``, ``we_in``, ``ce_in`` of bank 4            257.4, 121.0
+command[5]          east_bank   8          ``addr_in*``, ``we_in``, ``ce_in`` of bank 5            257.4, 205.2
+command[6]          east_bank   8          ``addr_in*``, ``we_in``, ``ce_in`` of bank 6            271.5, 121.0
+command[7]          east_bank   8          ``addr_in*``, ``we_in``, ``ce_in`` of bank 7            271.5, 205.2
+result_west         west_bank   12         ``rd_out*`` of the calendar macros of ``u_west_banks``  106.2, 100.0
+result_east         east_bank   12         ``rd_out*`` of the calendar macros of ``u_east_banks``  264.5, 100.0
+link_command_west   west_link   10         ``addr_in*``, ``we_in``, ``ce_in`` of L0 and L1         29.4, 214.9
+link_command_east   east_link   10         ``addr_in*``, ``we_in``, ``ce_in`` of L2 and L3         341.2, 214.9
+p7_west             west_link   10         ``rd_out*`` of L0 and L1                                29.4, 32.5
+p7_east             east_link   10         ``rd_out*`` of L2 and L3                                341.2, 32.5
+==================  ==========  =========  ======================================================  ==============
+
+Stations
+~~~~~~~~
+
+A station is the set of registers that ends a bus segment, together with its
+own enable, scan and input select cells. Registers are matched by netlist
+name without the bit index and the cell suffix, and brackets are literal.
+Names inside the bank and link channels carry global indices, so
+``u_east_banks.g_bank[1]`` reads as ``g_bank[5]`` at eight banks. A ``%``
+stands for the bank or link index of a segment's group, and a suffix
+``@range`` also checks the bit index, where ``west`` and ``east`` are the
+two halves of a two-bit vector. A station is held in its box, or only in
+its region where the box is given as "region". A bank or link station with
+an index is held in the region of its own side. The stations are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 18 48
+
+   * - Station
+     - Region
+     - Box
+     - Registers
+   * - request
+     - west_port
+     - west_pins
+     - ``p1_valid``, ``p1_thread``, ``u_west_port.credits``, ``disp_req_ready``
+   * - confirm_port
+     - west_port
+     - west_pins
+     - ``u_west_port.w_*``
+   * - response
+     - west_port
+     - west_pins
+     - ``disp_rsp_*``
+   * - ingest
+     - east_port
+     - east_ingest
+     - ``e1_*``, ``u_east_port.credits``, ``ing_ready``
+   * - reject_out
+     - east_port
+     - east_reject
+     - ``u_east_port.store_word``, ``u_east_port.u_store_gate.*``, ``rej_valid``, ``rej_flow``, ``rej_handle``, ``rej_slot``, ``rej_cause``
+   * - reject_credit
+     - east_port
+     - east_reject
+     - ``reject_credit``
+   * - reject_pointers
+     - east_port
+     - region
+     - ``store_write``, ``store_read`` and ``store_count`` of ``u_east_port``
+   * - now_q
+     - north_slot
+     - slot_pins
+     - ``now_q``
+   * - ring
+     - south_ring
+     - ring_pins
+     - ``ring_*``
+   * - ring_node
+     - south_ring
+     - region
+     - ``u_ring_node.*``
+   * - queue_in
+     - centre
+     - centre_west
+     - ``u_req_queue.q_*``
+   * - req_credit
+     - centre
+     - centre_west
+     - ``req_credit``
+   * - confirm
+     - centre
+     - centre_west
+     - ``confirm_*``
+   * - now_c
+     - centre
+     - centre_north
+     - ``now_c``
+   * - ingest_in
+     - centre
+     - centre_east
+     - ``u_enq_pipe.x_*``
+   * - ing_credit
+     - centre
+     - centre_east
+     - ``ing_credit``
+   * - reject_read
+     - centre
+     - centre_reject
+     - ``reject_valid``
+   * - reject_credit_in
+     - centre
+     - centre_reject
+     - ``u_rej_queue.credit_q``
+   * - issue
+     - centre
+     - centre_band
+     - ``pop_valid`` and ``ingest_valid`` of every bank, ``pop_address``, ``pop_class``, bits 0 to 2 of ``pop_bucket_class``, ``ingest_address``, ``ingest_class``, ``ingest_flow``, ``ingest_handle``
+   * - squash
+     - centre
+     - centre_band
+     - ``squash``
+   * - flags
+     - centre
+     - centre_band
+     - ``u_pop_pipe.f_emptied``, and ``g_set``, ``g_full``, ``g_new_valid``, ``g_tail_valid``, ``g_new_macro``, ``g_tail_macro`` of ``u_enq_pipe``
+   * - full_in
+     - centre
+     - centre_band
+     - ``bank_full_c``
+   * - link_status_in
+     - centre
+     - centre_band
+     - ``u_enq_pipe.free_c``, ``u_pop_pipe.starved_c``
+   * - command
+     - bank
+     - command[%]
+     - ``g_bank[%].u_cal_bank.c_*``
+   * - full
+     - bank
+     - command[%]
+     - ``g_bank[%].u_cal_bank.full``
+   * - operation
+     - bank
+     - region
+     - ``g_bank[%].u_cal_bank.o_*``
+   * - held
+     - bank
+     - region
+     - ``held_*`` and ``load_*`` of ``g_bank[%].u_cal_bank``
+   * - sweep
+     - bank
+     - region
+     - ``g_bank[%].u_cal_bank.sweep_*``
+   * - result_west, result_east
+     - west_bank, east_bank
+     - result_west, result_east
+     - ``p5_*`` of the channel unit, and its half of the top-level ``p5_*``
+   * - fill_west, fill_east
+     - west_bank, east_bank
+     - result_west, result_east
+     - ``fill_*`` of the channel unit
+   * - handle_west, handle_east
+     - west_bank, east_bank
+     - result_west, result_east
+     - ``handle_*`` of the channel unit
+   * - squash_west, squash_east
+     - west_bank, east_bank
+     - result_west, result_east
+     - ``squash_bank`` of the channel unit and ``squash`` of each of its banks
+   * - link_command_west, link_command_east
+     - west_link, east_link
+     - link_command_west, link_command_east
+     - ``l_*`` of the channel unit, and ``read_address``, ``new_*`` and ``tail_*`` of each of its link ports
+   * - link_status_west, link_status_east
+     - west_link, east_link
+     - link_command_west, link_command_east
+     - the channel's half of ``link_free``, and ``starved`` of the channel unit
+   * - p7_west, p7_east
+     - west_link, east_link
+     - p7_west, p7_east
+     - ``p7_*`` of the channel unit, and its half of the top-level ``p7_*``
+   * - link_read
+     - link
+     - region
+     - ``u_west_links.m_*``, ``u_east_links.m_*``
+   * - write_buffer
+     - link
+     - region
+     - ``entry_*``, ``fill_*``, ``blocked_count`` and ``read_pending_address`` of ``g_link[%].u_link_bank``
+
+The channel units are ``u_west_banks``, ``u_east_banks``, ``u_west_links``
+and ``u_east_links``.
+
+Segments
+~~~~~~~~
+
+A bus is a chain of segments. Each segment runs from the stations, ports
+(``port disp_req_*``) or macro pins (``macro fakeram7_256x256/rd_out*``) of
+its from list to those of its to list. A local station is a register of the
+receiving region that loads the same station, and ways into it are dropped.
+Segments that run mainly east to west are planned on M6, those that run
+along a channel on M5, and those that do both on M6 and M5. Port segments
+use the pin layer of their edge. The segments are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 9 33 36 12
+
+   * - Bus
+     - Segment
+     - From
+     - To
+     - Layers
+   * - disp_req
+     - first
+     - port ``disp_req_*``
+     - request
+     - M4
+   * - disp_req
+     - second
+     - request
+     - queue_in
+     - M6
+   * - disp_req
+     - credit
+     - req_credit
+     - request
+     - M6
+   * - confirm
+     - second
+     - confirm
+     - confirm_port
+     - M6
+   * - link_word
+     - second
+     - p7_west, p7_east
+     - response, fill_west, fill_east, local confirm_port
+     - M6, M5
+   * - disp_rsp
+     - last
+     - response
+     - port ``disp_rsp_*``
+     - M4
+   * - ingest
+     - first
+     - port ``ing_*``
+     - ingest
+     - M4
+   * - ingest
+     - second
+     - ingest
+     - ingest_in
+     - M6
+   * - ingest
+     - credit
+     - ing_credit
+     - ingest
+     - M6
+   * - reject
+     - read
+     - reject_read, ``rdata_out*`` of ``fakeregfile_32x46``
+     - reject_out, local reject_pointers
+     - M6
+   * - reject
+     - credit
+     - reject_credit
+     - reject_credit_in
+     - M6
+   * - reject
+     - ready
+     - port ``rej_ready``
+     - reject_out, reject_credit, local reject_pointers
+     - M4
+   * - reject
+     - last
+     - reject_out
+     - port ``rej_*``
+     - M4
+   * - now_slot
+     - first
+     - port ``now_slot*``
+     - now_q
+     - M5
+   * - now_slot
+     - second
+     - now_q
+     - now_c
+     - M5
+   * - ring
+     - first
+     - port ``ring_in_*``
+     - ring, local ring_node
+     - M5
+   * - ring
+     - last
+     - ring
+     - port ``ring_out_*``
+     - M5
+   * - issue
+     - command
+     - issue
+     - command, handle_west, handle_east
+     - M6, M5
+   * - issue
+     - squash
+     - squash
+     - squash_west, squash_east
+     - M6, M5
+   * - full
+     - second
+     - full
+     - full_in
+     - M6, M5
+   * - bank_cmd
+     - last
+     - command, operation, held, sweep, squash_west, squash_east, local full, local result_west, local result_east
+     - ``addr_in*``, ``wd_in*``, ``we_in``, ``ce_in`` of ``fakeram7_256x256``
+     - M5
+   * - bank_rsp
+     - first
+     - ``rd_out*`` of ``fakeram7_256x256``
+     - result_west, result_east, held, operation, ``wd_in*`` of ``fakeram7_256x256``
+     - M5
+   * - result
+     - centre
+     - result_west, result_east
+     - flags
+     - M6
+   * - result
+     - link
+     - result_west, result_east
+     - link_command_west, link_command_east
+     - M6, M5
+   * - link_addr
+     - last
+     - link_command_west, link_command_east, link_read, write_buffer, local link_status_west, local link_status_east
+     - ``addr_in*``, ``wd_in*``, ``we_in``, ``ce_in`` of ``fakeram7_2048x39``
+     - M5
+   * - link_data
+     - first
+     - ``rd_out*`` of ``fakeram7_2048x39``
+     - p7_west, p7_east, write_buffer
+     - M5
+   * - link_space
+     - second
+     - link_status_west, link_status_east
+     - link_status_in
+     - M6, M5
+
+The router cannot be held to the planned layers. OpenROAD sets one layer
+range for all signal nets and one for clock nets, and a non-default rule on
+M5 and M6 for the nets on bus pins lowered their share of guide length on
+those layers from 49% to 38% (run record "Bus plan against the placed
+netlist", section 4). The flow therefore routes every signal net on M2 to
+M7, and the report prints the share of each group's wire on its planned
+layers without judging it.
+
+Plan lengths
+~~~~~~~~~~~~
+
+Each segment is judged in groups. A segment whose ways start at macro pins
+has one group for each macro, and a port segment has one group (``all``). A
+segment between stations has one group for each pair of a from station and
+a to station, named ``from>to`` with the bank index where the station has
+one. The plan of a group is the Manhattan distance between the middles of
+the two station boxes, or from a station's middle to the farthest end of the
+pin span of a port group or of a macro's pins. Where the ends of a group
+have several boxes, the farthest pair sets the plan, and every plan is
+rounded to a whole micron. The limit is the plan plus 25% plus 40 um, with
+the margin derived in section 8.6.
+
+The plans and limits are listed below. Banks 0, 2, 4 and 6 are in the lower
+row of the band and banks 1, 3, 5 and 7 in the upper row, and banks 0, 1, 6
+and 7 are on the far side of their channels from the centre.
+
+==========  ========  ==========================================  ==============================================  =========  ==========
+Bus         Segment   Group                                       Measured between                                Plan (um)  Limit (um)
+==========  ========  ==========================================  ==============================================  =========  ==========
+disp_req    first     all                                         west_pins and the request pins                  24         70
+disp_req    second    request>queue_in                            west_pins and centre_west                       156        235
+disp_req    credit    req_credit>request                          centre_west and west_pins                       156        235
+confirm     second    confirm>confirm_port                        centre_west and west_pins                       156        235
+link_word   second    p7_west>response                            p7_west and west_pins                           218        312.5
+link_word   second    p7_east>response                            p7_east and west_pins                           530        702.5
+link_word   second    p7_west>fill_west, p7_east>fill_east        p7 and result box of the same side              144        220
+link_word   second    p7_west>fill_east                           p7_west and result_east                         303        418.75
+link_word   second    p7_east>fill_west                           p7_east and result_west                         302        417.5
+disp_rsp    last      all                                         west_pins and the response pins                 24         70
+ingest      first     all                                         east_ingest and the ingest pins                 24         70
+ingest      second    ingest>ingest_in                            east_ingest and centre_east                     156        235
+ingest      credit    ing_credit>ingest                           centre_east and east_ingest                     156        235
+reject      read      ``u_rej_queue.storage.u_macro``             centre_reject and east_reject                   179        263.75
+reject      credit    reject_credit>reject_credit_in              east_reject and centre_reject                   179        263.75
+reject      ready     all                                         east_reject and the reject pins                 26         72.5
+reject      last      all                                         east_reject and the reject pins                 26         72.5
+now_slot    first     all                                         slot_pins and the current slot pins             37         86.25
+now_slot    second    now_q>now_c                                 slot_pins and centre_north                      11         53.75
+ring        first     all                                         ring_pins and the ring pins                     83         143.75
+ring        last      all                                         ring_pins and the ring pins                     83         143.75
+issue       command   issue>command[0], issue>command[6]          centre_band and command[b]                      89         151.25
+issue       command   issue>command[2], issue>command[4]          centre_band and command[b]                      75         133.75
+issue       command   issue>command[1], issue>command[7]          centre_band and command[b]                      168        250
+issue       command   issue>command[3], issue>command[5]          centre_band and command[b]                      154        232.5
+issue       command   issue>handle_west, issue>handle_east        centre_band and the result box                  103        168.75
+issue       squash    squash>squash_west, squash>squash_east      centre_band and the result box                  103        168.75
+full        second    full[0]>full_in, full[6]>full_in            command[b] and centre_band                      89         151.25
+full        second    full[2]>full_in, full[4]>full_in            command[b] and centre_band                      75         133.75
+full        second    full[1]>full_in, full[7]>full_in            command[b] and centre_band                      168        250
+full        second    full[3]>full_in, full[5]>full_in            command[b] and centre_band                      154        232.5
+bank_cmd    last      calendar macros of banks 0, 2, 4, 6         command[b] and the macro's input pins           48         100
+bank_cmd    last      calendar macros of banks 1, 3, 5, 7         result box and the macro's input pins           120        190
+bank_rsp    first     calendar macros of banks 0, 2, 4, 6         the macro's ``rd_out*`` and the result box      74         132.5
+bank_rsp    first     calendar macros of banks 1, 3, 5, 7         the macro's ``rd_out*`` and the result box      73         131.25
+result      centre    result_west>flags, result_east>flags        result box and centre_band                      103        168.75
+result      link      result_west>link_command_west               result_west and link_command_west               192        280
+result      link      result_east>link_command_east               result_east and link_command_east               192        280
+result      link      result_west>link_command_east               result_west and link_command_east               350        477.5
+result      link      result_east>link_command_west               result_east and link_command_west               350        477.5
+link_addr   last      every link macro                            link_command box and the macro's input pins     112        180
+link_data   first     every link macro                            the macro's ``rd_out*`` and the p7 box          83         143.75
+link_space  second    link_status_west>link_status_in             link_command_west and centre_band               247        348.75
+link_space  second    link_status_east>link_status_in             link_command_east and centre_band               247        348.75
+==========  ========  ==========================================  ==============================================  =========  ==========
+
+Report checks
+~~~~~~~~~~~~~
+
+The report follows the ways of every group forward from macro pins or ports
+where the from list has them, and backward from the to list otherwise. It
+compares the longest way of each group with the limit. A way ends at a
+register, clock gate, macro or port of the far end. On the way it may pass
+through buffers, inverters and hold buffers, and through the receiving
+station's own logic, which is every cell whose loads all belong to the to
+list (the station's enable and select cells). In a segment that stays in one
+region, a cell whose loads all belong to either list also passes. A way that
+meets any other register, logic cell or port fails its group as a way
+outside the stations, and a way back into the sending station is dropped. A
+group also fails on an unrouted net, and where it has no pins, no way
+between its ends or no plan. The worst setup slack at the slow corner is
+printed beside each length and is not judged.
+
+Every station is then checked against its box. A station's registers and
+its own cells (the cells up to two levels before its register inputs whose
+every load is one of its registers) must lie inside its box. The registers
+of a station held by region must lie inside the boxes of its region. A
+station without registers fails.
+
+With ``PLACE_REGIONS=1`` placement holds the cells of every region in its
+boxes and every station in its box (``flow/station_place.tcl``). With the
+holds, the report at placement fails 75 of its 156 lines (run record
+"Registered crossings: specification, models and RTL", section 8), so the
+holds are off by default.
 
 Bus lengths
 -----------
 
 ``scripts/check_bus_report.tcl`` follows the ways of each segment on the
 routed database and adds up the routed wire from each driver to the load on
-the way. First and second segments are followed forward from the pins of
-their from ends (input ports, macro outputs or the station registers'
-outputs) to the loads. Before and last segments are followed backward from
-the pins of their to ends (output ports, macro inputs or the station
-registers' data inputs) to the drivers, so every way starts at the end nearer
-the bus pins. A way ends at a register, clock gate, macro or port. Every one
+the way. A segment is followed forward from the pins of its from ends (input
+ports, macro outputs or the station registers' outputs) to the loads, or
+backward from the pins of its to ends (output ports, macro inputs or the
+station registers' data inputs) to the drivers, as its row of the bus plan
+says. A way ends at a register, clock gate, macro or port. Every one
 that it meets must belong to the far end of the segment, and a way back into
 the near end's own station (its hold or enable logic) is dropped. A buffers
 segment also fails on a way through any cell but a buffer, an inverter or a
@@ -1674,10 +2075,10 @@ way of each group may exceed the plan by 25% plus 40 um.
 The 40 um covers the spread of one station across its region, since the rows
 beside the band are 38.5 um tall and a bit on the far side of a row travels
 that much further than the plan's figure. The 25% covers the router's detours
-around halos and onto free tracks. On the longest planned segment, 351 um
-from a link macro to P7, the margin admits 128 um of extra wire, or about
-80 ps of buffered M6 route at the rate of section 9.2, against the 770 ps
-that the head fill leaves for logic and wire.
+around halos and onto free tracks. On the longest planned segment, 530 um
+from the east P7 register to the response register, the margin admits 172 um
+of extra wire, or about 110 ps of buffered M6 route at the rate of section
+9.2, on a crossing that has the whole cycle for wire.
 
 Every net on a way must be routed, and a net whose wire does not reach its
 load counts as unrouted. The routed check refuses a database with global
@@ -1811,8 +2212,10 @@ Area, cells and power
 
 The first estimate of about 48,000 cells is corrected to the 8-bank
 synthesis, so the planned count is 58,000 and the size check bars at 1.5
-times it (87,000). The measured
-counts are in section 10. At most 28% of the cells are SLVT. Static IR drop is
+times it (87,000). Release 2.0 synthesizes to 81,549 logic cells, 41% above
+the planned count, because of the held buckets and the link write buffers,
+so the planned count needs correcting. The measured counts are in section
+10. At most 28% of the cells are SLVT. Static IR drop is
 at most 3% per rail, with each macro's power taken from the table in the
 Canalo-SCH Integration Notes, section 5.
 
@@ -1820,17 +2223,19 @@ Measured Figures
 ================
 
 The dispatch rate and latency measured by the testbench on the RTL of this
-release are given in section 5.1. The other figures measured so far are
-listed below, each with the run that made it. They are figures of Release
-1.1 (RTL of commit 937c4db) and of the builds that led to it, because
-synthesis, placement and routing have not been run on the RTL of this
-release. The channel
+release are given in section 5.1. The RTL of this release has been
+synthesized and placed, and its figures are listed first below. The other
+figures are of Release 1.1 (RTL of commit 937c4db) and of the builds that
+led to it, each with the run that made it. The channel
 density has not been measured on the design as built, and the outline is
 given under "Outline" above.
 
 ===============================  ==============================  =========================================================
 Figure                           Value                           Run
 ===============================  ==============================  =========================================================
+Release 2.0 logic cells          81,549 at 8 banks               run record "Registered crossings: specification, models and RTL"
+Release 2.0, placement           -259.6 ps, 55% utilization      same record, section 7 (free placement)
+Release 2.0, regions held        -389.0 ps, 75 of 156 bus lines  same record, section 8
 Synthesized logic cells          50,512 at 8 banks, 43,922 at 4  run record "Core timing loops in the RTL"
 ``CALENDAR_BANKS`` chosen        8                               run record "Calendar bank count from the first synthesis"
 Worst setup slack, placement     -411.7 ps                       run record "First placement of the full netlist"
@@ -1846,7 +2251,7 @@ Sign-off, second route           setup -73.1 ps, hold +2.5 ps    run record "Sec
 Static IR drop, second route     2.70% VDD, 2.81% VSS            same sign-off run (estimates: SRAM power from a table)
 ===============================  ==============================  =========================================================
 
-The cell counts are of the Release 1.1 RTL, after the timing work. The
+The Release 1.1 cell counts are of its RTL after the timing work. The
 placement, clock tree and route runs started from the first netlist (73,162
 cells at 8 banks), which still had held words, and their slack predates the
 timing work on the bank and find paths. The visibility delay of the design is

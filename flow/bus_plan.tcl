@@ -231,7 +231,7 @@ set stations {
 # Plans are Manhattan distances between the station points, each of them the
 # middle of its box, or from a station point to the farthest end of the pin
 # span of a port group or of a macro's pins. The points and the arithmetic
-# are in the plan's section "Bus lengths".
+# are in the plan's section "Bus plan".
 
 # Each segment is bus and segment, then the from list, the to list, the
 # plan and the layers on lines of their own.

@@ -110,7 +110,7 @@ set hold_buffer     BUFx2_ASAP7_75t_L
 set slew_margin_pct 20
 
 # Cells held in their regions and station boxes during placement
-# (station_place.tcl). The holds leave the placement 280 ps further from
+# (station_place.tcl). The holds leave the placement 130 ps further from
 # timing than free timing-driven placement (runs/registered_crossings.rst),
 # so they are off by default until a placement with them closes.
 set place_regions 0

@@ -387,14 +387,64 @@ The table lists every run that decided something.
      -
      -
      - registered_crossings.rst
+   * - place, flow of Release 1.1 (4 threads)
+     - 85e42ca, 92,643 cells
+     - placement (ideal clocks)
+     - -254.2
+     - -21.4
+     -
+     -
+     -
+     - 49,333, 55%
+     - registered_crossings.rst
+   * - place, flow of Release 1.1 (4 threads)
+     - 45d087f
+     - placement (ideal clocks)
+     - -105.4
+     - -3.5
+     -
+     -
+     -
+     - 49,258, 55%
+     - registered_crossings.rst
+   * - place, flow of Release 1.1 (4 threads)
+     - 0e43d3c
+     - placement (ideal clocks)
+     - -268.6
+     - -17.8
+     -
+     -
+     -
+     - 49,302, 55%
+     - registered_crossings.rst
+   * - place, regions held (``PLACE_REGIONS=1``, 8 threads)
+     - 0e43d3c
+     - placement (ideal clocks)
+     - -389.0
+     - -371.4
+     -
+     -
+     -
+     - 50,608, 56%
+     - registered_crossings.rst
+   * - place, flow of commit f8f2fc3 without holds (8 threads)
+     - 0e43d3c
+     - placement (ideal clocks)
+     - -259.6
+     - -22.6
+     -
+     -
+     -
+     - 49,298, 55%
+     - registered_crossings.rst
 
 The sizing of the calendar banks is recorded in ``sizing.rst``, the
 re-pipelining of the core in ``rtl_timing.rst``, the testbench's mutant
 and coverage figures in ``mutants.rst`` and its runs at both bank counts in
 ``bench.rst``. The summary select's proof is in ``summary_sel.rst``, the
 Murphi models in ``murphi.rst`` and the bus plan against the placed netlist
-in ``bus_plan.rst``. The specification, models and working-tree runs of
-the registered-crossing pipeline are in ``registered_crossings.rst``.
+in ``bus_plan.rst``. The specification, models, RTL checks and placements of the
+registered-crossing pipeline are in ``registered_crossings.rst``.
 The bus report of the released database of each release is in ``bus_report.rst``, the
 station holds in placement and the bank ways listed cell by cell in
 ``bus_stations.rst``, and the

@@ -21,10 +21,12 @@ What landed
 
 The specification, the review rows R12 to R17 and X1 to X6, the cycle model
 and the bank pipeline model of the new pipeline landed before its RTL, in
-commits 11cf2eb and a9462a1. The RTL, the testbench changes, the bus plan of
-the new stations and the region holds of the flow were written and run in a
-working tree, and did not land, for the reasons of section 4. Main keeps the
-RTL and flow of Release 1.1.
+commits 11cf2eb and a9462a1. The RTL, its testbench, the proofs and the
+datasheet of Release 2.0 landed in commit 85e42ca, and two timing changes
+of the enqueue issue in commits 45d087f and 0e43d3c (section 7). The flow
+with the bus plan of the new stations and the region holds, off by
+default, landed after them (section 8). Section 4 records the first
+working tree, before the RTL landed.
 
 Model results
 =============
@@ -49,8 +51,8 @@ with a trace of 34 edges. The model also showed that a write-through one
 cycle after the pick loses a bucket of the same word written through just
 before it, which the RTL avoided by writing in the pick cycle.
 
-Working-tree RTL
-================
+First working tree
+==================
 
 The new RTL was built at 8 and 4 banks and run with the testbench updated
 for the new ports (latency 9, credit readies, one case for each of R12 to
@@ -102,15 +104,178 @@ crossing, a station register moved out of its box) were both rejected.
 Synthesis had merged the two channels' fill registers and the eight banks'
 squash copies, because its keep rule still named the old hierarchy.
 
+Function checks of the landed RTL
+=================================
+
+On the RTL and bench of commit 85e42ca, ``signoff run
+signoff/canalo_sch.toml --only lock,design,bench,mutants,coverage -j 8``
+(3.5 minutes) passed its five checks: bench 16 of 16 items, coverage 99.9%
+of lines and 99.2% of branches, mutants 30 of 30 and 18 of 20 with two
+survivors. One is the ring node survivor of earlier draws, and the new one,
+in the load enable of the enqueue result's slot register, is proved to
+change no output (``make proof-enq-result``, ``runs/mutants.rst``, last
+section). The figures of the sign-off bench at 8 banks and of ``make
+bench-banks`` at 4 banks are listed below. Every run passes at both bank
+counts, with the timing signatures of the 8-bank runs retaken for the new
+pipeline.
+
+==============================  ==========  ==========
+Figure                          8 banks     4 banks
+==============================  ==========  ==========
+Dispatch latency (cycles)       9           9
+Workload (per mille)            943         917
+Same bucket, 20 pops (cycles)   96          96
+Sparse (per mille)              751         751
+Ready rise after reset          260         260
+==============================  ==========  ==========
+
+``make proof-held-margin`` (both bank counts and the cover, about 2 s) and
+``make proof-held-margin-test`` (both bad inputs fail the pick rule at
+step 12), ``make proof-summary-sel`` (6 min 18 s, both tasks) and its test,
+``make bench-banks-test`` and ``make bench-race-test`` passed on the same
+tree. The ``tool:`` row ``ci_function_retry`` was tried again with the
+function step above, and "Text file busy" did not appear.
+
+Synthesis
+=========
+
+``make synth`` (4 threads, 2 min 42 s) gave 92,643 standard cells, of which
+81,549 logic cells, 11,015 buffers, 79 ties and 10,302 flops, with 14.6%
+SLVT. ``signoff run --only size`` passes (81,549 against the bar of 87,000,
+1.5 times the planned 58,000). Against Release 1.1 (57,845 logic cells) the
+count rose by 41%, where the plan had allowed about 2,000 cells. A
+unit-by-unit synthesis to generic cells (Yosys ``synth``, each unit as its
+own top) shows where it went.
+
+================  ============  ============  ==========
+Unit              Release 1.1   Release 2.0   Copies
+================  ============  ============  ==========
+cal_bank          3,231         5,419         8
+link_bank         1,503         3,354         4
+enq_pipe          1,150         1,803         1
+pop_pipe          7,546         7,089         1
+summary_sel       21,337        21,337        1
+================  ============  ============  ==========
+
+The eight held buckets of each bank (their compare, merge and write-back
+select) add about 17,500 cells, and the link write buffers with their
+merge and old-tail reads about 7,400. The planned count in the locked
+limits no longer describes the design and needs correcting.
+
+Placement timing and the enqueue issue
+======================================
+
+The flow of Release 1.1 placed the new netlist (4 threads, 31 min) at a
+setup WNS of -254.2 ps and TNS of -21.4 ns (ideal clocks, slow corner,
+placement parasitics), 55% utilization. The worst 40 endpoints were the
+enqueue's I registers and skid counters, reached from the ``HORIZON``
+register through 190 ps of buffered wire, the horizon check, the skid
+head, the leave decision and the data enables of I::
+
+   cfg_horizon[0]$_SDFFE_PN1P_/QN        79.2
+   place26758/Y (BUFx2_ASAP7_75t_SL)    269.1
+   _136178_/Y (OA21x2_ASAP7_75t_SL)    1046.8
+   place14063/Y (BUFx12f_ASAP7_75t_SL) 1239.7
+   ingest_handle[17]$_DFFE_PP_/D       1311.9   slack -254.2
+
+Commit 45d087f loads I whenever a head is present, since every reader is
+qualified by ``i_valid`` or the bank's ``ingest_valid``, and gives the
+horizon check a local copy of ``HORIZON`` (one cycle later, inside the
+datasheet's window of 16 cycles). The same flow then placed at -105.4 ps
+and -3.5 ns, the worst path running from the X flow register through the
+link-macro fold into the skid head's link-buffer check and the credit
+count. Commit 0e43d3c takes the fold ahead of E1 in the east port box, on
+the input path, which has about 580 ps to spare. Both changes keep every
+timing signature of the bench. On commit 0e43d3c the flow of Release 1.1
+placed at -268.6 ps (TNS -17.8 ns), and the landed flow without holds (8
+threads, 25 min 15 s, partly beside a CI run) at -259.6 ps (TNS -22.6 ns),
+55% utilization. The worst paths of both now run from the select table
+through the find's one-hot pop bank into the skid head's leave decision and
+on to the skid counters, the skid clock gate and the credit count::
+
+   u_summary_sel.table_current[2]$_DFF_P_/QN   66.5
+   _094663_/Y (AO222x2_ASAP7_75t_SL)          673.7
+   _095108_/Y (AO31x2_ASAP7_75t_SL)          1112.8
+   u_enq_pipe.u_skid_gate.gate/ENA           1290.6   slack -268.6
+
+The same path lay behind the x_flow path in the run at -105.4 ps, and the
+timing-driven placer puts the select and the skid apart by different
+amounts from run to run, so the gain of commit 0e43d3c is hidden here. The
+skid's state must stop depending on the find's late bank select in the same
+cycle, which is the next change to the RTL.
+
+Region holds in placement
+=========================
+
+The flow writes every region and station box of ``flow/bus_plan.tcl`` into
+the floorplan, and with ``PLACE_REGIONS=1`` holds the cells in them. The
+timing-driven global placer took about 17 minutes for each of its two
+virtual repair passes on this netlist, so with the holds it runs without
+timing. Region groups in global placement did not converge (overflow 0.78
+and rising at iteration 1,880), and legalization in fences stopped with
+DPL-0017 while the pulled cells lay piled on the region edges. Pulling the
+cells into bins of their region filled to 80%, assigning each logic cell of
+a split link region to the part that holds most of its loads (one path had
+crossed the band six times, -2,390 ps before repair), and adding repair
+buffers to the nearest region let the fenced legalization pass. A journal
+assertion of ``commitEco`` stopped ``repair_timing`` in 3 of 6 trial runs,
+and none of the final runs.
+
+On commit 0e43d3c the held placement (8 threads, 16 min 9 s) left no region
+cell outside its region and 41 station cells outside their boxes, at 56%
+utilization. The setup WNS is -389.0 ps and the TNS -371.4 ns. The worst
+paths are the reset pin to the ingest ready and E1 valid (the pin sits on
+the south edge, the ingest box at the east end of the north rows), then the
+link free counts, P7 words, bitmap and link macro inputs. The bus report at
+placement (``BUS_LENGTHS=placement``) fails 75 of its 156 lines, every bank
+command, bank result, link address and link data segment among them.
+
+The same report on the free placement of section 7 is given beside it.
+
+=====================  ==============  ==============
+Kind                   Regions held    Free placement
+=====================  ==============  ==============
+bank_cmd               8 of 8          8 of 8
+bank_rsp               8 of 8          8 of 8
+issue                  9 of 12         10 of 12
+link_addr              4 of 4          4 of 4
+link_data              4 of 4          4 of 4
+link_word              6 of 6          0 of 6
+result                 6 of 6          0 of 6
+reject                 3 of 4          2 of 4
+ring                   1 of 2          0 of 2
+ports, confirm         0 of 8          3 of 8
+full, now_slot,        0 of 12         0 of 12
+link_space
+stations               26 of 82        74 of 82
+all lines              75 of 156       113 of 156
+=====================  ==============  ==============
+
+The picture ``canalo_sch_placed.png`` is of this placement. The bank
+channels are full from the top of the band to its bottom, the link logic
+sits in the boxes above and below each link pair, and the centre column
+holds the rest.
+
+The holds keep the stations in their boxes, but they cost about 130 ps
+against free placement of the same netlist, bring no bank or link segment
+within its limit, and put the link words and the response over, because
+repair buffers on those crossings stand over the macros. They stay off by
+default and CI places without them.
+
+A CI dry run of commit f8f2fc3 from a clean clone with an empty ``HOME``
+passed 16 of 16 steps in 34 min 15 s, of which placement took 1,764 s at 8
+threads beside the function checks.
+
 Open
 ====
 
-* Visibility with a credit pool that covers the ingest loop, and the 4-bank
-  workload rate.
-* The cell count, which moves the planned 58,000 by 56% and is over the
-  size check's bar.
-* Placement timing with the regions held, the bus report at placement, and
-  everything after it.
+* Placement timing: the enqueue issue, the reset pin's way to the port
+  boxes, the link free counts, the P7 words and the select table.
+* Region holds that keep timing, and the bus report at placement and at
+  global route with them.
+* The tree, routing, closure and sign-off of Release 2.0.
+* The planned cell count of the locked limits (58,000) against 81,549 logic
+  cells.
 
 The tool row ``ci_function_retry`` was tried again: ``signoff run
 signoff/canalo_sch.toml --only lock,design,bench,mutants,coverage -j 8`` on a

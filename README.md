@@ -11,72 +11,76 @@ with a 256-bit summary in flops above them, and rejected ingests leave east
 through a 32x46 register file. Configuration and counters are reached over a
 register ring on the south edge.
 
-![Routed layout](runs/canalo_sch_layout.png)
+![Routed layout of Release 1.1](runs/canalo_sch_layout.png)
 
-The block is **released as 1.1 and not signed off**: the whole `signoff
-run` of its final database (flow of commit 0d010d8 on the RTL of commit
-937c4db, built by `make signoff` from an empty build folder) reads SIGNOFF
-PASS in both modes, 28 checks passed and 6 not applicable
-(`runs/release.rst`, sections 8 to 10, `runs/signoff.csv`), but one of the
-project's own checks, the bus report, fails, so `make signoff` ends with
-status 2. Sign-off needs both. The bus plan has been missed by six
-placement attempts and stays listed with its best figure and cause (see
-Open), and Release 1.1 is made of the best routed database (see Release
-1.1 below). Release 1.0 is commit 394e09f. The RTL is that of Release 1.0. It
-was changed after freeze in one module, the summary select, whose replace
-decision no longer waits for the best key (proved cycle-equivalent to the
-frozen select of commit cb16d06, `runs/summary_sel.rst`). The outline stays
+The RTL in this repository is **Release 2.0, placed and not yet routed**.
+It is the registered-crossing pipeline of sections 3 and 4 of
+`doc/plan.rst`, in which every long bus runs as wire between registers in
+their regions, each port's ready comes from a credit counter at the port,
+and the dispatch latency is 9 cycles. It passes the sign-off bench, mutant
+and coverage checks and its own proofs, and the flow places it, but the
+tree, routing, closure and sign-off of Release 2.0 are still to come (see
+Open). The cell count rose from 57,845 to 81,549 logic cells, against the
+planned 58,000 of the locked limits (the size check's bar is 87,000).
+
+The layout above and the routed figures below are of **Release 1.1**,
+the last routed database (flow of commit 0d010d8 on the RTL of commit
+937c4db), which is released and not signed off. Its whole `signoff run`
+reads SIGNOFF PASS in both modes, 28 checks passed and 6 not applicable
+(`runs/release.rst`, sections 8 to 10, `runs/signoff.csv`), but the bus
+report, one of the project's own checks, fails 29 of its 34 routed
+segments, so `make signoff` ended with status 2. Release 2.0 exists to
+remove that cause (`runs/registered_crossings.rst`). The outline stays
 fixed at 370.656 x 247.320 um (91,670.6 um2, 48% starting utilization,
-arithmetic in `doc/plan.rst`). The routed database ends at -16.1 ps of
-setup and -2.8 ps of hold by the flow's extraction, and a post-route Vt
-swap that moves no wire (172 cells) takes it to +7.6 ps and +4.6 ps, with
-no slew or capacitance miss. The bus plan is not met: 29 of its 34 routed
-segments are longer than plan plus margin, after the attempts listed under
-Open. The items still open stand in `signoff/pending` and under Status
-below.
+arithmetic in `doc/plan.rst`). The items still open stand in
+`signoff/pending` and under Status below.
 
 ## Targets and results
 
 Each figure names the run that made it. Figures that rest on the
-typical-only SRAM timing views are estimates.
+typical-only SRAM timing views are estimates. Rows marked 2.0 are of the
+RTL in this repository, rows marked 1.1 of the released database.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | +7.6 ps at sign-off (func, SS; shift +913.1 ps); +7.6 ps by the flow's extraction after the Vt swap, -16.1 ps before it. Estimates: typical-only SRAM views | `make signoff` at commit 0d010d8 (`runs/release.rst`, section 8); recorded sign-off run of that database (section 9) |
-| Hold, SS and FF | no violation | +6.2 ps at sign-off (FF, both modes); +4.6 ps by the flow's extraction | recorded sign-off run of the database of `make signoff` at commit 0d010d8 (`runs/release.rst`, section 8) |
-| Dispatch latency, request to response pins | at most 9 cycles | 6 cycles | sign-off bench `test=latency` on commit 937c4db (`runs/signoff.csv`) |
-| Workload dispatch rate, 8 banks | at least 900 per mille | 954 per mille | sign-off bench `test=workload` on commit 937c4db (`runs/signoff.csv`) |
-| Workload dispatch rate, 4 banks | at least 800 per mille | 922 per mille | `make bench-banks` (bench built at 4 banks from the parameter, assertions on), `runs/bench.rst`, commit a2e824b |
-| Sparse due traffic (one flow per group) | none stated | 1000 per mille | sign-off bench `test=sparse` on commit 937c4db |
-| Summary select and its update | one cycle | one cycle in the RTL, proved equivalent to the select of commit cb16d06 | `make proof-summary-sel`, `runs/summary_sel.rst`, commit 1c5a86c |
-| Cells | 58,000 planned (first estimate about 48,000) | 57,845 logic cells at 8 banks (65,292 standard cells) against the planned 58,000; sign-off's size check bars at 87,000, 1.5 times the planned count | synthesis of the RTL of commit 937c4db; size check of the sign-off run |
-| SLVT share | at most 28% of cells | 16.0% after synthesis (commit 937c4db); 10.8% on the final database (7,365 of 68,151 cells) | synthesis log; `make check-slvt` (final database) in the own checks of `runs/release.rst`, section 9 |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | 2.0: -259.6 ps at placement (ideal clocks), not routed. 1.1: +7.6 ps at sign-off (func, SS; shift +913.1 ps). Estimates: typical-only SRAM views | 2.0: `make place` on commit f8f2fc3 (`runs/registered_crossings.rst`, section 7); 1.1: `make signoff` at commit 0d010d8 (`runs/release.rst`, sections 8 and 9) |
+| Hold, SS and FF | no violation | 2.0: not yet judged. 1.1: +6.2 ps at sign-off (FF, both modes) | 1.1: recorded sign-off run (`runs/release.rst`, section 8) |
+| Dispatch latency, request to response pins | at most 9 cycles | 2.0: 9 cycles. 1.1: 6 cycles | 2.0: sign-off bench `test=latency`, commit 0e43d3c |
+| Workload dispatch rate, 8 banks | at least 900 per mille | 2.0: 943 per mille. 1.1: 954 | 2.0: sign-off bench `test=workload`, commit 0e43d3c |
+| Workload dispatch rate, 4 banks | at least 800 per mille | 2.0: 917 per mille. 1.1: 922 | 2.0: `make bench-banks` (assertions on), commit 0e43d3c |
+| Same bucket, 20 pops | none stated | 2.0: 96 cycles. 1.1: 58 | sign-off bench `test=same_bucket` |
+| Sparse due traffic (one flow per group) | none stated | 2.0: 751 per mille. 1.1: 1000 | sign-off bench `test=sparse` |
+| Summary select and its update | one cycle | one cycle in the RTL, proved equivalent to the select of commit cb16d06 | `make proof-summary-sel` on commit 85e42ca (`runs/registered_crossings.rst`) |
+| Cells | 58,000 planned (first estimate about 48,000) | 2.0: 81,549 logic cells (92,643 standard cells); the size check passes at its bar of 87,000, 1.5 times the planned count. 1.1: 57,845 (65,292) | 2.0: `make synth` and `signoff run --only size` on commit 85e42ca |
+| SLVT share | at most 28% of cells | 2.0: 14.6% after synthesis. 1.1: 10.8% on the final database | 2.0: synthesis report; 1.1: `make check-slvt` (`runs/release.rst`, section 9) |
 | Outline | 3:2 from 48% utilization | 370.656 x 247.320 um, frozen | floorplan log, commit cb16d06 |
-| Static IR drop | at most 3% per rail | 2.81% (19.6 mV) on VSS, 2.69% (18.9 mV) on VDD, both at the reject queue's register file (estimate: macro power from the macros' Liberty plus the per-macro figures of the limits, 90.3 mW in all) | recorded sign-off run (`runs/release.rst`, section 9) |
-| DRC and LVS | no class beyond a stock block's | DRC 3 of 3 items and LVS 7 of 7 items pass, 0 deck violations; 0 router markers. The deck ran on 190 of the die's 950 windows, and 108,842 markers in 15 rules that stock blocks also break were not judged (sign-off notes); 12 more draws passed too, and the 13 cover 491 of the 950 windows | recorded sign-off run (`runs/release.rst`, section 9); draws in sections 10 and 11 |
-| Port-register clock skew (own limit, 30 ps) | at most 30 ps from the mean | Every group passes at SS and FF; the widest is the ingest group, 23.3 ps from the register mean at SS; dispatch groups 12.1 ps | `make check-port-clock` in the own checks of `runs/release.rst`, section 9 |
-| Bus lengths against the bus plan (own limit) | plan + 25% + 40 um | 29 of 34 segments over, routed, every one with positive slack (worst +7.6 ps, bank command); six attempts in placement listed under Open | `make check-bus` in the own checks of `runs/release.rst`, section 9 (`runs/bus_report.rst`); attempts in `runs/bus_stations.rst`, sections 5 to 7 |
-| Testbench mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20; one survivor proved to change no output (`make proof-pop-hold`) | `runs/mutants.rst`, commit 127322b |
-| Coverage | 90% of lines and branches | 99.8%, 99.2% | recorded sign-off run (`runs/signoff.csv`) |
+| Static IR drop | at most 3% per rail | 1.1: 2.81% (19.6 mV) on VSS, 2.69% (18.9 mV) on VDD, at the reject queue's register file (estimate: macro power from the macros' Liberty plus the per-macro figures of the limits) | 1.1: recorded sign-off run (`runs/release.rst`, section 9) |
+| DRC and LVS | no class beyond a stock block's | 1.1: DRC 3 of 3 and LVS 7 of 7 items pass, 0 router markers. The deck ran on 190 of the 950 windows, and 12 more draws passed, 491 of 950 windows in all | 1.1: `runs/release.rst`, sections 9 to 11 |
+| Port-register clock skew (own limit, 30 ps) | at most 30 ps from the mean | 1.1: every group passes at SS and FF, widest 23.3 ps | 1.1: `make check-port-clock` (`runs/release.rst`, section 9) |
+| Bus lengths against the bus plan (own limit) | plan + 25% + 40 um | 2.0: 75 of 156 lines over at placement with the regions held (`PLACE_REGIONS=1`), not routed. 1.1: 29 of 34 routed segments over, every one with positive slack | 2.0: `check_bus_report.tcl` with `BUS_LENGTHS=placement` (`runs/registered_crossings.rst`, section 8); 1.1: `make check-bus` (`runs/bus_report.rst`) |
+| Testbench mutants | 85% of 30, 70% of 20 | 2.0: 30 of 30, 18 of 20; both survivors explained, one proved to change no output (`make proof-enq-result`) | `runs/mutants.rst`, last section |
+| Coverage | 90% of lines and branches | 2.0: 99.9%, 99.2% | sign-off function step on commit 85e42ca |
 
 ## Status
 
 Closed:
-- RTL of every unit at full size, with the 17 macros and the project's own
-  overwrite models of the four macro types, frozen at commit cb16d06 and
-  changed since in the summary select only (commit 937c4db), with a
-  SymbiYosys proof of cycle equivalence to the frozen select
-  (`make proof-summary-sel`, both tasks pass in about 18 minutes).
-- Self-checking testbench (12 runs) passing on the RTL, with per-run timing
-  signatures, mutants (29 of 30, 19 of 20) and coverage in CI, and builds at
-  4 and 8 banks with the RTL's assertions on (`make bench-banks`).
-- Murphi model of the ring handshake (`make model`). The bank pipeline
-  model now follows the registered-crossing pipeline of Release 2.0
-  (see Open), not the RTL here; the model of the Release 1.1 bank pipeline
-  as built is that of commit b277a64 (`runs/murphi.rst`).
+- RTL of Release 2.0 at full size, with the 17 macros and the project's own
+  overwrite models of the four macro types. The summary select is that of
+  commit 937c4db, proved cycle-equivalent to the frozen select of commit
+  cb16d06 (`make proof-summary-sel`, both tasks pass in about 6 minutes).
+  The held-bucket margin of a calendar bank is proved at 8 and 4 banks
+  (`make proof-held-margin`).
+- Self-checking testbench (12 runs, with the Release 2.0 cases inside them)
+  passing on the RTL, with per-run timing signatures, mutants (30 of 30,
+  18 of 20) and coverage in CI, and builds at 4 and 8 banks with the RTL's
+  assertions on (`make bench-banks`).
+- Murphi models of the ring handshake and of the Release 2.0 bank pipeline
+  (`make model`); the rules in which the bank model differs from the RTL
+  are listed in `doc/plan.rst`, section 6. The model of the Release 1.1
+  bank pipeline is that of commit b277a64 (`runs/murphi.rst`).
 - Constraints for the `func` and `shift` modes with the specification's port
   budgets, and an early sign-off run on the placed database.
-- Flow from synthesis to GDS, one script and one database per stage: scan
+- Flow from synthesis to GDS for Release 1.1, one script and one database per stage: scan
   stitched into eight chains, the dispatch port registers gathered in
   rows, a clock tree with regional branches for the bank channels and the
   rows, the gated clocks and macro clock pins hung by measured arrival, the
@@ -100,29 +104,35 @@ Closed:
   (Icarus), port-register clocks, routed bus lengths by segment (a register cut into a bus way is rejected),
   the abstract's fabric tracks and supply straps, the Liberty models against
   the block's own timing (`make check-views-timing`), the database's wires
-  in the GDS (`make check-gds-wires`), the summary select proof and the
-  proof that the bank write-back hold term changes no output
-  (`make proof-pop-hold`).
+  in the GDS (`make check-gds-wires`), the summary select proof, the
+  held-bucket margin proof (`make proof-held-margin`) and the proof that
+  the enqueue result register's survivor changes no output
+  (`make proof-enq-result`).
 
 Open:
-- Release 2.0, registered crossings. The plan's sections 3 and 4 specify a
-  pipeline in which every long bus is wire between registers held in their
-  regions (latency 9 cycles, credit readies at the ports, provisional pops
-  with squash and undo), with review rows R12 to R17 and X1 to X6 in
-  `doc/design_review.rst`. The cycle model (workload 0.961 at 8 banks and
-  0.868 at 4) and the bank pipeline model (no error in `make model`, nine
-  hazard runs failing as they must, visibility at model size 24 edges)
-  were run on it (`runs/registered_crossings.rst`). Its RTL, testbench
-  changes, bus plan and region holds were written but have not landed: in
-  the last runs of that RTL the visibility bound of 32 cycles failed once
-  the ingest credit pool covered its loop, the 4-bank workload gave 773 per
-  mille against 800, the first synthesis counted 90,723 cells against the
-  planned 58,000 and the size bar of 87,000, and placement with the
-  regions held was at about -2 ns. The RTL, the datasheet and the flow in
-  this repository remain those of Release 1.1.
-- The bus plan is not met. The bus report follows each segment's own ways
-  from its from stations to its to stations (34 segments). On the
-  database of Release 1.1, 29 of 34 routed segments are over plan plus
+- Release 2.0 is placed and not yet routed. Its RTL passes every function
+  check (above), and the flow places it in about 25 minutes at 8
+  threads at a setup WNS of -259.6 ps (ideal clocks, slow corner), the
+  worst paths running from the find into the skid head's issue decision.
+  With `PLACE_REGIONS=1` every cell is held in its region and station box:
+  no region cell is left outside, but the WNS falls to -389.0 ps and the
+  bus report at placement still fails 75 of its 156 lines, every bank and
+  link segment among them, so the holds are off by default
+  (`runs/registered_crossings.rst`, sections 7 and 8; the held placement
+  is pictured in `runs/canalo_sch_placed.png`). The tree, routing,
+  closure and sign-off of Release 2.0 are the next work.
+- CI runs over its aim of 20 minutes: a dry run of commit f8f2fc3 from a
+  clean clone passed 16 of 16 steps in 34 minutes, 29 of them in the
+  timing-driven placement of the larger netlist.
+- The planned cell count of the locked limits, 58,000, no longer describes
+  the design: Release 2.0 synthesizes to 81,549 logic cells (the held
+  buckets and link write buffers added about 25,000), which the size check
+  still passes at its bar of 87,000.
+- The bus plan is not met. For Release 2.0 the plan and the report follow
+  the new stations (156 lines at placement), and the figures are those
+  above. The rest of this item is of Release 1.1. The bus report follows
+  each segment's own ways from its from stations to its to stations (34
+  segments). On the database of Release 1.1, 29 of 34 routed segments are over plan plus
   margin, every one with positive slack (`runs/bus_report.rst`). Six
   attempts changed placement only, and each was judged at placement or at
   the tree (`runs/bus_stations.rst`, sections 5 and 7): port and shared registers
@@ -163,8 +173,9 @@ Open:
   ran beside it and it executes no project file, so the cause lies inside
   the command; `scripts/ci_steps.sh` runs that step again once in that case
   only, and `signoff/pending` lists it as a tool item. With signoff 1.6d
-  the same checks have since run eleven times without the error, the last
-  at `-j 8` on commit b277a64 (`runs/registered_crossings.rst`), which does
+  the same checks have since run twelve times without the error, the last
+  at `-j 8` on the RTL of commit 85e42ca (`runs/registered_crossings.rst`,
+  section 5), which does
   not show its cause is gone, so the retry stays.
 - Tool faults met in the flow: `repair_timing -setup` stopped on a database
   journal assertion in the session that built the tree (the repair now runs
@@ -177,17 +188,19 @@ Open:
   worst slack read -2,148.9 ps where the path search read +1,761 ps (the
   ECO stage uses the path search).
 - The mutant check keeps two survivors: a ring node term that matters only
-  when two synchronizers resolve on different edges, and a bank hold term
-  proved to change no output (`runs/mutants.rst`).
-- A single deep bucket is served at one flow every three cycles
-  (`doc/design_review.rst`).
+  when two synchronizers resolve on different edges, and the load enable
+  of the enqueue result's slot register, proved to change no output
+  (`runs/mutants.rst`).
+- A single deep bucket is served at one flow every five cycles in Release
+  2.0 (96 cycles for 20 pops, 58 in Release 1.1), and sparse due traffic
+  at 751 per mille, against 1000 (`doc/design_review.rst`).
 
 ## Release 1.1
 
 Release 1.1 is the final database of the flow of commit 0d010d8 on the RTL
 of commit 937c4db, built by `make signoff` from an empty build folder at 12
-threads (`runs/release.rst`, section 8). Every figure in the targets table
-above is of that database or of its RTL, as the table's last column says.
+threads (`runs/release.rst`, section 8). The rows marked 1.1 in the targets
+table above are of that database or of its RTL.
 Against Release 1.0 it changes the flow, not the RTL:
 
 - The global-route stage mirrors the cells again after each legalization.
@@ -300,7 +313,8 @@ needed only for `make model`.
 | `make eco` | Post-route Vt swap on the routed database and its SPEF: SLVT for setup and slew, a slower flavour for hold, no wire changed (part of `make final`) |
 | `make bench-banks` | Bench built with assertions at 4 and 8 banks from the parameter, with the dispatch rate of each |
 | `make check-gds-wires`, `make check-gds-wires-test` | Every wire shape of the final database inside the GDS, and a GDS with one wire cut |
-| `make proof-pop-hold`, `make proof-pop-hold-test` | Proof that the bank write-back hold term changes no output, and its two bad inputs |
+| `make proof-held-margin`, `make proof-held-margin-test` | Proof that every pick of a calendar bank finds a held bucket, at 8 and 4 banks, and its two bad inputs |
+| `make proof-enq-result`, `make proof-enq-result-test` | Proof that the enqueue result's mutant survivor changes no output, and its control case |
 | `make proof-summary-sel`, `make proof-summary-sel-test` | Equivalence proof of the summary select against commit cb16d06, and its two bad inputs |
 | `make check-views-timing`, `make check-views-timing-test` | Liberty models against the block's own timing at SS and FF, and two bad models |
 | `make views` | Hand-off views: abstract with the M7 reservation, Liberty per corner, SDC per mode, netlist, SPEF, GDS |
