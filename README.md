@@ -216,8 +216,10 @@ Against Release 1.0 it changes the flow, not the RTL:
   (`runs/bus_plan.rst`, section 6).
 - The SLVT check of `make signoff` reads the final database, which the ECO
   stage changes, and no longer the placed one.
-- Station holds in placement (`STATION_HOLDS=1` and `2`) are in the flow as
-  trials, off by default (`runs/bus_stations.rst`).
+- Station holds in placement (`STATION_HOLDS=1` and `2`) were in the flow
+  of that release as trials, off by default (`runs/bus_stations.rst`). The
+  flow here replaces them with the region holds of Release 2.0
+  (`PLACE_REGIONS=1`).
 - The locked limits give the planned cell count at eight banks, 58,000
   (the specification's first estimate of about 48,000 corrected to the
   8-bank synthesis), and the size check bars at 1.5 times it.
