@@ -270,7 +270,13 @@ Open
 ====
 
 * Placement timing: the enqueue issue, the reset pin's way to the port
-  boxes, the link free counts, the P7 words and the select table.
+  boxes, the link free counts, the P7 words and the select table. In the
+  enqueue issue the find and the skid head decide within one cycle on each
+  other's results: the find reads the head's ``ingest_first`` mask, which
+  rests on the head's readiness, and the head's leave reads the find's
+  one-hot pop bank. One of the two must come from a register, for example a
+  yield turn in which the head does not issue at all, so that its leave no
+  longer waits for the find.
 * Region holds that keep timing, and the bus report at placement and at
   global route with them.
 * The tree, routing, closure and sign-off of Release 2.0.
