@@ -164,6 +164,7 @@ module canalo_sch #(
   logic [5:0] head_thread;
   logic       head_take;
   logic [6:0] req_count;
+  logic [6:0] req_count_next;
 
   // Find and ingest issue
   logic [CALENDAR_BANKS-1:0]  bank_full_c;
@@ -345,7 +346,8 @@ module canalo_sch #(
     .head_valid  (head_valid),
     .head_thread (head_thread),
     .head_take   (head_take),
-    .count       (req_count)
+    .count       (req_count),
+    .count_next  (req_count_next)
   );
 
   pop_pipe #(
@@ -358,6 +360,7 @@ module canalo_sch #(
     .head_thread      (head_thread),
     .head_take        (head_take),
     .request_count    (req_count),
+    .request_next     (req_count_next),
     .find_enable      (find_enable),
     .entry_usable     (entry_usable),
     .entry_word       (entry_word),

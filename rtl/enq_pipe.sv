@@ -161,8 +161,44 @@ module enq_pipe #(
   logic [5:0]  head_stamp;
   logic [5:0]  stamp;
 
+  function automatic logic [SKID_BITS-1:0] skid_next(input logic [SKID_BITS-1:0] index);
+    return index == SKID_BITS'(SKID_ENTRIES - 1) ? '0 : index + 1'b1;
+  endfunction
+
+  // Skid state for both outcomes of the find. The pop bank found in this
+  // cycle settles last, so it only selects between the two.
+  logic                            pop_on_head;
+  logic                            leave_free;
+  logic                            leave_taken;
+  logic [1:0]                      push_if;
+  logic [1:0][SKID_BITS-1:0]       write_if;
+  logic [1:0][SKID_BITS-1:0]       read_if;
+  logic [1:0][SKID_BITS:0]         count_if;
+  logic [1:0][55:0]                front_if;
+  logic [55:0]                     skid_front;
+  logic [55:0]                     x_entry;
+
   assign skid_empty = skid_count == '0;
-  assign skid_push  = x_valid && !(skid_empty && leave);
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      logic go;
+      go          = c == 0 ? leave_free : leave_taken;
+      push_if[c]  = x_valid && !(skid_empty && go);
+      write_if[c] = push_if[c] ? skid_next(skid_write) : skid_write;
+      read_if[c]  = !skid_empty && go ? skid_next(skid_read) : skid_read;
+      count_if[c] = skid_count + (SKID_BITS+1)'(push_if[c]) - (SKID_BITS+1)'(!skid_empty && go);
+      if (!skid_empty && go) begin
+        front_if[c] = skid_count > (SKID_BITS+1)'(1) ? skid_data[skid_next(skid_read)] : x_entry;
+      end else begin
+        front_if[c] = skid_empty ? x_entry : skid_front;
+      end
+    end
+  end
+
+  assign x_entry = {stamp, x_reject, x_macro, x_flow, x_class, x_slot, x_handle};
+
+  assign skid_push = push_if[pop_on_head];
 
   always_comb begin
     if (skid_empty) begin
@@ -176,7 +212,7 @@ module enq_pipe #(
       head_stamp  = stamp;
     end else begin
       head_valid = 1'b1;
-      {head_stamp, head_reject, head_macro, head_flow, head_class, head_slot, head_handle} = skid_data[skid_read];
+      {head_stamp, head_reject, head_macro, head_flow, head_class, head_slot, head_handle} = skid_front;
     end
   end
 
@@ -190,12 +226,14 @@ module enq_pipe #(
   );
 
   always_ff @(posedge skid_gclk) begin
-    skid_data[skid_write] <= {stamp, x_reject, x_macro, x_flow, x_class, x_slot, x_handle};
+    skid_data[skid_write] <= x_entry;
   end
 
-  function automatic logic [SKID_BITS-1:0] skid_next(input logic [SKID_BITS-1:0] index);
-    return index == SKID_BITS'(SKID_ENTRIES - 1) ? '0 : index + 1'b1;
-  endfunction
+  // Copy of the entry at the read pointer, so that the head does not wait
+  // for the pointer's select
+  always_ff @(posedge clk) begin
+    skid_front <= front_if[pop_on_head];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -203,13 +241,9 @@ module enq_pipe #(
       skid_read  <= '0;
       skid_count <= '0;
     end else begin
-      if (skid_push) begin
-        skid_write <= skid_next(skid_write);
-      end
-      if (!skid_empty && leave) begin
-        skid_read <= skid_next(skid_read);
-      end
-      skid_count <= skid_count + (SKID_BITS+1)'(skid_push) - (SKID_BITS+1)'(!skid_empty && leave);
+      skid_write <= write_if[pop_on_head];
+      skid_read  <= read_if[pop_on_head];
+      skid_count <= count_if[pop_on_head];
     end
   end
 
@@ -288,9 +322,12 @@ module enq_pipe #(
   assign head_bank       = head_slot[BANK_BITS-1:0];
   assign head_ready      = head_valid && !head_reject && !bank_full_c[head_bank] && !bucket_busy
                            && link_ok && !bitmap_hold;
-  assign granted         = head_ready && !pop_issue[head_bank];
+  assign pop_on_head     = pop_issue[head_bank];
+  assign granted         = head_ready && !pop_on_head;
   assign reject_issue    = head_valid && head_reject;
-  assign leave           = granted || reject_issue;
+  assign leave_free      = head_ready || reject_issue;
+  assign leave_taken     = reject_issue;
+  assign leave           = pop_on_head ? leave_taken : leave_free;
 
   // Ingest age, from a stamp taken in X
   always_ff @(posedge clk) begin
@@ -529,6 +566,11 @@ module enq_pipe #(
   assign line_count = 3'(i_valid) + 3'(d1_valid) + 3'(d2_valid) + 3'(d3_valid) + 3'(g_valid);
   assign places     = 8'(reject_space) + 8'(owed) + 8'(accept);
   assign queued     = 4'(skid_count) + 4'(x_valid) + 4'($countones(paid));
+  logic [CREDIT_BITS-1:0] owed_free;
+  logic [CREDIT_BITS-1:0] owed_taken;
+
+  assign owed_free  = owed + CREDIT_BITS'(leave_free) - CREDIT_BITS'(pay);
+  assign owed_taken = owed + CREDIT_BITS'(leave_taken) - CREDIT_BITS'(pay);
   assign pay        = port_enable && owed != '0 && places > 8'(ING_CREDITS) + 8'(line_count)
                       && int'(queued) < QUEUE_LIMIT && !hold_find;
 
@@ -538,7 +580,7 @@ module enq_pipe #(
       ing_credit <= 1'b0;
       paid       <= '0;
     end else begin
-      owed       <= owed + CREDIT_BITS'(leave) - CREDIT_BITS'(pay);
+      owed       <= pop_on_head ? owed_taken : owed_free;
       ing_credit <= pay;
       paid       <= {paid[1:0], pay};
     end
@@ -552,6 +594,7 @@ module enq_pipe #(
     if (rst_n) begin
       assert (!(skid_push && !(!skid_empty && leave) && skid_count == (SKID_BITS+1)'(SKID_ENTRIES)));
       assert ((d3_valid && !d3_reject) == (p5_ing_valid != '0));
+      assert (skid_empty || skid_front == skid_data[skid_read]);
       assert (!(push_valid && reject_space == '0));
     end
   end

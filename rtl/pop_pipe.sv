@@ -16,6 +16,7 @@ module pop_pipe #(
   input  logic [5:0]                                  head_thread,
   output logic                                        head_take,
   input  logic [6:0]                                  request_count,
+  input  logic [6:0]                                  request_next,
 
   input  logic                                        find_enable,
   input  logic [TABLE_ENTRIES-1:0]                    entry_usable,
@@ -162,18 +163,23 @@ module pop_pipe #(
 
   logic [INDEX_BITS-1:0] find_entry;
   logic [10:0]           find_slot;
+  logic [63:0]           find_slot_hot;
   logic [2:0]            find_class;
 
+  // The one-hot slot of each entry is decoded beside the find, ahead of the
+  // select by find_best, which settles last.
   always_comb begin
-    find_entry = '0;
-    find_slot  = '0;
-    find_class = '0;
+    find_entry    = '0;
+    find_slot     = '0;
+    find_slot_hot = '0;
+    find_class    = '0;
     for (int e = 0; e < TABLE_ENTRIES; e++) begin
       if (find_best[e]) begin
         find_entry = INDEX_BITS'(e);
         find_slot  = {entry_group[e], find_first[e]};
         find_class = entry_class[e];
       end
+      find_slot_hot = find_slot_hot | (find_best[e] ? 64'd1 << find_first[e] : '0);
     end
   end
 
@@ -196,7 +202,37 @@ module pop_pipe #(
     end
   end
 
-  assign request_ready = request_count > {4'd0, live_count};
+  // The compare is made a cycle ahead for each outcome of the issue and the
+  // squash, because the request count lies in the queue beside the west port
+  // and the issue that follows it settles last.
+  logic [2:0] older_next;
+  logic       ready_none;
+  logic       ready_one;
+  logic       ready_squash;
+
+  always_comb begin
+    older_next = '0;
+    for (int k = 0; k < FLIGHT; k++) begin
+      older_next = older_next + {2'd0, flight_live[k]};
+    end
+    if (squash_now) begin
+      older_next = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_none   <= 1'b0;
+      ready_one    <= 1'b0;
+      ready_squash <= 1'b0;
+    end else begin
+      ready_none   <= request_next > {4'd0, older_next};
+      ready_one    <= request_next > {4'd0, older_next} + 7'd1;
+      ready_squash <= request_next > 7'd1;
+    end
+  end
+
+  assign request_ready = squash_now ? ready_squash : flight_live[0] ? ready_one : ready_none;
 
   // The best bucket waits instead of being passed over: for a full bank, for
   // a bank that a waiting ingest goes to first, and while the ingest at the
@@ -270,7 +306,7 @@ module pop_pipe #(
   always_ff @(posedge clk) begin
     flight_entry[0]    <= find_entry;
     flight_slot[0]     <= find_slot;
-    flight_slot_hot[0] <= 64'd1 << find_slot[5:0];
+    flight_slot_hot[0] <= find_slot_hot;
     flight_class[0]    <= find_class;
     for (int k = 1; k < FLIGHT; k++) begin
       if (flight_valid[k-1]) begin
@@ -357,6 +393,7 @@ module pop_pipe #(
       assert (!(f_live && !head_valid));
       assert (!(f_live && !f_picked));
       assert ($countones(pop_issue) <= 1);
+      assert (request_ready == (request_count > {4'd0, live_count}));
     end
   end
 

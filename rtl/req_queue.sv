@@ -18,7 +18,8 @@ module req_queue #(
   output logic [5:0]          head_thread,
   input  logic                head_take,
 
-  output logic [6:0]          count
+  output logic [6:0]          count,
+  output logic [6:0]          count_next
 );
 
   // ---------------------------------------------------------------------------
@@ -98,7 +99,8 @@ module req_queue #(
     end
   end
 
-  assign count = 7'(stored) + {6'd0, head_valid} + {6'd0, q_valid};
+  assign count      = 7'(stored) + {6'd0, head_valid} + {6'd0, q_valid};
+  assign count_next = count + {6'd0, p1_valid} - {6'd0, head_take};
 
   // ---------------------------------------------------------------------------
   // Request credits
