@@ -1429,6 +1429,11 @@ x (um)        Region                  Contents
 306 to 367    east link pair          L2 and L3 around a link channel
 ============  ======================  ====================================================
 
+The four bitmap macros stand in one column against the west calendar pair,
+pins facing east, so that the centre logic is one piece from the south edge
+to the north edge. Placed in two columns about the centre line, they left
+that logic a 16 um gap through the middle of the band.
+
 The widths add up to 4 x 20.33 + 2 x 16 (link) + 4 x 33.25 + 2 x 26 (calendar)
 + 59 (centre) = 357.3 um, which leaves about 10 um of the 367.6 um outline
 for halos and edge margins. The floorplan script therefore places every macro

@@ -136,7 +136,7 @@ set half_band      [expr {$stack_offset + $bank_pitch + $calendar_slot}]
 set centre_x0      [expr {$core_x0 + $half_band}]
 set centre_x1      [expr {$core_x1 - $half_band}]
 set centre_width   [expr {$centre_x1 - $centre_x0}]
-set centre_needed  [expr {2 * ($bitmap_width + $macro_halo_um) + $bitmap_channel_um + 2 * $reject_width}]
+set centre_needed  [expr {$macro_gap_um + $bitmap_width + $macro_halo_um + $bitmap_channel_um + $reject_width + $macro_gap_um}]
 puts [format "floorplan: band %.2f um tall, centre %.2f um wide (%.2f needed)" \
     $band_height $centre_width $centre_needed]
 if {$centre_width < $centre_needed} {
@@ -166,20 +166,17 @@ for {set index 0} {$index < 8} {incr index} {
     place_on_grid [lindex $calendar_macros $index] [lindex $stack_x $stack] $y [lindex $stack_orientation $stack]
 }
 
-# Bitmaps around the centre line
-set centre_mid  [expr {($centre_x0 + $centre_x1) / 2}]
-set band_mid    [expr {($band_y0 + $band_y1) / 2}]
-set bitmap_x    [list \
-    [expr {$centre_mid - $bitmap_channel_um / 2 - $bitmap_width}] \
-    [expr {$centre_mid + $bitmap_channel_um / 2}]]
-set bitmap_y    [list \
-    [expr {$band_mid - $macro_halo_um - $bitmap_height}] \
-    [expr {$band_mid + $macro_halo_um}]]
+# Bitmaps in one column against the west calendar pair, pins facing east
+# Two columns about the centre line left the centre logic a 16 um gap
+# through the middle of the band, and its paths crossed that gap several
+# times a cycle.
+set band_mid      [expr {($band_y0 + $band_y1) / 2}]
+set bitmap_pitch  [expr {$bitmap_height + 2 * $macro_halo_um}]
+set bitmap_x      [expr {$centre_x0 + $macro_gap_um}]
+set bitmap_y0     [expr {$band_mid - 2 * $bitmap_pitch + $macro_halo_um}]
 for {set index 0} {$index < 4} {incr index} {
-    set column [expr {$index / 2}]
-    set orientation [expr {$column == 0 ? "MY" : "R0"}]
     place_on_grid [lindex $bitmap_macros $index] \
-        [lindex $bitmap_x $column] [lindex $bitmap_y [expr {$index % 2}]] $orientation
+        $bitmap_x [expr {$bitmap_y0 + $index * $bitmap_pitch}] MY
 }
 
 # Reject regfile against the east calendar pair, pins facing the centre

@@ -24,7 +24,7 @@
 set macro_hold_uncertainty_ps 28
 
 proc set_macro_hold_margin {} {
-    set cells [get_cells -hierarchical {g_link*.u_macro u_rej_queue.*.u_macro}]
+    set cells [get_cells -hierarchical {*g_link*.u_macro u_rej_queue.*.u_macro}]
     set pins [get_pins -of_objects $cells -filter "is_clock==1"]
     if {[llength $pins] != 6} {
         error "macro_hold: expected 6 link and reject SRAM clock pins, found [llength $pins]"
