@@ -1,13 +1,14 @@
 # -----------------------------------------------------------------------------
 # Makefile  Build, test and sign-off targets of canalo_sch
 # -----------------------------------------------------------------------------
-SHELL          := /bin/bash
-DESIGN         := canalo_sch
-BUILD          := build/$(DESIGN)
-CALENDAR_BANKS ?= 8
-NUM_THREADS    ?= 12
-PLACE_REGIONS  ?= 0
-export CALENDAR_BANKS NUM_THREADS PLACE_REGIONS
+SHELL               := /bin/bash
+DESIGN              := canalo_sch
+BUILD               := build/$(DESIGN)
+CALENDAR_BANKS      ?= 8
+NUM_THREADS         ?= 12
+PLACE_REGIONS       ?= 0
+PLACE_TIMING_DRIVEN ?= 1
+export CALENDAR_BANKS NUM_THREADS PLACE_REGIONS PLACE_TIMING_DRIVEN
 
 .PHONY: all bench mutants coverage ci signoff signoff-early model views clean
 

@@ -118,6 +118,14 @@ if {[info exists ::env(PLACE_REGIONS)]} {
     set place_regions $::env(PLACE_REGIONS)
 }
 
+# Timing-driven global placement. CI places without it, because CI judges
+# the placed design's legality and constraints and not its slack, and the
+# timing-driven passes take most of the placement's time at this size.
+set place_timing_driven 1
+if {[info exists ::env(PLACE_TIMING_DRIVEN)]} {
+    set place_timing_driven $::env(PLACE_TIMING_DRIVEN)
+}
+
 # Regions that stay groups of the global placer, which keeps a group's
 # cells inside its boxes. With groups the placer stopped on divergence
 # (GPL-0307) in five of six runs, so by default none is kept, and every

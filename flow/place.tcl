@@ -35,7 +35,7 @@ if {$place_regions} {
 # what it weighted.
 set place_density 0.60
 set_placement_padding -global -left $place_padding_sites -right $place_padding_sites
-set timing_options [expr {$place_regions ? {} : {-timing_driven}}]
+set timing_options [expr {$place_regions || !$place_timing_driven ? {} : {-timing_driven}}]
 global_placement \
     -pad_left $place_padding_sites \
     -pad_right $place_padding_sites \

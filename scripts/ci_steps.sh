@@ -71,7 +71,7 @@ flow_group() {
         run_step reset_simulation_rejects make check-reset-test NUM_THREADS=3
     } &
     local reset_pid=$!
-    run_step placement make place NUM_THREADS="$CI_THREADS"
+    run_step placement make place NUM_THREADS="$CI_THREADS" PLACE_TIMING_DRIVEN=0
     {
         run_step scan_simulation make check-scan NUM_THREADS=3
         run_step scan_simulation_rejects make check-scan-test NUM_THREADS=3
