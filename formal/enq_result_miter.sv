@@ -233,7 +233,6 @@ module enq_result_miter #(
       state_skid_write: assert (u_original.skid_write == u_mutant.skid_write);
       state_skid_read: assert (u_original.skid_read == u_mutant.skid_read);
       state_skid_count: assert (u_original.skid_count == u_mutant.skid_count);
-      state_skid_front: assert (u_original.skid_front == u_mutant.skid_front);
       state_free_c: assert (u_original.free_c == u_mutant.free_c);
       state_stamp: assert (u_original.stamp == u_mutant.stamp);
       state_head_stays_late: assert (u_original.head_stays_late == u_mutant.head_stays_late);

@@ -174,9 +174,6 @@ module enq_pipe #(
   logic [1:0][SKID_BITS-1:0]       write_if;
   logic [1:0][SKID_BITS-1:0]       read_if;
   logic [1:0][SKID_BITS:0]         count_if;
-  logic [1:0][55:0]                front_if;
-  logic [55:0]                     skid_front;
-  logic [55:0]                     x_entry;
 
   assign skid_empty = skid_count == '0;
 
@@ -188,15 +185,8 @@ module enq_pipe #(
       write_if[c] = push_if[c] ? skid_next(skid_write) : skid_write;
       read_if[c]  = !skid_empty && go ? skid_next(skid_read) : skid_read;
       count_if[c] = skid_count + (SKID_BITS+1)'(push_if[c]) - (SKID_BITS+1)'(!skid_empty && go);
-      if (!skid_empty && go) begin
-        front_if[c] = skid_count > (SKID_BITS+1)'(1) ? skid_data[skid_next(skid_read)] : x_entry;
-      end else begin
-        front_if[c] = skid_empty ? x_entry : skid_front;
-      end
     end
   end
-
-  assign x_entry = {stamp, x_reject, x_macro, x_flow, x_class, x_slot, x_handle};
 
   assign skid_push = push_if[pop_on_head];
 
@@ -212,7 +202,7 @@ module enq_pipe #(
       head_stamp  = stamp;
     end else begin
       head_valid = 1'b1;
-      {head_stamp, head_reject, head_macro, head_flow, head_class, head_slot, head_handle} = skid_front;
+      {head_stamp, head_reject, head_macro, head_flow, head_class, head_slot, head_handle} = skid_data[skid_read];
     end
   end
 
@@ -226,13 +216,7 @@ module enq_pipe #(
   );
 
   always_ff @(posedge skid_gclk) begin
-    skid_data[skid_write] <= x_entry;
-  end
-
-  // Copy of the entry at the read pointer, so that the head does not wait
-  // for the pointer's select
-  always_ff @(posedge clk) begin
-    skid_front <= front_if[pop_on_head];
+    skid_data[skid_write] <= {stamp, x_reject, x_macro, x_flow, x_class, x_slot, x_handle};
   end
 
   always_ff @(posedge clk) begin
@@ -594,7 +578,6 @@ module enq_pipe #(
     if (rst_n) begin
       assert (!(skid_push && !(!skid_empty && leave) && skid_count == (SKID_BITS+1)'(SKID_ENTRIES)));
       assert ((d3_valid && !d3_reject) == (p5_ing_valid != '0));
-      assert (skid_empty || skid_front == skid_data[skid_read]);
       assert (!(push_valid && reject_space == '0));
     end
   end
