@@ -33,6 +33,14 @@ foreach iterm [$net getITerms] {
         lappend loads $iterm
     }
 }
+# The crossing's routed wire still reaches the moved loads, so it is removed
+# to keep extraction from stopping on shorts (ODB-0390). The report then
+# reads the way from the placement.
+set wire [$net getWire]
+if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+}
+
 set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] inserted_logic]
 set extra [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L] inserted_load]
 foreach inst [list $gate $extra] {
