@@ -7,8 +7,9 @@ uncertainty, and hold is the worst over both corners. Area is the figure of
 ``report_design_area``, which includes the 36,930 um2 of the macros. The
 netlists are the first synthesis (73,162 cells), a working netlist of 61,438
 cells, commit 63ec7db (58,433 cells), commit 33b980c (58,058 cells) and the
-frozen RTL of commit cb16d06 (60,687 cells), and the restructured select of
-commit 937c4db (65,292 cells), all at eight calendar banks. The trial
+frozen RTL of commit cb16d06 (60,687 cells), the restructured select of
+commit 937c4db (65,292 cells), and Release 2.0 (93,036 cells at commit
+34f7bc8), all at eight calendar banks. The trial
 netlist of ``tree_regions.rst`` came from a faulty first revision of the
 select and is listed for its flow comparisons only.
 
@@ -436,6 +437,56 @@ The table lists every run that decided something.
      -
      -
      - 49,298, 55%
+     - registered_crossings.rst
+   * - place, late pop-bank select and slot decode (6 threads)
+     - working tree
+     - placement (ideal clocks)
+     - -329.4
+     - -9.8
+     -
+     -
+     -
+     - 49,354, 55%
+     - registered_crossings.rst
+   * - place, request readiness ahead and bitmap column (6 threads)
+     - 34f7bc8
+     - placement (ideal clocks)
+     - -240.4
+     - -15.3
+     - -10.2
+     -
+     -
+     - 49,414, 55%
+     - registered_crossings.rst
+   * - place, with a skid front register (6 threads)
+     - working tree
+     - placement (ideal clocks)
+     - -263.9
+     - -33.5
+     - -6.1
+     -
+     -
+     - 49,375, 55%
+     - registered_crossings.rst
+   * - place, ``PLACE_TIMING_DRIVEN=0`` (4 threads, 351 s)
+     - 34f7bc8
+     - placement (ideal clocks)
+     - -541.9
+     - -178.5
+     - -9.9
+     -
+     -
+     -
+     - registered_crossings.rst
+   * - first route of Release 2.0 (6 threads, 10 from detailed route)
+     - 34f7bc8
+     - sign-off (``signoff run``, func, SS)
+     - -180.8
+     - -2.2
+     - +6.0
+     - 0
+     - 0
+     - 50,024, 55%
      - registered_crossings.rst
 
 The sizing of the calendar banks is recorded in ``sizing.rst``, the

@@ -405,3 +405,14 @@ The miter is not kept in the repository and has no make target. The
 mutant check was not repeated, because no RTL or bench file changed, and
 the timing signatures of the bench are as before. No gate-level run was
 made for this mutant.
+
+4. Draw of commit 34f7bc8
+-------------------------
+
+The sign-off run of the first route of Release 2.0 drew its mutants on the
+RTL of commit 34f7bc8, whose enqueue and pop pipes were restructured for
+timing. It caught 30 of 30 and 19 of 20, with two more proved equivalent by
+the command. The survivor is the same ``g_slot`` enable (``d3_valid``
+stuck at 1, now at line 468 of ``rtl/enq_pipe.sv``), and ``make
+proof-enq-result`` and its bad-input case passed on that RTL, the miter's
+state equalities unchanged.

@@ -266,20 +266,158 @@ A CI dry run of commit f8f2fc3 from a clean clone with an empty ``HOME``
 passed 16 of 16 steps in 34 min 15 s, of which placement took 1,764 s at 8
 threads beside the function checks.
 
+Centre paths at placement
+=========================
+
+The free placement of commit 0e43d3c (section 7) was read path by path with
+the cell locations. The worst path started at the pop in F (``head_take``),
+ran through the request-count compare, the find's pop bank, the skid head's
+leave decision and the skid's pointer and count adders, and crossed the
+centre three times on wires of 100 to 130 ps each::
+
+   head_take$_SDFF_PN0_/QN                     68.8
+   place17254/Y (BUFx12f_ASAP7_75t_SL)        585.7   114.3 ps of wire
+   place16268/Y -> _094930_/Y (NOR2x2)        765.0   101.4 ps of wire
+   place14331/Y -> _135886_/Y (OR4x1)        1263.9   133.2 ps of wire
+   u_enq_pipe.skid_read[2]$_SDFFE_PN0P_/D    1312.4   slack -259.6
+
+The units of the centre lay far apart. The request queue sat at the west
+pins, the pop pipe along the south edge, the enqueue's X and skid at the
+north-east corner, and the select's registers north and south of the
+bitmap macros, which stood in two columns about the centre line and left
+the centre logic a 16 um gap through the band.
+
+Three changes followed, each judged by a placement of its own (6 threads,
+timing-driven, ideal clocks, slow corner). None changes the behaviour: the
+24 bench runs of ``make bench-banks`` keep every timing signature, ``make
+proof-enq-result`` and ``make proof-held-margin`` pass, and the function
+step passes with mutants 30 of 30 and 19 of 20, the survivor being the
+g_slot enable that ``make proof-enq-result`` proves.
+
+1. The skid's pointers, count, clock-gate enable and credit count are
+   computed for both outcomes of the find and selected by the pop bank,
+   and the find decodes each table entry's one-hot slot before the select
+   by ``find_best``. The find's own registers went from -121.0 ps to
+   -12 ps, but the worst path became the request queue's head register
+   at the west edge through the request-count compare to the bank issue
+   registers, a path that crossed the centre five times between y = 21
+   and y = 217 um.
+2. The request-count compare is made a cycle ahead for each outcome of the
+   issue and the squash (three registers, with an assertion that they
+   agree with the compare they replace), and the bitmap macros stand in one
+   column against the west calendar pair (commits c815eef and a8b7b93).
+   This is the state that carries on, as commit 34f7bc8.
+3. A register copy of the skid entry at the read pointer made the copy's 56
+   bits the worst endpoints, because each took the late pop-bank select.
+   It was taken out again (commit 34f7bc8).
+
+The figures of the placements are below.
+
+=====================================  ==========  ==========  ==========
+Placement                              WNS (ps)    TNS (ns)    Area (um2)
+=====================================  ==========  ==========  ==========
+Commit 0e43d3c, 8 threads              -259.6      -22.6       49,298
+Change 1                               -329.4      -9.8        49,354
+Change 2, commit 34f7bc8               -240.4      -15.3       49,414
+Change 3                               -263.9      -33.5       49,375
+Change 2 without timing-driven mode    -541.9      -178.5      
+=====================================  ==========  ==========  ==========
+
+The worst paths of change 2 run from the skid's read pointer through the
+head select, the compare of the head's bucket with the pops in flight
+(whose registers were placed about 130 um south of the skid), the head's
+readiness and the leave select to the credit count (-240.4 ps, five
+endpoints within 120 ps of it). The bank pipelines' held-bucket compares
+follow at -101.6 ps, and the select table, bitmap addresses and pop
+registers at -60 to -86 ps. The bus report at placement fails 116 of its
+156 lines, against 113 on commit 0e43d3c.
+
+Placement without timing-driven mode took 351 s at 4 threads against about
+25 minutes with it, so CI now places with ``PLACE_TIMING_DRIVEN=0`` (commit
+c031c79). CI judges legality, constraints and the early sign-off of the
+placed design, not its slack. A CI dry run of commit 34f7bc8 from a clean
+clone with an empty ``HOME`` and ``CI_THREADS=4``, beside a detailed route
+at 10 threads, passed 16 of 16 steps in 896 s, placement taking 555 s.
+
+The region holds (``PLACE_REGIONS=1``) were tried once on the netlist of
+change 2 with the new bitmap column. Legalization in the fences stopped
+with DPL-0017 after 256 s, so no held placement of this floorplan exists.
+
+First route of Release 2.0
+==========================
+
+The placement of change 2 (commit 34f7bc8, the same netlist byte for byte)
+was taken through the tree, global and detailed route, extraction, the
+Vt-swap ECO and finishing with the flow of commit c031c79 (6 threads to
+global route, 10 from detailed route on). The clock tree ended with register
+arrivals of 288 to 358 ps in the centre, 318 to 369 ps in the north rows and
+352 to 394 ps at the bitmap macros, and 477 of the worst 649 failing setup
+paths would pass without their clock skew. Global route had no overflow
+(22.3% of the resources used), and its setup repair took the TNS from
+-56.7 ns to -3.5 ns. Detailed route took 52 minutes and ended with no
+violation after four optimization passes (24,505, 2,803, 1,640, 19, 0). The
+ECO moved 406 cells in eight rounds of Vt swaps.
+
+The figures by stage are below (slow corner, hold over both corners).
+
+=========================  ==========  ==========  ==========
+Stage                      WNS (ps)    TNS (ns)    Hold (ps)
+=========================  ==========  ==========  ==========
+Placement (ideal clocks)   -240.4      -15.3       -10.2
+Tree, after repair         -298.3      -18.8       -3.8
+Global route, after repair -200.4      -3.4        +10.0
+Detailed route             -200.4      -3.6        +10.0
+ECO, extracted             -180.8      -2.2        +3.7
+=========================  ==========  ==========  ==========
+
+The whole ``signoff run signoff/canalo_sch.toml -j 10`` on the final
+database reads setup -180.8 ps in the functional mode at SS (27 of 23,589
+endpoints miss, by 2.18 ns in all), the worst path running from the pop in
+R through the find and the skid head's issue decision to the credit count::
+
+   fail setup/func/SS: -0.18077 ns (at least 0),
+   u_pop_pipe.flight_hot[0]$_SDFF_PN0_/QN to u_enq_pipe.owed[3]$_SDFF_PN1_/D
+
+Hold, the corners, electrical rules, parasitics, the grid, power, IR drop,
+LVS and DRC (190 of the 950 windows) pass. The check of the final netlist
+against the RTL fails: it finds no partner for 52 registers of the RTL
+(``u_pop_pipe.flight_live``, ``u_summary_sel.read_address_q``,
+``table_key`` and others) and 17 of the netlist, and 1,732 of the 10,278
+registers and 312 macro inputs that depend on them are not matched or
+differ. The netlist is the synthesis of the RTL of commit 34f7bc8 (the
+files compare equal), the check against the synthesized netlist passes,
+and the gate-level bench passes 24 of 24 runs, so the cause lies in the
+register matching and has not been found. The routed picture
+``canalo_sch_layout.png`` is of this database, and ``canalo_sch_placed.png``
+of its placement. The link channels stay empty at placement, because free
+placement puts the link logic in the bank channels and the centre.
+
+Of the project's own checks, the floorplan, SLVT share (10.4%), scan shift,
+four-state reset, port-register clocks (widest group skew 14.6 ps),
+abstract, timing model, GDS wires and the three proofs pass, each with its
+bad input. The routed bus report fails 116 of its 156 lines. Its bad-input
+test fails as well. The case that cuts a logic cell into the confirm
+crossing stopped extraction on the shorts of the crossing's old wire
+(ODB-0390) and now removes that wire first, after which the report rejects
+it. The case that cuts a register into the way of bank 2 is rejected, but
+the line that names the register is not printed, because the report lists
+the first ten logic cells of a way and that way now passes 30. That test
+stays in as a listed miss.
+
 Open
 ====
 
-* Placement timing: the enqueue issue, the reset pin's way to the port
-  boxes, the link free counts, the P7 words and the select table. In the
-  enqueue issue the find and the skid head decide within one cycle on each
-  other's results: the find reads the head's ``ingest_first`` mask, which
-  rests on the head's readiness, and the head's leave reads the find's
-  one-hot pop bank. One of the two must come from a register, for example a
-  yield turn in which the head does not issue at all, so that its leave no
-  longer waits for the find.
-* Region holds that keep timing, and the bus report at placement and at
-  global route with them.
-* The tree, routing, closure and sign-off of Release 2.0.
+* Setup of Release 2.0: -180.8 ps at sign-off on the first route, in the
+  skid head's issue decision, where the find and the skid head still
+  decide within one cycle on each other's results and the centre's units
+  are placed up to 200 um apart. The next change is the one named before:
+  one side must come from a register, for example a yield turn in which
+  the head does not issue at all. The bank pipelines' held-bucket compares
+  and the select table follow about 100 ps behind.
+* The sign-off check of the netlist against the RTL (register matching,
+  above).
+* Region holds on the new floorplan (legalization stops with DPL-0017),
+  and the bus plan (116 of 156 lines over on the routed database).
 * The planned cell count of the locked limits (58,000) against 81,549 logic
   cells.
 

@@ -11,54 +11,59 @@ with a 256-bit summary in flops above them, and rejected ingests leave east
 through a 32x46 register file. Configuration and counters are reached over a
 register ring on the south edge.
 
-![Routed layout of Release 1.1](runs/canalo_sch_layout.png)
+![Routed layout of Release 2.0, commit 34f7bc8](runs/canalo_sch_layout.png)
 
-The RTL in this repository is **Release 2.0, placed and not yet routed**.
+The RTL in this repository is **Release 2.0, routed and not signed off**.
 It is the registered-crossing pipeline of sections 3 and 4 of
-`doc/plan.rst`, in which every long bus runs as wire between registers in
-their regions, each port's ready comes from a credit counter at the port,
-and the dispatch latency is 9 cycles. It passes the sign-off bench, mutant
-and coverage checks and its own proofs, and the flow places it, but the
-tree, routing, closure and sign-off of Release 2.0 are still to come (see
-Open). The cell count rose from 57,845 to 81,549 logic cells, against the
-planned 58,000 of the locked limits (the size check's bar is 87,000).
+`doc/plan.rst`, in which every long bus runs as wire between registers,
+each port's ready comes from a credit counter at the port, and the dispatch
+latency is 9 cycles. It passes the sign-off bench, mutant and coverage
+checks and its own proofs. The flow takes it to a routed database with no
+router violation, and the whole `signoff run` on that database passes
+hold, DRC, LVS, IR drop, power and the electrical rules, but misses setup
+by 180.8 ps on 27 endpoints of the enqueue issue, and its check of the
+netlist against the RTL fails in register matching (see Open). The
+picture above is of that database (`runs/registered_crossings.rst`,
+section "First route of Release 2.0"). The cell count rose from 57,845 to
+82,025 logic cells, against the planned 58,000 of the locked limits (the
+size check's bar is 87,000).
 
-The layout above and the routed figures below are of **Release 1.1**,
-the last routed database (flow of commit 0d010d8 on the RTL of commit
-937c4db), which is released and not signed off. Its whole `signoff run`
-reads SIGNOFF PASS in both modes, 28 checks passed and 6 not applicable
-(`runs/release.rst`, sections 8 to 10, `runs/signoff.csv`), but the bus
-report, one of the project's own checks, fails 29 of its 34 routed
-segments, so `make signoff` ended with status 2. Release 2.0 exists to
-remove that cause (`runs/registered_crossings.rst`). The outline stays
-fixed at 370.656 x 247.320 um (91,670.6 um2, 48% starting utilization,
-arithmetic in `doc/plan.rst`). The items still open stand in
-`signoff/pending` and under Status below.
+The last signed-off figures are those of **Release 1.1** (flow of commit
+0d010d8 on the RTL of commit 937c4db), which is released and not signed
+off. Its whole `signoff run` reads SIGNOFF PASS in both modes, 28 checks
+passed and 6 not applicable (`runs/release.rst`, sections 8 to 10,
+`runs/signoff.csv`), but the bus report, one of the project's own checks,
+fails 29 of its 34 routed segments, so `make signoff` ended with status 2.
+Release 2.0 exists to remove that cause. The outline stays fixed at
+370.656 x 247.320 um (91,670.6 um2, 48% starting utilization, arithmetic
+in `doc/plan.rst`). The items still open stand in `signoff/pending` and
+under Status below.
 
 ## Targets and results
 
 Each figure names the run that made it. Figures that rest on the
 typical-only SRAM timing views are estimates. Rows marked 2.0 are of the
-RTL in this repository, rows marked 1.1 of the released database.
+RTL in this repository and its first route (commit 34f7bc8), rows marked
+1.1 of the released database.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | 2.0: -259.6 ps at placement (ideal clocks), not routed. 1.1: +7.6 ps at sign-off (func, SS; shift +913.1 ps). Estimates: typical-only SRAM views | 2.0: `make place` on commit f8f2fc3 (`runs/registered_crossings.rst`, section 7); 1.1: `make signoff` at commit 0d010d8 (`runs/release.rst`, sections 8 and 9) |
-| Hold, SS and FF | no violation | 2.0: not yet judged. 1.1: +6.2 ps at sign-off (FF, both modes) | 1.1: recorded sign-off run (`runs/release.rst`, section 8) |
-| Dispatch latency, request to response pins | at most 9 cycles | 2.0: 9 cycles. 1.1: 6 cycles | 2.0: sign-off bench `test=latency`, commit 0e43d3c |
-| Workload dispatch rate, 8 banks | at least 900 per mille | 2.0: 943 per mille. 1.1: 954 | 2.0: sign-off bench `test=workload`, commit 0e43d3c |
-| Workload dispatch rate, 4 banks | at least 800 per mille | 2.0: 917 per mille. 1.1: 922 | 2.0: `make bench-banks` (assertions on), commit 0e43d3c |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | 2.0: -180.8 ps at sign-off (func, SS), 27 of 23,589 endpoints, TNS -2.18 ns; not met. 1.1: +7.6 ps at sign-off (func, SS; shift +913.1 ps). Estimates: typical-only SRAM views | 2.0: `signoff run` on the first route of commit 34f7bc8 (`runs/registered_crossings.rst`, section "First route of Release 2.0"); 1.1: `make signoff` at commit 0d010d8 (`runs/release.rst`, sections 8 and 9) |
+| Hold, SS and FF | no violation | 2.0: +6.0 ps at FF (both modes), +20.7 ps at SS. 1.1: +6.2 ps at sign-off (FF, both modes) | 2.0: the same sign-off run; 1.1: recorded sign-off run (`runs/release.rst`, section 8) |
+| Dispatch latency, request to response pins | at most 9 cycles | 2.0: 9 cycles. 1.1: 6 cycles | 2.0: sign-off bench `test=latency`, commit 34f7bc8 |
+| Workload dispatch rate, 8 banks | at least 900 per mille | 2.0: 943 per mille. 1.1: 954 | 2.0: sign-off bench `test=workload`, commit 34f7bc8 |
+| Workload dispatch rate, 4 banks | at least 800 per mille | 2.0: 917 per mille. 1.1: 922 | 2.0: `make bench-banks` (assertions on), commit 34f7bc8 |
 | Same bucket, 20 pops | none stated | 2.0: 96 cycles. 1.1: 58 | sign-off bench `test=same_bucket` |
 | Sparse due traffic (one flow per group) | none stated | 2.0: 751 per mille. 1.1: 1000 | sign-off bench `test=sparse` |
-| Summary select and its update | one cycle | one cycle in the RTL, proved equivalent to the select of commit cb16d06 | `make proof-summary-sel` on commit 85e42ca (`runs/registered_crossings.rst`) |
-| Cells | 58,000 planned (first estimate about 48,000) | 2.0: 81,549 logic cells (92,643 standard cells); the size check passes at its bar of 87,000, 1.5 times the planned count. 1.1: 57,845 (65,292) | 2.0: `make synth` and `signoff run --only size` on commit 85e42ca |
-| SLVT share | at most 28% of cells | 2.0: 14.6% after synthesis. 1.1: 10.8% on the final database | 2.0: synthesis report; 1.1: `make check-slvt` (`runs/release.rst`, section 9) |
+| Summary select and its update | one cycle | one cycle in the RTL, proved equivalent to the select of commit cb16d06 | `make proof-summary-sel` on commit 34f7bc8 (own checks of the first route) |
+| Cells | 58,000 planned (first estimate about 48,000) | 2.0: 82,025 logic cells (93,036 standard cells); the size check passes at its bar of 87,000, 1.4 times the planned count. 1.1: 57,845 (65,292) | 2.0: `make synth` and the sign-off run's size check on commit 34f7bc8 |
+| SLVT share | at most 28% of cells | 2.0: 10.4% on the final database of the first route. 1.1: 10.8% on the final database | `make check-slvt` (2.0: `runs/registered_crossings.rst`; 1.1: `runs/release.rst`, section 9) |
 | Outline | 3:2 from 48% utilization | 370.656 x 247.320 um, frozen | floorplan log, commit cb16d06 |
-| Static IR drop | at most 3% per rail | 1.1: 2.81% (19.6 mV) on VSS, 2.69% (18.9 mV) on VDD, at the reject queue's register file (estimate: macro power from the macros' Liberty plus the per-macro figures of the limits) | 1.1: recorded sign-off run (`runs/release.rst`, section 9) |
-| DRC and LVS | no class beyond a stock block's | 1.1: DRC 3 of 3 and LVS 7 of 7 items pass, 0 router markers. The deck ran on 190 of the 950 windows, and 12 more draws passed, 491 of 950 windows in all | 1.1: `runs/release.rst`, sections 9 to 11 |
-| Port-register clock skew (own limit, 30 ps) | at most 30 ps from the mean | 1.1: every group passes at SS and FF, widest 23.3 ps | 1.1: `make check-port-clock` (`runs/release.rst`, section 9) |
-| Bus lengths against the bus plan (own limit) | plan + 25% + 40 um | 2.0: 75 of 156 lines over at placement with the regions held (`PLACE_REGIONS=1`), not routed. 1.1: 29 of 34 routed segments over, every one with positive slack | 2.0: `check_bus_report.tcl` with `BUS_LENGTHS=placement` (`runs/registered_crossings.rst`, section 8); 1.1: `make check-bus` (`runs/bus_report.rst`) |
-| Testbench mutants | 85% of 30, 70% of 20 | 2.0: 30 of 30, 18 of 20; both survivors explained, one proved to change no output (`make proof-enq-result`) | `runs/mutants.rst`, last section |
+| Static IR drop | at most 3% per rail | 2.0: 2.81% (19.7 mV) on VSS, 2.70% (18.9 mV) on VDD. 1.1: 2.81% on VSS, 2.69% on VDD. Estimates: macro power from the macros' Liberty plus the per-macro figures of the limits | 2.0: the sign-off run of the first route; 1.1: recorded sign-off run (`runs/release.rst`, section 9) |
+| DRC and LVS | no class beyond a stock block's | 2.0: DRC 3 of 3 and LVS 7 of 7 items pass, 0 router violations, deck on 190 of the 950 windows. 1.1: DRC and LVS pass, 491 of 950 windows in all | 2.0: the sign-off run of the first route; 1.1: `runs/release.rst`, sections 9 to 11 |
+| Port-register clock skew (own limit, 30 ps) | at most 30 ps from the mean | 2.0: every group passes at SS and FF, widest skew 14.6 ps, offset at most 13.6 ps. 1.1: widest 23.3 ps | `make check-port-clock` (2.0: first route; 1.1: `runs/release.rst`, section 9) |
+| Bus lengths against the bus plan (own limit) | plan + 25% + 40 um | 2.0: 116 of 156 lines over on the routed database (free placement). 1.1: 29 of 34 routed segments over, every one with positive slack | 2.0: `make check-bus` on the first route (`runs/registered_crossings.rst`); 1.1: `make check-bus` (`runs/bus_report.rst`) |
+| Testbench mutants | 85% of 30, 70% of 20 | 2.0: 30 of 30, 19 of 20; the survivor, the g_slot enable, is proved to change no output (`make proof-enq-result`) | sign-off run of the first route, commit 34f7bc8 (`runs/mutants.rst`, last section) |
 | Coverage | 90% of lines and branches | 2.0: 99.9%, 99.2% | sign-off function step on commit 85e42ca |
 
 ## Status
@@ -80,7 +85,8 @@ Closed:
   bank pipeline is that of commit b277a64 (`runs/murphi.rst`).
 - Constraints for the `func` and `shift` modes with the specification's port
   budgets, and an early sign-off run on the placed database.
-- Flow from synthesis to GDS for Release 1.1, one script and one database per stage: scan
+- Flow from synthesis to GDS, that of Release 1.1 and of the first route of
+  Release 2.0, one script and one database per stage: scan
   stitched into eight chains, the dispatch port registers gathered in
   rows, a clock tree with regional branches for the bank channels and the
   rows, the gated clocks and macro clock pins hung by measured arrival, the
@@ -110,22 +116,31 @@ Closed:
   (`make proof-enq-result`).
 
 Open:
-- Release 2.0 is placed and not yet routed. Its RTL passes every function
-  check (above), and the flow places it in about 25 minutes at 8
-  threads at a setup WNS of -259.6 ps (ideal clocks, slow corner), the
-  worst paths running from the find into the skid head's issue decision.
-  With `PLACE_REGIONS=1` every cell is held in its region and station box:
-  no region cell is left outside, but the WNS falls to -389.0 ps and the
-  bus report at placement still fails 75 of its 156 lines, every bank and
-  link segment among them, so the holds are off by default
-  (`runs/registered_crossings.rst`, sections 7 and 8; the held placement
-  is pictured in `runs/canalo_sch_placed.png`). The tree, routing,
-  closure and sign-off of Release 2.0 are the next work.
-- CI runs over its aim of 20 minutes: a dry run of commit f8f2fc3 from a
-  clean clone passed 16 of 16 steps in 34 minutes, 29 of them in the
-  timing-driven placement of the larger netlist.
+- Release 2.0 is routed and not signed off. On the first route (commit
+  34f7bc8) the whole `signoff run` misses setup by 180.8 ps (27 of 23,589
+  endpoints, TNS -2.18 ns), in the skid head's issue decision, where the
+  find and the skid head still decide within one cycle on each other's
+  results across a centre whose units are placed up to 200 um apart. Three
+  structural changes took placement from -259.6 to -240.4 ps without
+  changing the behaviour; the next one must let one side come from a
+  register. Its check of the final netlist against the RTL fails: it finds
+  no partner for 52 registers of the RTL and 17 of the netlist, while the
+  netlist is the synthesis of the same RTL, the check against it passes
+  and the gate-level bench passes 24 of 24 runs. The cause is not found
+  (`runs/registered_crossings.rst`, sections "Centre paths at placement"
+  and "First route of Release 2.0"). With `PLACE_REGIONS=1`, legalization
+  in the region fences stops with DPL-0017 on the current floorplan, so
+  the holds are off by default.
+- The bus report's bad-input test (`make check-bus-test`) fails on the
+  first route of Release 2.0: the register cut into the way of bank 2 is
+  rejected, but the line naming it is not printed, because the report
+  lists the first ten logic cells of a way and that way passes 30. The
+  test stays in, listed here.
+- CI: a dry run of commit 34f7bc8 from a clean clone with an empty `HOME`
+  passed 16 of 16 steps in 896 s at `CI_THREADS=4`, placing without
+  timing-driven mode (`PLACE_TIMING_DRIVEN=0`), beside a detailed route.
 - The planned cell count of the locked limits, 58,000, no longer describes
-  the design: Release 2.0 synthesizes to 81,549 logic cells (the held
+  the design: Release 2.0 synthesizes to 82,025 logic cells at commit 34f7bc8 (the held
   buckets and link write buffers added about 25,000), which the size check
   still passes at its bar of 87,000.
 - The bus plan is not met. For Release 2.0 the plan and the report follow
