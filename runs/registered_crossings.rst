@@ -378,13 +378,26 @@ R through the find and the skid head's issue decision to the credit count::
    fail setup/func/SS: -0.18077 ns (at least 0),
    u_pop_pipe.flight_hot[0]$_SDFF_PN0_/QN to u_enq_pipe.owed[3]$_SDFF_PN1_/D
 
-Hold, the corners, electrical rules, parasitics, the grid, power, IR drop,
-LVS and DRC (190 of the 950 windows) pass. The check of the final netlist
+The run took 59 minutes and ends::
+
+   SIGNOFF FAIL canalo_sch (not signed off): 26 passed; failed: rtl, slack,
+   record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Hold (+6.0 ps at FF, +20.7 ps at SS), the corners, electrical rules,
+parasitics, routing, clocks, constraints, the grid, power (110.7 mW), IR
+drop (2.81% on VSS, 2.70% on VDD, estimates) and LVS and DRC (190 of the
+950 windows) pass. The record check compares the figures with
+``runs/signoff.csv``, which holds those of Release 1.1, so every figure
+that the new pipeline changed differs there. It was not run with
+``--record``, since this database is not a release. The check of the final netlist
 against the RTL fails: it finds no partner for 52 registers of the RTL
 (``u_pop_pipe.flight_live``, ``u_summary_sel.read_address_q``,
 ``table_key`` and others) and 17 of the netlist, and 1,732 of the 10,278
 registers and 312 macro inputs that depend on them are not matched or
-differ. The netlist is the synthesis of the RTL of commit 34f7bc8 (the
+differ. Most registers without a partner lie in the select, whose RTL the
+changes of this section did not touch (``read_address_q``, ``table_key``,
+``inversion_age``, ``window_mask[31]``), so the failure need not come from
+them, but no final netlist of Release 2.0 had been checked before. The netlist is the synthesis of the RTL of commit 34f7bc8 (the
 files compare equal), the check against the synthesized netlist passes,
 and the gate-level bench passes 24 of 24 runs, so the cause lies in the
 register matching and has not been found. The routed picture

@@ -77,7 +77,7 @@ Closed:
   (`make proof-held-margin`).
 - Self-checking testbench (12 runs, with the Release 2.0 cases inside them)
   passing on the RTL, with per-run timing signatures, mutants (30 of 30,
-  18 of 20) and coverage in CI, and builds at 4 and 8 banks with the RTL's
+  19 of 20 at commit 34f7bc8) and coverage in CI, and builds at 4 and 8 banks with the RTL's
   assertions on (`make bench-banks`).
 - Murphi models of the ring handshake and of the Release 2.0 bank pipeline
   (`make model`); the rules in which the bank model differs from the RTL
