@@ -199,13 +199,17 @@ Port            Period    Use
 ``ring_rst_n``            synchronous to ``ring_clk``, active low, 4 cycles or more
 ==============  ========  =========================================================
 
-Both resets are registered in their own domain before use, and each can be
-applied while the other domain runs. A core reset is followed by a sweep of
-256 to 272 core cycles, during which ``ing_ready`` and ``disp_req_ready``
-stay 0 (Canalo-SCH Interface and Register Datasheet of commit 0d99013,
-section 7). In Release 2.0 both readies are first sampled at 1 at the 260th
-edge after the first edge that samples ``core_rst_n`` high (datasheet,
-section 7.3).
+Each reset can be applied while the other domain runs. Both pins fan into
+logic in the cycle in which they are sampled. ``core_rst_n`` reaches the
+ingest and request input registers, ``ing_ready``, ``disp_req_ready``,
+``rej_valid`` and ``disp_rsp_valid`` directly, and the rest of the core
+through two register stages. ``ring_rst_n`` drives the synchronous resets of
+the ring node and its start of an access directly. A core reset is followed by
+a sweep of 256 to 272 core cycles, during which ``ing_ready`` and
+``disp_req_ready`` stay 0 (Canalo-SCH Interface and Register Datasheet of
+commit 0d99013, section 7). In Release 2.0 both readies are first sampled at 1
+at the 260th edge after the first edge that samples ``core_rst_n`` high
+(datasheet, section 7.3).
 
 Ring crossing
 -------------

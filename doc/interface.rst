@@ -28,10 +28,15 @@ This datasheet describes Release 2.0 of the block.
 Ports
 =====
 
-Every port is sampled or driven on the rising edge of ``core_clk``
-(900 MHz) except the ring ports, which use ``ring_clk`` (250 MHz,
-asynchronous to the core), and the scan ports. Inputs are registered before
-use and every output comes straight from a register.
+Every port is sampled or driven on the rising edge of ``core_clk`` (900 MHz)
+except the ring ports, which use ``ring_clk`` (250 MHz, asynchronous to the
+core), and the scan ports. Inputs other than the resets are registered before
+use, and every output comes straight from a register. ``core_rst_n`` acts
+directly, at the edge that samples it, on the ingest and request input
+registers, ``ing_ready``, ``disp_req_ready``, ``rej_valid`` and
+``disp_rsp_valid``, and on the rest of the core through two register stages.
+``ring_rst_n`` drives the synchronous resets of the ring node and its start of
+an access directly.
 
 The ports are listed below by edge of the block.
 
@@ -72,6 +77,8 @@ South  ``scan_out``         out  8      scan chain outputs, no functional meanin
 
 The data outputs of the valid/ready ports hold their values while valid is 1
 and ready is 0. Outside a valid cycle their values carry no meaning.
+``rej_valid`` stays 1 until the reject is taken or a core reset. A source may
+lower ``ing_valid`` or ``disp_req_valid`` without a transfer.
 
 The ready of each input port comes from a credit counter beside its pins.
 The counter is 0 after a core reset, the block pays credits into it at most
@@ -114,7 +121,9 @@ The block makes no other use of ``ing_ready``, so a source that holds
 Every accepted ingest ends in exactly one of two ways: the flow is added to
 its bucket, or a reject carrying the ingest's flow, handle and slot leaves on
 the reject port. The engine cluster ingests a flow only while that flow is not
-scheduled, and the block does not check this.
+scheduled, and the block does not check this. A flow is scheduled from its
+acceptance edge until its response or its reject is sampled, and may be
+ingested again from the next edge.
 
 Slot classification
 -------------------
@@ -196,14 +205,15 @@ has no ready. A request waits without limit while no flow is due.
 Latency
 -------
 
-A request accepted at edge N, when a visible due flow is available and no
-other request is waiting or in flight, sets ``disp_rsp_valid`` at edge N+9,
-so it is sampled high at edge N+10. The latency is therefore 9 cycles, which
-is the specification's bound.
+A request accepted at edge N, when a visible due flow is available, no other
+request is waiting or in flight and no ingest waits to be issued, sets
+``disp_rsp_valid`` at edge N+9, so it is sampled high at edge N+10. The
+latency is therefore 9 cycles, which is the specification's bound.
 
 Two responses that take their flows from one bucket are at least 5 cycles
-apart. While requests wait and a due flow is visible (section 4.4),
-responses never stop for more than 200 cycles.
+apart. While requests wait and a due flow is visible (section 4.4), responses
+never stop for more than 200 cycles while ``now_slot`` keeps the limit of
+section 5.4.
 
 Selection
 ---------
@@ -281,13 +291,16 @@ non-empty bucket in that group adds 1 to ``CNT_OVERRUN``.
 Jumps of now_slot
 -----------------
 
-``now_slot`` may change by any amount in one cycle, forwards or backwards. The
-due window follows the definition above for the new value, and no flow is
-lost or duplicated. The groups that leave the window are the groups of the
-old window that are not in the new one, and each of them is counted as in
-section 5.3. For example, with flows of classes 2 and 7 in group 3 and
-``now_slot`` moved back from group 10 to group 0, groups 1 to 10 leave the
-window and ``CNT_OVERRUN`` rises by 2.
+``now_slot`` may change by any amount in one cycle, forwards or backwards.
+Changes of group must be at least 64 cycles apart. Closer changes lose or
+duplicate no flow and keep the selection rules of section 4, but responses may
+stop while they last, and their count in ``CNT_OVERRUN`` is free. The due
+window follows the definition above for the new value, and no flow is lost or
+duplicated. The groups that leave the window are the groups of the old window
+that are not in the new one, and each of them is counted as in section 5.3.
+For example, with flows of classes 2 and 7 in group 3 and ``now_slot`` moved
+back from group 10 to group 0, groups 1 to 10 leave the window and
+``CNT_OVERRUN`` rises by 2.
 
 After every change of group, dispatch pauses while the select table drains,
 then for one cycle for each group that leaves and three cycles to reload the
@@ -357,7 +370,8 @@ done at once, and a read is answered busy while the core fetches the value.
 The fetched value is held in the node until it is collected by a read of the
 same address, which is answered done with the data. Any read answered done or
 error on a held result consumes that result, so the next read of the address
-starts a new access. A write, or a read of another address, discards a held
+starts a new access. A read answered error because the core is in reset leaves
+a held result in place. A write, or a read of another address, discards a held
 result before it is handled.
 
 Register map
@@ -399,16 +413,19 @@ predicts its value.
 A write takes effect in the core a few cycles after the frame is answered
 done. An ingest accepted 16 or more core cycles after the done answer leaves
 ``ring_out`` is classified with the new horizon, and an earlier one may see
-either value. A counter read returns the count at some edge between the read
-answered busy and the read answered done. An event in the same cycle as a
-clearing write may be counted or lost.
+either value. An ingest or reject is counted at most 64 cycles after its
+acceptance edge, a response within 2 edges of the edge that sets it, and an
+overrun at most 64 cycles after the change of group. A counter read returns
+the count at some edge between the read answered busy and the read answered
+done. An event in the same cycle as a clearing write may be counted or lost.
 
 Resets and Sweep
 ================
 
 Both resets are synchronous and active low, each in the domain of its own
 clock, and must be held for at least 4 cycles of that clock. Each domain can
-be reset alone while the other runs.
+be reset alone while the other runs. The core schedules while the ring clock
+is stopped or ``ring_rst_n`` is held low.
 
 Core reset
 ----------
@@ -458,9 +475,9 @@ ports. With R the first edge at which ``core_rst_n`` is sampled high,
 first be taken at edge R+260. The request pool is paid one credit per cycle
 for 64 cycles and the ingest pool one per cycle for 8 cycles, subject to the
 hold-backs of section 3.1, and a credit paid back meanwhile is paid after
-them. ``STATUS`` bit 0 reads 1 once the sweep has ended. A transfer in the
-first cycle in which ready is 1 is served like any other. The register ring
-serves the core during the sweep.
+them. ``STATUS`` bit 0 reads 0 before edge R+256 and 1 from edge R+259. A
+transfer in the first cycle in which ready is 1 is served like any other. The
+register ring serves the core during the sweep.
 
 Requests That Meet
 ==================
@@ -484,19 +501,21 @@ Two requests                                    answered in request order, each 
 Request and a newly visible flow                free within the delays of section 4.4
 Flows of one class in several buckets           rank decides, then acceptance order within a bucket
 Responses and a group change                    free within the delays of section 4.4
-Overrun and the last flows of a leaving group   free for classes whose last flows there leave within 32 cycles
+Overrun and the last flows of a leaving group   free for classes whose last flows there leave within 32 cycles,
+                                                and for changes of group closer than 64 cycles (section 5.4)
 Counter event and a clearing write              the event may be counted or lost
 Rejects of any causes, buckets and banks        rejects leave in acceptance order
 Ring frame and core reset                       see section 7.1
 ==============================================  ===================================================================
 
 For an ingest accepted at edge N to a bucket near the limit, let ``m`` be the
-number of flows accepted for that bucket before edge N whose responses have
-not left by edge N, and ``n`` those whose responses have not left by edge
-N+32. The ingest is rejected with cause 1 if ``n`` >= 63, it is added if
-``m`` < 63, and either outcome is allowed otherwise.
+number of flows added to that bucket before edge N whose responses have not
+left by edge N, and ``n`` those whose responses have not left by edge N+32.
+The ingest is rejected with cause 1 if ``n`` >= 63, it is added if ``m`` < 63,
+and either outcome is allowed otherwise.
 
 For the overrun count, a class counts for a leaving group if any of its
 buckets in that group still holds a flow 32 cycles after the change. A class
 whose last flows in the group are dispatched by responses within 32 cycles of
-the change may or may not count.
+the change may or may not count. Flows accepted after the change may or may
+not make their class count.

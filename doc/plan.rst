@@ -567,13 +567,13 @@ Rate
 Testbench figures
 -----------------
 
-The dispatch rate is measured by the testbench. The workload preloads one
-flow into every due bucket, keeps requests waiting and offers an ingest on
-half of the cycles. The sparse run spreads one due flow over each of the 15
-older groups of every class, with requests always waiting. The figures below
-were printed by the sign-off bench (``signoff run signoff/canalo_sch.toml
---only design,bench``) at 8 calendar banks on the working tree of this
-release.
+The dispatch rate is measured by the testbench. The workload preloads one flow
+into every due bucket, keeps requests waiting and offers an ingest on half of
+the cycles, each to a random empty due bucket. The sparse run spreads one due
+flow over each of the 15 older groups of every class, with requests always
+waiting. The figures below were printed by the sign-off bench (``signoff run
+signoff/canalo_sch.toml --only design,bench``) at 8 calendar banks on the
+working tree of this release.
 
 =========================  ===============  ===============
 Figure                     Value            Target
@@ -1353,11 +1353,14 @@ flight aborted and lowers ``req``.
 Resets
 ------
 
-Both resets are synchronous and active low, each registered in its own domain
-by ``reset_pipe`` before use. Control state is reset, and wide data registers
-are not. A core reset restores the configuration, drops waiting requests and
-runs the sweep. A ring reset alone leaves scheduling and configuration
-untouched.
+Both resets are synchronous and active low. ``core_rst_n`` reaches E1, P1,
+``ing_ready``, ``disp_req_ready``, ``rej_valid`` and ``disp_rsp_valid``
+directly, and the rest of the core through the two stages of ``reset_pipe``.
+``ring_rst_n`` passes through no ``reset_pipe`` and drives the synchronous
+resets of the ring node and its start of an access directly. Control state is
+reset, and wide data registers are not. A core reset restores the
+configuration, drops waiting requests and runs the sweep. A ring reset alone
+leaves scheduling and configuration untouched.
 
 Scan
 ----
