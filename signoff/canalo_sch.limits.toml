@@ -101,6 +101,17 @@ min = 0
 figure = "bench_dispatch_latency_cycles"
 max = 9
 
+# One enqueue and one dispatch per cycle when banks differ, measured in the
+# full-rate run: requests always waiting on one flow per bucket in one half of
+# the banks, and an ingest offered every cycle to empty buckets of the other half
+[[goal]]
+figure = "bench_full_rate_ingest_permille"
+min = 1000
+
+[[goal]]
+figure = "bench_full_rate_dispatch_permille"
+min = 1000
+
 # Outline fixed at RTL freeze: 370.656 x 247.320 um, 3:2, from 48% starting
 # utilization of the frozen netlist's macros and standard cells.
 [[goal]]
