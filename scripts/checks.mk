@@ -62,7 +62,8 @@ RESET_SIM := python3 scripts/reset_sim.py --models $(SIM_DIR)/cell_models.v
 check-reset: $(RESET_NETLIST) $(SIM_DIR)/cell_models.v
 	$(RESET_SIM) --netlist $(RESET_NETLIST) --work $(SIM_DIR)/reset
 
-# The check must reject a netlist in which rej_valid is never reset
+# The check must reject a netlist in which rej_valid is never reset. Its
+# rej_valid must be unknown already with the reset held, ahead of any traffic.
 check-reset-test: $(RESET_NETLIST) $(SIM_DIR)/cell_models.v
 	mkdir -p $(SIM_DIR)
 	python3 tests/cases/reset_lost.py $(RESET_NETLIST) $(SIM_DIR)/reset_lost.v --register rej_valid
@@ -70,7 +71,7 @@ check-reset-test: $(RESET_NETLIST) $(SIM_DIR)/cell_models.v
 	    > $(SIM_DIR)/reset_lost.log 2>&1; then \
 	    echo "reset_sim passed a netlist without the rej_valid reset"; exit 1; fi
 	grep "reset_sim: FAIL" $(SIM_DIR)/reset_lost.log
-	grep -q "reset_sim: FAIL rej_valid is unknown" $(SIM_DIR)/reset_lost.log
+	grep -q "reset_sim: FAIL rej_valid is unknown .* first with the reset held" $(SIM_DIR)/reset_lost.log
 	@echo "reset_sim rejected the netlist without the rej_valid reset"
 
 # =============================================================================
