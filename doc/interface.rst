@@ -244,7 +244,8 @@ it, so a value sampled at edge D governs the due window from edge D+1 on.
 This delay lies inside the bound. The classification of an ingest
 (section 3.2) still uses the value sampled at its acceptance edge.
 
-An ingest that has waited 7 cycles to be issued to its bank pauses the
+An ingest that has waited 7 cycles to be issued to its bank holds
+``ing_ready`` low until it is issued. If its slot is due, it also pauses the
 selection of new responses until it has been added to its bucket or
 rejected, and for 10 cycles more when it was added to an empty bucket. This
 keeps lower flows from passing it when its wait approaches the bound.
@@ -303,7 +304,7 @@ back from group 10 to group 0, groups 1 to 10 leave the window and
 ``CNT_OVERRUN`` rises by 2.
 
 After every change of group, dispatch pauses while the select table drains,
-then for one cycle for each group that leaves and three cycles to reload the
+then for one cycle for each group that leaves and four cycles to reload the
 current group's words.
 
 Register Ring

@@ -236,7 +236,14 @@ of the same macro takes the port, while the write-back waits one cycle and
 carries the set in its word. A set that lands while the word of its group is
 being read is merged into the loaded word. A group leaves the fetched set one
 cycle after its write-back, and its summary bit is cleared then if the word
-had emptied. A set in that cycle wins over the clear.
+had emptied. A set in that cycle wins over the clear. A group written back
+with flows left is a candidate again in that cycle, so that no later group of
+its class is fetched ahead of it.
+
+The due flags of the current group (``current_due``) are registered from the
+current-group words and the due mask. A set into the current group is merged
+into its flag at the same edge as into the word, so it becomes a candidate as
+early as a set into another group.
 
 An entry is written back, at a retire or at a group change, only while no
 pop of it is in R to P5. The emptied flag of a pop reaches the centre four
@@ -248,7 +255,7 @@ The groups of the old window that are not in the new one are then counted
 for overruns, one group per cycle, and the window is loaded with the new
 group. The current-group words are reloaded from the bitmap (read in two
 cycles, even and odd classes, and loaded by the third), and the find
-restarts.
+restarts one cycle later, once the due flags hold the loaded words.
 
 Find and issue
 --------------
@@ -341,10 +348,14 @@ next cycle with a ready skid head leaves the bank to the find and clears the
 count, so a bank that keeps receiving ingests still serves its pops. The
 count is not cleared by cycles without a turn.
 
-A skid head that has waited ``AGE_LIMIT`` (7) cycles since X is late, and a
-late ingest stops the find, so that no pop issues to any bank. The stop
-lasts until the ingest reaches G, and for ``LATE_TAIL`` (10) cycles more when
-its set went into an empty bucket. The tail is meant to cover the fetch of
+A skid head that has waited ``AGE_LIMIT`` (7) cycles since X is late. A late
+ingest whose slot is due stops the find, so that no pop issues to any bank.
+The stop lasts until the ingest reaches G, and for ``LATE_TAIL`` (10) cycles
+more when its set went into an empty bucket. Each skid entry keeps a due
+flag, taken from the classification in X and set in any later cycle in which
+``now_c`` reaches its slot. A late ingest that is not due cannot be passed
+over by a response, so the find goes on serving the other banks, and only
+the credits are held back. The tail is meant to cover the fetch of
 its group into the select table until the inversion hold-back of section
 4.10 takes over. Without the stop a response could pass over the bucket after the
 visibility bound.
@@ -422,7 +433,7 @@ Link ports
 Every link macro has one port. The link command register L of each link
 channel takes the pop read and the two ingest writes from the result
 registers of both bank channels, and only those whose macro is in its
-channel. Ingest writes wait in a write buffer of ``LINK_ENTRIES`` (8)
+channel. Ingest writes wait in a write buffer of ``LINK_ENTRIES`` (12)
 entries per macro, and a write to a word that already has an entry is merged
 into it. A pop read of a word with a write pending takes the pending value.
 An entry for an old tail has no handle yet, so its word is read and written
@@ -493,7 +504,7 @@ An ingest credit is paid only when all of the following hold:
 * fewer than ``QUEUE_LIMIT`` (5) ingests wait in X and the skid, counting
   the credits paid in the last three cycles, which may still come back as
   ingests,
-* no late ingest stops the find (section 4.5).
+* no late ingest waits or stops the find (section 4.5).
 
 The second and third rules keep a busy bank from collecting a queue of
 ingests that outlasts the visibility bound, while an idle skid still passes
@@ -555,7 +566,11 @@ ingest reaches G, and for ``LATE_TAIL`` (10) cycles after a set into an
 empty bucket, which is meant to cover the fetch of its group until the
 select has counted ``INVERSION_LIMIT`` cycles and holds the lower entries
 back. An ingest behind a late head is itself at least as old, so the stop
-passes from one late head to the next. This is a derivation from the stage
+passes from one late head to the next. A late ingest that is not due needs
+no stop. When ``now_slot`` makes it due at edge D, its due flag is set at
+D+2 and the stop starts there if it still waits, which is the case above
+counted from D. When it is due only after it left the skid, it is set in
+its bucket within 5 cycles of D, inside the wait of 6 above. This is a derivation from the stage
 counts and not a proof, and the bound at the design's size rests on the
 testbench, which checks every response against it. Its case
 ``turns_on_one_bank`` in run ``collide`` sends class 7 ingests to a bank
@@ -925,7 +940,7 @@ Requests outstanding  2                       64 (request credits)
 Held buckets          8 per bank              ``HELD_BUCKETS`` = 8
 Held margin           3                       ``HELD_MARGIN`` = 3
 Select table          2 entries               6 entries
-Link write buffer     8 entries, 1 macro      ``LINK_ENTRIES`` = 8 per macro
+Link write buffer     8 entries, 1 macro      ``LINK_ENTRIES`` = 12 per macro
 Skid                  3 entries               sized by ``ING_CREDITS``
 ====================  ======================  ==================================
 

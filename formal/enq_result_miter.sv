@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 module enq_result_miter #(
   parameter  int CALENDAR_BANKS = 8,
-  parameter  int LINK_ENTRIES   = 8,
+  parameter  int LINK_ENTRIES   = 12,
   parameter  int ING_CREDITS    = 8,
   localparam int ADDRESS_BITS   = 11 - $clog2(CALENDAR_BANKS),
   localparam int LINK_BITS      = $clog2(LINK_ENTRIES + 1)
@@ -230,6 +230,7 @@ module enq_result_miter #(
       state_x_slot: assert (u_original.x_slot == u_mutant.x_slot);
       state_x_handle: assert (u_original.x_handle == u_mutant.x_handle);
       state_skid_data: assert (u_original.skid_data == u_mutant.skid_data);
+      state_skid_due: assert (u_original.skid_due == u_mutant.skid_due);
       state_skid_write: assert (u_original.skid_write == u_mutant.skid_write);
       state_skid_read: assert (u_original.skid_read == u_mutant.skid_read);
       state_skid_count: assert (u_original.skid_count == u_mutant.skid_count);

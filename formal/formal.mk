@@ -1,22 +1,27 @@
 # -----------------------------------------------------------------------------
 # formal.mk  Proofs of the summary select and the held margin
 # -----------------------------------------------------------------------------
-# The frozen select is taken from the history at run time. FORMAL_THREADS
-# caps the solver processes, of which the proof starts three.
+# The frozen select is taken from the history at run time, and the functional
+# mends made since are applied to it from FROZEN_MENDS. FORMAL_THREADS caps
+# the solver processes, of which the proof starts three.
 FORMAL_BUILD   ?= build/formal
 FORMAL_THREADS ?= 2
 FROZEN_COMMIT  := cb16d06
+FROZEN_MENDS   := formal/summary_sel_mends.patch
 PROOF_FILES    := formal/summary_sel.sby formal/summary_sel_miter.sv formal/formal_clock.v \
                   tb/netlist/icg_cell.v rtl/clock_gate.sv
 
 .PHONY: proof-summary-sel proof-summary-sel-test
 
-# Proof folder $(1) holding the frozen select, renamed, and $(2) as the revised one
+# Proof folder $(1) holding the frozen select, mended and renamed, and $(2) as
+# the revised one
 define proof_folder
 	rm -rf $(1) && mkdir -p $(1)
 	git show $(FROZEN_COMMIT):rtl/summary_sel.sv > $(1)/frozen.sv \
 	    || { echo "proof: the frozen select of $(FROZEN_COMMIT) is not in the history"; exit 1; }
-	sed 's/^module summary_sel #(/module summary_sel_frozen #(/' $(1)/frozen.sv > $(1)/summary_sel_frozen.sv
+	patch -s -F0 -r - -o - $(1)/frozen.sv $(FROZEN_MENDS) > $(1)/mended.sv \
+	    || { echo "proof: $(FROZEN_MENDS) does not apply to the frozen select"; exit 1; }
+	sed 's/^module summary_sel #(/module summary_sel_frozen #(/' $(1)/mended.sv > $(1)/summary_sel_frozen.sv
 	grep -q '^module summary_sel_frozen #(' $(1)/summary_sel_frozen.sv \
 	    || { echo "proof: no module header to rename in the frozen select"; exit 1; }
 	cp $(2) $(1)/summary_sel_revised.sv

@@ -185,10 +185,11 @@ module summary_sel_miter #(
   // upper_mask and window_base instead of ranking the best key. The two
   // agree when every window register has been loaded from the current
   // window group, which holds from RELOAD_ODD until the window moves again.
+  // With SETTLE after RELOAD_DONE these are the codes 2 to 7.
   logic window_loaded;
   logic window_in_step;
 
-  assign window_loaded = u_revised.state inside {3'd2, 3'd3, 3'd4, 3'd5, 3'd6};
+  assign window_loaded = u_revised.state inside {[3'd2:3'd7]};
 
   always_comb begin
     logic [4:0] base;

@@ -144,6 +144,7 @@ module enq_pipe #(
   // ingest but sends no bank command, so rejects of both causes are pushed
   // at G in acceptance order and neither waits for the other.
   logic [SKID_ENTRIES-1:0][55:0] skid_data;
+  logic [SKID_ENTRIES-1:0]       skid_due;
   logic [SKID_BITS-1:0]          skid_write;
   logic [SKID_BITS-1:0]          skid_read;
   logic [SKID_BITS:0]            skid_count;
@@ -159,6 +160,7 @@ module enq_pipe #(
   logic [10:0] head_slot;
   logic [19:0] head_handle;
   logic [5:0]  head_stamp;
+  logic        head_due;
   logic [5:0]  stamp;
 
   function automatic logic [SKID_BITS-1:0] skid_next(input logic [SKID_BITS-1:0] index);
@@ -200,8 +202,10 @@ module enq_pipe #(
       head_slot   = x_slot;
       head_handle = x_handle;
       head_stamp  = stamp;
+      head_due    = late;
     end else begin
       head_valid = 1'b1;
+      head_due   = skid_due[skid_read];
       {head_stamp, head_reject, head_macro, head_flow, head_class, head_slot, head_handle} = skid_data[skid_read];
     end
   end
@@ -217,6 +221,24 @@ module enq_pipe #(
 
   always_ff @(posedge skid_gclk) begin
     skid_data[skid_write] <= {stamp, x_reject, x_macro, x_flow, x_class, x_slot, x_handle};
+  end
+
+  // Due flags of the waiting ingests. A flag is set when now_slot reaches the
+  // slot and is never cleared before the entry is written again.
+  function automatic logic slot_due(input logic [10:0] slot, input logic [10:0] now);
+    logic [10:0] behind_now;
+    behind_now = now - slot;
+    return behind_now <= 11'd960 + {5'd0, now[5:0]};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < SKID_ENTRIES; k++) begin
+      if (skid_push && skid_write == SKID_BITS'(k)) begin
+        skid_due[k] <= late;
+      end else begin
+        skid_due[k] <= skid_due[k] || slot_due(skid_data[k][30:20], now_c);
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -322,11 +344,14 @@ module enq_pipe #(
     end
   end
 
-  // Late ingests. A skid head that has waited AGE_LIMIT cycles stops the
-  // find until its set has been made, and for LATE_TAIL cycles after a set
-  // into an empty bucket, which covers the fetch of its group until the
-  // inversion hold-back of the select takes over. Without the stop a
-  // response could pass over the bucket after the visibility bound.
+  // Late ingests. A skid head that has waited AGE_LIMIT cycles and whose
+  // slot is due stops the find until its set has been made, and for
+  // LATE_TAIL cycles after a set into an empty bucket, which covers the
+  // fetch of its group until the inversion hold-back of the select takes
+  // over. Without the stop a response could pass over the bucket after the
+  // visibility bound. A late head that is not due only holds the credits
+  // back, because no response can pass over it, and the find goes on
+  // serving the other banks.
   logic                           head_late;
   logic                           head_stays_late;
   logic                           i_late;
@@ -352,7 +377,7 @@ module enq_pipe #(
       tail_count      <= '0;
     end else begin
       head_stays_late <= head_late && !leave;
-      i_late          <= granted && head_late;
+      i_late          <= granted && head_late && head_due;
       d1_late         <= i_late;
       d2_late         <= d1_late;
       d3_late         <= d2_late;
@@ -365,7 +390,8 @@ module enq_pipe #(
     end
   end
 
-  assign hold_find = head_late || i_late || d1_late || d2_late || d3_late || g_late || tail_count != '0;
+  assign hold_find = (head_late && head_due) || i_late || d1_late || d2_late || d3_late || g_late
+                     || tail_count != '0;
 
   // Turns with the find. A new ingest straight from X yields its bank to
   // the pop found in the same cycle, whose one-hot bank arrives late. An
@@ -535,9 +561,9 @@ module enq_pipe #(
   // Credits are also held back while the skid backs up. The waiting
   // ingests in X and the skid, together with the credits paid in the last
   // three cycles, which can still arrive, are kept below QUEUE_LIMIT, and no
-  // credit is paid while a late ingest stops the find. A busy bank then
-  // cannot collect a queue that outlasts the visibility bound, while an
-  // idle skid still passes one ingest per cycle.
+  // credit is paid while a late ingest waits or stops the find. A busy bank
+  // then cannot collect a queue that outlasts the visibility bound, while
+  // an idle skid still passes one ingest per cycle.
   logic                   accept;
   logic [2:0]             line_count;
   logic [CREDIT_BITS-1:0] owed;
@@ -556,7 +582,7 @@ module enq_pipe #(
   assign owed_free  = owed + CREDIT_BITS'(leave_free) - CREDIT_BITS'(pay);
   assign owed_taken = owed + CREDIT_BITS'(leave_taken) - CREDIT_BITS'(pay);
   assign pay        = port_enable && owed != '0 && places > 8'(ING_CREDITS) + 8'(line_count)
-                      && int'(queued) < QUEUE_LIMIT && !hold_find;
+                      && int'(queued) < QUEUE_LIMIT && !hold_find && !head_late;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

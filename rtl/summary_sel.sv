@@ -52,6 +52,7 @@ module summary_sel #(
     RELOAD_EVEN,
     RELOAD_ODD,
     RELOAD_DONE,
+    SETTLE,
     RUN,
     FLUSH,
     STEP
@@ -73,7 +74,7 @@ module summary_sel #(
   assign now_group = now_q[10:6];
 
   // The window decode is registered. The window group changes only on the
-  // way to a reload, three cycles before the select is used again.
+  // way to a reload, four cycles before the select is used again.
   always_ff @(posedge clk) begin
     window_base    <= window_group + 5'd17;
     current_onehot <= 32'd1 << window_group;
@@ -159,13 +160,21 @@ module summary_sel #(
   logic [7:0][31:0] fetched;
   logic [7:0][31:0] fetch_bit;
   logic [7:0][31:0] release_bit;
+  logic             release_valid;
+  logic             release_empty;
+  logic [2:0]       release_class;
+  logic [4:0]       release_group;
+  logic             current_set;
 
   // The due flags of the current group are registered to keep the select
-  // short. A flag that is one cycle stale costs at most one fetch of a word
-  // with nothing due, or one cycle of visibility.
+  // short. A set is merged in the same edge, so that a bucket of the current
+  // group becomes a candidate as early as one of another group. A clear may
+  // leave a flag stale for one cycle, which costs at most one fetch of a word
+  // with nothing due.
   always_ff @(posedge clk) begin
     for (int c = 0; c < 8; c++) begin
-      current_due[c] <= (current_word[c] & due_mask) != '0;
+      current_due[c] <= (current_word[c] & due_mask) != '0
+                        || (current_set && set_class == c && due_mask[set_slot[5:0]]);
     end
   end
 
@@ -193,7 +202,6 @@ module summary_sel #(
 
   logic current_gclk;
   logic current_load;
-  logic current_set;
   logic current_clear;
 
   assign current_set   = set_valid && set_slot[10:6] == window_group;
@@ -344,10 +352,22 @@ module summary_sel #(
   logic [4:0]       best_group;
   logic [6:0]       best_key;
 
+  // A group written back with flows left is a candidate again from the
+  // cycle after its write-back, although it stays in the fetched set for
+  // one more cycle. Otherwise a later group of its class could be fetched
+  // in that cycle and answer first.
+  logic [7:0][31:0] fetched_live;
+
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      candidate[c] = (summary[c] & window_mask & ~current_onehot) & ~fetched[c];
-      if (current_due[c] && (fetched[c] & current_onehot) == '0) begin
+      fetched_live[c] = fetched[c] & ~(release_empty ? '0 : release_bit[c]);
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      candidate[c] = (summary[c] & window_mask & ~current_onehot) & ~fetched_live[c];
+      if (current_due[c] && (fetched_live[c] & current_onehot) == '0) begin
         candidate[c] = candidate[c] | current_onehot;
       end
       class_due[c] = candidate[c] != '0;
@@ -563,11 +583,6 @@ module summary_sel #(
   // A group leaves the fetched set one cycle after its write-back, and its
   // summary bit is cleared then too when the word had emptied. A set in that
   // cycle wins over the clear.
-  logic       release_valid;
-  logic       release_empty;
-  logic [2:0] release_class;
-  logic [4:0] release_group;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_valid <= 1'b0;
@@ -736,7 +751,8 @@ module summary_sel #(
         end
         RELOAD_EVEN: state <= RELOAD_ODD;
         RELOAD_ODD:  state <= RELOAD_DONE;
-        RELOAD_DONE: state <= RUN;
+        RELOAD_DONE: state <= SETTLE;
+        SETTLE:      state <= RUN;
         RUN: begin
           if (now_group != window_group) begin
             state <= FLUSH;
