@@ -440,7 +440,9 @@ An entry for an old tail has no handle yet, so its word is read and written
 back with the new next pointer. The pop read takes the port first, then the
 read of an old tail's word, then a write. When pop reads have kept a buffer
 waiting for three cycles in a row, a registered starved flag, which the
-centre registers again, pauses the find so that the port frees up.
+centre registers again, pauses the find so that the port frees up. The pause
+applies only while the skid head waits for link room (a registered flag from
+the skid), because pending writes delay nothing else.
 
 P7 registers the link word in its link channel, after the select between the
 channel's two macros and the merge of a pending write, and drives the
@@ -584,27 +586,45 @@ Testbench figures
 
 The dispatch rate is measured by the testbench. The workload preloads one flow
 into every due bucket, keeps requests waiting and offers an ingest on half of
-the cycles, each to a random empty due bucket. The sparse run spreads one due
-flow over each of the 15 older groups of every class, with requests always
-waiting. The figures below were printed by the sign-off bench (``signoff run
+the cycles, each to a random empty due bucket. The full-rate case loads one
+due flow into buckets of the even banks, keeps requests waiting and offers an
+ingest on every cycle, each to a random empty future bucket of an odd bank,
+with a random flow number, and measures both rates over 1,024 cycles. The
+ingest-only case offers an ingest on every cycle to the next bank, with no
+requests. The busy-bank case offers ingests to future buckets of bank 0 while
+every other bank holds due flows. The sparse run spreads one due flow over
+each of the 15 older groups of every class, with requests always waiting.
+The figures below were printed by the sign-off bench (``signoff run
 signoff/canalo_sch.toml --only design,bench``) at 8 calendar banks on the
 working tree of this release.
 
-=========================  ===============  ===============
-Figure                     Value            Target
-=========================  ===============  ===============
-Workload dispatch rate     943 per mille    at least 900
-Sparse dispatch rate       751 per mille    none set
-Dispatch latency           9 cycles         at most 9
-Same bucket, 20 pops       96 cycles        none set
-Ready rise after reset     260 cycles       256 to 272
-=========================  ===============  ===============
+==============================  ===============  ===============
+Figure                          Value            Target
+==============================  ===============  ===============
+Workload dispatch rate          949 per mille    at least 900
+Full-rate ingest rate           976 per mille    at least 1000
+Full-rate dispatch rate         1000 per mille   at least 1000
+Ingest-only rate                1000 per mille   1000
+Busy bank, ingest every cycle   1000 per mille   at least 900
+Busy bank, ingest half cycles   1000 per mille   at least 900
+Sparse dispatch rate            751 per mille    none set
+Dispatch latency                9 cycles         at most 9
+Same bucket, 20 pops            96 cycles        none set
+Ready rise after reset          260 cycles       256 to 272
+==============================  ===============  ===============
 
 The testbench also runs at 4 banks, set from the parameter, with the RTL's
 assertions enabled (``make bench-banks``), on the same working tree. The
-workload reached 917 per mille against a target of 800, and the other
-figures were those of the table. ``make bench-banks`` at 8 banks printed the
-values of the table as well, and all 24 runs of both bank counts passed.
+workload reached 908 per mille against a target of 800, the full-rate case
+925 ingests and 1000 dispatches per mille, and the other figures were those
+of the table. All 24 runs of both bank counts passed.
+
+The full-rate ingest rate misses its target. The odd banks take ingests at
+random, and when one bank gets ingests in consecutive cycles its single
+macro port has no free cycle to write the picked buckets through. The held
+buckets then fill and the full flag stops the skid head, and a write-back
+that meets a set on the same bitmap macro holds it too. The skid backs up,
+the credits are held back, and ``ing_ready`` falls for a cycle.
 
 The same-bucket figure is the five-cycle spacing of section 4.4. The sparse
 run reaches 751 per mille against 1.000 in the cycle model, which does not
@@ -737,8 +757,8 @@ Parameter              RTL     Model   Reason and margin
 =====================  ======  ======  ==============================================================================
 ``HELD_BUCKETS``       8       8       workload 0.981 and 0.911, while 6 gives 0.700 at 4 banks
 ``HELD_MARGIN``        3       3       least safe value, since 2 overflows the held buckets (proof in section 6.10)
-``LINK_ENTRIES``       8       12      appends 0.740 and 0.735 at 8 against 0.920 and 0.871 at 12, no appends in the
-                                       workload
+``LINK_ENTRIES``       12      12      the claim window counts an unknown old tail of each ingest in flight in every
+                                       macro, so one ingest per cycle needs 12 (ingest-only case 1000 per mille)
 Link claim window      I..G+1  I..G+2  until the writes show in the free count of the centre, one edge old in the RTL
 Ingest credits         8       8       returned at the skid, round trip 5 edges in the RTL, no loss up to 8
 Reject FIFO            4       6       round trip 4 edges, which 4 places cover at one reject per cycle

@@ -60,6 +60,7 @@ module enq_result_miter #(
     logic [12:0]                   ingest_flow;
     logic [19:0]                   ingest_handle;
     logic [CALENDAR_BANKS-1:0]     ingest_first;
+    logic                          link_wait;
     logic                          hold_valid;
     logic [2:0]                    hold_class;
     logic [10:0]                   hold_slot;
@@ -111,6 +112,7 @@ module enq_result_miter #(
     .pop_bucket_slot  (pop_bucket_slot),
     .pop_bucket_class (pop_bucket_class),
     .ingest_first     (original.ingest_first),
+    .link_wait        (original.link_wait),
     .hold_valid       (original.hold_valid),
     .hold_class       (original.hold_class),
     .hold_slot        (original.hold_slot),
@@ -168,6 +170,7 @@ module enq_result_miter #(
     .pop_bucket_slot  (pop_bucket_slot),
     .pop_bucket_class (pop_bucket_class),
     .ingest_first     (mutant.ingest_first),
+    .link_wait        (mutant.link_wait),
     .hold_valid       (mutant.hold_valid),
     .hold_class       (mutant.hold_class),
     .hold_slot        (mutant.hold_slot),
@@ -231,6 +234,7 @@ module enq_result_miter #(
       state_x_handle: assert (u_original.x_handle == u_mutant.x_handle);
       state_skid_data: assert (u_original.skid_data == u_mutant.skid_data);
       state_skid_due: assert (u_original.skid_due == u_mutant.skid_due);
+      state_link_wait: assert (u_original.link_wait == u_mutant.link_wait);
       state_skid_write: assert (u_original.skid_write == u_mutant.skid_write);
       state_skid_read: assert (u_original.skid_read == u_mutant.skid_read);
       state_skid_count: assert (u_original.skid_count == u_mutant.skid_count);

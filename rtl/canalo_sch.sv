@@ -173,6 +173,7 @@ module canalo_sch #(
   logic [2:0][10:0]           pop_bucket_slot;
   logic [2:0][2:0]            pop_bucket_class;
   logic [CALENDAR_BANKS-1:0]  ingest_first;
+  logic                       link_wait;
   logic                       hold_valid;
   logic [2:0]                 hold_class;
   logic [10:0]                hold_slot;
@@ -375,6 +376,7 @@ module canalo_sch #(
     .bank_full        (bank_full),
     .bank_full_c      (bank_full_c),
     .link_starved     (link_starved),
+    .link_wait        (link_wait),
     .ingest_first     (ingest_first),
     .hold_valid       (hold_valid),
     .hold_class       (hold_class),
@@ -434,6 +436,7 @@ module canalo_sch #(
     .pop_bucket_slot  (pop_bucket_slot),
     .pop_bucket_class (pop_bucket_class),
     .ingest_first     (ingest_first),
+    .link_wait        (link_wait),
     .hold_valid       (hold_valid),
     .hold_class       (hold_class),
     .hold_slot        (hold_slot),

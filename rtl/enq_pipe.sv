@@ -50,6 +50,7 @@ module enq_pipe #(
   input  logic [POP_STAGES-1:0][10:0]           pop_bucket_slot,
   input  logic [POP_STAGES-1:0][2:0]            pop_bucket_class,
   output logic [CALENDAR_BANKS-1:0]             ingest_first,
+  output logic                                  link_wait,
   output logic                                  hold_valid,
   output logic [2:0]                            hold_class,
   output logic [10:0]                           hold_slot,
@@ -305,6 +306,14 @@ module enq_pipe #(
       if (!(head_macro == 2'(m) ? room_two[m] : room_one[m])) begin
         link_ok = 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_wait <= 1'b0;
+    end else begin
+      link_wait <= head_valid && !head_reject && !link_ok;
     end
   end
 

@@ -34,6 +34,7 @@ module pop_pipe #(
   input  logic [CALENDAR_BANKS-1:0]                   bank_full,
   output logic [CALENDAR_BANKS-1:0]                   bank_full_c,
   input  logic [1:0]                                  link_starved,
+  input  logic                                        link_wait,
   input  logic [CALENDAR_BANKS-1:0]                   ingest_first,
   input  logic                                        hold_valid,
   input  logic [2:0]                                  hold_class,
@@ -99,7 +100,10 @@ module pop_pipe #(
     end
   end
 
-  assign link_starved_c = starved_c != '0;
+  // A starved buffer pauses the find only while the skid head waits for
+  // link room. Pending writes hold up nothing else, because pop reads take
+  // their values from the buffer.
+  assign link_starved_c = starved_c != '0 && link_wait;
 
   // ---------------------------------------------------------------------------
   // Squash

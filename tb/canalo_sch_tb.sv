@@ -152,6 +152,7 @@ module canalo_sch_tb;
   int       request_percent = 0;
   int       request_credits = -1;
   bit       request_matched = 1'b0;
+  int       planned_threads[$];
 
   // Responses
   longint   responses = 0;
@@ -186,6 +187,7 @@ module canalo_sch_tb;
   int       ready_rise_worst = -1;
 
   // Handshake history for the directed cases
+  longint   ingests = 0;
   longint   last_ingest_edge = -1;
   longint   ingest_edges[$];
   longint   request_edges[$];
@@ -224,18 +226,18 @@ module canalo_sch_tb;
   longint unsigned expected_signatures [string];
 
   initial begin
-    expected_signatures["workload"]      = 64'hfa60620c64486949;
-    expected_signatures["latency"]       = 64'h55e747642389eab3;
-    expected_signatures["core_reset"]    = 64'h4a7f9c6664dfbc3c;
-    expected_signatures["ring_reset"]    = 64'h28f5a6ee1fa6182c;
-    expected_signatures["limits"]        = 64'h4d4cd54faff6930a;
-    expected_signatures["wrap"]          = 64'h02a7e108b39d00fd;
-    expected_signatures["same_bucket"]   = 64'hbae559418138fd14;
-    expected_signatures["collide"]       = 64'hed5f2c4c4b5cfb2c;
-    expected_signatures["sparse"]        = 64'h3279128b3bab0327;
-    expected_signatures["random,seed=1"] = 64'h4a8583bada2fcd00;
-    expected_signatures["random,seed=2"] = 64'he8801202938be5cb;
-    expected_signatures["random,seed=3"] = 64'hf0284128be275726;
+    expected_signatures["workload"]      = 64'h6e812be3bffee5c2;
+    expected_signatures["latency"]       = 64'haa477ec4745e050c;
+    expected_signatures["core_reset"]    = 64'h5c3a1a3bf320402b;
+    expected_signatures["ring_reset"]    = 64'h7f7feed7ded49200;
+    expected_signatures["limits"]        = 64'he084ad1516624148;
+    expected_signatures["wrap"]          = 64'hf997b29d3e7a271e;
+    expected_signatures["same_bucket"]   = 64'h28084861cdc0ac7a;
+    expected_signatures["collide"]       = 64'h4247cb77af8a29f0;
+    expected_signatures["sparse"]        = 64'hf7bf1295e54208f4;
+    expected_signatures["random,seed=1"] = 64'hbf6dfbe2714b7a05;
+    expected_signatures["random,seed=2"] = 64'h705bb51c4867c5b9;
+    expected_signatures["random,seed=3"] = 64'h5ff18d408313d4df;
   end
 
   function automatic void sign(int code);
@@ -286,15 +288,43 @@ module canalo_sch_tb;
     else free_flows.push_back(flow);
   endfunction
 
-  function automatic int push_ingest(int class_number, int slot);
+  function automatic int allocate_random_flow();
+    int index;
+    int flow;
+    if (free_flows.size() == 0) fail("bench ran out of free flow numbers");
+    index = int'($urandom_range(free_flows.size() - 1, 0));
+    flow  = free_flows[index];
+    free_flows.delete(index);
+    flow_in_use[flow] = 1'b1;
+    return flow;
+  endfunction
+
+  function automatic void claim_flow(int flow);
+    if (flow_in_use[flow]) fail($sformatf("flow %0d claimed while in use", flow));
+    foreach (free_flows[index]) begin
+      if (free_flows[index] == flow) begin
+        free_flows.delete(index);
+        break;
+      end
+    end
+    flow_in_use[flow] = 1'b1;
+  endfunction
+
+  function automatic void queue_flow(int flow, int class_number, int slot);
     ingest_t item;
-    item.flow         = allocate_flow();
+    item.flow         = flow;
     item.class_number = class_number;
     item.slot         = wrap_slot(slot);
     item.flow_handle  = int'($urandom_range(32'hF_FFFF, 0));
     bucket_pending[model.bucket_index(class_number, item.slot)]++;
     ingest_queue.push_back(item);
-    return item.flow;
+  endfunction
+
+  function automatic int push_ingest(int class_number, int slot);
+    int flow;
+    flow = allocate_flow();
+    queue_flow(flow, class_number, slot);
+    return flow;
   endfunction
 
   // ===========================================================================
@@ -450,6 +480,7 @@ module canalo_sch_tb;
     if (!ingest_active) fail("ingest taken while the bench offered none");
     ingest_taken = 1'b1;
     sign(0);
+    ingests++;
     last_ingest_edge = edge_count;
     ingest_edges.push_back(edge_count);
     if (ingest_edges.size() > 1024) void'(ingest_edges.pop_front());
@@ -577,6 +608,12 @@ module canalo_sch_tb;
     int start;
     int thread;
     if (request_taken) request_active = 1'b0;
+    if (!request_active && planned_threads.size() > 0) begin
+      request_thread = planned_threads.pop_front();
+      if (thread_busy[request_thread]) fail($sformatf("planned request from busy thread %0d", request_thread));
+      thread_busy[request_thread] = 1'b1;
+      request_active = 1'b1;
+    end
     if (request_matched && outstanding.size() + int'(request_active) >= model.flows_held) begin
       disp_req_valid  <= request_active;
       disp_req_thread <= 6'(request_thread);
@@ -848,6 +885,13 @@ module canalo_sch_tb;
     cycles(1);
   endtask
 
+  // Returns just after the given edge, so that the drivers act on the next
+  // one and the DUT samples their values one edge after that.
+  task automatic cycles_to(input longint target);
+    while (edge_count < target) cycles(1);
+    if (edge_count != target) fail($sformatf("bench reached edge %0d, past the planned edge %0d", edge_count, target));
+  endtask
+
   task automatic wait_ready();
     int waited;
     waited = 0;
@@ -858,9 +902,7 @@ module canalo_sch_tb;
     end while (!(core_rst_n && release_edge >= 0 && ingest_ready_edge >= 0 && request_ready_edge >= 0));
   endtask
 
-  task automatic start_run();
-    int          status;
-    logic [31:0] id;
+  task automatic power_up(input int core_cycles);
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     fork
@@ -870,12 +912,18 @@ module canalo_sch_tb;
         ring_rst_n = 1'b1;
       end
       begin
-        repeat (24) @(posedge core_clk);
+        repeat (core_cycles) @(posedge core_clk);
         #(DRIVE_DELAY_NS);
         core_rst_n = 1'b1;
       end
     join
     $asserton;
+  endtask
+
+  task automatic start_run();
+    int          status;
+    logic [31:0] id;
+    power_up(24);
     wait_ready();
     ring_read(REG_ID, status, id);
     if (status != RING_DONE) fail($sformatf("ID read after start answered %0d", status));
@@ -1110,11 +1158,81 @@ module canalo_sch_tb;
 
     ingest_even_only = 1'b0;
     drain();
+    full_rate();
 
     hot_buckets(24);
     drain();
     check_counters(1'b1);
     finish_pass();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Full rate: dispatch from the even banks, ingest to the odd banks
+  // ---------------------------------------------------------------------------
+  // Every even-bank bucket of classes 7 down to 5 holds one due flow, and
+  // an ingest to an empty future bucket of an odd bank is offered on every
+  // cycle while requests always wait. Flow numbers are drawn at random,
+  // because the link macro of an ingest follows its flow number. Both rates
+  // are only printed, for the sign-off limits to judge, so that a shortfall
+  // does not stop the checks that need this run to pass.
+  localparam int FULL_RATE_LOAD   = 1536;
+  localparam int FULL_RATE_WARMUP = 128;
+  localparam int FULL_RATE_WINDOW = 1024;
+
+  function automatic void push_odd_future();
+    int class_number;
+    int slot;
+    for (int attempt = 0; attempt < 256; attempt++) begin
+      class_number = int'($urandom_range(CLASSES - 1, 0));
+      slot = wrap_slot(now_value + int'($urandom_range(horizon_model - 1, 1))) | 1;
+      if (bucket_room(class_number, slot, 1)) begin
+        queue_flow(allocate_random_flow(), class_number, slot);
+        return;
+      end
+    end
+    fail("no empty future bucket left in the odd banks");
+  endfunction
+
+  task automatic full_rate();
+    longint start_edge;
+    longint start_responses;
+    longint start_ingests;
+    int     loaded;
+    int     ingest_rate;
+    int     dispatch_rate;
+
+    // Rank and slot are both even, so every flow lies in an even bank
+    request_percent = 0;
+    begin_at(20 * GROUP_SLOTS + 63);
+    loaded = 0;
+    for (int class_number = CLASSES - 1; class_number >= 0 && loaded < FULL_RATE_LOAD; class_number--)
+      for (int rank = 0; rank < due_span(now_value) && loaded < FULL_RATE_LOAD; rank += 2) begin
+        queue_flow(allocate_random_flow(), class_number, due_slot_at(now_value, rank));
+        loaded++;
+      end
+    settle();
+
+    request_credits = -1;
+    request_matched = 1'b1;
+    request_percent = 100;
+    wait_responses(responses + 1, 400);
+    for (int cycle = 0; cycle < FULL_RATE_WARMUP + FULL_RATE_WINDOW; cycle++) begin
+      if (cycle == FULL_RATE_WARMUP) begin
+        start_edge      = edge_count;
+        start_responses = responses;
+        start_ingests   = ingests;
+      end
+      while (ingest_queue.size() < 4) push_odd_future();
+      cycles(1);
+    end
+    ingest_rate   = int'((ingests - start_ingests) * 1000 / (edge_count - start_edge));
+    dispatch_rate = int'((responses - start_responses) * 1000 / (edge_count - start_edge));
+    $display("FIGURE full_rate_ingest_permille %0d", ingest_rate);
+    $display("FIGURE full_rate_dispatch_permille %0d", dispatch_rate);
+    if (model.due_flows(now_value) == 0) fail("full-rate load ran out of due flows inside the window");
+
+    flush_ingests();
+    drain();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1138,6 +1256,7 @@ module canalo_sch_tb;
   task automatic test_latency();
     int future_flow;
 
+    order_after_retire();
     start_run();
     begin_at(5 * GROUP_SLOTS + 10);
     single_dispatch(3, now_value, "due now");
@@ -1165,6 +1284,74 @@ module canalo_sch_tb;
     drain();
     check_counters(1'b1);
     finish_pass();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Select order across the release of a retired group
+  // ---------------------------------------------------------------------------
+  // A fixed schedule from power-up. Its edge numbers start ten edges before
+  // the first edge that samples core_rst_n high. Ingests and requests are
+  // driven from their planned edges and stay up until taken, and now_slot
+  // changes on its planned edges. On this schedule a class 1 group leaves
+  // the select table with slot 590 still due while a later class 1 group is
+  // fetched, and the response set at edge 1384 must take slot 590 before
+  // slot 766.
+  localparam int RETIRE_INGESTS  = 25;
+  localparam int RETIRE_REQUESTS = 23;
+  localparam int RETIRE_NOWS     = 7;
+  localparam int RETIRE_END      = 1500;
+
+  task automatic order_after_retire();
+    int ingest_plan [RETIRE_INGESTS][4] = '{
+      '{485, 3431, 5, 862},  '{663, 2788, 6, 834},  '{936, 3817, 4, 872},  '{950, 3041, 6, 881},
+      '{1075, 2334, 7, 843}, '{1194, 1429, 2, 846}, '{1243, 3212, 2, 839}, '{1304, 4812, 2, 573},
+      '{1306, 3220, 2, 500}, '{1310, 8172, 2, 573}, '{1311, 900, 4, 415},  '{1317, 480, 2, 252},
+      '{1320, 2033, 3, 341}, '{1329, 5805, 2, 604}, '{1330, 5813, 2, 575}, '{1331, 7680, 3, 67},
+      '{1336, 1449, 3, 2045}, '{1340, 5262, 1, 590}, '{1341, 4618, 2, 136}, '{1343, 4871, 2, 471},
+      '{1345, 5666, 3, 257}, '{1346, 7450, 1, 766}, '{1348, 3841, 3, 12},  '{1356, 603, 2, 380},
+      '{1357, 7783, 7, 649}};
+    int request_plan [RETIRE_REQUESTS][2] = '{
+      '{1280, 57}, '{1281, 60}, '{1282, 0},  '{1283, 2},  '{1284, 44}, '{1290, 18}, '{1291, 1},
+      '{1293, 16}, '{1297, 49}, '{1303, 23}, '{1312, 34}, '{1313, 7},  '{1321, 35}, '{1322, 3},
+      '{1327, 55}, '{1328, 43}, '{1329, 40}, '{1345, 4},  '{1346, 51}, '{1347, 24}, '{1348, 8},
+      '{1349, 14}, '{1350, 62}};
+    int now_plan [RETIRE_NOWS][2] = '{
+      '{1290, 821}, '{1323, 875}, '{1326, 844}, '{1338, 881}, '{1339, 863}, '{1365, 873}, '{1369, 847}};
+    longint base;
+    int     next_ingest;
+    int     next_request;
+    int     next_now;
+
+    request_percent = 0;
+    request_matched = 1'b0;
+    now_value       = 0;
+    power_up(8);
+    base = release_edge - 10;
+    next_ingest  = 0;
+    next_request = 0;
+    next_now     = 0;
+
+    // Everything planned for edge e is queued just after edge e - 1
+    for (int at = ingest_plan[0][0]; at <= RETIRE_END; at++) begin
+      cycles_to(base + at - 1);
+      while (next_ingest < RETIRE_INGESTS && ingest_plan[next_ingest][0] == at) begin
+        claim_flow(ingest_plan[next_ingest][1]);
+        queue_flow(ingest_plan[next_ingest][1], ingest_plan[next_ingest][2], ingest_plan[next_ingest][3]);
+        next_ingest++;
+      end
+      while (next_request < RETIRE_REQUESTS && request_plan[next_request][0] == at) begin
+        planned_threads.push_back(request_plan[next_request][1]);
+        next_request++;
+      end
+      while (next_now < RETIRE_NOWS && now_plan[next_now][0] == at) begin
+        now_value = now_plan[next_now][1];
+        next_now++;
+      end
+    end
+    note($sformatf("select order after a retire: %0d responses by edge %0d of the schedule", responses, RETIRE_END));
+    drain();
+    request_percent = 0;
+    request_matched = 1'b0;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1783,6 +1970,7 @@ module canalo_sch_tb;
     drain();
     pops_across_changes();
     now_jumps();
+    jumps_with_ingest();
 
     hot_buckets(24);
     drain();
@@ -1887,6 +2075,89 @@ module canalo_sch_tb;
     jump_under_load(10 * GROUP_SLOTS + 5, worst_gap);
     $display("FIGURE jump_response_gap_cycles %0d", worst_gap);
     drain();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Class 7 ingest against a jump of now_slot
+  // ---------------------------------------------------------------------------
+  // Class 0 flows are due under both values of now_slot, or only under the
+  // new one, and requests wait from the change to the old value onwards.
+  // A class 7 ingest for the new now_slot, due at once from the jump, is
+  // accepted offset edges after the jump edge. From 32 edges after both the
+  // jump and its acceptance no response may carry class 0 while it waits,
+  // which the scoreboard judges on every response. Each class 0 bucket
+  // holds two flows. With one flow per bucket the table drains sooner and
+  // the select is back inside the bound.
+  localparam int JUMP_FROM  = 5 * GROUP_SLOTS + 20;
+  localparam int JUMP_PAUSE = 156;
+  localparam int JUMP_DEPTH = 2;
+
+  task automatic jump_with_ingest(input int to_now, input int offset, input int flows);
+    int     both[$];
+    int     later[$];
+    int     slot;
+    int     flow;
+    longint jump_edge;
+    longint wanted;
+
+    // Class 0 load at the slot before, so that every slot is legal
+    request_percent = 0;
+    request_matched = 1'b1;
+    set_now(JUMP_FROM - 1);
+    for (int rank = 0; rank < due_span(to_now); rank++) begin
+      slot = due_slot_at(to_now, rank);
+      if (slot_due(slot, JUMP_FROM)) both.push_back(slot);
+      else if (classify(slot, JUMP_FROM - 1, horizon_model) == KIND_FUTURE) later.push_back(slot);
+    end
+    for (int index = 0; index < flows && both.size() > 0; index++)
+      void'(push_ingest(0, both[index / JUMP_DEPTH * JUMP_DEPTH * both.size() / flows]));
+    for (int index = 0; index < flows && later.size() > 0; index++)
+      void'(push_ingest(0, later[index / JUMP_DEPTH * JUMP_DEPTH * later.size() / flows]));
+    settle();
+
+    // Old value and requests, then the jump
+    now_value       = JUMP_FROM;
+    request_credits = -1;
+    request_percent = 100;
+    jump_edge = edge_count + 2 + JUMP_PAUSE;
+    slot = to_now;
+    while (classify(slot, offset < 0 ? JUMP_FROM : to_now, horizon_model) == KIND_REJECT) slot--;
+    if (offset < 0) begin
+      cycles_to(jump_edge + offset - 2);
+      flow = push_ingest(7, slot);
+    end
+    cycles_to(jump_edge - 2);
+    now_value = to_now;
+    if (offset >= 0) begin
+      cycles_to(jump_edge + offset - 2);
+      flow = push_ingest(7, slot);
+    end
+    wait_ingests(40);
+    cycles_to(edge_count > jump_edge ? edge_count : jump_edge + 1);
+    wanted = jump_edge + longint'(offset);
+    if (ingest_edges[ingest_edges.size() - 1] != wanted || model.now_at(jump_edge) != to_now
+        || model.now_at(jump_edge - 1) != JUMP_FROM)
+      fail($sformatf("jump to now_slot %0d: class 7 ingest taken at edge %0d, planned %0d", to_now,
+                     ingest_edges[ingest_edges.size() - 1], wanted));
+    for (int waited = 0; model.bucket_of[flow] >= 0; waited++) begin
+      if (waited > 400) fail($sformatf("jump to now_slot %0d: class 7 flow never dispatched", to_now));
+      cycles(1);
+    end
+    note($sformatf("jump from now_slot %0d to %0d, class 7 ingest at %0d: its response left %0d edges after the jump",
+                   JUMP_FROM, to_now, offset, response_edges[response_edges.size() - 1] - 1 - jump_edge));
+    request_percent = 0;
+    drain();
+  endtask
+
+  task automatic jumps_with_ingest();
+    int targets [5] = '{JUMP_FROM + 15, JUMP_FROM + 4 * GROUP_SLOTS + 3, JUMP_FROM + 8 * GROUP_SLOTS + 3,
+                        JUMP_FROM + 12 * GROUP_SLOTS + 3, JUMP_FROM + 16 * GROUP_SLOTS + 3};
+    int offsets [5] = '{-10, -2, 0, 2, 40};
+
+    // From 340 to 855 with the ingest on the jump edge, then 0 to 16 groups
+    jump_with_ingest(JUMP_FROM + 8 * GROUP_SLOTS + 3, 0, 250);
+    foreach (targets[target])
+      foreach (offsets[offset]) jump_with_ingest(targets[target], offsets[offset], 160);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2114,6 +2385,7 @@ module canalo_sch_tb;
     wait_responses(start_count + 16, 400);
     drain();
     turns_on_one_bank();
+    busy_bank();
 
     hot_buckets(24);
     drain();
@@ -2152,11 +2424,62 @@ module canalo_sch_tb;
     end
     $display("FIGURE sparse_dispatch_rate_permille %0d", rate_sum / ROUNDS);
     drain();
+    ingest_only_rate();
 
     hot_buckets(24);
     drain();
     check_counters(1'b1);
     finish_pass();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Ingest rate after the sweep
+  // ---------------------------------------------------------------------------
+  // With now_slot at 1023 through a core reset, ingest n goes to slot
+  // 1024 + n, so each ingest is future and lands in the next bank. ing_valid
+  // is held at 1 from the first edge at which ing_ready is 1, so every edge
+  // of the span without a transfer is a cycle with ing_ready at 0.
+  localparam int INGEST_ONLY_COUNT = 800;
+
+  task automatic ingest_only_rate();
+    longint first_edge;
+    longint last_edge;
+    longint span;
+    longint first_stall;
+    int     stalls;
+    int     rate;
+    int     index;
+
+    request_percent = 0;
+    set_now(1023);
+    cycles(1);
+    core_rst_n = 1'b0;
+    cycles(2);
+    for (int count = 0; count < INGEST_ONLY_COUNT; count++)
+      queue_flow(allocate_random_flow(), int'($urandom_range(CLASSES - 1, 0)), 1024 + count);
+    cycles(6);
+    core_rst_n = 1'b1;
+    wait_ingests();
+
+    first_edge = ingest_edges[ingest_edges.size() - INGEST_ONLY_COUNT];
+    last_edge  = ingest_edges[ingest_edges.size() - 1];
+    span       = last_edge - first_edge + 1;
+    if (first_edge != ingest_ready_edge || !ingest_ready_with_valid)
+      fail($sformatf("first ingest after the sweep taken at edge %0d, ing_ready first 1 at edge %0d",
+                     first_edge, ingest_ready_edge));
+    stalls      = int'(span) - INGEST_ONLY_COUNT;
+    first_stall = -1;
+    index       = ingest_edges.size() - INGEST_ONLY_COUNT;
+    for (longint at = first_edge; at <= last_edge && first_stall < 0; at++) begin
+      if (ingest_edges[index] != at) first_stall = at;
+      else index++;
+    end
+    rate = int'(longint'(INGEST_ONLY_COUNT) * 1000 / span);
+    $display("FIGURE ingest_only_rate_permille %0d", rate);
+    if (stalls > 0)
+      fail($sformatf("ing_ready fell in %0d of %0d cycles with an ingest held on every cycle, first %0d cycles after the first ingest, %0d ingests per mille",
+                     stalls, span, first_stall - first_edge, rate));
+    drain();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2348,6 +2671,80 @@ module canalo_sch_tb;
       request_percent = 0;
       cycles(16);
     end
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Dispatch beside one busy bank
+  // ---------------------------------------------------------------------------
+  // One flow per bucket in every slot from 0 to 1023 outside bank 0, class 7
+  // first, with now_slot at 1023. Requests always wait while ingest n goes
+  // to the future bank 0 slot 1024 + 8 * (n mod 120) with class n mod 8, on
+  // every cycle and then on half of the cycles at random. The other banks
+  // must keep serving at the workload rate while bank 0 takes what it can.
+  // Offers on alternate cycles only would leave bank 0 a free cycle after
+  // every ingest, so the second phase draws them.
+  localparam int BUSY_LOAD    = 5000;
+  localparam int BUSY_BUCKETS = 120;
+  localparam int BUSY_SKIP    = 200;
+  localparam int BUSY_WINDOW  = 1500;
+
+  task automatic busy_bank_phase(inout int count, output int rate, output int ingest_rate);
+    longint start_edge;
+    longint start_responses;
+    longint start_ingests;
+    for (int cycle = 0; cycle < BUSY_SKIP + BUSY_WINDOW; cycle++) begin
+      if (cycle == BUSY_SKIP) begin
+        start_edge      = edge_count;
+        start_responses = responses;
+        start_ingests   = ingests;
+      end
+      while (ingest_queue.size() < 4) begin
+        if (!bucket_room(count % CLASSES, 1024 + 8 * (count % BUSY_BUCKETS), BUCKET_DEPTH))
+          fail("bank 0 bucket of the busy-bank case ran full");
+        void'(push_ingest(count % CLASSES, 1024 + 8 * (count % BUSY_BUCKETS)));
+        count++;
+      end
+      cycles(1);
+    end
+    rate        = int'((responses - start_responses) * 1000 / (edge_count - start_edge));
+    ingest_rate = int'((ingests - start_ingests) * 1000 / (edge_count - start_edge));
+  endtask
+
+  task automatic busy_bank();
+    int loaded;
+    int count;
+    int every_rate;
+    int every_ingest_rate;
+    int half_rate;
+    int half_ingest_rate;
+
+    request_percent = 0;
+    begin_at(1023);
+    loaded = 0;
+    for (int class_number = CLASSES - 1; class_number >= 0 && loaded < BUSY_LOAD; class_number--)
+      for (int slot = 0; slot < 1024 && loaded < BUSY_LOAD; slot++)
+        if (slot % calendar_banks != 0) begin
+          void'(push_ingest(class_number, slot));
+          loaded++;
+        end
+    settle();
+
+    request_credits = -1;
+    request_matched = 1'b1;
+    request_percent = 100;
+    count = 0;
+    busy_bank_phase(count, every_rate, every_ingest_rate);
+    $display("FIGURE busy_bank_dispatch_permille %0d", every_rate);
+    ingest_percent = 50;
+    busy_bank_phase(count, half_rate, half_ingest_rate);
+    ingest_percent = 100;
+    $display("FIGURE busy_bank_half_dispatch_permille %0d", half_rate);
+    note($sformatf("bank 0 took %0d and %0d ingests per mille", every_ingest_rate, half_ingest_rate));
+    if (every_rate < RATE_MIN_PERMILLE || half_rate < RATE_MIN_PERMILLE)
+      fail($sformatf("dispatch beside a busy bank %0d per mille with an ingest offered on every cycle and %0d on half, below %0d",
+                     every_rate, half_rate, RATE_MIN_PERMILLE));
+    flush_ingests();
     drain();
   endtask
 
