@@ -130,7 +130,7 @@ module summary_sel_miter #(
   // The revision changed only logic between registers, so both copies hold
   // the same registers. Their equality is asserted and proved along with the
   // outputs, which keeps the induction step short.
-  logic [38:0] register_match;
+  logic [39:0] register_match;
 
   always_comb begin
     register_match[0]  = u_frozen.now_q          == u_revised.now_q;
@@ -172,6 +172,8 @@ module summary_sel_miter #(
     register_match[36] = u_frozen.leaving        == u_revised.leaving;
     register_match[37] = u_frozen.target_group   == u_revised.target_group;
     register_match[38] = 1'b1;
+    register_match[39] = u_revised.fetched_live
+                         == (u_frozen.fetched & ~(u_frozen.release_bit & ~u_frozen.summary_clear));
     for (int e = 0; e < TABLE_ENTRIES; e++) begin
       register_match[38] = register_match[38] && u_frozen.table_word[e] == u_revised.table_word[e];
     end
@@ -267,6 +269,28 @@ module summary_sel_miter #(
   always_comb begin
     if (!first) begin
       window_follows_group: assert (!window_loaded || window_in_step);
+    end
+  end
+
+  // A group in the table is in the fetched set, once only, and not the group
+  // being released. This keeps the group being written back out of the fetch
+  // bits and makes fetched_live inductive.
+  for (genvar e = 0; e < TABLE_ENTRIES; e++) begin : g_entry_fetched
+    always_comb begin
+      if (!first && (u_revised.table_valid[e] || u_revised.table_loading[e])) begin
+        entry_fetched: assert (u_revised.fetched[u_revised.table_class[e]][u_revised.table_group[e]]);
+        entry_released: assert (!(u_revised.release_valid && u_revised.table_class[e] == u_revised.release_class
+                                  && u_revised.table_group[e] == u_revised.release_group));
+      end
+    end
+    for (genvar f = e + 1; f < TABLE_ENTRIES; f++) begin : g_pair
+      always_comb begin
+        if (!first && (u_revised.table_valid[e] || u_revised.table_loading[e])
+            && (u_revised.table_valid[f] || u_revised.table_loading[f])) begin
+          entry_unique: assert (!(u_revised.table_class[e] == u_revised.table_class[f]
+                                  && u_revised.table_group[e] == u_revised.table_group[f]));
+        end
+      end
     end
   end
 `endif

@@ -225,7 +225,10 @@ module enq_pipe #(
   end
 
   // Due flags of the waiting ingests. A flag is set when now_slot reaches the
-  // slot and is never cleared before the entry is written again.
+  // slot and is never cleared before the entry is written again. The flag
+  // at the write index is loaded whenever X is valid, pushed or not, to keep
+  // the find off its path; that entry is free then, because X and the skid
+  // hold at most ING_CREDITS ingests.
   function automatic logic slot_due(input logic [10:0] slot, input logic [10:0] now);
     logic [10:0] behind_now;
     behind_now = now - slot;
@@ -234,7 +237,7 @@ module enq_pipe #(
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < SKID_ENTRIES; k++) begin
-      if (skid_push && skid_write == SKID_BITS'(k)) begin
+      if (x_valid && skid_write == SKID_BITS'(k)) begin
         skid_due[k] <= late;
       end else begin
         skid_due[k] <= skid_due[k] || slot_due(skid_data[k][30:20], now_c);

@@ -158,6 +158,7 @@ module summary_sel #(
   logic [7:0]       current_due;
   logic [7:0][31:0] summary_clear;
   logic [7:0][31:0] fetched;
+  logic [7:0][31:0] fetched_live;
   logic [7:0][31:0] fetch_bit;
   logic [7:0][31:0] release_bit;
   logic             release_valid;
@@ -351,18 +352,6 @@ module summary_sel #(
   logic [2:0]       best_class;
   logic [4:0]       best_group;
   logic [6:0]       best_key;
-
-  // A group written back with flows left is a candidate again from the
-  // cycle after its write-back, although it stays in the fetched set for
-  // one more cycle. Otherwise a later group of its class could be fetched
-  // in that cycle and answer first.
-  logic [7:0][31:0] fetched_live;
-
-  always_comb begin
-    for (int c = 0; c < 8; c++) begin
-      fetched_live[c] = fetched[c] & ~(release_empty ? '0 : release_bit[c]);
-    end
-  end
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
@@ -621,6 +610,39 @@ module summary_sel #(
       fetched <= '0;
     end else begin
       fetched <= (fetched & ~release_bit) | fetch_bit;
+    end
+  end
+
+  // A group written back with flows left is a candidate again from the
+  // cycle after its write-back, although it stays in the fetched set for
+  // one more cycle. Otherwise a later group of its class could be fetched
+  // in that cycle and answer first. The copy without it is registered to
+  // keep the release decode off the select. The written-back group is
+  // fetched in that cycle, so the fetch bits need no mask.
+  logic [7:0][31:0] keep_next;
+  logic             live_gclk;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      for (int g = 0; g < 32; g++) begin
+        keep_next[c][g] = write_back_valid && !write_back_empty && write_back_class == c
+                          && write_back_group == g;
+      end
+    end
+  end
+
+  clock_gate u_live_gate (
+    .clk       (clk),
+    .enable    (!rst_n || fetch || release_valid || write_back_valid),
+    .scan_en   (scan_en),
+    .gated_clk (live_gclk)
+  );
+
+  always_ff @(posedge live_gclk) begin
+    if (!rst_n) begin
+      fetched_live <= '0;
+    end else begin
+      fetched_live <= (fetched & ~release_bit & ~keep_next) | fetch_bit;
     end
   end
 
