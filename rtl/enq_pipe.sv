@@ -363,7 +363,9 @@ module enq_pipe #(
   // over. Without the stop a response could pass over the bucket after the
   // visibility bound. A late head that is not due only holds the credits
   // back, because no response can pass over it, and the find goes on
-  // serving the other banks.
+  // serving the other banks. It still stops the find while it waits for
+  // link room, since pops that keep its link macro busy would otherwise
+  // hold the ingest port closed past 64 cycles.
   logic                           head_late;
   logic                           head_stays_late;
   logic                           i_late;
@@ -402,8 +404,8 @@ module enq_pipe #(
     end
   end
 
-  assign hold_find = (head_late && head_due) || i_late || d1_late || d2_late || d3_late || g_late
-                     || tail_count != '0;
+  assign hold_find = (head_late && (head_due || link_wait)) || i_late || d1_late || d2_late || d3_late
+                     || g_late || tail_count != '0;
 
   // Turns with the find. A new ingest straight from X yields its bank to
   // the pop found in the same cycle, whose one-hot bank arrives late. An

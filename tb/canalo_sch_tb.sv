@@ -234,7 +234,7 @@ module canalo_sch_tb;
     expected_signatures["wrap"]          = 64'hf997b29d3e7a271e;
     expected_signatures["same_bucket"]   = 64'h28084861cdc0ac7a;
     expected_signatures["collide"]       = 64'h4247cb77af8a29f0;
-    expected_signatures["sparse"]        = 64'hf7bf1295e54208f4;
+    expected_signatures["sparse"]        = 64'h3d8bf9b2009843c0;
     expected_signatures["random,seed=1"] = 64'hbf6dfbe2714b7a05;
     expected_signatures["random,seed=2"] = 64'h705bb51c4867c5b9;
     expected_signatures["random,seed=3"] = 64'h5ff18d408313d4df;
@@ -2425,9 +2425,11 @@ module canalo_sch_tb;
     $display("FIGURE sparse_dispatch_rate_permille %0d", rate_sum / ROUNDS);
     drain();
     ingest_only_rate();
+    link_buffer_pairs();
 
     hot_buckets(24);
     drain();
+    link_port_contention();
     check_counters(1'b1);
     finish_pass();
   endtask
@@ -2479,6 +2481,116 @@ module canalo_sch_tb;
     if (stalls > 0)
       fail($sformatf("ing_ready fell in %0d of %0d cycles with an ingest held on every cycle, first %0d cycles after the first ingest, %0d ingests per mille",
                      stalls, span, first_stall - first_edge, rate));
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Link buffer allocation
+  // ---------------------------------------------------------------------------
+  // Every flow of this case lies on link macro 1. An append to a bucket whose
+  // tail word is already in the macro adds two entries to the macro's write
+  // buffer, the new word and the old tail's word, and an append to an empty
+  // bucket adds one. Bursts of back-to-back appends from an idle buffer put
+  // the append to an empty bucket at each place in the burst, so that a
+  // pair meets the buffer at either parity and one lands past its middle.
+  // The drain then follows every chain through the rewritten tail words.
+  localparam int PAIR_MACRO   = 1;
+  localparam int PAIR_BUCKETS = 64;
+  localparam int PAIR_LENGTH  = 6;
+  localparam int PAIR_BURSTS  = 24;
+
+  function automatic int link_macro_of(int flow);
+    int macro;
+    macro = (flow >> 12) & 1;
+    for (int pair = 0; pair < 6; pair++) macro ^= (flow >> (2 * pair)) & 3;
+    return macro;
+  endfunction
+
+  function automatic int allocate_macro_flow(int macro);
+    int flow;
+    foreach (free_flows[index]) begin
+      if (link_macro_of(free_flows[index]) == macro) begin
+        flow = free_flows[index];
+        free_flows.delete(index);
+        flow_in_use[flow] = 1'b1;
+        return flow;
+      end
+    end
+    fail($sformatf("no free flow number left in link macro %0d", macro));
+    return 0;
+  endfunction
+
+  task automatic link_buffer_pairs();
+    int pair_slot [PAIR_BUCKETS];
+    int next_bucket;
+    int empty_slot;
+
+    request_percent = 0;
+    begin_at(24 * GROUP_SLOTS + 63);
+    for (int bucket = 0; bucket < PAIR_BUCKETS; bucket++) begin
+      pair_slot[bucket] = wrap_slot(now_value + 40 + 5 * bucket);
+      queue_flow(allocate_macro_flow(PAIR_MACRO), 2, pair_slot[bucket]);
+    end
+    settle();
+
+    next_bucket = 0;
+    empty_slot  = wrap_slot(now_value + 700);
+    for (int burst = 0; burst < PAIR_BURSTS; burst++) begin
+      for (int index = 0; index < PAIR_LENGTH; index++) begin
+        if (index == burst % PAIR_LENGTH) begin
+          queue_flow(allocate_macro_flow(PAIR_MACRO), 3, empty_slot);
+          empty_slot = wrap_slot(empty_slot + 3);
+        end else begin
+          queue_flow(allocate_macro_flow(PAIR_MACRO), 2, pair_slot[next_bucket]);
+          next_bucket = (next_bucket + 1) % PAIR_BUCKETS;
+        end
+      end
+      wait_ingests();
+      cycles(24);
+    end
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Pops and appends on one link macro
+  // ---------------------------------------------------------------------------
+  // Due flows of link macro 1, one per bucket, are popped on every cycle that
+  // the find allows, while flows of the same macro are offered on every cycle
+  // as appends to future buckets that already hold one. The pops hold the
+  // macro's port and each append needs three port cycles, so the appends
+  // wait for buffer room. The ready rule of the ingest port must hold all
+  // the same.
+  localparam int CONTENTION_DUE     = 1024;
+  localparam int CONTENTION_BUCKETS = 48;
+  localparam int CONTENTION_CYCLES  = 600;
+
+  task automatic link_port_contention();
+    int bucket_slot [CONTENTION_BUCKETS];
+    int next_bucket;
+
+    request_percent = 0;
+    begin_at(24 * GROUP_SLOTS + 63);
+    for (int index = 0; index < CONTENTION_DUE; index++)
+      queue_flow(allocate_macro_flow(PAIR_MACRO), CLASSES - 1 - index % 4,
+                 due_slot_at(now_value, (index * 7) % due_span(now_value)));
+    for (int bucket = 0; bucket < CONTENTION_BUCKETS; bucket++) begin
+      bucket_slot[bucket] = wrap_slot(now_value + 40 + 5 * bucket);
+      queue_flow(allocate_macro_flow(PAIR_MACRO), 2, bucket_slot[bucket]);
+    end
+    settle();
+
+    request_credits = -1;
+    request_matched = 1'b1;
+    request_percent = 100;
+    next_bucket = 0;
+    for (int cycle = 0; cycle < CONTENTION_CYCLES; cycle++) begin
+      while (ingest_queue.size() < 2) begin
+        queue_flow(allocate_macro_flow(PAIR_MACRO), 2, bucket_slot[next_bucket]);
+        next_bucket = (next_bucket + 1) % CONTENTION_BUCKETS;
+      end
+      cycles(1);
+    end
+    wait_ingests();
     drain();
   endtask
 
