@@ -488,7 +488,36 @@ The table lists every run that decided something.
      - 0
      - 50,024, 55%
      - registered_crossings.rst
-
+   * - place, port mends (8 threads)
+     - f4b5ff6
+     - placement (ideal clocks)
+     - -277.4
+     - -80.4
+     - -9.9
+     -
+     -
+     - 50,567, 56%
+     - port_mends.rst
+   * - place, port mends with the select and skid paths moved (12 threads)
+     - 6f7d5bc
+     - placement (ideal clocks)
+     - -295.3
+     - -64.3
+     - -10.5
+     -
+     -
+     - 50,620, 56%
+     - port_mends.rst
+   * - route of the port mends (12 threads)
+     - 6f7d5bc
+     - sign-off (``signoff run``, func, SS)
+     - -353.3
+     - -39.9
+     - +6.2
+     - 0
+     - 0
+     - 51,381, 57%
+     - port_mends.rst
 The sizing of the calendar banks is recorded in ``sizing.rst``, the
 re-pipelining of the core in ``rtl_timing.rst``, the testbench's mutant
 and coverage figures in ``mutants.rst`` and its runs at both bank counts in
@@ -500,4 +529,5 @@ The bus report of the released database of each release is in ``bus_report.rst``
 station holds in placement and the bank ways listed cell by cell in
 ``bus_stations.rst``, and the
 release runs, the own checks on the final databases and the rebuilds in
-``release.rst``.
+``release.rst``. The mends of the ingest rate, the busy bank and the
+select order, and the route of their RTL, are in ``port_mends.rst``.

@@ -1,0 +1,214 @@
+==========================================================
+ Ingest rate, busy bank and select order: RTL mends
+==========================================================
+
+.. sectnum::
+
+Reason
+======
+
+Four defects of the RTL of commit 91bea89 were shown at the ports, at 8 and
+at 4 calendar banks, with legal inputs. Ingests held on every cycle, each to
+an empty future bucket of the next bank, were taken at 0.88 per cycle. A
+stream of ingests into one bank cut the dispatch of every other bank to
+about half. In the first cycle after each reload the select acted on the
+due flags of the old group, so after a long change of group a class 0 flow
+was answered at N+32 while a class 7 flow accepted at N waited. A group
+written back with flows left could be passed by a later group of its class
+in the cycle of its release. The four-state reset simulation drove no
+traffic and did not see unknown outputs after the sweep, and no check
+measured the full-rate enqueue and dispatch of the requirements.
+
+Causes and mends
+================
+
+The table gives each cause and the mend in the RTL of commits aff5c21,
+f4b5ff6 and 9d15350. Commit 6f7d5bc moved two of the mends off the find
+paths without changing behaviour (section 5).
+
+==========================  =======================================================  ==============================================================
+Defect                      Cause                                                    Mend
+==========================  =======================================================  ==============================================================
+Ingest rate                 the link claim counts an unknown old tail of each        ``LINK_ENTRIES`` 8 to 12, the size the cycle model chose
+                            ingest in flight in every link macro, and 8 entries
+                            stalled the skid head when two ingests in flight
+                            shared its macro
+Busy bank                   a late skid head stopped the find on every bank,         each skid entry keeps a due flag; a late head stops the find
+                            also for a slot that is not due                          only when due, and every late head holds the credits back
+Busy bank, dispatch         a starved link buffer paused the find whether or not     the pause needs a registered flag that the skid head waits for
+                            an ingest needed the room                                link room
+Port closed past 64 cycles  after the busy-bank mend, a late head that is not due    a late head that waits for link room stops the find, due or not
+                            and waits for link room no longer stopped the find, so   (commit 9d15350)
+                            pops that kept its link macro busy held ``ing_ready``
+                            low for 65 to 80 cycles
+Select after a reload       ``current_due`` was registered from the words loaded     state ``SETTLE`` between ``RELOAD_DONE`` and ``RUN``; a set into
+                            on the edge into ``RUN``                                 the current group is merged into ``current_due`` at its edge
+Retire release              a group written back with flows left stayed in the       such a group is a candidate again in its release cycle
+                            fetched set one cycle with ``evicting`` already low      (``fetched_live``)
+==========================  =======================================================  ==============================================================
+
+The due flag of a skid entry is taken from the classification in X and set
+in any later cycle in which ``now_c`` reaches the slot. A late ingest that
+is not due cannot be passed over by a response, and the derivation of the
+visibility delay for one that becomes due while it waits is in the
+specification, section 4.10.
+
+Bench figures
+=============
+
+The new cases live inside existing runs: the full-rate case in
+``workload``, the ingest-only case in ``sparse``, the busy bank in
+``collide``, the reload jumps in ``wrap`` and the retire schedule in
+``latency``. Each defect case fails on the RTL of commit 91bea89 and passes
+on commit f4b5ff6. The figures were printed by builds of the testbench of
+commit f4b5ff6 with ``tb/bench.mk``'s flags and ``--assert``, on frozen
+copies of each RTL.
+
+==================================  ================  ================  ==========
+Figure, 8 banks (4 banks)           91bea89           f4b5ff6           Target
+==================================  ================  ================  ==========
+Workload dispatch                   943 (917)         949 (908)         900 (800)
+Full-rate ingest                    862 (784)         976 (925)         1000
+Full-rate dispatch                  980 (950)         1000 (1000)       1000
+Ingest-only rate                    880 (880)         1000 (1000)       1000
+Busy bank, ingest every cycle       541 (539)         1000 (1000)       900
+Busy bank, ingest on half           660 (655)         1000 (1000)       900
+Sparse dispatch                     751 (751)         751 (751)         none
+Dispatch latency, cycles            9                 9                 9
+Same bucket, 20 pops, cycles        96                96                none
+==================================  ================  ================  ==========
+
+On commit 91bea89 the scoreboard rejected the retire schedule with
+``flow 7450 from class 1 slot 766 left at 1383, but class 1 slot 590 (head
+5262 accepted at 1340) ranks higher`` and the reload case with ``flow 1757
+from class 0 slot 2017 left at 17703, but class 7 slot 855 (head 2205
+accepted at 17671) ranks higher``. The reload case needs two flows per
+class 0 bucket to land at N+32: with one, the class 0 response came at N+30.
+
+On commit aff5c21, before the starvation mend, the full-rate case read 974
+ingests and 985 dispatches per mille. A copy of the testbench with counters
+on the skid head (not committed) counted, in the 1,024-cycle window, 15
+cycles of the find paused by a starved link buffer and no other lost
+dispatch, and on commit f4b5ff6 24 cycles with ``ing_ready`` low, while the
+head waited 17 cycles on its bank's full flag and 3 on the bitmap hold. The
+odd banks take the ingests at random, and consecutive ingests to one bank
+leave its macro port no cycle to write the picked buckets through, so the
+held buckets fill. The full-rate ingest goal is therefore missed.
+
+The link buffer's size was chosen from the ingest-only case in a scratch
+copy of the testbench (random flows and classes, 8 banks, not committed):
+883, 997 and 1000 ingests per mille at 8, 10 and 12 entries. Synthesis of
+the same RTL gave 82,585, 85,632 and 89,188 logic cells.
+
+Other checks
+============
+
+* Four-state reset simulation (commit d70f9fa): on the synthesis of commit
+  67d00bd ``ing_ready``, ``rej_valid``, ``disp_req_ready`` and
+  ``disp_rsp_valid`` turned unknown 8 to 15 cycles after the first ingest
+  and no response came; on the synthesis of the mended select every output
+  was known through the ingest, the response, the reject and the change of
+  group.
+* Proofs on commit f4b5ff6: the summary select against the select of commit
+  cb16d06 with the three mends of ``formal/summary_sel_mends.patch``
+  (lemmas 453 s, equivalence 667 s), the enqueue result proof and its cover,
+  the held margin, and the bad input of each.
+* Sign-off function step (``signoff run ... --only
+  lock,design,bench,mutants,coverage -j 4``) on commit f4b5ff6: lock,
+  design, bench (16 of 16), coverage and mutants passed, but the control
+  draw kept a second survivor, the allocation loop of the link buffer
+  (``rtl/link_bank.sv`` line 179). Its case in run ``sparse``
+  (``link_buffer_pairs``) loses a tail's word on the mutated RTL (``flow 0
+  is not in the calendar``). A second case written with it,
+  ``link_port_contention``, found the fault mended in commit 9d15350.
+* The same step on commit 9d15350 (-j 3): every check passed, mutants 30 of
+  30 and 19 of 20 (the survivor is the proved g_slot enable), coverage
+  99.9% of lines and 99.4% of branches. All 24 runs of ``make
+  bench-banks`` passed.
+* Four-state reset simulation on the synthesis of commit 6f7d5bc, the
+  routed netlist: passed.
+* Synthesis of commit 6f7d5bc: 89,439 logic cells, against 82,025 at
+  commit 34f7bc8. The 12-entry link buffers take about 6,600 of them. The
+  size check's bar is 87,000.
+
+Paths moved off the find
+========================
+
+The placement of commit f4b5ff6 (8 threads) ended at -277.4 ps and
+-80.4 ns, against -240.4 ps and -15.3 ns for commit 34f7bc8. Two of the
+new terms sat on the select and the skid paths:
+
+===================================================  ==========  ===============
+Endpoints                                            Worst (ps)  Count
+===================================================  ==========  ===============
+release_valid to the bitmap read address             -238.8      24
+select to the fetched set                            -146.6      256
+find to the skid due flags                           -276.8      8
+===================================================  ==========  ===============
+
+Commit 6f7d5bc registers the released group's keep mask into its own copy
+of the fetched set and loads the due flag at the skid write index whenever
+X is valid. The bench's signatures did not move and the select proof
+passes. The placement of that commit (12 threads) ended at -295.3 ps and
+-64.3 ns. The worst group is again the find and the skid head (-295.3 ps,
+the find into ``skid_count``), and the largest share of the total is now
+the keep mask's decode from the write-back select into the 256 copies
+(-136.3 ps, -30.1 ns), which the release register had kept off the select
+before.
+
+Route of commit 6f7d5bc
+=======================
+
+The flow of commit 6f7d5bc (``make final NUM_THREADS=12``, from an empty
+build folder, started at 18:58) took the RTL of that commit to GDS in 3
+hours 7 minutes: synthesis, floorplan and grid 6 minutes, placement 38,
+tree and its repair 22, global route with its repair rounds 61, detailed
+route 49, extraction, ECO, finish and stream 12.
+The table gives the stage figures of the flow's own reports (SS, 5% OCV).
+
+==============================  ==========  ==========  ==========  ===========
+Stage                           WNS (ps)    TNS (ns)    Hold (ps)   Area (um2)
+==============================  ==========  ==========  ==========  ===========
+Placement                       -295.3      -64.3       -10.5       50,620
+Tree and repair                 -422.1      -41.9       +8.9
+Global route, after repair      -332.4      -43.8       +10.1
+ECO (Vt swap)                   -353.3      -39.9       +6.4        51,381
+==============================  ==========  ==========  ==========  ===========
+
+Global route ended with no overflow (24.6% of the resources), and detailed
+route with 0 violations after its fifth pass. The SLVT share of the final
+database is 11.7% (``make check-slvt``). Setup is far from closed, with
+the find and skid head loop of the first route at the worst end and the
+keep mask, the bitmap write data and the fetched set at the bulk of the
+total.
+
+The whole ``signoff run signoff/canalo_sch.toml -j 14`` ran on this
+database from a work tree of commit 6f7d5bc (70 minutes). It read SIGNOFF
+FAIL with 22 checks passed and 6 not applicable. The lock check had no lock
+beside the work tree and was not applicable; it passed in the function step
+of commit 9d15350.
+
+======================  ==============================================================
+Check                   Result
+======================  ==============================================================
+slack                   setup -353.3 ps func SS (559 of 25,658 endpoints, 39.93 ns),
+                        -44.3 ps func TT (1 endpoint), +118.0 ps func FF, shift
+                        +892.2 ps; hold +6.2 ps FF, +15.2 ps SS
+electrical              3 pins over the slew limit of 0.32 ns (0.3305 ns at SS)
+size                    89,439 cells, at most 87,000
+rtl                     2,334 of 11,269 registers and 312 macro inputs unmatched or
+                        differing; equiv passes on the same netlist
+goals                   full-rate ingest 976 per mille, at least 1000
+record                  Release 2.0 is not recorded, 13 of 23 items differ from
+                        Release 1.1
+passed                  design, structure, bench, equiv, coverage, gatesim, mutants,
+                        lvs, crossings, placement, drc (190 of 950 windows), grid,
+                        parasitics, corners, power (112.8 mW), macros, constrained,
+                        exceptions, clocks, sdc, ir (2.83%), routing
+======================  ==============================================================
+
+Power and drop rest on the typical-only SRAM views and are estimates. The
+mutant draw of that commit kept survivor 107, which the bench of commit
+9d15350 kills. The worst setup path runs from the find's in-flight flags
+(``flight_hot``) to the skid's clock gate, the same loop as in the first
+route.

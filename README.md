@@ -11,22 +11,33 @@ with a 256-bit summary in flops above them, and rejected ingests leave east
 through a 32x46 register file. Configuration and counters are reached over a
 register ring on the south edge.
 
-![Routed layout of Release 2.0, commit 34f7bc8](runs/canalo_sch_layout.png)
+![Routed layout of Release 2.0, commit 6f7d5bc](runs/canalo_sch_layout.png)
 
-The RTL in this repository is **Release 2.0, routed and not signed off**.
-It is the registered-crossing pipeline of sections 3 and 4 of
-`doc/plan.rst`, in which every long bus runs as wire between registers,
-each port's ready comes from a credit counter at the port, and the dispatch
-latency is 9 cycles. It passes the sign-off bench, mutant and coverage
-checks and its own proofs. The flow takes it to a routed database with no
-router violation, and the whole `signoff run` on that database passes
-hold, DRC, LVS, IR drop, power and the electrical rules, but misses setup
-by 180.8 ps on 27 endpoints of the enqueue issue, and its check of the
-netlist against the RTL fails in register matching (see Open). The
-picture above is of that database (`runs/registered_crossings.rst`,
-section "First route of Release 2.0"). The cell count rose from 57,845 to
-82,025 logic cells, against the planned 58,000 of the locked limits (the
-size check's bar is 87,000).
+The RTL in this repository is **Release 2.0 with the port mends, routed and
+not signed off**. It is the registered-crossing pipeline of sections 3 and
+4 of `doc/plan.rst`, in which every long bus runs as wire between
+registers, each port's ready comes from a credit counter at the port, and
+the dispatch latency is 9 cycles. Commits aff5c21 to 9d15350 mend four
+defects shown at the ports: the ingest rate with every ingest to another
+bank, one busy bank stopping every dispatch, the select acting on stale
+due flags after a reload, and a written-back group passed over in its
+release cycle (`runs/port_mends.rst`). The RTL passes the sign-off bench
+(24 of 24 runs at 8 and 4 banks), mutant and coverage checks and its own
+proofs.
+
+The routed database is that of commit 6f7d5bc. The head commit adds one
+mend on top of it, found by a bench case after that layout had started: a
+late ingest that waits for link room stops the find again, so that
+`ing_ready` never stays low past 64 cycles. That change is not laid out.
+The flow takes commit 6f7d5bc from an empty build folder to GDS in 3 hours
+7 minutes at 12 threads, with no global-route overflow and no router
+violation. Its whole `signoff run` in both modes (SIGNOFF FAIL, 22 checks passed, 6 not applicable) passes hold,
+DRC, LVS, equivalence, the gate-level bench, crossings, the grid, power and
+the static IR drop (2.83%, an estimate), and fails setup by 353.3 ps at SS (559 of 25,658 endpoints),
+three pins over the slew limit by 10.5 ps, the size check (89,439 cells
+against a bar of 87,000), register matching of the netlist against the RTL,
+and the record (see Open). The picture above is of that database
+(`runs/port_mends.rst`, section "Route of commit 6f7d5bc").
 
 The last signed-off figures are those of **Release 1.1** (flow of commit
 0d010d8 on the RTL of commit 937c4db), which is released and not signed
@@ -34,37 +45,40 @@ off. Its whole `signoff run` reads SIGNOFF PASS in both modes, 28 checks
 passed and 6 not applicable (`runs/release.rst`, sections 8 to 10,
 `runs/signoff.csv`), but the bus report, one of the project's own checks,
 fails 29 of its 34 routed segments, so `make signoff` ended with status 2.
-Release 2.0 exists to remove that cause. The outline stays fixed at
-370.656 x 247.320 um (91,670.6 um2, 48% starting utilization, arithmetic
-in `doc/plan.rst`). The items still open stand in `signoff/pending` and
-under Status below.
+The outline stays fixed at 370.656 x 247.320 um (91,670.6 um2, 48%
+starting utilization, arithmetic in `doc/plan.rst`). The items still open
+stand in `signoff/pending` and under Status below.
 
 ## Targets and results
 
 Each figure names the run that made it. Figures that rest on the
 typical-only SRAM timing views are estimates. Rows marked 2.0 are of the
-RTL in this repository and its first route (commit 34f7bc8), rows marked
-1.1 of the released database.
+RTL in this repository (bench figures: head commit) and of the route of
+commit 6f7d5bc, rows marked 1.1 of the released database.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | 2.0: -180.8 ps at sign-off (func, SS), 27 of 23,589 endpoints, TNS -2.18 ns; not met. 1.1: +7.6 ps at sign-off (func, SS; shift +913.1 ps). Estimates: typical-only SRAM views | 2.0: `signoff run` on the first route of commit 34f7bc8 (`runs/registered_crossings.rst`, section "First route of Release 2.0"); 1.1: `make signoff` at commit 0d010d8 (`runs/release.rst`, sections 8 and 9) |
-| Hold, SS and FF | no violation | 2.0: +6.0 ps at FF (both modes), +20.7 ps at SS. 1.1: +6.2 ps at sign-off (FF, both modes) | 2.0: the same sign-off run; 1.1: recorded sign-off run (`runs/release.rst`, section 8) |
-| Dispatch latency, request to response pins | at most 9 cycles | 2.0: 9 cycles. 1.1: 6 cycles | 2.0: sign-off bench `test=latency`, commit 34f7bc8 |
-| Workload dispatch rate, 8 banks | at least 900 per mille | 2.0: 943 per mille. 1.1: 954 | 2.0: sign-off bench `test=workload`, commit 34f7bc8 |
-| Workload dispatch rate, 4 banks | at least 800 per mille | 2.0: 917 per mille. 1.1: 922 | 2.0: `make bench-banks` (assertions on), commit 34f7bc8 |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | 2.0: -353.3 ps at sign-off (func, SS), 559 of 25,658 endpoints, TNS -39.93 ns; not met. 1.1: +7.6 ps at sign-off (func, SS; shift +913.1 ps). Estimates: typical-only SRAM views | 2.0: `signoff run` on the route of commit 6f7d5bc (`runs/port_mends.rst`); 1.1: `make signoff` at commit 0d010d8 (`runs/release.rst`, sections 8 and 9) |
+| Hold, SS and FF | no violation | 2.0: +6.2 ps at FF (both modes), +15.2 ps at SS. 1.1: +6.2 ps at sign-off (FF, both modes) | 2.0: the same sign-off run; 1.1: recorded sign-off run (`runs/release.rst`, section 8) |
+| Dispatch latency, request to response pins | at most 9 cycles | 2.0: 9 cycles. 1.1: 6 cycles | 2.0: sign-off bench `test=latency`, commit 9d15350 |
+| Workload dispatch rate, 8 banks | at least 900 per mille | 2.0: 949 per mille. 1.1: 954 | 2.0: sign-off bench `test=workload`, commit 9d15350 |
+| Workload dispatch rate, 4 banks | at least 800 per mille | 2.0: 908 per mille. 1.1: 922 | 2.0: `make bench-banks` build (assertions on), commit 9d15350 |
+| One enqueue per cycle when banks differ (full-rate run, ingests) | at least 1000 per mille | 2.0: 976 per mille at 8 banks, 925 at 4; not met (see Open) | sign-off bench `test=workload`, and the 4-bank build, commit 9d15350 |
+| One dispatch per cycle when banks differ (full-rate run, dispatches) | at least 1000 per mille | 2.0: 1000 per mille at 8 and at 4 banks | the same runs |
+| Ingests held on every cycle, each to the next bank | one per cycle | 2.0: 1000 per mille at 8 and 4 banks | sign-off bench `test=sparse`, commit 9d15350 |
+| Dispatch beside a bank that takes ingests on every cycle, and on half | about one per cycle, at least 900 per mille | 2.0: 1000 and 1000 per mille at 8 and 4 banks | sign-off bench `test=collide`, commit 9d15350 |
 | Same bucket, 20 pops | none stated | 2.0: 96 cycles. 1.1: 58 | sign-off bench `test=same_bucket` |
 | Sparse due traffic (one flow per group) | none stated | 2.0: 751 per mille. 1.1: 1000 | sign-off bench `test=sparse` |
-| Summary select and its update | one cycle | one cycle in the RTL, proved equivalent to the select of commit cb16d06 | `make proof-summary-sel` on commit 34f7bc8 (own checks of the first route) |
-| Cells | 58,000 planned (first estimate about 48,000) | 2.0: 82,025 logic cells (93,036 standard cells); the size check passes at its bar of 87,000, 1.4 times the planned count. 1.1: 57,845 (65,292) | 2.0: `make synth` and the sign-off run's size check on commit 34f7bc8 |
-| SLVT share | at most 28% of cells | 2.0: 10.4% on the final database of the first route. 1.1: 10.8% on the final database | `make check-slvt` (2.0: `runs/registered_crossings.rst`; 1.1: `runs/release.rst`, section 9) |
+| Summary select and its update | one cycle | one cycle in the RTL, proved equivalent to the select of commit cb16d06 with the mends of `formal/summary_sel_mends.patch` | `make proof-summary-sel` on commit 6f7d5bc |
+| Cells | 58,000 planned (first estimate about 48,000) | 2.0: 89,439 logic cells (101,571 standard cells); the size check fails at its bar of 87,000. 1.1: 57,845 (65,292) | 2.0: the sign-off run's size check, commit 6f7d5bc |
+| SLVT share | at most 28% of cells | 2.0: 11.7% on the final database of commit 6f7d5bc. 1.1: 10.8% on the final database | `make check-slvt` (2.0: `runs/port_mends.rst`; 1.1: `runs/release.rst`, section 9) |
 | Outline | 3:2 from 48% utilization | 370.656 x 247.320 um, frozen | floorplan log, commit cb16d06 |
-| Static IR drop | at most 3% per rail | 2.0: 2.81% (19.7 mV) on VSS, 2.70% (18.9 mV) on VDD. 1.1: 2.81% on VSS, 2.69% on VDD. Estimates: macro power from the macros' Liberty plus the per-macro figures of the limits | 2.0: the sign-off run of the first route; 1.1: recorded sign-off run (`runs/release.rst`, section 9) |
-| DRC and LVS | no class beyond a stock block's | 2.0: DRC 3 of 3 and LVS 7 of 7 items pass, 0 router violations, deck on 190 of the 950 windows. 1.1: DRC and LVS pass, 491 of 950 windows in all | 2.0: the sign-off run of the first route; 1.1: `runs/release.rst`, sections 9 to 11 |
-| Port-register clock skew (own limit, 30 ps) | at most 30 ps from the mean | 2.0: every group passes at SS and FF, widest skew 14.6 ps, offset at most 13.6 ps. 1.1: widest 23.3 ps | `make check-port-clock` (2.0: first route; 1.1: `runs/release.rst`, section 9) |
-| Bus lengths against the bus plan (own limit) | plan + 25% + 40 um | 2.0: 116 of 156 lines over on the routed database (free placement). 1.1: 29 of 34 routed segments over, every one with positive slack | 2.0: `make check-bus` on the first route (`runs/registered_crossings.rst`); 1.1: `make check-bus` (`runs/bus_report.rst`) |
-| Testbench mutants | 85% of 30, 70% of 20 | 2.0: 30 of 30, 19 of 20; the survivor, the g_slot enable, is proved to change no output (`make proof-enq-result`) | sign-off run of the first route, commit 34f7bc8 (`runs/mutants.rst`, last section) |
-| Coverage | 90% of lines and branches | 2.0: 99.9%, 99.2% | sign-off function step on commit 85e42ca |
+| Static IR drop | at most 3% per rail | 2.0: 2.83% (19.8 mV), worst rail. 1.1: 2.81% on VSS, 2.69% on VDD. Estimates: macro power from the macros' Liberty plus the per-macro figures of the limits | 2.0: the sign-off run of commit 6f7d5bc; 1.1: recorded sign-off run (`runs/release.rst`, section 9) |
+| DRC and LVS | no class beyond a stock block's | 2.0: DRC 3 of 3 and LVS 7 of 7 items pass, 0 router violations, deck on 190 of the 950 windows. 1.1: DRC and LVS pass, 491 of 950 windows in all | 2.0: the sign-off run of commit 6f7d5bc; 1.1: `runs/release.rst`, sections 9 to 11 |
+| Port-register clock skew (own limit, 30 ps) | at most 30 ps from the mean | 2.0 (first route, commit 34f7bc8; not run on the route of 6f7d5bc): every group passes at SS and FF, widest skew 14.6 ps, offset at most 13.6 ps. 1.1: widest 23.3 ps | `make check-port-clock` (2.0: first route; 1.1: `runs/release.rst`, section 9) |
+| Bus lengths against the bus plan (own limit) | plan + 25% + 40 um | 2.0 (first route, commit 34f7bc8; not run on the route of 6f7d5bc): 116 of 156 lines over on the routed database (free placement). 1.1: 29 of 34 routed segments over, every one with positive slack | 2.0: `make check-bus` on the first route (`runs/registered_crossings.rst`); 1.1: `make check-bus` (`runs/bus_report.rst`) |
+| Testbench mutants | 85% of 30, 70% of 20 | 2.0: 30 of 30, 19 of 20; the survivor, the g_slot enable, is proved to change no output (`make proof-enq-result`) | sign-off function step on commit 9d15350 (`runs/port_mends.rst`) |
+| Coverage | 90% of lines and branches | 2.0: 99.9%, 99.4% | sign-off function step on commit 9d15350 |
 
 ## Status
 
@@ -75,9 +89,9 @@ Closed:
   cb16d06 (`make proof-summary-sel`, both tasks pass in about 6 minutes).
   The held-bucket margin of a calendar bank is proved at 8 and 4 banks
   (`make proof-held-margin`).
-- Self-checking testbench (12 runs, with the Release 2.0 cases inside them)
-  passing on the RTL, with per-run timing signatures, mutants (30 of 30,
-  19 of 20 at commit 34f7bc8) and coverage in CI, and builds at 4 and 8 banks with the RTL's
+- Self-checking testbench (12 runs, with the Release 2.0 cases and those
+  of the port mends inside them) passing on the RTL, with per-run timing
+  signatures, mutants (30 of 30, 19 of 20 at commit 9d15350) and coverage in CI, and builds at 4 and 8 banks with the RTL's
   assertions on (`make bench-banks`).
 - Murphi models of the ring handshake and of the Release 2.0 bank pipeline
   (`make model`); the rules in which the bank model differs from the RTL
@@ -116,21 +130,51 @@ Closed:
   (`make proof-enq-result`).
 
 Open:
-- Release 2.0 is routed and not signed off. On the first route (commit
-  34f7bc8) the whole `signoff run` misses setup by 180.8 ps (27 of 23,589
-  endpoints, TNS -2.18 ns), in the skid head's issue decision, where the
-  find and the skid head still decide within one cycle on each other's
-  results across a centre whose units are placed up to 200 um apart. Three
-  structural changes took placement from -259.6 to -240.4 ps without
-  changing the behaviour; the next one must let one side come from a
-  register. Its check of the final netlist against the RTL fails: it finds
-  no partner for 52 registers of the RTL and 17 of the netlist, while the
-  netlist is the synthesis of the same RTL, the check against it passes
-  and the gate-level bench passes 24 of 24 runs. The cause is not found
-  (`runs/registered_crossings.rst`, sections "Centre paths at placement"
-  and "First route of Release 2.0"). With `PLACE_REGIONS=1`, legalization
-  in the region fences stops with DPL-0017 on the current floorplan, so
-  the holds are off by default.
+- Release 2.0 with the port mends is routed and not signed off. The whole
+  `signoff run` of the route of commit 6f7d5bc (run from a work tree of
+  that commit, where the lock check had no lock to compare and was not
+  applicable; it passes in this tree's function step) reads SIGNOFF FAIL:
+  setup -353.3 ps at SS (559 of 25,658 endpoints, 39.93 ns in all; -44.3
+  ps at TT on one endpoint), three pins over the slew limit (0.3305 ns
+  against 0.32), size, register matching (`rtl`), the full-rate ingest goal
+  and the record (Release 2.0 is not recorded). Each stands in
+  `signoff/pending`.
+  The worst paths are those of the first route: the find and the skid
+  head still decide within one cycle on each other's results across a
+  centre whose units are placed up to 200 um apart, and the next
+  restructuring must let one side come from a register. The route of
+  commit 6f7d5bc is worse than the first route (placement -295.3 ps and
+  -64.3 ns against -240.4 ps and -15.3 ns): the 12-entry link buffers,
+  the due flags and the select's release register added logic on and
+  beside those paths (`runs/port_mends.rst`). With `PLACE_REGIONS=1`,
+  legalization in the region fences stops with DPL-0017 on the current
+  floorplan, so the holds are off by default.
+- The head commit (9d15350) is not laid out. It differs from the routed
+  commit 6f7d5bc in one term of the late-ingest stop: a late ingest that
+  waits for link room stops the find, due or not. On commit 6f7d5bc the
+  bench case `link_port_contention` (run `sparse`) holds `ing_ready` low
+  for 65 to 80 cycles with `ing_valid` held, against the datasheet's rule
+  of 64 cycles; the routed database has that fault.
+- The full-rate enqueue of the requirements is not met: 976 ingests per
+  mille at 8 banks and 925 at 4, against the goal of 1000 (dispatch 1000
+  at both). The odd banks take the ingests at random, and consecutive
+  ingests to one bank leave its single macro port no cycle to write the
+  picked buckets through, so its held buckets fill and the full flag stops
+  the skid head; a write-back that meets a set on the same bitmap macro
+  holds it too (`runs/port_mends.rst`, section 3).
+- The check of the netlist against the RTL (`rtl`) fails in register
+  matching: on the placement of commit f4b5ff6 it found no partner for 80
+  registers of the RTL and 45 of the netlist, and 2,083 of 11,013
+  registers' next states differ. The flow's synthesis names some registers
+  differently from the check's own reading of the RTL (for example
+  `flight_live[1]` for `u_pop_pipe.flight_live[1]`), so their partners are
+  not found; the synthesis reads the RTL flattened, and the check keeps
+  the hierarchy and flattens it afterwards. Not mended.
+- Own checks on the route of commit 6f7d5bc: only the SLVT share (11.7%)
+  and the four-state reset simulation of its netlist (pass) were run. The
+  bus report, the port-register clocks, the views and their timing, the GDS
+  wires, the scan shift and the floorplan check were not run on it, and
+  `make views` was not built for it.
 - The bus report's bad-input test (`make check-bus-test`) fails on the
   first route of Release 2.0: the register cut into the way of bank 2 is
   rejected, but the line naming it is not printed, because the report
@@ -140,9 +184,12 @@ Open:
   passed 16 of 16 steps in 896 s at `CI_THREADS=4`, placing without
   timing-driven mode (`PLACE_TIMING_DRIVEN=0`), beside a detailed route.
 - The planned cell count of the locked limits, 58,000, no longer describes
-  the design: Release 2.0 synthesizes to 82,025 logic cells at commit 34f7bc8 (the held
-  buckets and link write buffers added about 25,000), which the size check
-  still passes at its bar of 87,000.
+  the design: Release 2.0 synthesizes to 89,439 logic cells at commit
+  6f7d5bc (the held buckets and link write buffers of the registered
+  crossings added about 25,000, and the 12-entry link buffers another
+  6,600), over the size check's bar of 87,000. With 10 entries the
+  ingest-only rate falls to 997 per mille (85,632 cells); with 8, to 883
+  (scratch copy of the testbench, `runs/port_mends.rst`, section 3).
 - The bus plan is not met. For Release 2.0 the plan and the report follow
   the new stations (156 lines at placement), and the figures are those
   above. The rest of this item is of Release 1.1. The bus report follows
