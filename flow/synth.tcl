@@ -36,6 +36,14 @@ setattr -unset init
 hierarchy -check -top $design_name
 yosys proc
 
+# RTL register nets
+# Mark every net that holds a register before optimisation, so that the flop
+# is later named after one of them. Constant folding otherwise makes other nets
+# aliases: entry_word names bit 0 of each word_q once due_mask[0] folds to 1.
+# The frontend joins nets through buffers, and opt_clean turns them into aliases.
+opt_clean
+setattr -set rtl_register 1 {t:$*dff*} {t:$dlatch*} %u {%co1:+[Q]} {w:*} %i %a
+
 # Station registers
 # Every bank captures the pop and ingest commands from the same centre
 # registers, and both channels capture the same P5 and P7 words. Left alone,
@@ -53,6 +61,11 @@ foreach unit $region_units {
 setattr -set keep 1 {*}$region_wires {%ci1:+$dff[Q]} {t:$dff} %i
 opt_clean
 setattr -set keep 1 a:keep {t:$dff} %i {%ci1:+$dff[D]} {%co1:+$dff[D]} {t:$dff} %i
+
+# Duplicate flops stay apart. Copies without a reset, such as the class bits of
+# table_key and table_class, agree only after their first load, and a merged
+# flop has no start state that matches both RTL registers.
+setattr -set keep 1 {t:$*dff*} {t:$dlatch*} %u
 
 synth -top $design_name -flatten -noabc -extra-map +/choices/kogge-stone.v
 opt -purge

@@ -211,11 +211,14 @@ module enq_pipe #(
     end
   end
 
+  // X is written at the write index whenever it is valid, pushed or not,
+  // which keeps the find off the gate's enable. That entry is free then,
+  // because X and the skid hold at most ING_CREDITS ingests.
   logic skid_gclk;
 
   clock_gate u_skid_gate (
     .clk       (clk),
-    .enable    (skid_push),
+    .enable    (x_valid),
     .scan_en   (scan_en),
     .gated_clk (skid_gclk)
   );
@@ -226,9 +229,7 @@ module enq_pipe #(
 
   // Due flags of the waiting ingests. A flag is set when now_slot reaches the
   // slot and is never cleared before the entry is written again. The flag
-  // at the write index is loaded whenever X is valid, pushed or not, to keep
-  // the find off its path; that entry is free then, because X and the skid
-  // hold at most ING_CREDITS ingests.
+  // at the write index is loaded with the data.
   function automatic logic slot_due(input logic [10:0] slot, input logic [10:0] now);
     logic [10:0] behind_now;
     behind_now = now - slot;
@@ -464,7 +465,7 @@ module enq_pipe #(
       g_valid  <= d3_valid;
       h_valid  <= g_valid;
       for (int b = 0; b < CALENDAR_BANKS; b++) begin
-        ingest_valid[b] <= granted && head_bank == BANK_BITS'(b);
+        ingest_valid[b] <= head_ready && head_bank == BANK_BITS'(b) && !pop_issue[b];
       end
     end
   end

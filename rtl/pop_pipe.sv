@@ -130,6 +130,9 @@ module pop_pipe #(
   // Find
   // ---------------------------------------------------------------------------
 
+  // The usable flag is applied after the word's reduction, because the
+  // retiring flags reach the find late. find_first is read only under
+  // find_best, which needs find_any.
   logic [TABLE_ENTRIES-1:0][63:0] flight_mask;
   logic [TABLE_ENTRIES-1:0][63:0] find_word;
   logic [TABLE_ENTRIES-1:0]       find_any;
@@ -144,10 +147,7 @@ module pop_pipe #(
       end
       find_word[e] = entry_word[e] & ~(f_clear && f_hot[e] ? f_slot_hot : '0)
                                    & ~(squash_now ? '0 : flight_mask[e]);
-      if (!entry_usable[e]) begin
-        find_word[e] = '0;
-      end
-      find_any[e]   = find_word[e] != '0;
+      find_any[e]   = entry_usable[e] && find_word[e] != '0;
       find_first[e] = '0;
       for (int i = 63; i >= 0; i--) begin
         if (find_word[e][i]) begin

@@ -619,14 +619,28 @@ module summary_sel #(
   // in that cycle and answer first. The copy without it is registered to
   // keep the release decode off the select. The written-back group is
   // fetched in that cycle, so the fetch bits need no mask.
+  //
+  // The mask is decoded from each entry's class and group, which are
+  // registers, and the late one-hot write-back selects them last. At most
+  // one entry is written back, so the class and the group rows together
+  // name exactly its group.
   logic [7:0][31:0] keep_next;
+  logic [7:0]       keep_class;
+  logic [31:0]      keep_group;
   logic             live_gclk;
 
   always_comb begin
+    keep_class = '0;
+    keep_group = '0;
+    for (int e = 0; e < TABLE_ENTRIES; e++) begin
+      if (write_back[e] && !word_empty[e]) begin
+        keep_class = keep_class | (8'd1 << table_class[e]);
+        keep_group = keep_group | (32'd1 << table_group[e]);
+      end
+    end
     for (int c = 0; c < 8; c++) begin
       for (int g = 0; g < 32; g++) begin
-        keep_next[c][g] = write_back_valid && !write_back_empty && write_back_class == c
-                          && write_back_group == g;
+        keep_next[c][g] = keep_class[c] && keep_group[g];
       end
     end
   end
