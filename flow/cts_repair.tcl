@@ -22,32 +22,24 @@ source $flow_dir/macro_hold.tcl
 set_macro_hold_margin
 
 # =============================================================================
+# Setup repair
+# =============================================================================
+# None on the tree. On the tree of commit d71ef0c, repair_timing -setup
+# stopped on a database journal assertion (commitEco) at its first move,
+# after the hold repair and alone in a fresh session, with and without
+# buffer removal. Setup is repaired at global route.
+
+# =============================================================================
 # Hold repair
 # =============================================================================
 # Both corners are loaded, so hold is repaired at FF and SS together. The HB
-# delay cells are freed for this step only. Setup is not repaired here: with
-# 1,268 failing endpoints a 30-iteration pass had not finished its first
-# iteration after 10 minutes, and the worst paths fail by logic depth.
+# delay cells are freed for this step only.
 set hold_margin_ps      10
 set hold_buffer_percent 15
+detailed_placement
 estimate_parasitics -placement
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent -allow_setup_violations
-set_dont_use $dont_use_cells
-
-# =============================================================================
-# Setup repair
-# =============================================================================
-# Sizing, Vt swaps and pin swaps only, as at placement, after hold repair so
-# that paths slowed by hold buffers are sped up where they can be. Setup is
-# repaired here because repair_timing -setup stops on a database journal
-# assertion once global routes exist (runs/route_frozen.rst). A short hold
-# pass follows for the paths that sizing made faster.
-detailed_placement
-estimate_parasitics -placement
-repair_timing -setup -skip_buffering -skip_gate_cloning -max_passes 2 -max_iterations 200
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 2
 set_dont_use $dont_use_cells
 
 # =============================================================================
