@@ -518,6 +518,36 @@ The table lists every run that decided something.
      - 0
      - 51,381, 57%
      - port_mends.rst
+   * - place, head RTL (8 threads)
+     - 9d15350
+     - placement (ideal clocks)
+     - -393.2
+     - -51.0
+     - -9.0
+     -
+     -
+     -
+     - port_mends.rst
+   * - place, find paths shortened (12 threads)
+     - d71ef0c
+     - placement (ideal clocks)
+     - -339.9
+     - -54.7
+     - -9.6
+     -
+     -
+     -
+     - port_mends.rst
+   * - route of the head RTL (12 threads, flow of 24cd984)
+     - d71ef0c
+     - sign-off (``signoff run``, func, SS)
+     - -284.7
+     - -146.2
+     - +0.4
+     - 0
+     - 0
+     - 51,406, 57%
+     - port_mends.rst
 The sizing of the calendar banks is recorded in ``sizing.rst``, the
 re-pipelining of the core in ``rtl_timing.rst``, the testbench's mutant
 and coverage figures in ``mutants.rst`` and its runs at both bank counts in

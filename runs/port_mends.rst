@@ -212,3 +212,98 @@ mutant draw of that commit kept survivor 107, which the bench of commit
 9d15350 kills. The worst setup path runs from the find's in-flight flags
 (``flight_hot``) to the skid's clock gate, the same loop as in the first
 route.
+
+Shorter find paths and register names
+=====================================
+
+The route of commit 6f7d5bc holds the RTL of that commit, and commit
+9d15350 added one term of the late-ingest stop after it. Commit d71ef0c
+is laid out in its place. It shortens three paths without a change of
+behaviour, and the synthesis now keeps the RTL's register names.
+
+* The usable flag of an entry gates its find after the reduction of its
+  word, not every bit of the word, so the retiring and current flags no
+  longer reach the find through a fanout of 64.
+* The skid clock gate opens whenever X is valid, and each bank's ingest
+  command masks the pop issued to that bank instead of a select of
+  ``pop_issue`` by the head's bank.
+* The keep mask of a released group is decoded from the one-hot
+  write-back as a class row and a group row.
+* ``flow/synth.tcl`` marks the nets that hold a register before
+  optimisation, and keeps duplicate flops apart. ``due_mask[0]`` folds to
+  1, which had made ``entry_word`` the name of bit 0 of each table word,
+  and merged copies without a reset had no start state that matched both
+  RTL registers. On a floorplan database of this RTL the ``rtl`` check
+  failed with 1,557 of 11,295 registers differing and passed with both
+  changes (6 of 6 items). The netlist has 45 more flops (11,398) and
+  89,071 logic cells.
+
+The sign-off function step (``-j 3``) passed lock, design, bench (every
+signature and figure unchanged), coverage and mutants (survivor 91, as
+before). ``make proof-summary-sel`` passed (lemmas 354 s, equivalence
+1,257 s), and so did ``make proof-enq-result``.
+
+Two placements of the head RTL were read against each other, both with
+the flow's settings: commit 9d15350 at 8 threads (-393.2 ps, -50.96 ns) and
+commit d71ef0c at 12 threads (-339.9 ps, -54.71 ns). The table gives the
+groups of failing endpoints that moved. The rest, the keep mask into
+``fetched_live`` and the bitmap write data above all, differ by
+placement alone; a placement of the same RTL at 6 threads read -343.2 ps
+and -108.5 ns, so single placements differ by up to 100 ps a group.
+
+===========================================  =====================  =====================
+Endpoints (worst ps, count)                  9d15350                d71ef0c
+===========================================  =====================  =====================
+bank ingest commands (``ingest_valid``)      -393.2, 8              -93.8, 8
+skid gate enable                             -307.2, 1              met
+``i_valid``                                  -337.8, 1              -150.5, 1
+``owed``                                     -369.0, 4              -219.8, 4
+skid pointers and count                      -315.1, 10             -339.9, 10
+===========================================  =====================  =====================
+
+The skid pointers remain the worst endpoints. They select between two
+prepared next states by the pop found in the same cycle, and the find
+itself ends after about 1,050 ps at SS from the table's flags, so no
+rewrite of the select after it can close the loop. One side must come
+from a register, which changes the turns between ingests and pops.
+
+Route of commit d71ef0c
+=======================
+
+The flow of commit 24cd984 took the RTL of commit d71ef0c to GDS at 12
+threads from an empty build folder (synthesis started at 00:31). Its tree
+repair stopped twice on the resizer's journal assertion at the first move
+of setup repair, after the hold repair and then alone in a fresh session::
+
+   0* |  0 |  0 |  0 |  0 |  0 | +0.0% | -511.749 | -280424.4 | -319607.0 | 3922 | u_enq_pipe.skid_write\[1\]...
+   std::stack<...odb::dbJournal*...>::top(): Assertion '!this->empty()' failed.
+
+Two scratch sessions on the saved tree stopped the same way with pin swaps
+left out and with sizing as the only move. Commit 24cd984 leaves setup to
+the repair inside the incremental global route, where it ran, and the
+tree stage repairs hold only. The tree of commit 6f7d5bc started its
+repair at the same point (-513.6 ps, -283.4 ns) and ended it at -422.1 ps
+and -41.9 ns.
+
+The flow then ran from the tree repair to GDS: placement 36 minutes, tree
+11, tree repair (hold only) 4, global route with its repair rounds 85,
+detailed route 55, extraction, ECO, finish and stream 13. The table gives
+the stage figures of the flow's own reports (SS, 5% OCV).
+
+==============================  ==========  ==========  ==========  ===========
+Stage                           WNS (ps)    TNS (ns)    Hold (ps)   Area (um2)
+==============================  ==========  ==========  ==========  ===========
+Placement                       -339.9      -54.7       -9.6
+Tree, hold repaired             -512.1      -305.9      +6.6        51,160
+Global route, before repair     -609.1      -478.0      -11.2
+Global route, after repair      -321.0      -173.9      +9.5        51,406
+ECO (Vt swap)                   -284.7      -146.2      +0.4        51,406
+==============================  ==========  ==========  ==========  ===========
+
+Global route ended with no overflow (25.0% of the resources), and detailed
+route with 0 violations. The ECO swapped 438 cells to SLVT and 35 to a
+slower flavour; the SLVT share of the final database is 12.0%
+(``make check-slvt``). Against the route of commit 6f7d5bc the worst slack
+is better and the total three times worse: the setup repair of that tree
+had taken the total from -283.4 to -41.9 ns before global route, and
+here the repair at global route started from -467.0 ns with four passes.
