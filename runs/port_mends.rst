@@ -307,3 +307,62 @@ slower flavour; the SLVT share of the final database is 12.0%
 is better and the total three times worse: the setup repair of that tree
 had taken the total from -283.4 to -41.9 ns before global route, and
 here the repair at global route started from -467.0 ns with four passes.
+
+The whole ``signoff run signoff/canalo_sch.toml -j 12`` ran on this
+database in the project's tree (68 minutes). It read SIGNOFF FAIL with 23
+checks passed and 5 not applicable. Both failed checks failed only on
+their pending rows, which the run read from commit 1004afb: every item of
+``rtl`` and ``electrical`` passed, and the command fails a row that holds
+nothing.
+
+======================  ==============================================================
+Check                   Result
+======================  ==============================================================
+slack                   setup -284.7 ps func SS (1,260 of 25,743 endpoints, 146.2 ns),
+                        +30.3 ps func TT, +186.5 ps func FF, shift +915.5 ps; hold
+                        +0.4 ps FF, +11.2 ps SS, +6.4 ps TT
+size                    89,071 cells, at most 87,000
+goals                   full-rate ingest 976 per mille, at least 1000
+record                  Release 2.0 is not recorded, 13 of 23 items differ from or are
+                        missing in Release 1.1's record
+rtl, electrical         every item passed; failed on their stale pending rows
+passed                  lock, design, structure, bench, equiv, coverage, gatesim,
+                        mutants, lvs, crossings, placement, drc (190 of 950 windows),
+                        grid, parasitics, corners, power (113.1 mW), macros,
+                        constrained, exceptions, clocks, sdc, ir (2.83%), routing
+======================  ==============================================================
+
+Power and drop rest on the typical-only SRAM views and are estimates. The
+worst setup path runs from the pop pipe's take flag (``head_take``) to the
+skid head's read pointer. Hold at FF has 0.4 ps left, against 6.2 ps on
+the route of commit 6f7d5bc. The ECO made 35 cells slower in its first
+round and none after it, because no cell on the remaining hold paths
+passed the swap's guards, so hold stayed below the ECO's target of 6 ps.
+
+Own checks on this database, one ``make`` target each at 2 threads:
+
+==================================  ======  =============================================
+Check                               Result  Note
+==================================  ======  =============================================
+floorplan, and bad input            pass
+SLVT share, and bad input           pass    12.0% of 109,116 cells
+scan shift, and bad input           pass
+four-state reset simulation         fail    ``ing_ready``, ``rej_valid`` unknown from the
+                                            sweep on; no ingest, response or reject
+reset simulation, bad input         pass
+port-register clocks                fail    4 of 5 core groups at SS, 2 at FF; current
+                                            slot 42.3 ps of skew at SS
+port-register clocks, bad input     pass
+bus report                          fail    119 of 156 lines
+bus report, bad input               fail    the line naming the cut register is missing,
+                                            as on the first route
+GDS wires, and bad input            pass
+==================================  ======  =============================================
+
+The reset simulation reads the synthesized netlist. It passes on the RTL
+of commit d71ef0c synthesized by the script of commit 1004afb, and on the
+RTL of commit 9d15350 synthesized by the script of commit d71ef0c (both
+scratch syntheses), so the failure comes from the two changes together.
+Its cause was not found, and the check stays in as a listed miss. The
+views were not built and the proofs other than those named above were not
+run again.

@@ -11,7 +11,7 @@ with a 256-bit summary in flops above them, and rejected ingests leave east
 through a 32x46 register file. Configuration and counters are reached over a
 register ring on the south edge.
 
-![Routed layout of Release 2.0, commit 6f7d5bc](runs/canalo_sch_layout.png)
+![Routed layout of Release 2.0, commit d71ef0c](runs/canalo_sch_layout.png)
 
 The RTL in this repository is **Release 2.0 with the port mends, routed and
 not signed off**. It is the registered-crossing pipeline of sections 3 and
@@ -21,23 +21,26 @@ the dispatch latency is 9 cycles. Commits aff5c21 to 9d15350 mend four
 defects shown at the ports: the ingest rate with every ingest to another
 bank, one busy bank stopping every dispatch, the select acting on stale
 due flags after a reload, and a written-back group passed over in its
-release cycle (`runs/port_mends.rst`). The RTL passes the sign-off bench
-(24 of 24 runs at 8 and 4 banks), mutant and coverage checks and its own
-proofs.
+release cycle (`runs/port_mends.rst`). Commit d71ef0c shortens the find
+and write-back paths without a change of behaviour, and the synthesis
+keeps the RTL's register names. The RTL passes the sign-off bench (24 of
+24 runs at 8 and 4 banks), mutant and coverage checks and its own proofs.
 
-The routed database is that of commit 6f7d5bc. The head commit adds one
-mend on top of it, found by a bench case after that layout had started: a
-late ingest that waits for link room stops the find again, so that
-`ing_ready` never stays low past 64 cycles. That change is not laid out.
-The flow takes commit 6f7d5bc from an empty build folder to GDS in 3 hours
-7 minutes at 12 threads, with no global-route overflow and no router
-violation. Its whole `signoff run` in both modes (SIGNOFF FAIL, 22 checks passed, 6 not applicable) passes hold,
-DRC, LVS, equivalence, the gate-level bench, crossings, the grid, power and
-the static IR drop (2.83%, an estimate), and fails setup by 353.3 ps at SS (559 of 25,658 endpoints),
-three pins over the slew limit by 10.5 ps, the size check (89,439 cells
-against a bar of 87,000), register matching of the netlist against the RTL,
-and the record (see Open). The picture above is of that database
-(`runs/port_mends.rst`, section "Route of commit 6f7d5bc").
+The routed database is that of the RTL at the head, commit d71ef0c, built
+by the flow of commit 24cd984 from an empty build folder at 12 threads in
+4 hours 10 minutes, with no global-route overflow and no router violation.
+That time includes two runs of the tree repair that stopped (see Open);
+the stages before it are the same in both commits.
+Its whole `signoff run` in both modes (SIGNOFF FAIL, 23 checks passed, 5 not
+applicable; see Open for the two rows behind the FAIL) passes hold, DRC, LVS,
+equivalence, register matching of the netlist against the RTL, the
+gate-level bench, crossings, the grid, power and the static IR drop
+(2.83%, an estimate), and fails setup by 284.7 ps at SS (1,260 of 25,743 endpoints),
+the size check (89,071 cells against a bar of 87,000), the
+full-rate ingest goal and the record (see Open). The four-state reset
+simulation fails on this synthesis, and the port-register clocks and the
+bus report fail on this route. The picture above is of that database
+(`runs/port_mends.rst`, section "Route of commit d71ef0c").
 
 The last signed-off figures are those of **Release 1.1** (flow of commit
 0d010d8 on the RTL of commit 937c4db), which is released and not signed
@@ -54,31 +57,31 @@ stand in `signoff/pending` and under Status below.
 Each figure names the run that made it. Figures that rest on the
 typical-only SRAM timing views are estimates. Rows marked 2.0 are of the
 RTL in this repository (bench figures: head commit) and of the route of
-commit 6f7d5bc, rows marked 1.1 of the released database.
+commit d71ef0c, rows marked 1.1 of the released database.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | 2.0: -353.3 ps at sign-off (func, SS), 559 of 25,658 endpoints, TNS -39.93 ns; not met. 1.1: +7.6 ps at sign-off (func, SS; shift +913.1 ps). Estimates: typical-only SRAM views | 2.0: `signoff run` on the route of commit 6f7d5bc (`runs/port_mends.rst`); 1.1: `make signoff` at commit 0d010d8 (`runs/release.rst`, sections 8 and 9) |
-| Hold, SS and FF | no violation | 2.0: +6.2 ps at FF (both modes), +15.2 ps at SS. 1.1: +6.2 ps at sign-off (FF, both modes) | 2.0: the same sign-off run; 1.1: recorded sign-off run (`runs/release.rst`, section 8) |
-| Dispatch latency, request to response pins | at most 9 cycles | 2.0: 9 cycles. 1.1: 6 cycles | 2.0: sign-off bench `test=latency`, commit 9d15350 |
-| Workload dispatch rate, 8 banks | at least 900 per mille | 2.0: 949 per mille. 1.1: 954 | 2.0: sign-off bench `test=workload`, commit 9d15350 |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | 2.0: -284.7 ps at sign-off (func, SS), 1,260 of 25,743 endpoints, TNS -146.2 ns; +30.3 ps at TT; not met. 1.1: +7.6 ps at sign-off (func, SS; shift +913.1 ps). Estimates: typical-only SRAM views | 2.0: `signoff run` on the route of commit d71ef0c (`runs/port_mends.rst`); 1.1: `make signoff` at commit 0d010d8 (`runs/release.rst`, sections 8 and 9) |
+| Hold, SS and FF | no violation | 2.0: +0.4 ps at FF (both modes), +11.2 ps at SS. 1.1: +6.2 ps at sign-off (FF, both modes) | 2.0: the same sign-off run; 1.1: recorded sign-off run (`runs/release.rst`, section 8) |
+| Dispatch latency, request to response pins | at most 9 cycles | 2.0: 9 cycles. 1.1: 6 cycles | 2.0: sign-off bench `test=latency`, commit d71ef0c |
+| Workload dispatch rate, 8 banks | at least 900 per mille | 2.0: 949 per mille. 1.1: 954 | 2.0: sign-off bench `test=workload`, commit d71ef0c |
 | Workload dispatch rate, 4 banks | at least 800 per mille | 2.0: 908 per mille. 1.1: 922 | 2.0: `make bench-banks` build (assertions on), commit 9d15350 |
 | One enqueue per cycle when banks differ (full-rate run, ingests) | at least 1000 per mille | 2.0: 976 per mille at 8 banks, 925 at 4; not met (see Open) | sign-off bench `test=workload`, and the 4-bank build, commit 9d15350 |
 | One dispatch per cycle when banks differ (full-rate run, dispatches) | at least 1000 per mille | 2.0: 1000 per mille at 8 and at 4 banks | the same runs |
-| Ingests held on every cycle, each to the next bank | one per cycle | 2.0: 1000 per mille at 8 and 4 banks | sign-off bench `test=sparse`, commit 9d15350 |
-| Dispatch beside a bank that takes ingests on every cycle, and on half | about one per cycle, at least 900 per mille | 2.0: 1000 and 1000 per mille at 8 and 4 banks | sign-off bench `test=collide`, commit 9d15350 |
+| Ingests held on every cycle, each to the next bank | one per cycle | 2.0: 1000 per mille at 8 and 4 banks | sign-off bench `test=sparse`, commit d71ef0c |
+| Dispatch beside a bank that takes ingests on every cycle, and on half | about one per cycle, at least 900 per mille | 2.0: 1000 and 1000 per mille at 8 and 4 banks | sign-off bench `test=collide`, commit d71ef0c |
 | Same bucket, 20 pops | none stated | 2.0: 96 cycles. 1.1: 58 | sign-off bench `test=same_bucket` |
 | Sparse due traffic (one flow per group) | none stated | 2.0: 751 per mille. 1.1: 1000 | sign-off bench `test=sparse` |
-| Summary select and its update | one cycle | one cycle in the RTL, proved equivalent to the select of commit cb16d06 with the mends of `formal/summary_sel_mends.patch` | `make proof-summary-sel` on commit 6f7d5bc |
-| Cells | 58,000 planned (first estimate about 48,000) | 2.0: 89,439 logic cells (101,571 standard cells); the size check fails at its bar of 87,000. 1.1: 57,845 (65,292) | 2.0: the sign-off run's size check, commit 6f7d5bc |
-| SLVT share | at most 28% of cells | 2.0: 11.7% on the final database of commit 6f7d5bc. 1.1: 10.8% on the final database | `make check-slvt` (2.0: `runs/port_mends.rst`; 1.1: `runs/release.rst`, section 9) |
+| Summary select and its update | one cycle | one cycle in the RTL, proved equivalent to the select of commit cb16d06 with the mends of `formal/summary_sel_mends.patch` | `make proof-summary-sel` on commit d71ef0c |
+| Cells | 58,000 planned (first estimate about 48,000) | 2.0: 89,071 logic cells (101,006 standard cells); the size check fails at its bar of 87,000. 1.1: 57,845 (65,292) | 2.0: the sign-off run's size check, commit d71ef0c |
+| SLVT share | at most 28% of cells | 2.0: 12.0% on the final database of commit d71ef0c. 1.1: 10.8% on the final database | `make check-slvt` (2.0: `runs/port_mends.rst`; 1.1: `runs/release.rst`, section 9) |
 | Outline | 3:2 from 48% utilization | 370.656 x 247.320 um, frozen | floorplan log, commit cb16d06 |
-| Static IR drop | at most 3% per rail | 2.0: 2.83% (19.8 mV), worst rail. 1.1: 2.81% on VSS, 2.69% on VDD. Estimates: macro power from the macros' Liberty plus the per-macro figures of the limits | 2.0: the sign-off run of commit 6f7d5bc; 1.1: recorded sign-off run (`runs/release.rst`, section 9) |
-| DRC and LVS | no class beyond a stock block's | 2.0: DRC 3 of 3 and LVS 7 of 7 items pass, 0 router violations, deck on 190 of the 950 windows. 1.1: DRC and LVS pass, 491 of 950 windows in all | 2.0: the sign-off run of commit 6f7d5bc; 1.1: `runs/release.rst`, sections 9 to 11 |
-| Port-register clock skew (own limit, 30 ps) | at most 30 ps from the mean | 2.0 (first route, commit 34f7bc8; not run on the route of 6f7d5bc): every group passes at SS and FF, widest skew 14.6 ps, offset at most 13.6 ps. 1.1: widest 23.3 ps | `make check-port-clock` (2.0: first route; 1.1: `runs/release.rst`, section 9) |
-| Bus lengths against the bus plan (own limit) | plan + 25% + 40 um | 2.0 (first route, commit 34f7bc8; not run on the route of 6f7d5bc): 116 of 156 lines over on the routed database (free placement). 1.1: 29 of 34 routed segments over, every one with positive slack | 2.0: `make check-bus` on the first route (`runs/registered_crossings.rst`); 1.1: `make check-bus` (`runs/bus_report.rst`) |
-| Testbench mutants | 85% of 30, 70% of 20 | 2.0: 30 of 30, 19 of 20; the survivor, the g_slot enable, is proved to change no output (`make proof-enq-result`) | sign-off function step on commit 9d15350 (`runs/port_mends.rst`) |
-| Coverage | 90% of lines and branches | 2.0: 99.9%, 99.4% | sign-off function step on commit 9d15350 |
+| Static IR drop | at most 3% per rail | 2.0: 2.83% (19.8 mV) on VSS, 2.71% on VDD. 1.1: 2.81% on VSS, 2.69% on VDD. Estimates: macro power from the macros' Liberty plus the per-macro figures of the limits | 2.0: the sign-off run of commit d71ef0c; 1.1: recorded sign-off run (`runs/release.rst`, section 9) |
+| DRC and LVS | no class beyond a stock block's | 2.0: DRC 3 of 3 and LVS 7 of 7 items pass, 0 router violations, deck on 190 of the 950 windows. 1.1: DRC and LVS pass, 491 of 950 windows in all | 2.0: the sign-off run of commit d71ef0c; 1.1: `runs/release.rst`, sections 9 to 11 |
+| Port-register clock skew (own limit, 30 ps) | at most 30 ps from the mean | 2.0: fails on the route of commit d71ef0c, 4 of 5 core groups at SS and 2 at FF (worst: current slot 42.3 ps of skew and 38.8 ps from the mean at SS; the dispatch groups 35.8 and 36.8 ps from the mean). 1.1: widest 23.3 ps | `make check-port-clock` (2.0: `runs/port_mends.rst`; 1.1: `runs/release.rst`, section 9) |
+| Bus lengths against the bus plan (own limit) | plan + 25% + 40 um | 2.0: 119 of 156 lines over on the route of commit d71ef0c (116 on the first route, commit 34f7bc8). 1.1: 29 of 34 routed segments over, every one with positive slack | 2.0: `make check-bus` (`runs/port_mends.rst`); 1.1: `make check-bus` (`runs/bus_report.rst`) |
+| Testbench mutants | 85% of 30, 70% of 20 | 2.0: 30 of 30, 19 of 20; the survivor, the g_slot enable, is proved to change no output (`make proof-enq-result`) | sign-off function step on commit d71ef0c (`runs/port_mends.rst`) |
+| Coverage | 90% of lines and branches | 2.0: 99.9%, 99.4% | sign-off function step on commit d71ef0c |
 
 ## Status
 
@@ -86,12 +89,13 @@ Closed:
 - RTL of Release 2.0 at full size, with the 17 macros and the project's own
   overwrite models of the four macro types. The summary select is that of
   commit 937c4db, proved cycle-equivalent to the frozen select of commit
-  cb16d06 (`make proof-summary-sel`, both tasks pass in about 6 minutes).
+  cb16d06 (`make proof-summary-sel`, both tasks pass, in 27 minutes at
+  two solver threads on commit d71ef0c).
   The held-bucket margin of a calendar bank is proved at 8 and 4 banks
   (`make proof-held-margin`).
 - Self-checking testbench (12 runs, with the Release 2.0 cases and those
   of the port mends inside them) passing on the RTL, with per-run timing
-  signatures, mutants (30 of 30, 19 of 20 at commit 9d15350) and coverage in CI, and builds at 4 and 8 banks with the RTL's
+  signatures, mutants (30 of 30, 19 of 20 at commit d71ef0c) and coverage in CI, and builds at 4 and 8 banks with the RTL's
   assertions on (`make bench-banks`).
 - Murphi models of the ring handshake and of the Release 2.0 bank pipeline
   (`make model`); the rules in which the bank model differs from the RTL
@@ -131,30 +135,40 @@ Closed:
 
 Open:
 - Release 2.0 with the port mends is routed and not signed off. The whole
-  `signoff run` of the route of commit 6f7d5bc (run from a work tree of
-  that commit, where the lock check had no lock to compare and was not
-  applicable; it passes in this tree's function step) reads SIGNOFF FAIL:
-  setup -353.3 ps at SS (559 of 25,658 endpoints, 39.93 ns in all; -44.3
-  ps at TT on one endpoint), three pins over the slew limit (0.3305 ns
-  against 0.32), size, register matching (`rtl`), the full-rate ingest goal
-  and the record (Release 2.0 is not recorded). Each stands in
-  `signoff/pending`.
-  The worst paths are those of the first route: the find and the skid
-  head still decide within one cycle on each other's results across a
-  centre whose units are placed up to 200 um apart, and the next
-  restructuring must let one side come from a register. The route of
-  commit 6f7d5bc is worse than the first route (placement -295.3 ps and
-  -64.3 ns against -240.4 ps and -15.3 ns): the 12-entry link buffers,
-  the due flags and the select's release register added logic on and
-  beside those paths (`runs/port_mends.rst`). With `PLACE_REGIONS=1`,
-  legalization in the region fences stops with DPL-0017 on the current
-  floorplan, so the holds are off by default.
-- The head commit (9d15350) is not laid out. It differs from the routed
-  commit 6f7d5bc in one term of the late-ingest stop: a late ingest that
-  waits for link room stops the find, due or not. On commit 6f7d5bc the
-  bench case `link_port_contention` (run `sparse`) holds `ing_ready` low
-  for 65 to 80 cycles with `ing_valid` held, against the datasheet's rule
-  of 64 cycles; the routed database has that fault.
+  `signoff run` of the route of commit d71ef0c reads SIGNOFF FAIL, 23
+  passed: open are setup
+  -284.7 ps at SS (1,260 of 25,743 endpoints, 146.2 ns in all; +30.3 ps
+  at TT), size, the full-rate ingest goal and the
+  record (Release 2.0 is not recorded), each in `signoff/pending`. The
+  run read the pending list of commit 1004afb, whose rows for `rtl` and
+  `electrical` had nothing left to fail (every item of both checks
+  passed, no pin over the slew limit), and the command fails a row that
+  holds nothing. Both rows are removed; with the new list, `rtl` run alone
+  on the same database passes (6 of 6 items).
+  The worst paths are those of the earlier routes: the skid head's
+  pointers select between two prepared next states by the pop that the
+  find issues in the same cycle, and the find itself ends after about
+  1,050 ps at SS. Commit d71ef0c took the bank ingest commands and the
+  skid gate off that loop (placement: -93.8 ps against -393.2 ps for the
+  ingest commands), but the loop stays, and the next restructuring must
+  let one side come from a register, which changes the turns between
+  ingests and pops. The tree repair of that route made no setup repair,
+  because `repair_timing -setup` stopped on the resizer's journal
+  assertion at its first move on that tree (with every move set tried),
+  so the global-route repair started from -609.1 ps and -467.0 ns and
+  ended at -321.0 ps and -173.9 ns (`runs/port_mends.rst`, section "Route
+  of commit d71ef0c"). With `PLACE_REGIONS=1`, legalization in the region
+  fences stops with DPL-0017 on the current floorplan, so the holds are
+  off by default.
+- The four-state reset simulation (`make check-reset`) fails on the
+  synthesized netlist of commit d71ef0c: `ing_ready` and `rej_valid` are
+  unknown from the sweep on, and `disp_req_ready` and `disp_rsp_valid`
+  after the first request. The same check passes on the RTL of commit
+  d71ef0c synthesized by the script of commit 1004afb, and on the RTL of
+  commit 9d15350 synthesized by the script of commit d71ef0c (scratch
+  synthesis, both). The cause, in the pairing of the shortened find with
+  flops kept apart, was not found. The gate-level bench of the sign-off
+  run, which starts from random states, passes 24 of 24.
 - The full-rate enqueue of the requirements is not met: 976 ingests per
   mille at 8 banks and 925 at 4, against the goal of 1000 (dispatch 1000
   at both). The odd banks take the ingests at random, and consecutive
@@ -162,30 +176,28 @@ Open:
   picked buckets through, so its held buckets fill and the full flag stops
   the skid head; a write-back that meets a set on the same bitmap macro
   holds it too (`runs/port_mends.rst`, section 3).
-- The check of the netlist against the RTL (`rtl`) fails in register
-  matching: on the placement of commit f4b5ff6 it found no partner for 80
-  registers of the RTL and 45 of the netlist, and 2,083 of 11,013
-  registers' next states differ. The flow's synthesis names some registers
-  differently from the check's own reading of the RTL (for example
-  `flight_live[1]` for `u_pop_pipe.flight_live[1]`), so their partners are
-  not found; the synthesis reads the RTL flattened, and the check keeps
-  the hierarchy and flattens it afterwards. Not mended.
-- Own checks on the route of commit 6f7d5bc: only the SLVT share (11.7%)
-  and the four-state reset simulation of its netlist (pass) were run. The
-  bus report, the port-register clocks, the views and their timing, the GDS
-  wires, the scan shift and the floorplan check were not run on it, and
-  `make views` was not built for it.
+- Own checks on the route of commit d71ef0c: the floorplan check, the SLVT
+  share (12.0%), the scan shift through every chain and the bad-input test
+  of each of these, of the port-register clocks and of the reset
+  simulation pass. The reset simulation fails (above), the port-register
+  clocks fail in 4 of 5 core groups at SS (current slot 42.3 ps of skew,
+  the dispatch groups up to 36.8 ps from the mean, against 30 ps), and
+  the bus report fails 119 of its 156 lines. The GDS wire check and its
+  bad-input test pass, and the bus report's bad-input test fails as below.
+  The held-margin proof was not run again (the calendar bank did not
+  change). The views and their timing checks were not built for this
+  route.
 - The bus report's bad-input test (`make check-bus-test`) fails on the
-  first route of Release 2.0: the register cut into the way of bank 2 is
-  rejected, but the line naming it is not printed, because the report
+  first route of Release 2.0 and on the route of commit d71ef0c: the
+  register cut into the way of bank 2 is rejected, but the line naming it is not printed, because the report
   lists the first ten logic cells of a way and that way passes 30. The
   test stays in, listed here.
 - CI: a dry run of commit 34f7bc8 from a clean clone with an empty `HOME`
   passed 16 of 16 steps in 896 s at `CI_THREADS=4`, placing without
   timing-driven mode (`PLACE_TIMING_DRIVEN=0`), beside a detailed route.
 - The planned cell count of the locked limits, 58,000, no longer describes
-  the design: Release 2.0 synthesizes to 89,439 logic cells at commit
-  6f7d5bc (the held buckets and link write buffers of the registered
+  the design: Release 2.0 synthesizes to 89,071 logic cells at commit
+  d71ef0c (the held buckets and link write buffers of the registered
   crossings added about 25,000, and the 12-entry link buffers another
   6,600), over the size check's bar of 87,000. With 10 entries the
   ingest-only rate falls to 997 per mille (85,632 cells); with 8, to 883
@@ -240,8 +252,8 @@ Open:
   section 5), which does
   not show its cause is gone, so the retry stays.
 - Tool faults met in the flow: `repair_timing -setup` stopped on a database
-  journal assertion in the session that built the tree (the repair now runs
-  on the saved tree), and again after placement and at tree repair with the
+  journal assertion in the session that built the tree, on the saved tree
+  of commit d71ef0c (so the tree stage repairs hold only), and again after placement and at tree repair with the
   stations held, and in the station trial of `runs/bus_stations.rst`,
   section 4, where the same repair run without buffer removal in a session
   of its own did not meet it; the incremental global router stopped with an edge
