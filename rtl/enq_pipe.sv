@@ -169,7 +169,10 @@ module enq_pipe #(
   endfunction
 
   // Skid state for both outcomes of the find. The pop bank found in this
-  // cycle settles last, so it only selects between the two.
+  // cycle settles last, so it only selects between the two. The select is
+  // qualified by head_valid, because head_bank comes from X's slot, which
+  // has no reset, and a gate-level select between two equal states by an
+  // unknown bank reads unknown in four-state simulation.
   logic                            pop_on_head;
   logic                            leave_free;
   logic                            leave_taken;
@@ -341,7 +344,7 @@ module enq_pipe #(
   assign head_bank       = head_slot[BANK_BITS-1:0];
   assign head_ready      = head_valid && !head_reject && !bank_full_c[head_bank] && !bucket_busy
                            && link_ok && !bitmap_hold;
-  assign pop_on_head     = pop_issue[head_bank];
+  assign pop_on_head     = head_valid && pop_issue[head_bank];
   assign granted         = head_ready && !pop_on_head;
   assign reject_issue    = head_valid && head_reject;
   assign leave_free      = head_ready || reject_issue;

@@ -366,3 +366,28 @@ scratch syntheses), so the failure comes from the two changes together.
 Its cause was not found, and the check stays in as a listed miss. The
 views were not built and the proofs other than those named above were not
 run again.
+
+Reset simulation of the routed netlist
+======================================
+
+A dump of the four-state simulation showed the skid count turning unknown
+one cycle after the core reset rises, and the skid pointers, ``i_valid``
+and the bank ingest commands after it. While the skid is empty the head's
+bank comes from X's slot, which has no reset, and the skid's next state is
+selected by ``pop_issue`` at that bank. Both next states are equal then,
+but the synthesized select reads unknown. The script of commit 1004afb
+synthesized the same RTL into gates that happened to hide it, and so did
+the script of commit d71ef0c on the RTL of commit 9d15350.
+
+The head commit qualifies the select by ``head_valid``. That changes no
+cycle: with no head, nothing enters or leaves the skid under either
+outcome. The bench's signatures at 8 banks are unchanged, and a scratch
+synthesis of that RTL (89,306 logic cells) passes the reset simulation.
+The term is not in the routed database.
+
+The sign-off function step of the head commit (``-j 4``) passed lock,
+design, bench (every figure unchanged), coverage and mutants. Its draw
+kept two control survivors of 20: number 91, the load enable of
+``g_slot``, which ``make proof-enq-result`` shows changes no output (the
+proof and its bad-input test pass on the head commit), and number 111,
+the ring node's ``!busy_sync`` term.

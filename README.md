@@ -26,7 +26,7 @@ and write-back paths without a change of behaviour, and the synthesis
 keeps the RTL's register names. The RTL passes the sign-off bench (24 of
 24 runs at 8 and 4 banks), mutant and coverage checks and its own proofs.
 
-The routed database is that of the RTL at the head, commit d71ef0c, built
+The routed database is that of the RTL of commit d71ef0c, built
 by the flow of commit 24cd984 from an empty build folder at 12 threads in
 4 hours 10 minutes, with no global-route overflow and no router violation.
 That time includes two runs of the tree repair that stopped (see Open);
@@ -39,7 +39,8 @@ gate-level bench, crossings, the grid, power and the static IR drop
 the size check (89,071 cells against a bar of 87,000), the
 full-rate ingest goal and the record (see Open). The four-state reset
 simulation fails on this synthesis, and the port-register clocks and the
-bus report fail on this route. The picture above is of that database
+bus report fail on this route. The head commit adds one term to the
+RTL, not laid out, that makes the reset simulation pass (see Open). The picture above is of that database
 (`runs/port_mends.rst`, section "Route of commit d71ef0c").
 
 The last signed-off figures are those of **Release 1.1** (flow of commit
@@ -80,7 +81,7 @@ commit d71ef0c, rows marked 1.1 of the released database.
 | DRC and LVS | no class beyond a stock block's | 2.0: DRC 3 of 3 and LVS 7 of 7 items pass, 0 router violations, deck on 190 of the 950 windows. 1.1: DRC and LVS pass, 491 of 950 windows in all | 2.0: the sign-off run of commit d71ef0c; 1.1: `runs/release.rst`, sections 9 to 11 |
 | Port-register clock skew (own limit, 30 ps) | at most 30 ps from the mean | 2.0: fails on the route of commit d71ef0c, 4 of 5 core groups at SS and 2 at FF (worst: current slot 42.3 ps of skew and 38.8 ps from the mean at SS; the dispatch groups 35.8 and 36.8 ps from the mean). 1.1: widest 23.3 ps | `make check-port-clock` (2.0: `runs/port_mends.rst`; 1.1: `runs/release.rst`, section 9) |
 | Bus lengths against the bus plan (own limit) | plan + 25% + 40 um | 2.0: 119 of 156 lines over on the route of commit d71ef0c (116 on the first route, commit 34f7bc8). 1.1: 29 of 34 routed segments over, every one with positive slack | 2.0: `make check-bus` (`runs/port_mends.rst`); 1.1: `make check-bus` (`runs/bus_report.rst`) |
-| Testbench mutants | 85% of 30, 70% of 20 | 2.0: 30 of 30, 19 of 20; the survivor, the g_slot enable, is proved to change no output (`make proof-enq-result`) | sign-off function step on commit d71ef0c (`runs/port_mends.rst`) |
+| Testbench mutants | 85% of 30, 70% of 20 | 2.0: 30 of 30, 18 of 20 at the head commit (19 of 20 at commit d71ef0c); the survivors are the g_slot enable, proved to change no output (`make proof-enq-result`), and the ring node term of `runs/mutants.rst` | sign-off function step on the head commit (`runs/port_mends.rst`) |
 | Coverage | 90% of lines and branches | 2.0: 99.9%, 99.4% | sign-off function step on commit d71ef0c |
 
 ## Status
@@ -95,7 +96,7 @@ Closed:
   (`make proof-held-margin`).
 - Self-checking testbench (12 runs, with the Release 2.0 cases and those
   of the port mends inside them) passing on the RTL, with per-run timing
-  signatures, mutants (30 of 30, 19 of 20 at commit d71ef0c) and coverage in CI, and builds at 4 and 8 banks with the RTL's
+  signatures, mutants (30 of 30, 18 of 20 at the head commit) and coverage in CI, and builds at 4 and 8 banks with the RTL's
   assertions on (`make bench-banks`).
 - Murphi models of the ring handshake and of the Release 2.0 bank pipeline
   (`make model`); the rules in which the bank model differs from the RTL
@@ -161,14 +162,20 @@ Open:
   fences stops with DPL-0017 on the current floorplan, so the holds are
   off by default.
 - The four-state reset simulation (`make check-reset`) fails on the
-  synthesized netlist of commit d71ef0c: `ing_ready` and `rej_valid` are
-  unknown from the sweep on, and `disp_req_ready` and `disp_rsp_valid`
-  after the first request. The same check passes on the RTL of commit
-  d71ef0c synthesized by the script of commit 1004afb, and on the RTL of
-  commit 9d15350 synthesized by the script of commit d71ef0c (scratch
-  synthesis, both). The cause, in the pairing of the shortened find with
-  flops kept apart, was not found. The gate-level bench of the sign-off
-  run, which starts from random states, passes 24 of 24.
+  synthesized netlist of commit d71ef0c, the netlist of the routed
+  database: `ing_ready` and `rej_valid` are unknown from the sweep on, and
+  `disp_req_ready` and `disp_rsp_valid` after the first request. The first
+  register to turn unknown is the skid count, one cycle after the reset
+  rises. While the skid is empty, the head's bank comes from X's slot,
+  which has no reset, and the gates that select the skid's next state by
+  the pop to that bank read unknown although both states are equal. The
+  same RTL synthesized by the script of commit 1004afb happened to pass.
+  The head commit qualifies that select by the head's valid flag, which
+  changes no cycle of behaviour (bench signatures unchanged); its
+  synthesis passes the simulation. That one term is not laid out, and the
+  routed netlist keeps the fault in four-state simulation only: the
+  gate-level bench of the sign-off run, which starts from random states,
+  passes 24 of 24.
 - The full-rate enqueue of the requirements is not met: 976 ingests per
   mille at 8 banks and 925 at 4, against the goal of 1000 (dispatch 1000
   at both). The odd banks take the ingests at random, and consecutive
