@@ -199,9 +199,9 @@ Open:
   register cut into the way of bank 2 is rejected, but the line naming it is not printed, because the report
   lists the first ten logic cells of a way and that way passes 30. The
   test stays in, listed here.
-- CI: a dry run of commit 34f7bc8 from a clean clone with an empty `HOME`
-  passed 16 of 16 steps in 896 s at `CI_THREADS=4`, placing without
-  timing-driven mode (`PLACE_TIMING_DRIVEN=0`), beside a detailed route.
+- CI: a dry run of commit 74b07b1 from a clean clone with an empty `HOME`
+  passed 16 of 16 steps in about 17 minutes at the default `CI_THREADS`,
+  placing without timing-driven mode (`PLACE_TIMING_DRIVEN=0`).
 - The planned cell count of the locked limits, 58,000, no longer describes
   the design: Release 2.0 synthesizes to 89,071 logic cells at commit
   d71ef0c (the held buckets and link write buffers of the registered
