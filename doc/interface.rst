@@ -110,8 +110,8 @@ holds a payment back in the following cases:
   holds a credit or is on its way to its bank, so that no reject is lost,
 * while 5 or more ingests wait to be issued, counting the credits paid in
   the last three cycles as waiting ingests,
-* while an ingest that has waited 7 cycles pauses the selection
-  (section 4.4).
+* while an ingest that has waited 7 cycles waits to be issued or pauses
+  the selection (section 4.4).
 
 The block makes no other use of ``ing_ready``, so a source that holds
 ``ing_valid`` at 1 is served in order. When no ingest has been accepted for
@@ -244,8 +244,9 @@ it, so a value sampled at edge D governs the due window from edge D+1 on.
 This delay lies inside the bound. The classification of an ingest
 (section 3.2) still uses the value sampled at its acceptance edge.
 
-An ingest that has waited 7 cycles to be issued to its bank holds
-``ing_ready`` low until it is issued. If its slot is due, it also pauses the
+An ingest that has waited 7 cycles to be issued to its bank holds the
+payment of ingest credits back until it is issued (section 3.1). If its slot
+is due, it also pauses the
 selection of new responses until it has been added to its bucket or
 rejected, and for 10 cycles more when it was added to an empty bucket. This
 keeps lower flows from passing it when its wait approaches the bound.
