@@ -103,7 +103,8 @@ max = 9
 
 # One enqueue and one dispatch per cycle when banks differ, measured in the
 # full-rate run: requests always waiting on one flow per bucket in one half of
-# the banks, and an ingest offered every cycle to empty buckets of the other half
+# the banks, and an ingest offered every cycle to an empty bucket of the other
+# half, each in another bank than the ingest before it
 [[goal]]
 figure = "bench_full_rate_ingest_permille"
 min = 1000
