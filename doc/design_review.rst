@@ -338,8 +338,8 @@ The findings and their coverage are listed below.
    * - R15
      - A class 7 ingest to bank b while class 7 pops run back to back on b, with the table full of settled groups, reached the select too late for the 32-cycle bound
      - medium
-     - A skid head that has waited goes ahead of the pops on its bank and leaves them one turn after 7. A skid head that has waited 7 cycles stops the find until its set, and 10 cycles more after a set into an empty bucket. Ingest credits (8) are held back while 5 ingests wait, horizon rejects do not hold the skid, and the find waits for the bucket of the skid head. The delay is derived in section 4.10 of the plan
-     - case ``turns_on_one_bank`` in test=collide, visibility check of every run, Murphi visibility model
+     - A skid head that has waited goes ahead of the pops on its bank and leaves them one turn after 7. A due skid head that has waited 7 cycles stops the pops of its class and the lower classes, and every pop on its bank, until its set, and 10 cycles more after a set into an empty bucket. Ingest credits (8) are held back while 5 ingests wait, and while 2 wait in the 8 cycles after the head found its bank full. Horizon rejects do not hold the skid, and the find waits for the bucket of the skid head. The delay is derived in section 4.10 of the plan
+     - cases ``turns_on_one_bank`` and ``due_busy_bank`` in test=collide, visibility check of every run, Murphi visibility model
    * - R16
      - Two full-bucket rejects to different banks left out of acceptance order when the first lost its port to a pop
      - medium

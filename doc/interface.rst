@@ -110,6 +110,9 @@ holds a payment back in the following cases:
   holds a credit or is on its way to its bank, so that no reject is lost,
 * while 5 or more ingests wait to be issued, counting the credits paid in
   the last three cycles as waiting ingests,
+* while 2 or more ingests wait, counted in the same way, in the 8 cycles
+  after the oldest waiting ingest found its bank unable to take it, so that
+  a bank that is slow to take ingests holds them outside the block,
 * while an ingest that has waited 7 cycles waits to be issued or pauses
   the selection (section 4.4).
 
@@ -246,10 +249,13 @@ This delay lies inside the bound. The classification of an ingest
 
 An ingest that has waited 7 cycles to be issued to its bank holds the
 payment of ingest credits back until it is issued (section 3.1). If its slot
-is due, it also pauses the
-selection of new responses until it has been added to its bucket or
-rejected, and for 10 cycles more when it was added to an empty bucket. This
-keeps lower flows from passing it when its wait approaches the bound.
+is due, it also pauses the selection of new responses of its own class and
+of every lower class, and of any class from its own bank, until it has been
+added to its bucket or rejected, and for 10 cycles more when it was added to
+an empty bucket. While it waits to be issued, due or not, the pause also
+covers the classes of the due ingests accepted after it. This keeps lower
+flows from passing it when its wait approaches the bound, while flows of
+higher classes, which rank above it, are still selected.
 
 The bound of 32 cycles is the figure for verification, and the testbench
 checks every response against it. The delay of the design is derived in the

@@ -60,6 +60,7 @@ module enq_result_miter #(
     logic [12:0]                   ingest_flow;
     logic [19:0]                   ingest_handle;
     logic [CALENDAR_BANKS-1:0]     ingest_first;
+    logic [7:0]                    class_stop;
     logic                          link_wait;
     logic                          hold_valid;
     logic [2:0]                    hold_class;
@@ -112,6 +113,7 @@ module enq_result_miter #(
     .pop_bucket_slot  (pop_bucket_slot),
     .pop_bucket_class (pop_bucket_class),
     .ingest_first     (original.ingest_first),
+    .class_stop       (original.class_stop),
     .link_wait        (original.link_wait),
     .hold_valid       (original.hold_valid),
     .hold_class       (original.hold_class),
@@ -170,6 +172,7 @@ module enq_result_miter #(
     .pop_bucket_slot  (pop_bucket_slot),
     .pop_bucket_class (pop_bucket_class),
     .ingest_first     (mutant.ingest_first),
+    .class_stop       (mutant.class_stop),
     .link_wait        (mutant.link_wait),
     .hold_valid       (mutant.hold_valid),
     .hold_class       (mutant.hold_class),
@@ -247,6 +250,10 @@ module enq_result_miter #(
       state_d3_late: assert (u_original.d3_late == u_mutant.d3_late);
       state_g_late: assert (u_original.g_late == u_mutant.g_late);
       state_tail_count: assert (u_original.tail_count == u_mutant.tail_count);
+      state_tail_classes: assert (u_original.tail_count == '0 || u_original.tail_classes == u_mutant.tail_classes);
+      state_slow_count: assert (u_original.slow_count == u_mutant.slow_count);
+      state_hold_macro: assert (u_original.hold_macro == u_mutant.hold_macro);
+      state_hold_again: assert (u_original.hold_again == u_mutant.hold_again);
       state_first_count: assert (u_original.first_count == u_mutant.first_count);
       state_i_valid: assert (u_original.i_valid == u_mutant.i_valid);
       state_d1_valid: assert (u_original.d1_valid == u_mutant.d1_valid);

@@ -173,6 +173,7 @@ module canalo_sch #(
   logic [2:0][10:0]           pop_bucket_slot;
   logic [2:0][2:0]            pop_bucket_class;
   logic [CALENDAR_BANKS-1:0]  ingest_first;
+  logic [7:0]                 class_stop;
   logic                       link_wait;
   logic                       hold_valid;
   logic [2:0]                 hold_class;
@@ -378,6 +379,7 @@ module canalo_sch #(
     .link_starved     (link_starved),
     .link_wait        (link_wait),
     .ingest_first     (ingest_first),
+    .class_stop       (class_stop),
     .hold_valid       (hold_valid),
     .hold_class       (hold_class),
     .hold_slot        (hold_slot),
@@ -436,6 +438,7 @@ module canalo_sch #(
     .pop_bucket_slot  (pop_bucket_slot),
     .pop_bucket_class (pop_bucket_class),
     .ingest_first     (ingest_first),
+    .class_stop       (class_stop),
     .link_wait        (link_wait),
     .hold_valid       (hold_valid),
     .hold_class       (hold_class),

@@ -7,6 +7,8 @@ module enq_pipe #(
   parameter  int ING_CREDITS    = 3,
   parameter  int SKID_ENTRIES   = ING_CREDITS,
   parameter  int QUEUE_LIMIT    = 5,
+  parameter  int SLOW_LIMIT     = 2,
+  parameter  int SLOW_HOLD      = 8,
   parameter  int AGE_LIMIT      = 7,
   parameter  int LATE_TAIL      = 10,
   parameter  int YIELD_AFTER    = 7,
@@ -50,6 +52,7 @@ module enq_pipe #(
   input  logic [POP_STAGES-1:0][10:0]           pop_bucket_slot,
   input  logic [POP_STAGES-1:0][2:0]            pop_bucket_class,
   output logic [CALENDAR_BANKS-1:0]             ingest_first,
+  output logic [7:0]                            class_stop,
   output logic                                  link_wait,
   output logic                                  hold_valid,
   output logic [2:0]                            hold_class,
@@ -341,9 +344,31 @@ module enq_pipe #(
     end
   end
 
+  // The select raises bitmap_hold in the cycle after a set has taken the
+  // bitmap port from one of its write-backs. The head waits only when the
+  // hold follows another one and the head's set would use the same macro,
+  // so a write-back that loses twice in a row gets a free port cycle, while
+  // ingests to the other bitmap macros go on.
+  logic [1:0] hold_macro;
+  logic       hold_again;
+  logic       bitmap_wait;
+
+  always_ff @(posedge clk) begin
+    hold_macro <= g_class[2:1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_again <= 1'b0;
+    end else begin
+      hold_again <= bitmap_hold;
+    end
+  end
+
+  assign bitmap_wait     = bitmap_hold && hold_again && head_class[2:1] == hold_macro;
   assign head_bank       = head_slot[BANK_BITS-1:0];
   assign head_ready      = head_valid && !head_reject && !bank_full_c[head_bank] && !bucket_busy
-                           && link_ok && !bitmap_hold;
+                           && link_ok && !bitmap_wait;
   assign pop_on_head     = head_valid && pop_issue[head_bank];
   assign granted         = head_ready && !pop_on_head;
   assign reject_issue    = head_valid && head_reject;
@@ -360,16 +385,22 @@ module enq_pipe #(
     end
   end
 
+  // Classes at or below a late ingest, as a mask of the 8 classes
+  function automatic logic [7:0] classes_to(input logic [2:0] class_number);
+    return 8'((9'd2 << class_number) - 9'd1);
+  endfunction
+
   // Late ingests. A skid head that has waited AGE_LIMIT cycles and whose
-  // slot is due stops the find until its set has been made, and for
-  // LATE_TAIL cycles after a set into an empty bucket, which covers the
-  // fetch of its group until the inversion hold-back of the select takes
-  // over. Without the stop a response could pass over the bucket after the
-  // visibility bound. A late head that is not due only holds the credits
-  // back, because no response can pass over it, and the find goes on
-  // serving the other banks. It still stops the find while it waits for
-  // link room, since pops that keep its link macro busy would otherwise
-  // hold the ingest port closed past 64 cycles.
+  // slot is due stops the pops of its own class and of every lower class
+  // until its set has been made, and for LATE_TAIL cycles after a set into
+  // an empty bucket, which covers the fetch of its group until the
+  // inversion hold-back of the select takes over. Without the stop a
+  // response could pass over the bucket after the visibility bound. Pops of
+  // higher classes rank above it and go on, except on its own bank. A late
+  // head that is not due only holds the credits back, because no response
+  // can pass over it. A late head that waits for link room stops the whole
+  // find, since pops that keep its link macro busy would otherwise hold the
+  // ingest port closed past 64 cycles.
   logic                           head_late;
   logic                           head_stays_late;
   logic                           i_late;
@@ -378,7 +409,9 @@ module enq_pipe #(
   logic                           d3_late;
   logic                           g_late;
   logic [$clog2(LATE_TAIL+1)-1:0] tail_count;
+  logic [7:0]                     tail_classes;
   logic                           hold_find;
+  logic                           late_due;
 
   // The late mark stays on the head until it leaves, because the age wraps
   // after 64 cycles.
@@ -408,8 +441,45 @@ module enq_pipe #(
     end
   end
 
-  assign hold_find = (head_late && (head_due || link_wait)) || i_late || d1_late || d2_late || d3_late
+  // A new tail starts over the count but keeps the classes of the one
+  // still running.
+  always_ff @(posedge clk) begin
+    if (g_late && g_set && !g_full) begin
+      tail_classes <= (tail_count != '0 ? tail_classes : '0) | classes_to(g_class);
+    end
+  end
+
+  assign late_due  = head_late && head_due;
+  assign hold_find = late_due || (head_late && link_wait) || i_late || d1_late || d2_late || d3_late
                      || g_late || tail_count != '0;
+
+  // Due ingests that wait behind a late head cannot issue before it, so
+  // their classes are stopped too.
+  logic [7:0] waiting_due;
+
+  always_comb begin
+    waiting_due = '0;
+    for (int k = 0; k < SKID_ENTRIES; k++) begin
+      if (SKID_BITS'(SKID_BITS'(k) - skid_read) < skid_count && skid_due[k] && !skid_data[k][49]) begin
+        waiting_due = waiting_due | classes_to(skid_data[k][33:31]);
+      end
+    end
+    if (x_valid && !x_reject && late) begin
+      waiting_due = waiting_due | classes_to(x_class);
+    end
+  end
+
+  always_comb begin
+    class_stop = '0;
+    if (head_late)         class_stop = class_stop | waiting_due;
+    if (late_due)          class_stop = class_stop | classes_to(head_class);
+    if (i_late)            class_stop = class_stop | classes_to(i_class);
+    if (d1_late)           class_stop = class_stop | classes_to(d1_class);
+    if (d2_late)           class_stop = class_stop | classes_to(d2_class);
+    if (d3_late)           class_stop = class_stop | classes_to(d3_class);
+    if (g_late)            class_stop = class_stop | classes_to(g_class);
+    if (tail_count != '0)  class_stop = class_stop | tail_classes;
+  end
 
   // Turns with the find. A new ingest straight from X yields its bank to
   // the pop found in the same cycle, whose one-hot bank arrives late. An
@@ -436,8 +506,8 @@ module enq_pipe #(
 
   always_comb begin
     ingest_first = '0;
-    ingest_first[head_bank] = head_ready && !skid_empty && !yield_turn;
-    if (hold_find) begin
+    ingest_first[head_bank] = (head_ready && !skid_empty && !yield_turn) || late_due;
+    if (head_late && link_wait) begin
       ingest_first = '1;
     end
   end
@@ -579,9 +649,14 @@ module enq_pipe #(
   // Credits are also held back while the skid backs up. The waiting
   // ingests in X and the skid, together with the credits paid in the last
   // three cycles, which can still arrive, are kept below QUEUE_LIMIT, and no
-  // credit is paid while a late ingest waits or stops the find. A busy bank
-  // then cannot collect a queue that outlasts the visibility bound, while
-  // an idle skid still passes one ingest per cycle.
+  // credit is paid while a late ingest waits or stops the find. An idle
+  // skid still passes one ingest per cycle.
+  //
+  // For SLOW_HOLD cycles after a skid head found its bank full, the limit
+  // drops to SLOW_LIMIT. A bank that takes one ingest in three cycles then
+  // keeps at most two ingests waiting, which it issues before they turn
+  // late, and the source waits outside with ing_ready low instead of
+  // stopping the find on every bank.
   logic                   accept;
   logic [2:0]             line_count;
   logic [CREDIT_BITS-1:0] owed;
@@ -589,6 +664,8 @@ module enq_pipe #(
   logic [7:0]             places;
   logic [2:0]             paid;
   logic [3:0]             queued;
+  logic [$clog2(SLOW_HOLD+1)-1:0] slow_count;
+  logic                   slow;
 
   assign accept     = g_valid && !push_valid;
   assign line_count = 3'(i_valid) + 3'(d1_valid) + 3'(d2_valid) + 3'(d3_valid) + 3'(g_valid);
@@ -599,8 +676,19 @@ module enq_pipe #(
 
   assign owed_free  = owed + CREDIT_BITS'(leave_free) - CREDIT_BITS'(pay);
   assign owed_taken = owed + CREDIT_BITS'(leave_taken) - CREDIT_BITS'(pay);
+  assign slow       = slow_count != '0;
   assign pay        = port_enable && owed != '0 && places > 8'(ING_CREDITS) + 8'(line_count)
-                      && int'(queued) < QUEUE_LIMIT && !hold_find && !head_late;
+                      && int'(queued) < (slow ? SLOW_LIMIT : QUEUE_LIMIT) && !hold_find && !head_late;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slow_count <= '0;
+    end else if (head_valid && !head_reject && bank_full_c[head_bank]) begin
+      slow_count <= ($bits(slow_count))'(SLOW_HOLD);
+    end else if (slow) begin
+      slow_count <= slow_count - 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

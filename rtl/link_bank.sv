@@ -76,21 +76,30 @@ module link_bank #(
   logic        macro_enable;
   logic        macro_write;
   logic [10:0] macro_address;
+  logic [38:0] macro_data;
   logic        issue_fill;
   logic        issue_write;
+  logic        write_new;
 
-  // Pop read first
+  // Pop read first. A new word meeting an empty buffer and an idle port is
+  // written at once and takes no entry, which keeps the entries for the
+  // words that wait behind pop reads.
   assign issue_fill  = !read_valid && need_read;
   assign issue_write = !read_valid && !need_read && need_write;
+  assign write_new   = !read_valid && entry_valid == '0 && new_valid;
 
   always_comb begin
-    macro_enable  = read_valid || need_read || need_write;
-    macro_write   = issue_write;
+    macro_enable  = read_valid || need_read || need_write || write_new;
+    macro_write   = issue_write || write_new;
     macro_address = read_address;
+    macro_data    = {6'b0, entry_next[write_entry], entry_handle[write_entry]};
     if (issue_fill) begin
       macro_address = entry_address[read_entry];
     end else if (issue_write) begin
       macro_address = entry_address[write_entry];
+    end else if (write_new) begin
+      macro_address = new_address;
+      macro_data    = {6'b0, 13'd0, new_handle};
     end
   end
 
@@ -99,7 +108,7 @@ module link_bank #(
     .enable       (macro_enable),
     .write_enable (macro_write),
     .address      (macro_address),
-    .write_data   ({6'b0, entry_next[write_entry], entry_handle[write_entry]}),
+    .write_data   (macro_data),
     .read_data    (macro_read)
   );
 
@@ -176,7 +185,7 @@ module link_bank #(
     tail_allocate = '0;
     for (int e = 0; e < BUFFER_ENTRIES; e++) begin
       if (!entry_valid[e]) begin
-        if (new_valid && !new_found) begin
+        if (new_valid && !new_found && !write_new) begin
           new_allocate[e] = 1'b1;
           new_found       = 1'b1;
         end else if (tail_valid && !tail_found) begin

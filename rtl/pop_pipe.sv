@@ -36,6 +36,7 @@ module pop_pipe #(
   input  logic [1:0]                                  link_starved,
   input  logic                                        link_wait,
   input  logic [CALENDAR_BANKS-1:0]                   ingest_first,
+  input  logic [7:0]                                  class_stop,
   input  logic                                        hold_valid,
   input  logic [2:0]                                  hold_class,
   input  logic [10:0]                                 hold_slot,
@@ -239,8 +240,8 @@ module pop_pipe #(
   assign request_ready = squash_now ? ready_squash : flight_live[0] ? ready_one : ready_none;
 
   // The best bucket waits instead of being passed over: for a full bank, for
-  // a bank that a waiting ingest goes to first, and while the ingest at the
-  // skid head wants that bucket. The last rule stops a deep bucket that is
+  // a bank that a waiting ingest goes to first, for a class that a late
+  // ingest stops, and while the ingest at the skid head wants that bucket. The last rule stops a deep bucket that is
   // popped every few cycles from holding the ingest until it empties.
   logic [TABLE_ENTRIES-1:0]                      entry_issue;
   logic [TABLE_ENTRIES-1:0][CALENDAR_BANKS-1:0]  entry_bank;
@@ -255,7 +256,8 @@ module pop_pipe #(
                       && hold_slot[5:0] == find_first[e];
       entry_bank[e] = '0;
       entry_bank[e][bank] = 1'b1;
-      entry_issue[e] = find_best[e] && !bank_full_c[bank] && !ingest_first[bank] && !held;
+      entry_issue[e] = find_best[e] && !bank_full_c[bank] && !ingest_first[bank] && !class_stop[entry_class[e]]
+                       && !held;
     end
     issue = find_enable && request_ready && !link_starved_c && entry_issue != '0;
   end
@@ -371,18 +373,31 @@ module pop_pipe #(
   // Confirm
   // ---------------------------------------------------------------------------
 
-  assign head_take = f_live;
+  // A copy of f_live for the request queue and the confirm, which lie by
+  // the west port. It lets f_live stay beside the find and the select,
+  // which use it in the same cycle.
+  logic take_west;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_west <= 1'b0;
+    end else begin
+      take_west <= flight_live[FLIGHT-1] && !squash_now;
+    end
+  end
+
+  assign head_take = take_west;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       confirm_valid <= 1'b0;
     end else begin
-      confirm_valid <= f_live;
+      confirm_valid <= take_west;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (f_live) begin
+    if (take_west) begin
       confirm_thread <= head_thread;
       confirm_class  <= f_class;
     end
@@ -395,6 +410,7 @@ module pop_pipe #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(f_live && !head_valid));
+      assert (take_west == f_live);
       assert (!(f_live && !f_picked));
       assert ($countones(pop_issue) <= 1);
       assert (request_ready == (request_count > {4'd0, live_count}));

@@ -212,6 +212,10 @@ module canalo_sch_tb;
   bit failed = 1'b0;
   bit trace  = 1'b0;
 
+  // A rate shortfall that should not cut the run short is kept here and
+  // reported by finish_pass, after the drain and the signature.
+  string deferred_failure = "";
+
   // ---------------------------------------------------------------------------
   // Timing signature
   // ---------------------------------------------------------------------------
@@ -226,18 +230,18 @@ module canalo_sch_tb;
   longint unsigned expected_signatures [string];
 
   initial begin
-    expected_signatures["workload"]      = 64'h6e812be3bffee5c2;
-    expected_signatures["latency"]       = 64'haa477ec4745e050c;
-    expected_signatures["core_reset"]    = 64'h5c3a1a3bf320402b;
-    expected_signatures["ring_reset"]    = 64'h7f7feed7ded49200;
-    expected_signatures["limits"]        = 64'he084ad1516624148;
-    expected_signatures["wrap"]          = 64'hf997b29d3e7a271e;
-    expected_signatures["same_bucket"]   = 64'h28084861cdc0ac7a;
-    expected_signatures["collide"]       = 64'h4247cb77af8a29f0;
-    expected_signatures["sparse"]        = 64'h3d8bf9b2009843c0;
-    expected_signatures["random,seed=1"] = 64'hbf6dfbe2714b7a05;
-    expected_signatures["random,seed=2"] = 64'h705bb51c4867c5b9;
-    expected_signatures["random,seed=3"] = 64'h5ff18d408313d4df;
+    expected_signatures["workload"]      = 64'h25b3dd68e5b025ad;
+    expected_signatures["latency"]       = 64'h238b861a7b8ea0bd;
+    expected_signatures["core_reset"]    = 64'h336f3b96d27eb626;
+    expected_signatures["ring_reset"]    = 64'h9651145927518ef4;
+    expected_signatures["limits"]        = 64'he2b79d6fc2cf6285;
+    expected_signatures["wrap"]          = 64'he7aae787355adccb;
+    expected_signatures["same_bucket"]   = 64'h95f8a322d834702f;
+    expected_signatures["collide"]       = 64'h5f63cb1a1d1ef6b4;
+    expected_signatures["sparse"]        = 64'h497ae1d2c6669ca1;
+    expected_signatures["random,seed=1"] = 64'ha97182d26c2cb129;
+    expected_signatures["random,seed=2"] = 64'h22cfb95b0963e0bb;
+    expected_signatures["random,seed=3"] = 64'h27b9c03747cfc703;
   end
 
   function automatic void sign(int code);
@@ -1034,6 +1038,10 @@ module canalo_sch_tb;
     if (expected_rejects.size() > 0) fail($sformatf("%0d rejects never arrived", expected_rejects.size()));
     check_signature();
     if (failed) return;
+    if (deferred_failure != "") begin
+      fail(deferred_failure);
+      return;
+    end
     note($sformatf("%s passed", test_name));
     $display("BENCH PASS");
     $finish;
@@ -1169,60 +1177,67 @@ module canalo_sch_tb;
   // ---------------------------------------------------------------------------
   // Full rate: dispatch from the even banks, ingest to the odd banks
   // ---------------------------------------------------------------------------
-  // Every even-bank bucket of classes 7 down to 5 holds one due flow, and
-  // an ingest to an empty future bucket of an odd bank is offered on every
-  // cycle while requests always wait. Flow numbers are drawn at random,
-  // because the link macro of an ingest follows its flow number. Both rates
-  // are only printed, for the sign-off limits to judge, so that a shortfall
-  // does not stop the checks that need this run to pass.
-  localparam int FULL_RATE_LOAD   = 1536;
-  localparam int FULL_RATE_WARMUP = 128;
-  localparam int FULL_RATE_WINDOW = 1024;
+  // With now_slot at 1023 the whole of slots 0 to 1023 is due. Flow i of the
+  // load goes to class 7 - i / 512 and slot 2i mod 1024, one flow per even
+  // bucket. Requests then always wait, and after FULL_RATE_WARMUP cycles
+  // ing_valid is held at 1. Ingest n goes to the future slot
+  // 1025 + 2 * (n mod 500), so consecutive ingests take the odd banks in turn
+  // and never meet a pop. Its class is drawn among those whose bucket at
+  // that slot is still empty. Both rates are only printed, for the sign-off
+  // limits to judge, so that a shortfall does not stop the checks that need
+  // this run to pass.
+  localparam int FULL_RATE_LOAD   = 4000;
+  localparam int FULL_RATE_SLOTS  = 500;
+  localparam int FULL_RATE_WARMUP = 200;
+  localparam int FULL_RATE_WINDOW = 1500;
 
-  function automatic void push_odd_future();
-    int class_number;
+  function automatic void push_odd_future(int count);
     int slot;
-    for (int attempt = 0; attempt < 256; attempt++) begin
-      class_number = int'($urandom_range(CLASSES - 1, 0));
-      slot = wrap_slot(now_value + int'($urandom_range(horizon_model - 1, 1))) | 1;
-      if (bucket_room(class_number, slot, 1)) begin
-        queue_flow(allocate_random_flow(), class_number, slot);
-        return;
-      end
-    end
-    fail("no empty future bucket left in the odd banks");
+    int open_classes[$];
+    slot = 1025 + 2 * (count % FULL_RATE_SLOTS);
+    for (int class_number = 0; class_number < CLASSES; class_number++)
+      if (bucket_room(class_number, slot, 1)) open_classes.push_back(class_number);
+    if (open_classes.size() == 0) fail($sformatf("no empty bucket left at future slot %0d", slot));
+    queue_flow(allocate_random_flow(), open_classes[$urandom_range(open_classes.size() - 1, 0)], slot);
   endfunction
 
   task automatic full_rate();
     longint start_edge;
     longint start_responses;
     longint start_ingests;
-    int     loaded;
+    int     count;
     int     ingest_rate;
     int     dispatch_rate;
 
-    // Rank and slot are both even, so every flow lies in an even bank
-    request_percent = 0;
-    begin_at(20 * GROUP_SLOTS + 63);
-    loaded = 0;
-    for (int class_number = CLASSES - 1; class_number >= 0 && loaded < FULL_RATE_LOAD; class_number--)
-      for (int rank = 0; rank < due_span(now_value) && loaded < FULL_RATE_LOAD; rank += 2) begin
-        queue_flow(allocate_random_flow(), class_number, due_slot_at(now_value, rank));
-        loaded++;
-      end
+    // Start from idle
+    request_percent      = 0;
+    reject_ready_percent = 100;
+    begin_at(1023);
+    ring_expect(REG_HORIZON, HORIZON_DEFAULT, "HORIZON before the full-rate case");
+
+    // Even buckets, classes 7 down to 0
+    for (int index = 0; index < FULL_RATE_LOAD; index++) begin
+      claim_flow(index);
+      queue_flow(index, CLASSES - 1 - index / 512, (2 * index) % 1024);
+    end
     settle();
 
+    // Requests alone
     request_credits = -1;
     request_matched = 1'b1;
     request_percent = 100;
-    wait_responses(responses + 1, 400);
-    for (int cycle = 0; cycle < FULL_RATE_WARMUP + FULL_RATE_WINDOW; cycle++) begin
-      if (cycle == FULL_RATE_WARMUP) begin
-        start_edge      = edge_count;
-        start_responses = responses;
-        start_ingests   = ingests;
-      end
-      while (ingest_queue.size() < 4) push_odd_future();
+    cycles(FULL_RATE_WARMUP);
+
+    // Ingests are queued one edge ahead of the window, so that its first
+    // edge already samples ing_valid at 1.
+    count = 0;
+    while (ingest_queue.size() < 4) push_odd_future(count++);
+    cycles(1);
+    start_edge      = edge_count;
+    start_responses = responses;
+    start_ingests   = ingests;
+    for (int cycle = 0; cycle < FULL_RATE_WINDOW; cycle++) begin
+      while (ingest_queue.size() < 4) push_odd_future(count++);
       cycles(1);
     end
     ingest_rate   = int'((ingests - start_ingests) * 1000 / (edge_count - start_edge));
@@ -2386,6 +2401,7 @@ module canalo_sch_tb;
     drain();
     turns_on_one_bank();
     busy_bank();
+    due_busy_bank();
 
     hot_buckets(24);
     drain();
@@ -2861,6 +2877,113 @@ module canalo_sch_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Due ingests queued for one busy bank
+  // ---------------------------------------------------------------------------
+  // The load holds one flow per bucket of classes 7 down to 4 in the slots
+  // from 0 to 1023 outside bank 0, with now_slot at 1023. Requests always
+  // wait while every ingest goes to bank 0 with class 0, either to a random
+  // due slot of bank 0 or to the future slot 1024 + 8 * (n mod 120). Class 0
+  // never outranks the load, so bank 0 serves no pop and only queues
+  // ingests, while the other banks must keep the workload rate. The phases
+  // send half and then an eighth of the ingests to due slots, first with an
+  // ingest offered on every cycle and then on half of the cycles at random.
+  // Bank 0 keeps its flows from phase to phase, and the load buckets that
+  // were served are filled again before each phase.
+  localparam int DUE_BUSY_LOAD   = 3000;
+  localparam int DUE_BUSY_PHASES = 4;
+
+  function automatic void due_busy_fill();
+    int loaded;
+    loaded = 0;
+    for (int class_number = CLASSES - 1; class_number >= 0 && loaded < DUE_BUSY_LOAD; class_number--)
+      for (int slot = 0; slot < 1024 && loaded < DUE_BUSY_LOAD; slot++)
+        if (slot % calendar_banks != 0) begin
+          if (bucket_room(class_number, slot, 1)) void'(push_ingest(class_number, slot));
+          loaded++;
+        end
+  endfunction
+
+  // Every flow outside class 0 belongs to the load
+  function automatic int due_busy_left();
+    int left;
+    left = model.flows_held;
+    for (int slot = 0; slot < SLOTS; slot++) left -= model.count[model.bucket_index(0, slot)];
+    return left;
+  endfunction
+
+  function automatic int due_busy_slot(int due_eighths, int count);
+    int slot;
+    if (int'($urandom_range(7, 0)) >= due_eighths) begin
+      slot = 1024 + 8 * (count % BUSY_BUCKETS);
+      if (!bucket_room(0, slot, BUCKET_DEPTH)) fail($sformatf("future bank 0 bucket at slot %0d ran full", slot));
+      return slot;
+    end
+    for (int attempt = 0; attempt < 256; attempt++) begin
+      slot = calendar_banks * int'($urandom_range(1024 / calendar_banks - 1, 0));
+      if (bucket_room(0, slot, BUCKET_DEPTH)) return slot;
+    end
+    fail("no due bank 0 bucket with room left");
+    return 0;
+  endfunction
+
+  task automatic due_busy_phase(input int due_eighths, input int offer_percent, inout int count,
+                                output int rate, output int ingest_rate);
+    longint start_edge;
+    longint start_responses;
+    longint start_ingests;
+
+    request_percent = 0;
+    due_busy_fill();
+    settle();
+
+    request_credits = -1;
+    request_matched = 1'b1;
+    request_percent = 100;
+    ingest_percent  = offer_percent;
+    for (int cycle = 0; cycle < BUSY_SKIP + BUSY_WINDOW; cycle++) begin
+      if (cycle == BUSY_SKIP) begin
+        start_edge      = edge_count;
+        start_responses = responses;
+        start_ingests   = ingests;
+      end
+      while (ingest_queue.size() < 4) void'(push_ingest(0, due_busy_slot(due_eighths, count++)));
+      cycles(1);
+    end
+    rate        = int'((responses - start_responses) * 1000 / (edge_count - start_edge));
+    ingest_rate = int'((ingests - start_ingests) * 1000 / (edge_count - start_edge));
+    if (due_busy_left() == 0) fail("due busy-bank load ran out of flows inside the window");
+
+    ingest_percent = 100;
+    flush_ingests();
+    wait_ingests();
+  endtask
+
+  task automatic due_busy_bank();
+    string names [DUE_BUSY_PHASES] = '{"busy_bank_due", "busy_bank_due_eighth", "busy_bank_due_half",
+                                       "busy_bank_due_eighth_half"};
+    int    rates [DUE_BUSY_PHASES];
+    int    ingest_rates [DUE_BUSY_PHASES];
+    int    count;
+    bit    short_rate;
+
+    request_percent = 0;
+    begin_at(1023);
+    count      = 0;
+    short_rate = 1'b0;
+    for (int phase = 0; phase < DUE_BUSY_PHASES; phase++) begin
+      due_busy_phase(phase % 2 == 0 ? 4 : 1, phase < 2 ? 100 : 50, count, rates[phase], ingest_rates[phase]);
+      $display("FIGURE %s_dispatch_permille %0d", names[phase], rates[phase]);
+      if (rates[phase] < RATE_MIN_PERMILLE) short_rate = 1'b1;
+    end
+    note($sformatf("bank 0 took %0d, %0d, %0d and %0d ingests per mille", ingest_rates[0], ingest_rates[1],
+                   ingest_rates[2], ingest_rates[3]));
+    if (short_rate)
+      deferred_failure = $sformatf("dispatch beside a busy bank taking due ingests %0d, %0d, %0d and %0d per mille, below %0d",
+                                   rates[0], rates[1], rates[2], rates[3], RATE_MIN_PERMILLE);
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Reject order across banks
   // ---------------------------------------------------------------------------
   // Two full buckets in different banks take ingests on consecutive edges,
@@ -3041,7 +3164,7 @@ module canalo_sch_tb;
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
     void'($urandom(seed));
-    if (test_name == "limits") watchdog_ns = 200000;
+    if (test_name == "limits" || test_name == "collide") watchdog_ns = 200000;
     fork
       begin
         #(watchdog_ns * 1.0);
