@@ -21,9 +21,11 @@ the west edge, the ingest source on the east, the timebase on the north and
 the register ring on the south.
 
 The behaviour at the ports is given in the Canalo-SCH Interface and Register
-Datasheet. That datasheet now describes Release 2.0, whose RTL has not yet
-been through the flow, while the database of these notes is of Release 1.1,
-whose port behaviour is given in the datasheet as of commit 0d99013. These
+Datasheet. That datasheet now describes Release 2.0, whose route of the RTL
+of commit 35fa384 misses setup at SS and is not signed off (README and
+record ``runs/port_admission.rst``), while the database of these notes is of
+Release 1.1, whose port behaviour is given in the datasheet as of commit
+0d99013. These
 notes give what the cluster needs to place, connect, time and power the
 block. Every figure names the run that made it. Unless a
 figure says otherwise, it is of the database of Release 1.1:

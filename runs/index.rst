@@ -548,6 +548,46 @@ The table lists every run that decided something.
      - 0
      - 51,406, 57%
      - port_mends.rst
+   * - place, admission and f_live copy, before the class stop (12 threads)
+     - working tree before 35fa384
+     - placement (ideal clocks)
+     - -337.3
+     - -29.1
+     - -9.5
+     -
+     -
+     -
+     - port_admission.rst
+   * - place, final RTL of the port mends (12 threads)
+     - 35fa384
+     - placement (ideal clocks)
+     - -322.8
+     - -94.9
+     - -10.7
+     -
+     -
+     -
+     - port_admission.rst
+   * - place, copies of the set flag and the waiting classes (3 threads, scratch)
+     - 35fa384 with two register copies
+     - placement (ideal clocks)
+     - -493.6
+     - -112.7
+     - -10.6
+     -
+     -
+     -
+     - port_admission.rst
+   * - route of the final RTL (12 threads, flow of 24cd984)
+     - 35fa384
+     - sign-off (``signoff run``, func, SS)
+     - -300.8
+     - -168.5
+     - +3.3
+     - 0
+     - 0
+     - 51,343, 57%
+     - port_admission.rst
 The sizing of the calendar banks is recorded in ``sizing.rst``, the
 re-pipelining of the core in ``rtl_timing.rst``, the testbench's mutant
 and coverage figures in ``mutants.rst`` and its runs at both bank counts in
@@ -560,4 +600,6 @@ station holds in placement and the bank ways listed cell by cell in
 ``bus_stations.rst``, and the
 release runs, the own checks on the final databases and the rebuilds in
 ``release.rst``. The mends of the ingest rate, the busy bank and the
-select order, and the route of their RTL, are in ``port_mends.rst``.
+select order, and the route of their RTL, are in ``port_mends.rst``, and
+the full-rate enqueue, the due ingests to a busy bank and the route of the
+final RTL in ``port_admission.rst``.
