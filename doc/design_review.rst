@@ -15,7 +15,8 @@ S1 to S5. D1 to D9 were found while the specification, the cycle model and
 the two Murphi models were written, which are described in the Canalo-SCH
 Specification and Physical Plan, sections 5 and 6. The design was then built
 with a different scheduling core, and its changes are reviewed in section 2.
-The registered-crossing pipeline of Release 2.0 is reviewed in section 3.
+The registered-crossing pipeline of Release 2.0 is reviewed in section 3,
+and the registered turn claims in section 4.
 Covering tests are runs of the testbench ``tb/canalo_sch_tb.sv``
 (``+test=NAME``), and a case marked planned is not yet in its run.
 
@@ -380,6 +381,55 @@ The findings and their coverage are listed below.
      - low
      - The RTL writes through in the pick cycle, which needs only that cycle free of a command to the same macro, and a bank with a command every other cycle has it free. The rate of the RTL on two banks taken in turn has not been measured
      - cycle model, two-bank case
+
+Registered Turn Claims
+======================
+
+The bank claims of the skid head, the class stops of late ingests and the
+bucket held for the head were moved into registers, so that the find no
+longer reads the skid head in the cycle in which the previous find selects
+it (plan, section 4.4). The change was reviewed by a reader who had no part
+in it, with the requirements, the plan and the RTL, working cases through it
+cycle by cycle and trying them on the testbench. Y1 was already in the
+design before the change. The findings and their coverage are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 32 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Y1
+     - Four appends wait in turn for link room, then a horizon reject and a class 7 due ingest follow. When the reject is the skid head, it is never late, the stop of the waiting due classes lapses for a cycle, and a class 6 pop answers 32 edges after the class 7 ingest was accepted
+     - high
+     - A due ingest that has waited ``AGE_LIMIT`` cycles stops its classes wherever it waits in the skid, with a kept late mark per skid entry
+     - case ``due_behind_link_wait`` with one reject in test=collide (fails on the RTL before the fix)
+   * - Y2
+     - The yield turn was counted against the claim of the next cycle as well, so a head lost three turns where the plan's table allows two
+     - low
+     - The yield is decided for the cycle in which the count stands at ``YIELD_AFTER``, so exactly that cycle goes without a claim
+     - table of waits in the plan, test=collide
+   * - Y3
+     - A claim kept by a head that cannot issue keeps pops off its bank. Over a run of test=workload the best bucket sat on such a bank in 156 cycles
+     - low
+     - The claim is not kept while the head waits for link room, the only long wait that does not also stop pops of the bank. It is kept through a full bank, a pop of the head's bucket and a bitmap hold, because a busy bank could otherwise give every cycle with room to pops
+     - test=workload, case ``due_busy_bank`` in test=collide
+   * - Y4
+     - The plan said that the find runs for one cycle at the start of each new link wait. With the all-ones claim registered after the registered ``link_wait`` it runs for two
+     - low
+     - Plan corrected. The classes of the waiting due ingests are stopped in both cycles
+     - case ``due_behind_link_wait`` in test=collide
+
+The reader also worked the following through and found them sound: no pop
+and ingest reach one bank in one cycle, claims and holds never outlive their
+head, the stop of a late due head reaches the find in cycle (9, 10) and the
+last lower pop answers at 16, a late head followed by another late head,
+the due flag set by ``now_slot`` while an ingest waits, a head that loses a
+bounded number of turns, and the register copies of the same change. The
+4-bank build and the formal miters were not part of the review.
 
 Cases Found Sound
 =================

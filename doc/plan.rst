@@ -341,15 +341,29 @@ go on. A ready head issues unless the find sends a pop to the same bank in
 that cycle.
 
 The find and the skid head take turns on a bank as follows. A head that
-comes straight from X yields its bank to the pop found in the same cycle,
-whose one-hot bank is a late select there. A ready head that has waited in
-the skid goes first, because the find leaves its bank alone
-(``ingest_first``). Without that rule the pops could take every cycle in
-which a busy bank has room and keep the ingest out past the visibility
-bound. Such turns are counted, and after ``YIELD_AFTER`` (7) of them the
-next cycle with a ready skid head leaves the bank to the find and clears the
-count, so a bank that keeps receiving ingests still serves its pops. The
-count is not cleared by cycles without a turn.
+holds no claim yields its bank to the pop found in the same cycle, whose
+bank is a late select there. A head that stays in a cycle in which it was
+ready, or in which it already held a claim, claims its bank for the next
+cycle, and the find leaves a claimed bank alone (``ingest_first``). The
+claim is kept until the head leaves, except through a wait for link room,
+which can be long and does not concern the bank. Without that rule the pops
+could take every cycle in which a busy bank has room and keep the ingest out
+past the visibility bound. Turns taken first are counted, and after
+``YIELD_AFTER`` (7) of them the next cycle with a ready skid head goes
+without a claim and clears the count, so a bank that keeps receiving ingests
+still serves its pops. The count is not cleared by cycles without a turn.
+
+The claims, the class stops below and the bucket held for the head
+(``hold_valid``) reach the find from registers, one cycle after the head
+that raised them, and the claim and the hold are dropped when that head
+leaves. The skid head is selected by the previous cycle's find, and a head
+read through the find in the same cycle made a loop of about 1.3 ns at the
+slow corner. Only whether the pop found now takes the head's bank is still
+decided in the cycle. The find registers that outcome beside itself
+(``turn_taken``), and every register of the enqueue pipe that depends on it
+(skid pointers, credit count, turn count, claims, hold, late marks and the
+I valid flag) is held as two prepared next states, of which
+``turn_taken`` selects one after the edge.
 
 A skid head that has waited ``AGE_LIMIT`` (7) cycles since X is late. A late
 ingest whose slot is due stops the find for its own class and every lower
@@ -360,7 +374,10 @@ banks. The stop lasts until the ingest reaches G, and for ``LATE_TAIL`` (10)
 cycles more when its set went into an empty bucket. A new tail restarts the
 count and keeps the classes of the tail still running. While a late head
 waits, due or not, the classes of the due ingests behind it in X and the
-skid are stopped too, because they cannot issue before it. Each skid entry keeps a due
+skid are stopped too, because they cannot issue before it. A due ingest that
+has waited ``AGE_LIMIT`` cycles anywhere in the skid stops its classes as
+well, so the stop holds while a horizon reject, which is never late, is the
+head. Each skid entry keeps a due
 flag, taken from the classification in X and set in any later cycle in which
 ``now_c`` reaches its slot. A late ingest that is not due cannot be passed
 over by a response, so the find goes on serving the other banks, and only
@@ -567,7 +584,7 @@ The waits are listed below, each with its longest value.
 ==========================================================  ==========================
 Wait before I                                               Cycles
 ==========================================================  ==========================
-ingest from X loses its bank to a pop found in that cycle   1, then it goes first
+head without a claim loses its bank to a pop found then    1, then it goes first
 skid head leaves its turn to the find                       1 in every 8 turns
 pop of its bucket in R, C or O                              3
 ``bitmap_hold`` twice in a row, same bitmap macro          1
@@ -580,15 +597,25 @@ The waits at a full bank, for link space and behind other ingests are not
 bounded by the stage counts, and the late-ingest stop of section 4.5 takes
 their place. With w at most 6 the last lower response is at 20 with the
 group in the table and at 29 outside it. When w reaches ``AGE_LIMIT`` (7),
-the ingest turns late in cycle (8, 9) and the find stops its class and the
-lower classes there, so the last lower pop found before the stop answers at
-15. The stop lasts until the
+the ingest turns late in cycle (8, 9), and the registered stop reaches the
+find in cycle (9, 10) for its class and the lower classes, so the last lower
+pop found before the stop answers at 16. The stop lasts until the
 ingest reaches G, and for ``LATE_TAIL`` (10) cycles after a set into an
 empty bucket, which is meant to cover the fetch of its group until the
 select has counted ``INVERSION_LIMIT`` cycles and holds the lower entries
-back. A due ingest behind a late head is covered by the head's stop while
-the head waits, and once it is the head itself, by its own wait as above. A late ingest that is not due needs
-no stop. When ``now_slot`` makes it due at edge D, its due flag is set at
+back. A due ingest behind a late head is not covered by the head's stop,
+which reaches only the head's class and below, and nothing when the head
+is not due. While the head is late, the classes of the due ingests waiting
+behind it are stopped as well, and a due ingest that has itself waited
+``AGE_LIMIT`` cycles stops its classes whatever the head is. ``link_wait``
+and the stop of the whole find that follows it are registered, so the find
+runs for two cycles at the start of each new link wait, and a lower pop
+found there would otherwise answer past the bound (case
+``due_behind_link_wait`` in run ``collide``: a class 7 ingest behind seven
+appends that wait for link room in turn, and again behind four appends and
+a horizon reject). Once the due ingest is the head itself, its own wait is
+as above. A late ingest that is not due needs no
+stop of its own. When ``now_slot`` makes it due at edge D, its due flag is set at
 D+2 and the stop starts there if it still waits, which is the case above
 counted from D. When it is due only after it left the skid, it is set in
 its bucket within 5 cycles of D, inside the wait of 6 above. This is a derivation from the stage

@@ -347,8 +347,10 @@ set branch_ps_per_um    0.2
 # 34.6 ps ahead of the mean register arrival, past the port groups' 30 ps
 # (scripts/check_port_clock.tcl), while at FF they were 16.4 ps ahead. The
 # branch is the smallest of the tree (51 registers) and is shortened least
-# by routed wire, so it is aimed 25 ps behind the centre here.
-set branch_offset_ps [dict create dispatch_ports 25]
+# by routed wire, so it is aimed behind the centre here. Aimed 25 ps behind
+# on the route of commit 35fa384, it stopped 13.8 ps behind, and its
+# registers still came 32.8 and 33.8 ps ahead at SS, so the aim is 40 ps.
+set branch_offset_ps [dict create dispatch_ports 40]
 
 set centre_flops [net_flops [tree_nets [$block findNet core_clk]]]
 set root_net ""

@@ -22,6 +22,7 @@ module enq_result_miter #(
   input logic [5:0]                    reject_space,
   input logic [CALENDAR_BANKS-1:0]     bank_full_c,
   input logic [CALENDAR_BANKS-1:0]     pop_issue,
+  input logic                          turn_taken,
   input logic [2:0]                    pop_bucket_valid,
   input logic [2:0][10:0]              pop_bucket_slot,
   input logic [2:0][2:0]               pop_bucket_class,
@@ -65,7 +66,9 @@ module enq_result_miter #(
     logic                          hold_valid;
     logic [2:0]                    hold_class;
     logic [10:0]                   hold_slot;
+    logic [CALENDAR_BANKS-1:0]     head_bank_hot;
     logic                          set_valid;
+    logic                          set_valid_copy;
     logic [2:0]                    set_class;
     logic [10:0]                   set_slot;
     logic [2:0]                    set_next_class;
@@ -109,6 +112,8 @@ module enq_result_miter #(
     .ingest_handle    (original.ingest_handle),
     .bank_full_c      (bank_full_c),
     .pop_issue        (pop_issue),
+    .turn_taken       (turn_taken),
+    .head_bank_hot    (original.head_bank_hot),
     .pop_bucket_valid (pop_bucket_valid),
     .pop_bucket_slot  (pop_bucket_slot),
     .pop_bucket_class (pop_bucket_class),
@@ -128,6 +133,7 @@ module enq_result_miter #(
     .p5_tail_macro    (p5_tail_macro),
     .link_free        (link_free),
     .set_valid        (original.set_valid),
+    .set_valid_copy   (original.set_valid_copy),
     .set_class        (original.set_class),
     .set_slot         (original.set_slot),
     .set_next_class   (original.set_next_class),
@@ -168,6 +174,8 @@ module enq_result_miter #(
     .ingest_handle    (mutant.ingest_handle),
     .bank_full_c      (bank_full_c),
     .pop_issue        (pop_issue),
+    .turn_taken       (turn_taken),
+    .head_bank_hot    (mutant.head_bank_hot),
     .pop_bucket_valid (pop_bucket_valid),
     .pop_bucket_slot  (pop_bucket_slot),
     .pop_bucket_class (pop_bucket_class),
@@ -187,6 +195,7 @@ module enq_result_miter #(
     .p5_tail_macro    (p5_tail_macro),
     .link_free        (link_free),
     .set_valid        (mutant.set_valid),
+    .set_valid_copy   (mutant.set_valid_copy),
     .set_class        (mutant.set_class),
     .set_slot         (mutant.set_slot),
     .set_next_class   (mutant.set_next_class),
@@ -237,14 +246,15 @@ module enq_result_miter #(
       state_x_handle: assert (u_original.x_handle == u_mutant.x_handle);
       state_skid_data: assert (u_original.skid_data == u_mutant.skid_data);
       state_skid_due: assert (u_original.skid_due == u_mutant.skid_due);
+      state_skid_late: assert (u_original.skid_late == u_mutant.skid_late);
       state_link_wait: assert (u_original.link_wait == u_mutant.link_wait);
-      state_skid_write: assert (u_original.skid_write == u_mutant.skid_write);
-      state_skid_read: assert (u_original.skid_read == u_mutant.skid_read);
-      state_skid_count: assert (u_original.skid_count == u_mutant.skid_count);
+      state_write_both: assert (u_original.write_both == u_mutant.write_both);
+      state_read_both: assert (u_original.read_both == u_mutant.read_both);
+      state_count_both: assert (u_original.count_both == u_mutant.count_both);
       state_free_c: assert (u_original.free_c == u_mutant.free_c);
       state_stamp: assert (u_original.stamp == u_mutant.stamp);
-      state_head_stays_late: assert (u_original.head_stays_late == u_mutant.head_stays_late);
-      state_i_late: assert (u_original.i_late == u_mutant.i_late);
+      state_stays_late_both: assert (u_original.stays_late_both == u_mutant.stays_late_both);
+      state_i_late_both: assert (u_original.i_late_both == u_mutant.i_late_both);
       state_d1_late: assert (u_original.d1_late == u_mutant.d1_late);
       state_d2_late: assert (u_original.d2_late == u_mutant.d2_late);
       state_d3_late: assert (u_original.d3_late == u_mutant.d3_late);
@@ -254,8 +264,11 @@ module enq_result_miter #(
       state_slow_count: assert (u_original.slow_count == u_mutant.slow_count);
       state_hold_macro: assert (u_original.hold_macro == u_mutant.hold_macro);
       state_hold_again: assert (u_original.hold_again == u_mutant.hold_again);
-      state_first_count: assert (u_original.first_count == u_mutant.first_count);
-      state_i_valid: assert (u_original.i_valid == u_mutant.i_valid);
+      state_first_both: assert (u_original.first_both == u_mutant.first_both);
+      state_claim_both: assert (u_original.claim_both == u_mutant.claim_both);
+      state_hold_both: assert (u_original.hold_both == u_mutant.hold_both);
+      state_class_stop: assert (u_original.class_stop == u_mutant.class_stop);
+      state_i_valid_both: assert (u_original.i_valid_both == u_mutant.i_valid_both);
       state_d1_valid: assert (u_original.d1_valid == u_mutant.d1_valid);
       state_d2_valid: assert (u_original.d2_valid == u_mutant.d2_valid);
       state_d3_valid: assert (u_original.d3_valid == u_mutant.d3_valid);
@@ -300,7 +313,8 @@ module enq_result_miter #(
       state_h_new_macro: assert (u_original.h_new_macro == u_mutant.h_new_macro);
       state_h_tail_valid: assert (u_original.h_tail_valid == u_mutant.h_tail_valid);
       state_h_tail_macro: assert (u_original.h_tail_macro == u_mutant.h_tail_macro);
-      state_owed: assert (u_original.owed == u_mutant.owed);
+      state_owed_both: assert (u_original.owed_both == u_mutant.owed_both);
+      state_set_valid_copy: assert (u_original.set_valid_copy == u_mutant.set_valid_copy);
       state_ing_credit: assert (u_original.ing_credit == u_mutant.ing_credit);
       state_paid: assert (u_original.paid == u_mutant.paid);
       state_g_slot: assert (!u_original.g_valid || u_original.g_slot == u_mutant.g_slot);

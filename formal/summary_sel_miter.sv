@@ -105,7 +105,8 @@ module summary_sel_miter #(
     .clear_valid          (clear_valid),
     .clear_class          (clear_class),
     .clear_slot           (clear_slot),
-    .clear_entry          (clear_entry),
+    .clear_bit            (64'd1 << clear_slot[5:0]),
+    .clear_hit            (clear_valid ? clear_entry : '0),
     .bitmap_read_valid    (revised.bitmap_read_valid),
     .bitmap_read_address  (revised.bitmap_read_address),
     .bitmap_read_data     (bitmap_read_data),
@@ -127,10 +128,10 @@ module summary_sel_miter #(
   // Registers of both copies
   // ---------------------------------------------------------------------------
 
-  // The revision changed only logic between registers, so both copies hold
-  // the same registers. Their equality is asserted and proved along with the
+  // The revision changed only logic between registers and added copies of
+  // registers, so both copies hold the same registers. Their equality is asserted and proved along with the
   // outputs, which keeps the induction step short.
-  logic [39:0] register_match;
+  logic [40:0] register_match;
 
   always_comb begin
     register_match[0]  = u_frozen.now_q          == u_revised.now_q;
@@ -174,6 +175,7 @@ module summary_sel_miter #(
     register_match[38] = 1'b1;
     register_match[39] = u_revised.fetched_live
                          == (u_frozen.fetched & ~(u_frozen.release_bit & ~u_frozen.summary_clear));
+    register_match[40] = u_frozen.table_current  == u_revised.find_current;
     for (int e = 0; e < TABLE_ENTRIES; e++) begin
       register_match[38] = register_match[38] && u_frozen.table_word[e] == u_revised.table_word[e];
     end

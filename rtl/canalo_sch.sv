@@ -133,6 +133,7 @@ module canalo_sch #(
   logic [9:0]  cfg_horizon;
 
   logic        set_valid;
+  logic        set_valid_copy;
   logic [2:0]  set_class;
   logic [10:0] set_slot;
   logic [2:0]  set_next_class;
@@ -140,6 +141,7 @@ module canalo_sch #(
   logic        clear_valid;
   logic [2:0]  clear_class;
   logic [10:0] clear_slot;
+  logic [63:0] clear_bit;
 
   logic [3:0]       bitmap_read_valid;
   logic [3:0][5:0]  bitmap_read_address;
@@ -156,7 +158,7 @@ module canalo_sch #(
   logic [TABLE_ENTRIES-1:0][4:0]               entry_group;
   logic [TABLE_ENTRIES-1:0][TABLE_ENTRIES-1:0] entry_beats;
   logic [TABLE_ENTRIES-1:0]                    entry_busy;
-  logic [TABLE_ENTRIES-1:0]                    clear_entry;
+  logic [TABLE_ENTRIES-1:0]                    clear_hit;
   logic [3:0]                                  overrun_count;
 
   // Request queue
@@ -169,6 +171,8 @@ module canalo_sch #(
   // Find and ingest issue
   logic [CALENDAR_BANKS-1:0]  bank_full_c;
   logic [CALENDAR_BANKS-1:0]  pop_issue;
+  logic                       turn_taken;
+  logic [CALENDAR_BANKS-1:0]  head_bank_hot;
   logic [2:0]                 pop_bucket_valid;
   logic [2:0][10:0]           pop_bucket_slot;
   logic [2:0][2:0]            pop_bucket_class;
@@ -311,7 +315,7 @@ module canalo_sch #(
     .now_slot             (now_q),
     .now_q                (now_c),
     .sweep_active         (sweep_active),
-    .set_valid            (set_valid),
+    .set_valid            (set_valid_copy),
     .set_class            (set_class),
     .set_slot             (set_slot),
     .set_next_class       (set_next_class),
@@ -319,7 +323,8 @@ module canalo_sch #(
     .clear_valid          (clear_valid),
     .clear_class          (clear_class),
     .clear_slot           (clear_slot),
-    .clear_entry          (clear_entry),
+    .clear_bit            (clear_bit),
+    .clear_hit            (clear_hit),
     .bitmap_read_valid    (bitmap_read_valid),
     .bitmap_read_address  (bitmap_read_address),
     .bitmap_read_data     (bitmap_read_data),
@@ -373,7 +378,8 @@ module canalo_sch #(
     .clear_valid      (clear_valid),
     .clear_class      (clear_class),
     .clear_slot       (clear_slot),
-    .clear_entry      (clear_entry),
+    .clear_bit        (clear_bit),
+    .clear_hit        (clear_hit),
     .bank_full        (bank_full),
     .bank_full_c      (bank_full_c),
     .link_starved     (link_starved),
@@ -383,7 +389,9 @@ module canalo_sch #(
     .hold_valid       (hold_valid),
     .hold_class       (hold_class),
     .hold_slot        (hold_slot),
+    .head_bank_hot    (head_bank_hot),
     .pop_issue        (pop_issue),
+    .turn_taken       (turn_taken),
     .pop_bucket_valid (pop_bucket_valid),
     .pop_bucket_slot  (pop_bucket_slot),
     .pop_bucket_class (pop_bucket_class),
@@ -434,6 +442,8 @@ module canalo_sch #(
     .ingest_handle    (ingest_handle),
     .bank_full_c      (bank_full_c),
     .pop_issue        (pop_issue),
+    .turn_taken       (turn_taken),
+    .head_bank_hot    (head_bank_hot),
     .pop_bucket_valid (pop_bucket_valid),
     .pop_bucket_slot  (pop_bucket_slot),
     .pop_bucket_class (pop_bucket_class),
@@ -453,6 +463,7 @@ module canalo_sch #(
     .p5_tail_macro    (p5_tail_macro),
     .link_free        (link_free),
     .set_valid        (set_valid),
+    .set_valid_copy   (set_valid_copy),
     .set_class        (set_class),
     .set_slot         (set_slot),
     .set_next_class   (set_next_class),

@@ -48,6 +48,8 @@ module enq_pipe #(
 
   input  logic [CALENDAR_BANKS-1:0]             bank_full_c,
   input  logic [CALENDAR_BANKS-1:0]             pop_issue,
+  input  logic                                  turn_taken,
+  output logic [CALENDAR_BANKS-1:0]             head_bank_hot,
   input  logic [POP_STAGES-1:0]                 pop_bucket_valid,
   input  logic [POP_STAGES-1:0][10:0]           pop_bucket_slot,
   input  logic [POP_STAGES-1:0][2:0]            pop_bucket_class,
@@ -69,6 +71,7 @@ module enq_pipe #(
   input  logic [3:0][LINK_BITS-1:0]             link_free,
 
   output logic                                  set_valid,
+  output logic                                  set_valid_copy,
   output logic [2:0]                            set_class,
   output logic [10:0]                           set_slot,
   output logic [2:0]                            set_next_class,
@@ -152,9 +155,10 @@ module enq_pipe #(
   logic [SKID_BITS-1:0]          skid_write;
   logic [SKID_BITS-1:0]          skid_read;
   logic [SKID_BITS:0]            skid_count;
+  logic [1:0][SKID_BITS-1:0]     write_both;
+  logic [1:0][SKID_BITS-1:0]     read_both;
+  logic [1:0][SKID_BITS:0]       count_both;
   logic                          skid_empty;
-  logic                          skid_push;
-  logic                          leave;
 
   logic        head_valid;
   logic        head_reject;
@@ -171,12 +175,14 @@ module enq_pipe #(
     return index == SKID_BITS'(SKID_ENTRIES - 1) ? '0 : index + 1'b1;
   endfunction
 
-  // Skid state for both outcomes of the find. The pop bank found in this
-  // cycle settles last, so it only selects between the two. The select is
-  // qualified by head_valid, because head_bank comes from X's slot, which
-  // has no reset, and a gate-level select between two equal states by an
-  // unknown bank reads unknown in four-state simulation.
-  logic                            pop_on_head;
+  // State for both outcomes of the find. Whether the pop found in this
+  // cycle takes the head's bank settles last, so every register that
+  // depends on it is held as two prepared next states, and turn_taken, the
+  // find's own register of that outcome, selects one after the edge. The
+  // find matches its pop against head_bank_hot, which is zero without a
+  // head, because head_bank comes from X's slot, which has no reset, and a
+  // gate-level select between two equal states by an unknown bank reads
+  // unknown in four-state simulation.
   logic                            leave_free;
   logic                            leave_taken;
   logic [1:0]                      push_if;
@@ -197,7 +203,6 @@ module enq_pipe #(
     end
   end
 
-  assign skid_push = push_if[pop_on_head];
 
   always_comb begin
     if (skid_empty) begin
@@ -254,15 +259,19 @@ module enq_pipe #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skid_write <= '0;
-      skid_read  <= '0;
-      skid_count <= '0;
+      write_both <= '0;
+      read_both  <= '0;
+      count_both <= '0;
     end else begin
-      skid_write <= write_if[pop_on_head];
-      skid_read  <= read_if[pop_on_head];
-      skid_count <= count_if[pop_on_head];
+      write_both <= write_if;
+      read_both  <= read_if;
+      count_both <= count_if;
     end
   end
+
+  assign skid_write = write_both[turn_taken];
+  assign skid_read  = read_both[turn_taken];
+  assign skid_count = count_both[turn_taken];
 
   // ---------------------------------------------------------------------------
   // Issue to a bank
@@ -332,7 +341,6 @@ module enq_pipe #(
   logic                 bucket_busy;
   logic [BANK_BITS-1:0] head_bank;
   logic                 head_ready;
-  logic                 granted;
   logic                 reject_issue;
 
   always_comb begin
@@ -369,12 +377,10 @@ module enq_pipe #(
   assign head_bank       = head_slot[BANK_BITS-1:0];
   assign head_ready      = head_valid && !head_reject && !bank_full_c[head_bank] && !bucket_busy
                            && link_ok && !bitmap_wait;
-  assign pop_on_head     = head_valid && pop_issue[head_bank];
-  assign granted         = head_ready && !pop_on_head;
+  assign head_bank_hot   = head_valid ? CALENDAR_BANKS'(1) << head_bank : '0;
   assign reject_issue    = head_valid && head_reject;
   assign leave_free      = head_ready || reject_issue;
   assign leave_taken     = reject_issue;
-  assign leave           = pop_on_head ? leave_taken : leave_free;
 
   // Ingest age, from a stamp taken in X
   always_ff @(posedge clk) begin
@@ -417,18 +423,30 @@ module enq_pipe #(
   // after 64 cycles.
   assign head_late = head_valid && !head_reject && (head_stays_late || 6'(stamp - head_stamp) >= 6'(AGE_LIMIT));
 
+  logic [1:0] stays_late_both;
+  logic [1:0] i_late_both;
+
+  assign head_stays_late = stays_late_both[turn_taken];
+  assign i_late          = i_late_both[turn_taken];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_stays_late <= 1'b0;
-      i_late          <= 1'b0;
+      stays_late_both <= '0;
+      i_late_both     <= '0;
+    end else begin
+      stays_late_both <= {head_late && !leave_taken, head_late && !leave_free};
+      i_late_both     <= {1'b0, head_ready && head_late && head_due};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       d1_late         <= 1'b0;
       d2_late         <= 1'b0;
       d3_late         <= 1'b0;
       g_late          <= 1'b0;
       tail_count      <= '0;
     end else begin
-      head_stays_late <= head_late && !leave;
-      i_late          <= granted && head_late && head_due;
       d1_late         <= i_late;
       d2_late         <= d1_late;
       d3_late         <= d2_late;
@@ -454,14 +472,25 @@ module enq_pipe #(
                      || g_late || tail_count != '0;
 
   // Due ingests that wait behind a late head cannot issue before it, so
-  // their classes are stopped too.
-  logic [7:0] waiting_due;
+  // their classes are stopped too. A due ingest that has waited AGE_LIMIT
+  // cycles itself stops its classes whatever the head is, because a horizon
+  // reject at the head is never late and would otherwise lift the stop for
+  // a cycle. Its late mark is kept, like the head's, since the age wraps.
+  logic [SKID_ENTRIES-1:0] skid_late;
+  logic [SKID_ENTRIES-1:0] entry_late;
+  logic [7:0]              waiting_due;
+  logic [7:0]              waiting_late;
 
   always_comb begin
-    waiting_due = '0;
+    waiting_due  = '0;
+    waiting_late = '0;
     for (int k = 0; k < SKID_ENTRIES; k++) begin
+      entry_late[k] = skid_late[k] || 6'(stamp - skid_data[k][55:50]) >= 6'(AGE_LIMIT);
       if (SKID_BITS'(SKID_BITS'(k) - skid_read) < skid_count && skid_due[k] && !skid_data[k][49]) begin
         waiting_due = waiting_due | classes_to(skid_data[k][33:31]);
+        if (entry_late[k]) begin
+          waiting_late = waiting_late | classes_to(skid_data[k][33:31]);
+        end
       end
     end
     if (x_valid && !x_reject && late) begin
@@ -469,61 +498,127 @@ module enq_pipe #(
     end
   end
 
-  always_comb begin
-    class_stop = '0;
-    if (head_late)         class_stop = class_stop | waiting_due;
-    if (late_due)          class_stop = class_stop | classes_to(head_class);
-    if (i_late)            class_stop = class_stop | classes_to(i_class);
-    if (d1_late)           class_stop = class_stop | classes_to(d1_class);
-    if (d2_late)           class_stop = class_stop | classes_to(d2_class);
-    if (d3_late)           class_stop = class_stop | classes_to(d3_class);
-    if (g_late)            class_stop = class_stop | classes_to(g_class);
-    if (tail_count != '0)  class_stop = class_stop | tail_classes;
-  end
-
-  // Turns with the find. A new ingest straight from X yields its bank to
-  // the pop found in the same cycle, whose one-hot bank arrives late. An
-  // ingest that has waited in the skid goes first, so pops cannot take every
-  // cycle in which a busy bank has room, which would break the visibility
-  // bound. After YIELD_AFTER such turns in a row the ingest yields one, so a
-  // bank that keeps receiving ingests still serves its pops.
-  logic [$clog2(YIELD_AFTER+1)-1:0] first_count;
-  logic                             yield_turn;
-
-  assign yield_turn = first_count == ($bits(first_count))'(YIELD_AFTER);
-
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      first_count <= '0;
-    end else if (head_ready && !skid_empty) begin
-      if (yield_turn) begin
-        first_count <= '0;
-      end else if (granted) begin
-        first_count <= first_count + 1'b1;
+    for (int k = 0; k < SKID_ENTRIES; k++) begin
+      if (x_valid && skid_write == SKID_BITS'(k)) begin
+        skid_late[k] <= 1'b0;
+      end else begin
+        skid_late[k] <= entry_late[k];
       end
     end
   end
 
+  logic [7:0] stop_now;
+
   always_comb begin
-    ingest_first = '0;
-    ingest_first[head_bank] = (head_ready && !skid_empty && !yield_turn) || late_due;
-    if (head_late && link_wait) begin
-      ingest_first = '1;
+    stop_now = '0;
+    if (head_late)         stop_now = stop_now | waiting_due;
+    stop_now = stop_now | waiting_late;
+    if (late_due)          stop_now = stop_now | classes_to(head_class);
+    if (i_late)            stop_now = stop_now | classes_to(i_class);
+    if (d1_late)           stop_now = stop_now | classes_to(d1_class);
+    if (d2_late)           stop_now = stop_now | classes_to(d2_class);
+    if (d3_late)           stop_now = stop_now | classes_to(d3_class);
+    if (g_late)            stop_now = stop_now | classes_to(g_class);
+    if (tail_count != '0)  stop_now = stop_now | tail_classes;
+  end
+
+  // Turns with the find. A head that has not yet claimed its bank yields
+  // it to the pop found in the same cycle, whose bank arrives late. A head
+  // that stays claims its bank from the next cycle until it leaves, so pops
+  // cannot take every cycle in which a busy bank has room, which would break
+  // the visibility bound. After YIELD_AFTER such turns in a row the ingest
+  // yields one, so a bank that keeps receiving ingests still serves its pops.
+  logic [$clog2(YIELD_AFTER+1)-1:0]       first_count;
+  logic [1:0][$clog2(YIELD_AFTER+1)-1:0]  first_both;
+  logic                                   yield_turn;
+
+  assign first_count = first_both[turn_taken];
+  assign yield_turn  = first_count == ($bits(first_count))'(YIELD_AFTER);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_both <= '0;
+    end else begin
+      first_both <= {2{first_count}};
+      if (head_ready && !skid_empty) begin
+        if (yield_turn) begin
+          first_both <= '0;
+        end else begin
+          first_both[0] <= first_count + 1'b1;
+        end
+      end
     end
   end
 
-  // Bucket the find leaves alone in this cycle
-  assign hold_valid = head_valid && !head_reject;
-  assign hold_class = head_class;
-  assign hold_slot  = head_slot;
+  // Claims, stops and the held bucket reach the find from registers, one
+  // cycle after the head that raised them, because the head depends on the
+  // previous find and both in one cycle do not fit the period. A claim and a
+  // hold are kept only for a head that stays, so they never outlive it.
+  //
+  // The yield is raised for the cycle in which the count stands at
+  // YIELD_AFTER, so that exactly that cycle goes without a claim. A claim
+  // is not kept through a wait for link room, which can be long and has
+  // nothing to do with the bank.
+  logic [1:0]                     stays;
+  logic                           claim_held;
+  logic                           yield_next;
+  logic [CALENDAR_BANKS-1:0]      first_now;
+  logic [1:0][CALENDAR_BANKS-1:0] claim_both;
+  logic [1:0]                     hold_both;
+
+  assign stays      = {head_valid && !leave_taken, head_valid && !leave_free};
+  assign claim_held = ingest_first[head_bank];
+  assign yield_next = yield_turn && !(head_ready && !skid_empty);
+
+  always_comb begin
+    first_now = '0;
+    first_now[head_bank] = ((head_ready || (claim_held && link_ok)) && !yield_next) || late_due;
+    if (head_late && link_wait) begin
+      first_now = '1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claim_both <= '0;
+      hold_both  <= '0;
+      class_stop <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        claim_both[c] <= stays[c] ? first_now : '0;
+        hold_both[c]  <= stays[c] && !head_reject;
+      end
+      class_stop <= stop_now;
+    end
+  end
+
+  assign ingest_first = claim_both[turn_taken];
+  assign hold_valid   = hold_both[turn_taken];
+
+  always_ff @(posedge clk) begin
+    hold_class <= head_class;
+    hold_slot  <= head_slot;
+  end
 
   // ---------------------------------------------------------------------------
   // I issue register and delay line
   // ---------------------------------------------------------------------------
 
+  logic [1:0] i_valid_both;
+
+  assign i_valid = i_valid_both[turn_taken];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      i_valid      <= 1'b0;
+      i_valid_both <= '0;
+    end else begin
+      i_valid_both <= {leave_taken, leave_free};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       d1_valid     <= 1'b0;
       d2_valid     <= 1'b0;
       d3_valid     <= 1'b0;
@@ -531,7 +626,6 @@ module enq_pipe #(
       h_valid      <= 1'b0;
       ingest_valid <= '0;
     end else begin
-      i_valid  <= leave;
       d1_valid <= i_valid;
       d2_valid <= d1_valid;
       d3_valid <= d2_valid;
@@ -619,6 +713,18 @@ module enq_pipe #(
   // ---------------------------------------------------------------------------
 
   assign set_valid      = g_valid && !g_reject && g_set && !g_full;
+
+  // A copy of the set flag for the select, loaded from the same terms one
+  // stage earlier, so that the select's many readers have their own flop
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      set_valid_copy <= 1'b0;
+    end else begin
+      set_valid_copy <= d3_valid && !d3_reject
+                        && ((p5_ing_valid[0] && p5_ing_set[0]) || (p5_ing_valid[1] && p5_ing_set[1]))
+                        && !((p5_ing_valid[0] && p5_ing_full[0]) || (p5_ing_valid[1] && p5_ing_full[1]));
+    end
+  end
   assign set_class      = g_class;
   assign set_slot       = g_slot;
   assign set_next_class = d3_class;
@@ -660,6 +766,7 @@ module enq_pipe #(
   logic                   accept;
   logic [2:0]             line_count;
   logic [CREDIT_BITS-1:0] owed;
+  logic [1:0][CREDIT_BITS-1:0] owed_both;
   logic                   pay;
   logic [7:0]             places;
   logic [2:0]             paid;
@@ -676,6 +783,7 @@ module enq_pipe #(
 
   assign owed_free  = owed + CREDIT_BITS'(leave_free) - CREDIT_BITS'(pay);
   assign owed_taken = owed + CREDIT_BITS'(leave_taken) - CREDIT_BITS'(pay);
+  assign owed       = owed_both[turn_taken];
   assign slow       = slow_count != '0;
   assign pay        = port_enable && owed != '0 && places > 8'(ING_CREDITS) + 8'(line_count)
                       && int'(queued) < (slow ? SLOW_LIMIT : QUEUE_LIMIT) && !hold_find && !head_late;
@@ -692,11 +800,11 @@ module enq_pipe #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      owed       <= CREDIT_BITS'(ING_CREDITS);
+      owed_both  <= {2{CREDIT_BITS'(ING_CREDITS)}};
       ing_credit <= 1'b0;
       paid       <= '0;
     end else begin
-      owed       <= pop_on_head ? owed_taken : owed_free;
+      owed_both  <= {owed_taken, owed_free};
       ing_credit <= pay;
       paid       <= {paid[1:0], pay};
     end
@@ -708,9 +816,14 @@ module enq_pipe #(
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(skid_push && !(!skid_empty && leave) && skid_count == (SKID_BITS+1)'(SKID_ENTRIES)));
+      for (int c = 0; c < 2; c++) begin
+        assert (!(push_if[c] && !(!skid_empty && (c == 0 ? leave_free : leave_taken))
+                  && skid_count == (SKID_BITS+1)'(SKID_ENTRIES)));
+      end
       assert ((d3_valid && !d3_reject) == (p5_ing_valid != '0));
       assert (!(push_valid && reject_space == '0));
+      assert (turn_taken == $past(head_valid && pop_issue[head_bank]));
+      assert (set_valid_copy == set_valid);
     end
   end
 

@@ -29,7 +29,8 @@ module pop_pipe #(
   output logic                                        clear_valid,
   output logic [2:0]                                  clear_class,
   output logic [10:0]                                 clear_slot,
-  output logic [TABLE_ENTRIES-1:0]                    clear_entry,
+  output logic [63:0]                                 clear_bit,
+  output logic [TABLE_ENTRIES-1:0]                    clear_hit,
 
   input  logic [CALENDAR_BANKS-1:0]                   bank_full,
   output logic [CALENDAR_BANKS-1:0]                   bank_full_c,
@@ -40,8 +41,10 @@ module pop_pipe #(
   input  logic                                        hold_valid,
   input  logic [2:0]                                  hold_class,
   input  logic [10:0]                                 hold_slot,
+  input  logic [CALENDAR_BANKS-1:0]                   head_bank_hot,
 
   output logic [CALENDAR_BANKS-1:0]                   pop_issue,
+  output logic                                        turn_taken,
   output logic [FLIGHT-2:0]                           pop_bucket_valid,
   output logic [FLIGHT-2:0][10:0]                     pop_bucket_slot,
   output logic [FLIGHT-2:0][2:0]                      pop_bucket_class,
@@ -134,6 +137,12 @@ module pop_pipe #(
   // The usable flag is applied after the word's reduction, because the
   // retiring flags reach the find late. find_first is read only under
   // find_best, which needs find_any.
+  //
+  // The squash and the clear of the pop in F reach every bit of the six
+  // words. Each entry has its own registered copy of both flags, loaded
+  // like f_live and f_emptied, so that no single flop drives the whole find.
+  logic [TABLE_ENTRIES-1:0] find_clear;
+  logic [TABLE_ENTRIES-1:0] find_squash;
   logic [TABLE_ENTRIES-1:0][63:0] flight_mask;
   logic [TABLE_ENTRIES-1:0][63:0] find_word;
   logic [TABLE_ENTRIES-1:0]       find_any;
@@ -146,8 +155,8 @@ module pop_pipe #(
       for (int k = 0; k < FLIGHT; k++) begin
         flight_mask[e] = flight_mask[e] | (flight_hot[k][e] ? flight_slot_hot[k] : '0);
       end
-      find_word[e] = entry_word[e] & ~(f_clear && f_hot[e] ? f_slot_hot : '0)
-                                   & ~(squash_now ? '0 : flight_mask[e]);
+      find_word[e] = entry_word[e] & ~(find_clear[e] ? f_slot_hot : '0)
+                                   & ~(find_squash[e] ? '0 : flight_mask[e]);
       find_any[e]   = entry_usable[e] && find_word[e] != '0;
       find_first[e] = '0;
       for (int i = 63; i >= 0; i--) begin
@@ -273,6 +282,30 @@ module pop_pipe #(
     end
   end
 
+  // Pop found now on the bank of the skid head. Each entry's bank is matched
+  // to the head before find_best settles, and the outcome is registered
+  // here beside the find. The enqueue pipe selects its prepared next states
+  // by that register after the edge.
+  logic pop_head;
+
+  always_comb begin
+    pop_head = 1'b0;
+    for (int e = 0; e < TABLE_ENTRIES; e++) begin
+      pop_head = pop_head || (entry_issue[e] && (entry_bank[e] & head_bank_hot) != '0);
+    end
+    if (!(find_enable && request_ready && !link_starved_c)) begin
+      pop_head = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn_taken <= 1'b0;
+    end else begin
+      turn_taken <= pop_head;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ev_issue_stall <= 1'b0;
@@ -325,6 +358,7 @@ module pop_pipe #(
     if (flight_valid[FLIGHT-1]) begin
       f_slot     <= flight_slot[FLIGHT-1];
       f_slot_hot <= flight_slot_hot[FLIGHT-1];
+      clear_bit  <= flight_slot_hot[FLIGHT-1];
       f_class    <= flight_class[FLIGHT-1];
     end
   end
@@ -359,15 +393,38 @@ module pop_pipe #(
   // F flag register
   // ---------------------------------------------------------------------------
 
+  logic                     emptied_next;
+  logic                     live_next;
+  logic [TABLE_ENTRIES-1:0] hot_next;
+
+  assign emptied_next = (p5_pop_valid[0] && p5_emptied[0]) || (p5_pop_valid[1] && p5_emptied[1]);
+  assign live_next    = flight_live[FLIGHT-1] && !squash_now;
+  assign hot_next     = squash_now ? '0 : flight_hot[FLIGHT-1];
+
   always_ff @(posedge clk) begin
-    f_emptied <= (p5_pop_valid[0] && p5_emptied[0]) || (p5_pop_valid[1] && p5_emptied[1]);
+    f_emptied <= emptied_next;
     f_picked  <= p5_pop_valid != '0;
+  end
+
+  // Copies of the squash and of the clear of each entry: one set for the
+  // find, one for the select's words
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      find_clear  <= '0;
+      find_squash <= '0;
+      clear_hit   <= '0;
+    end else begin
+      for (int e = 0; e < TABLE_ENTRIES; e++) begin
+        find_clear[e]  <= live_next && emptied_next && hot_next[e];
+        find_squash[e] <= live_next && !emptied_next;
+        clear_hit[e]   <= live_next && emptied_next && hot_next[e];
+      end
+    end
   end
 
   assign clear_valid = f_clear;
   assign clear_class = f_class;
   assign clear_slot  = f_slot;
-  assign clear_entry = f_hot;
 
   // ---------------------------------------------------------------------------
   // Confirm
@@ -411,6 +468,10 @@ module pop_pipe #(
     if (rst_n) begin
       assert (!(f_live && !head_valid));
       assert (take_west == f_live);
+      assert (find_squash == {TABLE_ENTRIES{squash_now}});
+      assert (find_clear == (f_clear ? f_hot : '0));
+      assert (clear_hit == (f_clear ? f_hot : '0));
+      assert (pop_head == ((pop_issue & head_bank_hot) != '0));
       assert (!(f_live && !f_picked));
       assert ($countones(pop_issue) <= 1);
       assert (request_ready == (request_count > {4'd0, live_count}));

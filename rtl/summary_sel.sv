@@ -22,7 +22,8 @@ module summary_sel #(
   input  logic                                        clear_valid,
   input  logic [2:0]                                  clear_class,
   input  logic [10:0]                                 clear_slot,
-  input  logic [TABLE_ENTRIES-1:0]                    clear_entry,
+  input  logic [63:0]                                 clear_bit,
+  input  logic [TABLE_ENTRIES-1:0]                    clear_hit,
 
   output logic [3:0]                                  bitmap_read_valid,
   output logic [3:0][5:0]                             bitmap_read_address,
@@ -101,14 +102,12 @@ module summary_sel #(
   // ---------------------------------------------------------------------------
 
   logic [63:0] set_bit;
-  logic [63:0] clear_bit;
   logic [7:0]  set_class_bit;
   logic [31:0] set_group_bit;
 
   always_comb begin
     for (int i = 0; i < 64; i++) begin
-      set_bit[i]   = set_slot[5:0] == i;
-      clear_bit[i] = clear_slot[5:0] == i;
+      set_bit[i] = set_slot[5:0] == i;
     end
     for (int c = 0; c < 8; c++) begin
       set_class_bit[c] = set_valid && set_class == c;
@@ -243,14 +242,19 @@ module summary_sel #(
   logic [TABLE_ENTRIES-1:0][63:0]     table_word_next;
   logic [TABLE_ENTRIES-1:0][63:0]     table_due;
   logic [TABLE_ENTRIES-1:0]           table_spent;
+  logic [TABLE_ENTRIES-1:0]           word_empty;
   logic [TABLE_ENTRIES-1:0]           table_touch;
 
-  // Current-group flags of the entries, registered like the due mask
+  // Current-group flags of the entries, registered like the due mask. The
+  // find's words have their own copy, since each flag masks 64 bits there
+  // and again in the spent test.
   logic [TABLE_ENTRIES-1:0] table_current;
+  logic [TABLE_ENTRIES-1:0] find_current;
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < TABLE_ENTRIES; e++) begin
       table_current[e] <= table_group[e] == window_group;
+      find_current[e]  <= table_group[e] == window_group;
     end
   end
 
@@ -266,11 +270,18 @@ module summary_sel #(
     end
   end
 
+  // The spent and empty flags are reduced from the registered word, and
+  // the clear and set of this cycle join after the reduction. A clear
+  // empties a word whose only bit it clears, and a set in the same cycle
+  // wins over it, as in the word itself.
   always_comb begin
     for (int e = 0; e < TABLE_ENTRIES; e++) begin
+      logic [63:0] due_word;
+      logic        set_here;
+      logic        set_due;
       table_touch[e]     = 1'b0;
       table_word_next[e] = table_word[e];
-      if (clear_valid && clear_entry[e]) begin
+      if (clear_hit[e]) begin
         table_word_next[e] = table_word_next[e] & ~clear_bit;
         table_touch[e]     = 1'b1;
       end
@@ -279,7 +290,13 @@ module summary_sel #(
         table_touch[e]     = 1'b1;
       end
       table_due[e]   = table_current[e] ? due_mask : '1;
-      table_spent[e] = table_valid[e] && (table_word_next[e] & table_due[e]) == '0;
+      due_word       = table_word[e] & table_due[e];
+      set_here       = set_valid && set_match[e];
+      set_due        = !table_current[e] || due_mask[set_slot[5:0]];
+      table_spent[e] = table_valid[e] && !(set_here && set_due)
+                       && (due_word == '0 || (clear_hit[e] && (due_word & ~clear_bit) == '0));
+      word_empty[e]  = !set_here
+                       && (table_word[e] == '0 || (clear_hit[e] && (table_word[e] & ~clear_bit) == '0));
     end
   end
 
@@ -323,7 +340,7 @@ module summary_sel #(
 
   for (genvar e = 0; e < TABLE_ENTRIES; e++) begin : g_outputs
     assign entry_usable[e] = table_valid[e] && !table_retiring[e] && !held_back[e];
-    assign entry_word[e]   = table_word[e] & table_due[e];
+    assign entry_word[e]   = table_word[e] & (find_current[e] ? due_mask : '1);
     assign entry_class[e]  = table_class[e];
     assign entry_group[e]  = table_group[e];
   end
@@ -532,7 +549,6 @@ module summary_sel #(
   logic [4:0]               write_back_group;
   logic [63:0]              write_back_word;
   logic                     write_back_empty;
-  logic [TABLE_ENTRIES-1:0] word_empty;
 
   // The word and its empty flag are selected one-hot, because the spent
   // flags arrive late and the index would add a decode after them.
@@ -558,7 +574,6 @@ module summary_sel #(
     write_back_word  = '0;
     write_back_empty = 1'b0;
     for (int e = 0; e < TABLE_ENTRIES; e++) begin
-      word_empty[e]    = table_word_next[e] == '0;
       write_back_word  = write_back_word | (write_back[e] ? table_word_next[e] : '0);
       write_back_empty = write_back_empty || (write_back[e] && word_empty[e]);
     end
@@ -811,6 +826,23 @@ module summary_sel #(
         end
         default: state <= SWEEP;
       endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int e = 0; e < TABLE_ENTRIES; e++) begin
+        assert (table_spent[e] == (table_valid[e] && (table_word_next[e] & table_due[e]) == '0));
+        assert (word_empty[e] == (table_word_next[e] == '0));
+        assert (find_current[e] == table_current[e]);
+      end
+    end
+    if (rst_n && clear_valid) begin
+      assert (clear_bit == 64'd1 << clear_slot[5:0]);
     end
   end
 

@@ -230,18 +230,18 @@ module canalo_sch_tb;
   longint unsigned expected_signatures [string];
 
   initial begin
-    expected_signatures["workload"]      = 64'h25b3dd68e5b025ad;
-    expected_signatures["latency"]       = 64'h238b861a7b8ea0bd;
-    expected_signatures["core_reset"]    = 64'h336f3b96d27eb626;
-    expected_signatures["ring_reset"]    = 64'h9651145927518ef4;
-    expected_signatures["limits"]        = 64'he2b79d6fc2cf6285;
-    expected_signatures["wrap"]          = 64'he7aae787355adccb;
-    expected_signatures["same_bucket"]   = 64'h95f8a322d834702f;
-    expected_signatures["collide"]       = 64'h5f63cb1a1d1ef6b4;
-    expected_signatures["sparse"]        = 64'h497ae1d2c6669ca1;
-    expected_signatures["random,seed=1"] = 64'ha97182d26c2cb129;
-    expected_signatures["random,seed=2"] = 64'h22cfb95b0963e0bb;
-    expected_signatures["random,seed=3"] = 64'h27b9c03747cfc703;
+    expected_signatures["workload"]      = 64'hd63fdfafee3a126f;
+    expected_signatures["latency"]       = 64'h7baaa2773dbe7ede;
+    expected_signatures["core_reset"]    = 64'h40a221c7209c5e24;
+    expected_signatures["ring_reset"]    = 64'h87e5e0654820d24f;
+    expected_signatures["limits"]        = 64'h3982a51019f02ec8;
+    expected_signatures["wrap"]          = 64'haf577a6f56a96c02;
+    expected_signatures["same_bucket"]   = 64'h950dbe0b173c3f12;
+    expected_signatures["collide"]       = 64'h105ac23c66f9a951;
+    expected_signatures["sparse"]        = 64'h0559c53e13d50b8b;
+    expected_signatures["random,seed=1"] = 64'hcb241f2ddf411acf;
+    expected_signatures["random,seed=2"] = 64'h28f2ad2c16fe8dc3;
+    expected_signatures["random,seed=3"] = 64'hd71569974fda0833;
   end
 
   function automatic void sign(int code);
@@ -2402,6 +2402,8 @@ module canalo_sch_tb;
     turns_on_one_bank();
     busy_bank();
     due_busy_bank();
+    due_behind_link_wait(LINK_HOLD_HEADS, 0);
+    due_behind_link_wait(4, 1);
 
     hot_buckets(24);
     drain();
@@ -2980,6 +2982,84 @@ module canalo_sch_tb;
     if (short_rate)
       deferred_failure = $sformatf("dispatch beside a busy bank taking due ingests %0d, %0d, %0d and %0d per mille, below %0d",
                                    rates[0], rates[1], rates[2], rates[3], RATE_MIN_PERMILLE);
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Due ingest behind heads that wait for link room
+  // ---------------------------------------------------------------------------
+  // Class 6 flows of link macro 1, one per due bucket of banks 2 and up, are
+  // popped on every cycle, so pop reads hold the port of macro 1. Appends of
+  // macro 2 flows to class 0 future buckets whose tails lie in macro 1 are
+  // sent one at a time, which fills the macro 1 write buffer with tail
+  // entries without a link wait. Seven appends of macro 1 flows to such
+  // buckets then go back to back, followed by a class 7 due ingest to bank 1.
+  // The first append waits for link room for about 20 cycles and each later
+  // one waits again, so the class 7 ingest sits in the skid well past the
+  // visibility bound behind heads that are late but not due. The find runs
+  // in the first cycle of every later link wait, so a class 6 pop found
+  // there answers after the bound unless the waiting ingest's class is
+  // stopped. The case fails when the class 7 ingest is answered inside the
+  // bound, because the hazard was then not reached. A second pass puts a
+  // horizon reject between four such appends and the class 7 ingest. The
+  // reject at the head is never late, and the stop of the waiting class 7
+  // ingest must not lapse while it is there.
+  localparam int LINK_HOLD_LOAD  = 400;
+  localparam int LINK_HOLD_TAILS = 12;
+  localparam int LINK_HOLD_HEADS = 7;
+
+  task automatic due_behind_link_wait(input int heads, input int rejects);
+    int     loaded;
+    int     due_flow;
+    longint due_edge;
+    int     waited;
+
+    request_percent = 0;
+    begin_at(1023);
+    loaded = 0;
+    for (int slot = 0; slot < 1024 && loaded < LINK_HOLD_LOAD; slot++)
+      if (slot % calendar_banks > 1) begin
+        queue_flow(allocate_macro_flow(1), 6, slot);
+        loaded++;
+      end
+    for (int index = 0; index < LINK_HOLD_HEADS + LINK_HOLD_TAILS; index++)
+      queue_flow(allocate_macro_flow(1), 0, 1024 + 8 * index);
+    settle();
+
+    request_credits = -1;
+    request_matched = 1'b1;
+    request_percent = 100;
+    cycles(16);
+
+    // Tail entries
+    for (int index = 0; index < LINK_HOLD_TAILS; index++) begin
+      queue_flow(allocate_macro_flow(2), 0, 1024 + 8 * (LINK_HOLD_HEADS + index));
+      wait_ingests();
+      cycles(8);
+    end
+    cycles(6);
+
+    // Burst of appends, rejects and the due ingest
+    for (int index = 0; index < heads; index++)
+      queue_flow(allocate_macro_flow(1), 0, 1024 + 8 * index);
+    for (int index = 0; index < rejects; index++)
+      void'(push_ingest(0, 2047));
+    due_flow = allocate_macro_flow(0);
+    queue_flow(due_flow, 7, due_slot_in_bank(1, 1));
+    wait_ingests();
+    due_edge = model.accepted[due_flow];
+
+    waited = 0;
+    while (model.bucket_of[due_flow] >= 0) begin
+      cycles(1);
+      waited++;
+      if (waited > 400) fail($sformatf("class 7 flow %0d accepted at %0d was never answered", due_flow, due_edge));
+    end
+    note($sformatf("class 7 flow behind the link waits answered %0d edges after its acceptance",
+                   edge_count - 1 - due_edge));
+    if (edge_count - 1 - due_edge < longint'(VISIBILITY_CYCLES))
+      fail($sformatf("class 7 flow %0d answered %0d edges after its acceptance, inside the visibility bound, so the link waits no longer hold it",
+                     due_flow, edge_count - 1 - due_edge));
     drain();
   endtask
 
