@@ -588,6 +588,46 @@ The table lists every run that decided something.
      - 0
      - 51,343, 57%
      - port_admission.rst
+   * - place, flag copies per reader (12 threads)
+     - working tree before de6aa7f
+     - placement (ideal clocks)
+     - -253.8
+     - -47.0
+     - -10.2
+     -
+     -
+     - 50,756, 56%
+     - turn_registers.rst
+   * - place, copies and registered claims, before the prepared states (12 threads)
+     - working tree before de6aa7f
+     - placement (ideal clocks)
+     - -297.6
+     - -5.5
+     - -10.7
+     -
+     -
+     - 50,671, 56%
+     - turn_registers.rst
+   * - place, registered turn claims (12 threads)
+     - de6aa7f
+     - placement (ideal clocks)
+     - -277.0
+     - -25.9
+     - -5.8
+     -
+     -
+     - 50,859, 56%
+     - turn_registers.rst
+   * - route of the registered turn claims (12 threads, flow of de6aa7f)
+     - de6aa7f
+     - Vt-swap ECO (flow's extraction, SS)
+     - -114.2
+     - -3.9
+     - +3.3
+     - 0
+     - 0
+     - 51,579, 57%
+     - turn_registers.rst
 The sizing of the calendar banks is recorded in ``sizing.rst``, the
 re-pipelining of the core in ``rtl_timing.rst``, the testbench's mutant
 and coverage figures in ``mutants.rst`` and its runs at both bank counts in
@@ -601,5 +641,6 @@ station holds in placement and the bank ways listed cell by cell in
 release runs, the own checks on the final databases and the rebuilds in
 ``release.rst``. The mends of the ingest rate, the busy bank and the
 select order, and the route of their RTL, are in ``port_mends.rst``, and
-the full-rate enqueue, the due ingests to a busy bank and the route of the
-final RTL in ``port_admission.rst``.
+the full-rate enqueue, the due ingests to a busy bank and the route of
+that RTL in ``port_admission.rst``, and the register copies, the
+registered turn claims and their route in ``turn_registers.rst``.

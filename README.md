@@ -11,10 +11,10 @@ with a 256-bit summary in flops above them, and rejected ingests leave east
 through a 32x46 register file. Configuration and counters are reached over a
 register ring on the south edge.
 
-![Routed layout of Release 2.0 with the port mends, commit 35fa384](runs/canalo_sch_layout.png)
+![Routed layout of Release 2.0 with the registered turn claims, commit de6aa7f](runs/canalo_sch_layout.png)
 
-The RTL in this repository is **Release 2.0 with the port mends, routed and
-not signed off**. It is the registered-crossing pipeline of sections 3 and
+The RTL in this repository is **Release 2.0 with the port mends and the
+registered turn claims, routed and not signed off**. It is the registered-crossing pipeline of sections 3 and
 4 of `doc/plan.rst`, in which every long bus runs as wire between
 registers, each port's ready comes from a credit counter at the port, and
 the dispatch latency is 9 cycles. Commits aff5c21 to 9d15350 mend four
@@ -30,23 +30,29 @@ two ingests while its head's bank is slow, a late due ingest stops only the
 pops of its class and below and those of its bank, a new flow's link word
 meeting an idle port takes no buffer entry, and the head waits on the
 bitmap port only for a repeated hold of its own macro
-(`runs/port_admission.rst`). The RTL passes the sign-off bench (24 of 24
-runs at 8 and 4 banks), mutant and coverage checks and its own proofs.
+(`runs/port_admission.rst`). Commit de6aa7f takes the skid head out of the
+find's cycle: the bank claims, class stops and held bucket of the head
+reach the find from registers one cycle later, every enqueue register that
+depends on the pop found in the cycle holds two prepared next states, and
+the flags read by the find and the select across the centre have their own
+registers per reader. A due ingest that has waited `AGE_LIMIT` cycles now
+stops its classes wherever it waits, which mends a visibility miss behind a
+horizon reject at the skid head (`runs/turn_registers.rst`). The RTL passes
+the sign-off bench (24 of 24 runs at 8 and 4 banks), mutant and coverage
+checks and its own proofs.
 
-The routed database is that of the RTL of commit 35fa384, built by the
-flow of commit 24cd984 from an empty build folder at 12 threads in 2 hours
-52 minutes, with no global-route overflow and no router violation.
-Its whole `signoff run` in both modes (SIGNOFF FAIL, 24 checks passed, 5 not
-applicable) passes hold, DRC, LVS, equivalence, the gate-level bench,
-crossings, the grid, power and the static IR drop (2.82%, an estimate), and
-fails setup by 300.8 ps at SS (1,553 of 25,773 endpoints), the size check
-(89,600 cells against a bar of 87,000) and the record (see Open). Its `rtl`
-check failed on three constant registers that synthesis names after other
-nets; with them listed in `signoff/canalo_sch.toml`, the check run alone
-on the same database passes, and its `goals` check failed only on a stale
-pending row, now removed. The port-register clocks of the dispatch groups
-and the bus report fail on this route. The picture above is of that database
-(`runs/port_admission.rst`, section "Route of commit 35fa384").
+The routed database is that of the RTL of commit de6aa7f, built by the
+flow of the same commit from a new synthesis at 12 threads in 2 hours 34
+minutes, with no global-route overflow and no router violation. Its whole
+`signoff run` in both modes fails setup by 114.2 ps at SS on 79 of 26,065
+endpoints (3.9 ns in all; +128.6 ps at TT, hold +3.3 ps at FF) and the
+size check (92,822 cells against a bar of 87,000), and passes equivalence,
+the rtl check, the gate-level bench, crossings, DRC, LVS, the grid, the
+electrical checks and the corners; the figures of the remaining checks are
+in `runs/turn_registers.rst`. The route of commit 35fa384 failed setup by
+300.8 ps on 1,553 endpoints. The port-register clocks now pass in every
+group; the bus report fails 118 of its 156 lines. The picture above is of
+that database.
 
 The last signed-off figures are those of **Release 1.1** (flow of commit
 0d010d8 on the RTL of commit 937c4db), which is released and not signed
