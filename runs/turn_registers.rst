@@ -138,7 +138,73 @@ to the class of the pop in R (-114.2 ps), and the next runs from
 ``turn_taken`` through the skid head and its ready test to the late mark of
 the I stage (``i_late_both``, -106.0 ps).
 
+Sign-off
+========
+
+The whole sign-off run of this database (``signoff run
+signoff/canalo_sch.toml -j 12``, both modes, 58 minutes, own checks at 2
+threads beside it) reads SIGNOFF OPEN,
+26 passed, open size, slack and record, and 5 not applicable.
+
+::
+
+   OPEN  slack   35 of 36 items passed
+         fail setup/func/SS: -0.11422 ns (at least 0), u_pop_pipe.flight_hot[15]$_SDFF_PP0_/QN
+         to pop_bucket_class[2]$_DFF_P_/D; 79 of 26065 endpoints miss, by 3.881 ns in all
+   SIGNOFF OPEN canalo_sch (not signed off): 26 passed; open: size, slack, record
+
+The table compares it with the run of commit 35fa384.
+
+=================================  ======================  ======================
+Check                              35fa384                 de6aa7f
+=================================  ======================  ======================
+Setup, func, SS (ps)               -300.8                  -114.2
+Failing endpoints, total (ns)      1,553, -168.5           79, -3.9
+Setup at TT, FF, shift SS (ps)     +6.0, +170.0, +890.6    +128.6, +222.2, +882.8
+Hold, FF and SS (ps)               +3.3, +18.5             +3.3, +20.8
+Size (logic cells)                 89,600                  92,822
+rtl                                fail (3 constants)      pass, 7 of 7
+goals                              fail (stale row)        pass, 8 of 8
+Power at TT, workload (mW)         113.0                   113.3
+Static IR drop, VSS and VDD        2.82%, 2.71%            2.82%, 2.71%
+DRC windows, LVS                   190 of 950, pass        190 of 950, pass
+=================================  ======================  ======================
+
+Slack, power and drop rest on the typical-only SRAM views and are
+estimates. The 79 failing endpoints fall in two groups. The find's own
+cycle, from ``flight_hot``, the table words and the due mask to the
+registers of the pop in R and to a bank's command register, holds the worst
+(27 endpoints, -114.2 ps). From ``turn_taken`` through the skid head and
+its ready test to the prepared claims, late marks and the banks' ingest
+commands come 46 (-106.0 ps to ``i_late_both``, -92.5 ps to the 16 claim
+registers). The other 6 miss by 18 ps or less, from a bitmap bank's set
+register and the select's current-group flags.
+
+Own checks on this database passed with their bad inputs: the floorplan,
+the SLVT share (12.5%), the four-state reset simulation, the scan shift
+through every chain, the GDS wires, the views and their timing check, and
+the port-register clocks, whose dispatch groups now stand 29.6 ps from the
+mean register arrival at SS (32.8 and 33.8 ps on the route of commit
+35fa384), with the ingest group at 29.9 ps. The bus report fails 118 of its
+156 lines, and its bad-input test fails as before.
+
+Next
+====
+
+Both remaining groups come from the split of the centre logic: the find is
+placed in the south rows and the enqueue pipe in the north rows, with the
+macro band between them. Computing the skid head's ready test and claims
+for both outcomes of ``turn_taken`` and selecting them last would leave the
+crossing only ahead of a final select. The find's own cycle needs its
+in-flight masks closer to the table words or one level less between them.
+A placement that holds the find, the skid and the select in one region was
+not tried on this floorplan, where region fences stopped legalization
+before.
+
 Not done
 ========
+
+* The summary select proof ran on this RTL (both tasks pass) and the held
+  margin proof was not run again, since ``cal_bank`` did not change.
 
 * The 4-bank build and the formal miters were not part of the review.

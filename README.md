@@ -44,15 +44,16 @@ checks and its own proofs.
 The routed database is that of the RTL of commit de6aa7f, built by the
 flow of the same commit from a new synthesis at 12 threads in 2 hours 34
 minutes, with no global-route overflow and no router violation. Its whole
-`signoff run` in both modes fails setup by 114.2 ps at SS on 79 of 26,065
-endpoints (3.9 ns in all; +128.6 ps at TT, hold +3.3 ps at FF) and the
-size check (92,822 cells against a bar of 87,000), and passes equivalence,
-the rtl check, the gate-level bench, crossings, DRC, LVS, the grid, the
-electrical checks and the corners; the figures of the remaining checks are
-in `runs/turn_registers.rst`. The route of commit 35fa384 failed setup by
-300.8 ps on 1,553 endpoints. The port-register clocks now pass in every
-group; the bus report fails 118 of its 156 lines. The picture above is of
-that database.
+`signoff run` in both modes reads SIGNOFF OPEN, 26 checks passed and 5 not
+applicable. Open are setup, by 114.2 ps at SS on 79 of 26,065 endpoints
+(3.9 ns in all; +128.6 ps at TT, hold +3.3 ps at FF), the size check
+(92,822 cells against a bar of 87,000) and the record (see Open). It passes
+equivalence, the rtl check, the gate-level bench, crossings, DRC, LVS, the
+grid, power and the static IR drop (2.82%, an estimate), and the goals. The
+route of commit 35fa384 failed setup by 300.8 ps on 1,553 endpoints. The
+port-register clocks now pass in every group, and the bus report fails 118
+of its 156 lines. The picture above is of that database
+(`runs/turn_registers.rst`).
 
 The last signed-off figures are those of **Release 1.1** (flow of commit
 0d010d8 on the RTL of commit 937c4db), which is released and not signed
@@ -68,32 +69,32 @@ stand in `signoff/pending` and under Status below.
 
 Each figure names the run that made it. Figures that rest on the
 typical-only SRAM timing views are estimates. Rows marked 2.0 are of the
-RTL in this repository and of its route (commit 35fa384), rows marked 1.1
+RTL in this repository and of its route (commit de6aa7f), rows marked 1.1
 of the released database.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | 2.0: -300.8 ps at sign-off (func, SS), 1,553 of 25,773 endpoints, TNS -168.5 ns; +6.0 ps at TT; not met. 1.1: +7.6 ps at sign-off (func, SS; shift +913.1 ps). Estimates: typical-only SRAM views | 2.0: `signoff run` on the route of commit 35fa384 (`runs/port_admission.rst`); 1.1: `make signoff` at commit 0d010d8 (`runs/release.rst`, sections 8 and 9) |
-| Hold, SS and FF | no violation | 2.0: +3.3 ps at FF (both modes), +18.5 ps at SS. 1.1: +6.2 ps at sign-off (FF, both modes) | 2.0: the same sign-off run; 1.1: recorded sign-off run (`runs/release.rst`, section 8) |
-| Dispatch latency, request to response pins | at most 9 cycles | 2.0: 9 cycles. 1.1: 6 cycles | 2.0: sign-off bench `test=latency`, commit 35fa384 |
-| Workload dispatch rate, 8 banks | at least 900 per mille | 2.0: 944 per mille. 1.1: 954 | 2.0: sign-off bench `test=workload`, commit 35fa384 |
-| Workload dispatch rate, 4 banks | at least 800 per mille | 2.0: 910 per mille. 1.1: 922 | 2.0: bench build at 4 banks (assertions on), commit 35fa384 |
-| One enqueue per cycle when banks differ (full-rate run, ingests) | at least 1000 per mille | 2.0: 1000 per mille at 8 and at 4 banks | sign-off bench `test=workload`, and the 4-bank build, commit 35fa384 |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | 2.0: -114.2 ps at sign-off (func, SS), 79 of 26,065 endpoints, TNS -3.9 ns; +128.6 ps at TT; not met (commit 35fa384: -300.8 ps on 1,553 endpoints). 1.1: +7.6 ps at sign-off (func, SS; shift +913.1 ps). Estimates: typical-only SRAM views | 2.0: `signoff run` on the route of commit de6aa7f (`runs/turn_registers.rst`); 1.1: `make signoff` at commit 0d010d8 (`runs/release.rst`, sections 8 and 9) |
+| Hold, SS and FF | no violation | 2.0: +3.3 ps at FF (both modes), +20.8 ps at SS. 1.1: +6.2 ps at sign-off (FF, both modes) | 2.0: the same sign-off run; 1.1: recorded sign-off run (`runs/release.rst`, section 8) |
+| Dispatch latency, request to response pins | at most 9 cycles | 2.0: 9 cycles. 1.1: 6 cycles | 2.0: sign-off bench `test=latency`, commit de6aa7f |
+| Workload dispatch rate, 8 banks | at least 900 per mille | 2.0: 944 per mille. 1.1: 954 | 2.0: sign-off bench `test=workload`, commit de6aa7f |
+| Workload dispatch rate, 4 banks | at least 800 per mille | 2.0: 920 per mille. 1.1: 922 | 2.0: bench build at 4 banks (assertions on), commit de6aa7f |
+| One enqueue per cycle when banks differ (full-rate run, ingests) | at least 1000 per mille | 2.0: 1000 per mille at 8 and at 4 banks | sign-off bench `test=workload`, and the 4-bank build, commit de6aa7f |
 | One dispatch per cycle when banks differ (full-rate run, dispatches) | at least 1000 per mille | 2.0: 1000 per mille at 8 and at 4 banks | the same runs |
-| Ingests held on every cycle, each to the next bank | one per cycle | 2.0: 1000 per mille at 8 and 4 banks | sign-off bench `test=sparse`, commit 35fa384 |
-| Dispatch beside a bank that takes ingests on every cycle, and on half | about one per cycle, at least 900 per mille | 2.0: 1000 and 1000 per mille at 8 and 4 banks, also with half or one in eight of the ingests due (four variants, 1000 each) | sign-off bench `test=collide`, commit 35fa384 |
+| Ingests held on every cycle, each to the next bank | one per cycle | 2.0: 1000 per mille at 8 and 4 banks | sign-off bench `test=sparse`, commit de6aa7f |
+| Dispatch beside a bank that takes ingests on every cycle, and on half | about one per cycle, at least 900 per mille | 2.0: 1000 and 1000 per mille at 8 and 4 banks, also with half or one in eight of the ingests due (four variants, 1000 each) | sign-off bench `test=collide`, commit de6aa7f |
 | Same bucket, 20 pops | none stated | 2.0: 96 cycles. 1.1: 58 | sign-off bench `test=same_bucket` |
 | Sparse due traffic (one flow per group) | none stated | 2.0: 751 per mille. 1.1: 1000 | sign-off bench `test=sparse` |
-| Summary select and its update | one cycle | one cycle in the RTL, proved equivalent to the select of commit cb16d06 with the mends of `formal/summary_sel_mends.patch` | `make proof-summary-sel` on commit d71ef0c (the select has not changed since) |
-| Cells | 58,000 planned (first estimate about 48,000) | 2.0: 89,600 logic cells (101,743 standard cells); the size check fails at its bar of 87,000. 1.1: 57,845 (65,292) | 2.0: the sign-off run's size check, commit 35fa384 |
-| SLVT share | at most 28% of cells | 2.0: 10.2% on the final database of commit 35fa384. 1.1: 10.8% on the final database | `make check-slvt` (2.0: `runs/port_admission.rst`; 1.1: `runs/release.rst`, section 9) |
+| Summary select and its update | one cycle | one cycle in the RTL, proved equivalent to the select of commit cb16d06 with the mends of `formal/summary_sel_mends.patch` | `make proof-summary-sel` on the RTL of commit de6aa7f |
+| Cells | 58,000 planned (first estimate about 48,000) | 2.0: 92,822 logic cells (105,311 standard cells); the size check fails at its bar of 87,000. 1.1: 57,845 (65,292) | 2.0: the sign-off run's size check, commit de6aa7f |
+| SLVT share | at most 28% of cells | 2.0: 12.5% on the final database of commit de6aa7f. 1.1: 10.8% on the final database | `make check-slvt` (2.0: `runs/turn_registers.rst`; 1.1: `runs/release.rst`, section 9) |
 | Outline | 3:2 from 48% utilization | 370.656 x 247.320 um, frozen | floorplan log, commit cb16d06 |
-| Static IR drop | at most 3% per rail | 2.0: 2.82% (19.8 mV) on VSS, 2.71% on VDD. 1.1: 2.81% on VSS, 2.69% on VDD. Estimates: macro power from the macros' Liberty plus the per-macro figures of the limits | 2.0: the sign-off run of commit 35fa384; 1.1: recorded sign-off run (`runs/release.rst`, section 9) |
-| DRC and LVS | no class beyond a stock block's | 2.0: DRC 3 of 3 and LVS 7 of 7 items pass, 0 router violations, deck on 190 of the 950 windows. 1.1: DRC and LVS pass, 491 of 950 windows in all | 2.0: the sign-off run of commit 35fa384; 1.1: `runs/release.rst`, sections 9 to 11 |
-| Port-register clock skew (own limit, 30 ps) | at most 30 ps from the mean | 2.0: fails on the route of commit 35fa384 in the two dispatch groups at SS only, 32.8 and 33.8 ps ahead of the mean (skew inside them 2.2 and 6.8 ps); every group passes at FF. 1.1: widest 23.3 ps | `make check-port-clock` (2.0: `runs/port_admission.rst`; 1.1: `runs/release.rst`, section 9) |
-| Bus lengths against the bus plan (own limit) | plan + 25% + 40 um | 2.0: 117 of 156 lines over on the route of commit 35fa384 (116 on the first route, commit 34f7bc8). 1.1: 29 of 34 routed segments over, every one with positive slack | 2.0: `make check-bus` (`runs/port_admission.rst`); 1.1: `make check-bus` (`runs/bus_report.rst`) |
-| Testbench mutants | 85% of 30, 70% of 20 | 2.0: 30 of 30, 18 of 20; the survivors are the g_slot enable, proved to change no output (`make proof-enq-result`), and the ring node term of `runs/mutants.rst` | the sign-off run of commit 35fa384 |
-| Coverage | 90% of lines and branches | 2.0: 99.9%, 99.5% | the sign-off run of commit 35fa384 |
+| Static IR drop | at most 3% per rail | 2.0: 2.82% (19.7 mV) on VSS, 2.71% on VDD. 1.1: 2.81% on VSS, 2.69% on VDD. Estimates: macro power from the macros' Liberty plus the per-macro figures of the limits | 2.0: the sign-off run of commit de6aa7f; 1.1: recorded sign-off run (`runs/release.rst`, section 9) |
+| DRC and LVS | no class beyond a stock block's | 2.0: DRC 3 of 3 and LVS 7 of 7 items pass, 0 router violations, deck on 190 of the 950 windows. 1.1: DRC and LVS pass, 491 of 950 windows in all | 2.0: the sign-off run of commit de6aa7f; 1.1: `runs/release.rst`, sections 9 to 11 |
+| Port-register clock skew (own limit, 30 ps) | at most 30 ps from the mean | 2.0: passes on the route of commit de6aa7f, widest 29.9 ps from the mean at SS (ingest group; dispatch groups 29.6 ps, skew inside them 2.2 and 2.0 ps), 23.8 ps at FF. 1.1: widest 23.3 ps | `make check-port-clock` (2.0: `runs/turn_registers.rst`; 1.1: `runs/release.rst`, section 9) |
+| Bus lengths against the bus plan (own limit) | plan + 25% + 40 um | 2.0: 118 of 156 lines over on the route of commit de6aa7f (117 on that of commit 35fa384). 1.1: 29 of 34 routed segments over, every one with positive slack | 2.0: `make check-bus` (`runs/turn_registers.rst`); 1.1: `make check-bus` (`runs/bus_report.rst`) |
+| Testbench mutants | 85% of 30, 70% of 20 | 2.0: 30 of 30, 18 of 20; the survivors are the g_slot enable, proved to change no output (`make proof-enq-result`), and the ring node term of `runs/mutants.rst` | the sign-off run of commit de6aa7f |
+| Coverage | 90% of lines and branches | 2.0: 99.9%, 99.7% | the sign-off run of commit de6aa7f |
 
 ## Status
 
@@ -101,8 +102,8 @@ Closed:
 - RTL of Release 2.0 at full size, with the 17 macros and the project's own
   overwrite models of the four macro types. The summary select is that of
   commit 937c4db, proved cycle-equivalent to the frozen select of commit
-  cb16d06 (`make proof-summary-sel`, both tasks pass, in 27 minutes at
-  two solver threads on commit d71ef0c).
+  cb16d06 (`make proof-summary-sel`, both tasks pass at two solver threads
+  on the RTL of commit de6aa7f).
   The held-bucket margin of a calendar bank is proved at 8 and 4 banks
   (`make proof-held-margin`).
 - Self-checking testbench (12 runs, with the Release 2.0 cases and those
@@ -146,53 +147,43 @@ Closed:
   (`make proof-enq-result`).
 
 Open:
-- Release 2.0 with the port mends is routed and not signed off. The whole
-  `signoff run` of the route of commit 35fa384 reads SIGNOFF FAIL, 24
-  passed: open are setup -300.8 ps at SS (1,553 of 25,773 endpoints, 168.5
-  ns in all; +6.0 ps at TT), size and the record (Release 2.0 is not
-  recorded), each in `signoff/pending`. Its `rtl` check failed because
-  three constant registers of the RTL have no partner in the netlist; they
-  are now listed under `[[retimed]]` with their reason, and the check run
-  alone on the same database passes, with 1,109 of 37,229 compare points
-  resting on random cycles. Its `goals` check failed only on the pending
-  row of the full-rate ingest goal, which the goal now meets; the row is
-  removed. The whole run was not repeated with either change.
-  The worst path runs from the pop pipe's F flag through the select's
-  write-back to the bitmap write data. At placement, 524 failing endpoints
-  start at the enqueue pipe's G valid flag, and the worst ends at the skid
-  head's pointers, which select between two prepared next states by the
-  pop that the find issues in the same cycle; one side of that loop must
-  come from a register, which changes the turns between ingests and pops.
-  Flags that the find, the select and logic far from them read in the same
-  cycle are placed between their readers. A copy of `f_live` for the west
-  readers halved the total negative slack at placement once; copies of
-  the set flag and the waiting classes, placed at another thread count,
-  did not decide (`runs/port_admission.rst`). The tree stage repairs hold
-  only (see the tool faults below). With `PLACE_REGIONS=1`, legalization
-  in the region fences stops with DPL-0017 on the current floorplan, so
-  the holds are off by default.
-- Own checks on the route of commit 35fa384: the floorplan check, the SLVT
-  share (10.2%), the scan shift through every chain, the four-state reset
-  simulation on the flow's synthesis, the GDS wires, the views and their
-  timing check against the block, and the bad-input test of each pass. The
-  port-register clocks fail in the two dispatch groups at SS only, 32.8 and
-  33.8 ps ahead of the mean register arrival against 30 ps: the tree stage
-  left that branch 13.8 ps behind the centre by its own estimate, and
-  routed wire at SS moves it about 47 ps. The bus report fails 117 of its
-  156 lines. The summary select and held-margin proofs were not run again,
-  since neither unit changed; the enqueue result proof passes on this RTL.
+- Release 2.0 with the registered turn claims is routed and not signed
+  off. The whole `signoff run` of the route of commit de6aa7f fails setup
+  by 114.2 ps at SS (79 of 26,065 endpoints, 3.9 ns in all; +128.6 ps at
+  TT) and the size check, and the record is open (Release 2.0 is not
+  recorded), each in `signoff/pending`. Two groups of paths remain. One is
+  the find's own cycle, from the in-flight one-hot entries and the table
+  words through the find to the pop in R and to a bank's command register.
+  The other starts at `turn_taken`, the find's register of whether its pop
+  took the skid head's bank: the find sits in the south rows and the
+  enqueue pipe in the north rows, so that select crosses the macro band
+  before the skid head, its ready test and the claim it raises. Computing
+  the head's ready test for both outcomes and selecting late, and a
+  placement that keeps the find and the skid together, were not tried
+  (`runs/turn_registers.rst`). The tree stage repairs hold only (see the
+  tool faults below). With `PLACE_REGIONS=1`, legalization in the region
+  fences stops with DPL-0017 on the current floorplan, so the holds are
+  off by default.
+- Own checks on the route of commit de6aa7f: the floorplan check, the SLVT
+  share (12.5%), the scan shift through every chain, the four-state reset
+  simulation on the flow's synthesis, the port-register clocks (widest
+  29.9 ps from the mean at SS), the GDS wires, the views and their timing
+  check against the block, and the bad-input test of each pass. The bus
+  report fails 118 of its 156 lines.
 - The bus report's bad-input test (`make check-bus-test`) fails on the
-  first route of Release 2.0 and on the routes of commits d71ef0c and 35fa384: the
+  first route of Release 2.0 and on the routes of commits d71ef0c, 35fa384 and de6aa7f: the
   register cut into the way of bank 2 is rejected, but the line naming it is not printed, because the report
   lists the first ten logic cells of a way and that way passes 30. The
   test stays in, listed here.
-- CI: a dry run of commit 35fa384 from a clean clone with an empty `HOME`
-  passed 16 of 16 steps at `CI_THREADS=3`, beside a layout run.
+- CI: a dry run of commit de6aa7f from a clean clone with an empty `HOME`
+  passed 16 of 16 steps at `CI_THREADS=3` in 16 minutes, beside a layout
+  run.
 - The planned cell count of the locked limits, 58,000, no longer describes
-  the design: Release 2.0 synthesizes to 89,600 logic cells at commit
-  35fa384 (the held buckets and link write buffers of the registered
-  crossings added about 25,000, and the 12-entry link buffers another
-  6,600), over the size check's bar of 87,000. With the direct link write
+  the design: Release 2.0 synthesizes to 92,822 logic cells at commit
+  de6aa7f (the held buckets and link write buffers of the registered
+  crossings added about 25,000, the 12-entry link buffers another 6,600,
+  and the register copies and prepared next states of commit de6aa7f about
+  3,200), over the size check's bar of 87,000. With the direct link write
   of that commit, 10 entries give 995 ingests per mille and 8 give 914,
   because the claims of six ingests in flight do not depend on the
   buffer's fill (scratch copies, `runs/port_admission.rst`, section Size).
