@@ -711,13 +711,13 @@ design.
      - RTL (section 4)
    * - Turns at a bank
      - an ingest that lost its bank to a pop marks the bank waiting, and the find leaves it alone in the next cycle
-     - a waiting skid head goes first, and leaves one turn to the find after 7 turns
+     - a skid head that stays claims its bank from the next cycle until it leaves, except through a wait for link room, and leaves one turn to the find after 7 turns taken first
    * - Ingest behind a pop of its bucket
      - pop in R to F
      - pop in R, C or O
    * - Late ingests
      - none
-     - a due skid head that has waited 7 cycles stops the pops of its class and below, and those of its bank, until its set, plus 10 cycles after a set into an empty bucket
+     - a due ingest that has waited 7 cycles, at the skid head or behind it, stops the pops of its class and below from the next cycle, and a due head also those of its bank, until its set, plus 10 cycles after a set into an empty bucket
    * - Ingest credits
      - held back for reject space only
      - also held back while 5 ingests wait in X and the skid, while 2 wait in the 8 cycles after the head found its bank full, and while a late ingest waits or stops the find
