@@ -16,7 +16,8 @@ the two Murphi models were written, which are described in the Canalo-SCH
 Specification and Physical Plan, sections 5 and 6. The design was then built
 with a different scheduling core, and its changes are reviewed in section 2.
 The registered-crossing pipeline of Release 2.0 is reviewed in section 3,
-and the registered turn claims in section 4.
+the registered turn claims in section 4, and the group stops and link port
+order in section 5.
 Covering tests are runs of the testbench ``tb/canalo_sch_tb.sv``
 (``+test=NAME``), and a case marked planned is not yet in its run.
 
@@ -339,7 +340,7 @@ The findings and their coverage are listed below.
    * - R15
      - A class 7 ingest to bank b while class 7 pops run back to back on b, with the table full of settled groups, reached the select too late for the 32-cycle bound
      - medium
-     - A skid head that has waited goes ahead of the pops on its bank and leaves them one turn after 7. A due skid head that has waited 7 cycles stops the pops of its class and the lower classes, and every pop on its bank, until its set, and 10 cycles more after a set into an empty bucket. Ingest credits (8) are held back while 5 ingests wait, and while 2 wait in the 8 cycles after the head found its bank full. Horizon rejects do not hold the skid, and the find waits for the bucket of the skid head. The delay is derived in section 4.10 of the plan
+     - A skid head that has waited goes ahead of the pops on its bank and leaves them one turn after 7. A due skid head that has waited 7 cycles stops the pops that rank below its bucket (the lower classes, and its class from its group on), and every pop on its bank, until its set, and 10 cycles more after a set into an empty bucket. Ingest credits (8) are held back while 5 ingests wait, and while 2 wait in the 8 cycles after the head found its bank full. Horizon rejects do not hold the skid, and the find waits for the bucket of the skid head. The delay is derived in section 4.10 of the plan
      - cases ``turns_on_one_bank`` and ``due_busy_bank`` in test=collide, visibility check of every run, Murphi visibility model
    * - R16
      - Two full-bucket rejects to different banks left out of acceptance order when the first lost its port to a pop
@@ -430,6 +431,56 @@ last lower pop answers at 16, a late head followed by another late head,
 the due flag set by ``now_slot`` while an ingest waits, a head that loses a
 bounded number of turns, and the register copies of the same change. The
 4-bank build and the formal miters were not part of the review.
+
+Group Stops and Link Port Order
+===============================
+
+Two changes were reviewed by a reader who had no part in them, with the
+RTL, the plan and the datasheet, working cases through them cycle by cycle
+and trying them on the testbench and on the link port alone. The stop of a
+late due ingest now covers only the buckets that rank below it (plan,
+section 4.5), and the link port writes a buffered entry ahead of an old
+tail's read and writes a new word at once on any idle port (section 4.7).
+The findings and their coverage are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 32 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - One link port with a pop read on every even cycle and a new word on every even cycle. Each idle cycle writes the previous new word, so an old tail's read never takes the port, and its entry stays taken, lowering the free count that the claims see. Over random traffic an old tail's entry waited up to 158 cycles, against 16 with the old order
+     - low
+     - An old tail's read that has lost three free port cycles to writes goes ahead of the next write (``fill_lost``)
+     - full-rate case in test=workload, test=collide
+   * - L2
+     - The datasheet and the plan still gave the stop of the lower classes whole and the old port order
+     - low
+     - Datasheet section 4, plan sections 4.5, 4.7 and 4.10 and the review row R15 corrected
+     - none, text only
+   * - L3
+     - The Murphi bank model gave the old port order and had no direct write of a new word, so its link runs did not describe the RTL
+     - low
+     - The model's port schedule follows the RTL, with the direct write and the three-cycle limit of L1
+     - ``make model``
+
+The reader also worked the following through and found them sound: the
+modulo-32 group compare, because the table is fetched only while the find
+runs and holds only the 16 due groups, a move or jump of ``now_slot`` and a
+stop group that leaves the window, two late ingests of one class in
+different groups, a tail in another group, the hand-over of the stop from
+the skid through I to G to the tail, a direct write against a buffered
+write to the same address, a flow ingested again while an entry of its
+previous list is still buffered, and forwarding to a pop read. A testbench
+monitor counted 34 to 125 pops per run from older groups of a stopped class
+and 0 to 320 direct writes into a non-empty buffer. A random test of one
+link port against a word model checked about 270,000 pop reads without a
+mismatch. The 4-bank build, the formal miters and the timing of the new
+direct-write compare were not part of the review.
 
 Cases Found Sound
 =================

@@ -249,13 +249,16 @@ This delay lies inside the bound. The classification of an ingest
 
 An ingest that has waited 7 cycles to be issued to its bank holds the
 payment of ingest credits back until it is issued (section 3.1). If its slot
-is due, it also pauses the selection of new responses of its own class and
-of every lower class, and of any class from its own bank, until it has been
-added to its bucket or rejected, and for 10 cycles more when it was added to
-an empty bucket. While it waits to be issued, due or not, the pause also
-covers the classes of the due ingests accepted after it. This keeps lower
-flows from passing it when its wait approaches the bound, while flows of
-higher classes, which rank above it, are still selected.
+is due, it also pauses the selection of new responses that rank below its
+bucket, and of any class from its own bank, until it has been added to its
+bucket or rejected, and for 10 cycles more when it was added to an empty
+bucket. The paused buckets are those of every lower class and those of its
+own class from its 64-slot group on. While such ingests lie in more than one
+group, their classes are paused whole. While it waits to be issued, due or
+not, the pause also covers the due ingests accepted after it. This keeps
+lower flows from passing it when its wait approaches the bound, while flows
+that rank above it, of higher classes or of older groups of its class, are
+still selected.
 
 The bound of 32 cycles is the figure for verification, and the testbench
 checks every response against it. The delay of the design is derived in the

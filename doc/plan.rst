@@ -366,13 +366,18 @@ I valid flag) is held as two prepared next states, of which
 ``turn_taken`` selects one after the edge.
 
 A skid head that has waited ``AGE_LIMIT`` (7) cycles since X is late. A late
-ingest whose slot is due stops the find for its own class and every lower
-class (``class_stop``), and for every class on its own bank, so that no pop
-that ranks below it issues. Pops of higher classes rank above it and go on,
-so due ingests queued for one slow bank do not stop the dispatch of the other
-banks. The stop lasts until the ingest reaches G, and for ``LATE_TAIL`` (10)
-cycles more when its set went into an empty bucket. A new tail restarts the
-count and keeps the classes of the tail still running. While a late head
+ingest whose slot is due stops the find for the buckets that rank below it,
+and for every class on its own bank. These are every lower class
+(``class_stop``) and the ingest's own class from the ingest's group on
+(``group_stop`` and ``stop_group``). Pops of higher classes and of older
+groups of its class rank above it and go on, so due ingests queued for one
+slow bank do not stop the dispatch of the other banks. When the late
+ingests lie in more than one group, their classes are stopped whole. The
+find compares a table entry's group with ``stop_group`` modulo 32, which is
+exact because the table holds only the 16 due groups. The stop lasts until
+the ingest reaches G, and for ``LATE_TAIL`` (10) cycles more when its set
+went into an empty bucket. A new tail restarts the count and keeps the stop
+of the tail still running. While a late head
 waits, due or not, the classes of the due ingests behind it in X and the
 skid are stopped too, because they cannot issue before it. A due ingest that
 has waited ``AGE_LIMIT`` cycles anywhere in the skid stops its classes as
@@ -465,10 +470,13 @@ channel. Ingest writes wait in a write buffer of ``LINK_ENTRIES`` (12)
 entries per macro, and a write to a word that already has an entry is merged
 into it. A pop read of a word with a write pending takes the pending value.
 An entry for an old tail has no handle yet, so its word is read and written
-back with the new next pointer. The pop read takes the port first, then the
-read of an old tail's word, then a write. A new flow's word that meets an
-empty buffer and an idle port is written in the cycle after L and takes no
-entry, which keeps the entries for words that wait behind pop reads. When pop reads have kept a buffer
+back with the new next pointer. The pop read takes the port first, then a
+write, which frees an entry, then the read of an old tail's word. An old
+tail's read that has lost three free port cycles to writes goes ahead of the
+next write, so a steady stream of writes cannot hold its entry. A new flow's
+word that meets an idle port is written in the cycle after L and takes no
+entry, unless an entry holds its address, in which case it is merged. This
+keeps the entries for words that wait behind pop reads. When pop reads have kept a buffer
 waiting for three cycles in a row, a registered starved flag, which the
 centre registers again, pauses the find so that the port frees up. The pause
 applies only while the skid head waits for link room (a registered flag from
@@ -598,13 +606,13 @@ bounded by the stage counts, and the late-ingest stop of section 4.5 takes
 their place. With w at most 6 the last lower response is at 20 with the
 group in the table and at 29 outside it. When w reaches ``AGE_LIMIT`` (7),
 the ingest turns late in cycle (8, 9), and the registered stop reaches the
-find in cycle (9, 10) for its class and the lower classes, so the last lower
+find in cycle (9, 10) for the buckets that rank below it, so the last lower
 pop found before the stop answers at 16. The stop lasts until the
 ingest reaches G, and for ``LATE_TAIL`` (10) cycles after a set into an
 empty bucket, which is meant to cover the fetch of its group until the
 select has counted ``INVERSION_LIMIT`` cycles and holds the lower entries
 back. A due ingest behind a late head is not covered by the head's stop,
-which reaches only the head's class and below, and nothing when the head
+which reaches only the buckets below the head, and nothing when the head
 is not due. While the head is late, the classes of the due ingests waiting
 behind it are stopped as well, and a due ingest that has itself waited
 ``AGE_LIMIT`` cycles stops its classes whatever the head is. ``link_wait``
@@ -632,17 +640,24 @@ Testbench figures
 
 The dispatch rate is measured by the testbench. The workload preloads one flow
 into every due bucket, keeps requests waiting and offers an ingest on half of
-the cycles, each to a random empty due bucket. The full-rate case loads 4,000
-due flows, one into each bucket of the even slots, keeps requests waiting and
-offers an ingest on every cycle to an empty future bucket of the odd banks in
-turn, so that each goes to another bank than the one before, with a random
-class and flow number, and measures both rates over 1,500 cycles. The
-ingest-only case offers an ingest on every cycle to the next bank, with no
-requests. The busy-bank case offers ingests to future buckets of bank 0 while
-every other bank holds due flows. Its due variant (run ``busy_bank``) offers
-class 0 ingests to bank 0, half or one in eight of them to due buckets, on
-every cycle and then on half of the cycles, while banks 1 and up hold due
-flows of classes 7 to 4. The sparse run spreads one due flow over
+the cycles, each to a random empty due bucket. The full-rate case first
+ingests 1,000 flows back to back, one into each future slot from 1024 to
+2023 with class n mod 8, then loads 4,000 due flows, one into each bucket of
+the even slots. It keeps requests waiting and, after 100 responses and 600
+cycles more, offers an ingest on every cycle to a future slot of the odd
+banks in turn (slot 1025 + 2 (k mod 500)), so that each goes to another bank
+than the one before, with a random class and flow number. About one ingest
+in four then joins a bucket that already holds flows. Both rates are
+measured over 1,500 cycles. The ingest-only case offers an ingest on every
+cycle to the next bank, with no requests. The busy-bank case offers ingests
+to future buckets of bank 0 while every other bank holds due flows. Its due
+variant offers class 0 ingests to bank 0, half or one in eight of them to
+due buckets, on every cycle and then on half of the cycles, while banks 1
+and up hold due flows of classes 7 to 4. The same-class variant offers class
+7 ingests to bank 0, half or one in eight of them to the due slots 992 to
+1016, while the other banks hold due flows of classes 7 to 5 in slots 0 to
+959, and again with class 0 ingests beside class 0 flows. Every busy-bank
+variant runs in run ``collide``. The sparse run spreads one due flow over
 each of the 15 older groups of every class, with requests always waiting.
 The figures below were printed by the sign-off bench (``signoff run
 signoff/canalo_sch.toml --only design,bench``) at 8 calendar banks on the
@@ -652,12 +667,14 @@ working tree of this release.
 Figure                          Value            Target
 ==============================  ===============  ===============
 Workload dispatch rate          944 per mille    at least 900
-Full-rate ingest rate           1000 per mille   at least 1000
+Full-rate ingest rate           998 per mille    at least 1000
 Full-rate dispatch rate         1000 per mille   at least 1000
 Ingest-only rate                1000 per mille   1000
 Busy bank, ingest every cycle   1000 per mille   at least 900
 Busy bank, ingest half cycles   1000 per mille   at least 900
-Due busy bank, four variants    1000 per mille   at least 900
+Due busy bank, four variants    1000, 1000, 999  at least 900
+                                and 1000
+Same class, eight variants      1000 per mille   at least 900
 Sparse dispatch rate            751 per mille    none set
 Dispatch latency                9 cycles         at most 9
 Same bucket, 20 pops            96 cycles        none set
@@ -666,9 +683,23 @@ Ready rise after reset          260 cycles       256 to 272
 
 The testbench also runs at 4 banks, set from the parameter, with the RTL's
 assertions enabled (``make bench-banks``), on the same working tree. The
-workload reached 910 per mille against a target of 800, the full-rate case
+workload reached 920 per mille against a target of 800, the full-rate case
 1000 ingests and 1000 dispatches per mille, and the other figures were those
-of the table. All 24 runs of both bank counts passed.
+of the table, with 1000 in every busy-bank variant. All 24 runs of both
+bank counts passed, and so did 80 random runs (seeds 4 to 43 at both bank
+counts).
+
+The full-rate case misses one ingest per cycle at 8 banks by 2 per mille.
+Every lost cycle is one in which the skid head waits although its bank is
+free, either for link room or for the bitmap port. An ingest that joins a
+bucket holding flows reads the old tail's word and writes it back through
+the write buffer of the tail's link macro, and pop reads take the port
+first, so a buffer holds a few entries at times. The claims of the four
+ingests from I to D3 each count an old tail in every macro, because its
+macro is known only after the pick, so a head needs six or seven of the 12
+entries free. The third busy-bank variant loses one dispatch to the starved
+pause of section 4.7, in a cycle in which the skid head waits for link
+room.
 
 The same-bucket figure is the five-cycle spacing of section 4.4. The sparse
 run reaches 751 per mille against 1.000 in the cycle model, which does not
@@ -717,10 +748,13 @@ design.
      - pop in R, C or O
    * - Late ingests
      - none
-     - a due ingest that has waited 7 cycles, at the skid head or behind it, stops the pops of its class and below from the next cycle, and a due head also those of its bank, until its set, plus 10 cycles after a set into an empty bucket
+     - a due ingest that has waited 7 cycles, at the skid head or behind it, stops the pops of the lower classes and of its class from its group on from the next cycle, and a due head also those of its bank, until its set, plus 10 cycles after a set into an empty bucket
    * - Ingest credits
      - held back for reject space only
      - also held back while 5 ingests wait in X and the skid, while 2 wait in the 8 cycles after the head found its bank full, and while a late ingest waits or stops the find
+   * - Link port order
+     - pop read, old tail read, write, and every new word takes an entry
+     - pop read, write, old tail read (ahead of the write after three lost cycles), and a new word goes to the macro at once on an idle port unless an entry holds its address
    * - Link free count in the centre
      - two edges old, claims over I to G+2
      - one edge old, claims over I to G+1
@@ -1087,26 +1121,27 @@ Results
 
 ``make model`` builds every model with Rumur 2025.02.02 (stuttering deadlock
 detection, C compiled with ``gcc -O2 -mcx16``, 2 threads each, ``make -j2``)
-and runs each with a limit of 300 s. The whole target took 664 s. The
-results are listed below.
+and runs each with a limit of 300 s. The whole target took 1,150 s, run
+one model at a time. The results are listed below.
 
 ========================  ==========================================  =========  ========  ==============
 Model                     Change from the base model                  States     Time (s)  Result
 ========================  ==========================================  =========  ========  ==============
-bank_pipeline             none                                        1,865,356  153       no error found
-bank_four_flows           4 flows, 1 class                            568,390    45        no error found
-bank_table_one            1 table entry                               949,582    68        no error found
-bank_held_four            4 held buckets per bank                     1,749,769  117       no error found
-bank_link_two             2 link buffer entries                       1,117,340  77        no error found
-bank_through_at_pick      write-through in the pick cycle             1,619,026  133       no error found
-bank_visibility           visibility check, 2 flows, bound 32         738,242    44        no error found
-bank_visibility_eighteen  visibility check, 2 flows, bound 18         352,414    21        no error found
+bank_pipeline             none                                        1,753,788  133       no error found
+bank_four_flows           4 flows, 1 class                            495,982    37        no error found
+bank_table_one            1 table entry                               848,518    58        no error found
+bank_held_four            4 held buckets per bank                     1,679,809  105       no error found
+bank_link_two             2 link buffer entries                       1,065,006  70        no error found
+bank_through_at_pick      write-through in the pick cycle             1,524,002  116       no error found
+bank_visibility           visibility check, 2 flows, bound 32         722,220    41        no error found
+bank_visibility_eighteen  visibility check, 2 flows, bound 18         344,442    20        no error found
 ring_handshake                                                        94,640     9         no error found
 ========================  ==========================================  =========  ========  ==============
 
 ``make model-long`` runs the models that take longer than 300 s, one at a
 time with 4 threads and a limit of 2,400 s each. The target took 2,704 s,
-and its results are listed below.
+and its results are listed below. They are of the model before the link
+port order of section 4.7 was changed, and were not run again since.
 
 ===========================  ====================================  ==========  ========  ==============
 Model                        Change from the base model            States      Time (s)  Result
@@ -1126,7 +1161,11 @@ flows (21 edges). The full flag is reached with 4 held buckets, the link
 space stall with 2 buffer entries, and the replace with 1 table entry. The
 starved pause is never reached, not even with 3 or 4 requests, the
 hold-back is reached neither in the base model nor with 1 table entry, and
-an ingest never meets a pending head. With 4 flows and 2
+an ingest never meets a pending head. The direct write of a new word and a
+write that takes the port while an old tail's read waits are reached in the
+base model. The count of lost cycles reaches three only with 4 flows, and an
+old tail's read that goes ahead of a waiting write is reached in no model,
+so that branch rests on the testbench alone. With 4 flows and 2
 classes the search was stopped after 712 s with 9,680,000 states explored
 and the queue still growing.
 
@@ -1191,15 +1230,15 @@ order in which the threads explore.
 ===================  ===========================================  =============================================================  =======  =====
 Run                  Feature turned off                           Error reported                                                 States   Edges
 ===================  ===========================================  =============================================================  =======  =====
-bank_no_squash       squash                                       pop confirmed after passing over a bucket that kept its flows  304,412  18
-bank_no_undo         undo of a squashed pop                       picked pop neither answered nor undone                         360,222  20
-bank_no_drop         drop of a pop in O                           pop picked a bucket with a provisional pop                     403,121  21
-bank_fill_any_age    fill taken only at age 4 (4 flows, 1 class)  head fill of a live pop lost                                   542,524  26
-bank_no_fill_bypass  fill bypass into a pick                      pop of a bucket whose head is pending                          321,117  20
-bank_no_flag_mask    F-stage mask of an emptied bucket            pop of an empty bucket                                         304,543  20
-bank_no_ingest_hold  ingest hold behind a pop in R to F           ingest picked a bucket with a provisional pop                  241,476  16
-bank_no_forward      forwarding from the link write buffer        read of undefined value in ``forwarded.next``                  297,310  18
-bank_no_margin       held margin (1 held bucket, margin 0)        changed bucket with no free held bucket                        4,460    7
+bank_no_squash       squash                                       pop confirmed after passing over a bucket that kept its flows  273,670  18
+bank_no_undo         undo of a squashed pop                       picked pop neither answered nor undone                         337,068  20
+bank_no_drop         drop of a pop in O                           pop picked a bucket with a provisional pop                     361,405  21
+bank_fill_any_age    fill taken only at age 4 (4 flows, 1 class)  head fill of a live pop lost                                   361,680  28
+bank_no_fill_bypass  fill bypass into a pick                      pop of a bucket whose head is pending                          318,345  20
+bank_no_flag_mask    F-stage mask of an emptied bucket            pop of an empty bucket                                         292,681  20
+bank_no_ingest_hold  ingest hold behind a pop in R to F           ingest picked a bucket with a provisional pop                  240,747  16
+bank_no_forward      forwarding from the link write buffer        read of undefined value in ``forwarded.next``                  271,325  18
+bank_no_margin       held margin (1 held bucket, margin 0)        changed bucket with no free held bucket                        4,605    7
 ===================  ===========================================  =============================================================  =======  =====
 
 Without the drop, the pop in O is picked, and either the pop found in the

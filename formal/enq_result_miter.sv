@@ -62,6 +62,8 @@ module enq_result_miter #(
     logic [19:0]                   ingest_handle;
     logic [CALENDAR_BANKS-1:0]     ingest_first;
     logic [7:0]                    class_stop;
+    logic [7:0]                    group_stop;
+    logic [4:0]                    stop_group;
     logic                          link_wait;
     logic                          hold_valid;
     logic [2:0]                    hold_class;
@@ -119,6 +121,8 @@ module enq_result_miter #(
     .pop_bucket_class (pop_bucket_class),
     .ingest_first     (original.ingest_first),
     .class_stop       (original.class_stop),
+    .group_stop       (original.group_stop),
+    .stop_group       (original.stop_group),
     .link_wait        (original.link_wait),
     .hold_valid       (original.hold_valid),
     .hold_class       (original.hold_class),
@@ -181,6 +185,8 @@ module enq_result_miter #(
     .pop_bucket_class (pop_bucket_class),
     .ingest_first     (mutant.ingest_first),
     .class_stop       (mutant.class_stop),
+    .group_stop       (mutant.group_stop),
+    .stop_group       (mutant.stop_group),
     .link_wait        (mutant.link_wait),
     .hold_valid       (mutant.hold_valid),
     .hold_class       (mutant.hold_class),
@@ -260,7 +266,13 @@ module enq_result_miter #(
       state_d3_late: assert (u_original.d3_late == u_mutant.d3_late);
       state_g_late: assert (u_original.g_late == u_mutant.g_late);
       state_tail_count: assert (u_original.tail_count == u_mutant.tail_count);
-      state_tail_classes: assert (u_original.tail_count == '0 || u_original.tail_classes == u_mutant.tail_classes);
+      late_in_line: assert ((!u_original.i_late_both[0] || u_original.i_valid_both[0]) && !u_original.i_late_both[1]
+                            && (!u_original.d1_late || u_original.d1_valid) && (!u_original.d2_late || u_original.d2_valid)
+                            && (!u_original.d3_late || u_original.d3_valid) && (!u_original.g_late || u_original.g_valid));
+      state_tail_whole: assert (u_original.tail_count == '0 || u_original.tail_whole == u_mutant.tail_whole);
+      state_tail_part: assert (u_original.tail_count == '0 || u_original.tail_part == u_mutant.tail_part);
+      state_tail_group: assert (u_original.tail_count == '0 || u_original.tail_part == '0
+                                || u_original.tail_group == u_mutant.tail_group);
       state_slow_count: assert (u_original.slow_count == u_mutant.slow_count);
       state_hold_macro: assert (u_original.hold_macro == u_mutant.hold_macro);
       state_hold_again: assert (u_original.hold_again == u_mutant.hold_again);
@@ -268,6 +280,8 @@ module enq_result_miter #(
       state_claim_both: assert (u_original.claim_both == u_mutant.claim_both);
       state_hold_both: assert (u_original.hold_both == u_mutant.hold_both);
       state_class_stop: assert (u_original.class_stop == u_mutant.class_stop);
+      state_group_stop: assert (u_original.group_stop == u_mutant.group_stop);
+      state_stop_group: assert (u_original.group_stop == '0 || u_original.stop_group == u_mutant.stop_group);
       state_i_valid_both: assert (u_original.i_valid_both == u_mutant.i_valid_both);
       state_d1_valid: assert (u_original.d1_valid == u_mutant.d1_valid);
       state_d2_valid: assert (u_original.d2_valid == u_mutant.d2_valid);

@@ -178,6 +178,8 @@ module canalo_sch #(
   logic [2:0][2:0]            pop_bucket_class;
   logic [CALENDAR_BANKS-1:0]  ingest_first;
   logic [7:0]                 class_stop;
+  logic [7:0]                 group_stop;
+  logic [4:0]                 stop_group;
   logic                       link_wait;
   logic                       hold_valid;
   logic [2:0]                 hold_class;
@@ -386,6 +388,8 @@ module canalo_sch #(
     .link_wait        (link_wait),
     .ingest_first     (ingest_first),
     .class_stop       (class_stop),
+    .group_stop       (group_stop),
+    .stop_group       (stop_group),
     .hold_valid       (hold_valid),
     .hold_class       (hold_class),
     .hold_slot        (hold_slot),
@@ -449,6 +453,8 @@ module canalo_sch #(
     .pop_bucket_class (pop_bucket_class),
     .ingest_first     (ingest_first),
     .class_stop       (class_stop),
+    .group_stop       (group_stop),
+    .stop_group       (stop_group),
     .link_wait        (link_wait),
     .hold_valid       (hold_valid),
     .hold_class       (hold_class),

@@ -55,6 +55,8 @@ module enq_pipe #(
   input  logic [POP_STAGES-1:0][2:0]            pop_bucket_class,
   output logic [CALENDAR_BANKS-1:0]             ingest_first,
   output logic [7:0]                            class_stop,
+  output logic [7:0]                            group_stop,
+  output logic [4:0]                            stop_group,
   output logic                                  link_wait,
   output logic                                  hold_valid,
   output logic [2:0]                            hold_class,
@@ -391,18 +393,18 @@ module enq_pipe #(
     end
   end
 
-  // Classes at or below a late ingest, as a mask of the 8 classes
-  function automatic logic [7:0] classes_to(input logic [2:0] class_number);
-    return 8'((9'd2 << class_number) - 9'd1);
+  // Classes below a late ingest, as a mask of the 8 classes
+  function automatic logic [7:0] classes_below(input logic [2:0] class_number);
+    return 8'((9'd1 << class_number) - 9'd1);
   endfunction
 
   // Late ingests. A skid head that has waited AGE_LIMIT cycles and whose
-  // slot is due stops the pops of its own class and of every lower class
-  // until its set has been made, and for LATE_TAIL cycles after a set into
-  // an empty bucket, which covers the fetch of its group until the
-  // inversion hold-back of the select takes over. Without the stop a
-  // response could pass over the bucket after the visibility bound. Pops of
-  // higher classes rank above it and go on, except on its own bank. A late
+  // slot is due stops the pops that rank below its bucket until its set has
+  // been made, and for LATE_TAIL cycles after a set into an empty bucket,
+  // which covers the fetch of its group until the inversion hold-back of
+  // the select takes over. Without the stop a response could pass over the
+  // bucket after the visibility bound. Pops that rank above it go on,
+  // except on its own bank. A late
   // head that is not due only holds the credits back, because no response
   // can pass over it. A late head that waits for link room stops the whole
   // find, since pops that keep its link macro busy would otherwise hold the
@@ -415,7 +417,9 @@ module enq_pipe #(
   logic                           d3_late;
   logic                           g_late;
   logic [$clog2(LATE_TAIL+1)-1:0] tail_count;
-  logic [7:0]                     tail_classes;
+  logic [7:0]                     tail_whole;
+  logic [7:0]                     tail_part;
+  logic [4:0]                     tail_group;
   logic                           hold_find;
   logic                           late_due;
 
@@ -459,11 +463,25 @@ module enq_pipe #(
     end
   end
 
-  // A new tail starts over the count but keeps the classes of the one
-  // still running.
+  // A new tail starts over the count but keeps the stop of the one still
+  // running. Two tails in different groups stop their classes whole.
+  logic [7:0] tail_whole_next;
+  logic [7:0] tail_part_next;
+
+  always_comb begin
+    tail_whole_next = (tail_count != '0 ? tail_whole : '0) | classes_below(g_class);
+    tail_part_next  = (tail_count != '0 ? tail_part : '0) | 8'(9'd1 << g_class);
+    if (tail_count != '0 && tail_part != '0 && tail_group != g_slot[10:6]) begin
+      tail_whole_next = tail_whole_next | tail_part_next;
+    end
+    tail_part_next = tail_part_next & ~tail_whole_next;
+  end
+
   always_ff @(posedge clk) begin
     if (g_late && g_set && !g_full) begin
-      tail_classes <= (tail_count != '0 ? tail_classes : '0) | classes_to(g_class);
+      tail_whole <= tail_whole_next;
+      tail_part  <= tail_part_next;
+      tail_group <= g_slot[10:6];
     end
   end
 
@@ -472,30 +490,49 @@ module enq_pipe #(
                      || g_late || tail_count != '0;
 
   // Due ingests that wait behind a late head cannot issue before it, so
-  // their classes are stopped too. A due ingest that has waited AGE_LIMIT
-  // cycles itself stops its classes whatever the head is, because a horizon
-  // reject at the head is never late and would otherwise lift the stop for
-  // a cycle. Its late mark is kept, like the head's, since the age wraps.
+  // they stop pops too. A due ingest that has waited AGE_LIMIT cycles
+  // stops pops itself whatever the head is, because a horizon reject at the
+  // head is never late and would otherwise lift the stop for a cycle. Its
+  // late mark is kept, like the head's, since the age wraps.
+  //
+  // A stop covers the buckets that rank below the late ingest: every lower
+  // class, and its own class from the ingest's group on. Older groups of
+  // its class rank above it and go on. While the late ingests lie in more
+  // than one group, their classes are stopped whole.
+  localparam int SOURCES = SKID_ENTRIES + 6;
+
   logic [SKID_ENTRIES-1:0] skid_late;
   logic [SKID_ENTRIES-1:0] entry_late;
-  logic [7:0]              waiting_due;
-  logic [7:0]              waiting_late;
+  logic [SOURCES-1:0]      source_valid;
+  logic [SOURCES-1:0][2:0] source_class;
+  logic [SOURCES-1:0][4:0] source_group;
 
   always_comb begin
-    waiting_due  = '0;
-    waiting_late = '0;
     for (int k = 0; k < SKID_ENTRIES; k++) begin
-      entry_late[k] = skid_late[k] || 6'(stamp - skid_data[k][55:50]) >= 6'(AGE_LIMIT);
-      if (SKID_BITS'(SKID_BITS'(k) - skid_read) < skid_count && skid_due[k] && !skid_data[k][49]) begin
-        waiting_due = waiting_due | classes_to(skid_data[k][33:31]);
-        if (entry_late[k]) begin
-          waiting_late = waiting_late | classes_to(skid_data[k][33:31]);
-        end
-      end
+      entry_late[k]   = skid_late[k] || 6'(stamp - skid_data[k][55:50]) >= 6'(AGE_LIMIT);
+      source_valid[k] = SKID_BITS'(SKID_BITS'(k) - skid_read) < skid_count && skid_due[k] && !skid_data[k][49]
+                        && (head_late || entry_late[k]);
+      source_class[k] = skid_data[k][33:31];
+      source_group[k] = skid_data[k][30:26];
     end
-    if (x_valid && !x_reject && late) begin
-      waiting_due = waiting_due | classes_to(x_class);
-    end
+    source_valid[SKID_ENTRIES]     = head_late && x_valid && !x_reject && late;
+    source_class[SKID_ENTRIES]     = x_class;
+    source_group[SKID_ENTRIES]     = x_slot[10:6];
+    source_valid[SKID_ENTRIES + 1] = i_late;
+    source_class[SKID_ENTRIES + 1] = i_class;
+    source_group[SKID_ENTRIES + 1] = i_slot[10:6];
+    source_valid[SKID_ENTRIES + 2] = d1_late;
+    source_class[SKID_ENTRIES + 2] = d1_class;
+    source_group[SKID_ENTRIES + 2] = d1_slot[10:6];
+    source_valid[SKID_ENTRIES + 3] = d2_late;
+    source_class[SKID_ENTRIES + 3] = d2_class;
+    source_group[SKID_ENTRIES + 3] = d2_slot[10:6];
+    source_valid[SKID_ENTRIES + 4] = d3_late;
+    source_class[SKID_ENTRIES + 4] = d3_class;
+    source_group[SKID_ENTRIES + 4] = d3_slot[10:6];
+    source_valid[SKID_ENTRIES + 5] = g_late;
+    source_class[SKID_ENTRIES + 5] = g_class;
+    source_group[SKID_ENTRIES + 5] = g_slot[10:6];
   end
 
   always_ff @(posedge clk) begin
@@ -508,19 +545,35 @@ module enq_pipe #(
     end
   end
 
-  logic [7:0] stop_now;
+  logic       tail_running;
+  logic [4:0] group_now;
+  logic       groups_differ;
+  logic [7:0] whole_now;
+  logic [7:0] part_now;
+
+  assign tail_running = tail_count != '0 && tail_part != '0;
 
   always_comb begin
-    stop_now = '0;
-    if (head_late)         stop_now = stop_now | waiting_due;
-    stop_now = stop_now | waiting_late;
-    if (late_due)          stop_now = stop_now | classes_to(head_class);
-    if (i_late)            stop_now = stop_now | classes_to(i_class);
-    if (d1_late)           stop_now = stop_now | classes_to(d1_class);
-    if (d2_late)           stop_now = stop_now | classes_to(d2_class);
-    if (d3_late)           stop_now = stop_now | classes_to(d3_class);
-    if (g_late)            stop_now = stop_now | classes_to(g_class);
-    if (tail_count != '0)  stop_now = stop_now | tail_classes;
+    group_now = tail_running ? tail_group : '0;
+    for (int j = 0; j < SOURCES; j++) begin
+      if (source_valid[j]) group_now = group_now | source_group[j];
+    end
+
+    groups_differ = tail_running && tail_group != group_now;
+    for (int j = 0; j < SOURCES; j++) begin
+      if (source_valid[j] && source_group[j] != group_now) groups_differ = 1'b1;
+    end
+
+    whole_now = tail_count != '0 ? tail_whole : '0;
+    part_now  = tail_count != '0 ? tail_part : '0;
+    for (int j = 0; j < SOURCES; j++) begin
+      if (source_valid[j]) begin
+        whole_now = whole_now | classes_below(source_class[j]);
+        part_now  = part_now | 8'(9'd1 << source_class[j]);
+      end
+    end
+    if (groups_differ) whole_now = whole_now | part_now;
+    part_now = part_now & ~whole_now;
   end
 
   // Turns with the find. A head that has not yet claimed its bank yields
@@ -584,13 +637,19 @@ module enq_pipe #(
       claim_both <= '0;
       hold_both  <= '0;
       class_stop <= '0;
+      group_stop <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin
         claim_both[c] <= stays[c] ? first_now : '0;
         hold_both[c]  <= stays[c] && !head_reject;
       end
-      class_stop <= stop_now;
+      class_stop <= whole_now;
+      group_stop <= part_now;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    stop_group <= group_now;
   end
 
   assign ingest_first = claim_both[turn_taken];

@@ -43,6 +43,7 @@ module link_bank #(
 
   logic [10:0]           read_pending_address;
   logic                  fill_pending;
+  logic [BUFFER_ENTRIES-1:0] new_match;
   logic [INDEX_BITS-1:0] fill_entry;
 
   logic [38:0] macro_read;
@@ -81,12 +82,16 @@ module link_bank #(
   logic        issue_write;
   logic        write_new;
 
-  // Pop read first. A new word meeting an empty buffer and an idle port is
-  // written at once and takes no entry, which keeps the entries for the
-  // words that wait behind pop reads.
-  assign issue_fill  = !read_valid && need_read;
-  assign issue_write = !read_valid && !need_read && need_write;
-  assign write_new   = !read_valid && entry_valid == '0 && new_valid;
+  // Pop read first, then a write, which frees an entry, then the fill read
+  // of an old tail. A fill that has lost three idle ports to writes goes
+  // ahead of the next write, so steady writes cannot hold an old tail's
+  // entry. A new word meeting an idle port is written at once and takes no
+  // entry, unless an entry holds its address.
+  logic [1:0] fill_lost;
+
+  assign issue_fill  = !read_valid && need_read && (fill_lost == 2'd3 || !need_write);
+  assign issue_write = !read_valid && need_write && !issue_fill;
+  assign write_new   = !read_valid && !need_write && !need_read && new_valid && new_match == '0;
 
   always_comb begin
     macro_enable  = read_valid || need_read || need_write || write_new;
@@ -133,9 +138,15 @@ module link_bank #(
     if (!rst_n) begin
       blocked_count <= '0;
       fill_pending  <= 1'b0;
+      fill_lost     <= '0;
     end else begin
       blocked_count <= blocked_next;
       fill_pending  <= issue_fill;
+      if (issue_fill) begin
+        fill_lost <= '0;
+      end else if (issue_write && need_read) begin
+        fill_lost <= fill_lost + 2'd1;
+      end
     end
   end
 
@@ -167,7 +178,6 @@ module link_bank #(
   // Buffer update
   // ---------------------------------------------------------------------------
 
-  logic [BUFFER_ENTRIES-1:0] new_match;
   logic [BUFFER_ENTRIES-1:0] tail_match;
   logic [BUFFER_ENTRIES-1:0] new_allocate;
   logic [BUFFER_ENTRIES-1:0] tail_allocate;

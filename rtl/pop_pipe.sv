@@ -38,6 +38,8 @@ module pop_pipe #(
   input  logic                                        link_wait,
   input  logic [CALENDAR_BANKS-1:0]                   ingest_first,
   input  logic [7:0]                                  class_stop,
+  input  logic [7:0]                                  group_stop,
+  input  logic [4:0]                                  stop_group,
   input  logic                                        hold_valid,
   input  logic [2:0]                                  hold_class,
   input  logic [10:0]                                 hold_slot,
@@ -249,9 +251,14 @@ module pop_pipe #(
   assign request_ready = squash_now ? ready_squash : flight_live[0] ? ready_one : ready_none;
 
   // The best bucket waits instead of being passed over: for a full bank, for
-  // a bank that a waiting ingest goes to first, for a class that a late
-  // ingest stops, and while the ingest at the skid head wants that bucket. The last rule stops a deep bucket that is
-  // popped every few cycles from holding the ingest until it empties.
+  // a bank that a waiting ingest goes to first, for a bucket that ranks
+  // below a late ingest, and while the ingest at the skid head wants that
+  // bucket. The last rule stops a deep bucket that is popped every few
+  // cycles from holding the ingest until it empties.
+  //
+  // A group stop covers stop_group and every newer group of its class. The
+  // table holds only the 16 due groups, so a newer group lies 0 to 15
+  // groups on, and an older one 17 to 31.
   logic [TABLE_ENTRIES-1:0]                      entry_issue;
   logic [TABLE_ENTRIES-1:0][CALENDAR_BANKS-1:0]  entry_bank;
   logic                                          issue;
@@ -260,13 +267,15 @@ module pop_pipe #(
     for (int e = 0; e < TABLE_ENTRIES; e++) begin
       logic [BANK_BITS-1:0] bank;
       logic                 held;
+      logic                 stopped;
       bank          = find_first[e][BANK_BITS-1:0];
       held          = hold_valid && hold_class == entry_class[e] && hold_slot[10:6] == entry_group[e]
                       && hold_slot[5:0] == find_first[e];
+      stopped       = class_stop[entry_class[e]]
+                      || (group_stop[entry_class[e]] && 5'(entry_group[e] - stop_group) <= 5'd16);
       entry_bank[e] = '0;
       entry_bank[e][bank] = 1'b1;
-      entry_issue[e] = find_best[e] && !bank_full_c[bank] && !ingest_first[bank] && !class_stop[entry_class[e]]
-                       && !held;
+      entry_issue[e] = find_best[e] && !bank_full_c[bank] && !ingest_first[bank] && !stopped && !held;
     end
     issue = find_enable && request_ready && !link_starved_c && entry_issue != '0;
   end

@@ -103,8 +103,9 @@ max = 9
 
 # One enqueue and one dispatch per cycle when banks differ, measured in the
 # full-rate run: requests always waiting on one flow per bucket in one half of
-# the banks, and an ingest offered every cycle to an empty bucket of the other
-# half, each in another bank than the ingest before it
+# the banks, and an ingest offered every cycle to a future bucket of the other
+# half, each in another bank than the ingest before it and of a random class,
+# so that about one ingest in five joins a bucket that already holds flows
 [[goal]]
 figure = "bench_full_rate_ingest_permille"
 min = 1000

@@ -230,18 +230,18 @@ module canalo_sch_tb;
   longint unsigned expected_signatures [string];
 
   initial begin
-    expected_signatures["workload"]      = 64'hd63fdfafee3a126f;
-    expected_signatures["latency"]       = 64'h7baaa2773dbe7ede;
+    expected_signatures["workload"]      = 64'h0c3b313310cd30ba;
+    expected_signatures["latency"]       = 64'h36937d02ea0541c1;
     expected_signatures["core_reset"]    = 64'h40a221c7209c5e24;
-    expected_signatures["ring_reset"]    = 64'h87e5e0654820d24f;
-    expected_signatures["limits"]        = 64'h3982a51019f02ec8;
-    expected_signatures["wrap"]          = 64'haf577a6f56a96c02;
-    expected_signatures["same_bucket"]   = 64'h950dbe0b173c3f12;
-    expected_signatures["collide"]       = 64'h105ac23c66f9a951;
-    expected_signatures["sparse"]        = 64'h0559c53e13d50b8b;
-    expected_signatures["random,seed=1"] = 64'hcb241f2ddf411acf;
-    expected_signatures["random,seed=2"] = 64'h28f2ad2c16fe8dc3;
-    expected_signatures["random,seed=3"] = 64'hd71569974fda0833;
+    expected_signatures["ring_reset"]    = 64'hc1261c772dc0f58d;
+    expected_signatures["limits"]        = 64'h110a2adbbd989cf8;
+    expected_signatures["wrap"]          = 64'h820e711a4b2432bb;
+    expected_signatures["same_bucket"]   = 64'h4ac9759cd8ef23da;
+    expected_signatures["collide"]       = 64'h67a91c72de3ff9b4;
+    expected_signatures["sparse"]        = 64'h8b100ce7052d88ef;
+    expected_signatures["random,seed=1"] = 64'hc1bf84d964a81b35;
+    expected_signatures["random,seed=2"] = 64'he44b1d5701089f53;
+    expected_signatures["random,seed=3"] = 64'h1e979bb62d1120a9;
   end
 
   function automatic void sign(int code);
@@ -1175,30 +1175,42 @@ module canalo_sch_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Full rate: dispatch from the even banks, ingest to the odd banks
+  // Full rate: dispatch from the even banks, append to the odd banks
   // ---------------------------------------------------------------------------
-  // With now_slot at 1023 the whole of slots 0 to 1023 is due. Flow i of the
-  // load goes to class 7 - i / 512 and slot 2i mod 1024, one flow per even
-  // bucket. Requests then always wait, and after FULL_RATE_WARMUP cycles
-  // ing_valid is held at 1. Ingest n goes to the future slot
-  // 1025 + 2 * (n mod 500), so consecutive ingests take the odd banks in turn
-  // and never meet a pop. Its class is drawn among those whose bucket at
-  // that slot is still empty. Both rates are only printed, for the sign-off
-  // limits to judge, so that a shortfall does not stop the checks that need
-  // this run to pass.
-  localparam int FULL_RATE_LOAD   = 4000;
-  localparam int FULL_RATE_SLOTS  = 500;
-  localparam int FULL_RATE_WARMUP = 200;
-  localparam int FULL_RATE_WINDOW = 1500;
+  // A core reset with now_slot at 1023 leaves the calendar empty and the
+  // whole of slots 0 to 1023 due. Ingest n of a first burst goes to the
+  // future slot 1024 + n with class n mod 8, so every odd future slot holds
+  // one flow. The load then puts flow i in class 7 - i / 512 and slot
+  // 2i mod 1024, one flow per even bucket. Requests always wait from there,
+  // and ing_valid is held at 1 again from FULL_RATE_WARMUP cycles after the
+  // first FULL_RATE_RESPONSES responses. Ingest k goes to the future slot
+  // 1025 + 2 * (k mod 500) with a random class, so consecutive ingests take
+  // the odd banks in turn and never meet a pop, and about one in four joins
+  // a bucket that already holds flows. Both rates are only printed, for the
+  // sign-off limits to judge, so that a shortfall does not stop the checks
+  // that need this run to pass.
+  localparam int FULL_RATE_BURST     = 1000;
+  localparam int FULL_RATE_LOAD      = 4000;
+  localparam int FULL_RATE_SLOTS     = 500;
+  localparam int FULL_RATE_RESPONSES = 100;
+  localparam int FULL_RATE_WARMUP    = 600;
+  localparam int FULL_RATE_WINDOW    = 1500;
 
   function automatic void push_odd_future(int count);
-    int slot;
-    int open_classes[$];
-    slot = 1025 + 2 * (count % FULL_RATE_SLOTS);
-    for (int class_number = 0; class_number < CLASSES; class_number++)
-      if (bucket_room(class_number, slot, 1)) open_classes.push_back(class_number);
-    if (open_classes.size() == 0) fail($sformatf("no empty bucket left at future slot %0d", slot));
-    queue_flow(allocate_random_flow(), open_classes[$urandom_range(open_classes.size() - 1, 0)], slot);
+    queue_flow(allocate_random_flow(), int'($urandom_range(CLASSES - 1, 0)), 1025 + 2 * (count % FULL_RATE_SLOTS));
+  endfunction
+
+  // Flows beyond the first in the odd future buckets
+  function automatic int odd_future_joins();
+    int joins;
+    int held;
+    joins = 0;
+    for (int slot = 1025; slot < 1025 + 2 * FULL_RATE_SLOTS; slot += 2)
+      for (int class_number = 0; class_number < CLASSES; class_number++) begin
+        held = model.count[model.bucket_index(class_number, slot)];
+        if (held > 1) joins += held - 1;
+      end
+    return joins;
   endfunction
 
   task automatic full_rate();
@@ -1209,23 +1221,32 @@ module canalo_sch_tb;
     int     ingest_rate;
     int     dispatch_rate;
 
-    // Start from idle
+    // Core reset at now_slot 1023
     request_percent      = 0;
     reject_ready_percent = 100;
-    begin_at(1023);
+    set_now(1023);
+    cycles(1);
+    core_rst_n = 1'b0;
+    cycles(2);
+
+    // Burst to every future slot
+    for (int index = 0; index < FULL_RATE_BURST; index++)
+      queue_flow(allocate_random_flow(), index % CLASSES, 1024 + index);
+    cycles(6);
+    core_rst_n = 1'b1;
+    wait_ingests();
     ring_expect(REG_HORIZON, HORIZON_DEFAULT, "HORIZON before the full-rate case");
 
     // Even buckets, classes 7 down to 0
-    for (int index = 0; index < FULL_RATE_LOAD; index++) begin
-      claim_flow(index);
-      queue_flow(index, CLASSES - 1 - index / 512, (2 * index) % 1024);
-    end
+    for (int index = 0; index < FULL_RATE_LOAD; index++)
+      void'(push_ingest(CLASSES - 1 - index / 512, (2 * index) % 1024));
     settle();
 
     // Requests alone
     request_credits = -1;
     request_matched = 1'b1;
     request_percent = 100;
+    wait_responses(responses + FULL_RATE_RESPONSES);
     cycles(FULL_RATE_WARMUP);
 
     // Ingests are queued one edge ahead of the window, so that its first
@@ -1247,6 +1268,9 @@ module canalo_sch_tb;
     if (model.due_flows(now_value) == 0) fail("full-rate load ran out of due flows inside the window");
 
     flush_ingests();
+    wait_ingests();
+    note($sformatf("%0d of %0d ingests to the odd future slots joined a bucket that already held flows",
+                   odd_future_joins(), model.flows_held - model.due_flows(now_value) - FULL_RATE_BURST));
     drain();
   endtask
 
@@ -2402,6 +2426,7 @@ module canalo_sch_tb;
     turns_on_one_bank();
     busy_bank();
     due_busy_bank();
+    due_busy_same_class();
     due_behind_link_wait(LINK_HOLD_HEADS, 0);
     due_behind_link_wait(4, 1);
 
@@ -2983,6 +3008,117 @@ module canalo_sch_tb;
       deferred_failure = $sformatf("dispatch beside a busy bank taking due ingests %0d, %0d, %0d and %0d per mille, below %0d",
                                    rates[0], rates[1], rates[2], rates[3], RATE_MIN_PERMILLE);
     drain();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Due ingests to a busy bank in the class being served
+  // ---------------------------------------------------------------------------
+  // The load holds one flow per bucket of classes 7, 6 and 5 in the slots
+  // from 0 to 959 outside bank 0, with now_slot at 1023. Every ingest has
+  // class 7 and goes to bank 0, either to one of the due slots 992, 1000,
+  // 1008 and 1016 or to the future slot 1024 + 8 * (n mod 120). The due
+  // buckets rank behind every class 7 flow of the load, so bank 0 serves no
+  // pop, but its ingests fall in the class that the other banks are serving.
+  // Ingests run alone for SAME_CLASS_LEAD cycles before requests always
+  // wait, and the rate is taken over SAME_CLASS_WINDOW cycles after
+  // SAME_CLASS_SKIP more. The variants match those of the case above, and
+  // all four run again with class 0 ingests beside a load of class 0 alone.
+  // The calendar is drained after every variant, because the four due
+  // buckets of bank 0 would run full within a few variants.
+  localparam int SAME_CLASS_LOAD     = 2500;
+  localparam int SAME_CLASS_SLOTS    = 960;
+  localparam int SAME_CLASS_DUE_SLOT = 992;
+  localparam int SAME_CLASS_LEAD     = 100;
+  localparam int SAME_CLASS_SKIP     = 100;
+  localparam int SAME_CLASS_WINDOW   = 500;
+
+  function automatic void same_class_fill(int top_class, int bottom_class);
+    int loaded;
+    loaded = 0;
+    for (int class_number = top_class; class_number >= bottom_class && loaded < SAME_CLASS_LOAD; class_number--)
+      for (int slot = 0; slot < SAME_CLASS_SLOTS && loaded < SAME_CLASS_LOAD; slot++)
+        if (slot % calendar_banks != 0) begin
+          if (bucket_room(class_number, slot, 1)) void'(push_ingest(class_number, slot));
+          loaded++;
+        end
+  endfunction
+
+  function automatic int same_class_left(int class_number);
+    int left;
+    left = 0;
+    for (int slot = 0; slot < SAME_CLASS_SLOTS; slot++) left += model.count[model.bucket_index(class_number, slot)];
+    return left;
+  endfunction
+
+  function automatic int same_class_slot(int class_number, int due_eighths, int count);
+    int slot;
+    if (int'($urandom_range(7, 0)) < due_eighths) slot = SAME_CLASS_DUE_SLOT + 8 * int'($urandom_range(3, 0));
+    else slot = 1024 + 8 * (count % BUSY_BUCKETS);
+    if (!bucket_room(class_number, slot, BUCKET_DEPTH))
+      fail($sformatf("bank 0 bucket class %0d slot %0d ran full", class_number, slot));
+    return slot;
+  endfunction
+
+  task automatic same_class_phase(input int class_number, input int lowest_class, input int due_eighths,
+                                  input int offer_percent, inout int count, output int rate);
+    longint start_edge;
+    longint start_responses;
+
+    request_percent = 0;
+    begin_at(1023);
+    same_class_fill(class_number, lowest_class);
+    settle();
+
+    ingest_percent = offer_percent;
+    for (int cycle = 0; cycle < SAME_CLASS_LEAD + SAME_CLASS_SKIP + SAME_CLASS_WINDOW; cycle++) begin
+      if (cycle == SAME_CLASS_LEAD) begin
+        request_credits = -1;
+        request_matched = 1'b1;
+        request_percent = 100;
+      end
+      if (cycle == SAME_CLASS_LEAD + SAME_CLASS_SKIP) begin
+        start_edge      = edge_count;
+        start_responses = responses;
+      end
+      while (ingest_queue.size() < 4)
+        queue_flow(allocate_random_flow(), class_number, same_class_slot(class_number, due_eighths, count++));
+      cycles(1);
+    end
+    rate = int'((responses - start_responses) * 1000 / (edge_count - start_edge));
+    if (same_class_left(class_number) == 0)
+      fail($sformatf("class %0d load of the same-class busy-bank case ran out inside the window", class_number));
+
+    ingest_percent = 100;
+    flush_ingests();
+    drain();
+  endtask
+
+  task automatic due_busy_same_class();
+    string names [DUE_BUSY_PHASES] = '{"due", "due_eighth", "due_half", "due_eighth_half"};
+    int    ingest_classes [2] = '{CLASSES - 1, 0};
+    int    lowest_classes [2] = '{CLASSES - 3, 0};
+    int    rates [2][DUE_BUSY_PHASES];
+    int    count;
+    bit    short_rate;
+    string summary;
+
+    count      = 0;
+    short_rate = 1'b0;
+    foreach (ingest_classes[set])
+      for (int phase = 0; phase < DUE_BUSY_PHASES; phase++) begin
+        same_class_phase(ingest_classes[set], lowest_classes[set], phase % 2 == 0 ? 4 : 1, phase < 2 ? 100 : 50,
+                         count, rates[set][phase]);
+        $display("FIGURE busy_bank_same_class%0d_%s_permille %0d", ingest_classes[set], names[phase], rates[set][phase]);
+        if (rates[set][phase] < RATE_MIN_PERMILLE) short_rate = 1'b1;
+      end
+
+    // Appended, so that a shortfall of the case above is kept
+    if (short_rate) begin
+      summary = $sformatf("dispatch beside a busy bank taking due ingests of the served class %0d, %0d, %0d and %0d per mille at class 7 and %0d, %0d, %0d and %0d at class 0, below %0d",
+                          rates[0][0], rates[0][1], rates[0][2], rates[0][3],
+                          rates[1][0], rates[1][1], rates[1][2], rates[1][3], RATE_MIN_PERMILLE);
+      deferred_failure = deferred_failure == "" ? summary : {deferred_failure, "; ", summary};
+    end
   endtask
 
   // ---------------------------------------------------------------------------

@@ -56,6 +56,7 @@ type
   stage_t     : 0..4;
   age_t       : 0..4;
   blocked_t   : 0..3;
+  lost_t      : 0..3;
   inversion_t : 0..INVERSION_LIMIT;
   watch_t     : 0..VISIBILITY;
   progress_t  : 0..PROGRESS_LIMIT;
@@ -250,6 +251,7 @@ var
   buffer       : array [buffer_t] of buffer_entry_t;
   fill_pending : boolean;
   fill_entry   : buffer_t;
+  fill_lost    : lost_t;
   blocked      : blocked_t;
   starved      : boolean;
   free_count   : space_t;
@@ -478,6 +480,7 @@ var
   write_entry : buffer_t;
   issue_fill  : boolean;
   issue_write : boolean;
+  write_new   : boolean;
   forwarded   : link_word_t;
   link_free   : space_t;
   new_valid   : boolean;
@@ -751,8 +754,11 @@ begin
       end;
     end;
   end;
-  issue_fill := !read_valid & need_read;
-  issue_write := !read_valid & !need_read & need_write;
+  -- Pop read first, then a write, then a fill. A fill that has lost the idle
+  -- port to writes three times goes ahead of the next write, so a steady run
+  -- of writes cannot hold an old tail's entry.
+  issue_fill := !read_valid & need_read & (fill_lost = 3 | !need_write);
+  issue_write := !read_valid & need_write & !issue_fill;
 
   -- pop read latched last edge, with pending writes forwarded
   undefine forwarded;
@@ -1161,6 +1167,21 @@ begin
 
   -- Link macro and write buffer
   old_buffer := buffer;
+  new_valid := l_write.new_valid;
+  tail_valid := l_write.tail_valid;
+  new_found := false;
+  tail_found := false;
+  for i: buffer_t do
+    new_match[i] := new_valid & old_buffer[i].valid & old_buffer[i].flow = l_write.flow;
+    tail_match[i] := tail_valid & old_buffer[i].valid & old_buffer[i].flow = l_write.tail;
+    if new_match[i] then new_found := true; end;
+    if tail_match[i] then tail_found := true; end;
+  end;
+
+  -- A new word meeting an idle port goes straight to the macro and takes no
+  -- entry, unless an entry holds its word.
+  write_new := !read_valid & !need_write & !need_read & new_valid & !new_found;
+
   undefine next_read;
   if read_valid then
     next_read := link_memory[l_pop.flow];
@@ -1179,23 +1200,17 @@ begin
     else
       link_memory[old_buffer[write_entry].flow].handle := old_buffer[write_entry].handle;
     end;
+  elsif write_new then
+    undefine link_memory[l_write.flow].next;
+    link_memory[l_write.flow].handle := true;
   end;
 
-  new_valid := l_write.new_valid;
-  tail_valid := l_write.tail_valid;
-  new_found := false;
-  tail_found := false;
-  for i: buffer_t do
-    new_match[i] := new_valid & old_buffer[i].valid & old_buffer[i].flow = l_write.flow;
-    tail_match[i] := tail_valid & old_buffer[i].valid & old_buffer[i].flow = l_write.tail;
-    if new_match[i] then new_found := true; end;
-    if tail_match[i] then tail_found := true; end;
-  end;
+  -- allocation
   for i: buffer_t do
     new_alloc[i] := false;
     tail_alloc[i] := false;
     if !old_buffer[i].valid then
-      if new_valid & !new_found then
+      if new_valid & !new_found & !write_new then
         new_alloc[i] := true;
         new_found := true;
       elsif tail_valid & !tail_found then
@@ -1204,7 +1219,7 @@ begin
       end;
     end;
   end;
-  if new_valid then assert new_found "link write buffer overflow"; end;
+  if new_valid & !write_new then assert new_found "link write buffer overflow"; end;
   if tail_valid then assert tail_found "link write buffer overflow"; end;
 
   for i: buffer_t do
@@ -1258,6 +1273,11 @@ begin
   free_copy := free_count;
   free_count := link_free;
   fill_pending := issue_fill;
+  if issue_fill then
+    fill_lost := 0;
+  elsif issue_write & need_read then
+    fill_lost := fill_lost + 1;
+  end;
   if issue_fill then
     fill_entry := read_entry;
   else
@@ -1609,6 +1629,7 @@ begin
   for i: buffer_t do buffer[i].valid := false; end;
   fill_pending := false;
   undefine fill_entry;
+  fill_lost := 0;
   blocked := 0;
   starved := false;
   free_count := LINK_ENTRIES;
