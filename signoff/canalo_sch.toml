@@ -66,5 +66,5 @@ reason = "Scan flops and chains are stitched by the flow after placement; the RT
 
 # Constant registers
 [[retimed]]
-registers = ["u_enq_pipe.tail_classes[0]", "u_summary_sel.due_mask[0]", "u_summary_sel.upper_mask[31]"]
-reason = "Each loads 1 on every enable (class 0 is at or below every class, slot 0 is never after now, group 31 is never below the window base), so synthesis ties it to a constant and names the remaining flop after another net"
+registers = ["u_summary_sel.due_mask[0]", "u_summary_sel.upper_mask[31]"]
+reason = "Each loads 1 on every enable (slot 0 is never after now, group 31 is never below the window base), so synthesis ties it to a constant and names the remaining flop after another net"
