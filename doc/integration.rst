@@ -22,8 +22,8 @@ the register ring on the south.
 
 The behaviour at the ports is given in the Canalo-SCH Interface and Register
 Datasheet. That datasheet now describes Release 2.0, whose route of the RTL
-of commit de6aa7f misses setup at SS by 114.2 ps and is not signed off
-(README and record ``runs/turn_registers.rst``), while the database of these notes is of
+of commit 3b6ce68 misses setup at SS by 119.3 ps and is not signed off
+(README and record ``runs/group_stops.rst``), while the database of these notes is of
 Release 1.1, whose port behaviour is given in the datasheet as of commit
 0d99013. These
 notes give what the cluster needs to place, connect, time and power the

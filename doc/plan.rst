@@ -1068,8 +1068,9 @@ The model follows the pipeline edge by edge as follows.
   write-through one cycle after the pick, the read-modify-write, the
   registered full flag and its centre copy, the channel P5 registers, and
   the fill register taken only at age 4 with its bypass into a pick.
-* Link channel: L, the port schedule, the write buffer with forwarding and
-  old-tail fill, the latched read, P7, the starved flag and the registered
+* Link channel: L, the port schedule with its limit of three lost cycles
+  for an old tail's read, the direct write of a new word, the write buffer
+  with forwarding and old-tail fill, the latched read, P7, the starved flag and the registered
   free count with its centre copy.
 * Select table: fetch, retire, replace, write-back, hold-back and the bitmap
   set forwarding, as built.
@@ -1139,16 +1140,15 @@ ring_handshake                                                        94,640    
 ========================  ==========================================  =========  ========  ==============
 
 ``make model-long`` runs the models that take longer than 300 s, one at a
-time with 4 threads and a limit of 2,400 s each. The target took 2,704 s,
-and its results are listed below. They are of the model before the link
-port order of section 4.7 was changed, and were not run again since.
+time with 4 threads and a limit of 2,400 s each. The results below are of
+a run with 3 threads (``MODEL_LONG_THREADS=3``), which took 71 minutes.
 
 ===========================  ====================================  ==========  ========  ==============
 Model                        Change from the base model            States      Time (s)  Result
 ===========================  ====================================  ==========  ========  ==============
-bank_visibility_three        visibility check, 3 flows, bound 32   35,512,984  1,398     no error found
-bank_visibility_twenty_four  visibility check, 3 flows, bound 24   27,161,358  1,032     no error found
-bank_requests_three          3 requests outstanding                3,925,320   189       no error found
+bank_visibility_three        visibility check, 3 flows, bound 32   33,700,846  1,631     no error found
+bank_visibility_twenty_four  visibility check, 3 flows, bound 24   25,743,350  1,252     no error found
+bank_requests_three          3 requests outstanding                3,726,910   220       no error found
 ===========================  ====================================  ==========  ========  ==============
 
 Reach was probed outside the make targets by adding one assertion that a

@@ -628,6 +628,26 @@ The table lists every run that decided something.
      - 0
      - 51,579, 57%
      - turn_registers.rst
+   * - place, group stops and link port order (11 threads)
+     - 3b6ce68
+     - placement (ideal clocks)
+     - -150.2
+     - -10.7
+     - -8.7
+     -
+     -
+     - 50,721, 56%
+     - group_stops.rst
+   * - route of the group stops and link port order (11 threads, flow of 3b6ce68)
+     - 3b6ce68
+     - Vt-swap ECO (flow's extraction, SS); sign-off -119.3 ps, 444 endpoints, 20.2 ns
+     - -119.3
+     - -20.1
+     - -5.3
+     - 0
+     - 0
+     - 51,436, 57%
+     - group_stops.rst
 The sizing of the calendar banks is recorded in ``sizing.rst``, the
 re-pipelining of the core in ``rtl_timing.rst``, the testbench's mutant
 and coverage figures in ``mutants.rst`` and its runs at both bank counts in
@@ -643,4 +663,5 @@ release runs, the own checks on the final databases and the rebuilds in
 select order, and the route of their RTL, are in ``port_mends.rst``, and
 the full-rate enqueue, the due ingests to a busy bank and the route of
 that RTL in ``port_admission.rst``, and the register copies, the
-registered turn claims and their route in ``turn_registers.rst``.
+registered turn claims and their route in ``turn_registers.rst``, and the
+group stops, the link port order and their route in ``group_stops.rst``.
