@@ -406,7 +406,7 @@ design before the change. The findings and their coverage are listed below.
    * - Y1
      - Four appends wait in turn for link room, then a horizon reject and a class 7 due ingest follow. When the reject is the skid head, it is never late, the stop of the waiting due classes lapses for a cycle, and a class 6 pop answers 32 edges after the class 7 ingest was accepted
      - high
-     - A due ingest that has waited ``AGE_LIMIT`` cycles stops its classes wherever it waits in the skid, with a kept late mark per skid entry
+     - A due ingest that has waited ``AGE_LIMIT`` cycles stops the buckets below it wherever it waits in the skid, with a kept late mark per skid entry
      - case ``due_behind_link_wait`` with one reject in test=collide (fails on the RTL before the fix)
    * - Y2
      - The yield turn was counted against the claim of the next cycle as well, so a head lost three turns where the plan's table allows two

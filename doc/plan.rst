@@ -378,11 +378,11 @@ exact because the table holds only the 16 due groups. The stop lasts until
 the ingest reaches G, and for ``LATE_TAIL`` (10) cycles more when its set
 went into an empty bucket. A new tail restarts the count and keeps the stop
 of the tail still running. While a late head
-waits, due or not, the classes of the due ingests behind it in X and the
-skid are stopped too, because they cannot issue before it. A due ingest that
-has waited ``AGE_LIMIT`` cycles anywhere in the skid stops its classes as
-well, so the stop holds while a horizon reject, which is never late, is the
-head. Each skid entry keeps a due
+waits, due or not, the buckets below the due ingests behind it in X and
+the skid are stopped too, because they cannot issue before it. A due ingest
+that has waited ``AGE_LIMIT`` cycles anywhere in the skid stops the buckets
+below it as well, so the stop holds while a horizon reject, which is never
+late, is the head. Each skid entry keeps a due
 flag, taken from the classification in X and set in any later cycle in which
 ``now_c`` reaches its slot. A late ingest that is not due cannot be passed
 over by a response, so the find goes on serving the other banks, and only
@@ -613,9 +613,9 @@ empty bucket, which is meant to cover the fetch of its group until the
 select has counted ``INVERSION_LIMIT`` cycles and holds the lower entries
 back. A due ingest behind a late head is not covered by the head's stop,
 which reaches only the buckets below the head, and nothing when the head
-is not due. While the head is late, the classes of the due ingests waiting
-behind it are stopped as well, and a due ingest that has itself waited
-``AGE_LIMIT`` cycles stops its classes whatever the head is. ``link_wait``
+is not due. While the head is late, the buckets below the due ingests
+waiting behind it are stopped as well, and a due ingest that has itself
+waited ``AGE_LIMIT`` cycles stops them whatever the head is. ``link_wait``
 and the stop of the whole find that follows it are registered, so the find
 runs for two cycles at the start of each new link wait, and a lower pop
 found there would otherwise answer past the bound (case

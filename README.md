@@ -93,7 +93,7 @@ of the released database.
 | Dispatch beside a bank that takes ingests on every cycle, and on half | about one per cycle, at least 900 per mille | 2.0: 1000 and 1000 per mille at 8 and 4 banks. With class 0 ingests, half or one in eight of them due (four variants), 1000, 1000, 999 and 1000 at 8 banks and 1000 each at 4. With due ingests of the class that the other banks serve (class 7, and class 0 beside class 0, four variants each), 1000 in all 16 | sign-off bench `test=collide`, commit 3b6ce68 |
 | Same bucket, 20 pops | none stated | 2.0: 96 cycles. 1.1: 58 | sign-off bench `test=same_bucket` |
 | Sparse due traffic (one flow per group) | none stated | 2.0: 751 per mille. 1.1: 1000 | sign-off bench `test=sparse` |
-| Summary select and its update | one cycle | one cycle in the RTL, proved equivalent to the select of commit cb16d06 with the mends of `formal/summary_sel_mends.patch` | `make proof-summary-sel` on the RTL of commit de6aa7f (the select is unchanged since) |
+| Summary select and its update | one cycle | one cycle in the RTL, proved equivalent to the select of commit cb16d06 with the mends of `formal/summary_sel_mends.patch` | `make proof-summary-sel` on the RTL of commit 3b6ce68 |
 | Cells | 58,000 planned (first estimate about 48,000) | 2.0: 92,338 logic cells (104,944 standard cells); the size check fails at its bar of 87,000. 1.1: 57,845 (65,292) | 2.0: the sign-off run's size check, commit 3b6ce68 |
 | SLVT share | at most 28% of cells | 2.0: 11.7% on the final database of commit 3b6ce68. 1.1: 10.8% on the final database | `make check-slvt` (2.0: `runs/group_stops.rst`; 1.1: `runs/release.rst`, section 9) |
 | Outline | 3:2 from 48% utilization | 370.656 x 247.320 um, frozen | floorplan log, commit cb16d06 |
@@ -111,12 +111,12 @@ Closed:
   overwrite models of the four macro types. The summary select is that of
   commit 937c4db, proved cycle-equivalent to the frozen select of commit
   cb16d06 (`make proof-summary-sel`, both tasks pass at two solver threads
-  on the RTL of commit de6aa7f).
+  on the RTL of commit 3b6ce68, and both bad inputs are rejected).
   The held-bucket margin of a calendar bank is proved at 8 and 4 banks
   (`make proof-held-margin`).
 - Self-checking testbench (12 runs, with the Release 2.0 cases and those
   of the port mends inside them) passing on the RTL, with per-run timing
-  signatures, mutants (30 of 30, 18 of 20 at the head commit) and coverage in CI, and builds at 4 and 8 banks with the RTL's
+  signatures, mutants (30 of 30, 19 of 20 at commit 3b6ce68) and coverage in CI, and builds at 4 and 8 banks with the RTL's
   assertions on (`make bench-banks`).
 - Murphi models of the ring handshake and of the Release 2.0 bank pipeline
   (`make model`); the rules in which the bank model differs from the RTL
@@ -198,10 +198,11 @@ Open:
   register cut into the way of bank 2 is rejected, but the line naming it is not printed, because the report
   lists the first ten logic cells of a way and that way passes 30. The
   test stays in, listed here.
-- CI: a dry run of commit 3b6ce68 from a clean clone with an empty `HOME`
-  passed 16 of 16 steps at `CI_THREADS=3` in 13.5 minutes, beside the
-  flow's last stages. A first dry run beside detailed routing was stopped
-  because the router held 38 GB of the 47 GB of memory.
+- CI: dry runs from a clean clone with an empty `HOME` passed 16 of 16
+  steps on commit 3b6ce68 (`CI_THREADS=3`, 13.5 minutes, beside the flow's
+  last stages) and on commit a07d88f (`CI_THREADS=4`, 15.3 minutes). A
+  first dry run beside detailed routing was stopped because the router
+  held 38 GB of the 47 GB of memory.
 - The planned cell count of the locked limits, 58,000, no longer describes
   the design: Release 2.0 synthesizes to 92,338 logic cells at commit
   3b6ce68 (the held buckets and link write buffers of the registered
