@@ -592,10 +592,10 @@ The waits are listed below, each with its longest value.
 ==========================================================  ==========================
 Wait before I                                               Cycles
 ==========================================================  ==========================
-head without a claim loses its bank to a pop found then    1, then it goes first
+head without a claim loses its bank to a pop found then     1, then it goes first
 skid head leaves its turn to the find                       1 in every 8 turns
 pop of its bucket in R, C or O                              3
-``bitmap_hold`` twice in a row, same bitmap macro          1
+``bitmap_hold`` twice in a row, same bitmap macro           1
 bank full flag                                              until a write-back drains
 link buffer claims                                          until the writes show
 each older ingest ahead in the skid                         at least 1, up to 7 ahead

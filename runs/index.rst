@@ -648,6 +648,7 @@ The table lists every run that decided something.
      - 0
      - 51,436, 57%
      - group_stops.rst
+
 The sizing of the calendar banks is recorded in ``sizing.rst``, the
 re-pipelining of the core in ``rtl_timing.rst``, the testbench's mutant
 and coverage figures in ``mutants.rst`` and its runs at both bank counts in
