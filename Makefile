@@ -4,7 +4,7 @@
 SHELL               := /bin/bash
 DESIGN              := canalo_sch
 BUILD               := build/$(DESIGN)
-CALENDAR_BANKS      ?= 8
+CALENDAR_BANKS      ?= 4
 NUM_THREADS         ?= 12
 PLACE_REGIONS       ?= 0
 PLACE_TIMING_DRIVEN ?= 1

@@ -7,7 +7,7 @@
 # =============================================================================
 set design_name     canalo_sch
 set build_dir       [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/canalo_sch"}]
-set calendar_banks  8
+set calendar_banks  4
 if {[info exists ::env(CALENDAR_BANKS)]} {
     set calendar_banks $::env(CALENDAR_BANKS)
 }

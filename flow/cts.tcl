@@ -334,9 +334,15 @@ foreach entry $gate_clock_pins {
 # earlier than the latest branch. The heads are then moved by measured
 # arrival, like the macro pins below, until each region's mean register
 # arrival is within the tolerance of the centre's.
+#
+# The stage count is a ceiling, not a setting. With at most three stages the
+# north and south row branches of commit 3b6ce68 (1,665 and 2,386
+# registers) stayed 43 ps behind the centre, and the routed find and select
+# paths from those rows into the centre lost 56 to 110 ps to it
+# (runs/tree_rows.rst). Six stages meet them.
 set branch_head_buffer  BUFx8_ASAP7_75t_L
 set centre_delay_buffer BUFx12f_ASAP7_75t_L
-set centre_delay_stages 3
+set centre_delay_stages 8
 set branch_tolerance_ps 4
 set branch_tap_passes   6
 set branch_ps_per_um    0.2

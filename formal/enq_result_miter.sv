@@ -2,7 +2,7 @@
 // enq_result_miter.sv  Enqueue result register against its mutant
 // -----------------------------------------------------------------------------
 module enq_result_miter #(
-  parameter  int CALENDAR_BANKS = 8,
+  parameter  int CALENDAR_BANKS = 4,
   parameter  int LINK_ENTRIES   = 12,
   parameter  int ING_CREDITS    = 8,
   localparam int ADDRESS_BITS   = 11 - $clog2(CALENDAR_BANKS),

@@ -2,7 +2,7 @@
 // canalo_sch.sv  Calendar-queue flow scheduler top level
 // -----------------------------------------------------------------------------
 module canalo_sch #(
-  parameter int CALENDAR_BANKS = 8
+  parameter int CALENDAR_BANKS = 4
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

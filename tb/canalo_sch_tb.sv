@@ -220,28 +220,41 @@ module canalo_sch_tb;
   // Timing signature
   // ---------------------------------------------------------------------------
   // Every ingest, response and reject handshake folds its edge into one
-  // value per run, which at 8 banks must match the table. The values are a
-  // regression golden taken from the RTL with registered crossings (9-cycle
-  // latency) and not an independent expectation, because the cycle model
-  // cannot give this timing. They catch faults that only slow the design
-  // down. A deliberate change of the RTL's timing must take the new values
-  // that the runs print.
+  // value per run, which at 4 and at 8 banks must match the table. The values
+  // are a regression golden taken from the RTL with registered crossings
+  // (9-cycle latency) and not an independent expectation, because the cycle
+  // model cannot give this timing. They catch faults that only slow the
+  // design down. A deliberate change of the RTL's timing must take the new
+  // values that the runs print.
   longint unsigned timing_signature = 0;
   longint unsigned expected_signatures [string];
 
   initial begin
-    expected_signatures["workload"]      = 64'h0c3b313310cd30ba;
-    expected_signatures["latency"]       = 64'h36937d02ea0541c1;
-    expected_signatures["core_reset"]    = 64'h40a221c7209c5e24;
-    expected_signatures["ring_reset"]    = 64'hc1261c772dc0f58d;
-    expected_signatures["limits"]        = 64'h110a2adbbd989cf8;
-    expected_signatures["wrap"]          = 64'h820e711a4b2432bb;
-    expected_signatures["same_bucket"]   = 64'h4ac9759cd8ef23da;
-    expected_signatures["collide"]       = 64'h67a91c72de3ff9b4;
-    expected_signatures["sparse"]        = 64'h8b100ce7052d88ef;
-    expected_signatures["random,seed=1"] = 64'hc1bf84d964a81b35;
-    expected_signatures["random,seed=2"] = 64'he44b1d5701089f53;
-    expected_signatures["random,seed=3"] = 64'h1e979bb62d1120a9;
+    expected_signatures["workload@4"]      = 64'he6622168aeb8f2ac;
+    expected_signatures["latency@4"]       = 64'hadc2cf39a4a4c63e;
+    expected_signatures["core_reset@4"]    = 64'hb202293efeab3dc6;
+    expected_signatures["ring_reset@4"]    = 64'h04df3557ce4dfbd5;
+    expected_signatures["limits@4"]        = 64'h486496ace4c667cd;
+    expected_signatures["wrap@4"]          = 64'he87270781a366b07;
+    expected_signatures["same_bucket@4"]   = 64'hdea887427654e809;
+    expected_signatures["collide@4"]       = 64'h05227718d18538db;
+    expected_signatures["sparse@4"]        = 64'h22f04d8f4a585367;
+    expected_signatures["random,seed=1@4"] = 64'h5a078f7eed593307;
+    expected_signatures["random,seed=2@4"] = 64'habac3e76b03124b5;
+    expected_signatures["random,seed=3@4"] = 64'h340433502101a7a2;
+
+    expected_signatures["workload@8"]      = 64'h0c3b313310cd30ba;
+    expected_signatures["latency@8"]       = 64'h36937d02ea0541c1;
+    expected_signatures["core_reset@8"]    = 64'h40a221c7209c5e24;
+    expected_signatures["ring_reset@8"]    = 64'hc1261c772dc0f58d;
+    expected_signatures["limits@8"]        = 64'h110a2adbbd989cf8;
+    expected_signatures["wrap@8"]          = 64'h820e711a4b2432bb;
+    expected_signatures["same_bucket@8"]   = 64'h4ac9759cd8ef23da;
+    expected_signatures["collide@8"]       = 64'h67a91c72de3ff9b4;
+    expected_signatures["sparse@8"]        = 64'h8b100ce7052d88ef;
+    expected_signatures["random,seed=1@8"] = 64'hc1bf84d964a81b35;
+    expected_signatures["random,seed=2@8"] = 64'he44b1d5701089f53;
+    expected_signatures["random,seed=3@8"] = 64'h1e979bb62d1120a9;
   end
 
   function automatic void sign(int code);
@@ -250,15 +263,17 @@ module canalo_sch_tb;
 
   function automatic void check_signature();
     string run;
+    string key;
     run = test_name == "random" ? $sformatf("random,seed=%0d", seed) : test_name;
     note($sformatf("timing signature of %s at %0d banks: 64'h%016h", run, calendar_banks, timing_signature));
-    if (calendar_banks != 8 || !expected_signatures.exists(run)) begin
+    key = $sformatf("%s@%0d", run, calendar_banks);
+    if (!expected_signatures.exists(key)) begin
       note($sformatf("no expected signature for %s at %0d banks, so it was not compared", run, calendar_banks));
       return;
     end
-    if (timing_signature != expected_signatures[run])
+    if (timing_signature != expected_signatures[key])
       fail($sformatf("timing signature 64'h%016h, expected 64'h%016h: a handshake moved by at least one cycle",
-                     timing_signature, expected_signatures[run]));
+                     timing_signature, expected_signatures[key]));
   endfunction
 
   // $finish takes effect at the end of the time step, so later checks in
