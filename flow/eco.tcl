@@ -39,12 +39,21 @@ set block [ord::get_db_block]
 # cell at SS in the trial of the record above. On the route of commit
 # 937c4db the final stage, extracted again after fill, read hold 2.4 ps
 # below this stage's figure.
+#
+# Each round looks at four paths of every failing endpoint, because with
+# one the next path to the same endpoint waited a round, and on the route
+# of commit ebbc5f8 eight rounds still gained 0.5 to 1 ps each and ended at
+# -19.6 ps. With 20 rounds and four paths the swaps stopped at -9.4 ps,
+# held back by cells whose outputs had less than 15 ps of hold slack, a
+# capture flop among them (12.6 ps). With a hold guard of 10 ps they
+# stopped at -4.2 ps, and hold went from 6.2 to 6.0 ps (runs/four_banks.rst).
 set eco_setup_target_ps     5.0
 set eco_hold_target_ps      6.0
-set eco_swap_hold_guard_ps  15.0
+set eco_swap_hold_guard_ps  10.0
 set eco_swap_setup_guard_ps 30.0
-set eco_rounds              8
+set eco_rounds              20
 set eco_paths_per_round     400
+set eco_paths_per_endpoint  4
 
 # =============================================================================
 # Procedures
@@ -117,8 +126,8 @@ proc path_data_insts {path_end} {
 # One round of swaps on the paths that miss a target. Returns the count.
 proc swap_round {min_max target_ps} {
     set path_ends [find_timing_paths -path_delay $min_max -sort_by_slack \
-        -group_path_count $::eco_paths_per_round -endpoint_path_count 1 \
-        -slack_max $target_ps]
+        -group_path_count $::eco_paths_per_round -endpoint_path_count $::eco_paths_per_endpoint \
+        -unique_paths_to_endpoint -slack_max $target_ps]
     if {![llength $path_ends]} {
         return 0
     }
