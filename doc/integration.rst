@@ -21,18 +21,21 @@ the west edge, the ingest source on the east, the timebase on the north and
 the register ring on the south.
 
 The behaviour at the ports is given in the Canalo-SCH Interface and Register
-Datasheet. That datasheet now describes Release 2.0, whose route of the RTL
-of commit 3b6ce68 misses setup at SS by 119.3 ps and is not signed off
-(README and record ``runs/group_stops.rst``), while the database of these notes is of
-Release 1.1, whose port behaviour is given in the datasheet as of commit
-0d99013. These
+Datasheet. That datasheet now describes Release 2.0, which is built at 4
+calendar banks. Its route misses setup at SS by 4.2 ps and is not signed
+off (README and record ``runs/four_banks.rst``). Its views were written by
+``make views`` and pass ``make check-views-timing``, but the tables of these
+notes were not taken again from them. The database of these notes is of
+Release 1.1, at 8 banks, whose port behaviour is given in the datasheet as
+of commit 0d99013. These
 notes give what the cluster needs to place, connect, time and power the
 block. Every figure names the run that made it. Unless a
 figure says otherwise, it is of the database of Release 1.1:
 the final database of the flow of commit 0d010d8 on the RTL of commit
 937c4db, built by ``make signoff`` from an empty build folder (record
 "Release run and clean rebuild", section 8), whose whole sign-off run reads
-SIGNOFF PASS in both modes (section 9 of that record, ``runs/signoff.csv``),
+SIGNOFF PASS in both modes (section 9 of that record, and ``runs/signoff.csv``
+as of the release commit aaab174),
 and of the views that ``make views`` wrote from it. The block is not signed
 off, because the project's bus report fails on that database (Internal
 Buses below). Figures that rest on the typical-only SRAM timing views are

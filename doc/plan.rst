@@ -50,7 +50,7 @@ Core clock                 ``core_clk``, 1.111 ns
 Ring clock                 ``ring_clk``, 4.0 ns, asynchronous
 Resets                     ``core_rst_n``, ``ring_rst_n``
 Modes                      ``func``, ``shift``
-Sizing parameter           ``CALENDAR_BANKS``, 8 planned, 4 allowed
+Sizing parameter           ``CALENDAR_BANKS``, 4 as built, 8 planned
 =========================  ==============================================
 
 Memories
@@ -659,37 +659,36 @@ and up hold due flows of classes 7 to 4. The same-class variant offers class
 959, and again with class 0 ingests beside class 0 flows. Every busy-bank
 variant runs in run ``collide``. The sparse run spreads one due flow over
 each of the 15 older groups of every class, with requests always waiting.
-The figures below were printed by the sign-off bench (``signoff run
-signoff/canalo_sch.toml --only design,bench``) at 8 calendar banks on the
-working tree of this release.
+The block is built at 4 calendar banks. The figures below were printed by
+the sign-off bench (``signoff run signoff/canalo_sch.toml --only
+design,bench``) at 4 banks, and by the bench build at 8 banks with the
+RTL's assertions enabled (``make bench-banks``), on the working tree of
+this release.
 
-==============================  ===============  ===============
-Figure                          Value            Target
-==============================  ===============  ===============
-Workload dispatch rate          944 per mille    at least 900
-Full-rate ingest rate           998 per mille    at least 1000
-Full-rate dispatch rate         1000 per mille   at least 1000
-Ingest-only rate                1000 per mille   1000
-Busy bank, ingest every cycle   1000 per mille   at least 900
-Busy bank, ingest half cycles   1000 per mille   at least 900
-Due busy bank, four variants    1000, 1000, 999  at least 900
-                                and 1000
-Same class, eight variants      1000 per mille   at least 900
-Sparse dispatch rate            751 per mille    none set
-Dispatch latency                9 cycles         at most 9
-Same bucket, 20 pops            96 cycles        none set
-Ready rise after reset          260 cycles       256 to 272
-==============================  ===============  ===============
+==============================  ===============  ===============  ===============
+Figure                          4 banks          8 banks          Target
+==============================  ===============  ===============  ===============
+Workload dispatch rate          920 per mille    944 per mille    at least 800 at
+                                                                  4, 900 at 8
+Full-rate ingest rate           1000 per mille   998 per mille    at least 1000
+Full-rate dispatch rate         1000 per mille   1000 per mille   at least 1000
+Ingest-only rate                1000 per mille   1000 per mille   1000
+Busy bank, ingest every cycle   1000 per mille   1000 per mille   at least 900
+Busy bank, ingest half cycles   1000 per mille   1000 per mille   at least 900
+Due busy bank, four variants    1000 each        1000, 1000, 999  at least 900
+                                                 and 1000
+Same class, eight variants      1000 per mille   1000 per mille   at least 900
+Sparse dispatch rate            751 per mille    751 per mille    none set
+Dispatch latency                9 cycles         9 cycles         at most 9
+Same bucket, 20 pops            96 cycles        96 cycles        none set
+Ready rise after reset          260 cycles       260 cycles       256 to 272
+==============================  ===============  ===============  ===============
 
-The testbench also runs at 4 banks, set from the parameter, with the RTL's
-assertions enabled (``make bench-banks``), on the same working tree. The
-workload reached 920 per mille against a target of 800, the full-rate case
-1000 ingests and 1000 dispatches per mille, and the other figures were those
-of the table, with 1000 in every busy-bank variant. All 24 runs of both
-bank counts passed, and so did 80 random runs (seeds 4 to 43 at both bank
-counts).
+All 24 runs of both bank counts passed, and so did 80 random runs (seeds 4
+to 43 at both bank counts) on the RTL of commit 3b6ce68, which the bank
+count change leaves as it was.
 
-The full-rate case misses one ingest per cycle at 8 banks by 2 per mille.
+At 8 banks the full-rate case misses one ingest per cycle by 2 per mille.
 Every lost cycle is one in which the skid head waits although its bank is
 free, either for link room or for the bitmap port. An ingest that joins a
 bucket holding flows reads the old tail's word and writes it back through
@@ -697,9 +696,10 @@ the write buffer of the tail's link macro, and pop reads take the port
 first, so a buffer holds a few entries at times. The claims of the four
 ingests from I to D3 each count an old tail in every macro, because its
 macro is known only after the pick, so a head needs six or seven of the 12
-entries free. The third busy-bank variant loses one dispatch to the starved
-pause of section 4.7, in a cycle in which the skid head waits for link
-room.
+entries free. The third busy-bank variant at 8 banks loses one dispatch to
+the starved pause of section 4.7, in a cycle in which the skid head waits
+for link room. Neither loss occurs at 4 banks in these cases. Why the
+link buffers keep room there was not traced.
 
 The same-bucket figure is the five-cycle spacing of section 4.4. The sparse
 run reaches 751 per mille against 1.000 in the cycle model, which does not
@@ -2350,7 +2350,8 @@ Measured Figures
 
 The dispatch rate and latency measured by the testbench on the RTL of this
 release are given in section 5.1. The RTL of this release has been
-synthesized and placed, and its figures are listed first below. The other
+synthesized, placed and routed at 4 banks, and its figures are listed first
+below. The other
 figures are of Release 1.1 (RTL of commit 937c4db) and of the builds that
 led to it, each with the run that made it. The channel
 density has not been measured on the design as built, and the outline is
@@ -2359,11 +2360,15 @@ given under "Outline" above.
 ===============================  ==============================  =========================================================
 Figure                           Value                           Run
 ===============================  ==============================  =========================================================
-Release 2.0 logic cells          81,549 at 8 banks               run record "Registered crossings: specification, models and RTL"
+Release 2.0 logic cells          80,416 at 4 banks, 92,338 at 8  run record "Four calendar banks and the row clock branches"
+Release 2.0, 4 banks, placement  -77.7 ps, 54% utilization       same record, section Placement
+Release 2.0, 4 banks, sign-off   setup -4.2 ps, hold +6.0 ps     same record, section Second sign-off
+``CALENDAR_BANKS`` chosen        4                               same record
+Release 2.0 logic cells, first   81,549 at 8 banks               run record "Registered crossings: specification, models and RTL"
 Release 2.0, placement           -259.6 ps, 55% utilization      same record, section 7 (free placement)
 Release 2.0, regions held        -389.0 ps, 75 of 156 bus lines  same record, section 8
 Synthesized logic cells          50,512 at 8 banks, 43,922 at 4  run record "Core timing loops in the RTL"
-``CALENDAR_BANKS`` chosen        8                               run record "Calendar bank count from the first synthesis"
+``CALENDAR_BANKS`` first chosen  8                               run record "Calendar bank count from the first synthesis"
 Worst setup slack, placement     -411.7 ps                       run record "First placement of the full netlist"
 Worst setup slack, clock tree    -508.9 ps                       run record "Clock tree and the SRAM clock pins"
 Worst setup slack, global route  -576.1 ps                       run record "First route with the M7 reservation"

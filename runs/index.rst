@@ -9,7 +9,8 @@ netlists are the first synthesis (73,162 cells), a working netlist of 61,438
 cells, commit 63ec7db (58,433 cells), commit 33b980c (58,058 cells) and the
 frozen RTL of commit cb16d06 (60,687 cells), the restructured select of
 commit 937c4db (65,292 cells), and Release 2.0 (93,036 cells at commit
-34f7bc8), all at eight calendar banks. The trial
+34f7bc8), all at eight calendar banks, and Release 2.0 at four calendar
+banks from commit ebbc5f8 (91,945 cells). The trial
 netlist of ``tree_regions.rst`` came from a faulty first revision of the
 select and is listed for its flow comparisons only.
 
@@ -648,6 +649,56 @@ The table lists every run that decided something.
      - 0
      - 51,436, 57%
      - group_stops.rst
+   * - tree with up to eight centre delay stages, on the placement of 3b6ce68 (3 threads), timed before repair
+     - 3b6ce68
+     - clock tree, before repair (placement parasitics)
+     - -371.7
+     - -134.7
+     - -95.5
+     -
+     -
+     -
+     - four_banks.rst
+   * - place, four calendar banks (4 threads)
+     - ebbc5f8
+     - placement (ideal clocks)
+     - -77.7
+     - -3.3
+     - -7.6
+     -
+     -
+     - 49,083, 54%
+     - four_banks.rst
+   * - route, four calendar banks (tree and later stages at 11 threads)
+     - ebbc5f8
+     - global route, after repair
+     - -70.6
+     - -1.9
+     - +10.0
+     - 0
+     -
+     - 49,725, 55%
+     - four_banks.rst
+   * - route, four calendar banks, first Vt-swap ECO (flow of ebbc5f8)
+     - ebbc5f8
+     - Vt-swap ECO (flow's extraction, SS); sign-off -19.6 ps, 16 endpoints, 0.126 ns
+     - -19.6
+     - -0.13
+     - +6.2
+     - 0
+     - 0
+     - 49,725, 55%
+     - four_banks.rst
+   * - route, four calendar banks, ECO with four paths per endpoint (flow of 5fc626d)
+     - ebbc5f8
+     - Vt-swap ECO (flow's extraction, SS); sign-off -4.2 ps, 6 endpoints, 0.017 ns
+     - -4.2
+     - -0.017
+     - +6.0
+     - 0
+     - 0
+     - 49,725, 55%
+     - four_banks.rst
 
 The sizing of the calendar banks is recorded in ``sizing.rst``, the
 re-pipelining of the core in ``rtl_timing.rst``, the testbench's mutant
@@ -666,3 +717,5 @@ the full-rate enqueue, the due ingests to a busy bank and the route of
 that RTL in ``port_admission.rst``, and the register copies, the
 registered turn claims and their route in ``turn_registers.rst``, and the
 group stops, the link port order and their route in ``group_stops.rst``.
+The choice of four calendar banks, the row clock branches and the route
+at four banks are in ``four_banks.rst``.

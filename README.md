@@ -9,100 +9,76 @@ calendar (2,048 slots by 8 classes) lives in eight 256x256 SRAMs, the flow
 links in four 2048x39 SRAMs, the bucket bitmaps in four 64x64 register files
 with a 256-bit summary in flops above them, and rejected ingests leave east
 through a 32x46 register file. Configuration and counters are reached over a
-register ring on the south edge.
+register ring on the south edge. The block is built with four calendar
+banks (`CALENDAR_BANKS` = 4), so each bank pipeline serves a stack of two
+calendar SRAMs. The RTL and the testbench also run at eight banks.
 
-![Routed layout of Release 2.0 with the group stops, commit 3b6ce68](runs/canalo_sch_layout.png)
+![Routed layout of Release 2.0 at four calendar banks](runs/canalo_sch_layout.png)
 
-The RTL in this repository is **Release 2.0 with the port mends, the
-registered turn claims and the group stops, routed and not signed off**. It is the registered-crossing pipeline of sections 3 and
-4 of `doc/plan.rst`, in which every long bus runs as wire between
+The RTL in this repository is **Release 2.0 at four calendar banks, routed
+and not signed off**. It is the registered-crossing pipeline of sections 3
+and 4 of `doc/plan.rst`, in which every long bus runs as wire between
 registers, each port's ready comes from a credit counter at the port, and
-the dispatch latency is 9 cycles. Commits aff5c21 to 9d15350 mend four
-defects shown at the ports: the ingest rate with every ingest to another
-bank, one busy bank stopping every dispatch, the select acting on stale
-due flags after a reload, and a written-back group passed over in its
-release cycle (`runs/port_mends.rst`). Commit d71ef0c shortens the find
-and write-back paths without a change of behaviour, and the synthesis
-keeps the RTL's register names. Commit 35fa384 brings enqueue beside
-full-rate dispatch to one per cycle and keeps due ingests queued for one
-slow bank from stopping the dispatch of the others: the skid holds at most
-two ingests while its head's bank is slow, a late due ingest stops only the
-pops of its class and below and those of its bank, a new flow's link word
-meeting an idle port takes no buffer entry, and the head waits on the
-bitmap port only for a repeated hold of its own macro
-(`runs/port_admission.rst`). Commit de6aa7f takes the skid head out of the
-find's cycle: the bank claims, class stops and held bucket of the head
-reach the find from registers one cycle later, every enqueue register that
-depends on the pop found in the cycle holds two prepared next states, and
-the flags read by the find and the select across the centre have their own
-registers per reader. A due ingest that has waited `AGE_LIMIT` cycles now
-stops its classes wherever it waits, which mends a visibility miss behind a
-horizon reject at the skid head (`runs/turn_registers.rst`). Commit
-3b6ce68 narrows that stop to the buckets that rank below the late ingest,
-every lower class and its own class from its group on, so due ingests
-queued for a busy bank no longer stop the dispatch of the class that the
-other banks serve, and it gives a link port's free cycles to buffered
-writes ahead of old-tail reads, with a new flow's word written at once on
-any idle port (`runs/group_stops.rst`). The RTL passes the sign-off bench
-(24 of 24 runs at 8 and 4 banks), mutant and coverage checks, its own
-proofs and the Murphi models. The full-rate case with appends misses one
-ingest per cycle at 8 banks by 2 per mille (see Open).
+the dispatch latency is 9 cycles. The mends of the port defects found on
+it are recorded in `runs/port_mends.rst`, `runs/port_admission.rst`,
+`runs/turn_registers.rst` and `runs/group_stops.rst`. The RTL passes the
+sign-off bench (24 of 24 runs at 4 and 8 banks), the mutant and coverage
+checks, its own proofs and the Murphi models.
 
-The routed database is that of the RTL of commit 3b6ce68, built by the
-flow of the same commit from a new synthesis at 11 threads in 2 hours 10
-minutes, with no global-route overflow and no router violation. Its whole
-`signoff run` in both modes reads SIGNOFF OPEN, 25 checks passed and 5 not
-applicable. Open are setup, by 119.3 ps at SS on 444 of 26,135 endpoints
-(20.2 ns in all; +140.0 ps at TT, hold +0.0 ps at FF), the size check
-(92,338 cells against a bar of 87,000), the full-rate ingest goal (998 per
-mille against 1000) and the record (see Open). It passes equivalence, the
-rtl check, the gate-level bench, crossings, DRC, LVS, the grid, power and
-the static IR drop (2.82%, an estimate). The route of commit de6aa7f
-missed setup by 114.2 ps on 79 endpoints (3.9 ns). Of the own checks the
-port-register clocks of the ingest and reject ports fail (49.4 ps against
-30), and the bus report fails 114 of its 156 lines. The picture above is
-of that database (`runs/group_stops.rst`).
+The routed database is that of the flow of commit 5fc626d, built from the
+4-bank synthesis with placement at 4 threads and the later stages at 11
+(`runs/four_banks.rst`). Global route ends with no overflow and detailed
+route with no violation. Its whole `signoff run` in both modes reads SIGNOFF
+OPEN with 27 checks passed and only setup open: the worst path misses by 4.2
+ps at SS on 6 of 22,375 endpoints (0.017 ns in all), inside the summary
+select, from a register whose row clock arrives late. Hold passes (+6.0 ps
+at FF), and so do the size check (80,416 logic cells against a bar of
+87,000), every rate goal, equivalence, the rtl check, the gate-level bench,
+crossings, DRC, LVS, the grid and the static IR drop (2.81%, an estimate).
+The run's figures are recorded in `runs/signoff.csv`. Of the project's own
+checks, the port-register clocks of the current-slot group miss by 2.5 ps at
+SS, and the bus report fails 95 of its 128 lines. The picture above is of
+that database.
 
-The last signed-off figures are those of **Release 1.1** (flow of commit
-0d010d8 on the RTL of commit 937c4db), which is released and not signed
-off. Its whole `signoff run` reads SIGNOFF PASS in both modes, 28 checks
-passed and 6 not applicable (`runs/release.rst`, sections 8 to 10,
-`runs/signoff.csv`), but the bus report, one of the project's own checks,
-fails 29 of its 34 routed segments, so `make signoff` ended with status 2.
-The outline stays fixed at 370.656 x 247.320 um (91,670.6 um2, 48%
-starting utilization, arithmetic in `doc/plan.rst`). The items still open
-stand in `signoff/pending` and under Status below.
+The last SIGNOFF PASS is that of **Release 1.1** (flow of commit 0d010d8 on
+the RTL of commit 937c4db, at eight banks), which is released but not signed
+off, because its bus report, one of the project's own checks, fails
+(`runs/release.rst`, sections 8 to 10). The outline stays fixed at 370.656 x
+247.320 um (91,670.6 um2, 48% starting utilization, arithmetic in
+`doc/plan.rst`). The items still open stand in `signoff/pending` and under
+Status below.
 
 ## Targets and results
 
 Each figure names the run that made it. Figures that rest on the
 typical-only SRAM timing views are estimates. Rows marked 2.0 are of the
-RTL in this repository and of its route (commit 3b6ce68), rows marked 1.1
-of the released database.
+RTL in this repository at four calendar banks and of its route (flow of
+commit 5fc626d), rows marked 1.1 of the released database at eight banks.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | 2.0: -119.3 ps at sign-off (func, SS), 444 of 26,135 endpoints, TNS -20.2 ns; +140.0 ps at TT; not met (commit de6aa7f: -114.2 ps on 79 endpoints, 3.9 ns). 1.1: +7.6 ps at sign-off (func, SS; shift +913.1 ps). Estimates: typical-only SRAM views | 2.0: `signoff run` on the route of commit 3b6ce68 (`runs/group_stops.rst`); 1.1: `make signoff` at commit 0d010d8 (`runs/release.rst`, sections 8 and 9) |
-| Hold, SS and FF | no violation | 2.0: +0.0 ps at FF (both modes, a scan input to its chain's first register), +25.4 ps at SS. 1.1: +6.2 ps at sign-off (FF, both modes) | 2.0: the same sign-off run; 1.1: recorded sign-off run (`runs/release.rst`, section 8) |
-| Dispatch latency, request to response pins | at most 9 cycles | 2.0: 9 cycles. 1.1: 6 cycles | 2.0: sign-off bench `test=latency`, commit 3b6ce68 |
-| Workload dispatch rate, 8 banks | at least 900 per mille | 2.0: 944 per mille. 1.1: 954 | 2.0: sign-off bench `test=workload`, commit 3b6ce68 |
-| Workload dispatch rate, 4 banks | at least 800 per mille | 2.0: 920 per mille. 1.1: 922 | 2.0: bench build at 4 banks (assertions on), commit 3b6ce68 |
-| One enqueue per cycle when banks differ (full-rate run, ingests of a random class, about one in four joining a bucket that holds flows) | at least 1000 per mille | 2.0: 998 per mille at 8 banks, not met; 1000 at 4 banks. The skid head waits for link room or the bitmap port in 2 to 4 of 1,500 cycles (`signoff/pending`) | sign-off bench `test=workload`, and the 4-bank build, commit 3b6ce68 |
-| One dispatch per cycle when banks differ (full-rate run, dispatches) | at least 1000 per mille | 2.0: 1000 per mille at 8 and at 4 banks | the same runs |
-| Ingests held on every cycle, each to the next bank | one per cycle | 2.0: 1000 per mille at 8 and 4 banks | sign-off bench `test=sparse`, commit 3b6ce68 |
-| Dispatch beside a bank that takes ingests on every cycle, and on half | about one per cycle, at least 900 per mille | 2.0: 1000 and 1000 per mille at 8 and 4 banks. With class 0 ingests, half or one in eight of them due (four variants), 1000, 1000, 999 and 1000 at 8 banks and 1000 each at 4. With due ingests of the class that the other banks serve (class 7, and class 0 beside class 0, four variants each), 1000 in all 16 | sign-off bench `test=collide`, commit 3b6ce68 |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | 2.0: -4.2 ps at sign-off (func, SS), 6 of 22,375 endpoints, TNS -0.017 ns; +138.9 ps at TT, +208.3 ps at FF, shift +919.4 ps; not met. 1.1: +7.6 ps at sign-off (func, SS; shift +913.1 ps). Estimates: typical-only SRAM views | 2.0: `signoff run` on the route of commit 5fc626d (`runs/four_banks.rst`); 1.1: `make signoff` at commit 0d010d8 (`runs/release.rst`, sections 8 and 9) |
+| Hold, SS and FF | no violation | 2.0: +6.0 ps at FF, +18.8 ps at SS (both modes). 1.1: +6.2 ps (FF, both modes) | 2.0: the same sign-off run; 1.1: recorded sign-off run (`runs/release.rst`, section 8) |
+| Dispatch latency, request to response pins | at most 9 cycles | 2.0: 9 cycles at 4 and 8 banks. 1.1: 6 cycles | 2.0: sign-off bench `test=latency` |
+| Workload dispatch rate, 4 banks (the build) | at least 800 per mille | 2.0: 920 per mille. 1.1: 922 | 2.0: sign-off bench `test=workload` |
+| Workload dispatch rate, 8 banks | at least 900 per mille | 2.0: 944 per mille. 1.1: 954 | 2.0: bench build at 8 banks (assertions on) |
+| One enqueue per cycle when banks differ (full-rate run, ingests of a random class, about one in four joining a bucket that holds flows) | at least 1000 per mille | 2.0: 1000 per mille at 4 banks; 998 at 8 banks, where the skid head waits for link room in 2 to 4 of 1,500 cycles (`doc/plan.rst`, section Rate) | sign-off bench `test=workload`, and the 8-bank build |
+| One dispatch per cycle when banks differ (full-rate run, dispatches) | at least 1000 per mille | 2.0: 1000 per mille at 4 and at 8 banks | the same runs |
+| Ingests held on every cycle, each to the next bank | one per cycle | 2.0: 1000 per mille at 4 and 8 banks | sign-off bench `test=sparse` |
+| Dispatch beside a bank that takes ingests on every cycle, and on half | about one per cycle, at least 900 per mille | 2.0: 1000 per mille in all 14 busy-bank, due and same-class figures at 4 banks; at 8 banks the same, except 999 in one due variant | sign-off bench `test=collide`, and the 8-bank build |
 | Same bucket, 20 pops | none stated | 2.0: 96 cycles. 1.1: 58 | sign-off bench `test=same_bucket` |
 | Sparse due traffic (one flow per group) | none stated | 2.0: 751 per mille. 1.1: 1000 | sign-off bench `test=sparse` |
-| Summary select and its update | one cycle | one cycle in the RTL, proved equivalent to the select of commit cb16d06 with the mends of `formal/summary_sel_mends.patch` | `make proof-summary-sel` on the RTL of commit 3b6ce68 |
-| Cells | 58,000 planned (first estimate about 48,000) | 2.0: 92,338 logic cells (104,944 standard cells); the size check fails at its bar of 87,000. 1.1: 57,845 (65,292) | 2.0: the sign-off run's size check, commit 3b6ce68 |
-| SLVT share | at most 28% of cells | 2.0: 11.7% on the final database of commit 3b6ce68. 1.1: 10.8% on the final database | `make check-slvt` (2.0: `runs/group_stops.rst`; 1.1: `runs/release.rst`, section 9) |
+| Summary select and its update | one cycle | one cycle in the RTL, proved equivalent to the select of commit cb16d06 with the mends of `formal/summary_sel_mends.patch` | `make proof-summary-sel` on the RTL of commit ebbc5f8 |
+| Cells | 58,000 planned (first estimate about 48,000) | 2.0: 80,416 logic cells (91,945 standard cells), under the size check's bar of 87,000; 92,338 at 8 banks. 1.1: 57,845 (65,292) at 8 banks | 2.0: the sign-off run's size check |
+| SLVT share | at most 28% of cells | 2.0: 14.3% (13,875 of 97,350 cells) on the final database. 1.1: 10.8% | `make check-slvt` |
 | Outline | 3:2 from 48% utilization | 370.656 x 247.320 um, frozen | floorplan log, commit cb16d06 |
-| Static IR drop | at most 3% per rail | 2.0: 2.82% (19.8 mV) on VSS, 2.71% on VDD. 1.1: 2.81% on VSS, 2.69% on VDD. Estimates: macro power from the macros' Liberty plus the per-macro figures of the limits | 2.0: the sign-off run of commit 3b6ce68; 1.1: recorded sign-off run (`runs/release.rst`, section 9) |
-| DRC and LVS | no class beyond a stock block's | 2.0: DRC 3 of 3 and LVS 7 of 7 items pass, 0 router violations, deck on 190 of the 950 windows. 1.1: DRC and LVS pass, 491 of 950 windows in all | 2.0: the sign-off run of commit 3b6ce68; 1.1: `runs/release.rst`, sections 9 to 11 |
-| Port-register clock skew (own limit, 30 ps) | at most 30 ps from the mean register arrival, and 30 ps within a port group | 2.0: fails on the route of commit 3b6ce68, skew inside the reject group 49.4 ps and inside the ingest group 36.5 ps at SS (26.4 and 20.3 ps from the mean), reject group 37.8 ps at FF; the dispatch, slot and ring groups pass (13.2 ps or less). Passed on the route of commit de6aa7f (29.9 ps). 1.1: widest 23.3 ps | `make check-port-clock` (2.0: `runs/group_stops.rst`; 1.1: `runs/release.rst`, section 9) |
-| Bus lengths against the bus plan (own limit) | plan + 25% + 40 um | 2.0: 114 of 156 lines over on the route of commit 3b6ce68 (118 on that of commit de6aa7f). 1.1: 29 of 34 routed segments over, every one with positive slack | 2.0: `make check-bus` (`runs/group_stops.rst`); 1.1: `make check-bus` (`runs/bus_report.rst`) |
-| Testbench mutants | 85% of 30, 70% of 20 | 2.0: 30 of 30, 19 of 20; the survivor is the g_slot enable, proved to change no output (`make proof-enq-result`) | the sign-off run of commit 3b6ce68 |
-| Coverage | 90% of lines and branches | 2.0: 99.9%, 99.7% | the sign-off run of commit 3b6ce68 |
+| Static IR drop | at most 3% per rail | 2.0: 2.81% on VSS, 2.69% on VDD. 1.1: 2.81% on VSS, 2.69% on VDD. Estimates: macro power from the macros' Liberty plus the per-macro figures of the limits | 2.0: the sign-off run; 1.1: recorded sign-off run (`runs/release.rst`, section 9) |
+| Power, workload at TT | none stated | 2.0: 110.3 mW. 1.1: 103.5 mW | the same runs |
+| DRC and LVS | no class beyond a stock block's | 2.0: DRC 3 of 3 and LVS 7 of 7 items pass, 0 router violations. 1.1: DRC and LVS pass, 491 of 950 windows in all | 2.0: the sign-off run; 1.1: `runs/release.rst`, sections 9 to 11 |
+| Port-register clock skew (own limit, 30 ps) | at most 30 ps from the mean register arrival, and 30 ps within a port group | 2.0: the current-slot group's registers arrive 32.5 ps after the mean at SS (28.8 at FF); every other group passes, the ingest and reject groups with 21.1 and 19.7 ps of skew. 1.1: widest 23.3 ps | `make check-port-clock` |
+| Bus lengths against the bus plan (own limit) | plan + 25% + 40 um | 2.0: 95 of 128 lines over. 1.1: 29 of 34 routed segments over, every one with positive slack | `make check-bus` (1.1: `runs/bus_report.rst`) |
+| Testbench mutants | 85% of 30, 70% of 20 | 2.0: 30 of 30, 18 of 20; the survivors are the g_slot enable, proved to change no output (`make proof-enq-result`), and the ring node term of `runs/mutants.rst` | the sign-off run |
+| Coverage | 90% of lines and branches | 2.0: 99.9% of lines, 99.7% of branches | the sign-off run |
 
 ## Status
 
@@ -111,12 +87,12 @@ Closed:
   overwrite models of the four macro types. The summary select is that of
   commit 937c4db, proved cycle-equivalent to the frozen select of commit
   cb16d06 (`make proof-summary-sel`, both tasks pass at two solver threads
-  on the RTL of commit 3b6ce68, and both bad inputs are rejected).
+  on the RTL of commit ebbc5f8, and both bad inputs are rejected).
   The held-bucket margin of a calendar bank is proved at 8 and 4 banks
   (`make proof-held-margin`).
 - Self-checking testbench (12 runs, with the Release 2.0 cases and those
   of the port mends inside them) passing on the RTL, with per-run timing
-  signatures, mutants (30 of 30, 19 of 20 at commit 3b6ce68) and coverage in CI, and builds at 4 and 8 banks with the RTL's
+  signatures at 4 and at 8 banks, mutants (30 of 30, 18 of 20 at 4 banks) and coverage in CI, and builds at 4 and 8 banks with the RTL's
   assertions on (`make bench-banks`).
 - Murphi models of the ring handshake and of the Release 2.0 bank pipeline
   (`make model`); the rules in which the bank model differs from the RTL
@@ -143,7 +119,7 @@ Closed:
   (SIGNOFF OPEN, 22 passed, `runs/route_frozen.rst`) and second route
   (SIGNOFF OPEN, 27 passed, only slack open, `runs/route_retap.rst`); on
   commit 937c4db the lock, design, bench, coverage, mutants and size checks
-  pass (`runs/signoff.csv`).
+  pass.
 - Own checks, each seen to reject a bad input: floorplan and frozen outline,
   SLVT share, scan shift through every chain (Verilator), four-state reset
   (Icarus), port-register clocks, routed bus lengths by segment (a register cut into a bus way is rejected),
@@ -155,64 +131,46 @@ Closed:
   (`make proof-enq-result`).
 
 Open:
-- Release 2.0 with the group stops is routed and not signed off. The
-  whole `signoff run` of the route of commit 3b6ce68 fails setup by 119.3
-  ps at SS (444 of 26,135 endpoints, 20.2 ns in all; +140.0 ps at TT), the
-  size check and the full-rate ingest goal, and the record is open
-  (Release 2.0 is not recorded), each in `signoff/pending`. Three groups
-  of paths remain. The select's current-group flags reach its fetched live
-  bits and the bitmap write data from the south rows, whose clock arrives
-  56 ps after the centre's, through a chain of repair buffers (367
-  endpoints, -84.9 ps). The find's own cycle runs from the in-flight
-  one-hot entries and the table words to the pop in R (21 endpoints,
-  -119.3 ps). And `turn_taken` reaches the skid head's claims across the
-  macro band (45 endpoints, -37.0 ps, against -106.0 ps on the route of
-  commit de6aa7f). The select and the find are unchanged since commit
-  de6aa7f, so these groups move with placement. A routing ECO that removes
-  the repair-buffer chains, a placement that keeps the select's table with
-  the find, and computing the head's ready test for both outcomes were not
-  tried (`runs/group_stops.rst`). Hold passes at FF with no margin on two
-  scan inputs. The tree stage repairs hold only (see the tool faults
-  below). With `PLACE_REGIONS=1`, legalization in the region fences stops
+- Release 2.0 at four banks is routed and not signed off. The whole `signoff
+  run` of the final database misses setup by 4.2 ps at SS on 6 endpoints
+  (0.017 ns in all), listed in `signoff/pending`. All six run from the
+  select's current-group one-hot (`current_onehot[19]`) to bits of its
+  bitmap read address, and the register launches 115 ps after its capture
+  registers. The north and south row branches of the clock tree meet the
+  centre on average, but their leaf nets are long and some leaf buffers take
+  77 to 97 ps where the centre's take about 30, so registers in those rows
+  launch late. The Vt-swap ECO has made the remaining paths SLVT except the
+  clock buffers, which it does not touch (`runs/four_banks.rst`). Three
+  layouts aimed at setup have now missed: the route of commit de6aa7f
+  (-114.2 ps), that of commit 3b6ce68 (-119.3 ps), and this one, which took
+  the bank count to four, balanced the row branches and gave the ECO more
+  rounds. With `PLACE_REGIONS=1`, legalization in the region fences stops
   with DPL-0017 on the current floorplan, so the holds are off by default.
-- The full-rate case with appends gives 998 ingests per mille at 8 banks
-  (1000 at 4), against one per cycle. In 2 to 4 of 1,500 cycles the skid
-  head waits although its bank is free, mostly for link room: an ingest
-  that joins a bucket holding flows reads and writes back the old tail's
-  word through the tail macro's write buffer behind pop reads, and the
-  claims of the four ingests from I to D3 each count an old tail in every
-  link macro, because its macro is known only after the pick. Larger
-  buffers would add about 1,300 cells a macro to a size check that
-  already fails (`doc/plan.rst`, section Rate). One variant of the due
-  busy-bank case loses one dispatch in 1,500 cycles (999 per mille) to the
-  starved pause in such a wait.
-- Own checks on the route of commit 3b6ce68: the floorplan check, the SLVT
-  share (11.7%), the scan shift through every chain, the four-state reset
-  simulation on the flow's synthesis, the GDS wires, the views and their
-  timing check against the block, and the bad-input test of each pass.
-  The port-register clocks fail in the ingest and reject groups (skew
-  36.5 and 49.4 ps at SS against 30; they passed on the route of commit
-  de6aa7f), and the bus report fails 114 of its 156 lines.
-- The bus report's bad-input test (`make check-bus-test`) fails on the
-  first route of Release 2.0 and on the routes of commits d71ef0c, 35fa384, de6aa7f and 3b6ce68: the
-  register cut into the way of bank 2 is rejected, but the line naming it is not printed, because the report
-  lists the first ten logic cells of a way and that way passes 30. The
-  test stays in, listed here.
-- CI: dry runs from a clean clone with an empty `HOME` passed 16 of 16
-  steps on commit 3b6ce68 (`CI_THREADS=3`, 13.5 minutes, beside the flow's
-  last stages) and on commit a07d88f (`CI_THREADS=4`, 15.3 minutes). A
-  first dry run beside detailed routing was stopped because the router
-  held 38 GB of the 47 GB of memory.
-- The planned cell count of the locked limits, 58,000, no longer describes
-  the design: Release 2.0 synthesizes to 92,338 logic cells at commit
-  3b6ce68 (the held buckets and link write buffers of the registered
-  crossings added about 25,000, the 12-entry link buffers another 6,600,
-  and the register copies and prepared next states of commit de6aa7f about
-  3,200), over the size check's bar of 87,000. With the direct link write
-  of commit 35fa384, 10 entries gave 995 ingests per mille and 8 gave 914
-  in the full-rate case of that commit, because the claims of six ingests
-  in flight do not depend on the buffer's fill (scratch copies,
-  `runs/port_admission.rst`, section Size).
+- At eight banks the full-rate case with appends gives 998 ingests per
+  mille, against one per cycle, because the skid head waits for link room
+  in 2 to 4 of 1,500 cycles (`doc/plan.rst`, section Rate). The block is
+  built at four banks, where the case gives 1000.
+- Own checks on the final database pass with their bad inputs: the
+  floorplan, the SLVT share, the scan shift through every chain, the
+  four-state reset simulation, the GDS wires, the views and their timing
+  check against the block, and the proofs. The port-register clocks fail
+  in the current-slot group only: its 11 registers in the north rows
+  arrive 32.5 ps after the mean register arrival at SS, against 30.
+  The bus report fails 95 of its 128 lines.
+- The bus report's bad-input test (`make check-bus-test`) fails as on every
+  route of Release 2.0: the register cut into a bank way is rejected, but
+  the line naming it is not printed, because the report lists the first ten
+  logic cells of a way and that way passes 30. The test stays in, listed
+  here.
+- CI: a dry run from a clean clone of commit 5fc626d with an empty `HOME`
+  passed 16 of 16 steps in 15.2 minutes (`CI_THREADS=3`, beside a whole
+  sign-off run), with synthesis and placement at 4 banks.
+- The planned cell count of the locked limits, 58,000, describes Release
+  1.1 at eight banks. Release 2.0 synthesizes to 80,416 logic cells at
+  four banks and 92,338 at eight, where the held buckets and link write
+  buffers of the registered crossings, the 12-entry link buffers and the
+  register copies of the find's cycle add about 35,000 cells. The size
+  check passes at four banks.
 - The bus plan is not met. For Release 2.0 the plan and the report follow
   the new stations (156 lines at placement), and the figures are those
   above. The rest of this item is of Release 1.1. The bus report follows
@@ -272,11 +230,11 @@ Open:
   removal is left out there); and after `swapMaster` the timer's cached
   worst slack read -2,148.9 ps where the path search read +1,761 ps (the
   ECO stage uses the path search).
-- The mutant check of the sign-off run of commit 3b6ce68 keeps one
-  survivor, the load enable of the enqueue result's slot register, proved
-  to change no output. The ring node term of `runs/mutants.rst`, which
-  matters only when two synchronizers resolve on different edges, was not
-  among this run's mutants.
+- The mutant check at 4 banks keeps two survivors: the load enable of the
+  enqueue result's slot register, proved to change no output
+  (`make proof-enq-result`, whose miter now runs at 4 banks), and the ring
+  node term of `runs/mutants.rst`, which matters only when two
+  synchronizers resolve on different edges.
 - A single deep bucket is served at one flow every five cycles in Release
   2.0 (96 cycles for 20 pops, 58 in Release 1.1), and sparse due traffic
   at 751 per mille, against 1000 (`doc/design_review.rst`).
@@ -313,8 +271,8 @@ Against Release 1.0 it changes the flow, not the RTL:
 What the release holds:
 
 - Recorded sign-off run: whole `signoff run signoff/canalo_sch.toml
-  --record` in both modes, SIGNOFF PASS, 28 passed, 6 not applicable: setup +7.6 ps (func, SS), hold +6.2 ps (FF), 103.5 mW at TT on the workload, drop 2.81% on VSS (`runs/signoff.csv`,
-  `runs/release.rst`, section 9).
+  --record` in both modes, SIGNOFF PASS, 28 passed, 6 not applicable: setup +7.6 ps (func, SS), hold +6.2 ps (FF), 103.5 mW at TT on the workload, drop 2.81% on VSS (`runs/signoff.csv` as of
+  the release commit aaab174, `runs/release.rst`, section 9).
 - Release run: `signoff run signoff/canalo_sch.toml --release -j 3` on the
   same database, SIGNOFF PASS, 29 passed, every figure equal to the
   recorded run's (`runs/release.rst`, section 10).
