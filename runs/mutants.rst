@@ -416,3 +416,27 @@ the command. The survivor is the same ``g_slot`` enable (``d3_valid``
 stuck at 1, now at line 468 of ``rtl/enq_pipe.sv``), and ``make
 proof-enq-result`` and its bad-input case passed on that RTL, the miter's
 state equalities unchanged.
+
+Spare bit of the STATUS register
+================================
+
+A fault that set ``STATUS`` bit 15 to 1 (line 174 of ``rtl/csr.sv``) passed
+every run of the bench. The datasheet lists ``STATUS`` bits 0, 14:8 and
+21:16 and says that bits not listed read as 0, but the bench read ``STATUS``
+in two runs only and compared just its three fields. The ring monitor now
+checks every ``STATUS`` read answered done: bits outside the three fields
+must be 0, the request count at most 64 and the reject count at most 36.
+These are the register map's own rules, and no RTL was changed.
+
+``make bench-status-test`` builds the 4-bank bench with
+``tests/cases/csr_status_spare_bit.patch``, which makes that one change,
+and expects run ``limits`` to fail on the new check. It does, at the read
+taken with the reject port stalled::
+
+   BENCH FAIL limits: STATUS reads 0x00248001, with bits set outside its fields (core cycle 779, 866.293 ns)
+
+``make bench-race-test`` and ``make bench-status-test`` share one rule and
+run side by side as a step of ``make ci``. On the unchanged RTL,
+``make bench-banks`` passed 24 of 24 runs at 4 and 8 banks with the new
+check (workload 920 per mille at 4 banks and 944 at 8, latency 9 at both),
+so the timing signatures did not move.

@@ -44,26 +44,39 @@ bench-banks-test:
 	fi
 	echo "rejected: a missing build"
 
-# The reset case at the end of run core_reset must reject a ring node that
-# forgets an aborted read, so that the next read starts a new access.
-RACE_BUILD := $(BENCH_BUILD)/race
-
-.PHONY: bench-race-test
-
-bench-race-test:
-	rm -rf $(RACE_BUILD) && mkdir -p $(RACE_BUILD)/rtl $(RACE_BUILD)/banks8
-	patch -s -o - rtl/ring_node.sv tests/cases/ring_node_abort_forgotten.patch > $(RACE_BUILD)/rtl/ring_node.sv
+# A bench built with one module changed by a case under tests/cases must fail
+# the named run with the named line. Arguments: case, module file, bank count,
+# run, failing line.
+define bench_case_rule
+$(BENCH_BUILD)/$(1)/banks$(3)/bench: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) tests/cases/$(1).patch tb/bench.mk
+	rm -rf $(BENCH_BUILD)/$(1) && mkdir -p $(BENCH_BUILD)/$(1)/rtl $(BENCH_BUILD)/$(1)/banks$(3)
+	patch -s -o - $(2) tests/cases/$(1).patch > $(BENCH_BUILD)/$(1)/rtl/$(notdir $(2))
 	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-	    --x-initial unique --x-assign unique --top-module canalo_sch_tb -DBENCH_BANKS=8 \
-	    --Mdir $(RACE_BUILD)/obj -j $(BENCH_THREADS) --output-groups 4 -o ../banks8/bench \
+	    --x-initial unique --x-assign unique --top-module canalo_sch_tb -DBENCH_BANKS=$(3) \
+	    --Mdir $(BENCH_BUILD)/$(1)/obj -j $(BENCH_THREADS) --output-groups 4 -o ../banks$(3)/bench \
 	    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-	    $(BENCH_MODELS) $(filter-out rtl/ring_node.sv,$(BENCH_RTL)) $(RACE_BUILD)/rtl/ring_node.sv $(BENCH_TB) \
-	    > $(RACE_BUILD)/build.log 2>&1 || { tail -30 $(RACE_BUILD)/build.log; exit 1; }
-	if python3 tb/run_bench.py --build $(RACE_BUILD) --banks 8 --only +test=core_reset; then \
-	    echo "not rejected: ring_node_abort_forgotten"; exit 1; \
+	    $(BENCH_MODELS) $(filter-out $(2),$(BENCH_RTL)) $(BENCH_BUILD)/$(1)/rtl/$(notdir $(2)) $(BENCH_TB) \
+	    > $(BENCH_BUILD)/$(1)/build.log 2>&1 || { tail -30 $(BENCH_BUILD)/$(1)/build.log; exit 1; }
+
+bench-case-$(1): $(BENCH_BUILD)/$(1)/banks$(3)/bench
+	if python3 tb/run_bench.py --build $(BENCH_BUILD)/$(1) --banks $(3) --only +test=$(4); then \
+	    echo "not rejected: $(1)"; exit 1; \
 	fi
-	grep -q "BENCH FAIL core_reset: core reset acting .* next HORIZON read answered" \
-	    "$(RACE_BUILD)/banks8/test=core_reset.log" \
-	    || { echo "ring_node_abort_forgotten rejected, but not by the reset case"; exit 1; }
-	echo "rejected: ring_node_abort_forgotten"
+	grep -q "BENCH FAIL $(4): $(5)" "$(BENCH_BUILD)/$(1)/banks$(3)/test=$(4).log" \
+	    || { echo "$(1) rejected, but not by the expected check"; exit 1; }
+	echo "rejected: $(1)"
+endef
+
+.PHONY: bench-race-test bench-status-test bench-case-ring_node_abort_forgotten bench-case-csr_status_spare_bit
+
+# The reset case at the end of run core_reset must reject a ring node that
+# forgets an aborted read, so that the next read starts a new access.
+$(eval $(call bench_case_rule,ring_node_abort_forgotten,rtl/ring_node.sv,8,core_reset,core reset acting .* next HORIZON read answered))
+
+bench-race-test: bench-case-ring_node_abort_forgotten
+
+# A STATUS read must show 0 in every bit outside its three fields.
+$(eval $(call bench_case_rule,csr_status_spare_bit,rtl/csr.sv,4,limits,STATUS reads 0x[0-9a-f]*. with bits set outside its fields))
+
+bench-status-test: bench-case-csr_status_spare_bit

@@ -818,6 +818,14 @@ module canalo_sch_tb;
     end
     if (addr == REG_HORIZON && data != 32'(horizon_model))
       fail($sformatf("HORIZON reads %0d, expected %0d", data, horizon_model));
+    if (addr == REG_STATUS) begin
+      if ((data & ~STATUS_FIELDS) != 0)
+        fail($sformatf("STATUS reads 0x%08h, with bits set outside its fields", data));
+      if (int'(data[14:8]) > REQUEST_CREDITS)
+        fail($sformatf("STATUS request occupancy %0d, above %0d", data[14:8], REQUEST_CREDITS));
+      if (int'(data[21:16]) > REJECT_CAPACITY)
+        fail($sformatf("STATUS reject occupancy %0d, above %0d", data[21:16], REJECT_CAPACITY));
+    end
   endfunction
 
   // ---------------------------------------------------------------------------

@@ -43,6 +43,7 @@ package canalo_sch_tb_pkg;
   localparam logic [7:0]  REG_CNT_OVERRUN     = 8'h14;
   localparam logic [7:0]  REG_CNT_SQUASH      = 8'h15;
   localparam logic [31:0] ID_BASE             = 32'hCA5C_0100;
+  localparam logic [31:0] STATUS_FIELDS       = 32'h003F_7F01;
 
   localparam int          RING_IDLE           = 0;
   localparam int          RING_DONE           = 1;

@@ -353,11 +353,12 @@ needed only for `make model`.
 
 | Command | Purpose |
 |---|---|
-| `make ci` | The test command that `.ci/run` calls: reference model, `signoff run --only lock,design,bench,mutants,coverage`, the bench at 4 and 8 banks with assertions and its bad input, the core-reset race bench and its bad input, synthesis with the four-state reset simulation, placement, early sign-off, the floorplan and SLVT checks, and the scan shift simulation, each check with its bad input; the function checks run beside the flow, and the reset and scan simulations beside the flow step after the one they need |
+| `make ci` | The test command that `.ci/run` calls: reference model, `signoff run --only lock,design,bench,mutants,coverage`, the bench at 4 and 8 banks with assertions and its bad input, the benches built with one changed module (a core-reset race and a set spare bit of `STATUS`), each of which must fail, synthesis with the four-state reset simulation, placement, early sign-off, the floorplan and SLVT checks, and the scan shift simulation, each check with its bad input; the function checks run beside the flow, and the reset and scan simulations beside the flow step after the one they need |
 | `make bench` | Bench runs through `signoff` |
 | `make synth`, `make place`, `make cts`, `make groute`, `make route`, `make final` | Flow stages, each writing its own database under `build/canalo_sch/` |
 | `make eco` | Post-route Vt swap on the routed database and its SPEF: SLVT for setup and slew, a slower flavour for hold, no wire changed (part of `make final`) |
 | `make bench-banks` | Bench built with assertions at 4 and 8 banks from the parameter, with the dispatch rate of each |
+| `make bench-race-test`, `make bench-status-test` | Bench built with one module changed by a case under `tests/cases`, which must fail a named run with a named line |
 | `make check-gds-wires`, `make check-gds-wires-test` | Every wire shape of the final database inside the GDS, and a GDS with one wire cut |
 | `make proof-held-margin`, `make proof-held-margin-test` | Proof that every pick of a calendar bank finds a held bucket, at 8 and 4 banks, and its two bad inputs |
 | `make proof-enq-result`, `make proof-enq-result-test` | Proof that the enqueue result's mutant survivor changes no output, and its control case |
