@@ -439,4 +439,9 @@ taken with the reject port stalled::
 run side by side as a step of ``make ci``. On the unchanged RTL,
 ``make bench-banks`` passed 24 of 24 runs at 4 and 8 banks with the new
 check (workload 920 per mille at 4 banks and 944 at 8, latency 9 at both),
-so the timing signatures did not move.
+so the timing signatures did not move. The function step of the sign-off
+command (``--only lock,design,bench,mutants,coverage -j 8``) passed all five
+checks on commit af287ee with the same figures as before: 30 of 30 and 18 of
+20 mutants caught, the survivors being the ``g_slot`` enable and the ring
+node term above, and 99.9% of lines and 99.7% of branches covered. The
+sign-off check draws its own mutants, and this fault was not among them.
