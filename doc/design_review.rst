@@ -16,8 +16,9 @@ the two Murphi models were written, which are described in the Canalo-SCH
 Specification and Physical Plan, sections 5 and 6. The design was then built
 with a different scheduling core, and its changes are reviewed in section 2.
 The registered-crossing pipeline of Release 2.0 is reviewed in section 3,
-the registered turn claims in section 4, and the group stops and link port
-order in section 5.
+the registered turn claims in section 4, the group stops and link port
+order in section 5, and the link buffer depth, bitmap hold and stops across
+groups in section 6.
 Covering tests are runs of the testbench ``tb/canalo_sch_tb.sv``
 (``+test=NAME``), and a case marked planned is not yet in its run.
 
@@ -481,6 +482,59 @@ and 0 to 320 direct writes into a non-empty buffer. A random test of one
 link port against a word model checked about 270,000 pop reads without a
 mismatch. The 4-bank build, the formal miters and the timing of the new
 direct-write compare were not part of the review.
+
+Link Buffer Depth, Bitmap Hold and Stops Across Groups
+======================================================
+
+Two rate faults were found by testbench cases written for them, and their
+fixes were reviewed by a reader who had only the requirements and the plan.
+The link write buffers now hold 16 entries, the skid head yields the bitmap
+port to a write-back after four losses in a row, and late ingests of one
+class in several groups stop that class from the oldest of them (plan,
+sections 4.5 and 4.7). The findings and their coverage are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 32 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - Full-rate input with about one ingest in five joining a bucket that holds flows: the ingest was held on 1 to 8 of 1,500 edges in every start at 4 and at 8 banks. The link claims reach 14 entries of one macro on an empty buffer against 12, and after two bitmap holds in a row the head also waited for the port
+     - medium
+     - ``LINK_ENTRIES`` 16 and ``HOLD_LOSSES`` 4. No start of 20, 10 at each bank count, held an ingest
+     - full-rate case in test=workload (six starts), ``make bench-rate-test``
+   * - P2
+     - Class 7 due ingests for one busy bank in groups 14 and 15 at 8 banks: both groups turned late, the class was stopped whole beside every lower class, and no bank could be popped, 730 to 902 dispatches per mille
+     - medium
+     - Only the highest late class is stopped in part, from its oldest late group, and every lower class whole
+     - two-group case in test=collide, ``make bench-rate-test``
+   * - P3
+     - A tail whose group lies 16 groups back after a move of ``now_slot`` would leave a stop group outside the window, so the modulo-32 compare would let newer groups of its class pass
+     - medium
+     - None needed in the RTL: the stop group is taken in every cycle from the age of each late group, and an age over 15 counts as 15, so the stop covers every due group of the class. The plan now states this. A bucket that leaves the window is an overrun under the datasheet and is outside the bound
+     - none, text only
+   * - P4
+     - The plan gave 12 as the largest claim in one link macro on an empty buffer, while the ingest one edge past G, taken off the count as it is registered, adds 2, for 14
+     - low
+     - Plan sections 4.7 and 5 corrected to 14, leaving 2 entries for waiting writes
+     - none, text only
+   * - P5
+     - After four holds the sets of the five ingests between I and the set stage still take the port, so a write-back can lose 9 port cycles and a head of its macro waits up to 6, not 1
+     - low
+     - Plan section 4.5 and the wait table corrected. The rate runs show no loss, and a wait of 6 keeps the visibility bound, since a longer one makes the head late
+     - full-rate and busy-bank cases, test=workload and test=collide
+
+The reader also worked the following through and found them sound: two
+late ingests of the top class in different groups, a late lower class in an
+older group than the top class's, an oldest late ingest that appends to a
+bucket holding flows, the merge of two tails, a tail beside a late skid
+ingest, ``now_slot`` moving while ingests wait, the link claims of rejects,
+merged and direct writes, write-backs pending on two bitmap macros, and a
+group change with six entries on one macro.
 
 Cases Found Sound
 =================

@@ -253,8 +253,9 @@ is due, it also pauses the selection of new responses that rank below its
 bucket, and of any class from its own bank, until it has been added to its
 bucket or rejected, and for 10 cycles more when it was added to an empty
 bucket. The paused buckets are those of every lower class and those of its
-own class from its 64-slot group on. While such ingests lie in more than one
-group, their classes are paused whole. While it waits to be issued, due or
+own class from its 64-slot group on. While several such ingests wait, the
+highest of their classes is paused from the oldest group that holds one of
+them, and every lower class is paused whole. While it waits to be issued, due or
 not, the pause also covers the due ingests accepted after it. This keeps
 lower flows from passing it when its wait approaches the bound, while flows
 that rank above it, of higher classes or of older groups of its class, are

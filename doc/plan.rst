@@ -334,11 +334,16 @@ is empty. The head is ready to issue to its bank when the bank's full flag
 is clear, the link write buffers have room for its claims (section 4.7), no
 pop of its bucket is in R, C or O, and it does not wait for the bitmap
 port. The select raises ``bitmap_hold`` in the cycle after a set took the
-bitmap port from one of its write-backs. When it does so in two cycles in a
-row, a head whose set would use the same bitmap macro as the last set waits,
-so the write-back gets a free port cycle while ingests to the other macros
-go on. A ready head issues unless the find sends a pop to the same bank in
-that cycle.
+bitmap port from one of its write-backs. When it does so in ``HOLD_LOSSES``
+(4) cycles in a row, a head whose set would use the same bitmap macro as the
+last set waits, so the write-back gets a free port cycle while ingests to the
+other macros go on. The sets of the five ingests already between I and the
+set stage still come, so a write-back can lose up to 9 port cycles, and a
+head of its macro waits up to 6. Write-backs leave the table once per group,
+far less often than sets arrive, and the rate runs lost nothing to the
+longer wait, while with two losses (up to 7 port cycles) ingests of random
+classes at one per cycle were held now and then. A ready head issues unless the find sends a pop to the same
+bank in that cycle.
 
 The find and the skid head take turns on a bank as follows. A head that
 holds no claim yields its bank to the pop found in the same cycle, whose
@@ -371,13 +376,19 @@ and for every class on its own bank. These are every lower class
 (``class_stop``) and the ingest's own class from the ingest's group on
 (``group_stop`` and ``stop_group``). Pops of higher classes and of older
 groups of its class rank above it and go on, so due ingests queued for one
-slow bank do not stop the dispatch of the other banks. When the late
-ingests lie in more than one group, their classes are stopped whole. The
-find compares a table entry's group with ``stop_group`` modulo 32, which is
+slow bank do not stop the dispatch of the other banks. When several late
+ingests are present, only the highest of their classes is stopped in part,
+since every class below it is stopped whole, and ``stop_group`` is the oldest
+due group that holds a late ingest of that class, counted back from the
+current group. Its buckets in older groups rank above every late ingest and
+go on. The running tail counts as one of the late ingests. Each age is taken
+afresh in every cycle from ``now_c``, and a group more than 15 groups back,
+which ``now_slot`` has moved past while the ingest waited, counts as the
+oldest due group, so its stop covers every due group of the class. The find compares a table entry's group with ``stop_group`` modulo 32, which is
 exact because the table holds only the 16 due groups. The stop lasts until
 the ingest reaches G, and for ``LATE_TAIL`` (10) cycles more when its set
-went into an empty bucket. A new tail restarts the count and keeps the stop
-of the tail still running. While a late head
+went into an empty bucket. A new tail restarts the count and keeps
+whichever of the two tails ranks first. While a late head
 waits, due or not, the buckets below the due ingests behind it in X and
 the skid are stopped too, because they cannot issue before it. A due ingest
 that has waited ``AGE_LIMIT`` cycles anywhere in the skid stops the buckets
@@ -466,7 +477,7 @@ Link ports
 Every link macro has one port. The link command register L of each link
 channel takes the pop read and the two ingest writes from the result
 registers of both bank channels, and only those whose macro is in its
-channel. Ingest writes wait in a write buffer of ``LINK_ENTRIES`` (12)
+channel. Ingest writes wait in a write buffer of ``LINK_ENTRIES`` (16)
 entries per macro, and a write to a word that already has an entry is merged
 into it. A pop read of a word with a write pending takes the pending value.
 An entry for an old tail has no handle yet, so its word is read and written
@@ -505,8 +516,12 @@ buffer's free count is registered in its link channel from the buffer's
 next state and registered again in the centre, so the count that the centre
 holds at edge n describes the buffer at edge n-1. An ingest's writes enter
 the buffer one edge after G and show in the centre's count one edge later,
-so the centre adds the claims of every ingest from I to one edge after G and
-of the one being issued.
+so the claims of every ingest from I to one edge after G and of the one
+being issued are counted. The claims of the ingest in G are taken off the
+count as it is registered, which keeps them off the issue path. On an empty
+buffer the claims come to at most 14 in one macro (two for each of the five
+ingests from I to G, two for the one past G and two for the new head), so
+16 entries leave 2 for the writes that wait behind pop reads.
 
 Ports and credits
 -----------------
@@ -552,8 +567,10 @@ The second to fourth rules keep a busy bank from collecting a queue of
 ingests that outlasts the visibility bound, while an idle skid still passes
 one ingest per cycle. A bank that also writes its picks through takes about
 one ingest in three cycles, and five waiting ingests would then turn late.
-With two, each is issued before it turns late, and the source waits outside
-the block with ``ing_ready`` low.
+With two, most are issued before they turn late, and the source waits
+outside the block with ``ing_ready`` low. At 8 banks a bank that takes due
+ingests at about 0.4 per cycle still lets some of them turn late, and the
+stop of section 4.5 then covers only the buckets that rank below them.
 
 Current slot
 ------------
@@ -595,7 +612,7 @@ Wait before I                                               Cycles
 head without a claim loses its bank to a pop found then     1, then it goes first
 skid head leaves its turn to the find                       1 in every 8 turns
 pop of its bucket in R, C or O                              3
-``bitmap_hold`` twice in a row, same bitmap macro           1
+``bitmap_hold`` four cycles in a row, same bitmap macro     up to 6
 bank full flag                                              until a write-back drains
 link buffer claims                                          until the writes show
 each older ingest ahead in the skid                         at least 1, up to 7 ahead
@@ -648,7 +665,10 @@ cycles more, offers an ingest on every cycle to a future slot of the odd
 banks in turn (slot 1025 + 2 (k mod 500)), so that each goes to another bank
 than the one before, with a random class and flow number. About one ingest
 in four then joins a bucket that already holds flows. Both rates are
-measured over 1,500 cycles. The ingest-only case offers an ingest on every
+measured over 1,500 cycles, in which every edge must take an ingest and
+carry a response. The case runs six times, each from a core reset with new
+draws of flows and classes, and the rates given are the lowest of the six.
+The ingest-only case offers an ingest on every
 cycle to the next bank, with no requests. The busy-bank case offers ingests
 to future buckets of bank 0 while every other bank holds due flows. Its due
 variant offers class 0 ingests to bank 0, half or one in eight of them to
@@ -656,8 +676,11 @@ due buckets, on every cycle and then on half of the cycles, while banks 1
 and up hold due flows of classes 7 to 4. The same-class variant offers class
 7 ingests to bank 0, half or one in eight of them to the due slots 992 to
 1016, while the other banks hold due flows of classes 7 to 5 in slots 0 to
-959, and again with class 0 ingests beside class 0 flows. Every busy-bank
-variant runs in run ``collide``. The sparse run spreads one due flow over
+959, and again with class 0 ingests beside class 0 flows. The two-group
+variant does the same with the due slots 944 and 952 (group 14) and 1008
+and 1016 (group 15), while the other banks hold due flows of classes 7 to 4
+in slots 0 to 895. Its eight variants run three times, and the lowest rate
+of each is given. Every busy-bank variant runs in run ``collide``. The sparse run spreads one due flow over
 each of the 15 older groups of every class, with requests always waiting.
 The block is built at 4 calendar banks. The figures below were printed by
 the sign-off bench (``signoff run signoff/canalo_sch.toml --only
@@ -668,38 +691,33 @@ this release.
 ==============================  ===============  ===============  ===============
 Figure                          4 banks          8 banks          Target
 ==============================  ===============  ===============  ===============
-Workload dispatch rate          920 per mille    944 per mille    at least 800 at
+Workload dispatch rate          920 per mille    954 per mille    at least 800 at
                                                                   4, 900 at 8
-Full-rate ingest rate           1000 per mille   998 per mille    at least 1000
+Full-rate ingest rate           1000 per mille   1000 per mille   at least 1000
 Full-rate dispatch rate         1000 per mille   1000 per mille   at least 1000
 Ingest-only rate                1000 per mille   1000 per mille   1000
 Busy bank, ingest every cycle   1000 per mille   1000 per mille   at least 900
 Busy bank, ingest half cycles   1000 per mille   1000 per mille   at least 900
-Due busy bank, four variants    1000 each        1000, 1000, 999  at least 900
-                                                 and 1000
-Same class, eight variants      1000 per mille   1000 per mille   at least 900
+Due busy bank, four variants    1000 each        1000 each        at least 900
+Same class, eight variants      1000 each        1000 each        at least 900
+Two groups, eight variants      1000 each        1000 each        at least 900
 Sparse dispatch rate            751 per mille    751 per mille    none set
 Dispatch latency                9 cycles         9 cycles         at most 9
 Same bucket, 20 pops            96 cycles        96 cycles        none set
 Ready rise after reset          260 cycles       260 cycles       256 to 272
 ==============================  ===============  ===============  ===============
 
-All 24 runs of both bank counts passed, and so did 80 random runs (seeds 4
-to 43 at both bank counts) on the RTL of commit 3b6ce68, which the bank
-count change leaves as it was.
+All 24 runs of both bank counts passed on the RTL of this release, and so
+did 80 random runs (seeds 4 to 43 at both bank counts).
 
-At 8 banks the full-rate case misses one ingest per cycle by 2 per mille.
-Every lost cycle is one in which the skid head waits although its bank is
-free, either for link room or for the bitmap port. An ingest that joins a
-bucket holding flows reads the old tail's word and writes it back through
-the write buffer of the tail's link macro, and pop reads take the port
-first, so a buffer holds a few entries at times. The claims of the four
-ingests from I to D3 each count an old tail in every macro, because its
-macro is known only after the pick, so a head needs six or seven of the 12
-entries free. The third busy-bank variant at 8 banks loses one dispatch to
-the starved pause of section 4.7, in a cycle in which the skid head waits
-for link room. Neither loss occurs at 4 banks in these cases. Why the
-link buffers keep room there was not traced.
+A skid head waits with its bank free only for link room or for the bitmap
+port. The claims of section 4.7 fill up to 14 entries of one link macro on
+an empty buffer, and the other 2 hold the writes that wait behind pop reads,
+which take the port first. With 12 entries the full-rate case held the
+ingest on 1 to 8 edges of a start, and with 14 on up to 3. The bitmap port
+is given to a write-back only after four losses in a row (section 4.5),
+because after two the same case still held one or two ingests in most
+starts. The sizing runs are recorded in ``runs/port_rates.rst``.
 
 The same-bucket figure is the five-cycle spacing of section 4.4. The sparse
 run reaches 751 per mille against 1.000 in the cycle model, which does not
@@ -835,9 +853,12 @@ Parameter              RTL     Model   Reason and margin
 =====================  ======  ======  ==============================================================================
 ``HELD_BUCKETS``       8       8       workload 0.981 and 0.911, while 6 gives 0.700 at 4 banks
 ``HELD_MARGIN``        3       3       least safe value, since 2 overflows the held buckets (proof in section 6.10)
-``LINK_ENTRIES``       12      12      the claim window counts an unknown old tail of each ingest in flight in every
-                                       macro, so one ingest per cycle needs 12 (ingest-only case 1000 per mille)
+``LINK_ENTRIES``       16      12      the claims reach 14 in one macro on an empty buffer, and 16 leaves 2 for
+                                       writes behind pop reads (full-rate case held no ingest in 20 starts, 14 held
+                                       up to 3 in 1,500 cycles, ``runs/port_rates.rst``)
 Link claim window      I..G+1  I..G+2  until the writes show in the free count of the centre, one edge old in the RTL
+``HOLD_LOSSES``        4       none    write-backs are rare, and with 2 the full-rate case held 1 or 2 ingests in
+                                       1,500 cycles in most starts (the bank pipeline model waits at every hold)
 Ingest credits         8       8       returned at the skid, round trip 5 edges in the RTL, no loss up to 8
 Reject FIFO            4       6       round trip 4 edges, which 4 places cover at one reject per cycle
 Request credits        64      64      round trip needs 11 in the model, so 53 spare

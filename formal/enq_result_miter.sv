@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 module enq_result_miter #(
   parameter  int CALENDAR_BANKS = 4,
-  parameter  int LINK_ENTRIES   = 12,
+  parameter  int LINK_ENTRIES   = 16,
   parameter  int ING_CREDITS    = 8,
   localparam int ADDRESS_BITS   = 11 - $clog2(CALENDAR_BANKS),
   localparam int LINK_BITS      = $clog2(LINK_ENTRIES + 1)
@@ -269,13 +269,11 @@ module enq_result_miter #(
       late_in_line: assert ((!u_original.i_late_both[0] || u_original.i_valid_both[0]) && !u_original.i_late_both[1]
                             && (!u_original.d1_late || u_original.d1_valid) && (!u_original.d2_late || u_original.d2_valid)
                             && (!u_original.d3_late || u_original.d3_valid) && (!u_original.g_late || u_original.g_valid));
-      state_tail_whole: assert (u_original.tail_count == '0 || u_original.tail_whole == u_mutant.tail_whole);
-      state_tail_part: assert (u_original.tail_count == '0 || u_original.tail_part == u_mutant.tail_part);
-      state_tail_group: assert (u_original.tail_count == '0 || u_original.tail_part == '0
-                                || u_original.tail_group == u_mutant.tail_group);
+      state_tail_class: assert (u_original.tail_count == '0 || u_original.tail_class == u_mutant.tail_class);
+      state_tail_group: assert (u_original.tail_count == '0 || u_original.tail_group == u_mutant.tail_group);
       state_slow_count: assert (u_original.slow_count == u_mutant.slow_count);
       state_hold_macro: assert (u_original.hold_macro == u_mutant.hold_macro);
-      state_hold_again: assert (u_original.hold_again == u_mutant.hold_again);
+      state_hold_run: assert (u_original.hold_run == u_mutant.hold_run);
       state_first_both: assert (u_original.first_both == u_mutant.first_both);
       state_claim_both: assert (u_original.claim_both == u_mutant.claim_both);
       state_hold_both: assert (u_original.hold_both == u_mutant.hold_both);
@@ -287,7 +285,6 @@ module enq_result_miter #(
       state_d2_valid: assert (u_original.d2_valid == u_mutant.d2_valid);
       state_d3_valid: assert (u_original.d3_valid == u_mutant.d3_valid);
       state_g_valid: assert (u_original.g_valid == u_mutant.g_valid);
-      state_h_valid: assert (u_original.h_valid == u_mutant.h_valid);
       state_ingest_valid: assert (u_original.ingest_valid == u_mutant.ingest_valid);
       state_i_reject: assert (u_original.i_reject == u_mutant.i_reject);
       state_i_macro: assert (u_original.i_macro == u_mutant.i_macro);
@@ -323,10 +320,6 @@ module enq_result_miter #(
       state_g_new_macro: assert (u_original.g_new_macro == u_mutant.g_new_macro);
       state_g_tail_valid: assert (u_original.g_tail_valid == u_mutant.g_tail_valid);
       state_g_tail_macro: assert (u_original.g_tail_macro == u_mutant.g_tail_macro);
-      state_h_new_valid: assert (u_original.h_new_valid == u_mutant.h_new_valid);
-      state_h_new_macro: assert (u_original.h_new_macro == u_mutant.h_new_macro);
-      state_h_tail_valid: assert (u_original.h_tail_valid == u_mutant.h_tail_valid);
-      state_h_tail_macro: assert (u_original.h_tail_macro == u_mutant.h_tail_macro);
       state_owed_both: assert (u_original.owed_both == u_mutant.owed_both);
       state_set_valid_copy: assert (u_original.set_valid_copy == u_mutant.set_valid_copy);
       state_ing_credit: assert (u_original.ing_credit == u_mutant.ing_credit);

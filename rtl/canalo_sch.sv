@@ -59,7 +59,7 @@ module canalo_sch #(
   localparam int TABLE_ENTRIES = 6;
   localparam int HELD_BUCKETS  = 8;
   localparam int HELD_MARGIN   = 3;
-  localparam int LINK_ENTRIES  = 12;
+  localparam int LINK_ENTRIES  = 16;
   localparam int LINK_BITS     = $clog2(LINK_ENTRIES + 1);
   // Eight ingest credits cover the credit round trip of six edges, so the
   // port takes one ingest per cycle. The centre holds credits back while

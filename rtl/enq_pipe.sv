@@ -12,6 +12,7 @@ module enq_pipe #(
   parameter  int AGE_LIMIT      = 7,
   parameter  int LATE_TAIL      = 10,
   parameter  int YIELD_AFTER    = 7,
+  parameter  int HOLD_LOSSES    = 4,
   localparam int BANK_BITS      = $clog2(CALENDAR_BANKS),
   localparam int ADDRESS_BITS   = 11 - BANK_BITS,
   localparam int LINK_BITS      = $clog2(LINK_ENTRIES + 1),
@@ -279,10 +280,8 @@ module enq_pipe #(
   // Issue to a bank
   // ---------------------------------------------------------------------------
 
-  // Delay line from I to one stage past G. The stage past G is still counted
-  // against the link buffers, because the free counts reach this unit one
-  // edge after the buffer that they describe.
-  logic        i_valid,  d1_valid, d2_valid, d3_valid, g_valid, h_valid;
+  // Delay line from I to G
+  logic        i_valid,  d1_valid, d2_valid, d3_valid, g_valid;
   logic        i_reject, d1_reject, d2_reject, d3_reject, g_reject;
   logic [1:0]  i_macro,  d1_macro, d2_macro, d3_macro;
   logic [12:0] i_flow,   d1_flow,  d2_flow,  d3_flow,  g_flow;
@@ -292,21 +291,26 @@ module enq_pipe #(
 
   logic       g_set;
   logic       g_full;
-  logic       g_new_valid, h_new_valid;
-  logic [1:0] g_new_macro, h_new_macro;
-  logic       g_tail_valid, h_tail_valid;
-  logic [1:0] g_tail_macro, h_tail_macro;
+  logic       g_new_valid;
+  logic [1:0] g_new_macro;
+  logic       g_tail_valid;
+  logic [1:0] g_tail_macro;
 
   // Link buffer room. An ingest before its pick claims an entry in its new
   // flow's macro and one in every macro for the old tail, whose macro is
-  // known only from the pick.
+  // known only from the pick. The free counts reach this unit one edge after
+  // the buffer that they describe, so the claims of G are taken off as they
+  // are registered, and an ingest one stage past G needs no claim.
   logic [3:0][LINK_BITS-1:0] free_c;
   logic [3:0]                room_one;
   logic [3:0]                room_two;
   logic                      link_ok;
 
   always_ff @(posedge clk) begin
-    free_c <= link_free;
+    for (int m = 0; m < 4; m++) begin
+      free_c[m] <= link_free[m] - LINK_BITS'(g_valid && g_new_valid && g_new_macro == 2'(m))
+                                - LINK_BITS'(g_valid && g_tail_valid && g_tail_macro == 2'(m));
+    end
   end
 
   always_comb begin
@@ -318,7 +322,6 @@ module enq_pipe #(
       claim = claim + (d2_valid && !d2_reject ? 5'd1 + 5'(d2_macro == 2'(m)) : 5'd0);
       claim = claim + (d3_valid && !d3_reject ? 5'd1 + 5'(d3_macro == 2'(m)) : 5'd0);
       claim = claim + 5'(g_valid && g_new_valid && g_new_macro == 2'(m)) + 5'(g_valid && g_tail_valid && g_tail_macro == 2'(m));
-      claim = claim + 5'(h_valid && h_new_valid && h_new_macro == 2'(m)) + 5'(h_valid && h_tail_valid && h_tail_macro == 2'(m));
       room_one[m] = 5'(free_c[m]) >= claim + 5'd1;
       room_two[m] = 5'(free_c[m]) >= claim + 5'd2;
     end
@@ -356,26 +359,27 @@ module enq_pipe #(
 
   // The select raises bitmap_hold in the cycle after a set has taken the
   // bitmap port from one of its write-backs. The head waits only when the
-  // hold follows another one and the head's set would use the same macro,
-  // so a write-back that loses twice in a row gets a free port cycle, while
-  // ingests to the other bitmap macros go on.
-  logic [1:0] hold_macro;
-  logic       hold_again;
-  logic       bitmap_wait;
+  // hold is the last of HOLD_LOSSES in a row and the head's set would use
+  // the same macro, so a write-back that keeps losing gets a free port
+  // cycle, while ingests to the other bitmap macros go on. Write-backs are
+  // rare beside sets, so they can afford to wait a few cycles longer.
+  logic [1:0]                       hold_macro;
+  logic [$clog2(HOLD_LOSSES+1)-1:0] hold_run;
+  logic                             bitmap_wait;
 
   always_ff @(posedge clk) begin
     hold_macro <= g_class[2:1];
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hold_again <= 1'b0;
-    end else begin
-      hold_again <= bitmap_hold;
+    if (!rst_n || !bitmap_hold) begin
+      hold_run <= '0;
+    end else if (hold_run != ($bits(hold_run))'(HOLD_LOSSES - 1)) begin
+      hold_run <= hold_run + 1'b1;
     end
   end
 
-  assign bitmap_wait     = bitmap_hold && hold_again && head_class[2:1] == hold_macro;
+  assign bitmap_wait     = bitmap_hold && hold_run == ($bits(hold_run))'(HOLD_LOSSES - 1) && head_class[2:1] == hold_macro;
   assign head_bank       = head_slot[BANK_BITS-1:0];
   assign head_ready      = head_valid && !head_reject && !bank_full_c[head_bank] && !bucket_busy
                            && link_ok && !bitmap_wait;
@@ -417,8 +421,7 @@ module enq_pipe #(
   logic                           d3_late;
   logic                           g_late;
   logic [$clog2(LATE_TAIL+1)-1:0] tail_count;
-  logic [7:0]                     tail_whole;
-  logic [7:0]                     tail_part;
+  logic [2:0]                     tail_class;
   logic [4:0]                     tail_group;
   logic                           hold_find;
   logic                           late_due;
@@ -463,24 +466,25 @@ module enq_pipe #(
     end
   end
 
-  // A new tail starts over the count but keeps the stop of the one still
-  // running. Two tails in different groups stop their classes whole.
-  logic [7:0] tail_whole_next;
-  logic [7:0] tail_part_next;
+  // Age of a due group, counted back from the current group. A group that
+  // now_slot has jumped past counts as the oldest due group, so its stop
+  // covers every due group of the class.
+  function automatic logic [3:0] group_age(input logic [4:0] group, input logic [4:0] now_group);
+    logic [4:0] age;
+    age = now_group - group;
+    return age > 5'd15 ? 4'd15 : age[3:0];
+  endfunction
 
-  always_comb begin
-    tail_whole_next = (tail_count != '0 ? tail_whole : '0) | classes_below(g_class);
-    tail_part_next  = (tail_count != '0 ? tail_part : '0) | 8'(9'd1 << g_class);
-    if (tail_count != '0 && tail_part != '0 && tail_group != g_slot[10:6]) begin
-      tail_whole_next = tail_whole_next | tail_part_next;
-    end
-    tail_part_next = tail_part_next & ~tail_whole_next;
-  end
+  // A new tail starts over the count and keeps the stop of the one still
+  // running, so the tail that ranks first of the two is kept.
+  logic tail_replaced;
+
+  assign tail_replaced = tail_count == '0 || g_class > tail_class
+                         || (g_class == tail_class && group_age(g_slot[10:6], now_c[10:6]) > group_age(tail_group, now_c[10:6]));
 
   always_ff @(posedge clk) begin
-    if (g_late && g_set && !g_full) begin
-      tail_whole <= tail_whole_next;
-      tail_part  <= tail_part_next;
+    if (g_late && g_set && !g_full && tail_replaced) begin
+      tail_class <= g_class;
       tail_group <= g_slot[10:6];
     end
   end
@@ -497,8 +501,7 @@ module enq_pipe #(
   //
   // A stop covers the buckets that rank below the late ingest: every lower
   // class, and its own class from the ingest's group on. Older groups of
-  // its class rank above it and go on. While the late ingests lie in more
-  // than one group, their classes are stopped whole.
+  // its class rank above it and go on.
   localparam int SOURCES = SKID_ENTRIES + 6;
 
   logic [SKID_ENTRIES-1:0] skid_late;
@@ -545,35 +548,47 @@ module enq_pipe #(
     end
   end
 
-  logic       tail_running;
-  logic [4:0] group_now;
-  logic       groups_differ;
-  logic [7:0] whole_now;
-  logic [7:0] part_now;
-
-  assign tail_running = tail_count != '0 && tail_part != '0;
+  // Only the highest late class is stopped in part, from the oldest due
+  // group that holds one of its late ingests, because every class below it
+  // is stopped whole. The buckets of that class in older groups rank above
+  // every late ingest and go on.
+  logic [7:0]  late_classes;
+  logic [2:0]  top_class;
+  logic [15:0] top_ages;
+  logic [3:0]  top_age;
+  logic [4:0]  group_now;
+  logic [7:0]  whole_now;
+  logic [7:0]  part_now;
 
   always_comb begin
-    group_now = tail_running ? tail_group : '0;
+    late_classes = tail_count != '0 ? 8'(9'd1 << tail_class) : '0;
     for (int j = 0; j < SOURCES; j++) begin
-      if (source_valid[j]) group_now = group_now | source_group[j];
+      if (source_valid[j]) late_classes = late_classes | 8'(9'd1 << source_class[j]);
     end
 
-    groups_differ = tail_running && tail_group != group_now;
-    for (int j = 0; j < SOURCES; j++) begin
-      if (source_valid[j] && source_group[j] != group_now) groups_differ = 1'b1;
+    top_class = '0;
+    for (int c = 0; c < 8; c++) begin
+      if (late_classes[c]) top_class = 3'(c);
     end
 
-    whole_now = tail_count != '0 ? tail_whole : '0;
-    part_now  = tail_count != '0 ? tail_part : '0;
+    top_ages = '0;
+    if (tail_count != '0 && tail_class == top_class) begin
+      top_ages = 16'(17'd1 << group_age(tail_group, now_c[10:6]));
+    end
     for (int j = 0; j < SOURCES; j++) begin
-      if (source_valid[j]) begin
-        whole_now = whole_now | classes_below(source_class[j]);
-        part_now  = part_now | 8'(9'd1 << source_class[j]);
+      if (source_valid[j] && source_class[j] == top_class) begin
+        top_ages = top_ages | 16'(17'd1 << group_age(source_group[j], now_c[10:6]));
       end
     end
-    if (groups_differ) whole_now = whole_now | part_now;
-    part_now = part_now & ~whole_now;
+
+    top_age = '0;
+    for (int a = 0; a < 16; a++) begin
+      if (top_ages[a]) top_age = 4'(a);
+    end
+
+    group_now = now_c[10:6] - 5'(top_age);
+    whole_now = late_classes != '0 ? classes_below(top_class) : '0;
+    part_now  = late_classes != '0 ? 8'(9'd1 << top_class) : '0;
   end
 
   // Turns with the find. A head that has not yet claimed its bank yields
@@ -682,14 +697,12 @@ module enq_pipe #(
       d2_valid     <= 1'b0;
       d3_valid     <= 1'b0;
       g_valid      <= 1'b0;
-      h_valid      <= 1'b0;
       ingest_valid <= '0;
     end else begin
       d1_valid <= i_valid;
       d2_valid <= d1_valid;
       d3_valid <= d2_valid;
       g_valid  <= d3_valid;
-      h_valid  <= g_valid;
       for (int b = 0; b < CALENDAR_BANKS; b++) begin
         ingest_valid[b] <= head_ready && head_bank == BANK_BITS'(b) && !pop_issue[b];
       end
@@ -758,13 +771,6 @@ module enq_pipe #(
     g_tail_valid <= (p5_ing_valid[0] && p5_tail_valid[0]) || (p5_ing_valid[1] && p5_tail_valid[1]);
     g_new_macro  <= p5_ing_valid[1] ? p5_new_macro[1] : p5_new_macro[0];
     g_tail_macro <= p5_ing_valid[1] ? p5_tail_macro[1] : p5_tail_macro[0];
-  end
-
-  always_ff @(posedge clk) begin
-    h_new_valid  <= g_new_valid;
-    h_new_macro  <= g_new_macro;
-    h_tail_valid <= g_tail_valid;
-    h_tail_macro <= g_tail_macro;
   end
 
   // ---------------------------------------------------------------------------
@@ -883,6 +889,10 @@ module enq_pipe #(
       assert (!(push_valid && reject_space == '0));
       assert (turn_taken == $past(head_valid && pop_issue[head_bank]));
       assert (set_valid_copy == set_valid);
+      for (int m = 0; m < 4; m++) begin
+        assert (link_free[m] >= LINK_BITS'(g_valid && g_new_valid && g_new_macro == 2'(m))
+                               + LINK_BITS'(g_valid && g_tail_valid && g_tail_macro == 2'(m)));
+      end
     end
   end
 

@@ -160,19 +160,25 @@ module link_bank #(
   // ---------------------------------------------------------------------------
 
   // The compare runs one cycle after the read was latched, so it sees every
-  // write that was in the command register with the pop or before it.
+  // write that was in the command register with the pop or before it. The
+  // entry is chosen from the compares alone, so the macro's data passes
+  // only the last select.
+  logic                  forward_hit;
+  logic [INDEX_BITS-1:0] forward_entry;
+
   always_comb begin
-    read_next   = macro_read[32:20];
-    read_handle = macro_read[19:0];
+    forward_hit   = 1'b0;
+    forward_entry = '0;
     for (int e = 0; e < BUFFER_ENTRIES; e++) begin
       if (entry_valid[e] && entry_address[e] == read_pending_address) begin
-        read_next = entry_next[e];
-        if (entry_known[e]) begin
-          read_handle = entry_handle[e];
-        end
+        forward_hit   = 1'b1;
+        forward_entry = INDEX_BITS'(e);
       end
     end
   end
+
+  assign read_next   = forward_hit ? entry_next[forward_entry] : macro_read[32:20];
+  assign read_handle = forward_hit && entry_known[forward_entry] ? entry_handle[forward_entry] : macro_read[19:0];
 
   // ---------------------------------------------------------------------------
   // Buffer update
@@ -268,6 +274,18 @@ module link_bank #(
       free_count <= COUNT_BITS'(BUFFER_ENTRIES);
     end else begin
       free_count <= COUNT_BITS'(BUFFER_ENTRIES - $countones(entry_valid_next));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  // The centre's claims must leave an entry for every write that needs one
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(new_valid && new_match == '0 && !write_new && new_allocate == '0));
+      assert (!(tail_valid && tail_match == '0 && tail_allocate == '0));
     end
   end
 

@@ -59,7 +59,7 @@ function_group() {
     run_step bench_banks make -j 2 bench-banks BENCH_BUILD=build/ci/bench BENCH_THREADS=$((FUNCTION_THREADS / 2))
     grep -h "^FIGURE" "$log_dir/bench_banks.log"
     run_step bench_banks_rejects make bench-banks-test BENCH_BUILD=build/ci/bench
-    run_step bench_case_rejects make -j 2 bench-race-test bench-status-test BENCH_BUILD=build/ci/bench BENCH_THREADS=$((FUNCTION_THREADS / 2))
+    run_step bench_case_rejects make -j 2 bench-race-test bench-status-test bench-rate-test BENCH_BUILD=build/ci/bench BENCH_THREADS=$((FUNCTION_THREADS / 2))
 }
 
 # The reset simulations need only the netlist and the scan simulations only

@@ -68,7 +68,8 @@ bench-case-$(1): $(BENCH_BUILD)/$(1)/banks$(3)/bench
 	echo "rejected: $(1)"
 endef
 
-.PHONY: bench-race-test bench-status-test bench-case-ring_node_abort_forgotten bench-case-csr_status_spare_bit
+.PHONY: bench-race-test bench-status-test bench-rate-test bench-case-ring_node_abort_forgotten \
+        bench-case-csr_status_spare_bit bench-case-link_room_twelve bench-case-enq_pipe_two_groups_whole
 
 # The reset case at the end of run core_reset must reject a ring node that
 # forgets an aborted read, so that the next read starts a new access.
@@ -80,3 +81,13 @@ bench-race-test: bench-case-ring_node_abort_forgotten
 $(eval $(call bench_case_rule,csr_status_spare_bit,rtl/csr.sv,4,limits,STATUS reads 0x[0-9a-f]*. with bits set outside its fields))
 
 bench-status-test: bench-case-csr_status_spare_bit
+
+# The full-rate case must reject 12 link buffer entries with the bitmap port
+# given up after two losses, which hold an ingest now and then.
+$(eval $(call bench_case_rule,link_room_twelve,rtl/canalo_sch.sv,4,workload,full-rate case below one ingest and one response per cycle))
+
+# The two-group case must reject a stop of the whole class while late
+# ingests of that class lie in two groups.
+$(eval $(call bench_case_rule,enq_pipe_two_groups_whole,rtl/enq_pipe.sv,8,collide,.*in groups 14 and 15))
+
+bench-rate-test: bench-case-link_room_twelve bench-case-enq_pipe_two_groups_whole

@@ -213,7 +213,8 @@ module canalo_sch_tb;
   bit trace  = 1'b0;
 
   // A rate shortfall that should not cut the run short is kept here and
-  // reported by finish_pass, after the drain and the signature.
+  // reported by finish_pass after the drain. It goes before the signature,
+  // which a design that misses a rate also fails.
   string deferred_failure = "";
 
   // ---------------------------------------------------------------------------
@@ -230,31 +231,31 @@ module canalo_sch_tb;
   longint unsigned expected_signatures [string];
 
   initial begin
-    expected_signatures["workload@4"]      = 64'he6622168aeb8f2ac;
-    expected_signatures["latency@4"]       = 64'hadc2cf39a4a4c63e;
-    expected_signatures["core_reset@4"]    = 64'hb202293efeab3dc6;
-    expected_signatures["ring_reset@4"]    = 64'h04df3557ce4dfbd5;
-    expected_signatures["limits@4"]        = 64'h486496ace4c667cd;
-    expected_signatures["wrap@4"]          = 64'he87270781a366b07;
-    expected_signatures["same_bucket@4"]   = 64'hdea887427654e809;
-    expected_signatures["collide@4"]       = 64'h05227718d18538db;
-    expected_signatures["sparse@4"]        = 64'h22f04d8f4a585367;
-    expected_signatures["random,seed=1@4"] = 64'h5a078f7eed593307;
-    expected_signatures["random,seed=2@4"] = 64'habac3e76b03124b5;
-    expected_signatures["random,seed=3@4"] = 64'h340433502101a7a2;
+    expected_signatures["workload@4"]      = 64'h06c12f1d469051bf;
+    expected_signatures["latency@4"]       = 64'hcc08d3f95a07bedf;
+    expected_signatures["core_reset@4"]    = 64'h0b84648c31525562;
+    expected_signatures["ring_reset@4"]    = 64'h544bee013c9c52c5;
+    expected_signatures["limits@4"]        = 64'h1daaede28a9aa129;
+    expected_signatures["wrap@4"]          = 64'hdd6014bb253a841c;
+    expected_signatures["same_bucket@4"]   = 64'hcc16c228047fe079;
+    expected_signatures["collide@4"]       = 64'h43d4fb12f106522f;
+    expected_signatures["sparse@4"]        = 64'h7300220f6c7339ea;
+    expected_signatures["random,seed=1@4"] = 64'he10857ee4aa7bb83;
+    expected_signatures["random,seed=2@4"] = 64'hf8428dc211c8a53f;
+    expected_signatures["random,seed=3@4"] = 64'hb25bcbaa189dc549;
 
-    expected_signatures["workload@8"]      = 64'h0c3b313310cd30ba;
-    expected_signatures["latency@8"]       = 64'h36937d02ea0541c1;
-    expected_signatures["core_reset@8"]    = 64'h40a221c7209c5e24;
-    expected_signatures["ring_reset@8"]    = 64'hc1261c772dc0f58d;
-    expected_signatures["limits@8"]        = 64'h110a2adbbd989cf8;
-    expected_signatures["wrap@8"]          = 64'h820e711a4b2432bb;
-    expected_signatures["same_bucket@8"]   = 64'h4ac9759cd8ef23da;
-    expected_signatures["collide@8"]       = 64'h67a91c72de3ff9b4;
-    expected_signatures["sparse@8"]        = 64'h8b100ce7052d88ef;
-    expected_signatures["random,seed=1@8"] = 64'hc1bf84d964a81b35;
-    expected_signatures["random,seed=2@8"] = 64'he44b1d5701089f53;
-    expected_signatures["random,seed=3@8"] = 64'h1e979bb62d1120a9;
+    expected_signatures["workload@8"]      = 64'h78ac3513d7b25c0a;
+    expected_signatures["latency@8"]       = 64'h3560a1004d3d1bba;
+    expected_signatures["core_reset@8"]    = 64'h363570857e3b5493;
+    expected_signatures["ring_reset@8"]    = 64'ha3bc2cbeb30c98b4;
+    expected_signatures["limits@8"]        = 64'h3b9f61ca8eedf468;
+    expected_signatures["wrap@8"]          = 64'h97d0b6bc49e70a85;
+    expected_signatures["same_bucket@8"]   = 64'h7bb5d0b0617b8716;
+    expected_signatures["collide@8"]       = 64'h284ce17cc9c79ae7;
+    expected_signatures["sparse@8"]        = 64'hcc3b53f27297be1d;
+    expected_signatures["random,seed=1@8"] = 64'h8648457b24c3de6d;
+    expected_signatures["random,seed=2@8"] = 64'h99d3c55dce19e41f;
+    expected_signatures["random,seed=3@8"] = 64'h438ab92e5686d56e;
   end
 
   function automatic void sign(int code);
@@ -361,6 +362,7 @@ module canalo_sch_tb;
     request_taken = 1'b0;
 
     check_quiet_outputs();
+    watch_full_rate();
 
     // Outputs mean nothing until the first reset has acted
     if (release_edge >= 0 || core_reset_done_once) begin
@@ -1059,12 +1061,12 @@ module canalo_sch_tb;
   task automatic finish_pass();
     if (ingest_queue.size() > 0 || ingest_active) fail("ingests left over at the end");
     if (expected_rejects.size() > 0) fail($sformatf("%0d rejects never arrived", expected_rejects.size()));
-    check_signature();
-    if (failed) return;
     if (deferred_failure != "") begin
       fail(deferred_failure);
       return;
     end
+    check_signature();
+    if (failed) return;
     note($sformatf("%s passed", test_name));
     $display("BENCH PASS");
     $finish;
@@ -1209,15 +1211,40 @@ module canalo_sch_tb;
   // first FULL_RATE_RESPONSES responses. Ingest k goes to the future slot
   // 1025 + 2 * (k mod 500) with a random class, so consecutive ingests take
   // the odd banks in turn and never meet a pop, and about one in four joins
-  // a bucket that already holds flows. Both rates are only printed, for the
-  // sign-off limits to judge, so that a shortfall does not stop the checks
-  // that need this run to pass.
+  // a bucket that already holds flows. Every edge of the window must take an
+  // ingest and carry a response.
+  //
+  // Whether an ingest is held depends on the draw of flows and classes, so
+  // the case starts over FULL_RATE_STARTS times, each from its own core reset.
+  // The rates printed for the sign-off limits are the lowest of the starts.
+  // A shortfall is kept in deferred_failure, because the checks after this
+  // case need the run to go on.
   localparam int FULL_RATE_BURST     = 1000;
   localparam int FULL_RATE_LOAD      = 4000;
   localparam int FULL_RATE_SLOTS     = 500;
   localparam int FULL_RATE_RESPONSES = 100;
   localparam int FULL_RATE_WARMUP    = 600;
   localparam int FULL_RATE_WINDOW    = 1500;
+  localparam int FULL_RATE_STARTS    = 6;
+
+  // Window edges
+  bit full_rate_watch = 1'b0;
+  int full_rate_held = 0;
+  int full_rate_missed = 0;
+  int full_rate_idle = 0;
+
+  // Called at every core edge before the responses are taken, so that the
+  // requests still waiting include the one answered at this edge. An edge
+  // at which the bench offered nothing on a port would let that port pass
+  // unjudged, so it is counted apart.
+  function automatic void watch_full_rate();
+    if (!full_rate_watch) return;
+    if (!ing_valid) full_rate_idle++;
+    else if (!ing_ready) full_rate_held++;
+    if (disp_rsp_valid) return;
+    if (outstanding.size() > 0 || disp_req_valid) full_rate_missed++;
+    else full_rate_idle++;
+  endfunction
 
   function automatic void push_odd_future(int count);
     queue_flow(allocate_random_flow(), int'($urandom_range(CLASSES - 1, 0)), 1025 + 2 * (count % FULL_RATE_SLOTS));
@@ -1236,13 +1263,11 @@ module canalo_sch_tb;
     return joins;
   endfunction
 
-  task automatic full_rate();
+  task automatic full_rate_start(output int ingest_rate, output int dispatch_rate);
     longint start_edge;
     longint start_responses;
     longint start_ingests;
     int     count;
-    int     ingest_rate;
-    int     dispatch_rate;
 
     // Core reset at now_slot 1023
     request_percent      = 0;
@@ -1277,17 +1302,21 @@ module canalo_sch_tb;
     count = 0;
     while (ingest_queue.size() < 4) push_odd_future(count++);
     cycles(1);
-    start_edge      = edge_count;
-    start_responses = responses;
-    start_ingests   = ingests;
+    start_edge       = edge_count;
+    start_responses  = responses;
+    start_ingests    = ingests;
+    full_rate_held   = 0;
+    full_rate_missed = 0;
+    full_rate_idle   = 0;
+    full_rate_watch  = 1'b1;
     for (int cycle = 0; cycle < FULL_RATE_WINDOW; cycle++) begin
       while (ingest_queue.size() < 4) push_odd_future(count++);
       cycles(1);
     end
-    ingest_rate   = int'((ingests - start_ingests) * 1000 / (edge_count - start_edge));
-    dispatch_rate = int'((responses - start_responses) * 1000 / (edge_count - start_edge));
-    $display("FIGURE full_rate_ingest_permille %0d", ingest_rate);
-    $display("FIGURE full_rate_dispatch_permille %0d", dispatch_rate);
+    full_rate_watch = 1'b0;
+    ingest_rate     = int'((ingests - start_ingests) * 1000 / (edge_count - start_edge));
+    dispatch_rate   = int'((responses - start_responses) * 1000 / (edge_count - start_edge));
+    if (full_rate_idle > 0) fail($sformatf("full-rate bench offered no ingest or no request on %0d edges", full_rate_idle));
     if (model.due_flows(now_value) == 0) fail("full-rate load ran out of due flows inside the window");
 
     flush_ingests();
@@ -1295,6 +1324,45 @@ module canalo_sch_tb;
     note($sformatf("%0d of %0d ingests to the odd future slots joined a bucket that already held flows",
                    odd_future_joins(), model.flows_held - model.due_flows(now_value) - FULL_RATE_BURST));
     drain();
+  endtask
+
+  task automatic full_rate();
+    int    ingest_rate;
+    int    dispatch_rate;
+    int    lowest_ingest_rate;
+    int    lowest_dispatch_rate;
+    int    held_edges;
+    int    missed_edges;
+    string summary;
+
+    lowest_ingest_rate   = 1000;
+    lowest_dispatch_rate = 1000;
+    held_edges           = 0;
+    missed_edges         = 0;
+    summary              = "";
+    for (int start = 0; start < FULL_RATE_STARTS; start++) begin
+      full_rate_start(ingest_rate, dispatch_rate);
+      note($sformatf("full-rate start %0d: %0d ingests and %0d responses per mille, ingest held on %0d and no response on %0d edges",
+                     start + 1, ingest_rate, dispatch_rate, full_rate_held, full_rate_missed));
+      if (ingest_rate < lowest_ingest_rate) lowest_ingest_rate = ingest_rate;
+      if (dispatch_rate < lowest_dispatch_rate) lowest_dispatch_rate = dispatch_rate;
+      held_edges   += full_rate_held;
+      missed_edges += full_rate_missed;
+      if (full_rate_held > 0 || full_rate_missed > 0)
+        summary = {summary, summary == "" ? "" : ", ",
+                   $sformatf("start %0d of %0d held the ingest on %0d and gave no response on %0d of %0d edges",
+                             start + 1, FULL_RATE_STARTS, full_rate_held, full_rate_missed, FULL_RATE_WINDOW)};
+    end
+    $display("FIGURE full_rate_ingest_permille %0d", lowest_ingest_rate);
+    $display("FIGURE full_rate_dispatch_permille %0d", lowest_dispatch_rate);
+    $display("FIGURE full_rate_ingest_held_edges %0d", held_edges);
+    $display("FIGURE full_rate_dispatch_missed_edges %0d", missed_edges);
+
+    // Appended, so that an earlier shortfall is kept
+    if (summary != "") begin
+      summary = {"full-rate case below one ingest and one response per cycle: ", summary};
+      deferred_failure = deferred_failure == "" ? summary : {deferred_failure, "; ", summary};
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2450,6 +2518,7 @@ module canalo_sch_tb;
     busy_bank();
     due_busy_bank();
     due_busy_same_class();
+    due_busy_two_groups();
     due_behind_link_wait(LINK_HOLD_HEADS, 0);
     due_behind_link_wait(4, 1);
 
@@ -2496,6 +2565,7 @@ module canalo_sch_tb;
     hot_buckets(24);
     drain();
     link_port_contention();
+    link_buffer_full();
     check_counters(1'b1);
     finish_pass();
   endtask
@@ -2657,6 +2727,90 @@ module canalo_sch_tb;
       cycles(1);
     end
     wait_ingests();
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Full link buffer behind pops
+  // ---------------------------------------------------------------------------
+  // Class 7 flows of link macro 3, one in each of the first FULL_DUE due
+  // slots, are popped on every cycle, so pop reads hold the port of macro 3
+  // and its write buffer cannot drain. Each burst then appends FULL_APPENDS
+  // flows of macro 3 to future buckets whose tails lie in macro 3. An append
+  // takes one entry for its new word and one for its old tail, so a burst
+  // fills the LINK_ENTRIES entries exactly, and the claims let every append
+  // issue without a wait for link room. The starved pause must then leave
+  // the find alone, and a response must leave on every edge from the start
+  // of a burst to the end of its watch. Every second burst leads with an
+  // append to an empty bucket, which takes a single entry, so its old tails
+  // take the even entries where the other bursts put them in the odd ones,
+  // and the burst leaves one entry free. The requests stop between bursts
+  // until the port has written every entry back, so each burst starts from
+  // an empty buffer, and an entry left over from an earlier burst makes the
+  // last append of a later full burst wait for link room. The drain then
+  // follows every chain through the tail words written back.
+  localparam int LINK_ENTRIES = 16;
+  localparam int FULL_MACRO   = 3;
+  localparam int FULL_APPENDS = LINK_ENTRIES / 2;
+  localparam int FULL_BURSTS  = 5;
+  localparam int FULL_DUE     = 1000;
+  localparam int FULL_LEAD    = 24;
+  localparam int FULL_WATCH   = 48;
+  localparam int FULL_IDLE    = 32;
+
+  task automatic link_buffer_full();
+    int     tail_slot [FULL_BURSTS * FULL_APPENDS];
+    int     next_bucket;
+    longint burst_edge;
+    longint start_count;
+    int     missed;
+    int     first_missed;
+
+    request_percent = 0;
+    begin_at(24 * GROUP_SLOTS + 63);
+    for (int index = 0; index < FULL_DUE; index++)
+      queue_flow(allocate_macro_flow(FULL_MACRO), CLASSES - 1, due_slot_at(now_value, index));
+    foreach (tail_slot[bucket]) begin
+      tail_slot[bucket] = wrap_slot(now_value + 40 + 5 * bucket);
+      queue_flow(allocate_macro_flow(FULL_MACRO), 2, tail_slot[bucket]);
+    end
+    settle();
+
+    request_credits = -1;
+    request_matched = 1'b1;
+    next_bucket     = 0;
+    missed          = 0;
+    first_missed    = -1;
+    for (int burst = 0; burst < FULL_BURSTS; burst++) begin
+      request_percent = 100;
+      cycles(FULL_LEAD);
+
+      // Burst and watch
+      burst_edge  = edge_count;
+      start_count = responses;
+      if (burst % 2 == 1) queue_flow(allocate_macro_flow(FULL_MACRO), 3, wrap_slot(now_value + 700 + 3 * burst));
+      for (int index = burst % 2; index < FULL_APPENDS; index++)
+        queue_flow(allocate_macro_flow(FULL_MACRO), 2, tail_slot[next_bucket++]);
+      wait_ingests(200);
+      cycles(FULL_WATCH);
+      if (model.due_flows(now_value) == 0) fail("full link buffer load ran out of due flows inside a watch");
+      if (edge_count - burst_edge > responses - start_count) begin
+        missed += int'(edge_count - burst_edge - (responses - start_count));
+        if (first_missed < 0) first_missed = burst;
+      end
+
+      // Port left to the writes
+      request_percent = 0;
+      for (int waited = 0; outstanding.size() > 0 || request_active; waited++) begin
+        if (waited > 400) fail($sformatf("%0d requests never answered after burst %0d", outstanding.size(), burst));
+        cycles(1);
+      end
+      cycles(FULL_IDLE);
+    end
+    $display("FIGURE link_buffer_full_missed_edges %0d", missed);
+    if (missed > 0)
+      fail($sformatf("no response on %0d edges while bursts of %0d appends filled the write buffer of link macro %0d behind pops, first in burst %0d of %0d",
+                     missed, FULL_APPENDS, FULL_MACRO, first_missed + 1, FULL_BURSTS));
     drain();
   endtask
 
@@ -3048,34 +3202,36 @@ module canalo_sch_tb;
   // all four run again with class 0 ingests beside a load of class 0 alone.
   // The calendar is drained after every variant, because the four due
   // buckets of bank 0 would run full within a few variants.
-  localparam int SAME_CLASS_LOAD     = 2500;
-  localparam int SAME_CLASS_SLOTS    = 960;
-  localparam int SAME_CLASS_DUE_SLOT = 992;
-  localparam int SAME_CLASS_LEAD     = 100;
-  localparam int SAME_CLASS_SKIP     = 100;
-  localparam int SAME_CLASS_WINDOW   = 500;
+  localparam int SAME_CLASS_LOAD      = 2500;
+  localparam int SAME_CLASS_SLOTS     = 960;
+  localparam int SAME_CLASS_LEAD      = 100;
+  localparam int SAME_CLASS_SKIP      = 100;
+  localparam int SAME_CLASS_WINDOW    = 500;
+  localparam int SAME_CLASS_DUE_SLOTS = 4;
 
-  function automatic void same_class_fill(int top_class, int bottom_class);
+  typedef int due_slots_t [SAME_CLASS_DUE_SLOTS];
+
+  function automatic void same_class_fill(int top_class, int bottom_class, int slot_span);
     int loaded;
     loaded = 0;
     for (int class_number = top_class; class_number >= bottom_class && loaded < SAME_CLASS_LOAD; class_number--)
-      for (int slot = 0; slot < SAME_CLASS_SLOTS && loaded < SAME_CLASS_LOAD; slot++)
+      for (int slot = 0; slot < slot_span && loaded < SAME_CLASS_LOAD; slot++)
         if (slot % calendar_banks != 0) begin
           if (bucket_room(class_number, slot, 1)) void'(push_ingest(class_number, slot));
           loaded++;
         end
   endfunction
 
-  function automatic int same_class_left(int class_number);
+  function automatic int same_class_left(int class_number, int slot_span);
     int left;
     left = 0;
-    for (int slot = 0; slot < SAME_CLASS_SLOTS; slot++) left += model.count[model.bucket_index(class_number, slot)];
+    for (int slot = 0; slot < slot_span; slot++) left += model.count[model.bucket_index(class_number, slot)];
     return left;
   endfunction
 
-  function automatic int same_class_slot(int class_number, int due_eighths, int count);
+  function automatic int same_class_slot(int class_number, int due_eighths, int count, due_slots_t due_slots);
     int slot;
-    if (int'($urandom_range(7, 0)) < due_eighths) slot = SAME_CLASS_DUE_SLOT + 8 * int'($urandom_range(3, 0));
+    if (int'($urandom_range(7, 0)) < due_eighths) slot = due_slots[$urandom_range(SAME_CLASS_DUE_SLOTS - 1, 0)];
     else slot = 1024 + 8 * (count % BUSY_BUCKETS);
     if (!bucket_room(class_number, slot, BUCKET_DEPTH))
       fail($sformatf("bank 0 bucket class %0d slot %0d ran full", class_number, slot));
@@ -3083,13 +3239,14 @@ module canalo_sch_tb;
   endfunction
 
   task automatic same_class_phase(input int class_number, input int lowest_class, input int due_eighths,
-                                  input int offer_percent, inout int count, output int rate);
+                                  input int offer_percent, input due_slots_t due_slots, input int slot_span,
+                                  inout int count, output int rate);
     longint start_edge;
     longint start_responses;
 
     request_percent = 0;
     begin_at(1023);
-    same_class_fill(class_number, lowest_class);
+    same_class_fill(class_number, lowest_class, slot_span);
     settle();
 
     ingest_percent = offer_percent;
@@ -3104,11 +3261,11 @@ module canalo_sch_tb;
         start_responses = responses;
       end
       while (ingest_queue.size() < 4)
-        queue_flow(allocate_random_flow(), class_number, same_class_slot(class_number, due_eighths, count++));
+        queue_flow(allocate_random_flow(), class_number, same_class_slot(class_number, due_eighths, count++, due_slots));
       cycles(1);
     end
     rate = int'((responses - start_responses) * 1000 / (edge_count - start_edge));
-    if (same_class_left(class_number) == 0)
+    if (same_class_left(class_number, slot_span) == 0)
       fail($sformatf("class %0d load of the same-class busy-bank case ran out inside the window", class_number));
 
     ingest_percent = 100;
@@ -3116,32 +3273,71 @@ module canalo_sch_tb;
     drain();
   endtask
 
-  task automatic due_busy_same_class();
+  // Each variant prints the lowest of its rates over the rounds
+  task automatic same_class_variants(input string name, input string what, input due_slots_t due_slots,
+                                     input int slot_span, input int lowest_class, input int rounds);
     string names [DUE_BUSY_PHASES] = '{"due", "due_eighth", "due_half", "due_eighth_half"};
     int    ingest_classes [2] = '{CLASSES - 1, 0};
-    int    lowest_classes [2] = '{CLASSES - 3, 0};
+    int    lowest_classes [2];
     int    rates [2][DUE_BUSY_PHASES];
+    int    lowest [2][DUE_BUSY_PHASES];
     int    count;
     bit    short_rate;
+    string report;
     string summary;
 
-    count      = 0;
-    short_rate = 1'b0;
-    foreach (ingest_classes[set])
-      for (int phase = 0; phase < DUE_BUSY_PHASES; phase++) begin
-        same_class_phase(ingest_classes[set], lowest_classes[set], phase % 2 == 0 ? 4 : 1, phase < 2 ? 100 : 50,
-                         count, rates[set][phase]);
-        $display("FIGURE busy_bank_same_class%0d_%s_permille %0d", ingest_classes[set], names[phase], rates[set][phase]);
-        if (rates[set][phase] < RATE_MIN_PERMILLE) short_rate = 1'b1;
-      end
+    lowest_classes = '{lowest_class, 0};
+    foreach (lowest[set, phase]) lowest[set][phase] = 1000;
+    count   = 0;
+    summary = "";
+    for (int round = 0; round < rounds; round++) begin
+      short_rate = 1'b0;
+      foreach (ingest_classes[set])
+        for (int phase = 0; phase < DUE_BUSY_PHASES; phase++) begin
+          same_class_phase(ingest_classes[set], lowest_classes[set], phase % 2 == 0 ? 4 : 1, phase < 2 ? 100 : 50,
+                           due_slots, slot_span, count, rates[set][phase]);
+          if (rates[set][phase] < lowest[set][phase]) lowest[set][phase] = rates[set][phase];
+          if (rates[set][phase] < RATE_MIN_PERMILLE) short_rate = 1'b1;
+        end
+      report = $sformatf("%0d, %0d, %0d and %0d per mille at class 7 and %0d, %0d, %0d and %0d at class 0 in round %0d of %0d",
+                         rates[0][0], rates[0][1], rates[0][2], rates[0][3],
+                         rates[1][0], rates[1][1], rates[1][2], rates[1][3], round + 1, rounds);
+      note({what, ": ", report});
+      if (short_rate) summary = {summary, summary == "" ? "" : ", ", report};
+    end
+    foreach (lowest[set, phase])
+      $display("FIGURE %s%0d_%s_permille %0d", name, ingest_classes[set], names[phase], lowest[set][phase]);
 
-    // Appended, so that a shortfall of the case above is kept
-    if (short_rate) begin
-      summary = $sformatf("dispatch beside a busy bank taking due ingests of the served class %0d, %0d, %0d and %0d per mille at class 7 and %0d, %0d, %0d and %0d at class 0, below %0d",
-                          rates[0][0], rates[0][1], rates[0][2], rates[0][3],
-                          rates[1][0], rates[1][1], rates[1][2], rates[1][3], RATE_MIN_PERMILLE);
+    // Appended, so that a shortfall of an earlier case is kept
+    if (summary != "") begin
+      summary = $sformatf("%s: %s, below %0d", what, summary, RATE_MIN_PERMILLE);
       deferred_failure = deferred_failure == "" ? summary : {deferred_failure, "; ", summary};
     end
+  endtask
+
+  task automatic due_busy_same_class();
+    same_class_variants("busy_bank_same_class", "dispatch beside a busy bank taking due ingests of the served class",
+                        '{992, 1000, 1008, 1016}, SAME_CLASS_SLOTS, CLASSES - 3, 1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Due ingests of the served class in two groups of a busy bank
+  // ---------------------------------------------------------------------------
+  // As the case above, with the due slots of bank 0 split between groups 14
+  // and 15 (944, 952, 1008 and 1016) and the load in the slots from 0 to 895
+  // outside bank 0: one flow per bucket of classes 7, 6 and 5, then of class
+  // 4 up to SAME_CLASS_LOAD flows, and class 0 alone for the class 0
+  // ingests. The due buckets of bank 0 still rank behind the whole load.
+  // The variants run TWO_GROUP_ROUNDS times, because the rate depends on the
+  // draw of flows and slots.
+  localparam int TWO_GROUP_SLOTS  = 896;
+  localparam int TWO_GROUP_ROUNDS = 3;
+
+  task automatic due_busy_two_groups();
+    ring_expect(REG_HORIZON, HORIZON_DEFAULT, "HORIZON before the two-group busy-bank case");
+    same_class_variants("busy_bank_two_groups_class",
+                        "dispatch beside a busy bank taking due ingests of the served class in groups 14 and 15",
+                        '{944, 952, 1008, 1016}, TWO_GROUP_SLOTS, CLASSES - 4, TWO_GROUP_ROUNDS);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3403,7 +3599,8 @@ module canalo_sch_tb;
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
     void'($urandom(seed));
-    if (test_name == "limits" || test_name == "collide") watchdog_ns = 200000;
+    if (test_name == "limits" || test_name == "workload") watchdog_ns = 200000;
+    if (test_name == "collide") watchdog_ns = 400000;
     fork
       begin
         #(watchdog_ns * 1.0);
