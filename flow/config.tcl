@@ -139,7 +139,7 @@ if {[info exists ::env(PLACE_REGION_GROUPS)]} {
 
 # Port register groups placed together and clocked from a branch of their
 # own, so that their clock skew stays inside the port budget
-set port_register_groups {dispatch {disp_rsp_* disp_req_*}}
+set port_register_groups {dispatch {disp_rsp_* disp_req_*} current_slot {now_slot*}}
 set port_group_row_length 12
 
 # Regions whose ungated registers get a branch of core_clk of their own,

@@ -356,7 +356,10 @@ set branch_ps_per_um    0.2
 # by routed wire, so it is aimed behind the centre here. Aimed 25 ps behind
 # on the route of commit 35fa384, it stopped 13.8 ps behind, and its
 # registers still came 32.8 and 33.8 ps ahead at SS, so the aim is 40 ps.
-set branch_offset_ps [dict create dispatch_ports 40]
+# The current-slot registers, hung on the north row branch on the route of
+# commit 5fc626d, came 32.5 ps behind the mean at SS. They now get a branch
+# of their own, aimed like the dispatch branch, which is the nearest in size.
+set branch_offset_ps [dict create dispatch_ports 40 current_slot_ports 40]
 
 set centre_flops [net_flops [tree_nets [$block findNet core_clk]]]
 set root_net ""
