@@ -22,10 +22,12 @@ the register ring on the south.
 
 The behaviour at the ports is given in the Canalo-SCH Interface and Register
 Datasheet. That datasheet now describes Release 2.0, which is built at 4
-calendar banks. Its route misses setup at SS by 4.2 ps and is not signed
-off (README and record ``runs/four_banks.rst``). Its views were written by
-``make views`` and pass ``make check-views-timing``, but the tables of these
-notes were not taken again from them. The database of these notes is of
+calendar banks. The layout of its current RTL misses setup at SS by about
+250 ps after global route and has no final database, so no views
+(README and record ``runs/port_rates.rst``). The route of its RTL before
+the port-rate mends missed setup by 4.2 ps and was not signed off
+(``runs/four_banks.rst``). Neither gave these notes new tables, because
+the notes describe a database that is handed over. The database of these notes is of
 Release 1.1, at 8 banks, whose port behaviour is given in the datasheet as
 of commit 0d99013. These
 notes give what the cluster needs to place, connect, time and power the

@@ -10,7 +10,8 @@ cells, commit 63ec7db (58,433 cells), commit 33b980c (58,058 cells) and the
 frozen RTL of commit cb16d06 (60,687 cells), the restructured select of
 commit 937c4db (65,292 cells), and Release 2.0 (93,036 cells at commit
 34f7bc8), all at eight calendar banks, and Release 2.0 at four calendar
-banks from commit ebbc5f8 (91,945 cells). The trial
+banks from commit ebbc5f8 (91,945 cells) and with the port-rate mends of
+commit e577321 (98,740 cells). The trial
 netlist of ``tree_regions.rst`` came from a faulty first revision of the
 select and is listed for its flow comparisons only.
 
@@ -699,6 +700,56 @@ The table lists every run that decided something.
      - 0
      - 49,725, 55%
      - four_banks.rst
+   * - place, port-rate mends
+     - e577321
+     - placement (ideal clocks), 4 threads
+     - -240.7
+     - -147.8
+     - -5.0
+     -
+     -
+     - 50,295, 56%
+     - port_rates.rst
+   * - place, port-rate mends, density 0.66 (scratch)
+     - e577321
+     - placement (ideal clocks), 2 threads
+     - -225.1
+     - -56.5
+     -
+     -
+     -
+     - 50,230, 56%
+     - port_rates.rst
+   * - place, port-rate mends, density 0.72 (scratch)
+     - e577321
+     - placement (ideal clocks), 2 threads
+     - -245.9
+     - -61.4
+     -
+     -
+     -
+     - 50,134, 55%
+     - port_rates.rst
+   * - cts, port-rate mends (flow of 9486c3e)
+     - e577321
+     - clock tree, hold repair only
+     - -339.9
+     - -377.6
+     - +8.2
+     -
+     -
+     - 50,867, 56%
+     - port_rates.rst
+   * - groute, port-rate mends (flow of 9486c3e)
+     - e577321
+     - global route, first setup repair
+     - -249.9
+     - -238.4
+     -
+     - 0
+     -
+     -
+     - port_rates.rst
 
 The sizing of the calendar banks is recorded in ``sizing.rst``, the
 re-pipelining of the core in ``rtl_timing.rst``, the testbench's mutant
@@ -718,4 +769,6 @@ that RTL in ``port_admission.rst``, and the register copies, the
 registered turn claims and their route in ``turn_registers.rst``, and the
 group stops, the link port order and their route in ``group_stops.rst``.
 The choice of four calendar banks, the row clock branches and the route
-at four banks are in ``four_banks.rst``.
+at four banks are in ``four_banks.rst``, and the full-rate ingests, the
+late ingests in two groups and the layout of their RTL in
+``port_rates.rst``.

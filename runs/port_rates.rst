@@ -131,3 +131,54 @@ edges: once behind a link wait with 8 entries of one macro taken by writes
 behind pop reads, and twice after four bitmap holds in a row. Both waits
 come from ports that appends and pops share, and no depth or count removes
 them for every draw. The default draw of the sign-off bench has none.
+
+Layout
+======
+
+The RTL of this record was synthesized and laid out by the flow from an
+empty build folder, with placement at 4 threads and the later stages at 11
+(``make place NUM_THREADS=4``, then ``make final NUM_THREADS=11``). The
+current-slot port registers got a clock branch of their own (commit
+9486c3e). Synthesis gave 86,208 logic cells (98,740 standard cells), under
+the size bar of 87,000. The stage figures are those of the flow's own
+reports. The route of commit 5fc626d, on the RTL of commit 71eebc6, is
+given for comparison.
+
+===================================  ====================  ====================
+Stage                                This RTL              Commit 71eebc6
+===================================  ====================  ====================
+Placement, WNS and TNS               -240.7 ps, -147.8 ns  -77.7 ps, -3.3 ns
+Placement, failing endpoints         2,047                 
+Placement, area and utilization      50,295 um2, 56%       49,083 um2, 54%
+Tree, hold repair only               -339.9 ps, -377.6 ns  -287.6 ps, -197.4 ns
+Global route, before repair          -388.2 ps, -502.4 ns  -367.5 ps, -393.4 ns
+Global route, first setup repair     -249.9 ps, -238.4 ns  -99.2 ps, -10.0 ns
+===================================  ====================  ====================
+
+Global route ended with no overflow at 25.3% usage (24.5% before).
+
+The placement is far worse than that of the earlier RTL, although the
+netlist grew by 7% and the area by 2%. Counted by register names, the
+find (``u_pop_pipe``, 351 of 389 registers) landed in the south rows, and
+the select (``u_summary_sel``, 1,006 north and 804 south) and the enqueue
+pipe (607 of 782 north) spread over the north rows, so the find's
+one-cycle loop runs from the south rows to the north rows and back. The
+worst placed path, from the find's in-flight one-hot to itself, crosses
+the centre column twice, with two wires of 35 fF that take 148 and 139 ps.
+The link logic of the 16-entry buffers also took 1,571 registers in the
+south rows.
+
+From the tree on, the worst path ends at ``stop_group``, which the new
+stop computes through the late flags of 15 sources, the top class, the
+ages of that class and a subtraction from the current group, about 25
+levels. At the tree stage it also carried two hold buffers of 124 and 155
+ps on the age counter ``stamp``, whose short paths into the skid entries
+needed hold repair. Both causes are in the RTL and the placement, and
+neither is reached by the repair stages.
+
+Two placements of the same netlist in a scratch folder, with the global
+placement density raised from 0.60 to 0.66 and 0.72 and nothing else
+changed, ended at -225.1 ps and -245.9 ps, with TNS of -56.5 and -61.4 ns
+against -147.8 ns. The higher density keeps more of the centre together,
+but the worst path does not move, because the find loop still spans the
+rows. Neither setting was taken into the flow.

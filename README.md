@@ -15,30 +15,29 @@ calendar SRAMs. The RTL and the testbench also run at eight banks.
 
 ![Routed layout of Release 2.0 at four calendar banks](runs/canalo_sch_layout.png)
 
-The RTL in this repository is **Release 2.0 at four calendar banks, routed
-and not signed off**. It is the registered-crossing pipeline of sections 3
-and 4 of `doc/plan.rst`, in which every long bus runs as wire between
-registers, each port's ready comes from a credit counter at the port, and
-the dispatch latency is 9 cycles. The mends of the port defects found on
-it are recorded in `runs/port_mends.rst`, `runs/port_admission.rst`,
+The RTL in this repository is **Release 2.0 at four calendar banks, with
+the port-rate mends of commit e577321, laid out and not signed off**. It is
+the registered-crossing pipeline of sections 3 and 4 of `doc/plan.rst`, in
+which every long bus runs as wire between registers, each port's ready
+comes from a credit counter at the port, and the dispatch latency is 9
+cycles. The mends of the port defects found on it are recorded in
+`runs/port_rates.rst`, `runs/port_mends.rst`, `runs/port_admission.rst`,
 `runs/turn_registers.rst` and `runs/group_stops.rst`. The RTL passes the
 sign-off bench (24 of 24 runs at 4 and 8 banks), the mutant and coverage
 checks, its own proofs and the Murphi models.
 
-The routed database is that of the flow of commit 5fc626d, built from the
-4-bank synthesis with placement at 4 threads and the later stages at 11
-(`runs/four_banks.rst`). Global route ends with no overflow and detailed
-route with no violation. Its whole `signoff run` in both modes reads SIGNOFF
-OPEN with 27 checks passed and only setup open: the worst path misses by 4.2
-ps at SS on 6 of 22,375 endpoints (0.017 ns in all), inside the summary
-select, from a register whose row clock arrives late. Hold passes (+6.0 ps
-at FF), and so do the size check (80,416 logic cells against a bar of
-87,000), every rate goal, equivalence, the rtl check, the gate-level bench,
-crossings, DRC, LVS, the grid and the static IR drop (2.81%, an estimate).
-The run's figures are recorded in `runs/signoff.csv`. Of the project's own
-checks, the port-register clocks of the current-slot group miss by 2.5 ps at
-SS, and the bus report fails 95 of its 128 lines. The picture above is of
-that database.
+The layout of this RTL, from a new synthesis (86,208 logic cells against
+the size bar of 87,000), misses timing by far: placement ended at -240.7
+ps and global route at about -250 ps at SS, against -77.7 ps and -70.6 ps
+for the RTL before the mends. The find's one-cycle loop was placed across
+the north and south rows, and the new stop of late ingests adds a path of
+about 25 levels (`runs/port_rates.rst`, section Layout). No whole sign-off
+run was made of it. The picture above and the figures marked 2.0 below are
+of the route of commit 5fc626d on the RTL before the mends (commit
+71eebc6), whose whole `signoff run` in both modes read SIGNOFF OPEN with
+27 checks passed and only setup open, at -4.2 ps at SS on 6 of 22,375
+endpoints (`runs/four_banks.rst`). That database is not rebuilt by the
+current tree.
 
 The last SIGNOFF PASS is that of **Release 1.1** (flow of commit 0d010d8 on
 the RTL of commit 937c4db, at eight banks), which is released but not signed
@@ -51,25 +50,27 @@ Status below.
 ## Targets and results
 
 Each figure names the run that made it. Figures that rest on the
-typical-only SRAM timing views are estimates. Rows marked 2.0 are of the
-RTL in this repository at four calendar banks and of its route (flow of
-commit 5fc626d), rows marked 1.1 of the released database at eight banks.
+typical-only SRAM timing views are estimates. In rows marked 2.0, bench,
+proof and synthesis figures are of the RTL in this repository at four
+calendar banks, and layout and sign-off figures of the route of commit
+5fc626d on the RTL before the port-rate mends (commit 71eebc6). Rows
+marked 1.1 are of the released database at eight banks.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | 2.0: -4.2 ps at sign-off (func, SS), 6 of 22,375 endpoints, TNS -0.017 ns; +138.9 ps at TT, +208.3 ps at FF, shift +919.4 ps; not met. 1.1: +7.6 ps at sign-off (func, SS; shift +913.1 ps). Estimates: typical-only SRAM views | 2.0: `signoff run` on the route of commit 5fc626d (`runs/four_banks.rst`); 1.1: `make signoff` at commit 0d010d8 (`runs/release.rst`, sections 8 and 9) |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | 2.0: -4.2 ps at sign-off (func, SS), 6 of 22,375 endpoints, TNS -0.017 ns; +138.9 ps at TT, +208.3 ps at FF, shift +919.4 ps; not met. The layout of the current RTL reached global route at about -250 ps and was not signed off (`runs/port_rates.rst`). 1.1: +7.6 ps at sign-off (func, SS; shift +913.1 ps). Estimates: typical-only SRAM views | 2.0: `signoff run` on the route of commit 5fc626d (`runs/four_banks.rst`); 1.1: `make signoff` at commit 0d010d8 (`runs/release.rst`, sections 8 and 9) |
 | Hold, SS and FF | no violation | 2.0: +6.0 ps at FF, +18.8 ps at SS (both modes). 1.1: +6.2 ps (FF, both modes) | 2.0: the same sign-off run; 1.1: recorded sign-off run (`runs/release.rst`, section 8) |
 | Dispatch latency, request to response pins | at most 9 cycles | 2.0: 9 cycles at 4 and 8 banks. 1.1: 6 cycles | 2.0: sign-off bench `test=latency` |
 | Workload dispatch rate, 4 banks (the build) | at least 800 per mille | 2.0: 920 per mille. 1.1: 922 | 2.0: sign-off bench `test=workload` |
-| Workload dispatch rate, 8 banks | at least 900 per mille | 2.0: 944 per mille. 1.1: 954 | 2.0: bench build at 8 banks (assertions on) |
-| One enqueue per cycle when banks differ (full-rate run, ingests of a random class, about one in four joining a bucket that holds flows) | at least 1000 per mille | 2.0: 1000 per mille at 4 banks; 998 at 8 banks, where the skid head waits for link room in 2 to 4 of 1,500 cycles (`doc/plan.rst`, section Rate) | sign-off bench `test=workload`, and the 8-bank build |
+| Workload dispatch rate, 8 banks | at least 900 per mille | 2.0: 954 per mille. 1.1: 954 | 2.0: bench build at 8 banks (assertions on) |
+| One enqueue per cycle when banks differ (full-rate run, ingests of a random class, about one in four joining a bucket that holds flows) | at least 1000 per mille | 2.0: 1000 per mille at 4 and 8 banks, the lowest of six starts, with no window edge without an ingest; with other draws 3 held edges in 40 starts (`runs/port_rates.rst`) | sign-off bench `test=workload`, and the 8-bank build |
 | One dispatch per cycle when banks differ (full-rate run, dispatches) | at least 1000 per mille | 2.0: 1000 per mille at 4 and at 8 banks | the same runs |
 | Ingests held on every cycle, each to the next bank | one per cycle | 2.0: 1000 per mille at 4 and 8 banks | sign-off bench `test=sparse` |
-| Dispatch beside a bank that takes ingests on every cycle, and on half | about one per cycle, at least 900 per mille | 2.0: 1000 per mille in all 14 busy-bank, due and same-class figures at 4 banks; at 8 banks the same, except 999 in one due variant | sign-off bench `test=collide`, and the 8-bank build |
+| Dispatch beside a bank that takes ingests on every cycle, and on half | about one per cycle, at least 900 per mille | 2.0: 1000 per mille in all 22 busy-bank, due, same-class and two-group figures at 4 and at 8 banks | sign-off bench `test=collide`, and the 8-bank build |
 | Same bucket, 20 pops | none stated | 2.0: 96 cycles. 1.1: 58 | sign-off bench `test=same_bucket` |
 | Sparse due traffic (one flow per group) | none stated | 2.0: 751 per mille. 1.1: 1000 | sign-off bench `test=sparse` |
 | Summary select and its update | one cycle | one cycle in the RTL, proved equivalent to the select of commit cb16d06 with the mends of `formal/summary_sel_mends.patch` | `make proof-summary-sel` on the RTL of commit ebbc5f8 |
-| Cells | 58,000 planned (first estimate about 48,000) | 2.0: 80,416 logic cells (91,945 standard cells), under the size check's bar of 87,000; 92,338 at 8 banks. 1.1: 57,845 (65,292) at 8 banks | 2.0: the sign-off run's size check |
+| Cells | 58,000 planned (first estimate about 48,000) | 2.0: 86,208 logic cells (98,740 standard cells), under the size check's bar of 87,000 (80,416 before the port-rate mends, whose 16-entry link buffers take most of the growth); 92,338 at 8 banks before the mends. 1.1: 57,845 (65,292) at 8 banks | 2.0: the flow's synthesis report (`1_synth_stat.rpt`) |
 | SLVT share | at most 28% of cells | 2.0: 14.3% (13,875 of 97,350 cells) on the final database. 1.1: 10.8% | `make check-slvt` |
 | Outline | 3:2 from 48% utilization | 370.656 x 247.320 um, frozen | floorplan log, commit cb16d06 |
 | Static IR drop | at most 3% per rail | 2.0: 2.81% on VSS, 2.69% on VDD. 1.1: 2.81% on VSS, 2.69% on VDD. Estimates: macro power from the macros' Liberty plus the per-macro figures of the limits | 2.0: the sign-off run; 1.1: recorded sign-off run (`runs/release.rst`, section 9) |
@@ -77,8 +78,8 @@ commit 5fc626d), rows marked 1.1 of the released database at eight banks.
 | DRC and LVS | no class beyond a stock block's | 2.0: DRC 3 of 3 and LVS 7 of 7 items pass, 0 router violations. 1.1: DRC and LVS pass, 491 of 950 windows in all | 2.0: the sign-off run; 1.1: `runs/release.rst`, sections 9 to 11 |
 | Port-register clock skew (own limit, 30 ps) | at most 30 ps from the mean register arrival, and 30 ps within a port group | 2.0: the current-slot group's registers arrive 32.5 ps after the mean at SS (28.8 at FF); every other group passes, the ingest and reject groups with 21.1 and 19.7 ps of skew. 1.1: widest 23.3 ps | `make check-port-clock` |
 | Bus lengths against the bus plan (own limit) | plan + 25% + 40 um | 2.0: 95 of 128 lines over. 1.1: 29 of 34 routed segments over, every one with positive slack | `make check-bus` (1.1: `runs/bus_report.rst`) |
-| Testbench mutants | 85% of 30, 70% of 20 | 2.0: 30 of 30, 18 of 20; the survivors are the g_slot enable, proved to change no output (`make proof-enq-result`), and the ring node term of `runs/mutants.rst` | the sign-off run |
-| Coverage | 90% of lines and branches | 2.0: 99.9% of lines, 99.7% of branches | the sign-off run |
+| Testbench mutants | 85% of 30, 70% of 20 | 2.0: 30 of 30, 18 of 20 (commit e577321); the survivors are the g_slot enable, proved to change no output (`make proof-enq-result`), and the ring node term of `runs/mutants.rst` | `signoff run --only lock,design,bench,mutants,coverage` |
+| Coverage | 90% of lines and branches | 2.0: 99.9% of lines, 99.7% of branches (commit e577321) | the same run |
 
 ## Status
 
@@ -131,8 +132,22 @@ Closed:
   (`make proof-enq-result`).
 
 Open:
-- Release 2.0 at four banks is routed and not signed off. The whole `signoff
-  run` of the final database misses setup by 4.2 ps at SS on 6 endpoints
+- The layout of the current RTL misses setup by far and was not signed
+  off. From the same flow as the route below, placement ended at -240.7 ps
+  (TNS -147.8 ns) and global route at about -250 ps, against -77.7 and
+  -70.6 ps for the RTL before the port-rate mends. The find (south rows),
+  the select and the enqueue pipe (north rows) were placed apart, so the
+  find's one-cycle loop crosses the centre column twice, and the new stop
+  of late ingests computes `stop_group` through about 25 levels, whose
+  age counter also took 280 ps of hold buffers at the tree stage. Placement
+  at densities 0.66 and 0.72 lowered TNS to -56.5 and -61.4 ns but not the
+  worst path (`runs/port_rates.rst`, section Layout). A shallower stop
+  (ages kept per source, or the class and group taken a cycle apart) and a
+  placement that keeps the find, the select and the enqueue pipe together
+  are not yet made.
+- Route of the RTL before the port-rate mends (commit 71eebc6, flow of
+  commit 5fc626d): the whole `signoff run` of the final database misses
+  setup by 4.2 ps at SS on 6 endpoints
   (0.017 ns in all), listed in `signoff/pending`. All six run from the
   select's current-group one-hot (`current_onehot[19]`) to bits of its
   bitmap read address, and the register launches 115 ps after its capture
@@ -146,11 +161,17 @@ Open:
   the bank count to four, balanced the row branches and gave the ECO more
   rounds. With `PLACE_REGIONS=1`, legalization in the region fences stops
   with DPL-0017 on the current floorplan, so the holds are off by default.
-- At eight banks the full-rate case with appends gives 998 ingests per
-  mille, against one per cycle, because the skid head waits for link room
-  in 2 to 4 of 1,500 cycles (`doc/plan.rst`, section Rate). The block is
-  built at four banks, where the case gives 1000.
-- Own checks on the final database pass with their bad inputs: the
+- The full-rate case with appends held no ingest in the six starts of the
+  sign-off bench, at 4 and at 8 banks. With other draws (`+seed=2` and
+  `3`, ten starts each at both counts) it held 3 edges in 40 starts, once
+  behind a link wait with 8 entries of one macro taken by writes behind
+  pop reads, and twice after four bitmap holds in a row. Both are ports
+  that appends and pops share (`runs/port_rates.rst`, section Not mended).
+- Own checks on the placed database of the current RTL pass with their
+  bad inputs: the floorplan, the scan shift through every chain (8 chains,
+  10,472 flops) and the four-state reset simulation. The checks that need
+  a routed database were not run on it. On the final database of the
+  route before the mends, own checks pass with their bad inputs: the
   floorplan, the SLVT share, the scan shift through every chain, the
   four-state reset simulation, the GDS wires, the views and their timing
   check against the block, and the proofs. The port-register clocks fail
@@ -162,14 +183,15 @@ Open:
   the line naming it is not printed, because the report lists the first ten
   logic cells of a way and that way passes 30. The test stays in, listed
   here.
-- CI: a dry run from a clean clone of commit 5fc626d with an empty `HOME`
-  passed 16 of 16 steps in 15.2 minutes (`CI_THREADS=3`, beside a whole
-  sign-off run), with synthesis and placement at 4 banks.
+- CI: a dry run from a clean clone of commit e577321 with an empty `HOME`
+  passed 16 of 16 steps in 33 minutes (`CI_THREADS=3`, beside the layout
+  run at 11 threads and two placements), with synthesis and placement at 4
+  banks; placement alone took 22 minutes of it.
 - The planned cell count of the locked limits, 58,000, describes Release
-  1.1 at eight banks. Release 2.0 synthesizes to 80,416 logic cells at
-  four banks and 92,338 at eight, where the held buckets and link write
-  buffers of the registered crossings, the 12-entry link buffers and the
-  register copies of the find's cycle add about 35,000 cells. The size
+  1.1 at eight banks. Release 2.0 synthesizes to 86,208 logic cells at
+  four banks (92,338 at eight before the port-rate mends), where the held
+  buckets of the registered crossings, the 16-entry link write buffers and
+  the register copies of the find's cycle take most of the growth. The size
   check passes at four banks.
 - The bus plan is not met. For Release 2.0 the plan and the report follow
   the new stations (156 lines at placement), and the figures are those
@@ -353,12 +375,12 @@ needed only for `make model`.
 
 | Command | Purpose |
 |---|---|
-| `make ci` | The test command that `.ci/run` calls: reference model, `signoff run --only lock,design,bench,mutants,coverage`, the bench at 4 and 8 banks with assertions and its bad input, the benches built with one changed module (a core-reset race and a set spare bit of `STATUS`), each of which must fail, synthesis with the four-state reset simulation, placement, early sign-off, the floorplan and SLVT checks, and the scan shift simulation, each check with its bad input; the function checks run beside the flow, and the reset and scan simulations beside the flow step after the one they need |
+| `make ci` | The test command that `.ci/run` calls: reference model, `signoff run --only lock,design,bench,mutants,coverage`, the bench at 4 and 8 banks with assertions and its bad input, the benches built with one changed module (a core-reset race, a set spare bit of `STATUS`, 12 link buffer entries with the bitmap port given up after two losses, and a whole-class stop for late ingests in two groups), each of which must fail, synthesis with the four-state reset simulation, placement, early sign-off, the floorplan and SLVT checks, and the scan shift simulation, each check with its bad input; the function checks run beside the flow, and the reset and scan simulations beside the flow step after the one they need |
 | `make bench` | Bench runs through `signoff` |
 | `make synth`, `make place`, `make cts`, `make groute`, `make route`, `make final` | Flow stages, each writing its own database under `build/canalo_sch/` |
 | `make eco` | Post-route Vt swap on the routed database and its SPEF: SLVT for setup and slew, a slower flavour for hold, no wire changed (part of `make final`) |
 | `make bench-banks` | Bench built with assertions at 4 and 8 banks from the parameter, with the dispatch rate of each |
-| `make bench-race-test`, `make bench-status-test` | Bench built with one module changed by a case under `tests/cases`, which must fail a named run with a named line |
+| `make bench-race-test`, `make bench-status-test`, `make bench-rate-test` | Bench built with one module changed by a case under `tests/cases`, which must fail a named run with a named line |
 | `make check-gds-wires`, `make check-gds-wires-test` | Every wire shape of the final database inside the GDS, and a GDS with one wire cut |
 | `make proof-held-margin`, `make proof-held-margin-test` | Proof that every pick of a calendar bank finds a held bucket, at 8 and 4 banks, and its two bad inputs |
 | `make proof-enq-result`, `make proof-enq-result-test` | Proof that the enqueue result's mutant survivor changes no output, and its control case |
