@@ -22,8 +22,8 @@ the register ring on the south.
 
 The behaviour at the ports is given in the Canalo-SCH Interface and Register
 Datasheet. That datasheet now describes Release 2.0, which is built at 4
-calendar banks. The layout of its current RTL misses setup at SS by about
-250 ps after global route and has no final database, so no views
+calendar banks. The layout of its current RTL was stopped in global route
+at -352.6 ps of setup slack at SS and has no final database, so no views
 (README and record ``runs/port_rates.rst``). The route of its RTL before
 the port-rate mends missed setup by 4.2 ps and was not signed off
 (``runs/four_banks.rst``). Neither gave these notes new tables, because

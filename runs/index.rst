@@ -742,9 +742,9 @@ The table lists every run that decided something.
      - port_rates.rst
    * - groute, port-rate mends (flow of 9486c3e)
      - e577321
-     - global route, first setup repair
-     - -249.9
-     - -238.4
+     - global route, second setup repair, stopped
+     - -352.6
+     - -252.1
      -
      - 0
      -

@@ -153,9 +153,20 @@ Placement, area and utilization      50,295 um2, 56%       49,083 um2, 54%
 Tree, hold repair only               -339.9 ps, -377.6 ns  -287.6 ps, -197.4 ns
 Global route, before repair          -388.2 ps, -502.4 ns  -367.5 ps, -393.4 ns
 Global route, first setup repair     -249.9 ps, -238.4 ns  -99.2 ps, -10.0 ns
+Global route, after hold repair      -354.3 ps, -324.6 ns
+Global route, second setup repair    -352.6 ps, -252.1 ns  -70.6 ps, -1.9 ns
+(stopped after 1,200 iterations)                           (end of stage)
 ===================================  ====================  ====================
 
-Global route ended with no overflow at 25.3% usage (24.5% before).
+Global route found no overflow at 25.3% usage (24.5% before). The hold
+repair of the first round put the worst path back by 104 ps, and the
+second setup repair left it there after 1,200 iterations, so the run was
+stopped in the global-route stage, at 82 minutes, with no detailed route.
+
+The picture ``port_rates_placed.png`` (drawn by ``make placed-image`` from
+this placement and saved under its own name) shows the standard cells
+spread along the whole north and south rows and into the channels between
+the bank macros.
 
 The placement is far worse than that of the earlier RTL, although the
 netlist grew by 7% and the area by 2%. Counted by register names, the
@@ -172,9 +183,10 @@ From the tree on, the worst path ends at ``stop_group``, which the new
 stop computes through the late flags of 15 sources, the top class, the
 ages of that class and a subtraction from the current group, about 25
 levels. At the tree stage it also carried two hold buffers of 124 and 155
-ps on the age counter ``stamp``, whose short paths into the skid entries
-needed hold repair. Both causes are in the RTL and the placement, and
-neither is reached by the repair stages.
+ps on the age counter ``stamp``, whose short paths into the skid entries,
+clocked through the skid's clock gate, needed hold repair, and the buffers
+went on the counter's own net, which the long path shares. Both causes are
+in the RTL and the placement, and the repair stages do not reach them.
 
 Two placements of the same netlist in a scratch folder, with the global
 placement density raised from 0.60 to 0.66 and 0.72 and nothing else

@@ -28,7 +28,7 @@ checks, its own proofs and the Murphi models.
 
 The layout of this RTL, from a new synthesis (86,208 logic cells against
 the size bar of 87,000), misses timing by far: placement ended at -240.7
-ps and global route at about -250 ps at SS, against -77.7 ps and -70.6 ps
+ps and global route at -352.6 ps at SS, where the run was stopped, against -77.7 ps and -70.6 ps
 for the RTL before the mends. The find's one-cycle loop was placed across
 the north and south rows, and the new stop of late ingests adds a path of
 about 25 levels (`runs/port_rates.rst`, section Layout). No whole sign-off
@@ -58,7 +58,7 @@ marked 1.1 are of the released database at eight banks.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | 2.0: -4.2 ps at sign-off (func, SS), 6 of 22,375 endpoints, TNS -0.017 ns; +138.9 ps at TT, +208.3 ps at FF, shift +919.4 ps; not met. The layout of the current RTL reached global route at about -250 ps and was not signed off (`runs/port_rates.rst`). 1.1: +7.6 ps at sign-off (func, SS; shift +913.1 ps). Estimates: typical-only SRAM views | 2.0: `signoff run` on the route of commit 5fc626d (`runs/four_banks.rst`); 1.1: `make signoff` at commit 0d010d8 (`runs/release.rst`, sections 8 and 9) |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | 2.0: -4.2 ps at sign-off (func, SS), 6 of 22,375 endpoints, TNS -0.017 ns; +138.9 ps at TT, +208.3 ps at FF, shift +919.4 ps; not met. The layout of the current RTL was stopped in global route at -352.6 ps and was not signed off (`runs/port_rates.rst`). 1.1: +7.6 ps at sign-off (func, SS; shift +913.1 ps). Estimates: typical-only SRAM views | 2.0: `signoff run` on the route of commit 5fc626d (`runs/four_banks.rst`); 1.1: `make signoff` at commit 0d010d8 (`runs/release.rst`, sections 8 and 9) |
 | Hold, SS and FF | no violation | 2.0: +6.0 ps at FF, +18.8 ps at SS (both modes). 1.1: +6.2 ps (FF, both modes) | 2.0: the same sign-off run; 1.1: recorded sign-off run (`runs/release.rst`, section 8) |
 | Dispatch latency, request to response pins | at most 9 cycles | 2.0: 9 cycles at 4 and 8 banks. 1.1: 6 cycles | 2.0: sign-off bench `test=latency` |
 | Workload dispatch rate, 4 banks (the build) | at least 800 per mille | 2.0: 920 per mille. 1.1: 922 | 2.0: sign-off bench `test=workload` |
@@ -69,7 +69,7 @@ marked 1.1 are of the released database at eight banks.
 | Dispatch beside a bank that takes ingests on every cycle, and on half | about one per cycle, at least 900 per mille | 2.0: 1000 per mille in all 22 busy-bank, due, same-class and two-group figures at 4 and at 8 banks | sign-off bench `test=collide`, and the 8-bank build |
 | Same bucket, 20 pops | none stated | 2.0: 96 cycles. 1.1: 58 | sign-off bench `test=same_bucket` |
 | Sparse due traffic (one flow per group) | none stated | 2.0: 751 per mille. 1.1: 1000 | sign-off bench `test=sparse` |
-| Summary select and its update | one cycle | one cycle in the RTL, proved equivalent to the select of commit cb16d06 with the mends of `formal/summary_sel_mends.patch` | `make proof-summary-sel` on the RTL of commit ebbc5f8 |
+| Summary select and its update | one cycle | one cycle in the RTL, proved equivalent to the select of commit cb16d06 with the mends of `formal/summary_sel_mends.patch` | `make proof-summary-sel` on the RTL of commit e577321 (47 minutes at two solver threads) |
 | Cells | 58,000 planned (first estimate about 48,000) | 2.0: 86,208 logic cells (98,740 standard cells), under the size check's bar of 87,000 (80,416 before the port-rate mends, whose 16-entry link buffers take most of the growth); 92,338 at 8 banks before the mends. 1.1: 57,845 (65,292) at 8 banks | 2.0: the flow's synthesis report (`1_synth_stat.rpt`) |
 | SLVT share | at most 28% of cells | 2.0: 14.3% (13,875 of 97,350 cells) on the final database. 1.1: 10.8% | `make check-slvt` |
 | Outline | 3:2 from 48% utilization | 370.656 x 247.320 um, frozen | floorplan log, commit cb16d06 |
@@ -88,7 +88,7 @@ Closed:
   overwrite models of the four macro types. The summary select is that of
   commit 937c4db, proved cycle-equivalent to the frozen select of commit
   cb16d06 (`make proof-summary-sel`, both tasks pass at two solver threads
-  on the RTL of commit ebbc5f8, and both bad inputs are rejected).
+  on the RTL of commit e577321, and both bad inputs are rejected).
   The held-bucket margin of a calendar bank is proved at 8 and 4 banks
   (`make proof-held-margin`).
 - Self-checking testbench (12 runs, with the Release 2.0 cases and those
@@ -134,7 +134,8 @@ Closed:
 Open:
 - The layout of the current RTL misses setup by far and was not signed
   off. From the same flow as the route below, placement ended at -240.7 ps
-  (TNS -147.8 ns) and global route at about -250 ps, against -77.7 and
+  (TNS -147.8 ns) and global route at -249.9 ps after its first setup
+  repair and -352.6 ps after the second, where it was stopped, against -77.7 and
   -70.6 ps for the RTL before the port-rate mends. The find (south rows),
   the select and the enqueue pipe (north rows) were placed apart, so the
   find's one-cycle loop crosses the centre column twice, and the new stop
