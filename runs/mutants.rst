@@ -445,3 +445,31 @@ checks on commit af287ee with the same figures as before: 30 of 30 and 18 of
 20 mutants caught, the survivors being the ``g_slot`` enable and the ring
 node term above, and 99.9% of lines and 99.7% of branches covered. The
 sign-off check draws its own mutants, and this fault was not among them.
+
+Stuck fill read of a link buffer entry
+======================================
+
+With the link write buffers at 16 entries (commit e577321), the function
+step at ``-j 6`` kept a third survivor::
+
+   survivor 90 (control): rtl/link_bank.sv:66: '!entry_known[e]' stuck at 0, in the logic of u_east_links.g_link[1].u_link_bank.need_read
+
+It stops the fill read of one entry of link macro 3, so an old tail held
+there is never written back and keeps its entry until its address is
+reused. Forwarding keeps every answer right, and the only effect at the
+ports is one entry less in that macro's buffer, which no run reached. The
+sparse run now has ``link_buffer_full``: class 7 flows of macro 3 are
+popped on every cycle, so pop reads hold that macro's port, and bursts of
+8 appends of macro 3 flows to buckets whose tails lie in macro 3 fill the
+16 entries exactly. The claims let every append issue without a wait for
+link room, so the case fails on any edge without a response from the start
+of a burst to the end of its watch. With the mutant on, the sign-off's own
+mutant build fails it in bursts 3 and 5, where a left-over entry makes the
+last append wait and the starved pause stops the find for 8 edges each
+time. The unchanged RTL passes at 4 and 8 banks (``link_buffer_full_missed_edges``
+0), with new timing signatures for ``sparse``.
+
+The function step then passed all five checks on commit e577321: 30 of 30
+and 18 of 20 mutants caught, with only the two survivors above, and 99.9%
+of lines and 99.7% of branches covered. The case covers macro 3 only, and
+an entry that never holds an old tail in it (entry 0) would go unseen.
