@@ -188,6 +188,11 @@ clocked through the skid's clock gate, needed hold repair, and the buffers
 went on the counter's own net, which the long path shares. Both causes are
 in the RTL and the placement, and the repair stages do not reach them.
 
+The flow of commit 71eebc6, run again from an empty scratch folder on that
+commit's RTL with the same threads, gave the recorded placement exactly
+(-77.71 ps, TNS -3.32 ns, 49,083 um2), so the tools and the machine are as
+they were and the change lies in the netlist.
+
 Two placements of the same netlist in a scratch folder, with the global
 placement density raised from 0.60 to 0.66 and 0.72 and nothing else
 changed, ended at -225.1 ps and -245.9 ps, with TNS of -56.5 and -61.4 ns

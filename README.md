@@ -184,10 +184,10 @@ Open:
   the line naming it is not printed, because the report lists the first ten
   logic cells of a way and that way passes 30. The test stays in, listed
   here.
-- CI: a dry run from a clean clone of commit e577321 with an empty `HOME`
-  passed 16 of 16 steps in 33 minutes (`CI_THREADS=3`, beside the layout
-  run at 11 threads and two placements), with synthesis and placement at 4
-  banks; placement alone took 22 minutes of it.
+- CI: dry runs from clean clones of commits e577321 and 5c29f89 with an
+  empty `HOME` passed 16 of 16 steps in 33 and 29 minutes (`CI_THREADS=3`,
+  beside layout runs), with synthesis and placement at 4 banks; placement
+  alone took 22 minutes of the first.
 - The planned cell count of the locked limits, 58,000, describes Release
   1.1 at eight banks. Release 2.0 synthesizes to 86,208 logic cells at
   four banks (92,338 at eight before the port-rate mends), where the held
