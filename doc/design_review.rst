@@ -503,9 +503,9 @@ sections 4.5 and 4.7). The findings and their coverage are listed below.
      - Fix, or reason for none
      - Covered by
    * - P1
-     - Full-rate input with about one ingest in five joining a bucket that holds flows: the ingest was held on 1 to 8 of 1,500 edges in every start at 4 and at 8 banks. The link claims reach 14 entries of one macro on an empty buffer against 12, and after two bitmap holds in a row the head also waited for the port
+     - Full-rate input with about one ingest in five joining a bucket that holds flows: the ingest was held on up to 8 of 1,500 edges in 11 of 12 starts at 4 and 8 banks. The link claims reach 14 entries of one macro on an empty buffer against 12, and after two bitmap holds in a row the head also waited for the port
      - medium
-     - ``LINK_ENTRIES`` 16 and ``HOLD_LOSSES`` 4. No start of 20, 10 at each bank count, held an ingest
+     - ``LINK_ENTRIES`` 16 and ``HOLD_LOSSES`` 4. No start of the default draw held an ingest (20 starts, 10 at each bank count), and other draws held 3 edges in 40 starts
      - full-rate case in test=workload (six starts), ``make bench-rate-test``
    * - P2
      - Class 7 due ingests for one busy bank in groups 14 and 15 at 8 banks: both groups turned late, the class was stopped whole beside every lower class, and no bank could be popped, 730 to 902 dispatches per mille

@@ -342,8 +342,8 @@ set stage still come, so a write-back can lose up to 9 port cycles, and a
 head of its macro waits up to 6. Write-backs leave the table once per group,
 far less often than sets arrive, and the rate runs lost nothing to the
 longer wait, while with two losses (up to 7 port cycles) ingests of random
-classes at one per cycle were held now and then. A ready head issues unless the find sends a pop to the same
-bank in that cycle.
+classes at one per cycle were held now and then. A ready head issues unless
+the find sends a pop to the same bank in that cycle.
 
 The find and the skid head take turns on a bank as follows. A head that
 holds no claim yields its bank to the pop found in the same cycle, whose
@@ -384,7 +384,8 @@ current group. Its buckets in older groups rank above every late ingest and
 go on. The running tail counts as one of the late ingests. Each age is taken
 afresh in every cycle from ``now_c``, and a group more than 15 groups back,
 which ``now_slot`` has moved past while the ingest waited, counts as the
-oldest due group, so its stop covers every due group of the class. The find compares a table entry's group with ``stop_group`` modulo 32, which is
+oldest due group, so its stop covers every due group of the class. The
+find compares a table entry's group with ``stop_group`` modulo 32, which is
 exact because the table holds only the 16 due groups. The stop lasts until
 the ingest reaches G, and for ``LATE_TAIL`` (10) cycles more when its set
 went into an empty bucket. A new tail restarts the count and keeps
@@ -680,7 +681,8 @@ and up hold due flows of classes 7 to 4. The same-class variant offers class
 variant does the same with the due slots 944 and 952 (group 14) and 1008
 and 1016 (group 15), while the other banks hold due flows of classes 7 to 4
 in slots 0 to 895. Its eight variants run three times, and the lowest rate
-of each is given. Every busy-bank variant runs in run ``collide``. The sparse run spreads one due flow over
+of each is given. Every busy-bank variant runs in run ``collide``. The
+sparse run spreads one due flow over
 each of the 15 older groups of every class, with requests always waiting.
 The block is built at 4 calendar banks. The figures below were printed by
 the sign-off bench (``signoff run signoff/canalo_sch.toml --only
@@ -714,10 +716,12 @@ A skid head waits with its bank free only for link room or for the bitmap
 port. The claims of section 4.7 fill up to 14 entries of one link macro on
 an empty buffer, and the other 2 hold the writes that wait behind pop reads,
 which take the port first. With 12 entries the full-rate case held the
-ingest on 1 to 8 edges of a start, and with 14 on up to 3. The bitmap port
-is given to a write-back only after four losses in a row (section 4.5),
-because after two the same case still held one or two ingests in most
-starts. The sizing runs are recorded in ``runs/port_rates.rst``.
+ingest on up to 15 edges of a start, and with 14 on up to 3. The bitmap
+port is given to a write-back only after four losses in a row (section
+4.5), because after two the same case still held one or two ingests in
+most starts. Neither wait is ruled out: with other draws of the case, 3
+edges were held in 40 starts, one behind link room and two behind the
+bitmap hold. The sizing runs are recorded in ``runs/port_rates.rst``.
 
 The same-bucket figure is the five-cycle spacing of section 4.4. The sparse
 run reaches 751 per mille against 1.000 in the cycle model, which does not
