@@ -13,10 +13,11 @@ register ring on the south edge. The block is built with four calendar
 banks (`CALENDAR_BANKS` = 4), so each bank pipeline serves a stack of two
 calendar SRAMs. The RTL and the testbench also run at eight banks.
 
-![Routed layout of Release 2.0 at four calendar banks](runs/canalo_sch_layout.png)
+![Routed layout of Release 2.0 at four calendar banks, before the port-rate mends](runs/canalo_sch_layout.png)
 
 The RTL in this repository is **Release 2.0 at four calendar banks, with
-the port-rate mends of commit e577321, laid out and not signed off**. It is
+the port-rate mends of commit e577321, placed and globally routed, not
+signed off**. It is
 the registered-crossing pipeline of sections 3 and 4 of `doc/plan.rst`, in
 which every long bus runs as wire between registers, each port's ready
 comes from a credit counter at the port, and the dispatch latency is 9
@@ -28,12 +29,12 @@ checks, its own proofs and the Murphi models.
 
 The layout of this RTL, from a new synthesis (86,208 logic cells against
 the size bar of 87,000), misses timing by far: placement ended at -240.7
-ps and global route at -352.6 ps at SS, where the run was stopped, against -77.7 ps and -70.6 ps
-for the RTL before the mends. The find's one-cycle loop was placed across
+ps and global route at -352.6 ps at SS, where the run was stopped, against
+-77.7 ps and -70.6 ps for the RTL before the mends. The find's one-cycle loop was placed across
 the north and south rows, and the new stop of late ingests adds a path of
 about 25 levels (`runs/port_rates.rst`, section Layout). No whole sign-off
-run was made of it. The picture above and the figures marked 2.0 below are
-of the route of commit 5fc626d on the RTL before the mends (commit
+run was made of it. The picture above and the layout and sign-off figures
+marked 2.0 below are of the route of commit 5fc626d on the RTL before the mends (commit
 71eebc6), whose whole `signoff run` in both modes read SIGNOFF OPEN with
 27 checks passed and only setup open, at -4.2 ps at SS on 6 of 22,375
 endpoints (`runs/four_banks.rst`). That database is not rebuilt by the
