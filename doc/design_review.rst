@@ -491,7 +491,8 @@ fixes were reviewed by a reader who had only the requirements and the plan.
 The link write buffers now hold 16 entries, the skid head yields the bitmap
 port to a write-back after four losses in a row, and late ingests of one
 class in several groups stop that class from the oldest of them (plan,
-sections 4.5 and 4.7). The findings and their coverage are listed below.
+sections 4.5 and 4.7). The layout of the changed RTL showed one more fault
+(P6). The findings and their coverage are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -527,6 +528,11 @@ sections 4.5 and 4.7). The findings and their coverage are listed below.
      - low
      - Plan section 4.5 and the wait table corrected. The rate runs show no loss, and a wait of 6 keeps the visibility bound, since a longer one makes the head late
      - full-rate and busy-bank cases, test=workload and test=collide
+   * - P6
+     - Layout of the final RTL: the new stop computes ``stop_group`` through about 25 levels (late flags of 15 sources, top class, its ages, a subtraction), and placement pulled the find and the select apart around it, -240.7 ps against -32.2 ps for the same RTL with the earlier stop
+     - high
+     - Not made in this release: a shallower form of the same rule, with each source's age kept in a register or the top class and its oldest group found a cycle apart, inside the visibility bound
+     - placements of ``runs/port_rates.rst``, section Layout
 
 The reader also worked the following through and found them sound: two
 late ingests of the top class in different groups, a late lower class in an

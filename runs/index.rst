@@ -730,6 +730,16 @@ The table lists every run that decided something.
      -
      - 50,134, 55%
      - port_rates.rst
+   * - place, port-rate mends with the stop of 71eebc6 (scratch)
+     - e577321, stop of 71eebc6
+     - placement (ideal clocks), 4 threads
+     - -32.2
+     - -0.08
+     -
+     -
+     -
+     - 49,825, 55%
+     - port_rates.rst
    * - cts, port-rate mends (flow of 9486c3e)
      - e577321
      - clock tree, hold repair only

@@ -199,3 +199,15 @@ changed, ended at -225.1 ps and -245.9 ps, with TNS of -56.5 and -61.4 ns
 against -147.8 ns. The higher density keeps more of the centre together,
 but the worst path does not move, because the find loop still spans the
 rows. Neither setting was taken into the flow.
+
+A last placement, in a scratch folder at the flow's settings, took the RTL
+of this record with only the stop of late ingests put back to that of
+commit 71eebc6 (classes of late ingests in two groups stopped whole). It
+kept the 16 link entries and the hold after four losses, synthesized to
+87,174 logic cells, and placed at -32.2 ps with TNS -0.08 ns and 4
+failing endpoints (49,825 um2, 55%), better than the RTL of commit 71eebc6.
+The new stop is therefore the cause of the poor placement, and the link
+buffers are not. Its rule is kept, since the two-group case needs it, but
+its logic must be made shallower before the block is laid out again, for
+example with each source's age kept in a register or the top class and
+its oldest group found a cycle apart, inside the visibility bound.

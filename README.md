@@ -32,7 +32,9 @@ the size bar of 87,000), misses timing by far: placement ended at -240.7
 ps and global route at -352.6 ps at SS, where the run was stopped, against
 -77.7 ps and -70.6 ps for the RTL before the mends. The find's one-cycle loop was placed across
 the north and south rows, and the new stop of late ingests adds a path of
-about 25 levels (`runs/port_rates.rst`, section Layout). No whole sign-off
+about 25 levels. With only the earlier stop the same RTL places at -32.2
+ps, so that stop's logic must be made shallower before the next layout
+(`runs/port_rates.rst`, section Layout). No whole sign-off
 run was made of it. The picture above and the layout and sign-off figures
 marked 2.0 below are of the route of commit 5fc626d on the RTL before the mends (commit
 71eebc6), whose whole `signoff run` in both modes read SIGNOFF OPEN with
@@ -143,10 +145,12 @@ Open:
   of late ingests computes `stop_group` through about 25 levels, whose
   age counter also took 280 ps of hold buffers at the tree stage. Placement
   at densities 0.66 and 0.72 lowered TNS to -56.5 and -61.4 ns but not the
-  worst path (`runs/port_rates.rst`, section Layout). A shallower stop
-  (ages kept per source, or the class and group taken a cycle apart) and a
-  placement that keeps the find, the select and the enqueue pipe together
-  are not yet made.
+  worst path. The same RTL with only the stop put back to that of commit
+  71eebc6 placed at -32.2 ps (TNS -0.08 ns), so the new stop's logic is the
+  cause, and the 16-entry link buffers are not (`runs/port_rates.rst`,
+  section Layout). A shallower form of the new stop (ages kept per source,
+  or the class and its oldest group found a cycle apart) is not yet made,
+  and the block was not laid out again.
 - Route of the RTL before the port-rate mends (commit 71eebc6, flow of
   commit 5fc626d): the whole `signoff run` of the final database misses
   setup by 4.2 ps at SS on 6 endpoints
